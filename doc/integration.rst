@@ -1,0 +1,201 @@
+..
+   ============================================================================
+   integration.rst
+   Rules and views for placing the tile on the chip
+   ============================================================================
+
+============================
+abacot-smt integration notes
+============================
+
+1. The block
+============
+
+abacot_smt is one flat hard block, placed 64 times on the chip. It has one
+supply domain, three clock ports and three reset ports. Its signals are
+described in the abacot-smt interface datasheet, and its design in the
+abacot-smt specification.
+
+The main physical figures are listed in the following table.
+
+=================  ===========================================================
+Item               Value
+=================  ===========================================================
+Outline            199 µm by 142 µm core (estimate, fixed at RTL freeze). The
+                   abstract gives the final size.
+Signal layers      M1 to M7, blocked over the whole tile in the abstract
+Power layers       M8 and M9 meshes, supply pins VDD and VSS on M9
+Corners            slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C),
+                   fast (FF, 0.77 V, 0 C)
+Modes              func, shift
+=================  ===========================================================
+
+Chip-level signals pass around the tile, in the channels between tiles.
+
+2. Hand-off views
+=================
+
+``make handoff`` builds every view from the routed database into
+build/handoff/. The views are listed in the following table.
+
+=================  =============================  ============================
+View               File                           Notes
+=================  =============================  ============================
+Layout             abacot_smt.gds                 the macros stand as cell
+                                                  references (see below)
+Abstract           abacot_smt.lef                 pins, M1 to M7 blockage,
+                                                  supply pins on M9
+Timing model       abacot_smt_slow.lib,           func mode, one file a
+                   abacot_smt_typical.lib,        corner
+                   abacot_smt_fast.lib
+Netlist            abacot_smt.v                   routed, Verilog
+Parasitics         abacot_smt.spef                routed, extracted
+Constraints        abacot_smt_func.sdc,           the tile's constraints as
+                   abacot_smt_shift.sdc           signed off, one file a mode
+=================  =============================  ============================
+
+The 12 macros are ASAP7 platform macros (fakeregfile_128x64,
+fakeregfile_64x64 and fakeram_256x64) whose platform has no layout for them.
+The GDS therefore holds them as references to empty cells of those names, and
+the chip's GDS merge must accept them in the same way.
+
+The macros have typical Liberty views only. Their timing enters the tile's
+slow and fast models derated by 10%, so every arc that passes a macro is an
+estimate. The timing models include the tile's own clock insertion delay.
+
+3. Clocks
+=========
+
+The clocks that the chip supplies at the tile pins are listed in the
+following table.
+
+=========  =========  ========================================================
+Clock      Frequency  Source and rule
+=========  =========  ========================================================
+clk_core   800 MHz    chip PLL
+clk_cfg    400 MHz    clk_core divided by two outside the tile. Its rising
+                      edges must coincide with clk_core rising edges at the
+                      tile pins within 20 ps, at every corner.
+clk_net    1.0 GHz    the network router's PLL, asynchronous to the others
+=========  =========  ========================================================
+
+The tile's constraints add the 20 ps as inter-clock setup and hold
+uncertainty on every path between clk_core and clk_cfg, so a chip whose skew
+between the two pins exceeds 20 ps is outside the tile's sign-off. Either
+phase of clk_cfg is allowed. Every clock carries 30 ps of setup and 8 ps of
+hold uncertainty, which must cover the jitter that the chip delivers at the
+pins.
+
+In shift mode the tester drives all three clock pins at 100 MHz, and clk_cfg
+is then not divided from clk_core.
+
+4. Resets
+=========
+
+The three resets are active low and may be asserted at any time, alone or
+together, in any order. Each is synchronized inside the tile by two flops of
+its own clock. A reset must be held low for at least four cycles of its own
+clock, with that clock running.
+
+Each reset must also reset the tile's partner on the same interface, as
+listed in the following table. A transfer cut short by the reset is then
+dropped on both sides of the port, and no port accepts a transfer while the
+logic behind it is in reset.
+
+==========  ===========  =====================================================
+Reset       Clock        Also resets
+==========  ===========  =====================================================
+rst_core_n  clk_core     the memory controller's read and write ports of this
+                         tile
+rst_cfg_n   clk_cfg      the fabric's AXI4-Lite port of this tile
+rst_net_n   clk_net      the network router's port of this tile
+==========  ===========  =====================================================
+
+What the tile does when one domain resets alone is given in the interface
+datasheet, section 7.2.
+
+5. Ports
+========
+
+The port groups, their budgets and their edges are listed in the following
+table. A budget is the share of the cycle that the chip takes outside the
+tile, for inputs and outputs alike.
+
+=====================  =========  ========  ======  ============  =====
+Interface              Prefix     Clock     Budget  Edge          Pins
+=====================  =========  ========  ======  ============  =====
+Memory read            m_axi_ar*  clk_core  450 ps  south (west)  319
+                       m_axi_r*
+Memory write           m_axi_aw*  clk_core  450 ps  south (east)  353
+                       m_axi_w*
+                       m_axi_b*
+Configuration          s_axil_*   clk_cfg   1.3 ns  north         107
+                       cfg_irq
+Router link            net_tx_*   clk_net   450 ps  east          198
+                       net_rx_*
+                       clk_net
+                       rst_net_n
+Clocks, resets, scan   clk_core   tester    3 ns    west          29
+                       clk_cfg
+                       rst_*_n
+                       scan_*
+=====================  =========  ========  ======  ============  =====
+
+The memory ports share the south edge, the read port on its west half and
+the write port on its east half. The other groups sit at the centre of their
+edges.
+
+In shift mode every port has a budget of 30% of 10 ns. The timing models
+assume that every input is driven by a BUFx4 cell and that every output
+drives 4 fF, except the router link outputs, which drive 10 fF. Every output
+is driven from a flop, and every input lands in a flop through at most a few
+gates.
+
+6. Power
+========
+
+The tile has one supply domain (VDD, VSS) with no power switch. Its supply
+pins are the M9 straps of its mesh. The chip feeds each rail through bumps on
+a 40 µm grid, about 18 a rail over the tile, and each bump must land on the
+tile's M9 straps.
+
+The drops of the chip and of the tile add, so the static IR limit of 3% per
+rail is shared as follows. The chip keeps its drop from the package down to
+the bump feed points on the tile's M9 straps within 0.5% of the supply
+(3.5 mV at 0.70 V). The tile keeps its drop from those points to every cell
+and macro supply pin within 2.5% (17.5 mV). The tile's analysis takes the
+macro powers as 4 mW per fakeregfile_128x64, 2 mW per fakeregfile_64x64 and
+5 mW per fakeram_256x64, 46 mW in all.
+
+7. Scan
+=======
+
+The tile has 12 scan chains, from scan_in[11:0] to scan_out[11:0], with
+scan_en on the west edge beside them. The chains shift at 100 MHz with
+scan_en high and all three clocks driven by the tester. Their lengths are
+within 10% of each other, about 1,500 flops each (estimate). Where a chain
+changes clock domain it passes a lockup latch, which absorbs the skew between
+the three clock trees in shift. Every clock gate opens while scan_en
+is high. In func mode scan_en must be held low.
+
+8. Sideband rules
+=================
+
+The chip and its software must keep the following rules of the interface
+datasheet, section 7 and section 6.
+
+1. clk_cfg is clk_core divided by two outside the tile, with rising edges
+   aligned at the pins within 20 ps. Its phase relative to either reset is
+   free.
+2. Each domain may be reset alone at any time, with its partner port reset
+   on the same wire and the minimum pulse of section 4.
+3. A core reset discards the running and queued descriptors and sets
+   IRQ_STATUS.ABORT. Pushes are refused until STATUS.CORE_RESET falls, so
+   software waits for that before it pushes the discarded work again.
+4. A configuration reset lets a running descriptor finish without reporting
+   it, and stops the link after the packet in flight.
+5. A link reset, or a core reset, resets both network queues as a unit.
+   Entries lost by a link reset are counted in CNT_LOST_TX and CNT_LOST_RX,
+   which the chip controller includes when it compares packet counts.
+6. NODE is written before CTRL.LINK_EN is set, because the link side copies
+   the node number only while the link is disabled.

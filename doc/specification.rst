@@ -1,0 +1,1036 @@
+..
+   ============================================================================
+   specification.rst
+   Tile specification: architecture, sizes and margins
+   ============================================================================
+
+=========================
+abacot-smt specification
+=========================
+
+1. Design summary
+=================
+
+abacot-smt is the sparse-matrix node tile of a 64-tile graph-analytics
+processor, built in ASAP7 for 800 MHz. It runs sparse multiply, add and
+element-wise kernels on 64-bit elements (16-bit local row, 16-bit local
+column, 32-bit value) over three semirings: FP32 plus-times, min-plus and
+Boolean or-and. The chip controller loads descriptors over AXI4-Lite.
+Matrices are read over a 256-bit AXI4 read port, and results are written in
+CSR or coordinate form over a 256-bit AXI4 write port. Partial products that
+belong to another tile leave as single-element packets on a 96-bit link to
+the network router, and packets from other tiles arrive on a second link of
+the same width.
+
+Every kernel is a sequence of descriptors, and every descriptor passes its
+elements through one k-way merge sorter. The sorter merges up to k sorted
+runs into one stream at one element per core cycle, and the semiring ALU
+behind it combines equal keys. The division into matrix readers, a sorter,
+an ALU that works on element streams, a matrix writer that builds the
+row-pointer array, and a communication module that sends one element per
+message with a header and check bits follows Novel Graph Processor
+Architecture, Prototype System, and Results, section Graph Processor, part B
+(the accelerator-based node processor).
+
+What is visible at the ports (signals, registers, descriptors, memory
+formats, packets, resets and arithmetic) is given in the abacot-smt interface
+datasheet. This document gives the design behind it, with its sizes and
+margins. Every size below is a plan estimate until synthesis and layout
+replace it.
+
+The main figures are listed in the following table.
+
+=======================  =====================================================
+Item                     Value
+=======================  =====================================================
+Level                    abacot_smt, flat, no hardened partition
+Clocks                   clk_core 800 MHz, clk_cfg 400 MHz, clk_net 1.0 GHz
+Throughput               1 element per core cycle into and out of the
+                         sorter, 0.8 G elements/s, for any k
+Sorter ways              SORTER_WAYS = 16 (even, 12 to 20)
+Macros                   12 (8 run buffers, 2 network queues, 2 staging)
+Instances                about 48,000 required, 60,000 to 63,000 planned
+                         (estimate)
+Core outline             199 µm by 142 µm at 52% (estimate)
+Routing layers           M1 to M7 signals, M8 and M9 power
+Modes                    func, shift (12 scan chains at 100 MHz)
+=======================  =====================================================
+
+The tile is one flat level. At about 48,000 cells and 12 macros it fits one
+place-and-route run, and flat placement keeps the sorter's loop and its
+memories in one timing view.
+
+2. Kinds and data flow
+======================
+
+2.1 Descriptor kinds
+--------------------
+
+Keys are compared as (row, column), row first. Each kind feeds the sorter
+from its own sources, as listed in the following table. The exact result of
+each kind is defined in the interface datasheet, section 5.3.
+
+==========  ============================  ====================  ==============
+Kind        Runs into the sorter          Ways written by       ALU combine
+==========  ============================  ====================  ==============
+MULTIPLY    products from the generator,  generator, all ways   semiring add
+            runs of at most 21
+MERGE       runs of one array in memory   reader A ways 0 to    semiring add
+                                          SPLIT-1, reader B
+                                          ways SPLIT to k-1
+ADD         A and B, one run each         reader A way 0,       add, union
+                                          reader B way SPLIT
+EMUL        A and B, one run each         reader A way 0,       multiply,
+                                          reader B way SPLIT    intersection
+==========  ============================  ====================  ==============
+
+SPLIT is 2 ceil(k/4), which is 8 at k = 16. It is even, so each reader writes
+only run-buffer macros of its own and the two never contend for a macro write
+port.
+
+2.2 Multiply
+------------
+
+MULTIPLY uses the outer-product form. Reader A streams one A sub-block in CSC
+order and reader B streams the B row block in CSR order. The partial-product
+generator joins them on the inner index k. For each k it holds B(k,:) in a
+double-buffered segment of 16 elements and forms A(i,k) times B(k,j) for every
+pair, i-major and j-minor, which is a sorted sequence. A row of B longer than
+16 elements is taken segment by segment, and reader A is rewound to the start
+of A(:,k) for each further segment.
+
+Each sequence is cut into runs of at most 21 elements, so that a window of 64
+entries holds three runs (3 x 21 = 63). Run n goes to way n mod k and carries
+group tag (n div k) mod 8. Each group of k runs merges into one result run.
+With FORMAT remote every product goes to the transmit queue instead, in the
+order of generation. No token enters the sorter then, end tokens included,
+and the descriptor completes on gen_done.
+
+2.3 Merge, add and element-wise multiply
+----------------------------------------
+
+For MERGE, ADD and EMUL both readers stream runs from memory straight into
+the sorter's run windows. Run lengths in memory depend on the data, because
+equal keys combine, so the writer records the start and length of every run
+that it writes in a run table beside the output (interface datasheet, section
+3.3). MERGE takes its runs from such a table, or cuts an array into runs of
+fixed length. Multi-pass merging is sequenced by the chip controller, one
+descriptor a pass.
+
+A reader issues a read request only when window space for the whole burst is
+reserved by credits (section 5.2). m_axi_rready therefore never waits on the
+generator, the sorter, the transmit queue or the link, and a memory
+controller that orders reads and writes cannot couple two tiles' links into a
+deadlock.
+
+2.4 Received packets and the write port
+---------------------------------------
+
+Packets from other tiles are checked and corrected on clk_net, pass the
+receive queue and are written to the inbox region in arrival order. This path
+never waits on the sorter. The inbox is sorted later by MERGE passes that
+start from runs of length one.
+
+The write port carries three sources, listed in the following table. They
+share the port by burst, and bursts are never interleaved on the W channel.
+
+==========================  ======  ==========================  ============
+Source                      AWID    Buffer                      Peak demand
+==========================  ======  ==========================  ============
+Merged output               0       staging macros, ping-pong   6.4 GB/s
+Run table or row pointers   1       one 256-bit beat of flops   small
+Inbox elements              2       one 256-bit beat of flops   6.4 GB/s
+==========================  ======  ==========================  ============
+
+The inbox rate is bounded by the receive queue, whose core side delivers at
+most one element a core cycle. The sum is about 12.8 GB/s of the port's
+25.6 GB/s. Only merged output uses the single-port staging macros, which carry
+one word a cycle. The read side needs 6.4 GB/s at one element a cycle.
+
+2.5 Completion and counts
+-------------------------
+
+A descriptor that reads memory starts only after every write response of
+earlier descriptors has returned, so a pass always reads complete results.
+A received packet is counted when the write response of its inbox beat has
+returned, and the receive path writes a partial beat with strobes whenever
+the receive queue runs empty. A matching count of packets sent and received
+(with drops) therefore means that the data is in memory. The registers and
+rules are in the interface datasheet, sections 4, 5.4 and 6.
+
+3. Units
+========
+
+The units, their clocks and their size estimates at k = 16 are listed in the
+following table. The estimates are for the RTL as planned and carry about 25%
+uncertainty.
+
+==========================  ============  ==========  ==================================  ================
+Unit                        Module        Clock       Function                            Cells (estimate)
+==========================  ============  ==========  ==================================  ================
+Matrix readers A and B      mreader (x2)  clk_core    read requests, beat unpacking,      5,000
+                                                      CSR, CSC and coordinate streams,
+                                                      window refill in MERGE
+Read arbiter                axi_rd_arb    clk_core    shares the read port by ID          500
+Partial-product generator   ppgen         clk_core    join on k, B segment buffer,        10,000
+                                                      semiring multiply, local or
+                                                      remote routing, run cutting
+Semiring ALU                salu          clk_core    combines equal keys, EMUL           8,000
+                                                      intersection and multiply
+Merge sorter                msort         clk_core    loader, run windows, refill,        21,000
+                                                      leaf FIFOs, insertion array
+Matrix writer               mwriter       clk_core    staging, run table, row pointers,   5,500
+                                                      inbox beats, write bursts
+Network interface           netif         clk_core,   queues, header side queue,          3,500
+                                          clk_net     SEC-DED, link registers
+Register block, sequencer   regblk,       clk_cfg,    AXI4-Lite slave, descriptor queue,  4,500
+                            dseq          clk_core    status, interrupt, counters
+Wrappers                    sram_*,       all         macros, clock gates,                500
+                            clock_gate,               synchronizers
+                            sync_bits,
+                            reset_sync
+Sum of units                                                                              58,500
+Hold buffers                                          944 macro input pins                2,000 to 4,500
+Planned total                                                                             60,000 to 63,000
+First synthesis                                                                           to be measured
+==========================  ============  ==========  ==================================  ================
+
+The sorter costs about 1,250 cells a way, most of it in the leaf FIFOs, so k
+moves the total by about 10,000 across its range. The first synthesis counts the cells,
+and k is then set within 12 to 20 to come nearest the required 48,000. If the
+count is still off, the planned size in this document is corrected. Neither
+padding nor removal of function is used to close the gap.
+
+4. Internal interfaces
+======================
+
+4.1 Conventions
+---------------
+
+Every stream between units is valid/ready. Valid and data come from flops,
+and a ready that goes to another unit is registered as well, so the consumer
+keeps room for what arrives while its registered ready is still high. No unit
+has a combinational path from an input port to an output port. Every unit is
+reset synchronously by its domain's reset and has a coarse clock gate whose
+test enable is scan_en.
+
+The descriptor (256 bits, DESCn at bits [32n+31:32n]) is held stable by dseq
+from its one-cycle desc_start until the next desc_start. Only valid
+descriptors get a desc_start, and each unit decodes the fields that it needs.
+clear is a one-cycle core pulse for CMD.CLEAR.
+
+4.2 Descriptor control
+----------------------
+
+The signals between dseq and the core units are listed in the following
+table. All are on clk_core.
+
+==============  ======  ========  ============================================
+Signal          Width   From      Meaning
+==============  ======  ========  ============================================
+desc            256     dseq      current descriptor
+desc_start      1       dseq      start pulse
+clear           1       dseq      clears counters and the inbox index
+wr_done         1       mwriter   desc_end processed, all writes answered
+wr_error        1       mwriter   BRESP other than OKAY on AWID 0 or 1
+wr_elements     32      mwriter   elements written by the descriptor
+wr_runs         32      mwriter   run-table entries written
+gen_done        1       ppgen     remote MULTIPLY: last product accepted by
+                                  netif (also when empty)
+rda_error       1       mreader   RRESP other than OKAY on reader A
+rdb_error       1       mreader   RRESP other than OKAY on reader B
+net_drop        1       netif     one pulse for one or more drop or loss
+                                  events
+wr_drop         1       mwriter   inbox overflow drop
+sort_counters   128     msort     {out cycles, in cycles, out, in}
+net_counters    192     netif     lost_rx, lost_tx, corrected, drop_dest,
+                                  drop_ecc, pkt_sent (high to low)
+wr_counters     64      mwriter   {drop_overflow, pkt_recv}
+==============  ======  ========  ============================================
+
+4.3 Register block and sequencer
+--------------------------------
+
+The signals between regblk (clk_cfg) and dseq (clk_core) are listed in the
+following table. They are timed paths between related clocks, and section
+8.3 gives how each is held and sampled.
+
+==============  ======  ========  ============================================
+Signal          Width   From      Meaning
+==============  ======  ========  ============================================
+cfg_toggle      1       regblk    flop toggling every clk_cfg cycle
+desc_valid      1       regblk    the descriptor queue is not empty
+desc_word       256     regblk    head of the descriptor queue
+desc_pop        1       dseq      head taken
+cmd_clear       1       regblk    CMD.CLEAR, one clk_cfg cycle
+done_event      1       dseq      a descriptor completed
+done_error      1       dseq      it failed
+done_elements   32      dseq      LAST_ELEMENTS
+done_runs       32      dseq      LAST_RUNS
+core_busy       1       dseq      STATUS.BUSY
+drop_event      1       dseq      sets IRQ_STATUS.DROP
+counters        448     dseq      14 counters in CNT_* order
+core_reset      1       top       core domain in reset, level
+link_enable     1       regblk    CTRL.LINK_EN, to netif
+node_id         6       regblk    NODE, to netif
+mem_base_hi     8       regblk    address bits [39:32]
+inbox_addr      32      regblk    INBOX_ADDR
+inbox_limit     32      regblk    INBOX_LIMIT
+==============  ======  ========  ============================================
+
+4.4 Read requests
+-----------------
+
+Each reader reaches the read port through axi_rd_arb with the signals of the
+following table (prefix rda\_ or rdb\_ at the top). There is no ready on the
+R side, because a reader requests only what it has room for.
+
+==============  ======  ========  ============================================
+Signal          Width   From      Meaning
+==============  ======  ========  ============================================
+ar_valid        1       mreader   burst request
+ar_ready        1       arbiter   request taken
+ar_addr         40      mreader   byte address, 32-byte aligned
+ar_len          8       mreader   beats minus one
+r_valid         1       arbiter   beat for this reader
+r_data          256     arbiter   beat
+r_last          1       arbiter   last beat of the burst
+r_resp          2       arbiter   RRESP
+==============  ======  ========  ============================================
+
+4.5 Reader streams to the generator
+-----------------------------------
+
+In MULTIPLY each reader streams its array to ppgen with the signals of the
+following table (out\_ at the reader, a\_ and b\_ at ppgen).
+
+==============  ======  ========  ============================================
+Signal          Width   From      Meaning
+==============  ======  ========  ============================================
+valid, ready    1       both      handshake
+elem            64      mreader   element
+last            1       mreader   last element of the array
+rewind          1       ppgen     reader A only, with ready held low
+rewind_index    32      ppgen     element index to restart from
+==============  ======  ========  ============================================
+
+After a rewind, reader A drops everything buffered or in flight (responses
+still in flight are accepted on R and discarded) and delivers element
+rewind_index next. Rewinds only go backwards.
+
+4.6 Loader streams into the sorter
+----------------------------------
+
+The three loader streams are gen\_ (from ppgen), rda\_ and rdb\_ (from the
+readers) at msort, and ld\_ at the producers. Their fields are listed in the
+following table.
+
+==============  ======  ========  ============================================
+Signal          Width   From      Meaning
+==============  ======  ========  ============================================
+valid, ready    1       both      handshake, ready registered
+elem            64      producer  element
+way             5       producer  target way
+group           3       producer  group tag, (input run div k) mod 8
+last            1       producer  last element of its run
+end             1       producer  token without element: nothing more for
+                                  the ways that this source owns
+win_release     k       msort     one pulse per entry leaving way w's window
+sort_group      3       msort     group being emitted, mod 8
+==============  ======  ========  ============================================
+
+Way ownership per kind is given in section 2.1. A run of length zero is never
+sent. A producer never sends an element whose group is more than three ahead
+of sort_group, that is ((group - sort_group) mod 8) <= 3. The readers reserve
+window space by credits and never rely on rda_ready or rdb_ready.
+
+4.7 Sorter to ALU
+-----------------
+
+The merged stream from msort to salu is listed in the following table.
+
+==============  ======  ========  ============================================
+Signal          Width   From      Meaning
+==============  ======  ========  ============================================
+valid, ready    1       both      handshake
+elem            64      msort     element
+way             5       msort     way that the element came from
+group_end       1       msort     the merged run ends after this token
+desc_end        1       msort     last token of the descriptor
+empty           1       msort     token without element, marks only
+==============  ======  ========  ============================================
+
+4.8 ALU to writer
+-----------------
+
+The combined stream from salu to mwriter is listed in the following table.
+Exactly one desc_end token a descriptor reaches the writer.
+
+==============  ======  ========  ============================================
+Signal          Width   From      Meaning
+==============  ======  ========  ============================================
+valid, ready    1       both      handshake
+elem            64      salu      combined element
+run_end         1       salu      the result run ends after this token
+desc_end        1       salu      last token of the descriptor
+empty           1       salu      token without element, marks only
+==============  ======  ========  ============================================
+
+A mark applies after the elements that precede it. An empty token carries
+only marks.
+
+4.9 Network queues
+------------------
+
+The core side of the network interface has two streams, listed in the
+following table.
+
+==============  ======  ========  ============================================
+Signal          Width   From      Meaning
+==============  ======  ========  ============================================
+tx_valid        1       ppgen     product into the transmit queue
+tx_ready        1       netif     product taken
+tx_elem         64      ppgen     element
+tx_header       8       ppgen     {PRIORITY, DEST}
+rx_valid        1       netif     element out of the receive queue
+rx_ready        1       mwriter   element taken
+rx_elem         64      netif     checked element for the inbox
+==============  ======  ========  ============================================
+
+5. Merge sorter
+===============
+
+The k-way merge sorter and its one-cycle minimum follow Novel Graph Processor
+Architecture, Prototype System, and Results, section Graph Processor, part B,
+where the sorter is named as the unit that carries most of the node's
+throughput.
+
+5.1 Structure
+-------------
+
+An element passes five stages in the sorter, listed in the following table
+with their sizes at k = 16.
+
+=================  ===========================================================
+Stage              Contents at k = 16
+=================  ===========================================================
+Loader             takes the generator's stream (one element a cycle) or
+                   reader beats (four elements, one write a macro a cycle)
+Run windows        16 circular windows of 64 entries in 8 run-buffer macros,
+                   head and tail pointers in flops
+Refill             one arbiter a macro, one read a macro a cycle
+Leaf FIFOs         16 FIFOs of 7 entries in flops (refill latency plus two)
+Insertion array    16 cells, each holding one way's head, sorted
+=================  ===========================================================
+
+5.2 Run windows, marks and group tags
+-------------------------------------
+
+Way w owns 64 entries of run-buffer macro w/2 (addresses 64 (w mod 2) to
+64 (w mod 2) + 63). The macro word holds the element alone, so the run mark
+(last element of its run) of each entry is kept in flops beside the macro,
+64 bits a way. The loader writes it with the element, and the refill reads
+it.
+
+The group tag is kept once a run. A way receives at most one run a group,
+and no element is more than three groups ahead of the group being emitted,
+so a window never holds runs of more than four groups. Four 3-bit tags a way,
+in flops beside the run marks, are enough.
+
+Window space is guarded in two ways. The generator sees a registered ready.
+Each reader holds a credit of 64 entries a way at desc_start, spends one per
+element requested for that way, and regains one for every win_release pulse.
+The sorter must therefore accept a reader beat whenever the way has window
+space, which the credits guarantee.
+
+5.3 Refill and leaf FIFOs
+-------------------------
+
+A way's leaf is refilled from its window whenever the leaf has a free slot
+(reads in flight counted) and the window holds data. Each macro's read port
+serves its two ways at one read a cycle, and the way popped in that cycle
+goes first. The refill latency from a pop to the next element in the leaf is
+made up as listed in the following table.
+
+======  ======================================================================
+Cycle   Step
+======  ======================================================================
+p       way w leaves cell 0 (pop)
+p+1     pop registered, arbiter of macro w/2 issues the read
+p+2     macro read, first wrapper cycle
+p+3     read data in the wrapper's output register
+p+4     transport register toward the leaf region
+p+5     element written in the leaf and available to the array
+======  ======================================================================
+
+A popped run's next element therefore reaches its leaf 5 cycles after the
+pop, without contention. A way that wins every cycle needs one more entry
+than the latency, and the look-ahead of section 5.4 needs the second entry as
+well. The leaf depth is therefore the refill latency plus two, or 7 entries
+at the 5-cycle budget. A shorter refill latency shortens every leaf, which is
+the sorter's main cost.
+
+5.4 Insertion array
+-------------------
+
+The array holds one head element a way, sorted. Each cycle cell 0 leaves as
+the output and the popped way's next element x enters. Every cell compares x
+with its held key and either keeps its element, takes its neighbour's, or
+takes x.
+
+The next x is always one of two candidates: the second leaf entry of the way
+just popped (if x wins again) or the leaf head of cell 1's way. Both are
+selected one cycle ahead from registered way numbers and registered, and the
+loop only chooses between them with the registered result of comparing x
+with cell 1. The loop is then one 2-to-1 select, the broadcast of x to the k
+cells, one compare and one select, about 16 gate levels for any k. The leaf
+FIFOs and the array are placed together in one compact region, because the
+broadcast and the candidate selection are the loop.
+
+5.5 Order
+---------
+
+The compared key is {group tag, row, column, way}. Group tags are compared
+modulo 8 relative to sort_group. This is exact, because no element is more
+than three groups ahead of the group being emitted. The next group's elements
+therefore sort behind the current group, and the array never drains between
+groups. Equal keys leave in way order, and within a way in run order. The
+order of equal keys, and with it every FP32 sum, does not depend on when a
+head arrived.
+
+5.6 Groups, empty runs and end tokens
+-------------------------------------
+
+Runs of length zero are never sent, and a group may hold fewer than k runs
+(the last group of a MULTIPLY, or empty runs in a MERGE run table). A way
+shows that it has no run in the current group in one of two ways: its next
+element carries a later group tag, or the source that owns it has sent its
+end token. A way whose owner has ended holds an end mark that sorts behind
+every element.
+
+The array stalls only while some way has neither a head element nor its end
+mark, because a current-group element could still arrive there. When the
+current group's last element leaves, it carries group_end, or an empty token
+with group_end follows it. When every way has ended and the array is empty,
+the last token carries desc_end. A descriptor without any element gives one
+token with empty and desc_end set, which passes the ALU and lets the writer
+complete. A group without any element gives no result run and no run-table
+entry.
+
+5.7 Throughput
+--------------
+
+In MULTIPLY the generator runs up to two groups ahead of the group being
+emitted. While group g merges, group g+1 is completely in the windows and
+group g+2 fills. A way's window then holds at most the rest of its run in g,
+its run in g+1 and its run in g+2, which is at most 3 x 21 = 63 entries of
+64. The generator is never held back by window space, every popped way finds
+its successor in its window, the leaf is refilled within 5 cycles, and the
+7-entry leaf covers that latency. The sorter thus takes one element a cycle
+and emits one element a cycle in steady state, for any k. With runs of 32
+and the generator only one group ahead, a way that ends its run early would
+wait hundreds of cycles for its next run, and the sorter would fall to about
+0.53 elements a cycle.
+
+In MERGE the same holds while the memory read latency is at most 40 core
+cycles. The credit of 64 entries a way covers 40 cycles at one element a
+cycle, and leaves 24 entries for the request granularity and the loader's
+write port, which takes one element a macro a cycle. ADD and EMUL use two
+ways under the same rule.
+
+The generator keeps its own rate across a change of the inner index, because
+the B segment is double-buffered. A further B segment of the same inner index
+needs A(:,k) again,
+and the rewind leaves a gap of up to one read latency, less the products
+still due from the previous segment. Rows of B of at most 16 elements cost
+no rewind.
+
+6. Semiring ALU and FP32 pipelines
+==================================
+
+Equal keys reach the ALU back to back, in way order. The ALU registers each
+element, compares its key with the previous one (about 8 gate levels for 32
+bits), and combines a run of equal keys by the semiring's add until the key
+changes or a group_end or desc_end mark arrives. It never combines across a
+mark. For EMUL it keeps the first A element (way 0) and the first B element
+(way SPLIT) of each key, forms a x b with the semiring's multiply when both
+are present, and drops keys that only one side holds.
+
+The arithmetic pipelines of the tile are listed in the following table. The
+rules of FP32 arithmetic are in the interface datasheet, section 8.
+
+===============  ===========================================  ======
+Operation        Used in                                      Stages
+===============  ===========================================  ======
+FP32 multiply    ppgen (plus-times), salu (EMUL plus-times)   3
+FP32 add         ppgen (min-plus multiply), salu              3
+                 (accumulation, final sum, EMUL min-plus)
+FP32 minimum     salu (min-plus add)                          1
+OR, AND          salu, ppgen (or-and)                         1
+===============  ===========================================  ======
+
+Without full-adder and majority cells an FP32 add takes about 45 gate levels
+at the slow corner, where about 22 fit a cycle, so it has three stages of
+about 15 levels. The 24-bit significand product is built from XOR and
+and-or-invert cells and also takes three stages.
+
+Back-to-back equal keys form the accumulate loop. Element n of a key's run is
+added into partial sum n mod 3. The add of element n leaves the three-stage
+adder exactly when element n+3 needs the same partial sum, so the loop runs
+at one element a cycle with no forwarding or stall. When the key ends, a
+second pipelined adder forms (s0 + s1) + s2. A partial sum that received no
+element is left out, not added as zero, so a single element passes unchanged
+(a lone -0 stays -0) and two elements give s0 + s1. Partial sums travel with
+their key through both adders, so a new key starts in the cycle after the
+previous key's last element, and results leave in input order. Min-plus and
+or-and combine in one cycle. The reference model follows this order of
+additions exactly (interface datasheet, section 8.2).
+
+7. Memories
+===========
+
+All 12 macros are ASAP7 platform macros behind wrappers. They are listed in
+the following table.
+
+===============  ===================  =====  ============  ===============  ===========  =======
+Use              Macro                Count  Size (µm)     Clocks           Wrapper      IR (mW)
+===============  ===================  =====  ============  ===============  ===========  =======
+Run windows      fakeregfile_128x64   8      8.36 x 33.6   clk_core         sram_runbuf  4
+Transmit queue   fakeregfile_64x64    1      8.36 x 28.0   write clk_core,  sram_netq    2
+                                                           read clk_net
+Receive queue    fakeregfile_64x64    1      8.36 x 28.0   write clk_net,   sram_netq    2
+                                                           read clk_core
+Writer staging   fakeram_256x64       2      16.72 x 42.0  clk_core         sram_stage   5
+===============  ===================  =====  ============  ===============  ===========  =======
+
+Each run-buffer macro holds the windows of two ways, and the two staging
+macros work as a ping-pong pair. The 12 macros cover 4,120 µm², and their
+powers for IR analysis add to 46 mW at k = 16. The queues hold the 64-bit element. The 8-bit header of each transmit
+entry is kept in a flop side queue that shares the queue's Gray-coded
+pointers. The run windows' marks and tags are flops beside each run-buffer
+macro (section 5.2).
+
+Every wrapper has a read latency of 2 cycles: read_en is sampled at the end of
+cycle c, and read_data is valid in cycle c+2 and held until the next read
+completes. The wrapper's output register sits next to the macro and loads
+only after a read. A read of the address written in the same cycle returns
+the old word, and no unit relies on it. The write masks of the two-port
+macros are tied high.
+
+The Liberty views of these macros are typical-only, so every figure that rests
+on them is an estimate, and the constraints derate them by 10%. The typical
+clock-to-output of 218 ps becomes 240 ps derated, and every input needs 50 ps
+of hold (55 ps derated). All signal pins are on the macro's left edge on M4,
+so orientation decides which side faces the logic. The shipped behavioural
+models do not match the views, so the project's own models are written from
+the Liberty pins.
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks
+----------
+
+The clocks are listed in the following table. Setup uncertainty is 30 ps and
+hold uncertainty 8 ps for every clock, and timing uses 5% OCV on cells and
+nets.
+
+=========  ========  ==================================  =====================
+Clock      Period    Source                              Contents
+=========  ========  ==================================  =====================
+clk_core   1.25 ns   chip PLL                            readers, generator,
+                                                         sorter, ALU, writer,
+                                                         dseq, core side of
+                                                         the queues
+clk_cfg    2.5 ns    clk_core divided by two outside     register block
+                     the tile, rising edges aligned at
+                     the tile pins within 20 ps
+clk_net    1.0 ns    router PLL, asynchronous            link registers,
+                                                         SEC-DED, network side
+                                                         of the queues
+=========  ========  ==================================  =====================
+
+clk_cfg enters as its own port, so the AXI4-Lite port gets its own clock at
+the boundary.
+
+8.2 Crossings
+-------------
+
+The clock-domain crossings are listed in the following table.
+
+=====================  ============  ===================================  =======================
+Between                Relation      Signals                              Timing
+=====================  ============  ===================================  =======================
+clk_core and clk_cfg   related,      section 4.3                          timed paths, 20 ps
+                       synchronous                                        inter-clock uncertainty
+                                                                          added to setup and hold
+clk_core and clk_net   asynchronous  Gray pointers of both queues, Gray   two-flop sync_bits,
+                                     drop and loss counts, queue reset    set_max_delay of one
+                                     request and acknowledge bits         clk_net period (1.0 ns)
+clk_cfg and clk_net    asynchronous  link_enable through sync_bits,       as above
+                                     node_id loaded only while the
+                                     synchronized link enable is low
+=====================  ============  ===================================  =======================
+
+The 20 ps is the largest skew that integration allows between the clk_core
+and clk_cfg pins, so paths between the two clocks see 50 ps of setup and 28 ps
+of hold uncertainty. Drops on the link side are counted on clk_net and passed
+to the core as Gray-coded counts, because back-to-back drops could be missed
+by toggles. The core exposes each count relative to a base captured at
+clear.
+
+8.3 clk_cfg phase tracking
+--------------------------
+
+A one-cycle core pulse can fall between two clk_cfg edges, and a two-cycle
+clk_cfg pulse would be seen twice by the core. Either phase of clk_cfg after
+either reset is allowed, so the core tracks the phase as follows.
+
+1. regblk toggles cfg_toggle every clk_cfg cycle (held by the cfg reset).
+2. dseq samples cfg_toggle on clk_core as a timed path. From the cycles in
+   which the sampled value changes, dseq knows which core edges are clk_cfg
+   edges.
+3. dseq takes cmd_clear once, in the core cycle right after a clk_cfg edge.
+4. dseq drives desc_pop, done_event (with done_error, done_elements and
+   done_runs stable) and drop_event for exactly one clk_cfg cycle, set at a
+   core edge that is a clk_cfg edge and cleared at the next one. regblk
+   samples each exactly once.
+5. After a pop, dseq ignores desc_valid until regblk has updated it.
+6. The counters count on clk_core and are read by regblk as held values. A
+   read returns a value that the counter held within the last two clk_cfg
+   cycles.
+
+8.4 Resets
+----------
+
+Each domain has its own active-low reset port (rst_core_n, rst_cfg_n,
+rst_net_n). It is synchronized by a two-flop reset_sync and used as a
+synchronous reset, because the cell list has no flop with asynchronous set or
+reset. While a domain is in reset its ports accept and offer nothing (every
+valid and ready that it drives is low). By integration rule each reset also
+resets the interface partner on the same wire.
+
+What a reset of one domain alone does inside the tile is listed in the
+following table. What the ports and registers show is given in the interface
+datasheet, section 7.2.
+
+==========  =====================================  ============================
+Reset       Cleared                                Seen by the other domains
+==========  =====================================  ============================
+rst_core_n  readers, generator, sorter, ALU,       regblk sees core_reset,
+            writer, dseq, counters, inbox index,   discards the running and
+            core sides of both queues              queued descriptors with
+                                                   ABORT and refuses pushes
+                                                   until the core leaves
+                                                   reset. The link side holds
+                                                   both queues in reset
+                                                   (section 8.5).
+rst_cfg_n   registers but the counters, the        The running descriptor
+            descriptor queue, cfg_toggle           ends, and its completion is
+                                                   not reported. link_enable
+                                                   falls, so the link stops
+                                                   after the packet in flight.
+rst_net_n   link registers, network sides of both  The core sides of both
+            queues                                 queues are held in reset
+                                                   (section 8.5). Lost entries
+                                                   are counted. A remote
+                                                   MULTIPLY waits and goes on.
+==========  =====================================  ============================
+
+8.5 Network queue reset
+-----------------------
+
+Each queue between clk_core and clk_net is reset as a unit. A reset that
+cleared one side only would let the other side see a pointer jump (47 to 0
+changes three Gray bits at once) and resend old entries. The handshake runs
+as follows.
+
+1. A reset of either domain, however short, starts a queue reset. The side
+   in reset holds its pointers at zero and its valid and ready low, and
+   raises a request that reaches the other side through a two-flop
+   synchronizer.
+2. The other side then does the same. It counts the entries in the queue as
+   lost, and acknowledges through a synchronizer once its pointers are zero.
+3. Each side leaves reset only when it has seen, through the synchronizers,
+   that the other side's pointers are zero and that both domain resets have
+   ended. The queues are then released on both sides.
+
+The request is held until it is acknowledged, so a reset of a single cycle
+still completes the exchange.
+
+No entry is sent twice, and none written before the reset is sent after it.
+
+8.6 Modes
+---------
+
+Two modes are signed off. In func all three clocks run at their periods with
+scan_en at 0. In shift the tester drives all three clock ports at 100 MHz
+(10 ns) with scan_en at 1. The constraints are written per mode.
+
+9. Scan and clock gating
+========================
+
+The tile is full scan with 12 chains (scan_in[11:0] to scan_out[11:0]). At
+about 18,000 scan flops (estimate) a chain holds about 1,500 flops, and the
+chain lengths are kept within 10% of each other. One load takes about
+1,500 cycles, or 15 µs at 100 MHz. A chain that changes clock domain does so
+through a lockup latch (DLLx1). No chain ends on the first stage of a
+synchronizer. Scan flops are inserted after the floorplan and the chains are
+stitched by location after a first global placement, so scan_out is tied low
+in the RTL. scan_en gets its own buffer tree.
+
+Every clock gate is an ICG cell behind the clock_gate wrapper, with scan_en
+as its test enable. Each unit has a coarse gate, so an idle tile (no
+descriptor running and no network traffic) stops its sorter arrays, leaf
+FIFOs, 256-bit read capture, staging registers and descriptor queue. The
+enables are computed from ungated state. Other flops have load enables, from
+which synthesis infers fine gates. At least 90% of flops sit behind a clock
+gate.
+
+10. Floorplan and power
+=======================
+
+10.1 Area and outline
+---------------------
+
+The area estimate is listed in the following table.
+
+==========================================  ===========  =====================
+Item                                        Count        Area (µm²)
+==========================================  ===========  =====================
+Scan flops (SDFHx1, 0.365 µm² each)         18,000       6,570
+Other cells (about 0.09 µm² each)           42,000       3,920
+Tap cells and end caps                      about 3,200  90
+Macros                                      12           4,120
+Total                                                    14,700
+==========================================  ===========  =====================
+
+The tap count assumes an end cap at both ends of every row and a tap every
+25 µm in alternate rows. At 52% utilization (cells, taps and macros over the
+core) the core is 14,700 / 0.52 = 28,270 µm². At an aspect ratio of 1.4 to 1
+this gives a height of 142 µm (526 rows of 0.27 µm) and a width of 199 µm.
+The first synthesis replaces the estimate, and the outline is fixed at RTL
+freeze.
+
+10.2 Regions
+------------
+
+The floorplan follows the data flow from the south edge through the centre
+and back. The regions are listed in the following table.
+
+================  ============================================================
+Region            Contents
+================  ============================================================
+South, west       readers and read arbiter, under the read-port pins
+South, east       writer and both staging macros, pins facing the writer
+Centre, west      partial-product generator
+Centre            sorter core (leaf FIFOs and insertion array), run-buffer
+                  macros in facing pairs around it
+Centre, east      semiring ALU, between the sorter core and the writer
+East              network interface, both queue macros near the east edge,
+                  pins facing west
+North             register block under the AXI4-Lite pins
+================  ============================================================
+
+10.3 Pins
+---------
+
+The pins are placed by interface, as listed in the following table. The
+counts are those of the top level.
+
+======================  =====  ==========  =====  ===================
+Interface               Edge   Place       Pins   Edge length per pin
+======================  =====  ==========  =====  ===================
+Memory read             south  west half   319    0.31 µm
+Memory write            south  east half   353    0.28 µm
+Configuration           north  centre      107    over 1 µm
+Router link             east   centre      198    0.72 µm
+Clocks, resets, scan    west   centre      29     over 1 µm
+Total                                      1,006
+======================  =====  ==========  =====  ===================
+
+The densest stretch, the east half of the south edge, still has about six
+M5 tracks (48 nm pitch) a pin.
+
+10.4 Macros
+-----------
+
+The run-buffer macros stand in facing pairs, one of each pair mirrored so
+that both pin edges face the channel between them. The four pairs are spread
+around the sorter core with at most one pair in any 40 µm bump cell. The
+refill path from the macros is pipelined (section 5.3) and may cross a bump
+cell. Macros keep halos for their pin channels, with room beside each pin
+edge for the hold buffers of section 11.2, and the channels between macros
+get soft placement blockages at their mouths.
+
+10.5 Power grid and IR drop
+---------------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps and wide M8 and M9 meshes,
+with the block's supply pins (VDD, VSS) on M9. The macros' supply stripes on
+M4 are reached by M5 straps over each macro. The chip feeds each rail through
+bumps on a 40 µm grid, which puts about 18 bumps a rail on the core
+(28,270 / 1,600). IR analysis feeds each bump at several points on the M9
+straps under its pad.
+
+The macros draw 46 mW on about 0.028 mm² of tile, or 1.6 W/mm² before the
+cells. A pair of run-buffer macros alone draws about 8 mW on 1,200 µm², which
+is why the pairs are spread. Static IR drop is analysed at the first
+floorplan with the macro powers of section 7 and an estimate of cell power,
+before the outline is frozen.
+
+The drops of the tile and of the chip add, so the limit of 3% per rail is
+shared between them as listed in the following table. The shares are of the
+supply at the analysis corner (0.70 V).
+
+======  ===================================================  =====  ==========
+Level   Path                                                 Share  Drop
+======  ===================================================  =====  ==========
+Chip    package, bump and via stack down to the feed         0.5%   3.5 mV
+        points on the tile's M9 straps
+Tile    from the feed points to every cell and macro         2.5%   17.5 mV
+        supply pin
+Total                                                        3.0%   21 mV
+======  ===================================================  =====  ==========
+
+The tile's sign-off configuration tightens its IR limit to its share of
+2.5%.
+
+11. Timing budget
+=================
+
+11.1 Levels per cycle
+---------------------
+
+At the slow corner (SS, 0.63 V, 100 C) with 50 ps input slew and 4 fF load,
+the common logic cells take about 61 ps in RVT, 46 ps in LVT and 38 ps in
+SLVT. An LVT scan flop (SDFHx1) has 78 ps clock-to-output and 25 ps setup,
+scan multiplexer included. The core cycle is budgeted as listed in the
+following table.
+
+=========================================  ===========
+Item                                       ps
+=========================================  ===========
+clk_core period                            1,250
+Setup uncertainty                          -30
+Clock skew                                 -30
+Clock-to-output                            -78
+Setup                                      -25
+Left for logic and wire                    1,087
+After 5% OCV                               about 1,030
+=========================================  ===========
+
+This leaves 22 LVT levels (16 RVT, 27 SLVT) before wire. The same arithmetic
+gives about 795 ps or 17 LVT levels on clk_net, about 2,220 ps on clk_cfg,
+and about 1,010 ps or 22 LVT levels on paths between clk_core and clk_cfg
+with their 50 ps of uncertainty. Flops are LVT, and SLVT is kept for the
+loops below, within a budget of about 15% of instances against the limit of
+32%. The first synthesis checks the share.
+
+11.2 Deep paths
+---------------
+
+The planned deep paths are listed in the following table.
+
+=====================================  =======================================
+Path                                   Plan
+=====================================  =======================================
+Sorter insertion loop                  about 16 levels in one cycle with the
+                                       look-ahead of section 5.4, leaf and
+                                       array cells placed together
+Key comparators, 32 bits               about 8 levels, no adder or majority
+                                       cells (sorter, ALU, generator join)
+FP32 multiply                          three stages
+FP32 add                               three stages, with the interleaved
+                                       accumulation of section 6
+Macro read to flop                     240 ps derated clock-to-output plus
+                                       wire, registered next to the macro
+Port inputs and outputs                port-to-flop and flop-to-port only
+Macro inputs at the fast corner        50 ps hold (55 ps derated) against
+                                       about 35 ps of flop clock-to-output
+=====================================  =======================================
+
+The macro inputs need about two hold buffers a pin on the estimate, at 944
+pins (80 on each run-buffer macro, 78 on each queue macro and 74 on each
+staging macro, the tied write masks not counted). Room is left beside each
+pin edge for about five a pin, the upper end of the count in section 3.
+
+11.3 Ports
+----------
+
+Every output is driven from a flop and every input lands in a flop through at
+most a few gates. The budgets leave the margins listed in the following
+table, before the clock tree's insertion delay, which comes out of the output
+figure and adds to the input figure.
+
+================  ======  ========  ======  =============  =============
+Interface         Period  Outside   Inside  Input, after   Output, after
+                  (ps)    (ps)      (ps)    flop and OCV   flop and OCV
+================  ======  ========  ======  =============  =============
+Memory ports      1,250   450       800     about 710      about 660
+Router link       1,000   450       550     about 470      about 420
+Configuration     2,500   1,300     1,200   about 1,090    about 1,040
+================  ======  ========  ======  =============  =============
+
+12. Targets
+===========
+
+The targets and the way each is measured are listed in the following table.
+
+=================  =================================  ==========================================
+Target             Value                              Measured by
+=================  =================================  ==========================================
+Clocks             800, 400, 1,000 MHz                sign-off timing, func and shift, slow and
+                                                      fast corners, extracted parasitics, 5% OCV
+Throughput         1.0 element per core cycle into    testbench workload run, FIGURE
+                   and out of the sorter              sorter_in_per_cycle and
+                                                      sorter_out_per_cycle
+SLVT share         at most 32% of instances           project script, routed netlist
+Idle power         standard cells at most 15% of      project script, sign-off power with the
+                   sustained (queue empty, clocks     activity of the idle and workload runs
+                   running)
+Gated flops        at least 90%                       project script, routed netlist
+Static IR drop     at most 3% per rail, tile share    sign-off IR
+                   2.5%
+Withdrawn cells    none, clock-tree, hold and         project script, routed netlist
+                   repair buffers included
+Scan               12 chains shift correctly          project scan-shift simulation of every
+                                                      chain
+Reset              no control output unknown after    project four-state simulation
+                   reset
+Floorplan          52% at first floorplan, outline    project floorplan script (utilization,
+                   fixed at freeze                    keep-outs, pin sides, macro orientation,
+                                                      chains, routing layers)
+Size               about 48,000 instances             synthesized logic cell count
+=================  =================================  ==========================================
+
+13. Verification plan
+=====================
+
+The specification and a reference model come before the RTL. The
+self-checking top-level testbench is written from this specification and the
+interface datasheet, independently of the RTL, and compares every result with
+the reference model. Its runs are listed in the testbench's own README. They
+include a sustained workload run, which measures the throughput of section 12
+and gives the activity for power, an idle run for the idle ratio, each reset
+alone in mid-traffic with an access in the first cycle after it, and both
+phases of clk_cfg. Every case of the abacot-smt design review has a run that
+shows its fix.
+
+The coverage and mutant bars are listed in the following table. Coverage is
+counted from RTL freeze on, and mutants from the first testbench that passes.
+
+=========================================================  ============
+Measure                                                    Bar
+=========================================================  ============
+RTL lines covered                                          at least 90%
+RTL branches covered                                       at least 90%
+Toggles covered                                            at least 85%
+Mutants caught, of 30 over all modules                     at least 85%
+Mutants caught, of 20 more in control logic                at least 70%
+=========================================================  ============
+
+Equivalence between the RTL and each netlist, the clock-domain crossings and
+timing in both modes are checked by sign-off. The project's own scripts cover
+the scan shift through every chain, the four-state reset simulation and each
+target of section 12 that sign-off does not measure.
