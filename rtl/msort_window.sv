@@ -1,0 +1,214 @@
+// ============================================================================
+// msort_window.sv
+// Run windows and refill of one run-buffer macro
+// ============================================================================
+
+module msort_window #(
+  parameter int LEAF_DEPTH = 3
+) (
+  input  logic        clk,
+  input  logic        init,
+
+  // Loader
+  input  logic        write_valid,
+  input  logic        write_odd,
+  input  logic [63:0] write_elem,
+  input  logic [2:0]  write_group,
+  input  logic        write_last,
+  input  logic [1:0]  owner_ended,
+
+  // Leaf side
+  input  logic [1:0]  leaf_pop,
+  output logic [1:0]  fill_valid,
+  output logic [1:0]  fill_end,
+  output logic [63:0] fill_elem,
+  output logic [2:0]  fill_group,
+  output logic        fill_last,
+
+  output logic [1:0]  reading,
+  output logic [1:0]  release_pulse
+);
+
+  // ---------------------------------------------------------------------------
+  // Per-way state
+  // ---------------------------------------------------------------------------
+  logic [1:0][5:0]      write_ptr;
+  logic [1:0][5:0]      read_ptr;
+  logic [1:0][6:0]      avail;
+  logic [1:0][2:0]      slots;
+  logic [1:0][3:0][2:0] run_group;
+  logic [1:0][3:0][5:0] run_end;
+  logic [1:0][3:0]      run_closed;
+  logic [1:0][2:0]      run_write;
+  logic [1:0][2:0]      run_read;
+  logic [1:0]           run_open;
+  logic [1:0]           end_pushed;
+
+  // Read pipeline: macro output, then the wrapper's output register
+  logic        mid_valid;
+  logic        mid_odd;
+  logic        mid_last;
+  logic [2:0]  mid_group;
+  logic        data_valid;
+  logic        data_odd;
+  logic        data_last;
+  logic [2:0]  data_group;
+
+  logic [1:0]  want;
+  logic [1:0]  inflight;
+  logic [1:0]  end_push;
+  logic [1:0]  issue;
+  logic [1:0]  write_way;
+  logic [1:0]  head_last;
+  logic        pick;
+
+  // ---------------------------------------------------------------------------
+  // Refill arbiter
+  // ---------------------------------------------------------------------------
+  for (genvar i = 0; i < 2; i++) begin : g_want
+    assign want[i]      = (avail[i] != 7'd0) && ((slots[i] < 3'(LEAF_DEPTH)) || leaf_pop[i]);
+    assign inflight[i]  = (mid_valid && mid_odd == i[0]) ||
+                          (data_valid && data_odd == i[0]);
+    assign end_push[i]  = owner_ended[i] && !end_pushed[i] && (avail[i] == 7'd0) &&
+                          !inflight[i] && (slots[i] < 3'(LEAF_DEPTH));
+    assign head_last[i] = run_closed[i][run_read[i][1:0]] &&
+                          (run_end[i][run_read[i][1:0]] == read_ptr[i]);
+    assign write_way[i] = write_valid && (write_odd == i[0]);
+  end
+
+  // The popped way goes first. Otherwise the odd way does, which cannot
+  // starve the even way because a leaf that is not popped fills in three reads.
+  assign pick     = want[1] && !(want[0] && leaf_pop[0]);
+  assign issue[0] = want[0] && !pick;
+  assign issue[1] = want[1] && pick;
+
+  // ---------------------------------------------------------------------------
+  // Window bookkeeping
+  // ---------------------------------------------------------------------------
+  for (genvar i = 0; i < 2; i++) begin : g_way
+    always_ff @(posedge clk) begin
+      if (init) begin
+        write_ptr[i]  <= 6'd0;
+        read_ptr[i]   <= 6'd0;
+        avail[i]      <= 7'd0;
+        slots[i]      <= 3'd0;
+        run_write[i]  <= 3'd0;
+        run_read[i]   <= 3'd0;
+        run_open[i]   <= 1'b0;
+        end_pushed[i] <= 1'b0;
+      end else begin
+        if (write_way[i]) begin
+          write_ptr[i] <= write_ptr[i] + 6'd1;
+          run_open[i]  <= !write_last;
+          if (!run_open[i]) begin
+            run_write[i] <= run_write[i] + 3'd1;
+          end
+        end
+        if (issue[i]) begin
+          read_ptr[i] <= read_ptr[i] + 6'd1;
+          if (head_last[i]) begin
+            run_read[i] <= run_read[i] + 3'd1;
+          end
+        end
+        if (write_way[i] != issue[i]) begin
+          avail[i] <= write_way[i] ? avail[i] + 7'd1 : avail[i] - 7'd1;
+        end
+        if ((issue[i] || end_push[i]) != leaf_pop[i]) begin
+          slots[i] <= leaf_pop[i] ? slots[i] - 3'd1 : slots[i] + 3'd1;
+        end
+        if (end_push[i]) begin
+          end_pushed[i] <= 1'b1;
+        end
+      end
+    end
+
+    // Run marks and group tags beside the macro
+    logic [1:0] tail_run;
+    assign tail_run = run_open[i] ? run_write[i][1:0] - 2'd1 : run_write[i][1:0];
+
+    always_ff @(posedge clk) begin
+      if (write_way[i]) begin
+        if (!run_open[i]) begin
+          run_group[i][run_write[i][1:0]] <= write_group;
+        end
+        if (write_last) begin
+          run_end[i][tail_run] <= write_ptr[i];
+        end
+      end
+    end
+
+    for (genvar r = 0; r < 4; r++) begin : g_closed
+      always_ff @(posedge clk) begin
+        if (init) begin
+          run_closed[i][r] <= 1'b0;
+        end else if (write_way[i] && !run_open[i] && run_write[i][1:0] == 2'(r)) begin
+          run_closed[i][r] <= write_last;
+        end else if (write_way[i] && write_last && tail_run == 2'(r)) begin
+          run_closed[i][r] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read pipeline
+  // ---------------------------------------------------------------------------
+  // The read is issued in the cycle of the pop, so that a way that wins every
+  // cycle needs only three leaf entries.
+  always_ff @(posedge clk) begin
+    if (init) begin
+      mid_valid     <= 1'b0;
+      data_valid     <= 1'b0;
+      release_pulse <= 2'b00;
+    end else begin
+      mid_valid     <= issue[0] || issue[1];
+      data_valid     <= mid_valid;
+      release_pulse <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue[0] || issue[1]) begin
+      mid_odd   <= pick;
+      mid_last  <= head_last[pick];
+      mid_group <= run_group[pick][run_read[pick][1:0]];
+    end
+    if (mid_valid) begin
+      data_odd   <= mid_odd;
+      data_last  <= mid_last;
+      data_group <= mid_group;
+    end
+  end
+
+  assign reading = issue;
+
+  sram_runbuf u_runbuf (
+    .clk        (clk),
+    .write_en   (write_valid),
+    .write_addr ({write_odd, write_ptr[write_odd]}),
+    .write_data (write_elem),
+    .read_en    (issue[0] || issue[1]),
+    .read_addr  ({pick, read_ptr[pick]}),
+    .read_data  (fill_elem)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Leaf fill
+  // ---------------------------------------------------------------------------
+  assign fill_valid[0] = (data_valid && !data_odd) || end_push[0];
+  assign fill_valid[1] = (data_valid && data_odd) || end_push[1];
+  assign fill_end      = end_push;
+  assign fill_group    = data_group;
+  assign fill_last     = data_last;
+
+  // Checks
+  for (genvar i = 0; i < 2; i++) begin : g_check
+    window_overflow : assert property (@(posedge clk) disable iff (init)
+      !(write_way[i] && avail[i] == 7'd64));
+    run_overflow : assert property (@(posedge clk) disable iff (init)
+      !(write_way[i] && !run_open[i] && (run_write[i] - run_read[i]) == 3'd4));
+    write_after_end : assert property (@(posedge clk) disable iff (init)
+      !(write_way[i] && owner_ended[i]));
+  end
+
+endmodule
