@@ -1,0 +1,1097 @@
+// ============================================================================
+// mreader.sv
+// Matrix reader, read requests and beat unpacking
+// ============================================================================
+
+module mreader
+  import abacot_pkg::*;
+#(
+  parameter int READER = 0
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+  input  logic [DESC_BITS-1:0]   desc,
+  input  logic                   desc_start,
+  input  logic [7:0]             mem_base_hi,
+
+  output logic                   ar_valid,
+  input  logic                   ar_ready,
+  output logic [39:0]            ar_addr,
+  output logic [7:0]             ar_len,
+  input  logic                   r_valid,
+  input  logic [255:0]           r_data,
+  input  logic                   r_last,
+  input  logic [1:0]             r_resp,
+
+  output logic                   out_valid,
+  input  logic                   out_ready,
+  output logic [ELEM_BITS-1:0]   out_elem,
+  output logic                   out_last,
+  input  logic                   rewind,
+  input  logic [31:0]            rewind_index,
+
+  output logic                   ld_valid,
+  input  logic                   ld_ready,
+  output logic [ELEM_BITS-1:0]   ld_elem,
+  output logic [WAY_BITS-1:0]    ld_way,
+  output logic [GROUP_BITS-1:0]  ld_group,
+  output logic                   ld_last,
+  output logic                   ld_end,
+  input  logic [SORTER_WAYS-1:0] win_release,
+  input  logic [GROUP_BITS-1:0]  sort_group,
+
+  output logic                   rd_error
+);
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+  localparam int SPLIT      = 2 * ((SORTER_WAYS + 3) / 4);
+  localparam int NW         = (READER != 0) ? SORTER_WAYS - SPLIT : SPLIT;
+  localparam int W0         = (READER != 0) ? SPLIT : 0;
+  localparam int LW         = (NW > 1) ? $clog2(NW) : 1;
+  localparam int STEP_BITS  = $clog2(SORTER_WAYS + 1);
+  localparam int BEATS      = 8;
+  localparam int SEGS       = 8;
+  localparam int CREDITS    = WINDOW_DEPTH;
+
+  localparam logic [1:0] OP_DATA  = 2'd0;
+  localparam logic [1:0] OP_LOAD  = 2'd1;
+  localparam logic [1:0] OP_TABLE = 2'd2;
+  localparam logic [1:0] OP_END   = 2'd3;
+
+  localparam logic [1:0] SEG_DATA  = 2'd0;
+  localparam logic [1:0] SEG_TABLE = 2'd1;
+  localparam logic [1:0] SEG_END   = 2'd2;
+
+  // ---------------------------------------------------------------------------
+  // Descriptor fields
+  // ---------------------------------------------------------------------------
+  logic [1:0]  kind;
+  logic        fixed;
+  logic [31:0] a_addr;
+  logic [31:0] a_count;
+  logic [31:0] b_addr;
+  logic [31:0] b_count;
+  logic [31:0] stream_base;
+  logic [31:0] stream_count;
+  logic [31:0] run_base;
+  logic [31:0] run_count;
+
+  assign kind         = desc[DESC_KIND_LSB +: 2];
+  assign fixed        = desc[DESC_FIXED_BIT];
+  assign a_addr       = desc[DESC_A_ADDR_LSB +: 32];
+  assign a_count      = desc[DESC_A_COUNT_LSB +: 32];
+  assign b_addr       = desc[DESC_B_ADDR_LSB +: 32];
+  assign b_count      = desc[DESC_B_COUNT_LSB +: 32];
+  assign stream_base  = (READER != 0) ? b_addr : a_addr;
+  assign stream_count = (READER != 0) ? b_count : a_count;
+
+  // Modes, registered at the start. Fixed runs of up to 16 elements are read
+  // as whole blocks of a group, so that four groups fit the run windows.
+  logic mode_ld;
+  logic mode_stream;
+  logic mode_block;
+  logic mode_fixed;
+  logic mode_table;
+  logic mode_rewind;
+  logic mode_credit;
+  logic mode_lead;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mode_ld     <= 1'b0;
+      mode_stream <= 1'b1;
+      mode_block  <= 1'b0;
+      mode_fixed  <= 1'b0;
+      mode_table  <= 1'b0;
+      mode_rewind <= 1'b0;
+      mode_credit <= 1'b0;
+      mode_lead   <= 1'b0;
+    end else if (desc_start) begin
+      mode_ld     <= kind != KIND_MULTIPLY;
+      mode_stream <= kind != KIND_MERGE;
+      mode_block  <= (kind == KIND_MERGE) & fixed & (b_count <= 32'd16);
+      mode_fixed  <= (kind == KIND_MERGE) & fixed & (b_count > 32'd16);
+      mode_table  <= (kind == KIND_MERGE) & ~fixed;
+      mode_rewind <= (READER == 0) & (kind == KIND_MULTIPLY);
+      mode_credit <= (kind == KIND_ADD) | (kind == KIND_EMUL) |
+                     ((kind == KIND_MERGE) & ~(fixed & (b_count <= 32'd16)));
+      mode_lead   <= (kind == KIND_MERGE) & ~(fixed & (b_count <= 32'd16));
+    end
+  end
+
+  assign run_base  = mode_stream ? stream_base : a_addr;
+  assign run_count = mode_stream ? stream_count : a_count;
+
+  logic flush;
+  logic rewind_take;
+
+  assign rewind_take = rewind & mode_rewind;
+  assign flush       = desc_start | rewind_take;
+
+  // ---------------------------------------------------------------------------
+  // Way state
+  // ---------------------------------------------------------------------------
+  logic [28:0] way_addr   [NW];
+  logic [31:0] way_rem    [NW];
+  logic [31:0] way_cursor [NW];
+  logic [2:0]  way_group  [NW];
+  logic [6:0]  way_credit [NW];
+  logic [NW-1:0] way_has_run;
+  logic [NW-1:0] way_pending;
+  logic [NW-1:0] way_done;
+
+  // Single write port shared by start-up, rewind, table entries and commit
+  logic          wp_addr_en;
+  logic          wp_rem_en;
+  logic          wp_cursor_en;
+  logic          wp_group_en;
+  logic [LW-1:0] wp_way;
+  logic [28:0]   wp_addr;
+  logic [31:0]   wp_rem;
+  logic [31:0]   wp_cursor;
+  logic [2:0]    wp_group;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NW; j++) begin
+      if (wp_addr_en && wp_way == LW'(j)) begin
+        way_addr[j] <= wp_addr;
+      end
+      if (wp_rem_en && wp_way == LW'(j)) begin
+        way_rem[j] <= wp_rem;
+      end
+      if (wp_cursor_en && wp_way == LW'(j)) begin
+        way_cursor[j] <= wp_cursor;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Start-up sequence
+  // ---------------------------------------------------------------------------
+  // Step i holds i times the run unit, which gives each way's first cursor,
+  // the block size and the group stride without a multiplier. A single stream
+  // starts at cursor 0 and is loaded as one run.
+  logic                 init_active;
+  logic [STEP_BITS-1:0] init_step;
+  logic [31:0]          init_acc;
+  logic [31:0]          init_unit;
+  logic [31:0]          block_size;
+  logic [31:0]          stride;
+  logic                 init_last;
+
+  assign init_last = init_active & (init_step == STEP_BITS'(SORTER_WAYS));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_active <= 1'b0;
+    end else if (desc_start) begin
+      init_active <= 1'b1;
+    end else if (init_last) begin
+      init_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_start) begin
+      init_step <= '0;
+      init_acc  <= '0;
+      init_unit <= (kind != KIND_MERGE) ? 32'd0 : (fixed ? b_count : 32'd1);
+    end else if (init_active) begin
+      init_step <= init_step + 1'b1;
+      init_acc  <= init_acc + init_unit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_active && init_step == STEP_BITS'(NW)) begin
+      block_size <= init_acc;
+    end
+    if (init_last) begin
+      stride <= init_acc;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat buffer accounting
+  // ---------------------------------------------------------------------------
+  logic [3:0] reserved;
+  logic [3:0] free_beats;
+  logic [3:0] beat_count;
+  logic [2:0] beat_wr;
+  logic [2:0] beat_rd;
+  logic [3:0] inflight;
+  logic [5:0] drop_count;
+  logic       r_drop;
+  logic       r_keep;
+
+  assign free_beats = 4'(BEATS) - reserved;
+  assign r_drop     = r_valid & (drop_count != 6'd0);
+  assign r_keep     = r_valid & (drop_count == 6'd0) & ~flush;
+
+  // ---------------------------------------------------------------------------
+  // Issue pipeline
+  // ---------------------------------------------------------------------------
+  logic          s1_valid;
+  logic [1:0]    s1_op;
+  logic [LW-1:0] s1_way;
+  logic [28:0]   s1_addr;
+  logic [31:0]   s1_rem;
+  logic [6:0]    s1_credit;
+  logic [31:0]   s1_cursor;
+  logic [2:0]    s1_group;
+
+  logic          s2_valid;
+  logic [1:0]    s2_op;
+  logic [LW-1:0] s2_way;
+  logic [28:0]   s2_addr;
+  logic [31:0]   s2_value;
+  logic          s2_negative;
+  logic [31:0]   s2_cursor;
+  logic [2:0]    s2_group;
+  logic [6:0]    s2_limit;
+  logic          s2_limit_is_rem;
+  logic [4:0]    s2_limit_span;
+  logic [3:0]    s2_to_page;
+
+  logic          s3_valid;
+  logic [1:0]    s3_op;
+  logic [LW-1:0] s3_way;
+  logic [28:0]   s3_addr;
+  logic [31:0]   s3_value;
+  logic [31:0]   s3_cursor;
+  logic [2:0]    s3_group;
+  logic          s3_ok;
+  logic [5:0]    s3_len;
+  logic [3:0]    s3_span;
+  logic          s3_run_last;
+  logic          run_exists_q;
+
+  logic          stall;
+  logic          advance;
+  logic          fire;
+  logic [1:0]    fire_op;
+  logic [LW-1:0] fire_way;
+  logic          entry_valid;
+
+  // Select
+  logic [NW-1:0] in_pipe;
+  logic [NW-1:0] lead_ok;
+  logic [NW-1:0] credit_ok;
+  logic [NW-1:0] credit_block_ok;
+  logic [NW-1:0] cand;
+  logic [NW-1:0] cand_high;
+  logic [NW-1:0] cand_pick;
+  logic [NW-1:0] rr_mask;
+  logic          block_ok;
+  logic          next_block_lead;
+  logic          all_done;
+  logic          pipe_empty;
+  logic          end_sent;
+  logic          engine_on;
+  logic [3:0]    seg_used;
+  logic          rewind_pending;
+  logic [2:0]    group_ahead;
+  logic          block_more;
+
+  // The load that finds no further block needs no credits
+  assign group_ahead     = way_group[0] + 3'd1 - sort_group;
+  assign next_block_lead = ~group_ahead[2];
+  assign block_ok        = (&credit_block_ok & next_block_lead) | ~block_more;
+  assign all_done        = &way_done;
+  assign pipe_empty      = ~s1_valid & ~s2_valid & ~s3_valid & ~entry_valid;
+
+  always_comb begin
+    for (int j = 0; j < NW; j++) begin
+      logic [2:0] ahead;
+      ahead = way_group[j] - sort_group;
+      in_pipe[j] = (s1_valid && s1_way == LW'(j)) ||
+                   (s2_valid && s2_way == LW'(j)) ||
+                   (s3_valid && s3_way == LW'(j));
+      lead_ok[j]         = ~mode_lead | ~ahead[2];
+      credit_ok[j]       = ~mode_credit | (way_credit[j] != 7'd0);
+      credit_block_ok[j] = way_credit[j] >= b_count[6:0];
+      cand[j] = ~in_pipe[j] &
+                ((way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != 4'd0)) |
+                 (~way_has_run[j] & ~way_pending[j] & ~way_done[j] &
+                  (~mode_table | (free_beats != 4'd0)) & (~mode_block | block_ok)));
+    end
+  end
+
+  assign cand_high = cand & rr_mask;
+  assign cand_pick = (|cand_high) ? cand_high : cand;
+
+  always_comb begin
+    fire_way = '0;
+    for (int j = NW - 1; j >= 0; j--) begin
+      if (cand_pick[j]) begin
+        fire_way = LW'(j);
+      end
+    end
+  end
+
+  assign engine_on = ~init_active & ~rewind_pending & ~flush & (drop_count[5] == 1'b0) &
+                     (seg_used != 4'(SEGS));
+
+  always_comb begin
+    fire    = 1'b0;
+    fire_op = OP_DATA;
+    if (engine_on && advance) begin
+      if (|cand) begin
+        fire    = 1'b1;
+        fire_op = way_has_run[fire_way] ? OP_DATA : (mode_table ? OP_TABLE : OP_LOAD);
+      end else if (mode_ld && all_done && !end_sent && pipe_empty) begin
+        fire    = 1'b1;
+        fire_op = OP_END;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      s1_valid <= 1'b0;
+    end else if (advance) begin
+      s1_valid <= fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && fire) begin
+      s1_op     <= fire_op;
+      s1_way    <= fire_way;
+      s1_addr   <= way_addr[fire_way];
+      s1_rem    <= way_rem[fire_way];
+      s1_credit <= way_credit[fire_way];
+      s1_cursor <= way_cursor[fire_way];
+      s1_group  <= way_group[fire_way];
+    end
+  end
+
+  // Round robin moves past the way taken one cycle earlier
+  always_ff @(posedge clk) begin
+    if (reset || desc_start) begin
+      rr_mask <= '1;
+    end else if (advance && s1_valid && s1_op != OP_END) begin
+      for (int j = 0; j < NW; j++) begin
+        rr_mask[j] <= LW'(j) > s1_way;
+      end
+    end
+  end
+
+  // Size by run, credits and page
+  logic        rem_big;
+  logic [6:0]  rem_sat;
+  logic        credit_short;
+  logic [6:0]  limit;
+  logic [7:0]  limit_end;
+  logic [6:0]  page_beat;
+  logic [32:0] cursor_diff;
+  logic [28:0] table_or_run_base;
+
+  assign rem_big      = (|s1_rem[31:7]) | (s1_rem[6] & (|s1_rem[5:0]));
+  assign rem_sat      = rem_big ? 7'd64 : s1_rem[6:0];
+  assign credit_short = mode_credit & (s1_credit < rem_sat);
+  assign limit        = credit_short ? s1_credit : rem_sat;
+  assign limit_end    = {6'd0, s1_addr[1:0]} + {1'b0, limit} + 8'd3;
+  assign page_beat    = s1_addr[8:2];
+  assign cursor_diff  = {1'b0, run_count} - {1'b0, s1_cursor};
+  assign table_or_run_base = (s1_op == OP_TABLE ? b_addr[31:3] : run_base[31:3]) + s1_cursor[28:0];
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      s2_valid <= 1'b0;
+    end else if (advance) begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && s1_valid) begin
+      s2_op           <= s1_op;
+      s2_way          <= s1_way;
+      s2_group        <= s1_group;
+      s2_cursor       <= s1_cursor;
+      s2_limit        <= limit;
+      s2_limit_is_rem <= ~rem_big & ~credit_short;
+      s2_limit_span   <= limit_end[6:2];
+      s2_to_page      <= (page_beat[6:3] != 4'hF) ? 4'd8 : 4'd8 - {1'b0, page_beat[2:0]};
+      if (s1_op == OP_DATA) begin
+        s2_addr     <= s1_addr;
+        s2_value    <= s1_rem;
+        s2_negative <= 1'b0;
+      end else begin
+        s2_addr     <= table_or_run_base;
+        s2_value    <= cursor_diff[31:0];
+        s2_negative <= cursor_diff[32];
+      end
+    end
+  end
+
+  // Fit into the free beats
+  logic [3:0]  cap_beats;
+  logic [5:0]  cap_elems;
+  logic        limit_ge_cap;
+  logic        limit_le_cap;
+  logic [5:0]  fit_len;
+  logic [3:0]  fit_span;
+  logic        run_exists;
+  logic [31:0] run_size;
+  logic [31:0] run_len;
+  logic        fit_ok;
+  logic [3:0]  fit_reserve;
+
+  assign cap_beats    = (free_beats < s2_to_page) ? free_beats : s2_to_page;
+  assign cap_elems    = {cap_beats, 2'b00} - {4'd0, s2_addr[1:0]};
+  assign limit_ge_cap = s2_limit >= {1'b0, cap_elems};
+  assign limit_le_cap = s2_limit <= {1'b0, cap_elems};
+  assign fit_len      = limit_ge_cap ? cap_elems : s2_limit[5:0];
+  assign fit_span     = limit_ge_cap ? cap_beats : s2_limit_span[3:0];
+  assign run_exists   = ~s2_negative & (s2_value != 32'd0);
+  assign run_size     = mode_stream ? 32'hFFFF_FFFF : (mode_block ? block_size : b_count);
+  assign run_len      = (s2_value < run_size) ? s2_value : run_size;
+
+  always_comb begin
+    fit_ok      = 1'b0;
+    fit_reserve = 4'd0;
+    case (s2_op)
+      OP_DATA: begin
+        fit_ok      = cap_beats != 4'd0;
+        fit_reserve = fit_ok ? fit_span : 4'd0;
+      end
+      OP_TABLE: begin
+        fit_ok      = run_exists & (free_beats != 4'd0);
+        fit_reserve = {3'd0, fit_ok};
+      end
+      OP_LOAD: begin
+        fit_ok = run_exists;
+      end
+      default: begin
+        fit_ok = 1'b1;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      s3_valid <= 1'b0;
+    end else if (advance) begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && s2_valid) begin
+      s3_op       <= s2_op;
+      s3_way      <= s2_way;
+      s3_group    <= s2_group;
+      s3_addr     <= s2_addr;
+      s3_ok       <= fit_ok;
+      s3_cursor   <= s2_cursor + stride;
+      s3_run_last <= s2_limit_is_rem & limit_le_cap;
+      s3_value    <= (s2_op == OP_LOAD) ? run_len : s2_value;
+      s3_len      <= (s2_op == OP_DATA) ? fit_len : 6'd1;
+      s3_span     <= (s2_op == OP_DATA) ? fit_span : 4'd1;
+    end
+  end
+
+  // Commit with beat sharing
+  logic        prev_open;
+  logic        prev_full;
+  logic [26:0] prev_last_beat;
+  logic [26:0] prev_next_beat;
+  logic [26:0] first_beat;
+  logic [26:0] next_beat;
+  logic        shared;
+  logic [3:0]  new_beats;
+  logic        s3_segment;
+  logic        needs_ar;
+  logic        commit;
+  logic [7:0]  end_offset;
+  logic        block_fresh;
+
+  assign first_beat = s3_addr[28:2];
+  assign next_beat  = first_beat + {23'd0, s3_span};
+  assign end_offset = {6'd0, s3_addr[1:0]} + {2'd0, s3_len};
+  assign s3_segment = s3_valid & s3_ok & ((s3_op == OP_DATA) | (s3_op == OP_TABLE));
+  assign shared     = prev_open & ~prev_full & (first_beat == prev_last_beat);
+  assign new_beats  = s3_span - {3'd0, shared};
+  assign needs_ar   = s3_segment & (new_beats != 4'd0);
+  assign stall      = (needs_ar & ar_valid & ~ar_ready) | entry_valid;
+  assign advance    = ~stall;
+  assign commit     = s3_valid & advance & ~flush;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      prev_open <= 1'b0;
+    end else if (commit && s3_segment) begin
+      prev_open <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit && s3_segment) begin
+      prev_full      <= end_offset[1:0] == 2'd0;
+      prev_last_beat <= first_beat + {23'd0, s3_span - 4'd1};
+      prev_next_beat <= next_beat;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read requests
+  // ---------------------------------------------------------------------------
+  logic ar_take;
+  logic ar_stale;
+  logic ar_push;
+
+  assign ar_take = ar_valid & ar_ready;
+  assign ar_push = commit & needs_ar;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ar_valid <= 1'b0;
+      ar_stale <= 1'b0;
+    end else if (ar_push) begin
+      ar_valid <= 1'b1;
+      ar_stale <= 1'b0;
+    end else begin
+      if (ar_take) begin
+        ar_valid <= 1'b0;
+      end
+      if (flush && ar_valid && !ar_take) begin
+        ar_stale <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_push) begin
+      ar_addr <= {mem_base_hi, (shared ? prev_next_beat : first_beat), 5'd0};
+      ar_len  <= {4'd0, new_beats - 4'd1};
+    end
+  end
+
+  // Beats owed by the memory. Those requested before a flush are dropped on
+  // arrival, because responses of one ID return in order.
+  logic [3:0] ar_beats;
+  logic [3:0] inflight_next;
+  logic [5:0] drop_next;
+
+  assign ar_beats = ar_len[3:0] + 4'd1;
+
+  always_comb begin
+    inflight_next = inflight - {3'd0, r_valid & (drop_count == 6'd0)};
+    drop_next     = drop_count - {5'd0, r_drop};
+    if (ar_take) begin
+      if (ar_stale) begin
+        drop_next = drop_next + {2'd0, ar_beats};
+      end else begin
+        inflight_next = inflight_next + ar_beats;
+      end
+    end
+    if (flush) begin
+      drop_next     = drop_next + {2'd0, inflight_next};
+      inflight_next = 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      inflight   <= 4'd0;
+      drop_count <= 6'd0;
+    end else begin
+      inflight   <= inflight_next;
+      drop_count <= drop_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || desc_start) begin
+      rd_error <= 1'b0;
+    end else if (r_keep && r_resp != 2'b00) begin
+      rd_error <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat buffer
+  // ---------------------------------------------------------------------------
+  logic         buffer_clk;
+  logic [255:0] beat_buf [BEATS];
+
+  clock_gate u_buffer_gate (
+    .clk_in     (clk),
+    .enable     (r_keep),
+    .test_enable(scan_en),
+    .clk_out    (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    for (int i = 0; i < BEATS; i++) begin
+      if (r_keep && beat_wr == 3'(i)) begin
+        beat_buf[i] <= r_data;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Segment queue
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [1:0]    kind;
+    logic [LW-1:0] way;
+    logic [2:0]    group;
+    logic [1:0]    offset;
+    logic [5:0]    len;
+    logic          last;
+    logic          shared;
+    logic          fresh;
+  } segment_t;
+
+  segment_t seg_mem [SEGS];
+  segment_t seg_head;
+  segment_t seg_new;
+  logic [2:0] seg_wr;
+  logic [2:0] seg_rd;
+  logic [3:0] seg_count;
+  logic       seg_push;
+  logic       seg_pop;
+
+  // A way with no further run is ended on its own, because the sorter cannot
+  // otherwise tell that its last runs are missing or empty.
+  logic way_end;
+
+  assign way_end  = s3_valid & ~s3_ok & ~run_exists_q & (mode_fixed | mode_table) &
+                    ((s3_op == OP_LOAD) | (s3_op == OP_TABLE));
+  assign seg_push = commit & (s3_segment | (s3_op == OP_END) | way_end);
+  assign seg_head = seg_mem[seg_rd];
+
+  always_comb begin
+    seg_new.kind   = (s3_op == OP_END || way_end) ? SEG_END : ((s3_op == OP_TABLE) ? SEG_TABLE : SEG_DATA);
+    seg_new.way    = s3_way;
+    seg_new.group  = s3_group;
+    seg_new.offset = s3_addr[1:0];
+    seg_new.len    = s3_len;
+    seg_new.last   = (s3_op != OP_END) & (way_end | s3_run_last);
+    seg_new.shared = shared;
+    seg_new.fresh  = block_fresh;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SEGS; i++) begin
+      if (seg_push && seg_wr == 3'(i)) begin
+        seg_mem[i] <= seg_new;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      seg_wr    <= 3'd0;
+      seg_rd    <= 3'd0;
+      seg_count <= 4'd0;
+    end else begin
+      if (seg_push) begin
+        seg_wr <= seg_wr + 3'd1;
+      end
+      if (seg_pop) begin
+        seg_rd <= seg_rd + 3'd1;
+      end
+      seg_count <= seg_count + {3'd0, seg_push} - {3'd0, seg_pop};
+    end
+  end
+
+  // Queue slots held by operations in flight and by queued segments
+  logic seg_claim;
+  logic seg_unclaim;
+
+  assign seg_claim   = fire;
+  assign seg_unclaim = commit & ~seg_push;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      seg_used <= 4'd0;
+    end else begin
+      seg_used <= seg_used + {3'd0, seg_claim} - {3'd0, seg_unclaim} - {3'd0, seg_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || desc_start) begin
+      end_sent <= reset;
+    end else if (commit && s3_op == OP_END) begin
+      end_sent <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Unpacker
+  // ---------------------------------------------------------------------------
+  logic          cur_valid;
+  logic [1:0]    cur_kind;
+  logic [LW-1:0] cur_way;
+  logic [2:0]    cur_group;
+  logic [1:0]    cur_offset;
+  logic [5:0]    cur_left;
+  logic          cur_last;
+  logic          cur_drop;
+  logic          head_used;
+  logic [LW-1:0] tag_way;
+  logic [6:0]    tag_left;
+
+  logic [255:0]  head_beat;
+  logic [63:0]   elem_sel;
+  logic          out_busy;
+  logic          out_free;
+  logic          act_end;
+  logic          act_drop;
+  logic          act_elem;
+  logic          act_data;
+  logic          act_table;
+  logic          cur_finish;
+  logic          beat_pop;
+  logic          head_used_next;
+  logic          elem_last;
+  logic [LW-1:0] elem_way;
+
+  assign head_beat = beat_buf[beat_rd];
+  assign elem_sel  = head_beat[{cur_offset, 6'd0} +: 64];
+  assign out_busy  = out_valid | ld_valid;
+  assign out_free  = ~out_busy | (mode_ld ? ld_ready : out_ready);
+
+  assign act_end   = cur_valid & (cur_kind == SEG_END) & out_free;
+  assign act_drop  = cur_valid & (cur_kind != SEG_END) & cur_drop;
+  assign act_elem  = cur_valid & (cur_kind != SEG_END) & ~cur_drop & (beat_count != 4'd0) &
+                     ((cur_kind == SEG_TABLE) | out_free);
+  assign act_data  = act_elem & (cur_kind == SEG_DATA);
+  assign act_table = act_elem & (cur_kind == SEG_TABLE);
+
+  assign cur_finish = act_end | (act_elem & (cur_left == 6'd1));
+  assign beat_pop   = act_drop | (act_elem & (cur_offset == 2'd3));
+  assign seg_pop    = (~cur_valid | cur_finish) & (seg_count != 4'd0) & ~flush;
+
+  always_comb begin
+    head_used_next = head_used;
+    if (act_drop) begin
+      head_used_next = 1'b0;
+    end else if (act_elem) begin
+      head_used_next = cur_offset != 2'd3;
+    end
+  end
+
+  assign elem_last = mode_block ? ((tag_left == 7'd1) | ((cur_left == 6'd1) & cur_last))
+                                : ((cur_left == 6'd1) & cur_last);
+  assign elem_way  = mode_block ? tag_way : cur_way;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      cur_valid <= 1'b0;
+      head_used <= 1'b0;
+    end else begin
+      head_used <= head_used_next;
+      if (seg_pop) begin
+        cur_valid <= 1'b1;
+      end else if (cur_finish) begin
+        cur_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seg_pop) begin
+      cur_kind   <= seg_head.kind;
+      cur_way    <= seg_head.way;
+      cur_group  <= seg_head.group;
+      cur_offset <= seg_head.offset;
+      cur_left   <= seg_head.len;
+      cur_last   <= seg_head.last;
+      cur_drop   <= head_used_next & ~seg_head.shared & (seg_head.kind != SEG_END);
+    end else begin
+      if (act_drop) begin
+        cur_drop <= 1'b0;
+      end
+      if (act_elem) begin
+        cur_offset <= cur_offset + 2'd1;
+        cur_left   <= cur_left - 6'd1;
+      end
+    end
+  end
+
+  // Run boundaries inside a block of fixed runs
+  always_ff @(posedge clk) begin
+    if (seg_pop && seg_head.fresh) begin
+      tag_way  <= '0;
+      tag_left <= b_count[6:0];
+    end else if (act_data && mode_block) begin
+      if (elem_last) begin
+        tag_way  <= tag_way + 1'b1;
+        tag_left <= b_count[6:0];
+      end else begin
+        tag_left <= tag_left - 7'd1;
+      end
+    end
+  end
+
+  // Beat pointers
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      beat_wr    <= 3'd0;
+      beat_rd    <= 3'd0;
+      beat_count <= 4'd0;
+    end else begin
+      if (r_keep) begin
+        beat_wr <= beat_wr + 3'd1;
+      end
+      if (beat_pop) begin
+        beat_rd <= beat_rd + 3'd1;
+      end
+      beat_count <= beat_count + {3'd0, r_keep} - {3'd0, beat_pop};
+    end
+  end
+
+  logic [3:0] reserve_add;
+  logic       reserve_fit;
+
+  assign reserve_fit = advance & s2_valid & ~flush;
+  assign reserve_add = reserve_fit ? fit_reserve : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      reserved <= 4'd0;
+    end else begin
+      reserved <= reserved + reserve_add - {3'd0, commit & s3_segment & shared} - {3'd0, beat_pop};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output registers
+  // ---------------------------------------------------------------------------
+  logic [63:0] elem_q;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      out_valid <= 1'b0;
+      ld_valid  <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= act_data & ~mode_ld;
+      ld_valid  <= (act_data | act_end) & mode_ld;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (act_data) begin
+      elem_q   <= elem_sel;
+      out_last <= elem_last;
+      ld_last  <= elem_last;
+      ld_end   <= 1'b0;
+      ld_way   <= WAY_BITS'(W0) + WAY_BITS'(elem_way);
+      ld_group <= cur_group;
+    end else if (act_end) begin
+      ld_last  <= cur_last;
+      ld_end   <= 1'b1;
+      ld_way   <= WAY_BITS'(W0) + WAY_BITS'(cur_way);
+    end
+  end
+
+  assign out_elem = elem_q;
+  assign ld_elem  = elem_q;
+
+  // Table entry, applied through the write port one cycle later
+  logic [LW-1:0] entry_way;
+  logic [28:0]   entry_start;
+  logic [31:0]   entry_length;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= act_table;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (act_table) begin
+      entry_way    <= cur_way;
+      entry_start  <= elem_sel[28:0];
+      entry_length <= elem_sel[63:32];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rewind
+  // ---------------------------------------------------------------------------
+  logic [31:0] rewind_at;
+
+  always_ff @(posedge clk) begin
+    if (reset || desc_start) begin
+      rewind_pending <= 1'b0;
+    end else begin
+      rewind_pending <= rewind_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rewind_take) begin
+      rewind_at <= rewind_index;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Way state updates
+  // ---------------------------------------------------------------------------
+  logic        commit_data;
+  logic        commit_load;
+  logic        commit_table;
+  logic        init_cursor;
+
+  assign commit_data  = commit & (s3_op == OP_DATA) & s3_ok;
+  assign commit_load  = commit & (s3_op == OP_LOAD);
+  assign commit_table = commit & (s3_op == OP_TABLE);
+  assign init_cursor  = init_active & (init_step >= STEP_BITS'(W0)) & (init_step < STEP_BITS'(W0 + NW));
+
+  always_comb begin
+    wp_way       = s3_way;
+    wp_addr_en   = 1'b0;
+    wp_rem_en    = 1'b0;
+    wp_cursor_en = 1'b0;
+    wp_group_en  = 1'b0;
+    wp_addr      = s3_addr + {23'd0, s3_len};
+    wp_rem       = s3_value - {26'd0, s3_len};
+    wp_cursor    = s3_cursor;
+    wp_group     = s3_group + 3'd1;
+    if (init_active) begin
+      wp_way       = LW'(init_step - STEP_BITS'(W0));
+      wp_cursor    = init_acc;
+      wp_cursor_en = init_cursor;
+    end else if (rewind_pending) begin
+      wp_way       = '0;
+      wp_cursor    = rewind_at;
+      wp_cursor_en = 1'b1;
+    end else if (entry_valid) begin
+      wp_way     = entry_way;
+      wp_addr    = a_addr[31:3] + entry_start;
+      wp_rem     = entry_length;
+      wp_addr_en = 1'b1;
+      wp_rem_en  = 1'b1;
+    end else if (commit_data) begin
+      wp_addr_en = 1'b1;
+      wp_rem_en  = 1'b1;
+    end else if (commit_load && s3_ok) begin
+      wp_addr      = s3_addr;
+      wp_rem       = s3_value;
+      wp_addr_en   = 1'b1;
+      wp_rem_en    = 1'b1;
+      wp_cursor_en = 1'b1;
+      wp_group_en  = 1'b1;
+    end else if (commit_table && s3_ok) begin
+      wp_cursor_en = 1'b1;
+      wp_group_en  = 1'b1;
+    end
+  end
+
+  // Flags, groups and credits
+  logic [6:0] credit_take [NW];
+
+  always_comb begin
+    for (int j = 0; j < NW; j++) begin
+      credit_take[j] = 7'd0;
+      if (mode_credit && commit_data && s3_way == LW'(j)) begin
+        credit_take[j] = {1'b0, s3_len};
+      end
+      if (mode_block && commit_load && s3_ok) begin
+        credit_take[j] = b_count[6:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NW; j++) begin
+      if (reset) begin
+        way_has_run[j] <= 1'b0;
+        way_pending[j] <= 1'b0;
+        way_done[j]    <= 1'b1;
+      end else if (desc_start) begin
+        way_has_run[j] <= 1'b0;
+        way_pending[j] <= 1'b0;
+        way_done[j]    <= 1'b1;
+      end else if (init_last) begin
+        way_done[j] <= (j != 0) & ~mode_fixed & ~mode_table;
+      end else if (rewind_pending) begin
+        if (j == 0) begin
+          way_has_run[j] <= 1'b0;
+          way_done[j]    <= 1'b0;
+        end
+      end else if (entry_valid && entry_way == LW'(j)) begin
+        way_pending[j] <= 1'b0;
+        way_has_run[j] <= entry_length != 32'd0;
+      end else if (commit && s3_way == LW'(j)) begin
+        if (commit_data && s3_run_last) begin
+          way_has_run[j] <= 1'b0;
+          way_done[j]    <= mode_stream;
+        end
+        if (commit_load) begin
+          way_has_run[j] <= s3_ok;
+          way_done[j]    <= ~s3_ok;
+        end
+        if (commit_table) begin
+          way_pending[j] <= s3_ok;
+          way_done[j]    <= ~s3_ok & ~run_exists_q;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NW; j++) begin
+      if (desc_start) begin
+        way_group[j]  <= 3'd7;
+        way_credit[j] <= 7'(CREDITS);
+      end else begin
+        if (wp_group_en && wp_way == LW'(j)) begin
+          way_group[j] <= wp_group;
+        end
+        if (mode_credit || mode_block) begin
+          way_credit[j] <= way_credit[j] + {6'd0, win_release[W0 + j]} - credit_take[j];
+        end
+      end
+    end
+  end
+
+  // Table run existence travels beside s3_ok
+  always_ff @(posedge clk) begin
+    if (advance && s2_valid) begin
+      run_exists_q <= run_exists;
+    end
+  end
+
+  // Block tags start again at each loaded block
+  always_ff @(posedge clk) begin
+    if (reset || desc_start) begin
+      block_fresh <= 1'b0;
+    end else if (commit_load && s3_ok) begin
+      block_fresh <= mode_block;
+    end else if (commit_data) begin
+      block_fresh <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || desc_start) begin
+      block_more <= 1'b1;
+    end else if (commit_load && s3_ok) begin
+      block_more <= s3_cursor < a_count;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(r_keep && beat_count == 4'(BEATS)));
+      assert (reserved <= 4'(BEATS));
+    end
+  end
+
+endmodule

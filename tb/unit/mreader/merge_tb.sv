@@ -1,0 +1,418 @@
+// ============================================================================
+// merge_tb.sv
+// Readers, read arbiter and merge sorter together
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module merge_tb;
+  import abacot_pkg::*;
+
+  localparam int K     = SORTER_WAYS;
+  localparam int SPLIT = 2 * ((K + 3) / 4);
+
+  // ---------------------------------------------------------------------------
+  // Clock, reset, settings
+  // ---------------------------------------------------------------------------
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+  real  period_ns = 1.25;
+
+  always #(period_ns / 2.0) clk = ~clk;
+
+  int unsigned seed = 1;
+  int max_latency  = 40;
+  int ar_ready_pct = 80;
+  int r_pct        = 85;
+  int out_pct      = 90;
+  bit reset_between = 0;
+  int errors       = 0;
+  longint cycle    = 0;
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+  logic [DESC_BITS-1:0] desc = '0;
+  logic                 desc_start = 1'b0;
+
+  logic [3:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready = 1'b0;
+  logic [3:0]   m_axi_rid = '0;
+  logic [255:0] m_axi_rdata = '0;
+  logic [1:0]   m_axi_rresp = '0;
+  logic         m_axi_rlast = 1'b0;
+  logic         m_axi_rvalid = 1'b0;
+  logic         m_axi_rready;
+
+  logic         rda_ar_valid, rda_ar_ready, rdb_ar_valid, rdb_ar_ready;
+  logic [39:0]  rda_ar_addr, rdb_ar_addr;
+  logic [7:0]   rda_ar_len, rdb_ar_len;
+  logic         rda_r_valid, rdb_r_valid, rda_r_last, rdb_r_last;
+  logic [255:0] rda_r_data, rdb_r_data;
+  logic [1:0]   rda_r_resp, rdb_r_resp;
+  logic         rda_out_valid, rdb_out_valid, rda_out_last, rdb_out_last;
+  logic [63:0]  rda_out_elem, rdb_out_elem;
+
+  logic         rda_ld_valid, rdb_ld_valid, rda_ld_ready, rdb_ld_ready;
+  logic [63:0]  rda_ld_elem, rdb_ld_elem;
+  logic [4:0]   rda_ld_way, rdb_ld_way;
+  logic [2:0]   rda_ld_group, rdb_ld_group;
+  logic         rda_ld_last, rdb_ld_last, rda_ld_end, rdb_ld_end;
+  logic [K-1:0] win_release;
+  logic [2:0]   sort_group;
+  logic         rda_error, rdb_error;
+  logic         gen_ready;
+
+  logic         srt_valid;
+  logic         srt_ready = 1'b0;
+  logic [63:0]  srt_elem;
+  logic [4:0]   srt_way;
+  logic         srt_group_end, srt_desc_end, srt_empty;
+  logic [127:0] sort_counters;
+
+  axi_rd_arb u_arb (
+    .clk(clk), .reset(reset), .scan_en(1'b0),
+    .a_ar_valid(rda_ar_valid), .a_ar_ready(rda_ar_ready), .a_ar_addr(rda_ar_addr), .a_ar_len(rda_ar_len),
+    .a_r_valid(rda_r_valid), .a_r_data(rda_r_data), .a_r_last(rda_r_last), .a_r_resp(rda_r_resp),
+    .b_ar_valid(rdb_ar_valid), .b_ar_ready(rdb_ar_ready), .b_ar_addr(rdb_ar_addr), .b_ar_len(rdb_ar_len),
+    .b_r_valid(rdb_r_valid), .b_r_data(rdb_r_data), .b_r_last(rdb_r_last), .b_r_resp(rdb_r_resp),
+    .m_axi_arid(m_axi_arid), .m_axi_araddr(m_axi_araddr), .m_axi_arlen(m_axi_arlen),
+    .m_axi_arvalid(m_axi_arvalid), .m_axi_arready(m_axi_arready),
+    .m_axi_rid(m_axi_rid), .m_axi_rdata(m_axi_rdata), .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast), .m_axi_rvalid(m_axi_rvalid), .m_axi_rready(m_axi_rready)
+  );
+
+  mreader #(.READER(0)) u_reader_a (
+    .clk(clk), .reset(reset), .scan_en(1'b0), .desc(desc), .desc_start(desc_start), .mem_base_hi(8'h00),
+    .ar_valid(rda_ar_valid), .ar_ready(rda_ar_ready), .ar_addr(rda_ar_addr), .ar_len(rda_ar_len),
+    .r_valid(rda_r_valid), .r_data(rda_r_data), .r_last(rda_r_last), .r_resp(rda_r_resp),
+    .out_valid(rda_out_valid), .out_ready(1'b0), .out_elem(rda_out_elem), .out_last(rda_out_last),
+    .rewind(1'b0), .rewind_index(32'd0),
+    .ld_valid(rda_ld_valid), .ld_ready(rda_ld_ready), .ld_elem(rda_ld_elem), .ld_way(rda_ld_way),
+    .ld_group(rda_ld_group), .ld_last(rda_ld_last), .ld_end(rda_ld_end),
+    .win_release(win_release), .sort_group(sort_group), .rd_error(rda_error)
+  );
+
+  mreader #(.READER(1)) u_reader_b (
+    .clk(clk), .reset(reset), .scan_en(1'b0), .desc(desc), .desc_start(desc_start), .mem_base_hi(8'h00),
+    .ar_valid(rdb_ar_valid), .ar_ready(rdb_ar_ready), .ar_addr(rdb_ar_addr), .ar_len(rdb_ar_len),
+    .r_valid(rdb_r_valid), .r_data(rdb_r_data), .r_last(rdb_r_last), .r_resp(rdb_r_resp),
+    .out_valid(rdb_out_valid), .out_ready(1'b0), .out_elem(rdb_out_elem), .out_last(rdb_out_last),
+    .rewind(1'b0), .rewind_index(32'd0),
+    .ld_valid(rdb_ld_valid), .ld_ready(rdb_ld_ready), .ld_elem(rdb_ld_elem), .ld_way(rdb_ld_way),
+    .ld_group(rdb_ld_group), .ld_last(rdb_ld_last), .ld_end(rdb_ld_end),
+    .win_release(win_release), .sort_group(sort_group), .rd_error(rdb_error)
+  );
+
+  msort u_msort (
+    .clk(clk), .reset(reset), .scan_en(1'b0), .desc(desc), .desc_start(desc_start), .clear(1'b0),
+    .gen_valid(1'b0), .gen_ready(gen_ready), .gen_elem(64'd0), .gen_way(5'd0), .gen_group(3'd0),
+    .gen_last(1'b0), .gen_end(1'b0),
+    .rda_valid(rda_ld_valid), .rda_ready(rda_ld_ready), .rda_elem(rda_ld_elem), .rda_way(rda_ld_way),
+    .rda_group(rda_ld_group), .rda_last(rda_ld_last), .rda_end(rda_ld_end),
+    .rdb_valid(rdb_ld_valid), .rdb_ready(rdb_ld_ready), .rdb_elem(rdb_ld_elem), .rdb_way(rdb_ld_way),
+    .rdb_group(rdb_ld_group), .rdb_last(rdb_ld_last), .rdb_end(rdb_ld_end),
+    .win_release(win_release), .sort_group(sort_group),
+    .out_valid(srt_valid), .out_ready(srt_ready), .out_elem(srt_elem), .out_way(srt_way),
+    .out_group_end(srt_group_end), .out_desc_end(srt_desc_end), .out_empty(srt_empty),
+    .counters(sort_counters)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Memory
+  // ---------------------------------------------------------------------------
+  logic [63:0] mem_table [longint];
+
+  function automatic logic [63:0] mem_word(input longint addr);
+    if (mem_table.exists(addr)) begin
+      return mem_table[addr];
+    end
+    return 64'hDEAD_0000_0000_0000 | 64'(addr);
+  endfunction
+
+  longint req_addr  [2][$];
+  int     req_beats [2][$];
+  longint req_due   [2][$];
+  int     req_sent  [2];
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (reset) begin
+      m_axi_arready <= 1'b0;
+      m_axi_rvalid  <= 1'b0;
+      req_sent[0] = 0;
+      req_sent[1] = 0;
+    end else begin
+      if (m_axi_arvalid && m_axi_arready) begin
+        int id;
+        id = int'(m_axi_arid);
+        req_addr[id].push_back(longint'(m_axi_araddr));
+        req_beats[id].push_back(int'(m_axi_arlen) + 1);
+        req_due[id].push_back(cycle + 2 + longint'($urandom_range(0, max_latency - 2)));
+      end
+      m_axi_arready <= ($urandom_range(0, 99) < ar_ready_pct);
+      m_axi_rvalid  <= 1'b0;
+      if ($urandom_range(0, 99) < r_pct) begin
+        int choice;
+        bit ready0;
+        bit ready1;
+        ready0 = req_addr[0].size() > 0 && req_due[0][0] <= cycle;
+        ready1 = req_addr[1].size() > 0 && req_due[1][0] <= cycle;
+        choice = (ready0 && ready1) ? int'($urandom_range(0, 1)) : (ready0 ? 0 : (ready1 ? 1 : -1));
+        if (choice >= 0) begin
+          longint beat;
+          logic [255:0] data;
+          beat = req_addr[choice][0] + 32 * req_sent[choice];
+          for (int e = 0; e < 4; e++) begin
+            data[64 * e +: 64] = mem_word(beat + 8 * e);
+          end
+          m_axi_rvalid <= 1'b1;
+          m_axi_rid    <= 4'(choice);
+          m_axi_rdata  <= data;
+          m_axi_rresp  <= 2'b00;
+          m_axi_rlast  <= (req_sent[choice] == req_beats[choice][0] - 1);
+          req_sent[choice]++;
+          if (req_sent[choice] == req_beats[choice][0]) begin
+            req_sent[choice] = 0;
+            void'(req_addr[choice].pop_front());
+            void'(req_beats[choice].pop_front());
+            void'(req_due[choice].pop_front());
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sorter output against the expected merge
+  // ---------------------------------------------------------------------------
+  logic [64:0] expect_q [$];
+  logic [64:0] got_q    [$];
+  int          desc_ends;
+  longint      first_out;
+  longint      last_out;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      srt_ready <= 1'b0;
+    end else begin
+      if (srt_valid && srt_ready) begin
+        if (!srt_empty) begin
+          got_q.push_back({srt_group_end, srt_elem});
+          if (first_out < 0) begin
+            first_out = cycle;
+          end
+          last_out = cycle;
+        end else if (srt_group_end && got_q.size() > 0) begin
+          got_q[got_q.size() - 1][64] = 1'b1;
+        end
+        if (srt_desc_end) begin
+          desc_ends++;
+        end
+      end
+      srt_ready <= ($urandom_range(0, 99) < out_pct);
+    end
+  end
+
+  // Keys sort ahead of ways, ways ahead of the position in the run
+  typedef struct {
+    logic [31:0] key;
+    int          way;
+    int          pos;
+    logic [63:0] elem;
+  } item_t;
+
+  task automatic add_group(ref item_t items [$]);
+    items.sort() with ({item.key, 8'(item.way), 32'(item.pos)});
+    for (int i = 0; i < items.size(); i++) begin
+      expect_q.push_back({i == items.size() - 1, items[i].elem});
+    end
+    items.delete();
+  endtask
+
+  // Sorted runs; keys drawn from a small range so that equal keys meet
+  function automatic void fill_run(input logic [31:0] base, input longint first, input longint len,
+                                   input int key_range);
+    logic [31:0] keys [$];
+    for (longint i = 0; i < len; i++) begin
+      keys.push_back(32'($urandom_range(0, key_range)));
+    end
+    keys.sort();
+    for (longint i = 0; i < len; i++) begin
+      mem_table[longint'(base + 32'((first + i) * 8))] = {keys[i], 32'($urandom)};
+    end
+  endfunction
+
+  task automatic run_merge(input string name, input logic [1:0] kind, input bit fixed,
+                           input logic [31:0] a_addr, input longint a_count, input logic [31:0] b_addr,
+                           input longint b_count, input longint starts [$], input longint lens [$]);
+    longint t0;
+    item_t items [$];
+    int runs;
+    expect_q.delete();
+    got_q.delete();
+    desc_ends = 0;
+    first_out = -1;
+    runs = starts.size();
+    for (int n = 0; n < runs; n++) begin
+      for (longint i = 0; i < lens[n]; i++) begin
+        item_t it;
+        it.elem = mem_word(longint'(((kind == KIND_MERGE || n == 0) ? a_addr : b_addr) + 32'((starts[n] + i) * 8)));
+        it.key  = it.elem[63:32];
+        it.way  = (kind == KIND_MERGE) ? n % K : (n == 0 ? 0 : SPLIT);
+        it.pos  = int'(i);
+        items.push_back(it);
+      end
+      if (kind != KIND_MERGE ? n == runs - 1 : (n % K == K - 1 || n == runs - 1)) begin
+        if (items.size() > 0) begin
+          add_group(items);
+        end
+      end
+    end
+    @(posedge clk);
+    desc <= '0;
+    desc[DESC_KIND_LSB +: 2]     <= kind;
+    desc[DESC_FIXED_BIT]         <= fixed;
+    desc[DESC_A_ADDR_LSB +: 32]  <= a_addr;
+    desc[DESC_A_COUNT_LSB +: 32] <= 32'(a_count);
+    desc[DESC_B_ADDR_LSB +: 32]  <= b_addr;
+    desc[DESC_B_COUNT_LSB +: 32] <= 32'(b_count);
+    desc_start <= 1'b1;
+    @(posedge clk);
+    desc_start <= 1'b0;
+    t0 = cycle;
+    while (desc_ends == 0 && cycle - t0 < 300000) begin
+      @(posedge clk);
+    end
+    if (desc_ends == 0) begin
+      $error("%s: no end of descriptor, %0d of %0d elements out", name, got_q.size(), expect_q.size());
+      errors++;
+    end else if (got_q.size() != expect_q.size()) begin
+      $error("%s: %0d elements out, expected %0d", name, got_q.size(), expect_q.size());
+      errors++;
+    end else begin
+      for (int i = 0; i < got_q.size(); i++) begin
+        if (got_q[i][63:32] !== expect_q[i][63:32] || got_q[i][64] !== expect_q[i][64]) begin
+          $error("%s: output %0d key %h end %b, expected key %h end %b", name, i, got_q[i][63:32],
+                 got_q[i][64], expect_q[i][63:32], expect_q[i][64]);
+          errors++;
+          break;
+        end
+      end
+    end
+    if (got_q.size() > 1) begin
+      $display("FIGURE merge_rate %s %0.3f", name, real'(got_q.size()) / real'(last_out - first_out + 1));
+    end
+    // With +reset_between the design is reset before the next descriptor,
+    // which gets past a sorter that stays finished after a new start.
+    repeat (200) @(posedge clk);
+    if (reset_between) begin
+      reset <= 1'b1;
+      repeat (4) @(posedge clk);
+      reset <= 1'b0;
+      repeat (10) @(posedge clk);
+    end
+  endtask
+
+  task automatic merge_fixed(input string name, input logic [31:0] a_addr, input longint count,
+                             input longint run_len, input int key_range);
+    longint starts [$];
+    longint lens [$];
+    for (longint first = 0; first < count; first += run_len) begin
+      longint len;
+      len = (count - first < run_len) ? count - first : run_len;
+      fill_run(a_addr, first, len, key_range);
+      starts.push_back(first);
+      lens.push_back(len);
+    end
+    run_merge(name, KIND_MERGE, 1, a_addr, count, 32'h0, run_len, starts, lens);
+  endtask
+
+  task automatic merge_table(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
+                             input int runs, input int max_len, input int zero_pct, input int key_range);
+    longint starts [$];
+    longint lens [$];
+    int empty_before [K];
+    longint place;
+    place = 3;
+    for (int w = 0; w < K; w++) begin
+      empty_before[w] = 0;
+    end
+    for (int n = 0; n < runs; n++) begin
+      longint len;
+      len = ($urandom_range(0, 99) < zero_pct) ? 0 : longint'($urandom_range(1, max_len));
+      if (len == 0 && empty_before[n % K] == 3) begin
+        len = 1;
+      end
+      empty_before[n % K] = (len == 0) ? empty_before[n % K] + 1 : 0;
+      fill_run(a_addr, place, len, key_range);
+      mem_table[longint'(table_addr + 32'(n * 8))] = {32'(len), 32'(place)};
+      starts.push_back(place);
+      lens.push_back(len);
+      place += len + longint'($urandom_range(0, 5));
+    end
+    run_merge(name, KIND_MERGE, 0, a_addr, runs, table_addr, 0, starts, lens);
+  endtask
+
+  task automatic add_pair(input string name, input logic [31:0] a_addr, input longint a_count,
+                          input logic [31:0] b_addr, input longint b_count);
+    longint starts [$];
+    longint lens [$];
+    fill_run(a_addr, 0, a_count, 5000);
+    fill_run(b_addr, 0, b_count, 5000);
+    starts.push_back(0);
+    lens.push_back(a_count);
+    starts.push_back(0);
+    lens.push_back(b_count);
+    run_merge(name, KIND_ADD, 0, a_addr, a_count, b_addr, b_count, starts, lens);
+  endtask
+
+  initial begin
+    #(20_000_000);
+    $error("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    reset_between = $test$plusargs("reset_between");
+    repeat (6) @(posedge clk);
+    reset <= 1'b0;
+    repeat (10) @(posedge clk);
+
+    merge_fixed("fixed 1", 32'h0010_0008, 200, 1, 50);
+    merge_fixed("fixed 7", 32'h0011_0FF0, 500, 7, 2000);
+    merge_fixed("fixed 64", 32'h0012_0000, 2100, 64, 100000);
+    merge_fixed("fixed 300", 32'h0013_0008, 3000, 300, 100000);
+    merge_fixed("fixed 150", 32'h0014_0018, 5000, 150, 1000);
+    merge_table("table", 32'h0020_0000, 32'h0021_0008, 60, 100, 15, 3000);
+    merge_table("table mostly empty", 32'h0022_0008, 32'h0023_0000, 90, 150, 60, 3000);
+    merge_table("table short", 32'h0024_0000, 32'h0025_0018, 200, 6, 20, 300);
+    max_latency  = 40;
+    ar_ready_pct = 100;
+    r_pct        = 100;
+    out_pct      = 100;
+    merge_fixed("rate fixed 16", 32'h0030_0000, 8192, 16, 1 << 30);
+    merge_fixed("rate fixed 200", 32'h0031_0000, 16000, 200, 1 << 30);
+    merge_table("rate table", 32'h0032_0000, 32'h0033_0000, 64, 150, 0, 1 << 30);
+    ar_ready_pct = 80;
+    r_pct        = 85;
+    out_pct      = 90;
+    add_pair("add short", 32'h0001_0008, 60, 32'h0002_0FF0, 50);
+    add_pair("add empty b", 32'h0001_0008, 40, 32'h0002_0FF0, 0);
+    add_pair("add long", 32'h0001_0008, 300, 32'h0002_0FF0, 211);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+endmodule
