@@ -63,6 +63,7 @@ module msort
   logic [1:0] desc_kind;
   logic [1:0] desc_format;
   logic       start;
+  logic       starting;
   logic       start_multiply;
   logic       active;
   logic       multiply;
@@ -75,12 +76,25 @@ module msort
 
   // A remote MULTIPLY sends its products to the network, the sorter idles
   assign start        = desc_start && !(start_multiply && desc_format == FORMAT_REMOTE);
-  assign running_next = start || (active && !finished);
+  assign running_next = starting || (active && !finished);
 
+  // The sorter state behind the clock gate starts one cycle after desc_start,
+  // from this flop. Sampled straight from the port at the edge that the port
+  // itself opens, the start can be missed there, and the previous
+  // descriptor's ended array would then stay finished.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      starting <= 1'b0;
+    end else if (start || starting) begin
+      starting <= start;
+    end
+  end
+
+  // finished still shows the previous descriptor while starting is high
   always_ff @(posedge clk) begin
     if (reset) begin
       active <= 1'b0;
-    end else if (start || finished) begin
+    end else if (start || (finished && !starting)) begin
       active <= start;
     end
   end
@@ -99,11 +113,11 @@ module msort
   logic clk_sort;
   logic init;
 
-  assign init = reset || start;
+  assign init = reset || starting;
 
   clock_gate u_clock_gate (
     .clk_in      (clk),
-    .enable      (reset || desc_start || active),
+    .enable      (reset || active),
     .test_enable (scan_en),
     .clk_out     (clk_sort)
   );
@@ -113,6 +127,7 @@ module msort
   // ---------------------------------------------------------------------------
   // Lane 0 carries the generator in MULTIPLY and reader A otherwise, lane 1
   // carries reader B. The owners never write the same macro in one cycle.
+  // Ready rises with the init edge, so no beat is taken before it.
   logic [WAYS-1:0] reading;
   logic [WAYS-1:0] window_full;
   logic            lane0_fire;
@@ -124,10 +139,10 @@ module msort
       gen_ready <= 1'b0;
       rda_ready <= 1'b0;
       rdb_ready <= 1'b0;
-    end else if (start) begin
-      gen_ready <= start_multiply;
-      rda_ready <= !start_multiply;
-      rdb_ready <= !start_multiply;
+    end else if (starting) begin
+      gen_ready <= multiply;
+      rda_ready <= !multiply;
+      rdb_ready <= !multiply;
     end else begin
       gen_ready <= active && !finished && multiply && !(|window_full);
       rda_ready <= active && !finished && !multiply;
@@ -215,7 +230,7 @@ module msort
   always_ff @(posedge clk_sort) begin
     if (reset) begin
       owner_ended <= '0;
-    end else if (start) begin
+    end else if (starting) begin
       owner_ended <= start_pair ? pair_unused : '0;
     end else begin
       for (int w = 0; w < WAYS; w++) begin
@@ -421,7 +436,7 @@ module msort
   // Group being emitted
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (reset || start) begin
+    if (reset || start || starting) begin
       sort_group <= '0;
     end else if (active && !head_ended && sort_group != head_group) begin
       sort_group <= head_group;

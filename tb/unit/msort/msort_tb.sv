@@ -135,6 +135,7 @@ module msort_tb;
   bit          expect_silence = 1'b0;
   int          trailing_empty = 0;
   int          desc_count = 0;
+  bit          start_at_rise = 1'b0;
 
   // Descriptor shape: run lengths, keys and reader pacing
   int          run_length [$];
@@ -273,6 +274,7 @@ module msort_tb;
           end else if (empty && end_pending[r]) begin
             end_pending[r] = 1'b0;
             rd_valid[r] <= 1'b1;
+            rd_way[r]   <= 5'(low);
             rd_last[r]  <= 1'b0;
             rd_end[r]   <= 1'b1;
           end
@@ -465,9 +467,11 @@ module msort_tb;
   // ---------------------------------------------------------------------------
   // Descriptor run
   // ---------------------------------------------------------------------------
-  // The sequence below drives its inputs at the falling edge. Driven from an
-  // initial block at the rising edge, a new value already reaches the flops
-  // behind the clock gate in the simulator.
+  // The sequence below drives its inputs at the falling edge. With
+  // start_at_rise the descriptor and its start change at the rising edge
+  // instead, as in the reader testbench. Verilator runs these assignments as
+  // blocking ones, so the flops see the new value at that same edge, except
+  // those behind a clock gate that was still closed.
   task automatic run(input int kind, input string name);
     longint started;
     int     total;
@@ -475,16 +479,31 @@ module msort_tb;
     build(kind);
     total = elems.size();
     desc_count++;
-    @(negedge clk);
-    desc                       = '0;
-    desc[DESC_KIND_LSB +: 2]   = (kind == KIND_GEN) ? KIND_MULTIPLY : read_kind;
-    desc[DESC_FORMAT_LSB +: 2] = FORMAT_COO;
-    desc_start                 = 1'b1;
-    desc_done                  = 1'b0;
-    readers_on                 = (kind == KIND_READ);
-    @(negedge clk);
-    desc_start = 1'b0;
-    producing  = 1'b1;
+    if (start_at_rise) begin
+      @(posedge clk);
+      desc                       <= '0;
+      desc[DESC_KIND_LSB +: 2]   <= (kind == KIND_GEN) ? KIND_MULTIPLY : read_kind;
+      desc[DESC_FORMAT_LSB +: 2] <= FORMAT_COO;
+      desc_start                 <= 1'b1;
+      @(posedge clk);
+      desc_start <= 1'b0;
+    end else begin
+      @(negedge clk);
+      desc                       = '0;
+      desc[DESC_KIND_LSB +: 2]   = (kind == KIND_GEN) ? KIND_MULTIPLY : read_kind;
+      desc[DESC_FORMAT_LSB +: 2] = FORMAT_COO;
+      desc_start                 = 1'b1;
+    end
+    desc_done  = 1'b0;
+    readers_on = (kind == KIND_READ);
+    if (start_at_rise) begin
+      // Reader beats wait one more edge, until ready is up in every simulator
+      @(posedge clk);
+    end else begin
+      @(negedge clk);
+      desc_start = 1'b0;
+    end
+    producing = 1'b1;
     started  = cycle;
     activity = cycle;
     while (!desc_done) begin
@@ -789,6 +808,52 @@ module msort_tb;
     run(KIND_READ, "steady_read");
     check_rate("steady_read", 1'b0);
     check_counters("steady");
+
+    // Starts at the rising edge, back to back without reset
+    start_at_rise = 1'b1;
+    dominant      = 1'b0;
+    produce_rate  = 60 + $urandom_range(40);
+    ready_rate    = 80;
+    lengths(3 * WAYS, 100, 10, 3);
+    run(KIND_READ, "merge_rise");
+    lengths(4 * WAYS, 21, 5, 2);
+    run(KIND_GEN, "gen_rise");
+    run_length.delete();
+    run(KIND_GEN, "empty_rise");
+    check_counters("rise");
+
+    // Long ADD and EMUL as the readers send them, the first after a reset:
+    // every way but 0 and SPLIT must start ended
+    @(negedge clk);
+    reset = 1'b1;
+    repeat (4) @(negedge clk);
+    reset = 1'b0;
+    model_in       = 0;
+    model_out      = 0;
+    model_in_span  = 0;
+    model_out_span = 0;
+    way_ends       = 1'b0;
+    key_range      = 300;
+    produce_rate   = 100;
+    for (int t = 0; t < 3; t++) begin
+      string name;
+      if (t == 1) begin
+        read_kind = KIND_EMUL;
+        name      = "emul_long";
+      end else begin
+        read_kind = KIND_ADD;
+        name      = $sformatf("add_long_%0d", t);
+      end
+      run_length.delete();
+      for (int n = 0; n <= SPLIT; n++) begin
+        run_length.push_back((n == 0 || n == SPLIT) ? 65 + $urandom_range(335) : 0);
+      end
+      run(KIND_READ, name);
+    end
+    read_kind     = KIND_MERGE;
+    key_range     = 65536;
+    start_at_rise = 1'b0;
+    check_counters("pair");
 
     repeat (10) @(posedge clk);
     $display("%0d descriptors, %0d ended by an empty token after their last element",
