@@ -1,0 +1,138 @@
+# ============================================================================
+# Makefile
+# Build, checks and sign-off of the abacot_smt tile
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    ?= /tmp
+
+TOP            := abacot_smt
+BUILD          := build
+ASAP7          := $(FLOW_HOME)/platforms/asap7
+PYTHON         := python3
+THREADS        := 4
+
+# ----------------------------------------------------------------------------
+# Design files
+# ----------------------------------------------------------------------------
+# design.json holds the RTL in compile order. A new module file, units'
+# submodules included, is added there, never here.
+json            = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+RTL_FILES      := $(call json,["files"])
+BENCH_TOP      := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES     = $(wildcard $(call json,["bench"]["files"]))
+BENCH_INC      := $(call json,["bench"]["inc"])
+MACRO_MODELS   := $(shell $(PYTHON) -c 'import json; print(" ".join(m["model"] for m in json.load(open("design.json"))["macros"]))')
+SDC_FILES      := constraints/$(TOP).sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# ----------------------------------------------------------------------------
+# Build products
+# ----------------------------------------------------------------------------
+STAMPS         := $(BUILD)/stamps
+CELLS_DIR      := $(BUILD)/cells
+CELLS          := $(CELLS_DIR)/withdrawn.txt
+SYNTH_DIR      := $(BUILD)/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
+PLACE_DIR      := $(BUILD)/place
+PLACED_DEF     := $(PLACE_DIR)/$(TOP)_placed.def
+PLACED_NETLIST := $(PLACE_DIR)/$(TOP)_placed.v
+FINAL_DIR      := $(BUILD)/final
+FINAL_DEF      := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS      := $(FINAL_DIR)/$(TOP).gds
+CHECK_DIR      := $(BUILD)/check
+SIGNOFF_DIR    := $(BUILD)/signoff
+
+.PHONY: all cells synth count check eqcheck sim signoff-ci early test signoff clean FORCE
+all: synth
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the md5 sums of a stage's inputs (STAMP_name) and is
+# rewritten only when they change, so a stage reruns on content, not dates.
+update_stamp = if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(STAMPS)/%.md5: $$(STAMP_$$*) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@$(update_stamp)
+
+# ----------------------------------------------------------------------------
+# Reduced cell set
+# ----------------------------------------------------------------------------
+STAMP_cells := scripts/make_cells.tcl \
+	$(sort $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*VT_*_nldm_2*.lib*)) \
+	$(sort $(wildcard $(ASAP7)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+
+$(CELLS): $(STAMPS)/cells.md5
+	rm -rf $(CELLS_DIR) $(CELLS_DIR).new
+	tclsh scripts/make_cells.tcl $(CELLS_DIR).new > $(BUILD)/cells.log
+	mv $(CELLS_DIR).new $(CELLS_DIR)
+
+cells: $(CELLS)
+
+# ----------------------------------------------------------------------------
+# Tool rules: synthesis, equivalence, simulation
+# ----------------------------------------------------------------------------
+include tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+count: $(SYNTH_NETLIST)
+	@cat $(SYNTH_DIR)/counts.txt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# tools/layout.mk builds PLACED_DEF, PLACED_NETLIST, FINAL_DEF and FINAL_GDS
+# and may add its own checks to LAYOUT_CHECKS.
+LAYOUT_CHECKS :=
+CHECK_NETLISTS := $(SYNTH_NETLIST)
+ifneq ($(wildcard tools/layout.mk),)
+include tools/layout.mk
+CHECK_NETLISTS += $(PLACED_NETLIST)
+endif
+
+# ----------------------------------------------------------------------------
+# Withdrawn cells
+# ----------------------------------------------------------------------------
+# The second run must fail, and name the cells, on a netlist that holds
+# withdrawn cells.
+WITHDRAWN_CASE := tests/cases/withdrawn_cell.v
+
+check: $(CELLS) $(CHECK_NETLISTS)
+	@mkdir -p $(CHECK_DIR)
+	tclsh scripts/check_cells.tcl $(CELLS) $(CHECK_NETLISTS)
+	@status=0; tclsh scripts/check_cells.tcl $(CELLS) $(WITHDRAWN_CASE) \
+	    > $(CHECK_DIR)/withdrawn_case.log || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q FAx1_ASAP7_75t_R $(CHECK_DIR)/withdrawn_case.log; then \
+	    cat $(CHECK_DIR)/withdrawn_case.log; \
+	    echo "check: $(WITHDRAWN_CASE) was not refused"; exit 1; \
+	fi
+	@echo "check: $(WITHDRAWN_CASE) refused as expected"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/$(TOP).ci
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(SIGNOFF_DIR)/$(TOP).early
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+test: check signoff-ci eqcheck early $(LAYOUT_CHECKS)
+
+clean:
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CHECK_DIR) $(STAMPS) $(BUILD)/eqcheck $(BUILD)/sim

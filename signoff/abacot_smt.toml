@@ -1,0 +1,156 @@
+# ============================================================================
+# abacot_smt.toml
+# Sign-off configuration of the tile
+# ============================================================================
+
+include = "signoff/abacot_smt.limits.toml"
+design  = "design.json"
+
+# clk_cfg is clk_core divided by two outside the tile, edge-aligned at the pins
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/synth/abacot_smt.v"
+def   = "build/final/abacot_smt.def"
+gds   = "build/final/abacot_smt.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/abacot_smt.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/abacot_smt.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The shipped fakeregfile models have other ports than the views, so every
+# macro takes the project's own model.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the 12 chains stitched after placement, and scan_en is 0 in functional mode"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n", "rst_net_n"]
+modes  = ["func"]
+reason = "each reset port is asynchronous and enters its own domain through a two-flop reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n", "rst_net_n"]
+modes  = ["shift"]
+reason = "in shift the reset synchronizers are scan flops that take SI, and the tester holds the reset ports still"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+  "u_netif.u_core.request*", "u_netif.u_core.ack*", "u_netif.u_core.seen*",
+  "u_netif.u_core.tx_write_gray*", "u_netif.u_core.rx_done_gray*",
+  "u_netif.u_net.hold*", "u_netif.u_net.tx_sent_gray*", "u_netif.u_net.rx_write_gray*",
+  "u_netif.u_net.ecc_gray*", "u_netif.u_net.dest_gray*", "u_netif.u_net.fixed_gray*",
+  "u_regblk.ctrl_reg[0]*",
+]
+to     = ["u_netif.u_sync_*"]
+modes  = ["func"]
+reason = "queue pointers and event counts in Gray code, the queue reset handshake and the link enable each enter a two-flop sync_bits of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_netif.u_hdrq.entry*"]
+to     = ["u_netif.u_net.header_first*"]
+modes  = ["func"]
+reason = "a header entry is written at least two link cycles before its Gray write pointer passes u_sync_tx_write, and is read only behind that pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regblk.node_reg*"]
+to     = ["u_netif.u_net.node_local*"]
+modes  = ["func"]
+reason = "the link side copies the node number only while the link enable from u_sync_link is low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Each rail is fed by bumps on a 40 um grid from the die origin, power at
+# (20, 20) and ground at (0, 0). Every bump feeds the M9 strap of its net
+# under the middle of its 16 um pad at three points, 6 um apart. Points
+# that fall outside the die, or on no strap, are left out.
+[power]
+sources.VDD = [
+  ["M9",  20.00,  14.00], ["M9",  20.00,  20.00], ["M9",  20.00,  26.00],
+  ["M9",  60.00,  14.00], ["M9",  60.00,  20.00], ["M9",  60.00,  26.00],
+  ["M9", 100.00,  14.00], ["M9", 100.00,  20.00], ["M9", 100.00,  26.00],
+  ["M9", 140.00,  14.00], ["M9", 140.00,  20.00], ["M9", 140.00,  26.00],
+  ["M9", 180.00,  14.00], ["M9", 180.00,  20.00], ["M9", 180.00,  26.00],
+  ["M9", 220.00,  14.00], ["M9", 220.00,  20.00], ["M9", 220.00,  26.00],
+  ["M9",  20.00,  54.00], ["M9",  20.00,  60.00], ["M9",  20.00,  66.00],
+  ["M9",  60.00,  54.00], ["M9",  60.00,  60.00], ["M9",  60.00,  66.00],
+  ["M9", 100.00,  54.00], ["M9", 100.00,  60.00], ["M9", 100.00,  66.00],
+  ["M9", 140.00,  54.00], ["M9", 140.00,  60.00], ["M9", 140.00,  66.00],
+  ["M9", 180.00,  54.00], ["M9", 180.00,  60.00], ["M9", 180.00,  66.00],
+  ["M9", 220.00,  54.00], ["M9", 220.00,  60.00], ["M9", 220.00,  66.00],
+  ["M9",  20.00,  94.00], ["M9",  20.00, 100.00], ["M9",  20.00, 106.00],
+  ["M9",  60.00,  94.00], ["M9",  60.00, 100.00], ["M9",  60.00, 106.00],
+  ["M9", 100.00,  94.00], ["M9", 100.00, 100.00], ["M9", 100.00, 106.00],
+  ["M9", 140.00,  94.00], ["M9", 140.00, 100.00], ["M9", 140.00, 106.00],
+  ["M9", 180.00,  94.00], ["M9", 180.00, 100.00], ["M9", 180.00, 106.00],
+  ["M9", 220.00,  94.00], ["M9", 220.00, 100.00], ["M9", 220.00, 106.00],
+  ["M9",  20.00, 134.00], ["M9",  20.00, 140.00], ["M9",  20.00, 146.00],
+  ["M9",  60.00, 134.00], ["M9",  60.00, 140.00], ["M9",  60.00, 146.00],
+  ["M9", 100.00, 134.00], ["M9", 100.00, 140.00], ["M9", 100.00, 146.00],
+  ["M9", 140.00, 134.00], ["M9", 140.00, 140.00], ["M9", 140.00, 146.00],
+  ["M9", 180.00, 134.00], ["M9", 180.00, 140.00], ["M9", 180.00, 146.00],
+  ["M9", 220.00, 134.00], ["M9", 220.00, 140.00], ["M9", 220.00, 146.00],
+]
+sources.VSS = [
+  ["M9",  40.00,   6.00],
+  ["M9",  80.00,   6.00],
+  ["M9", 120.00,   6.00],
+  ["M9", 160.00,   6.00],
+  ["M9", 200.00,   6.00],
+  ["M9",  40.00,  34.00], ["M9",  40.00,  40.00], ["M9",  40.00,  46.00],
+  ["M9",  80.00,  34.00], ["M9",  80.00,  40.00], ["M9",  80.00,  46.00],
+  ["M9", 120.00,  34.00], ["M9", 120.00,  40.00], ["M9", 120.00,  46.00],
+  ["M9", 160.00,  34.00], ["M9", 160.00,  40.00], ["M9", 160.00,  46.00],
+  ["M9", 200.00,  34.00], ["M9", 200.00,  40.00], ["M9", 200.00,  46.00],
+  ["M9",  40.00,  74.00], ["M9",  40.00,  80.00], ["M9",  40.00,  86.00],
+  ["M9",  80.00,  74.00], ["M9",  80.00,  80.00], ["M9",  80.00,  86.00],
+  ["M9", 120.00,  74.00], ["M9", 120.00,  80.00], ["M9", 120.00,  86.00],
+  ["M9", 160.00,  74.00], ["M9", 160.00,  80.00], ["M9", 160.00,  86.00],
+  ["M9", 200.00,  74.00], ["M9", 200.00,  80.00], ["M9", 200.00,  86.00],
+  ["M9",  40.00, 114.00], ["M9",  40.00, 120.00], ["M9",  40.00, 126.00],
+  ["M9",  80.00, 114.00], ["M9",  80.00, 120.00], ["M9",  80.00, 126.00],
+  ["M9", 120.00, 114.00], ["M9", 120.00, 120.00], ["M9", 120.00, 126.00],
+  ["M9", 160.00, 114.00], ["M9", 160.00, 120.00], ["M9", 160.00, 126.00],
+  ["M9", 200.00, 114.00], ["M9", 200.00, 120.00], ["M9", 200.00, 126.00],
+  ["M9",  40.00, 154.00], ["M9",  40.00, 160.00],
+  ["M9",  80.00, 154.00], ["M9",  80.00, 160.00],
+  ["M9", 120.00, 154.00], ["M9", 120.00, 160.00],
+  ["M9", 160.00, 154.00], ["M9", 160.00, 160.00],
+  ["M9", 200.00, 154.00], ["M9", 200.00, 160.00],
+]
