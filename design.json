@@ -39,14 +39,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "clk_cfg",  "period_ns": 2.5,  "target_ns": 2.5},
-    {"port": "clk_net",  "period_ns": 1.0,  "target_ns": 1.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "clk_net",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": true},
-    {"port": "rst_net_n", "active": "low", "sync": true}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_net_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "abacot_tb",
@@ -62,16 +86,19 @@
       "tb/abacot_bench.sv",
       "tb/abacot_tb.sv"
     ],
-    "inc": ["model", "tb"],
+    "inc": [
+      "model",
+      "tb"
+    ],
     "data": null,
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +cfg_phase=1",
       "+test=kinds",
-      "+test=kinds +cfg_phase=1",
+      "+test=groups +cfg_phase=1",
       "+test=fp32",
-      "+test=remote",
+      "+test=remote +cfg_phase=1",
       "+test=reset_core",
       "+test=reset_cfg +cfg_phase=1",
       "+test=reset_net",
@@ -83,13 +110,30 @@
   "spec": "doc/specification.rst",
   "model": "model/abacot_model.sv",
   "macros": [
-    {"name": "fakeregfile_128x64", "model": "model/macros/fakeregfile_128x64.sv"},
-    {"name": "fakeregfile_64x64",  "model": "model/macros/fakeregfile_64x64.sv"},
-    {"name": "fakeram_256x64",     "model": "model/macros/fakeram_256x64.sv"}
+    {
+      "name": "fakeregfile_128x64",
+      "model": "model/macros/fakeregfile_128x64.sv"
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": "model/macros/fakeregfile_64x64.sv"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "model/macros/fakeram_256x64.sv"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/abacot_smt.cfg", "sdc": ["constraints/abacot_smt.sdc"]},
-  "goal": {"figure": "bench_sorter_out_per_cycle", "claimed": null},
+  "flow": {
+    "config": "flow/abacot_smt.cfg",
+    "sdc": [
+      "constraints/abacot_smt.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sorter_out_per_cycle",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

@@ -1,0 +1,1367 @@
+// ============================================================================
+// abacot_tests.svh
+// Test sequences of the top-level testbench
+// ============================================================================
+
+    // -------------------------------------------------------------------------
+    // Common steps
+    // -------------------------------------------------------------------------
+    task clear_counters();
+      classify_rx();
+      cfg_write(REG_CMD, CMD_CLEAR);
+      clear_expected_counters();
+      inbox_index = 0;
+      rx_baseline = env.rx_transferred.size();
+    endtask
+
+    function void send_packets(packet_t packets[$]);
+      foreach (packets[n]) begin
+        env.rx_pending.push_back(packets[n]);
+      end
+    endfunction
+
+    function void good_packets(int count, ref packet_t packets[$]);
+      packets.delete();
+      for (int n = 0; n < count; n++) begin
+        packets.push_back(router_packet(make_element($urandom % 64, $urandom % 64, random_value(SEMIRING_PLUS_TIMES)),
+                                        link_node, 2'($urandom)));
+      end
+    endfunction
+
+    function packet_t damaged_packet(bit double_error, logic [5:0] dest);
+      packet_t packet;
+      int      first;
+      int      second;
+      packet = router_packet(make_element($urandom % 64, $urandom % 64, $urandom), dest);
+      first  = $urandom % 80;
+      second = (first + 1 + $urandom % 79) % 80;
+      packet[first] = ~packet[first];
+      if (double_error) begin
+        packet[second] = ~packet[second];
+      end
+      return packet;
+    endfunction
+
+    function injection make_injection(injection_t kind, int first_bit = 0, int second_bit = 0,
+                                      logic [5:0] dest = '0);
+      injection plan;
+      plan            = new();
+      plan.kind       = kind;
+      plan.first_bit  = first_bit;
+      plan.second_bit = second_bit;
+      plan.dest       = dest;
+      return plan;
+    endfunction
+
+    // Observed packets are the expected ones with exactly lost entries taken
+    // out in one place
+    function void check_tx_gap(int from, int lost, string where);
+      int observed;
+      int wanted;
+      int prefix;
+      observed = env.tx_received.size() - from;
+      wanted   = expected_tx.size() - from;
+      if (observed + lost != wanted) begin
+        bench_fail($sformatf("%s: router received %0d packets and %0d were counted lost, of %0d", where, observed,
+                             lost, wanted));
+        return;
+      end
+      prefix = 0;
+      while ((prefix < observed) && (env.tx_received[from + prefix] === expected_tx[from + prefix])) begin
+        prefix++;
+      end
+      for (int n = prefix; n < observed; n++) begin
+        if (env.tx_received[from + n] !== expected_tx[from + n + lost]) begin
+          bench_fail($sformatf("%s: packet %0d after the reset is %h, expected %h", where, n,
+                               env.tx_received[from + n], expected_tx[from + n + lost]));
+          return;
+        end
+      end
+
+      // The lost packets leave the expected list
+      for (int n = 0; n < lost; n++) begin
+        expected_tx.delete(from + prefix);
+      end
+      tx_checked = env.tx_received.size();
+    endfunction
+
+    // Sorted runs of run_length elements laid back to back, for FIXED MERGE
+    function void fixed_runs(int total, int run_length, logic [1:0] semiring, ref element_t elements[$]);
+      element_t run[$];
+      elements.delete();
+      for (int start = 0; start < total; start += run_length) begin
+        random_run((total - start < run_length) ? total - start : run_length, 8, 8, 1'b1, semiring, run);
+        foreach (run[e]) begin
+          elements.push_back(run[e]);
+        end
+      end
+    endfunction
+
+    function element_t unsorted_element(int rows, int cols, logic [1:0] semiring);
+      return make_element($urandom % rows, $urandom % cols, random_value(semiring));
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Every kind, semiring and format, empty inputs, descriptor boundaries
+    // -------------------------------------------------------------------------
+    task test_kinds();
+      issued_descriptor record;
+      issued_descriptor first;
+      element_t         a[$];
+      element_t         b[$];
+      element_t         c[$];
+      element_t         runs[$][$];
+
+      env.mem.stressed();
+      setup_tile(8'h00, 6'd1, 1'b0, 0);
+
+      // Kinds by semiring, queued back to back
+      for (int semiring = 0; semiring < 3; semiring++) begin
+        random_matrix(12, 6, 20, 1'b1, semiring, a);
+        random_matrix(6, 12, 20, 1'b0, semiring, b);
+        issue(multiply(semiring, FORMAT_COO, a, b), record);
+
+        runs.delete();
+        for (int r = 0; r < 5; r++) begin
+          random_run($urandom % 13, 8, 8, 1'b1, semiring, c);
+          runs.push_back(c);
+        end
+        issue(merge_table(semiring, FORMAT_COO, runs), record);
+
+        c.delete();
+        for (int n = 0; n < 40; n += 7) begin
+          random_run((n + 7 <= 40) ? 7 : 40 - n, 10, 10, 1'b1, semiring, a);
+          foreach (a[e]) begin
+            c.push_back(a[e]);
+          end
+        end
+        issue(merge_fixed(semiring, FORMAT_CSR, c, 7, 12), record);
+
+        random_run(25, 8, 8, 1'b1, semiring, a);
+        random_run(25, 8, 8, 1'b1, semiring, b);
+        issue(pairwise(KIND_ADD, semiring, FORMAT_COO, a, b), record);
+        issue(pairwise(KIND_ADD, semiring, FORMAT_CSR, a, b, 9), record);
+        issue(pairwise(KIND_EMUL, semiring, FORMAT_COO, a, b), record);
+        issue(pairwise(KIND_EMUL, semiring, FORMAT_CSR, a, b, 8), record);
+      end
+      finish_step("kinds and semirings");
+
+      // No shared inner index: A columns 1 and 3, B rows 2 and 4
+      a = '{make_element(0, 1, 32'h3F800000), make_element(5, 1, 32'h40000000), make_element(2, 3, 32'h40400000)};
+      b = '{make_element(2, 0, 32'h3F800000), make_element(2, 6, 32'h3F800000), make_element(4, 1, 32'h40800000)};
+      issue(multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+      finish_step("MULTIPLY without a shared index");
+
+      // Empty inputs of every kind
+      c.delete();
+      issue(merge_fixed(SEMIRING_PLUS_TIMES, FORMAT_CSR, c, 5, 4), record);
+      issue(pairwise(KIND_ADD, SEMIRING_MIN_PLUS, FORMAT_COO, c, c), record);
+      random_run(6, 4, 8, 1'b0, SEMIRING_OR_AND, a);
+      random_run(6, 4, 8, 1'b0, SEMIRING_OR_AND, b);
+      foreach (b[n]) begin
+        b[n][63:48] = b[n][63:48] + 16'd4;
+      end
+      issue(pairwise(KIND_EMUL, SEMIRING_OR_AND, FORMAT_CSR, a, b, 8), record);
+      runs.delete();
+      c.delete();
+      runs.push_back(c);
+      runs.push_back(c);
+      runs.push_back(c);
+      issue(merge_table(SEMIRING_PLUS_TIMES, FORMAT_COO, runs), record);
+      finish_step("empty results");
+
+      // Last MULTIPLY group partly filled, then another descriptor
+      a.delete();
+      b.delete();
+      for (int k = 0; k < ways + 5; k++) begin
+        for (int i = 0; i < 3; i++) begin
+          a.push_back(make_element(2 * i + (k % 2), k, random_value(SEMIRING_PLUS_TIMES)));
+        end
+        for (int j = 0; j < 5; j++) begin
+          b.push_back(make_element(k, 3 * j + (k % 3), random_value(SEMIRING_PLUS_TIMES)));
+        end
+      end
+      issue(multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), first);
+      if (first.r.run_table.size() != 2) begin
+        bench_fail("group of five runs: the model does not give two groups");
+      end
+      random_run(10, 6, 6, 1'b1, SEMIRING_PLUS_TIMES, a);
+      random_run(10, 6, 6, 1'b1, SEMIRING_PLUS_TIMES, b);
+      issue(pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+      finish_step("last group of five runs");
+
+      // Equal keys on both sides of a descriptor boundary
+      a = '{make_element(1, 1, 32'h3F800000), make_element(7, 7, 32'h40000000)};
+      b = '{make_element(2, 2, 32'h40400000), make_element(7, 7, 32'h40800000)};
+      issue(pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+      a = '{make_element(7, 7, 32'h40A00000), make_element(8, 1, 32'h3F800000)};
+      b = '{make_element(7, 7, 32'h40C00000)};
+      issue(pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+      a = '{make_element(0, 0, 32'h3F800000), make_element(3, 0, 32'h3F800000)};
+      b = '{make_element(0, 3, 32'h40000000)};
+      issue(multiply(SEMIRING_MIN_PLUS, FORMAT_COO, a, b), record);
+      a = '{make_element(3, 1, 32'h40000000), make_element(4, 1, 32'h40000000)};
+      b = '{make_element(1, 3, 32'h3F800000), make_element(1, 5, 32'h3F800000)};
+      issue(multiply(SEMIRING_MIN_PLUS, FORMAT_COO, a, b), record);
+      a = '{make_element(9, 9, 32'h0000_0001)};
+      b = '{make_element(9, 9, 32'h0000_0003)};
+      issue(pairwise(KIND_EMUL, SEMIRING_OR_AND, FORMAT_COO, a, b), record);
+      a = '{make_element(9, 9, 32'h0000_0010)};
+      b = '{make_element(9, 9, 32'h0000_0030)};
+      issue(pairwise(KIND_EMUL, SEMIRING_OR_AND, FORMAT_CSR, a, b, 10), record);
+      finish_step("equal keys across descriptors");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Sorter groups: runs of one, full runs of 21, skewed keys, short runs
+    // -------------------------------------------------------------------------
+    task test_groups();
+      issued_descriptor record;
+      element_t         a[$];
+      element_t         b[$];
+      element_t         c[$];
+      element_t         runs[$][$];
+
+      env.mem.stressed();
+      setup_tile(8'h00, 6'd2, 1'b0, 0);
+
+      // Runs of one element, in no overall order
+      c.delete();
+      for (int n = 0; n < 2 * ways + 3; n++) begin
+        c.push_back(unsorted_element(6, 6, SEMIRING_PLUS_TIMES));
+      end
+      issue(merge_fixed(SEMIRING_PLUS_TIMES, FORMAT_COO, c, 1), record);
+
+      // Runs of exactly 21 products, two full groups and one run
+      a.delete();
+      b.delete();
+      for (int k = 0; k < 2 * ways + 1; k++) begin
+        for (int i = 0; i < 3; i++) begin
+          a.push_back(make_element(4 * i + (k % 4), k, random_value(SEMIRING_MIN_PLUS)));
+        end
+        for (int j = 0; j < 7; j++) begin
+          b.push_back(make_element(k, 2 * j + (k % 2), random_value(SEMIRING_MIN_PLUS)));
+        end
+      end
+      issue(multiply(SEMIRING_MIN_PLUS, FORMAT_COO, a, b), record);
+
+      // One way holds every smallest key, way 0 every largest
+      runs.delete();
+      for (int r = 0; r < ways; r++) begin
+        if (r == 5 % ways) begin
+          random_run(12, 2, 64, 1'b0, SEMIRING_PLUS_TIMES, c);
+        end else if (r == 0) begin
+          random_run(12, 2, 64, 1'b0, SEMIRING_PLUS_TIMES, c);
+          foreach (c[e]) begin
+            c[e][63:48] = c[e][63:48] + 16'd40;
+          end
+        end else begin
+          random_run(8, 30, 64, 1'b1, SEMIRING_PLUS_TIMES, c);
+          foreach (c[e]) begin
+            c[e][63:48] = c[e][63:48] + 16'd5;
+          end
+        end
+        runs.push_back(c);
+      end
+      issue(merge_table(SEMIRING_PLUS_TIMES, FORMAT_COO, runs), record);
+
+      // Skewed keys in MULTIPLY: each inner index feeds one row band
+      a.delete();
+      b.delete();
+      for (int k = 0; k < ways + 2; k++) begin
+        for (int i = 0; i < 4; i++) begin
+          a.push_back(make_element(((k % 3) == 0) ? i : 100 + 4 * k + i, k, random_value(SEMIRING_PLUS_TIMES)));
+        end
+        for (int j = 0; j < 4; j++) begin
+          b.push_back(make_element(k, j, random_value(SEMIRING_PLUS_TIMES)));
+        end
+      end
+      issue(multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+      finish_step("runs of one and of 21, skewed keys");
+
+      // Short runs, several groups in one window
+      c.delete();
+      for (int r = 0; r < 4 * ways; r++) begin
+        random_run(2, 4, 4, 1'b1, SEMIRING_OR_AND, a);
+        foreach (a[e]) begin
+          c.push_back(a[e]);
+        end
+      end
+      issue(merge_fixed(SEMIRING_OR_AND, FORMAT_COO, c, 2), record);
+      runs.delete();
+      for (int r = 0; r < 3 * ways; r++) begin
+        random_run($urandom % 4, 5, 5, 1'b1, SEMIRING_MIN_PLUS, c);
+        runs.push_back(c);
+      end
+      issue(merge_table(SEMIRING_MIN_PLUS, FORMAT_COO, runs), record);
+
+      // One key in every run: groups end on equal keys and never combine
+      c.delete();
+      for (int n = 0; n < 2 * ways + 1; n++) begin
+        c.push_back(make_element(5, 5, random_value(SEMIRING_PLUS_TIMES)));
+      end
+      issue(merge_fixed(SEMIRING_PLUS_TIMES, FORMAT_COO, c, 1), record);
+      finish_step("short runs and equal keys across groups");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // FP32 special values and the order of additions
+    // -------------------------------------------------------------------------
+    task test_fp32();
+      issued_descriptor record;
+      element_t         a[$];
+      element_t         b[$];
+      element_t         c[$];
+      element_t         runs[$][$];
+      logic [31:0]      sequence_values[$];
+      int               model_errors;
+
+      model_errors = abacot_model_selftest::run(3000);
+      if (model_errors != 0) begin
+        bench_fail($sformatf("model self-test: %0d mismatches", model_errors));
+      end
+
+      env.mem.stressed();
+      setup_tile(8'h00, 6'd3, 1'b0, 0);
+
+      // Products of the directed pairs, one key each
+      a.delete();
+      b.delete();
+      foreach (abacot_model_selftest::MUL_VECTORS[n]) begin
+        a.push_back(make_element(0, n, abacot_model_selftest::MUL_VECTORS[n][0]));
+        b.push_back(make_element(0, n, abacot_model_selftest::MUL_VECTORS[n][1]));
+      end
+      issue(pairwise(KIND_EMUL, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+
+      // Sums of the directed pairs, through ADD and through min-plus EMUL
+      a.delete();
+      b.delete();
+      foreach (abacot_model_selftest::ADD_VECTORS[n]) begin
+        a.push_back(make_element(1, n, abacot_model_selftest::ADD_VECTORS[n][0]));
+        b.push_back(make_element(1, n, abacot_model_selftest::ADD_VECTORS[n][1]));
+      end
+      issue(pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+      issue(pairwise(KIND_EMUL, SEMIRING_MIN_PLUS, FORMAT_CSR, a, b, 2), record);
+
+      // Minimum of the directed pairs
+      a.delete();
+      b.delete();
+      foreach (abacot_model_selftest::MIN_VECTORS[n]) begin
+        a.push_back(make_element(2, n, abacot_model_selftest::MIN_VECTORS[n][0]));
+        b.push_back(make_element(2, n, abacot_model_selftest::MIN_VECTORS[n][1]));
+      end
+      issue(pairwise(KIND_ADD, SEMIRING_MIN_PLUS, FORMAT_COO, a, b), record);
+      issue(pairwise(KIND_EMUL, SEMIRING_OR_AND, FORMAT_COO, a, b), record);
+      issue(pairwise(KIND_ADD, SEMIRING_OR_AND, FORMAT_COO, a, b), record);
+      finish_step("directed FP32 pairs");
+
+      // Sequences of one key within one run
+      c.delete();
+      sequence_values = '{32'h4B800000, 32'hCB800000, 32'h3F000000, 32'h3F000000, 32'hBF800000};
+      foreach (sequence_values[n]) begin
+        c.push_back(make_element(4, 0, sequence_values[n]));
+      end
+      sequence_values = '{32'h3F000000, 32'hCB800000, 32'h4B800000, 32'hBF800000, 32'h3F000000, 32'hBF800000};
+      foreach (sequence_values[n]) begin
+        c.push_back(make_element(4, 1, sequence_values[n]));
+      end
+      sequence_values = '{32'h40400000, 32'h4C000000, 32'hCB800000, 32'h3F800000, 32'h3F000000, 32'h40400000,
+                          32'h4C000000};
+      foreach (sequence_values[n]) begin
+        c.push_back(make_element(4, 2, sequence_values[n]));
+      end
+      c.push_back(make_element(4, 3, 32'h0000_0005));
+      c.push_back(make_element(4, 4, 32'h0000_0005));
+      c.push_back(make_element(4, 4, 32'h8000_0007));
+      c.push_back(make_element(4, 5, 32'h7F80_0000));
+      c.push_back(make_element(4, 5, 32'hFF80_0000));
+      c.push_back(make_element(4, 5, 32'h3F80_0000));
+      c.push_back(make_element(4, 6, 32'h3F80_0000));
+      c.push_back(make_element(4, 6, 32'h7F80_0001));
+      issue(merge_fixed(SEMIRING_PLUS_TIMES, FORMAT_COO, c, 64), record);
+
+      // The same sequence spread over seven ways
+      runs.delete();
+      sequence_values = '{32'h40400000, 32'h4C000000, 32'hCB800000, 32'h3F800000, 32'h3F000000, 32'h40400000,
+                          32'h4C000000};
+      for (int r = 0; r < 7; r++) begin
+        c.delete();
+        c.push_back(make_element(0, r, 32'h3F800000));
+        c.push_back(make_element(1, 1, sequence_values[r]));
+        c.push_back(make_element(2, 6 - r, 32'h40000000));
+        runs.push_back(c);
+      end
+      issue(merge_table(SEMIRING_PLUS_TIMES, FORMAT_COO, runs), record);
+
+      // And as products of seven inner indices meeting on one key
+      a.delete();
+      b.delete();
+      for (int k = 0; k < 7; k++) begin
+        a.push_back(make_element(0, k, 32'h3F800000));
+        b.push_back(make_element(k, 0, sequence_values[k]));
+      end
+      issue(multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+
+      // Minimum over signed zeros, NaN, infinities and subnormals
+      c.delete();
+      c.push_back(make_element(5, 0, 32'h8000_0000));
+      c.push_back(make_element(5, 0, 32'h0000_0000));
+      c.push_back(make_element(5, 1, 32'h0000_0000));
+      c.push_back(make_element(5, 1, 32'h8000_0000));
+      c.push_back(make_element(5, 2, 32'h7FC0_0000));
+      c.push_back(make_element(5, 2, 32'h3F80_0000));
+      c.push_back(make_element(5, 3, 32'h0000_0001));
+      c.push_back(make_element(5, 3, 32'h3F80_0000));
+      c.push_back(make_element(5, 4, 32'h7F80_0000));
+      c.push_back(make_element(5, 4, 32'h7F7F_FFFF));
+      c.push_back(make_element(5, 5, 32'hFF80_0000));
+      c.push_back(make_element(5, 5, 32'hC000_0000));
+      c.push_back(make_element(5, 6, 32'h0000_0009));
+      c.push_back(make_element(5, 7, 32'h3F80_0000));
+      c.push_back(make_element(5, 7, 32'hBF80_0000));
+      c.push_back(make_element(5, 7, 32'h8000_0003));
+      issue(merge_fixed(SEMIRING_MIN_PLUS, FORMAT_COO, c, 64), record);
+
+      // min-plus products with infinities and cancellations
+      a = '{make_element(0, 0, 32'h7F800000), make_element(1, 0, 32'h3F800000), make_element(2, 0, 32'h00000003),
+            make_element(0, 1, 32'h3F800000), make_element(1, 1, 32'h7F7FFFFF)};
+      b = '{make_element(0, 0, 32'hFF800000), make_element(0, 1, 32'hBF800000), make_element(1, 0, 32'h7F7FFFFF),
+            make_element(1, 1, 32'h80000000)};
+      issue(multiply(SEMIRING_MIN_PLUS, FORMAT_COO, a, b), record);
+      issue(multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+      issue(multiply(SEMIRING_OR_AND, FORMAT_COO, a, b), record);
+      finish_step("order of additions and special values");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Remote partial products, damaged packets, inbox sort
+    // -------------------------------------------------------------------------
+    task test_remote();
+      issued_descriptor record;
+      issued_descriptor pass;
+      element_t         a[$];
+      element_t         b[$];
+      packet_t          packets[$];
+      descriptor        d;
+
+      env.mem.stressed();
+      env.link.tx_ready_percent = 70;
+      env.link.rx_valid_percent = 80;
+      setup_tile(8'h00, 6'd5, 1'b1, 256);
+
+      // Packets to another node, compared bit for bit
+      random_matrix(6, 4, 10, 1'b1, SEMIRING_PLUS_TIMES, a);
+      random_matrix(4, 6, 10, 1'b0, SEMIRING_PLUS_TIMES, b);
+      d                 = multiply(SEMIRING_PLUS_TIMES, FORMAT_REMOTE, a, b);
+      d.dest            = 6'd12;
+      d.packet_priority = 2'd3;
+      issue(d, record);
+      finish_step("packets to node 12");
+
+      // Looped back with damage: 37 packets, 33 reach the inbox
+      env.link.loopback = 1'b1;
+      env.link.loop_count = 0;
+      env.link.loop_plan.delete();
+      env.link.loop_plan[2]  = make_injection(INJECT_DOUBLE, 0, 40);
+      env.link.loop_plan[5]  = make_injection(INJECT_SINGLE, 7);
+      env.link.loop_plan[9]  = make_injection(INJECT_SINGLE, 75);
+      env.link.loop_plan[11] = make_injection(INJECT_SINGLE, 79);
+      env.link.loop_plan[13] = make_injection(INJECT_DOUBLE, 70, 78);
+      env.link.loop_plan[17] = make_injection(INJECT_DEST, 0, 0, 6'd9);
+      env.link.loop_plan[20] = make_injection(INJECT_RESERVED, 3);
+      env.link.loop_plan[23] = make_injection(INJECT_SINGLE, 66);
+      env.link.loop_plan[26] = make_injection(INJECT_SINGLE, 71);
+      env.link.loop_plan[30] = make_injection(INJECT_DOUBLE, 3, 4);
+      a.delete();
+      b.delete();
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < ((k == 3) ? 1 : 3); i++) begin
+          a.push_back(make_element(i, k, random_value(SEMIRING_PLUS_TIMES)));
+        end
+        for (int j = 0; j < ((k == 3) ? 1 : 4); j++) begin
+          b.push_back(make_element(k, j, random_value(SEMIRING_PLUS_TIMES)));
+        end
+      end
+      d                 = multiply(SEMIRING_PLUS_TIMES, FORMAT_REMOTE, a, b);
+      d.dest            = 6'd5;
+      d.packet_priority = 2'd1;
+      issue(d, record);
+      if (record.r.packets.size() != 37) begin
+        bench_fail("loopback case does not give 37 packets");
+      end
+      wait_idle("loopback MULTIPLY");
+      wait_link_drained("loopback MULTIPLY");
+      classify_rx();
+
+      // Sort the inbox as soon as the counts match, in two passes
+      d          = make_descriptor(KIND_MERGE, SEMIRING_PLUS_TIMES, FORMAT_COO);
+      d.fixed    = 1'b1;
+      d.a_addr   = inbox_addr;
+      d.a_count  = inbox_index;
+      d.b_count  = 1;
+      set_outputs(d, inbox_index + 1);
+      issue(d, pass);
+      issue(merge_result(pass, FORMAT_CSR, 3), record);
+      finish_step("inbox sort in two passes");
+      void'(compare_memory(inbox_addr, 8 * inbox_limit, "inbox"));
+      env.link.loopback = 1'b0;
+
+      // Drops in consecutive link cycles
+      env.link.rx_valid_percent = 100;
+      packets.delete();
+      packets.push_back(damaged_packet(1'b1, link_node));
+      packets.push_back(router_packet(make_element(1, 2, 32'h3F800000), 6'd6));
+      packets.push_back(damaged_packet(1'b1, link_node));
+      packets.push_back(router_packet(make_element(1, 3, 32'h3F800000), 6'd4));
+      packets.push_back(damaged_packet(1'b1, 6'd7));
+      packets.push_back(router_packet(make_element(2, 2, 32'h40000000), link_node));
+      packets.push_back(router_packet(make_element(2, 3, 32'h40000000), 6'd63));
+      packets.push_back(router_packet(make_element(2, 4, 32'h40000000), 6'd0));
+      packets.push_back(damaged_packet(1'b0, link_node));
+      packets.push_back(router_packet(make_element(2, 5, 32'h40400000), link_node));
+      send_packets(packets);
+      wait_link_drained("consecutive drops");
+      check_counters("consecutive drops");
+      check_irq("consecutive drops");
+      void'(compare_memory(inbox_addr, 8 * inbox_limit, "inbox after drops"));
+
+      // The link keeps the node number loaded while it was disabled
+      cfg_write(REG_NODE, 32'd6);
+      packets.delete();
+      packets.push_back(router_packet(make_element(3, 1, 32'h3F800000), 6'd5));
+      packets.push_back(router_packet(make_element(3, 2, 32'h3F800000), 6'd6));
+      send_packets(packets);
+      wait_link_drained("NODE written with the link enabled");
+      cfg_write(REG_CTRL, 32'd0);
+      wait_core_cycles(40);
+      cfg_write(REG_CTRL, 32'd1);
+      packets.delete();
+      packets.push_back(router_packet(make_element(3, 3, 32'h3F800000), 6'd5));
+      packets.push_back(router_packet(make_element(3, 4, 32'h3F800000), 6'd6));
+      send_packets(packets);
+      wait_link_drained("NODE reloaded with the link disabled");
+      check_counters("node number of the link");
+      check_irq("node number of the link");
+
+      // Inbox full
+      classify_rx();
+      cfg_write(REG_INBOX_LIMIT, 32'(inbox_index + 3));
+      good_packets(6, packets);
+      send_packets(packets);
+      wait_link_drained("inbox overflow");
+      check_counters("inbox overflow");
+      check_irq("inbox overflow");
+      void'(compare_memory(inbox_addr, 8 * 256, "inbox after overflow"));
+
+      // CLEAR restarts the inbox
+      cfg_write(REG_INBOX_LIMIT, 32'd256);
+      clear_counters();
+      check_counters("after CLEAR");
+      good_packets(3, packets);
+      send_packets(packets);
+      wait_link_drained("inbox after CLEAR");
+      check_counters("inbox after CLEAR");
+      void'(compare_memory(inbox_addr, 8 * 256, "inbox after CLEAR"));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Core reset with a MULTIPLY running and its MERGE queued
+    // -------------------------------------------------------------------------
+    task test_reset_core();
+      issued_descriptor running;
+      issued_descriptor queued;
+      issued_descriptor record;
+      element_t         a[$];
+      element_t         b[$];
+      packet_t          packets[$];
+      logic [31:0]      status;
+      descriptor        d;
+      int               accepted_before;
+
+      env.mem.stressed();
+      env.link.rx_valid_percent = 100;
+      setup_tile(8'h00, 6'd7, 1'b1, 128);
+
+      good_packets(12, packets);
+      send_packets(packets);
+      wait_link_drained("packets before the reset");
+      check_counters("before the reset");
+      check_irq("before the reset");
+
+      random_matrix(24, 24, 120, 1'b1, SEMIRING_PLUS_TIMES, a);
+      random_matrix(24, 24, 120, 1'b0, SEMIRING_PLUS_TIMES, b);
+      issue(multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), running);
+      issue(merge_result(running, FORMAT_COO), queued);
+
+      // Wait for the first result beats, then reset the core domain
+      for (int n = 0; (n < 100000) && (env.write_beats[0] == 0); n++) begin
+        wait_core_cycles(1);
+      end
+      cfg_read(REG_STATUS, status);
+      if (status[4:0] != 5'b01001) begin
+        bench_fail($sformatf("STATUS %b before the core reset, expected BUSY and one queued", status[4:0]));
+      end
+      @(negedge vif.clk_core);
+      vif.rst_core_n = 1'b0;
+      withdraw(queued);
+      running.check_memory = 1'b0;
+
+      // A router packet waits at the link for the whole reset
+      wait_core_cycles(12);
+      packets.delete();
+      packets.push_back(router_packet(make_element(3, 3, 32'h40400000), link_node));
+      accepted_before = env.rx_transferred.size();
+      send_packets(packets);
+      cfg_read(REG_STATUS, status);
+      if (status[4:0] != 5'b10000) begin
+        bench_fail($sformatf("STATUS %b in core reset, expected CORE_RESET alone", status[4:0]));
+      end
+      cfg_write(REG_CMD, CMD_PUSH);
+      cfg_read(REG_STATUS, status);
+      if (status[2:0] != 3'd0) begin
+        bench_fail("a push was taken during the core reset");
+      end
+      cfg_expect(REG_LAST_STATUS, 32'h2, 32'h2, "LAST_STATUS in the core reset");
+      cfg_expect(REG_IRQ_STATUS, 32'h18, 32'h18, "ABORT and REJECT in the core reset");
+      wait_core_cycles(30);
+      if (env.rx_transferred.size() != accepted_before) begin
+        bench_fail("a packet was taken during the core reset");
+      end
+      release_at_phase(1'b1, cfg_phase[0]);
+
+      // Counters and the inbox index start again from zero
+      clear_expected_counters();
+      expected_irq[IRQ_ABORT]  = 1'b1;
+      expected_irq[IRQ_REJECT] = 1'b1;
+      inbox_index = 0;
+      rx_baseline = accepted_before;
+      classify_rx();
+
+      // Push as soon as the core is out of reset
+      for (int n = 0; n < 1000; n++) begin
+        cfg_read(REG_STATUS, status);
+        if (!status[4]) begin
+          break;
+        end
+      end
+      d = multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b);
+      issue(d, record, 1'b1, 1'b0);
+      issue(merge_result(record, FORMAT_COO), record);
+      finish_step("descriptors after the core reset");
+      void'(compare_memory(inbox_addr, 8 * 128, "inbox after the core reset"));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Configuration reset while a descriptor runs and one waits
+    // -------------------------------------------------------------------------
+    task cfg_reset_pulse(bit aligned);
+      @(negedge vif.clk_cfg);
+      vif.rst_cfg_n = 1'b0;
+      forget_cfg_registers();
+      wait_cfg_cycles(6);
+      forever begin
+        @(posedge vif.clk_core);
+        if (vif.clk_cfg == aligned) begin
+          break;
+        end
+      end
+      @(negedge vif.clk_core);
+      vif.rst_cfg_n = 1'b1;
+    endtask
+
+    task check_cfg_registers_cleared(string where);
+      cfg_expect(REG_CTRL, 32'd0, 32'h1, $sformatf("%s: CTRL", where));
+      cfg_expect(REG_NODE, 32'd0, 32'h3F, $sformatf("%s: NODE", where));
+      cfg_expect(REG_MEM_BASE_HI, 32'd0, 32'hFF, $sformatf("%s: MEM_BASE_HI", where));
+      cfg_expect(REG_INBOX_ADDR, 32'd0, 32'hFFFF_FFFF, $sformatf("%s: INBOX_ADDR", where));
+      cfg_expect(REG_INBOX_LIMIT, 32'd0, 32'hFFFF_FFFF, $sformatf("%s: INBOX_LIMIT", where));
+      cfg_expect(REG_LAST_STATUS, 32'd0, 32'h3, $sformatf("%s: LAST_STATUS", where));
+      cfg_expect(REG_LAST_ELEMENTS, 32'd0, 32'hFFFF_FFFF, $sformatf("%s: LAST_ELEMENTS", where));
+      cfg_expect(REG_LAST_RUNS, 32'd0, 32'hFFFF_FFFF, $sformatf("%s: LAST_RUNS", where));
+      for (int n = 0; n < 8; n++) begin
+        cfg_expect(REG_DESC0 + 12'(4 * n), 32'd0, 32'hFFFF_FFFF, $sformatf("%s: DESC%0d", where, n));
+      end
+    endtask
+
+    task test_reset_cfg();
+      issued_descriptor running;
+      issued_descriptor queued;
+      issued_descriptor record;
+      element_t         a[$];
+      element_t         b[$];
+      logic [31:0]      status;
+      logic [31:0]      earlier [COUNTERS];
+      logic [31:0]      later [COUNTERS];
+
+      env.mem.stressed();
+      setup_tile(8'h00, 6'd9, 1'b1, 0);
+
+      random_matrix(24, 24, 100, 1'b1, SEMIRING_MIN_PLUS, a);
+      random_matrix(24, 24, 100, 1'b0, SEMIRING_MIN_PLUS, b);
+      issue(multiply(SEMIRING_MIN_PLUS, FORMAT_COO, a, b), running);
+      random_run(20, 8, 8, 1'b1, SEMIRING_MIN_PLUS, a);
+      random_run(20, 8, 8, 1'b1, SEMIRING_MIN_PLUS, b);
+      issue(pairwise(KIND_ADD, SEMIRING_MIN_PLUS, FORMAT_COO, a, b), queued);
+      for (int n = 0; (n < 100000) && (env.write_beats[0] == 0); n++) begin
+        wait_core_cycles(1);
+      end
+      cfg_read(REG_STATUS, status);
+      if (status[4:0] != 5'b01001) begin
+        bench_fail($sformatf("STATUS %b before the configuration reset, expected BUSY and one queued", status[4:0]));
+      end
+      read_counters(earlier);
+
+      // The running MULTIPLY goes on, the queued ADD is dropped
+      cfg_reset_pulse(1'b1);
+      withdraw(queued);
+      expected_count[C_DESC_DONE]--;
+      expected_count[C_SORTER_IN]  -= queued.r.sorter_elements;
+      expected_count[C_SORTER_OUT] -= queued.r.sorter_elements;
+      cfg_write(REG_IRQ_ENABLE, 32'h1F, 4'hF, 1'b1);
+      cfg_expect(REG_IRQ_ENABLE, 32'h1F, 32'h1F, "IRQ_ENABLE written in the first cycle after reset");
+      cfg_expect(REG_STATUS, 32'd0, 32'h7, "STATUS.QUEUE after the configuration reset");
+      check_cfg_registers_cleared("after the configuration reset");
+
+      for (int n = 0; n < 5000; n++) begin
+        cfg_read(REG_STATUS, status);
+        if (!status[3]) begin
+          break;
+        end
+        wait_core_cycles(20);
+      end
+      if (status[3]) begin
+        bench_fail("MULTIPLY did not finish after the configuration reset");
+      end
+      wait_cfg_cycles(4);
+      check_memory(running);
+      void'(compare_memory(queued.d.out_addr, 64, "output of the dropped descriptor"));
+      check_cfg_registers_cleared("after the unreported completion");
+      expected_irq = '0;
+      check_irq("after the unreported completion");
+
+      // Counters were kept through the reset
+      read_counters(later);
+      for (int n = 0; n < COUNTERS; n++) begin
+        if (later[n] < earlier[n]) begin
+          bench_fail($sformatf("%s went from %0d to %0d over the configuration reset", COUNTER_NAMES[n], earlier[n],
+                               later[n]));
+        end
+      end
+      adopt_counters('{C_DESC_DONE});
+      check_counters("after the configuration reset");
+
+      // Work again, with the reset released on the other clk_cfg phase
+      setup_tile(8'h00, 6'd9, 1'b1, 0);
+      random_run(30, 8, 8, 1'b1, SEMIRING_PLUS_TIMES, a);
+      random_run(30, 8, 8, 1'b1, SEMIRING_PLUS_TIMES, b);
+      issue(pairwise(KIND_EMUL, SEMIRING_PLUS_TIMES, FORMAT_CSR, a, b, 8), record);
+      finish_step("after the first configuration reset");
+
+      cfg_reset_pulse(1'b0);
+      issue(pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+      setup_tile(8'h00, 6'd9, 1'b0, 0);
+      finish_step("after the second configuration reset");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Link reset: short pulses on idle queues, and in mid-traffic
+    // -------------------------------------------------------------------------
+    task link_traffic(int count, string where);
+      issued_descriptor record;
+      element_t         a[$];
+      element_t         b[$];
+      packet_t          packets[$];
+      descriptor        d;
+      a.delete();
+      for (int i = 0; i < count; i++) begin
+        a.push_back(make_element(i, 0, random_value(SEMIRING_PLUS_TIMES)));
+      end
+      b = '{make_element(0, 1, random_value(SEMIRING_PLUS_TIMES))};
+      d      = multiply(SEMIRING_PLUS_TIMES, FORMAT_REMOTE, a, b);
+      d.dest = 6'd8;
+      issue(d, record);
+      good_packets(count, packets);
+      send_packets(packets);
+      finish_step(where, 1'b0);
+      check_irq(where, 5'b11011);
+    endtask
+
+    task test_reset_net();
+      issued_descriptor record;
+      element_t         a[$];
+      element_t         b[$];
+      packet_t          packets[$];
+      descriptor        d;
+      logic [31:0]      lost_tx;
+      logic [31:0]      lost_rx;
+      logic [31:0]      received;
+      int               tx_from;
+      int               rx_from;
+      int               inbox_from;
+      int               uncounted;
+
+      env.mem.stressed();
+      setup_tile(8'h00, 6'd4, 1'b1, 512);
+
+      // Queues empty with both pointers at 47
+      link_traffic(47, "47 packets each way");
+
+      // One clk_net cycle of reset between two clk_core edges
+      @(posedge vif.clk_core);
+      #0.1;
+      vif.rst_net_n = 1'b0;
+      #(net_period);
+      vif.rst_net_n = 1'b1;
+      wait_core_cycles(40);
+      link_traffic(20, "after a one-cycle link reset");
+
+      // Three nanoseconds of reset
+      @(posedge vif.clk_core);
+      #0.2;
+      vif.rst_net_n = 1'b0;
+      #3.0;
+      vif.rst_net_n = 1'b1;
+      wait_core_cycles(40);
+      link_traffic(20, "after a 3 ns link reset");
+
+      // Reset in mid-traffic, with packets queued both ways
+      env.link.tx_ready_percent = 40;
+      tx_from    = expected_tx.size();
+      rx_from    = env.rx_transferred.size();
+      classify_rx();
+      inbox_from = inbox_index;
+      a.delete();
+      for (int i = 0; i < 150; i++) begin
+        a.push_back(make_element(i, 0, random_value(SEMIRING_PLUS_TIMES)));
+      end
+      b      = '{make_element(0, 2, random_value(SEMIRING_PLUS_TIMES))};
+      d      = multiply(SEMIRING_PLUS_TIMES, FORMAT_REMOTE, a, b);
+      d.dest = 6'd8;
+      issue(d, record);
+      good_packets(80, packets);
+      send_packets(packets);
+      for (int n = 0; (n < 100000) && (env.tx_received.size() < tx_from + 40); n++) begin
+        wait_core_cycles(1);
+      end
+      @(negedge vif.clk_net);
+      vif.rst_net_n = 1'b0;
+      repeat (6) @(negedge vif.clk_net);
+      vif.rst_net_n = 1'b1;
+      env.link.tx_ready_percent = 100;
+
+      // Everything after the reset arrives once, the rest is counted lost
+      wait_idle("MULTIPLY across the link reset");
+      for (int n = 0; (n < 100000) && (env.rx_pending.size() > 0); n++) begin
+        wait_core_cycles(1);
+      end
+      wait_core_cycles(400);
+      cfg_read(REG_COUNTERS + 4 * C_LOST_TX, lost_tx);
+      cfg_read(REG_COUNTERS + 4 * C_LOST_RX, lost_rx);
+      for (int n = 0; (n < 20000) && (env.tx_received.size() + lost_tx < expected_tx.size()); n++) begin
+        wait_core_cycles(1);
+      end
+      cfg_read(REG_COUNTERS + 4 * C_PKT_RECV, received);
+      $display("abacot_tb: link reset lost %0d transmit and %0d receive entries", lost_tx, lost_rx);
+      check_tx_gap(tx_from, lost_tx, "transmit across the link reset");
+
+      // A received packet is in the inbox, counted lost, or at most two were
+      // in the link registers that the reset clears
+      uncounted = (env.rx_transferred.size() - rx_from) - (received - expected_count[C_PKT_RECV]) - lost_rx;
+      if ((uncounted < 0) || (uncounted > 2)) begin
+        bench_fail($sformatf("receive across the link reset: %0d handed over, %0d written, %0d counted lost",
+                             env.rx_transferred.size() - rx_from, received - expected_count[C_PKT_RECV], lost_rx));
+      end
+      begin
+        int position;
+        position = rx_from;
+        for (int n = inbox_from; n < inbox_from + (received - expected_count[C_PKT_RECV]); n++) begin
+          logic [63:0] word;
+          word = env.memory.read64(env.full_address(inbox_addr + 32'(8 * n)));
+          while ((position < env.rx_transferred.size()) && (env.rx_transferred[position][63:0] !== word)) begin
+            position++;
+          end
+          if (position == env.rx_transferred.size()) begin
+            bench_fail($sformatf("inbox entry %0d (%h) is not a received packet in order", n, word));
+            break;
+          end
+          env.expected.write64(env.full_address(inbox_addr + 32'(8 * n)), word);
+          position++;
+        end
+      end
+      inbox_index                   = inbox_from + (received - expected_count[C_PKT_RECV]);
+      rx_classified                 = env.rx_transferred.size();
+      expected_count[C_PKT_RECV]    = received;
+      expected_count[C_LOST_TX]     = lost_tx;
+      expected_count[C_LOST_RX]     = lost_rx;
+      rx_baseline                   = rx_baseline + uncounted + lost_rx;
+      if ((lost_tx != 0) || (lost_rx != 0)) begin
+        expected_irq[IRQ_DROP] = 1'b1;
+      end
+      check_counters("after the link reset");
+      check_last(record);
+      check_irq("after the link reset", 5'b11111);
+
+      // Traffic again, first packet at the first link cycle after a reset
+      env.link.tx_ready_percent = 70;
+      @(negedge vif.clk_net);
+      vif.rst_net_n = 1'b0;
+      good_packets(1, packets);
+      send_packets(packets);
+      repeat (5) @(negedge vif.clk_net);
+      vif.rst_net_n = 1'b1;
+      link_traffic(30, "traffic after the last link reset");
+      void'(compare_memory(inbox_addr, 8 * 512, "inbox after the link resets"));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Registers, descriptor errors, bus errors, queue full, CLEAR, interrupts
+    // -------------------------------------------------------------------------
+    task expect_failure(descriptor d, string name);
+      issued_descriptor record;
+      issue(d, record);
+      if (!record.r.failed) begin
+        bench_fail($sformatf("%s: the model accepts this descriptor", name));
+      end
+      finish_step(name);
+    endtask
+
+    task test_errors();
+      issued_descriptor record;
+      issued_descriptor stalled;
+      issued_descriptor waiting [4];
+      element_t         a[$];
+      element_t         b[$];
+      element_t         c[$];
+      packet_t          packets[$];
+      descriptor        d;
+      logic [31:0]      value;
+      logic [31:0]      id;
+
+      env.mem.stressed();
+
+      // Reset values
+      cfg_read(REG_ID, id);
+      check_cfg_registers_cleared("after power-on reset");
+      cfg_expect(REG_STATUS, 32'd0, 32'h1F, "STATUS after power-on reset");
+      cfg_expect(REG_IRQ_STATUS, 32'd0, 32'h1F, "IRQ_STATUS after power-on reset");
+      cfg_expect(REG_IRQ_ENABLE, 32'd0, 32'h1F, "IRQ_ENABLE after power-on reset");
+      for (int n = 0; n < COUNTERS; n++) begin
+        cfg_expect(REG_COUNTERS + 12'(4 * n), 32'd0, 32'hFFFF_FFFF, $sformatf("%s after power-on reset", COUNTER_NAMES[n]));
+      end
+
+      // Fields, strobes and address bits [1:0]
+      cfg_write(REG_NODE, 32'hFFFF_FFFF);
+      cfg_expect(REG_NODE, 32'h3F, 32'h3F, "NODE");
+      cfg_write(REG_MEM_BASE_HI, 32'hFFFF_FF5A);
+      cfg_expect(REG_MEM_BASE_HI, 32'h5A, 32'hFF, "MEM_BASE_HI");
+      cfg_write(REG_INBOX_ADDR, 32'h1234_567F);
+      cfg_expect(REG_INBOX_ADDR, 32'h1234_5678, 32'hFFFF_FFFF, "INBOX_ADDR bits [2:0]");
+      cfg_write(REG_INBOX_LIMIT, 32'hFFFF_FFFF, 4'b0101);
+      cfg_expect(REG_INBOX_LIMIT, 32'h00FF_00FF, 32'hFFFF_FFFF, "INBOX_LIMIT byte strobes");
+      cfg_write(REG_DESC0 + 12'd12, 32'hA5A5_A5A5);
+      cfg_write(REG_DESC0 + 12'd13, 32'h1234_5678, 4'b1000);
+      cfg_expect(REG_DESC0 + 12'd12, 32'h12A5_A5A5, 32'hFFFF_FFFF, "DESC3 written at offset +1 with one strobe");
+      cfg_expect(REG_ID + 12'd2, id, 32'hFFFF_FFFF, "ID read at offset +2");
+      cfg_write(REG_ID, 32'hFFFF_FFFF);
+      cfg_expect(REG_ID, id, 32'hFFFF_FFFF, "ID after a write");
+      cfg_write(REG_STATUS, 32'hFFFF_FFFF);
+      cfg_write(REG_COUNTERS, 32'hFFFF_FFFF);
+      cfg_expect(REG_COUNTERS, 32'd0, 32'hFFFF_FFFF, "CNT_DESC_DONE after a write");
+      cfg_write(REG_LAST_ELEMENTS, 32'hFFFF_FFFF);
+      cfg_expect(REG_LAST_ELEMENTS, 32'd0, 32'hFFFF_FFFF, "LAST_ELEMENTS after a write");
+      foreach (UNMAPPED[n]) begin
+        cfg_write(UNMAPPED[n], 32'hFFFF_FFFF);
+        cfg_expect(UNMAPPED[n], 32'd0, 32'hFFFF_FFFF, $sformatf("unmapped %h", UNMAPPED[n]));
+      end
+      cfg_write_and_read(REG_DESC0 + 12'd20, 32'hCAFE_F00D, value);
+      if (value !== 32'hCAFE_F00D) begin
+        bench_fail($sformatf("read in the cycle of a write returns %h, expected the written CAFEF00D", value));
+      end
+      cfg_write(REG_IRQ_STATUS, 32'h1F);
+      for (int n = 0; n < 8; n++) begin
+        cfg_write(REG_DESC0 + 12'(4 * n), 32'd0);
+      end
+
+      setup_tile(8'h5A, 6'd2, 1'b1, 64);
+
+      // CMD with the strobe of byte 0 off does nothing
+      cfg_write(REG_CMD, CMD_PUSH | CMD_CLEAR, 4'b1110);
+      wait_cfg_cycles(8);
+      cfg_expect(REG_STATUS, 32'd0, 32'h1F, "STATUS after CMD without its byte strobe");
+      cfg_expect(REG_COUNTERS, 32'd0, 32'hFFFF_FFFF, "CNT_DESC_DONE after CMD without its byte strobe");
+
+      // Invalid combinations and misaligned fields
+      random_run(6, 4, 4, 1'b0, SEMIRING_PLUS_TIMES, a);
+      random_run(6, 4, 4, 1'b0, SEMIRING_PLUS_TIMES, b);
+      d = pairwise(KIND_ADD, 2'd3, FORMAT_COO, a, b);
+      expect_failure(d, "SEMIRING 3");
+      d = pairwise(KIND_EMUL, SEMIRING_PLUS_TIMES, 2'd3, a, b);
+      expect_failure(d, "FORMAT 3");
+      d = pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_REMOTE, a, b);
+      expect_failure(d, "remote ADD");
+      d = pairwise(KIND_EMUL, SEMIRING_MIN_PLUS, FORMAT_REMOTE, a, b);
+      expect_failure(d, "remote EMUL");
+      d = merge_fixed(SEMIRING_PLUS_TIMES, FORMAT_REMOTE, a, 2);
+      expect_failure(d, "remote MERGE");
+      d = multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b);
+      d.format = FORMAT_CSR;
+      expect_failure(d, "CSR MULTIPLY");
+      d = pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b);
+      d.fixed = 1'b1;
+      expect_failure(d, "FIXED ADD");
+      d = multiply(SEMIRING_OR_AND, FORMAT_COO, a, b);
+      d.fixed = 1'b1;
+      d.b_count = 4;
+      expect_failure(d, "FIXED MULTIPLY");
+      d = merge_fixed(SEMIRING_PLUS_TIMES, FORMAT_COO, a, 0);
+      expect_failure(d, "FIXED MERGE with B_COUNT 0");
+      d = multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b);
+      d.a_addr = d.a_addr + 4;
+      expect_failure(d, "A_ADDR bit 2");
+      d = pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b);
+      d.b_addr = d.b_addr + 1;
+      expect_failure(d, "B_ADDR bit 0");
+      d = pairwise(KIND_EMUL, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b);
+      d.out_addr = d.out_addr + 2;
+      expect_failure(d, "OUT_ADDR bit 1");
+      d = merge_fixed(SEMIRING_PLUS_TIMES, FORMAT_COO, a, 3);
+      d.aux_addr = d.aux_addr + 4;
+      expect_failure(d, "run table at bit 2");
+      d = pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_CSR, a, b, 4);
+      d.aux_addr = (d.aux_addr & ~32'd3) + 2;
+      expect_failure(d, "row pointers at bit 1");
+      d = multiply(SEMIRING_PLUS_TIMES, FORMAT_REMOTE, a, b);
+      d.b_addr = d.b_addr + 4;
+      expect_failure(d, "remote B_ADDR bit 2");
+
+      // Valid again right after
+      issue(pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_CSR, a, b, 4), record);
+      finish_step("valid descriptor after the failures");
+
+      // Read error response: the descriptor runs to its end and fails
+      random_run(40, 8, 8, 1'b1, SEMIRING_PLUS_TIMES, a);
+      random_run(40, 8, 8, 1'b1, SEMIRING_PLUS_TIMES, b);
+      d = pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b);
+      env.mem.read_error_enable = 1'b1;
+      env.mem.read_error_low    = env.full_address(d.b_addr + 32);
+      env.mem.read_error_high   = env.full_address(d.b_addr + 40);
+      issue(d, record);
+      record.expect_error = 1'b1;
+      record.check_memory = 1'b0;
+      expected_irq[IRQ_ERROR] = 1'b1;
+      count_known[C_SORTER_IN]  = 1'b0;
+      count_known[C_SORTER_OUT] = 1'b0;
+      finish_step("read error response");
+      env.mem.read_error_enable = 1'b0;
+
+      // Write error responses on the output and on the run table
+      fixed_runs(40, 5, SEMIRING_MIN_PLUS, c);
+      env.mem.write_errors_id0 = 1;
+      issue(merge_fixed(SEMIRING_MIN_PLUS, FORMAT_COO, c, 5), record);
+      record.expect_error = 1'b1;
+      record.check_memory = 1'b0;
+      expected_irq[IRQ_ERROR] = 1'b1;
+      finish_step("write error response on the output");
+      fixed_runs(40, 3, SEMIRING_MIN_PLUS, c);
+      env.mem.write_errors_id1 = 1;
+      issue(merge_fixed(SEMIRING_MIN_PLUS, FORMAT_COO, c, 3), record);
+      record.expect_error = 1'b1;
+      record.check_memory = 1'b0;
+      expected_irq[IRQ_ERROR] = 1'b1;
+      finish_step("write error response on the run table");
+      adopt_counters('{C_SORTER_IN, C_SORTER_OUT});
+      count_known[C_SORTER_IN]  = 1'b1;
+      count_known[C_SORTER_OUT] = 1'b1;
+      fixed_runs(40, 8, SEMIRING_MIN_PLUS, c);
+      issue(merge_fixed(SEMIRING_MIN_PLUS, FORMAT_CSR, c, 8, 8), record);
+      finish_step("valid descriptor after the error responses");
+
+      // Queue full while a remote MULTIPLY waits on a stalled link. Writes go
+      // on into the inbox, with the memory ordering writes behind reads.
+      env.link.tx_stall = 1'b1;
+      env.mem.refuse_writes_behind_reads = 1'b1;
+      a.delete();
+      for (int i = 0; i < 40; i++) begin
+        a.push_back(make_element(i, 0, random_value(SEMIRING_PLUS_TIMES)));
+        a.push_back(make_element(i, 1, random_value(SEMIRING_PLUS_TIMES)));
+      end
+      a.sort() with (element_order(item, 1'b1));
+      b = '{make_element(0, 0, 32'h3F800000), make_element(0, 1, 32'h40000000), make_element(1, 4, 32'h40400000),
+            make_element(1, 5, 32'h40800000)};
+      d      = multiply(SEMIRING_PLUS_TIMES, FORMAT_REMOTE, a, b);
+      d.dest = 6'd11;
+      issue(d, stalled);
+      for (int n = 0; n < 4; n++) begin
+        random_run(10, 6, 6, 1'b1, SEMIRING_PLUS_TIMES, a);
+        random_run(10, 6, 6, 1'b1, SEMIRING_PLUS_TIMES, b);
+        issue(pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), waiting[n], 1'b1, 1'b0);
+      end
+      cfg_expect(REG_STATUS, 32'h0C, 32'h1F, "STATUS with the queue full");
+      issue(pairwise(KIND_EMUL, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record, 1'b0);
+      cfg_expect(REG_STATUS, 32'h0C, 32'h1F, "STATUS after a refused push");
+
+      good_packets(30, packets);
+      send_packets(packets);
+      wait_link_drained("inbox writes with the transmit link stalled", 60000, 1'b0, 1'b0);
+      if (env.tx_received.size() != tx_checked) begin
+        bench_fail("packets left the tile while the link was stalled");
+      end
+      cfg_expect(REG_STATUS, 32'h0C, 32'h1F, "STATUS while the link stays stalled");
+      env.link.tx_stall = 1'b0;
+      env.mem.refuse_writes_behind_reads = 1'b0;
+      finish_step("queue full and stalled link");
+
+      // CLEAR, then PUSH and CLEAR in one write
+      clear_counters();
+      check_counters("after CLEAR");
+      random_run(12, 6, 6, 1'b1, SEMIRING_PLUS_TIMES, a);
+      random_run(12, 6, 6, 1'b1, SEMIRING_PLUS_TIMES, b);
+      issue(pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+      wait_idle("before PUSH and CLEAR");
+      classify_rx();
+      rx_baseline = env.rx_transferred.size();
+      inbox_index = 0;
+      issue(pairwise(KIND_EMUL, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record, 1'b1, 1'b1, CMD_PUSH | CMD_CLEAR);
+      finish_step("PUSH and CLEAR in one write");
+
+      // Interrupt line follows status and enable
+      cfg_write(REG_IRQ_ENABLE, 32'h01);
+      issue(pairwise(KIND_ADD, SEMIRING_MIN_PLUS, FORMAT_COO, a, b), record);
+      wait_idle("interrupt");
+      wait_cfg_cycles(2);
+      if (vif.cfg_irq !== 1'b1) begin
+        bench_fail("vif.cfg_irq low with DONE set and enabled");
+      end
+      cfg_write(REG_IRQ_STATUS, 32'h00);
+      cfg_expect(REG_IRQ_STATUS, 32'h01, 32'h1F, "IRQ_STATUS after writing 0");
+      cfg_write(REG_IRQ_ENABLE, 32'h1E);
+      wait_cfg_cycles(2);
+      if (vif.cfg_irq !== 1'b0) begin
+        bench_fail("vif.cfg_irq high with DONE disabled");
+      end
+      cfg_write(REG_IRQ_ENABLE, 32'h1F);
+      wait_cfg_cycles(2);
+      if (vif.cfg_irq !== 1'b1) begin
+        bench_fail("vif.cfg_irq low after enabling DONE again");
+      end
+      cfg_write(REG_IRQ_STATUS, 32'h01);
+      expected_irq = '0;
+      wait_cfg_cycles(2);
+      if (vif.cfg_irq !== 1'b0) begin
+        bench_fail("vif.cfg_irq high after clearing DONE");
+      end
+      finish_step("interrupt line");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Random descriptor streams
+    // -------------------------------------------------------------------------
+    task test_random();
+      issued_descriptor record;
+      issued_descriptor local_results[$];
+      element_t         a[$];
+      element_t         b[$];
+      element_t         c[$];
+      element_t         runs[$][$];
+      descriptor        d;
+      int               steps;
+
+      env.mem.stressed();
+      env.link.tx_ready_percent = 60;
+      setup_tile(8'h40 + 8'($urandom % 64), 6'($urandom), 1'b1, 0);
+
+      steps = 28;
+      for (int step = 0; step < steps; step++) begin
+        logic [1:0] semiring;
+        int         pick;
+        semiring = $urandom % 3;
+        pick     = $urandom % 12;
+        if ((pick < 2) && (local_results.size() > 0)) begin
+          record = local_results[$urandom % local_results.size()];
+          issue(merge_result(record, ((record.r.run_table.size() <= ways) && ($urandom % 2)) ? FORMAT_CSR : FORMAT_COO,
+                             64), record);
+        end else if (pick < 5) begin
+          random_matrix(4 + $urandom % 30, 1 + $urandom % 8, $urandom % 40, 1'b1, semiring, a);
+          random_matrix(8, 4 + $urandom % 30, $urandom % 40, 1'b0, semiring, b);
+          d = multiply(semiring, ($urandom % 4 == 0) ? FORMAT_REMOTE : FORMAT_COO, a, b);
+          d.dest            = $urandom;
+          d.packet_priority = $urandom;
+          issue(d, record);
+        end else if (pick < 7) begin
+          c.delete();
+          for (int n = $urandom % 50; n > 0; n--) begin
+            c.push_back(unsorted_element(16, 16, semiring));
+          end
+          issue(merge_fixed(semiring, FORMAT_COO, c, 1), record);
+        end else if (pick < 9) begin
+          runs.delete();
+          for (int r = $urandom % (2 * ways); r > 0; r--) begin
+            random_run($urandom % 10, 12, 12, 1'b1, semiring, c);
+            runs.push_back(c);
+          end
+          issue(merge_table(semiring, ((runs.size() <= ways) && ($urandom % 3 == 0)) ? FORMAT_CSR : FORMAT_COO, runs,
+                            16), record);
+        end else begin
+          random_run($urandom % 40, 10, 10 + $urandom % 200, 1'b1, semiring, a);
+          random_run($urandom % 40, 10, 10 + $urandom % 200, 1'b1, semiring, b);
+          issue(pairwise((pick == 9) ? KIND_ADD : KIND_EMUL, semiring, ($urandom % 2) ? FORMAT_COO : FORMAT_CSR,
+                         a, b, 10 + $urandom % 4), record);
+        end
+        if ((record.d.format == FORMAT_COO) && !record.r.failed) begin
+          local_results.push_back(record);
+        end
+        if ($urandom % 8 == 0) begin
+          finish_step($sformatf("random step %0d", step));
+        end
+      end
+      finish_step("random stream");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Sustained MULTIPLY, then MERGE with inbound packets: throughput figures
+    // -------------------------------------------------------------------------
+    function real rate(logic [31:0] elements, logic [31:0] cycles);
+      return (cycles == 0) ? 0.0 : real'(elements) / real'(cycles);
+    endfunction
+
+    task test_workload();
+      issued_descriptor product;
+      issued_descriptor merged;
+      element_t         a[$];
+      element_t         b[$];
+      packet_t          packets[$];
+      logic [31:0]      start [COUNTERS];
+      logic [31:0]      middle [COUNTERS];
+      logic [31:0]      finish [COUNTERS];
+      logic [31:0]      value;
+      int               latency;
+      int               inner;
+      real              in_rate [2];
+      real              out_rate [2];
+      longint unsigned  written_before;
+      longint unsigned  first_cycle;
+      longint unsigned  last_cycle;
+      longint unsigned  elements_written;
+      real              start_ns;
+
+      latency = 24;
+      inner   = 16;
+      void'($value$plusargs("read_latency=%d", latency));
+      void'($value$plusargs("inner=%d", inner));
+      env.mem.steady(latency);
+      env.link.rx_valid_percent = 3;
+      setup_tile(8'h01, 6'd3, 1'b1, 512);
+      clear_counters();
+
+      // Every A column of 32 meets a B row of 16: 512 products per index
+      a.delete();
+      b.delete();
+      for (int k = 0; k < inner; k++) begin
+        element_t column[$];
+        element_t row[$];
+        random_matrix(256, 1, 32, 1'b1, SEMIRING_PLUS_TIMES, column, 0, 2 * k + 1);
+        random_matrix(1, 256, 16, 1'b0, SEMIRING_PLUS_TIMES, row, 2 * k + 1, 0);
+        foreach (column[n]) begin
+          a.push_back(column[n]);
+        end
+        foreach (row[n]) begin
+          b.push_back(row[n]);
+        end
+      end
+
+      read_counters(start);
+      start_ns         = $realtime;
+      written_before   = env.output_elements;
+      env.output_first_cycle = 0;
+      $display("FIGURE workload_start_ns %0.1f", start_ns);
+      issue(multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), product);
+      wait_idle("workload MULTIPLY", 400000);
+      first_cycle      = env.output_first_cycle;
+      last_cycle       = env.output_last_cycle;
+      elements_written = env.output_elements - written_before;
+      read_counters(middle);
+      check_last(product);
+
+      // MERGE of the MULTIPLY's runs while packets arrive for the inbox
+      good_packets(200, packets);
+      send_packets(packets);
+      issue(merge_result(product, FORMAT_COO), merged);
+      wait_idle("workload MERGE", 400000);
+      read_counters(finish);
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
+      check_last(merged);
+      finish_step("workload");
+
+      // Counters against the model and the write port
+      if (middle[C_SORTER_IN] - start[C_SORTER_IN] != product.r.sorter_elements) begin
+        bench_fail($sformatf("MULTIPLY: CNT_SORTER_IN grew by %0d, the model has %0d products",
+                             middle[C_SORTER_IN] - start[C_SORTER_IN], product.r.sorter_elements));
+      end
+      if (elements_written != product.r.elements.size()) begin
+        bench_fail($sformatf("MULTIPLY: %0d elements written at the port, the model has %0d", elements_written,
+                             product.r.elements.size()));
+      end
+      in_rate[0]  = rate(middle[C_SORTER_IN] - start[C_SORTER_IN], middle[C_IN_CYCLES] - start[C_IN_CYCLES]);
+      out_rate[0] = rate(middle[C_SORTER_OUT] - start[C_SORTER_OUT], middle[C_OUT_CYCLES] - start[C_OUT_CYCLES]);
+      in_rate[1]  = rate(finish[C_SORTER_IN] - middle[C_SORTER_IN], finish[C_IN_CYCLES] - middle[C_IN_CYCLES]);
+      out_rate[1] = rate(finish[C_SORTER_OUT] - middle[C_SORTER_OUT], finish[C_OUT_CYCLES] - middle[C_OUT_CYCLES]);
+      $display("abacot_tb: MULTIPLY %0d products, sorter in %0d in %0d cycles, out %0d in %0d cycles",
+               product.r.sorter_elements, middle[C_SORTER_IN] - start[C_SORTER_IN],
+               middle[C_IN_CYCLES] - start[C_IN_CYCLES], middle[C_SORTER_OUT] - start[C_SORTER_OUT],
+               middle[C_OUT_CYCLES] - start[C_OUT_CYCLES]);
+      $display("abacot_tb: MERGE %0d elements, sorter in %0d in %0d cycles, out %0d in %0d cycles",
+               merged.r.sorter_elements, finish[C_SORTER_IN] - middle[C_SORTER_IN],
+               finish[C_IN_CYCLES] - middle[C_IN_CYCLES], finish[C_SORTER_OUT] - middle[C_SORTER_OUT],
+               finish[C_OUT_CYCLES] - middle[C_OUT_CYCLES]);
+      $display("abacot_tb: MULTIPLY wrote %0d elements in %0d core cycles at the port", elements_written,
+               last_cycle - first_cycle + 1);
+      $display("abacot_tb: rates MULTIPLY in %0.4f out %0.4f, MERGE in %0.4f out %0.4f", in_rate[0], out_rate[0],
+               in_rate[1], out_rate[1]);
+      $display("FIGURE sorter_in_per_cycle %0.4f", (in_rate[0] < in_rate[1]) ? in_rate[0] : in_rate[1]);
+      $display("FIGURE sorter_out_per_cycle %0.4f", (out_rate[0] < out_rate[1]) ? out_rate[0] : out_rate[1]);
+      cfg_read(REG_COUNTERS + 4 * C_BUSY_CYCLES, value);
+      $display("abacot_tb: busy for %0d core cycles of %0.0f", value, ($realtime - start_ns) / core_period);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Idle tile: queue empty, link enabled, every clock running
+    // -------------------------------------------------------------------------
+    task test_idle();
+      issued_descriptor record;
+      element_t         a[$];
+      element_t         b[$];
+      logic [31:0]      earlier [COUNTERS];
+      logic [31:0]      later [COUNTERS];
+      longint unsigned  reads;
+      longint unsigned  writes;
+      int               packets;
+      int               idle_us;
+
+      idle_us = 3;
+      void'($value$plusargs("idle_us=%d", idle_us));
+      env.mem.stressed();
+      setup_tile(8'h00, 6'd6, 1'b1, 64);
+      random_matrix(8, 4, 12, 1'b1, SEMIRING_PLUS_TIMES, a);
+      random_matrix(4, 8, 12, 1'b0, SEMIRING_PLUS_TIMES, b);
+      issue(multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+      finish_step("before idle");
+
+      read_counters(earlier);
+      reads   = env.read_bursts;
+      writes  = env.write_bursts;
+      packets = env.tx_received.size();
+      $display("FIGURE idle_start_ns %0.1f", $realtime);
+      #(1000.0 * idle_us);
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+      read_counters(later);
+      if ((env.read_bursts != reads) || (env.write_bursts != writes) || (env.tx_received.size() != packets)) begin
+        bench_fail("port traffic while idle");
+      end
+      for (int n = 0; n < COUNTERS; n++) begin
+        if (later[n] != earlier[n]) begin
+          bench_fail($sformatf("%s moved from %0d to %0d while idle", COUNTER_NAMES[n], earlier[n], later[n]));
+        end
+      end
+      cfg_expect(REG_STATUS, 32'd0, 32'h1F, "STATUS while idle");
+      check_irq("idle");
+    endtask

@@ -1,0 +1,96 @@
+// ============================================================================
+// router_link.sv
+// Router side of both link directions
+// ============================================================================
+
+module router_link (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        tx_valid,
+  output logic        tx_ready,
+  input  logic [95:0] tx_data,
+
+  output logic        rx_valid,
+  input  logic        rx_ready,
+  output logic [95:0] rx_data
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import abacot_model::*;
+  import abacot_tb_pkg::*;
+
+  function automatic bit chance(int percent);
+    return ($urandom % 100) < percent;
+  endfunction
+
+  // Damages a looped packet as its plan entry says
+  function automatic packet_t inject(packet_t packet, injection plan);
+    logic [71:0] data;
+    case (plan.kind)
+      INJECT_SINGLE: begin
+        packet[plan.first_bit] = ~packet[plan.first_bit];
+      end
+      INJECT_DOUBLE: begin
+        packet[plan.first_bit]  = ~packet[plan.first_bit];
+        packet[plan.second_bit] = ~packet[plan.second_bit];
+      end
+      INJECT_DEST: begin
+        data        = packet[71:0];
+        data[69:64] = plan.dest;
+        packet      = {packet[95:80], secded_check(data), data};
+      end
+      INJECT_RESERVED: begin
+        packet[80 + (plan.first_bit % 16)] = ~packet[80 + (plan.first_bit % 16)];
+      end
+      default: begin
+      end
+    endcase
+    return packet;
+  endfunction
+
+  // A handshake on the edge that brings the router port into reset still
+  // counts, because the tile saw it.
+  always @(posedge clk) begin
+    // Tile to router
+    if (tx_valid && tx_ready) begin
+      env.tx_received.push_back(tx_data);
+      env.tx_times.push_back($realtime);
+      if (env.link.loopback) begin
+        packet_t looped;
+        looped = tx_data;
+        if (env.link.loop_plan.exists(env.link.loop_count)) begin
+          looped = inject(looped, env.link.loop_plan[env.link.loop_count]);
+        end
+        env.link.loop_count++;
+        env.rx_pending.push_back(looped);
+      end
+    end
+
+    // Router to tile
+    if (rx_valid && rx_ready) begin
+      env.rx_transferred.push_back(rx_data);
+      void'(env.rx_pending.pop_front());
+    end
+
+    // The router port is reset with the link domain
+    if (!rst_n) begin
+      tx_ready <= 1'b0;
+      rx_valid <= 1'b0;
+      rx_data  <= '0;
+    end else begin
+      tx_ready <= !env.link.tx_stall && chance(env.link.tx_ready_percent);
+      if (!rx_valid || rx_ready) begin
+        if ((env.rx_pending.size() > 0) && chance(env.link.rx_valid_percent)) begin
+          rx_valid <= 1'b1;
+          rx_data  <= env.rx_pending[0];
+        end else begin
+          rx_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
