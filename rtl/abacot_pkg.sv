@@ -8,7 +8,7 @@ package abacot_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int SORTER_WAYS   = 16;
+  localparam int SORTER_WAYS   = 12;
   localparam int WAY_BITS      = 5;
   localparam int GROUP_BITS    = 3;
   localparam int WINDOW_DEPTH  = 64;
