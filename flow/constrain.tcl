@@ -1,0 +1,12 @@
+# ============================================================================
+# constrain.tcl
+# Timing constraints, wire values and barred cells
+# ============================================================================
+
+foreach sdc $sdc_files {
+    read_sdc $sdc
+}
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use [get_lib_cells $dont_use_cells]
+set_opt_config -default_max_fanout $max_fanout

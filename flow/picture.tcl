@@ -1,0 +1,31 @@
+# ============================================================================
+# picture.tcl
+# Picture of the placed tile for the README
+# ============================================================================
+
+source flow/abacot_smt.cfg
+
+set layout_dir $::env(LAYOUT_DIR)
+set cells_dir  $::env(LAYOUT_CELLS)
+
+read_lef $tech_lef
+foreach lef [lsort [glob $cells_dir/asap7sc7p5t_28_*_1x_*.lef]] {
+    read_lef $lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_def $layout_dir/${design}_placed.def
+
+# The supply mesh and the shading of regions and blockages cover the cells,
+# so they are left out. The scale is given per pixel, because cells are not
+# drawn in a picture that is only sized by its width, nor below about 900
+# pixels across this die.
+set die [[ord::get_db_block] getDieArea]
+set microns_per_pixel [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) / $picture_width}]
+save_image -resolution $microns_per_pixel \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Regions false} \
+    -display_option {Blockages/Placement false} \
+    $layout_dir/${design}_placed.png

@@ -1,0 +1,121 @@
+# ============================================================================
+# place.tcl
+# Placement with the chains, repair and legal placement
+# ============================================================================
+
+source flow/common.tcl
+read_db $layout_dir/7_scan_stitch.odb
+source flow/constrain.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The netlist is left as stitched, so that the scan_en tree keeps its
+# shape, and timing only weights the nets.
+global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+
+# Legalizing moves buffers, and a few of their nets came out long and over
+# the slew limit. A second round on the legal placement mends them, and only
+# the cells that it adds move after it.
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_place_drv.rpt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+
+# scan_en must reach its loads through its tree.
+set enable_net [[$block findBTerm $scan_enable] getNet]
+set enable_loads [llength [$enable_net getITerms]]
+set enable_limit 64
+puts "place: $scan_enable drives $enable_loads pins at its port"
+if {$enable_loads > $enable_limit} {
+    error "place: $scan_enable has no buffer tree ($enable_loads loads at the port)"
+}
+
+# Worst slack and total negative slack of each clock's path group, first
+# with scan_en free as the flow repairs it, then held at 0 as in the
+# functional mode.
+proc clock_table {channel title} {
+    puts $channel $title
+    puts $channel [format "%-10s %10s %12s %10s %8s" clock "WNS (ps)" "TNS (ps)" failing "% period"]
+    foreach clock [all_clocks] {
+        set name [get_full_name $clock]
+        set worst [find_timing_paths -path_delay max -path_group $name -group_path_count 1]
+        if {[llength $worst] == 0} {
+            puts $channel [format "%-10s %10s" $name "no paths"]
+            continue
+        }
+        set worst [get_property [lindex $worst 0] slack]
+        set total 0.0
+        set failing 0
+        foreach end [find_timing_paths -path_delay max -path_group $name \
+                         -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+            set total [expr {$total + [get_property $end slack]}]
+            incr failing
+        }
+        puts $channel [format "%-10s %10.1f %12.1f %10d %8.1f" $name $worst $total $failing \
+            [expr {100.0 * $worst / [get_property $clock period]}]]
+    }
+    puts $channel ""
+}
+
+set timing [open $report_dir/8_place_timing.rpt w]
+clock_table $timing "$scan_enable free"
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $report_dir/8_place_paths.rpt
+set_case_analysis 0 [get_ports $scan_enable]
+clock_table $timing "$scan_enable at 0"
+close $timing
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $report_dir/8_place_paths_func.rpt
+unset_case_analysis [get_ports $scan_enable]
+
+# Where each unit of the top level landed, as a share of the core
+set core [$block getCoreArea]
+set units {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(u_[A-Za-z0-9_]+)\.} [$inst getName] -> unit]} continue
+    lassign [$inst getLocation] x y
+    dict lappend units $unit [list $x $y]
+}
+set placement [open $report_dir/8_place_units.rpt w]
+puts $placement [format "%-16s %8s %8s %8s" unit cells "x share" "y share"]
+foreach unit [lsort [dict keys $units]] {
+    set points [dict get $units $unit]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set count [llength $points]
+    puts $placement [format "%-16s %8d %8.2f %8.2f" $unit $count \
+        [expr {($sum_x / $count - [$core xMin]) / [$core dx]}] \
+        [expr {($sum_y / $count - [$core yMin]) / [$core dy]}]]
+}
+close $placement
+
+report_checks -path_delay min -group_path_count 3 -digits 1 > $report_dir/8_place_hold.rpt
+report_design_area
+report_cell_usage > $report_dir/8_place_cells.rpt
+
+write_db $layout_dir/8_place.odb
+write_def $layout_dir/${design}_placed.def
+write_verilog $layout_dir/${design}_placed.v
