@@ -154,6 +154,7 @@ package abacot_tb_pkg;
     longint unsigned output_last_cycle;
     longint unsigned read_bursts;
     longint unsigned write_bursts;
+    longint unsigned write_responses;
 
     function new();
       memory              = new();
@@ -169,6 +170,7 @@ package abacot_tb_pkg;
       output_last_cycle   = 0;
       read_bursts         = 0;
       write_bursts        = 0;
+      write_responses     = 0;
       foreach (write_beats[n]) begin
         write_beats[n] = 0;
       end

@@ -101,6 +101,54 @@
       return make_element($urandom % rows, $urandom % cols, random_value(semiring));
     endfunction
 
+    // Rising keys {row, col} whose neighbours first differ at bit 31, then
+    // 30, and so on to bit 0, ending at 65535, 65535. With from_zero the
+    // ladder is mirrored, so it starts at 0, 0 and takes the bits upward.
+    function void bit_ladder(bit from_zero, ref logic [31:0] keys[$]);
+      logic [31:0] key;
+      logic [31:0] steps[$];
+      key     = $urandom;
+      key[31] = 1'b0;
+      steps.push_back(key);
+      for (int b = 31; b >= 0; b--) begin
+        logic [31:0] below;
+        below = (32'd1 << b) - 32'd1;
+        key   = (key & ~below) | ($urandom & below) | (32'd1 << b);
+        if (b > 0) begin
+          key[b-1] = 1'b0;
+        end
+        steps.push_back(key);
+      end
+      keys.delete();
+      foreach (steps[n]) begin
+        keys.push_back(from_zero ? ~steps[steps.size() - 1 - n] : steps[n]);
+      end
+    endfunction
+
+    // Sorted distinct indices over the whole 16-bit range, both ends included
+    function void wide_indices(int count, ref int indices[$]);
+      indices = '{0, 65535};
+      while (indices.size() < count) begin
+        int index;
+        index = $urandom % 65536;
+        if (!(index inside {indices})) begin
+          indices.push_back(index);
+        end
+      end
+      indices.sort();
+    endfunction
+
+    // A run over the given keys, each kept with the given chance
+    function void ladder_run(logic [31:0] keys[$], int keep_percent, logic [1:0] semiring,
+                             ref element_t elements[$]);
+      elements.delete();
+      foreach (keys[n]) begin
+        if (($urandom % 100) < keep_percent) begin
+          elements.push_back(make_element(keys[n][31:16], keys[n][15:0], random_value(semiring)));
+        end
+      end
+    endfunction
+
     // -------------------------------------------------------------------------
     // Every kind, semiring and format, empty inputs, descriptor boundaries
     // -------------------------------------------------------------------------
@@ -221,6 +269,12 @@
       element_t         b[$];
       element_t         c[$];
       element_t         runs[$][$];
+      logic [31:0]      upper[$];
+      logic [31:0]      lower[$];
+      logic [31:0]      keys[$];
+      int               inner[$];
+      int               rows[$];
+      int               cols[$];
 
       env.mem.stressed();
       setup_tile(8'h00, 6'd2, 1'b0, 0);
@@ -302,6 +356,53 @@
       end
       issue(merge_fixed(SEMIRING_PLUS_TIMES, FORMAT_COO, c, 1), record);
       finish_step("short runs and equal keys across groups");
+
+      // Every run of a group climbs the same ladder, so each new head meets
+      // the heads of all other ways at every key bit
+      bit_ladder(1'b0, upper);
+      bit_ladder(1'b1, lower);
+      runs.delete();
+      for (int r = 0; r < 2 * ways; r++) begin
+        ladder_run((r < ways) ? upper : lower, 100, SEMIRING_PLUS_TIMES, c);
+        runs.push_back(c);
+      end
+      issue(merge_table(SEMIRING_PLUS_TIMES, FORMAT_COO, runs), record);
+
+      // Ladders thinned at random, so heads also pass each other
+      bit_ladder(1'b0, upper);
+      bit_ladder(1'b1, lower);
+      keys = upper;
+      foreach (lower[n]) begin
+        keys.push_back(lower[n]);
+      end
+      keys.sort();
+      keys = keys.unique();
+      runs.delete();
+      for (int r = 0; r < ways + 3; r++) begin
+        ladder_run(keys, 50, SEMIRING_MIN_PLUS, c);
+        runs.push_back(c);
+      end
+      issue(merge_table(SEMIRING_MIN_PLUS, FORMAT_COO, runs), record);
+      ladder_run(keys, 70, SEMIRING_OR_AND, a);
+      ladder_run(keys, 70, SEMIRING_OR_AND, b);
+      issue(pairwise(KIND_ADD, SEMIRING_OR_AND, FORMAT_COO, a, b), record);
+
+      // MULTIPLY with inner indices, rows and columns from 0 to 65535
+      a.delete();
+      b.delete();
+      wide_indices(6, inner);
+      foreach (inner[k]) begin
+        wide_indices(4, rows);
+        foreach (rows[i]) begin
+          a.push_back(make_element(rows[i], inner[k], random_value(SEMIRING_PLUS_TIMES)));
+        end
+        wide_indices(5, cols);
+        foreach (cols[j]) begin
+          b.push_back(make_element(inner[k], cols[j], random_value(SEMIRING_PLUS_TIMES)));
+        end
+      end
+      issue(multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+      finish_step("keys over the whole index range");
     endtask
 
     // -------------------------------------------------------------------------
@@ -431,6 +532,29 @@
       issue(multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
       issue(multiply(SEMIRING_OR_AND, FORMAT_COO, a, b), record);
       finish_step("order of additions and special values");
+
+      // Three sequences of one key longer than a window, then short ones,
+      // with read data trickling in, so that the sorter output pauses inside
+      // them
+      env.mem.r_valid_percent = 10;
+      c.delete();
+      for (int key = 0; key < 43; key++) begin
+        for (int n = (key < 3) ? 70 + 9 * key : 1 + $urandom % 6; n > 0; n--) begin
+          c.push_back(make_element(6, key, random_value(SEMIRING_PLUS_TIMES)));
+        end
+      end
+      issue(merge_fixed(SEMIRING_PLUS_TIMES, FORMAT_COO, c, c.size()), record);
+      runs.delete();
+      for (int r = 0; r < 5; r++) begin
+        c.delete();
+        for (int n = 0; n < 6; n++) begin
+          c.push_back(make_element(7, 0, random_value(SEMIRING_PLUS_TIMES)));
+        end
+        c.push_back(make_element(7, 1 + r, random_value(SEMIRING_PLUS_TIMES)));
+        runs.push_back(c);
+      end
+      issue(merge_table(SEMIRING_PLUS_TIMES, FORMAT_COO, runs), record);
+      finish_step("sequences with pauses");
     endtask
 
     // -------------------------------------------------------------------------
@@ -505,6 +629,27 @@
       finish_step("inbox sort in two passes");
       void'(compare_memory(inbox_addr, 8 * inbox_limit, "inbox"));
       env.link.loopback = 1'b0;
+
+      // One flipped bit at each of the 80 code bits, every packet corrected
+      // into the inbox
+      packets.delete();
+      for (int k = 0; k < 80; k++) begin
+        element_t    element;
+        packet_t     packet;
+        logic [71:0] data;
+        element = {16'($urandom), 16'($urandom), 32'($urandom)};
+        packet  = router_packet(element, link_node, 2'($urandom));
+        packet[k] = ~packet[k];
+        if ((secded_decode(packet[79:0], data) != PACKET_CORRECTED) || (data[63:0] !== element)) begin
+          bench_fail($sformatf("model does not correct code bit %0d", k));
+        end
+        packets.push_back(packet);
+      end
+      send_packets(packets);
+      wait_link_drained("single-bit errors");
+      check_counters("single-bit errors");
+      check_irq("single-bit errors");
+      void'(compare_memory(inbox_addr, 8 * inbox_limit, "inbox after single-bit errors"));
 
       // Drops in consecutive link cycles
       env.link.rx_valid_percent = 100;
@@ -649,6 +794,90 @@
       issue(merge_result(record, FORMAT_COO), record);
       finish_step("descriptors after the core reset");
       void'(compare_memory(inbox_addr, 8 * 128, "inbox after the core reset"));
+
+      reset_across_completion();
+    endtask
+
+    // A core reset lands one core cycle later each time, from the
+    // second-to-last write response of a lone descriptor to past its end.
+    // The descriptor must be reported either as completed or as aborted.
+    task reset_across_completion();
+      issued_descriptor record;
+      element_t         a[$];
+      element_t         b[$];
+      descriptor        d;
+      longint unsigned  responses;
+      longint unsigned  target;
+      logic [31:0]      irq;
+      logic [31:0]      last;
+      logic [31:0]      status;
+      int               completed;
+      int               aborted;
+
+      // Fixed memory latencies, so that each pass repeats the one before
+      env.mem.steady(6);
+      env.mem.write_latency_max = 1;
+      random_run(6, 6, 6, 1'b0, SEMIRING_PLUS_TIMES, a);
+      random_run(6, 6, 6, 1'b0, SEMIRING_PLUS_TIMES, b);
+      d = pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b);
+      responses = env.write_responses;
+      issue(d, record);
+      finish_step("lone descriptor");
+      responses = env.write_responses - responses;
+      if (responses < 2) begin
+        bench_fail($sformatf("lone descriptor got %0d write responses, expected at least 2", responses));
+      end
+
+      completed = 0;
+      aborted   = 0;
+      for (int delay = 0; delay < 12; delay++) begin
+        string where;
+        where  = $sformatf("core reset %0d cycles after the second-to-last write response", delay);
+        target = env.write_responses + responses - 1;
+        issue(d, record);
+        for (int n = 0; (n < 20000) && (env.write_responses < target); n++) begin
+          wait_core_cycles(1);
+        end
+        wait_core_cycles(delay);
+        @(negedge vif.clk_core);
+        vif.rst_core_n = 1'b0;
+        wait_core_cycles(8);
+        release_at_phase(1'b1, cfg_phase[0]);
+        for (int n = 0; n < 100; n++) begin
+          cfg_read(REG_STATUS, status);
+          if (!status[4]) begin
+            break;
+          end
+        end
+
+        // Exactly one report, and LAST_STATUS agreeing with it
+        cfg_read(REG_IRQ_STATUS, irq);
+        cfg_read(REG_LAST_STATUS, last);
+        if (irq[IRQ_DONE] == irq[IRQ_ABORT]) begin
+          bench_fail($sformatf("%s: IRQ_STATUS %b, expected one of DONE and ABORT", where, irq[4:0]));
+        end
+        if (last[1] != irq[IRQ_ABORT]) begin
+          bench_fail($sformatf("%s: LAST_STATUS %b with IRQ_STATUS %b", where, last[1:0], irq[4:0]));
+        end
+        if (irq[IRQ_DONE]) begin
+          completed++;
+          check_memory(record);
+          check_last(record);
+        end else begin
+          aborted++;
+          withdraw(record);
+        end
+        cfg_write(REG_IRQ_STATUS, {27'd0, irq[4:0]});
+        clear_expected_counters();
+        expected_irq = '0;
+        inbox_index  = 0;
+        rx_baseline  = env.rx_transferred.size();
+      end
+      if ((completed == 0) || (aborted == 0)) begin
+        bench_fail($sformatf("core reset sweep: %0d passes completed and %0d aborted, expected some of each",
+                             completed, aborted));
+      end
+      finish_step("core resets across a completion");
     endtask
 
     // -------------------------------------------------------------------------

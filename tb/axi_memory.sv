@@ -312,6 +312,7 @@ module axi_memory (
       if (bvalid && bready) begin
         responses.delete(response_current);
         response_current = -1;
+        env.write_responses++;
       end
       if (!bvalid || bready) begin
         int next;
