@@ -52,8 +52,15 @@ module mreader
   localparam int W0         = (READER != 0) ? SPLIT : 0;
   localparam int LW         = (NW > 1) ? $clog2(NW) : 1;
   localparam int STEP_BITS  = $clog2(SORTER_WAYS + 1);
-  localparam int BEATS      = 8;
-  localparam int SEGS       = 8;
+  // A beat is held from its request until its last element is unpacked,
+  // about the read latency plus 11 cycles, so 12 beats keep one way at an
+  // element a cycle up to a latency of about 37 cycles
+  localparam int BEATS      = 12;
+  localparam int SEGS       = 16;
+  localparam int BEAT_PTR   = $clog2(BEATS);
+  localparam int BEAT_CNT   = $clog2(BEATS + 2);
+  localparam int SEG_PTR    = $clog2(SEGS);
+  localparam int SEG_CNT    = $clog2(SEGS + 1);
   localparam int CREDITS    = WINDOW_DEPTH;
 
   localparam logic [1:0] OP_DATA  = 2'd0;
@@ -217,17 +224,17 @@ module mreader
   // ---------------------------------------------------------------------------
   // Beat buffer accounting
   // ---------------------------------------------------------------------------
-  logic [3:0] reserved;
-  logic [3:0] free_beats;
-  logic [3:0] beat_count;
-  logic [2:0] beat_wr;
-  logic [2:0] beat_rd;
-  logic [3:0] inflight;
+  logic [BEAT_CNT-1:0] reserved;
+  logic [BEAT_CNT-1:0] free_beats;
+  logic [BEAT_CNT-1:0] beat_count;
+  logic [BEAT_PTR-1:0] beat_wr;
+  logic [BEAT_PTR-1:0] beat_rd;
+  logic [BEAT_CNT-1:0] inflight;
   logic [5:0] drop_count;
   logic       r_drop;
   logic       r_keep;
 
-  assign free_beats = 4'(BEATS) - reserved;
+  assign free_beats = (reserved >= BEAT_CNT'(BEATS)) ? '0 : BEAT_CNT'(BEATS) - reserved;
   assign r_drop     = r_valid & (drop_count != 6'd0);
   assign r_keep     = r_valid & (drop_count == 6'd0) & ~flush;
 
@@ -291,7 +298,7 @@ module mreader
   logic          pipe_empty;
   logic          end_sent;
   logic          engine_on;
-  logic [3:0]    seg_used;
+  logic [SEG_CNT-1:0] seg_used;
   logic          rewind_pending;
   logic [2:0]    group_ahead;
   logic          block_more;
@@ -303,6 +310,19 @@ module mreader
   assign all_done        = &way_done;
   assign pipe_empty      = ~s1_valid & ~s2_valid & ~s3_valid & ~entry_valid;
 
+  // A request under credits waits until it can fill the rest of its first
+  // beat or take the whole tail of the run. Requests of one or two elements
+  // would each hold a beat of the buffer for a full read latency.
+  logic [NW-1:0] credit_fill;
+  logic [NW-1:0] credit_tail;
+
+  always_comb begin
+    for (int j = 0; j < NW; j++) begin
+      credit_fill[j] = ({1'b0, way_credit[j]} + {6'd0, way_addr[j][1:0]}) >= 8'd4;
+      credit_tail[j] = (way_rem[j][31:7] == 25'd0) && (way_rem[j][6:0] <= way_credit[j]);
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < NW; j++) begin
       logic [2:0] ahead;
@@ -311,17 +331,59 @@ module mreader
                    (s2_valid && s2_way == LW'(j)) ||
                    (s3_valid && s3_way == LW'(j));
       lead_ok[j]         = ~mode_lead | ~ahead[2];
-      credit_ok[j]       = ~mode_credit | (way_credit[j] != 7'd0);
+      credit_ok[j]       = ~mode_credit | credit_fill[j] | credit_tail[j];
       credit_block_ok[j] = way_credit[j] >= b_count[6:0];
       cand[j] = ~in_pipe[j] &
-                ((way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != 4'd0)) |
+                ((way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0)) |
                  (~way_has_run[j] & ~way_pending[j] & ~way_done[j] &
-                  (~mode_table | (free_beats != 4'd0)) & (~mode_block | block_ok)));
+                  (~mode_table | (free_beats != '0)) & (~mode_block | block_ok)));
     end
   end
 
-  assign cand_high = cand & rr_mask;
-  assign cand_pick = (|cand_high) ? cand_high : cand;
+  // Refill priority by window space. The ways with the emptiest windows, in
+  // steps of eight entries and a cycle late, go first, so a way that the
+  // sorter drains is served ahead of ways that are only topping up. Round
+  // robin applies within that set.
+  logic [NW-1:0]      need_top;
+  logic [NW-1:0][2:0] need_level;
+  logic [7:0]         need_seen;
+  logic [2:0]         need_max;
+  logic [NW-1:0]      cand_need;
+  logic [NW-1:0]      cand_set;
+
+  always_comb begin
+    need_seen = 8'd0;
+    for (int j = 0; j < NW; j++) begin
+      need_level[j] = way_credit[j][6] ? 3'd7 : way_credit[j][5:3];
+      if (!way_done[j]) begin
+        need_seen[need_level[j]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    need_max = 3'd0;
+    for (int level = 1; level < 8; level++) begin
+      if (need_seen[level]) begin
+        need_max = 3'(level);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NW; j++) begin
+      if (desc_start) begin
+        need_top[j] <= 1'b0;
+      end else if (mode_credit) begin
+        need_top[j] <= (need_level[j] == need_max);
+      end
+    end
+  end
+
+  assign cand_need = cand & need_top;
+  assign cand_set  = (|cand_need) ? cand_need : cand;
+  assign cand_high = cand_set & rr_mask;
+  assign cand_pick = (|cand_high) ? cand_high : cand_set;
 
   always_comb begin
     fire_way = '0;
@@ -333,7 +395,7 @@ module mreader
   end
 
   assign engine_on = ~init_active & ~rewind_pending & ~flush & (drop_count[5] == 1'b0) &
-                     (seg_used != 4'(SEGS));
+                     (seg_used != SEG_CNT'(SEGS));
 
   always_comb begin
     fire    = 1'b0;
@@ -384,6 +446,8 @@ module mreader
   logic        rem_big;
   logic [6:0]  rem_sat;
   logic        credit_short;
+  logic [7:0]  credit_reach;
+  logic [7:0]  credit_beats;
   logic [6:0]  limit;
   logic [7:0]  limit_end;
   logic [6:0]  page_beat;
@@ -392,9 +456,14 @@ module mreader
 
   assign rem_big      = (|s1_rem[31:7]) | (s1_rem[6] & (|s1_rem[5:0]));
   assign rem_sat      = rem_big ? 7'd64 : s1_rem[6:0];
+  // Short of credits, the request ends on a beat boundary, so the next one
+  // for this way starts a fresh beat
+  assign credit_reach = {1'b0, s1_credit} + {6'd0, s1_addr[1:0]};
+  assign credit_beats = {credit_reach[7:2], 2'b00} - {6'd0, s1_addr[1:0]};
   assign credit_short = mode_credit & (s1_credit < rem_sat);
-  assign limit        = credit_short ? s1_credit : rem_sat;
-  assign limit_end    = {6'd0, s1_addr[1:0]} + {1'b0, limit} + 8'd3;
+  assign limit        = credit_short ? credit_beats[6:0] : rem_sat;
+  assign limit_end    = credit_short ? {credit_reach[7:2], 2'b11} :
+                                       {6'd0, s1_addr[1:0]} + {1'b0, rem_sat} + 8'd3;
   assign page_beat    = s1_addr[8:2];
   assign cursor_diff  = {1'b0, run_count} - {1'b0, s1_cursor};
   assign table_or_run_base = (s1_op == OP_TABLE ? b_addr[31:3] : run_base[31:3]) + s1_cursor[28:0];
@@ -441,8 +510,14 @@ module mreader
   logic [31:0] run_len;
   logic        fit_ok;
   logic [3:0]  fit_reserve;
+  logic        fit_release;
+  logic [BEAT_CNT-1:0] own_beats;
 
-  assign cap_beats    = (free_beats < s2_to_page) ? free_beats : s2_to_page;
+  // A request holds one beat from its select, so its own beat counts as
+  // free. A request that shares its first beat with the one before can then
+  // hold one beat too many until its commit returns it.
+  assign own_beats    = free_beats + BEAT_CNT'(1);
+  assign cap_beats    = (own_beats < BEAT_CNT'(s2_to_page)) ? 4'(own_beats) : s2_to_page;
   assign cap_elems    = {cap_beats, 2'b00} - {4'd0, s2_addr[1:0]};
   assign limit_ge_cap = s2_limit >= {1'b0, cap_elems};
   assign limit_le_cap = s2_limit <= {1'b0, cap_elems};
@@ -455,14 +530,15 @@ module mreader
   always_comb begin
     fit_ok      = 1'b0;
     fit_reserve = 4'd0;
+    fit_release = 1'b0;
     case (s2_op)
       OP_DATA: begin
-        fit_ok      = cap_beats != 4'd0;
-        fit_reserve = fit_ok ? fit_span : 4'd0;
+        fit_ok      = 1'b1;
+        fit_reserve = fit_span - 4'd1;
       end
       OP_TABLE: begin
-        fit_ok      = run_exists & (free_beats != 4'd0);
-        fit_reserve = {3'd0, fit_ok};
+        fit_ok      = run_exists;
+        fit_release = ~run_exists;
       end
       OP_LOAD: begin
         fit_ok = run_exists;
@@ -575,30 +651,30 @@ module mreader
   // Beats owed by the memory. Those requested before a flush are dropped on
   // arrival, because responses of one ID return in order.
   logic [3:0] ar_beats;
-  logic [3:0] inflight_next;
+  logic [BEAT_CNT-1:0] inflight_next;
   logic [5:0] drop_next;
 
   assign ar_beats = ar_len[3:0] + 4'd1;
 
   always_comb begin
-    inflight_next = inflight - {3'd0, r_valid & (drop_count == 6'd0)};
+    inflight_next = inflight - BEAT_CNT'(r_valid & (drop_count == 6'd0));
     drop_next     = drop_count - {5'd0, r_drop};
     if (ar_take) begin
       if (ar_stale) begin
         drop_next = drop_next + {2'd0, ar_beats};
       end else begin
-        inflight_next = inflight_next + ar_beats;
+        inflight_next = inflight_next + BEAT_CNT'(ar_beats);
       end
     end
     if (flush) begin
-      drop_next     = drop_next + {2'd0, inflight_next};
-      inflight_next = 4'd0;
+      drop_next     = drop_next + 6'(inflight_next);
+      inflight_next = '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      inflight   <= 4'd0;
+      inflight   <= '0;
       drop_count <= 6'd0;
     end else begin
       inflight   <= inflight_next;
@@ -629,7 +705,7 @@ module mreader
 
   always_ff @(posedge buffer_clk) begin
     for (int i = 0; i < BEATS; i++) begin
-      if (r_keep && beat_wr == 3'(i)) begin
+      if (r_keep && beat_wr == BEAT_PTR'(i)) begin
         beat_buf[i] <= r_data;
       end
     end
@@ -652,9 +728,9 @@ module mreader
   segment_t seg_mem [SEGS];
   segment_t seg_head;
   segment_t seg_new;
-  logic [2:0] seg_wr;
-  logic [2:0] seg_rd;
-  logic [3:0] seg_count;
+  logic [SEG_PTR-1:0] seg_wr;
+  logic [SEG_PTR-1:0] seg_rd;
+  logic [SEG_CNT-1:0] seg_count;
   logic       seg_push;
   logic       seg_pop;
 
@@ -680,7 +756,7 @@ module mreader
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SEGS; i++) begin
-      if (seg_push && seg_wr == 3'(i)) begin
+      if (seg_push && seg_wr == SEG_PTR'(i)) begin
         seg_mem[i] <= seg_new;
       end
     end
@@ -688,17 +764,17 @@ module mreader
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      seg_wr    <= 3'd0;
-      seg_rd    <= 3'd0;
-      seg_count <= 4'd0;
+      seg_wr    <= '0;
+      seg_rd    <= '0;
+      seg_count <= '0;
     end else begin
       if (seg_push) begin
-        seg_wr <= seg_wr + 3'd1;
+        seg_wr <= seg_wr + SEG_PTR'(1);
       end
       if (seg_pop) begin
-        seg_rd <= seg_rd + 3'd1;
+        seg_rd <= seg_rd + SEG_PTR'(1);
       end
-      seg_count <= seg_count + {3'd0, seg_push} - {3'd0, seg_pop};
+      seg_count <= seg_count + SEG_CNT'(seg_push) - SEG_CNT'(seg_pop);
     end
   end
 
@@ -711,9 +787,9 @@ module mreader
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      seg_used <= 4'd0;
+      seg_used <= '0;
     end else begin
-      seg_used <= seg_used + {3'd0, seg_claim} - {3'd0, seg_unclaim} - {3'd0, seg_pop};
+      seg_used <= seg_used + SEG_CNT'(seg_claim) - SEG_CNT'(seg_unclaim) - SEG_CNT'(seg_pop);
     end
   end
 
@@ -762,14 +838,14 @@ module mreader
 
   assign act_end   = cur_valid & (cur_kind == SEG_END) & out_free;
   assign act_drop  = cur_valid & (cur_kind != SEG_END) & cur_drop;
-  assign act_elem  = cur_valid & (cur_kind != SEG_END) & ~cur_drop & (beat_count != 4'd0) &
+  assign act_elem  = cur_valid & (cur_kind != SEG_END) & ~cur_drop & (beat_count != '0) &
                      ((cur_kind == SEG_TABLE) | out_free);
   assign act_data  = act_elem & (cur_kind == SEG_DATA);
   assign act_table = act_elem & (cur_kind == SEG_TABLE);
 
   assign cur_finish = act_end | (act_elem & (cur_left == 6'd1));
   assign beat_pop   = act_drop | (act_elem & (cur_offset == 2'd3));
-  assign seg_pop    = (~cur_valid | cur_finish) & (seg_count != 4'd0) & ~flush;
+  assign seg_pop    = (~cur_valid | cur_finish) & (seg_count != '0) & ~flush;
 
   always_comb begin
     head_used_next = head_used;
@@ -836,31 +912,41 @@ module mreader
   // Beat pointers
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      beat_wr    <= 3'd0;
-      beat_rd    <= 3'd0;
-      beat_count <= 4'd0;
+      beat_wr    <= '0;
+      beat_rd    <= '0;
+      beat_count <= '0;
     end else begin
       if (r_keep) begin
-        beat_wr <= beat_wr + 3'd1;
+        beat_wr <= (beat_wr == BEAT_PTR'(BEATS - 1)) ? '0 : beat_wr + BEAT_PTR'(1);
       end
       if (beat_pop) begin
-        beat_rd <= beat_rd + 3'd1;
+        beat_rd <= (beat_rd == BEAT_PTR'(BEATS - 1)) ? '0 : beat_rd + BEAT_PTR'(1);
       end
-      beat_count <= beat_count + {3'd0, r_keep} - {3'd0, beat_pop};
+      beat_count <= beat_count + BEAT_CNT'(r_keep) - BEAT_CNT'(beat_pop);
     end
   end
 
+  // Data and table requests take one beat at the select, so that every
+  // request that leaves the select finds room, and the rest of a data
+  // request's beats at the fit
   logic [3:0] reserve_add;
   logic       reserve_fit;
+  logic       beat_claim;
+  logic       beat_unused;
+  logic       beat_shared;
 
   assign reserve_fit = advance & s2_valid & ~flush;
   assign reserve_add = reserve_fit ? fit_reserve : 4'd0;
+  assign beat_claim  = fire & ((fire_op == OP_DATA) | (fire_op == OP_TABLE));
+  assign beat_unused = reserve_fit & fit_release;
+  assign beat_shared = commit & s3_segment & shared;
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      reserved <= 4'd0;
+      reserved <= '0;
     end else begin
-      reserved <= reserved + reserve_add - {3'd0, commit & s3_segment & shared} - {3'd0, beat_pop};
+      reserved <= reserved + BEAT_CNT'(reserve_add) + BEAT_CNT'(beat_claim) - BEAT_CNT'(beat_unused) -
+                  BEAT_CNT'(beat_shared) - BEAT_CNT'(beat_pop);
     end
   end
 
@@ -1089,8 +1175,8 @@ module mreader
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(r_keep && beat_count == 4'(BEATS)));
-      assert (reserved <= 4'(BEATS));
+      assert (!(r_keep && beat_count == BEAT_CNT'(BEATS)));
+      assert (reserved <= BEAT_CNT'(BEATS + 1));
     end
   end
 

@@ -55,7 +55,8 @@ module msort
 
   localparam int MACROS     = WAYS / 2;
   localparam int SPLIT      = 2 * ((WAYS + 3) / 4);
-  localparam int LEAF_DEPTH = 3;
+  localparam int LEAF_DEPTH  = 3;
+  localparam int START_DEPTH = 24;
 
   // ---------------------------------------------------------------------------
   // Descriptor
@@ -408,27 +409,68 @@ module msort
 
   assign out_count_next = 2'(out_valid) + 2'(skid_valid) + 2'(token_valid) - 2'(out_fire);
 
+  // ---------------------------------------------------------------------------
+  // Start gate
+  // ---------------------------------------------------------------------------
   // In MULTIPLY the first group merges only once the generator has begun
   // group 2 (or ended). The generator then runs two groups ahead, and every
-  // run that ends finds its successor already in its window.
-  logic                  loaded_far;
-  logic                  hold;
+  // run that ends finds its successor already in its window. In the other
+  // kinds a way is primed when its window holds START_DEPTH elements, its
+  // first run is loaded to its last element, or it has ended. The depth
+  // covers a read latency while the readers give the emptiest windows
+  // first turn, and every cycle of it lengthens the input span.
+  logic            loaded_far;
+  logic [WAYS-1:0] primed;
+  logic            hold;
+  logic [4:0]      seeded;
+  logic            seed_more;
 
   always_ff @(posedge clk_sort) begin
     if (init) begin
       loaded_far <= 1'b0;
-    end else if (lane_valid[0] && (lane_end[0] || lane_group[0] >= 3'd2)) begin
+    end else if (lane0_fire && multiply && (gen_end || gen_group >= 3'd2)) begin
       loaded_far <= 1'b1;
     end
   end
 
-  assign hold = multiply && !loaded_far;
+  for (genvar w = 0; w < WAYS; w++) begin : g_primed
+    logic run_loaded;
+    logic window_deep;
+
+    assign window_deep = (occupied[w] >= 7'(START_DEPTH));
+
+    assign run_loaded = (lane_valid[0] && !lane_end[0] && lane_last[0] && lane_way[0] == 5'(w)) ||
+                        (lane_valid[1] && !lane_end[1] && lane_last[1] && lane_way[1] == 5'(w));
+
+    always_ff @(posedge clk_sort) begin
+      if (init) begin
+        primed[w] <= 1'b0;
+      end else if (!primed[w] && (window_deep || run_loaded || owner_ended[w])) begin
+        primed[w] <= 1'b1;
+      end
+    end
+  end
+
+  assign hold = multiply ? !loaded_far : !(&primed);
+
+  // The start holes are replaced while the gate is shut, so the first
+  // element leaves in the cycle after it opens. A start hole always sorts
+  // ahead of every element, so cell 0 holds one until all are replaced.
+  always_ff @(posedge clk_sort) begin
+    if (init) begin
+      seeded <= 5'd0;
+    end else if (pop_valid && seeded != 5'(WAYS)) begin
+      seeded <= seeded + 5'd1;
+    end
+  end
+
+  assign seed_more = (seeded != 5'(WAYS)) && !(pop_valid && seeded == 5'(WAYS - 1));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       advance <= 1'b0;
     end else begin
-      advance <= running_next && !hold && (out_count_next < 2'd2);
+      advance <= running_next && (!hold || seed_more) && (out_count_next < 2'd2);
     end
   end
 

@@ -394,7 +394,6 @@ module mwriter
 
   // Drain reads
   logic [7:0] drain_word;
-  logic       drain_loaded;
   logic       beat_open;
   logic       drain_read;
   logic       drain_macro;
@@ -405,39 +404,44 @@ module mwriter
   logic [1:0] asm_count;
   logic       asm_alloc;
   logic       asm_free;
+  logic       drain_start;
+  logic       drain_follow;
 
   assign drain_macro  = bq_macro[bq_rd];
   assign drain_last   = bq_last[bq_rd];
   assign beat_is_last = drain_word[7:2] == drain_last[7:2];
   assign lane_last    = beat_is_last ? drain_last[1:0] : 2'd3;
   assign lane_is_last = drain_word[1:0] == lane_last;
-  assign drain_read   = (bq_count != 2'd0) & drain_loaded & (beat_open | (asm_count != 2'd2));
+  assign drain_read   = (bq_count != 2'd0) & (beat_open | (asm_count != 2'd2));
   assign asm_alloc    = drain_read & ~beat_open;
   assign bq_pop       = drain_read & lane_is_last & beat_is_last;
 
+  // The fill of a macro waits for the drain of its previous block, so the
+  // drain takes the next block in the cycle after the last read of the one
+  // before, from the queue or straight from the enqueue.
+  assign drain_start  = enqueue & ((bq_count == 2'd0) | ((bq_count == 2'd1) & bq_pop));
+  assign drain_follow = bq_pop & (bq_count == 2'd2);
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      drain_loaded <= 1'b0;
-      beat_open    <= 1'b0;
-    end else begin
-      if (bq_pop) begin
-        drain_loaded <= 1'b0;
-      end else if (bq_count != 2'd0 && !drain_loaded) begin
-        drain_loaded <= 1'b1;
-      end
-      if (drain_read) begin
-        beat_open <= ~lane_is_last;
-      end
+      beat_open <= 1'b0;
+    end else if (drain_read) begin
+      beat_open <= ~lane_is_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bq_count != 2'd0 && !drain_loaded) begin
-      drain_word <= bq_first[bq_rd];
+    if (drain_start) begin
+      drain_word <= block_first;
+    end else if (drain_follow) begin
+      drain_word <= bq_first[~bq_rd];
     end else if (drain_read) begin
       drain_word <= lane_is_last ? {drain_word[7:2] + 6'd1, 2'd0} : drain_word + 8'd1;
     end
   end
+
+  enqueue_overflow : assert property (@(posedge clk) disable iff (reset)
+    !(enqueue && bq_count == 2'd2));
 
   // Macros, driven from flops to keep their input pins off logic paths
   logic [63:0] stage_data  [2];
@@ -588,6 +592,7 @@ module mwriter
   logic [7:0]   len_a;
   logic [7:0]   len_now;
   logic         asm_ready;
+  logic         out_want;
 
   // An output burst holds the W channel for four cycles a beat, so it is kept
   // to one beat while inbox beats flow or auxiliary lanes were written lately.
@@ -607,10 +612,14 @@ module mwriter
   assign len_now      = (len_a < page_room) ? len_a : page_room;
   assign asm_ready    = (asm_count != 2'd0) & asm_done[asm_rd];
   assign channel_free = (~m_axi_awvalid | m_axi_awready) & (~m_axi_wvalid | m_axi_wready) & ~out_active;
-  assign inbox_start  = channel_free & inbox_valid;
-  assign aux_start    = channel_free & ~inbox_valid & aux_pending & (bursts != 5'(BURSTS_MAX));
-  assign out_start    = channel_free & ~inbox_valid & ~aux_start & (burst_len != 8'd0) & ~len_stale &
-                        asm_ready & (bursts != 5'(BURSTS_MAX));
+  // Output beats go ahead of inbox and table beats. The staging drains one
+  // word a cycle into two assembly entries, so an output beat that waits a
+  // cycle for the channel stops the drain, and with it the fill and the
+  // sorter.
+  assign out_want     = (burst_len != 8'd0) & ~len_stale & asm_ready & (bursts != 5'(BURSTS_MAX));
+  assign out_start    = channel_free & out_want;
+  assign inbox_start  = channel_free & ~out_want & inbox_valid;
+  assign aux_start    = channel_free & ~out_want & ~inbox_valid & aux_pending & (bursts != 5'(BURSTS_MAX));
   assign out_load     = out_active & (~m_axi_wvalid | m_axi_wready) & asm_ready;
   assign inbox_take   = inbox_start;
   assign aux_take     = aux_start;
