@@ -19,12 +19,17 @@ reviewed again in the same way, and the cases of that second review (S1 to
 S5) held as well, so the plan carries their fixes too. A later change to the
 architecture gets the same review.
 
+The RTL refined several fixes, and the fix column gives them as built. The
+design itself is described in the abacot-smt specification.
+
 2. Findings
 ===========
 
 The findings are listed in the following table. The last column names the
-testbench run or flow run that must show the fix. Testbench run names follow
-the testbench's own README.
+testbench run or flow run that must show the fix. Testbench runs are named
+by their +test value, as in the testbench's own README. The flow runs are the
+first synthesis, the placement run at 12 ways with its floorplan check, and
+the static IR estimate of that run. Sign-off timing and IR have not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -42,19 +47,21 @@ the testbench's own README.
        way whose window is empty at its last pop drops out of the array. The
        sorter hangs or loses a run.
      - A leaf is refilled whenever it has room and its window holds data, the
-       popped way first. The array waits only while some way has neither a
-       head nor an end mark.
-     - bench run sorter runs (one-element runs, full 21-element runs, a way
-       whose run holds the group's smallest keys)
+       popped way first. A way whose next element has not arrived stands in
+       the array as a hole, a lower bound of that element, so it never drops
+       out and holds back only the elements that could depend on it.
+     - groups (runs of one element, runs of exactly 21 products, one way
+       holding every smallest key)
    * - R2
      - high
      - With runs of 32 and the generator one group ahead, way 15 ends its run
        at cycle 31 while its next run lands at cycle 480. The array stalls
        (0.53 elements a cycle) or inserts placeholders (0.985).
-     - Generator runs are cut at 21 and the generator keeps two groups
-       ahead, so three runs fit a 64-entry window.
-     - bench run workload (sorter_in_per_cycle and sorter_out_per_cycle at
-       1.0), bench run skewed keys
+     - Generator runs are cut at 21, so three runs fit a 64-entry window, and
+       the MULTIPLY start gate opens only once the generator has reached
+       group 2, which keeps it two groups ahead.
+     - workload (FIGURE sorter_in_per_cycle and sorter_out_per_cycle at
+       1.0), groups (skewed MULTIPLY keys)
    * - R3
      - high
      - The sorter loop took 22 LVT levels (46 ps each at the slow corner,
@@ -64,15 +71,18 @@ the testbench's own README.
      - The next element is chosen from two registered candidates, which
        brings the loop to about 16 levels. FP32 add has three stages. Flops
        are LVT, and SLVT is budgeted at about 15%.
-     - flow run through global placement (slow-corner timing within 5% of
-       the period), SLVT share script on the routed netlist
+     - placement run (slow-corner timing after placement), first synthesis
+       record (SLVT share 2.7% at 12 ways), then sign-off timing and the
+       SLVT share script on the routed netlist
    * - R4
      - high
      - A bank of eight run-buffer macros put about 11 mW in each 40 µm bump
        cell, about 7% static drop with bumps fed at one point.
-     - At most one macro pair in any bump cell, bumps fed at several points
+     - At most one macro pair in any bump cell, bumps fed at three points
        under their pads, IR analysed at the first floorplan.
-     - IR at the first floorplan (estimate), sign-off IR at every full run
+     - floorplan check of the placement run (bump cells), IR estimate of the
+       placement run at the floorplan's grid (0.87% VDD, 1.27% VSS), then
+       sign-off IR at every full run
    * - R5
      - high
      - A core reset alone moved the transmit write pointer from 47 to 0,
@@ -82,8 +92,8 @@ the testbench's own README.
      - Each queue is reset as a unit through both synchronized resets, and
        lost entries are counted. The link side copies the node number only
        while its synchronized link enable is low.
-     - bench run resets (each reset alone in mid-traffic, an access in the
-       first cycle after it)
+     - reset_core, reset_cfg and reset_net (each reset alone in mid-traffic,
+       an access in the first cycle after it), remote (NODE copy of the link)
    * - R6
      - high
      - MERGE assumed runs of fixed length, but combining equal keys shortens
@@ -91,7 +101,7 @@ the testbench's own README.
        breaks the order.
      - The writer records each run's start and length in a run table, and
        MERGE takes its runs from it.
-     - bench run inbox sort (multi-pass MERGE with duplicate keys)
+     - remote (inbox sorted in two MERGE passes), random (chained MERGE)
    * - R7
      - high
      - A one-cycle core strobe fell between two clk_cfg edges and was lost,
@@ -100,15 +110,16 @@ the testbench's own README.
      - The core tracks the phase of clk_cfg, holds each event across a
        clk_cfg edge and takes each strobe once a clk_cfg cycle. Counters
        stay on clk_core.
-     - bench run cfg phases (both phases of clk_cfg)
+     - reset_core, reset_cfg (a second reset released on the other phase),
+       random with seeds 1 and 2 (both phases of clk_cfg)
    * - R8
      - medium
      - The 64-bit macro word had no room for a last-of-run flag, so the next
        group's first key left as part of the current group.
-     - Each window entry has its run mark in flops beside its macro, with
-       the cost added to the estimate. The group parity planned with it gave
-       way to the group tags of S1.
-     - bench run short runs (several groups in one window)
+     - Each way keeps four run records in flops beside its macro, with the
+       group tag and the end address of each run. They replace the per-entry
+       run marks and the group parity of the first fix.
+     - groups (short runs with several groups in one window)
    * - R9
      - medium
      - The received count matched the sent count while the last element was
@@ -118,8 +129,8 @@ the testbench's own README.
        partial beat is written when the receive queue runs empty, drops are
        counted apart with the interrupt, and a descriptor that reads memory
        starts only after earlier write responses.
-     - bench run remote multiply (remote MULTIPLY followed at once by the
-       inbox MERGE, odd packet count, injected double-bit errors)
+     - remote (loopback of 37 damaged packets, then the inbox sorted as soon
+       as the counts match)
    * - R10
      - medium
      - Stalled readers held RREADY low. A memory controller that orders
@@ -127,8 +138,8 @@ the testbench's own README.
        to each other deadlocked.
      - A reader requests a burst only with buffer space reserved, so RREADY
        never waits on the units behind it.
-     - bench run link stall (link stalled during a MULTIPLY while the memory
-       model holds writes behind unaccepted reads)
+     - errors (queue full with the transmit link stalled, inbox writes going
+       on while the memory holds writes behind reads)
    * - R11
      - medium
      - The ALU released a key only when the next key arrived, so the last
@@ -136,18 +147,19 @@ the testbench's own README.
        descriptor's first key.
      - Run and descriptor marks travel with the stream. The ALU releases at
        a mark and never combines across it, and the writer flushes.
-     - bench run descriptor boundaries (back-to-back descriptors whose
-       boundary keys are equal)
+     - kinds (equal keys across back-to-back descriptors), groups (equal
+       keys across groups)
    * - R12
      - medium
      - The area added to 14,317 µm², not 13,500, so the outline started at
        55%. About 944 macro inputs need hold buffers for 50 ps of hold, and
        the cell count stands at 60,000 to 63,000, not 48,000.
-     - Area and outline corrected (199 µm by 142 µm first estimate), hold
-       buffers counted with room at the pin edges, k set at the first
-       synthesis and the planned size corrected if still off.
-     - first synthesis cell count, utilization script at the first
-       floorplan
+     - The outline is sized from the synthesized netlist, hold buffers are
+       counted with room at the pin edges, SORTER_WAYS is set to 12 at the
+       first synthesis, and the planned size is corrected to the measured
+       count.
+     - first synthesis record (79,362 logic cells at 12 ways), floorplan
+       check of the placement run (52.17% at the floorplan, 54.03% placed)
    * - R13
      - medium
      - The single-port staging carries one word a cycle, but output, inbox
@@ -155,47 +167,77 @@ the testbench's own README.
      - Only merged output uses the staging macros. Inbox elements and row
        pointers have 256-bit beats of flops and share the write channel by
        burst.
-     - bench run workload with inbound packets during a MERGE (throughput
+     - workload (MERGE while 200 packets arrive for the inbox, throughput
        figures unchanged)
    * - S1
      - high
      - An empty descriptor or a partly filled MULTIPLY group had no end
        mark. The tile could wait forever for a run that never comes, or sort
        the next group's elements into the current one.
-     - Runs carry group tags, each source sends an end token for the ways it
-       owns, and empty tokens carry the marks through the ALU to the writer.
-     - bench run empty and partial groups (empty A or B, zero-length runs in
-       a run table, short last MULTIPLY group, empty remote MULTIPLY)
+     - Runs carry group tags, each source sends end tokens for its ways
+       (one way, or all that it owns), and empty tokens carry the marks
+       through the ALU to the writer.
+     - kinds (empty inputs of every kind, a run table of empty runs, a last
+       group of SORTER_WAYS + 5 runs followed by an ADD)
    * - S2
      - high
      - A short reset of one domain cleared one side of a network queue only,
        and old packets were sent again.
      - The queues use a reset handshake with acknowledgement through
        synchronizers, and both sides leave reset together.
-     - bench run resets (the shortest resets that the synchronizers take,
-       on each domain in mid-traffic)
+     - reset_net (link resets of one clk_net cycle and of 3 ns with both
+       queue pointers at 47, and in mid-traffic), reset_core
    * - S3
      - medium
      - Skew between the clk_core and clk_cfg pins was unconstrained, so the
        timed paths between the two clocks could fail on the chip.
      - Integration rule of at most 20 ps between the two pins, and the same
-       20 ps added as inter-clock setup and hold uncertainty on every path
-       between them.
-     - sign-off timing in func mode at both corners, constraints check of
-       the flow run
+       20 ps added as inter-clock uncertainty (50 ps setup, 28 ps hold) on
+       every path between them.
+     - placement run (timed with the inter-clock uncertainty), then sign-off
+       timing in func mode at both corners
    * - S4
      - high
      - After a core reset alone, queued descriptors could run on results
        that had never been written.
      - The register block discards the running and queued descriptors with
        ABORT and refuses pushes while the core is in reset.
-     - bench run resets (core reset with descriptors queued, a push during
-       core reset)
+     - reset_core (a MERGE queued behind the MULTIPLY, a refused push, a
+       push in the first cycle out of reset)
    * - S5
      - medium
      - Two drops in back-to-back clk_net cycles could be missed when passed
        as toggles.
      - Drops are counted on clk_net and passed to the core as Gray-coded
        counts.
-     - bench run drops (back-to-back ECC and destination drops at full link
-       rate)
+     - remote (drops in consecutive link cycles)
+
+3. Open limits
+==============
+
+The design as built has the limits listed in the following table, none of
+which is fixed. The abacot-smt specification, section 13, gives their
+causes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Limit
+     - Effect
+     - Handling
+   * - Four or more consecutive empty runs on one way of a MERGE run table
+     - The group lead keeps the reader from sending the way's next element,
+       and the sorter can stall.
+     - Software must avoid such tables. No run covers it. A weakness to fix.
+   * - MERGE input span includes the priming of the windows and the tail
+     - 0.992 elements a cycle in, 1.0 out (workload run)
+     - The output rate, which the targets name, is not affected.
+   * - Transmit side replays from its queue while the router holds
+       net_tx_ready low
+     - Link throughput falls at low ready rates.
+     - No run measures it.
+   * - Link reset clears the receive link stages
+     - Up to three received packets are lost without being counted.
+     - A count comparison across a link reset can come up short by as many
+       (abacot-smt integration notes, section 8).

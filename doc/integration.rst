@@ -21,8 +21,10 @@ The main physical figures are listed in the following table.
 =================  ===========================================================
 Item               Value
 =================  ===========================================================
-Outline            199 µm by 142 µm core (estimate, fixed at RTL freeze). The
-                   abstract gives the final size.
+Outline            222.480 µm by 158.760 µm die, 218.160 µm by 154.440 µm
+                   core (placement run at 12 ways, before the reader
+                   buffers grew). Fixed at RTL freeze, which has not been
+                   declared. The abstract gives the final size.
 Signal layers      M1 to M7, blocked over the whole tile in the abstract
 Power layers       M8 and M9 meshes, supply pins VDD and VSS on M9
 Corners            slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C),
@@ -35,8 +37,9 @@ Chip-level signals pass around the tile, in the channels between tiles.
 2. Hand-off views
 =================
 
-``make handoff`` builds every view from the routed database into
-build/handoff/. The views are listed in the following table.
+Every view is built from the routed database. The layout flow runs through
+placement so far, so none of the views exists yet. The views are listed in
+the following table.
 
 =================  =============================  ============================
 View               File                           Notes
@@ -54,8 +57,9 @@ Constraints        abacot_smt_func.sdc,           the tile's constraints as
                    abacot_smt_shift.sdc           signed off, one file a mode
 =================  =============================  ============================
 
-The 12 macros are ASAP7 platform macros (fakeregfile_128x64,
-fakeregfile_64x64 and fakeram_256x64) whose platform has no layout for them.
+The 10 macros are ASAP7 platform macros (six fakeregfile_128x64, two
+fakeregfile_64x64 and two fakeram_256x64) whose platform has no layout for
+them.
 The GDS therefore holds them as references to empty cells of those names, and
 the chip's GDS merge must accept them in the same way.
 
@@ -79,9 +83,9 @@ clk_cfg    400 MHz    clk_core divided by two outside the tile. Its rising
 clk_net    1.0 GHz    the network router's PLL, asynchronous to the others
 =========  =========  ========================================================
 
-The tile's constraints add the 20 ps as inter-clock setup and hold
-uncertainty on every path between clk_core and clk_cfg, so a chip whose skew
-between the two pins exceeds 20 ps is outside the tile's sign-off. Either
+The tile's constraints add the 20 ps to the inter-clock uncertainty of every
+path between clk_core and clk_cfg (50 ps setup, 28 ps hold), so a chip whose
+skew between the two pins exceeds 20 ps is outside the tile's sign-off. Either
 phase of clk_cfg is allowed. Every clock carries 30 ps of setup and 8 ps of
 hold uncertainty, which must cover the jitter that the chip delivers at the
 pins.
@@ -151,13 +155,21 @@ drives 4 fF, except the router link outputs, which drive 10 fF. Every output
 is driven from a flop, and every input lands in a flop through at most a few
 gates.
 
+The transmit side of the link keeps each packet in its queue until the
+router takes it. When the router holds net_tx_ready low, the words already
+read from the queue are read again, and each replay costs two link cycles, so
+a router that often holds ready low gets fewer packets than its ready rate
+would allow.
+
 6. Power
 ========
 
 The tile has one supply domain (VDD, VSS) with no power switch. Its supply
-pins are the M9 straps of its mesh. The chip feeds each rail through bumps on
-a 40 µm grid, about 18 a rail over the tile, and each bump must land on the
-tile's M9 straps.
+pins are the M9 straps of its mesh, 1.6 µm wide at an 8 µm pitch. The chip
+feeds each rail through bumps on a 40 µm grid from the die origin, VDD at
+(20, 20) µm and VSS at (0, 0) µm, which puts every bump on an M9 strap of its
+own net. The tile's analysis feeds each bump at three points, 6 µm apart,
+on that strap under the middle of the pad.
 
 The drops of the chip and of the tile add, so the static IR limit of 3% per
 rail is shared as follows. The chip keeps its drop from the package down to
@@ -165,24 +177,28 @@ the bump feed points on the tile's M9 straps within 0.5% of the supply
 (3.5 mV at 0.70 V). The tile keeps its drop from those points to every cell
 and macro supply pin within 2.5% (17.5 mV). The tile's analysis takes the
 macro powers as 4 mW per fakeregfile_128x64, 2 mW per fakeregfile_64x64 and
-5 mW per fakeram_256x64, 46 mW in all.
+5 mW per fakeram_256x64, 38 mW in all. The static IR estimate of the
+placement run, with every cell at an activity of 0.15, is 0.87% on VDD and
+1.27% on VSS.
 
 7. Scan
 =======
 
 The tile has 12 scan chains, from scan_in[11:0] to scan_out[11:0], with
 scan_en on the west edge beside them. The chains shift at 100 MHz with
-scan_en high and all three clocks driven by the tester. Their lengths are
-within 10% of each other, about 1,500 flops each (estimate). Where a chain
-changes clock domain it passes a lockup latch, which absorbs the skew between
-the three clock trees in shift. Every clock gate opens while scan_en
-is high. In func mode scan_en must be held low.
+scan_en high and all three clocks driven by the tester. Every chain starts
+and ends in clk_core, on which the scan ports are timed. In the placement
+run the chains hold 2,029 to 2,030 flops each, with 4 lockup latches in all.
+Where a chain changes clock domain it passes a lockup latch, which absorbs
+the skew between the three clock trees in shift. Every clock gate opens while
+scan_en is high. In func mode scan_en must be held low.
 
 8. Sideband rules
 =================
 
-The chip and its software must keep the following rules of the interface
-datasheet, section 7 and section 6.
+The chip and its software must keep the following rules. Rules 1 to 6 come
+from the interface datasheet, sections 6 and 7, and rules 7 and 8 from the
+abacot-smt specification, section 13.
 
 1. clk_cfg is clk_core divided by two outside the tile, with rising edges
    aligned at the pins within 20 ps. Its phase relative to either reset is
@@ -199,3 +215,9 @@ datasheet, section 7 and section 6.
    which the chip controller includes when it compares packet counts.
 6. NODE is written before CTRL.LINK_EN is set, because the link side copies
    the node number only while the link is disabled.
+7. When the chip controller compares packet counts across a link reset, it
+   allows for up to three received packets that were still in the link
+   stages and are lost without being counted.
+8. A MERGE run table never gives one way four or more empty runs in a row
+   (runs n, n + SORTER_WAYS, n + 2 SORTER_WAYS and n + 3 SORTER_WAYS of
+   length zero), because the sorter can stall on such a table.
