@@ -133,8 +133,9 @@ set sorter_x [expr {$core_lx + [lindex $sorter_centre 0] * $core_width}]
 set sorter_y [expr {$core_ly + [lindex $sorter_centre 1] * $core_height}]
 lassign $runbuf_offset offset_x offset_y
 
-# Run buffers: four facing pairs west, north, east and south of the sorter
-# core, at least one bump pitch apart so that no bump cell feeds two pairs.
+# Run buffers: facing pairs west, north, east and south of the sorter core,
+# taken in that order (three pairs at 12 ways), at least one bump pitch
+# apart so that no bump cell feeds two pairs.
 set runbufs [macros_of fakeregfile_128x64]
 set pair_centres [list \
     [list [expr {$sorter_x - $offset_x}] $sorter_y] \
