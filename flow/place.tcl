@@ -40,6 +40,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 
+# Every endpoint constrained, every register clocked once, no loop
+with_output_to_variable setup_problems {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+}
+if {[string trim $setup_problems] ne ""} {
+    puts $setup_problems
+    error "place: the constraints leave points unconstrained or unclocked"
+}
+
 # scan_en must reach its loads through its tree.
 set enable_net [[$block findBTerm $scan_enable] getNet]
 set enable_loads [llength [$enable_net getITerms]]
