@@ -20,6 +20,7 @@ STAMP_synth = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl \
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.md5 $(CELLS)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	md5sum $(RTL_FILES) > $(SYNTH_DIR)/rtl.md5
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC="$(SDC_FILES)" CELLS_DIR=$(CELLS_DIR) \
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	    gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -27,48 +28,92 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.md5 $(CELLS)
 	@grep -E "FLOW-040|synth:" $(SYNTH_DIR)/synth.log
 
 # ----------------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the netlists with the RTL
 # ----------------------------------------------------------------------------
-# eqcheck refuses paths through links (build may be one) and inputs in its
-# own folder, so it runs in the real folder with its inputs in in/. Scan
-# outputs are taken off both sides, and scan_en is held at 0.
+# The synthesized and the placed netlist are each proved in a folder of
+# their own. eqcheck refuses paths through links (build may be one) and
+# inputs in its own folder, so each job runs in the real folder with its
+# inputs in in/. Scan outputs are taken off both sides, and scan_en is held
+# at 0.
 EQ_DIR      := $(BUILD)/eqcheck
 EQ_LIBS      = $(sort $(wildcard $(CELLS_DIR)/asap7sc7p5t_*_SS_*.lib.gz))
 MACRO_LIBS  := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(ASAP7)/lib/NLDM/$(macro).lib)
-EQ_NETLIST  ?= $(PLACED_NETLIST)
+EQ_CASE     := tests/cases/equiv_bad_gate.tcl
 
-STAMP_eqcheck = $(RTL_FILES) $(EQ_NETLIST) $(SYNTH_NETLIST) tools/remove_port.tcl \
+EQ_NETLIST_synth  := $(SYNTH_NETLIST)
+EQ_NETLIST_placed := $(PLACED_NETLIST)
+
+STAMP_eqcheck_synth  = $(RTL_FILES) $(SYNTH_NETLIST) tools/remove_port.tcl \
 	$(STAMPS)/gatesyn.version $(STAMPS)/eqcheck.version
+STAMP_eqcheck_placed = $(STAMP_eqcheck_synth) $(PLACED_NETLIST)
 
-eqcheck: $(EQ_DIR)/passed
+eqcheck: $(EQ_DIR)/synth/passed $(EQ_DIR)/placed/passed $(EQ_DIR)/bad_gate/refused
 
-$(EQ_DIR)/passed: $(STAMPS)/eqcheck.md5 $(CELLS)
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS) $(MACRO_LIBS)) \
-	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt \
-	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
-	tclsh tools/remove_port.tcl scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(TOP)'"; \
-	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$$(for lib in $(EQ_LIBS) $(MACRO_LIBS); do printf "'%s', " $$(realpath $$lib); done | sed 's/, $$//')]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk_core', 'clk_cfg', 'clk_net']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 900"; \
-	  echo "report_json: 'report.json'"; \
-	} > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && { eqcheck --config job.yaml > eqcheck.log 2>&1 \
+# The reference holds x where the RTL reads past the end of an array, such
+# as mreader's twelve beats under a four-bit pointer, and the netlist may
+# put any value there. golden_x: free would ask one netlist to match every
+# value of such an x from any power-up state, which no netlist can, so x is
+# taken as don't care. Naming the resets instead left the proof undecided.
+# The findings list every x, and eq_job prints them.
+
+# Job folder: $(1) folder, $(2) netlist
+define eq_job
+rm -rf $(1) && mkdir -p $(1)/in
+gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS) $(MACRO_LIBS)) \
+    --remove-port scan_out --findings $(1)/in/findings.txt \
+    -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+@grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/findings.txt | sed 's/^/eqcheck: reference /' || true
+tclsh tools/remove_port.tcl scan_out $(2) $(1)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
+  echo "liberty_files: [$$(for lib in $(EQ_LIBS) $(MACRO_LIBS); do printf "'%s', " $$(realpath $$lib); done | sed 's/, $$//')]"; \
+  echo "mode: replace"; \
+  echo "golden_x: dont_care"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk_core', 'clk_cfg', 'clk_net']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: 900"; \
+  echo "report_json: 'report.json'"; \
+} > $(1)/job.yaml
+endef
+
+# A netlist built from older RTL than rtl/ now holds can't be proved, and
+# the job then ends undecided only at its budget. Make rebuilds both
+# netlists when the RTL changes, but a run that skips stages (make -o) or
+# RTL edited during the run can leave them behind, so the sums that
+# synthesis and layout read are checked first.
+$(EQ_DIR)/synth/passed: $(STAMPS)/eqcheck_synth.md5
+$(EQ_DIR)/placed/passed: $(STAMPS)/eqcheck_placed.md5
+$(EQ_DIR)/%/passed: $(CELLS)
+	@md5sum --quiet -c $(SYNTH_DIR)/rtl.md5 \
+	    || { echo "eqcheck: $(SYNTH_NETLIST) was synthesized from other RTL; rerun synthesis"; exit 1; }
+	@if [ $* = placed ]; then grep -F ' $(SYNTH_NETLIST)' $(STAMPS)/setup.md5 | md5sum --quiet -c - \
+	    || { echo "eqcheck: $(PLACED_NETLIST) was placed from another netlist; rerun the layout"; exit 1; }; fi
+	$(call eq_job,$(EQ_DIR)/$*,$(EQ_NETLIST_$*))
+	cd $$(realpath $(EQ_DIR)/$*) && { eqcheck --config job.yaml > eqcheck.log 2>&1 \
 	    || { grep Verdict eqcheck.log; exit 1; }; }
-	@grep Verdict $(EQ_DIR)/eqcheck.log
+	@grep Verdict $(EQ_DIR)/$*/eqcheck.log
+	touch $@
+
+# The same job must report a difference, and exit 1, on a copy of the
+# placed netlist with one gate changed. An undecided end (exit 2) fails.
+$(EQ_DIR)/bad_gate/refused: $(EQ_DIR)/placed/passed $(EQ_CASE)
+	tclsh $(EQ_CASE) $(PLACED_NETLIST) $(EQ_DIR)/bad_gate.v
+	$(call eq_job,$(EQ_DIR)/bad_gate,$(EQ_DIR)/bad_gate.v)
+	@status=0; (cd $$(realpath $(EQ_DIR)/bad_gate) && eqcheck --config job.yaml > eqcheck.log 2>&1) || status=$$?; \
+	grep Verdict $(EQ_DIR)/bad_gate/eqcheck.log || true; \
+	if [ $$status -ne 1 ]; then \
+	    echo "eqcheck: the changed gate of $(EQ_CASE) was not reported (exit $$status)"; exit 1; \
+	fi
+	@grep "Found difference for" $(EQ_DIR)/bad_gate/eqcheck.log
+	@echo "eqcheck: $(EQ_CASE) refused as expected"
 	touch $@
 
 # ----------------------------------------------------------------------------
