@@ -162,3 +162,17 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_netif.u_net.he
 # enable is low, and the node number changes only while the link is off
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_pins {u_netif.u_net.node_local*/D}]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_pins {u_netif.u_net.node_local*/D}]
+
+# Scan paths through the lockup latches. In func mode scan_en is 0, so the
+# SI pin behind every lockup latch carries no data, yet its checks stay
+# timed, edge to edge between unrelated clocks where a chain passes between
+# clk_core and clk_net. In shift the clocks share one source and these
+# paths are timed in full.
+if {$mode eq "func"} {
+    set lockup_loads [get_pins -of_objects [get_nets -of_objects [get_pins scan_lockup_*/Q]] \
+        -filter "direction == input"]
+
+    # Bound of the synchronizer inputs, without a hold check
+    set_max_delay 1000 -ignore_clock_latency -to $lockup_loads
+    set_false_path -hold -to $lockup_loads
+}

@@ -98,8 +98,12 @@ reason = "the link side copies the node number only while the link enable from u
 # ----------------------------------------------------------------------------
 # Each rail is fed by bumps on a 40 um grid from the die origin, power at
 # (20, 20) and ground at (0, 0). Every bump feeds the M9 strap of its net
-# under the middle of its 16 um pad at three points, 6 um apart. Points
-# that fall outside the die, or on no strap, are left out.
+# under the middle of its 16 um pad at three points, 6 um apart. Bumps on or
+# beyond the die edge, and points outside the die, are left out.
+#
+# The points are copied from build/place/reports/9_ir_sources.toml, which
+# flow/ir.tcl writes from the placed die. They must follow the outline, so
+# they are copied again whenever it changes, until it is fixed at RTL freeze.
 [power]
 sources.VDD = [
   ["M9",  20.00,  14.00], ["M9",  20.00,  20.00], ["M9",  20.00,  26.00],
@@ -128,11 +132,6 @@ sources.VDD = [
   ["M9", 220.00, 134.00], ["M9", 220.00, 140.00], ["M9", 220.00, 146.00],
 ]
 sources.VSS = [
-  ["M9",  40.00,   6.00],
-  ["M9",  80.00,   6.00],
-  ["M9", 120.00,   6.00],
-  ["M9", 160.00,   6.00],
-  ["M9", 200.00,   6.00],
   ["M9",  40.00,  34.00], ["M9",  40.00,  40.00], ["M9",  40.00,  46.00],
   ["M9",  80.00,  34.00], ["M9",  80.00,  40.00], ["M9",  80.00,  46.00],
   ["M9", 120.00,  34.00], ["M9", 120.00,  40.00], ["M9", 120.00,  46.00],
