@@ -1038,9 +1038,10 @@ Tile    from the feed points to every cell and macro         2.5%   17.5 mV
 Total                                                        3.0%   21 mV
 ======  ===================================================  =====  ==========
 
-The tile's sign-off configuration must tighten ir_drop_pct to its share of
-2.5. It still holds the requirement's 3, as does the IR check of the layout
-flow, so until then the tile's share is checked against their reports.
+The IR check of the layout flow stops at the tile's share of 2.5%. The
+sign-off command holds the locked limit of 3% and refuses a second,
+tighter value for the same limit in the project's configuration, so the
+tile's share is read from its drop figure against 2.5%.
 
 11. Timing budget
 =================
