@@ -147,3 +147,47 @@ $(SIM_DIR)/passed: $(STAMPS)/sim.md5
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$failed
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Four-state reset test
+# ----------------------------------------------------------------------------
+# The tile starts from x with every input idle, and no control output may be
+# x or z from eight clk_cfg cycles into reset until 800 clk_core cycles
+# after release. The bad case swaps in a regblk_axil whose s_axil_bvalid has
+# no reset, and the run must then fail and name that output.
+RESET_DIR     := $(BUILD)/reset
+RESET_BENCH   := tb/reset/abacot_reset_tb.sv
+RESET_CASE    := tests/cases/reset_bad_regblk_axil.sv
+RESET_SOURCES  = $(RTL_FILES) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv $(RESET_BENCH)
+STAMP_reset_x  = $(RESET_SOURCES) $(STAMPS)/poppy.version
+STAMP_reset_x_case = $(STAMP_reset_x) $(RESET_CASE)
+
+run_reset = poppy sim -f $(1)/files.f --top abacot_reset_tb --timescale 1ns/1ps --seed 1 > $(1)/run.log 2>&1
+
+.PHONY: reset-x
+reset-x: $(RESET_DIR)/passed $(RESET_DIR)/bad_case/refused
+
+$(RESET_DIR)/passed: $(STAMPS)/reset_x.md5
+	rm -rf $(RESET_DIR)/good && mkdir -p $(RESET_DIR)/good
+	printf '%s\n' $(RESET_SOURCES) > $(RESET_DIR)/good/files.f
+	@status=0; $(call run_reset,$(RESET_DIR)/good) || status=$$?; \
+	grep '^abacot_reset_tb' $(RESET_DIR)/good/run.log | sed 's/^abacot_reset_tb/reset-x/'; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^\s*$$' $(RESET_DIR)/good/run.log | tail -1)" != "RESET PASS" ]; then \
+	    grep -A1 -E '^(ERROR|FATAL)' $(RESET_DIR)/good/run.log | head -20; \
+	    echo "reset-x: FAIL (exit $$status, see $(RESET_DIR)/good/run.log)"; exit 1; \
+	fi
+	@echo "reset-x: PASS"
+	touch $@
+
+$(RESET_DIR)/bad_case/refused: $(STAMPS)/reset_x_case.md5
+	rm -rf $(RESET_DIR)/bad_case && mkdir -p $(RESET_DIR)/bad_case
+	printf '%s\n' $(subst rtl/regblk_axil.sv,$(RESET_CASE),$(RESET_SOURCES)) > $(RESET_DIR)/bad_case/files.f
+	@grep -qx $(RESET_CASE) $(RESET_DIR)/bad_case/files.f \
+	    || { echo "reset-x: rtl/regblk_axil.sv is not in the design files"; exit 1; }
+	@status=0; $(call run_reset,$(RESET_DIR)/bad_case) || status=$$?; \
+	grep '^abacot_reset_tb' $(RESET_DIR)/bad_case/run.log | sed 's/^abacot_reset_tb/reset-x: bad case/'; \
+	if [ $$status -ne 1 ] || ! grep -q '^abacot_reset_tb: s_axil_bvalid unknown' $(RESET_DIR)/bad_case/run.log; then \
+	    echo "reset-x: $(RESET_CASE) was not refused (exit $$status)"; exit 1; \
+	fi
+	@echo "reset-x: $(RESET_CASE) refused as expected"
+	touch $@
