@@ -132,7 +132,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-test: check signoff-ci eqcheck early $(LAYOUT_CHECKS)
+test: check signoff-ci eqcheck early reset-x $(LAYOUT_CHECKS)
 
 clean:
 	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CHECK_DIR) $(STAMPS) $(BUILD)/eqcheck $(BUILD)/sim
