@@ -191,3 +191,79 @@ $(RESET_DIR)/bad_case/refused: $(STAMPS)/reset_x_case.md5
 	fi
 	@echo "reset-x: $(RESET_CASE) refused as expected"
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# The gate netlist shifts a random stream through all chains at once in
+# poppy, four-state, with scan_en at 1, the resets inactive, every clock
+# port on one 100 MHz clock and every other input at 0. Each chain's stream
+# must come out after exactly its length, with its polarity and no x, over
+# its full length and 64 bits more. The kit has models of the RVT cells
+# only, so scripts/threshold_models.py writes them under the LVT and SLVT
+# names too.
+#
+# A run is named by its netlist and chain file (SCAN_NETLIST_name and
+# SCAN_CHAINS_name), its stamp (STAMP_scan_name) and the stamp rule of
+# $(SCAN_DIR)/name/passed, as for placed below. The bad case cuts one flop
+# out of a chain of the placed netlist, and that chain alone must fail.
+SCAN_DIR        := $(CHECK_DIR)/scan
+SCAN_BENCH      := tb/scan/scan_shift_tb.sv
+SCAN_CASE       := tests/cases/scan_broken_chain.py
+SCAN_CASE_CHAIN := 5
+SCAN_MODEL_DIR  := $(ASAP7)/verilog/stdcell
+SCAN_MODELS     := $(sort $(wildcard $(SCAN_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(SCAN_MODEL_DIR)/empty.v
+SCAN_SETTING     = $(shell awk '$$1 == "set" && $$2 == "$(1)" {print $$3}' flow/abacot_smt.cfg)
+SCAN_PORTS      := --top $(TOP) --count $(call SCAN_SETTING,scan_chains) \
+	--enable $(call SCAN_SETTING,scan_enable) \
+	--clocks $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))') \
+	--high $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); \
+	    print(" ".join(r["port"] for r in [d["reset"]] + d["more_resets"] if r["active"] == "low"))')
+
+SCAN_NETLIST_placed = $(PLACED_NETLIST)
+SCAN_CHAINS_placed  = $(SCAN_CHAINS)
+
+scan_stamp = scripts/threshold_models.py scripts/scan_bench.py $(SCAN_BENCH) $(MACRO_MODELS) \
+	$(SCAN_MODELS) $(SCAN_NETLIST_$(1)) $(SCAN_CHAINS_$(1)) $(STAMPS)/poppy.version
+STAMP_scan_placed = $(call scan_stamp,placed)
+
+# Run folder $(1), netlist $(2), chain file $(3)
+define scan_run
+rm -rf $(1) && mkdir -p $(1)
+$(PYTHON) scripts/threshold_models.py $(SCAN_MODEL_DIR) $(1)/cells.v
+$(PYTHON) scripts/scan_bench.py $(3) $(2) $(1)/scan_setup.sv $(SCAN_PORTS)
+printf '%s\n' $(1)/cells.v $(MACRO_MODELS) $(2) $(1)/scan_setup.sv $(SCAN_BENCH) > $(1)/files.f
+endef
+
+scan_sim = start=$$(date +%s); status=0; \
+	poppy sim -f $(1)/files.f --top scan_shift_tb --timescale 1ns/1ps --seed 1 -nospecify --threads $(THREADS) \
+	    > $(1)/run.log 2>&1 || status=$$?; \
+	echo "scan-shift: poppy ran $$(( $$(date +%s) - start )) s (exit $$status)"
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_DIR)/placed/passed $(SCAN_DIR)/broken/refused
+
+$(SCAN_DIR)/placed/passed: $(STAMPS)/scan_placed.md5
+$(SCAN_DIR)/%/passed:
+	$(call scan_run,$(SCAN_DIR)/$*,$(SCAN_NETLIST_$*),$(SCAN_CHAINS_$*))
+	@$(call scan_sim,$(SCAN_DIR)/$*); \
+	grep -E '^scan_shift_tb: ' $(SCAN_DIR)/$*/run.log | sed 's/^scan_shift_tb/scan-shift/'; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^\s*$$' $(SCAN_DIR)/$*/run.log | tail -1)" != "SCAN PASS" ]; then \
+	    grep -A1 -E '^(ERROR|FATAL)' $(SCAN_DIR)/$*/run.log | head -20; \
+	    echo "scan-shift: FAIL on $(SCAN_NETLIST_$*) (see $(SCAN_DIR)/$*/run.log)"; exit 1; \
+	fi
+	@echo "scan-shift: PASS on $(SCAN_NETLIST_$*)"
+	touch $@
+
+$(SCAN_DIR)/broken/refused: $(SCAN_DIR)/placed/passed $(SCAN_CASE)
+	$(PYTHON) $(SCAN_CASE) $(SCAN_NETLIST_placed) $(SCAN_CHAINS_placed) $(SCAN_DIR)/broken.v $(SCAN_CASE_CHAIN)
+	$(call scan_run,$(SCAN_DIR)/broken,$(SCAN_DIR)/broken.v,$(SCAN_CHAINS_placed))
+	@$(call scan_sim,$(SCAN_DIR)/broken); \
+	grep -E 'scan_shift_tb: (chain $(SCAN_CASE_CHAIN)[ :]|[0-9]+ of )' $(SCAN_DIR)/broken/run.log \
+	    | sed 's/^.*scan_shift_tb/scan-shift: bad case/'; \
+	if [ $$status -ne 1 ] || ! grep -q '^scan_shift_tb: 1 of [0-9]* chains fail' $(SCAN_DIR)/broken/run.log \
+	    || ! grep -q '^ERROR: .*scan_shift_tb: chain $(SCAN_CASE_CHAIN) ' $(SCAN_DIR)/broken/run.log; then \
+	    echo "scan-shift: $(SCAN_CASE) was not refused on chain $(SCAN_CASE_CHAIN) alone"; exit 1; \
+	fi
+	@echo "scan-shift: $(SCAN_CASE) refused as expected"
+	touch $@
