@@ -110,3 +110,42 @@ check-floorplan: $(PLACED_DEF) $(CELLS)
 	@echo "check-floorplan: $(FLOORPLAN_CASE) refused as expected"
 
 LAYOUT_CHECKS += check-floorplan
+
+# ----------------------------------------------------------------------------
+# SLVT share, gated flops and utilization
+# ----------------------------------------------------------------------------
+# The check must pass on the placed netlist and DEF and fail, naming both
+# rules, on the hand-written bad case. Another layout is checked with
+# SHARES_NETLIST and SHARES_DEF set on the command line, such as the routed
+# FINAL_NETLIST and FINAL_DEF, or by a rule of its own that calls
+# shares_check with them. Each log is named after its netlist.
+SHARES_NETLIST      = $(PLACED_NETLIST)
+SHARES_DEF          = $(PLACED_DEF)
+SHARES_DIR         := $(CHECK_DIR)/shares
+SHARES_CASE_NETLIST := tests/cases/shares_bad.v
+SHARES_CASE_DEF     := tests/cases/shares_bad.def
+SHARES_CASE_RULES   := slvt_share gated_flops
+SHARES_MACROS       := $(shell $(PYTHON) -c 'import json; print(" ".join(m["name"] for m in json.load(open("design.json"))["macros"]))')
+SHARES_CLOCKS       := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+shares_check = $(PYTHON) scripts/check_shares.py --netlist $(1) --def $(2) --top $(TOP) \
+	--lef $(sort $(wildcard $(CELLS_DIR)/asap7sc7p5t_28_*_1x_*.lef)) $(foreach macro,$(SHARES_MACROS),$(ASAP7)/lef/$(macro).lef) \
+	--liberty $(sort $(wildcard $(CELLS_DIR)/asap7sc7p5t_*_SS_*.lib.gz)) --clocks $(SHARES_CLOCKS)
+
+.PHONY: shares
+shares: $(SHARES_NETLIST) $(SHARES_DEF) $(CELLS) $(SHARES_CASE_NETLIST) $(SHARES_CASE_DEF) scripts/check_shares.py
+	@mkdir -p $(SHARES_DIR)
+	@echo "shares: $(SHARES_NETLIST) and $(SHARES_DEF)"
+	@$(call shares_check,$(SHARES_NETLIST),$(SHARES_DEF)) | tee $(SHARES_DIR)/$(notdir $(basename $(SHARES_NETLIST))).log
+	@status=0; $(call shares_check,$(SHARES_CASE_NETLIST),$(SHARES_CASE_DEF)) > $(SHARES_DIR)/bad_case.log 2>&1 || status=$$?; \
+	missing=""; \
+	for rule in $(SHARES_CASE_RULES); do \
+	    grep -q "^FAIL $$rule" $(SHARES_DIR)/bad_case.log || missing="$$missing $$rule"; \
+	done; \
+	if [ $$status -ne 1 ] || [ -n "$$missing" ]; then \
+	    cat $(SHARES_DIR)/bad_case.log; \
+	    echo "shares: $(SHARES_CASE_NETLIST) was not refused for:$$missing (exit $$status)"; exit 1; \
+	fi; \
+	grep -E "^FAIL" $(SHARES_DIR)/bad_case.log | sed 's/^/shares: bad case: /'
+	@echo "shares: $(SHARES_CASE_NETLIST) refused as expected"
+
+LAYOUT_CHECKS += scan-shift shares
