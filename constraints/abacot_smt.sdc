@@ -130,8 +130,10 @@ port_budget clk_core [expr {0.3 * $core_period}] {scan_en scan_in* scan_out*}
 # ----------------------------------------------------------------------------
 # Each reset port lands on the first stage of its own reset synchronizer.
 # The port keeps a budget on its clock, so that its hold check stays.
-port_budget clk_core [expr {0.3 * $core_period}] rst_core_n
-port_budget clk_cfg  [expr {0.3 * $cfg_period}]  rst_cfg_n
+# rst_cfg_n counts from clk_core, the clock that clk_cfg is divided from
+# outside the tile, because 30% of the clk_cfg period and the tree's
+# latency would leave nothing of the one-period bound below.
+port_budget clk_core [expr {0.3 * $core_period}] {rst_core_n rst_cfg_n}
 port_budget clk_net  [expr {0.3 * $net_period}]  rst_net_n
 
 if {$mode ne "shift"} {
@@ -166,9 +168,10 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_pins {u_netif.u_net.nod
 # Scan paths through the lockup latches. In func mode scan_en is 0, so the
 # SI pin behind every lockup latch carries no data, yet its checks stay
 # timed, edge to edge between unrelated clocks where a chain passes between
-# clk_core and clk_net. In shift the clocks share one source and these
-# paths are timed in full.
-if {$mode eq "func"} {
+# clk_core and clk_net. The flow takes the same bound, so that hold repair
+# pads no such path against a functional clock. In shift the clocks share
+# one source and these paths are timed in full.
+if {$mode ne "shift"} {
     set lockup_loads [get_pins -of_objects [get_nets -of_objects [get_pins scan_lockup_*/Q]] \
         -filter "direction == input"]
 

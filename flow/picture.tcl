@@ -1,12 +1,18 @@
 # ============================================================================
 # picture.tcl
-# Picture of the placed tile for the README
+# Picture of the placed or routed tile
 # ============================================================================
 
 source flow/abacot_smt.cfg
 
-set layout_dir $::env(LAYOUT_DIR)
-set cells_dir  $::env(LAYOUT_CELLS)
+set cells_dir $::env(LAYOUT_CELLS)
+if {[info exists ::env(PICTURE_DEF)]} {
+    set picture_def $::env(PICTURE_DEF)
+    set picture_png $::env(PICTURE_PNG)
+} else {
+    set picture_def $::env(LAYOUT_DIR)/${design}_placed.def
+    set picture_png $::env(LAYOUT_DIR)/${design}_placed.png
+}
 
 read_lef $tech_lef
 foreach lef [lsort [glob $cells_dir/asap7sc7p5t_28_*_1x_*.lef]] {
@@ -15,7 +21,7 @@ foreach lef [lsort [glob $cells_dir/asap7sc7p5t_28_*_1x_*.lef]] {
 foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
 }
-read_def $layout_dir/${design}_placed.def
+read_def $picture_def
 
 # The supply mesh and the shading of regions and blockages cover the cells,
 # so they are left out. The scale is given per pixel, because cells are not
@@ -28,4 +34,4 @@ save_image -resolution $microns_per_pixel \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Regions false} \
     -display_option {Blockages/Placement false} \
-    $layout_dir/${design}_placed.png
+    $picture_png
