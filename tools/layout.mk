@@ -112,6 +112,71 @@ check-floorplan: $(PLACED_DEF) $(CELLS)
 LAYOUT_CHECKS += check-floorplan
 
 # ----------------------------------------------------------------------------
+# Clock trees, routing and the final database
+# ----------------------------------------------------------------------------
+# The stages after placement time both corners. The final DEF and netlist go
+# to FINAL_DIR, and the GDS is merged from the DEF by KLayout.
+ROUTE_COMMON   := flow/corners.tcl flow/constrain.tcl flow/reports.tcl $(LAYOUT_CFG)
+FINAL_NETLIST  := $(FINAL_DIR)/$(TOP).v
+FINAL_LYT      := $(FINAL_DIR)/$(TOP).lyt
+FINAL_PNG      := $(FINAL_DIR)/$(TOP).png
+LAYOUT_HOOKS   := tools/hooks
+
+STAMP_cts          = flow/cts.tcl $(ROUTE_COMMON) $(wildcard $(LAYOUT_HOOKS)/cts.tcl) $(PLACED_DB)
+STAMP_global_route = flow/global_route.tcl $(ROUTE_COMMON) $(PLACE_DIR)/10_cts.odb
+STAMP_detail_route = flow/detail_route.tcl $(ROUTE_COMMON) $(PLACE_DIR)/11_global_route.odb
+STAMP_finish       = flow/finish.tcl $(ROUTE_COMMON) $(PLACE_DIR)/12_route.odb
+STAMP_gds          = $(FINAL_DEF) $(STAMPS)/klayout.version
+STAMP_final_picture = flow/picture.tcl $(LAYOUT_CFG) $(FINAL_DEF) $(STAMPS)/openroad.version
+
+run_route = mkdir -p $(PLACE_DIR) && $(LAYOUT_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS) FINAL_DIR=$(FINAL_DIR) \
+	laypnr -exit flow/$(1).tcl > $(PLACE_DIR)/$(1).log 2>&1 || { tail -20 $(PLACE_DIR)/$(1).log; exit 1; }
+
+$(STAMPS)/klayout.version: FORCE
+	@mkdir -p $(@D)
+	@klayout -v > $@.new 2>&1
+	@$(update_stamp)
+
+$(PLACE_DIR)/10_cts.odb: $(STAMPS)/cts.md5
+	$(call run_route,cts)
+
+$(PLACE_DIR)/11_global_route.odb: $(STAMPS)/global_route.md5
+	$(call run_route,global_route)
+
+$(PLACE_DIR)/12_route.odb: $(STAMPS)/detail_route.md5
+	$(call run_route,detail_route)
+
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMPS)/finish.md5
+	$(call run_route,finish)
+
+# The fakeregfile macros have no layout, so their cells stay empty in the
+# GDS. The technology file lists the LEFs relative to the DEF's folder.
+$(FINAL_GDS): $(STAMPS)/gds.md5
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(ASAP7)/KLayout/asap7.lyt --output $(FINAL_LYT) \
+	    --lef-files $(abspath $(ASAP7)/lef/asap7_tech_1x_201209.lef) \
+	        $(abspath $(wildcard $(CELLS_DIR)/asap7sc7p5t_28_*_1x_*.lef)) \
+	        $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(abspath $(ASAP7)/lef/$(macro).lef)) \
+	    --reference-dir $(abspath $(FINAL_DIR)) > $(FINAL_DIR)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DEF) \
+	    -rd in_files="$(sort $(wildcard $(ASAP7)/gds/asap7sc7p5t_28_*_220121a.gds))" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_LYT) -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+
+$(FINAL_PNG): $(STAMPS)/final_picture.md5
+	mkdir -p $(FINAL_DIR) && PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ LAYOUT_CELLS=$(CELLS_DIR) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+.PHONY: cts global-route route final gds
+cts: $(PLACE_DIR)/10_cts.odb
+global-route: $(PLACE_DIR)/11_global_route.odb
+route: $(PLACE_DIR)/12_route.odb
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_PNG)
+gds: $(FINAL_GDS)
+
+# ----------------------------------------------------------------------------
 # SLVT share, gated flops and utilization
 # ----------------------------------------------------------------------------
 # The check must pass on the placed netlist and DEF and fail, naming both
