@@ -49,12 +49,11 @@ STAMP_eqcheck_placed = $(STAMP_eqcheck_synth) $(PLACED_NETLIST)
 
 eqcheck: $(EQ_DIR)/synth/passed $(EQ_DIR)/placed/passed $(EQ_DIR)/bad_gate/refused
 
-# The reference holds x where the RTL reads past the end of an array, such
-# as mreader's twelve beats under a four-bit pointer, and the netlist may
-# put any value there. golden_x: free would ask one netlist to match every
-# value of such an x from any power-up state, which no netlist can, so x is
-# taken as don't care. Naming the resets instead left the proof undecided.
-# The findings list every x, and eq_job prints them.
+# The RTL leaves no value undefined, so the job runs with golden_x: free and
+# the netlist must give the values of the RTL everywhere. The job stops
+# before the proof when the findings name an x, z, undriven net, full_case
+# or parallel_case, because under free such a value fails a netlist that is
+# right, and under dont_care it lets any netlist pass there.
 
 # Job folder: $(1) folder, $(2) netlist
 define eq_job
@@ -62,7 +61,14 @@ rm -rf $(1) && mkdir -p $(1)/in
 gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS) $(MACRO_LIBS)) \
     --remove-port scan_out --findings $(1)/in/findings.txt \
     -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
-@grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/findings.txt | sed 's/^/eqcheck: reference /' || true
+@status=0; grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/findings.txt \
+    > $(1)/undefined.txt || status=$$?; \
+if [ $$status -eq 0 ]; then \
+    sed 's/^/eqcheck: reference /' $(1)/undefined.txt; \
+    echo "eqcheck: the RTL leaves values undefined (see $(1)/in/findings.txt)"; exit 1; \
+elif [ $$status -ne 1 ]; then \
+    echo "eqcheck: $(1)/in/findings.txt can't be read"; exit 1; \
+fi
 tclsh tools/remove_port.tcl scan_out $(2) $(1)/in/net.v
 cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 { echo "input_paths:"; \
@@ -72,7 +78,7 @@ cp -r $(SYNTH_DIR)/stages $(1)/in/stages
   echo "verilog_design2_top: '$(TOP)'"; \
   echo "liberty_files: [$$(for lib in $(EQ_LIBS) $(MACRO_LIBS); do printf "'%s', " $$(realpath $$lib); done | sed 's/, $$//')]"; \
   echo "mode: replace"; \
-  echo "golden_x: dont_care"; \
+  echo "golden_x: free"; \
   echo "coarse_cells: true"; \
   echo "clock: ['clk_core', 'clk_cfg', 'clk_net']"; \
   echo "control_rule: off"; \
@@ -267,3 +273,69 @@ $(SCAN_DIR)/broken/refused: $(SCAN_DIR)/placed/passed $(SCAN_CASE)
 	fi
 	@echo "scan-shift: $(SCAN_CASE) refused as expected"
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Gate-level activity for power
+# ----------------------------------------------------------------------------
+# The idle and workload runs of the testbench run on POWER_NETLIST with
+# zero-delay cell models written from the typical Liberty files, which
+# replace the testbench's clock-gate model. Every register starts at 0
+# (--x-initial 0), because from x the netlist's gates keep unknowns that the
+# RTL resolves, and the bench then fails.
+#
+# Each mode runs twice. The whole run must end with BENCH PASS and print its
+# window as FIGURE MODE_start_ns and MODE_end_ns. The second run writes SAIF
+# of the tile from the window's start (--activity-from, in ps) and is cut at
+# its end (-timeout), so it exits 1 and is judged by its log and its SAIF.
+POWER_DIR          := $(BUILD)/power
+POWER_SCOPE        := $(BENCH_TOP).dut
+POWER_RUN_idle     := +test=idle +cfg_phase=1
+POWER_RUN_workload := +test=workload
+POWER_TT_LIBS       = $(sort $(wildcard $(CELLS_DIR)/asap7sc7p5t_*_TT_*.lib.gz))
+POWER_MACROS       := $(shell $(PYTHON) -c 'import json; print(" ".join(m["name"] for m in json.load(open("design.json"))["macros"]))')
+POWER_SIM_FILES     = $(addprefix -I,$(BENCH_INC)) $(filter %_pkg.sv,$(RTL_FILES)) $(POWER_NETLIST) \
+                      $(POWER_DIR)/cells.sv $(MACRO_MODELS) $(filter-out tb/cells/%,$(BENCH_FILES))
+
+STAMP_power_models = scripts/liberty_models.py $(POWER_NETLIST) design.json $(STAMPS)/cells.md5
+STAMP_power_sim    = $(POWER_DIR)/cells.sv $(POWER_NETLIST) $(MACRO_MODELS) $(BENCH_FILES) \
+	$(filter %_pkg.sv,$(RTL_FILES)) design.json $(STAMPS)/poppy.version
+
+$(POWER_DIR)/cells.sv: $(STAMPS)/power_models.md5 $(CELLS)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/liberty_models.py $@.new $(addprefix --lib ,$(POWER_TT_LIBS)) \
+	    --netlist $(POWER_NETLIST) $(addprefix --skip ,$(POWER_MACROS))
+	mv -f $@.new $@
+
+# Kept after the power runs, which make would otherwise delete as intermediates
+.SECONDARY: $(POWER_DIR)/idle.saif $(POWER_DIR)/workload.saif
+
+$(POWER_DIR)/%.saif: $(STAMPS)/power_sim.md5
+	@mkdir -p $(@D)
+	rm -f $@ $@.new
+	printf '%s\n' $(POWER_SIM_FILES) > $(POWER_DIR)/$*.f
+	@period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	run="poppy sim -f $(POWER_DIR)/$*.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 --x-initial 0 \
+	    $(POWER_RUN_$*) +period_ns=$$period"; \
+	bench=$(POWER_DIR)/$*_bench.log; activity=$(POWER_DIR)/$*_activity.log; \
+	start=$$(date +%s); status=0; $$run > $$bench 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^\s*$$' $$bench | tail -1)" != "BENCH PASS" ]; then \
+	    grep -E "BENCH FAIL|ERROR" $$bench | head -10; \
+	    echo "power: the $* run failed on $(POWER_NETLIST) (exit $$status, see $$bench)"; exit 1; \
+	fi; \
+	from=$$(awk '$$1 == "FIGURE" && $$2 == "$*_start_ns" { printf "%d", $$3 * 1000 }' $$bench); \
+	to=$$(awk '$$1 == "FIGURE" && $$2 == "$*_end_ns" { printf "%d", $$3 * 1000 }' $$bench); \
+	if [ -z "$$from" ] || [ -z "$$to" ] || [ "$$to" -le "$$from" ]; then \
+	    echo "power: no window in $$bench"; exit 1; \
+	fi; \
+	echo "power: $* passed on the netlist in $$(( $$(date +%s) - start )) s, window $$from to $$to ps"; \
+	start=$$(date +%s); status=0; \
+	$$run --activity $@.new --activity-scope $(POWER_SCOPE) --activity-from $$from -timeout $$to \
+	    > $$activity 2>&1 || status=$$?; \
+	duration=$$(grep -m1 -oE '^\(DURATION [0-9]+\)' $@.new 2>/dev/null | tr -dc 0-9); \
+	if [ $$status -gt 1 ] || grep -qE "BENCH FAIL|ERROR" $$activity \
+	    || ! grep -q "FIGURE $*_start_ns $$(awk '$$2 == "$*_start_ns" { print $$3 }' $$bench)" $$activity \
+	    || [ -z "$$duration" ] || [ $$(( 100 * duration )) -lt $$(( 99 * (to - from) )) ]; then \
+	    echo "power: the $* activity run did not cover its window (exit $$status, see $$activity)"; exit 1; \
+	fi; \
+	echo "power: $* activity over $$duration ps in $$(( $$(date +%s) - start )) s"
+	mv -f $@.new $@
