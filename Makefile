@@ -130,6 +130,67 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+# Standard-cell power of the idle run may be at most 15% of the workload
+# run's (abacot-smt specification, section 12), with activity on 95% of the
+# pins as sign-off asks of its power check. Until the routed netlist and
+# its SPEF exist the placed netlist is used, with parasitics estimated from
+# placement. POWER_STAGE=final takes the routed netlist, its DEF and
+# build/final/abacot_smt.spef, which the routing stages do not write yet.
+# The bad case gives the workload's activity as the idle one, and the check
+# must then fail.
+IDLE_POWER_LIMIT_PCT := 15
+POWER_ANNOTATED_PCT  := 95
+POWER_STAGE          ?= place
+
+ifeq ($(POWER_STAGE),final)
+POWER_NETLIST := $(FINAL_NETLIST)
+POWER_DEF     := $(FINAL_DEF)
+POWER_SPEF    := $(FINAL_DIR)/$(TOP).spef
+else
+POWER_NETLIST := $(PLACED_NETLIST)
+POWER_DEF     := $(PLACED_DEF)
+POWER_SPEF    :=
+endif
+
+STAMP_power = scripts/activity_power.tcl flow/abacot_smt.cfg $(SDC_FILES) $(POWER_DEF) $(POWER_SPEF) \
+	$(STAMPS)/cells.md5 $(STAMPS)/openroad.version
+
+# Power of one activity: $(1) mode, $(2) SAIF
+define activity_power
+POWER_MODE=$(1) POWER_SAIF=$(2) POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) POWER_DEF=$(POWER_DEF) \
+POWER_SPEF=$(POWER_SPEF) POWER_RESULT=$@ LAYOUT_CELLS=$(CELLS_DIR) \
+    openroad -no_init -exit scripts/activity_power.tcl > $(basename $@).log 2>&1 \
+    || { tail -20 $(basename $@).log; exit 1; }
+@grep '^activity_power:' $(basename $@).log
+endef
+
+$(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(STAMPS)/power.md5 $(CELLS)
+	$(call activity_power,$*,$<)
+
+$(POWER_DIR)/bad_case.power: $(POWER_DIR)/workload.saif $(STAMPS)/power.md5 $(CELLS)
+	$(call activity_power,idle,$<)
+
+.PHONY: idle-power
+idle-power: $(POWER_DIR)/passed
+
+$(POWER_DIR)/passed: $(POWER_DIR)/idle.power $(POWER_DIR)/workload.power $(POWER_DIR)/bad_case.power \
+		scripts/check_idle_power.py
+	$(PYTHON) scripts/check_idle_power.py $(POWER_DIR)/idle.power $(POWER_DIR)/workload.power \
+	    --limit-pct $(IDLE_POWER_LIMIT_PCT) --annotated-pct $(POWER_ANNOTATED_PCT) | tee $(POWER_DIR)/check.log
+	@status=0; $(PYTHON) scripts/check_idle_power.py $(POWER_DIR)/bad_case.power $(POWER_DIR)/workload.power \
+	    --limit-pct $(IDLE_POWER_LIMIT_PCT) --annotated-pct $(POWER_ANNOTATED_PCT) \
+	    > $(POWER_DIR)/bad_case_check.log || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL idle ratio' $(POWER_DIR)/bad_case_check.log; then \
+	    cat $(POWER_DIR)/bad_case_check.log; \
+	    echo "idle-power: the workload activity given as the idle one was not refused"; exit 1; \
+	fi
+	@grep '^FAIL idle ratio' $(POWER_DIR)/bad_case_check.log | sed 's/^/idle-power: bad case: /'
+	@echo "idle-power: the workload activity given as the idle one refused as expected"
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 test: check signoff-ci eqcheck early reset-x $(LAYOUT_CHECKS)
