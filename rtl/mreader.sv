@@ -394,6 +394,34 @@ module mreader
     end
   end
 
+  // NW need not be a power of two. An index past the last way never occurs,
+  // and reads way 0, so that the read is defined for every index value.
+  logic        fire_has_run;
+  logic [28:0] fire_addr;
+  logic [31:0] fire_rem;
+  logic [6:0]  fire_credit;
+  logic [31:0] fire_cursor;
+  logic [2:0]  fire_group;
+
+  always_comb begin
+    fire_has_run = way_has_run[0];
+    fire_addr    = way_addr[0];
+    fire_rem     = way_rem[0];
+    fire_credit  = way_credit[0];
+    fire_cursor  = way_cursor[0];
+    fire_group   = way_group[0];
+    for (int j = 1; j < NW; j++) begin
+      if (fire_way == LW'(j)) begin
+        fire_has_run = way_has_run[j];
+        fire_addr    = way_addr[j];
+        fire_rem     = way_rem[j];
+        fire_credit  = way_credit[j];
+        fire_cursor  = way_cursor[j];
+        fire_group   = way_group[j];
+      end
+    end
+  end
+
   assign engine_on = ~init_active & ~rewind_pending & ~flush & (drop_count[5] == 1'b0) &
                      (seg_used != SEG_CNT'(SEGS));
 
@@ -403,7 +431,7 @@ module mreader
     if (engine_on && advance) begin
       if (|cand) begin
         fire    = 1'b1;
-        fire_op = way_has_run[fire_way] ? OP_DATA : (mode_table ? OP_TABLE : OP_LOAD);
+        fire_op = fire_has_run ? OP_DATA : (mode_table ? OP_TABLE : OP_LOAD);
       end else if (mode_ld && all_done && !end_sent && pipe_empty) begin
         fire    = 1'b1;
         fire_op = OP_END;
@@ -423,11 +451,11 @@ module mreader
     if (advance && fire) begin
       s1_op     <= fire_op;
       s1_way    <= fire_way;
-      s1_addr   <= way_addr[fire_way];
-      s1_rem    <= way_rem[fire_way];
-      s1_credit <= way_credit[fire_way];
-      s1_cursor <= way_cursor[fire_way];
-      s1_group  <= way_group[fire_way];
+      s1_addr   <= fire_addr;
+      s1_rem    <= fire_rem;
+      s1_credit <= fire_credit;
+      s1_cursor <= fire_cursor;
+      s1_group  <= fire_group;
     end
   end
 
@@ -831,7 +859,15 @@ module mreader
   logic          elem_last;
   logic [LW-1:0] elem_way;
 
-  assign head_beat = beat_buf[beat_rd];
+  // The pointer has four bits for twelve entries. A value past the last
+  // entry never occurs, and reads entry 0, so that the read is defined for
+  // every pointer value.
+  always_comb begin
+    head_beat = beat_buf[0];
+    for (int i = 1; i < BEATS; i++) begin
+      if (beat_rd == BEAT_PTR'(i)) head_beat = beat_buf[i];
+    end
+  end
   assign elem_sel  = head_beat[{cur_offset, 6'd0} +: 64];
   assign out_busy  = out_valid | ld_valid;
   assign out_free  = ~out_busy | (mode_ld ? ld_ready : out_ready);
@@ -969,14 +1005,12 @@ module mreader
     if (act_data) begin
       elem_q   <= elem_sel;
       out_last <= elem_last;
-      ld_last  <= elem_last;
-      ld_end   <= 1'b0;
-      ld_way   <= WAY_BITS'(W0) + WAY_BITS'(elem_way);
       ld_group <= cur_group;
-    end else if (act_end) begin
-      ld_last  <= cur_last;
-      ld_end   <= 1'b1;
-      ld_way   <= WAY_BITS'(W0) + WAY_BITS'(cur_way);
+    end
+    if (act_data || act_end) begin
+      ld_last <= act_data ? elem_last : cur_last;
+      ld_end  <= ~act_data;
+      ld_way  <= WAY_BITS'(W0) + WAY_BITS'(act_data ? elem_way : cur_way);
     end
   end
 
@@ -1108,21 +1142,25 @@ module mreader
           way_has_run[j] <= 1'b0;
           way_done[j]    <= 1'b0;
         end
-      end else if (entry_valid && entry_way == LW'(j)) begin
-        way_pending[j] <= 1'b0;
-        way_has_run[j] <= entry_length != 32'd0;
-      end else if (commit && s3_way == LW'(j)) begin
-        if (commit_data && s3_run_last) begin
-          way_has_run[j] <= 1'b0;
-          way_done[j]    <= mode_stream;
+      end else begin
+        // A table entry stalls the pipeline, so no commit comes with it
+        if (entry_valid && entry_way == LW'(j)) begin
+          way_pending[j] <= 1'b0;
+          way_has_run[j] <= entry_length != 32'd0;
         end
-        if (commit_load) begin
-          way_has_run[j] <= s3_ok;
-          way_done[j]    <= ~s3_ok;
-        end
-        if (commit_table) begin
-          way_pending[j] <= s3_ok;
-          way_done[j]    <= ~s3_ok & ~run_exists_q;
+        if (commit && s3_way == LW'(j)) begin
+          if (commit_data && s3_run_last) begin
+            way_has_run[j] <= 1'b0;
+            way_done[j]    <= mode_stream;
+          end
+          if (commit_load) begin
+            way_has_run[j] <= s3_ok;
+            way_done[j]    <= ~s3_ok;
+          end
+          if (commit_table) begin
+            way_pending[j] <= s3_ok;
+            way_done[j]    <= ~s3_ok & ~run_exists_q;
+          end
         end
       end
     end
@@ -1155,10 +1193,8 @@ module mreader
   always_ff @(posedge clk) begin
     if (reset || desc_start) begin
       block_fresh <= 1'b0;
-    end else if (commit_load && s3_ok) begin
-      block_fresh <= mode_block;
-    end else if (commit_data) begin
-      block_fresh <= 1'b0;
+    end else if (commit_data || (commit_load && s3_ok)) begin
+      block_fresh <= mode_block & commit_load;
     end
   end
 

@@ -156,6 +156,24 @@ module mwriter
   logic [31:0] run_len;
   logic [16:0] next_row;
   logic        finish_done;
+  logic [1:0]  state_next;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      ST_RUN: begin
+        if (tok_pop && head.desc_end) begin
+          state_next = ST_FINISH;
+        end
+      end
+      ST_FINISH: begin
+        if (finish_done) begin
+          state_next = ST_IDLE;
+        end
+      end
+      default: ;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -164,10 +182,8 @@ module mwriter
     end else if (desc_start) begin
       state    <= (kind == KIND_MULTIPLY && format == FORMAT_REMOTE) ? ST_IDLE : ST_RUN;
       mode_csr <= format == FORMAT_CSR;
-    end else if (state == ST_RUN && tok_pop && head.desc_end) begin
-      state <= ST_FINISH;
-    end else if (state == ST_FINISH && finish_done) begin
-      state <= ST_IDLE;
+    end else begin
+      state <= state_next;
     end
   end
 
@@ -652,19 +668,15 @@ module mwriter
       end else if (m_axi_wready) begin
         m_axi_wvalid <= 1'b0;
       end
-      if (out_start) begin
-        out_active <= burst_len != 8'd1;
-      end else if (out_load && out_left == 8'd1) begin
-        out_active <= 1'b0;
+      if (out_start || (out_load && out_left == 8'd1)) begin
+        out_active <= out_start & (burst_len != 8'd1);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_start) begin
-      out_left <= burst_len - 8'd1;
-    end else if (out_load) begin
-      out_left <= out_left - 8'd1;
+    if (out_start || out_load) begin
+      out_left <= (out_start ? burst_len : out_left) - 8'd1;
     end
   end
 

@@ -111,10 +111,9 @@ module netif_core (
   always_ff @(posedge clk) begin
     if (reset) begin
       live <= 1'b0;
-    end else if (!hold && net_hold) begin
-      live <= 1'b1;
-    end else if (ack_rise) begin
-      live <= 1'b0;
+    end else if ((!hold && net_hold) || ack_rise) begin
+      // ack_rise comes only under hold
+      live <= !hold;
     end
   end
 

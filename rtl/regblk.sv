@@ -352,8 +352,12 @@ module regblk
       default: begin
         if (read_index[9:3] == REG_DESC[9:3]) begin
           read_value = desc_stage[read_index[2:0]];
-        end else if (read_index >= REG_COUNTER && read_index < REG_COUNTER + 10'(COUNTERS)) begin
-          read_value = counters[32*(read_index - REG_COUNTER) +: 32];
+        end else begin
+          // One comparison a counter, so that no read can pass the end
+          // of the counter vector
+          for (int i = 0; i < COUNTERS; i++) begin
+            if (read_index == REG_COUNTER + 10'(i)) read_value = counters[32*i +: 32];
+          end
         end
       end
     endcase
