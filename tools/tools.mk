@@ -49,12 +49,11 @@ STAMP_eqcheck_placed = $(STAMP_eqcheck_synth) $(PLACED_NETLIST)
 
 eqcheck: $(EQ_DIR)/synth/passed $(EQ_DIR)/placed/passed $(EQ_DIR)/bad_gate/refused
 
-# The reference holds x where the RTL reads past the end of an array, such
-# as mreader's twelve beats under a four-bit pointer, and the netlist may
-# put any value there. golden_x: free would ask one netlist to match every
-# value of such an x from any power-up state, which no netlist can, so x is
-# taken as don't care. Naming the resets instead left the proof undecided.
-# The findings list every x, and eq_job prints them.
+# The RTL leaves no value undefined, so the job runs with golden_x: free and
+# the netlist must give the values of the RTL everywhere. The job stops
+# before the proof when the findings name an x, z, undriven net, full_case
+# or parallel_case, because under free such a value fails a netlist that is
+# right, and under dont_care it lets any netlist pass there.
 
 # Job folder: $(1) folder, $(2) netlist
 define eq_job
@@ -62,7 +61,14 @@ rm -rf $(1) && mkdir -p $(1)/in
 gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS) $(MACRO_LIBS)) \
     --remove-port scan_out --findings $(1)/in/findings.txt \
     -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
-@grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/findings.txt | sed 's/^/eqcheck: reference /' || true
+@status=0; grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/findings.txt \
+    > $(1)/undefined.txt || status=$$?; \
+if [ $$status -eq 0 ]; then \
+    sed 's/^/eqcheck: reference /' $(1)/undefined.txt; \
+    echo "eqcheck: the RTL leaves values undefined (see $(1)/in/findings.txt)"; exit 1; \
+elif [ $$status -ne 1 ]; then \
+    echo "eqcheck: $(1)/in/findings.txt can't be read"; exit 1; \
+fi
 tclsh tools/remove_port.tcl scan_out $(2) $(1)/in/net.v
 cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 { echo "input_paths:"; \
@@ -72,7 +78,7 @@ cp -r $(SYNTH_DIR)/stages $(1)/in/stages
   echo "verilog_design2_top: '$(TOP)'"; \
   echo "liberty_files: [$$(for lib in $(EQ_LIBS) $(MACRO_LIBS); do printf "'%s', " $$(realpath $$lib); done | sed 's/, $$//')]"; \
   echo "mode: replace"; \
-  echo "golden_x: dont_care"; \
+  echo "golden_x: free"; \
   echo "coarse_cells: true"; \
   echo "clock: ['clk_core', 'clk_cfg', 'clk_net']"; \
   echo "control_rule: off"; \
