@@ -238,6 +238,29 @@
       issue(pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
       finish_step("last group of five runs");
 
+      // CSR results whose rows lie far apart, so that long stretches of
+      // equal row pointers are written between two elements, with the
+      // write channel slow
+      env.mem.aw_ready_percent = 20;
+      env.mem.w_ready_percent  = 30;
+      a.delete();
+      b.delete();
+      for (int row = 0; row < 3000; row += 500 + $urandom % 400) begin
+        random_matrix(1, 64, 6, 1'b0, SEMIRING_PLUS_TIMES, c, row, 0);
+        foreach (c[n]) begin
+          a.push_back(c[n]);
+        end
+        random_matrix(1, 64, 5, 1'b0, SEMIRING_PLUS_TIMES, c, row + $urandom % 2, 0);
+        foreach (c[n]) begin
+          b.push_back(c[n]);
+        end
+      end
+      issue(pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_CSR, a, b, 3001), record);
+      issue(pairwise(KIND_EMUL, SEMIRING_PLUS_TIMES, FORMAT_CSR, a, b, 3500), record);
+      issue(merge_fixed(SEMIRING_PLUS_TIMES, FORMAT_CSR, a, 4, 4000), record);
+      finish_step("CSR rows far apart");
+      env.mem.stressed();
+
       // Equal keys on both sides of a descriptor boundary
       a = '{make_element(1, 1, 32'h3F800000), make_element(7, 7, 32'h40000000)};
       b = '{make_element(2, 2, 32'h40400000), make_element(7, 7, 32'h40800000)};
@@ -275,6 +298,8 @@
       int               inner[$];
       int               rows[$];
       int               cols[$];
+      int               column_and_row [10][2] = '{'{5, 40}, '{1, 17}, '{30, 33}, '{0, 20}, '{3, 16}, '{12, 48},
+                                                   '{2, 100}, '{1, 90}, '{1, 70}, '{2, 64}};
 
       env.mem.stressed();
       setup_tile(8'h00, 6'd2, 1'b0, 0);
@@ -403,6 +428,32 @@
       end
       issue(multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
       finish_step("keys over the whole index range");
+
+      // Rows of B longer than one segment of 16, so that A(:,k) is read
+      // again for every further segment. Each pair is an A column and a B
+      // row length; a row of exactly 16 and a row without its column are
+      // among them. Read requests wait long for ARREADY, so that some are
+      // still waiting when reader A is rewound.
+      env.mem.ar_ready_percent = 5;
+      a.delete();
+      b.delete();
+      foreach (column_and_row[k]) begin
+        random_matrix(4096, 1, column_and_row[k][0], 1'b1, SEMIRING_MIN_PLUS, c, 0, 3 * k + 1);
+        foreach (c[n]) begin
+          a.push_back(c[n]);
+        end
+        random_matrix(1, 4096, column_and_row[k][1], 1'b0, SEMIRING_MIN_PLUS, c, 3 * k + 1, 0);
+        foreach (c[n]) begin
+          b.push_back(c[n]);
+        end
+      end
+      issue(multiply(SEMIRING_MIN_PLUS, FORMAT_COO, a, b), record);
+      issue(merge_result(record, FORMAT_COO), record);
+      random_matrix(3, 4, 12, 1'b1, SEMIRING_PLUS_TIMES, a);
+      random_matrix(1, 40, 37, 1'b0, SEMIRING_PLUS_TIMES, b, 1, 0);
+      issue(multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+      finish_step("rows of B over several segments");
+      env.mem.stressed();
     endtask
 
     // -------------------------------------------------------------------------
@@ -577,10 +628,10 @@
       random_matrix(6, 4, 10, 1'b1, SEMIRING_PLUS_TIMES, a);
       random_matrix(4, 6, 10, 1'b0, SEMIRING_PLUS_TIMES, b);
       d                 = multiply(SEMIRING_PLUS_TIMES, FORMAT_REMOTE, a, b);
-      d.dest            = 6'd12;
+      d.dest            = 6'd52;
       d.packet_priority = 2'd3;
       issue(d, record);
-      finish_step("packets to node 12");
+      finish_step("packets to node 52");
 
       // Looped back with damage: 37 packets, 33 reach the inbox
       env.link.loopback = 1'b1;
@@ -1187,6 +1238,12 @@
       cfg_expect(REG_INBOX_ADDR, 32'h1234_5678, 32'hFFFF_FFFF, "INBOX_ADDR bits [2:0]");
       cfg_write(REG_INBOX_LIMIT, 32'hFFFF_FFFF, 4'b0101);
       cfg_expect(REG_INBOX_LIMIT, 32'h00FF_00FF, 32'hFFFF_FFFF, "INBOX_LIMIT byte strobes");
+      cfg_write(REG_NODE, 32'h0000_0000, 4'b1110);
+      cfg_expect(REG_NODE, 32'h3F, 32'h3F, "NODE written without the strobe of byte 0");
+      cfg_write(REG_MEM_BASE_HI, 32'h0000_0000, 4'b1110);
+      cfg_expect(REG_MEM_BASE_HI, 32'h5A, 32'hFF, "MEM_BASE_HI written without the strobe of byte 0");
+      cfg_write(REG_CTRL, 32'hFFFF_FFFF, 4'b1110);
+      cfg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL written without the strobe of byte 0");
       cfg_write(REG_DESC0 + 12'd12, 32'hA5A5_A5A5);
       cfg_write(REG_DESC0 + 12'd13, 32'h1234_5678, 4'b1000);
       cfg_expect(REG_DESC0 + 12'd12, 32'h12A5_A5A5, 32'hFFFF_FFFF, "DESC3 written at offset +1 with one strobe");
