@@ -146,11 +146,14 @@ module abacot_reset_tb;
   // ---------------------------------------------------------------------------
   // Control outputs
   // ---------------------------------------------------------------------------
-  localparam int OUTPUTS = 14;
+  // m_axi_wlast is part of the write beat, which AXI reads only while
+  // m_axi_wvalid is high, so it stays with the data bits and may be
+  // unknown until the first beat.
+  localparam int OUTPUTS = 13;
 
   string names [OUTPUTS] = '{
     "m_axi_arvalid", "m_axi_rready", "m_axi_awvalid", "m_axi_wvalid",
-    "m_axi_wlast", "m_axi_bready", "s_axil_awready", "s_axil_wready",
+    "m_axi_bready", "s_axil_awready", "s_axil_wready",
     "s_axil_bvalid", "s_axil_arready", "s_axil_rvalid", "cfg_irq",
     "net_tx_valid", "net_rx_ready"
   };
@@ -158,7 +161,7 @@ module abacot_reset_tb;
   logic [OUTPUTS-1:0] control;
   assign control = {
     m_axi_arvalid, m_axi_rready, m_axi_awvalid, m_axi_wvalid,
-    m_axi_wlast, m_axi_bready, s_axil_awready, s_axil_wready,
+    m_axi_bready, s_axil_awready, s_axil_wready,
     s_axil_bvalid, s_axil_arready, s_axil_rvalid, cfg_irq,
     net_tx_valid, net_rx_ready
   };
