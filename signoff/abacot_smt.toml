@@ -153,3 +153,33 @@ sources.VSS = [
   ["M9", 160.00, 154.00], ["M9", 160.00, 160.00],
   ["M9", 200.00, 154.00], ["M9", 200.00, 160.00],
 ]
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+# Flops behind a clock gate test the gate's own enable again. The gate opens
+# only while that enable is high or scan_en is set, and scan_en is 0 in
+# functional mode, so the else arm of that test is never taken.
+# The dseq text also matches the if arms of its two other tests of take,
+# which every run covers.
+[[coverage.exclude]]
+module = "dseq"
+text   = ["if (take) begin"]
+reason = "desc_clk is gated by take, so the descriptor flops clock only while take is high and scan_en is 0 in functional mode"
+
+[[coverage.exclude]]
+module = "netif_hdrq"
+text   = ["if (write_en) begin"]
+reason = "gated_clk is gated by write_en, so the header entries clock only while write_en is high and scan_en is 0 in functional mode"
+
+[[coverage.exclude]]
+module = "regblk_queue"
+text   = ["if (push) begin"]
+reason = "gated_clk is gated by push, so the queue entries clock only while push is high and scan_en is 0 in functional mode"
+
+# The sorter puts group_end on the last element of every group, and an empty
+# token comes only after such an element or at the start of a descriptor.
+[[coverage.exclude]]
+module = "salu"
+text   = ["assign merge_marks"]
+reason = "an empty token from the sorter never follows an element that left a key open, because the sorter sets group_end on the last element of every group"
