@@ -121,7 +121,7 @@ check: $(CELLS) $(CHECK_NETLISTS)
 # Sign-off
 # ----------------------------------------------------------------------------
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/$(TOP).ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_DIR)/$(TOP).ci
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(SIGNOFF_DIR)/$(TOP).early
