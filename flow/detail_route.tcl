@@ -32,7 +32,7 @@ check_placement -verbose
 # Reports
 # ----------------------------------------------------------------------------
 check_antennas -report_file $report_dir/12_antenna.rpt
-extract_parasitics -ext_model_file $rcx_rules
+read_extracted $layout_dir/12_route.spef
 timing_reports 12_route
 report_design_area
 report_cell_usage > $report_dir/12_route_cells.rpt

@@ -234,6 +234,19 @@ foreach inst $placed {
     }
 }
 
+# The macros' pins are M4 stubs 24 nm deep on the pin edge. Where an M5
+# track ran over them, the router reached the pins by vias from that one
+# track and left 1,200 violations along the edges of the R0 macros. A
+# narrow M5 blockage along each pin edge has it reach them on M4.
+set pin_access_layer [[ord::get_db_tech] findLayer M5]
+foreach inst $placed {
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
+    set reach [expr {round($pin_blockage_reach * $dbu)}]
+    odb::dbObstruction_create $block $pin_access_layer \
+        [expr {$edge - $reach}] [$box yMin] [expr {$edge + $reach}] [$box yMax]
+}
+
 # Soft blockages at the open ends of each channel between a facing pair
 # keep the global placer from filling the mouths that its wires pass.
 foreach pair $pairs {

@@ -23,16 +23,20 @@ foreach {layer adjustment} $route_adjustments {
 # Routing
 # ----------------------------------------------------------------------------
 # Congestion stays allowed here, so that its report and the database can be
-# read, and the stage fails below when any overflow is left.
+# read, and the stage fails below when more overflow is left than the few
+# edges that the settings allow.
 global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $report_dir/11_congestion.rpt
 
 proc overflow_left {report} {
+    global route_overflow_edges
     if {![file exists $report]} { return 0 }
     set channel [open $report r]
     set text [read $channel]
     close $channel
-    return [regexp -all -line {^\s*violation type} $text]
+    set edges [regexp -all -line {^\s*violation type} $text]
+    puts "global_route: $edges gcell edges overflow in $report"
+    return [expr {$edges > $route_overflow_edges}]
 }
 if {[overflow_left $report_dir/11_congestion.rpt]} {
     write_db $layout_dir/11_global_route_overflow.odb

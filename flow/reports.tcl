@@ -47,3 +47,12 @@ proc timing_reports {stage} {
     unset_case_analysis [get_ports $scan_enable]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_drv.rpt
 }
+
+# Extracted parasitics for timing. The extraction reaches the timer only
+# through a SPEF written and read back.
+proc read_extracted {spef} {
+    global rcx_rules
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+    read_spef $spef
+}

@@ -1,0 +1,92 @@
+# ============================================================================
+# eco.tcl
+# Clock balance and hold repair on the routed tile
+# ============================================================================
+
+source flow/corners.tcl
+read_db $layout_dir/12_route.odb
+set ::clock_tree_built 1
+source flow/constrain.tcl
+source flow/reports.tcl
+unset_dont_use [get_lib_cells $hold_cells]
+
+set block [ord::get_db_block]
+read_extracted $layout_dir/13_eco_before.spef
+timing_reports 13_eco_before
+
+# Places and masters of the routed cells, to find what the repair changes
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# clk_cfg against clk_core
+# ----------------------------------------------------------------------------
+# The clock tree stage balanced the two trees on estimated wires. On the
+# extracted routes the gap is measured again, and a delay buffer at the
+# clk_cfg pin is taken out or added for each step of the gap.
+set gap [expr {[mean_clock_arrival $balance_clocks(late) slow] - [mean_clock_arrival $balance_clocks(early) slow]}]
+set steps [expr {int(round($gap / $balance_step))}]
+puts "eco: $balance_clocks(early) arrives [format %.1f $gap] ps before $balance_clocks(late), $steps delay buffers to add"
+set cfg_port [lindex [get_ports $balance_clocks(early)] 0]
+for {set step 0} {$step < abs($steps)} {incr step} {
+    if {$steps > 0} {
+        insert_buffer -buffer_cell $balance_buffer -net [get_nets -of_objects $cfg_port] \
+            -buffer_name clk_cfg_delay -net_name clk_cfg_delay
+        continue
+    }
+    set first [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $cfg_port] -filter "direction == input"]]
+    if {![string match clk_cfg_delay* [get_full_name $first]]} {
+        error "eco: no delay buffer is left at the $balance_clocks(early) pin"
+    }
+    remove_buffers $first
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Every net of a cell that is new, moved or resized is routed again, and
+# the clk_cfg pin's net, whose first load may have changed.
+set port_net [[$block findBTerm $balance_clocks(early)] getNet]
+set touched [dict create [$port_net getName] $port_net]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $report_dir/13_eco_congestion.rpt
+
+detailed_route -output_drc $report_dir/13_eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
+    -top_routing_layer [lindex [split $route_signal_layers -] 1] \
+    -or_seed 1 -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+read_extracted $layout_dir/13_eco.spef
+timing_reports 13_eco
+report_design_area
+report_cell_usage > $report_dir/13_eco_cells.rpt
+
+write_db $layout_dir/13_eco.odb
