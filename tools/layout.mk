@@ -125,7 +125,8 @@ LAYOUT_HOOKS   := tools/hooks
 STAMP_cts          = flow/cts.tcl $(ROUTE_COMMON) $(wildcard $(LAYOUT_HOOKS)/cts.tcl) $(PLACED_DB)
 STAMP_global_route = flow/global_route.tcl $(ROUTE_COMMON) $(PLACE_DIR)/10_cts.odb
 STAMP_detail_route = flow/detail_route.tcl $(ROUTE_COMMON) $(PLACE_DIR)/11_global_route.odb
-STAMP_finish       = flow/finish.tcl $(ROUTE_COMMON) $(PLACE_DIR)/12_route.odb
+STAMP_eco          = flow/eco.tcl $(ROUTE_COMMON) $(PLACE_DIR)/12_route.odb
+STAMP_finish       = flow/finish.tcl $(ROUTE_COMMON) $(PLACE_DIR)/13_eco.odb
 STAMP_gds          = $(FINAL_DEF) $(STAMPS)/klayout.version
 STAMP_final_picture = flow/picture.tcl $(LAYOUT_CFG) $(FINAL_DEF) $(STAMPS)/openroad.version
 
@@ -145,6 +146,9 @@ $(PLACE_DIR)/11_global_route.odb: $(STAMPS)/global_route.md5
 
 $(PLACE_DIR)/12_route.odb: $(STAMPS)/detail_route.md5
 	$(call run_route,detail_route)
+
+$(PLACE_DIR)/13_eco.odb: $(STAMPS)/eco.md5
+	$(call run_route,eco)
 
 $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMPS)/finish.md5
 	$(call run_route,finish)
@@ -169,10 +173,11 @@ $(FINAL_PNG): $(STAMPS)/final_picture.md5
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
-.PHONY: cts global-route route final gds
+.PHONY: cts global-route route eco final gds
 cts: $(PLACE_DIR)/10_cts.odb
 global-route: $(PLACE_DIR)/11_global_route.odb
 route: $(PLACE_DIR)/12_route.odb
+eco: $(PLACE_DIR)/13_eco.odb
 final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_PNG)
 gds: $(FINAL_GDS)
 
@@ -214,3 +219,22 @@ shares: $(SHARES_NETLIST) $(SHARES_DEF) $(CELLS) $(SHARES_CASE_NETLIST) $(SHARES
 	@echo "shares: $(SHARES_CASE_NETLIST) refused as expected"
 
 LAYOUT_CHECKS += scan-shift shares
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each corner's timing view is written by a run of its own. The typical run
+# also writes the abstract.
+VIEWS_DIR     := $(BUILD)/views
+VIEW_CORNERS  := slow typical fast
+VIEW_LIBS     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+STAMP_views    = flow/views.tcl $(LAYOUT_CFG) $(SDC_FILES) $(PLACE_DIR)/13_eco.odb
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(STAMPS)/views.md5
+	mkdir -p $(VIEWS_DIR) && $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* \
+	    laypnr -exit flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_typical.lib
+
+.PHONY: views
+views: $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).lef $(FINAL_NETLIST) $(FINAL_GDS)
