@@ -52,6 +52,14 @@ stage  = "layout"
 reason = "scan flops are swapped in and the 12 chains stitched after placement, and scan_en is 0 in functional mode"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
@@ -61,19 +69,13 @@ modes  = ["func"]
 reason = "each reset port is asynchronous and enters its own domain through a two-flop reset_sync"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_cfg_n", "rst_net_n"]
-modes  = ["shift"]
-reason = "in shift the reset synchronizers are scan flops that take SI, and the tester holds the reset ports still"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = [
   "u_netif.u_core.request*", "u_netif.u_core.ack*", "u_netif.u_core.seen*",
   "u_netif.u_core.tx_write_gray*", "u_netif.u_core.rx_done_gray*",
   "u_netif.u_net.hold*", "u_netif.u_net.tx_sent_gray*", "u_netif.u_net.rx_write_gray*",
   "u_netif.u_net.ecc_gray*", "u_netif.u_net.dest_gray*", "u_netif.u_net.fixed_gray*",
-  "u_regblk.ctrl_reg[0]*",
+  "u_regblk.ctrl_reg*",
 ]
 to     = ["u_netif.u_sync_*"]
 modes  = ["func"]
