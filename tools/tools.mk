@@ -47,7 +47,8 @@ STAMP_eqcheck_synth  = $(RTL_FILES) $(SYNTH_NETLIST) tools/remove_port.tcl \
 	$(STAMPS)/gatesyn.version $(STAMPS)/eqcheck.version
 STAMP_eqcheck_placed = $(STAMP_eqcheck_synth) $(PLACED_NETLIST)
 
-eqcheck: $(EQ_DIR)/synth/passed $(EQ_DIR)/placed/passed $(EQ_DIR)/bad_gate/refused
+eqcheck: $(EQ_DIR)/synth/passed $(EQ_DIR)/placed/passed $(EQ_DIR)/bad_gate/refused \
+	$(EQ_DIR)/undefined/refused
 
 # The RTL leaves no value undefined, so the job runs with golden_x: free and
 # the netlist must give the values of the RTL everywhere. The job stops
@@ -55,12 +56,8 @@ eqcheck: $(EQ_DIR)/synth/passed $(EQ_DIR)/placed/passed $(EQ_DIR)/bad_gate/refus
 # or parallel_case, because under free such a value fails a netlist that is
 # right, and under dont_care it lets any netlist pass there.
 
-# Job folder: $(1) folder, $(2) netlist
-define eq_job
-rm -rf $(1) && mkdir -p $(1)/in
-gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS) $(MACRO_LIBS)) \
-    --remove-port scan_out --findings $(1)/in/findings.txt \
-    -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+# Undefined values in the findings of folder $(1)
+define eq_undefined
 @status=0; grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/findings.txt \
     > $(1)/undefined.txt || status=$$?; \
 if [ $$status -eq 0 ]; then \
@@ -69,6 +66,15 @@ if [ $$status -eq 0 ]; then \
 elif [ $$status -ne 1 ]; then \
     echo "eqcheck: $(1)/in/findings.txt can't be read"; exit 1; \
 fi
+endef
+
+# Job folder: $(1) folder, $(2) netlist
+define eq_job
+rm -rf $(1) && mkdir -p $(1)/in
+gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS) $(MACRO_LIBS)) \
+    --remove-port scan_out --findings $(1)/in/findings.txt \
+    -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+$(call eq_undefined,$(1))
 tclsh tools/remove_port.tcl scan_out $(2) $(1)/in/net.v
 cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 { echo "input_paths:"; \
@@ -228,10 +234,13 @@ SCAN_PORTS      := --top $(TOP) --count $(call SCAN_SETTING,scan_chains) \
 
 SCAN_NETLIST_placed = $(PLACED_NETLIST)
 SCAN_CHAINS_placed  = $(SCAN_CHAINS)
+SCAN_NETLIST_final  = $(FINAL_NETLIST)
+SCAN_CHAINS_final   = $(SCAN_CHAINS)
 
 scan_stamp = scripts/threshold_models.py scripts/scan_bench.py $(SCAN_BENCH) $(MACRO_MODELS) \
 	$(SCAN_MODELS) $(SCAN_NETLIST_$(1)) $(SCAN_CHAINS_$(1)) $(STAMPS)/poppy.version
 STAMP_scan_placed = $(call scan_stamp,placed)
+STAMP_scan_final  = $(call scan_stamp,final)
 
 # Run folder $(1), netlist $(2), chain file $(3)
 define scan_run
@@ -246,10 +255,12 @@ scan_sim = start=$$(date +%s); status=0; \
 	    > $(1)/run.log 2>&1 || status=$$?; \
 	echo "scan-shift: poppy ran $$(( $$(date +%s) - start )) s (exit $$status)"
 
-.PHONY: scan-shift
+.PHONY: scan-shift scan-shift-final
 scan-shift: $(SCAN_DIR)/placed/passed $(SCAN_DIR)/broken/refused
+scan-shift-final: $(SCAN_DIR)/final/passed
 
 $(SCAN_DIR)/placed/passed: $(STAMPS)/scan_placed.md5
+$(SCAN_DIR)/final/passed: $(STAMPS)/scan_final.md5
 $(SCAN_DIR)/%/passed:
 	$(call scan_run,$(SCAN_DIR)/$*,$(SCAN_NETLIST_$*),$(SCAN_CHAINS_$*))
 	@$(call scan_sim,$(SCAN_DIR)/$*); \
@@ -339,3 +350,24 @@ $(POWER_DIR)/%.saif: $(STAMPS)/power_sim.md5
 	fi; \
 	echo "power: $* activity over $$duration ps in $$(( $$(date +%s) - start )) s"
 	mv -f $@.new $@
+
+# The findings check must stop the job on RTL that reads past the end of a
+# twelve-entry array through a four-bit index.
+EQ_UNDEFINED_CASE := tests/cases/equiv_undefined_read.sv
+
+$(EQ_DIR)/undefined/refused: $(EQ_UNDEFINED_CASE) $(STAMPS)/gatesyn.version
+	rm -rf $(EQ_DIR)/undefined && mkdir -p $(EQ_DIR)/undefined/in
+	gatesyn ref --top undefined_read --findings $(EQ_DIR)/undefined/in/findings.txt \
+	    -o $(EQ_DIR)/undefined/in/ref.v $(EQ_UNDEFINED_CASE) > $(EQ_DIR)/undefined/ref.log 2>&1
+	@status=0; $(MAKE) --no-print-directory \
+	    eq-undefined-case > $(EQ_DIR)/undefined/check.log 2>&1 || status=$$?; \
+	cat $(EQ_DIR)/undefined/check.log | grep '^eqcheck:' || true; \
+	if [ $$status -eq 0 ] || ! grep -q 'leaves values undefined' $(EQ_DIR)/undefined/check.log; then \
+	    echo "eqcheck: $(EQ_UNDEFINED_CASE) was not refused"; exit 1; \
+	fi
+	@echo "eqcheck: $(EQ_UNDEFINED_CASE) refused as expected"
+	touch $@
+
+.PHONY: eq-undefined-case
+eq-undefined-case:
+	$(call eq_undefined,$(EQ_DIR)/undefined)
