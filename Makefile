@@ -126,8 +126,28 @@ signoff-ci:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(SIGNOFF_DIR)/$(TOP).early
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The full run on the routed tile, then the project's own checks of the
+# routed netlist. Both always run, and the target fails if either fails.
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=$$?; \
+	$(MAKE) --no-print-directory own-final || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own checks of the routed tile
+# ----------------------------------------------------------------------------
+# Withdrawn cells (clock tree, hold and repair buffers included), the SLVT
+# and gated-flop shares with the utilization, the scan shift through every
+# chain, and the idle power ratio on the routed netlist and its parasitics.
+.PHONY: own-final check-final shares-final
+own-final: check-final shares-final scan-shift-final
+	$(MAKE) --no-print-directory idle-power POWER_STAGE=final
+
+check-final: $(CELLS) $(FINAL_NETLIST) $(FINAL_DEF)
+	tclsh scripts/check_cells.tcl $(CELLS) $(FINAL_NETLIST) $(FINAL_DEF)
+
+shares-final: $(FINAL_NETLIST) $(FINAL_DEF)
+	$(MAKE) --no-print-directory shares SHARES_NETLIST=$(FINAL_NETLIST) SHARES_DEF=$(FINAL_DEF)
 
 # ----------------------------------------------------------------------------
 # Idle power
