@@ -59,6 +59,24 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to another"
 
+[[allow]]
+what   = "constant_output"
+names  = [
+  "net_tx_data[80]", "net_tx_data[81]", "net_tx_data[82]", "net_tx_data[83]", "net_tx_data[84]", "net_tx_data[85]", "net_tx_data[86]", "net_tx_data[87]",
+  "net_tx_data[88]", "net_tx_data[89]", "net_tx_data[90]", "net_tx_data[91]", "net_tx_data[92]", "net_tx_data[93]", "net_tx_data[94]", "net_tx_data[95]",
+  "s_axil_bresp", "s_axil_rresp",
+]
+reason = "packet bits 95 to 80 are reserved and sent as 0, and every register access answers OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "net_rx_data[80]", "net_rx_data[81]", "net_rx_data[82]", "net_rx_data[83]", "net_rx_data[84]", "net_rx_data[85]", "net_rx_data[86]", "net_rx_data[87]",
+  "net_rx_data[88]", "net_rx_data[89]", "net_rx_data[90]", "net_rx_data[91]", "net_rx_data[92]", "net_rx_data[93]", "net_rx_data[94]", "net_rx_data[95]",
+  "m_axi_rlast", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+]
+reason = "packet bits 95 to 80 are reserved and ignored on receipt, the readers count the beats of each burst themselves, and registers are 32-bit words"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
