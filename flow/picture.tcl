@@ -23,8 +23,8 @@ foreach macro $macro_masters {
 }
 read_def $picture_def
 
-# The supply mesh and the shading of regions and blockages cover the cells,
-# so they are left out. The scale is given per pixel, because cells are not
+# The supply mesh, the signal wires and the shading of regions and
+# blockages cover the cells, so they are left out. Clock wires stay. The scale is given per pixel, because cells are not
 # drawn in a picture that is only sized by its width, nor below about 900
 # pixels across this die.
 set die [[ord::get_db_block] getDieArea]
@@ -32,6 +32,7 @@ set microns_per_pixel [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsP
 save_image -resolution $microns_per_pixel \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
     -display_option {Misc/Regions false} \
     -display_option {Blockages/Placement false} \
     $picture_png

@@ -20,6 +20,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own next to the pin, so that its
+# load and drive stay those of the budget.
+buffer_ports -inputs -outputs
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
