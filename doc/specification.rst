@@ -906,6 +906,73 @@ enables are computed from ungated state. Other flops have load enables, from
 which synthesis infers fine gates. At least 90% of flops sit behind a clock
 gate, and the first synthesis gives 96.5% at 12 ways.
 
+Both readers and the sorter also sit behind unit gates at the top level
+(u_rda_gate, u_rdb_gate and u_sort_gate), so that the clock tree below them
+stops while the tile is idle, with the inner gates and the ungated flops of
+these units. The three gates share unit_enable, a flop of dseq on the ungated
+clk_core, or'd with the core reset because synchronous resets need the clock.
+The flop is set while any of the following holds.
+
+1. The descriptor queue is not empty (desc_valid).
+2. STATUS.BUSY is set, which lasts until the completion has been reported.
+3. CMD.CLEAR is being taken (cmd_clear, clear or sort_clear).
+4. A reader owes a read, that is, a request is not yet accepted, or beats
+   that it requested are not yet received or dropped (rd_busy).
+
+A queued descriptor is seen in the first half of its clk_cfg cycle and
+taken in the second, so the gate opens at least one core cycle before desc
+and desc_start move. The sorter takes CMD.CLEAR through sort_clear, one core
+cycle after clear, for the same reason, and its element counts are
+therefore cleared one core cycle after the other counters. The gate closes
+two core cycles after the last of these conditions ends.
+
+While its gate is closed, every input of a gated unit must be static, or be
+sampled only together with a qualifier that is static. How each input meets
+this rule is listed in the following table.
+
+=======================  ===========  =========================================
+Inputs                   Source       While the gate is closed
+=======================  ===========  =========================================
+desc, desc_start         dseq         move only at a take, which needs a
+                                      queued descriptor
+sort_clear               dseq         rises one core cycle after clear, which
+                                      opens the gate
+mem_base_hi              regblk       sampled only into a new read request
+ar_ready                 axi_rd_arb   used only with the reader's ar_valid,
+                                      which holds the gate open
+r_valid, r_data,         axi_rd_arb   beats arrive only while a read is owed,
+r_resp, r_last                        and data and response are used only with
+                                      r_valid
+out_ready, rewind,       ppgen        flops behind the generator's own gate,
+rewind_index, gen_*                   which runs only from desc_start until
+                                      its end token or gen_done
+out_ready (sorter)       salu         used only with the sorter's out_valid,
+                                      which is low once the end token has
+                                      passed
+ld_ready, win_release,   mreader,     behind the same enable
+sort_group               msort
+=======================  ===========  =========================================
+
+The ALU and the generator already stop their whole trees behind a single
+coarse gate, so they get no unit gate. The writer takes inbox packets while
+idle, the register block is on clk_cfg and the network interface on
+clk_net, so they keep their trees running.
+
+In synthesis the three unit gates drive 567 clock gates and 263 flops
+directly, and 2,174 clock gates in all. The clock pins on the free-running
+trees are counted in the following table. The inner gates below a closed
+coarse gate are not counted, because they see no clock edge while idle.
+
+===========================  ===========  =====  =====
+Synthesis                    Clock gates  Flops  Total
+===========================  ===========  =====  =====
+Without the unit gates       954          842    1,796
+With the unit gates          390          584    974
+===========================  ===========  =====  =====
+
+The free-running trees thus lose 46% of their clock pins, and the share of
+gated flops rises from 96.9% to 97.8%.
+
 10. Floorplan and power
 =======================
 
@@ -948,7 +1015,7 @@ Region              Contents
 ==================  ==========================================================
 Centre              sorter core (leaf FIFOs and insertion array), centred at
                     0.50 of the core width and 0.47 of its height
-West, north, east   run-buffer pairs, 44 µm west, 40 µm north and 44 µm east
+West, north, east   run-buffer pairs, 48 µm west, 40 µm north and 48 µm east
 of the sorter       of the sorter's centre
 South-east          both staging macros, the writer's channel between them
 East edge           both queue macros, pins facing west
@@ -987,7 +1054,7 @@ M5 tracks (48 nm pitch) a pin.
 -----------
 
 The run-buffer macros stand in three facing pairs west, north and east of the
-sorter core, one of each pair mirrored so that both pin edges face the 20 µm
+sorter core, one of each pair mirrored so that both pin edges face the 24 µm
 channel between them. The pairs are at least a bump pitch apart, so no 40 µm
 bump cell holds more than one pair. The refill path from the macros is
 registered in the wrapper and may cross a bump cell. The staging macros form
@@ -995,17 +1062,21 @@ a facing pair in the south-east corner, the east one flush with the core
 edge and the writer in the 30 µm channel between them. The queue macros are
 stacked on the east edge, the transmit queue above the receive queue.
 
-Every macro keeps a 2 µm halo. A soft blockage 3 µm deep along each pin edge
+Every macro keeps a 3 µm halo. A soft blockage 3 µm deep along each pin edge
 keeps room for the hold buffers of section 11.2, and the open ends of every
-channel between a facing pair get soft blockages 4 µm deep.
+channel between a facing pair get soft blockages 4 µm deep. The macro pins
+are 24 nm deep M4 stubs at a 144 nm pitch on the pin edge, and they are
+reached on M4 from the side. An M5 routing blockage 96 nm wide along each
+pin edge keeps the router from reaching them by vias from the one M5 track
+above the stubs, which left about 1,200 violations along the pin edges.
 
 10.5 Power grid and IR drop
 ---------------------------
 
 The grid has M1 and M2 rails, M5, M6 and M7 straps and M8 and M9 meshes of
 1.6 µm straps at an 8 µm pitch, with the block's supply pins (VDD, VSS) on
-M9. The macros' supply stripes on M4 are reached by M5 straps over each
-macro. The chip feeds each rail through bumps on a 40 µm grid from the die
+M9. The macros' supply stripes on M4 are reached by 0.216 µm M5 straps at a
+1.35 µm pitch over each macro. The chip feeds each rail through bumps on a 40 µm grid from the die
 origin, VDD at (20, 20) µm and VSS at (0, 0) µm, and the mesh pitch puts every
 bump on a strap of its own net. IR analysis feeds each bump at three points,
 6 µm apart, on the M9 strap under the middle of its pad.
