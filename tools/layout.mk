@@ -238,3 +238,14 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_typical.lib
 
 .PHONY: views
 views: $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).lef $(FINAL_NETLIST) $(FINAL_GDS)
+
+# ----------------------------------------------------------------------------
+# README picture
+# ----------------------------------------------------------------------------
+# The committed picture is the routed one, scaled to 640 pixels and 64
+# colours by ImageMagick.
+README_PNG := runs/$(TOP)_routed.png
+
+.PHONY: readme-picture
+readme-picture: $(FINAL_PNG)
+	convert $(FINAL_PNG) -resize 640x -colors 64 $(README_PNG)
