@@ -169,6 +169,8 @@ module abacot_smt
   logic [DESC_BITS-1:0]         desc;
   logic                         desc_start;
   logic                         clear;
+  logic                         sort_clear;
+  logic                         unit_enable;
   logic                         wr_done;
   logic                         wr_error;
   logic [31:0]                  wr_elements;
@@ -176,6 +178,8 @@ module abacot_smt
   logic                         gen_done;
   logic                         rda_error;
   logic                         rdb_error;
+  logic                         rda_busy;
+  logic                         rdb_busy;
   logic                         net_drop;
   logic                         wr_drop;
   logic [4*32-1:0]              sort_counters;
@@ -201,6 +205,8 @@ module abacot_smt
     .desc           (desc),
     .desc_start     (desc_start),
     .clear          (clear),
+    .sort_clear     (sort_clear),
+    .unit_enable    (unit_enable),
     .wr_done        (wr_done),
     .wr_error       (wr_error),
     .wr_elements    (wr_elements),
@@ -208,11 +214,46 @@ module abacot_smt
     .gen_done       (gen_done),
     .rda_error      (rda_error),
     .rdb_error      (rdb_error),
+    .rda_busy       (rda_busy),
+    .rdb_busy       (rdb_busy),
     .net_drop       (net_drop),
     .wr_drop        (wr_drop),
     .sort_counters  (sort_counters),
     .net_counters   (net_counters),
     .wr_counters    (wr_counters)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Unit clock gates
+  // ---------------------------------------------------------------------------
+  // The readers and the sorter stop with their whole clock tree while no
+  // descriptor is queued or running and no read is owed. Their inputs from the
+  // generator move only while a descriptor runs. The readies and read beats of
+  // the arbiter and the ALU are used only with the unit's own request or output
+  // valid, and mem_base_hi only when a read request is loaded.
+  logic                         rda_clk;
+  logic                         rdb_clk;
+  logic                         sort_clk;
+
+  clock_gate u_rda_gate (
+    .clk_in     (clk_core),
+    .enable     (unit_enable),
+    .test_enable(scan_en),
+    .clk_out    (rda_clk)
+  );
+
+  clock_gate u_rdb_gate (
+    .clk_in     (clk_core),
+    .enable     (unit_enable),
+    .test_enable(scan_en),
+    .clk_out    (rdb_clk)
+  );
+
+  clock_gate u_sort_gate (
+    .clk_in     (clk_core),
+    .enable     (unit_enable),
+    .test_enable(scan_en),
+    .clk_out    (sort_clk)
   );
 
   // ---------------------------------------------------------------------------
@@ -299,7 +340,7 @@ module abacot_smt
   logic [GROUP_BITS-1:0]        sort_group;
 
   mreader #(.READER(0)) u_mreader_a (
-    .clk            (clk_core),
+    .clk            (rda_clk),
     .reset          (core_reset),
     .scan_en        (scan_en),
     .desc           (desc),
@@ -328,11 +369,12 @@ module abacot_smt
     .ld_end         (rda_ld_end),
     .win_release    (win_release),
     .sort_group     (sort_group),
-    .rd_error       (rda_error)
+    .rd_error       (rda_error),
+    .rd_busy        (rda_busy)
   );
 
   mreader #(.READER(1)) u_mreader_b (
-    .clk            (clk_core),
+    .clk            (rdb_clk),
     .reset          (core_reset),
     .scan_en        (scan_en),
     .desc           (desc),
@@ -361,7 +403,8 @@ module abacot_smt
     .ld_end         (rdb_ld_end),
     .win_release    (win_release),
     .sort_group     (sort_group),
-    .rd_error       (rdb_error)
+    .rd_error       (rdb_error),
+    .rd_busy        (rdb_busy)
   );
 
   // ---------------------------------------------------------------------------
@@ -422,12 +465,12 @@ module abacot_smt
   logic                         srt_empty;
 
   msort u_msort (
-    .clk            (clk_core),
+    .clk            (sort_clk),
     .reset          (core_reset),
     .scan_en        (scan_en),
     .desc           (desc),
     .desc_start     (desc_start),
-    .clear          (clear),
+    .clear          (sort_clear),
     .gen_valid      (gen_ld_valid),
     .gen_ready      (gen_ld_ready),
     .gen_elem       (gen_ld_elem),

@@ -28,6 +28,8 @@ module dseq
   output logic [DESC_BITS-1:0]   desc,
   output logic                   desc_start,
   output logic                   clear,
+  output logic                   sort_clear,
+  output logic                   unit_enable,
   input  logic                   wr_done,
   input  logic                   wr_error,
   input  logic [31:0]            wr_elements,
@@ -35,6 +37,8 @@ module dseq
   input  logic                   gen_done,
   input  logic                   rda_error,
   input  logic                   rdb_error,
+  input  logic                   rda_busy,
+  input  logic                   rdb_busy,
   input  logic                   net_drop,
   input  logic                   wr_drop,
   input  logic [4*32-1:0]        sort_counters,
@@ -76,6 +80,39 @@ module dseq
       clear <= 1'b0;
     end else begin
       clear <= cmd_clear && flip;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Unit clock enable
+  // ---------------------------------------------------------------------------
+  logic units_wanted;
+  logic units_on;
+
+  // The readers and the sorter run from a clock gated by unit_enable. A queued
+  // descriptor is seen at least one core cycle before its take, and cmd_clear
+  // one cycle before sort_clear, so the gate is open before the units' inputs
+  // move. The gate then stays open until the completion has been reported and
+  // no read is owed.
+  assign units_wanted = desc_valid || core_busy || cmd_clear || clear || sort_clear
+                        || rda_busy || rdb_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      units_on <= 1'b1;
+    end else begin
+      units_on <= units_wanted;
+    end
+  end
+
+  // Synchronous resets need the clock from the first reset cycle on
+  assign unit_enable = reset || units_on;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sort_clear <= 1'b0;
+    end else begin
+      sort_clear <= clear;
     end
   end
 

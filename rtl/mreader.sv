@@ -41,7 +41,8 @@ module mreader
   input  logic [SORTER_WAYS-1:0] win_release,
   input  logic [GROUP_BITS-1:0]  sort_group,
 
-  output logic                   rd_error
+  output logic                   rd_error,
+  output logic                   rd_busy
 );
 
   // ---------------------------------------------------------------------------
@@ -709,6 +710,10 @@ module mreader
       drop_count <= drop_next;
     end
   end
+
+  // Held high while a request or its beats are owed, so that the unit clock
+  // gate stays open until the last beat has been counted or dropped
+  assign rd_busy = ar_valid | (inflight != '0) | (drop_count != 6'd0);
 
   always_ff @(posedge clk) begin
     if (reset || desc_start) begin
