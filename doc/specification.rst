@@ -923,8 +923,8 @@ A queued descriptor is seen in the first half of its clk_cfg cycle and
 taken in the second, so the gate opens at least one core cycle before desc
 and desc_start move. The sorter takes CMD.CLEAR through sort_clear, one core
 cycle after clear, for the same reason, and its element counts are
-therefore cleared one core cycle after the other counters. The gate closes
-two core cycles after the last of these conditions ends.
+therefore cleared one core cycle after the other counters. After the last of
+these conditions ends, the units see one more clock edge.
 
 While its gate is closed, every input of a gated unit must be static, or be
 sampled only together with a qualifier that is static. How each input meets
@@ -933,6 +933,8 @@ this rule is listed in the following table.
 =======================  ===========  =========================================
 Inputs                   Source       While the gate is closed
 =======================  ===========  =========================================
+reset                    reset_sync   or'd into the enable, so the units are
+                                      clocked from the first reset cycle on
 desc, desc_start         dseq         move only at a take, which needs a
                                       queued descriptor
 sort_clear               dseq         rises one core cycle after clear, which
@@ -955,13 +957,14 @@ sort_group               msort
 
 The ALU and the generator already stop their whole trees behind a single
 coarse gate, so they get no unit gate. The writer takes inbox packets while
-idle, the register block is on clk_cfg and the network interface on
-clk_net, so they keep their trees running.
+idle, the register block is on clk_cfg and the network interface passes
+packets from clk_net at any time, so they keep their trees running.
 
-In synthesis the three unit gates drive 567 clock gates and 263 flops
-directly, and 2,174 clock gates in all. The clock pins on the free-running
-trees are counted in the following table. The inner gates below a closed
-coarse gate are not counted, because they see no clock edge while idle.
+In synthesis (85,453 cells) the three unit gates drive 567 clock gates and
+263 flops directly, and 2,174 clock gates in all. The clock pins on the
+free-running trees are counted in the following table. The inner gates below
+a closed coarse gate are not counted, because they see no clock edge while
+idle.
 
 ===========================  ===========  =====  =====
 Synthesis                    Clock gates  Flops  Total
