@@ -230,10 +230,13 @@ module abacot_smt
   // descriptor is queued or running and no read is owed. Their inputs from the
   // generator move only while a descriptor runs. The readies and read beats of
   // the arbiter and the ALU are used only with the unit's own request or output
-  // valid, and mem_base_hi only when a read request is loaded.
+  // valid, and mem_base_hi only when a read request is loaded. The writer's
+  // descriptor path stops with them, behind u_wr_gate, and its write channels
+  // and inbox stay on clk_core.
   logic                         rda_clk;
   logic                         rdb_clk;
   logic                         sort_clk;
+  logic                         wr_clk;
 
   clock_gate u_rda_gate (
     .clk_in     (clk_core),
@@ -254,6 +257,13 @@ module abacot_smt
     .enable     (unit_enable),
     .test_enable(scan_en),
     .clk_out    (sort_clk)
+  );
+
+  clock_gate u_wr_gate (
+    .clk_in     (clk_core),
+    .enable     (unit_enable),
+    .test_enable(scan_en),
+    .clk_out    (wr_clk)
   );
 
   // ---------------------------------------------------------------------------
@@ -544,6 +554,7 @@ module abacot_smt
 
   mwriter u_mwriter (
     .clk            (clk_core),
+    .desc_clk       (wr_clk),
     .reset          (core_reset),
     .scan_en        (scan_en),
     .desc           (desc),

@@ -7,6 +7,7 @@ module mwriter
   import abacot_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 desc_clk,
   input  logic                 reset,
   input  logic                 scan_en,
   input  logic [DESC_BITS-1:0] desc,
@@ -77,6 +78,9 @@ module mwriter
   // ---------------------------------------------------------------------------
   // Data path clock gate
   // ---------------------------------------------------------------------------
+  // The descriptor path runs on desc_clk, which stops while no descriptor runs.
+  // The write channel registers, the response count and the inbox stay on clk
+  // because inbox packets are written at any time.
   logic data_clk;
   logic data_on;
   logic inbox_busy;
@@ -124,7 +128,7 @@ module mwriter
   assign tok_count_next = tok_count + {1'b0, tok_push} - {1'b0, tok_pop};
   assign head           = tokens[tok_rd];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (reset || desc_start) begin
       tok_wr    <= 1'b0;
       tok_rd    <= 1'b0;
@@ -142,7 +146,7 @@ module mwriter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (tok_push) begin
       tokens[tok_wr] <= incoming;
     end
@@ -175,7 +179,7 @@ module mwriter
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (reset) begin
       state    <= ST_IDLE;
       mode_csr <= 1'b0;
@@ -242,7 +246,7 @@ module mwriter
   assign tok_ok        = (~elem_here | fill_free) & (~record | ~aux_pending) & ~fill_active;
   assign tok_pop       = (state == ST_RUN) & (tok_count != 2'd0) & tok_ok;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (reset || desc_start) begin
       elements  <= 32'd0;
       run_start <= 32'd0;
@@ -272,7 +276,7 @@ module mwriter
                      (fill_go & (~fill_reaches | (target_lane == 3'd7)));
   assign aux_flush = (state == ST_FINISH) & ~fill_need & (aux_lanes != 8'd0) & ~aux_pending;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (desc_start) begin
       aux_lane    <= aux_addr[4:2];
       aux_beat    <= aux_addr[31:5];
@@ -338,7 +342,7 @@ module mwriter
   assign enqueue      = block_full | block_flush;
   assign enqueue_last = fill_write ? fill_word : fill_word - 8'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (desc_start) begin
       fill_word   <= {6'd0, out_addr[4:3]};
       block_first <= {6'd0, out_addr[4:3]};
@@ -369,7 +373,7 @@ module mwriter
 
   assign enqueue_beats = {1'b0, enqueue_last[7:2]} - {1'b0, block_first[7:2]} + 7'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (reset) begin
       bq_wr    <= 1'b0;
       bq_rd    <= 1'b0;
@@ -388,7 +392,7 @@ module mwriter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (enqueue) begin
       bq_macro[bq_wr] <= fill_macro;
       bq_first[bq_wr] <= block_first;
@@ -396,7 +400,7 @@ module mwriter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (desc_start) begin
       ob_beats <= 8'd0;
       ob_addr  <= out_addr[31:5];
@@ -438,7 +442,7 @@ module mwriter
   assign drain_start  = enqueue & ((bq_count == 2'd0) | ((bq_count == 2'd1) & bq_pop));
   assign drain_follow = bq_pop & (bq_count == 2'd2);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (reset) begin
       beat_open <= 1'b0;
     end else if (drain_read) begin
@@ -446,7 +450,7 @@ module mwriter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (drain_start) begin
       drain_word <= block_first;
     end else if (drain_follow) begin
@@ -456,7 +460,7 @@ module mwriter
     end
   end
 
-  enqueue_overflow : assert property (@(posedge clk) disable iff (reset)
+  enqueue_overflow : assert property (@(posedge desc_clk) disable iff (reset)
     !(enqueue && bq_count == 2'd2));
 
   // Macros, driven from flops to keep their input pins off logic paths
@@ -479,7 +483,7 @@ module mwriter
     assign reading = drain_read & (drain_macro == 1'(m));
     assign writing = fill_write & (fill_macro == 1'(m));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge desc_clk) begin
       if (reset) begin
         stage_on[m]    <= 1'b0;
         stage_write[m] <= 1'b0;
@@ -489,14 +493,14 @@ module mwriter
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge desc_clk) begin
       if (reading || writing) begin
         stage_addr[m] <= reading ? drain_word : fill_word;
       end
     end
 
     sram_stage u_stage (
-      .clk       (clk),
+      .clk       (desc_clk),
       .enable    (stage_on[m]),
       .write_en  (stage_write[m]),
       .addr      (stage_addr[m]),
@@ -514,7 +518,7 @@ module mwriter
   logic       asm_wr;
   logic       asm_rd;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (reset) begin
       tag_valid[0] <= 1'b0;
       tag_valid[1] <= 1'b0;
@@ -526,7 +530,7 @@ module mwriter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (drain_read) begin
       tag_macro[0] <= drain_macro;
       tag_entry[0] <= asm_alloc ? asm_wr : ~asm_wr;
@@ -551,7 +555,7 @@ module mwriter
 
   assign asm_free = out_start | out_load;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (reset) begin
       asm_wr    <= 1'b0;
       asm_rd    <= 1'b0;
@@ -572,7 +576,7 @@ module mwriter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (asm_alloc) begin
       asm_lanes[asm_wr] <= 4'd0;
     end
@@ -614,7 +618,7 @@ module mwriter
   // to one beat while inbox beats flow or auxiliary lanes were written lately.
   logic [5:0] aux_quiet;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (reset || desc_start || (tok_pop && record) || fill_go) begin
       aux_quiet <= 6'd0;
     end else if (aux_quiet != 6'd63) begin
@@ -642,7 +646,7 @@ module mwriter
 
   // Burst length is sized a cycle ahead. It can only grow until the next
   // start, so the cycle after a start takes no new burst.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge desc_clk) begin
     if (reset) begin
       burst_len <= 8'd0;
       len_stale <= 1'b0;
@@ -656,7 +660,6 @@ module mwriter
     if (reset) begin
       m_axi_awvalid <= 1'b0;
       m_axi_wvalid  <= 1'b0;
-      out_active    <= 1'b0;
     end else begin
       if (inbox_start || aux_start || out_start) begin
         m_axi_awvalid <= 1'b1;
@@ -668,13 +671,19 @@ module mwriter
       end else if (m_axi_wready) begin
         m_axi_wvalid <= 1'b0;
       end
-      if (out_start || (out_load && out_left == 8'd1)) begin
-        out_active <= out_start & (burst_len != 8'd1);
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Output burst in progress
+  always_ff @(posedge desc_clk) begin
+    if (reset) begin
+      out_active <= 1'b0;
+    end else if (out_start || (out_load && out_left == 8'd1)) begin
+      out_active <= out_start & (burst_len != 8'd1);
+    end
+  end
+
+  always_ff @(posedge desc_clk) begin
     if (out_start || out_load) begin
       out_left <= (out_start ? burst_len : out_left) - 8'd1;
     end
