@@ -906,12 +906,13 @@ enables are computed from ungated state. Other flops have load enables, from
 which synthesis infers fine gates. At least 90% of flops sit behind a clock
 gate, and the first synthesis gives 96.5% at 12 ways.
 
-Both readers and the sorter also sit behind unit gates at the top level
-(u_rda_gate, u_rdb_gate and u_sort_gate), so that the clock tree below them
-stops while the tile is idle, with the inner gates and the ungated flops of
-these units. The three gates share unit_enable, a flop of dseq on the ungated
-clk_core, or'd with the core reset because synchronous resets need the clock.
-The flop is set while any of the following holds.
+Both readers, the sorter and the descriptor path of the writer also sit
+behind unit gates at the top level (u_rda_gate, u_rdb_gate, u_sort_gate and
+u_wr_gate), so that the clock tree below them stops while the tile is idle,
+with the inner gates and the ungated flops of these units. The four gates
+share unit_enable, a flop of dseq on the ungated clk_core, or'd with the core
+reset because synchronous resets need the clock. The flop is set while any of
+the following holds.
 
 1. The descriptor queue is not empty (desc_valid).
 2. STATUS.BUSY is set, which lasts until the completion has been reported.
@@ -925,6 +926,16 @@ and desc_start move. The sorter takes CMD.CLEAR through sort_clear, one core
 cycle after clear, for the same reason, and its element counts are
 therefore cleared one core cycle after the other counters. After the last of
 these conditions ends, the units see one more clock edge.
+
+The writer's descriptor path is its input queue, descriptor state, element
+and run counts, auxiliary beat, staging macros and their drain, block queue,
+beat assembly and output burst control. It needs no enable of its own,
+because STATUS.BUSY falls only after wr_done, and wr_done is raised once the
+staging, block queue and assembly are empty, the last auxiliary beat has been
+sent and the count of output and auxiliary bursts (bursts) is back at zero.
+The inbox, the AW and W channel registers, B response handling, bursts,
+wr_error and wr_done stay on clk_core, because inbox packets are written to
+memory at any time.
 
 While its gate is closed, every input of a gated unit must be static, or be
 sampled only together with a qualifier that is static. How each input meets
@@ -953,28 +964,43 @@ out_ready (sorter)       salu         used only with the sorter's out_valid,
                                       passed
 ld_ready, win_release,   mreader,     behind the same enable
 sort_group               msort
+in_valid, in_elem,       salu         taken only with the writer's in_ready,
+in_run_end,                           which is low outside a descriptor
+in_desc_end, in_empty
+m_axi_awready,           memory port  used only to start or load an output
+m_axi_wready                          beat, which needs a filled assembly
+                                      entry (asm_count above zero), or to send
+                                      an auxiliary beat, which needs
+                                      aux_pending, and both are low
+m_axi_awvalid,           mwriter      used with m_axi_awready and
+m_axi_wvalid, bursts                  m_axi_wready in the same places
+inbox_valid,             inbox,       limit only the length of the next
+inbox_busy, rx_valid     netif        output burst, which is not started
 =======================  ===========  =========================================
 
 The ALU and the generator already stop their whole trees behind a single
-coarse gate, so they get no unit gate. The writer takes inbox packets while
-idle, the register block is on clk_cfg and the network interface passes
-packets from clk_net at any time, so they keep their trees running.
+coarse gate, so they get no unit gate. The register block is on clk_cfg and
+the network interface passes packets from clk_net at any time, so they keep
+their trees running.
 
-In synthesis (85,453 cells) the three unit gates drive 567 clock gates and
-263 flops directly, and 2,174 clock gates in all. The clock pins on the
-free-running trees are counted in the following table. The inner gates below
-a closed coarse gate are not counted, because they see no clock edge while
-idle.
+In synthesis (85,169 cells) the four unit gates drive 666 clock gates, 334
+flops and both staging macros directly, and 2,273 clock gates in all. The
+clock pins on the free-running trees are counted in the following table. The
+inner gates below a closed coarse gate are not counted, because they see no
+clock edge while idle, and neither are the macros.
 
 ===========================  ===========  =====  =====
 Synthesis                    Clock gates  Flops  Total
 ===========================  ===========  =====  =====
 Without the unit gates       954          842    1,796
-With the unit gates          390          584    974
+Readers and sorter gated     390          584    974
+Writer also gated            292          513    805
 ===========================  ===========  =====  =====
 
-The free-running trees thus lose 46% of their clock pins, and the share of
-gated flops rises from 96.9% to 97.8%.
+The writer gate takes 99 clock gates, 71 flops and both staging macros off
+clk_core, and the writer's clock pins on clk_core fall from 334 to 164. The
+free-running trees thus lose 55% of their clock pins, and the share of gated
+flops rises from 96.9% to 98.1%.
 
 10. Floorplan and power
 =======================
