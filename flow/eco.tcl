@@ -47,8 +47,12 @@ for {set step 0} {$step < abs($steps)} {incr step} {
 }
 
 # ----------------------------------------------------------------------------
-# Hold repair
+# Slew, load and hold repair
 # ----------------------------------------------------------------------------
+# A delay cell of the hold repair drove an output port 3 ps slower than the
+# slew limit at sign-off. Slews and loads are repaired on the extracted
+# wires with a margin before hold is padded again.
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
