@@ -54,6 +54,31 @@ for {set step 0} {$step < abs($steps)} {incr step} {
 # wires with a margin before hold is padded again.
 repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair may take out a port's own buffer, and a new hold delay cell
+# can drive a long wire. Every switching port that meets logic directly gets
+# its buffer back, and slews are repaired once more.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach port [get_ports *] {
+    if {[get_full_name $port] in $clock_ports} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set direction [get_property $port direction]
+    set side [expr {$direction eq "input" ? "input" : "output"}]
+    set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == $side"]]
+    set logic 0
+    foreach cell $cells {
+        set master [get_property $cell ref_name]
+        if {![regexp {^(BUF|HB|TIE)} $master]} { set logic 1 }
+    }
+    if {!$logic} continue
+    puts "eco: $direction [get_full_name $port] meets logic, buffered again"
+    insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer -net_name port_buffer
+}
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 detailed_placement
 
 # Every net of a cell that is new, moved or resized is routed again, and
