@@ -51,11 +51,16 @@ module router_link (
     return packet;
   endfunction
 
-  // A handshake on the edge that brings the router port into reset still
+  // The router port counts handshakes only from the edge after its first
+  // clock out of reset. Before that its ready and valid are whatever it
+  // powered up with, and the tile's own outputs are not yet reset either. A
+  // handshake on the edge that brings the port into reset again still
   // counts, because the tile saw it.
+  bit port_up = 1'b0;
+
   always @(posedge clk) begin
     // Tile to router
-    if (tx_valid && tx_ready) begin
+    if (port_up && tx_valid && tx_ready) begin
       env.tx_received.push_back(tx_data);
       env.tx_times.push_back($realtime);
       if (env.link.loopback) begin
@@ -70,10 +75,12 @@ module router_link (
     end
 
     // Router to tile
-    if (rx_valid && rx_ready) begin
+    if (port_up && rx_valid && rx_ready) begin
       env.rx_transferred.push_back(rx_data);
       void'(env.rx_pending.pop_front());
     end
+
+    port_up <= rst_n;
 
     // The router port is reset with the link domain
     if (!rst_n) begin
