@@ -28,8 +28,9 @@ design itself is described in the abacot-smt specification.
 The findings are listed in the following table. The last column names the
 testbench run or flow run that must show the fix. Testbench runs are named
 by their +test value, as in the testbench's own README. The flow runs are the
-first synthesis, the placement run at 12 ways with its floorplan check, and
-the static IR estimate of that run. Sign-off timing and IR have not run yet.
+first synthesis, the placement run at 12 ways with its floorplan check, the
+static IR estimate of that run, and the routed tile with its full sign-off
+run, whose figures the README's targets table gives.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +73,9 @@ the static IR estimate of that run. Sign-off timing and IR have not run yet.
        brings the loop to about 16 levels. FP32 add has three stages. Flops
        are LVT, and SLVT is budgeted at about 15%.
      - placement run (slow-corner timing after placement), first synthesis
-       record (SLVT share 2.7% at 12 ways), then sign-off timing and the
-       SLVT share script on the routed netlist
+       record (SLVT share 2.7% at 12 ways), sign-off slack of the routed
+       tile (met in both modes at every corner) and the SLVT share of the
+       routed netlist (4.8%)
    * - R4
      - high
      - A bank of eight run-buffer macros put about 11 mW in each 40 µm bump
@@ -81,8 +83,10 @@ the static IR estimate of that run. Sign-off timing and IR have not run yet.
      - At most one macro pair in any bump cell, bumps fed at three points
        under their pads, IR analysed at the first floorplan.
      - floorplan check of the placement run (bump cells), IR estimate of the
-       placement run at the floorplan's grid (0.87% VDD, 1.27% VSS), then
-       sign-off IR at every full run
+       placement run at the floorplan's grid (0.87% VDD, 1.27% VSS), sign-off
+       IR of the routed tile (VSS 3.17% at the receive queue macro's own
+       supply node, with 8 to 9 mV at its pins and the cells beside it; an
+       open item)
    * - R5
      - high
      - A core reset alone moved the transmit write pointer from 47 to 0,
@@ -194,8 +198,8 @@ the static IR estimate of that run. Sign-off timing and IR have not run yet.
      - Integration rule of at most 20 ps between the two pins, and the same
        20 ps added as inter-clock uncertainty (50 ps setup, 28 ps hold) on
        every path between them.
-     - placement run (timed with the inter-clock uncertainty), then sign-off
-       timing in func mode at both corners
+     - placement run (timed with the inter-clock uncertainty), sign-off
+       slack of the routed tile in func mode at every corner (met)
    * - S4
      - high
      - After a core reset alone, queued descriptors could run on results

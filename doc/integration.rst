@@ -21,10 +21,8 @@ The main physical figures are listed in the following table.
 =================  ===========================================================
 Item               Value
 =================  ===========================================================
-Outline            222.480 µm by 158.760 µm die, 218.160 µm by 154.440 µm
-                   core (placement run at 12 ways, before the reader
-                   buffers grew). Fixed at RTL freeze, which has not been
-                   declared. The abstract gives the final size.
+Outline            229.716 µm by 164.160 µm die, 225.396 µm by 159.840 µm
+                   core, as routed. The abstract gives the final size.
 Signal layers      M1 to M7, blocked over the whole tile in the abstract
 Power layers       M8 and M9 meshes, supply pins VDD and VSS on M9
 Corners            slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C),
@@ -37,9 +35,10 @@ Chip-level signals pass around the tile, in the channels between tiles.
 2. Hand-off views
 =================
 
-Every view is built from the routed database. The layout flow runs through
-placement so far, so none of the views exists yet. The views are listed in
-the following table.
+Every view is built from the routed database by ``make final`` and ``make
+views``, into build/final and build/views. Each corner's timing model is
+written by a run of its own that loads only that corner's libraries, so the
+fast model carries fast delays. The views are listed in the following table.
 
 =================  =============================  ============================
 View               File                           Notes
@@ -53,8 +52,10 @@ Timing model       abacot_smt_slow.lib,           func mode, one file a
                    abacot_smt_fast.lib
 Netlist            abacot_smt.v                   routed, Verilog
 Parasitics         abacot_smt.spef                routed, extracted
-Constraints        abacot_smt_func.sdc,           the tile's constraints as
-                   abacot_smt_shift.sdc           signed off, one file a mode
+Constraints        constraints/abacot_smt.sdc     the tile's constraints as
+                                                  signed off, read with
+                                                  SIGNOFF_MODE set to func or
+                                                  shift
 =================  =============================  ============================
 
 The 10 macros are ASAP7 platform macros (six fakeregfile_128x64, two

@@ -1028,9 +1028,12 @@ A margin of 2.16 µm makes the die 222.480 µm by 158.760 µm. With the 4,895
 tap cells and end caps as inserted the utilization is 52.17% at the floorplan,
 and 54.03% after placement and repair.
 
-The outline is fixed at RTL freeze, which has not been declared. Until then
-the core is derived from the netlist, so the 12-beat reader buffers will
-enlarge it at the next placement run.
+RTL freeze is declared at commit 5718060. The frozen RTL synthesizes to
+85,063 logic cells (85,169 cells with buffers and ties), and the flow derives
+a core of 225.504 µm by 159.840 µm and a die of 229.824 µm by 164.160 µm
+from it. The routed tile fills 57.97% of the core with cells, taps and
+macros. The outline is fixed from here on, and after freeze an RTL change
+needs a reason from a report, a review or a failing test.
 
 10.2 Regions
 ------------
