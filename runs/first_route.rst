@@ -45,6 +45,12 @@ Scan shift                      12 chains of 2,228 to 2,229 flops shift
                                 through the routed netlist
 ==============================  ==============================================
 
+The routed tile is shown in the following picture, with its clock wires
+and without the signal wires and the supply mesh.
+
+.. image:: abacot_smt_routed.png
+   :width: 480
+
 2. Causes and fixes
 ===================
 

@@ -18,6 +18,12 @@ place``, four threads). Timing at the slow corner with 5% OCV, 30 ps setup
 uncertainty, ideal clocks and wires estimated from placement meets on every
 clock, well inside the 5% of the period that this stage allows.
 
+The placed tile is shown in the following picture (signal wires, supply
+mesh and region shading left out).
+
+.. image:: abacot_smt_placed.png
+   :width: 480
+
 The figures are listed in the following table, from reports/8_place_timing.rpt,
 2_floorplan.rpt, 7_scan_stitch.rpt and 9_ir.rpt of that run.
 
