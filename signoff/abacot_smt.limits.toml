@@ -86,3 +86,9 @@ min    = 1.0
 [[goal]]
 figure = "bench_sorter_out_per_cycle"
 min    = 1.0
+
+# Outline fixed at RTL freeze: the frozen netlist at the starting utilization
+# of 52%, die 229.824 x 164.160 um (1.4 to 1)
+[[goal]]
+figure = "die_area_um2"
+max    = 37728.0
