@@ -226,46 +226,48 @@ All registers are 32 bits wide and reset to 0 by rst_cfg_n, except the
 counters, which are reset by rst_core_n. The registers are listed in the
 following table.
 
-=======  ================  ======  ==========================================
-Offset   Name              Access  Description
-=======  ================  ======  ==========================================
-0x000    ID                RO      [31:16] 0xABAC, [15:8] version 1,
-                                   [7:0] SORTER_WAYS
-0x004    CTRL              RW      [0] LINK_EN, link enable
-0x008    NODE              RW      [5:0] this tile's node number
-0x00C    MEM_BASE_HI       RW      [7:0] address bits [39:32]
-0x010    INBOX_ADDR        RW      Inbox byte address, bits [2:0] read 0
-0x014    INBOX_LIMIT       RW      Inbox size in elements
-0x018    CMD               WO      [0] PUSH, [1] CLEAR, section 4.1
-0x01C    STATUS            RO      Section 4.2
-0x020    IRQ_STATUS        RW1C    Section 4.3
-0x024    IRQ_ENABLE        RW      Same bit positions as IRQ_STATUS
-0x028    LAST_STATUS       RO      [0] last completed descriptor failed,
-                                   [1] it was aborted by a core reset
-0x02C    LAST_ELEMENTS     RO      Elements written (or packets sent) by the
-                                   last completed descriptor
-0x030    LAST_RUNS         RO      Run-table entries written by the last
-                                   completed descriptor
-0x040    DESC0 to DESC7    RW      Descriptor staging words, DESC0 at 0x040,
-                                   DESC7 at 0x05C
-0x080    CNT_DESC_DONE     RO      Descriptors completed, failed ones too
-0x084    CNT_SORTER_IN     RO      Elements accepted by the sorter
-0x088    CNT_SORTER_OUT    RO      Elements emitted by the sorter
-0x08C    CNT_SORTER_IN_    RO      Core cycles from the first to the last
-         CYCLES                    element accepted by the sorter in each
-                                   descriptor, both included, summed
-0x090    CNT_SORTER_OUT_   RO      The same for elements emitted
+=======  =================  ======  ==========================================
+Offset   Name               Access  Description
+=======  =================  ======  ==========================================
+0x000    ID                 RO      [31:16] 0xABAC, [15:8] version 1,
+                                    [7:0] SORTER_WAYS
+0x004    CTRL               RW      [0] LINK_EN, link enable
+0x008    NODE               RW      [5:0] this tile's node number
+0x00C    MEM_BASE_HI        RW      [7:0] address bits [39:32]
+0x010    INBOX_ADDR         RW      Inbox byte address, bits [2:0] read 0
+0x014    INBOX_LIMIT        RW      Inbox size in elements
+0x018    CMD                WO      [0] PUSH, [1] CLEAR, section 4.1
+0x01C    STATUS             RO      Section 4.2
+0x020    IRQ_STATUS         RW1C    Section 4.3
+0x024    IRQ_ENABLE         RW      Same bit positions as IRQ_STATUS
+0x028    LAST_STATUS        RO      [0] last completed descriptor failed,
+                                    [1] it was aborted by a core reset
+0x02C    LAST_ELEMENTS      RO      Elements written (or packets sent) by the
+                                    last completed descriptor
+0x030    LAST_RUNS          RO      Run-table entries written by the last
+                                    completed descriptor
+0x040    DESC0 to DESC7     RW      Descriptor staging words, DESC0 at 0x040,
+                                    DESC7 at 0x05C
+0x080    CNT_DESC_DONE      RO      Descriptors completed, failed ones too
+0x084    CNT_SORTER_IN      RO      Elements accepted by the sorter
+0x088    CNT_SORTER_OUT     RO      Elements emitted by the sorter
+0x08C    CNT_SORTER_IN_     RO      Core cycles from the first to the last
+         CYCLES                     element accepted by the sorter in each
+                                    descriptor, both included, summed
+0x090    CNT_SORTER_OUT_    RO      The same for elements emitted
          CYCLES
-0x094    CNT_BUSY_CYCLES   RO      Core cycles with a descriptor running
-0x098    CNT_PKT_SENT      RO      Packets entered into the transmit queue
-0x09C    CNT_PKT_RECV      RO      Packets whose inbox write has completed
-0x0A0    CNT_DROP_ECC      RO      Packets dropped for an uncorrectable error
-0x0A4    CNT_DROP_DEST     RO      Packets dropped for a wrong destination
-0x0A8    CNT_CORRECTED     RO      Packets with a corrected single-bit error
-0x0AC    CNT_DROP_OVERFLOW RO      Packets dropped because the inbox was full
-0x0B0    CNT_LOST_TX       RO      Transmit-queue entries lost to a reset
-0x0B4    CNT_LOST_RX       RO      Receive-queue entries lost to a reset
-=======  ================  ======  ==========================================
+0x094    CNT_BUSY_CYCLES    RO      Core cycles with a descriptor running
+0x098    CNT_PKT_SENT       RO      Packets entered into the transmit queue
+0x09C    CNT_PKT_RECV       RO      Packets whose inbox write has completed
+0x0A0    CNT_DROP_ECC       RO      Packets dropped for an uncorrectable error
+0x0A4    CNT_DROP_DEST      RO      Packets dropped for a wrong destination
+0x0A8    CNT_CORRECTED      RO      Packets with a corrected single-bit error
+0x0AC    CNT_DROP_OVERFLOW  RO      Packets dropped because the inbox was full
+0x0B0    CNT_LOST_TX        RO      Packets of the transmit queue lost to a
+                                    link reset, section 6.1
+0x0B4    CNT_LOST_RX        RO      Received packets lost to a link reset,
+                                    section 6.1
+=======  =================  ======  ==========================================
 
 Counters are 32 bits and wrap. CMD.CLEAR sets every counter and the inbox
 index to 0. Every counter is kept in the core domain (the link-domain
@@ -451,10 +453,81 @@ inbox index, which then counts up. When n has reached INBOX_LIMIT the packet
 is dropped and counted in CNT_DROP_OVERFLOW. The inbox is written in 32-byte
 beats with byte strobes, and a partial beat is written whenever the receive
 queue runs empty. CNT_PKT_RECV counts a packet once the write response of its
-beat has returned. Every drop and every lost queue entry sets IRQ_STATUS.DROP.
+beat has returned. Every drop and every lost packet sets IRQ_STATUS.DROP.
 
 The link domain keeps its own copy of NODE, loaded only while the link is
 disabled. Software sets NODE before LINK_EN.
+
+6.1 Packet totals
+-----------------
+
+The tile counts every packet exactly once, from the moment the counters
+start, which is the end of a core reset or a CMD.CLEAR. A transmit packet
+counts when it enters the transmit queue, and a received packet when the
+tile accepts it at the link (a net_rx handshake). The counters that take
+each packet are listed in the following table.
+
+=================  ==========================================================
+Counter            Counts
+=================  ==========================================================
+CNT_PKT_SENT       Packets entered into the transmit queue
+CNT_LOST_TX        Transmit packets not taken by the router when a link
+                   reset cleared the transmit queue, the one on net_tx_data
+                   included
+CNT_PKT_RECV       Accepted packets written to the inbox, on the write
+                   response of their beat
+CNT_DROP_ECC       Accepted packets with an uncorrectable error
+CNT_DROP_DEST      Accepted packets, correct or corrected, whose dest differs
+                   from NODE
+CNT_DROP_OVERFLOW  Accepted packets that found the inbox full
+CNT_LOST_RX        Accepted packets cleared by a link reset, from the
+                   receive queue or from the link stages before it
+CNT_CORRECTED      Accepted packets with a corrected error, also counted in
+                   one of the rows above
+=================  ==========================================================
+
+A link reset loses the received packets that are still in the tile's three
+link stages, which are at most three: the one accepted at the first clk_net
+edge of the internal reset and the two accepted at the two edges before it.
+A packet that moves at that edge on the transmit link has been taken by the
+router and is not lost. Once the packets in flight have arrived, which is
+after the write responses of the inbox beats have returned and with the
+transmit queue empty, the following totals hold.
+
+==========  ==================================================================
+Side        Total
+==========  ==================================================================
+Transmit    CNT_PKT_SENT = packets taken by the router + CNT_LOST_TX
+Receive     packets accepted = CNT_PKT_RECV + CNT_DROP_ECC + CNT_DROP_DEST +
+            CNT_DROP_OVERFLOW + CNT_LOST_RX
+==========  ==================================================================
+
+While traffic moves, the packets in the transmit queue, in the link stages,
+in the receive queue and in inbox beats not yet answered are in no count
+yet. When the router loses no packet, the chip
+controller can therefore wait until, over all tiles, the packets sent less
+CNT_LOST_TX equal the packets received, dropped and lost, and then knows
+that the data is in memory.
+
+The link-domain counts reach the core domain as Gray-coded event counts,
+each step one event, and the core adds them to its counters (section 4).
+The losses of a link reset are added to CNT_LOST_TX and CNT_LOST_RX before
+the link leaves the queue reset, that is before net_rx_ready and
+net_tx_valid can rise again, and a register read returns them at most two
+clk_cfg cycles after that.
+
+A core reset sets every counter to 0, and packets in the queues and in the
+link stages at that time are in no count. This holds also when a link reset
+overlaps the core reset: no loss of that link reset is counted. The link
+drops net_rx_ready within six clk_net cycles after the core domain's
+synchronized reset begins and
+raises it only after the core has left reset, so every packet accepted after
+the core reset has ended is counted. Totals that span a core reset of any
+tile therefore do not add up, and the chip controller starts its comparison
+again from zero after one. CMD.CLEAR is made while no packet is in flight,
+because a packet in flight at the clear is counted only where it arrives
+afterwards. An inbox beat with an error response (never given by a correct
+memory) is not counted in CNT_PKT_RECV, and its packets are in no count.
 
 7. Resets and clocks
 ====================
@@ -488,9 +561,11 @@ in the core runs to its end, and its completion is not reported. CTRL.LINK_EN
 falls to 0, so the link stops after the packet in flight.
 
 A link reset (rst_net_n) clears the link registers and both network queues.
-The entries that were in the queues are counted in CNT_LOST_TX and
-CNT_LOST_RX, and IRQ_STATUS.DROP is set. A running remote MULTIPLY waits
-while the transmit queue is in reset and goes on afterwards.
+The transmit packets that were in the queue are counted in CNT_LOST_TX, the
+received packets that were in the queue or in the link stages are counted in
+CNT_LOST_RX (section 6.1), and IRQ_STATUS.DROP is set if any was lost. A
+running remote MULTIPLY waits while the transmit queue is in reset and goes
+on afterwards.
 
 7.3 Network queue reset
 -----------------------

@@ -166,10 +166,11 @@ A descriptor that reads memory starts only after every write response of
 earlier descriptors has returned, so a pass always reads complete results.
 A received packet is counted when the write response of its inbox beat has
 returned, and the receive path writes a partial beat with strobes whenever
-the receive queue runs empty. A matching count of packets sent and received
-(with drops) therefore means that the data is in memory, apart from the
-link-reset loss of section 13.4. The registers and rules are in the
-interface datasheet, sections 4, 5.4 and 6.
+the receive queue runs empty. Every packet that the link accepts is counted
+exactly once, as received, dropped or lost to a reset (section 8.7). A
+matching count of packets sent and received (with drops and losses)
+therefore means that the data is in memory. The registers and rules are in
+the interface datasheet, sections 4, 5.4, 6 and 6.1.
 
 3. Units
 ========
@@ -438,6 +439,35 @@ rx_valid        1       netif     element out of the receive queue
 rx_ready        1       mwriter   element taken
 rx_elem         64      netif     checked element for the inbox
 ==============  ======  ========  ============================================
+
+Each queue keeps an entry until its reader has passed it on (the router has
+taken the packet, or the writer the element), so that the entries lost to a
+reset can be counted. Both readers are the same module (netif_fetch). A
+reader reads ahead into a prefetch buffer of three words in front of its
+output register, and no word is ever read twice. A read is issued when the
+queue holds an unread entry, the two read stages and the buffer hold at most
+two words together, and the pipeline holds at most three words with the
+output register. The output register loads in every cycle in which it is
+empty or its word is taken, from the buffer if the buffer holds a word and
+otherwise from the macro. A word that arrives from the macro and does not
+load goes into the buffer, which never overflows under this rule.
+
+A word leaves the pipeline only from a full output register, and in that
+cycle a read is issued unless the pipeline holds four words. Once the
+pipeline holds three words, it therefore keeps at least three while the
+queue has unread entries. Of any three words at most one is in the first
+read stage, so a word is ready to replace the output register's word in
+every cycle in which that word is taken. With packets queued, every link
+cycle in which net_tx_ready is high therefore carries a packet, whatever the
+router's pattern of ready, from the fourth link cycle after the first unread
+entry was seen. The same holds for rx_ready on the core side. While the
+synchronized link enable is low, the transmit reader issues no read and
+loads no new word into its output register, and the words already read wait
+in the buffer.
+
+A queue reset (section 8.5) empties the read stages, the buffer and the
+output register, and the reader starts again from the first entry that was
+not passed on.
 
 5. Merge sorter
 ===============
@@ -792,8 +822,9 @@ The 20 ps is the largest skew that integration allows between the clk_core
 and clk_cfg pins, so paths between the two clocks see 50 ps of setup and 28 ps
 of hold uncertainty. Drops on the link side are counted on clk_net and passed
 to the core as Gray-coded counts, because back-to-back drops could be missed
-by toggles. The core exposes each count relative to a base captured at
-clear.
+by toggles. The received packets that a link reset clears from the link
+stages cross the same way (section 8.7). The core exposes each count
+relative to a base captured at clear.
 
 8.3 clk_cfg phase tracking
 --------------------------
@@ -846,11 +877,14 @@ rst_cfg_n   registers but the counters, the        The running descriptor
                                                    not reported. link_enable
                                                    falls, so the link stops
                                                    after the packet in flight.
-rst_net_n   link registers, network sides of both  The core sides of both
-            queues                                 queues are held in reset
+rst_net_n   link registers, receive check stages,  The core sides of both
+            network sides of both queues           queues are held in reset
                                                    (section 8.5). Lost entries
-                                                   are counted. A remote
-                                                   MULTIPLY waits and goes on.
+                                                   and the received packets
+                                                   cleared from the link
+                                                   stages are counted (section
+                                                   8.7). A remote MULTIPLY
+                                                   waits and goes on.
 ==========  =====================================  ============================
 
 8.5 Network queue reset
@@ -875,6 +909,60 @@ The request is held until it is acknowledged, so a reset of a single cycle
 still completes the exchange.
 
 No entry is sent twice, and none written before the reset is sent after it.
+
+After a link reset the link side raises its hold only once it has counted
+the packets cleared from its receive stages (section 8.7), and two link
+cycles after the last of these steps. Every loss of a link reset therefore
+reaches the core before the core answers the hold.
+
+8.7 Packet counts across a reset
+--------------------------------
+
+A received packet passes three link stages before it is written to the
+receive queue, as listed in the following table.
+
+===========  ================================================  ==============
+Stage        Holds                                             Flag
+===========  ================================================  ==============
+Link         the packet accepted at the last link edge         link_valid
+Syndrome     syndrome and parity of the packet before          check_valid
+Write        the corrected element and its drop decision       write_valid
+===========  ================================================  ==============
+
+The link reset is synchronous, and its first edge R clears the three stages.
+A packet accepted at R (net_rx_ready was still high before it) and the
+packets in the link and syndrome stages are lost, so up to three. The packet
+in the write stage is written to the queue at R, or counted as a drop there,
+and is then an entry like any other. The link side adds the number lost at R
+to a two-bit pending count, which is not cleared by the reset. It then steps
+a four-bit Gray event count once a link cycle until the pending count is
+zero. The Gray count crosses to the core like the drop counts (section 8.2),
+and the core adds its steps to lost_rx. The core adds the receive queue's
+lost entries to the same counter when it answers the hold, so CNT_LOST_RX
+holds both.
+
+The counters are set to zero by CMD.CLEAR and by a core reset. From then on
+every packet that enters the transmit queue and every packet accepted at the
+link is counted exactly once, as follows.
+
+- A transmit packet is taken by the router or counted in lost_tx by a link
+  reset. A packet taken at R is taken, because the output register was full
+  before R.
+- A received packet is written to the inbox and counted in pkt_recv (on its
+  write response), or counted in drop_ecc, drop_dest or drop_overflow, or
+  counted in lost_rx by a link reset.
+
+A core reset clears the counters, and the packets in the queues and in the
+link stages at that time are not counted. When a core reset and a link reset
+overlap, that is when either begins before the queue reset exchange of the
+other has ended, the exchange includes the core, so no loss of the link reset
+is counted either. The event counts that the core samples while in
+reset are discarded, and after the core reset it adds steps only once the
+link side has zeroed its counts. The link drops net_rx_ready within a few
+link cycles of a core reset and raises it only after the exchange, so every
+packet accepted after the core reset has ended is counted. An inbox beat
+with an error response is not counted in pkt_recv, and its packets are in
+no count.
 
 8.6 Modes
 ---------
@@ -1278,25 +1366,6 @@ the output at 1.0. The input span of a MERGE includes the priming of the run
 windows from memory at its start and the tail of the last runs at its end,
 where elements enter at less than one a cycle. The output rate, and with it
 the sorter's throughput, is not affected.
-
-13.3 Transmit replay
---------------------
-
-The transmit side of the network interface keeps every entry in its queue
-until the router has taken it. A word read from the queue that finds the link
-output register still full is dropped and read again from its own index, and
-no further read is issued while that register waits after a cycle in which
-the router held net_tx_ready low.
-Every replay costs the two-cycle read latency of the queue, so at low ready
-rates the link sends fewer packets than the router would take.
-
-13.4 Packets lost at a link reset
----------------------------------
-
-A link reset clears the link register and the check stages of the receive
-path. Up to three received packets that the router has handed over and that
-are still in these stages are lost without being counted. CNT_LOST_RX counts
-only the entries of the receive queue.
 
 14. Verification plan
 =====================
