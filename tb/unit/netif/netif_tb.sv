@@ -211,6 +211,9 @@ module netif_tb;
   // Link transmit sink (link clock)
   // ---------------------------------------------------------------------------
   int          link_ready_pct = 70;
+  int          link_ready_period = 0;
+  int          link_ready_high = 1;
+  int unsigned link_cycle = 0;
   int unsigned link_seen = 0;
   int unsigned link_last_seq = 0;
   bit          link_any = 1'b0;
@@ -243,7 +246,27 @@ module netif_tb;
     link_prev_valid <= net_tx_valid;
     link_prev_data  <= net_tx_data;
     link_prev_ready <= net_tx_ready;
-    net_tx_ready    <= $urandom_range(99) < link_ready_pct;
+    link_cycle++;
+    if (link_ready_period != 0) net_tx_ready <= link_cycle % link_ready_period < link_ready_high;
+    else net_tx_ready <= $urandom_range(99) < link_ready_pct;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Transmit rate while packets are queued
+  // ---------------------------------------------------------------------------
+  // A ready cycle counts only with at least eight packets accepted and not
+  // yet sent, so the link side has seen them through the pointer crossing.
+  bit          rate_on = 1'b0;
+  int unsigned rate_ready = 0;
+  int unsigned rate_sent = 0;
+  int unsigned rate_missed = 0;
+
+  always @(posedge clk_net) begin
+    if (rate_on && net_tx_ready && tx_accepted_since - link_seen >= 8) begin
+      rate_ready++;
+      if (net_tx_valid) rate_sent++;
+      else rate_missed++;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -485,23 +508,64 @@ module netif_tb;
              phase, link_seen, rx_link_accepted, exp_ecc, exp_dest, exp_fixed, rx_delivered);
   endtask
 
-  // After link resets: every accepted packet is on the link or counted lost,
-  // and received packets are delivered, dropped or lost, apart from those in
-  // the link registers at a reset, which are not queue entries.
+  // After link resets every packet is counted exactly once: accepted into
+  // the transmit queue is sent or lost, and accepted at the link is
+  // delivered, dropped or lost, those in the link stages at a reset too.
   task automatic check_counters_link_reset(input string phase, input int resets);
     int unsigned accounted;
     if (cnt_pkt_sent != tx_accepted_since) fail($sformatf("%s: pkt_sent %0d, expected %0d", phase, cnt_pkt_sent, tx_accepted_since));
     if (link_seen + cnt_lost_tx != tx_accepted_since)
       fail($sformatf("%s: sent %0d + lost %0d != accepted %0d", phase, link_seen, cnt_lost_tx, tx_accepted_since));
     accounted = rx_delivered + cnt_drop_ecc + cnt_drop_dest + cnt_lost_rx;
-    if (accounted > rx_link_accepted || accounted + rx_at_risk < rx_link_accepted)
-      fail($sformatf("%s: delivered %0d + dropped %0d + lost %0d against %0d received", phase, rx_delivered,
-                     cnt_drop_ecc + cnt_drop_dest, cnt_lost_rx, rx_link_accepted));
-    if (rx_skipped > cnt_lost_rx + rx_at_risk) fail($sformatf("%s: %0d skipped, %0d lost", phase, rx_skipped, cnt_lost_rx));
+    if (accounted != rx_link_accepted)
+      fail($sformatf("%s: delivered %0d + dropped %0d + lost %0d != %0d received (%0d in the link stages at a reset)",
+                     phase, rx_delivered, cnt_drop_ecc + cnt_drop_dest, cnt_lost_rx, rx_link_accepted, rx_at_risk));
+    if (rx_skipped > cnt_lost_rx) fail($sformatf("%s: %0d skipped, %0d lost", phase, rx_skipped, cnt_lost_rx));
     if ((cnt_lost_tx + cnt_lost_rx) != 0 && net_drops == 0) fail($sformatf("%s: no net_drop pulse for lost entries", phase));
-    $display("%s: sent %0d lost %0d of %0d; received %0d delivered %0d dropped %0d lost %0d",
+    $display("%s: sent %0d lost %0d of %0d; received %0d delivered %0d dropped %0d lost %0d (%0d in the link stages)",
              phase, link_seen, cnt_lost_tx, tx_accepted_since, rx_link_accepted, rx_delivered,
-             cnt_drop_ecc + cnt_drop_dest, cnt_lost_rx);
+             cnt_drop_ecc + cnt_drop_dest, cnt_lost_rx, rx_at_risk);
+  endtask
+
+  // The losses of a single link reset must be counted before the link
+  // takes packets again
+  int unsigned early_lost_tx = 0;
+  int unsigned early_lost_rx = 0;
+
+  task automatic sample_lost_at_release();
+    @(negedge net_reset);
+    @(posedge net_rx_ready);
+    early_lost_tx = cnt_lost_tx;
+    early_lost_rx = cnt_lost_rx;
+  endtask
+
+  task automatic check_lost_at_release(input string phase);
+    if (early_lost_tx != cnt_lost_tx || early_lost_rx != cnt_lost_rx)
+      fail($sformatf("%s: lost %0d %0d when the link took packets again, %0d %0d at the end",
+                     phase, early_lost_tx, early_lost_rx, cnt_lost_tx, cnt_lost_rx));
+  endtask
+
+  // Packets sent per ready cycle with the queue kept full by the generator
+  task automatic measure_rate(input string pattern, input int percent, input int period, input int high);
+    link_ready_pct    = percent;
+    link_ready_period = period;
+    link_ready_high   = high;
+    tx_valid_pct      = 100;
+    tx_run            = 1'b1;
+    core_cycles(200);
+    rate_ready  = 0;
+    rate_sent   = 0;
+    rate_missed = 0;
+    rate_on     = 1'b1;
+    core_cycles(2000);
+    rate_on = 1'b0;
+    $display("transmit rate, %s: %0d packets in %0d ready cycles with packets queued (%0.3f), %0d ready cycles missed",
+             pattern, rate_sent, rate_ready, real'(rate_sent) / real'(rate_ready), rate_missed);
+    if (rate_missed != 0) fail($sformatf("transmit rate, %s: %0d ready cycles without a packet", pattern, rate_missed));
+    drain();
+    link_ready_period = 0;
+    link_ready_pct    = 70;
+    tx_valid_pct      = 80;
   endtask
 
   // Both paths must move again after the last reset
@@ -626,6 +690,17 @@ module netif_tb;
     tx_valid_pct = 80;
     rx_valid_pct = 70;
 
+    // Transmit rate at low router ready
+    pulse_clear();
+    reset_marks();
+    measure_rate("periodic 50%, 1 of 2", 50, 2, 1);
+    measure_rate("periodic 50%, 2 of 4", 50, 4, 2);
+    measure_rate("random 50%", 50, 0, 0);
+    measure_rate("periodic 25%, 1 of 4", 25, 4, 1);
+    measure_rate("periodic 25%, 2 of 8", 25, 8, 2);
+    measure_rate("random 25%", 25, 0, 0);
+    check_counters_exact("transmit rate");
+
     // Dropped packets in consecutive link cycles
     pulse_clear();
     reset_marks();
@@ -659,30 +734,42 @@ module netif_tb;
     rx_skip_allowed = 1'b1;
     start_traffic();
     core_cycles(300);
-    short_net_reset();
+    fork
+      short_net_reset();
+      sample_lost_at_release();
+    join
     core_cycles(400);
     drain();
     check_counters_link_reset("short link reset", 1);
+    check_lost_at_release("short link reset");
 
     // Three nanoseconds on the link reset pin
     pulse_clear();
     reset_marks();
     start_traffic();
     core_cycles(300);
-    raw_net_reset(3.0);
+    fork
+      raw_net_reset(3.0);
+      sample_lost_at_release();
+    join
     core_cycles(400);
     drain();
     check_counters_link_reset("3 ns link reset", 1);
+    check_lost_at_release("3 ns link reset");
 
     // Long link reset
     pulse_clear();
     reset_marks();
     start_traffic();
     core_cycles(300);
-    raw_net_reset(25.0);
+    fork
+      raw_net_reset(25.0);
+      sample_lost_at_release();
+    join
     core_cycles(400);
     drain();
     check_counters_link_reset("long link reset", 1);
+    check_lost_at_release("long link reset");
 
     // One core cycle of core reset
     reset_marks();
