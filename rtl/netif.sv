@@ -88,10 +88,11 @@ module netif (
   logic [3:0]  ecc_gray;
   logic [3:0]  dest_gray;
   logic [3:0]  fixed_gray;
+  logic [3:0]  lost_gray;
   logic        net_hold_sync;
   logic [6:0]  tx_sent_sync;
   logic [6:0]  rx_write_sync;
-  logic [11:0] events_sync;
+  logic [15:0] events_sync;
 
   sync_bits #(.WIDTH(1)) u_sync_net_hold (
     .clk(clk_core),
@@ -111,9 +112,9 @@ module netif (
     .q  (rx_write_sync)
   );
 
-  sync_bits #(.WIDTH(12)) u_sync_events (
+  sync_bits #(.WIDTH(16)) u_sync_events (
     .clk(clk_core),
-    .d  ({fixed_gray, dest_gray, ecc_gray}),
+    .d  ({lost_gray, fixed_gray, dest_gray, ecc_gray}),
     .q  (events_sync)
   );
 
@@ -183,6 +184,7 @@ module netif (
     .ecc_gray      (events_sync[3:0]),
     .dest_gray     (events_sync[7:4]),
     .fixed_gray    (events_sync[11:8]),
+    .lost_gray     (events_sync[15:12]),
     .request       (core_request),
     .ack           (core_ack),
     .seen          (core_seen),
@@ -216,6 +218,7 @@ module netif (
     .ecc_gray      (ecc_gray),
     .dest_gray     (dest_gray),
     .fixed_gray    (fixed_gray),
+    .lost_gray     (lost_gray),
     .txq_read_en   (txq_read_en),
     .txq_read_addr (txq_read_addr),
     .txq_read_data (txq_read_data),

@@ -24,6 +24,7 @@ module netif_core (
   input  logic [3:0]   ecc_gray,
   input  logic [3:0]   dest_gray,
   input  logic [3:0]   fixed_gray,
+  input  logic [3:0]   lost_gray,
 
   // Core side state to the link
   output logic         request,
@@ -59,7 +60,7 @@ module netif_core (
   logic accumulate;
 
   assign net_zero = tx_sent_gray == '0 && rx_write_gray == '0 && ecc_gray == '0 && dest_gray == '0
-                    && fixed_gray == '0;
+                    && fixed_gray == '0 && lost_gray == '0;
 
   // A core reset raises request until a hold that rose after it is seen. A
   // hold left over from the last exchange must not end it, because a short
@@ -230,6 +231,8 @@ module netif_core (
   logic [31:0] fixed_count;
   logic        ecc_event;
   logic        dest_event;
+  logic        link_lost_event;
+  logic [3:0]  link_lost;
 
   always_ff @(posedge clk) begin
     if (reset || clear) begin
@@ -239,13 +242,21 @@ module netif_core (
     end
   end
 
+  // Received packets lost from the link stages arrive as event steps, and
+  // those lost from the queue when the core answers the hold
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       lost_tx_count <= '0;
-      lost_rx_count <= '0;
     end else if (lost_valid) begin
       lost_tx_count <= lost_tx_count + 32'(lost_tx);
-      lost_rx_count <= lost_rx_count + 32'(lost_rx);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      lost_rx_count <= '0;
+    end else if (lost_valid || link_lost_event) begin
+      lost_rx_count <= lost_rx_count + 32'(lost_valid ? lost_rx : 7'd0) + 32'(link_lost);
     end
   end
 
@@ -256,7 +267,8 @@ module netif_core (
     .accumulate(accumulate),
     .gray      (ecc_gray),
     .count     (ecc_count),
-    .event_seen(ecc_event)
+    .event_seen(ecc_event),
+    .increment ()
   );
 
   netif_event_count u_dest (
@@ -266,7 +278,8 @@ module netif_core (
     .accumulate(accumulate),
     .gray      (dest_gray),
     .count     (dest_count),
-    .event_seen(dest_event)
+    .event_seen(dest_event),
+    .increment ()
   );
 
   netif_event_count u_fixed (
@@ -276,14 +289,27 @@ module netif_core (
     .accumulate(accumulate),
     .gray      (fixed_gray),
     .count     (fixed_count),
-    .event_seen()
+    .event_seen(),
+    .increment ()
+  );
+
+  // Only the steps are used, so the unit's own count is left unconnected
+  netif_event_count u_lost (
+    .clk       (clk),
+    .reset     (reset),
+    .clear     (clear),
+    .accumulate(accumulate),
+    .gray      (lost_gray),
+    .count     (),
+    .event_seen(link_lost_event),
+    .increment (link_lost)
   );
 
   always_ff @(posedge clk) begin
     if (reset) begin
       net_drop <= 1'b0;
     end else begin
-      net_drop <= ecc_event || dest_event || (lost_valid && (lost_tx != '0 || lost_rx != '0));
+      net_drop <= ecc_event || dest_event || link_lost_event || (lost_valid && (lost_tx != '0 || lost_rx != '0));
     end
   end
 

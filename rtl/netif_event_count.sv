@@ -10,7 +10,8 @@ module netif_event_count (
   input  logic        accumulate,
   input  logic [3:0]  gray,
   output logic [31:0] count,
-  output logic        event_seen
+  output logic        event_seen,
+  output logic [3:0]  increment
 );
 
   logic [3:0] current;
@@ -43,5 +44,6 @@ module netif_event_count (
   end
 
   assign event_seen = step != '0;
+  assign increment  = step;
 
 endmodule

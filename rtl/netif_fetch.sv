@@ -1,6 +1,6 @@
 // ============================================================================
 // netif_fetch.sv
-// Queue reader with two-cycle macro latency and replay
+// Queue reader with two-cycle macro latency and prefetch
 // ============================================================================
 
 module netif_fetch #(
@@ -30,28 +30,19 @@ module netif_fetch #(
   logic [6:0] read_ptr;
   logic       first_valid;
   logic       second_valid;
-  logic [6:0] first_ptr;
-  logic [6:0] second_ptr;
-  logic       ready_seen;
-  logic       stalled;
-  logic       land;
-  logic       replay;
+  logic [1:0] held_count;
+  logic [2:0] ahead;
+  logic [2:0] words;
 
-  // No read while the output register waited last cycle, so a stalled link
-  // does not keep reading and replaying the same entries.
-  assign stalled   = out_valid && !ready_seen;
-  assign read_en   = !flush && enable && read_ptr != write_ptr && !stalled;
+  // Words read and not yet in the output register, and all words read and
+  // not yet delivered. The limits keep the buffer from overflowing without
+  // looking at out_ready, and still leave a read in every cycle that
+  // delivers while the queue has entries.
+  assign ahead = {2'd0, first_valid} + {2'd0, second_valid} + {1'b0, held_count};
+  assign words = ahead + {2'd0, out_valid};
+
+  assign read_en   = !flush && enable && read_ptr != write_ptr && ahead <= 3'd2 && words <= 3'd3;
   assign read_addr = read_ptr[5:0];
-
-  // Entries stay in the queue until delivered, so a word that finds the
-  // output register busy is dropped and read again from its own index.
-  assign land    = second_valid && enable && (!out_valid || out_ready);
-  assign replay  = second_valid && !land;
-  assign deliver = out_valid && out_ready;
-
-  always_ff @(posedge clk) begin
-    ready_seen <= out_ready;
-  end
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -59,22 +50,48 @@ module netif_fetch #(
       first_valid  <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      first_valid  <= read_en && !replay;
-      second_valid <= first_valid && !replay;
-      if (replay) begin
-        read_ptr <= second_ptr;
-      end else if (read_en) begin
+      first_valid  <= read_en;
+      second_valid <= first_valid;
+      if (read_en) begin
         read_ptr <= read_ptr + 7'd1;
       end
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Prefetch buffer
+  // ---------------------------------------------------------------------------
+  logic             load;
+  logic             take_held;
+  logic             push;
+  logic [1:0]       head;
+  logic [1:0]       tail;
+  logic [WIDTH-1:0] held [3];
+
+  assign deliver   = out_valid && out_ready;
+  assign load      = enable && (!out_valid || out_ready) && (held_count != 2'd0 || second_valid);
+  assign take_held = load && held_count != 2'd0;
+  assign push      = second_valid && !(load && held_count == 2'd0);
+
   always_ff @(posedge clk) begin
-    if (read_en) begin
-      first_ptr <= read_ptr;
+    if (flush) begin
+      head       <= '0;
+      tail       <= '0;
+      held_count <= '0;
+    end else begin
+      if (take_held) begin
+        head <= head == 2'd2 ? 2'd0 : head + 2'd1;
+      end
+      if (push) begin
+        tail <= tail == 2'd2 ? 2'd0 : tail + 2'd1;
+      end
+      held_count <= held_count + {1'b0, push} - {1'b0, take_held};
     end
-    if (first_valid) begin
-      second_ptr <= first_ptr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      held[tail] <= arrive_data;
     end
   end
 
@@ -84,7 +101,7 @@ module netif_fetch #(
   always_ff @(posedge clk) begin
     if (flush) begin
       out_valid <= 1'b0;
-    end else if (land) begin
+    end else if (load) begin
       out_valid <= 1'b1;
     end else if (deliver) begin
       out_valid <= 1'b0;
@@ -92,8 +109,8 @@ module netif_fetch #(
   end
 
   always_ff @(posedge clk) begin
-    if (land) begin
-      out_data <= arrive_data;
+    if (load) begin
+      out_data <= take_held ? held[head] : arrive_data;
     end
   end
 

@@ -23,6 +23,7 @@ module netif_net (
   output logic [3:0]  ecc_gray,
   output logic [3:0]  dest_gray,
   output logic [3:0]  fixed_gray,
+  output logic [3:0]  lost_gray,
 
   // Transmit queue read port and header side queue
   output logic        txq_read_en,
@@ -62,10 +63,11 @@ module netif_net (
   // Queue reset handshake
   // ---------------------------------------------------------------------------
   logic       pending;
-  logic [1:0] settle;
+  logic [2:0] settle;
   logic       run;
   logic       core_zero;
   logic       zero;
+  logic [1:0] lost_pending;
 
   assign run       = !pending && !hold;
   assign core_zero = tx_write_gray == '0 && rx_done_gray == '0;
@@ -74,11 +76,15 @@ module netif_net (
   // has acknowledged the hold, because the core stops reading them then.
   assign zero = hold && core_ack;
 
-  // Raise hold two cycles after the link side stopped, so that everything
-  // the core reads from this side has settled when the hold arrives, and
-  // only after the core dropped its answer to the previous hold. Packets in
-  // the check stages may still write the queue, which is cleared anyway. A
-  // link reset starts a new exchange from the beginning.
+  // Raise hold five cycles after the link side stopped, and only after the
+  // core dropped its answer to the previous hold. The packets that a link
+  // reset cleared from the receive stages are counted in the three cycles
+  // after its first edge, so everything the core reads from this side has
+  // settled for two cycles when the hold arrives. The wait is fixed rather
+  // than taken from the pending loss count, which is unknown until the first
+  // exchange after power-up. Packets in the check stages may still write the
+  // queue, which is cleared anyway. A link reset starts a new exchange from
+  // the beginning.
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= 1'b1;
@@ -89,10 +95,10 @@ module netif_net (
         hold <= 1'b0;
       end
     end else if (pending) begin
-      if (settle != 2'd2) begin
-        settle <= settle + 2'd1;
+      if (settle != 3'd5) begin
+        settle <= settle + 3'd1;
       end
-      if (settle == 2'd2 && !core_ack && !core_seen) begin
+      if (settle == 3'd5 && !core_ack && !core_seen) begin
         pending <= 1'b0;
         hold    <= 1'b1;
       end
@@ -295,6 +301,27 @@ module netif_net (
   end
 
   // ---------------------------------------------------------------------------
+  // Packets lost at a link reset
+  // ---------------------------------------------------------------------------
+  // The first reset edge clears the link and syndrome stages and takes the
+  // packet accepted at that edge, up to three packets. They are counted one
+  // a cycle afterwards, because a Gray count may move one step at a time.
+  // The write stage still writes the queue at that edge.
+  logic [1:0] lost_now;
+
+  assign lost_now = reset ? {1'b0, rx_accept} + {1'b0, link_valid} + {1'b0, check_valid} : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (zero) begin
+      lost_pending <= '0;
+    end else if (lost_pending != 2'd0) begin
+      lost_pending <= lost_pending - 2'd1 + lost_now;
+    end else begin
+      lost_pending <= lost_now;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Event counts for the core
   // ---------------------------------------------------------------------------
   // Four bits are enough: the core reads them every cycle and adds the
@@ -302,13 +329,16 @@ module netif_net (
   logic [3:0] ecc_count;
   logic [3:0] dest_count;
   logic [3:0] fixed_count;
+  logic [3:0] lost_count;
   logic [3:0] ecc_step;
   logic [3:0] dest_step;
   logic [3:0] fixed_step;
+  logic [3:0] lost_step;
 
   assign ecc_step   = ecc_count + 4'd1;
   assign dest_step  = dest_count + 4'd1;
   assign fixed_step = fixed_count + 4'd1;
+  assign lost_step  = lost_count + 4'd1;
 
   always_ff @(posedge clk) begin
     if (zero) begin
@@ -318,7 +348,13 @@ module netif_net (
       dest_gray   <= '0;
       fixed_count <= '0;
       fixed_gray  <= '0;
+      lost_count  <= '0;
+      lost_gray   <= '0;
     end else begin
+      if (lost_pending != 2'd0) begin
+        lost_count <= lost_step;
+        lost_gray  <= lost_step ^ (lost_step >> 1);
+      end
       if (count_ecc) begin
         ecc_count <= ecc_step;
         ecc_gray  <= ecc_step ^ (ecc_step >> 1);
