@@ -93,11 +93,12 @@ from   = [
   "u_netif.u_core.tx_write_gray*", "u_netif.u_core.rx_done_gray*",
   "u_netif.u_net.hold*", "u_netif.u_net.tx_sent_gray*", "u_netif.u_net.rx_write_gray*",
   "u_netif.u_net.ecc_gray*", "u_netif.u_net.dest_gray*", "u_netif.u_net.fixed_gray*",
+  "u_netif.u_net.lost_gray*",
   "u_regblk.ctrl_reg*",
 ]
 to     = ["u_netif.u_sync_*"]
 modes  = ["func"]
-reason = "queue pointers and event counts in Gray code, the queue reset handshake and the link enable each enter a two-flop sync_bits of the other domain"
+reason = "queue pointers and event counts in Gray code (the drops, corrections and the received packets that a link reset clears from the link stages), the queue reset handshake and the link enable each enter a two-flop sync_bits of the other domain"
 
 [[crossing]]
 scheme = "qualified"
