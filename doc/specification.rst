@@ -910,10 +910,12 @@ still completes the exchange.
 
 No entry is sent twice, and none written before the reset is sent after it.
 
-After a link reset the link side raises its hold only once it has counted
-the packets cleared from its receive stages (section 8.7), and two link
-cycles after the last of these steps. Every loss of a link reset therefore
-reaches the core before the core answers the hold.
+The link side raises its hold five link cycles after it has stopped, which
+after a link reset is five cycles after the reset has ended. The packets
+that the reset cleared from the receive stages are counted in the three
+cycles after its first edge (section 8.7), so the last of these steps comes
+at least two link cycles before the hold. Every loss of a link reset
+therefore reaches the core before the core answers the hold.
 
 8.7 Packet counts across a reset
 --------------------------------
