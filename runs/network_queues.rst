@@ -1,0 +1,145 @@
+..
+   ============================================================================
+   network_queues.rst
+   Transmit prefetch and link-reset loss counts
+   ============================================================================
+
+=========================================
+Run record: network queue read and counts
+=========================================
+
+1. Failing runs
+===============
+
+Two limits of the network interface were listed as known: the transmit side
+replayed words from its queue while the router held net_tx_ready low, and a
+link reset lost up to three received packets without a count. The unit
+testbench (tb/unit/netif, ``make run``, seeds 1 to 3) was given two checks
+first, at commit fc9f31a, and both failed on the RTL of that commit.
+
+- With the generator keeping the transmit queue full, every link cycle in
+  which net_tx_ready is high must carry a packet. The router's ready runs at
+  50% and 25%, periodic (1 of 2, 2 of 4, 1 of 4, 2 of 8) and random.
+- After each link reset, packets delivered, dropped and lost must equal the
+  packets accepted at the link exactly, and the losses must be in the
+  counters when net_rx_ready rises again.
+
+Some of the failing lines (seed 1) are::
+
+    transmit rate, periodic 50%, 2 of 4: 939 packets in 1252 ready cycles with packets queued (0.750), 313 ready cycles missed
+    transmit rate, random 25%: 390 packets in 628 ready cycles with packets queued (0.621), 238 ready cycles missed
+    BENCH FAIL at 29118000: 3 ns link reset: delivered 368 + dropped 73 + lost 53 != 496 received (2 in the link stages at a reset)
+    BENCH FAIL at 37296000: link reset storm: delivered 627 + dropped 150 + lost 205 != 1043 received (61 in the link stages at a reset)
+
+2. Diagnosis
+============
+
+The transmit reader dropped a word that arrived from the macro while the
+link output register was still full, and read it again from its own index.
+It also issued no read in a cycle after the register had waited. A periodic
+ready of 1 of 2 or 1 of 4 could fall into step with these rules on some clock
+phases, but any other pattern lost a ready cycle to each replay, because a
+replay costs the two-cycle read latency.
+
+On the receive side the synchronous link reset clears the link register and
+the syndrome stage, and the packet accepted at the reset's first edge never
+enters them. CNT_LOST_RX was taken only from the queue pointers, so these
+packets were in no count. The bench's own figure of packets at risk (the
+packets accepted at the first reset edge and the two before it) equals the
+shortfall in every failing line.
+
+3. Fix
+======
+
+The reader (netif_fetch, used by both queues) now reads ahead into a buffer
+of three words in front of its output register. It issues a read while at
+most two words are in the read stages and the buffer and at most three with
+the output register, so the buffer cannot overflow and no read depends on
+the consumer's ready. Once the pipeline holds three words it keeps three
+while the queue has entries, and a word is always ready when the output
+register's word is taken. No word is read twice, and entries still leave
+the queue only when they are taken, so the transmit loss count is unchanged.
+
+The link side adds the number of packets that the first reset edge clears
+(the packet accepted at that edge, the link stage and the syndrome stage) to
+a pending count that the reset does not clear, and steps a four-bit Gray
+event count once a cycle until it is empty. The count crosses with the drop
+counts and the core adds its steps to CNT_LOST_RX. The link side now raises
+its hold five cycles after it stops instead of two, so the last step is
+settled when the core answers the hold. The new Gray count is listed with
+the other synchronized counts under the crossings of the sign-off
+configuration.
+
+4. Results
+==========
+
+The rates of the unit testbench, in packets per ready cycle while packets
+are queued, are listed in the following table for seeds 1, 2 and 3.
+
+=====================  ===================  ===================
+Router ready           Before (fc9f31a)     After (da19a38)
+=====================  ===================  ===================
+Periodic 50%, 1 of 2   0.666, 0.666, 1.000  1.000, 1.000, 1.000
+Periodic 50%, 2 of 4   0.750, 0.749, 0.749  1.000, 1.000, 1.000
+Random 50%             0.593, 0.575, 0.587  1.000, 1.000, 1.000
+Periodic 25%, 1 of 4   1.000, 1.000, 1.000  1.000, 1.000, 1.000
+Periodic 25%, 2 of 8   0.501, 0.499, 0.499  1.000, 1.000, 1.000
+Random 25%             0.621, 0.648, 0.641  1.000, 1.000, 1.000
+=====================  ===================  ===================
+
+The receive totals of the link-reset phases of seed 1 are listed in the
+following table as the packets delivered, dropped and lost, of the packets
+accepted, with the packets that were in the link stages at the resets in
+parentheses. The traffic differs between the two columns, because the faster
+transmit side changes the sequence.
+
+===================  ===================  ===================
+Phase                Before               After
+===================  ===================  ===================
+Short link reset     497 of 497 (0)       621 of 621 (3)
+3 ns link reset      494 of 496 (2)       609 of 609 (3)
+Long link reset      488 of 490 (2)       620 of 620 (1)
+40 link resets       982 of 1,043 (61)    1,212 of 1,212 (58)
+===================  ===================  ===================
+
+After the fix the unit testbench passes on seeds 1 to 13 (``make run
+SEEDS=...``). To see the release check fail once, the core's queue-loss
+count was delayed by 16 cycles in a copy of netif_core outside the
+repository, and the check then failed on every single-reset phase::
+
+    BENCH FAIL at 26643000: short link reset: lost 0 3 when the link took packets again, 15 29 at the end
+
+The synthesis counts of the freeze RTL (build of commit 5718060) and of
+commit da19a38 (``make synth THREADS=4``) are listed in the following table.
+
+=============  ========  ========  =====
+Count          Before    After     Added
+=============  ========  ========  =====
+Cells          85,169    85,777    608
+Logic cells    85,063    85,690    627
+Flops          26,746    27,187    441
+Clock gates    3,673     3,737     64
+=============  ========  ========  =====
+
+The three 80-bit and three 64-bit buffer words make up 432 of the added
+flops.
+
+The sign-off command's design and bench checks pass (``signoff run
+signoff/abacot_smt.toml --only design,bench,crossings -j 4 --out
+build/signoff/netif``): design 14 of 14, bench 17 of 17, with the
+workload's sorter rates unchanged at 1.0 in and out. The crossings check
+could not run there, because it reads the routed layout, which did not exist
+yet in the build folder.
+
+5. Open
+=======
+
+``make sim`` failed all 12 runs with the simulator, the workload run on the
+bench's watchdog. The workload run of the unchanged main branch fails the
+same way, so this is not caused by the change, and it was not looked into
+further.
+
+At placement the worst clk_net path runs from net_tx_ready through the load
+enable to the select of the output register's multiplexer, with 113.7 ps of
+slack (197.5 ps before). The select could be taken from the buffer count
+alone, which is equivalent, to shorten that path.
