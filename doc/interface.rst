@@ -504,10 +504,9 @@ Receive     packets accepted = CNT_PKT_RECV + CNT_DROP_ECC + CNT_DROP_DEST +
 
 While traffic moves, the packets in the transmit queue, in the link stages,
 in the receive queue and in inbox beats not yet answered are in no count
-yet. When the router loses no packet, the chip
-controller can therefore wait until, over all tiles, the packets sent less
-CNT_LOST_TX equal the packets received, dropped and lost, and then knows
-that the data is in memory.
+yet. When the router loses no packet, the chip controller can wait until,
+over all tiles, the packets sent less CNT_LOST_TX equal the packets
+received, dropped and lost, and then knows that the data is in memory.
 
 The link-domain counts reach the core domain as Gray-coded event counts,
 each step one event, and the core adds them to its counters (section 4).
@@ -518,16 +517,17 @@ clk_cfg cycles after that.
 
 A core reset sets every counter to 0, and packets in the queues and in the
 link stages at that time are in no count. This holds also when a link reset
-overlaps the core reset: no loss of that link reset is counted. The link
-drops net_rx_ready within six clk_net cycles after the core domain's
-synchronized reset begins and
-raises it only after the core has left reset, so every packet accepted after
-the core reset has ended is counted. Totals that span a core reset of any
-tile therefore do not add up, and the chip controller starts its comparison
-again from zero after one. CMD.CLEAR is made while no packet is in flight,
-because a packet in flight at the clear is counted only where it arrives
-afterwards. An inbox beat with an error response (never given by a correct
-memory) is not counted in CNT_PKT_RECV, and its packets are in no count.
+overlaps the core reset, and no loss of that link reset is counted. The link
+drops net_rx_ready within four clk_net cycles after the core domain's
+synchronized reset begins, which is less than the shortest core reset
+(section 2.1), and raises it only after the core has left reset. Every
+packet accepted after the core reset has ended is thus counted. Totals that
+span a core reset of any tile do not add up, and the chip controller starts
+its comparison again from zero after one. CMD.CLEAR is made while no packet
+is in flight, because a packet in flight at the clear is counted only where
+it arrives afterwards. An inbox beat with an error response (never given by
+a correct memory) is not counted in CNT_PKT_RECV, and its packets are in no
+count.
 
 7. Resets and clocks
 ====================
