@@ -128,16 +128,39 @@ The sign-off command's design and bench checks pass (``signoff run
 signoff/abacot_smt.toml --only design,bench,crossings -j 4 --out
 build/signoff/netif``): design 14 of 14, bench 17 of 17, with the
 workload's sorter rates unchanged at 1.0 in and out. The crossings check
-could not run there, because it reads the routed layout, which did not exist
-yet in the build folder.
+failed to run in that call, because it reads the routed layout, which did
+not exist yet in the build folder. The layout flow was then run on the new
+netlist (``make final THREADS=4``), and the crossings check alone (``--only
+crossings --out build/signoff/netif_crossings``) passed 6 of 6 items, the new
+Gray count among the listed synchronizers. ``make reset-x`` passes, and
+net_tx_valid and net_rx_ready are known in every sample.
+
+The slack of the layout flow after the ECO on the extracted routes (report
+13_eco_timing.rpt, scan_en free) is listed in the following table, against
+the freeze run.
+
+=========  ======================  ======================
+Clock      Freeze, setup / hold    da19a38, setup / hold
+=========  ======================  ======================
+clk_core   +37.8 / +5.4 ps         +84.6 / +5.6 ps
+clk_cfg    +79.7 / +7.2 ps         +98.1 / +7.1 ps
+clk_net    +34.5 / +7.4 ps         +62.6 / +6.3 ps
+=========  ======================  ======================
+
+The router left no violation. The layout run is a check of timing only.
+Sign-off timing at the corners, equivalence and the other sign-off checks
+were not run on it.
 
 5. Open
 =======
 
-``make sim`` failed all 12 runs with the simulator, the workload run on the
-bench's watchdog. The workload run of the unchanged main branch fails the
-same way, so this is not caused by the change, and it was not looked into
-further.
+``make sim`` failed all 12 runs with the simulator. The same 12 runs on the
+RTL and testbench of the main branch end the same way, run by run: ten end
+in BENCH FAIL (the workload on the watchdog, the inbox sort of the remote
+run with two of four descriptors unfinished), and reset_core and reset_net
+end in BENCH PASS but exit with an error for the assertions that fire at
+0.625 ns, before reset. The failures are therefore not caused by this
+change, and they were not looked into further.
 
 At placement the worst clk_net path runs from net_tx_ready through the load
 enable to the select of the output register's multiplexer, with 113.7 ps of
