@@ -1214,11 +1214,23 @@ module mreader
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because a random power-up state can
+  // break them while the reset synchronizer still shows no reset.
+  bit reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_applied) begin
       assert (!(r_keep && beat_count == BEAT_CNT'(BEATS)));
       assert (reserved <= BEAT_CNT'(BEATS + 1));
     end
   end
+`endif
 
 endmodule

@@ -404,8 +404,22 @@ module msort
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because a random power-up state can
+  // break them while the reset synchronizer still shows no reset. The flag
+  // stands in the property, which samples it before the edge, and not in
+  // disable iff, which would see it set on the edge of that first reset.
+  bit reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   output_overflow : assert property (@(posedge clk) disable iff (reset)
-    !(skid_valid && token_valid));
+    reset_applied |-> !(skid_valid && token_valid));
+`endif
 
   assign out_count_next = 2'(out_valid) + 2'(skid_valid) + 2'(token_valid) - 2'(out_fire);
 

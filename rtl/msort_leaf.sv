@@ -60,9 +60,23 @@ module msort_leaf #(
   end
 
   // Checks
+`ifndef SYNTHESIS
+  // Checks wait for the first init, because a random power-up state can
+  // break them before the core reset arrives. The flag stands in the
+  // property, which samples it before the edge, and not in disable iff,
+  // which would see it set on the edge of that first init.
+  bit init_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (init) begin
+      init_applied <= 1'b1;
+    end
+  end
+
   leaf_overflow : assert property (@(posedge clk) disable iff (init)
-    !(push && !pop && count == 3'(DEPTH)));
+    init_applied |-> !(push && !pop && count == 3'(DEPTH)));
   leaf_underflow : assert property (@(posedge clk) disable iff (init)
-    !(pop && count == 3'd0));
+    init_applied |-> !(pop && count == 3'd0));
+`endif
 
 endmodule

@@ -202,13 +202,27 @@ module msort_window #(
   assign fill_last     = data_last;
 
   // Checks
+`ifndef SYNTHESIS
+  // Checks wait for the first init, because a random power-up state can
+  // break them before the core reset arrives. The flag stands in the
+  // property, which samples it before the edge, and not in disable iff,
+  // which would see it set on the edge of that first init.
+  bit init_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (init) begin
+      init_applied <= 1'b1;
+    end
+  end
+
   for (genvar i = 0; i < 2; i++) begin : g_check
     window_overflow : assert property (@(posedge clk) disable iff (init)
-      !(write_way[i] && avail[i] == 7'd64));
+      init_applied |-> !(write_way[i] && avail[i] == 7'd64));
     run_overflow : assert property (@(posedge clk) disable iff (init)
-      !(write_way[i] && !run_open[i] && (run_write[i] - run_read[i]) == 3'd4));
+      init_applied |-> !(write_way[i] && !run_open[i] && (run_write[i] - run_read[i]) == 3'd4));
     write_after_end : assert property (@(posedge clk) disable iff (init)
-      !(write_way[i] && owner_ended[i]));
+      init_applied |-> !(write_way[i] && owner_ended[i]));
   end
+`endif
 
 endmodule

@@ -460,8 +460,22 @@ module mwriter
     end
   end
 
+`ifndef SYNTHESIS
+  // The check waits for the first reset, because a random power-up state
+  // can break it while the reset synchronizer still shows no reset. The
+  // flag stands in the property, which samples it before the edge, and not
+  // in disable iff, which would see it set on the edge of that first reset.
+  bit reset_applied = 1'b0;
+
+  always @(posedge desc_clk) begin
+    if (reset) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   enqueue_overflow : assert property (@(posedge desc_clk) disable iff (reset)
-    !(enqueue && bq_count == 2'd2));
+    reset_applied |-> !(enqueue && bq_count == 2'd2));
+`endif
 
   // Macros, driven from flops to keep their input pins off logic paths
   logic [63:0] stage_data  [2];
