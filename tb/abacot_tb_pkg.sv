@@ -112,18 +112,27 @@ package abacot_tb_pkg;
 
   class link_settings;
     int       tx_ready_percent;
+    int       tx_ready_period;
     bit       tx_stall;
     int       rx_valid_percent;
+    int       reset_delay;
     bit       loopback;
     injection loop_plan [int];
     int       loop_count;
 
+    // Transmit meter, one entry a ready edge, set when a packet moved on it
+    bit       tx_meter;
+    bit       tx_meter_log[$];
+
     function new();
       tx_ready_percent = 100;
+      tx_ready_period  = 0;
       tx_stall         = 1'b0;
       rx_valid_percent = 100;
+      reset_delay      = 0;
       loopback         = 1'b0;
       loop_count       = 0;
+      tx_meter         = 1'b0;
     endfunction
   endclass
 

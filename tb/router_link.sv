@@ -58,7 +58,24 @@ module router_link (
   // counts, because the tile saw it.
   bit port_up = 1'b0;
 
+  // With tx_ready_period set, ready is high on the first edge of every
+  // period, counted from the edge that ends a stall
+  int ready_phase = 0;
+
+  // A router that synchronizes its own reset enters it reset_delay edges
+  // after rst_n falls, and keeps offering packets until then
+  logic [7:0] reset_history = '0;
+  logic       port_reset_n;
+
   always @(posedge clk) begin
+    port_reset_n  = (env.link.reset_delay == 0) ? rst_n : reset_history[env.link.reset_delay - 1];
+    reset_history <= {reset_history[6:0], rst_n};
+
+    // Transmit meter
+    if (port_up && env.link.tx_meter && tx_ready) begin
+      env.link.tx_meter_log.push_back(tx_valid);
+    end
+
     // Tile to router
     if (port_up && tx_valid && tx_ready) begin
       env.tx_received.push_back(tx_data);
@@ -80,15 +97,20 @@ module router_link (
       void'(env.rx_pending.pop_front());
     end
 
-    port_up <= rst_n;
+    port_up <= port_reset_n;
 
     // The router port is reset with the link domain
-    if (!rst_n) begin
+    if (!port_reset_n) begin
       tx_ready <= 1'b0;
       rx_valid <= 1'b0;
       rx_data  <= '0;
     end else begin
-      tx_ready <= !env.link.tx_stall && chance(env.link.tx_ready_percent);
+      if (env.link.tx_ready_period > 0) begin
+        tx_ready    <= !env.link.tx_stall && (ready_phase == 0);
+        ready_phase  = env.link.tx_stall ? 0 : (ready_phase + 1) % env.link.tx_ready_period;
+      end else begin
+        tx_ready <= !env.link.tx_stall && chance(env.link.tx_ready_percent);
+      end
       if (!rx_valid || rx_ready) begin
         if ((env.rx_pending.size() > 0) && chance(env.link.rx_valid_percent)) begin
           rx_valid <= 1'b1;
