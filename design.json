@@ -96,9 +96,9 @@
       "+test=workload",
       "+test=idle +cfg_phase=1",
       "+test=kinds",
-      "+test=groups +cfg_phase=1",
+      "+test=groups +cfg_phase=1 +then=empty_runs",
       "+test=fp32",
-      "+test=remote +cfg_phase=1",
+      "+test=remote +cfg_phase=1 +then=tx_rate",
       "+test=reset_core",
       "+test=reset_cfg +cfg_phase=1",
       "+test=reset_net",

@@ -1064,15 +1064,16 @@ package abacot_bench_pkg;
     // -------------------------------------------------------------------------
     // Test selection
     // -------------------------------------------------------------------------
-    task run(string test_name);
-      power_on_reset();
+    task run_test(string test_name);
       case (test_name)
         "workload":   test_workload();
         "idle":       test_idle();
         "kinds":      test_kinds();
         "groups":     test_groups();
+        "empty_runs": test_empty_runs();
         "fp32":       test_fp32();
         "remote":     test_remote();
+        "tx_rate":    test_tx_rate();
         "reset_core": test_reset_core();
         "reset_cfg":  test_reset_cfg();
         "reset_net":  test_reset_net();
@@ -1080,6 +1081,17 @@ package abacot_bench_pkg;
         "random":     test_random();
         default:      bench_fail($sformatf("unknown test %s", test_name));
       endcase
+    endtask
+
+    // +then names a second test that follows in the same run, on the same
+    // tile, so that it costs no run of its own
+    task run(string test_name);
+      string next_test;
+      power_on_reset();
+      run_test(test_name);
+      if ($value$plusargs("then=%s", next_test)) begin
+        run_test(next_test);
+      end
     endtask
 
   endclass

@@ -457,6 +457,100 @@
     endtask
 
     // -------------------------------------------------------------------------
+    // Empty runs on one way of a MERGE run table
+    // -------------------------------------------------------------------------
+    // Runs of one to four elements, with the runs of one way (every way for a
+    // way of -1) empty from group first for count groups
+    function void table_with_gap(int total, int way, int first, int count, logic [1:0] semiring,
+                                 ref element_t runs[$][$]);
+      element_t run[$];
+      runs.delete();
+      for (int n = 0; n < total; n++) begin
+        if (((way < 0) || (n % ways == way)) && (n / ways >= first) && (n / ways < first + count)) begin
+          run.delete();
+        end else begin
+          random_run(1 + $urandom % 4, 6, 6, 1'b1, semiring, run);
+        end
+        runs.push_back(run);
+      end
+    endfunction
+
+    // A core reset ends a descriptor that stalled, so that the next case can
+    // still run. The counters start again from zero.
+    task reset_after_stall(issued_descriptor record, string where);
+      logic [31:0] status;
+      @(negedge vif.clk_core);
+      vif.rst_core_n = 1'b0;
+      withdraw(record);
+      wait_core_cycles(8);
+      release_at_phase(1'b1, cfg_phase[0]);
+      for (int n = 0; n < 100; n++) begin
+        cfg_read(REG_STATUS, status);
+        if (!status[4]) begin
+          break;
+        end
+      end
+      cfg_write(REG_IRQ_STATUS, 32'h1F);
+      clear_expected_counters();
+      expected_irq = '0;
+      inbox_index  = 0;
+      rx_baseline  = env.rx_transferred.size();
+      $display("abacot_tb: %0t core reset after the stall of %s", $realtime, where);
+    endtask
+
+    task test_empty_runs();
+      typedef struct {
+        string name;
+        int    groups;
+        int    extra;
+        int    way;
+        int    first;
+        int    count;
+      } gap_case_t;
+      gap_case_t        cases[$];
+      issued_descriptor record;
+      element_t         runs[$][$];
+      int               limit;
+      int               errors_before;
+      int               stalled;
+
+      limit = 4000;
+      void'($value$plusargs("stall_cycles=%d", limit));
+      env.mem.stressed();
+      setup_tile(8'h00, 6'd3, 1'b0, 0);
+
+      cases.push_back('{"three empty runs on way 4", 5, 0, 4, 1, 3});
+      cases.push_back('{"four empty runs on way 3 from the first group", 6, 0, 3, 0, 4});
+      cases.push_back('{"four empty runs on way 7 in the middle", 8, 0, 7, 2, 4});
+      cases.push_back('{"four empty runs on way 5 before the last group", 7, 0, 5, 2, 4});
+      cases.push_back('{"four empty runs on way 1 before a last group of three runs", 6, 3, 1, 2, 4});
+      cases.push_back('{"four empty runs on way 9 to the end of the table", 6, 0, 9, 2, 4});
+      cases.push_back('{"five empty runs on way 2", 8, 0, 2, 1, 5});
+      cases.push_back('{"four groups without any element", 6, 0, -1, 1, 4});
+      cases.push_back('{"eight empty runs on the last way", 10, 0, ways - 1, 1, 8});
+
+      stalled = 0;
+      foreach (cases[n]) begin
+        logic [1:0] semiring;
+        semiring = (n % 3 == 1) ? SEMIRING_MIN_PLUS : SEMIRING_PLUS_TIMES;
+        table_with_gap(cases[n].groups * ways + cases[n].extra, cases[n].way, cases[n].first, cases[n].count,
+                       semiring, runs);
+        issue(merge_table(semiring, FORMAT_COO, runs), record);
+        errors_before = errors;
+        wait_idle(cases[n].name, limit);
+        if (errors != errors_before) begin
+          stalled++;
+          reset_after_stall(record, cases[n].name);
+          continue;
+        end
+        finish_step(cases[n].name);
+      end
+      if (stalled > 0) begin
+        bench_fail($sformatf("%0d of %0d run tables with empty runs stalled", stalled, cases.size()));
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
     // FP32 special values and the order of additions
     // -------------------------------------------------------------------------
     task test_fp32();
@@ -758,6 +852,103 @@
       wait_link_drained("inbox after CLEAR");
       check_counters("inbox after CLEAR");
       void'(compare_memory(inbox_addr, 8 * 256, "inbox after CLEAR"));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Transmit rate at low router ready
+    // -------------------------------------------------------------------------
+    localparam int TX_BURST    = 300;
+    localparam int TX_BACKLOG  = 32;
+    localparam int TX_START_UP = 4;
+
+    // One burst of remote products at one ready pattern. The router holds
+    // ready low until the transmit queue holds TX_BACKLOG packets, and the
+    // generator then refills it faster than the link drains it, so a packet
+    // waits at every ready edge up to the last handshake.
+    task transmit_burst(string name, int period, int percent, output real rate);
+      issued_descriptor record;
+      element_t         a[$];
+      element_t         b[$];
+      descriptor        d;
+      logic [31:0]      entered;
+      logic [31:0]      sent_before;
+      int               last;
+      int               moved;
+      int               missed;
+
+      a.delete();
+      for (int i = 0; i < TX_BURST / 2; i++) begin
+        a.push_back(make_element(i, 0, random_value(SEMIRING_PLUS_TIMES)));
+      end
+      b      = '{make_element(0, 1, random_value(SEMIRING_PLUS_TIMES)),
+                 make_element(0, 2, random_value(SEMIRING_PLUS_TIMES))};
+      d      = multiply(SEMIRING_PLUS_TIMES, FORMAT_REMOTE, a, b);
+      d.dest = 6'd11;
+
+      env.link.tx_stall         = 1'b1;
+      env.link.tx_ready_period  = period;
+      env.link.tx_ready_percent = percent;
+      sent_before = expected_count[C_PKT_SENT];
+      issue(d, record);
+      for (int n = 0; n < 400; n++) begin
+        cfg_read(REG_COUNTERS + 4 * C_PKT_SENT, entered);
+        if (entered - sent_before >= TX_BACKLOG) begin
+          break;
+        end
+      end
+      if (entered - sent_before < TX_BACKLOG) begin
+        bench_fail($sformatf("%s: %0d packets in the transmit queue, expected at least %0d", name,
+                             entered - sent_before, TX_BACKLOG));
+      end
+
+      env.link.tx_meter_log.delete();
+      env.link.tx_meter = 1'b1;
+      env.link.tx_stall = 1'b0;
+      finish_step(name);
+      env.link.tx_meter = 1'b0;
+
+      // Ready edges from the first of the pattern to the last handshake
+      last = -1;
+      foreach (env.link.tx_meter_log[n]) begin
+        if (env.link.tx_meter_log[n]) begin
+          last = n;
+        end
+      end
+      moved  = 0;
+      missed = 0;
+      for (int n = 0; n <= last; n++) begin
+        if (env.link.tx_meter_log[n]) begin
+          moved++;
+        end else if (n >= TX_START_UP) begin
+          missed++;
+        end
+      end
+      rate = (last < 0) ? 0.0 : real'(moved) / real'(last + 1);
+      $display("abacot_tb: transmit %s: %0d packets on %0d ready edges, %0.4f a ready edge, %0d edges missed after the first %0d",
+               name, moved, last + 1, rate, missed, TX_START_UP);
+      if (moved != TX_BURST) begin
+        bench_fail($sformatf("%s: the meter counted %0d of %0d packets", name, moved, TX_BURST));
+      end
+      if (missed != 0) begin
+        bench_fail($sformatf("%s: no packet on %0d of %0d ready edges with packets queued (rate %0.4f)", name, missed,
+                             last + 1, rate));
+      end
+
+      env.link.tx_ready_period  = 0;
+      env.link.tx_ready_percent = 100;
+    endtask
+
+    task test_tx_rate();
+      real rates [4];
+
+      env.mem.steady(24);
+      setup_tile(8'h00, 6'd10, 1'b1, 0);
+      transmit_burst("ready every second edge", 2, 100, rates[0]);
+      transmit_burst("ready every fourth edge", 4, 100, rates[1]);
+      transmit_burst("ready on 50% of edges at random", 0, 50, rates[2]);
+      transmit_burst("ready on 25% of edges at random", 0, 25, rates[3]);
+      $display("abacot_tb: transmit rates periodic 50%% %0.4f, periodic 25%% %0.4f, random 50%% %0.4f, random 25%% %0.4f",
+               rates[0], rates[1], rates[2], rates[3]);
     endtask
 
     // -------------------------------------------------------------------------
