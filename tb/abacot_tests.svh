@@ -1257,6 +1257,177 @@
       check_irq(where, 5'b11011);
     endtask
 
+    // Received packets that the tile has written, dropped and counted lost
+    task rx_totals(output longint unsigned written, output longint unsigned dropped, output longint unsigned lost);
+      logic [31:0] value;
+      cfg_read(REG_COUNTERS + 4 * C_PKT_RECV, value);
+      written = value;
+      dropped = 0;
+      cfg_read(REG_COUNTERS + 4 * C_DROP_ECC, value);
+      dropped += value;
+      cfg_read(REG_COUNTERS + 4 * C_DROP_DEST, value);
+      dropped += value;
+      cfg_read(REG_COUNTERS + 4 * C_DROP_OVERFLOW, value);
+      dropped += value;
+      cfg_read(REG_COUNTERS + 4 * C_LOST_RX, value);
+      lost = value;
+    endtask
+
+    // Packets go out at a clk_net falling edge, and rst_net_n falls offset
+    // falling edges later for four cycles. Once the link is back, the
+    // packets that the router handed over must equal those written, dropped
+    // and counted lost, exactly.
+    task link_reset_pass(string where, packet_t packets[$], int offset, bit hold_writes, ref int lost_passes);
+      longint unsigned written [2];
+      longint unsigned dropped [2];
+      longint unsigned lost [2];
+      longint unsigned handed;
+      longint unsigned accounted;
+      longint unsigned start;
+      logic [31:0]     irq;
+      int              handed_from;
+      int              position;
+      string           name;
+
+      name = $sformatf("%s, reset %0d link cycles after the first offer", where, offset);
+      rx_totals(written[0], dropped[0], lost[0]);
+      handed_from = env.rx_transferred.size();
+      if (hold_writes) begin
+        env.mem.aw_ready_percent = 0;
+        env.mem.w_ready_percent  = 0;
+      end
+
+      @(negedge vif.clk_net);
+      send_packets(packets);
+      repeat (offset) @(negedge vif.clk_net);
+      vif.rst_net_n = 1'b0;
+      repeat (4) @(negedge vif.clk_net);
+      vif.rst_net_n = 1'b1;
+      if (hold_writes) begin
+        wait_core_cycles(40);
+        env.mem.stressed();
+      end
+
+      for (int n = 0; (n < 20000) && (env.rx_pending.size() > 0); n++) begin
+        wait_core_cycles(1);
+      end
+      handed = env.rx_transferred.size() - handed_from;
+      start  = vif.core_cycle;
+      forever begin
+        rx_totals(written[1], dropped[1], lost[1]);
+        accounted = (written[1] - written[0]) + (dropped[1] - dropped[0]) + (lost[1] - lost[0]);
+        if ((accounted >= handed) || (vif.core_cycle - start > 1500)) begin
+          break;
+        end
+        wait_core_cycles(20);
+      end
+      if (accounted == handed) begin
+        wait_core_cycles(200);
+        rx_totals(written[1], dropped[1], lost[1]);
+        accounted = (written[1] - written[0]) + (dropped[1] - dropped[0]) + (lost[1] - lost[0]);
+      end
+      $display("abacot_tb: link reset %0d cycles after the offer (%s): %0d handed over, %0d written, %0d dropped, %0d lost",
+               offset, where, handed, written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0]);
+      if (accounted != handed) begin
+        bench_fail($sformatf("%s: handed over %0d, written %0d, dropped %0d, counted lost %0d", name, handed,
+                             written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0]));
+      end
+      if (handed > (written[1] - written[0]) + (dropped[1] - dropped[0])) begin
+        lost_passes++;
+      end
+
+      // The written packets are good ones handed over, in order
+      position = handed_from;
+      for (longint unsigned n = inbox_index; n < inbox_index + (written[1] - written[0]); n++) begin
+        logic [63:0] word;
+        word = env.memory.read64(env.full_address(inbox_addr + 32'(8 * n)));
+        while (position < env.rx_transferred.size()) begin
+          logic [71:0] data;
+          void'(secded_decode(env.rx_transferred[position][79:0], data));
+          if (data[63:0] === word) begin
+            break;
+          end
+          position++;
+        end
+        if (position == env.rx_transferred.size()) begin
+          bench_fail($sformatf("%s: inbox entry %0d (%h) is not a packet handed over, in order", name, n, word));
+          break;
+        end
+        env.expected.write64(env.full_address(inbox_addr + 32'(8 * n)), word);
+        position++;
+      end
+
+      // Every drop and every lost packet sets DROP
+      cfg_read(REG_IRQ_STATUS, irq);
+      if (irq[IRQ_DROP] != ((dropped[1] != dropped[0]) || (lost[1] != lost[0]))) begin
+        bench_fail($sformatf("%s: IRQ_STATUS.DROP %b with %0d dropped and %0d lost", name, irq[IRQ_DROP],
+                             dropped[1] - dropped[0], lost[1] - lost[0]));
+      end
+      if (irq[4:0] != 5'd0) begin
+        cfg_write(REG_IRQ_STATUS, {27'd0, irq[4:0]});
+      end
+
+      inbox_index   += written[1] - written[0];
+      rx_classified  = env.rx_transferred.size();
+      rx_baseline   += handed - (written[1] - written[0]) - (dropped[1] - dropped[0]);
+      adopt_counters('{C_PKT_RECV, C_DROP_ECC, C_DROP_DEST, C_DROP_OVERFLOW, C_CORRECTED, C_LOST_RX});
+    endtask
+
+    // One link reset timed against each stage that can hold a received
+    // packet: the link register, the syndrome and write stages, the receive
+    // queue and the hand-off to the writer. The router enters reset two
+    // edges late, as through a synchronizer of its own, so that it offers
+    // packets until the tile's reset begins.
+    task link_reset_sweep();
+      packet_t packets[$];
+      int      lost_passes;
+
+      env.link.rx_valid_percent = 100;
+      env.link.reset_delay      = 2;
+
+      // One packet
+      lost_passes = 0;
+      for (int offset = 0; offset <= 10; offset++) begin
+        good_packets(1, packets);
+        link_reset_pass("one packet", packets, offset, 1'b0, lost_passes);
+      end
+      if (lost_passes == 0) begin
+        bench_fail("link reset sweep of one packet: the reset caught no packet");
+      end
+
+      // Back to back, with an uncorrectable, a wrong destination and a
+      // corrected packet among them
+      lost_passes = 0;
+      for (int offset = 0; offset <= 8; offset++) begin
+        good_packets(8, packets);
+        packets[2] = damaged_packet(1'b1, link_node);
+        packets[4] = router_packet(make_element(4, 4, 32'h3F800000), link_node + 6'd1);
+        packets[5] = damaged_packet(1'b0, link_node);
+        link_reset_pass("eight packets", packets, offset, 1'b0, lost_passes);
+      end
+      if (lost_passes == 0) begin
+        bench_fail("link reset sweep of eight packets: the reset caught no packet");
+      end
+
+      // Writes held, so that the receive queue and the hand-off hold packets
+      lost_passes = 0;
+      for (int offset = 16; offset <= 24; offset += 8) begin
+        good_packets(12, packets);
+        link_reset_pass("twelve packets, writes held", packets, offset, 1'b1, lost_passes);
+      end
+      if (lost_passes == 0) begin
+        bench_fail("link reset with the writes held: the reset caught no packet");
+      end
+
+      // The router reset on the same wire as the tile's
+      env.link.reset_delay = 0;
+      lost_passes = 0;
+      for (int offset = 1; offset <= 3; offset++) begin
+        good_packets(8, packets);
+        link_reset_pass("eight packets, router reset at once", packets, offset, 1'b0, lost_passes);
+      end
+    endtask
+
     task test_reset_net();
       issued_descriptor record;
       element_t         a[$];
@@ -1295,6 +1466,9 @@
       wait_core_cycles(40);
       link_traffic(20, "after a 3 ns link reset");
 
+      link_reset_sweep();
+      link_traffic(20, "after the link reset sweep");
+
       // Reset in mid-traffic, with packets queued both ways
       env.link.tx_ready_percent = 40;
       tx_from    = expected_tx.size();
@@ -1327,25 +1501,34 @@
       end
       wait_core_cycles(400);
       cfg_read(REG_COUNTERS + 4 * C_LOST_TX, lost_tx);
-      cfg_read(REG_COUNTERS + 4 * C_LOST_RX, lost_rx);
+      lost_tx = lost_tx - expected_count[C_LOST_TX];
       for (int n = 0; (n < 20000) && (env.tx_received.size() + lost_tx < expected_tx.size()); n++) begin
         wait_core_cycles(1);
       end
-      cfg_read(REG_COUNTERS + 4 * C_PKT_RECV, received);
-      $display("abacot_tb: link reset lost %0d transmit and %0d receive entries", lost_tx, lost_rx);
       check_tx_gap(tx_from, lost_tx, "transmit across the link reset");
 
-      // A received packet is in the inbox, counted lost, or at most two were
-      // in the link registers that the reset clears
-      uncounted = (env.rx_transferred.size() - rx_from) - (received - expected_count[C_PKT_RECV]) - lost_rx;
-      if ((uncounted < 0) || (uncounted > 2)) begin
-        bench_fail($sformatf("receive across the link reset: %0d handed over, %0d written, %0d counted lost",
-                             env.rx_transferred.size() - rx_from, received - expected_count[C_PKT_RECV], lost_rx));
+      // A received packet is in the inbox or counted lost, once the inbox
+      // writes have been answered
+      for (int n = 0; n < 50; n++) begin
+        cfg_read(REG_COUNTERS + 4 * C_PKT_RECV, received);
+        cfg_read(REG_COUNTERS + 4 * C_LOST_RX, lost_rx);
+        received = received - expected_count[C_PKT_RECV];
+        lost_rx  = lost_rx - expected_count[C_LOST_RX];
+        uncounted = (env.rx_transferred.size() - rx_from) - received - lost_rx;
+        if (uncounted <= 0) begin
+          break;
+        end
+        wait_core_cycles(20);
+      end
+      $display("abacot_tb: link reset lost %0d transmit and %0d receive entries", lost_tx, lost_rx);
+      if (uncounted != 0) begin
+        bench_fail($sformatf("receive across the link reset: handed over %0d, written %0d, counted lost %0d",
+                             env.rx_transferred.size() - rx_from, received, lost_rx));
       end
       begin
         int position;
         position = rx_from;
-        for (int n = inbox_from; n < inbox_from + (received - expected_count[C_PKT_RECV]); n++) begin
+        for (int n = inbox_from; n < inbox_from + received; n++) begin
           logic [63:0] word;
           word = env.memory.read64(env.full_address(inbox_addr + 32'(8 * n)));
           while ((position < env.rx_transferred.size()) && (env.rx_transferred[position][63:0] !== word)) begin
@@ -1359,11 +1542,11 @@
           position++;
         end
       end
-      inbox_index                   = inbox_from + (received - expected_count[C_PKT_RECV]);
+      inbox_index                   = inbox_from + received;
       rx_classified                 = env.rx_transferred.size();
-      expected_count[C_PKT_RECV]    = received;
-      expected_count[C_LOST_TX]     = lost_tx;
-      expected_count[C_LOST_RX]     = lost_rx;
+      expected_count[C_PKT_RECV]   += received;
+      expected_count[C_LOST_TX]    += lost_tx;
+      expected_count[C_LOST_RX]    += lost_rx;
       rx_baseline                   = rx_baseline + uncounted + lost_rx;
       if ((lost_tx != 0) || (lost_rx != 0)) begin
         expected_irq[IRQ_DROP] = 1'b1;
