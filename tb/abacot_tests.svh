@@ -510,9 +510,11 @@
       gap_case_t        cases[$];
       issued_descriptor record;
       element_t         runs[$][$];
+      logic [31:0]      done;
+      longint unsigned  start;
       int               limit;
-      int               errors_before;
       int               stalled;
+      string            stalled_names;
 
       limit = 4000;
       void'($value$plusargs("stall_cycles=%d", limit));
@@ -529,24 +531,32 @@
       cases.push_back('{"four groups without any element", 6, 0, -1, 1, 4});
       cases.push_back('{"eight empty runs on the last way", 10, 0, ways - 1, 1, 8});
 
-      stalled = 0;
+      // A stall is reported after the last table, so that every table runs
+      stalled       = 0;
+      stalled_names = "";
       foreach (cases[n]) begin
         logic [1:0] semiring;
         semiring = (n % 3 == 1) ? SEMIRING_MIN_PLUS : SEMIRING_PLUS_TIMES;
         table_with_gap(cases[n].groups * ways + cases[n].extra, cases[n].way, cases[n].first, cases[n].count,
                        semiring, runs);
         issue(merge_table(semiring, FORMAT_COO, runs), record);
-        errors_before = errors;
-        wait_idle(cases[n].name, limit);
-        if (errors != errors_before) begin
+        start = vif.core_cycle;
+        do begin
+          wait_core_cycles(30);
+          cfg_read(REG_COUNTERS + 4 * C_DESC_DONE, done);
+        end while ((done != expected_count[C_DESC_DONE]) && (vif.core_cycle - start < limit));
+        if (done != expected_count[C_DESC_DONE]) begin
+          $display("abacot_tb: %0t %s: not finished after %0d core cycles", $realtime, cases[n].name, limit);
           stalled++;
+          stalled_names = {stalled_names, (stalled > 1) ? "; " : "", cases[n].name};
           reset_after_stall(record, cases[n].name);
           continue;
         end
         finish_step(cases[n].name);
       end
       if (stalled > 0) begin
-        bench_fail($sformatf("%0d of %0d run tables with empty runs stalled", stalled, cases.size()));
+        bench_fail($sformatf("%0d of %0d run tables with empty runs stalled: %s", stalled, cases.size(),
+                             stalled_names));
       end
     endtask
 
@@ -865,7 +875,7 @@
     // ready low until the transmit queue holds TX_BACKLOG packets, and the
     // generator then refills it faster than the link drains it, so a packet
     // waits at every ready edge up to the last handshake.
-    task transmit_burst(string name, int period, int percent, output real rate);
+    task transmit_burst(string name, int period, int percent, output real rate, output int missed);
       issued_descriptor record;
       element_t         a[$];
       element_t         b[$];
@@ -874,7 +884,6 @@
       logic [31:0]      sent_before;
       int               last;
       int               moved;
-      int               missed;
 
       a.delete();
       for (int i = 0; i < TX_BURST / 2; i++) begin
@@ -929,26 +938,34 @@
       if (moved != TX_BURST) begin
         bench_fail($sformatf("%s: the meter counted %0d of %0d packets", name, moved, TX_BURST));
       end
-      if (missed != 0) begin
-        bench_fail($sformatf("%s: no packet on %0d of %0d ready edges with packets queued (rate %0.4f)", name, missed,
-                             last + 1, rate));
-      end
 
       env.link.tx_ready_period  = 0;
       env.link.tx_ready_percent = 100;
     endtask
 
     task test_tx_rate();
-      real rates [4];
+      string names [4] = '{"ready every second edge", "ready every fourth edge", "ready on 50% of edges at random",
+                           "ready on 25% of edges at random"};
+      int    periods [4] = '{2, 4, 0, 0};
+      int    percents [4] = '{100, 100, 50, 25};
+      real   rates [4];
+      int    missed [4];
 
       env.mem.steady(24);
       setup_tile(8'h00, 6'd10, 1'b1, 0);
-      transmit_burst("ready every second edge", 2, 100, rates[0]);
-      transmit_burst("ready every fourth edge", 4, 100, rates[1]);
-      transmit_burst("ready on 50% of edges at random", 0, 50, rates[2]);
-      transmit_burst("ready on 25% of edges at random", 0, 25, rates[3]);
+      for (int n = 0; n < 4; n++) begin
+        transmit_burst(names[n], periods[n], percents[n], rates[n], missed[n]);
+      end
       $display("abacot_tb: transmit rates periodic 50%% %0.4f, periodic 25%% %0.4f, random 50%% %0.4f, random 25%% %0.4f",
                rates[0], rates[1], rates[2], rates[3]);
+
+      // Checked after all four, so that every rate is printed
+      for (int n = 0; n < 4; n++) begin
+        if (missed[n] != 0) begin
+          bench_fail($sformatf("%s: no packet on %0d ready edges with packets queued (rate %0.4f)", names[n],
+                               missed[n], rates[n]));
+        end
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -1277,7 +1294,8 @@
     // falling edges later for four cycles. Once the link is back, the
     // packets that the router handed over must equal those written, dropped
     // and counted lost, exactly.
-    task link_reset_pass(string where, packet_t packets[$], int offset, bit hold_writes, ref int lost_passes);
+    task link_reset_pass(string where, packet_t packets[$], int offset, bit hold_writes, ref int lost_passes,
+                         ref string mismatches[$]);
       longint unsigned written [2];
       longint unsigned dropped [2];
       longint unsigned lost [2];
@@ -1326,11 +1344,12 @@
         rx_totals(written[1], dropped[1], lost[1]);
         accounted = (written[1] - written[0]) + (dropped[1] - dropped[0]) + (lost[1] - lost[0]);
       end
-      $display("abacot_tb: link reset %0d cycles after the offer (%s): %0d handed over, %0d written, %0d dropped, %0d lost",
-               offset, where, handed, written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0]);
+      $display("abacot_tb: link reset %0d cycles after the offer (%s): %0d handed over, %0d written, %0d dropped, %0d lost%s",
+               offset, where, handed, written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0],
+               (accounted == handed) ? "" : ", does not add up");
       if (accounted != handed) begin
-        bench_fail($sformatf("%s: handed over %0d, written %0d, dropped %0d, counted lost %0d", name, handed,
-                             written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0]));
+        mismatches.push_back($sformatf("%s: handed over %0d, written %0d, dropped %0d, counted lost %0d", name, handed,
+                                       written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0]));
       end
       if (handed > (written[1] - written[0]) + (dropped[1] - dropped[0])) begin
         lost_passes++;
@@ -1381,7 +1400,10 @@
     task link_reset_sweep();
       packet_t packets[$];
       int      lost_passes;
+      string   mismatches[$];
+      int      passes;
 
+      passes = 0;
       env.link.rx_valid_percent = 100;
       env.link.reset_delay      = 2;
 
@@ -1389,7 +1411,8 @@
       lost_passes = 0;
       for (int offset = 0; offset <= 10; offset++) begin
         good_packets(1, packets);
-        link_reset_pass("one packet", packets, offset, 1'b0, lost_passes);
+        link_reset_pass("one packet", packets, offset, 1'b0, lost_passes, mismatches);
+        passes++;
       end
       if (lost_passes == 0) begin
         bench_fail("link reset sweep of one packet: the reset caught no packet");
@@ -1403,7 +1426,8 @@
         packets[2] = damaged_packet(1'b1, link_node);
         packets[4] = router_packet(make_element(4, 4, 32'h3F800000), link_node + 6'd1);
         packets[5] = damaged_packet(1'b0, link_node);
-        link_reset_pass("eight packets", packets, offset, 1'b0, lost_passes);
+        link_reset_pass("eight packets", packets, offset, 1'b0, lost_passes, mismatches);
+        passes++;
       end
       if (lost_passes == 0) begin
         bench_fail("link reset sweep of eight packets: the reset caught no packet");
@@ -1413,7 +1437,8 @@
       lost_passes = 0;
       for (int offset = 16; offset <= 24; offset += 8) begin
         good_packets(12, packets);
-        link_reset_pass("twelve packets, writes held", packets, offset, 1'b1, lost_passes);
+        link_reset_pass("twelve packets, writes held", packets, offset, 1'b1, lost_passes, mismatches);
+        passes++;
       end
       if (lost_passes == 0) begin
         bench_fail("link reset with the writes held: the reset caught no packet");
@@ -1424,7 +1449,16 @@
       lost_passes = 0;
       for (int offset = 1; offset <= 3; offset++) begin
         good_packets(8, packets);
-        link_reset_pass("eight packets, router reset at once", packets, offset, 1'b0, lost_passes);
+        link_reset_pass("eight packets, router reset at once", packets, offset, 1'b0, lost_passes,
+                        mismatches);
+        passes++;
+      end
+
+      // Totals that do not add up are reported after the sweep, so that
+      // every pass runs
+      if (mismatches.size() > 0) begin
+        bench_fail($sformatf("link reset sweep: %0d of %0d passes do not add up, first %s", mismatches.size(), passes,
+                             mismatches[0]));
       end
     endtask
 
