@@ -933,7 +933,7 @@
         end
       end
       rate = (last < 0) ? 0.0 : real'(moved) / real'(last + 1);
-      $display("abacot_tb: transmit %s: %0d packets on %0d ready edges, %0.4f a ready edge, %0d edges missed after the first %0d",
+      $display("abacot_tb: transmit %s: %0d packets, %0d ready edges, rate %0.4f, %0d missed after the first %0d",
                name, moved, last + 1, rate, missed, TX_START_UP);
       if (moved != TX_BURST) begin
         bench_fail($sformatf("%s: the meter counted %0d of %0d packets", name, moved, TX_BURST));
@@ -956,7 +956,7 @@
       for (int n = 0; n < 4; n++) begin
         transmit_burst(names[n], periods[n], percents[n], rates[n], missed[n]);
       end
-      $display("abacot_tb: transmit rates periodic 50%% %0.4f, periodic 25%% %0.4f, random 50%% %0.4f, random 25%% %0.4f",
+      $display("abacot_tb: transmit rates %0.4f %0.4f %0.4f %0.4f (periodic 50%%, 25%%, random 50%%, 25%%)",
                rates[0], rates[1], rates[2], rates[3]);
 
       // Checked after all four, so that every rate is printed
@@ -1294,8 +1294,12 @@
     // falling edges later for four cycles. Once the link is back, the
     // packets that the router handed over must equal those written, dropped
     // and counted lost, exactly.
-    task link_reset_pass(string where, packet_t packets[$], int offset, bit hold_writes, ref int lost_passes,
-                         ref string mismatches[$]);
+    // caught tells that a packet handed over was neither written nor
+    // dropped, and mismatch describes totals that do not add up. Both are
+    // outputs because Verilator read a class member that this task had
+    // changed as its value from before the call.
+    task link_reset_pass(string where, packet_t packets[$], int offset, bit hold_writes, output bit caught,
+                         output string mismatch);
       longint unsigned written [2];
       longint unsigned dropped [2];
       longint unsigned lost [2];
@@ -1306,6 +1310,7 @@
       int              handed_from;
       int              position;
       string           name;
+      string           note;
 
       name = $sformatf("%s, reset %0d link cycles after the first offer", where, offset);
       rx_totals(written[0], dropped[0], lost[0]);
@@ -1344,16 +1349,18 @@
         rx_totals(written[1], dropped[1], lost[1]);
         accounted = (written[1] - written[0]) + (dropped[1] - dropped[0]) + (lost[1] - lost[0]);
       end
-      $display("abacot_tb: link reset %0d cycles after the offer (%s): %0d handed over, %0d written, %0d dropped, %0d lost%s",
-               offset, where, handed, written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0],
-               (accounted == handed) ? "" : ", does not add up");
+      mismatch = "";
       if (accounted != handed) begin
-        mismatches.push_back($sformatf("%s: handed over %0d, written %0d, dropped %0d, counted lost %0d", name, handed,
-                                       written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0]));
+        mismatch = $sformatf("%s: handed over %0d, written %0d, dropped %0d, counted lost %0d", name, handed,
+                             written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0]);
       end
-      if (handed > (written[1] - written[0]) + (dropped[1] - dropped[0])) begin
-        lost_passes++;
+      note = "";
+      if (mismatch != "") begin
+        note = ", does not add up";
       end
+      $display("abacot_tb: link reset %0d after the offer, %s: %0d handed over, %0d written, %0d dropped, %0d lost%s",
+               offset, where, handed, written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0], note);
+      caught = (handed > (written[1] - written[0]) + (dropped[1] - dropped[0]));
 
       // The written packets are good ones handed over, in order
       position = handed_from;
@@ -1399,8 +1406,10 @@
     // packets until the tile's reset begins.
     task link_reset_sweep();
       packet_t packets[$];
-      int      lost_passes;
       string   mismatches[$];
+      string   mismatch;
+      bit      caught;
+      int      caught_passes;
       int      passes;
 
       passes = 0;
@@ -1408,50 +1417,63 @@
       env.link.reset_delay      = 2;
 
       // One packet
-      lost_passes = 0;
+      caught_passes = 0;
       for (int offset = 0; offset <= 10; offset++) begin
         good_packets(1, packets);
-        link_reset_pass("one packet", packets, offset, 1'b0, lost_passes, mismatches);
+        link_reset_pass("one packet", packets, offset, 1'b0, caught, mismatch);
         passes++;
+        caught_passes += caught;
+        if (mismatch != "") begin
+          mismatches.push_back(mismatch);
+        end
       end
-      if (lost_passes == 0) begin
+      if (caught_passes == 0) begin
         bench_fail("link reset sweep of one packet: the reset caught no packet");
       end
 
       // Back to back, with an uncorrectable, a wrong destination and a
       // corrected packet among them
-      lost_passes = 0;
+      caught_passes = 0;
       for (int offset = 0; offset <= 8; offset++) begin
         good_packets(8, packets);
         packets[2] = damaged_packet(1'b1, link_node);
         packets[4] = router_packet(make_element(4, 4, 32'h3F800000), link_node + 6'd1);
         packets[5] = damaged_packet(1'b0, link_node);
-        link_reset_pass("eight packets", packets, offset, 1'b0, lost_passes, mismatches);
+        link_reset_pass("eight packets", packets, offset, 1'b0, caught, mismatch);
         passes++;
+        caught_passes += caught;
+        if (mismatch != "") begin
+          mismatches.push_back(mismatch);
+        end
       end
-      if (lost_passes == 0) begin
+      if (caught_passes == 0) begin
         bench_fail("link reset sweep of eight packets: the reset caught no packet");
       end
 
       // Writes held, so that the receive queue and the hand-off hold packets
-      lost_passes = 0;
+      caught_passes = 0;
       for (int offset = 16; offset <= 24; offset += 8) begin
         good_packets(12, packets);
-        link_reset_pass("twelve packets, writes held", packets, offset, 1'b1, lost_passes, mismatches);
+        link_reset_pass("twelve packets, writes held", packets, offset, 1'b1, caught, mismatch);
         passes++;
+        caught_passes += caught;
+        if (mismatch != "") begin
+          mismatches.push_back(mismatch);
+        end
       end
-      if (lost_passes == 0) begin
+      if (caught_passes == 0) begin
         bench_fail("link reset with the writes held: the reset caught no packet");
       end
 
       // The router reset on the same wire as the tile's
       env.link.reset_delay = 0;
-      lost_passes = 0;
       for (int offset = 1; offset <= 3; offset++) begin
         good_packets(8, packets);
-        link_reset_pass("eight packets, router reset at once", packets, offset, 1'b0, lost_passes,
-                        mismatches);
+        link_reset_pass("eight packets, router reset at once", packets, offset, 1'b0, caught, mismatch);
         passes++;
+        if (mismatch != "") begin
+          mismatches.push_back(mismatch);
+        end
       end
 
       // Totals that do not add up are reported after the sweep, so that
