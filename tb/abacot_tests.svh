@@ -498,23 +498,45 @@
       $display("abacot_tb: %0t core reset after the stall of %s", $realtime, where);
     endtask
 
-    task test_empty_runs();
-      typedef struct {
-        string name;
-        int    groups;
-        int    extra;
-        int    way;
-        int    first;
-        int    count;
-      } gap_case_t;
-      gap_case_t        cases[$];
+    typedef struct {
+      string name;
+      int    groups;
+      int    extra;
+      int    way;
+      int    first;
+      int    count;
+    } gap_case_t;
+
+    // One MERGE over a table with a gap, bounded to limit core cycles
+    task merge_gap_table(gap_case_t gap, logic [1:0] semiring, int limit, output bit stalled);
       issued_descriptor record;
       element_t         runs[$][$];
       logic [31:0]      done;
       longint unsigned  start;
-      int               limit;
-      int               stalled;
-      string            stalled_names;
+
+      table_with_gap(gap.groups * ways + gap.extra, gap.way, gap.first, gap.count, semiring, runs);
+      issue(merge_table(semiring, FORMAT_COO, runs), record);
+      start = vif.core_cycle;
+      do begin
+        wait_core_cycles(30);
+        cfg_read(REG_COUNTERS + 4 * C_DESC_DONE, done);
+      end while ((done != expected_count[C_DESC_DONE]) && (vif.core_cycle - start < limit));
+      stalled = (done != expected_count[C_DESC_DONE]);
+      if (stalled) begin
+        $display("abacot_tb: %0t %s: not finished after %0d core cycles", $realtime, gap.name, limit);
+        reset_after_stall(record, gap.name);
+      end else begin
+        finish_step(gap.name);
+      end
+    endtask
+
+    task test_empty_runs();
+      gap_case_t cases[$];
+      gap_case_t wrapped;
+      int        limit;
+      bit        stalled;
+      int        stalls;
+      string     stalled_names;
 
       limit = 4000;
       void'($value$plusargs("stall_cycles=%d", limit));
@@ -529,34 +551,33 @@
       cases.push_back('{"four empty runs on way 9 to the end of the table", 6, 0, 9, 2, 4});
       cases.push_back('{"five empty runs on way 2", 8, 0, 2, 1, 5});
       cases.push_back('{"four groups without any element", 6, 0, -1, 1, 4});
-      cases.push_back('{"eight empty runs on the last way", 10, 0, ways - 1, 1, 8});
 
-      // A stall is reported after the last table, so that every table runs
-      stalled       = 0;
+      // Stalls are reported after the last of these tables, so that every
+      // table runs
+      stalls        = 0;
       stalled_names = "";
       foreach (cases[n]) begin
-        logic [1:0] semiring;
-        semiring = (n % 3 == 1) ? SEMIRING_MIN_PLUS : SEMIRING_PLUS_TIMES;
-        table_with_gap(cases[n].groups * ways + cases[n].extra, cases[n].way, cases[n].first, cases[n].count,
-                       semiring, runs);
-        issue(merge_table(semiring, FORMAT_COO, runs), record);
-        start = vif.core_cycle;
-        do begin
-          wait_core_cycles(30);
-          cfg_read(REG_COUNTERS + 4 * C_DESC_DONE, done);
-        end while ((done != expected_count[C_DESC_DONE]) && (vif.core_cycle - start < limit));
-        if (done != expected_count[C_DESC_DONE]) begin
-          $display("abacot_tb: %0t %s: not finished after %0d core cycles", $realtime, cases[n].name, limit);
-          stalled++;
-          stalled_names = {stalled_names, (stalled > 1) ? "; " : "", cases[n].name};
-          reset_after_stall(record, cases[n].name);
-          continue;
+        merge_gap_table(cases[n], (n % 3 == 1) ? SEMIRING_MIN_PLUS : SEMIRING_PLUS_TIMES, limit, stalled);
+        if (stalled) begin
+          stalls++;
+          if (stalled_names != "") begin
+            stalled_names = {stalled_names, "; "};
+          end
+          stalled_names = {stalled_names, cases[n].name};
         end
-        finish_step(cases[n].name);
       end
-      if (stalled > 0) begin
-        bench_fail($sformatf("%0d of %0d run tables with empty runs stalled: %s", stalled, cases.size(),
+      if (stalls > 0) begin
+        bench_fail($sformatf("%0d of %0d run tables with empty runs stalled: %s", stalls, cases.size(),
                              stalled_names));
+      end
+
+      // Eight empty runs put the way's next element eight groups ahead, where
+      // its 3-bit group tag equals the current one. A write out of place there
+      // ends the run at once, so this table comes last.
+      wrapped = '{"eight empty runs on the last way", 10, 0, ways - 1, 1, 8};
+      merge_gap_table(wrapped, SEMIRING_MIN_PLUS, limit, stalled);
+      if (stalled) begin
+        bench_fail($sformatf("%s stalled", wrapped.name));
       end
     endtask
 
