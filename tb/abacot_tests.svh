@@ -457,6 +457,131 @@
     endtask
 
     // -------------------------------------------------------------------------
+    // Empty runs on one way of a MERGE run table
+    // -------------------------------------------------------------------------
+    // Runs of one to four elements, with the runs of one way (every way for a
+    // way of -1) empty from group first for count groups
+    function void table_with_gap(int total, int way, int first, int count, logic [1:0] semiring,
+                                 ref element_t runs[$][$]);
+      element_t run[$];
+      runs.delete();
+      for (int n = 0; n < total; n++) begin
+        if (((way < 0) || (n % ways == way)) && (n / ways >= first) && (n / ways < first + count)) begin
+          run.delete();
+        end else begin
+          random_run(1 + $urandom % 4, 6, 6, 1'b1, semiring, run);
+        end
+        runs.push_back(run);
+      end
+    endfunction
+
+    // A core reset ends a descriptor that stalled, so that the next case can
+    // still run. The counters start again from zero.
+    task reset_after_stall(issued_descriptor record, string where);
+      logic [31:0] status;
+      @(negedge vif.clk_core);
+      vif.rst_core_n = 1'b0;
+      withdraw(record);
+      wait_core_cycles(8);
+      release_at_phase(1'b1, cfg_phase[0]);
+      for (int n = 0; n < 100; n++) begin
+        cfg_read(REG_STATUS, status);
+        if (!status[4]) begin
+          break;
+        end
+      end
+      cfg_write(REG_IRQ_STATUS, 32'h1F);
+      clear_expected_counters();
+      expected_irq = '0;
+      inbox_index  = 0;
+      rx_baseline  = env.rx_transferred.size();
+      $display("abacot_tb: %0t core reset after the stall of %s", $realtime, where);
+    endtask
+
+    typedef struct {
+      string name;
+      int    groups;
+      int    extra;
+      int    way;
+      int    first;
+      int    count;
+    } gap_case_t;
+
+    // One MERGE over a table with a gap, bounded to limit core cycles
+    task merge_gap_table(gap_case_t gap, logic [1:0] semiring, int limit, output bit stalled);
+      issued_descriptor record;
+      element_t         runs[$][$];
+      logic [31:0]      done;
+      longint unsigned  start;
+
+      table_with_gap(gap.groups * ways + gap.extra, gap.way, gap.first, gap.count, semiring, runs);
+      issue(merge_table(semiring, FORMAT_COO, runs), record);
+      start = vif.core_cycle;
+      do begin
+        wait_core_cycles(30);
+        cfg_read(REG_COUNTERS + 4 * C_DESC_DONE, done);
+      end while ((done != expected_count[C_DESC_DONE]) && (vif.core_cycle - start < limit));
+      stalled = (done != expected_count[C_DESC_DONE]);
+      if (stalled) begin
+        $display("abacot_tb: %0t %s: not finished after %0d core cycles", $realtime, gap.name, limit);
+        reset_after_stall(record, gap.name);
+      end else begin
+        finish_step(gap.name);
+      end
+    endtask
+
+    task test_empty_runs();
+      gap_case_t cases[$];
+      gap_case_t wrapped;
+      int        limit;
+      bit        stalled;
+      int        stalls;
+      string     stalled_names;
+
+      limit = 4000;
+      void'($value$plusargs("stall_cycles=%d", limit));
+      env.mem.stressed();
+      setup_tile(8'h00, 6'd3, 1'b0, 0);
+
+      cases.push_back('{"three empty runs on way 4", 5, 0, 4, 1, 3});
+      cases.push_back('{"four empty runs on way 3 from the first group", 6, 0, 3, 0, 4});
+      cases.push_back('{"four empty runs on way 7 in the middle", 8, 0, 7, 2, 4});
+      cases.push_back('{"four empty runs on way 5 before the last group", 7, 0, 5, 2, 4});
+      cases.push_back('{"four empty runs on way 1 before a last group of three runs", 6, 3, 1, 2, 4});
+      cases.push_back('{"four empty runs on way 9 to the end of the table", 6, 0, 9, 2, 4});
+      cases.push_back('{"five empty runs on way 2", 8, 0, 2, 1, 5});
+      cases.push_back('{"four groups without any element", 6, 0, -1, 1, 4});
+
+      // Stalls are reported after the last of these tables, so that every
+      // table runs
+      stalls        = 0;
+      stalled_names = "";
+      foreach (cases[n]) begin
+        merge_gap_table(cases[n], (n % 3 == 1) ? SEMIRING_MIN_PLUS : SEMIRING_PLUS_TIMES, limit, stalled);
+        if (stalled) begin
+          stalls++;
+          if (stalled_names != "") begin
+            stalled_names = {stalled_names, "; "};
+          end
+          stalled_names = {stalled_names, cases[n].name};
+        end
+      end
+      if (stalls > 0) begin
+        bench_fail($sformatf("%0d of %0d run tables with empty runs stalled: %s", stalls, cases.size(),
+                             stalled_names));
+      end
+
+      // Eight empty runs put the way's next element eight groups ahead, where
+      // its 3-bit group tag equals the current one. A write out of place there
+      // ends the run at once, so this table comes last.
+      wrapped = '{"eight empty runs on the last way", 10, 0, ways - 1, 1, 8};
+      merge_gap_table(wrapped, SEMIRING_MIN_PLUS, limit, stalled);
+      if (stalled) begin
+        bench_fail($sformatf("%s stalled", wrapped.name));
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
     // FP32 special values and the order of additions
     // -------------------------------------------------------------------------
     task test_fp32();
@@ -758,6 +883,110 @@
       wait_link_drained("inbox after CLEAR");
       check_counters("inbox after CLEAR");
       void'(compare_memory(inbox_addr, 8 * 256, "inbox after CLEAR"));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Transmit rate at low router ready
+    // -------------------------------------------------------------------------
+    localparam int TX_BURST    = 300;
+    localparam int TX_BACKLOG  = 32;
+    localparam int TX_START_UP = 4;
+
+    // One burst of remote products at one ready pattern. The router holds
+    // ready low until the transmit queue holds TX_BACKLOG packets, and the
+    // generator then refills it faster than the link drains it, so a packet
+    // waits at every ready edge up to the last handshake.
+    task transmit_burst(string name, int period, int percent, output real rate, output int missed);
+      issued_descriptor record;
+      element_t         a[$];
+      element_t         b[$];
+      descriptor        d;
+      logic [31:0]      entered;
+      logic [31:0]      sent_before;
+      int               last;
+      int               moved;
+
+      a.delete();
+      for (int i = 0; i < TX_BURST / 2; i++) begin
+        a.push_back(make_element(i, 0, random_value(SEMIRING_PLUS_TIMES)));
+      end
+      b      = '{make_element(0, 1, random_value(SEMIRING_PLUS_TIMES)),
+                 make_element(0, 2, random_value(SEMIRING_PLUS_TIMES))};
+      d      = multiply(SEMIRING_PLUS_TIMES, FORMAT_REMOTE, a, b);
+      d.dest = 6'd11;
+
+      env.link.tx_stall         = 1'b1;
+      env.link.tx_ready_period  = period;
+      env.link.tx_ready_percent = percent;
+      sent_before = expected_count[C_PKT_SENT];
+      issue(d, record);
+      for (int n = 0; n < 400; n++) begin
+        cfg_read(REG_COUNTERS + 4 * C_PKT_SENT, entered);
+        if (entered - sent_before >= TX_BACKLOG) begin
+          break;
+        end
+      end
+      if (entered - sent_before < TX_BACKLOG) begin
+        bench_fail($sformatf("%s: %0d packets in the transmit queue, expected at least %0d", name,
+                             entered - sent_before, TX_BACKLOG));
+      end
+
+      env.link.tx_meter_log.delete();
+      env.link.tx_meter = 1'b1;
+      env.link.tx_stall = 1'b0;
+      finish_step(name);
+      env.link.tx_meter = 1'b0;
+
+      // Ready edges from the first of the pattern to the last handshake
+      last = -1;
+      foreach (env.link.tx_meter_log[n]) begin
+        if (env.link.tx_meter_log[n]) begin
+          last = n;
+        end
+      end
+      moved  = 0;
+      missed = 0;
+      for (int n = 0; n <= last; n++) begin
+        if (env.link.tx_meter_log[n]) begin
+          moved++;
+        end else if (n >= TX_START_UP) begin
+          missed++;
+        end
+      end
+      rate = (last < 0) ? 0.0 : real'(moved) / real'(last + 1);
+      $display("abacot_tb: transmit %s: %0d packets, %0d ready edges, rate %0.4f, %0d missed after the first %0d",
+               name, moved, last + 1, rate, missed, TX_START_UP);
+      if (moved != TX_BURST) begin
+        bench_fail($sformatf("%s: the meter counted %0d of %0d packets", name, moved, TX_BURST));
+      end
+
+      env.link.tx_ready_period  = 0;
+      env.link.tx_ready_percent = 100;
+    endtask
+
+    task test_tx_rate();
+      string names [4] = '{"ready every second edge", "ready every fourth edge", "ready on 50% of edges at random",
+                           "ready on 25% of edges at random"};
+      int    periods [4] = '{2, 4, 0, 0};
+      int    percents [4] = '{100, 100, 50, 25};
+      real   rates [4];
+      int    missed [4];
+
+      env.mem.steady(24);
+      setup_tile(8'h00, 6'd10, 1'b1, 0);
+      for (int n = 0; n < 4; n++) begin
+        transmit_burst(names[n], periods[n], percents[n], rates[n], missed[n]);
+      end
+      $display("abacot_tb: transmit rates %0.4f %0.4f %0.4f %0.4f (periodic 50%%, 25%%, random 50%%, 25%%)",
+               rates[0], rates[1], rates[2], rates[3]);
+
+      // Checked after all four, so that every rate is printed
+      for (int n = 0; n < 4; n++) begin
+        if (missed[n] != 0) begin
+          bench_fail($sformatf("%s: no packet on %0d ready edges with packets queued (rate %0.4f)", names[n],
+                               missed[n], rates[n]));
+        end
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -1066,6 +1295,216 @@
       check_irq(where, 5'b11011);
     endtask
 
+    // Received packets that the tile has written, dropped and counted lost
+    task rx_totals(output longint unsigned written, output longint unsigned dropped, output longint unsigned lost);
+      logic [31:0] value;
+      cfg_read(REG_COUNTERS + 4 * C_PKT_RECV, value);
+      written = value;
+      dropped = 0;
+      cfg_read(REG_COUNTERS + 4 * C_DROP_ECC, value);
+      dropped += value;
+      cfg_read(REG_COUNTERS + 4 * C_DROP_DEST, value);
+      dropped += value;
+      cfg_read(REG_COUNTERS + 4 * C_DROP_OVERFLOW, value);
+      dropped += value;
+      cfg_read(REG_COUNTERS + 4 * C_LOST_RX, value);
+      lost = value;
+    endtask
+
+    // Packets go out at a clk_net falling edge, and rst_net_n falls offset
+    // falling edges later for four cycles. Once the link is back, the
+    // packets that the router handed over must equal those written, dropped
+    // and counted lost, exactly.
+    // caught tells that a packet handed over was neither written nor
+    // dropped, and mismatch describes totals that do not add up. Both are
+    // outputs because Verilator read a class member that this task had
+    // changed as its value from before the call.
+    task link_reset_pass(string where, packet_t packets[$], int offset, bit hold_writes, output bit caught,
+                         output string mismatch);
+      longint unsigned written [2];
+      longint unsigned dropped [2];
+      longint unsigned lost [2];
+      longint unsigned handed;
+      longint unsigned accounted;
+      longint unsigned start;
+      logic [31:0]     irq;
+      int              handed_from;
+      int              position;
+      string           name;
+      string           note;
+
+      name = $sformatf("%s, reset %0d link cycles after the first offer", where, offset);
+      rx_totals(written[0], dropped[0], lost[0]);
+      handed_from = env.rx_transferred.size();
+      if (hold_writes) begin
+        env.mem.aw_ready_percent = 0;
+        env.mem.w_ready_percent  = 0;
+      end
+
+      @(negedge vif.clk_net);
+      send_packets(packets);
+      repeat (offset) @(negedge vif.clk_net);
+      vif.rst_net_n = 1'b0;
+      repeat (4) @(negedge vif.clk_net);
+      vif.rst_net_n = 1'b1;
+      if (hold_writes) begin
+        wait_core_cycles(40);
+        env.mem.stressed();
+      end
+
+      for (int n = 0; (n < 20000) && (env.rx_pending.size() > 0); n++) begin
+        wait_core_cycles(1);
+      end
+      handed = env.rx_transferred.size() - handed_from;
+      start  = vif.core_cycle;
+      forever begin
+        rx_totals(written[1], dropped[1], lost[1]);
+        accounted = (written[1] - written[0]) + (dropped[1] - dropped[0]) + (lost[1] - lost[0]);
+        if ((accounted >= handed) || (vif.core_cycle - start > 1500)) begin
+          break;
+        end
+        wait_core_cycles(20);
+      end
+      if (accounted == handed) begin
+        wait_core_cycles(200);
+        rx_totals(written[1], dropped[1], lost[1]);
+        accounted = (written[1] - written[0]) + (dropped[1] - dropped[0]) + (lost[1] - lost[0]);
+      end
+      mismatch = "";
+      if (accounted != handed) begin
+        mismatch = $sformatf("%s: handed over %0d, written %0d, dropped %0d, counted lost %0d", name, handed,
+                             written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0]);
+      end
+      note = "";
+      if (mismatch != "") begin
+        note = ", does not add up";
+      end
+      $display("abacot_tb: link reset %0d after the offer, %s: %0d handed over, %0d written, %0d dropped, %0d lost%s",
+               offset, where, handed, written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0], note);
+      caught = (handed > (written[1] - written[0]) + (dropped[1] - dropped[0]));
+
+      // The written packets are good ones handed over, in order
+      position = handed_from;
+      for (longint unsigned n = inbox_index; n < inbox_index + (written[1] - written[0]); n++) begin
+        logic [63:0] word;
+        word = env.memory.read64(env.full_address(inbox_addr + 32'(8 * n)));
+        while (position < env.rx_transferred.size()) begin
+          logic [71:0] data;
+          void'(secded_decode(env.rx_transferred[position][79:0], data));
+          if (data[63:0] === word) begin
+            break;
+          end
+          position++;
+        end
+        if (position == env.rx_transferred.size()) begin
+          bench_fail($sformatf("%s: inbox entry %0d (%h) is not a packet handed over, in order", name, n, word));
+          break;
+        end
+        env.expected.write64(env.full_address(inbox_addr + 32'(8 * n)), word);
+        position++;
+      end
+
+      // Every drop and every lost packet sets DROP
+      cfg_read(REG_IRQ_STATUS, irq);
+      if (irq[IRQ_DROP] != ((dropped[1] != dropped[0]) || (lost[1] != lost[0]))) begin
+        bench_fail($sformatf("%s: IRQ_STATUS.DROP %b with %0d dropped and %0d lost", name, irq[IRQ_DROP],
+                             dropped[1] - dropped[0], lost[1] - lost[0]));
+      end
+      if (irq[4:0] != 5'd0) begin
+        cfg_write(REG_IRQ_STATUS, {27'd0, irq[4:0]});
+      end
+
+      inbox_index   += written[1] - written[0];
+      rx_classified  = env.rx_transferred.size();
+      rx_baseline   += handed - (written[1] - written[0]) - (dropped[1] - dropped[0]);
+      adopt_counters('{C_PKT_RECV, C_DROP_ECC, C_DROP_DEST, C_DROP_OVERFLOW, C_CORRECTED, C_LOST_RX});
+    endtask
+
+    // One link reset timed against each stage that can hold a received
+    // packet: the link register, the syndrome and write stages, the receive
+    // queue and the hand-off to the writer. The router enters reset two
+    // edges late, as through a synchronizer of its own, so that it offers
+    // packets until the tile's reset begins.
+    task link_reset_sweep();
+      packet_t packets[$];
+      string   mismatches[$];
+      string   mismatch;
+      bit      caught;
+      int      caught_passes;
+      int      passes;
+
+      passes = 0;
+      env.link.rx_valid_percent = 100;
+      env.link.reset_delay      = 2;
+
+      // One packet
+      caught_passes = 0;
+      for (int offset = 0; offset <= 10; offset++) begin
+        good_packets(1, packets);
+        link_reset_pass("one packet", packets, offset, 1'b0, caught, mismatch);
+        passes++;
+        caught_passes += caught;
+        if (mismatch != "") begin
+          mismatches.push_back(mismatch);
+        end
+      end
+      if (caught_passes == 0) begin
+        bench_fail("link reset sweep of one packet: the reset caught no packet");
+      end
+
+      // Back to back, with an uncorrectable, a wrong destination and a
+      // corrected packet among them
+      caught_passes = 0;
+      for (int offset = 0; offset <= 8; offset++) begin
+        good_packets(8, packets);
+        packets[2] = damaged_packet(1'b1, link_node);
+        packets[4] = router_packet(make_element(4, 4, 32'h3F800000), link_node + 6'd1);
+        packets[5] = damaged_packet(1'b0, link_node);
+        link_reset_pass("eight packets", packets, offset, 1'b0, caught, mismatch);
+        passes++;
+        caught_passes += caught;
+        if (mismatch != "") begin
+          mismatches.push_back(mismatch);
+        end
+      end
+      if (caught_passes == 0) begin
+        bench_fail("link reset sweep of eight packets: the reset caught no packet");
+      end
+
+      // Writes held, so that the receive queue and the hand-off hold packets
+      caught_passes = 0;
+      for (int offset = 16; offset <= 24; offset += 8) begin
+        good_packets(12, packets);
+        link_reset_pass("twelve packets, writes held", packets, offset, 1'b1, caught, mismatch);
+        passes++;
+        caught_passes += caught;
+        if (mismatch != "") begin
+          mismatches.push_back(mismatch);
+        end
+      end
+      if (caught_passes == 0) begin
+        bench_fail("link reset with the writes held: the reset caught no packet");
+      end
+
+      // The router reset on the same wire as the tile's
+      env.link.reset_delay = 0;
+      for (int offset = 1; offset <= 3; offset++) begin
+        good_packets(8, packets);
+        link_reset_pass("eight packets, router reset at once", packets, offset, 1'b0, caught, mismatch);
+        passes++;
+        if (mismatch != "") begin
+          mismatches.push_back(mismatch);
+        end
+      end
+
+      // Totals that do not add up are reported after the sweep, so that
+      // every pass runs
+      if (mismatches.size() > 0) begin
+        bench_fail($sformatf("link reset sweep: %0d of %0d passes do not add up, first %s", mismatches.size(), passes,
+                             mismatches[0]));
+      end
+    endtask
+
     task test_reset_net();
       issued_descriptor record;
       element_t         a[$];
@@ -1104,6 +1543,9 @@
       wait_core_cycles(40);
       link_traffic(20, "after a 3 ns link reset");
 
+      link_reset_sweep();
+      link_traffic(20, "after the link reset sweep");
+
       // Reset in mid-traffic, with packets queued both ways
       env.link.tx_ready_percent = 40;
       tx_from    = expected_tx.size();
@@ -1136,25 +1578,34 @@
       end
       wait_core_cycles(400);
       cfg_read(REG_COUNTERS + 4 * C_LOST_TX, lost_tx);
-      cfg_read(REG_COUNTERS + 4 * C_LOST_RX, lost_rx);
+      lost_tx = lost_tx - expected_count[C_LOST_TX];
       for (int n = 0; (n < 20000) && (env.tx_received.size() + lost_tx < expected_tx.size()); n++) begin
         wait_core_cycles(1);
       end
-      cfg_read(REG_COUNTERS + 4 * C_PKT_RECV, received);
-      $display("abacot_tb: link reset lost %0d transmit and %0d receive entries", lost_tx, lost_rx);
       check_tx_gap(tx_from, lost_tx, "transmit across the link reset");
 
-      // A received packet is in the inbox, counted lost, or at most two were
-      // in the link registers that the reset clears
-      uncounted = (env.rx_transferred.size() - rx_from) - (received - expected_count[C_PKT_RECV]) - lost_rx;
-      if ((uncounted < 0) || (uncounted > 2)) begin
-        bench_fail($sformatf("receive across the link reset: %0d handed over, %0d written, %0d counted lost",
-                             env.rx_transferred.size() - rx_from, received - expected_count[C_PKT_RECV], lost_rx));
+      // A received packet is in the inbox or counted lost, once the inbox
+      // writes have been answered
+      for (int n = 0; n < 50; n++) begin
+        cfg_read(REG_COUNTERS + 4 * C_PKT_RECV, received);
+        cfg_read(REG_COUNTERS + 4 * C_LOST_RX, lost_rx);
+        received = received - expected_count[C_PKT_RECV];
+        lost_rx  = lost_rx - expected_count[C_LOST_RX];
+        uncounted = (env.rx_transferred.size() - rx_from) - received - lost_rx;
+        if (uncounted <= 0) begin
+          break;
+        end
+        wait_core_cycles(20);
+      end
+      $display("abacot_tb: link reset lost %0d transmit and %0d receive entries", lost_tx, lost_rx);
+      if (uncounted != 0) begin
+        bench_fail($sformatf("receive across the link reset: handed over %0d, written %0d, counted lost %0d",
+                             env.rx_transferred.size() - rx_from, received, lost_rx));
       end
       begin
         int position;
         position = rx_from;
-        for (int n = inbox_from; n < inbox_from + (received - expected_count[C_PKT_RECV]); n++) begin
+        for (int n = inbox_from; n < inbox_from + received; n++) begin
           logic [63:0] word;
           word = env.memory.read64(env.full_address(inbox_addr + 32'(8 * n)));
           while ((position < env.rx_transferred.size()) && (env.rx_transferred[position][63:0] !== word)) begin
@@ -1168,11 +1619,11 @@
           position++;
         end
       end
-      inbox_index                   = inbox_from + (received - expected_count[C_PKT_RECV]);
+      inbox_index                   = inbox_from + received;
       rx_classified                 = env.rx_transferred.size();
-      expected_count[C_PKT_RECV]    = received;
-      expected_count[C_LOST_TX]     = lost_tx;
-      expected_count[C_LOST_RX]     = lost_rx;
+      expected_count[C_PKT_RECV]   += received;
+      expected_count[C_LOST_TX]    += lost_tx;
+      expected_count[C_LOST_RX]    += lost_rx;
       rx_baseline                   = rx_baseline + uncounted + lost_rx;
       if ((lost_tx != 0) || (lost_rx != 0)) begin
         expected_irq[IRQ_DROP] = 1'b1;
