@@ -284,7 +284,7 @@ module merge_tb;
     @(posedge clk);
     desc_start <= 1'b0;
     t0 = cycle;
-    while (desc_ends == 0 && cycle - t0 < 300000) begin
+    while (desc_ends == 0 && cycle - t0 < 100000) begin
       @(posedge clk);
     end
     if (desc_ends == 0) begin
@@ -357,6 +357,43 @@ module merge_tb;
     run_merge(name, KIND_MERGE, 0, a_addr, runs, table_addr, 0, starts, lens);
   endtask
 
+  // Run table with the lengths given, -1 for a random length of 1 to max_len
+  task automatic merge_lengths(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
+                               input int lengths [$], input int max_len, input int key_range);
+    longint starts [$];
+    longint lens [$];
+    longint place;
+    place = 5;
+    for (int n = 0; n < lengths.size(); n++) begin
+      longint len;
+      len = (lengths[n] < 0) ? longint'($urandom_range(1, max_len)) : longint'(lengths[n]);
+      fill_run(a_addr, place, len, key_range);
+      mem_table[longint'(table_addr + 32'(n * 8))] = {32'(len), 32'(place)};
+      starts.push_back(place);
+      lens.push_back(len);
+      place += len + longint'($urandom_range(0, 5));
+    end
+    run_merge(name, KIND_MERGE, 0, a_addr, lengths.size(), table_addr, 0, starts, lens);
+  endtask
+
+  // Empty runs on the ways listed, for the groups from first to last
+  task automatic merge_empty(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
+                             input int groups, input int ways [$], input int first, input int last,
+                             input int max_len);
+    int lengths [$];
+    for (int n = 0; n < groups * K; n++) begin
+      bit empty;
+      empty = 1'b0;
+      foreach (ways[i]) begin
+        if (n % K == ways[i] && n / K >= first && n / K <= last) begin
+          empty = 1'b1;
+        end
+      end
+      lengths.push_back(empty ? 0 : -1);
+    end
+    merge_lengths(name, a_addr, table_addr, lengths, max_len, 3000);
+  endtask
+
   task automatic add_pair(input string name, input logic [31:0] a_addr, input longint a_count,
                           input logic [31:0] b_addr, input longint b_count);
     longint starts [$];
@@ -384,6 +421,17 @@ module merge_tb;
     repeat (6) @(posedge clk);
     reset <= 1'b0;
     repeat (10) @(posedge clk);
+
+    if ($test$plusargs("empty_runs")) begin
+      merge_empty("empty 4 middle", 32'h0040_0000, 32'h0041_0000, 10, '{3}, 3, 6, 20);
+      merge_empty("empty 5 middle", 32'h0042_0000, 32'h0043_0000, 10, '{7}, 2, 6, 20);
+      merge_empty("empty 8 middle", 32'h0044_0000, 32'h0045_0000, 12, '{0}, 2, 9, 20);
+      merge_empty("empty 9 middle", 32'h0046_0000, 32'h0047_0000, 14, '{11}, 2, 10, 20);
+      merge_empty("empty 4 first", 32'h0048_0000, 32'h0049_0000, 8, '{5}, 0, 3, 20);
+      merge_empty("empty 5 last", 32'h004A_0000, 32'h004B_0000, 9, '{8}, 3, 7, 20);
+      merge_empty("empty 6 two ways", 32'h004C_0000, 32'h004D_0000, 10, '{2, 9}, 2, 7, 20);
+      merge_empty("empty 4 short runs", 32'h004E_0000, 32'h004F_0000, 12, '{1, 6}, 3, 7, 2);
+    end
 
     merge_fixed("fixed 1", 32'h0010_0008, 200, 1, 50);
     merge_fixed("fixed 7", 32'h0011_0FF0, 500, 7, 2000);
