@@ -168,7 +168,7 @@ A received packet is counted when the write response of its inbox beat has
 returned, and the receive path writes a partial beat with strobes whenever
 the receive queue runs empty. A matching count of packets sent and received
 (with drops) therefore means that the data is in memory, apart from the
-link-reset loss of section 13.4. The registers and rules are in the
+link-reset loss of section 13.3. The registers and rules are in the
 interface datasheet, sections 4, 5.4 and 6.
 
 3. Units
@@ -372,16 +372,23 @@ last            1       producer  with an element, last element of its run.
 end             1       producer  token without element. It ends the way
                                   named (last set) or every way that the
                                   source owns (last clear).
+skip            1       reader    with end and last, skip token. It ends no
+                                  way, and tells that the way named has no
+                                  run in the group of its tag or in any
+                                  earlier group.
 win_release     k       msort     one pulse per entry read out of way w's
                                   window
 sort_group      3       msort     group being emitted, mod 8
 ==============  ======  ========  ============================================
 
 Way ownership per kind is given in section 2.1. A run of length zero is never
-sent. A producer never sends an element whose group is more than three ahead
-of sort_group, that is ((group - sort_group) mod 8) <= 3. The readers reserve
-window space by credits, so the sorter holds rda_ready and rdb_ready high
-through the descriptor and never lowers them for window space.
+sent. A producer never sends an element or skip token whose group is more
+than three ahead of sort_group, that is ((group - sort_group) mod 8) <= 3.
+End tokens carry no group and are not held to this lead. Only the readers
+send skip tokens, in a MERGE run table (section 5.8), and the generator's
+stream has no skip field. The readers reserve window space by credits, so the
+sorter holds rda_ready and rdb_ready high through the descriptor and never
+lowers them for window space.
 
 4.7 Sorter to ALU
 -----------------
@@ -478,29 +485,36 @@ run's group tag, the window address of its last element and a closed flag.
 The loader opens a record with a run's first element and closes it with the
 element marked last. The refill compares its read pointer with the end
 pointer of the record being read, and so marks the last element of each run
-as it passes to the leaf. Four records a way are enough, because a way
-receives at most one run a group and no element is more than three groups
+as it passes to the leaf. A skip token takes a record of its own, which is
+opened and closed at once with a skip flag and holds no window entry. Four
+records a way are enough, because a way receives at most one run or skip
+token a group, in increasing group order, and none is more than three groups
 ahead of the group being emitted.
 
 Window space is guarded in two ways. The generator sees a registered ready
 that falls while any window is full, counting every entry from the loader to
 the macro read. Each reader holds a credit of 64 entries a way at desc_start,
 spends one per element requested for that way, and regains one for every
-win_release pulse. The sorter must therefore accept a reader element whenever
-one arrives, which the credits make possible. For a FIXED MERGE with runs of
-at most 16 elements a reader loads one group's runs for all of its ways at
-once, when every way has credit for a run and the group is within the lead of
-section 4.6, so that four groups fit the windows.
+win_release pulse. A skip token costs no credit and gives no pulse. The sorter
+must therefore accept a reader element whenever one arrives, which the credits
+make possible. For a FIXED MERGE with runs of at most 16 elements a reader
+loads one group's runs for all of its ways at once, when every way has credit
+for a run and the group is within the lead of section 4.6, so that four groups
+fit the windows.
 
 5.3 Refill and leaf FIFOs
 -------------------------
 
 A way's leaf is refilled from its window whenever the window holds data and
-the leaf has a free slot or is popped in that cycle. Each macro's read port
-serves its two ways at one read a cycle. The way popped in that cycle goes
-first, and otherwise the odd way does, which cannot starve the even way
-because a leaf that is not popped fills in three reads. The refill read is
-issued in the cycle of the pop, as listed in the following table.
+the leaf has a free slot or is popped in that cycle. When the record being
+read is a skip record, the refill passes it in the same way, in a slot of the
+arbiter but without a macro read. It reaches the leaf two cycles later as a
+skip entry with last set and the record's group tag, and the entries of later
+records follow it. Each macro's read port serves its two ways at one read a
+cycle. The way popped in that cycle goes first, and otherwise the odd way
+does, which cannot starve the even way because a leaf that is not popped fills
+in three reads. The refill read is issued in the cycle of the pop, as listed
+in the following table.
 
 ======  ======================================================================
 Cycle   Step
@@ -514,10 +528,11 @@ p+3     element available to the array
 ======  ======================================================================
 
 A way that wins every cycle therefore needs three leaf entries, for the
-element that enters at p and those that enter at p+1 and p+2. The leaf
-depth is 3, and each entry holds the element with its group tag, last and
-end flags (69 bits). The leaf FIFOs are a main cost of the sorter, and every
-further cycle of refill latency would add an entry to each of the k leaves.
+element that enters at p and those that enter at p+1 and p+2. The leaf depth
+is 3, and each entry holds the element with its group tag and the last, end
+and skip flags (70 bits). The leaf FIFOs are a main cost of the sorter, and
+every further cycle of refill latency would add an entry to each of the k
+leaves.
 
 5.4 Insertion array
 -------------------
@@ -568,21 +583,36 @@ the way is looked up again in the next cycle. A way that is still loading
 therefore holds back only the elements that sort after its bound, and the
 array advances in every cycle that its output buffer has room. A way shows
 that it has no run in the current group by the later group tag of its next
-element, or by its end.
+element, by a skip token, or by its end.
+
+A skip entry enters the array as a skip cell. Its key is the start of its
+group (keyed clear, row and column 0), so it sorts ahead of every element of
+that group. It is popped from its leaf like an element, and when it reaches
+cell 0 it leaves without a token and sets sort_group like any cell. The
+bound that follows it is the start of the next group, as after the last
+element of a run. Each skip cell therefore costs the array one cycle in
+cell 0. A skip token is needed where a way's next element lies four or more
+groups ahead. The element cannot be sent within the lead of section 4.6, and
+without the skip token the way's hole would stay in cell 0 with the start of
+the current group as its bound.
 
 End tokens are given per way. An end token with last set ends only the way
 that it names, so a reader can end a way that has no further run while its
 other ways still stream. An end token with last clear ends every way that
 its source owns. ADD and EMUL end every way but 0 and SPLIT at the start.
-Once a way has ended and its window and read pipeline are empty, an end entry
-is pushed into its leaf, and the way's cell then sorts behind every element.
+Once a way has ended and its window, run records and read pipeline are empty,
+an end entry is pushed into its leaf, and the way's cell then sorts behind
+every element. A skip token ends no way, and the way may still send elements
+or further skip tokens after it.
 
 The last element of a group carries group_end, which is set when neither
 cell 1 nor the entering x belongs to the element's group. When every way has
 ended, the last element also carries desc_end, or an empty token with
 desc_end follows it. A descriptor without any element gives one token with
 empty and desc_end set, which passes the ALU and lets the writer complete. A
-group without any element gives no result run and no run-table entry.
+group without any element gives no result run and no run-table entry. A skip
+cell gives no token, and its group differs from the elements ahead of it, so
+group_end is set as without it.
 
 5.7 Start gate
 --------------
@@ -598,9 +628,10 @@ emitted, and every run that ends finds its successor already in its window.
 
 In MERGE, ADD and EMUL the gate opens once every way is primed. A way is
 primed when its window holds 24 entries, when its first run is loaded to its
-last element, or when it has ended. The depth of 24 covers a read latency
-while the readers serve the emptiest windows first, and every cycle of it
-lengthens the input span.
+last element, when a skip token for it has been loaded, or when it has ended.
+A way whose first run lies four or more groups ahead is primed by its first
+skip token. The depth of 24 covers a read latency while the readers serve the
+emptiest windows first, and every cycle of it lengthens the input span.
 
 5.8 Reader refill in MERGE
 --------------------------
@@ -619,6 +650,55 @@ A beat is held from its request until its last element is unpacked, about
 the read latency plus 11 cycles. Twelve beats therefore keep one way at an
 element a cycle up to a read latency of about 37 cycles. The buffers were
 raised to 12 beats from the 8 of the first synthesis for this refill rate.
+
+In a MERGE run table each way reads its table entries in group order, and it
+reads the entry of group g only while ((g - sort_group) mod 8) <= 4. An empty
+entry gives no data request, and the way goes on to its next entry. Data
+requests keep the lead of section 4.6. The group tags of a way therefore
+never wrap, however many empty runs follow each other, and a way whose next
+run lies far ahead waits at its table entries.
+
+Each way keeps a floor, the group tag of the last element or skip token that
+it has sent (7 at desc_start, one group before group 0). Its known group K is
+the group of the last entry that it has read, or one group less while that
+entry is still pending or holds a run whose data is not yet sent. The entries
+from floor + 1 to K are then all empty. A way that has not ended sends a skip
+token tagged sort_group + 3 when the conditions of the following table hold.
+
+==============================  ==============================================
+Condition                       Meaning
+==============================  ==============================================
+((K - sort_group) mod 8) is     the way has no run up to sort_group + 3
+3 or 4
+((floor - sort_group) mod 8)    the way's floor is at most one group ahead
+is 7, 0 or 1                    of the group being emitted
+==============================  ==============================================
+
+The tag lies within the lead of section 4.6, and it is at least two groups
+above the floor. The token passes the request pipeline and the segment queue
+of the reader like a table read without a memory access, so it follows the
+way's earlier elements. A way therefore sends at most one skip token every
+second group, and only where two or more of its runs in a row are empty. A
+table without such runs sends none.
+
+In the following example, with groups counted without the modulo, a way has
+a run in group 10, empty runs in groups 11 to 15 and a run in group 16.
+
+==========  ====================================  ============================
+sort_group  Entries read by then                  Token sent
+==========  ====================================  ============================
+9           11 to 13 empty (K = 13, floor 10)     skip tagged 12
+10          14 empty (K = 14, floor 12)           none
+11          15 empty (K = 15, floor 12)           skip tagged 14
+12          16 holds a run (K = 15, floor 14)     none, the run is 4 ahead
+13          none                                  elements of group 16
+==========  ====================================  ============================
+
+In the sorter the skip cell of group 12 leaves cell 0 at the start of group
+12, and the skip cell of group 14, loaded during group 11, takes its place.
+The first element of group 16 is requested at sort_group 13 and is needed
+when the skip cell of group 14 leaves cell 0, or at the latest at the start
+of group 15.
 
 5.9 Throughput
 --------------
@@ -649,11 +729,15 @@ MULTIPLY    1.0         1.0
 MERGE       0.992       1.0
 ==========  ==========  ==========
 
+A MERGE run table with two or more empty runs in a row on one way costs the
+array one cycle for each skip token, which is at most one every second group
+for that way. Runs of all other tables merge at the rates above.
+
 Partial products enter the sorter only in the MULTIPLY, so FIGURE
 sorter_in_per_cycle is the MULTIPLY's input rate, and FIGURE
 sorter_out_per_cycle is the lower of the two output rates. FIGURE
 merge_in_per_cycle is printed beside them. The MERGE input rate is a known
-limit (section 13.2).
+limit (section 13.1).
 
 The generator keeps its own rate across a change of the inner index, because
 the B segment is double-buffered. A further B segment of the same inner index
@@ -1260,17 +1344,7 @@ Size               about 79,000 logic cells at 12     synthesized logic cell cou
 13. Known limits
 ================
 
-13.1 Empty runs in a MERGE run table
-------------------------------------
-
-Four or more consecutive empty runs on one way of a MERGE run table (runs n,
-n + k, n + 2k and n + 3k of length zero) can stall the sorter. The way's hole
-then stays in cell 0 with the start of the current group as its bound, while
-its next element lies four or more groups ahead, and the group lead of
-section 4.6 keeps the reader from sending it. Software must avoid such
-tables. The tile has no other guard, so this remains a weakness to fix.
-
-13.2 MERGE input rate
+13.1 MERGE input rate
 ---------------------
 
 The workload run gives a MERGE input rate of 0.992 elements a cycle, with
@@ -1279,7 +1353,7 @@ windows from memory at its start and the tail of the last runs at its end,
 where elements enter at less than one a cycle. The output rate, and with it
 the sorter's throughput, is not affected.
 
-13.3 Transmit replay
+13.2 Transmit replay
 --------------------
 
 The transmit side of the network interface keeps every entry in its queue
@@ -1290,7 +1364,7 @@ the router held net_tx_ready low.
 Every replay costs the two-cycle read latency of the queue, so at low ready
 rates the link sends fewer packets than the router would take.
 
-13.4 Packets lost at a link reset
+13.3 Packets lost at a link reset
 ---------------------------------
 
 A link reset clears the link register and the check stages of the receive
