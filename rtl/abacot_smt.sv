@@ -339,6 +339,7 @@ module abacot_smt
   logic [GROUP_BITS-1:0]        rda_ld_group;
   logic                         rda_ld_last;
   logic                         rda_ld_end;
+  logic                         rda_ld_skip;
   logic                         rdb_ld_valid;
   logic                         rdb_ld_ready;
   logic [ELEM_BITS-1:0]         rdb_ld_elem;
@@ -346,6 +347,7 @@ module abacot_smt
   logic [GROUP_BITS-1:0]        rdb_ld_group;
   logic                         rdb_ld_last;
   logic                         rdb_ld_end;
+  logic                         rdb_ld_skip;
   logic [SORTER_WAYS-1:0]       win_release;
   logic [GROUP_BITS-1:0]        sort_group;
 
@@ -377,6 +379,7 @@ module abacot_smt
     .ld_group       (rda_ld_group),
     .ld_last        (rda_ld_last),
     .ld_end         (rda_ld_end),
+    .ld_skip        (rda_ld_skip),
     .win_release    (win_release),
     .sort_group     (sort_group),
     .rd_error       (rda_error),
@@ -411,6 +414,7 @@ module abacot_smt
     .ld_group       (rdb_ld_group),
     .ld_last        (rdb_ld_last),
     .ld_end         (rdb_ld_end),
+    .ld_skip        (rdb_ld_skip),
     .win_release    (win_release),
     .sort_group     (sort_group),
     .rd_error       (rdb_error),
@@ -495,6 +499,7 @@ module abacot_smt
     .rda_group      (rda_ld_group),
     .rda_last       (rda_ld_last),
     .rda_end        (rda_ld_end),
+    .rda_skip       (rda_ld_skip),
     .rdb_valid      (rdb_ld_valid),
     .rdb_ready      (rdb_ld_ready),
     .rdb_elem       (rdb_ld_elem),
@@ -502,6 +507,7 @@ module abacot_smt
     .rdb_group      (rdb_ld_group),
     .rdb_last       (rdb_ld_last),
     .rdb_end        (rdb_ld_end),
+    .rdb_skip       (rdb_ld_skip),
     .win_release    (win_release),
     .sort_group     (sort_group),
     .out_valid      (srt_valid),

@@ -38,6 +38,7 @@ module mreader
   output logic [GROUP_BITS-1:0]  ld_group,
   output logic                   ld_last,
   output logic                   ld_end,
+  output logic                   ld_skip,
   input  logic [SORTER_WAYS-1:0] win_release,
   input  logic [GROUP_BITS-1:0]  sort_group,
 
@@ -64,14 +65,17 @@ module mreader
   localparam int SEG_CNT    = $clog2(SEGS + 1);
   localparam int CREDITS    = WINDOW_DEPTH;
 
-  localparam logic [1:0] OP_DATA  = 2'd0;
-  localparam logic [1:0] OP_LOAD  = 2'd1;
-  localparam logic [1:0] OP_TABLE = 2'd2;
-  localparam logic [1:0] OP_END   = 2'd3;
+  localparam logic [2:0] OP_DATA  = 3'd0;
+  localparam logic [2:0] OP_LOAD  = 3'd1;
+  localparam logic [2:0] OP_TABLE = 3'd2;
+  localparam logic [2:0] OP_END   = 3'd3;
+  localparam logic [2:0] OP_SKIP  = 3'd4;
 
+  // Segment kinds with bit 1 set carry no beat
   localparam logic [1:0] SEG_DATA  = 2'd0;
   localparam logic [1:0] SEG_TABLE = 2'd1;
   localparam logic [1:0] SEG_END   = 2'd2;
+  localparam logic [1:0] SEG_SKIP  = 2'd3;
 
   // ---------------------------------------------------------------------------
   // Descriptor fields
@@ -146,6 +150,7 @@ module mreader
   logic [31:0] way_rem    [NW];
   logic [31:0] way_cursor [NW];
   logic [2:0]  way_group  [NW];
+  logic [2:0]  way_floor  [NW];
   logic [6:0]  way_credit [NW];
   logic [NW-1:0] way_has_run;
   logic [NW-1:0] way_pending;
@@ -243,7 +248,7 @@ module mreader
   // Issue pipeline
   // ---------------------------------------------------------------------------
   logic          s1_valid;
-  logic [1:0]    s1_op;
+  logic [2:0]    s1_op;
   logic [LW-1:0] s1_way;
   logic [28:0]   s1_addr;
   logic [31:0]   s1_rem;
@@ -252,7 +257,7 @@ module mreader
   logic [2:0]    s1_group;
 
   logic          s2_valid;
-  logic [1:0]    s2_op;
+  logic [2:0]    s2_op;
   logic [LW-1:0] s2_way;
   logic [28:0]   s2_addr;
   logic [31:0]   s2_value;
@@ -265,7 +270,7 @@ module mreader
   logic [3:0]    s2_to_page;
 
   logic          s3_valid;
-  logic [1:0]    s3_op;
+  logic [2:0]    s3_op;
   logic [LW-1:0] s3_way;
   logic [28:0]   s3_addr;
   logic [31:0]   s3_value;
@@ -280,13 +285,15 @@ module mreader
   logic          stall;
   logic          advance;
   logic          fire;
-  logic [1:0]    fire_op;
+  logic [2:0]    fire_op;
   logic [LW-1:0] fire_way;
   logic          entry_valid;
 
   // Select
   logic [NW-1:0] in_pipe;
   logic [NW-1:0] lead_ok;
+  logic [NW-1:0] fetch_ok;
+  logic [NW-1:0] skip_due;
   logic [NW-1:0] credit_ok;
   logic [NW-1:0] credit_block_ok;
   logic [NW-1:0] cand;
@@ -324,19 +331,37 @@ module mreader
     end
   end
 
+  // Run table lead and skip tokens. A way reads table entries up to four
+  // groups ahead of sort_group, so that its group tag cannot wrap over a
+  // stretch of empty runs. Its entries are known empty from its floor up to
+  // known_group, and once that reaches sort_group + 3 a skip token with that
+  // tag moves the way's bound in the sorter past the empty groups.
   always_comb begin
     for (int j = 0; j < NW; j++) begin
       logic [2:0] ahead;
-      ahead = way_group[j] - sort_group;
+      logic [2:0] fetch_ahead;
+      logic [2:0] known_group;
+      logic [2:0] known_ahead;
+      logic [2:0] floor_ahead;
+      ahead       = way_group[j] - sort_group;
+      fetch_ahead = way_group[j] + 3'd1 - sort_group;
+      known_group = (way_has_run[j] | way_pending[j]) ? way_group[j] - 3'd1 : way_group[j];
+      known_ahead = known_group - sort_group;
+      floor_ahead = way_floor[j] - sort_group;
       in_pipe[j] = (s1_valid && s1_way == LW'(j)) ||
                    (s2_valid && s2_way == LW'(j)) ||
                    (s3_valid && s3_way == LW'(j));
       lead_ok[j]         = ~mode_lead | ~ahead[2];
+      fetch_ok[j]        = ~mode_table | (fetch_ahead <= 3'd4);
+      skip_due[j]        = mode_table & ~way_done[j] &
+                           ((known_ahead == 3'd3) | (known_ahead == 3'd4)) &
+                           ((floor_ahead == 3'd7) | (floor_ahead <= 3'd1));
       credit_ok[j]       = ~mode_credit | credit_fill[j] | credit_tail[j];
       credit_block_ok[j] = way_credit[j] >= b_count[6:0];
       cand[j] = ~in_pipe[j] &
-                ((way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0)) |
-                 (~way_has_run[j] & ~way_pending[j] & ~way_done[j] &
+                (skip_due[j] |
+                 (way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0)) |
+                 (~way_has_run[j] & ~way_pending[j] & ~way_done[j] & fetch_ok[j] &
                   (~mode_table | (free_beats != '0)) & (~mode_block | block_ok)));
     end
   end
@@ -398,6 +423,7 @@ module mreader
   // NW need not be a power of two. An index past the last way never occurs,
   // and reads way 0, so that the read is defined for every index value.
   logic        fire_has_run;
+  logic        fire_skip;
   logic [28:0] fire_addr;
   logic [31:0] fire_rem;
   logic [6:0]  fire_credit;
@@ -406,6 +432,7 @@ module mreader
 
   always_comb begin
     fire_has_run = way_has_run[0];
+    fire_skip    = skip_due[0];
     fire_addr    = way_addr[0];
     fire_rem     = way_rem[0];
     fire_credit  = way_credit[0];
@@ -414,6 +441,7 @@ module mreader
     for (int j = 1; j < NW; j++) begin
       if (fire_way == LW'(j)) begin
         fire_has_run = way_has_run[j];
+        fire_skip    = skip_due[j];
         fire_addr    = way_addr[j];
         fire_rem     = way_rem[j];
         fire_credit  = way_credit[j];
@@ -432,7 +460,7 @@ module mreader
     if (engine_on && advance) begin
       if (|cand) begin
         fire    = 1'b1;
-        fire_op = fire_has_run ? OP_DATA : (mode_table ? OP_TABLE : OP_LOAD);
+        fire_op = fire_skip ? OP_SKIP : (fire_has_run ? OP_DATA : (mode_table ? OP_TABLE : OP_LOAD));
       end else if (mode_ld && all_done && !end_sent && pipe_empty) begin
         fire    = 1'b1;
         fire_op = OP_END;
@@ -456,7 +484,7 @@ module mreader
       s1_rem    <= fire_rem;
       s1_credit <= fire_credit;
       s1_cursor <= fire_cursor;
-      s1_group  <= fire_group;
+      s1_group  <= fire_skip ? sort_group + 3'd3 : fire_group;
     end
   end
 
@@ -773,16 +801,18 @@ module mreader
 
   assign way_end  = s3_valid & ~s3_ok & ~run_exists_q & (mode_fixed | mode_table) &
                     ((s3_op == OP_LOAD) | (s3_op == OP_TABLE));
-  assign seg_push = commit & (s3_segment | (s3_op == OP_END) | way_end);
+  assign seg_push = commit & (s3_segment | (s3_op == OP_END) | (s3_op == OP_SKIP) | way_end);
   assign seg_head = seg_mem[seg_rd];
 
   always_comb begin
-    seg_new.kind   = (s3_op == OP_END || way_end) ? SEG_END : ((s3_op == OP_TABLE) ? SEG_TABLE : SEG_DATA);
+    seg_new.kind   = (s3_op == OP_END || way_end) ? SEG_END :
+                     (s3_op == OP_SKIP) ? SEG_SKIP :
+                     (s3_op == OP_TABLE) ? SEG_TABLE : SEG_DATA;
     seg_new.way    = s3_way;
     seg_new.group  = s3_group;
     seg_new.offset = s3_addr[1:0];
     seg_new.len    = s3_len;
-    seg_new.last   = (s3_op != OP_END) & (way_end | s3_run_last);
+    seg_new.last   = (s3_op == OP_SKIP) | ((s3_op != OP_END) & (way_end | s3_run_last));
     seg_new.shared = shared;
     seg_new.fresh  = block_fresh;
   end
@@ -854,6 +884,8 @@ module mreader
   logic          out_busy;
   logic          out_free;
   logic          act_end;
+  logic          act_skip;
+  logic          cur_beats;
   logic          act_drop;
   logic          act_elem;
   logic          act_data;
@@ -877,14 +909,16 @@ module mreader
   assign out_busy  = out_valid | ld_valid;
   assign out_free  = ~out_busy | (mode_ld ? ld_ready : out_ready);
 
+  assign cur_beats = ~cur_kind[1];
   assign act_end   = cur_valid & (cur_kind == SEG_END) & out_free;
-  assign act_drop  = cur_valid & (cur_kind != SEG_END) & cur_drop;
-  assign act_elem  = cur_valid & (cur_kind != SEG_END) & ~cur_drop & (beat_count != '0) &
+  assign act_skip  = cur_valid & (cur_kind == SEG_SKIP) & out_free;
+  assign act_drop  = cur_valid & cur_beats & cur_drop;
+  assign act_elem  = cur_valid & cur_beats & ~cur_drop & (beat_count != '0) &
                      ((cur_kind == SEG_TABLE) | out_free);
   assign act_data  = act_elem & (cur_kind == SEG_DATA);
   assign act_table = act_elem & (cur_kind == SEG_TABLE);
 
-  assign cur_finish = act_end | (act_elem & (cur_left == 6'd1));
+  assign cur_finish = act_end | act_skip | (act_elem & (cur_left == 6'd1));
   assign beat_pop   = act_drop | (act_elem & (cur_offset == 2'd3));
   assign seg_pop    = (~cur_valid | cur_finish) & (seg_count != '0) & ~flush;
 
@@ -923,7 +957,7 @@ module mreader
       cur_offset <= seg_head.offset;
       cur_left   <= seg_head.len;
       cur_last   <= seg_head.last;
-      cur_drop   <= head_used_next & ~seg_head.shared & (seg_head.kind != SEG_END);
+      cur_drop   <= head_used_next & ~seg_head.shared & ~seg_head.kind[1];
     end else begin
       if (act_drop) begin
         cur_drop <= 1'b0;
@@ -1002,7 +1036,7 @@ module mreader
       ld_valid  <= 1'b0;
     end else if (out_free) begin
       out_valid <= act_data & ~mode_ld;
-      ld_valid  <= (act_data | act_end) & mode_ld;
+      ld_valid  <= (act_data | act_end | act_skip) & mode_ld;
     end
   end
 
@@ -1010,11 +1044,14 @@ module mreader
     if (act_data) begin
       elem_q   <= elem_sel;
       out_last <= elem_last;
+    end
+    if (act_data || act_skip) begin
       ld_group <= cur_group;
     end
-    if (act_data || act_end) begin
+    if (act_data || act_end || act_skip) begin
       ld_last <= act_data ? elem_last : cur_last;
       ld_end  <= ~act_data;
+      ld_skip <= act_skip;
       ld_way  <= WAY_BITS'(W0) + WAY_BITS'(act_data ? elem_way : cur_way);
     end
   end
@@ -1167,6 +1204,17 @@ module mreader
             way_done[j]    <= ~s3_ok & ~run_exists_q;
           end
         end
+      end
+    end
+  end
+
+  // Floor: group of the last element or skip token sent for the way
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NW; j++) begin
+      if (desc_start) begin
+        way_floor[j] <= 3'd7;
+      end else if (commit && s3_way == LW'(j) && (commit_data || s3_op == OP_SKIP)) begin
+        way_floor[j] <= s3_group;
       end
     end
   end

@@ -30,6 +30,7 @@ module msort
   input  logic [GROUP_BITS-1:0] rda_group,
   input  logic                  rda_last,
   input  logic                  rda_end,
+  input  logic                  rda_skip,
 
   input  logic                  rdb_valid,
   output logic                  rdb_ready,
@@ -38,6 +39,7 @@ module msort
   input  logic [GROUP_BITS-1:0] rdb_group,
   input  logic                  rdb_last,
   input  logic                  rdb_end,
+  input  logic                  rdb_skip,
 
   output logic [WAYS-1:0]       win_release,
   output logic [GROUP_BITS-1:0] sort_group,
@@ -161,6 +163,7 @@ module msort
   logic [1:0][GROUP_BITS-1:0] lane_group;
   logic [1:0]                 lane_last;
   logic [1:0]                 lane_end;
+  logic [1:0]                 lane_skip;
 
   always_ff @(posedge clk_sort) begin
     if (init) begin
@@ -179,6 +182,7 @@ module msort
       lane_group[0] <= multiply ? gen_group : rda_group;
       lane_last[0]  <= multiply ? gen_last  : rda_last;
       lane_end[0]   <= lane0_end_in;
+      lane_skip[0]  <= !multiply && rda_skip;
     end
     if (lane1_fire) begin
       lane_elem[1]  <= rdb_elem;
@@ -186,6 +190,7 @@ module msort
       lane_group[1] <= rdb_group;
       lane_last[1]  <= rdb_last;
       lane_end[1]   <= rdb_end;
+      lane_skip[1]  <= rdb_skip;
     end
   end
 
@@ -215,7 +220,7 @@ module msort
   // End tokens. An end token with last set ends only the way it names, so a
   // reader can release a way without a run in the last group while its other
   // ways still stream. ADD and EMUL use only way 0 and way SPLIT, the others
-  // start ended.
+  // start ended. A skip token comes as an end token but ends nothing.
   logic            start_pair;
   logic [WAYS-1:0] pair_unused;
   logic [WAYS-1:0] owner_ended;
@@ -235,11 +240,12 @@ module msort
       owner_ended <= start_pair ? pair_unused : '0;
     end else begin
       for (int w = 0; w < WAYS; w++) begin
-        if (lane_valid[0] && lane_end[0] && (lane_last[0] ? lane_way[0] == 5'(w)
-                                                          : (multiply || w < SPLIT))) begin
+        if (lane_valid[0] && lane_end[0] && !lane_skip[0] && (lane_last[0] ? lane_way[0] == 5'(w)
+                                                                            : (multiply || w < SPLIT))) begin
           owner_ended[w] <= 1'b1;
         end
-        if (lane_valid[1] && lane_end[1] && w >= SPLIT && (!lane_last[1] || lane_way[1] == 5'(w))) begin
+        if (lane_valid[1] && lane_end[1] && !lane_skip[1] && w >= SPLIT &&
+            (!lane_last[1] || lane_way[1] == 5'(w))) begin
           owner_ended[w] <= 1'b1;
         end
       end
@@ -254,20 +260,25 @@ module msort
   logic [WAYS-1:0]               leaf_pop;
   logic [WAYS-1:0]               fill_valid;
   logic [WAYS-1:0]               fill_end;
+  logic [WAYS-1:0]               fill_skip;
   logic [MACROS-1:0][63:0]       fill_elem;
   logic [MACROS-1:0][2:0]        fill_group;
   logic [MACROS-1:0]             fill_last;
-  logic [WAYS-1:0][68:0]         leaf_head;
-  logic [WAYS-1:0][68:0]         leaf_second;
+  logic [WAYS-1:0][69:0]         leaf_head;
+  logic [WAYS-1:0][69:0]         leaf_second;
   logic [WAYS-1:0]               leaf_has_head;
   logic [WAYS-1:0]               leaf_has_second;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic lane0_hit;
     logic lane1_hit;
+    logic lane0_skip;
+    logic lane1_skip;
 
-    assign lane0_hit = lane_valid[0] && !lane_end[0] && (lane_way[0][4:1] == 4'(m));
-    assign lane1_hit = lane_valid[1] && !lane_end[1] && (lane_way[1][4:1] == 4'(m));
+    assign lane0_hit  = lane_valid[0] && !lane_end[0] && (lane_way[0][4:1] == 4'(m));
+    assign lane1_hit  = lane_valid[1] && !lane_end[1] && (lane_way[1][4:1] == 4'(m));
+    assign lane0_skip = lane_valid[0] && lane_skip[0] && (lane_way[0][4:1] == 4'(m));
+    assign lane1_skip = lane_valid[1] && lane_skip[1] && (lane_way[1][4:1] == 4'(m));
 
     msort_window #(
       .LEAF_DEPTH (LEAF_DEPTH)
@@ -275,14 +286,16 @@ module msort
       .clk           (clk_sort),
       .init          (init),
       .write_valid   (lane0_hit || lane1_hit),
-      .write_odd     (lane1_hit ? lane_way[1][0] : lane_way[0][0]),
+      .write_skip    (lane0_skip || lane1_skip),
+      .write_odd     ((lane1_hit || lane1_skip) ? lane_way[1][0] : lane_way[0][0]),
       .write_elem    (lane1_hit ? lane_elem[1]   : lane_elem[0]),
-      .write_group   (lane1_hit ? lane_group[1]  : lane_group[0]),
+      .write_group   ((lane1_hit || lane1_skip) ? lane_group[1]  : lane_group[0]),
       .write_last    (lane1_hit ? lane_last[1]   : lane_last[0]),
       .owner_ended   (owner_ended[2*m +: 2]),
       .leaf_pop      (leaf_pop[2*m +: 2]),
       .fill_valid    (fill_valid[2*m +: 2]),
       .fill_end      (fill_end[2*m +: 2]),
+      .fill_skip     (fill_skip[2*m +: 2]),
       .fill_elem     (fill_elem[m]),
       .fill_group    (fill_group[m]),
       .fill_last     (fill_last[m]),
@@ -296,13 +309,13 @@ module msort
 
     msort_leaf #(
       .DEPTH (LEAF_DEPTH),
-      .WIDTH (69)
+      .WIDTH (70)
     ) u_leaf (
       .clk        (clk_sort),
       .init       (init),
       .pop        (leaf_pop[w]),
       .push       (fill_valid[w]),
-      .push_entry ({fill_end[w], fill_last[w/2], fill_group[w/2], fill_elem[w/2]}),
+      .push_entry ({fill_skip[w], fill_end[w], fill_last[w/2], fill_group[w/2], fill_elem[w/2]}),
       .head       (leaf_head[w]),
       .second     (leaf_second[w]),
       .has_head   (leaf_has_head[w]),
@@ -332,6 +345,7 @@ module msort
     .leaf_has_second (leaf_has_second),
     .fill_valid      (fill_valid),
     .fill_end        (fill_end),
+    .fill_skip       (fill_skip),
     .fill_elem       (fill_elem),
     .fill_group      (fill_group),
     .fill_last       (fill_last),
@@ -416,7 +430,8 @@ module msort
   // group 2 (or ended). The generator then runs two groups ahead, and every
   // run that ends finds its successor already in its window. In the other
   // kinds a way is primed when its window holds START_DEPTH elements, its
-  // first run is loaded to its last element, or it has ended. The depth
+  // first run is loaded to its last element, a skip token for it is loaded,
+  // or it has ended. The depth
   // covers a read latency while the readers give the emptiest windows
   // first turn, and every cycle of it lengthens the input span.
   logic            loaded_far;
@@ -439,8 +454,10 @@ module msort
 
     assign window_deep = (occupied[w] >= 7'(START_DEPTH));
 
-    assign run_loaded = (lane_valid[0] && !lane_end[0] && lane_last[0] && lane_way[0] == 5'(w)) ||
-                        (lane_valid[1] && !lane_end[1] && lane_last[1] && lane_way[1] == 5'(w));
+    assign run_loaded = (lane_valid[0] && (!lane_end[0] || lane_skip[0]) && lane_last[0] &&
+                         lane_way[0] == 5'(w)) ||
+                        (lane_valid[1] && (!lane_end[1] || lane_skip[1]) && lane_last[1] &&
+                         lane_way[1] == 5'(w));
 
     always_ff @(posedge clk_sort) begin
       if (init) begin

@@ -10,13 +10,14 @@ module msort_array #(
   input  logic                       init,
   input  logic                       advance,
 
-  // Leaf FIFOs and their fill ports, entry = {end, last, group, elem}
-  input  logic [WAYS-1:0][68:0]      leaf_head,
-  input  logic [WAYS-1:0][68:0]      leaf_second,
+  // Leaf FIFOs and their fill ports, entry = {skip, end, last, group, elem}
+  input  logic [WAYS-1:0][69:0]      leaf_head,
+  input  logic [WAYS-1:0][69:0]      leaf_second,
   input  logic [WAYS-1:0]            leaf_has_head,
   input  logic [WAYS-1:0]            leaf_has_second,
   input  logic [WAYS-1:0]            fill_valid,
   input  logic [WAYS-1:0]            fill_end,
+  input  logic [WAYS-1:0]            fill_skip,
   input  logic [WAYS/2-1:0][63:0]    fill_elem,
   input  logic [WAYS/2-1:0][2:0]     fill_group,
   input  logic [WAYS/2-1:0]          fill_last,
@@ -42,6 +43,9 @@ module msort_array #(
   // A hole stands for a way whose next element is not in its leaf yet. Its key
   // is a lower bound of that element: the popped key, or the start of the next
   // group (keyed = 0) after a last-of-run. A hole emits nothing when it leaves.
+  // A skip cell is the one cell with neither hole nor keyed set. It stands at
+  // the start of its group, is popped like an element, emits nothing, and its
+  // bound is the start of the next group.
   typedef struct packed {
     logic        ended;
     logic [2:0]  group;
@@ -62,14 +66,17 @@ module msort_array #(
     return c;
   endfunction
 
-  function automatic cell_t from_leaf(input logic [68:0] entry, input logic [4:0] way);
+  // A skip entry holds no element, so its row and column are cleared
+  function automatic cell_t from_leaf(input logic [69:0] entry, input logic [4:0] way);
     cell_t c;
+    logic  skip;
+    skip    = entry[69] && !entry[68];
     c.ended = entry[68];
     c.last  = entry[67] && !entry[68];
     c.group = entry[66:64];
-    c.keyed = 1'b1;
-    c.row   = entry[63:48];
-    c.col   = entry[47:32];
+    c.keyed = !skip;
+    c.row   = skip ? 16'd0 : entry[63:48];
+    c.col   = skip ? 16'd0 : entry[47:32];
     c.value = entry[31:0];
     c.way   = way;
     c.hole  = 1'b0;
@@ -158,19 +165,19 @@ module msort_array #(
   // ---------------------------------------------------------------------------
   logic [WAYS-1:0] same_select;
   logic [WAYS-1:0] other_select;
-  logic [68:0]     same_head;
-  logic [68:0]     same_second;
-  logic [68:0]     same_fill;
-  logic [68:0]     other_head;
-  logic [68:0]     other_fill;
+  logic [69:0]     same_head;
+  logic [69:0]     same_second;
+  logic [69:0]     same_fill;
+  logic [69:0]     other_head;
+  logic [69:0]     other_fill;
   logic            same_has_head;
   logic            same_has_second;
   logic            same_fill_valid;
   logic            other_has_head;
   logic            other_fill_valid;
-  logic [68:0]     same_entry;
+  logic [69:0]     same_entry;
   logic            same_found;
-  logic [68:0]     other_entry;
+  logic [69:0]     other_entry;
   logic            other_found;
 
   assign pop_valid = advance && !x.hole;
@@ -188,16 +195,18 @@ module msort_array #(
     other_head  = '0;
     other_fill  = '0;
     for (int w = 0; w < WAYS; w++) begin
-      same_head   = same_head   | ({69{same_select[w]}}  & leaf_head[w]);
-      same_second = same_second | ({69{same_select[w]}}  & leaf_second[w]);
-      other_head  = other_head  | ({69{other_select[w]}} & leaf_head[w]);
+      same_head   = same_head   | ({70{same_select[w]}}  & leaf_head[w]);
+      same_second = same_second | ({70{same_select[w]}}  & leaf_second[w]);
+      other_head  = other_head  | ({70{other_select[w]}} & leaf_head[w]);
     end
     for (int m = 0; m < WAYS / 2; m++) begin
-      same_fill  = same_fill  | ({69{same_select[2*m] || same_select[2*m+1]}} &
-                                 {1'b0, fill_last[m], fill_group[m], fill_elem[m]});
-      other_fill = other_fill | ({69{other_select[2*m] || other_select[2*m+1]}} &
-                                 {1'b0, fill_last[m], fill_group[m], fill_elem[m]});
+      same_fill  = same_fill  | ({70{same_select[2*m] || same_select[2*m+1]}} &
+                                 {2'b00, fill_last[m], fill_group[m], fill_elem[m]});
+      other_fill = other_fill | ({70{other_select[2*m] || other_select[2*m+1]}} &
+                                 {2'b00, fill_last[m], fill_group[m], fill_elem[m]});
     end
+    same_fill[69]    = |(same_select & fill_skip);
+    other_fill[69]   = |(other_select & fill_skip);
     same_fill[68]    = |(same_select & fill_end);
     other_fill[68]   = |(other_select & fill_end);
     same_has_head    = |(same_select & leaf_has_head);
@@ -251,7 +260,7 @@ module msort_array #(
   assign group_goes_on   = (!cells[1].ended && cells[1].group == cells[0].group) ||
                            (!x.ended && x.group == cells[0].group);
 
-  assign token_valid     = advance && (cells[0].ended ? !desc_end_sent : !cells[0].hole);
+  assign token_valid     = advance && (cells[0].ended ? !desc_end_sent : (!cells[0].hole && cells[0].keyed));
   assign token_empty     = cells[0].ended;
   assign token_elem      = {cells[0].row, cells[0].col, cells[0].value};
   assign token_way       = cells[0].way;

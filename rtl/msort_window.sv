@@ -11,6 +11,7 @@ module msort_window #(
 
   // Loader
   input  logic        write_valid,
+  input  logic        write_skip,
   input  logic        write_odd,
   input  logic [63:0] write_elem,
   input  logic [2:0]  write_group,
@@ -21,6 +22,7 @@ module msort_window #(
   input  logic [1:0]  leaf_pop,
   output logic [1:0]  fill_valid,
   output logic [1:0]  fill_end,
+  output logic [1:0]  fill_skip,
   output logic [63:0] fill_elem,
   output logic [2:0]  fill_group,
   output logic        fill_last,
@@ -39,6 +41,7 @@ module msort_window #(
   logic [1:0][3:0][2:0] run_group;
   logic [1:0][3:0][5:0] run_end;
   logic [1:0][3:0]      run_closed;
+  logic [1:0][3:0]      run_skip;
   logic [1:0][2:0]      run_write;
   logic [1:0][2:0]      run_read;
   logic [1:0]           run_open;
@@ -48,10 +51,12 @@ module msort_window #(
   logic        mid_valid;
   logic        mid_odd;
   logic        mid_last;
+  logic        mid_skip;
   logic [2:0]  mid_group;
   logic        data_valid;
   logic        data_odd;
   logic        data_last;
+  logic        data_skip;
   logic [2:0]  data_group;
 
   logic [1:0]  want;
@@ -59,21 +64,32 @@ module msort_window #(
   logic [1:0]  end_push;
   logic [1:0]  issue;
   logic [1:0]  write_way;
+  logic [1:0]  skip_way;
   logic [1:0]  head_last;
+  logic [1:0]  head_skip;
+  logic [1:0]  drained;
+  logic [1:0]  read_entry;
   logic        pick;
 
   // ---------------------------------------------------------------------------
   // Refill arbiter
   // ---------------------------------------------------------------------------
+  // A skip record at the read side passes in a read slot of its own, without
+  // a macro read, ahead of the entries of later records
   for (genvar i = 0; i < 2; i++) begin : g_want
-    assign want[i]      = (avail[i] != 7'd0) && ((slots[i] < 3'(LEAF_DEPTH)) || leaf_pop[i]);
-    assign inflight[i]  = (mid_valid && mid_odd == i[0]) ||
-                          (data_valid && data_odd == i[0]);
-    assign end_push[i]  = owner_ended[i] && !end_pushed[i] && (avail[i] == 7'd0) &&
-                          !inflight[i] && (slots[i] < 3'(LEAF_DEPTH));
-    assign head_last[i] = run_closed[i][run_read[i][1:0]] &&
-                          (run_end[i][run_read[i][1:0]] == read_ptr[i]);
-    assign write_way[i] = write_valid && (write_odd == i[0]);
+    assign drained[i]    = (run_write[i] == run_read[i]);
+    assign head_skip[i]  = !drained[i] && run_skip[i][run_read[i][1:0]];
+    assign want[i]       = ((avail[i] != 7'd0) || head_skip[i]) &&
+                           ((slots[i] < 3'(LEAF_DEPTH)) || leaf_pop[i]);
+    assign inflight[i]   = (mid_valid && mid_odd == i[0]) ||
+                           (data_valid && data_odd == i[0]);
+    assign end_push[i]   = owner_ended[i] && !end_pushed[i] && (avail[i] == 7'd0) && !head_skip[i] &&
+                           !inflight[i] && (slots[i] < 3'(LEAF_DEPTH));
+    assign head_last[i]  = run_closed[i][run_read[i][1:0]] &&
+                           (run_end[i][run_read[i][1:0]] == read_ptr[i]);
+    assign write_way[i]  = write_valid && (write_odd == i[0]);
+    assign skip_way[i]   = write_skip && (write_odd == i[0]);
+    assign read_entry[i] = issue[i] && !head_skip[i];
   end
 
   // The popped way goes first. Otherwise the odd way does, which cannot
@@ -104,13 +120,16 @@ module msort_window #(
             run_write[i] <= run_write[i] + 3'd1;
           end
         end
-        if (issue[i]) begin
-          read_ptr[i] <= read_ptr[i] + 6'd1;
-          if (head_last[i]) begin
-            run_read[i] <= run_read[i] + 3'd1;
-          end
+        if (skip_way[i]) begin
+          run_write[i] <= run_write[i] + 3'd1;
         end
-        if (write_way[i] != issue[i]) begin
+        if (read_entry[i]) begin
+          read_ptr[i] <= read_ptr[i] + 6'd1;
+        end
+        if (issue[i] && (head_last[i] || head_skip[i])) begin
+          run_read[i] <= run_read[i] + 3'd1;
+        end
+        if (write_way[i] != read_entry[i]) begin
           avail[i] <= write_way[i] ? avail[i] + 7'd1 : avail[i] - 7'd1;
         end
         if ((issue[i] || end_push[i]) != leaf_pop[i]) begin
@@ -135,6 +154,9 @@ module msort_window #(
           run_end[i][tail_run] <= write_ptr[i];
         end
       end
+      if (skip_way[i]) begin
+        run_group[i][run_write[i][1:0]] <= write_group;
+      end
     end
 
     for (genvar r = 0; r < 4; r++) begin : g_closed
@@ -145,6 +167,16 @@ module msort_window #(
           run_closed[i][r] <= write_last;
         end else if (write_way[i] && write_last && tail_run == 2'(r)) begin
           run_closed[i][r] <= 1'b1;
+        end else if (skip_way[i] && run_write[i][1:0] == 2'(r)) begin
+          run_closed[i][r] <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (init) begin
+          run_skip[i][r] <= 1'b0;
+        end else if (((write_way[i] && !run_open[i]) || skip_way[i]) && run_write[i][1:0] == 2'(r)) begin
+          run_skip[i][r] <= skip_way[i];
         end
       end
     end
@@ -163,31 +195,33 @@ module msort_window #(
     end else begin
       mid_valid     <= issue[0] || issue[1];
       data_valid     <= mid_valid;
-      release_pulse <= issue;
+      release_pulse <= read_entry;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue[0] || issue[1]) begin
       mid_odd   <= pick;
-      mid_last  <= head_last[pick];
+      mid_last  <= head_last[pick] || head_skip[pick];
+      mid_skip  <= head_skip[pick];
       mid_group <= run_group[pick][run_read[pick][1:0]];
     end
     if (mid_valid) begin
       data_odd   <= mid_odd;
       data_last  <= mid_last;
+      data_skip  <= mid_skip;
       data_group <= mid_group;
     end
   end
 
-  assign reading = issue;
+  assign reading = read_entry;
 
   sram_runbuf u_runbuf (
     .clk        (clk),
     .write_en   (write_valid),
     .write_addr ({write_odd, write_ptr[write_odd]}),
     .write_data (write_elem),
-    .read_en    (issue[0] || issue[1]),
+    .read_en    (read_entry[0] || read_entry[1]),
     .read_addr  ({pick, read_ptr[pick]}),
     .read_data  (fill_elem)
   );
@@ -198,6 +232,8 @@ module msort_window #(
   assign fill_valid[0] = (data_valid && !data_odd) || end_push[0];
   assign fill_valid[1] = (data_valid && data_odd) || end_push[1];
   assign fill_end      = end_push;
+  assign fill_skip[0]  = data_valid && !data_odd && data_skip;
+  assign fill_skip[1]  = data_valid && data_odd && data_skip;
   assign fill_group    = data_group;
   assign fill_last     = data_last;
 
