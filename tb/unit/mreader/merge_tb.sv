@@ -60,7 +60,7 @@ module merge_tb;
   logic [63:0]  rda_ld_elem, rdb_ld_elem;
   logic [4:0]   rda_ld_way, rdb_ld_way;
   logic [2:0]   rda_ld_group, rdb_ld_group;
-  logic         rda_ld_last, rdb_ld_last, rda_ld_end, rdb_ld_end;
+  logic         rda_ld_last, rdb_ld_last, rda_ld_end, rdb_ld_end, rda_ld_skip, rdb_ld_skip;
   logic [K-1:0] win_release;
   logic [2:0]   sort_group;
   logic         rda_error, rdb_error;
@@ -92,7 +92,7 @@ module merge_tb;
     .out_valid(rda_out_valid), .out_ready(1'b0), .out_elem(rda_out_elem), .out_last(rda_out_last),
     .rewind(1'b0), .rewind_index(32'd0),
     .ld_valid(rda_ld_valid), .ld_ready(rda_ld_ready), .ld_elem(rda_ld_elem), .ld_way(rda_ld_way),
-    .ld_group(rda_ld_group), .ld_last(rda_ld_last), .ld_end(rda_ld_end),
+    .ld_group(rda_ld_group), .ld_last(rda_ld_last), .ld_end(rda_ld_end), .ld_skip(rda_ld_skip),
     .win_release(win_release), .sort_group(sort_group), .rd_error(rda_error)
   );
 
@@ -103,7 +103,7 @@ module merge_tb;
     .out_valid(rdb_out_valid), .out_ready(1'b0), .out_elem(rdb_out_elem), .out_last(rdb_out_last),
     .rewind(1'b0), .rewind_index(32'd0),
     .ld_valid(rdb_ld_valid), .ld_ready(rdb_ld_ready), .ld_elem(rdb_ld_elem), .ld_way(rdb_ld_way),
-    .ld_group(rdb_ld_group), .ld_last(rdb_ld_last), .ld_end(rdb_ld_end),
+    .ld_group(rdb_ld_group), .ld_last(rdb_ld_last), .ld_end(rdb_ld_end), .ld_skip(rdb_ld_skip),
     .win_release(win_release), .sort_group(sort_group), .rd_error(rdb_error)
   );
 
@@ -112,9 +112,9 @@ module merge_tb;
     .gen_valid(1'b0), .gen_ready(gen_ready), .gen_elem(64'd0), .gen_way(5'd0), .gen_group(3'd0),
     .gen_last(1'b0), .gen_end(1'b0),
     .rda_valid(rda_ld_valid), .rda_ready(rda_ld_ready), .rda_elem(rda_ld_elem), .rda_way(rda_ld_way),
-    .rda_group(rda_ld_group), .rda_last(rda_ld_last), .rda_end(rda_ld_end),
+    .rda_group(rda_ld_group), .rda_last(rda_ld_last), .rda_end(rda_ld_end), .rda_skip(rda_ld_skip),
     .rdb_valid(rdb_ld_valid), .rdb_ready(rdb_ld_ready), .rdb_elem(rdb_ld_elem), .rdb_way(rdb_ld_way),
-    .rdb_group(rdb_ld_group), .rdb_last(rdb_ld_last), .rdb_end(rdb_ld_end),
+    .rdb_group(rdb_ld_group), .rdb_last(rdb_ld_last), .rdb_end(rdb_ld_end), .rdb_skip(rdb_ld_skip),
     .win_release(win_release), .sort_group(sort_group),
     .out_valid(srt_valid), .out_ready(srt_ready), .out_elem(srt_elem), .out_way(srt_way),
     .out_group_end(srt_group_end), .out_desc_end(srt_desc_end), .out_empty(srt_empty),
@@ -195,6 +195,17 @@ module merge_tb;
   longint      first_out;
   longint      last_out;
 
+  int skip_tokens;
+
+  always @(posedge clk) begin
+    if (rda_ld_valid && rda_ld_ready && rda_ld_skip) begin
+      skip_tokens++;
+    end
+    if (rdb_ld_valid && rdb_ld_ready && rdb_ld_skip) begin
+      skip_tokens++;
+    end
+  end
+
   always @(posedge clk) begin
     if (reset) begin
       srt_ready <= 1'b0;
@@ -255,6 +266,7 @@ module merge_tb;
     expect_q.delete();
     got_q.delete();
     desc_ends = 0;
+    skip_tokens = 0;
     first_out = -1;
     runs = starts.size();
     for (int n = 0; n < runs; n++) begin
@@ -304,7 +316,8 @@ module merge_tb;
       end
     end
     if (got_q.size() > 1) begin
-      $display("FIGURE merge_rate %s %0.3f", name, real'(got_q.size()) / real'(last_out - first_out + 1));
+      $display("FIGURE merge_rate %s %0.3f (%0d elements, %0d skip tokens)", name,
+               real'(got_q.size()) / real'(last_out - first_out + 1), got_q.size(), skip_tokens);
     end
     // With +reset_between the design is reset before the next descriptor,
     // which gets past a sorter that stays finished after a new start.
@@ -332,7 +345,8 @@ module merge_tb;
   endtask
 
   task automatic merge_table(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
-                             input int runs, input int max_len, input int zero_pct, input int key_range);
+                             input int runs, input int max_len, input int zero_pct, input int key_range,
+                             input int empty_limit = 3);
     longint starts [$];
     longint lens [$];
     int empty_before [K];
@@ -344,7 +358,7 @@ module merge_tb;
     for (int n = 0; n < runs; n++) begin
       longint len;
       len = ($urandom_range(0, 99) < zero_pct) ? 0 : longint'($urandom_range(1, max_len));
-      if (len == 0 && empty_before[n % K] == 3) begin
+      if (len == 0 && empty_before[n % K] == empty_limit) begin
         len = 1;
       end
       empty_before[n % K] = (len == 0) ? empty_before[n % K] + 1 : 0;
@@ -422,16 +436,20 @@ module merge_tb;
     reset <= 1'b0;
     repeat (10) @(posedge clk);
 
-    if ($test$plusargs("empty_runs")) begin
-      merge_empty("empty 4 middle", 32'h0040_0000, 32'h0041_0000, 10, '{3}, 3, 6, 20);
-      merge_empty("empty 5 middle", 32'h0042_0000, 32'h0043_0000, 10, '{7}, 2, 6, 20);
-      merge_empty("empty 8 middle", 32'h0044_0000, 32'h0045_0000, 12, '{0}, 2, 9, 20);
-      merge_empty("empty 9 middle", 32'h0046_0000, 32'h0047_0000, 14, '{11}, 2, 10, 20);
-      merge_empty("empty 4 first", 32'h0048_0000, 32'h0049_0000, 8, '{5}, 0, 3, 20);
-      merge_empty("empty 5 last", 32'h004A_0000, 32'h004B_0000, 9, '{8}, 3, 7, 20);
-      merge_empty("empty 6 two ways", 32'h004C_0000, 32'h004D_0000, 10, '{2, 9}, 2, 7, 20);
-      merge_empty("empty 4 short runs", 32'h004E_0000, 32'h004F_0000, 12, '{1, 6}, 3, 7, 2);
-    end
+    merge_empty("empty 4 middle", 32'h0040_0000, 32'h0041_0000, 10, '{3}, 3, 6, 20);
+    merge_empty("empty 5 middle", 32'h0042_0000, 32'h0043_0000, 10, '{7}, 2, 6, 20);
+    merge_empty("empty 8 middle", 32'h0044_0000, 32'h0045_0000, 12, '{0}, 2, 9, 20);
+    merge_empty("empty 9 middle", 32'h0046_0000, 32'h0047_0000, 14, '{11}, 2, 10, 20);
+    merge_empty("empty 4 first", 32'h0048_0000, 32'h0049_0000, 8, '{5}, 0, 3, 20);
+    merge_empty("empty 5 last", 32'h004A_0000, 32'h004B_0000, 9, '{8}, 3, 7, 20);
+    merge_empty("empty 6 two ways", 32'h004C_0000, 32'h004D_0000, 10, '{2, 9}, 2, 7, 20);
+    merge_empty("empty 4 short runs", 32'h004E_0000, 32'h004F_0000, 12, '{1, 6}, 3, 7, 2);
+    merge_empty("empty 20 every way", 32'h0050_0000, 32'h0051_0000, 24, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10},
+                2, 21, 20);
+    merge_empty("empty 3 to 9 all ways", 32'h0052_0000, 32'h0053_0000, 11,
+                '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11}, 3, 9, 20);
+    merge_table("table empty uncapped", 32'h0054_0000, 32'h0055_0000, 240, 30, 70, 3000, 1000);
+    merge_table("table empty short", 32'h0056_0000, 32'h0057_0000, 300, 3, 60, 300, 1000);
 
     merge_fixed("fixed 1", 32'h0010_0008, 200, 1, 50);
     merge_fixed("fixed 7", 32'h0011_0FF0, 500, 7, 2000);
@@ -448,6 +466,9 @@ module merge_tb;
     merge_fixed("rate fixed 16", 32'h0030_0000, 8192, 16, 1 << 30);
     merge_fixed("rate fixed 200", 32'h0031_0000, 16000, 200, 1 << 30);
     merge_table("rate table", 32'h0032_0000, 32'h0033_0000, 64, 150, 0, 1 << 30);
+    merge_empty("rate empty 8 one way", 32'h0060_0000, 32'h0068_0000, 14, '{4}, 3, 10, 150);
+    merge_empty("rate empty 6 two ways", 32'h0070_0000, 32'h0078_0000, 12, '{2, 9}, 3, 8, 150);
+    merge_empty("rate empty 2 one way", 32'h0080_0000, 32'h0088_0000, 12, '{7}, 4, 5, 150);
     ar_ready_pct = 80;
     r_pct        = 85;
     out_pct      = 90;

@@ -69,7 +69,7 @@ module mreader_tb;
   logic [63:0]  rda_ld_elem, rdb_ld_elem;
   logic [4:0]   rda_ld_way, rdb_ld_way;
   logic [2:0]   rda_ld_group, rdb_ld_group;
-  logic         rda_ld_last, rdb_ld_last, rda_ld_end, rdb_ld_end;
+  logic         rda_ld_last, rdb_ld_last, rda_ld_end, rdb_ld_end, rda_ld_skip, rdb_ld_skip;
   logic [K-1:0] win_release = '0;
   logic [2:0]   sort_group = '0;
   logic         rda_error, rdb_error;
@@ -94,7 +94,7 @@ module mreader_tb;
     .out_valid(rda_out_valid), .out_ready(rda_out_ready), .out_elem(rda_out_elem), .out_last(rda_out_last),
     .rewind(rewind), .rewind_index(rewind_index),
     .ld_valid(rda_ld_valid), .ld_ready(rda_ld_ready), .ld_elem(rda_ld_elem), .ld_way(rda_ld_way),
-    .ld_group(rda_ld_group), .ld_last(rda_ld_last), .ld_end(rda_ld_end),
+    .ld_group(rda_ld_group), .ld_last(rda_ld_last), .ld_end(rda_ld_end), .ld_skip(rda_ld_skip),
     .win_release(win_release), .sort_group(sort_group), .rd_error(rda_error)
   );
 
@@ -106,7 +106,7 @@ module mreader_tb;
     .out_valid(rdb_out_valid), .out_ready(rdb_out_ready), .out_elem(rdb_out_elem), .out_last(rdb_out_last),
     .rewind(1'b0), .rewind_index(32'd0),
     .ld_valid(rdb_ld_valid), .ld_ready(rdb_ld_ready), .ld_elem(rdb_ld_elem), .ld_way(rdb_ld_way),
-    .ld_group(rdb_ld_group), .ld_last(rdb_ld_last), .ld_end(rdb_ld_end),
+    .ld_group(rdb_ld_group), .ld_last(rdb_ld_last), .ld_end(rdb_ld_end), .ld_skip(rdb_ld_skip),
     .win_release(win_release), .sort_group(sort_group), .rd_error(rdb_error)
   );
 
@@ -292,7 +292,7 @@ module mreader_tb;
   // ---------------------------------------------------------------------------
   // Sorter stand-in: run windows, credits, group order
   // ---------------------------------------------------------------------------
-  logic [67:0] window [K][$];
+  logic [68:0] window [K][$];
   logic [67:0] seen   [K][$];
   logic [67:0] expect_q [K][$];
   bit          ended_a;
@@ -304,10 +304,22 @@ module mreader_tb;
   bit          strict = 1;
   int          max_window;
   longint      tokens;
+  longint      skips;
   int          way_ends;
 
+  function automatic int window_elements(input int way);
+    int count;
+    count = 0;
+    foreach (window[way][i]) begin
+      if (!window[way][i][68]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic take_token(input bit from_b, input logic [63:0] elem, input logic [4:0] way,
-                            input logic [2:0] group, input bit last, input bit stop);
+                            input logic [2:0] group, input bit last, input bit stop, input bit skip);
     bit done_flag;
     logic [2:0] ahead;
     done_flag = from_b ? ended_b : ended_a;
@@ -327,6 +339,17 @@ module mreader_tb;
         errors++;
         return;
       end
+    end
+    // A skip token waits in the window until its group is emitted
+    if (stop && skip) begin
+      ahead = group - sort_group;
+      if (!last || ahead > 3 || way_ended[way]) begin
+        $error("way %0d skip token for group %0d while the sorter is at %0d", way, group, sort_group);
+        errors++;
+      end
+      window[way].push_back({1'b1, last, group, elem});
+      skips++;
+      return;
     end
     if (stop && last) begin
       way_ended[way] = 1;
@@ -350,13 +373,13 @@ module mreader_tb;
       $error("way %0d group %0d while the sorter is at %0d", way, group, sort_group);
       errors++;
     end
-    window[way].push_back({last, group, elem});
+    window[way].push_back({1'b0, last, group, elem});
     seen[way].push_back({last, group, elem});
     tokens++;
-    if (window[way].size() > max_window) begin
-      max_window = window[way].size();
+    if (window_elements(way) > max_window) begin
+      max_window = window_elements(way);
     end
-    if (window[way].size() > WINDOW_DEPTH) begin
+    if (window_elements(way) > WINDOW_DEPTH) begin
       $error("way %0d window overflow", way);
       errors++;
     end
@@ -369,10 +392,10 @@ module mreader_tb;
       rdb_ld_ready <= 1'b0;
     end else begin
       if (rda_ld_valid && rda_ld_ready) begin
-        take_token(1'b0, rda_ld_elem, rda_ld_way, rda_ld_group, rda_ld_last, rda_ld_end);
+        take_token(1'b0, rda_ld_elem, rda_ld_way, rda_ld_group, rda_ld_last, rda_ld_end, rda_ld_skip);
       end
       if (rdb_ld_valid && rdb_ld_ready) begin
-        take_token(1'b1, rdb_ld_elem, rdb_ld_way, rdb_ld_group, rdb_ld_last, rdb_ld_end);
+        take_token(1'b1, rdb_ld_elem, rdb_ld_way, rdb_ld_group, rdb_ld_last, rdb_ld_end, rdb_ld_skip);
       end
 
       // Take one element a cycle, only once every way's head is known
@@ -386,6 +409,10 @@ module mreader_tb;
         for (int w = 0; w < K; w++) begin
           bit owner_ended;
           owner_ended = (w < SPLIT) ? ended_a : ended_b;
+          if (window[w].size() > 0 && window[w][0][68] && window[w][0][66:64] == sort_group) begin
+            void'(window[w].pop_front());
+            group_done[w] = 1;
+          end
           if (window[w].size() > 0) begin
             if (window[w][0][66:64] == sort_group) begin
               heads.push_back(w);
@@ -400,7 +427,7 @@ module mreader_tb;
         end
         if (known && heads.size() > 0) begin
           int w;
-          logic [67:0] t;
+          logic [68:0] t;
           w = heads[$urandom_range(0, heads.size() - 1)];
           t = window[w].pop_front();
           win_release[w] <= 1'b1;

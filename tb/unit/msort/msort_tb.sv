@@ -19,6 +19,7 @@ module msort_tb;
     logic [2:0]  group;
     logic        last;
     logic        end_mark;
+    logic        skip;
   } beat_t;
 
   typedef struct packed {
@@ -49,6 +50,7 @@ module msort_tb;
   logic [2:0]            rd_group [2];
   logic                  rd_last  [2];
   logic                  rd_end   [2];
+  logic                  rd_skip  [2];
   logic [WAYS-1:0]       win_release;
   logic [2:0]            sort_group;
   logic                  out_valid;
@@ -85,6 +87,7 @@ module msort_tb;
     .rda_group     (rd_group[0]),
     .rda_last      (rd_last[0]),
     .rda_end       (rd_end[0]),
+    .rda_skip      (rd_skip[0]),
     .rdb_valid     (rd_valid[1]),
     .rdb_ready     (rd_ready[1]),
     .rdb_elem      (rd_elem[1]),
@@ -92,6 +95,7 @@ module msort_tb;
     .rdb_group     (rd_group[1]),
     .rdb_last      (rd_last[1]),
     .rdb_end       (rd_end[1]),
+    .rdb_skip      (rd_skip[1]),
     .win_release   (win_release),
     .sort_group    (sort_group),
     .out_valid     (out_valid),
@@ -271,12 +275,14 @@ module msort_tb;
             rd_group[r] <= next.group;
             rd_last[r]  <= next.last;
             rd_end[r]   <= next.end_mark;
+            rd_skip[r]  <= next.skip;
           end else if (empty && end_pending[r]) begin
             end_pending[r] = 1'b0;
             rd_valid[r] <= 1'b1;
             rd_way[r]   <= 5'(low);
             rd_last[r]  <= 1'b0;
             rd_end[r]   <= 1'b1;
+            rd_skip[r]  <= 1'b0;
           end
         end
       end
