@@ -125,6 +125,7 @@ module msort_tb;
   bit          end_pending [2];
   bit          way_end_pending [WAYS];
   bit          way_ends = 1'b0;
+  bit          skip_empty = 1'b0;
   logic [1:0]  read_kind = KIND_MERGE;
   int          credit [WAYS];
   token_t      expected [$];
@@ -267,7 +268,9 @@ module msort_tb;
             end else begin
               next = way_beats[w][way_first[w]];
               way_first[w]++;
-              credit[w]--;
+              if (!next.skip) begin
+                credit[w]--;
+              end
             end
             rd_valid[r] <= 1'b1;
             rd_elem[r]  <= next.elem;
@@ -418,6 +421,18 @@ module msort_tb;
         keys.push_back(random_key(way == small_way[group]));
       end
       keys.sort();
+      // A skip token stands for each empty run of a reader way
+      if (kind == KIND_READ && skip_empty && run_length[n] == 0) begin
+        beat_t beat;
+        beat          = '0;
+        beat.way      = 5'(way);
+        beat.group    = 3'(group);
+        beat.last     = 1'b1;
+        beat.end_mark = 1'b1;
+        beat.skip     = 1'b1;
+        way_beats[way][way_count[way]] = beat;
+        way_count[way]++;
+      end
       for (int i = 0; i < run_length[n]; i++) begin
         beat_t beat;
         beat.elem     = {keys[i], 8'(desc_count), 24'(elems.size())};
@@ -425,6 +440,7 @@ module msort_tb;
         beat.group    = 3'(group);
         beat.last     = (i == run_length[n] - 1);
         beat.end_mark = 1'b0;
+        beat.skip     = 1'b0;
         elems.push_back(beat.elem);
         if (kind == KIND_GEN) begin
           gen_queue.push_back(beat);
@@ -709,6 +725,19 @@ module msort_tb;
       lengths($urandom_range(5 * WAYS), way_ends ? ((t % 4 == 3) ? 150 : 40) : 12, 20, 3);
       run(KIND_READ, $sformatf("merge_%0d", t));
     end
+
+    // Skip tokens for every empty run, with no limit on empty runs in a row
+    skip_empty = 1'b1;
+    way_ends   = 1'b1;
+    for (int t = 0; t < 6; t++) begin
+      produce_rate = (t % 2 == 0) ? 100 : 40 + $urandom_range(60);
+      ready_rate   = (t % 3 == 0) ? 100 : 30 + $urandom_range(60);
+      key_range    = (t % 3 == 1) ? 4 : 65536;
+      dominant     = 1'b0;
+      lengths(2 * WAYS + $urandom_range(10 * WAYS), (t % 2 == 0) ? 30 : 3, (t < 3) ? 50 : 80, 1000);
+      run(KIND_READ, $sformatf("skip_%0d", t));
+    end
+    skip_empty = 1'b0;
 
     // Way 1 wins 60 times in a row while its macro partner, way 0, trickles
     // in: the popped way must keep the read port
