@@ -43,14 +43,15 @@ MERGE_SOURCES := $(RTL)/abacot_pkg.sv $(RTL)/clock_gate.sv $(ROOT)/tb/cells/ICGx
 .PHONY: merge
 
 $(MERGE_BUILD)/merge_tb: $(MERGE_SOURCES)
+	mkdir -p $(MERGE_BUILD)
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4 --top-module merge_tb \
 	  -Mdir $(MERGE_BUILD) -o merge_tb $(MERGE_SOURCES)
 
 merge: $(MERGE_BUILD)/merge_tb
 	@failed=0; \
-	for args in "+seed=1" "+seed=1 +reset_between"; do \
+	for args in "+seed=1" "+seed=1 +reset_between" "+seed=2" "+seed=3"; do \
 	  log=$(MERGE_BUILD)/$$(echo $$args | tr -d '+ =').log; \
-	  $(MERGE_BUILD)/merge_tb $$args > $$log 2>&1; \
+	  $(MERGE_BUILD)/merge_tb $$args +verilator+error+limit+100 > $$log 2>&1; \
 	  if grep -q "BENCH PASS" $$log && ! grep -q "%Error" $$log; then \
 	    echo "$$args pass"; \
 	  else \
