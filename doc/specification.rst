@@ -660,9 +660,9 @@ run lies far ahead waits at its table entries.
 
 Each way keeps a floor, the group tag of the last element or skip token that
 it has sent (7 at desc_start, one group before group 0). Its known group K is
-the group of the last entry that it has read, or one group less while that
-entry is still pending or holds a run whose data is not yet sent. The entries
-from floor + 1 to K are then all empty. A way that has not ended sends a skip
+the group of the last table entry that it has received, or one group less
+while that entry holds a run with data still to send. The entries from
+floor + 1 to K are then all empty. A way that has not ended sends a skip
 token tagged sort_group + 3 when the conditions of the following table hold.
 
 ==============================  ==============================================
