@@ -87,18 +87,20 @@ expected result does not depend on how the sorter handles empty runs.
 The runs on commit 9e0d27d and the bench commits after it are listed in the
 following table.
 
-==========================================  ==========================================
-Run                                         Result
-==========================================  ==========================================
-``make merge`` in tb/unit/mreader, seeds    pass, 4 of 4 runs, 29 tables each
+==============================================  ==========================================
+Run                                             Result
+==============================================  ==========================================
+``make merge`` in tb/unit/mreader, seeds        pass, 4 of 4 runs, 29 tables each
 1 (with and without resets), 2 and 3
-``tb/unit/msort/run.sh 12 16 20``, seeds    pass, 12 of 12, with six descriptors of
-1 to 4                                      a skip token for every empty run
-``signoff run ... --only design,bench``     design 14 of 14, bench 17 of 17 passed
-``make sim``                                10 of 12 runs fail, the same 10 with
-                                            the same last lines as on main
-``make run`` in tb/unit/mreader             fails at its first table, as on main
-==========================================  ==========================================
+``tb/unit/msort/run.sh 12 16 20``, seeds        pass, 12 of 12, with six descriptors of
+1 to 4                                          a skip token for every empty run
+``signoff run ... --only design,bench``         design 14 of 14, bench 17 of 17 passed
+``signoff run ... --only coverage,mutants``     coverage 7 of 7, mutants 2 of 2 passed,
+                                                with the new points and survivor below
+``make sim``                                    10 of 12 runs fail, the same 10 with
+                                                the same last lines as on main
+``make run`` in tb/unit/mreader                 fails at its first table, as on main
+==============================================  ==========================================
 
 In the run with seed 1 and resets the merge bench sent 81 skip tokens for a
 table in which eleven ways are empty in groups 2 to 21, and 52 for a random
@@ -108,6 +110,13 @@ memory without stalls merged at 0.999 to 1.000 elements a cycle in all four
 runs, with up to 6 skip tokens a table. The rate counts from the first to the
 last element out. The workload figures of the sign-off bench are unchanged
 (sorter input and output 1, MERGE input 0.992).
+
+The top-level bench has no table with empty runs in a row yet, so coverage
+lists 8 new points as not reached (the skip branches in mreader.sv,
+msort_window.sv and msort_array.sv), and mutant 96 survives there (the
+record select of run_skip inverted, msort_window.sv line 178). Both unit
+benches fail on that mutant, so a top-level run with such a table is the
+test that it still needs.
 
 The new cases were seen to fail on changed copies of the RTL. With the
 fetch lead removed from the reader, five tables of the merge bench failed,
@@ -150,8 +159,8 @@ s2_value), which the change leaves as it was.
 7. Not checked
 ==============
 
-The clock trees, routing, sign-off timing, equivalence, coverage and mutant
-runs were not made for this change. The top-level bench has no run with
+The clock trees, routing, sign-off timing and equivalence were not run for
+this change. The top-level bench has no run with
 empty runs in a row yet, and its runs in the team's simulator fail on main
 as well, so only the sign-off bench and the unit benches cover the tile
 here. The reader unit bench fails on main at its first table (emul odd: way
