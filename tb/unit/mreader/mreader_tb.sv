@@ -635,9 +635,8 @@ module mreader_tb;
       logic [31:0] len;
       logic [31:0] first;
       len   = ($urandom_range(0, 99) < zero_pct) ? 32'd0 : 32'($urandom_range(1, max_len));
-      // An empty run is implied by a later element of its way, which may be at
-      // most three groups ahead, so no more than three empty runs follow each
-      // other on a way.
+      // At most three empty runs in a row on a way here. The merge bench
+      // covers longer stretches.
       if (len == 0 && empty_before[n % K] == 3) begin
         len = 32'd1;
       end
