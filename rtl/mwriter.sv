@@ -306,6 +306,11 @@ module mwriter
         end
       end
     end
+    // Only the pending flag is reset, since the write channel and the response
+    // count depend on it before the first descriptor loads the rest.
+    if (reset) begin
+      aux_pending <= 1'b0;
+    end
   end
 
   always_ff @(posedge data_clk) begin
