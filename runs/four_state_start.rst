@@ -120,7 +120,10 @@ reset in all twelve runs. reset_core now reaches its first result beat and
 ends at 9,071 ns instead of 133,141 ns. ``make reset-x`` passes with its bad
 case refused, and the sign-off command's design and bench checks pass
 (``signoff run signoff/abacot_smt.toml --only design,bench -j 4 --out
-build/signoff/bench``): design 14 of 14, bench 17 of 17.
+build/signoff/bench``): design 14 of 14, bench 17 of 17. Its coverage and
+mutant checks pass as well (``--only lock,mutants,coverage --out
+build/signoff/ci``), with 99.80% of lines, 99.83% of branches, 86.7% of all
+mutants and 100% of the control mutants caught.
 
 The synthesis counts of commit 05129df and of commit ddb5eac (``make synth
 THREADS=4``, build/synth/counts.txt) are listed in the following table.
