@@ -115,6 +115,11 @@ runs, in 20 s::
     sim: PASS +test=random +seed=1
     sim: PASS +test=random +seed=2 +cfg_phase=1
 
+The fix was also merged, without a conflict and without a commit, onto the
+main branch at dbd5f0e, whose writer is unchanged. There the twelve runs,
+groups and remote with their new ``+then`` parts, pass with ``make sim
+THREADS=4`` as well, and the kinds run still fails without the fix.
+
 The probe found ``bursts`` and ``aux_pending`` known in every cycle out of
 reset in all twelve runs. reset_core now reaches its first result beat and
 ends at 9,071 ns instead of 133,141 ns. ``make reset-x`` passes with its bad
