@@ -67,6 +67,7 @@ module netif_fetch #(
   logic [1:0]       head;
   logic [1:0]       tail;
   logic [WIDTH-1:0] held [3];
+  logic [WIDTH-1:0] head_data;
 
   assign deliver   = out_valid && out_ready;
   assign load      = enable && (!out_valid || out_ready) && (held_count != 2'd0 || second_valid);
@@ -95,6 +96,15 @@ module netif_fetch #(
     end
   end
 
+  // head never reaches 3, but an index past the array would read x
+  always_comb begin
+    case (head)
+      2'd0:    head_data = held[0];
+      2'd1:    head_data = held[1];
+      default: head_data = held[2];
+    endcase
+  end
+
   // ---------------------------------------------------------------------------
   // Output register
   // ---------------------------------------------------------------------------
@@ -110,7 +120,7 @@ module netif_fetch #(
 
   always_ff @(posedge clk) begin
     if (load) begin
-      out_data <= take_held ? held[head] : arrive_data;
+      out_data <= take_held ? head_data : arrive_data;
     end
   end
 
