@@ -163,6 +163,7 @@ module netif_tb;
   int unsigned tx_first_after_reset = 0;
   bit          tx_accepted_seq [int unsigned];
   bit          tx_hold_after_reset = 1'b0;
+  int unsigned tx_stop_at = 0;
 
   function automatic logic [63:0] tx_word(input int unsigned seq);
     return {seq, seq ^ 32'h5A3C_96E1};
@@ -193,7 +194,7 @@ module netif_tb;
     end else if (core_reset) begin
       if (!tx_hold_after_reset) tx_valid <= 1'b0;
     end else if (!tx_valid || tx_ready) begin
-      if (tx_run && $urandom_range(99) < tx_valid_pct) begin
+      if (tx_run && (tx_stop_at == 0 || tx_offered < tx_stop_at) && $urandom_range(99) < tx_valid_pct) begin
         tx_valid  <= 1'b1;
         tx_elem   <= tx_word(tx_offered);
         tx_header <= tx_head(tx_offered);
@@ -278,6 +279,7 @@ module netif_tb;
   int          rx_valid_pct = 70;
   int          rx_error_pct = 30;
   bit          rx_only_bad = 1'b0;
+  int unsigned rx_stop_at = 0;
   int unsigned rx_made = 0;
   int unsigned rx_link_accepted = 0;
   int unsigned exp_good = 0;
@@ -386,7 +388,7 @@ module netif_tb;
     if (net_reset) begin
       net_rx_valid <= 1'b0;
     end else if (!net_rx_valid || net_rx_ready) begin
-      if (rx_run && $urandom_range(99) < rx_valid_pct) begin
+      if (rx_run && (rx_stop_at == 0 || rx_made < rx_stop_at) && $urandom_range(99) < rx_valid_pct) begin
         net_rx_valid <= 1'b1;
         new_packet();
       end else begin
@@ -402,6 +404,7 @@ module netif_tb;
   int unsigned rx_delivered = 0;
   int unsigned rx_skipped = 0;
   bit          rx_skip_allowed = 1'b0;
+  int unsigned rx_take_limit = '1;
 
   always @(posedge clk_core) begin
     if (rx_valid && rx_ready) begin
@@ -422,7 +425,7 @@ module netif_tb;
         fail($sformatf("element %h delivered, %h expected", rx_elem, rx_expected[0]));
       end
     end
-    rx_ready <= $urandom_range(99) < rx_ready_pct;
+    rx_ready <= $urandom_range(99) < rx_ready_pct && rx_delivered < rx_take_limit;
   end
 
   // ---------------------------------------------------------------------------
@@ -447,9 +450,124 @@ module netif_tb;
     core_reset_net_age = core_reset ? core_reset_net_age + 1 : 0;
     link_off_age       = !link_enable ? link_off_age + 1 : 0;
     if (net_reset_age >= 2 && (net_tx_valid || net_rx_ready)) fail("link active in link reset");
-    if (core_reset_net_age >= 6 && (net_tx_valid || net_rx_ready)) fail("link active in core reset");
+    if (core_reset_net_age >= 6 && (net_tx_valid || net_rx_ready))
+      fail($sformatf("link active in core reset (net_tx_valid %0d, net_rx_ready %0d, link edge %0d of the reset)",
+                     net_tx_valid, net_rx_ready, core_reset_net_age));
     if (link_off_age >= 6 && net_tx_valid && !link_prev_valid) fail("new packet with the link disabled");
     if (link_off_age >= 5 && net_rx_ready) fail("net_rx_ready high with the link disabled");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointer steps across the crossings (C6, C9)
+  // ---------------------------------------------------------------------------
+  // While a side runs, the pointers it sees from the other side may only
+  // move forward, by at most three between two samples. A jump to zero or
+  // back would let the reader take stale entries.
+  logic [6:0] core_rx_write_prev = '0;
+  logic [6:0] core_tx_sent_prev  = '0;
+  logic       core_running_prev  = 1'b0;
+  logic [6:0] net_tx_write_prev  = '0;
+  logic [6:0] net_rx_done_prev   = '0;
+  logic       net_running_prev   = 1'b0;
+  int unsigned pointer_jumps     = 0;
+
+  always @(posedge clk_core) begin
+    if (core_running_prev && !dut.u_core.hold) begin
+      if ((7'(dut.u_core.rx_write - core_rx_write_prev) > 7'd3)) begin
+        pointer_jumps++;
+        fail($sformatf("core sees the receive write pointer jump from %0d to %0d", core_rx_write_prev, dut.u_core.rx_write));
+      end
+      if ((7'(dut.u_core.tx_sent - core_tx_sent_prev) > 7'd3)) begin
+        pointer_jumps++;
+        fail($sformatf("core sees the transmit pass pointer jump from %0d to %0d", core_tx_sent_prev, dut.u_core.tx_sent));
+      end
+    end
+    core_rx_write_prev = dut.u_core.rx_write;
+    core_tx_sent_prev  = dut.u_core.tx_sent;
+    core_running_prev  = !dut.u_core.hold && !core_reset;
+  end
+
+  always @(posedge clk_net) begin
+    if (net_running_prev && dut.u_net.run) begin
+      if ((7'(dut.u_net.tx_write_ptr - net_tx_write_prev) > 7'd3)) begin
+        pointer_jumps++;
+        fail($sformatf("link sees the transmit write pointer jump from %0d to %0d", net_tx_write_prev, dut.u_net.tx_write_ptr));
+      end
+      if ((7'(dut.u_net.rx_done - net_rx_done_prev) > 7'd3)) begin
+        pointer_jumps++;
+        fail($sformatf("link sees the receive done pointer jump from %0d to %0d", net_rx_done_prev, dut.u_net.rx_done));
+      end
+    end
+    net_tx_write_prev = dut.u_net.tx_write_ptr;
+    net_rx_done_prev  = dut.u_net.rx_done;
+    net_running_prev  = dut.u_net.run && !net_reset;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Updates at the first edge of a link reset (C7)
+  // ---------------------------------------------------------------------------
+  bit edge_taken;
+  bit edge_written;
+  bit edge_dropped;
+
+  always @(posedge clk_net) begin
+    if (net_reset && !net_reset_prev) begin
+      edge_taken   = net_tx_valid && net_tx_ready;
+      edge_written = dut.u_net.write_valid;
+      edge_dropped = dut.u_net.count_ecc || dut.u_net.count_dest;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Loss steps against the queue release (C14)
+  // ---------------------------------------------------------------------------
+  // After a link reset the link takes packets again only once its losses
+  // have reached the core, so no loss step may arrive after that.
+  bit          released = 1'b0;
+  int unsigned last_loss_cycle = 0;
+  int unsigned loss_to_hold_min = '1;
+  int unsigned late_loss_steps = 0;
+  logic [3:0]  lost_gray_prev = '0;
+  logic        net_hold_prev = 1'b0;
+
+  always @(posedge clk_net) begin
+    if (net_reset) released = 1'b0;
+    else if (net_rx_ready) released = 1'b1;
+    if (dut.u_net.lost_gray != lost_gray_prev) last_loss_cycle = link_cycle;
+    if (dut.u_net.hold && !net_hold_prev && last_loss_cycle != 0 && link_cycle - last_loss_cycle < loss_to_hold_min)
+      loss_to_hold_min = link_cycle - last_loss_cycle;
+    lost_gray_prev = dut.u_net.lost_gray;
+    net_hold_prev  = dut.u_net.hold;
+  end
+
+  always @(posedge clk_core) begin
+    if (dut.u_core.link_lost_event && released && !core_reset && !core_reset_prev) begin
+      late_loss_steps++;
+      fail("a loss step reached the core after the link took packets again");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Idle queues when the totals balance (C13)
+  // ---------------------------------------------------------------------------
+  // Whenever the counters and the packets seen at the router agree on both
+  // sides, nothing may be left in the queues or the link stages. Sampled on
+  // the falling edge, so the bench's counts and the unit's state are from
+  // the same side of every rising edge.
+  bit          balance_on = 1'b0;
+  int unsigned balanced_cycles = 0;
+
+  always @(negedge clk_core) begin
+    if (balance_on && !core_reset && !net_reset && !dut.u_core.hold && !dut.u_net.hold && !dut.u_net.pending
+        && cnt_pkt_sent == link_seen + cnt_lost_tx
+        && rx_link_accepted == rx_delivered + cnt_drop_ecc + cnt_drop_dest + cnt_lost_rx) begin
+      balanced_cycles++;
+      if (net_tx_valid || rx_valid || dut.u_net.link_valid || dut.u_net.check_valid || dut.u_net.write_valid
+          || dut.u_core.tx_write != dut.u_net.tx_sent || dut.u_net.rx_write != dut.u_core.rx_done)
+        fail($sformatf("totals balance while a packet is in the queues or link stages (tx %0d rx %0d stages %0d%0d%0d, pointers %0d %0d %0d %0d)",
+                       net_tx_valid, rx_valid, dut.u_net.link_valid, dut.u_net.check_valid, dut.u_net.write_valid,
+                       dut.u_core.tx_write, dut.u_net.tx_sent, dut.u_net.rx_write, dut.u_core.rx_done));
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -629,6 +747,217 @@ module netif_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Design review cases
+  // ---------------------------------------------------------------------------
+  // A link reset with no traffic brings every queue pointer back to zero
+  task automatic quiet_link_reset();
+    drain();
+    short_net_reset();
+    drain();
+    if (dut.u_core.tx_write != 0 || dut.u_net.tx_sent != 0 || dut.u_net.rx_write != 0 || dut.u_core.rx_done != 0)
+      fail("queue pointers not zero after a quiet link reset");
+  endtask
+
+  task automatic link_reset_of(input realtime width);
+    if (width == 0.0) short_net_reset();
+    else raw_net_reset(width);
+  endtask
+
+  // C6: the receive reader has passed 18 entries and prefetched the next
+  // ones when a link reset hits, with the link's write pointer at 21
+  task automatic review_reader_mid_queue(input string phase, input realtime width);
+    pulse_clear();
+    reset_marks();
+    rx_expected.delete();
+    rx_skip_allowed = 1'b0;
+    quiet_link_reset();
+    rx_error_pct  = 0;
+    rx_valid_pct  = 100;
+    rx_take_limit = 18;
+    rx_ready_pct  = 100;
+    rx_stop_at    = rx_made + 21;
+    rx_run        = 1'b1;
+    for (int t = 0; t < 2000 && !(rx_delivered == 18 && dut.u_net.rx_write == 21); t++) @(posedge clk_core);
+    core_cycles(20);
+    $display("%s: before the reset, link write pointer %0d, core passed %0d, fetch pointer %0d, output register %0s",
+             phase, dut.u_net.rx_write, dut.u_core.rx_done, dut.u_core.u_fetch.read_ptr,
+             dut.u_core.u_fetch.out_valid ? "full" : "empty");
+    if (dut.u_net.rx_write != 21 || dut.u_core.rx_done != 18 || dut.u_core.u_fetch.read_ptr != 21)
+      fail($sformatf("%s: case not reached", phase));
+    rx_take_limit = '1;
+    link_reset_of(width);
+    core_cycles(300);
+    rx_run     = 1'b0;
+    rx_stop_at = 0;
+    drain();
+    $display("%s: after the reset, %0d delivered and %0d lost of 21, %0d pointer jumps seen",
+             phase, rx_delivered, cnt_lost_rx, pointer_jumps);
+    if (rx_delivered + cnt_lost_rx != 21) fail($sformatf("%s: %0d delivered + %0d lost != 21", phase, rx_delivered, cnt_lost_rx));
+    if (rx_expected.size() != cnt_lost_rx) fail($sformatf("%s: %0d not delivered, %0d lost", phase, rx_expected.size(), cnt_lost_rx));
+    rx_expected.delete();
+    rx_error_pct = 30;
+    rx_valid_pct = 70;
+    rx_ready_pct = 70;
+  endtask
+
+  // C9: the core's write pointer has wrapped to 0 and the link's pass
+  // pointer is three entries behind it; the receive pointers are both at 0
+  task automatic review_wrapped_pointer(input string phase);
+    pulse_clear();
+    reset_marks();
+    rx_expected.delete();
+    rx_skip_allowed = 1'b0;
+    quiet_link_reset();
+    rx_error_pct   = 0;
+    link_ready_pct = 100;
+    tx_valid_pct   = 100;
+    rx_valid_pct   = 100;
+    rx_ready_pct   = 100;
+    tx_stop_at     = tx_offered + 125;
+    rx_stop_at     = rx_made + 128;
+    start_traffic();
+    for (int t = 0; t < 5000 && !(link_seen == 125 && rx_delivered == 128); t++) @(posedge clk_core);
+    link_ready_pct = 0;
+    core_cycles(10);
+    tx_stop_at = tx_offered + 3;
+    for (int t = 0; t < 500 && tx_accepted_since != 128; t++) @(posedge clk_core);
+    core_cycles(20);
+    $display("%s: before the reset, core write pointer %0d, link pass pointer %0d, core done pointer %0d, link write pointer %0d",
+             phase, dut.u_core.tx_write, dut.u_net.tx_sent, dut.u_core.rx_done, dut.u_net.rx_write);
+    if (dut.u_core.tx_write != 0 || dut.u_net.tx_sent != 125 || dut.u_core.rx_done != 0 || dut.u_net.rx_write != 0)
+      fail($sformatf("%s: case not reached", phase));
+    short_net_reset();
+    link_min_seq   = tx_offered;
+    link_ready_pct = 100;
+    core_cycles(300);
+    tx_run = 1'b0;
+    rx_run = 1'b0;
+    tx_stop_at = 0;
+    rx_stop_at = 0;
+    drain();
+    $display("%s: after the reset, sent %0d and lost %0d of %0d", phase, link_seen, cnt_lost_tx, tx_accepted_since);
+    if (cnt_lost_tx != 3) fail($sformatf("%s: %0d transmit entries lost, 3 expected", phase, cnt_lost_tx));
+    check_counters_link_reset(phase, 1);
+    link_min_seq   = 0;
+    rx_error_pct   = 30;
+    link_ready_pct = 70;
+    tx_valid_pct   = 80;
+    rx_valid_pct   = 70;
+    rx_ready_pct   = 70;
+  endtask
+
+  // C10: entries 30 to 33 are not passed on at a link reset; the reader
+  // must start from entry 0 of the empty queue afterwards
+  int          first_read_addr = -1;
+  bit          watch_first_read = 1'b0;
+
+  always @(posedge clk_net) begin
+    if (watch_first_read && dut.u_net.txq_read_en) begin
+      first_read_addr  = dut.u_net.txq_read_addr;
+      watch_first_read = 1'b0;
+    end
+  end
+
+  task automatic review_restart(input string phase);
+    int unsigned first_after;
+    pulse_clear();
+    reset_marks();
+    quiet_link_reset();
+    link_ready_pct = 100;
+    tx_valid_pct   = 100;
+    tx_stop_at     = tx_offered + 30;
+    tx_run         = 1'b1;
+    for (int t = 0; t < 2000 && link_seen != 30; t++) @(posedge clk_core);
+    link_ready_pct = 0;
+    core_cycles(10);
+    tx_stop_at = tx_offered + 4;
+    for (int t = 0; t < 500 && tx_accepted_since != 34; t++) @(posedge clk_core);
+    core_cycles(20);
+    $display("%s: before the reset, core write pointer %0d, link pass pointer %0d, link fetch pointer %0d",
+             phase, dut.u_core.tx_write, dut.u_net.tx_sent, dut.u_net.u_fetch.read_ptr);
+    if (dut.u_core.tx_write != 34 || dut.u_net.tx_sent != 30) fail($sformatf("%s: case not reached", phase));
+    short_net_reset();
+    first_after      = tx_offered;
+    link_min_seq     = first_after;
+    watch_first_read = 1'b1;
+    link_ready_pct   = 70;
+    for (int t = 0; t < 500 && !(net_rx_ready && !dut.u_core.hold); t++) @(posedge clk_core);
+    tx_stop_at = 0;
+    core_cycles(100);
+    tx_valid_pct = 80;
+    core_cycles(200);
+    drain();
+    $display("%s: after the reset, lost %0d, first read from entry %0d, sent %0d of %0d",
+             phase, cnt_lost_tx, first_read_addr, link_seen, tx_accepted_since);
+    if (cnt_lost_tx != 4) fail($sformatf("%s: %0d transmit entries lost, 4 expected", phase, cnt_lost_tx));
+    if (first_read_addr != 0) fail($sformatf("%s: first read after the reset from entry %0d", phase, first_read_addr));
+    if (link_seen + cnt_lost_tx != tx_accepted_since)
+      fail($sformatf("%s: sent %0d + lost %0d != accepted %0d", phase, link_seen, cnt_lost_tx, tx_accepted_since));
+    link_min_seq   = 0;
+    link_ready_pct = 70;
+  endtask
+
+  // C12: a core reset of the shortest length and a link reset that begins
+  // a few link cycles after it (core first), or a core reset that begins
+  // before the exchange of a link reset has ended (link first). Every
+  // packet accepted at the link after the core reset has ended must be
+  // counted, and no loss of the link reset.
+  int unsigned accepted_mark = 0;
+  int unsigned delivered_mark = 0;
+  int          last_accept_age = 0;
+
+  always @(posedge clk_net) begin
+    if (net_rx_valid && net_rx_ready && core_reset_net_age > last_accept_age) last_accept_age = core_reset_net_age;
+  end
+
+  task automatic review_overlap(input string phase, input bit core_first, input int offset);
+    reset_marks();
+    rx_expected.delete();
+    rx_skip_allowed = 1'b1;
+    rx_error_pct = 0;
+    rx_valid_pct = 100;
+    rx_run = 1'b1;
+    core_cycles(100);
+    last_accept_age = 0;
+    fork
+      if (core_first) begin
+        fork
+          core_reset_pulse(4);
+          begin
+            @(posedge core_reset);
+            repeat (offset) @(posedge clk_net);
+            #0.05 net_reset_direct = 1'b1;
+            @(posedge clk_net);
+            #0.05 net_reset_direct = 1'b0;
+          end
+        join
+      end else begin
+        short_net_reset();
+        repeat (offset) @(posedge clk_core);
+        core_reset_pulse(4);
+      end
+      begin
+        @(posedge core_reset);
+        @(negedge core_reset);
+        accepted_mark  = rx_link_accepted;
+        delivered_mark = rx_delivered;
+      end
+    join
+    core_cycles(300);
+    rx_run = 1'b0;
+    drain();
+    $display("%s: last packet accepted %0d link cycles into the core reset, %0d accepted after it; delivered %0d dropped %0d lost %0d %0d",
+             phase, last_accept_age, rx_link_accepted - accepted_mark,
+             rx_delivered - delivered_mark, cnt_drop_ecc + cnt_drop_dest, cnt_lost_tx, cnt_lost_rx);
+    if (cnt_lost_tx != 0 || cnt_lost_rx != 0) fail($sformatf("%s: loss of the link reset counted", phase));
+    if (rx_delivered - delivered_mark + cnt_drop_ecc + cnt_drop_dest + cnt_lost_rx != rx_link_accepted - accepted_mark)
+      fail($sformatf("%s: %0d packets accepted after the core reset, %0d counted", phase, rx_link_accepted - accepted_mark,
+                     rx_delivered - delivered_mark + cnt_drop_ecc + cnt_drop_dest + cnt_lost_rx));
+    rx_error_pct = 30;
+    rx_valid_pct = 70;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
   initial begin
@@ -649,6 +978,11 @@ module netif_tb;
     core_cycles(100);
     rx_run = 1'b0;
     drain();
+    $display("C8 power-up: drop_ecc %0d drop_dest %0d (expected %0d %0d), lost %0d %0d",
+             cnt_drop_ecc, cnt_drop_dest, exp_ecc, exp_dest, cnt_lost_tx, cnt_lost_rx);
+    if ($isunknown(counters) || $isunknown(net_drop)) fail("C8: counters or net_drop unknown after power-up");
+    else if (cnt_lost_tx != 0 || cnt_lost_rx != 0 || cnt_drop_ecc != exp_ecc || cnt_drop_dest != exp_dest)
+      fail("C8: counts after power-up differ from the packets seen");
     pulse_clear();
     reset_marks();
     rx_expected.delete();
@@ -878,6 +1212,102 @@ module netif_tb;
     core_cycles(800);
     drain();
     check_counters_exact("after resets");
+
+    // Design review cases
+    review_reader_mid_queue("C6 one-cycle link reset", 0.0);
+    review_reader_mid_queue("C6 100 ns link reset", 100.0);
+
+    pulse_clear();
+    reset_marks();
+    rx_expected.delete();
+    rx_skip_allowed = 1'b1;
+    link_ready_pct = 100;
+    tx_valid_pct   = 100;
+    rx_valid_pct   = 100;
+    rx_error_pct   = 40;
+    begin
+      int unsigned taken_hits;
+      int unsigned written_hits;
+      int unsigned dropped_hits;
+      taken_hits   = 0;
+      written_hits = 0;
+      dropped_hits = 0;
+      for (int i = 0; i < 30; i++) begin
+        start_traffic();
+        core_cycles($urandom_range(40, 80));
+        short_net_reset();
+        drain();
+        taken_hits   += edge_taken;
+        written_hits += edge_written;
+        dropped_hits += edge_dropped;
+        check_counters_link_reset($sformatf("C7 reset %0d (taken %0d, written %0d, dropped %0d at the edge)",
+                                            i, edge_taken, edge_written, edge_dropped), 1);
+      end
+      $display("C7: of 30 one-cycle link resets, %0d took a packet, %0d wrote one and %0d dropped one at the first edge",
+               taken_hits, written_hits, dropped_hits);
+      if (taken_hits == 0 || written_hits == 0 || dropped_hits == 0) fail("C7: an edge case was not reached");
+    end
+    link_ready_pct = 70;
+    tx_valid_pct   = 80;
+    rx_valid_pct   = 70;
+    rx_error_pct   = 30;
+
+    // C8: drop counts of 5 and 10 across link resets
+    pulse_clear();
+    reset_marks();
+    rx_only_bad  = 1'b1;
+    rx_valid_pct = 100;
+    for (int round = 1; round <= 2; round++) begin
+      rx_stop_at = rx_made + 5;
+      rx_run = 1'b1;
+      core_cycles(60);
+      rx_run = 1'b0;
+      rx_stop_at = 0;
+      drain();
+      $display("C8 round %0d: link Gray counts ecc %b dest %b before the reset", round, dut.u_net.ecc_gray, dut.u_net.dest_gray);
+      short_net_reset();
+      drain();
+      $display("C8 round %0d: drop_ecc %0d drop_dest %0d (expected %0d %0d), lost %0d %0d after the reset",
+               round, cnt_drop_ecc, cnt_drop_dest, exp_ecc, exp_dest, cnt_lost_tx, cnt_lost_rx);
+      if (cnt_drop_ecc != exp_ecc || cnt_drop_dest != exp_dest || exp_ecc + exp_dest != 5 * round)
+        fail($sformatf("C8 round %0d: drop counts %0d %0d, expected %0d %0d", round, cnt_drop_ecc, cnt_drop_dest, exp_ecc, exp_dest));
+      if (cnt_lost_tx != 0 || cnt_lost_rx != 0) fail($sformatf("C8 round %0d: losses counted", round));
+    end
+    rx_only_bad  = 1'b0;
+    rx_valid_pct = 70;
+
+    review_wrapped_pointer("C9 wrapped pointers");
+    review_restart("C10 restart after a link reset");
+
+    for (int offset = 1; offset <= 8; offset++) begin
+      review_overlap($sformatf("C12 core reset first, link reset %0d link cycles later", offset), 1'b1, offset);
+    end
+    for (int offset = 0; offset <= 6; offset += 2) begin
+      review_overlap($sformatf("C12 link reset first, core reset %0d core cycles later", offset), 1'b0, offset);
+    end
+
+    // C13: traffic in bursts, with link resets, and the idle check whenever
+    // the totals balance
+    pulse_clear();
+    reset_marks();
+    rx_expected.delete();
+    rx_skip_allowed = 1'b1;
+    balance_on = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      start_traffic();
+      core_cycles($urandom_range(20, 120));
+      if (i % 4 == 3) short_net_reset();
+      tx_run = 1'b0;
+      rx_run = 1'b0;
+      core_cycles($urandom_range(10, 150));
+    end
+    drain();
+    balance_on = 1'b0;
+    $display("C13: totals balanced in %0d core cycles", balanced_cycles);
+    if (balanced_cycles == 0) fail("C13: totals never balanced");
+
+    $display("C14: shortest time from the last loss step to the hold, %0d link cycles; %0d loss steps after a release",
+             loss_to_hold_min, late_loss_steps);
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
