@@ -462,7 +462,9 @@ disabled. Software sets NODE before LINK_EN.
 -----------------
 
 The tile counts every packet exactly once, from the moment the counters
-start, which is the end of a core reset or a CMD.CLEAR. A transmit packet
+start. After a core reset they start at the end of the network queue reset
+(section 7.3), where net_rx_ready can rise again. After a CMD.CLEAR they
+start at once, under the rule given at the end of this section. A transmit packet
 counts when it enters the transmit queue, and a received packet when the
 tile accepts it at the link (a net_rx handshake). The counters that take
 each packet are listed in the following table.
@@ -490,7 +492,8 @@ A link reset loses the received packets that are still in the tile's three
 link stages, which are at most three: the one accepted at the first clk_net
 edge of the internal reset and the two accepted at the two edges before it.
 A packet that moves at that edge on the transmit link has been taken by the
-router and is not lost. Once the packets in flight have arrived, which is
+router and is not lost, and a packet that is written to the receive queue or
+dropped at that edge is counted like any other. Once the packets in flight have arrived, which is
 after the write responses of the inbox beats have returned and with the
 transmit queue empty, the following totals hold.
 
@@ -518,16 +521,23 @@ clk_cfg cycles after that.
 A core reset sets every counter to 0, and packets in the queues and in the
 link stages at that time are in no count. This holds also when a link reset
 overlaps the core reset, and no loss of that link reset is counted. The link
-drops net_rx_ready within four clk_net cycles after the core domain's
-synchronized reset begins, which is less than the shortest core reset
-(section 2.1), and raises it only after the core has left reset. Every
-packet accepted after the core reset has ended is thus counted. Totals that
-span a core reset of any tile do not add up, and the chip controller starts
-its comparison again from zero after one. CMD.CLEAR is made while no packet
-is in flight, because a packet in flight at the clear is counted only where
-it arrives afterwards. An inbox beat with an error response (never given by
-a correct memory) is not counted in CNT_PKT_RECV, and its packets are in no
-count.
+drops net_rx_ready and net_tx_valid up to six clk_net cycles after the core
+domain's synchronized reset begins, which can be after the shortest core
+reset (section 2.1) has ended. Packets accepted in that time are cleared by
+the queue reset and are in no count, which is why the counters start only
+where the queue reset ends. Totals that span a core reset of any tile do
+not add up, and the chip controller starts its comparison again from zero
+after one.
+
+CMD.CLEAR must be made while no packet is in flight, because a packet in
+flight at the clear is counted only where it arrives afterwards. No
+register shows this directly. Software knows it when no descriptor is
+running or queued on any tile (STATUS.BUSY and STATUS.QUEUE at 0) and the
+totals above match over all tiles. Every packet counted as sent has then
+been counted as received, dropped or lost, so none is left in a transmit
+queue, the router, the link stages, a receive queue or an unanswered inbox
+beat. An inbox beat with an error response (never given by a correct
+memory) is not counted in CNT_PKT_RECV, and its packets are in no count.
 
 7. Resets and clocks
 ====================
@@ -548,7 +558,8 @@ While a domain is in reset, every port that it clocks accepts nothing and
 offers nothing (every valid and ready that it drives is low).
 
 A core reset (rst_core_n) clears the running descriptor, the counters, the
-inbox index, and the core side of both network queues. The register block
+inbox index, and the receive queue's reader, and starts a network queue
+reset (section 7.3). The register block
 discards the running and the queued descriptors, sets IRQ_STATUS.ABORT and
 LAST_STATUS[1] if any descriptor was running or queued, and refuses pushes
 until the core has left reset. The link domain holds both queues in reset
@@ -572,11 +583,13 @@ on afterwards.
 
 Each network queue is reset as a unit. A reset of either side, however short
 (at least one cycle of its own clock as seen by its synchronizer), puts both
-sides of both queues in reset. Each side holds its pointers at zero and its
-valid and ready low until it has seen, through synchronizers, that the other
-side has also reset its pointers and that both domain resets have ended.
-Only then are the queues released, on both sides. No entry is sent twice,
-and none is sent after the reset that was written before it.
+sides of both queues in reset. Each side holds its valid and ready low, and
+its pointers keep their values until the two sides exchange an
+acknowledge. The core side counts the entries not yet passed on as lost,
+both sides then set their pointers to zero, and the queues are released on
+both sides once each side has seen the other's acknowledge and both domain
+resets have ended. No entry is sent twice, and none is sent after the reset
+that was written before it.
 
 8. Arithmetic
 =============

@@ -166,11 +166,14 @@ A descriptor that reads memory starts only after every write response of
 earlier descriptors has returned, so a pass always reads complete results.
 A received packet is counted when the write response of its inbox beat has
 returned, and the receive path writes a partial beat with strobes whenever
-the receive queue runs empty. Every packet that the link accepts is counted
-exactly once, as received, dropped or lost to a reset (section 8.7). A
-matching count of packets sent and received (with drops and losses)
-therefore means that the data is in memory. The registers and rules are in
-the interface datasheet, sections 4, 5.4, 6 and 6.1.
+the receive queue runs empty. Every packet that the link
+accepts once the counters have started is counted exactly once, as
+received, dropped or lost to a link reset (section 8.7). The counters start
+at a CMD.CLEAR made while no packet is in flight, or at the end of the
+queue reset exchange after a core reset. A matching count of packets sent
+and received (with drops and losses) therefore means that the data is in
+memory. The registers and rules are in the interface datasheet, sections 4,
+5.4, 6 and 6.1.
 
 3. Units
 ========
@@ -466,8 +469,9 @@ loads no new word into its output register, and the words already read wait
 in the buffer.
 
 A queue reset (section 8.5) empties the read stages, the buffer and the
-output register, and the reader starts again from the first entry that was
-not passed on.
+output register. The entries that were not passed on are counted as lost,
+both pointers of the queue return to zero, and the reader starts from entry
+0 of the empty queue.
 
 5. Merge sorter
 ===============
@@ -866,7 +870,7 @@ Reset       Cleared                                Seen by the other domains
 ==========  =====================================  ============================
 rst_core_n  readers, generator, sorter, ALU,       regblk sees core_reset,
             writer, dseq, counters, inbox index,   discards the running and
-            core sides of both queues              queued descriptors with
+            receive queue reader                   queued descriptors with
                                                    ABORT and refuses pushes
                                                    until the core leaves
                                                    reset. The link side holds
@@ -878,7 +882,7 @@ rst_cfg_n   registers but the counters, the        The running descriptor
                                                    falls, so the link stops
                                                    after the packet in flight.
 rst_net_n   link registers, receive check stages,  The core sides of both
-            network sides of both queues           queues are held in reset
+            transmit queue reader                  queues are held in reset
                                                    (section 8.5). Lost entries
                                                    and the received packets
                                                    cleared from the link
@@ -887,35 +891,63 @@ rst_net_n   link registers, receive check stages,  The core sides of both
                                                    waits and goes on.
 ==========  =====================================  ============================
 
+Neither reset clears a pointer or count that crosses to the other domain.
+The queue pointers and their Gray copies, the Gray drop and correction counts,
+the loss event count and the two-bit pending loss count keep their values
+through a domain reset, and so does every update that they take at the
+reset edge. They are set to zero only in the queue reset exchange (section
+8.5), after the other side has stopped reading them. At power-up their
+values are unknown until the exchange that follows the first core reset,
+and the core adds no step from them before that exchange has zeroed them.
+
 8.5 Network queue reset
 -----------------------
 
 Each queue between clk_core and clk_net is reset as a unit. A reset that
 cleared one side only would let the other side see a pointer jump (47 to 0
 changes three Gray bits at once) and resend old entries. The handshake runs
-as follows.
+as follows, and every signal that it passes between the domains goes
+through a two-flop synchronizer.
 
-1. A reset of either domain, however short, starts a queue reset. The side
-   in reset holds its pointers at zero and its valid and ready low, and
-   raises a request that reaches the other side through a two-flop
-   synchronizer.
-2. The other side then does the same. It counts the entries in the queue as
-   lost, and acknowledges through a synchronizer once its pointers are zero.
-3. Each side leaves reset only when it has seen, through the synchronizers,
-   that the other side's pointers are zero and that both domain resets have
-   ended. The queues are then released on both sides.
+1. A reset of either domain, however short, stops the side in reset. Its
+   valid and ready go low and its reader is emptied, but its pointers and
+   counts keep their values (section 8.4). A core reset raises the core's
+   request, which is held until a hold raised after it has been seen.
+2. The link side raises its hold five link cycles after it has stopped,
+   that is after its own reset has ended or after it has seen the core's
+   request, and only once the core's acknowledge and seen bits of the
+   previous exchange are low.
+3. The core stops when it sees the hold. If its queues were running, it
+   counts the entries between its own pointers and the link side's
+   synchronized pointers as lost (section 8.7). It then zeroes its own
+   pointers and raises its acknowledge.
+4. On the acknowledge the link side zeroes its pointers and counts. The
+   core raises seen once every link-side value that it receives reads zero
+   while its acknowledge is up.
+5. The link side drops its hold on seen, with the core's pointers at zero.
+   The core leaves the queue reset when it sees the hold fall and its own
+   reset has ended. Only then can net_rx_ready and net_tx_valid rise.
 
-The request is held until it is acknowledged, so a reset of a single cycle
-still completes the exchange.
+Both releases wait for the acknowledge and seen bits of this exchange,
+which are low when the hold is raised, and never for pointer values alone.
+A pointer that reads zero because it has wrapped (a transmit write pointer
+at 128 with three entries not yet sent) therefore cannot end an exchange
+before the entries are counted.
 
-No entry is sent twice, and none written before the reset is sent after it.
+A pointer or count that crosses moves only by its normal steps, and to zero
+only while the other side has stopped reading it, so neither reader sees a
+jump. During a link reset the core goes on passing on the receive entries
+that were written before it, up to the link's write pointer, until it sees
+the hold. No entry is sent twice, and none written before the reset is sent
+after it.
 
-The link side raises its hold five link cycles after it has stopped, which
-after a link reset is five cycles after the reset has ended. The packets
-that the reset cleared from the receive stages are counted in the three
-cycles after its first edge (section 8.7), so the last of these steps comes
-at least two link cycles before the hold. Every loss of a link reset
-therefore reaches the core before the core answers the hold.
+The packets that a link reset clears from the receive stages are counted in
+the three link cycles after its first edge (section 8.7). These steps must
+reach the core before the link side leaves the queue reset, because the
+core's counters must hold every loss by the time net_rx_ready rises again.
+The hold, the acknowledge, seen and the release cross in turn after the
+last step, so the margin is several crossings. The unit testbench checks
+that no loss step reaches the core after net_rx_ready has risen again.
 
 8.7 Packet counts across a reset
 --------------------------------
@@ -933,17 +965,23 @@ Write        the corrected element and its drop decision       write_valid
 
 The link reset is synchronous, and its first edge R clears the three stages.
 A packet accepted at R (net_rx_ready was still high before it) and the
-packets in the link and syndrome stages are lost, so up to three. The packet
-in the write stage is written to the queue at R, or counted as a drop there,
-and is then an entry like any other. The link side adds the number lost at R
-to a two-bit pending count, which is not cleared by the reset. It then steps
-a four-bit Gray event count once a link cycle until the pending count is
-zero. The Gray count crosses to the core like the drop counts (section 8.2),
+packets in the link and syndrome stages are lost, so up to three. Every
+other update at R takes effect, because the reset clears neither pointers
+nor counts (section 8.4). The packet in the write stage is written to the
+queue at R and advances the write pointer, or is counted as a drop there,
+and is then an entry like any other. A packet taken by the router at R
+advances the pass pointer and is not lost. The link side adds the number
+lost at R to a two-bit pending count, which neither reset clears. It then
+steps a four-bit Gray event count once a link cycle until the pending count
+is zero. The Gray count crosses to the core like the drop counts (section 8.2),
 and the core adds its steps to lost_rx. The core adds the receive queue's
 lost entries to the same counter when it answers the hold, so CNT_LOST_RX
 holds both.
 
-The counters are set to zero by CMD.CLEAR and by a core reset. From then on
+The counters are set to zero by CMD.CLEAR and by a core reset. After a core
+reset they start at the end of the queue reset exchange, where net_rx_ready
+can rise again. After a CMD.CLEAR they start at once, provided that no
+packet was in flight (interface datasheet, section 6.1). From their start
 every packet that enters the transmit queue and every packet accepted at the
 link is counted exactly once, as follows.
 
@@ -958,11 +996,14 @@ A core reset clears the counters, and the packets in the queues and in the
 link stages at that time are not counted. When a core reset and a link reset
 overlap, that is when either begins before the queue reset exchange of the
 other has ended, the exchange includes the core, so no loss of the link reset
-is counted either. The event counts that the core samples while in
-reset are discarded, and after the core reset it adds steps only once the
-link side has zeroed its counts. The link drops net_rx_ready within a few
-link cycles of a core reset and raises it only after the exchange, so every
-packet accepted after the core reset has ended is counted. An inbox beat
+is counted either. After a core reset the core discards every event step
+until the link side has zeroed its counts in the exchange. The link drops
+net_rx_ready and net_tx_valid up to six link cycles after the core reset
+begins (one core cycle for the request register, up to three link cycles
+through the synchronizer, one for the output register), which can be after
+a core reset of the shortest length (four core cycles, 5 ns) has ended. The
+packets that the link accepts in that time are cleared by the exchange,
+which is why the counters start only where the exchange ends. An inbox beat
 with an error response is not counted in pkt_recv, and its packets are in
 no count.
 
