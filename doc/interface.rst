@@ -267,6 +267,8 @@ Offset   Name               Access  Description
                                     link reset, section 6.1
 0x0B4    CNT_LOST_RX        RO      Received packets lost to a link reset,
                                     section 6.1
+0x0B8    CNT_DROP_WRITE     RO      Packets of inbox beats whose write
+                                    response was an error, section 6.1
 =======  =================  ======  ==========================================
 
 Counters are 32 bits and wrap. CMD.CLEAR sets every counter and the inbox
@@ -306,7 +308,8 @@ Bit     Name          Set when
 ======  ============  ========================================================
 [0]     DONE          A descriptor completes, failed or not
 [1]     ERROR         A descriptor fails (section 5.4)
-[2]     DROP          A packet is dropped or a queue entry is lost
+[2]     DROP          A packet is dropped, a queue entry is lost or an
+                      inbox write response is an error
 [3]     ABORT         A core reset discards a running or queued descriptor
 [4]     REJECT        CMD.PUSH is refused
 ======  ============  ========================================================
@@ -453,7 +456,10 @@ inbox index, which then counts up. When n has reached INBOX_LIMIT the packet
 is dropped and counted in CNT_DROP_OVERFLOW. The inbox is written in 32-byte
 beats with byte strobes, and a partial beat is written whenever the receive
 queue runs empty. CNT_PKT_RECV counts a packet once the write response of its
-beat has returned. Every drop and every lost packet sets IRQ_STATUS.DROP.
+beat has returned with OKAY. When the response is an error (SLVERR or
+DECERR), the beat's packets are counted in CNT_DROP_WRITE instead, and the
+inbox index is not moved back. Every drop, every lost packet and every
+inbox write error sets IRQ_STATUS.DROP.
 
 The link domain keeps its own copy of NODE, loaded only while the link is
 disabled. Software sets NODE before LINK_EN.
@@ -482,6 +488,8 @@ CNT_DROP_ECC       Accepted packets with an uncorrectable error
 CNT_DROP_DEST      Accepted packets, correct or corrected, whose dest differs
                    from NODE
 CNT_DROP_OVERFLOW  Accepted packets that found the inbox full
+CNT_DROP_WRITE     Accepted packets whose inbox beat got an error write
+                   response
 CNT_LOST_RX        Accepted packets cleared by a link reset, from the
                    receive queue or from the link stages before it
 CNT_CORRECTED      Accepted packets with a corrected error, also counted in
@@ -502,7 +510,7 @@ Side        Total
 ==========  ==================================================================
 Transmit    CNT_PKT_SENT = packets taken by the router + CNT_LOST_TX
 Receive     packets accepted = CNT_PKT_RECV + CNT_DROP_ECC + CNT_DROP_DEST +
-            CNT_DROP_OVERFLOW + CNT_LOST_RX
+            CNT_DROP_OVERFLOW + CNT_DROP_WRITE + CNT_LOST_RX
 ==========  ==================================================================
 
 While traffic moves, the packets in the transmit queue, in the link stages,
@@ -536,8 +544,7 @@ running or queued on any tile (STATUS.BUSY and STATUS.QUEUE at 0) and the
 totals above match over all tiles. Every packet counted as sent has then
 been counted as received, dropped or lost, so none is left in a transmit
 queue, the router, the link stages, a receive queue or an unanswered inbox
-beat. An inbox beat with an error response (never given by a correct
-memory) is not counted in CNT_PKT_RECV, and its packets are in no count.
+beat.
 
 7. Resets and clocks
 ====================

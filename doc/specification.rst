@@ -166,7 +166,8 @@ A descriptor that reads memory starts only after every write response of
 earlier descriptors has returned, so a pass always reads complete results.
 A received packet is counted when the write response of its inbox beat has
 returned, and the receive path writes a partial beat with strobes whenever
-the receive queue runs empty. Every packet that the link
+the receive queue runs empty. A beat whose response is an error has its
+packets counted as dropped for the failed write. Every packet that the link
 accepts once the counters have started is counted exactly once, as
 received, dropped or lost to a link reset (section 8.7). The counters start
 at a CMD.CLEAR made while no packet is in flight, or at the end of the
@@ -279,11 +280,11 @@ rda_error       1       mreader   RRESP other than OKAY on reader A
 rdb_error       1       mreader   RRESP other than OKAY on reader B
 net_drop        1       netif     one pulse for one or more drop or loss
                                   events
-wr_drop         1       mwriter   inbox overflow drop
+wr_drop         1       mwriter   inbox overflow drop or inbox write error
 sort_counters   128     msort     {out cycles, in cycles, out, in}
 net_counters    192     netif     lost_rx, lost_tx, corrected, drop_dest,
                                   drop_ecc, pkt_sent (high to low)
-wr_counters     64      mwriter   {drop_overflow, pkt_recv}
+wr_counters     96      mwriter   {drop_write, drop_overflow, pkt_recv}
 ==============  ======  ========  ============================================
 
 4.3 Register block and sequencer
@@ -307,7 +308,7 @@ done_elements   32      dseq      LAST_ELEMENTS
 done_runs       32      dseq      LAST_RUNS
 core_busy       1       dseq      STATUS.BUSY
 drop_event      1       dseq      sets IRQ_STATUS.DROP
-counters        448     dseq      14 counters in CNT_* order
+counters        480     dseq      15 counters in CNT_* order
 core_reset      1       top       core domain in reset, level
 link_enable     1       regblk    CTRL.LINK_EN, to netif
 node_id         6       regblk    NODE, to netif
@@ -990,6 +991,7 @@ link is counted exactly once, as follows.
   before R.
 - A received packet is written to the inbox and counted in pkt_recv (on its
   write response), or counted in drop_ecc, drop_dest or drop_overflow, or
+  in drop_write when the write response of its inbox beat is an error, or
   counted in lost_rx by a link reset.
 
 A core reset clears the counters, and the packets in the queues and in the
@@ -1003,9 +1005,7 @@ begins (one core cycle for the request register, up to three link cycles
 through the synchronizer, one for the output register), which can be after
 a core reset of the shortest length (four core cycles, 5 ns) has ended. The
 packets that the link accepts in that time are cleared by the exchange,
-which is why the counters start only where the exchange ends. An inbox beat
-with an error response is not counted in pkt_recv, and its packets are in
-no count.
+which is why the counters start only where the exchange ends.
 
 8.6 Modes
 ---------

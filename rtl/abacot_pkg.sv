@@ -85,6 +85,7 @@ package abacot_pkg;
   localparam int CNT_DROP_OVERFLOW     = 11;
   localparam int CNT_LOST_TX           = 12;
   localparam int CNT_LOST_RX           = 13;
-  localparam int COUNTERS              = 14;
+  localparam int CNT_DROP_WRITE        = 14;
+  localparam int COUNTERS              = 15;
 
 endpackage

@@ -184,7 +184,7 @@ module abacot_smt
   logic                         wr_drop;
   logic [4*32-1:0]              sort_counters;
   logic [6*32-1:0]              net_counters;
-  logic [2*32-1:0]              wr_counters;
+  logic [3*32-1:0]              wr_counters;
 
   dseq u_dseq (
     .clk            (clk_core),

@@ -43,7 +43,7 @@ module dseq
   input  logic                   wr_drop,
   input  logic [4*32-1:0]        sort_counters,
   input  logic [6*32-1:0]        net_counters,
-  input  logic [2*32-1:0]        wr_counters
+  input  logic [3*32-1:0]        wr_counters
 );
 
   // ---------------------------------------------------------------------------
@@ -344,6 +344,7 @@ module dseq
     counters[32*CNT_DROP_OVERFLOW     +: 32] = wr_counters[63:32];
     counters[32*CNT_LOST_TX           +: 32] = net_counters[159:128];
     counters[32*CNT_LOST_RX           +: 32] = net_counters[191:160];
+    counters[32*CNT_DROP_WRITE        +: 32] = wr_counters[95:64];
   end
 
 endmodule

@@ -48,7 +48,7 @@ module mwriter
   output logic [31:0]          wr_elements,
   output logic [31:0]          wr_runs,
   output logic                 wr_drop,
-  output logic [63:0]          counters
+  output logic [95:0]          counters
 );
 
   localparam int BURSTS_MAX = 31;
@@ -782,6 +782,7 @@ module mwriter
   // ---------------------------------------------------------------------------
   logic [31:0] pkt_recv;
   logic [31:0] drop_overflow;
+  logic [31:0] drop_write;
 
   mwriter_inbox u_inbox (
     .clk          (clk),
@@ -804,9 +805,10 @@ module mwriter
     .busy         (inbox_busy),
     .drop         (wr_drop),
     .pkt_recv     (pkt_recv),
-    .drop_overflow(drop_overflow)
+    .drop_overflow(drop_overflow),
+    .drop_write   (drop_write)
   );
 
-  assign counters = {drop_overflow, pkt_recv};
+  assign counters = {drop_write, drop_overflow, pkt_recv};
 
 endmodule

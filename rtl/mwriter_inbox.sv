@@ -30,7 +30,8 @@ module mwriter_inbox
   output logic         busy,
   output logic         drop,
   output logic [31:0]  pkt_recv,
-  output logic [31:0]  drop_overflow
+  output logic [31:0]  drop_overflow,
+  output logic [31:0]  drop_write
 );
 
   localparam int OUTSTANDING = 4;
@@ -197,11 +198,21 @@ module mwriter_inbox
     end
   end
 
+  // Packets of a beat whose write failed are counted here, so that every
+  // accepted packet still has a count
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      drop_write <= 32'd0;
+    end else if (resp_valid && !resp_ok) begin
+      drop_write <= drop_write + {29'd0, resp_queue[resp_rd]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       drop <= 1'b0;
     end else begin
-      drop <= drop_now;
+      drop <= drop_now || (resp_valid && !resp_ok);
     end
   end
 

@@ -67,7 +67,7 @@ module mwriter_tb;
   logic [31:0]  wr_elements;
   logic [31:0]  wr_runs;
   logic         wr_drop;
-  logic [63:0]  counters;
+  logic [95:0]  counters;
 
   mwriter u_dut (
     .clk(clk), .reset(reset), .scan_en(1'b0), .desc(desc), .desc_start(desc_start), .clear(clear),
@@ -702,7 +702,7 @@ module mwriter_tb;
     wait_inbox("inbox overflow", 50, 8);
     check_inbox("inbox overflow", {mem_base_hi, inbox_addr}, shadow_base, 50);
     pulse_clear();
-    if (counters != 64'd0) begin
+    if (counters != 96'd0) begin
       $error("clear left counters %h", counters);
       errors++;
     end
@@ -718,7 +718,7 @@ module mwriter_tb;
     wait_inbox("inbox after clear", 333, 0);
     check_inbox("inbox after clear", {mem_base_hi, inbox_addr}, shadow_base, 333);
 
-    // Inbox response error: those packets are not counted
+    // Inbox response error: those packets are counted in drop_write
     pulse_clear();
     inbox_addr = 32'h0A00_0000;
     region_lo.delete();
@@ -731,6 +731,16 @@ module mwriter_tb;
     repeat (300) @(posedge clk);
     if (counters[31:0] != 32'(inbox_answered_ok) || counters[31:0] >= 32'd8 || inbox_answered != 8) begin
       $error("inbox error: pkt_recv %0d after 8 packets with one failed beat", counters[31:0]);
+      errors++;
+    end
+    $display("inbox error: pkt_recv %0d drop_write %0d of 8 packets, %0d in failed beats, %0d drop pulses",
+             counters[31:0], counters[95:64], inbox_answered - inbox_answered_ok, drops_seen);
+    if (counters[95:64] != 32'(inbox_answered - inbox_answered_ok) || counters[31:0] + counters[95:64] != 32'd8) begin
+      $error("inbox error: drop_write %0d, %0d packets in failed beats", counters[95:64], inbox_answered - inbox_answered_ok);
+      errors++;
+    end
+    if (drops_seen == 0) begin
+      $error("inbox error: no drop pulse");
       errors++;
     end
 

@@ -28,7 +28,9 @@ run: build
 	  grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" || status=1; \
 	done; exit $$status
 
+# The sequence is kept in one C++ function, because Verilator 5.046 loses a
+# fork's sync variable when it splits the sequence across files
 build:
 	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module regblk_tb \
-	  -Mdir $(BUILD) -j 4 $(SOURCES) > $(BUILD)/build.log 2>&1
+	  --output-split-cfuncs 0 -Mdir $(BUILD) -j 4 $(SOURCES) > $(BUILD)/build.log 2>&1

@@ -100,7 +100,7 @@ module regblk_tb;
   logic                   wr_drop = 1'b0;
   logic [4*32-1:0]        sort_counters = '0;
   logic [6*32-1:0]        net_counters = '0;
-  logic [2*32-1:0]        wr_counters = '0;
+  logic [3*32-1:0]        wr_counters = '0;
 
   regblk u_regblk (
     .clk            (clk_cfg),
@@ -589,7 +589,7 @@ module regblk_tb;
     axi_write(A_ID, 32'hFFFF_FFFF);
     check_read("ID after write", A_ID, {16'hABAC, 8'd1, 8'(SORTER_WAYS)});
     check_read("unmapped 0x034", 12'h034, 32'h0);
-    check_read("unmapped 0x0B8", 12'h0B8, 32'h0);
+    check_read("unmapped 0x0BC", 12'h0BC, 32'h0);
     check_read("unmapped 0xFFC", 12'hFFC, 32'h0);
     check_read("address bits ignored", A_LIMIT + 12'd3, 32'h1000);
     check_read("STATUS idle", A_STATUS, 32'h0);
@@ -614,7 +614,7 @@ module regblk_tb;
     // Counters come from the core
     sort_counters = {32'h44, 32'h33, 32'h22, 32'h11};
     net_counters  = {32'h66, 32'h55, 32'h44, 32'h33, 32'h22, 32'h0};
-    wr_counters   = {32'h88, 32'h77};
+    wr_counters   = {32'h99, 32'h88, 32'h77};
     cfg_cycles(2);
     check_read("CNT_SORTER_IN", A_COUNTER + 12'h4, 32'h11);
     check_read("CNT_SORTER_OUT_CYCLES", A_COUNTER + 12'h10, 32'h44);
@@ -625,6 +625,7 @@ module regblk_tb;
     check_read("CNT_DROP_OVERFLOW", A_COUNTER + 12'h2C, 32'h88);
     check_read("CNT_LOST_TX", A_COUNTER + 12'h30, 32'h55);
     check_read("CNT_LOST_RX", A_COUNTER + 12'h34, 32'h66);
+    check_read("CNT_DROP_WRITE", A_COUNTER + 12'h38, 32'h99);
 
     // One descriptor, its completion and interrupt
     axi_write(A_IRQ_ENABLE, 32'h1F);
