@@ -166,3 +166,124 @@ At placement the worst clk_net path runs from net_tx_ready through the load
 enable to the select of the output register's multiplexer, with 113.7 ps of
 slack (197.5 ps before). The select could be taken from the buffer count
 alone, which is equivalent, to shorten that path.
+
+6. Design review
+================
+
+A design review of the change worked nine cases through the specification
+and the interface datasheet without the RTL. They are recorded here as C6
+to C14. Each case was written as a phase of the unit testbench
+(tb/unit/netif, ``make run``) at commit face67d and run on the RTL of the
+main branch, before any change to the text or the RTL. The inbox case C11
+lies outside the network interface and was run in the writer's unit
+testbench (tb/unit/mwriter). Two monitors run through the whole unit
+testbench: no side may see a crossing pointer move back or jump while it
+runs, and no loss step may reach the core after net_rx_ready has risen
+again.
+
+The RTL held every network interface case but C12, and there the text was
+wrong, not the logic. Seeds 4 and 5 of face67d failed with::
+
+    BENCH FAIL at 66808000: C12 core reset first, link reset 8 link cycles later: 263 packets accepted after the core reset, 262 counted
+    BENCH FAIL at 30719000: link active in core reset (net_tx_valid 1, net_rx_ready 1, link edge 6 of the reset)
+
+The core's reset request is registered on clk_core and crosses a
+synchronizer that can resolve one edge late, and net_rx_ready is
+registered, so the link can still accept at the sixth link edge of a core
+reset. A core reset of the shortest length (four core cycles, 5 ns) can end
+before that, and the packets accepted in between are cleared by the queue
+reset exchange. Counting after a core reset now starts where the exchange
+ends, which is what the core already did with its event steps. The
+testbench's port check allows six link cycles, the bound now given in the
+documents.
+
+The inbox case C11 was a real gap. On the main branch's writer a beat with
+an error response left its packets in no count::
+
+    inbox error: pkt_recv 4 drop_write 0 of 8 packets, 4 in failed beats, 0 drop pulses
+
+The writer's inbox now counts these packets in CNT_DROP_WRITE (0x0B8) and
+pulses its drop output, which sets IRQ_STATUS.DROP. At commit 2234918 the
+same case reads::
+
+    inbox error: pkt_recv 4 drop_write 4 of 8 packets, 4 in failed beats, 1 drop pulses
+
+The findings, the result on the main branch's RTL, the change and the
+check that now covers each are listed in the following table.
+
+=====  ===============================  ====================================  ===================================
+Case   On the main branch's RTL         Change                                Check now
+=====  ===============================  ====================================  ===================================
+C6     Held. Pointers 21, 18 and 21     Text (spec 8.4 and 8.5). A reset      C6 phases of one link cycle and of
+       as in the case, all 21 entries   keeps the crossing pointers, which    100 ns, and the pointer monitor in
+       delivered, none stale, no jump   move to zero only in the exchange     every phase
+C7     Held. Of 30 one-cycle resets,    Text (spec 8.7, interface 6.1).       C7 phase, totals after each reset
+       26 took, 23 wrote and 7          Every update at R takes effect
+       dropped a packet at R
+C8     Held. Drop counts of 5 and 10    Text (spec 8.4 and 8.7). The counts   C8 phases, random start on seeds 1
+       exact, counts zero and known     that no reset clears are listed       to 5, four-state run
+       after power-up
+C9     Held. Write pointer wrapped to   Text (spec 8.5, interface 7.3).       C9 phase
+       0, pass pointer 125, 3 entries   Release on acknowledge and seen,
+       counted lost                     never on pointer values
+C10    Held. 4 entries lost, first      Text (spec 4.9). The reader starts    C10 phase
+       read after the reset from        from entry 0 of the empty queue
+       entry 0, none sent again
+C11    Failed. 4 packets of failed      RTL (writer inbox, writer, dseq,      Inbox error case of the writer
+       beats in no count, no drop       package) and text. CNT_DROP_WRITE     testbench, register block
+       pulse                            and IRQ_STATUS.DROP                   testbench at 0x0B8
+C12    Failed on seeds 4 and 5 (lines   Text (spec 2.5 and 8.7, interface     C12 phases count from the end of
+       above). No loss of a link reset  6.1). Counting starts where the       the exchange, port check at six
+       counted in either order          exchange ends, bound of six cycles    link cycles
+C13    Held. Totals balanced in 1,536   Text (interface 6.1, referred to      C13 phase, idle check whenever the
+       core cycles with the queues and  from spec 2.5 and 8.7). Rule for      totals balance
+       link stages always empty         CMD.CLEAR, no register added
+C14    Held. Last loss step 3 link      Text (spec 8.5). The steps must       Loss-step monitor in every phase
+       cycles before the hold, none     reach the core before the link
+       after a release                  leaves the queue reset
+=====  ===============================  ====================================  ===================================
+
+The unit testbench passes on seeds 1 to 13 at commit fbab7b2 (``make run
+SEEDS="1 2 3 4 5 6 7 8 9 10 11 12 13"``). It also passes from a random
+start state on seeds 1 to 5 (``+verilator+rand+reset+2``) and in a
+four-state run of the simulator on seed 1, with the counters and net_drop
+known after power-up. A first version of the C13 check sampled on the
+rising edge and failed in the four-state run, because it could see the
+testbench's count of a handshake before the unit's pointer step. It now
+samples on the falling edge.
+
+The synthesis counts before and after the inbox counter (``make synth
+THREADS=4``) are listed in the following table.
+
+=============  ==============  ===============
+Count          Before 05129df  After 2234918
+=============  ==============  ===============
+Cells          85,777          86,101
+Logic cells    85,690          86,002
+Flops          27,187          27,219
+Clock gates    3,737           3,742
+=============  ==============  ===============
+
+The sign-off command's design and bench checks pass at commit 2234918
+(``signoff run signoff/abacot_smt.toml --only design,bench -j 4 --out
+build/signoff/netif2``)::
+
+    PASS  design       14 of 14 items passed, 32 s
+    PASS  bench        17 of 17 items passed, 105 s
+
+The four-state reset run (``make reset-x``) passes, with cfg_irq,
+net_tx_valid and net_rx_ready known in every sample. No crossing changed,
+so the layout flow and the crossings check were not run again.
+
+The following items were not checked.
+
+- The writer's unit testbench fails on the main branch before this change,
+  with 85 errors (every descriptor run ends without wr_done). The inbox
+  error case was read from a run that continues past errors
+  (``+verilator+error+limit+10000``), and the error count is the same
+  before and after.
+- The top-level testbench does not know CNT_DROP_WRITE. It lists 0x0B8
+  among the unmapped addresses, which still read 0 while no inbox write
+  fails, and its memory model never answers an inbox write with an error.
+- C13 covers the queues and link stages in the unit testbench. The inbox
+  beats that wait for a write response are outside it.
