@@ -35,7 +35,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.md5 $(CELLS)
 # inputs in its own folder, so each job runs in the real folder with its
 # inputs in in/. Scan outputs are taken off both sides, and scan_en is held
 # at 0.
-EQ_DIR      := $(BUILD)/eqcheck
+EQ_DIR      := $(BUILD)/equiv
 EQ_LIBS      = $(sort $(wildcard $(CELLS_DIR)/asap7sc7p5t_*_SS_*.lib.gz))
 MACRO_LIBS  := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(ASAP7)/lib/NLDM/$(macro).lib)
 EQ_CASE     := tests/cases/equiv_bad_gate.tcl
@@ -43,11 +43,11 @@ EQ_CASE     := tests/cases/equiv_bad_gate.tcl
 EQ_NETLIST_synth  := $(SYNTH_NETLIST)
 EQ_NETLIST_placed := $(PLACED_NETLIST)
 
-STAMP_eqcheck_synth  = $(RTL_FILES) $(SYNTH_NETLIST) tools/remove_port.tcl \
+STAMP_equiv_synth  = $(RTL_FILES) $(SYNTH_NETLIST) tools/remove_port.tcl \
 	$(STAMPS)/gatesyn.version $(STAMPS)/eqcheck.version
-STAMP_eqcheck_placed = $(STAMP_eqcheck_synth) $(PLACED_NETLIST)
+STAMP_equiv_placed = $(STAMP_equiv_synth) $(PLACED_NETLIST)
 
-eqcheck: $(EQ_DIR)/synth/passed $(EQ_DIR)/placed/passed $(EQ_DIR)/bad_gate/refused \
+equiv: $(EQ_DIR)/synth/passed $(EQ_DIR)/placed/passed $(EQ_DIR)/bad_gate/refused \
 	$(EQ_DIR)/undefined/refused
 
 # The RTL leaves no value undefined, so the job runs with golden_x: free and
@@ -61,10 +61,10 @@ define eq_undefined
 @status=0; grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/findings.txt \
     > $(1)/undefined.txt || status=$$?; \
 if [ $$status -eq 0 ]; then \
-    sed 's/^/eqcheck: reference /' $(1)/undefined.txt; \
-    echo "eqcheck: the RTL leaves values undefined (see $(1)/in/findings.txt)"; exit 1; \
+    sed 's/^/equiv: reference /' $(1)/undefined.txt; \
+    echo "equiv: the RTL leaves values undefined (see $(1)/in/findings.txt)"; exit 1; \
 elif [ $$status -ne 1 ]; then \
-    echo "eqcheck: $(1)/in/findings.txt can't be read"; exit 1; \
+    echo "equiv: $(1)/in/findings.txt can't be read"; exit 1; \
 fi
 endef
 
@@ -101,13 +101,13 @@ endef
 # netlists when the RTL changes, but a run that skips stages (make -o) or
 # RTL edited during the run can leave them behind, so the sums that
 # synthesis and layout read are checked first.
-$(EQ_DIR)/synth/passed: $(STAMPS)/eqcheck_synth.md5
-$(EQ_DIR)/placed/passed: $(STAMPS)/eqcheck_placed.md5
+$(EQ_DIR)/synth/passed: $(STAMPS)/equiv_synth.md5
+$(EQ_DIR)/placed/passed: $(STAMPS)/equiv_placed.md5
 $(EQ_DIR)/%/passed: $(CELLS)
 	@md5sum --quiet -c $(SYNTH_DIR)/rtl.md5 \
-	    || { echo "eqcheck: $(SYNTH_NETLIST) was synthesized from other RTL; rerun synthesis"; exit 1; }
+	    || { echo "equiv: $(SYNTH_NETLIST) was synthesized from other RTL; rerun synthesis"; exit 1; }
 	@if [ $* = placed ]; then grep -F ' $(SYNTH_NETLIST)' $(STAMPS)/setup.md5 | md5sum --quiet -c - \
-	    || { echo "eqcheck: $(PLACED_NETLIST) was placed from another netlist; rerun the layout"; exit 1; }; fi
+	    || { echo "equiv: $(PLACED_NETLIST) was placed from another netlist; rerun the layout"; exit 1; }; fi
 	$(call eq_job,$(EQ_DIR)/$*,$(EQ_NETLIST_$*))
 	cd $$(realpath $(EQ_DIR)/$*) && { eqcheck --config job.yaml > eqcheck.log 2>&1 \
 	    || { grep Verdict eqcheck.log; exit 1; }; }
@@ -122,10 +122,10 @@ $(EQ_DIR)/bad_gate/refused: $(EQ_DIR)/placed/passed $(EQ_CASE)
 	@status=0; (cd $$(realpath $(EQ_DIR)/bad_gate) && eqcheck --config job.yaml > eqcheck.log 2>&1) || status=$$?; \
 	grep Verdict $(EQ_DIR)/bad_gate/eqcheck.log || true; \
 	if [ $$status -ne 1 ]; then \
-	    echo "eqcheck: the changed gate of $(EQ_CASE) was not reported (exit $$status)"; exit 1; \
+	    echo "equiv: the changed gate of $(EQ_CASE) was not reported (exit $$status)"; exit 1; \
 	fi
 	@grep "Found difference for" $(EQ_DIR)/bad_gate/eqcheck.log
-	@echo "eqcheck: $(EQ_CASE) refused as expected"
+	@echo "equiv: $(EQ_CASE) refused as expected"
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -361,11 +361,11 @@ $(EQ_DIR)/undefined/refused: $(EQ_UNDEFINED_CASE) $(STAMPS)/gatesyn.version
 	    -o $(EQ_DIR)/undefined/in/ref.v $(EQ_UNDEFINED_CASE) > $(EQ_DIR)/undefined/ref.log 2>&1
 	@status=0; $(MAKE) --no-print-directory \
 	    eq-undefined-case > $(EQ_DIR)/undefined/check.log 2>&1 || status=$$?; \
-	cat $(EQ_DIR)/undefined/check.log | grep '^eqcheck:' || true; \
+	cat $(EQ_DIR)/undefined/check.log | grep '^equiv:' || true; \
 	if [ $$status -eq 0 ] || ! grep -q 'leaves values undefined' $(EQ_DIR)/undefined/check.log; then \
-	    echo "eqcheck: $(EQ_UNDEFINED_CASE) was not refused"; exit 1; \
+	    echo "equiv: $(EQ_UNDEFINED_CASE) was not refused"; exit 1; \
 	fi
-	@echo "eqcheck: $(EQ_UNDEFINED_CASE) refused as expected"
+	@echo "equiv: $(EQ_UNDEFINED_CASE) refused as expected"
 	touch $@
 
 .PHONY: eq-undefined-case
