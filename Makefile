@@ -48,7 +48,7 @@ FINAL_GDS      := $(FINAL_DIR)/$(TOP).gds
 CHECK_DIR      := $(BUILD)/check
 SIGNOFF_DIR    := $(BUILD)/signoff
 
-.PHONY: all cells synth count check eqcheck sim signoff-ci early test signoff clean FORCE
+.PHONY: all cells synth count check equiv sim signoff-ci early test signoff clean FORCE
 all: synth
 
 # ----------------------------------------------------------------------------
@@ -213,7 +213,7 @@ $(POWER_DIR)/passed: $(POWER_DIR)/idle.power $(POWER_DIR)/workload.power $(POWER
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-test: check signoff-ci eqcheck early reset-x $(LAYOUT_CHECKS)
+test: check signoff-ci equiv early reset-x $(LAYOUT_CHECKS)
 
 clean:
-	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CHECK_DIR) $(STAMPS) $(BUILD)/eqcheck $(BUILD)/sim
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CHECK_DIR) $(STAMPS) $(EQ_DIR) $(BUILD)/sim
