@@ -219,6 +219,12 @@ $(RESET_DIR)/bad_case/refused: $(STAMPS)/reset_x_case.md5
 # SCAN_CHAINS_name), its stamp (STAMP_scan_name) and the stamp rule of
 # $(SCAN_DIR)/name/passed, as for placed below. The bad case cuts one flop
 # out of a chain of the placed netlist, and that chain alone must fail.
+#
+# The placed netlist has no clock trees, so it runs without delays
+# (-nospecify). The routed netlist runs twice with the SDF of the routed
+# database (SCAN_SDF_name), at the slow corner with its maximum delays and
+# at the fast corner with its minimum ones. A timing check that fires there
+# is an error, and every violation is written to violations.txt.
 SCAN_DIR        := $(CHECK_DIR)/scan
 SCAN_BENCH      := tb/scan/scan_shift_tb.sv
 SCAN_CASE       := tests/cases/scan_broken_chain.py
@@ -232,15 +238,23 @@ SCAN_PORTS      := --top $(TOP) --count $(call SCAN_SETTING,scan_chains) \
 	--high $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); \
 	    print(" ".join(r["port"] for r in [d["reset"]] + d["more_resets"] if r["active"] == "low"))')
 
-SCAN_NETLIST_placed = $(PLACED_NETLIST)
-SCAN_CHAINS_placed  = $(SCAN_CHAINS)
-SCAN_NETLIST_final  = $(FINAL_NETLIST)
-SCAN_CHAINS_final   = $(SCAN_CHAINS)
+SCAN_SCOPE      := scan_shift_tb.tile.dut
+
+SCAN_NETLIST_placed     = $(PLACED_NETLIST)
+SCAN_CHAINS_placed      = $(SCAN_CHAINS)
+SCAN_NETLIST_final_slow = $(FINAL_NETLIST)
+SCAN_CHAINS_final_slow  = $(SCAN_CHAINS)
+SCAN_SDF_final_slow     = max:$(SCAN_SDF_DIR)/SS.sdf
+SCAN_NETLIST_final_fast = $(FINAL_NETLIST)
+SCAN_CHAINS_final_fast  = $(SCAN_CHAINS)
+SCAN_SDF_final_fast     = min:$(SCAN_SDF_DIR)/FF.sdf
 
 scan_stamp = scripts/threshold_models.py scripts/scan_bench.py $(SCAN_BENCH) $(MACRO_MODELS) \
-	$(SCAN_MODELS) $(SCAN_NETLIST_$(1)) $(SCAN_CHAINS_$(1)) $(STAMPS)/poppy.version
-STAMP_scan_placed = $(call scan_stamp,placed)
-STAMP_scan_final  = $(call scan_stamp,final)
+	$(SCAN_MODELS) $(SCAN_NETLIST_$(1)) $(SCAN_CHAINS_$(1)) $(lastword $(subst :, ,$(SCAN_SDF_$(1)))) \
+	$(STAMPS)/poppy.version
+STAMP_scan_placed     = $(call scan_stamp,placed)
+STAMP_scan_final_slow = $(call scan_stamp,final_slow)
+STAMP_scan_final_fast = $(call scan_stamp,final_fast)
 
 # Run folder $(1), netlist $(2), chain file $(3)
 define scan_run
@@ -250,26 +264,32 @@ $(PYTHON) scripts/scan_bench.py $(3) $(2) $(1)/scan_setup.sv $(SCAN_PORTS)
 printf '%s\n' $(1)/cells.v $(MACRO_MODELS) $(2) $(1)/scan_setup.sv $(SCAN_BENCH) > $(1)/files.f
 endef
 
+# Run folder $(1), SDF as [min:|max:]file or empty
+scan_delays = $(if $(2),-sdf $(firstword $(subst :, ,$(2))):$(SCAN_SCOPE)=$(lastword $(subst :, ,$(2))) \
+	--violations error -tchk_report $(1)/violations.txt,-nospecify)
+
 scan_sim = start=$$(date +%s); status=0; \
-	poppy sim -f $(1)/files.f --top scan_shift_tb --timescale 1ns/1ps --seed 1 -nospecify --threads $(THREADS) \
-	    > $(1)/run.log 2>&1 || status=$$?; \
+	poppy sim -f $(1)/files.f --top scan_shift_tb --timescale 1ns/1ps --seed 1 $(call scan_delays,$(1),$(2)) \
+	    --threads $(THREADS) > $(1)/run.log 2>&1 || status=$$?; \
 	echo "scan-shift: poppy ran $$(( $$(date +%s) - start )) s (exit $$status)"
 
 .PHONY: scan-shift scan-shift-final
 scan-shift: $(SCAN_DIR)/placed/passed $(SCAN_DIR)/broken/refused
-scan-shift-final: $(SCAN_DIR)/final/passed
+scan-shift-final: $(SCAN_DIR)/final_slow/passed $(SCAN_DIR)/final_fast/passed
 
 $(SCAN_DIR)/placed/passed: $(STAMPS)/scan_placed.md5
-$(SCAN_DIR)/final/passed: $(STAMPS)/scan_final.md5
+$(SCAN_DIR)/final_slow/passed: $(STAMPS)/scan_final_slow.md5
+$(SCAN_DIR)/final_fast/passed: $(STAMPS)/scan_final_fast.md5
 $(SCAN_DIR)/%/passed:
 	$(call scan_run,$(SCAN_DIR)/$*,$(SCAN_NETLIST_$*),$(SCAN_CHAINS_$*))
-	@$(call scan_sim,$(SCAN_DIR)/$*); \
-	grep -E '^scan_shift_tb: ' $(SCAN_DIR)/$*/run.log | sed 's/^scan_shift_tb/scan-shift/'; \
-	if [ $$status -ne 0 ] || [ "$$(grep -v '^\s*$$' $(SCAN_DIR)/$*/run.log | tail -1)" != "SCAN PASS" ]; then \
+	@$(call scan_sim,$(SCAN_DIR)/$*,$(SCAN_SDF_$*)); \
+	grep -E '^(scan_shift_tb: |\[sdf\]|\[tchk\])' $(SCAN_DIR)/$*/run.log | cut -c1-240 \
+	    | sed 's/^scan_shift_tb/scan-shift/'; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v -E '^\s*$$|^\[tchk\]' $(SCAN_DIR)/$*/run.log | tail -1)" != "SCAN PASS" ]; then \
 	    grep -A1 -E '^(ERROR|FATAL)' $(SCAN_DIR)/$*/run.log | head -20; \
-	    echo "scan-shift: FAIL on $(SCAN_NETLIST_$*) (see $(SCAN_DIR)/$*/run.log)"; exit 1; \
+	    echo "scan-shift: FAIL on $(SCAN_NETLIST_$*) $(SCAN_SDF_$*) (see $(SCAN_DIR)/$*/run.log)"; exit 1; \
 	fi
-	@echo "scan-shift: PASS on $(SCAN_NETLIST_$*)"
+	@echo "scan-shift: PASS on $(SCAN_NETLIST_$*) $(SCAN_SDF_$*)"
 	touch $@
 
 $(SCAN_DIR)/broken/refused: $(SCAN_DIR)/placed/passed $(SCAN_CASE)
