@@ -143,6 +143,31 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 own-final: check-final shares-final scan-shift-final
 	$(MAKE) --no-print-directory idle-power POWER_STAGE=final
 
+# ----------------------------------------------------------------------------
+# Routed delays for the scan shift
+# ----------------------------------------------------------------------------
+# One SDF a corner from the routed netlist and its SPEF, in shift mode. The
+# log also gives each clock's latency range at that corner.
+SCAN_SDF_DIR := $(SCAN_DIR)/sdf
+SCAN_SPEF    := $(FINAL_DIR)/$(TOP).spef
+
+STAMP_scan_sdf = tb/scan/routed_delays.tcl flow/abacot_smt.cfg $(SDC_FILES) $(FINAL_NETLIST) $(SCAN_SPEF) \
+	$(STAMPS)/cells.md5 $(STAMPS)/openroad.version
+
+$(SCAN_SDF_DIR)/SS.sdf $(SCAN_SDF_DIR)/FF.sdf: $(SCAN_SDF_DIR)/%.sdf: $(STAMPS)/scan_sdf.md5 $(CELLS)
+	mkdir -p $(@D)
+	SCAN_NETLIST=$(FINAL_NETLIST) SCAN_SPEF=$(SCAN_SPEF) SCAN_CORNER=$* SCAN_SDF=$@.new LAYOUT_CELLS=$(CELLS_DIR) \
+	    openroad -no_init -exit tb/scan/routed_delays.tcl > $(SCAN_SDF_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(SCAN_SDF_DIR)/$*.log; exit 1; }
+	@awk '/^Clock / { clock = $$2 } /^rise -> rise/ { rise = 1 } \
+	    rise && /^ *[0-9.]+ +[0-9.]+ latency$$/ { print "routed_delays: $* " clock " latency " $$1 " to " $$2 " ps"; rise = 0 }' \
+	    $(SCAN_SDF_DIR)/$*.log > $(SCAN_SDF_DIR)/$*.latency
+	@[ $$(wc -l < $(SCAN_SDF_DIR)/$*.latency) -eq 3 ] \
+	    || { echo "routed_delays: $(SCAN_SDF_DIR)/$*.log lacks the latency of a clock"; exit 1; }
+	@cat $(SCAN_SDF_DIR)/$*.latency
+	@grep '^routed_delays:' $(SCAN_SDF_DIR)/$*.log
+	mv -f $@.new $@
+
 check-final: $(CELLS) $(FINAL_NETLIST) $(FINAL_DEF)
 	tclsh scripts/check_cells.tcl $(CELLS) $(FINAL_NETLIST) $(FINAL_DEF)
 
