@@ -223,8 +223,9 @@ $(RESET_DIR)/bad_case/refused: $(STAMPS)/reset_x_case.md5
 # The placed netlist has no clock trees, so it runs without delays
 # (-nospecify). The routed netlist runs twice with the SDF of the routed
 # database (SCAN_SDF_name), at the slow corner with its maximum delays and
-# at the fast corner with its minimum ones. A timing check that fires there
-# is an error, and every violation is written to violations.txt.
+# at the fast corner with its minimum ones. poppy only reports a timing
+# check that fires and still exits 0, so the run fails on any violation in
+# its count, and -tchk_xgen also lets the notifier set the flop to x.
 SCAN_DIR        := $(CHECK_DIR)/scan
 SCAN_BENCH      := tb/scan/scan_shift_tb.sv
 SCAN_CASE       := tests/cases/scan_broken_chain.py
@@ -266,7 +267,11 @@ endef
 
 # Run folder $(1), SDF as [min:|max:]file or empty
 scan_delays = $(if $(2),-sdf $(firstword $(subst :, ,$(2))):$(SCAN_SCOPE)=$(lastword $(subst :, ,$(2))) \
-	--violations error -tchk_report $(1)/violations.txt,-nospecify)
+	-tchk_xgen -tchk_report $(1)/violations.txt,-nospecify)
+
+# Timing check violations of run folder $(1), or an empty answer where the
+# count is missing
+scan_violations = $$(sed -n 's/^\[tchk\] timing checks .*: \([0-9][0-9]*\) violation.*/\1/p' $(1)/run.log)
 
 scan_sim = start=$$(date +%s); status=0; \
 	poppy sim -f $(1)/files.f --top scan_shift_tb --timescale 1ns/1ps --seed 1 $(call scan_delays,$(1),$(2)) \
@@ -288,6 +293,11 @@ $(SCAN_DIR)/%/passed:
 	if [ $$status -ne 0 ] || [ "$$(grep -v -E '^\s*$$|^\[tchk\]' $(SCAN_DIR)/$*/run.log | tail -1)" != "SCAN PASS" ]; then \
 	    grep -A1 -E '^(ERROR|FATAL)' $(SCAN_DIR)/$*/run.log | head -20; \
 	    echo "scan-shift: FAIL on $(SCAN_NETLIST_$*) $(SCAN_SDF_$*) (see $(SCAN_DIR)/$*/run.log)"; exit 1; \
+	fi; \
+	if [ -n "$(SCAN_SDF_$*)" ] && [ "$(call scan_violations,$(SCAN_DIR)/$*)" != 0 ]; then \
+	    head -6 $(SCAN_DIR)/$*/violations.txt; \
+	    echo "scan-shift: FAIL on $(SCAN_SDF_$*), timing checks fired or were not counted (see $(SCAN_DIR)/$*/violations.txt)"; \
+	    exit 1; \
 	fi
 	@echo "scan-shift: PASS on $(SCAN_NETLIST_$*) $(SCAN_SDF_$*)"
 	touch $@
