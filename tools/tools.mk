@@ -115,8 +115,10 @@ $(EQ_DIR)/%/passed: $(CELLS)
 	touch $@
 
 # The same job must report a difference, and exit 1, on a copy of the
-# placed netlist with one gate changed. An undecided end (exit 2) fails.
-$(EQ_DIR)/bad_gate/refused: $(EQ_DIR)/placed/passed $(EQ_CASE)
+# placed netlist with one gate changed. An undecided end (exit 2) fails. It
+# takes longer than the proof and runs beside it under make -j.
+$(EQ_DIR)/bad_gate/refused: $(STAMPS)/equiv_placed.md5 $(EQ_CASE) $(CELLS)
+	mkdir -p $(EQ_DIR)
 	tclsh $(EQ_CASE) $(PLACED_NETLIST) $(EQ_DIR)/bad_gate.v
 	$(call eq_job,$(EQ_DIR)/bad_gate,$(EQ_DIR)/bad_gate.v)
 	@status=0; (cd $$(realpath $(EQ_DIR)/bad_gate) && eqcheck --config job.yaml > eqcheck.log 2>&1) || status=$$?; \
