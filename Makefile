@@ -120,8 +120,11 @@ check: $(CELLS) $(CHECK_NETLISTS)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# The mutants take longest of the groups, and more cores shorten them.
+SIGNOFF_JOBS := 8
+
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_DIR)/$(TOP).ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP).ci
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(SIGNOFF_DIR)/$(TOP).early
@@ -238,7 +241,15 @@ $(POWER_DIR)/passed: $(POWER_DIR)/idle.power $(POWER_DIR)/workload.power $(POWER
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-test: check signoff-ci equiv early reset-x $(LAYOUT_CHECKS)
+# The checks run side by side in one make, so that no two makes share the
+# stamps. The sign-off groups need nothing built and start beside synthesis.
+TEST_JOBS := 4
+
+test:
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) -O ci-checks
+
+.PHONY: ci-checks
+ci-checks: check signoff-ci equiv early reset-x $(LAYOUT_CHECKS)
 
 clean:
 	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CHECK_DIR) $(STAMPS) $(EQ_DIR) $(BUILD)/sim
