@@ -16,13 +16,21 @@ supply domain, three clock ports and three reset ports. Its signals are
 described in the abacot-smt interface datasheet, and its design in the
 abacot-smt specification.
 
-The main physical figures are listed in the following table.
+The figures in these notes come from the routed database of the freeze
+design, built and signed off by ``make signoff`` on commit 0c238c6 (RTL of
+commit 5718060), unless a table names another run. The main physical figures
+of that database are listed in the following table.
 
 =================  ===========================================================
 Item               Value
 =================  ===========================================================
-Outline            229.716 µm by 164.160 µm die, 225.396 µm by 159.840 µm
-                   core, as routed. The abstract gives the final size.
+Die                229.824 µm by 164.160 µm (37,727.9 µm²), fixed at RTL
+                   freeze
+Core               225.504 µm by 159.840 µm (36,044.6 µm²), 2.16 µm inside
+                   the die on every side
+Cells              107,672 placed cells, 26,746 of them scan flops, at
+                   57.97% utilization of the core
+Macros             10 (section 1.1)
 Signal layers      M1 to M7, blocked over the whole tile in the abstract
 Power layers       M8 and M9 meshes, supply pins VDD and VSS on M9
 Corners            slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C),
@@ -31,6 +39,35 @@ Modes              func, shift
 =================  ===========================================================
 
 Chip-level signals pass around the tile, in the channels between tiles.
+
+1.1 Macros
+----------
+
+The tile contains 10 ASAP7 platform macros at SORTER_WAYS = 12, as listed in
+the following table. Origins are the lower-left corners of the placed macros
+in the routed DEF, from the die origin.
+
+============================================  ==================  ==============  ================  ===========
+Instance                                      Macro               Use             Origin (µm)       Orientation
+============================================  ==================  ==============  ================  ===========
+u_msort.g_macro[0].u_window.u_runbuf.u_macro  fakeregfile_128x64  run buffer      46.224, 60.480    FN
+u_msort.g_macro[1].u_window.u_runbuf.u_macro  fakeregfile_128x64  run buffer      78.624, 60.480    N
+u_msort.g_macro[2].u_window.u_runbuf.u_macro  fakeregfile_128x64  run buffer      94.176, 99.360    FN
+u_msort.g_macro[3].u_window.u_runbuf.u_macro  fakeregfile_128x64  run buffer      126.576, 99.360   N
+u_msort.g_macro[4].u_window.u_runbuf.u_macro  fakeregfile_128x64  run buffer      142.128, 60.480   FN
+u_msort.g_macro[5].u_window.u_runbuf.u_macro  fakeregfile_128x64  run buffer      174.528, 60.480   N
+u_mwriter.g_stage[0].u_stage.u_macro          fakeram_256x64      staging         164.160, 2.160    FN
+u_mwriter.g_stage[1].u_stage.u_macro          fakeram_256x64      staging         210.816, 2.160    N
+u_netif.u_txq.u_macro                         fakeregfile_64x64   transmit queue  219.024, 90.720   N
+u_netif.u_rxq.u_macro                         fakeregfile_64x64   receive queue   219.024, 60.480   N
+============================================  ==================  ==============  ================  ===========
+
+The platform gives each macro a typical Liberty view (TT) only, with no slow
+or fast view and no layout. Every figure that rests on those views is an
+estimate, and is marked so where it appears. These are the power of the
+macros and every total that contains it (section 9), and the delay of every
+arc that passes a macro at the slow and fast corners, where the typical view
+is derated by 10%.
 
 2. Hand-off views
 =================
@@ -86,10 +123,28 @@ clk_net    1.0 GHz    the network router's PLL, asynchronous to the others
 
 The tile's constraints add the 20 ps to the inter-clock uncertainty of every
 path between clk_core and clk_cfg (50 ps setup, 28 ps hold), so a chip whose
-skew between the two pins exceeds 20 ps is outside the tile's sign-off. Either
-phase of clk_cfg is allowed. Every clock carries 30 ps of setup and 8 ps of
-hold uncertainty, which must cover the jitter that the chip delivers at the
-pins.
+skew between the two pins exceeds 20 ps is outside the tile's sign-off. The
+rule holds at the pins only. Inside the tile each clock has its own tree, and
+sign-off times the paths between the two trees with their propagated
+latencies. Either phase of clk_cfg is allowed. Every clock carries 30 ps of
+setup and 8 ps of hold uncertainty, which must cover the jitter that the chip
+delivers at the pins.
+
+The latencies of the routed clock trees, from the clock pin to the clock pins
+of the flops and latches, are listed in the following table. They were
+computed by ``tb/scan/routed_delays.tcl`` in ``make scan-shift-final``
+(commit 00257bd) on the routed netlist and SPEF of commit 0c238c6, under
+the constraints of shift mode with their derates. The trees are the same in
+func mode. The chip's clock tree takes these latencies as the tile's
+insertion delay.
+
+=========  ===================  ===================
+Clock      Slow corner (SS)     Fast corner (FF)
+=========  ===================  ===================
+clk_core   350.0 to 438.9 ps    205.7 to 256.9 ps
+clk_cfg    337.1 to 396.0 ps    200.3 to 236.2 ps
+clk_net    132.7 to 168.8 ps    74.3 to 94.9 ps
+=========  ===================  ===================
 
 In shift mode the tester drives all three clock pins at 100 MHz, and clk_cfg
 is then not divided from clk_core.
@@ -97,10 +152,13 @@ is then not divided from clk_core.
 4. Resets
 =========
 
+4.1 Reset ports
+---------------
+
 The three resets are active low and may be asserted at any time, alone or
 together, in any order. Each is synchronized inside the tile by two flops of
-its own clock. A reset must be held low for at least four cycles of its own
-clock, with that clock running.
+its own clock and acts synchronously. A reset must be held low for at least
+four cycles of its own clock, with that clock running.
 
 Each reset must also reset the tile's partner on the same interface, as
 listed in the following table. A transfer cut short by the reset is then
@@ -116,45 +174,116 @@ rst_cfg_n   clk_cfg      the fabric's AXI4-Lite port of this tile
 rst_net_n   clk_net      the network router's port of this tile
 ==========  ===========  =====================================================
 
-What the tile does when one domain resets alone is given in the interface
-datasheet, section 7.2.
+4.2 One reset alone
+-------------------
+
+While a domain is in reset, every valid and ready that it drives is low.
+What a reset of one domain alone does is listed in the following table. The
+interface datasheet, section 7.2, gives the full behaviour at the ports and
+registers.
+
+==========  ======================================  ======================================
+Reset       Cleared                                 Seen by software and the other ports
+==========  ======================================  ======================================
+rst_core_n  readers, generator, sorter, ALU,        The running and queued descriptors
+            writer, descriptor sequencer, counters, are discarded. IRQ_STATUS.ABORT and
+            inbox index, core sides of both         LAST_STATUS[1] are set if any was
+            network queues                          running or queued. STATUS.CORE_RESET
+                                                    is 1 and pushes are refused until
+                                                    the core leaves reset. net_rx_ready
+                                                    stays low until both network queues
+                                                    are released.
+rst_cfg_n   every register of the register map but  A running descriptor runs to its end
+            the counters, the descriptor queue      without a completion report.
+                                                    CTRL.LINK_EN is 0, so the link stops
+                                                    after the packet in flight.
+rst_net_n   link registers, network sides of both   The lost queue entries are counted in
+            network queues                          CNT_LOST_TX and CNT_LOST_RX and set
+                                                    IRQ_STATUS.DROP. Received packets
+                                                    still in the link stages are lost
+                                                    uncounted (section 8). A remote
+                                                    MULTIPLY waits and then goes on.
+==========  ======================================  ======================================
+
+A reset of either the core or the link domain, however short, resets both
+network queues as a unit, and each side is released only when both domain
+resets have ended.
+
+4.3 Reset order for software
+----------------------------
+
+At power-up the chip and its software follow these steps.
+
+1. Start all three clocks, with clk_cfg divided from clk_core, and hold all
+   three resets low for at least four cycles of the slowest clock, clk_cfg.
+2. Release the resets, in any order.
+3. Wait until STATUS.CORE_RESET reads 0.
+4. Write MEM_BASE_HI, INBOX_ADDR, INBOX_LIMIT, IRQ_ENABLE and NODE.
+5. Set CTRL.LINK_EN. NODE must be written first, because the link domain
+   copies it only while the link is disabled.
+6. Push descriptors.
+
+After a reset of one domain alone, software goes on as listed in the
+following table.
+
+===========  =================================================================
+Reset        Software then
+===========  =================================================================
+rst_core_n   waits until STATUS.CORE_RESET reads 0 (step 3), clears
+             IRQ_STATUS.ABORT and pushes the discarded descriptors again
+rst_cfg_n    writes the registers again (steps 4 and 5) and pushes the queued
+             descriptors again
+rst_net_n    reads CNT_LOST_TX and CNT_LOST_RX and clears IRQ_STATUS.DROP.
+             The registers keep their values, so the link resumes with
+             CTRL.LINK_EN still set.
+===========  =================================================================
 
 5. Ports
 ========
 
-The port groups, their budgets and their edges are listed in the following
-table. A budget is the share of the cycle that the chip takes outside the
-tile, for inputs and outputs alike.
+The signal pins of the routed tile, grouped by interface, are listed in the
+following table. Sides, spans and layers are read from the PINS section of
+the routed DEF, and a span runs along its edge from the die origin. A budget
+is the share of the cycle that the chip takes outside the tile, for inputs
+and outputs alike, counted from the mean clock arrival at the registers. The
+budgets are those of func mode. In shift mode every port has 30% of 10 ns.
 
-=====================  =========  ========  ======  ============  =====
-Interface              Prefix     Clock     Budget  Edge          Pins
-=====================  =========  ========  ======  ============  =====
-Memory read            m_axi_ar*  clk_core  450 ps  south (west)  319
-                       m_axi_r*
-Memory write           m_axi_aw*  clk_core  450 ps  south (east)  353
-                       m_axi_w*
-                       m_axi_b*
-Configuration          s_axil_*   clk_cfg   1.3 ns  north         107
-                       cfg_irq
-Router link            net_tx_*   clk_net   450 ps  east          198
-                       net_rx_*
-                       clk_net
-                       rst_net_n
-Clocks, resets, scan   clk_core   tester    3 ns    west          29
-                       clk_cfg
-                       rst_*_n
-                       scan_*
-=====================  =========  ========  ======  ============  =====
+======================  ==========  ========  ======  =====  =================  ======  =====
+Interface               Ports       Clock     Budget  Side   Span (µm)          Layers  Pins
+======================  ==========  ========  ======  =====  =================  ======  =====
+Memory read             m_axi_ar*   clk_core  450 ps  south  x 4.6 to 110.2     M5, M7  319
+                        m_axi_r*
+Memory write            m_axi_aw*   clk_core  450 ps  south  x 119.5 to 205.1   M5, M7  353
+                        m_axi_w*
+                        m_axi_b*
+Configuration           s_axil_*    clk_cfg   1.3 ns  north  x 57.5 to 172.3    M5, M7  107
+                        cfg_irq
+Router link             net_tx_*    clk_net   450 ps  east   y 32.8 to 131.2    M4, M6  196
+                        net_rx_*
+Link clock and reset    clk_net     clk_net   300 ps  east   y 102.2, 123.5     M4      2
+                        rst_net_n
+Core clocks and resets  clk_core    clk_core  375 ps  west   y 114.6 to 114.8   M4, M6  4
+                        clk_cfg
+                        rst_core_n
+                        rst_cfg_n
+Scan                    scan_en     clk_core  375 ps  west   y 49.3 to 113.8    M4, M6  25
+                        scan_in*
+                        scan_out*
+======================  ==========  ========  ======  =====  =================  ======  =====
 
-The memory ports share the south edge, the read port on its west half and
-the write port on its east half. The other groups sit at the centre of their
-edges.
+The 1,006 signal pins sit on the die edge, on the horizontal layers (M4, M6)
+at the east and west edges and on the vertical layers (M5, M7) at the north
+and south edges. The reset ports are asynchronous, so in func mode their
+setup check gives way to a bound of 1 ns from the pin, and the budget keeps
+their hold check. clk_core
+(M4) and clk_cfg (M6) sit 0.1 µm apart at y = 114.7 µm on the west edge, so
+the chip can bring both clocks to the tile along one route for the 20 ps
+rule of section 3.
 
-In shift mode every port has a budget of 30% of 10 ns. The timing models
-assume that every input is driven by a BUFx4 cell and that every output
-drives 4 fF, except the router link outputs, which drive 10 fF. Every output
-is driven from a flop, and every input lands in a flop through at most a few
-gates.
+The timing models assume that every input is driven by a BUFx4 cell and
+that every output drives 4 fF, except the router link outputs, which drive
+10 fF. Every output is driven from a flop, and every input lands in a flop
+through at most a few gates.
 
 The transmit side of the link keeps each packet in its queue until the
 router takes it. When the router holds net_tx_ready low, the words already
@@ -186,39 +315,99 @@ placement run, with every cell at an activity of 0.15, is 0.87% on VDD and
 =======
 
 The tile has 12 scan chains, from scan_in[11:0] to scan_out[11:0], with
-scan_en on the west edge beside them. The chains shift at 100 MHz with
-scan_en high and all three clocks driven by the tester. Every chain starts
-and ends in clk_core, on which the scan ports are timed. In the placement
-run the chains hold 2,029 to 2,030 flops each, with 4 lockup latches in all.
-Where a chain changes clock domain it passes a lockup latch, which absorbs
-the skew between the three clock trees in shift. Every clock gate opens while
-scan_en is high. In func mode scan_en must be held low.
+scan_en on the west edge beside them. In shift mode scan_en is high, the
+three resets are held inactive and the tester drives all three clock pins
+from one 100 MHz clock. Every clock gate opens while scan_en is high. In func
+mode scan_en must be held low.
+
+The chains of the freeze design are listed in the following table, from the
+chain file of its scan stitch stage (build/place/abacot_smt_scan_chains.txt),
+which the routed netlist keeps. Every chain starts and ends in clk_core, on
+which the scan ports are timed, and passes a DLLx1 lockup latch wherever it
+enters or leaves another clock domain. The latches take up the difference
+between the clock trees of section 3. The flops of a domain are counted in
+the order in which the chain passes them.
+
+=====  =====  ==========================================  ==============
+Chain  Flops  Domains from scan_in to scan_out            Lockup latches
+=====  =====  ==========================================  ==============
+0      2,229  clk_core                                    0
+1      2,229  clk_core                                    0
+2      2,229  clk_core                                    0
+3      2,228  clk_core                                    0
+4      2,229  clk_core                                    0
+5      2,229  clk_core                                    0
+6      2,229  clk_core 274, clk_net 515, clk_core 1,440   2
+7      2,229  clk_core                                    0
+8      2,229  clk_core                                    0
+9      2,228  clk_core                                    0
+10     2,229  clk_core 67, clk_cfg 1,410, clk_core 752    2
+11     2,229  clk_core                                    0
+=====  =====  ==========================================  ==============
+
+The chains hold 26,746 scan flops and 4 lockup latches in all. Chains 3 and
+9 end in a flop, and the other ten end in an inverter that restores the
+polarity of their odd length, so every chain gives back at scan_out the bits
+that entered at scan_in. One load or unload takes 2,229 cycles, or 22.29 µs
+at 100 MHz.
+
+The shift was simulated through every chain of the routed netlist with the
+routed delays, by ``make scan-shift-final`` on commit 99c6b99, as listed in
+the following table. The SDF of each corner was written by
+``tb/scan/routed_delays.tcl`` from the routed netlist and SPEF of commit
+0c238c6. Each run shifts a random stream through all 12 chains at once for
+4,522 cycles, and a timing check that fires sets its flop to x and fails the
+run.
+
+=====  ======  ========  ==================  ==========  =============
+Run    Corner  Delays    Annotated cells     Violations  Chains passed
+=====  ======  ========  ==================  ==========  =============
+Slow   SS      maximum   106,899 of 106,899  0           12 of 12
+Fast   FF      minimum   106,899 of 106,899  0           12 of 12
+=====  ======  ========  ==================  ==========  =============
+
+The simulator applied every cell delay and timing check of the SDF, and
+302,081 of its 302,631 wire delays in both runs. It could model the
+negative setup and hold limits only in part (about 27,000 check offsets
+infeasible in each run, and more loosened), so some checks were looser than
+their SDF limits. Capture is not simulated.
 
 8. Sideband rules
 =================
 
-The chip and its software must keep the following rules. Rules 1 to 6 come
-from the interface datasheet, sections 6 and 7, and rules 7 and 8 from the
-abacot-smt specification, section 13.
+Besides the clock rule of section 3 and the reset rules and order of
+section 4, the chip and its software must keep the following rules. The
+first comes from the abacot-smt specification, section 13.4, and the second
+from its section 13.1.
 
-1. clk_cfg is clk_core divided by two outside the tile, with rising edges
-   aligned at the pins within 20 ps. Its phase relative to either reset is
-   free.
-2. Each domain may be reset alone at any time, with its partner port reset
-   on the same wire and the minimum pulse of section 4.
-3. A core reset discards the running and queued descriptors and sets
-   IRQ_STATUS.ABORT. Pushes are refused until STATUS.CORE_RESET falls, so
-   software waits for that before it pushes the discarded work again.
-4. A configuration reset lets a running descriptor finish without reporting
-   it, and stops the link after the packet in flight.
-5. A link reset, or a core reset, resets both network queues as a unit.
-   Entries lost by a link reset are counted in CNT_LOST_TX and CNT_LOST_RX,
-   which the chip controller includes when it compares packet counts.
-6. NODE is written before CTRL.LINK_EN is set, because the link side copies
-   the node number only while the link is disabled.
-7. When the chip controller compares packet counts across a link reset, it
+1. When the chip controller compares packet counts across a link reset, it
    allows for up to three received packets that were still in the link
    stages and are lost without being counted.
-8. A MERGE run table never gives one way four or more empty runs in a row
+2. A MERGE run table never gives one way four or more empty runs in a row
    (runs n, n + SORTER_WAYS, n + 2 SORTER_WAYS and n + 3 SORTER_WAYS of
    length zero), because the sorter can stall on such a table.
+
+9. Power consumption
+====================
+
+The power of the routed tile at the typical corner is listed in the
+following table. It comes from ``make idle-power POWER_STAGE=final`` on the
+routed netlist and SPEF of commit 0c238c6, with the activity of the
+testbench's workload run (sustained load, one element a cycle through the
+sorter) and of its idle run (descriptor queue empty, all clocks running),
+annotated on every pin. The macro power, and so the total, is an estimate
+(section 1.1).
+
+==========  ===========  ==================  ===============  ==================
+Run         Window       Standard cells      Macros           Total
+==========  ===========  ==================  ===============  ==================
+Workload    22,959.9 ns  18.31 mW            39.42 mW         57.73 mW
+                                             (estimate)       (estimate)
+Idle        3,000.0 ns   2.70 mW             10.97 mW         13.67 mW
+                                             (estimate)       (estimate)
+==========  ===========  ==================  ===============  ==================
+
+The standard-cell power of the idle run is 14.73% of the workload run's,
+against the limit of 15% in the abacot-smt specification, section 12. Of
+the workload's standard-cell power, 9.91 mW is internal, 8.23 mW switching
+and 0.17 mW leakage.
