@@ -356,8 +356,7 @@ routed delays, by ``make scan-shift-final`` on commit 99c6b99, as listed in
 the following table. The SDF of each corner was written by
 ``tb/scan/routed_delays.tcl`` from the routed netlist and SPEF of commit
 0c238c6. Each run shifts a random stream through all 12 chains at once for
-4,522 cycles, and a timing check that fires sets its flop to x and fails the
-run.
+4,522 cycles, and any timing check that fires fails the run.
 
 =====  ======  ========  ==================  ==========  =============
 Run    Corner  Delays    Annotated cells     Violations  Chains passed
