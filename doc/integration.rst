@@ -18,8 +18,11 @@ abacot-smt specification.
 
 The figures in these notes come from the routed database of the freeze
 design, built and signed off by ``make signoff`` on commit 0c238c6 (RTL of
-commit 5718060), unless a table names another run. The main physical figures
-of that database are listed in the following table.
+commit 5718060), unless a table names another run. The RTL has changed since
+in the network queue readers, the sorter's handling of empty runs and a
+writer reset, so the figures are those of the freeze design, while the rules
+follow the current interface datasheet. The main physical figures of the
+routed database are listed in the following table.
 
 =================  ===========================================================
 Item               Value
@@ -133,7 +136,7 @@ delivers at the pins.
 The latencies of the routed clock trees, from the clock pin to the clock pins
 of the flops and latches, are listed in the following table. They were
 computed by ``tb/scan/routed_delays.tcl`` in ``make scan-shift-final``
-(commit 00257bd) on the routed netlist and SPEF of commit 0c238c6, under
+(commit 773712d) on the routed netlist and SPEF of commit 0c238c6, under
 the constraints of shift mode with their derates. The trees are the same in
 func mode. The chip's clock tree takes these latencies as the tile's
 insertion delay.
@@ -190,19 +193,21 @@ rst_core_n  readers, generator, sorter, ALU,        The running and queued descr
             inbox index, core sides of both         LAST_STATUS[1] are set if any was
             network queues                          running or queued. STATUS.CORE_RESET
                                                     is 1 and pushes are refused until
-                                                    the core leaves reset. net_rx_ready
-                                                    stays low until both network queues
-                                                    are released.
+                                                    the core leaves reset. Packets in
+                                                    the queues and link stages are in
+                                                    no count. net_rx_ready stays low
+                                                    until both network queues are
+                                                    released.
 rst_cfg_n   every register of the register map but  A running descriptor runs to its end
             the counters, the descriptor queue      without a completion report.
                                                     CTRL.LINK_EN is 0, so the link stops
                                                     after the packet in flight.
-rst_net_n   link registers, network sides of both   The lost queue entries are counted in
-            network queues                          CNT_LOST_TX and CNT_LOST_RX and set
-                                                    IRQ_STATUS.DROP. Received packets
-                                                    still in the link stages are lost
-                                                    uncounted (section 8). A remote
-                                                    MULTIPLY waits and then goes on.
+rst_net_n   link registers, network sides of both   Transmit packets not yet taken are
+            network queues                          counted in CNT_LOST_TX, and received
+                                                    packets in the queue or the link
+                                                    stages in CNT_LOST_RX. Either sets
+                                                    IRQ_STATUS.DROP. A remote MULTIPLY
+                                                    waits and then goes on.
 ==========  ======================================  ======================================
 
 A reset of either the core or the link domain, however short, resets both
@@ -230,7 +235,8 @@ following table.
 Reset        Software then
 ===========  =================================================================
 rst_core_n   waits until STATUS.CORE_RESET reads 0 (step 3), clears
-             IRQ_STATUS.ABORT and pushes the discarded descriptors again
+             IRQ_STATUS.ABORT, pushes the discarded descriptors again and
+             starts its packet totals from zero
 rst_cfg_n    writes the registers again (steps 4 and 5) and pushes the queued
              descriptors again
 rst_net_n    reads CNT_LOST_TX and CNT_LOST_RX and clears IRQ_STATUS.DROP.
@@ -286,10 +292,8 @@ that every output drives 4 fF, except the router link outputs, which drive
 through at most a few gates.
 
 The transmit side of the link keeps each packet in its queue until the
-router takes it. When the router holds net_tx_ready low, the words already
-read from the queue are read again, and each replay costs two link cycles, so
-a router that often holds ready low gets fewer packets than its ready rate
-would allow.
+router takes it. With packets queued, every link cycle in which net_tx_ready
+is high carries a packet, whatever the router's pattern of ready.
 
 6. Power
 ========
@@ -352,7 +356,7 @@ that entered at scan_in. One load or unload takes 2,229 cycles, or 22.29 µs
 at 100 MHz.
 
 The shift was simulated through every chain of the routed netlist with the
-routed delays, by ``make scan-shift-final`` on commit 99c6b99, as listed in
+routed delays, by ``make scan-shift-final`` on commit db5bb23, as listed in
 the following table. The SDF of each corner was written by
 ``tb/scan/routed_delays.tcl`` from the routed netlist and SPEF of commit
 0c238c6. Each run shifts a random stream through all 12 chains at once for
@@ -375,16 +379,16 @@ their SDF limits. Capture is not simulated.
 =================
 
 Besides the clock rule of section 3 and the reset rules and order of
-section 4, the chip and its software must keep the following rules. The
-first comes from the abacot-smt specification, section 13.4, and the second
-from its section 13.1.
+section 4, the chip and its software must keep the following rules, which
+come from the interface datasheet, section 6.1.
 
-1. When the chip controller compares packet counts across a link reset, it
-   allows for up to three received packets that were still in the link
-   stages and are lost without being counted.
-2. A MERGE run table never gives one way four or more empty runs in a row
-   (runs n, n + SORTER_WAYS, n + 2 SORTER_WAYS and n + 3 SORTER_WAYS of
-   length zero), because the sorter can stall on such a table.
+1. The chip controller compares packet totals only after the packets in
+   flight have arrived, that is after the inbox write responses have
+   returned and with every transmit queue empty.
+2. Totals that span a core reset of any tile do not add up, so the chip
+   controller starts its comparison again from zero after one.
+3. CMD.CLEAR is written while no packet is in flight, because a packet in
+   flight at the clear is counted only where it arrives.
 
 9. Power consumption
 ====================
