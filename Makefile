@@ -48,7 +48,7 @@ FINAL_GDS      := $(FINAL_DIR)/$(TOP).gds
 CHECK_DIR      := $(BUILD)/check
 SIGNOFF_DIR    := $(BUILD)/signoff
 
-.PHONY: all cells synth count check eqcheck sim signoff-ci early test signoff clean FORCE
+.PHONY: all cells synth count check equiv sim signoff-ci early test signoff clean FORCE
 all: synth
 
 # ----------------------------------------------------------------------------
@@ -120,8 +120,11 @@ check: $(CELLS) $(CHECK_NETLISTS)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# The mutants take longest of the groups, and more cores shorten them.
+SIGNOFF_JOBS := 8
+
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_DIR)/$(TOP).ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP).ci
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(SIGNOFF_DIR)/$(TOP).early
@@ -142,6 +145,31 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 .PHONY: own-final check-final shares-final
 own-final: check-final shares-final scan-shift-final
 	$(MAKE) --no-print-directory idle-power POWER_STAGE=final
+
+# ----------------------------------------------------------------------------
+# Routed delays for the scan shift
+# ----------------------------------------------------------------------------
+# One SDF a corner from the routed netlist and its SPEF, in shift mode. The
+# log also gives each clock's latency range at that corner.
+SCAN_SDF_DIR := $(SCAN_DIR)/sdf
+SCAN_SPEF    := $(FINAL_DIR)/$(TOP).spef
+
+STAMP_scan_sdf = tb/scan/routed_delays.tcl flow/abacot_smt.cfg $(SDC_FILES) $(FINAL_NETLIST) $(SCAN_SPEF) \
+	$(STAMPS)/cells.md5 $(STAMPS)/openroad.version
+
+$(SCAN_SDF_DIR)/SS.sdf $(SCAN_SDF_DIR)/FF.sdf: $(SCAN_SDF_DIR)/%.sdf: $(STAMPS)/scan_sdf.md5 $(CELLS)
+	mkdir -p $(@D)
+	SCAN_NETLIST=$(FINAL_NETLIST) SCAN_SPEF=$(SCAN_SPEF) SCAN_CORNER=$* SCAN_SDF=$@.new LAYOUT_CELLS=$(CELLS_DIR) \
+	    openroad -no_init -exit tb/scan/routed_delays.tcl > $(SCAN_SDF_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(SCAN_SDF_DIR)/$*.log; exit 1; }
+	@awk '/^Clock / { clock = $$2 } /^rise -> rise/ { rise = 1 } \
+	    rise && /^ *[0-9.]+ +[0-9.]+ latency$$/ { print "routed_delays: $* " clock " latency " $$1 " to " $$2 " ps"; rise = 0 }' \
+	    $(SCAN_SDF_DIR)/$*.log > $(SCAN_SDF_DIR)/$*.latency
+	@[ $$(wc -l < $(SCAN_SDF_DIR)/$*.latency) -eq 3 ] \
+	    || { echo "routed_delays: $(SCAN_SDF_DIR)/$*.log lacks the latency of a clock"; exit 1; }
+	@cat $(SCAN_SDF_DIR)/$*.latency
+	@grep '^routed_delays:' $(SCAN_SDF_DIR)/$*.log
+	mv -f $@.new $@
 
 check-final: $(CELLS) $(FINAL_NETLIST) $(FINAL_DEF)
 	tclsh scripts/check_cells.tcl $(CELLS) $(FINAL_NETLIST) $(FINAL_DEF)
@@ -213,7 +241,15 @@ $(POWER_DIR)/passed: $(POWER_DIR)/idle.power $(POWER_DIR)/workload.power $(POWER
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-test: check signoff-ci eqcheck early reset-x $(LAYOUT_CHECKS)
+# The checks run side by side in one make, so that no two makes share the
+# stamps. The sign-off groups need nothing built and start beside synthesis.
+TEST_JOBS := 4
+
+test:
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) -O ci-checks
+
+.PHONY: ci-checks
+ci-checks: check signoff-ci equiv early reset-x $(LAYOUT_CHECKS)
 
 clean:
-	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CHECK_DIR) $(STAMPS) $(BUILD)/eqcheck $(BUILD)/sim
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CHECK_DIR) $(STAMPS) $(EQ_DIR) $(BUILD)/sim

@@ -35,7 +35,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.md5 $(CELLS)
 # inputs in its own folder, so each job runs in the real folder with its
 # inputs in in/. Scan outputs are taken off both sides, and scan_en is held
 # at 0.
-EQ_DIR      := $(BUILD)/eqcheck
+EQ_DIR      := $(BUILD)/equiv
 EQ_LIBS      = $(sort $(wildcard $(CELLS_DIR)/asap7sc7p5t_*_SS_*.lib.gz))
 MACRO_LIBS  := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(ASAP7)/lib/NLDM/$(macro).lib)
 EQ_CASE     := tests/cases/equiv_bad_gate.tcl
@@ -43,11 +43,11 @@ EQ_CASE     := tests/cases/equiv_bad_gate.tcl
 EQ_NETLIST_synth  := $(SYNTH_NETLIST)
 EQ_NETLIST_placed := $(PLACED_NETLIST)
 
-STAMP_eqcheck_synth  = $(RTL_FILES) $(SYNTH_NETLIST) tools/remove_port.tcl \
+STAMP_equiv_synth  = $(RTL_FILES) $(SYNTH_NETLIST) tools/remove_port.tcl \
 	$(STAMPS)/gatesyn.version $(STAMPS)/eqcheck.version
-STAMP_eqcheck_placed = $(STAMP_eqcheck_synth) $(PLACED_NETLIST)
+STAMP_equiv_placed = $(STAMP_equiv_synth) $(PLACED_NETLIST)
 
-eqcheck: $(EQ_DIR)/synth/passed $(EQ_DIR)/placed/passed $(EQ_DIR)/bad_gate/refused \
+equiv: $(EQ_DIR)/synth/passed $(EQ_DIR)/placed/passed $(EQ_DIR)/bad_gate/refused \
 	$(EQ_DIR)/undefined/refused
 
 # The RTL leaves no value undefined, so the job runs with golden_x: free and
@@ -61,10 +61,10 @@ define eq_undefined
 @status=0; grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/findings.txt \
     > $(1)/undefined.txt || status=$$?; \
 if [ $$status -eq 0 ]; then \
-    sed 's/^/eqcheck: reference /' $(1)/undefined.txt; \
-    echo "eqcheck: the RTL leaves values undefined (see $(1)/in/findings.txt)"; exit 1; \
+    sed 's/^/equiv: reference /' $(1)/undefined.txt; \
+    echo "equiv: the RTL leaves values undefined (see $(1)/in/findings.txt)"; exit 1; \
 elif [ $$status -ne 1 ]; then \
-    echo "eqcheck: $(1)/in/findings.txt can't be read"; exit 1; \
+    echo "equiv: $(1)/in/findings.txt can't be read"; exit 1; \
 fi
 endef
 
@@ -101,13 +101,13 @@ endef
 # netlists when the RTL changes, but a run that skips stages (make -o) or
 # RTL edited during the run can leave them behind, so the sums that
 # synthesis and layout read are checked first.
-$(EQ_DIR)/synth/passed: $(STAMPS)/eqcheck_synth.md5
-$(EQ_DIR)/placed/passed: $(STAMPS)/eqcheck_placed.md5
+$(EQ_DIR)/synth/passed: $(STAMPS)/equiv_synth.md5
+$(EQ_DIR)/placed/passed: $(STAMPS)/equiv_placed.md5
 $(EQ_DIR)/%/passed: $(CELLS)
 	@md5sum --quiet -c $(SYNTH_DIR)/rtl.md5 \
-	    || { echo "eqcheck: $(SYNTH_NETLIST) was synthesized from other RTL; rerun synthesis"; exit 1; }
+	    || { echo "equiv: $(SYNTH_NETLIST) was synthesized from other RTL; rerun synthesis"; exit 1; }
 	@if [ $* = placed ]; then grep -F ' $(SYNTH_NETLIST)' $(STAMPS)/setup.md5 | md5sum --quiet -c - \
-	    || { echo "eqcheck: $(PLACED_NETLIST) was placed from another netlist; rerun the layout"; exit 1; }; fi
+	    || { echo "equiv: $(PLACED_NETLIST) was placed from another netlist; rerun the layout"; exit 1; }; fi
 	$(call eq_job,$(EQ_DIR)/$*,$(EQ_NETLIST_$*))
 	cd $$(realpath $(EQ_DIR)/$*) && { eqcheck --config job.yaml > eqcheck.log 2>&1 \
 	    || { grep Verdict eqcheck.log; exit 1; }; }
@@ -115,17 +115,19 @@ $(EQ_DIR)/%/passed: $(CELLS)
 	touch $@
 
 # The same job must report a difference, and exit 1, on a copy of the
-# placed netlist with one gate changed. An undecided end (exit 2) fails.
-$(EQ_DIR)/bad_gate/refused: $(EQ_DIR)/placed/passed $(EQ_CASE)
+# placed netlist with one gate changed. An undecided end (exit 2) fails. It
+# takes longer than the proof and runs beside it under make -j.
+$(EQ_DIR)/bad_gate/refused: $(STAMPS)/equiv_placed.md5 $(EQ_CASE) $(CELLS)
+	mkdir -p $(EQ_DIR)
 	tclsh $(EQ_CASE) $(PLACED_NETLIST) $(EQ_DIR)/bad_gate.v
 	$(call eq_job,$(EQ_DIR)/bad_gate,$(EQ_DIR)/bad_gate.v)
 	@status=0; (cd $$(realpath $(EQ_DIR)/bad_gate) && eqcheck --config job.yaml > eqcheck.log 2>&1) || status=$$?; \
 	grep Verdict $(EQ_DIR)/bad_gate/eqcheck.log || true; \
 	if [ $$status -ne 1 ]; then \
-	    echo "eqcheck: the changed gate of $(EQ_CASE) was not reported (exit $$status)"; exit 1; \
+	    echo "equiv: the changed gate of $(EQ_CASE) was not reported (exit $$status)"; exit 1; \
 	fi
 	@grep "Found difference for" $(EQ_DIR)/bad_gate/eqcheck.log
-	@echo "eqcheck: $(EQ_CASE) refused as expected"
+	@echo "equiv: $(EQ_CASE) refused as expected"
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -219,6 +221,13 @@ $(RESET_DIR)/bad_case/refused: $(STAMPS)/reset_x_case.md5
 # SCAN_CHAINS_name), its stamp (STAMP_scan_name) and the stamp rule of
 # $(SCAN_DIR)/name/passed, as for placed below. The bad case cuts one flop
 # out of a chain of the placed netlist, and that chain alone must fail.
+#
+# The placed netlist has no clock trees, so it runs without delays
+# (-nospecify). The routed netlist runs twice with the SDF of the routed
+# database (SCAN_SDF_name), at the slow corner with its maximum delays and
+# at the fast corner with its minimum ones. poppy only reports a timing
+# check that fires and still exits 0, so the run fails on any violation in
+# its count, and -tchk_xgen also lets the notifier set the flop to x.
 SCAN_DIR        := $(CHECK_DIR)/scan
 SCAN_BENCH      := tb/scan/scan_shift_tb.sv
 SCAN_CASE       := tests/cases/scan_broken_chain.py
@@ -232,15 +241,23 @@ SCAN_PORTS      := --top $(TOP) --count $(call SCAN_SETTING,scan_chains) \
 	--high $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); \
 	    print(" ".join(r["port"] for r in [d["reset"]] + d["more_resets"] if r["active"] == "low"))')
 
-SCAN_NETLIST_placed = $(PLACED_NETLIST)
-SCAN_CHAINS_placed  = $(SCAN_CHAINS)
-SCAN_NETLIST_final  = $(FINAL_NETLIST)
-SCAN_CHAINS_final   = $(SCAN_CHAINS)
+SCAN_SCOPE      := scan_shift_tb.tile.dut
+
+SCAN_NETLIST_placed     = $(PLACED_NETLIST)
+SCAN_CHAINS_placed      = $(SCAN_CHAINS)
+SCAN_NETLIST_final_slow = $(FINAL_NETLIST)
+SCAN_CHAINS_final_slow  = $(SCAN_CHAINS)
+SCAN_SDF_final_slow     = max:$(SCAN_SDF_DIR)/SS.sdf
+SCAN_NETLIST_final_fast = $(FINAL_NETLIST)
+SCAN_CHAINS_final_fast  = $(SCAN_CHAINS)
+SCAN_SDF_final_fast     = min:$(SCAN_SDF_DIR)/FF.sdf
 
 scan_stamp = scripts/threshold_models.py scripts/scan_bench.py $(SCAN_BENCH) $(MACRO_MODELS) \
-	$(SCAN_MODELS) $(SCAN_NETLIST_$(1)) $(SCAN_CHAINS_$(1)) $(STAMPS)/poppy.version
-STAMP_scan_placed = $(call scan_stamp,placed)
-STAMP_scan_final  = $(call scan_stamp,final)
+	$(SCAN_MODELS) $(SCAN_NETLIST_$(1)) $(SCAN_CHAINS_$(1)) $(lastword $(subst :, ,$(SCAN_SDF_$(1)))) \
+	$(STAMPS)/poppy.version
+STAMP_scan_placed     = $(call scan_stamp,placed)
+STAMP_scan_final_slow = $(call scan_stamp,final_slow)
+STAMP_scan_final_fast = $(call scan_stamp,final_fast)
 
 # Run folder $(1), netlist $(2), chain file $(3)
 define scan_run
@@ -250,26 +267,41 @@ $(PYTHON) scripts/scan_bench.py $(3) $(2) $(1)/scan_setup.sv $(SCAN_PORTS)
 printf '%s\n' $(1)/cells.v $(MACRO_MODELS) $(2) $(1)/scan_setup.sv $(SCAN_BENCH) > $(1)/files.f
 endef
 
+# Run folder $(1), SDF as [min:|max:]file or empty
+scan_delays = $(if $(2),-sdf $(firstword $(subst :, ,$(2))):$(SCAN_SCOPE)=$(lastword $(subst :, ,$(2))) \
+	-tchk_xgen -tchk_report $(1)/violations.txt,-nospecify)
+
+# Timing check violations of run folder $(1), or an empty answer where the
+# count is missing
+scan_violations = $$(sed -n 's/^\[tchk\] timing checks .*: \([0-9][0-9]*\) violation.*/\1/p' $(1)/run.log)
+
 scan_sim = start=$$(date +%s); status=0; \
-	poppy sim -f $(1)/files.f --top scan_shift_tb --timescale 1ns/1ps --seed 1 -nospecify --threads $(THREADS) \
-	    > $(1)/run.log 2>&1 || status=$$?; \
+	poppy sim -f $(1)/files.f --top scan_shift_tb --timescale 1ns/1ps --seed 1 $(call scan_delays,$(1),$(2)) \
+	    --threads $(THREADS) > $(1)/run.log 2>&1 || status=$$?; \
 	echo "scan-shift: poppy ran $$(( $$(date +%s) - start )) s (exit $$status)"
 
 .PHONY: scan-shift scan-shift-final
 scan-shift: $(SCAN_DIR)/placed/passed $(SCAN_DIR)/broken/refused
-scan-shift-final: $(SCAN_DIR)/final/passed
+scan-shift-final: $(SCAN_DIR)/final_slow/passed $(SCAN_DIR)/final_fast/passed
 
 $(SCAN_DIR)/placed/passed: $(STAMPS)/scan_placed.md5
-$(SCAN_DIR)/final/passed: $(STAMPS)/scan_final.md5
+$(SCAN_DIR)/final_slow/passed: $(STAMPS)/scan_final_slow.md5
+$(SCAN_DIR)/final_fast/passed: $(STAMPS)/scan_final_fast.md5
 $(SCAN_DIR)/%/passed:
 	$(call scan_run,$(SCAN_DIR)/$*,$(SCAN_NETLIST_$*),$(SCAN_CHAINS_$*))
-	@$(call scan_sim,$(SCAN_DIR)/$*); \
-	grep -E '^scan_shift_tb: ' $(SCAN_DIR)/$*/run.log | sed 's/^scan_shift_tb/scan-shift/'; \
-	if [ $$status -ne 0 ] || [ "$$(grep -v '^\s*$$' $(SCAN_DIR)/$*/run.log | tail -1)" != "SCAN PASS" ]; then \
+	@$(call scan_sim,$(SCAN_DIR)/$*,$(SCAN_SDF_$*)); \
+	grep -E '^(scan_shift_tb: |\[sdf\]|\[tchk\])' $(SCAN_DIR)/$*/run.log | cut -c1-240 \
+	    | sed 's/^scan_shift_tb/scan-shift/'; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v -E '^\s*$$|^\[tchk\]' $(SCAN_DIR)/$*/run.log | tail -1)" != "SCAN PASS" ]; then \
 	    grep -A1 -E '^(ERROR|FATAL)' $(SCAN_DIR)/$*/run.log | head -20; \
-	    echo "scan-shift: FAIL on $(SCAN_NETLIST_$*) (see $(SCAN_DIR)/$*/run.log)"; exit 1; \
+	    echo "scan-shift: FAIL on $(SCAN_NETLIST_$*) $(SCAN_SDF_$*) (see $(SCAN_DIR)/$*/run.log)"; exit 1; \
+	fi; \
+	if [ -n "$(SCAN_SDF_$*)" ] && [ "$(call scan_violations,$(SCAN_DIR)/$*)" != 0 ]; then \
+	    head -6 $(SCAN_DIR)/$*/violations.txt; \
+	    echo "scan-shift: FAIL on $(SCAN_SDF_$*), timing checks fired or were not counted (see $(SCAN_DIR)/$*/violations.txt)"; \
+	    exit 1; \
 	fi
-	@echo "scan-shift: PASS on $(SCAN_NETLIST_$*)"
+	@echo "scan-shift: PASS on $(SCAN_NETLIST_$*) $(SCAN_SDF_$*)"
 	touch $@
 
 $(SCAN_DIR)/broken/refused: $(SCAN_DIR)/placed/passed $(SCAN_CASE)
@@ -361,11 +393,11 @@ $(EQ_DIR)/undefined/refused: $(EQ_UNDEFINED_CASE) $(STAMPS)/gatesyn.version
 	    -o $(EQ_DIR)/undefined/in/ref.v $(EQ_UNDEFINED_CASE) > $(EQ_DIR)/undefined/ref.log 2>&1
 	@status=0; $(MAKE) --no-print-directory \
 	    eq-undefined-case > $(EQ_DIR)/undefined/check.log 2>&1 || status=$$?; \
-	cat $(EQ_DIR)/undefined/check.log | grep '^eqcheck:' || true; \
+	cat $(EQ_DIR)/undefined/check.log | grep '^equiv:' || true; \
 	if [ $$status -eq 0 ] || ! grep -q 'leaves values undefined' $(EQ_DIR)/undefined/check.log; then \
-	    echo "eqcheck: $(EQ_UNDEFINED_CASE) was not refused"; exit 1; \
+	    echo "equiv: $(EQ_UNDEFINED_CASE) was not refused"; exit 1; \
 	fi
-	@echo "eqcheck: $(EQ_UNDEFINED_CASE) refused as expected"
+	@echo "equiv: $(EQ_UNDEFINED_CASE) refused as expected"
 	touch $@
 
 .PHONY: eq-undefined-case
