@@ -338,7 +338,7 @@ proc scan_successors {net} {
             set pin  [[$iterm getMTerm] getName]
             if {[string match SDF* $cell] && $pin eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|HB|INV)} $cell] && $pin eq "A"} {
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell] && $pin eq "A"} {
                 set next [[$inst findITerm Y] getNet]
                 if {$next ne "NULL"} { lappend queue $next }
             } elseif {[regexp {^(DLL|DHL)} $cell] && $pin eq "D"} {
