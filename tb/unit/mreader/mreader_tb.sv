@@ -292,9 +292,16 @@ module mreader_tb;
   // ---------------------------------------------------------------------------
   // Sorter stand-in: run windows, credits, group order
   // ---------------------------------------------------------------------------
-  logic [68:0] window [K][$];
-  logic [67:0] seen   [K][$];
-  logic [67:0] expect_q [K][$];
+  localparam int WINDOW_ROOM = 256;
+  logic [68:0] window [K][WINDOW_ROOM];
+  int          window_head [K];
+  int          window_size [K];
+  // Tokens seen and expected are kept in flat queues tagged with their way,
+  // and the windows are circular buffers. The simulator lost entries of
+  // arrays of queues, so emul odd saw 1 of 131 elements on way 0 and add
+  // long ran out of credits with every window empty.
+  logic [72:0] seen     [$];
+  logic [72:0] expect_q [$];
   bit          ended_a;
   bit          ended_b;
   bit          group_done [K];
@@ -310,13 +317,32 @@ module mreader_tb;
   function automatic int window_elements(input int way);
     int count;
     count = 0;
-    foreach (window[way][i]) begin
-      if (!window[way][i][68]) begin
+    for (int i = 0; i < window_size[way]; i++) begin
+      if (!window[way][(window_head[way] + i) % WINDOW_ROOM][68]) begin
         count++;
       end
     end
     return count;
   endfunction
+
+  task automatic push_window(input logic [4:0] way, input logic [68:0] entry);
+    if (window_size[way] == WINDOW_ROOM) begin
+      $error("way %0d window room exceeded", way);
+      errors++;
+      return;
+    end
+    window[way][(window_head[way] + window_size[way]) % WINDOW_ROOM] = entry;
+    window_size[way]++;
+  endtask
+
+  function automatic logic [68:0] window_front(input int way);
+    return window[way][window_head[way]];
+  endfunction
+
+  task automatic pop_window(input int way);
+    window_head[way] = (window_head[way] + 1) % WINDOW_ROOM;
+    window_size[way]--;
+  endtask
 
   task automatic take_token(input bit from_b, input logic [63:0] elem, input logic [4:0] way,
                             input logic [2:0] group, input bit last, input bit stop, input bit skip);
@@ -347,7 +373,7 @@ module mreader_tb;
         $error("way %0d skip token for group %0d while the sorter is at %0d", way, group, sort_group);
         errors++;
       end
-      window[way].push_back({1'b1, last, group, elem});
+      push_window(way, {1'b1, last, group, elem});
       skips++;
       return;
     end
@@ -373,8 +399,8 @@ module mreader_tb;
       $error("way %0d group %0d while the sorter is at %0d", way, group, sort_group);
       errors++;
     end
-    window[way].push_back({1'b0, last, group, elem});
-    seen[way].push_back({last, group, elem});
+    push_window(way, {1'b0, last, group, elem});
+    seen.push_back({way, last, group, elem});
     tokens++;
     if (window_elements(way) > max_window) begin
       max_window = window_elements(way);
@@ -409,12 +435,12 @@ module mreader_tb;
         for (int w = 0; w < K; w++) begin
           bit owner_ended;
           owner_ended = (w < SPLIT) ? ended_a : ended_b;
-          if (window[w].size() > 0 && window[w][0][68] && window[w][0][66:64] == sort_group) begin
-            void'(window[w].pop_front());
+          if (window_size[w] > 0 && window_front(w)[68] && window_front(w)[66:64] == sort_group) begin
+            pop_window(w);
             group_done[w] = 1;
           end
-          if (window[w].size() > 0) begin
-            if (window[w][0][66:64] == sort_group) begin
+          if (window_size[w] > 0) begin
+            if (window_front(w)[66:64] == sort_group) begin
               heads.push_back(w);
             end
           end else if (!group_done[w] && !owner_ended && !way_ended[w] &&
@@ -429,7 +455,8 @@ module mreader_tb;
           int w;
           logic [68:0] t;
           w = heads[$urandom_range(0, heads.size() - 1)];
-          t = window[w].pop_front();
+          t = window_front(w);
+          pop_window(w);
           win_release[w] <= 1'b1;
           if (t[67]) begin
             group_done[w] = 1;
@@ -479,12 +506,13 @@ module mreader_tb;
 
   task automatic clear_loader();
     for (int w = 0; w < K; w++) begin
-      window[w].delete();
-      seen[w].delete();
-      expect_q[w].delete();
+      window_head[w] = 0;
+      window_size[w] = 0;
       group_done[w] = 0;
       way_ended[w]  = 0;
     end
+    seen.delete();
+    expect_q.delete();
     ended_a = 0;
     ended_b = 0;
     tokens  = 0;
@@ -492,13 +520,27 @@ module mreader_tb;
 
   task automatic check_loader(input string name);
     for (int w = 0; w < K; w++) begin
-      if (seen[w].size() != expect_q[w].size()) begin
-        $error("%s: way %0d got %0d elements, expected %0d", name, w, seen[w].size(), expect_q[w].size());
+      logic [67:0] got  [$];
+      logic [67:0] want [$];
+      got.delete();
+      want.delete();
+      foreach (seen[i]) begin
+        if (int'(seen[i][72:68]) == w) begin
+          got.push_back(seen[i][67:0]);
+        end
+      end
+      foreach (expect_q[i]) begin
+        if (int'(expect_q[i][72:68]) == w) begin
+          want.push_back(expect_q[i][67:0]);
+        end
+      end
+      if (got.size() != want.size()) begin
+        $error("%s: way %0d got %0d elements, expected %0d", name, w, got.size(), want.size());
         errors++;
       end else begin
-        for (int i = 0; i < seen[w].size(); i++) begin
-          if (seen[w][i] !== expect_q[w][i]) begin
-            $error("%s: way %0d element %0d is %h, expected %h", name, w, i, seen[w][i], expect_q[w][i]);
+        for (int i = 0; i < got.size(); i++) begin
+          if (got[i] !== want[i]) begin
+            $error("%s: way %0d element %0d is %h, expected %h", name, w, i, got[i], want[i]);
             errors++;
             break;
           end
@@ -524,7 +566,7 @@ module mreader_tb;
     int s;
     s = 0;
     for (int w = 0; w < K; w++) begin
-      s += window[w].size();
+      s += window_size[w];
     end
     return s;
   endfunction
@@ -575,10 +617,10 @@ module mreader_tb;
     pair_mode   = 1;
     strict      = 0;
     for (longint i = 0; i < a_cnt; i++) begin
-      expect_q[0].push_back({i == a_cnt - 1, 3'd0, mem_word(elem_addr(a_addr, i))});
+      expect_q.push_back({5'd0, i == a_cnt - 1, 3'd0, mem_word(elem_addr(a_addr, i))});
     end
     for (longint i = 0; i < b_cnt; i++) begin
-      expect_q[SPLIT].push_back({i == b_cnt - 1, 3'd0, mem_word(elem_addr(b_addr, i))});
+      expect_q.push_back({5'(SPLIT), i == b_cnt - 1, 3'd0, mem_word(elem_addr(b_addr, i))});
     end
     start(make_desc(kind, 0, a_addr, 32'(a_cnt), b_addr, 32'(b_cnt)));
     wait_loader(name, 100000);
@@ -609,7 +651,7 @@ module mreader_tb;
         len   = longint'(entry[63:32]);
       end
       for (longint i = 0; i < len; i++) begin
-        expect_q[n % K].push_back({i == len - 1, 3'(n / K), mem_word(elem_addr(a_addr, first + i))});
+        expect_q.push_back({5'(n % K), i == len - 1, 3'(n / K), mem_word(elem_addr(a_addr, first + i))});
       end
     end
     start(make_desc(KIND_MERGE, run_len > 0, a_addr, 32'(count), table_addr,
