@@ -22,6 +22,7 @@ module merge_tb;
 
   int unsigned seed = 1;
   int max_latency  = 40;
+  int min_latency  = 2;
   int ar_ready_pct = 80;
   int r_pct        = 85;
   int out_pct      = 90;
@@ -151,7 +152,8 @@ module merge_tb;
         id = int'(m_axi_arid);
         req_addr[id].push_back(longint'(m_axi_araddr));
         req_beats[id].push_back(int'(m_axi_arlen) + 1);
-        req_due[id].push_back(cycle + 2 + longint'($urandom_range(0, max_latency - 2)));
+        req_due[id].push_back(cycle + longint'(min_latency) +
+                              longint'($urandom_range(0, max_latency - min_latency)));
       end
       m_axi_arready <= ($urandom_range(0, 99) < ar_ready_pct);
       m_axi_rvalid  <= 1'b0;
@@ -194,8 +196,38 @@ module merge_tb;
   int          desc_ends;
   longint      first_out;
   longint      last_out;
+  longint      longest_gap;
+  longint      gate_open;
+  bit          running;
+  int          gap_limit   = -1;
+  int          start_limit = -1;
+
+  // Start gate of the sorter, for the wait from its opening to the first
+  // element. The gate of the previous descriptor can still read open in the
+  // first cycles, so only an opening after it was seen shut counts.
+  bit gate_shut;
+
+  always @(posedge clk) begin
+    if (running && u_msort.hold) begin
+      gate_shut = 1'b1;
+    end
+    if (running && gate_shut && gate_open < 0 && !u_msort.hold) begin
+      gate_open = cycle;
+    end
+  end
 
   int skip_tokens;
+  int skip_beats;
+
+  // A skip token claims no beat of the reader's buffer
+  always @(posedge clk) begin
+    if (u_reader_a.fire && u_reader_a.fire_op == 3'd4 && u_reader_a.beat_claim) begin
+      skip_beats++;
+    end
+    if (u_reader_b.fire && u_reader_b.fire_op == 3'd4 && u_reader_b.beat_claim) begin
+      skip_beats++;
+    end
+  end
 
   always @(posedge clk) begin
     if (rda_ld_valid && rda_ld_ready && rda_ld_skip) begin
@@ -215,6 +247,8 @@ module merge_tb;
           got_q.push_back({srt_group_end, srt_elem});
           if (first_out < 0) begin
             first_out = cycle;
+          end else if (cycle - last_out - 1 > longest_gap) begin
+            longest_gap = cycle - last_out - 1;
           end
           last_out = cycle;
         end else if (srt_group_end && got_q.size() > 0) begin
@@ -267,7 +301,11 @@ module merge_tb;
     got_q.delete();
     desc_ends = 0;
     skip_tokens = 0;
+    skip_beats = 0;
     first_out = -1;
+    longest_gap = 0;
+    gate_open = -1;
+    gate_shut = 1'b0;
     runs = starts.size();
     for (int n = 0; n < runs; n++) begin
       for (longint i = 0; i < lens[n]; i++) begin
@@ -295,6 +333,7 @@ module merge_tb;
     desc_start <= 1'b1;
     @(posedge clk);
     desc_start <= 1'b0;
+    running = 1'b1;
     t0 = cycle;
     while (desc_ends == 0 && cycle - t0 < 100000) begin
       @(posedge clk);
@@ -315,9 +354,29 @@ module merge_tb;
         end
       end
     end
+    running = 1'b0;
     if (got_q.size() > 1) begin
       $display("FIGURE merge_rate %s %0.3f (%0d elements, %0d skip tokens)", name,
                real'(got_q.size()) / real'(last_out - first_out + 1), got_q.size(), skip_tokens);
+    end
+
+    // Idle limits of the throughput and start gate sections
+    if (gap_limit >= 0 || start_limit >= 0) begin
+      $display("FIGURE merge_idle %s: longest gap %0d cycles, first element %0d cycles after the gate",
+               name, longest_gap, first_out - gate_open);
+    end
+    if (skip_beats != 0) begin
+      $error("%s: %0d skip tokens claimed a beat", name, skip_beats);
+      errors++;
+    end
+    if (gap_limit >= 0 && longest_gap > longint'(gap_limit)) begin
+      $error("%s: %0d cycles without output, limit %0d", name, longest_gap, gap_limit);
+      errors++;
+    end
+    if (start_limit >= 0 && (gate_open < 0 || first_out - gate_open > longint'(start_limit))) begin
+      $error("%s: first element %0d cycles after the start gate opened, limit %0d", name,
+             first_out - gate_open, start_limit);
+      errors++;
     end
     // With +reset_between the design is reset before the next descriptor,
     // which gets past a sorter that stays finished after a new start.
@@ -469,6 +528,44 @@ module merge_tb;
     merge_empty("rate empty 8 one way", 32'h0060_0000, 32'h0068_0000, 14, '{4}, 3, 10, 150);
     merge_empty("rate empty 6 two ways", 32'h0070_0000, 32'h0078_0000, 12, '{2, 9}, 3, 8, 150);
     merge_empty("rate empty 2 one way", 32'h0080_0000, 32'h0088_0000, 12, '{7}, 4, 5, 150);
+
+    // Design review cases C1 to C4, with the memory at its longest latency.
+    // A stretch of groups empty on every way may stop the output for one
+    // table read a group, and four groups empty at the start delay the first
+    // element by up to four (specification, sections 5.7 and 5.9).
+    begin
+      int every_way [$];
+      int other_ways [$];
+      int table_read;
+      for (int w = 0; w < K; w++) begin
+        every_way.push_back(w);
+        if (w != 0) begin
+          other_ways.push_back(w);
+        end
+      end
+      min_latency = max_latency;
+      table_read  = max_latency + 14;
+      gap_limit   = 3 * table_read;
+      merge_empty("C1 empty 11 to 13 every way", 32'h0090_0000, 32'h0098_0000, 15, every_way, 11, 13, 20);
+      gap_limit   = 12 * table_read;
+      merge_empty("C1 empty 11 to 22 every way", 32'h00A0_0000, 32'h00A8_0000, 24, every_way, 11, 22, 20);
+      gap_limit   = -1;
+      start_limit = 4 * table_read;
+      merge_empty("C4 empty 0 to 3 every way", 32'h00B0_0000, 32'h00B8_0000, 8, every_way, 0, 3, 20);
+      start_limit = -1;
+      min_latency = 37;
+      max_latency = 37;
+      merge_empty("C3 skips in flight at 37", 32'h00C0_0000, 32'h00C8_0000, 16, other_ways, 0, 15, 150);
+      begin
+        int lengths [$];
+        for (int n = 0; n < 16 * K; n++) begin
+          lengths.push_back((n % K == 0) ? 150 : 1);
+        end
+        merge_lengths("C3 control without skips at 37", 32'h00D0_0000, 32'h00D8_0000, lengths, 150, 3000);
+      end
+      min_latency = 2;
+      max_latency = 40;
+    end
     ar_ready_pct = 80;
     r_pct        = 85;
     out_pct      = 90;
