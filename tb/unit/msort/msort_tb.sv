@@ -304,6 +304,31 @@ module msort_tb;
     end
   end
 
+  // Skip tokens of ways 2 and 3 that reach an empty window, with the read
+  // pointer they find
+  int empty_skips;
+  int empty_skip_low;
+  int empty_skip_high;
+
+  always @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (rd_valid[r] && rd_skip[r] && (rd_way[r] == 5'd2 || rd_way[r] == 5'd3)) begin
+        logic [6:0] avail;
+        logic [5:0] read_ptr;
+        avail    = dut.g_macro[1].u_window.avail[rd_way[r][0]];
+        read_ptr = dut.g_macro[1].u_window.read_ptr[rd_way[r][0]];
+        if (avail == 7'd0) begin
+          empty_skips++;
+          if (read_ptr[5]) begin
+            empty_skip_high++;
+          end else begin
+            empty_skip_low++;
+          end
+        end
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Output check
   // ---------------------------------------------------------------------------
@@ -737,6 +762,34 @@ module msort_tb;
       lengths(2 * WAYS + $urandom_range(10 * WAYS), (t % 2 == 0) ? 30 : 3, (t < 3) ? 50 : 80, 1000);
       run(KIND_READ, $sformatf("skip_%0d", t));
     end
+
+    // C2: a skip token reaches the empty window of a way that sends each
+    // beat only in its own group. Its run of group 0 ends at window address
+    // 63 and its run of group 2 at 39, so the tokens of groups 1, 3 and 4
+    // find the read pointer at 0 and at 40.
+    produce_rate = 100;
+    ready_rate   = 100;
+    key_range    = 65536;
+    for (int t = 0; t < 2; t++) begin
+      int pattern [7];
+      pattern = '{64, 0, 40, 0, 0, 5, 3};
+      lag_way = 2 + t;
+      empty_skips     = 0;
+      empty_skip_low  = 0;
+      empty_skip_high = 0;
+      run_length.delete();
+      for (int n = 0; n < 7 * WAYS; n++) begin
+        run_length.push_back((n % WAYS == lag_way) ? pattern[n / WAYS] : 1 + $urandom_range(20));
+      end
+      run(KIND_READ, $sformatf("C2_way%0d", lag_way));
+      $display("C2_way%0d: %0d skip tokens into an empty window, %0d with the read pointer below 32, %0d above",
+               lag_way, empty_skips, empty_skip_low, empty_skip_high);
+      if (empty_skip_low == 0 || empty_skip_high == 0) begin
+        $error("C2_way%0d: the skip tokens did not reach an empty window in both halves", lag_way);
+        errors++;
+      end
+    end
+    lag_way = -1;
     skip_empty = 1'b0;
 
     // Way 1 wins 60 times in a row while its macro partner, way 0, trickles
