@@ -535,15 +535,17 @@ fit the windows.
 5.3 Refill and leaf FIFOs
 -------------------------
 
-A way's leaf is refilled from its window whenever the window holds data and
-the leaf has a free slot or is popped in that cycle. When the record being
-read is a skip record, the refill passes it in the same way, in a slot of the
-arbiter but without a macro read. It reaches the leaf two cycles later as a
-skip entry with last set and the record's group tag, and the entries of later
-records follow it. Each macro's read port serves its two ways at one read a
-cycle. The way popped in that cycle goes first, and otherwise the odd way
-does, which cannot starve the even way because a leaf that is not popped fills
-in three reads. The refill read is issued in the cycle of the pop, as listed
+A way's leaf is refilled from its window whenever the window holds data, or
+the record being read is a closed skip record, and the leaf has a free slot
+or is popped in that cycle. A skip record therefore passes even when the
+window is empty. It takes a slot of the arbiter but no macro read, and the
+read pointer does not move for it, so its end pointer is never used. The
+skip flag, way and group tag travel in a two-stage register beside the
+macro and the wrapper's output register, so the skip entry reaches the leaf
+at p+2 like read data, with last set. The entries of later records follow
+it. Each macro's read port serves its two ways at one read a cycle. The way
+popped in that cycle goes first, and otherwise the odd way does, which cannot
+starve the even way because a leaf that is not popped fills in three reads. The refill read is issued in the cycle of the pop, as listed
 in the following table.
 
 ======  ======================================================================
@@ -663,6 +665,13 @@ A way whose first run lies four or more groups ahead is primed by its first
 skip token. The depth of 24 covers a read latency while the readers serve the
 emptiest windows first, and every cycle of it lengthens the input span.
 
+When every way is primed by a skip token, the first element does not follow
+in the next cycle. The skip cells leave first, and only then may the readers
+request the data of the first run, which is more than three groups ahead of
+the gate's group. The first element then leaves up to four table reads
+after the gate opens (section 5.9). The rates are not affected, because the
+counters start at the first element.
+
 5.8 Reader refill in MERGE
 --------------------------
 
@@ -706,10 +715,12 @@ is 7, 0 or 1                    of the group being emitted
 
 The tag lies within the lead of section 4.6, and it is at least two groups
 above the floor. The token passes the request pipeline and the segment queue
-of the reader like a table read without a memory access, so it follows the
-way's earlier elements. A way therefore sends at most one skip token every
-second group, and only where two or more of its runs in a row are empty. A
-table without such runs sends none.
+of the reader without a memory access, so it follows the way's earlier
+elements. It claims no beat of the reader's buffer and takes only a
+segment-queue entry, so skip tokens in flight leave the twelve beats to the
+data requests. A way sends at most one skip token every second group, and
+only where two or more of its runs in a row are empty. A table without such
+runs sends none.
 
 In the following example, with groups counted without the modulo, a way has
 a run in group 10, empty runs in groups 11 to 15 and a run in group 16.
@@ -761,7 +772,32 @@ MERGE       0.992       1.0
 
 A MERGE run table with two or more empty runs in a row on one way costs the
 array one cycle for each skip token, which is at most one every second group
-for that way. Runs of all other tables merge at the rates above.
+for that way, unless three or more groups in a row are empty on every way.
+Runs of all other tables merge at the rates above.
+
+Groups that are empty on every way cost more. A way reads one table entry
+at a time, the next only after the last has returned, so its known group
+moves one group for each table read. A table read takes the read latency
+plus about 14 cycles of the reader's pipeline (54 cycles at a latency of
+40). Once three or more groups in a row are empty on every way, sort_group
+jumps past each skip tag before the next entries are known, and the data of
+the run after the stretch can only be requested when the array has reached
+the group three below it. A stretch of n such groups therefore stops the
+output for up to n table reads. The cases of the design review at a fixed
+latency of 40 cycles are listed in the following table.
+
+======================================  ==============  ==============
+Empty on every way                      Cycles idle     Limit
+======================================  ==============  ==============
+groups 11 to 13 (n = 3)                 105 to 116      162
+groups 11 to 22 (n = 12)                615 to 629      648
+======================================  ==============  ==============
+
+The figures are the longest stretches without output in ``make merge`` of
+tb/unit/mreader at commit 5169ab8, seeds 1 (with and without resets), 2 and
+3. Only the output rate of such a table falls. The workload run has no group
+that is empty on every way, so the requirement of one element a cycle in and
+out at the workload is not affected (section 13.2).
 
 Partial products enter the sorter only in the MULTIPLY, so FIGURE
 sorter_in_per_cycle is the MULTIPLY's input rate, and FIGURE
@@ -1442,6 +1478,18 @@ the output at 1.0. The input span of a MERGE includes the priming of the run
 windows from memory at its start and the tail of the last runs at its end,
 where elements enter at less than one a cycle. The output rate, and with it
 the sorter's throughput, is not affected.
+
+13.2 Groups empty on every way
+------------------------------
+
+A MERGE run table with three or more groups in a row that are empty on
+every way stops the sorter's output for up to one table read per group of
+the stretch (section 5.9), and a table whose first four groups are all empty
+delays the first element by up to four table reads (section 5.7). The limit
+comes from the reader's single outstanding table read per way and the
+three-group lead of the data requests. The writer gives no run-table entry
+for a group without elements (section 5.6), so only run tables that software
+writes with such stretches are slower.
 
 14. Verification plan
 =====================
