@@ -531,8 +531,8 @@ module merge_tb;
 
     // Design review cases C1 to C4, with the memory at its longest latency.
     // A stretch of groups empty on every way may stop the output for one
-    // table read a group, and four groups empty at the start delay the first
-    // element by up to four (specification, sections 5.7 and 5.9).
+    // table read a group, and four empty groups at the start delay the first
+    // element by up to four table reads.
     begin
       int every_way [$];
       int other_ways [$];
