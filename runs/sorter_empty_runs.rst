@@ -171,3 +171,93 @@ runs can still arrive after its group has begun, because the reader
 requests it only three groups ahead, and the array then waits for it. The
 interface datasheet, the integration notes, the design review and the README
 still list empty runs as a limit or a software rule.
+
+8. Design review of the skip tokens
+===================================
+
+A design review of the specification's skip-token sections gave five
+findings on this change, numbered C1 to C5 here. Each of C1 to C4 was
+written as a unit bench case and run on the RTL of commit dbd5f0e, which
+this review leaves unchanged. The results are listed in the following table.
+
+======  ==========================================  ====================================  ==========================================
+ID      Before                                      Change                                Test now
+======  ==========================================  ====================================  ==========================================
+C1      groups 11 to 13 empty on every way at 12    text: 5.9 and 13.2 state up to one    ``make merge``, cases C1, limit 3 and 12
+        ways and 40 cycles of latency: 105 to 116   table read (latency plus 14 cycles)   table reads, pass
+        cycles without output against 12 allowed    a group of the stretch
+        by 5.9; groups 11 to 22: 615 to 629
+        against 48
+C2      skip tokens into an empty window with the   text: 5.3 makes a closed skip record  ``run.sh 12 16 20``, cases C2_way2 and
+        read pointer at 0 and at 40 pass, 3 a way   a refill condition and states the     C2_way3, pass
+        in every seed                               pointer and the two-stage register
+C3      no skip token claims a beat (0 in every     text: 5.8 states that a skip token    ``make merge``, beat check on every table
+        table); one-way rate at 37 cycles 0.53 to   claims no beat                        and case C3, pass
+        0.63, and 0.70 without skip tokens
+C4      first four groups empty on every way: the   text: 5.7 states that the first       ``make merge``, case C4, limit 4 table
+        first element 156 to 165 cycles after the   element then follows by up to four    reads, pass
+        gate against 1                              table reads
+C5      2.5 and 13 read consistently on main: 2.5   nothing                               none, a text check
+        refers to 8.7, and 13 no longer holds the
+        network sections
+======  ==========================================  ====================================  ==========================================
+
+C1 was not fixed in the RTL. A way reads one table entry at a time, and the
+data of the run after the stretch waits for the three-group lead, so the
+cost cannot reach one cycle per skip token without a wider group tag or
+table reads in flight for several groups of one way. The workload run has no
+group empty on every way, and the requirement of one element a cycle in and
+out is not affected. Its before lines from seed 1 were the following.
+
+::
+
+    C1 empty 11 to 13 every way: 107 cycles without output, limit 12
+    C1 empty 11 to 22 every way: 615 cycles without output, limit 48
+    C4 empty 0 to 3 every way: first element 163 cycles after the start gate opened, limit 1
+
+The checks were seen to fail on changed copies of the RTL. Without the skip
+record in the refill condition of msort_window.sv, C2_way2 stopped with 192
+of 975 elements out, and the first skip table (skip_0) hung as well. With
+skip tokens claiming a beat in mreader.sv, the beat check failed at the first
+empty-run table.
+
+The reader unit bench (``make run``) failed at emul odd because its sorter
+stand-in lost entries. Its windows were arrays of queues, and the simulator
+dropped entries that the stand-in had pushed, so way 0 showed 1 of the 131
+elements that the reader had sent, and add long then ran out of credits with
+every window empty. The stand-in now keeps circular buffers and flat queues,
+with the same checks, and passes seeds 1 to 4.
+
+One weakness was seen and left. In case C3 and in a control table without
+skip tokens (way 0 with runs of 150, the other ways with one element), one
+way carries nearly all elements, and the output rate is 0.88 at 10 cycles of
+fixed latency and 0.67 to 0.70 at 37 to 40. Section 5.8 expects twelve beats
+to keep one way at an element a cycle up to about 37 cycles. Tables with
+runs on every way merge at 1.000 at every latency from 10 to 40. The cause
+was not found.
+
+The runs on the final commit of this review are listed in the following
+table. The RTL is that of commit dbd5f0e in every run.
+
+==============================================  ==========================================
+Run                                             Result
+==============================================  ==========================================
+``make merge`` in tb/unit/mreader               pass, 4 of 4 runs
+``make run`` in tb/unit/mreader                 pass, seeds 1 to 4
+``SEEDS="1 2 3" tb/unit/msort/run.sh``          pass, 9 of 9 at 12, 16 and 20 ways
+``make synth THREADS=4``                        88,017 logic cells before and after, no
+                                                RTL change
+``signoff run ... --only design,bench,``        design 14 of 14, coverage 7 of 7, bench
+``coverage,mutants -j 4``                       17 of 17, mutants 2 of 2 passed
+==============================================  ==========================================
+
+The workload figures of the sign-off bench are unchanged (sorter input and
+output 1, MERGE input 0.992). Three mutants survive the sign-off bench.
+Mutant 96 (the record select of run_skip inverted, msort_window.sv line 178)
+is killed by the sorter unit bench at its first skip table. The sign-off
+bench's empty-run tables do not reach it, and the test that it still needs
+is a top-level MERGE table whose groups are empty on every way for many
+groups, as in C1, so that skip records are read from empty windows. Mutants
+19 (netif_fetch.sv line 42) and 20 (sram_stage.sv line 28) lie outside the
+sorter and were not looked at. The top-level simulator runs, placement and
+timing were not run for this review, because it changes no RTL.
