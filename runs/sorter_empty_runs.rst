@@ -236,8 +236,9 @@ to keep one way at an element a cycle up to about 37 cycles. Tables with
 runs on every way merge at 1.000 at every latency from 10 to 40. The cause
 was not found.
 
-The runs on the final commit of this review are listed in the following
-table. The RTL is that of commit dbd5f0e in every run.
+The runs after these changes are listed in the following table. The RTL is
+that of commit dbd5f0e in every run. Sign-off ran at commit 55c8be4, and the
+later commits change only text and a bench comment.
 
 ==============================================  ==========================================
 Run                                             Result
