@@ -33,17 +33,32 @@ read_def $layout_dir/${design}_placed.def
 foreach sdc $sdc_files {
     read_sdc $sdc
 }
+
+# ----------------------------------------------------------------------------
+# Grid resistance
+# ----------------------------------------------------------------------------
+# Vias and M1 to M7 take the platform's resistances. M8 and M9, for which
+# it gives none, take those of their narrowest wire in the extraction rules.
 source $rc_script
 
-dict for {layer ohm} $top_layer_ohm_um {
-    set_layer_rc -layer $layer -resistance $ohm -capacitance 0
+set rules [open $rcx_rules r]
+set metal ""
+while {[gets $rules line] >= 0} {
+    if {[regexp {^Metal (\d+) RESOVER 0$} $line -> metal]} continue
+    if {$metal ne "" && [regexp {^0 0 0 (\S+)$} $line -> ohm]} {
+        if {"M$metal" in $supply_layers} {
+            set_layer_rc -layer M$metal -resistance $ohm -capacitance 0
+        }
+        set metal ""
+    }
 }
+close $rules
 
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Cells toggle at a uniform activity, and each macro draws the fixed power
-# of its kind.
+# Cells toggle at a uniform activity. A macro draws the fixed power of its
+# kind on top of its own library power, as sign-off counts it.
 set_power_activity -global -activity $cell_activity
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
@@ -52,11 +67,11 @@ set macro_mw 0.0
 set cell_mw 0.0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    set power [lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3]
     if {[dict exists $macro_power_mw $master]} {
-        set power [expr {[dict get $macro_power_mw $master] / 1000.0}]
+        set power [expr {$power + [dict get $macro_power_mw $master] / 1000.0}]
         set macro_mw [expr {$macro_mw + 1000.0 * $power}]
     } else {
-        set power [lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3]
         set cell_mw [expr {$cell_mw + 1000.0 * $power}]
     }
     dict set power_of $inst $power
@@ -152,15 +167,22 @@ foreach net $supply_nets offset [list $bump_offset_vdd $bump_offset_vss] \
 
     # Worst drop over the cell and macro pins of the net
     set drop_v 0.0
+    set worst_inst ""
     set channel [open $report_dir/9_ir_$net.csv r]
     gets $channel
     while {[gets $channel line] >= 0} {
-        set drop_v [expr {max($drop_v, abs([lindex [split $line ,] 5] - $level))}]
+        set fields [split $line ,]
+        set drop [expr {abs([lindex $fields 5] - $level)}]
+        if {$drop > $drop_v} {
+            set drop_v $drop
+            set worst_inst [lindex $fields 0]
+        }
     }
     close $channel
     set drop_pct [expr {100.0 * $drop_v / $volts}]
     set worst_pct [expr {max($worst_pct, $drop_pct)}]
-    puts $report [format "%-24s %8d bumps, worst drop %.1f mV (%.2f %%)" $net $bumps [expr {1000 * $drop_v}] $drop_pct]
+    puts $report [format "%-24s %8d bumps, worst drop %.1f mV (%.2f %%) at %s" \
+        $net $bumps [expr {1000 * $drop_v}] $drop_pct $worst_inst]
 }
 close $listing
 close $report
