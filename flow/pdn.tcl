@@ -63,6 +63,26 @@ add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pi
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
+# The queue macros on the east edge stand 19 to 27 um from the nearest ground
+# bumps, and the core's M7 has no ground strap over them. Their own grid
+# adds M7 straps of both nets across each queue, which take the current
+# from M8 straight down onto the M6 straps over the macro.
+set queues {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $queue_master} {
+        lappend queues [$inst getName]
+    }
+}
+define_pdn_grid -name queues -macro -instances $queues -voltage_domains CORE \
+    -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo] -starts_with POWER
+add_pdn_stripe -grid queues -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $queue_m7_strap width spacing pitch offset
+add_pdn_stripe -grid queues -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid queues -layers {M4 M5}
+add_pdn_connect -grid queues -layers {M5 M6}
+add_pdn_connect -grid queues -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid queues -layers {M7 M8}
+
 # Rails cut short beside a macro can run past their last strap. Short
 # straps at their ends keep them from hanging on the rails alone.
 pdngen -feed_rail_ends
