@@ -222,3 +222,30 @@ abacot-smt specification, section 13.
 8. A MERGE run table never gives one way four or more empty runs in a row
    (runs n, n + SORTER_WAYS, n + 2 SORTER_WAYS and n + 3 SORTER_WAYS of
    length zero), because the sorter can stall on such a table.
+
+9. Bump grid and tile placement
+===============================
+
+The tile's static IR analysis holds only with the chip's bumps at fixed
+places on the tile. Every tile must therefore be placed unrotated and
+unmirrored (R0), with the lower-left corner of its die on a VSS bump of the
+chip's 40 µm grid. The bumps then stand on the tile as listed in the
+following table, each on an M9 strap of its own net. Bumps on the die edge
+or beyond it feed nothing in the analysis.
+
+=====  ===========================  =============================  =====
+Rail   Bump centres, tile origin    On the die                     Bumps
+=====  ===========================  =============================  =====
+VDD    (20 + 40 i, 20 + 40 j) µm    x = 20 to 220, y = 20 to 140   24
+VSS    (40 i, 40 j) µm              x = 40 to 200, y = 40 to 160   20
+=====  ===========================  =============================  =====
+
+The die is 229.824 µm by 164.160 µm, so the tile pitch on the chip is a whole
+number of bump pitches, at least 240 µm across and 200 µm up. This leaves a
+channel of 10.176 µm between tiles east to west, which the router link
+crosses, and of 35.840 µm north to south. The VSS column at x = 240 µm falls
+in the east channel, so the queue macros on the east edge draw their VSS
+current from the column at x = 200 µm. The specification's section 10.5
+gives the grid that carries it and the drop figures. A tile placed off the
+grid, rotated or mirrored meets other bumps, and its drop must then be
+analysed again.

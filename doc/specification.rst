@@ -1108,24 +1108,44 @@ above the stubs, which left about 1,200 violations along the pin edges.
 The grid has M1 and M2 rails, M5, M6 and M7 straps and M8 and M9 meshes of
 1.6 µm straps at an 8 µm pitch, with the block's supply pins (VDD, VSS) on
 M9. The macros' supply stripes on M4 are reached by 0.216 µm M5 straps at a
-1.35 µm pitch over each macro. The chip feeds each rail through bumps on a 40 µm grid from the die
-origin, VDD at (20, 20) µm and VSS at (0, 0) µm, and the mesh pitch puts every
-bump on a strap of its own net. IR analysis feeds each bump at three points,
-6 µm apart, on the M9 strap under the middle of its pad.
+1.35 µm pitch over each macro. The chip feeds each rail through bumps on a
+40 µm grid from the die origin, VDD at (20, 20) µm and VSS at (0, 0) µm, and
+the mesh pitch puts every bump on a strap of its own net. IR analysis feeds
+each bump at three points, 6 µm apart, on the M9 strap under the middle of
+its pad.
+
+The queue macros on the east edge lie 19 to 27 µm east of the nearest VSS
+bumps (x = 200 µm), because the VSS column at x = 240 µm falls beyond the
+die, while a VDD column stands over them at x = 220 µm. The core's M7 straps,
+one of each net every 10.8 µm, have no VSS strap over them either. Each queue
+therefore has a grid of its own with M7 straps of both nets, 0.544 µm wide
+and one of each net every 2.7 µm, which bring its VSS current down from M8
+onto the M6 straps over the macro. They replace the core's M7 straps within
+1 µm of the queue.
 
 The macros draw 38 mW on a core of about 0.034 mm². A pair of run-buffer
 macros alone draws 8 mW on about 1,200 µm², which is why the pairs are
-spread. The static IR estimate of the placement run is listed in the
-following table. It takes the grid of the floorplan with the cells as placed
-before the clock tree, the macro powers of section 7 (38.0 mW) and every cell
-at an activity of 0.15 (47.0 mW), at the typical corner (0.70 V).
+spread. The static IR estimate of the placement run takes the grid of the
+floorplan with the cells as placed before the clock tree, every cell at an
+activity of 0.15 (52.1 mW) and each macro at its library power plus its
+power of section 7 (79.2 mW in all), at the typical corner (0.70 V). Vias and
+M1 to M7 have the platform's resistances, and M8 and M9 those of the
+extraction rules. Sign-off counts the macros in the same way: on the freeze
+layout (commit 0c238c6) its analysis drew 93.9 mW, the 55.9 mW of its power
+report plus the 38 mW of section 7. On that layout the estimate gave 3.14%
+on VSS and 1.25% on VDD, where sign-off gave 3.17% and 1.18%.
 
-======  ======  ==========  ======
-Rail    Bumps   Worst drop  Share
-======  ======  ==========  ======
-VDD     24      6.1 mV      0.87%
-VSS     15      8.9 mV      1.27%
-======  ======  ==========  ======
+The drop with the queue grids is listed in the following table, from the
+layout of commit 1b3cac7 (``make final``), the estimate of the placement run
+and sign-off's ``power`` and ``ir`` checks.
+
+======  ======  ===============  ===============  ===========================
+Rail    Bumps   Estimate         Sign-off         Worst point (sign-off)
+======  ======  ===============  ===============  ===========================
+VDD     24      8.8 mV, 1.25%    8.24 mV, 1.18%   run-buffer macro 3, north
+                                                  pair
+VSS     20      14.2 mV, 2.02%   14.8 mV, 2.12%   receive queue macro
+======  ======  ===============  ===============  ===========================
 
 The drops of the tile and of the chip add, so the limit of 3% per rail is
 shared between them as listed in the following table. The shares are of the

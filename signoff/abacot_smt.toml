@@ -121,9 +121,11 @@ reason = "the link side copies the node number only while the link enable from u
 # under the middle of its 16 um pad at three points, 6 um apart. Bumps on or
 # beyond the die edge, and points outside the die, are left out.
 #
-# The points are copied from build/place/reports/9_ir_sources.toml, which
-# flow/ir.tcl writes from the placed die. They must follow the outline, so
-# they are copied again whenever it changes, until it is fixed at RTL freeze.
+# The points follow from the frozen outline and the placement rule of the
+# integration notes (section 9), under which every tile's origin lies on a
+# ground bump. They are an integration rule and never move to suit the
+# layout. flow/ir.tcl writes the same list to
+# build/place/reports/9_ir_sources.toml.
 [power]
 sources.VDD = [
   ["M9",  20.00,  14.00], ["M9",  20.00,  20.00], ["M9",  20.00,  26.00],
