@@ -216,12 +216,151 @@ run, whose figures the README's targets table gives.
        counts.
      - remote (drops in consecutive link cycles)
 
-3. Open limits
+3. Review of the changes after freeze
+=====================================
+
+Three defects that the first layout left as known limits were fixed after
+the RTL freeze: a sorter stall on empty runs in a MERGE run table, the
+transmit side's replay at low router ready, and received packets lost
+uncounted at a link reset. Each fix rests on a testbench run that failed on
+the frozen RTL (groups with its empty-run tables, remote with its transmit
+rates, reset_net with its link-reset sweep). The two changes of the
+architecture (skip tokens in the sorter, and prefetching queue readers with
+exact packet totals) were reviewed in the same way as the plan. The
+reviewer saw only the requirements and the changed sections of the
+specification and the interface datasheet, and worked concrete cases
+through them. The findings are listed in the following table. Each was
+decided by a unit testbench case on the RTL before any change, and the last
+column names that case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - C1
+     - medium
+     - Groups 11 to 13 empty on every way at 12 ways cost 105 to 116
+       cycles without output at a read latency of 40 cycles, where the
+       text claimed one cycle for each skip token. Groups 11 to 22 cost
+       615 to 629.
+     - Text only. A way reads one table entry at a time, so a stretch of n
+       groups empty on every way costs up to n table reads. The
+       specification states the cost in its throughput section and lists
+       it as a known limit. The workload has no group empty on every way.
+     - merge unit testbench, tables with groups empty on every way (limits
+       162 and 648 cycles)
+   * - C2
+     - low
+     - The refill rule read as if a skip record that reaches an empty
+       window would never pass, and the array would hang.
+     - Text only. The RTL passed the case on an even and an odd way. A
+       closed skip record is a refill condition, and its flags travel in a
+       two-stage register.
+     - sorter unit testbench, skip into an empty window
+   * - C3
+     - low
+     - A skip token that claimed a reader beat would lower the read
+       latency that the twelve beats cover from 37 to 33 cycles.
+     - Text only. No skip token claims a beat, checked on every table.
+     - merge unit testbench, beat check on every empty-run table
+   * - C4
+     - low
+     - With the first groups empty on every way, the first element left
+       156 to 165 cycles after the start gate opened, where the text said
+       one cycle.
+     - Text only. The first element can follow the gate by up to four
+       table reads.
+     - merge unit testbench (limit 216 cycles)
+   * - C5
+     - low
+     - The two changes carried different versions of the completion
+       section and the known limits.
+     - Merged into one text.
+     - none (text)
+   * - C6
+     - high
+     - A link reset of one link cycle, with the receive reader mid-queue,
+       would let the core see its write pointer jump to zero and deliver
+       stale entries.
+     - Text only. The RTL held (all 21 entries delivered, none stale). A
+       reset keeps the crossing pointers and counts, and only the reset
+       exchange zeroes them.
+     - network interface unit testbench, case C6, and a monitor in every
+       phase that no side sees a crossing pointer jump
+   * - C7
+     - high
+     - A packet taken, written or dropped at the reset edge would be
+       counted twice or not at all.
+     - Text only. The RTL held (30 one-cycle resets, totals exact). Every
+       update at the reset edge takes effect.
+     - network interface unit testbench, case C7
+   * - C8
+     - medium
+     - Clearing the Gray drop counts at a link reset would add phantom
+       drops, and the pending loss count had no defined start.
+     - Text only. The RTL held. The text lists the registers that neither
+       reset clears.
+     - network interface unit testbench, case C8, also from a random and a
+       four-state start
+   * - C9
+     - medium
+     - A side released on seeing zero pointers would leave reset on a
+       pointer that had wrapped to zero.
+     - Text only. The RTL held. Each side releases on the other's
+       acknowledge, never on pointer values.
+     - network interface unit testbench, case C9
+   * - C10
+     - medium
+     - The reader's restart after a queue reset read as if a lost entry
+       could be sent again.
+     - Text only. The RTL held. The reader starts from entry 0 of the
+       emptied queue.
+     - network interface unit testbench, case C10
+   * - C11
+     - high
+     - The packets of an inbox beat that got a write error response were
+       in no count, so the totals that software waits on never matched.
+     - CNT_DROP_WRITE counts them and sets IRQ_STATUS.DROP. The receive
+       total of the interface datasheet includes it.
+     - writer and register block unit testbenches (inbox error case)
+   * - C12
+     - medium
+     - With a core reset and a link reset overlapping, one packet accepted
+       after the core reset was not counted (seed 4), and the link took
+       packets in the sixth link cycle of a core reset (seed 5), against
+       the stated bound of four.
+     - Text. Counting after a core reset starts where the reset exchange
+       ends, as the RTL does, and the bound is six link cycles, with its
+       derivation.
+     - network interface unit testbench, case C12, seeds 1 to 13
+   * - C13
+     - low
+     - Software could not check the rule that no packet be in flight at
+       CMD.CLEAR.
+     - Text. CMD.CLEAR is written when no descriptor is running or queued
+       on any tile and the totals match over all tiles.
+     - network interface unit testbench, case C13
+   * - C14
+     - low
+     - The order of the last loss step against the hold was not
+       guaranteed across the synchronizers.
+     - Text. The loss steps only have to reach the core before the link
+       leaves the queue reset, which the RTL meets.
+     - network interface unit testbench, case C14
+
+The run records on the empty runs and on the network queues give the
+failing lines of each case and the fixes of the RTL.
+
+4. Open limits
 ==============
 
-The design as built has the limits listed in the following table, none of
-which is fixed. The abacot-smt specification, section 13, gives their
-causes.
+The design as built has the limits listed in the following table. The
+abacot-smt specification, section 13, gives their causes.
 
 .. list-table::
    :header-rows: 1
@@ -230,18 +369,15 @@ causes.
    * - Limit
      - Effect
      - Handling
-   * - Four or more consecutive empty runs on one way of a MERGE run table
-     - The group lead keeps the reader from sending the way's next element,
-       and the sorter can stall.
-     - Software must avoid such tables. No run covers it. A weakness to fix.
    * - MERGE input span includes the priming of the windows and the tail
      - 0.992 elements a cycle in, 1.0 out (workload run)
      - The output rate, which the targets name, is not affected.
-   * - Transmit side replays from its queue while the router holds
-       net_tx_ready low
-     - Link throughput falls at low ready rates.
-     - No run measures it.
-   * - Link reset clears the receive link stages
-     - Up to three received packets are lost without being counted.
-     - A count comparison across a link reset can come up short by as many
-       (abacot-smt integration notes, section 8).
+   * - Groups empty on every way of a MERGE run table
+     - A stretch of n such groups costs up to n table reads without output.
+     - Stated in the specification. The workload has no such group.
+   * - One way carrying nearly every element of a MERGE
+     - The output rate falls to 0.88 at 10 cycles of read latency and to
+       0.67 to 0.70 at 37 to 40 cycles, with or without skip tokens.
+     - Found in the merge unit testbench. The cause is not found yet. A
+       weakness to fix.
+
