@@ -1552,6 +1552,17 @@ three-group lead of the data requests. The writer gives no run-table entry
 for a group without elements (section 5.6), so only run tables that software
 writes with such stretches are slower.
 
+13.3 One way carrying most elements
+-----------------------------------
+
+A MERGE in which one way carries nearly every element leaves the sorter at
+0.88 elements a cycle with a fixed read latency of 10 cycles, and at 0.67 to
+0.70 with 37 to 40 cycles, with or without skip tokens. Section 5.8 sizes
+the twelve beats of a way for one element a cycle up to about 37 cycles of
+latency, so the beats alone do not explain it. Tables with runs on every way
+merge at 1.0 at every latency from 10 to 40 cycles. The cause is not yet
+found.
+
 14. Verification plan
 =====================
 
