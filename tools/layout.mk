@@ -223,21 +223,151 @@ LAYOUT_CHECKS += scan-shift shares
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each corner's timing view is written by a run of its own. The typical run
-# also writes the abstract.
-VIEWS_DIR     := $(BUILD)/views
-VIEW_CORNERS  := slow typical fast
-VIEW_LIBS     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-STAMP_views    = flow/views.tcl $(LAYOUT_CFG) $(SDC_FILES) $(PLACE_DIR)/13_eco.odb
+# Each timing model is written by a laypnr run of its own, one mode and one
+# corner, and the typical func run also writes the abstract. The views are
+# read from the final database and the final SPEF.
+VIEWS_DIR       := $(BUILD)/views
+VIEW_CORNERS    := slow typical fast
+VIEW_MODES      := func shift
+VIEW_FUNC_LIBS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_SHIFT_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_shift_$(corner).lib)
+VIEW_SDCS       := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_LEF        := $(VIEWS_DIR)/$(TOP).lef
+FINAL_SPEF      := $(FINAL_DIR)/$(TOP).spef
+STAMP_views      = flow/views.tcl scripts/derate_model.py $(LAYOUT_CFG) $(SDC_FILES) $(PLACE_DIR)/13_eco.odb \
+                   $(FINAL_SPEF)
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(STAMPS)/views.md5
-	mkdir -p $(VIEWS_DIR) && $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* \
-	    laypnr -exit flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+# The final SPEF is written beside the final DEF
+$(FINAL_SPEF): $(FINAL_DEF)
 
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_typical.lib
+# Run of mode $(1) at corner $(2)
+run_views = mkdir -p $(VIEWS_DIR) && $(LAYOUT_ENV) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_THREADS=$(THREADS) laypnr -exit flow/views.tcl \
+	> $(VIEWS_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1)_$(2).log; exit 1; }
+
+$(VIEW_FUNC_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(STAMPS)/views.md5 $(CELLS)
+	$(call run_views,func,$*)
+
+$(VIEW_SHIFT_LIBS): $(VIEWS_DIR)/$(TOP)_shift_%.lib: $(STAMPS)/views.md5 $(CELLS)
+	$(call run_views,shift,$*)
+
+$(VIEW_LEF): $(VIEWS_DIR)/$(TOP)_typical.lib
+
+# ----------------------------------------------------------------------------
+# Delivered constraints
+# ----------------------------------------------------------------------------
+# sta reads the project SDC of one mode on the routed netlist and its SPEF
+# at all three corners, writes it out resolved, and keeps the slacks of the
+# worst endpoints and of every port. A second run must read the written
+# SDC alone and give the same slacks. The bad case lowers one memory input
+# budget, and the slacks must then differ at that port.
+CONSTRAINTS_DIR  := $(CHECK_DIR)/constraints
+CONSTRAINTS_CASE := tests/cases/constraints_bad_budget.sed
+CONSTRAINTS_PORT := m_axi_rvalid
+STAMP_constraints = scripts/check_constraints.tcl $(LAYOUT_CFG) $(SDC_FILES) $(FINAL_NETLIST) $(FINAL_SPEF) \
+	$(STAMPS)/cells.md5
+
+# Run in folder $(1) of mode $(2) on SDC $(3), named $(4), with settings $(5)
+run_constraints = LAYOUT_CELLS=$(CELLS_DIR) FINAL_DIR=$(FINAL_DIR) CHECK_MODE=$(2) CHECK_SDC=$(3) \
+	CHECK_RESULT=$(1)/$(4).txt $(5) sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_constraints.tcl \
+	> $(1)/$(4).log 2>&1
+
+$(VIEW_SDCS): $(VIEWS_DIR)/$(TOP)_%.sdc: $(STAMPS)/constraints.md5 $(CELLS)
+	mkdir -p $(VIEWS_DIR) $(CONSTRAINTS_DIR)/$*
+	$(call run_constraints,$(CONSTRAINTS_DIR)/$*,$*,$(SDC_FILES),project,CHECK_WRITE=$@.new) \
+	    || { tail -20 $(CONSTRAINTS_DIR)/$*/project.log; exit 1; }
+	mv -f $@.new $@
+
+$(CONSTRAINTS_DIR)/%/passed: $(VIEWS_DIR)/$(TOP)_%.sdc
+	@status=0; $(call run_constraints,$(@D),$*,$<,delivered,CHECK_AGAINST=$(@D)/project.txt) || status=$$?; \
+	grep -E '^(PASS|FAIL|check_constraints)' $(@D)/delivered.log | sed 's/^/constraints: $*: /'; \
+	if [ $$status -ne 0 ]; then tail -5 $(@D)/delivered.log; echo "constraints: $< failed (exit $$status)"; exit 1; fi
+	touch $@
+
+$(CONSTRAINTS_DIR)/bad_budget/refused: $(CONSTRAINTS_DIR)/func/passed $(CONSTRAINTS_CASE)
+	mkdir -p $(@D)
+	sed -f $(CONSTRAINTS_CASE) $(VIEWS_DIR)/$(TOP)_func.sdc > $(@D)/bad.sdc
+	@! cmp -s $(@D)/bad.sdc $(VIEWS_DIR)/$(TOP)_func.sdc \
+	    || { echo "constraints: $(CONSTRAINTS_CASE) changed nothing"; exit 1; }
+	@status=0; $(call run_constraints,$(@D),func,$(@D)/bad.sdc,bad,CHECK_AGAINST=$(CONSTRAINTS_DIR)/func/project.txt) \
+	    || status=$$?; \
+	grep -E '^FAIL' $(@D)/bad.log | head -3 | sed 's/^/constraints: bad case: /'; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL slacks: port $(CONSTRAINTS_PORT) ' $(@D)/bad.log; then \
+	    echo "constraints: $(CONSTRAINTS_CASE) was not refused at $(CONSTRAINTS_PORT) (exit $$status)"; exit 1; \
+	fi
+	@echo "constraints: $(CONSTRAINTS_CASE) refused as expected"
+	touch $@
+
+.PHONY: check-constraints
+check-constraints: $(foreach mode,$(VIEW_MODES),$(CONSTRAINTS_DIR)/$(mode)/passed) $(CONSTRAINTS_DIR)/bad_budget/refused
+
+# ----------------------------------------------------------------------------
+# Abstract check
+# ----------------------------------------------------------------------------
+# The abstract must give every DEF pin on its layers and side, obstruct M1
+# to M7 over the whole tile and carry VDD and VSS on M9. The bad case must
+# fail each of these rules.
+ABSTRACT_DIR        := $(CHECK_DIR)/abstract
+ABSTRACT_CASE_LEF   := tests/cases/abstract_bad.lef
+ABSTRACT_CASE_DEF   := tests/cases/abstract_bad.def
+ABSTRACT_CASE_RULES := pins layers sides obstruction supply
+
+.PHONY: check-abstract
+check-abstract: $(VIEW_LEF) $(FINAL_DEF) $(ABSTRACT_CASE_LEF) $(ABSTRACT_CASE_DEF) scripts/check_abstract.py
+	@mkdir -p $(ABSTRACT_DIR)
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEW_LEF) --def $(FINAL_DEF) | tee $(ABSTRACT_DIR)/$(TOP).log
+	@status=0; $(PYTHON) scripts/check_abstract.py --lef $(ABSTRACT_CASE_LEF) --def $(ABSTRACT_CASE_DEF) \
+	    > $(ABSTRACT_DIR)/bad_case.log 2>&1 || status=$$?; \
+	missing=""; \
+	for rule in $(ABSTRACT_CASE_RULES); do \
+	    grep -q "^FAIL $$rule:" $(ABSTRACT_DIR)/bad_case.log || missing="$$missing $$rule"; \
+	done; \
+	if [ $$status -ne 1 ] || [ -n "$$missing" ]; then \
+	    cat $(ABSTRACT_DIR)/bad_case.log; \
+	    echo "check-abstract: $(ABSTRACT_CASE_LEF) was not refused for:$$missing (exit $$status)"; exit 1; \
+	fi; \
+	grep -E "^FAIL" $(ABSTRACT_DIR)/bad_case.log | sed 's/^/check-abstract: bad case: /'
+	@echo "check-abstract: $(ABSTRACT_CASE_LEF) refused as expected"
+
+# ----------------------------------------------------------------------------
+# Models against the tile
+# ----------------------------------------------------------------------------
+# laypnr times every port of the routed database with the final SPEF, and
+# sta the model behind a wrapper with the same budgets, drivers and loads,
+# per mode at the slow and fast corners. sta times no register behind a
+# clock gate whose test enable is held at 1, so in shift it can't time the
+# tile itself. The table sets the two slacks side by side.
+COMPARE_DIR     := $(BUILD)/views_against_tile
+COMPARE_CORNERS := slow fast
+COMPARE_RUNS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(COMPARE_CORNERS),$(mode)_$(corner)))
+COMPARE_ENV      = COMPARE_SIDE=$(1) COMPARE_MODE=$(firstword $(subst _, ,$*)) \
+	COMPARE_CORNER=$(lastword $(subst _, ,$*)) COMPARE_DIR=$(COMPARE_DIR) LAYOUT_CELLS=$(CELLS_DIR) \
+	LAYOUT_SDC="$(SDC_FILES)" FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR)
+compare_log      = $(COMPARE_DIR)/$(1)_$*.log
+
+$(COMPARE_DIR)/wrapper.v: $(FINAL_NETLIST) scripts/views_against_tile.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/views_against_tile.py wrapper --netlist $< --top $(TOP) --out $@
+
+$(COMPARE_DIR)/tile_%.tsv: $(PLACE_DIR)/13_eco.odb $(FINAL_SPEF) $(SDC_FILES) scripts/views_against_tile.tcl $(CELLS)
+	mkdir -p $(@D)
+	$(call COMPARE_ENV,tile) COMPARE_DB=$(PLACE_DIR)/13_eco.odb laypnr -threads $(THREADS) \
+	    -exit scripts/views_against_tile.tcl > $(call compare_log,tile) 2>&1 \
+	    || { tail -20 $(call compare_log,tile); exit 1; }
+
+$(COMPARE_DIR)/model_%.tsv: $(COMPARE_DIR)/tile_%.tsv $(COMPARE_DIR)/wrapper.v $(VIEW_FUNC_LIBS) $(VIEW_SHIFT_LIBS)
+	$(call COMPARE_ENV,model) sta -no_init -no_splash -threads $(THREADS) \
+	    -exit scripts/views_against_tile.tcl > $(call compare_log,model) 2>&1 \
+	    || { tail -20 $(call compare_log,model); exit 1; }
+
+.PHONY: views-against-tile
+views-against-tile: $(foreach run,$(COMPARE_RUNS),$(COMPARE_DIR)/tile_$(run).tsv $(COMPARE_DIR)/model_$(run).tsv)
+	$(PYTHON) scripts/views_against_tile.py report --dir $(COMPARE_DIR) --runs $(COMPARE_RUNS) \
+	    | tee $(COMPARE_DIR)/report.txt
 
 .PHONY: views
-views: $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).lef $(FINAL_NETLIST) $(FINAL_GDS)
+views: $(VIEW_FUNC_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_SDCS) $(VIEW_LEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) \
+	check-abstract check-constraints
 
 # ----------------------------------------------------------------------------
 # README picture
