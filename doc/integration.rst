@@ -222,3 +222,140 @@ abacot-smt specification, section 13.
 8. A MERGE run table never gives one way four or more empty runs in a row
    (runs n, n + SORTER_WAYS, n + 2 SORTER_WAYS and n + 3 SORTER_WAYS of
    length zero), because the sorter can stall on such a table.
+
+9. Views
+========
+
+The hand-off views are built by ``make views`` from the routed database and
+its final SPEF, into build/views, beside the GDS, netlist and SPEF that
+``make final`` writes into build/final. They are listed in the following
+table.
+
+=====================  ===============================  =======================
+View                   File                             Content
+=====================  ===============================  =======================
+Layout                 abacot_smt.gds                   the routed tile, the
+                                                        macros as empty cells
+Abstract               abacot_smt.lef                   pins, obstructions,
+                                                        supply straps
+Timing model, func     abacot_smt_slow.lib,             one corner a file
+                       abacot_smt_typical.lib,
+                       abacot_smt_fast.lib
+Timing model, shift    abacot_smt_shift_slow.lib,       one corner a file
+                       abacot_smt_shift_typical.lib,
+                       abacot_smt_shift_fast.lib
+Constraints            abacot_smt_func.sdc,             one mode a file, values
+                       abacot_smt_shift.sdc             resolved
+Netlist                abacot_smt.v                     routed, Verilog
+Parasitics             abacot_smt.spef                  routed, extracted
+=====================  ===============================  =======================
+
+The figures of this section come from views that ``make views`` built from
+the freeze design's routed database (flow commit 0c238c6), as the run record
+Timing models against the tile describes. The released views are built again
+by make from the final database.
+
+9.1 Layout and macros
+---------------------
+
+The ASAP7 platform has no layout for its memory macros, so the GDS holds
+each macro as a reference to an empty cell of the macro's name. The chip's
+merge must supply each of these cells from the macro's own layout, under the
+same name and with its origin at the lower-left corner of the macro's LEF
+outline, because the tile places the references by that outline. The cells
+are listed in the following table.
+
+==================  =====  ============  ==================================================
+Cell                Count  Outline (µm)  Instances
+==================  =====  ============  ==================================================
+fakeregfile_128x64  6      8.36 x 33.6   u_msort.g_macro[0] to [5].u_window.u_runbuf.u_macro
+fakeregfile_64x64   2      8.36 x 28.0   u_netif.u_txq.u_macro, u_netif.u_rxq.u_macro
+fakeram_256x64      2      16.72 x 42.0  u_mwriter.g_stage[0] and [1].u_stage.u_macro
+==================  =====  ============  ==================================================
+
+These three are the only empty cells among the 334 cells of the GDS, as its
+reading with KLayout's Python module shows. A merge that leaves them empty
+gives a chip without memory layout.
+
+9.2 Abstract
+------------
+
+The abstract gives every signal pin the layer, shape and edge that it has in
+the routed DEF, 29 pins on the west edge, 198 on the east, 672 on the south
+and 107 on the north. M1 to M9 are obstructed over the whole tile. VDD and
+VSS are pins of 28 straps each on M9, the straps of section 6, which the
+chip reaches from above.
+
+``make check-abstract`` compares the abstract with the routed DEF for its
+size, pins and directions, layers, edges, pin shapes, the obstruction of M1
+to M7 over the whole tile and the supply pins on M9. Every rule passes on the
+views of this section, and a bad abstract that breaks each rule once is
+refused.
+
+9.3 Timing models
+-----------------
+
+Each model is written from the routed database and the final SPEF in a run
+of its own, with one mode and one corner's libraries. The models hold the
+following.
+
+- Arcs from the pins without a driving cell, so the chip's timer adds the
+  driver of each input once.
+- The tile's clock insertion delay, in every arc and as clock-tree arcs.
+- The tile's own derates (5% on cells and wires, 10% on the macros). The
+  chip must not derate the tile's instance again.
+
+The insertion delays of the clock-tree arcs at an ideal clock edge are listed
+in the following table (shortest and longest branch, ps).
+
+=========  ==============  ===========  ===========
+Clock      Pin at SS (fF)  SS           FF
+=========  ==============  ===========  ===========
+clk_core   5.4             308 to 429   189 to 259
+clk_cfg    0.9             325 to 400   191 to 239
+clk_net    10.1            105 to 159   63 to 102
+=========  ==============  ===========  ===========
+
+The models leave out the tile's path exceptions. The reset ports are
+therefore timed as setup checks against their clocks, where the tile bounds
+each by 1,000 ps from the pin with clock latency ignored, and the chip must
+keep that bound itself. The unread inputs (m_axi_rlast, net_rx_data[95:80],
+and bits 1 and 0 of s_axil_awaddr and s_axil_araddr) have no arcs.
+
+In shift the scan ports are timed on clk_core at 100 MHz with a budget of
+3 ns, and the shift models give their arcs. The other ports keep arcs in the
+shift models too, for the tester's 100 MHz on every clock pin.
+
+Against the tile's own timing of the same ports on the routed database,
+with the same budgets, drivers and loads, the models agree within 4.1 ps on
+the memory, configuration, router link and scan ports, in func and shift at
+SS and FF. The comparison is ``make views-against-tile``, and its figures
+are in the run record Timing models against the tile.
+
+9.4 Constraints
+---------------
+
+The tile's SDC takes its port budgets from procedures of the sign-off command.
+The delivered SDC of each mode is that SDC as sign-off reads it, written out
+by sta on the routed netlist and SPEF with every value resolved, so a chip's
+timer reads it alone. Times are in ps and capacitances in fF.
+
+Each port budget counts from the clock arrival at one register, given as
+the reference pin of the port's delay. It is the register whose arrival lies
+nearest the clock's mean at all three corners together, where sign-off
+chooses it at each corner alone. The reference registers of the func SDC are
+listed in the following table.
+
+=========  ===========================================  =====
+Clock      Reference register                           Ports
+=========  ===========================================  =====
+clk_core   u_msort.u_array.cells[788]$_SDFFE_PP0P_      699
+clk_cfg    u_regblk.u_axil.s_axil_rvalid$_DFF_P_        107
+clk_net    u_netif.u_net.check_data[62]$_DFFE_PP_       197
+=========  ===========================================  =====
+
+``make check-constraints`` reads each delivered SDC alone in sta on the
+routed netlist and SPEF at SS, TT and FF, and requires the slacks of the
+tile's own SDC at the 20 worst endpoints of every path group and at every
+port. A copy of the func SDC with the m_axi_rvalid budget lowered by 100 ps
+is refused.
