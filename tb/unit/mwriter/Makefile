@@ -16,6 +16,7 @@ SEEDS   := 1 2 3 4
 all: run
 
 $(BUILD)/mwriter_tb: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4 --top-module mwriter_tb \
 	  -Mdir $(BUILD) -o mwriter_tb $(SOURCES)
 

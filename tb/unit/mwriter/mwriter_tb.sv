@@ -69,8 +69,61 @@ module mwriter_tb;
   logic         wr_drop;
   logic [95:0]  counters;
 
+  // ---------------------------------------------------------------------------
+  // Unit clock gate
+  // ---------------------------------------------------------------------------
+  // The sequencer's enable is modelled at its earliest close: two edges after
+  // wr_done, as when the completion is reported at the next configuration
+  // edge. It opens one cycle before desc_start or clear moves.
+  logic desc_queued = 1'b0;
+  logic cmd_clear   = 1'b0;
+  logic gen_done    = 1'b0;
+  logic core_busy;
+  logic done_pending;
+  logic units_on;
+  logic unit_enable;
+  logic desc_clk;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      core_busy    <= 1'b0;
+      done_pending <= 1'b0;
+      units_on     <= 1'b1;
+    end else begin
+      done_pending <= wr_done || gen_done;
+      if (desc_start) begin
+        core_busy <= 1'b1;
+      end else if (done_pending) begin
+        core_busy <= 1'b0;
+      end
+      units_on <= desc_queued || desc_start || core_busy || cmd_clear || clear;
+    end
+  end
+
+  assign unit_enable = reset || units_on;
+
+  clock_gate u_wr_gate (
+    .clk_in     (clk),
+    .enable     (unit_enable),
+    .test_enable(1'b0),
+    .clk_out    (desc_clk)
+  );
+
+  // Inputs of the descriptor path move only while the gate is open
+  longint gate_closed_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!reset && !units_on) begin
+      gate_closed_cycles++;
+      if (desc_start || clear) begin
+        $error("desc_start or clear with the unit gate closed");
+        errors++;
+      end
+    end
+  end
+
   mwriter u_dut (
-    .clk(clk), .reset(reset), .scan_en(1'b0), .desc(desc), .desc_start(desc_start), .clear(clear),
+    .clk(clk), .desc_clk(desc_clk), .reset(reset), .scan_en(1'b0), .desc(desc), .desc_start(desc_start), .clear(clear),
     .mem_base_hi(mem_base_hi), .inbox_addr(inbox_addr), .inbox_limit(inbox_limit),
     .in_valid(in_valid), .in_ready(in_ready), .in_elem(in_elem), .in_run_end(in_run_end),
     .in_desc_end(in_desc_end), .in_empty(in_empty),
@@ -393,8 +446,11 @@ module mwriter_tb;
     done_before = done_count;
     takes = 0;
     @(posedge clk);
-    desc       <= d;
-    desc_start <= 1'b1;
+    desc_queued <= 1'b1;
+    repeat (2) @(posedge clk);
+    desc        <= d;
+    desc_start  <= 1'b1;
+    desc_queued <= 1'b0;
     @(posedge clk);
     desc_start <= 1'b0;
     t0 = cycle;
@@ -592,9 +648,12 @@ module mwriter_tb;
 
   task automatic pulse_clear();
     @(posedge clk);
+    cmd_clear <= 1'b1;
+    @(posedge clk);
     clear <= 1'b1;
     @(posedge clk);
-    clear <= 1'b0;
+    clear     <= 1'b0;
+    cmd_clear <= 1'b0;
     drops_seen = 0;
     inbox_answered    = 0;
     inbox_answered_ok = 0;
@@ -667,8 +726,11 @@ module mwriter_tb;
       int done_before;
       done_before = done_count;
       @(posedge clk);
-      desc       <= make_desc(KIND_MULTIPLY, FORMAT_REMOTE, 0, 32'h0, 32'h0);
-      desc_start <= 1'b1;
+      desc_queued <= 1'b1;
+      repeat (2) @(posedge clk);
+      desc        <= make_desc(KIND_MULTIPLY, FORMAT_REMOTE, 0, 32'h0, 32'h0);
+      desc_start  <= 1'b1;
+      desc_queued <= 1'b0;
       @(posedge clk);
       desc_start <= 1'b0;
       repeat (200) @(posedge clk);
@@ -676,6 +738,9 @@ module mwriter_tb;
         $error("remote MULTIPLY: writer not idle");
         errors++;
       end
+      gen_done <= 1'b1;
+      @(posedge clk);
+      gen_done <= 1'b0;
     end
 
     // Write response errors
@@ -790,6 +855,11 @@ module mwriter_tb;
 
     repeat (20) @(posedge clk);
     $display("writes: %0d output bursts, %0d output beats", out_bursts, out_beats);
+    $display("unit gate closed for %0d of %0d cycles", gate_closed_cycles, cycle);
+    if (gate_closed_cycles == 0) begin
+      $error("unit gate never closed");
+      errors++;
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
