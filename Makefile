@@ -211,6 +211,37 @@ $(POWER_DIR)/passed: $(POWER_DIR)/idle.power $(POWER_DIR)/workload.power $(POWER
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------------
+# Every bench runs once, with seed 1 where it takes a seed, and all run even
+# after a failure. The target is kept out of test for CI time.
+UNIT_DIR     := $(BUILD)/units
+UNIT_BENCHES := fp32 ppgen salu msort mreader merge mwriter netif regblk
+
+UNIT_fp32    := sh tb/unit/fp32/run.sh
+UNIT_ppgen   := sh tb/unit/ppgen/run.sh
+UNIT_salu    := sh tb/unit/salu/run.sh
+UNIT_msort   := SEEDS=1 sh tb/unit/msort/run.sh
+UNIT_mreader := $(MAKE) --no-print-directory -C tb/unit/mreader run SEEDS=1
+UNIT_merge   := $(MAKE) --no-print-directory -C tb/unit/mreader merge
+UNIT_mwriter := $(MAKE) --no-print-directory -C tb/unit/mwriter run SEEDS=1
+UNIT_netif   := $(MAKE) --no-print-directory -C tb/unit/netif run SEEDS=1
+UNIT_regblk  := $(MAKE) --no-print-directory -C tb/unit/regblk run RUNS=0:1
+
+.PHONY: units
+units:
+	@mkdir -p $(UNIT_DIR) $(BUILD)/unit_rw
+	@passed=0; failed=0; \
+	$(foreach bench,$(UNIT_BENCHES),\
+	if $(UNIT_$(bench)) > $(UNIT_DIR)/$(bench).log 2>&1; then \
+	    echo "units: $(bench) pass"; passed=$$((passed + 1)); \
+	else \
+	    echo "units: $(bench) FAIL, see $(UNIT_DIR)/$(bench).log"; failed=$$((failed + 1)); \
+	fi;) \
+	echo "units: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 test: check signoff-ci eqcheck early reset-x $(LAYOUT_CHECKS)
