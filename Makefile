@@ -131,8 +131,12 @@ early: $(PLACED_DEF)
 
 # The full run on the routed tile, then the project's own checks of the
 # routed netlist. Both always run, and the target fails if either fails.
+# SIGNOFF_FLAGS passes --record, which writes the run's figures to
+# runs/signoff.csv, or --release, which applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
-	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=$$?; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-final || status=1; \
 	exit $$status
 
