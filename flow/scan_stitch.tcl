@@ -72,6 +72,7 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     dict lappend members $domain [list $inst $x $y]
     set domain_of($inst) $domain
+    set branch_of($inst) [$clock_net getName]
     lappend flops $inst
 }
 set total [llength $flops]
@@ -111,24 +112,70 @@ proc first_stage {inst} {
 }
 
 # ----------------------------------------------------------------------------
-# Order by location
+# Order by clock branch and location
 # ----------------------------------------------------------------------------
-# Each domain is walked in horizontal strips, left to right and back, with
-# about two strips to a chain.
-proc walk {items target} {
+# Flops on one clock net (behind one clock gate, or on the free clock) end
+# up on one leaf of the tree, where a scan hop sees almost no skew. Hops
+# between branches, in chains walked by location alone, took most of the
+# hold buffers of the tile. So each domain's branches are walked by their
+# centres in horizontal strips, left to right and back, about two strips to
+# a chain, and each branch is taken whole, in strips of its own.
+set branch_strip [expr {round(5.0 * $dbu)}]
+
+proc strip_order {items strips} {
     set ys [lmap item $items {lindex $item 2}]
     set low  [tcl::mathfunc::min {*}$ys]
     set high [tcl::mathfunc::max {*}$ys]
-    set strips [expr {max(1, round(2.0 * [llength $items] / $target))}]
     set height [expr {max(1.0, double($high - $low + 1) / $strips)}]
     set keyed {}
     foreach item $items {
-        lassign $item inst x y
+        lassign $item key x y
         set strip [expr {min($strips - 1, int(($y - $low) / $height))}]
         set along [expr {$strip % 2 ? -$x : $x}]
-        lappend keyed [list $strip $along $inst]
+        lappend keyed [list $strip $along $item]
     }
     return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc walk {items target} {
+    global branch_of branch_strip
+    set branches {}
+    foreach item $items {
+        dict lappend branches $branch_of([lindex $item 0]) $item
+    }
+    set centres {}
+    dict for {branch members_of_branch} $branches {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach item $members_of_branch {
+            set sum_x [expr {$sum_x + [lindex $item 1]}]
+            set sum_y [expr {$sum_y + [lindex $item 2]}]
+        }
+        set count [llength $members_of_branch]
+        lappend centres [list $branch [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    set strips [expr {max(1, round(2.0 * [llength $items] / $target))}]
+
+    # Each branch starts at the end nearer to where the last one stopped.
+    set order {}
+    set here ""
+    foreach centre [strip_order $centres $strips] {
+        set members_of_branch [dict get $branches [lindex $centre 0]]
+        set ys [lmap item $members_of_branch {lindex $item 2}]
+        set span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set inside [strip_order $members_of_branch [expr {max(1, $span / $branch_strip)}]]
+        if {$here ne ""} {
+            lassign $here x y
+            lassign [lindex $inside 0] key x0 y0
+            lassign [lindex $inside end] key x1 y1
+            if {abs($x1 - $x) + abs($y1 - $y) < abs($x0 - $x) + abs($y0 - $y)} {
+                set inside [lreverse $inside]
+            }
+        }
+        lappend order {*}[lmap item $inside {lindex $item 0}]
+        set here [lrange [lindex $inside end] 1 2]
+    }
+    return $order
 }
 
 # The scan ports are timed on the port domain, so every chain starts and
@@ -305,6 +352,7 @@ set inverter   [$db findMaster $scan_inverter]
 set listing [open $layout_dir/${design}_scan_chains.txt w]
 puts $listing "# chain scan_in scan_out flops lockups end_inverter"
 set lockups 0
+set branch_hops 0
 set lengths {}
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -334,6 +382,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             place_near $latch $x $y
             lappend lines "  lockup [$latch getName] [$master getName]"
             incr chain_lockups
+        }
+        if {$previous ne "" && $branch_of($previous) ne $branch_of($inst)} {
+            incr branch_hops
         }
         [$inst findITerm SI] connect $net
         set net [[$inst findITerm QN] getNet]
@@ -458,6 +509,7 @@ foreach domain [lsort [dict keys $members]] {
 puts $report [format "%-24s %6d" "scan flops" $total]
 puts $report [format "%-24s %6d to %d (mean %.1f)" "chain lengths" $shortest $longest $mean]
 puts $report [format "%-24s %6d" "lockup latches" $lockups]
+puts $report [format "%-24s %6d" "hops between branches" $branch_hops]
 puts $report [format "%-24s %6d loads, %d buffers in %d levels, %d at the port" \
     "$scan_enable tree" $sinks $tree_buffers $level [llength $loads]]
 close $report
