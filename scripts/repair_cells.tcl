@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
 # into SI, a port at either end, two clocks, a clock gate enable, and logic
 # inside one clock, split by the skew that the path sees.
 set skew_bound 20.0
-set path_slack_max 60.0
+set path_slack_max 200.0
 
 proc hold_class {path_end} {
     global skew_bound
