@@ -192,15 +192,17 @@ Sign-off, slack, electrical and clocks      slack PASS (36 of 36), electrical
 only                                        PASS (13 of 13), clocks PASS (22
                                             of 22), setup +29.4 ps, hold
                                             +6.5 ps
+Scan shift of the routed netlist            PASS, 12 chains of 2,228 to
+                                            2,229 flops
 Tree stage with the macro clock trial       808 macro-input buffers, dropped
 Final layout with gates of up to 24         stopped at global routing (36
 registers                                   edges), dropped
 ==========================================  ==================================
 
-Not run on the new layout: the scan shift simulation of the routed netlist
-(the chains were stitched anew, with the same lengths and lockup latches),
-equivalence of the placed and routed netlists, the floorplan check and the
-full sign-off. Parasitics in the classes are estimated from placement at
+The scan shift ran with the chain listing of a second stitching run on the
+same netlist and placement, since the first listing was overwritten. Not
+run on the new layout: equivalence of the placed and routed netlists, the
+floorplan check and the full sign-off. Parasitics in the classes are estimated from placement at
 every stage, so a hold buffer classed by a path within 200 ps of slack may
 serve a tighter path on the routed wires. Classes of the freeze and of the
 new layout were both taken with the same script and bounds.
