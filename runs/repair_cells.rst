@@ -199,8 +199,8 @@ Final layout with gates of up to 24         stopped at global routing (36
 registers                                   edges), dropped
 ==========================================  ==================================
 
-The scan shift ran with the chain listing of a second stitching run on the
-same netlist and placement, since the first listing was overwritten. Not
+The scan shift ran with the chain listing of a later rerun of placement and
+stitching from the same netlist, since the first listing was overwritten. Not
 run on the new layout: equivalence of the placed and routed netlists, the
 floorplan check and the full sign-off. Parasitics in the classes are estimated from placement at
 every stage, so a hold buffer classed by a path within 200 ps of slack may
