@@ -490,6 +490,9 @@
           break;
         end
       end
+      if (status[4]) begin
+        bench_fail($sformatf("%s: STATUS.CORE_RESET still set 100 reads after the core reset", where));
+      end
       cfg_write(REG_IRQ_STATUS, 32'h1F);
       clear_expected_counters();
       expected_irq = '0;
@@ -1022,6 +1025,10 @@
       for (int n = 0; (n < 100000) && (env.write_beats[0] == 0); n++) begin
         wait_core_cycles(1);
       end
+      if (env.write_beats[0] == 0) begin
+        bench_fail("no result beat of the MULTIPLY within 100000 core cycles, core reset not applied");
+        return;
+      end
       cfg_read(REG_STATUS, status);
       if (status[4:0] != 5'b01001) begin
         bench_fail($sformatf("STATUS %b before the core reset, expected BUSY and one queued", status[4:0]));
@@ -1068,6 +1075,9 @@
         if (!status[4]) begin
           break;
         end
+      end
+      if (status[4]) begin
+        bench_fail("STATUS.CORE_RESET still set 1000 reads after the core reset");
       end
       d = multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b);
       issue(d, record, 1'b1, 1'b0);
@@ -1118,6 +1128,10 @@
         for (int n = 0; (n < 20000) && (env.write_responses < target); n++) begin
           wait_core_cycles(1);
         end
+        if (env.write_responses < target) begin
+          bench_fail($sformatf("%s: %0d of %0d write responses after 20000 core cycles", where,
+                               env.write_responses, target));
+        end
         wait_core_cycles(delay);
         @(negedge vif.clk_core);
         vif.rst_core_n = 1'b0;
@@ -1128,6 +1142,9 @@
           if (!status[4]) begin
             break;
           end
+        end
+        if (status[4]) begin
+          bench_fail($sformatf("%s: STATUS.CORE_RESET still set 100 reads after the reset", where));
         end
 
         // Exactly one report, and LAST_STATUS agreeing with it
@@ -1213,6 +1230,10 @@
       issue(pairwise(KIND_ADD, SEMIRING_MIN_PLUS, FORMAT_COO, a, b), queued);
       for (int n = 0; (n < 100000) && (env.write_beats[0] == 0); n++) begin
         wait_core_cycles(1);
+      end
+      if (env.write_beats[0] == 0) begin
+        bench_fail("no result beat of the MULTIPLY within 100000 core cycles, configuration reset not applied");
+        return;
       end
       cfg_read(REG_STATUS, status);
       if (status[4:0] != 5'b01001) begin
@@ -1329,6 +1350,7 @@
       longint unsigned start;
       logic [31:0]     irq;
       int              handed_from;
+      int              left;
       int              position;
       string           name;
       string           note;
@@ -1355,6 +1377,7 @@
       for (int n = 0; (n < 20000) && (env.rx_pending.size() > 0); n++) begin
         wait_core_cycles(1);
       end
+      left   = env.rx_pending.size();
       handed = env.rx_transferred.size() - handed_from;
       start  = vif.core_cycle;
       forever begin
@@ -1371,12 +1394,16 @@
         accounted = (written[1] - written[0]) + (dropped[1] - dropped[0]) + (lost[1] - lost[0]);
       end
       mismatch = "";
-      if (accounted != handed) begin
+      if (left > 0) begin
+        mismatch = $sformatf("%s: router still holds %0d packets after 20000 core cycles", name, left);
+      end else if (accounted != handed) begin
         mismatch = $sformatf("%s: handed over %0d, written %0d, dropped %0d, counted lost %0d", name, handed,
                              written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0]);
       end
       note = "";
-      if (mismatch != "") begin
+      if (left > 0) begin
+        note = ", router not drained";
+      end else if (mismatch != "") begin
         note = ", does not add up";
       end
       $display("abacot_tb: link reset %0d after the offer, %s: %0d handed over, %0d written, %0d dropped, %0d lost%s",
@@ -1565,6 +1592,10 @@
       for (int n = 0; (n < 100000) && (env.tx_received.size() < tx_from + 40); n++) begin
         wait_core_cycles(1);
       end
+      if (env.tx_received.size() < tx_from + 40) begin
+        bench_fail($sformatf("link reset in mid-traffic: router got %0d of 40 packets in 100000 core cycles",
+                             env.tx_received.size() - tx_from));
+      end
       @(negedge vif.clk_net);
       vif.rst_net_n = 1'b0;
       repeat (6) @(negedge vif.clk_net);
@@ -1576,11 +1607,19 @@
       for (int n = 0; (n < 100000) && (env.rx_pending.size() > 0); n++) begin
         wait_core_cycles(1);
       end
+      if (env.rx_pending.size() > 0) begin
+        bench_fail($sformatf("link reset in mid-traffic: router still holds %0d packets after 100000 core cycles",
+                             env.rx_pending.size()));
+      end
       wait_core_cycles(400);
       cfg_read(REG_COUNTERS + 4 * C_LOST_TX, lost_tx);
       lost_tx = lost_tx - expected_count[C_LOST_TX];
       for (int n = 0; (n < 20000) && (env.tx_received.size() + lost_tx < expected_tx.size()); n++) begin
         wait_core_cycles(1);
+      end
+      if (env.tx_received.size() + lost_tx < expected_tx.size()) begin
+        bench_fail($sformatf("link reset in mid-traffic: %0d packets not received or lost after 20000 core cycles",
+                             expected_tx.size() - env.tx_received.size() - lost_tx));
       end
       check_tx_gap(tx_from, lost_tx, "transmit across the link reset");
 
