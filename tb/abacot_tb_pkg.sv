@@ -151,6 +151,7 @@ package abacot_tb_pkg;
     // Link records
     packet_t         rx_pending[$];
     packet_t         rx_transferred[$];
+    realtime         rx_times[$];
     packet_t         tx_received[$];
     realtime         tx_times[$];
     bit              link_enable;

@@ -555,6 +555,15 @@
       cases.push_back('{"five empty runs on way 2", 8, 0, 2, 1, 5});
       cases.push_back('{"four groups without any element", 6, 0, -1, 1, 4});
 
+      // Four empty runs from each of the four run records of both ways of
+      // one run-buffer macro
+      for (int first = 0; first < 4; first++) begin
+        for (int way = 4; way < 6; way++) begin
+          cases.push_back('{$sformatf("four empty runs on way %0d from group %0d", way, first), first + 6, 0, way,
+                            first, 4});
+        end
+      end
+
       // Stalls are reported after the last of these tables, so that every
       // table runs
       stalls        = 0;
@@ -891,15 +900,21 @@
     // -------------------------------------------------------------------------
     // Transmit rate at low router ready
     // -------------------------------------------------------------------------
-    localparam int TX_BURST    = 300;
-    localparam int TX_BACKLOG  = 32;
-    localparam int TX_START_UP = 4;
+    localparam int TX_BURST      = 300;
+    localparam int TX_BACKLOG    = 32;
+    localparam int TX_START_UP   = 4;
+    localparam int TX_FULL_BURST = 60;
+    localparam int RX_BURST      = 240;
+    localparam int RX_SETTLE     = 96;
+    localparam real RX_MIN_RATE  = 0.88;
 
     // One burst of remote products at one ready pattern. The router holds
-    // ready low until the transmit queue holds TX_BACKLOG packets, and the
-    // generator then refills it faster than the link drains it, so a packet
-    // waits at every ready edge up to the last handshake.
-    task transmit_burst(string name, int period, int percent, output real rate, output int missed);
+    // ready low until the transmit queue holds backlog packets. At the low
+    // ready rates the generator refills the queue faster than the link
+    // drains it, and at full rate the whole burst is queued first, so a
+    // packet waits at every ready edge up to the last handshake.
+    task transmit_burst(string name, int period, int percent, int burst, int backlog, output real rate,
+                        output int missed);
       issued_descriptor record;
       element_t         a[$];
       element_t         b[$];
@@ -910,7 +925,7 @@
       int               moved;
 
       a.delete();
-      for (int i = 0; i < TX_BURST / 2; i++) begin
+      for (int i = 0; i < burst / 2; i++) begin
         a.push_back(make_element(i, 0, random_value(SEMIRING_PLUS_TIMES)));
       end
       b      = '{make_element(0, 1, random_value(SEMIRING_PLUS_TIMES)),
@@ -925,13 +940,13 @@
       issue(d, record);
       for (int n = 0; n < 400; n++) begin
         cfg_read(REG_COUNTERS + 4 * C_PKT_SENT, entered);
-        if (entered - sent_before >= TX_BACKLOG) begin
+        if (entered - sent_before >= backlog) begin
           break;
         end
       end
-      if (entered - sent_before < TX_BACKLOG) begin
+      if (entered - sent_before < backlog) begin
         bench_fail($sformatf("%s: %0d packets in the transmit queue, expected at least %0d", name,
-                             entered - sent_before, TX_BACKLOG));
+                             entered - sent_before, backlog));
       end
 
       env.link.tx_meter_log.delete();
@@ -959,36 +974,83 @@
       rate = (last < 0) ? 0.0 : real'(moved) / real'(last + 1);
       $display("abacot_tb: transmit %s: %0d packets, %0d ready edges, rate %0.4f, %0d missed after the first %0d",
                name, moved, last + 1, rate, missed, TX_START_UP);
-      if (moved != TX_BURST) begin
-        bench_fail($sformatf("%s: the meter counted %0d of %0d packets", name, moved, TX_BURST));
+      if (moved != burst) begin
+        bench_fail($sformatf("%s: the meter counted %0d of %0d packets", name, moved, burst));
       end
 
       env.link.tx_ready_period  = 0;
       env.link.tx_ready_percent = 100;
     endtask
 
+    // Router packets on every link edge into an empty inbox, with the write
+    // channel always ready. The link is faster than the core, so the receive
+    // queue fills and the packets from RX_SETTLE on are accepted at the rate
+    // at which the core side empties it.
+    task receive_burst(output real rate);
+      packet_t         packets[$];
+      logic [31:0]     address;
+      int              from;
+      int              first;
+      int              last;
+
+      clear_counters();
+      address = allocate(8 * RX_BURST, 1'b1);
+      env.poison(address, 8 * RX_BURST);
+      env.allow_writes(4'd2, address, 8 * RX_BURST, "receive burst inbox");
+      cfg_write(REG_INBOX_ADDR, address);
+      cfg_write(REG_INBOX_LIMIT, RX_BURST);
+
+      env.link.rx_valid_percent = 100;
+      from = env.rx_transferred.size();
+      good_packets(RX_BURST, packets);
+      send_packets(packets);
+      finish_step("receive burst");
+
+      first = from + RX_SETTLE;
+      last  = from + RX_BURST - 1;
+      rate  = 0.0;
+      if (env.rx_times.size() > last) begin
+        rate = real'(last - first) / ((env.rx_times[last] - env.rx_times[first]) / core_period);
+      end
+      $display("abacot_tb: receive burst: %0d packets, %0.4f a core cycle from packet %0d on", RX_BURST, rate,
+               RX_SETTLE);
+    endtask
+
     task test_tx_rate();
-      string names [4] = '{"ready every second edge", "ready every fourth edge", "ready on 50% of edges at random",
-                           "ready on 25% of edges at random"};
-      int    periods [4] = '{2, 4, 0, 0};
-      int    percents [4] = '{100, 100, 50, 25};
-      real   rates [4];
-      int    missed [4];
+      string names [5] = '{"ready every second edge", "ready every fourth edge", "ready on 50% of edges at random",
+                           "ready on 25% of edges at random", "ready on every edge"};
+      int    periods [5] = '{2, 4, 0, 0, 0};
+      int    percents [5] = '{100, 100, 50, 25, 100};
+      int    bursts [5] = '{TX_BURST, TX_BURST, TX_BURST, TX_BURST, TX_FULL_BURST};
+      int    backlogs [5] = '{TX_BACKLOG, TX_BACKLOG, TX_BACKLOG, TX_BACKLOG, TX_FULL_BURST};
+      real   rates [5];
+      int    missed [5];
+      real   receive_rate;
 
       env.mem.steady(24);
       setup_tile(8'h00, 6'd10, 1'b1, 0);
-      for (int n = 0; n < 4; n++) begin
-        transmit_burst(names[n], periods[n], percents[n], rates[n], missed[n]);
+      // The name is copied first. With five entries Verilator guards the
+      // index with a conditional, and the compiled coroutine then freed the
+      // temporary string twice.
+      for (int n = 0; n < 5; n++) begin
+        string name;
+        name = names[n];
+        transmit_burst(name, periods[n], percents[n], bursts[n], backlogs[n], rates[n], missed[n]);
       end
-      $display("abacot_tb: transmit rates %0.4f %0.4f %0.4f %0.4f (periodic 50%%, 25%%, random 50%%, 25%%)",
-               rates[0], rates[1], rates[2], rates[3]);
+      $display("abacot_tb: transmit rates %0.4f %0.4f %0.4f %0.4f %0.4f (periodic 50%%, 25%%, random 50%%, 25%%, full)",
+               rates[0], rates[1], rates[2], rates[3], rates[4]);
+      receive_burst(receive_rate);
 
-      // Checked after all four, so that every rate is printed
-      for (int n = 0; n < 4; n++) begin
+      // Checked after the last burst, so that every rate is printed
+      for (int n = 0; n < 5; n++) begin
         if (missed[n] != 0) begin
           bench_fail($sformatf("%s: no packet on %0d ready edges with packets queued (rate %0.4f)", names[n],
                                missed[n], rates[n]));
         end
+      end
+      if (receive_rate < RX_MIN_RATE) begin
+        bench_fail($sformatf("receive burst: %0.4f packets a core cycle, expected at least %0.2f", receive_rate,
+                             RX_MIN_RATE));
       end
     endtask
 

@@ -94,6 +94,7 @@ module router_link (
     // Router to tile
     if (port_up && rx_valid && rx_ready) begin
       env.rx_transferred.push_back(rx_data);
+      env.rx_times.push_back($realtime);
       void'(env.rx_pending.pop_front());
     end
 
