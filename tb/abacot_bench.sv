@@ -44,12 +44,13 @@ package abacot_bench_pkg;
   localparam int C_DROP_OVERFLOW  = 11;
   localparam int C_LOST_TX        = 12;
   localparam int C_LOST_RX        = 13;
-  localparam int COUNTERS         = 14;
+  localparam int C_DROP_WRITE     = 14;
+  localparam int COUNTERS         = 15;
 
   localparam string COUNTER_NAMES [COUNTERS] = '{
     "CNT_DESC_DONE", "CNT_SORTER_IN", "CNT_SORTER_OUT", "CNT_SORTER_IN_CYCLES", "CNT_SORTER_OUT_CYCLES",
     "CNT_BUSY_CYCLES", "CNT_PKT_SENT", "CNT_PKT_RECV", "CNT_DROP_ECC", "CNT_DROP_DEST", "CNT_CORRECTED",
-    "CNT_DROP_OVERFLOW", "CNT_LOST_TX", "CNT_LOST_RX"
+    "CNT_DROP_OVERFLOW", "CNT_LOST_TX", "CNT_LOST_RX", "CNT_DROP_WRITE"
   };
 
   localparam int IRQ_DONE   = 0;
@@ -58,7 +59,7 @@ package abacot_bench_pkg;
   localparam int IRQ_ABORT  = 3;
   localparam int IRQ_REJECT = 4;
 
-  localparam logic [11:0] UNMAPPED [8] = '{12'h034, 12'h038, 12'h03C, 12'h060, 12'h07C, 12'h0B8, 12'h100, 12'hFFC};
+  localparam logic [11:0] UNMAPPED [8] = '{12'h034, 12'h038, 12'h03C, 12'h060, 12'h07C, 12'h0BC, 12'h100, 12'hFFC};
 
   localparam logic [31:0] CMD_PUSH  = 32'd1;
   localparam logic [31:0] CMD_CLEAR = 32'd2;
@@ -105,6 +106,7 @@ package abacot_bench_pkg;
     int               rx_classified = 0;
     logic [31:0]      next_free = 32'h0010_0000;
     longint unsigned  rx_baseline = 0;
+    longint unsigned  inbox_errors_taken = 0;
     bit               work_since_clear = 1'b0;
 
     function new(virtual abacot_tb_if bench_if, real core_period_ns, real net_period_ns, int phase);
@@ -732,6 +734,8 @@ package abacot_bench_pkg;
         accounted += value;
         cfg_read(REG_COUNTERS + 4 * C_DROP_OVERFLOW, value);
         accounted += value;
+        cfg_read(REG_COUNTERS + 4 * C_DROP_WRITE, value);
+        accounted += value;
         if (lost_counted) begin
           cfg_read(REG_COUNTERS + 4 * C_LOST_RX, value);
           accounted += value;
@@ -783,7 +787,36 @@ package abacot_bench_pkg;
         inbox_index++;
         expected_count[C_PKT_RECV]++;
       end
+
+      // Packets of inbox beats that the memory answered with an error move
+      // from CNT_PKT_RECV to CNT_DROP_WRITE. The memory keeps their data.
+      if (env.inbox_error_words != inbox_errors_taken) begin
+        longint unsigned moved;
+        moved                         = env.inbox_error_words - inbox_errors_taken;
+        inbox_errors_taken            = env.inbox_error_words;
+        expected_count[C_PKT_RECV]   -= 32'(moved);
+        expected_count[C_DROP_WRITE] += 32'(moved);
+        expected_irq[IRQ_DROP]        = 1'b1;
+      end
     endfunction
+
+    // Every packet accepted since the counters started is received, dropped
+    // or lost, exactly
+    task check_receive_total(string where);
+      logic [31:0]     values [COUNTERS];
+      longint unsigned accepted;
+      longint unsigned counted;
+      read_counters(values);
+      accepted = env.rx_transferred.size() - rx_baseline;
+      counted  = longint'(values[C_PKT_RECV]) + values[C_DROP_ECC] + values[C_DROP_DEST] + values[C_DROP_OVERFLOW] +
+                 values[C_DROP_WRITE] + values[C_LOST_RX];
+      if (counted != accepted) begin
+        bench_fail($sformatf("%s: %0d packets accepted, %0d counted (received %0d, ECC %0d, destination %0d, %s",
+                             where, accepted, counted, values[C_PKT_RECV], values[C_DROP_ECC], values[C_DROP_DEST],
+                             $sformatf("overflow %0d, write error %0d, lost %0d)", values[C_DROP_OVERFLOW],
+                                       values[C_DROP_WRITE], values[C_LOST_RX])));
+      end
+    endtask
 
     function packet_t router_packet(element_t element, logic [5:0] dest, logic [1:0] level = 2'd0);
       return packet_encode(element, dest, level);

@@ -48,6 +48,7 @@ package abacot_tb_pkg;
     longint unsigned read_error_high;
     int              write_errors_id0;
     int              write_errors_id1;
+    int              write_errors_id2;
 
     function new();
       steady(24);
@@ -69,6 +70,7 @@ package abacot_tb_pkg;
       read_error_high            = 0;
       write_errors_id0           = 0;
       write_errors_id1           = 0;
+      write_errors_id2           = 0;
     endfunction
 
     function void stressed();
@@ -165,6 +167,7 @@ package abacot_tb_pkg;
     longint unsigned read_bursts;
     longint unsigned write_bursts;
     longint unsigned write_responses;
+    longint unsigned inbox_error_words;
 
     function new();
       memory              = new();
@@ -181,6 +184,7 @@ package abacot_tb_pkg;
       read_bursts         = 0;
       write_bursts        = 0;
       write_responses     = 0;
+      inbox_error_words   = 0;
       foreach (write_beats[n]) begin
         write_beats[n] = 0;
       end

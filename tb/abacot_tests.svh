@@ -1390,6 +1390,8 @@
       dropped += value;
       cfg_read(REG_COUNTERS + 4 * C_DROP_OVERFLOW, value);
       dropped += value;
+      cfg_read(REG_COUNTERS + 4 * C_DROP_WRITE, value);
+      dropped += value;
       cfg_read(REG_COUNTERS + 4 * C_LOST_RX, value);
       lost = value;
     endtask
@@ -1506,7 +1508,7 @@
       inbox_index   += written[1] - written[0];
       rx_classified  = env.rx_transferred.size();
       rx_baseline   += handed - (written[1] - written[0]) - (dropped[1] - dropped[0]);
-      adopt_counters('{C_PKT_RECV, C_DROP_ECC, C_DROP_DEST, C_DROP_OVERFLOW, C_CORRECTED, C_LOST_RX});
+      adopt_counters('{C_PKT_RECV, C_DROP_ECC, C_DROP_DEST, C_DROP_OVERFLOW, C_CORRECTED, C_LOST_RX, C_DROP_WRITE});
     endtask
 
     // One link reset timed against each stage that can hold a received
@@ -1768,6 +1770,7 @@
       descriptor        d;
       logic [31:0]      value;
       logic [31:0]      id;
+      longint unsigned  errors_before;
 
       env.mem.stressed();
 
@@ -1913,6 +1916,20 @@
       fixed_runs(40, 8, SEMIRING_MIN_PLUS, c);
       issue(merge_fixed(SEMIRING_MIN_PLUS, FORMAT_CSR, c, 8, 8), record);
       finish_step("valid descriptor after the error responses");
+
+      // Write error response on the inbox. The packets of that beat are
+      // counted in CNT_DROP_WRITE, and the receive total still adds up.
+      errors_before = env.inbox_error_words;
+      env.mem.write_errors_id2 = 1;
+      good_packets(12, packets);
+      send_packets(packets);
+      finish_step("write error response on the inbox");
+      check_receive_total("write error response on the inbox");
+      if (env.inbox_error_words == errors_before) begin
+        bench_fail("write error response on the inbox: no inbox write got the error response");
+      end
+      $display("abacot_tb: inbox write error on %0d of 12 packets", env.inbox_error_words - errors_before);
+      cfg_write(REG_IRQ_STATUS, 32'(1 << IRQ_DROP));
 
       // Queue full while a remote MULTIPLY waits on a stalled link. Writes go
       // on into the inbox, with the memory ordering writes behind reads.

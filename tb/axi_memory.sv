@@ -151,9 +151,11 @@ module axi_memory (
     write_address_t  request;
     write_response_t response;
     bit              error;
+    int              words;
 
     request = write_addresses.pop_front();
     error   = 1'b0;
+    words   = 0;
     for (int beat = 0; beat < request.beats; beat++) begin
       write_beat_t     w;
       longint unsigned address;
@@ -174,6 +176,9 @@ module axi_memory (
         end
       end
       for (int e = 0; e < 4; e++) begin
+        if (w.strobe[8*e +: 8] != 8'h00) begin
+          words++;
+        end
         if ((request.id == 4'd0) && (w.strobe[8*e +: 8] != 8'h00)) begin
           env.output_elements++;
           if (env.output_first_cycle == 0) begin
@@ -198,6 +203,11 @@ module axi_memory (
     if ((request.id == 4'd1) && (env.mem.write_errors_id1 > 0)) begin
       env.mem.write_errors_id1--;
       response.resp = 2'b10;
+    end
+    if ((request.id == 4'd2) && (env.mem.write_errors_id2 > 0)) begin
+      env.mem.write_errors_id2--;
+      response.resp = 2'b10;
+      env.inbox_error_words += words;
     end
     responses.push_back(response);
   endfunction
