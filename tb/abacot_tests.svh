@@ -983,9 +983,9 @@
     endtask
 
     // Router packets on every link edge into an empty inbox, with the write
-    // channel always ready. The link is faster than the core, so the receive
-    // queue fills and the packets from RX_SETTLE on are accepted at the rate
-    // at which the core side empties it.
+    // channel always ready. The link takes every packet until the receive
+    // queue is full and then follows the core side, so the rate from
+    // RX_SETTLE on mixes both. RX_MIN_RATE was set from measured rates.
     task receive_burst(output real rate);
       packet_t         packets[$];
       logic [31:0]     address;
