@@ -490,6 +490,9 @@
           break;
         end
       end
+      if (status[4]) begin
+        bench_fail($sformatf("%s: STATUS.CORE_RESET still set 100 reads after the core reset", where));
+      end
       cfg_write(REG_IRQ_STATUS, 32'h1F);
       clear_expected_counters();
       expected_irq = '0;
@@ -551,6 +554,15 @@
       cases.push_back('{"four empty runs on way 9 to the end of the table", 6, 0, 9, 2, 4});
       cases.push_back('{"five empty runs on way 2", 8, 0, 2, 1, 5});
       cases.push_back('{"four groups without any element", 6, 0, -1, 1, 4});
+
+      // Four empty runs from each of the four run records of both ways of
+      // one run-buffer macro
+      for (int first = 0; first < 4; first++) begin
+        for (int way = 4; way < 6; way++) begin
+          cases.push_back('{$sformatf("four empty runs on way %0d from group %0d", way, first), first + 6, 0, way,
+                            first, 4});
+        end
+      end
 
       // Stalls are reported after the last of these tables, so that every
       // table runs
@@ -888,15 +900,21 @@
     // -------------------------------------------------------------------------
     // Transmit rate at low router ready
     // -------------------------------------------------------------------------
-    localparam int TX_BURST    = 300;
-    localparam int TX_BACKLOG  = 32;
-    localparam int TX_START_UP = 4;
+    localparam int TX_BURST      = 300;
+    localparam int TX_BACKLOG    = 32;
+    localparam int TX_START_UP   = 4;
+    localparam int TX_FULL_BURST = 60;
+    localparam int RX_BURST      = 240;
+    localparam int RX_SETTLE     = 96;
+    localparam real RX_MIN_RATE  = 0.88;
 
     // One burst of remote products at one ready pattern. The router holds
-    // ready low until the transmit queue holds TX_BACKLOG packets, and the
-    // generator then refills it faster than the link drains it, so a packet
-    // waits at every ready edge up to the last handshake.
-    task transmit_burst(string name, int period, int percent, output real rate, output int missed);
+    // ready low until the transmit queue holds backlog packets. At the low
+    // ready rates the generator refills the queue faster than the link
+    // drains it, and at full rate the whole burst is queued first, so a
+    // packet waits at every ready edge up to the last handshake.
+    task transmit_burst(string name, int period, int percent, int burst, int backlog, output real rate,
+                        output int missed);
       issued_descriptor record;
       element_t         a[$];
       element_t         b[$];
@@ -907,7 +925,7 @@
       int               moved;
 
       a.delete();
-      for (int i = 0; i < TX_BURST / 2; i++) begin
+      for (int i = 0; i < burst / 2; i++) begin
         a.push_back(make_element(i, 0, random_value(SEMIRING_PLUS_TIMES)));
       end
       b      = '{make_element(0, 1, random_value(SEMIRING_PLUS_TIMES)),
@@ -922,13 +940,13 @@
       issue(d, record);
       for (int n = 0; n < 400; n++) begin
         cfg_read(REG_COUNTERS + 4 * C_PKT_SENT, entered);
-        if (entered - sent_before >= TX_BACKLOG) begin
+        if (entered - sent_before >= backlog) begin
           break;
         end
       end
-      if (entered - sent_before < TX_BACKLOG) begin
+      if (entered - sent_before < backlog) begin
         bench_fail($sformatf("%s: %0d packets in the transmit queue, expected at least %0d", name,
-                             entered - sent_before, TX_BACKLOG));
+                             entered - sent_before, backlog));
       end
 
       env.link.tx_meter_log.delete();
@@ -956,36 +974,83 @@
       rate = (last < 0) ? 0.0 : real'(moved) / real'(last + 1);
       $display("abacot_tb: transmit %s: %0d packets, %0d ready edges, rate %0.4f, %0d missed after the first %0d",
                name, moved, last + 1, rate, missed, TX_START_UP);
-      if (moved != TX_BURST) begin
-        bench_fail($sformatf("%s: the meter counted %0d of %0d packets", name, moved, TX_BURST));
+      if (moved != burst) begin
+        bench_fail($sformatf("%s: the meter counted %0d of %0d packets", name, moved, burst));
       end
 
       env.link.tx_ready_period  = 0;
       env.link.tx_ready_percent = 100;
     endtask
 
+    // Router packets on every link edge into an empty inbox, with the write
+    // channel always ready. The link takes every packet until the receive
+    // queue is full and then follows the core side, so the rate from
+    // RX_SETTLE on mixes both. RX_MIN_RATE was set from measured rates.
+    task receive_burst(output real rate);
+      packet_t         packets[$];
+      logic [31:0]     address;
+      int              from;
+      int              first;
+      int              last;
+
+      clear_counters();
+      address = allocate(8 * RX_BURST, 1'b1);
+      env.poison(address, 8 * RX_BURST);
+      env.allow_writes(4'd2, address, 8 * RX_BURST, "receive burst inbox");
+      cfg_write(REG_INBOX_ADDR, address);
+      cfg_write(REG_INBOX_LIMIT, RX_BURST);
+
+      env.link.rx_valid_percent = 100;
+      from = env.rx_transferred.size();
+      good_packets(RX_BURST, packets);
+      send_packets(packets);
+      finish_step("receive burst");
+
+      first = from + RX_SETTLE;
+      last  = from + RX_BURST - 1;
+      rate  = 0.0;
+      if (env.rx_times.size() > last) begin
+        rate = real'(last - first) / ((env.rx_times[last] - env.rx_times[first]) / core_period);
+      end
+      $display("abacot_tb: receive burst: %0d packets, %0.4f a core cycle from packet %0d on", RX_BURST, rate,
+               RX_SETTLE);
+    endtask
+
     task test_tx_rate();
-      string names [4] = '{"ready every second edge", "ready every fourth edge", "ready on 50% of edges at random",
-                           "ready on 25% of edges at random"};
-      int    periods [4] = '{2, 4, 0, 0};
-      int    percents [4] = '{100, 100, 50, 25};
-      real   rates [4];
-      int    missed [4];
+      string names [5] = '{"ready every second edge", "ready every fourth edge", "ready on 50% of edges at random",
+                           "ready on 25% of edges at random", "ready on every edge"};
+      int    periods [5] = '{2, 4, 0, 0, 0};
+      int    percents [5] = '{100, 100, 50, 25, 100};
+      int    bursts [5] = '{TX_BURST, TX_BURST, TX_BURST, TX_BURST, TX_FULL_BURST};
+      int    backlogs [5] = '{TX_BACKLOG, TX_BACKLOG, TX_BACKLOG, TX_BACKLOG, TX_FULL_BURST};
+      real   rates [5];
+      int    missed [5];
+      real   receive_rate;
 
       env.mem.steady(24);
       setup_tile(8'h00, 6'd10, 1'b1, 0);
-      for (int n = 0; n < 4; n++) begin
-        transmit_burst(names[n], periods[n], percents[n], rates[n], missed[n]);
+      // The name is copied first. With five entries Verilator guards the
+      // index with a conditional, and the compiled coroutine then freed the
+      // temporary string twice.
+      for (int n = 0; n < 5; n++) begin
+        string name;
+        name = names[n];
+        transmit_burst(name, periods[n], percents[n], bursts[n], backlogs[n], rates[n], missed[n]);
       end
-      $display("abacot_tb: transmit rates %0.4f %0.4f %0.4f %0.4f (periodic 50%%, 25%%, random 50%%, 25%%)",
-               rates[0], rates[1], rates[2], rates[3]);
+      $display("abacot_tb: transmit rates %0.4f %0.4f %0.4f %0.4f %0.4f (periodic 50%%, 25%%, random 50%%, 25%%, full)",
+               rates[0], rates[1], rates[2], rates[3], rates[4]);
+      receive_burst(receive_rate);
 
-      // Checked after all four, so that every rate is printed
-      for (int n = 0; n < 4; n++) begin
+      // Checked after the last burst, so that every rate is printed
+      for (int n = 0; n < 5; n++) begin
         if (missed[n] != 0) begin
           bench_fail($sformatf("%s: no packet on %0d ready edges with packets queued (rate %0.4f)", names[n],
                                missed[n], rates[n]));
         end
+      end
+      if (receive_rate < RX_MIN_RATE) begin
+        bench_fail($sformatf("receive burst: %0.4f packets a core cycle, expected at least %0.2f", receive_rate,
+                             RX_MIN_RATE));
       end
     endtask
 
@@ -1021,6 +1086,10 @@
       // Wait for the first result beats, then reset the core domain
       for (int n = 0; (n < 100000) && (env.write_beats[0] == 0); n++) begin
         wait_core_cycles(1);
+      end
+      if (env.write_beats[0] == 0) begin
+        bench_fail("no result beat of the MULTIPLY within 100000 core cycles, core reset not applied");
+        return;
       end
       cfg_read(REG_STATUS, status);
       if (status[4:0] != 5'b01001) begin
@@ -1068,6 +1137,9 @@
         if (!status[4]) begin
           break;
         end
+      end
+      if (status[4]) begin
+        bench_fail("STATUS.CORE_RESET still set 1000 reads after the core reset");
       end
       d = multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b);
       issue(d, record, 1'b1, 1'b0);
@@ -1118,6 +1190,10 @@
         for (int n = 0; (n < 20000) && (env.write_responses < target); n++) begin
           wait_core_cycles(1);
         end
+        if (env.write_responses < target) begin
+          bench_fail($sformatf("%s: %0d of %0d write responses after 20000 core cycles", where,
+                               env.write_responses, target));
+        end
         wait_core_cycles(delay);
         @(negedge vif.clk_core);
         vif.rst_core_n = 1'b0;
@@ -1128,6 +1204,9 @@
           if (!status[4]) begin
             break;
           end
+        end
+        if (status[4]) begin
+          bench_fail($sformatf("%s: STATUS.CORE_RESET still set 100 reads after the reset", where));
         end
 
         // Exactly one report, and LAST_STATUS agreeing with it
@@ -1213,6 +1292,10 @@
       issue(pairwise(KIND_ADD, SEMIRING_MIN_PLUS, FORMAT_COO, a, b), queued);
       for (int n = 0; (n < 100000) && (env.write_beats[0] == 0); n++) begin
         wait_core_cycles(1);
+      end
+      if (env.write_beats[0] == 0) begin
+        bench_fail("no result beat of the MULTIPLY within 100000 core cycles, configuration reset not applied");
+        return;
       end
       cfg_read(REG_STATUS, status);
       if (status[4:0] != 5'b01001) begin
@@ -1307,6 +1390,8 @@
       dropped += value;
       cfg_read(REG_COUNTERS + 4 * C_DROP_OVERFLOW, value);
       dropped += value;
+      cfg_read(REG_COUNTERS + 4 * C_DROP_WRITE, value);
+      dropped += value;
       cfg_read(REG_COUNTERS + 4 * C_LOST_RX, value);
       lost = value;
     endtask
@@ -1329,6 +1414,7 @@
       longint unsigned start;
       logic [31:0]     irq;
       int              handed_from;
+      int              left;
       int              position;
       string           name;
       string           note;
@@ -1355,6 +1441,7 @@
       for (int n = 0; (n < 20000) && (env.rx_pending.size() > 0); n++) begin
         wait_core_cycles(1);
       end
+      left   = env.rx_pending.size();
       handed = env.rx_transferred.size() - handed_from;
       start  = vif.core_cycle;
       forever begin
@@ -1371,12 +1458,16 @@
         accounted = (written[1] - written[0]) + (dropped[1] - dropped[0]) + (lost[1] - lost[0]);
       end
       mismatch = "";
-      if (accounted != handed) begin
+      if (left > 0) begin
+        mismatch = $sformatf("%s: router still holds %0d packets after 20000 core cycles", name, left);
+      end else if (accounted != handed) begin
         mismatch = $sformatf("%s: handed over %0d, written %0d, dropped %0d, counted lost %0d", name, handed,
                              written[1] - written[0], dropped[1] - dropped[0], lost[1] - lost[0]);
       end
       note = "";
-      if (mismatch != "") begin
+      if (left > 0) begin
+        note = ", router not drained";
+      end else if (mismatch != "") begin
         note = ", does not add up";
       end
       $display("abacot_tb: link reset %0d after the offer, %s: %0d handed over, %0d written, %0d dropped, %0d lost%s",
@@ -1417,7 +1508,7 @@
       inbox_index   += written[1] - written[0];
       rx_classified  = env.rx_transferred.size();
       rx_baseline   += handed - (written[1] - written[0]) - (dropped[1] - dropped[0]);
-      adopt_counters('{C_PKT_RECV, C_DROP_ECC, C_DROP_DEST, C_DROP_OVERFLOW, C_CORRECTED, C_LOST_RX});
+      adopt_counters('{C_PKT_RECV, C_DROP_ECC, C_DROP_DEST, C_DROP_OVERFLOW, C_CORRECTED, C_LOST_RX, C_DROP_WRITE});
     endtask
 
     // One link reset timed against each stage that can hold a received
@@ -1565,6 +1656,10 @@
       for (int n = 0; (n < 100000) && (env.tx_received.size() < tx_from + 40); n++) begin
         wait_core_cycles(1);
       end
+      if (env.tx_received.size() < tx_from + 40) begin
+        bench_fail($sformatf("link reset in mid-traffic: router got %0d of 40 packets in 100000 core cycles",
+                             env.tx_received.size() - tx_from));
+      end
       @(negedge vif.clk_net);
       vif.rst_net_n = 1'b0;
       repeat (6) @(negedge vif.clk_net);
@@ -1576,11 +1671,19 @@
       for (int n = 0; (n < 100000) && (env.rx_pending.size() > 0); n++) begin
         wait_core_cycles(1);
       end
+      if (env.rx_pending.size() > 0) begin
+        bench_fail($sformatf("link reset in mid-traffic: router still holds %0d packets after 100000 core cycles",
+                             env.rx_pending.size()));
+      end
       wait_core_cycles(400);
       cfg_read(REG_COUNTERS + 4 * C_LOST_TX, lost_tx);
       lost_tx = lost_tx - expected_count[C_LOST_TX];
       for (int n = 0; (n < 20000) && (env.tx_received.size() + lost_tx < expected_tx.size()); n++) begin
         wait_core_cycles(1);
+      end
+      if (env.tx_received.size() + lost_tx < expected_tx.size()) begin
+        bench_fail($sformatf("link reset in mid-traffic: %0d packets not received or lost after 20000 core cycles",
+                             expected_tx.size() - env.tx_received.size() - lost_tx));
       end
       check_tx_gap(tx_from, lost_tx, "transmit across the link reset");
 
@@ -1667,6 +1770,7 @@
       descriptor        d;
       logic [31:0]      value;
       logic [31:0]      id;
+      longint unsigned  errors_before;
 
       env.mem.stressed();
 
@@ -1812,6 +1916,20 @@
       fixed_runs(40, 8, SEMIRING_MIN_PLUS, c);
       issue(merge_fixed(SEMIRING_MIN_PLUS, FORMAT_CSR, c, 8, 8), record);
       finish_step("valid descriptor after the error responses");
+
+      // Write error response on the inbox. The packets of that beat are
+      // counted in CNT_DROP_WRITE, and the receive total still adds up.
+      errors_before = env.inbox_error_words;
+      env.mem.write_errors_id2 = 1;
+      good_packets(12, packets);
+      send_packets(packets);
+      finish_step("write error response on the inbox");
+      check_receive_total("write error response on the inbox");
+      if (env.inbox_error_words == errors_before) begin
+        bench_fail("write error response on the inbox: no inbox write got the error response");
+      end
+      $display("abacot_tb: inbox write error on %0d of 12 packets", env.inbox_error_words - errors_before);
+      cfg_write(REG_IRQ_STATUS, 32'(1 << IRQ_DROP));
 
       // Queue full while a remote MULTIPLY waits on a stalled link. Writes go
       // on into the inbox, with the memory ordering writes behind reads.
