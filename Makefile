@@ -27,6 +27,7 @@ RTL_FILES      := $(call json,["files"])
 BENCH_TOP      := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES     = $(wildcard $(call json,["bench"]["files"]))
 BENCH_INC      := $(call json,["bench"]["inc"])
+BENCH_HEADERS  := $(sort $(wildcard $(addsuffix /*.svh,$(BENCH_INC))))
 MACRO_MODELS   := $(shell $(PYTHON) -c 'import json; print(" ".join(m["model"] for m in json.load(open("design.json"))["macros"]))')
 SDC_FILES      := constraints/$(TOP).sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
