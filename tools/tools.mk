@@ -137,7 +137,7 @@ $(EQ_DIR)/bad_gate/refused: $(STAMPS)/equiv_placed.md5 $(EQ_CASE) $(CELLS)
 # period added as sign-off does. A run passes when poppy exits 0 and its
 # last line is BENCH PASS.
 SIM_DIR    := $(BUILD)/sim
-STAMP_sim   = $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) design.json \
+STAMP_sim   = $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(BENCH_HEADERS) design.json \
 	$(STAMPS)/poppy.version
 
 sim: $(SIM_DIR)/passed
@@ -340,7 +340,7 @@ POWER_SIM_FILES     = $(addprefix -I,$(BENCH_INC)) $(filter %_pkg.sv,$(RTL_FILES
                       $(POWER_DIR)/cells.sv $(MACRO_MODELS) $(filter-out tb/cells/%,$(BENCH_FILES))
 
 STAMP_power_models = scripts/liberty_models.py $(POWER_NETLIST) design.json $(STAMPS)/cells.md5
-STAMP_power_sim    = $(POWER_DIR)/cells.sv $(POWER_NETLIST) $(MACRO_MODELS) $(BENCH_FILES) \
+STAMP_power_sim    = $(POWER_DIR)/cells.sv $(POWER_NETLIST) $(MACRO_MODELS) $(BENCH_FILES) $(BENCH_HEADERS) \
 	$(filter %_pkg.sv,$(RTL_FILES)) design.json $(STAMPS)/poppy.version
 
 $(POWER_DIR)/cells.sv: $(STAMPS)/power_models.md5 $(CELLS)
