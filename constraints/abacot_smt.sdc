@@ -170,12 +170,13 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_pins {u_netif.u_net.nod
 # timed, edge to edge between unrelated clocks where a chain passes between
 # clk_core and clk_net. The flow takes the same bound, so that hold repair
 # pads no such path against a functional clock. In shift the clocks share
-# one source and these paths are timed in full.
+# one source and these paths are timed in full. The bound is set through
+# the latch output, because repair can put a buffer between the latch and
+# the next SI pin.
 if {$mode ne "shift"} {
-    set lockup_loads [get_pins -of_objects [get_nets -of_objects [get_pins scan_lockup_*/Q]] \
-        -filter "direction == input"]
+    set lockup_outputs [get_pins scan_lockup_*/Q]
 
     # Bound of the synchronizer inputs, without a hold check
-    set_max_delay 1000 -ignore_clock_latency -to $lockup_loads
-    set_false_path -hold -to $lockup_loads
+    set_max_delay 1000 -ignore_clock_latency -through $lockup_outputs
+    set_false_path -hold -through $lockup_outputs
 }
