@@ -158,30 +158,30 @@ What a reset of one domain alone does is listed in the following table. The
 interface datasheet, section 7.2, gives the full behaviour at the ports and
 registers.
 
-==========  ======================================  ======================================
-Reset       Cleared                                 Seen by software and the other ports
-==========  ======================================  ======================================
-rst_core_n  readers, generator, sorter, ALU,        The running and queued descriptors
-            writer, descriptor sequencer, counters, are discarded. IRQ_STATUS.ABORT and
-            inbox index, core sides of both         LAST_STATUS[1] are set if any was
-            network queues                          running or queued. STATUS.CORE_RESET
-                                                    is 1 and pushes are refused until
-                                                    the core leaves reset. Packets in
-                                                    the queues and link stages are in
-                                                    no count. net_rx_ready stays low
-                                                    until both network queues are
-                                                    released.
-rst_cfg_n   every register of the register map but  A running descriptor runs to its end
-            the counters, the descriptor queue      without a completion report.
-                                                    CTRL.LINK_EN is 0, so the link stops
-                                                    after the packet in flight.
-rst_net_n   link registers, network sides of both   Transmit packets not yet taken are
-            network queues                          counted in CNT_LOST_TX, and received
-                                                    packets in the queue or the link
-                                                    stages in CNT_LOST_RX. Either sets
-                                                    IRQ_STATUS.DROP. A remote MULTIPLY
-                                                    waits and then goes on.
-==========  ======================================  ======================================
+==========  =======================================  ======================================
+Reset       Cleared                                  Seen by software and the other ports
+==========  =======================================  ======================================
+rst_core_n  readers, generator, sorter, ALU,         The running and queued descriptors
+            writer, descriptor sequencer, counters,  are discarded. IRQ_STATUS.ABORT and
+            inbox index, core sides of both          LAST_STATUS[1] are set if any was
+            network queues                           running or queued. STATUS.CORE_RESET
+                                                     is 1 and pushes are refused until
+                                                     the core leaves reset. Packets in
+                                                     the queues and link stages are in
+                                                     no count. net_rx_ready stays low
+                                                     until both network queues are
+                                                     released.
+rst_cfg_n   every register of the register map but   A running descriptor runs to its end
+            the counters, the descriptor queue       without a completion report.
+                                                     CTRL.LINK_EN is 0, so the link stops
+                                                     after the packet in flight.
+rst_net_n   link registers, network sides of both    Transmit packets not yet taken are
+            network queues                           counted in CNT_LOST_TX, and received
+                                                     packets in the queue or the link
+                                                     stages in CNT_LOST_RX. Either sets
+                                                     IRQ_STATUS.DROP. A remote MULTIPLY
+                                                     waits and then goes on.
+==========  =======================================  ======================================
 
 A reset of either the core or the link domain, however short, resets both
 network queues as a unit, and each side is released only when both domain
@@ -448,7 +448,7 @@ Timing models against the tile describes. The released views are built again
 by make from the final database.
 
 11.1 Layout and macros
----------------------
+----------------------
 
 The ASAP7 platform has no layout for its memory macros, so the GDS holds
 each macro as a reference to an empty cell of the macro's name. The chip's
@@ -470,7 +470,7 @@ reading with KLayout's Python module shows. A merge that leaves them empty
 gives a chip without memory layout.
 
 11.2 Abstract
-------------
+-------------
 
 The abstract gives every signal pin the layer, shape and edge that it has in
 the routed DEF, 29 pins on the west edge, 198 on the east, 672 on the south
@@ -485,7 +485,7 @@ views of this section, and a bad abstract that breaks each rule once is
 refused.
 
 11.3 Timing models
------------------
+------------------
 
 Each model is written from the routed database and the final SPEF in a run
 of its own, with one mode and one corner's libraries. The models hold the
@@ -525,7 +525,7 @@ SS and FF. The comparison is ``make views-against-tile``, and its figures
 are in the run record Timing models against the tile.
 
 11.4 Constraints
----------------
+----------------
 
 The tile's SDC takes its port budgets from procedures of the sign-off command.
 The delivered SDC of each mode is that SDC as sign-off reads it, written out
