@@ -356,12 +356,31 @@ section 4, the chip and its software must keep the following rules, which
 come from the interface datasheet, section 6.1.
 
 1. The chip controller compares packet totals only after the packets in
-   flight have arrived, that is after the inbox write responses have
-   returned and with every transmit queue empty.
+   flight have arrived, that is after the write responses of the inbox
+   beats have returned and with every transmit queue empty.
 2. Totals that span a core reset of any tile do not add up, so the chip
    controller starts its comparison again from zero after one.
 3. CMD.CLEAR is written while no packet is in flight, because a packet in
-   flight at the clear is counted only where it arrives.
+   flight at the clear is counted only where it arrives. Software knows
+   this when no descriptor is running or queued on any tile (STATUS.BUSY
+   and STATUS.QUEUE at 0) and the totals match over all tiles.
+
+Once the packets in flight have arrived, each tile's counters satisfy the
+totals listed in the following table.
+
+==========  ==================================================================
+Side        Total
+==========  ==================================================================
+Transmit    CNT_PKT_SENT = packets taken by the router + CNT_LOST_TX
+Receive     packets accepted = CNT_PKT_RECV + CNT_DROP_ECC + CNT_DROP_DEST +
+            CNT_DROP_OVERFLOW + CNT_DROP_WRITE + CNT_LOST_RX
+==========  ==================================================================
+
+CNT_DROP_WRITE counts the accepted packets whose inbox beat got an error
+write response from the memory. When the router loses no packet, the chip
+controller can wait until, over all tiles, the packets sent less CNT_LOST_TX
+equal the packets received, dropped and lost, and then knows that the data
+is in memory.
 
 9. Power consumption
 ====================
