@@ -16,13 +16,14 @@ supply domain, three clock ports and three reset ports. Its signals are
 described in the abacot-smt interface datasheet, and its design in the
 abacot-smt specification.
 
-The figures in these notes come from the routed database of the freeze
-design, built and signed off by ``make signoff`` on commit 0c238c6 (RTL of
-commit 5718060), unless a table names another run. The RTL has changed since
-in the network queue readers, the sorter's handling of empty runs and a
-writer reset, so the figures are those of the freeze design, while the rules
-follow the current interface datasheet. The main physical figures of the
-routed database are listed in the following table.
+The figures in these notes come from the closing layout, built by make from
+commit 5a37332, unless a table names another run. Three sets of figures are
+still those of the freeze design (flow commit 0c238c6) and have not been
+repeated on the closing layout: the shift simulation of section 7, the
+power of section 9 and the IR estimate of section 6. The main physical
+figures of the closing layout, built by make from commit 5a37332, are listed
+in the following table, with the cell counts and the utilization from its
+check of cell shares.
 
 =================  ===========================================================
 Item               Value
@@ -31,8 +32,9 @@ Die                229.824 µm by 164.160 µm (37,727.9 µm²), fixed at RTL
                    freeze
 Core               225.504 µm by 159.840 µm (36,044.6 µm²), 2.16 µm inside
                    the die on every side
-Cells              107,672 placed cells, 26,746 of them scan flops, at
-                   57.97% utilization of the core
+Cells              103,789 standard cells, 27,385 of them scan flops, at
+                   58.04% utilization of the core (fill, tap and end cap
+                   cells not counted)
 Macros             10 (section 1.1)
 Signal layers      M1 to M7, blocked over the whole tile in the abstract
 Power layers       M8 and M9 meshes, supply pins VDD and VSS on M9
@@ -47,8 +49,9 @@ Chip-level signals pass around the tile, in the channels between tiles.
 ----------
 
 The tile contains 10 ASAP7 platform macros at SORTER_WAYS = 12, as listed in
-the following table. Origins are the lower-left corners of the placed macros
-in the routed DEF, from the die origin.
+the following table for the closing layout, built by make from commit
+5a37332. Origins are the lower-left corners of the placed macros in its
+routed DEF, from the die origin.
 
 ============================================  ==================  ==============  ================  ===========
 Instance                                      Macro               Use             Origin (µm)       Orientation
@@ -107,19 +110,19 @@ setup and 8 ps of hold uncertainty, which must cover the jitter that the chip
 delivers at the pins.
 
 The latencies of the routed clock trees, from the clock pin to the clock pins
-of the flops and latches, are listed in the following table. They were
-computed by ``tb/scan/routed_delays.tcl`` in ``make scan-shift-final``
-(commit 773712d) on the routed netlist and SPEF of commit 0c238c6, under
-the constraints of shift mode with their derates. The trees are the same in
-func mode. The chip's clock tree takes these latencies as the tile's
-insertion delay.
+of the flops, latches and macros, are listed in the following table for the
+closing layout, built by make from commit 5a37332. They were computed by the
+clock latency report of ``tb/scan/routed_delays.tcl`` on its routed netlist
+and SPEF, under the tile's constraints in shift mode with their derates, and
+are those of rising edges. The trees are the same in func mode. The chip's
+clock tree takes these latencies as the tile's insertion delay.
 
 =========  ===================  ===================
 Clock      Slow corner (SS)     Fast corner (FF)
 =========  ===================  ===================
-clk_core   350.0 to 438.9 ps    205.7 to 256.9 ps
-clk_cfg    337.1 to 396.0 ps    200.3 to 236.2 ps
-clk_net    132.7 to 168.8 ps    74.3 to 94.9 ps
+clk_core   339.2 to 425.5 ps    198.8 to 246.1 ps
+clk_cfg    348.2 to 406.0 ps    204.4 to 240.2 ps
+clk_net    129.2 to 165.1 ps    73.3 to 94.2 ps
 =========  ===================  ===================
 
 In shift mode the tester drives all three clock pins at 100 MHz, and clk_cfg
@@ -220,32 +223,33 @@ rst_net_n    reads CNT_LOST_TX and CNT_LOST_RX and clears IRQ_STATUS.DROP.
 5. Ports
 ========
 
-The signal pins of the routed tile, grouped by interface, are listed in the
-following table. Sides, spans and layers are read from the PINS section of
-the routed DEF, and a span runs along its edge from the die origin. A budget
-is the share of the cycle that the chip takes outside the tile, for inputs
-and outputs alike, counted from the mean clock arrival at the registers. The
-budgets are those of func mode. In shift mode every port has 30% of 10 ns.
+The signal pins of the closing layout, built by make from commit 5a37332,
+are listed by interface in the following table. Sides, spans and layers are
+read from the PINS section of its routed DEF, and a span runs along its edge
+from the die origin. A budget is the share of the cycle that the chip takes
+outside the tile, for inputs and outputs alike, counted from the mean clock
+arrival at the registers. The budgets are those of func mode. In shift mode
+every port has 30% of 10 ns.
 
 ======================  ==========  ========  ======  =====  =================  ======  =====
 Interface               Ports       Clock     Budget  Side   Span (µm)          Layers  Pins
 ======================  ==========  ========  ======  =====  =================  ======  =====
 Memory read             m_axi_ar*   clk_core  450 ps  south  x 4.6 to 110.2     M5, M7  319
                         m_axi_r*
-Memory write            m_axi_aw*   clk_core  450 ps  south  x 119.5 to 205.1   M5, M7  353
+Memory write            m_axi_aw*   clk_core  450 ps  south  x 119.5 to 204.3   M5, M7  353
                         m_axi_w*
                         m_axi_b*
 Configuration           s_axil_*    clk_cfg   1.3 ns  north  x 57.5 to 172.3    M5, M7  107
                         cfg_irq
 Router link             net_tx_*    clk_net   450 ps  east   y 32.8 to 131.2    M4, M6  196
                         net_rx_*
-Link clock and reset    clk_net     clk_net   300 ps  east   y 102.2, 123.5     M4      2
+Link clock and reset    clk_net     clk_net   300 ps  east   y 99.9, 123.4      M4, M6  2
                         rst_net_n
-Core clocks and resets  clk_core    clk_core  375 ps  west   y 114.6 to 114.8   M4, M6  4
+Core clocks and resets  clk_core    clk_core  375 ps  west   y 109.1 to 114.8   M4, M6  4
                         clk_cfg
                         rst_core_n
                         rst_cfg_n
-Scan                    scan_en     clk_core  375 ps  west   y 49.3 to 113.8    M4, M6  25
+Scan                    scan_en     clk_core  375 ps  west   y 49.3 to 113.9    M4, M6  25
                         scan_in*
                         scan_out*
 ======================  ==========  ========  ======  =====  =================  ======  =====
@@ -254,10 +258,9 @@ The 1,006 signal pins sit on the die edge, on the horizontal layers (M4, M6)
 at the east and west edges and on the vertical layers (M5, M7) at the north
 and south edges. The reset ports are asynchronous, so in func mode their
 setup check gives way to a bound of 1 ns from the pin, and the budget keeps
-their hold check. clk_core
-(M4) and clk_cfg (M6) sit 0.1 µm apart at y = 114.7 µm on the west edge, so
-the chip can bring both clocks to the tile along one route for the 20 ps
-rule of section 3.
+their hold check. clk_core (M6, y = 114.4 µm) and clk_cfg (M4, y = 114.8 µm)
+sit 0.4 µm apart on the west edge, so the chip can bring both clocks to the
+tile along one route for the 20 ps rule of section 3.
 
 The timing models assume that every input is driven by a BUFx4 cell and
 that every output drives 4 fF, except the router link outputs, which drive
@@ -297,43 +300,47 @@ three resets are held inactive and the tester drives all three clock pins
 from one 100 MHz clock. Every clock gate opens while scan_en is high. In func
 mode scan_en must be held low.
 
-The chains of the freeze design are listed in the following table, from the
-chain file of its scan stitch stage (build/place/abacot_smt_scan_chains.txt),
-which the routed netlist keeps. Every chain starts and ends in clk_core, on
-which the scan ports are timed, and passes a DLLx1 lockup latch wherever it
-enters or leaves another clock domain. The latches take up the difference
-between the clock trees of section 3. The flops of a domain are counted in
-the order in which the chain passes them.
+The chains of the closing layout, built by make from commit 5a37332, are
+listed in the following table, from the chain file of its scan stitch stage
+(build/place/abacot_smt_scan_chains.txt). The lockup latches and the end
+inverter that the file names are instances of the routed netlist. Every
+chain starts and ends in clk_core, on which the scan ports are timed, and
+passes a DLLx1 lockup latch wherever it enters or leaves another clock
+domain. The latches take up the difference between the clock trees of
+section 3. The flops of a domain are counted in the order in which the
+chain passes them.
 
 =====  =====  ==========================================  ==============
 Chain  Flops  Domains from scan_in to scan_out            Lockup latches
 =====  =====  ==========================================  ==============
-0      2,229  clk_core                                    0
-1      2,229  clk_core                                    0
-2      2,229  clk_core                                    0
-3      2,228  clk_core                                    0
-4      2,229  clk_core                                    0
-5      2,229  clk_core                                    0
-6      2,229  clk_core 274, clk_net 515, clk_core 1,440   2
-7      2,229  clk_core                                    0
-8      2,229  clk_core                                    0
-9      2,228  clk_core                                    0
-10     2,229  clk_core 67, clk_cfg 1,410, clk_core 752    2
-11     2,229  clk_core                                    0
+0      2,282  clk_core                                    0
+1      2,282  clk_core                                    0
+2      2,282  clk_core                                    0
+3      2,282  clk_core                                    0
+4      2,282  clk_core                                    0
+5      2,283  clk_core                                    0
+6      2,282  clk_core                                    0
+7      2,282  clk_core 1,514, clk_net 757, clk_core 11    2
+8      2,282  clk_core                                    0
+9      2,282  clk_core                                    0
+10     2,282  clk_core 189, clk_cfg 1,410, clk_core 683   2
+11     2,282  clk_core                                    0
 =====  =====  ==========================================  ==============
 
-The chains hold 26,746 scan flops and 4 lockup latches in all. Chains 3 and
-9 end in a flop, and the other ten end in an inverter that restores the
-polarity of their odd length, so every chain gives back at scan_out the bits
-that entered at scan_in. One load or unload takes 2,229 cycles, or 22.29 µs
-at 100 MHz.
+The chains hold 27,385 scan flops and 4 lockup latches in all. Chain 5 ends
+in an inverter that restores the polarity of its odd length, and the other
+eleven end in a flop, so every chain gives back at scan_out the bits that
+entered at scan_in. One load or unload takes 2,283 cycles, or 22.83 µs at
+100 MHz.
 
-The shift was simulated through every chain of the routed netlist with the
-routed delays, by ``make scan-shift-final`` on commit db5bb23, as listed in
-the following table. The SDF of each corner was written by
-``tb/scan/routed_delays.tcl`` from the routed netlist and SPEF of commit
-0c238c6. Each run shifts a random stream through all 12 chains at once for
-4,522 cycles, and any timing check that fires fails the run.
+The shift was simulated through every chain of the freeze design's routed
+netlist with the routed delays, by ``make scan-shift-final`` on commit
+db5bb23, as listed in the following table. These runs have not been
+repeated on the closing layout, whose chains are longer. The SDF of each
+corner was written by ``tb/scan/routed_delays.tcl`` from the routed netlist
+and SPEF of commit 0c238c6. Each run shifts a random stream through all 12
+chains at once for 4,522 cycles, and any timing check that fires fails the
+run.
 
 =====  ======  ========  ==================  ==========  =============
 Run    Corner  Delays    Annotated cells     Violations  Chains passed
@@ -440,7 +447,8 @@ analysed again.
 The hand-off views are built by ``make views`` from the routed database and
 its final SPEF, into build/views, beside the GDS, netlist and SPEF that
 ``make final`` writes into build/final. They are listed in the following
-table.
+table, with the names of the closing layout, built by make from commit
+5a37332.
 
 =====================  ===============================  =======================
 View                   File                             Content
@@ -461,10 +469,10 @@ Netlist                abacot_smt.v                     routed, Verilog
 Parasitics             abacot_smt.spef                  routed, extracted
 =====================  ===============================  =======================
 
-The figures of this section come from views that ``make views`` built from
-the freeze design's routed database (flow commit 0c238c6), as the run record
-Timing models against the tile describes. The released views are built again
-by make from the final database.
+The figures of this section come from the views of the closing layout,
+built by make from commit 5a37332, and from its checks of the abstract and
+the constraints. The comparison of the models with the tile (section 11.3)
+was run on the same views and routed database.
 
 11.1 Layout and macros
 ----------------------
@@ -474,7 +482,8 @@ each macro as a reference to an empty cell of the macro's name. The chip's
 merge must supply each of these cells from the macro's own layout, under the
 same name and with its origin at the lower-left corner of the macro's LEF
 outline, because the tile places the references by that outline. The cells
-are listed in the following table.
+in the GDS of the closing layout, built by make from commit 5a37332, are
+listed in the following table.
 
 ==================  =====  ============  ==================================================
 Cell                Count  Outline (µm)  Instances
@@ -484,24 +493,24 @@ fakeregfile_64x64   2      8.36 x 28.0   u_netif.u_txq.u_macro, u_netif.u_rxq.u_
 fakeram_256x64      2      16.72 x 42.0  u_mwriter.g_stage[0] and [1].u_stage.u_macro
 ==================  =====  ============  ==================================================
 
-These three are the only empty cells among the 334 cells of the GDS, as its
+These three are the only empty cells among the 335 cells of the GDS, as its
 reading with KLayout's Python module shows. A merge that leaves them empty
 gives a chip without memory layout.
 
 11.2 Abstract
 -------------
 
-The abstract gives every signal pin the layer, shape and edge that it has in
-the routed DEF, 29 pins on the west edge, 198 on the east, 672 on the south
-and 107 on the north. M1 to M9 are obstructed over the whole tile. VDD and
-VSS are pins of 28 straps each on M9, the straps of section 6, which the
-chip reaches from above.
+The abstract of the closing layout gives every signal pin the layer, shape
+and edge that it has in the routed DEF, 29 pins on the west edge, 198 on the
+east, 672 on the south and 107 on the north. M1 to M9 are obstructed over
+the whole tile. VDD and VSS are pins of 28 straps each on M9, the straps of
+section 6, which the chip reaches from above.
 
 ``make check-abstract`` compares the abstract with the routed DEF for its
 size, pins and directions, layers, edges, pin shapes, the obstruction of M1
 to M7 over the whole tile and the supply pins on M9. Every rule passes on the
-views of this section, and a bad abstract that breaks each rule once is
-refused.
+abstract of the closing layout, and a bad abstract that breaks each rule
+once is refused.
 
 11.3 Timing models
 ------------------
@@ -516,32 +525,49 @@ following.
 - The tile's own derates (5% on cells and wires, 10% on the macros). The
   chip must not derate the tile's instance again.
 
-The insertion delays of the clock-tree arcs at an ideal clock edge are listed
-in the following table (shortest and longest branch, ps).
+The insertion delays of the clock-tree arcs at an ideal clock edge, in the
+func models of the closing layout, built by make from commit 5a37332, are
+listed in the following table (shortest and longest branch, ps). The shift
+models carry the same arcs.
 
 =========  ==============  ===========  ===========
 Clock      Pin at SS (fF)  SS           FF
 =========  ==============  ===========  ===========
-clk_core   5.4             308 to 429   189 to 259
-clk_cfg    0.9             325 to 400   191 to 239
-clk_net    10.1            105 to 159   63 to 102
+clk_core   6.2             295 to 409   177 to 244
+clk_cfg    0.8             333 to 400   198 to 238
+clk_net    8.5             100 to 155   61 to 95
 =========  ==============  ===========  ===========
 
 The models leave out the tile's path exceptions. The reset ports are
 therefore timed as setup checks against their clocks, where the tile bounds
 each by 1,000 ps from the pin with clock latency ignored, and the chip must
 keep that bound itself. The unread inputs (m_axi_rlast, net_rx_data[95:80],
-and bits 1 and 0 of s_axil_awaddr and s_axil_araddr) have no arcs.
+and bits 1 and 0 of s_axil_awaddr and s_axil_araddr) have no arcs, and
+neither has scan_en, which each mode's case analysis holds constant.
 
 In shift the scan ports are timed on clk_core at 100 MHz with a budget of
 3 ns, and the shift models give their arcs. The other ports keep arcs in the
 shift models too, for the tester's 100 MHz on every clock pin.
 
-Against the tile's own timing of the same ports on the routed database,
-with the same budgets, drivers and loads, the models agree within 4.1 ps on
-the memory, configuration, router link and scan ports, in func and shift at
-SS and FF. The comparison is ``make views-against-tile``, and its figures
-are in the run record Timing models against the tile.
+The models are compared with the tile's own timing of the same ports on the
+routed database, with the same budgets, drivers and loads, in func and shift
+at SS and FF. The largest differences of port slack on each interface are
+listed in the following table, from the steps of ``make views-against-tile``
+run on the closing layout, built by make from commit 5a37332.
+
+=============  ============  ===============  ============
+Interface      Largest (ps)  Port             Check
+=============  ============  ===============  ============
+Memory         1.2           m_axi_wready     input setup
+Configuration  0.4           s_axil_arready   output setup
+Router link    1.9           net_rx_data[57]  input hold
+Scan           1.2           scan_in[8]       input hold
+=============  ============  ===============  ============
+
+Each of these is at SS in func mode, and shift mode gives the same figures.
+The comparison's limit is 5 ps. The reset ports differ by up to 567 ps in
+the setup check of func mode, because the model times them against their
+clocks where the tile bounds them from the pin, as described above.
 
 11.4 Constraints
 ----------------
@@ -554,19 +580,20 @@ timer reads it alone. Times are in ps and capacitances in fF.
 Each port budget counts from the clock arrival at one register, given as
 the reference pin of the port's delay. It is the register whose arrival lies
 nearest the clock's mean at all three corners together, where sign-off
-chooses it at each corner alone. The reference registers of the func SDC are
-listed in the following table.
+chooses it at each corner alone. The reference registers of the func SDC of
+the closing layout, built by make from commit 5a37332, are listed in the
+following table.
 
-=========  ===========================================  =====
-Clock      Reference register                           Ports
-=========  ===========================================  =====
-clk_core   u_msort.u_array.cells[788]$_SDFFE_PP0P_      699
-clk_cfg    u_regblk.u_axil.s_axil_rvalid$_DFF_P_        107
-clk_net    u_netif.u_net.check_data[62]$_DFFE_PP_       197
-=========  ===========================================  =====
+=========  ============================================  =====
+Clock      Reference register                            Ports
+=========  ============================================  =====
+clk_core   u_netif.u_core.u_fetch.held[2][13]$_DFFE_PP_  699
+clk_cfg    u_regblk.u_queue.entry[3][181]$_DFFE_PP_      107
+clk_net    u_netif.u_net.link_code[6]$_DFFE_PP_          197
+=========  ============================================  =====
 
 ``make check-constraints`` reads each delivered SDC alone in sta on the
 routed netlist and SPEF at SS, TT and FF, and requires the slacks of the
 tile's own SDC at the 20 worst endpoints of every path group and at every
-port. A copy of the func SDC with the m_axi_rvalid budget lowered by 100 ps
-is refused.
+port. On the closing layout both delivered SDCs pass, and a copy of the
+func SDC with the m_axi_rvalid budget lowered by 100 ps is refused.
