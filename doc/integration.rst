@@ -17,13 +17,12 @@ described in the abacot-smt interface datasheet, and its design in the
 abacot-smt specification.
 
 The figures in these notes come from the closing layout, built by make from
-commit 5a37332, unless a table names another run. Three sets of figures are
-still those of the freeze design (flow commit 0c238c6) and have not been
-repeated on the closing layout: the shift simulation of section 7, the
-power of section 9 and the IR estimate of section 6. The main physical
-figures of the closing layout, built by make from commit 5a37332, are listed
-in the following table, with the cell counts and the utilization from its
-check of cell shares.
+commit 5a37332, unless a table names another run. The shift simulation of
+section 7 and the power of section 9 are still those of the freeze design
+(flow commit 0c238c6) and have not been repeated on the closing layout. The
+main physical figures of the closing layout, built by make from commit
+5a37332, are listed in the following table, with the cell counts and the
+utilization from its check of cell shares.
 
 =================  ===========================================================
 Item               Value
@@ -288,8 +287,10 @@ the bump feed points on the tile's M9 straps within 0.5% of the supply
 and macro supply pin within 2.5% (17.5 mV). The tile's analysis takes the
 macro powers as 4 mW per fakeregfile_128x64, 2 mW per fakeregfile_64x64 and
 5 mW per fakeram_256x64, 38 mW in all. The static IR estimate of the
-placement run, with every cell at an activity of 0.15, is 0.87% on VDD and
-1.27% on VSS.
+placement of the closing layout, built by make from commit 5a37332, with
+every cell at an activity of 0.15 and each macro at its library power plus
+these figures, is 8.8 mV (1.25%) on VDD and 14.3 mV (2.04%) on VSS. It comes
+from the IR step of the layout flow (``make ir``) on that placement.
 
 7. Scan
 =======
