@@ -17,11 +17,11 @@ described in the abacot-smt interface datasheet, and its design in the
 abacot-smt specification.
 
 The figures in these notes come from the closing layout, built by make from
-commit 5a37332, unless a table names another run. The shift simulation of
+commit 5225231, unless a table names another run. The shift simulation of
 section 7 and the power of section 9 are still those of the freeze design
 (flow commit 0c238c6) and have not been repeated on the closing layout. The
 main physical figures of the closing layout, built by make from commit
-5a37332, are listed in the following table, with the cell counts and the
+5225231, are listed in the following table, with the cell counts and the
 utilization from its check of cell shares.
 
 =================  ===========================================================
@@ -31,8 +31,8 @@ Die                229.824 µm by 164.160 µm (37,727.9 µm²), fixed at RTL
                    freeze
 Core               225.504 µm by 159.840 µm (36,044.6 µm²), 2.16 µm inside
                    the die on every side
-Cells              103,789 standard cells, 27,385 of them scan flops, at
-                   58.04% utilization of the core (fill, tap and end cap
+Cells              104,002 standard cells, 27,385 of them scan flops, at
+                   57.99% utilization of the core (fill, tap and end cap
                    cells not counted)
 Macros             10 (section 1.1)
 Signal layers      M1 to M7, blocked over the whole tile in the abstract
@@ -49,7 +49,7 @@ Chip-level signals pass around the tile, in the channels between tiles.
 
 The tile contains 10 ASAP7 platform macros at SORTER_WAYS = 12, as listed in
 the following table for the closing layout, built by make from commit
-5a37332. Origins are the lower-left corners of the placed macros in its
+5225231. Origins are the lower-left corners of the placed macros in its
 routed DEF, from the die origin.
 
 ============================================  ==================  ==============  ================  ===========
@@ -110,7 +110,7 @@ delivers at the pins.
 
 The latencies of the routed clock trees, from the clock pin to the clock pins
 of the flops, latches and macros, are listed in the following table for the
-closing layout, built by make from commit 5a37332. They were computed by the
+closing layout, built by make from commit 5225231. They were computed by the
 clock latency report of ``tb/scan/routed_delays.tcl`` on its routed netlist
 and SPEF, under the tile's constraints in shift mode with their derates, and
 are those of rising edges. The trees are the same in func mode. The chip's
@@ -119,9 +119,9 @@ clock tree takes these latencies as the tile's insertion delay.
 =========  ===================  ===================
 Clock      Slow corner (SS)     Fast corner (FF)
 =========  ===================  ===================
-clk_core   339.2 to 425.5 ps    198.8 to 246.1 ps
-clk_cfg    348.2 to 406.0 ps    204.4 to 240.2 ps
-clk_net    129.2 to 165.1 ps    73.3 to 94.2 ps
+clk_core   336.1 to 422.8 ps    197.9 to 243.7 ps
+clk_cfg    348.0 to 405.2 ps    204.2 to 239.5 ps
+clk_net    129.4 to 164.4 ps    72.9 to 93.8 ps
 =========  ===================  ===================
 
 In shift mode the tester drives all three clock pins at 100 MHz, and clk_cfg
@@ -222,7 +222,7 @@ rst_net_n    reads CNT_LOST_TX and CNT_LOST_RX and clears IRQ_STATUS.DROP.
 5. Ports
 ========
 
-The signal pins of the closing layout, built by make from commit 5a37332,
+The signal pins of the closing layout, built by make from commit 5225231,
 are listed by interface in the following table. Sides, spans and layers are
 read from the PINS section of its routed DEF, and a span runs along its edge
 from the die origin. A budget is the share of the cycle that the chip takes
@@ -287,10 +287,11 @@ the bump feed points on the tile's M9 straps within 0.5% of the supply
 and macro supply pin within 2.5% (17.5 mV). The tile's analysis takes the
 macro powers as 4 mW per fakeregfile_128x64, 2 mW per fakeregfile_64x64 and
 5 mW per fakeram_256x64, 38 mW in all. The static IR estimate of the
-placement of the closing layout, built by make from commit 5a37332, with
+placement of the closing layout, built by make from commit 5225231, with
 every cell at an activity of 0.15 and each macro at its library power plus
 these figures, is 8.8 mV (1.25%) on VDD and 14.3 mV (2.04%) on VSS. It comes
-from the IR step of the layout flow (``make ir``) on that placement.
+from the script of the layout flow's IR step (flow/ir.tcl, which ``make ir``
+runs) on that placement, whose DEF is identical to that of commit 5a37332.
 
 7. Scan
 =======
@@ -301,15 +302,17 @@ three resets are held inactive and the tester drives all three clock pins
 from one 100 MHz clock. Every clock gate opens while scan_en is high. In func
 mode scan_en must be held low.
 
-The chains of the closing layout, built by make from commit 5a37332, are
+The chains of the closing layout, built by make from commit 5225231, are
 listed in the following table, from the chain file of its scan stitch stage
 (build/place/abacot_smt_scan_chains.txt). The lockup latches and the end
 inverter that the file names are instances of the routed netlist. Every
 chain starts and ends in clk_core, on which the scan ports are timed, and
-passes a DLLx1 lockup latch wherever it enters or leaves another clock
-domain. The latches take up the difference between the clock trees of
-section 3. The flops of a domain are counted in the order in which the
-chain passes them.
+passes a lockup latch wherever it enters or leaves another clock domain.
+The latches take up the difference between the clock trees of section 3.
+The stitch stage inserts them as DLLx1, and repair has sized two of them
+(scan_lockup_7_0 and scan_lockup_10_1) up to DLLx2 in the routed netlist.
+The flops of a domain are counted in the order in which the chain passes
+them.
 
 =====  =====  ==========================================  ==============
 Chain  Flops  Domains from scan_in to scan_out            Lockup latches
