@@ -396,13 +396,13 @@ is in memory.
 9. Power consumption
 ====================
 
-The power of the routed tile at the typical corner is listed in the
-following table. It comes from ``make idle-power POWER_STAGE=final`` on the
-routed netlist and SPEF of commit 0c238c6, with the activity of the
+The power of the freeze design's routed tile at the typical corner is listed
+in the following table. It comes from ``make idle-power POWER_STAGE=final``
+on the routed netlist and SPEF of commit 0c238c6, with the activity of the
 testbench's workload run (sustained load, one element a cycle through the
 sorter) and of its idle run (descriptor queue empty, all clocks running),
-annotated on every pin. The macro power, and so the total, is an estimate
-(section 1.1).
+annotated on every pin. It has not yet been measured on the closing layout.
+The macro power, and so the total, is an estimate (section 1.1).
 
 ==========  ===========  ==================  ===============  ==================
 Run         Window       Standard cells      Macros           Total
