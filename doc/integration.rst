@@ -452,7 +452,7 @@ The hand-off views are built by ``make views`` from the routed database and
 its final SPEF, into build/views, beside the GDS, netlist and SPEF that
 ``make final`` writes into build/final. They are listed in the following
 table, with the names of the closing layout, built by make from commit
-5a37332.
+5225231.
 
 =====================  ===============================  =======================
 View                   File                             Content
@@ -474,7 +474,7 @@ Parasitics             abacot_smt.spef                  routed, extracted
 =====================  ===============================  =======================
 
 The figures of this section come from the views of the closing layout,
-built by make from commit 5a37332, and from its checks of the abstract and
+built by make from commit 5225231, and from its checks of the abstract and
 the constraints. The comparison of the models with the tile (section 11.3)
 was run on the same views and routed database.
 
@@ -486,7 +486,7 @@ each macro as a reference to an empty cell of the macro's name. The chip's
 merge must supply each of these cells from the macro's own layout, under the
 same name and with its origin at the lower-left corner of the macro's LEF
 outline, because the tile places the references by that outline. The cells
-in the GDS of the closing layout, built by make from commit 5a37332, are
+in the GDS of the closing layout, built by make from commit 5225231, are
 listed in the following table.
 
 ==================  =====  ============  ==================================================
@@ -497,7 +497,7 @@ fakeregfile_64x64   2      8.36 x 28.0   u_netif.u_txq.u_macro, u_netif.u_rxq.u_
 fakeram_256x64      2      16.72 x 42.0  u_mwriter.g_stage[0] and [1].u_stage.u_macro
 ==================  =====  ============  ==================================================
 
-These three are the only empty cells among the 335 cells of the GDS, as its
+These three are the only empty cells among the 326 cells of the GDS, as its
 reading with KLayout's Python module shows. A merge that leaves them empty
 gives a chip without memory layout.
 
@@ -530,16 +530,16 @@ following.
   chip must not derate the tile's instance again.
 
 The insertion delays of the clock-tree arcs at an ideal clock edge, in the
-func models of the closing layout, built by make from commit 5a37332, are
+func models of the closing layout, built by make from commit 5225231, are
 listed in the following table (shortest and longest branch, ps). The shift
 models carry the same arcs.
 
 =========  ==============  ===========  ===========
 Clock      Pin at SS (fF)  SS           FF
 =========  ==============  ===========  ===========
-clk_core   6.2             295 to 409   177 to 244
-clk_cfg    0.8             333 to 400   198 to 238
-clk_net    8.5             100 to 155   61 to 95
+clk_core   5.9             294 to 407   176 to 245
+clk_cfg    0.8             333 to 399   198 to 237
+clk_net    8.8             100 to 155   61 to 96
 =========  ==============  ===========  ===========
 
 The models leave out the tile's path exceptions. The reset ports are
@@ -557,19 +557,20 @@ The models are compared with the tile's own timing of the same ports on the
 routed database, with the same budgets, drivers and loads, in func and shift
 at SS and FF. The largest differences of port slack on each interface are
 listed in the following table, from the steps of ``make views-against-tile``
-run on the closing layout, built by make from commit 5a37332.
+run by hand with two threads on the closing layout, built by make from
+commit 5225231.
 
 =============  ============  ===============  ============
 Interface      Largest (ps)  Port             Check
 =============  ============  ===============  ============
-Memory         1.2           m_axi_wready     input setup
-Configuration  0.4           s_axil_arready   output setup
-Router link    1.9           net_rx_data[57]  input hold
-Scan           1.2           scan_in[8]       input hold
+Memory         1.1           m_axi_awready    input setup
+Configuration  0.6           s_axil_awready   output setup
+Router link    1.6           net_rx_data[61]  input hold
+Scan           1.0           scan_out[5]      output hold
 =============  ============  ===============  ============
 
 Each of these is at SS in func mode, and shift mode gives the same figures.
-The comparison's limit is 5 ps. The reset ports differ by up to 567 ps in
+The comparison's limit is 5 ps. The reset ports differ by up to 566 ps in
 the setup check of func mode, because the model times them against their
 clocks where the tile bounds them from the pin, as described above.
 
@@ -585,16 +586,16 @@ Each port budget counts from the clock arrival at one register, given as
 the reference pin of the port's delay. It is the register whose arrival lies
 nearest the clock's mean at all three corners together, where sign-off
 chooses it at each corner alone. The reference registers of the func SDC of
-the closing layout, built by make from commit 5a37332, are listed in the
+the closing layout, built by make from commit 5225231, are listed in the
 following table.
 
-=========  ============================================  =====
-Clock      Reference register                            Ports
-=========  ============================================  =====
-clk_core   u_netif.u_core.u_fetch.held[2][13]$_DFFE_PP_  699
-clk_cfg    u_regblk.u_queue.entry[3][181]$_DFFE_PP_      107
-clk_net    u_netif.u_net.link_code[6]$_DFFE_PP_          197
-=========  ============================================  =====
+=========  =============================================  =====
+Clock      Reference register                             Ports
+=========  =============================================  =====
+clk_core   u_netif.u_core.u_fetch.out_data[42]$_DFFE_PP_  699
+clk_cfg    u_regblk.u_queue.entry[1][180]$_DFFE_PP_       107
+clk_net    u_netif.u_net.check_data[68]$_DFFE_PP_         197
+=========  =============================================  =====
 
 ``make check-constraints`` reads each delivered SDC alone in sta on the
 routed netlist and SPEF at SS, TT and FF, and requires the slacks of the
