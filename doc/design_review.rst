@@ -83,10 +83,11 @@ run, whose figures the README's targets table gives.
      - At most one macro pair in any bump cell, bumps fed at three points
        under their pads, IR analysed at the first floorplan.
      - floorplan check of the placement run (bump cells), IR estimate of the
-       placement run at the floorplan's grid (0.87% VDD, 1.27% VSS), sign-off
-       IR of the routed tile (VSS 3.17% at the receive queue macro's own
-       supply node, with 8 to 9 mV at its pins and the cells beside it; an
-       open item)
+       placement run with the queue grids (1.25% VDD, 2.04% VSS on the
+       closing layout of commit 5225231), sign-off IR of the routed tile with
+       the queue grids (1.18% VDD, 2.12% VSS at the receive queue macro, on
+       the layout of commit 1b3cac7), as the abacot-smt specification,
+       section 10.5, gives them
    * - R5
      - high
      - A core reset alone moved the transmit write pointer from 47 to 0,
