@@ -17,11 +17,11 @@ described in the abacot-smt interface datasheet, and its design in the
 abacot-smt specification.
 
 The figures in these notes come from the closing layout, built by make from
-commit 5a37332, unless a table names another run. The shift simulation of
+commit 5225231, unless a table names another run. The shift simulation of
 section 7 and the power of section 9 are still those of the freeze design
 (flow commit 0c238c6) and have not been repeated on the closing layout. The
 main physical figures of the closing layout, built by make from commit
-5a37332, are listed in the following table, with the cell counts and the
+5225231, are listed in the following table, with the cell counts and the
 utilization from its check of cell shares.
 
 =================  ===========================================================
@@ -31,8 +31,8 @@ Die                229.824 µm by 164.160 µm (37,727.9 µm²), fixed at RTL
                    freeze
 Core               225.504 µm by 159.840 µm (36,044.6 µm²), 2.16 µm inside
                    the die on every side
-Cells              103,789 standard cells, 27,385 of them scan flops, at
-                   58.04% utilization of the core (fill, tap and end cap
+Cells              104,002 standard cells, 27,385 of them scan flops, at
+                   57.99% utilization of the core (fill, tap and end cap
                    cells not counted)
 Macros             10 (section 1.1)
 Signal layers      M1 to M7, blocked over the whole tile in the abstract
@@ -49,7 +49,7 @@ Chip-level signals pass around the tile, in the channels between tiles.
 
 The tile contains 10 ASAP7 platform macros at SORTER_WAYS = 12, as listed in
 the following table for the closing layout, built by make from commit
-5a37332. Origins are the lower-left corners of the placed macros in its
+5225231. Origins are the lower-left corners of the placed macros in its
 routed DEF, from the die origin.
 
 ============================================  ==================  ==============  ================  ===========
@@ -110,7 +110,7 @@ delivers at the pins.
 
 The latencies of the routed clock trees, from the clock pin to the clock pins
 of the flops, latches and macros, are listed in the following table for the
-closing layout, built by make from commit 5a37332. They were computed by the
+closing layout, built by make from commit 5225231. They were computed by the
 clock latency report of ``tb/scan/routed_delays.tcl`` on its routed netlist
 and SPEF, under the tile's constraints in shift mode with their derates, and
 are those of rising edges. The trees are the same in func mode. The chip's
@@ -119,9 +119,9 @@ clock tree takes these latencies as the tile's insertion delay.
 =========  ===================  ===================
 Clock      Slow corner (SS)     Fast corner (FF)
 =========  ===================  ===================
-clk_core   339.2 to 425.5 ps    198.8 to 246.1 ps
-clk_cfg    348.2 to 406.0 ps    204.4 to 240.2 ps
-clk_net    129.2 to 165.1 ps    73.3 to 94.2 ps
+clk_core   336.1 to 422.8 ps    197.9 to 243.7 ps
+clk_cfg    348.0 to 405.2 ps    204.2 to 239.5 ps
+clk_net    129.4 to 164.4 ps    72.9 to 93.8 ps
 =========  ===================  ===================
 
 In shift mode the tester drives all three clock pins at 100 MHz, and clk_cfg
@@ -222,7 +222,7 @@ rst_net_n    reads CNT_LOST_TX and CNT_LOST_RX and clears IRQ_STATUS.DROP.
 5. Ports
 ========
 
-The signal pins of the closing layout, built by make from commit 5a37332,
+The signal pins of the closing layout, built by make from commit 5225231,
 are listed by interface in the following table. Sides, spans and layers are
 read from the PINS section of its routed DEF, and a span runs along its edge
 from the die origin. A budget is the share of the cycle that the chip takes
@@ -287,10 +287,11 @@ the bump feed points on the tile's M9 straps within 0.5% of the supply
 and macro supply pin within 2.5% (17.5 mV). The tile's analysis takes the
 macro powers as 4 mW per fakeregfile_128x64, 2 mW per fakeregfile_64x64 and
 5 mW per fakeram_256x64, 38 mW in all. The static IR estimate of the
-placement of the closing layout, built by make from commit 5a37332, with
+placement of the closing layout, built by make from commit 5225231, with
 every cell at an activity of 0.15 and each macro at its library power plus
 these figures, is 8.8 mV (1.25%) on VDD and 14.3 mV (2.04%) on VSS. It comes
-from the IR step of the layout flow (``make ir``) on that placement.
+from the script of the layout flow's IR step (flow/ir.tcl, which ``make ir``
+runs) on that placement, whose DEF is identical to that of commit 5a37332.
 
 7. Scan
 =======
@@ -301,15 +302,17 @@ three resets are held inactive and the tester drives all three clock pins
 from one 100 MHz clock. Every clock gate opens while scan_en is high. In func
 mode scan_en must be held low.
 
-The chains of the closing layout, built by make from commit 5a37332, are
+The chains of the closing layout, built by make from commit 5225231, are
 listed in the following table, from the chain file of its scan stitch stage
 (build/place/abacot_smt_scan_chains.txt). The lockup latches and the end
 inverter that the file names are instances of the routed netlist. Every
 chain starts and ends in clk_core, on which the scan ports are timed, and
-passes a DLLx1 lockup latch wherever it enters or leaves another clock
-domain. The latches take up the difference between the clock trees of
-section 3. The flops of a domain are counted in the order in which the
-chain passes them.
+passes a lockup latch wherever it enters or leaves another clock domain.
+The latches take up the difference between the clock trees of section 3.
+The stitch stage inserts them as DLLx1, and repair has sized two of them
+(scan_lockup_7_0 and scan_lockup_10_1) up to DLLx2 in the routed netlist.
+The flops of a domain are counted in the order in which the chain passes
+them.
 
 =====  =====  ==========================================  ==============
 Chain  Flops  Domains from scan_in to scan_out            Lockup latches
@@ -393,13 +396,13 @@ is in memory.
 9. Power consumption
 ====================
 
-The power of the routed tile at the typical corner is listed in the
-following table. It comes from ``make idle-power POWER_STAGE=final`` on the
-routed netlist and SPEF of commit 0c238c6, with the activity of the
+The power of the freeze design's routed tile at the typical corner is listed
+in the following table. It comes from ``make idle-power POWER_STAGE=final``
+on the routed netlist and SPEF of commit 0c238c6, with the activity of the
 testbench's workload run (sustained load, one element a cycle through the
 sorter) and of its idle run (descriptor queue empty, all clocks running),
-annotated on every pin. The macro power, and so the total, is an estimate
-(section 1.1).
+annotated on every pin. It has not yet been measured on the closing layout.
+The macro power, and so the total, is an estimate (section 1.1).
 
 ==========  ===========  ==================  ===============  ==================
 Run         Window       Standard cells      Macros           Total
@@ -449,7 +452,7 @@ The hand-off views are built by ``make views`` from the routed database and
 its final SPEF, into build/views, beside the GDS, netlist and SPEF that
 ``make final`` writes into build/final. They are listed in the following
 table, with the names of the closing layout, built by make from commit
-5a37332.
+5225231.
 
 =====================  ===============================  =======================
 View                   File                             Content
@@ -471,7 +474,7 @@ Parasitics             abacot_smt.spef                  routed, extracted
 =====================  ===============================  =======================
 
 The figures of this section come from the views of the closing layout,
-built by make from commit 5a37332, and from its checks of the abstract and
+built by make from commit 5225231, and from its checks of the abstract and
 the constraints. The comparison of the models with the tile (section 11.3)
 was run on the same views and routed database.
 
@@ -483,7 +486,7 @@ each macro as a reference to an empty cell of the macro's name. The chip's
 merge must supply each of these cells from the macro's own layout, under the
 same name and with its origin at the lower-left corner of the macro's LEF
 outline, because the tile places the references by that outline. The cells
-in the GDS of the closing layout, built by make from commit 5a37332, are
+in the GDS of the closing layout, built by make from commit 5225231, are
 listed in the following table.
 
 ==================  =====  ============  ==================================================
@@ -494,7 +497,7 @@ fakeregfile_64x64   2      8.36 x 28.0   u_netif.u_txq.u_macro, u_netif.u_rxq.u_
 fakeram_256x64      2      16.72 x 42.0  u_mwriter.g_stage[0] and [1].u_stage.u_macro
 ==================  =====  ============  ==================================================
 
-These three are the only empty cells among the 335 cells of the GDS, as its
+These three are the only empty cells among the 326 cells of the GDS, as its
 reading with KLayout's Python module shows. A merge that leaves them empty
 gives a chip without memory layout.
 
@@ -527,16 +530,16 @@ following.
   chip must not derate the tile's instance again.
 
 The insertion delays of the clock-tree arcs at an ideal clock edge, in the
-func models of the closing layout, built by make from commit 5a37332, are
+func models of the closing layout, built by make from commit 5225231, are
 listed in the following table (shortest and longest branch, ps). The shift
 models carry the same arcs.
 
 =========  ==============  ===========  ===========
 Clock      Pin at SS (fF)  SS           FF
 =========  ==============  ===========  ===========
-clk_core   6.2             295 to 409   177 to 244
-clk_cfg    0.8             333 to 400   198 to 238
-clk_net    8.5             100 to 155   61 to 95
+clk_core   5.9             294 to 407   176 to 245
+clk_cfg    0.8             333 to 399   198 to 237
+clk_net    8.8             100 to 155   61 to 96
 =========  ==============  ===========  ===========
 
 The models leave out the tile's path exceptions. The reset ports are
@@ -554,19 +557,20 @@ The models are compared with the tile's own timing of the same ports on the
 routed database, with the same budgets, drivers and loads, in func and shift
 at SS and FF. The largest differences of port slack on each interface are
 listed in the following table, from the steps of ``make views-against-tile``
-run on the closing layout, built by make from commit 5a37332.
+run by hand with two threads on the closing layout, built by make from
+commit 5225231.
 
 =============  ============  ===============  ============
 Interface      Largest (ps)  Port             Check
 =============  ============  ===============  ============
-Memory         1.2           m_axi_wready     input setup
-Configuration  0.4           s_axil_arready   output setup
-Router link    1.9           net_rx_data[57]  input hold
-Scan           1.2           scan_in[8]       input hold
+Memory         1.1           m_axi_awready    input setup
+Configuration  0.6           s_axil_awready   output setup
+Router link    1.6           net_rx_data[61]  input hold
+Scan           1.0           scan_out[5]      output hold
 =============  ============  ===============  ============
 
 Each of these is at SS in func mode, and shift mode gives the same figures.
-The comparison's limit is 5 ps. The reset ports differ by up to 567 ps in
+The comparison's limit is 5 ps. The reset ports differ by up to 566 ps in
 the setup check of func mode, because the model times them against their
 clocks where the tile bounds them from the pin, as described above.
 
@@ -582,16 +586,16 @@ Each port budget counts from the clock arrival at one register, given as
 the reference pin of the port's delay. It is the register whose arrival lies
 nearest the clock's mean at all three corners together, where sign-off
 chooses it at each corner alone. The reference registers of the func SDC of
-the closing layout, built by make from commit 5a37332, are listed in the
+the closing layout, built by make from commit 5225231, are listed in the
 following table.
 
-=========  ============================================  =====
-Clock      Reference register                            Ports
-=========  ============================================  =====
-clk_core   u_netif.u_core.u_fetch.held[2][13]$_DFFE_PP_  699
-clk_cfg    u_regblk.u_queue.entry[3][181]$_DFFE_PP_      107
-clk_net    u_netif.u_net.link_code[6]$_DFFE_PP_          197
-=========  ============================================  =====
+=========  =============================================  =====
+Clock      Reference register                             Ports
+=========  =============================================  =====
+clk_core   u_netif.u_core.u_fetch.out_data[42]$_DFFE_PP_  699
+clk_cfg    u_regblk.u_queue.entry[1][180]$_DFFE_PP_       107
+clk_net    u_netif.u_net.check_data[68]$_DFFE_PP_         197
+=========  =============================================  =====
 
 ``make check-constraints`` reads each delivered SDC alone in sta on the
 routed netlist and SPEF at SS, TT and FF, and requires the slacks of the
