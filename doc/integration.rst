@@ -396,27 +396,27 @@ is in memory.
 9. Power consumption
 ====================
 
-The power of the freeze design's routed tile at the typical corner is listed
-in the following table. It comes from ``make idle-power POWER_STAGE=final``
-on the routed netlist and SPEF of commit 0c238c6, with the activity of the
-testbench's workload run (sustained load, one element a cycle through the
-sorter) and of its idle run (descriptor queue empty, all clocks running),
-annotated on every pin. It has not yet been measured on the closing layout.
-The macro power, and so the total, is an estimate (section 1.1).
+The power of the closing layout at the typical corner is listed in the
+following table. It comes from ``make idle-power POWER_STAGE=final`` on the
+routed netlist and SPEF of the closing layout, built by make from commit
+5225231, with the activity of the testbench's workload run (sustained load,
+one element a cycle through the sorter) and of its idle run (descriptor
+queue empty, all clocks running), annotated on every pin. The macro power,
+and so the total, is an estimate (section 1.1).
 
 ==========  ===========  ==================  ===============  ==================
 Run         Window       Standard cells      Macros           Total
 ==========  ===========  ==================  ===============  ==================
-Workload    22,959.9 ns  18.31 mW            39.42 mW         57.73 mW
+Workload    22,994.9 ns  18.07 mW            39.37 mW         57.45 mW
                                              (estimate)       (estimate)
 Idle        3,000.0 ns   2.70 mW             10.97 mW         13.67 mW
                                              (estimate)       (estimate)
 ==========  ===========  ==================  ===============  ==================
 
-The standard-cell power of the idle run is 14.73% of the workload run's,
+The standard-cell power of the idle run is 14.93% of the workload run's,
 against the limit of 15% in the abacot-smt specification, section 12. Of
-the workload's standard-cell power, 9.91 mW is internal, 8.23 mW switching
-and 0.17 mW leakage.
+the workload's standard-cell power, 9.85 mW is internal, 8.03 mW switching
+and 0.19 mW leakage.
 
 10. Bump grid and tile placement
 ================================

@@ -21,6 +21,7 @@ Placement, 12 ways          placement    +47.6   0      n/a     n/a       n/a   
 First route, no skew bound  global rte   n/a     n/a    n/a     892       n/a    n/a            first_route.rst
 Routed, ea924cc             ECO          +43.4   0      +6.2    5         0      20,916         first_route.rst
 Routed at freeze, 0c238c6   ECO          +37.8   0      +5.4    17        0      20,896         first_route.rst
+Closing layout, 5225231     ECO          +62.6   0      +6.8    13        0      20,754         closing_run.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -29,3 +30,23 @@ placement stage reports, macros included. After the clock tree, slack is
 with propagated clocks, and after routing on extracted parasitics read back
 from the SPEF; hold is the worst of the slow and fast corners. Overflow
 counts gcell edges after global routing, and DRC the router's violations.
+
+The records that decided a change of the design or of the flow without a
+row of their own above are listed in the following table.
+
+==========================  ==================================================
+Record                      Subject
+==========================  ==================================================
+sorter_empty_runs.rst       Skip tokens for empty runs in a MERGE run table,
+                            and the review findings C1 to C5
+network_queues.rst          Prefetching queue readers, exact packet totals
+                            across a link reset, and the review findings C6
+                            to C14
+four_state_start.rst        The writer's pending flag in four-state runs
+ir_drop.rst                 The static drop on VSS and the queue grids
+repair_cells.rst            Repair cell classes and scan chains ordered by
+                            clock branch
+views_against_tile.rst      Timing models against the routed tile
+closing_run.rst             The closing run and the burn-down of the freeze
+                            design's misses
+==========================  ==================================================
