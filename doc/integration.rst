@@ -17,10 +17,7 @@ described in the abacot-smt interface datasheet, and its design in the
 abacot-smt specification.
 
 The figures in these notes come from the closing layout, built by make from
-commit 5225231, unless a table names another run. The shift simulation of
-section 7 and the power of section 9 are still those of the freeze design
-(flow commit 0c238c6) and have not been repeated on the closing layout. The
-main physical figures of the closing layout, built by make from commit
+commit 5225231, unless a table names another run. The main physical figures of the closing layout, built by make from commit
 5225231, are listed in the following table, with the cell counts and the
 utilization from its check of cell shares.
 
@@ -337,25 +334,24 @@ eleven end in a flop, so every chain gives back at scan_out the bits that
 entered at scan_in. One load or unload takes 2,283 cycles, or 22.83 µs at
 100 MHz.
 
-The shift was simulated through every chain of the freeze design's routed
-netlist with the routed delays, by ``make scan-shift-final`` on commit
-db5bb23, as listed in the following table. These runs have not been
-repeated on the closing layout, whose chains are longer. The SDF of each
-corner was written by ``tb/scan/routed_delays.tcl`` from the routed netlist
-and SPEF of commit 0c238c6. Each run shifts a random stream through all 12
-chains at once for 4,522 cycles, and any timing check that fires fails the
-run.
+The shift was simulated through every chain of the closing layout's routed
+netlist with the routed delays, by ``make scan-shift-final`` (part of ``make
+own-final``) on the build of commit 5225231, as listed in the following
+table. The SDF of each corner was written by ``tb/scan/routed_delays.tcl``
+from the routed netlist and SPEF. Each run shifts a random stream through
+all 12 chains at once for 4,630 cycles, and any timing check that fires
+fails the run.
 
 =====  ======  ========  ==================  ==========  =============
 Run    Corner  Delays    Annotated cells     Violations  Chains passed
 =====  ======  ========  ==================  ==========  =============
-Slow   SS      maximum   106,899 of 106,899  0           12 of 12
-Fast   FF      minimum   106,899 of 106,899  0           12 of 12
+Slow   SS      maximum   103,227 of 103,227  0           12 of 12
+Fast   FF      minimum   103,227 of 103,227  0           12 of 12
 =====  ======  ========  ==================  ==========  =============
 
 The simulator applied every cell delay and timing check of the SDF, and
-302,081 of its 302,631 wire delays in both runs. It could model the
-negative setup and hold limits only in part (about 27,000 check offsets
+303,866 of its 304,416 wire delays in both runs. It could model the
+negative setup and hold limits only in part (27,333 check offsets
 infeasible in each run, and more loosened), so some checks were looser than
 their SDF limits. Capture is not simulated.
 
