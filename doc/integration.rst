@@ -17,9 +17,9 @@ described in the abacot-smt interface datasheet, and its design in the
 abacot-smt specification.
 
 The figures in these notes come from the closing layout, built by make from
-commit 5225231, unless a table names another run. The main physical figures of the closing layout, built by make from commit
-5225231, are listed in the following table, with the cell counts and the
-utilization from its check of cell shares.
+commit 5225231, unless a table names another run. Its main physical figures
+are listed in the following table, with the cell counts and the utilization
+from its check of cell shares.
 
 =================  ===========================================================
 Item               Value
