@@ -169,7 +169,10 @@ recovered.
 ======================
 
 - The full run with ``--record`` wrote the record, so its record check had
-  nothing to compare. The release run compares with it.
+  nothing to compare. The release run on the same build (``make signoff
+  SIGNOFF_FLAGS=--release``, 74 minutes) compared with it and ended
+  ``SIGNOFF PASS abacot_smt: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults``, with record 22 of 22.
 - The mutant check passes with the default draw (29 of 30, 20 of 20; the
   survivor is the staging macro's output-register load enable, which no
   legal sequence exposes). Other draws (--seed 2 and 3) leave survivors in
