@@ -37,6 +37,57 @@ Router violations               0 after detailed routing and after the ECO
 Repair cells                    9,766 buffers and 5,095 inverters
 ==============================  ==============================================
 
+The routed tile of the closing layout is shown in the following picture,
+with its clock wires and without the signal wires and the supply mesh.
+
+.. image:: abacot_smt_routed.png
+   :width: 480
+
+Excerpts of the reports follow. The flow's timing after the ECO stage, on
+extracted parasitics at the slow corner (reports/13_eco_timing.rpt)::
+
+    setup, scan_en free
+    clock        WNS (ps)     TNS (ps)    failing % period
+    clk_core         62.6          0.0          0      5.0
+    clk_cfg          91.8          0.0          0      3.7
+    clk_net          50.2          0.0          0      5.0
+
+    hold, scan_en free
+    clock        WNS (ps)     TNS (ps)    failing % period
+    clk_core          7.7          0.0          0      0.6
+    clk_cfg           6.8          0.0          0      0.3
+    clk_net           7.1          0.0          0      0.7
+
+The sign-off checks of the ``--record`` run, from its log::
+
+    PASS  slack        36 of 36 items passed, 1178 s
+    PASS  electrical   13 of 13 items passed, 1170 s
+    PASS  ir           2 of 2 items passed, 2300 s
+    PASS  routing      6 of 6 items passed, 3212 s
+    PASS  constrained  19 of 19 items passed, 3317 s
+    PASS  clocks       22 of 22 items passed, 3318 s
+    PASS  gatesim      24 of 24 items passed, 3404 s
+    PASS  drc          3 of 3 items passed, 3825 s
+    PASS  mutants      2 of 2 items passed, 3868 s
+    PASS  rtl          7 of 7 items passed, 4035 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    figures: ... setup_slack_ns=0.006185 hold_slack_ns=0.007024 ...
+
+The static drop of each rail, from the release run's IR logs on the same
+build::
+
+    VDD  Worstcase IR drop: 8.17e-03 V   Percentage drop  : 1.17 %
+    VSS  Worstcase IR drop: 1.48e-02 V   Percentage drop  : 2.11 %
+
+The project's own checks (``make own-final``)::
+
+    PASS slvt_share: 6.04 % SLVT of 104002 standard-cell instances, at most 32 %
+    PASS gated_flops: 98.02 % of 27385 flops behind a clock gate, at least 90 %
+    INFO utilization: 57.99 % of a 36044.6 um2 core
+    scan-shift: PASS on build/final/abacot_smt.v max:build/check/scan/sdf/SS.sdf
+    scan-shift: PASS on build/final/abacot_smt.v min:build/check/scan/sdf/FF.sdf
+    idle standard-cell power is 14.93% of sustained, limit 15%
+
 2. Misses of the freeze design, by class
 ========================================
 
