@@ -603,6 +603,7 @@
       element_t         c[$];
       element_t         runs[$][$];
       logic [31:0]      sequence_values[$];
+      logic [31:0]      three_sums [7][3];
       int               model_errors;
 
       model_errors = abacot_model_selftest::run(3000);
@@ -743,6 +744,27 @@
       end
       issue(merge_table(SEMIRING_PLUS_TIMES, FORMAT_COO, runs), record);
       finish_step("sequences with pauses");
+
+      // Keys of three partial sums, finite and infinite in turn, so that the
+      // last addition of each key follows one whose operands differed in
+      // kind. The memory stays steady, because an output stall would hold
+      // the adder inputs for a cycle.
+      env.mem.steady(4);
+      three_sums = '{'{32'h3F800000, 32'h40000000, 32'h40400000},
+                     '{32'h7F800000, 32'h3F800000, 32'hFF7FFFFF},
+                     '{32'h3F800000, 32'h40000000, 32'h40800000},
+                     '{32'hFF800000, 32'hBF800000, 32'h7F7FFFFF},
+                     '{32'h3F000000, 32'h3E800000, 32'h3E000000},
+                     '{32'h3F800000, 32'h3F800000, 32'h7F800000},
+                     '{32'h40400000, 32'h40400000, 32'h40400000}};
+      c.delete();
+      foreach (three_sums[k]) begin
+        for (int n = 0; n < 3; n++) begin
+          c.push_back(make_element(8, k, three_sums[k][n]));
+        end
+      end
+      issue(merge_fixed(SEMIRING_PLUS_TIMES, FORMAT_COO, c, c.size()), record);
+      finish_step("three partial sums with infinities");
     endtask
 
     // -------------------------------------------------------------------------
