@@ -2200,6 +2200,17 @@
       $display("FIGURE sorter_in_per_cycle %0.4f", in_rate[0]);
       $display("FIGURE sorter_out_per_cycle %0.4f", (out_rate[0] < out_rate[1]) ? out_rate[0] : out_rate[1]);
       $display("FIGURE merge_in_per_cycle %0.4f", in_rate[1]);
+
+      // Throughput target, specification section 12
+      if (in_rate[0] < 1.0) begin
+        bench_fail($sformatf("MULTIPLY: sorter input %0.4f elements a cycle, the target is 1.0", in_rate[0]));
+      end
+      if (out_rate[0] < 1.0) begin
+        bench_fail($sformatf("MULTIPLY: sorter output %0.4f elements a cycle, the target is 1.0", out_rate[0]));
+      end
+      if (out_rate[1] < 1.0) begin
+        bench_fail($sformatf("MERGE: sorter output %0.4f elements a cycle, the target is 1.0", out_rate[1]));
+      end
       cfg_read(REG_COUNTERS + 4 * C_BUSY_CYCLES, value);
       $display("abacot_tb: busy for %0d core cycles of %0.0f", value, ($realtime - start_ns) / core_period);
     endtask
