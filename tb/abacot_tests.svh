@@ -510,14 +510,12 @@
       int    count;
     } gap_case_t;
 
-    // One MERGE over a table with a gap, bounded to limit core cycles
-    task merge_gap_table(gap_case_t gap, logic [1:0] semiring, int limit, output bit stalled);
+    // One MERGE over a run table, bounded to limit core cycles
+    task merge_bounded(string name, element_t runs[$][$], logic [1:0] semiring, int limit, output bit stalled);
       issued_descriptor record;
-      element_t         runs[$][$];
       logic [31:0]      done;
       longint unsigned  start;
 
-      table_with_gap(gap.groups * ways + gap.extra, gap.way, gap.first, gap.count, semiring, runs);
       issue(merge_table(semiring, FORMAT_COO, runs), record);
       start = vif.core_cycle;
       do begin
@@ -526,14 +524,44 @@
       end while ((done != expected_count[C_DESC_DONE]) && (vif.core_cycle - start < limit));
       stalled = (done != expected_count[C_DESC_DONE]);
       if (stalled) begin
-        $display("abacot_tb: %0t %s: not finished after %0d core cycles", $realtime, gap.name, limit);
-        reset_after_stall(record, gap.name);
+        $display("abacot_tb: %0t %s: not finished after %0d core cycles", $realtime, name, limit);
+        reset_after_stall(record, name);
       end else begin
-        finish_step(gap.name);
+        finish_step(name);
       end
     endtask
 
+    // One MERGE over a table with a gap
+    task merge_gap_table(gap_case_t gap, logic [1:0] semiring, int limit, output bit stalled);
+      element_t runs[$][$];
+      table_with_gap(gap.groups * ways + gap.extra, gap.way, gap.first, gap.count, semiring, runs);
+      merge_bounded(gap.name, runs, semiring, limit, stalled);
+    endtask
+
+    // Runs of three on every way but one, whose runs of six hold greater keys
+    // and are empty from group first for count groups. That way's leaf stays
+    // full while its window takes the records of the next groups.
+    function void table_with_tall_gap(int groups, int way, int first, int count, logic [1:0] semiring,
+                                      ref element_t runs[$][$]);
+      element_t run[$];
+      runs.delete();
+      for (int n = 0; n < groups * ways; n++) begin
+        if (n % ways != way) begin
+          random_run(3, 8, 16, 1'b1, semiring, run);
+        end else if ((n / ways >= first) && (n / ways < first + count)) begin
+          run.delete();
+        end else begin
+          random_run(6, 8, 16, 1'b1, semiring, run);
+          foreach (run[e]) begin
+            run[e][63:48] = run[e][63:48] + 16'd8;
+          end
+        end
+        runs.push_back(run);
+      end
+    endfunction
+
     task test_empty_runs();
+      element_t  runs[$][$];
       gap_case_t cases[$];
       gap_case_t wrapped;
       int        limit;
@@ -581,6 +609,26 @@
       if (stalls > 0) begin
         bench_fail($sformatf("%0d of %0d run tables with empty runs stalled: %s", stalls, cases.size(),
                              stalled_names));
+      end
+
+      // Four empty runs on every way, from group 0 to 3 in turn, between runs
+      // whose keys keep the way's leaf full. The skip token moves the way's
+      // group tags against its run records, and the next records then wait
+      // in the window beside one of another group.
+      stalls        = 0;
+      stalled_names = "";
+      for (int way = 0; way < ways; way++) begin
+        string name;
+        name = $sformatf("four empty runs on way %0d from group %0d behind greater keys", way, way % 4);
+        table_with_tall_gap(way % 4 + 9, way, way % 4, 4, SEMIRING_PLUS_TIMES, runs);
+        merge_bounded(name, runs, SEMIRING_PLUS_TIMES, limit, stalled);
+        if (stalled) begin
+          stalls++;
+          stalled_names = (stalled_names == "") ? name : {stalled_names, "; ", name};
+        end
+      end
+      if (stalls > 0) begin
+        bench_fail($sformatf("%0d of %0d run tables behind greater keys stalled: %s", stalls, ways, stalled_names));
       end
 
       // Eight empty runs put the way's next element eight groups ahead, where
