@@ -155,6 +155,7 @@
     task test_kinds();
       issued_descriptor record;
       issued_descriptor first;
+      logic [31:0]      lowest_free;
       element_t         a[$];
       element_t         b[$];
       element_t         c[$];
@@ -281,6 +282,21 @@
       b = '{make_element(9, 9, 32'h0000_0030)};
       issue(pairwise(KIND_EMUL, SEMIRING_OR_AND, FORMAT_CSR, a, b, 10), record);
       finish_step("equal keys across descriptors");
+
+      // Every kind on arrays just below 4 GiB, so that the high address bits
+      // of every unit are set and cleared again
+      lowest_free = next_free;
+      next_free   = 32'hFFFC_0000;
+      random_matrix(12, 6, 20, 1'b1, SEMIRING_PLUS_TIMES, a);
+      random_matrix(6, 12, 20, 1'b0, SEMIRING_PLUS_TIMES, b);
+      issue(multiply(SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), first);
+      issue(merge_result(first, FORMAT_CSR, 12), record);
+      random_run(25, 8, 8, 1'b1, SEMIRING_MIN_PLUS, a);
+      random_run(25, 8, 8, 1'b1, SEMIRING_MIN_PLUS, b);
+      issue(pairwise(KIND_ADD, SEMIRING_MIN_PLUS, FORMAT_CSR, a, b, 9), record);
+      issue(pairwise(KIND_EMUL, SEMIRING_MIN_PLUS, FORMAT_COO, a, b), record);
+      finish_step("every kind below 4 GiB");
+      next_free = lowest_free;
     endtask
 
     // -------------------------------------------------------------------------
@@ -965,6 +981,18 @@
       wait_link_drained("inbox after CLEAR");
       check_counters("inbox after CLEAR");
       void'(compare_memory(inbox_addr, 8 * 256, "inbox after CLEAR"));
+
+      // Every header bit of every transmit queue entry set and cleared: 64
+      // products to node 63 at priority 3, then 64 to node 0 at priority 0
+      for (int pass_number = 0; pass_number < 2; pass_number++) begin
+        random_matrix(8, 1, 8, 1'b1, SEMIRING_PLUS_TIMES, a, 0, 20);
+        random_matrix(1, 8, 8, 1'b0, SEMIRING_PLUS_TIMES, b, 20, 0);
+        d                 = multiply(SEMIRING_PLUS_TIMES, FORMAT_REMOTE, a, b);
+        d.dest            = (pass_number == 0) ? 6'd63 : 6'd0;
+        d.packet_priority = (pass_number == 0) ? 2'd3 : 2'd0;
+        issue(d, record);
+      end
+      finish_step("headers of every transmit queue entry");
     endtask
 
     // -------------------------------------------------------------------------
@@ -2076,6 +2104,32 @@
         bench_fail("vif.cfg_irq high after clearing DONE");
       end
       finish_step("interrupt line");
+
+      // Every descriptor field at all ones, SEMIRING 3 included, once in
+      // each queue entry, then valid descriptors whose fields clear those
+      // bits again
+      d                 = make_descriptor(2'd3, 2'd3, 2'd3);
+      d.dest            = 6'h3F;
+      d.packet_priority = 2'd3;
+      d.fixed           = 1'b1;
+      d.reserved        = 1'b1;
+      d.rows            = 16'hFFFF;
+      d.a_addr          = 32'hFFFF_FFFF;
+      d.a_count         = 32'hFFFF_FFFF;
+      d.b_addr          = 32'hFFFF_FFFF;
+      d.b_count         = 32'hFFFF_FFFF;
+      d.out_addr        = 32'hFFFF_FFFF;
+      d.aux_addr        = 32'hFFFF_FFFF;
+      d.word7           = 32'hFFFF_FFFF;
+      for (int n = 0; n < 4; n++) begin
+        expect_failure(d, "every field at all ones");
+      end
+      random_run(6, 4, 4, 1'b0, SEMIRING_PLUS_TIMES, a);
+      random_run(6, 4, 4, 1'b0, SEMIRING_PLUS_TIMES, b);
+      for (int n = 0; n < 4; n++) begin
+        issue(pairwise(KIND_EMUL, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
+      end
+      finish_step("valid descriptors after all ones");
     endtask
 
     // -------------------------------------------------------------------------
