@@ -275,6 +275,13 @@ units:
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
+# Toggle coverage
+# ----------------------------------------------------------------------------
+# The build with coverage points and the twelve runs take under two minutes
+# with four threads, so the target runs in CI.
+include tb/coverage.mk
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The checks run side by side in one make, so that no two makes share the
@@ -285,7 +292,7 @@ test:
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) -O ci-checks
 
 .PHONY: ci-checks
-ci-checks: check signoff-ci equiv early reset-x $(LAYOUT_CHECKS)
+ci-checks: check signoff-ci equiv early reset-x toggles $(LAYOUT_CHECKS)
 
 clean:
 	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CHECK_DIR) $(STAMPS) $(EQ_DIR) $(BUILD)/sim
