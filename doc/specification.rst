@@ -1589,6 +1589,21 @@ Mutants caught, of 30 over all modules                     at least 85%
 Mutants caught, of 20 more in control logic                at least 70%
 =========================================================  ============
 
+Toggles are counted over the twelve runs of the top-level testbench taken
+together, on the RTL as the simulator builds it for those runs. Every named
+bit of the tile's own modules counts, ports included, and it is covered when
+it has both risen and fallen in some run. The testbench, the reference model
+and the models of the macros and of the clock-gate cell are not counted. The
+simulator joins the instances of one module with the same parameters into
+one set of points, so such a bit counts once and is covered when its two
+transitions were seen in any of the instances. ``make toggles`` measures the
+share and fails below the bar.
+
+The mutant bars apply to the sign-off command's own draw. Draws with other
+seeds are run for review. A mutant that survives any draw gets a test that
+catches it, or a written reason why no input can show it, in the testbench
+README.
+
 Equivalence between the RTL and each netlist, the clock-domain crossings and
 timing in both modes are checked by sign-off. The project's own scripts cover
 the scan shift through every chain, the four-state reset simulation and each
