@@ -201,10 +201,14 @@ The twelve runs stay far under the limit of 40 s. The mutant check took 479,
 501 and 615 s for the own draw and seeds 2 and 3 on the bench of f0f0546,
 and 456, 501 and 538 s on that of 85eeed1.
 
-6. Not run
-==========
+6. Other checks and what was not run
+=====================================
 
-No gate-level run, coverage check or full sign-off was run for this record.
-The reasons of section 4 were not checked by a proof of equivalence, and
-mutants 29 and 100 are shown only under the clock and reset rules, not for
-every input.
+The sign-off coverage check on the bench of 85eeed1 (``signoff run
+signoff/abacot_smt.toml --only coverage -j 4``) passed with lines at 100%
+(2,513 of 2,513) and branches at 100% (1,240 of 1,240).
+
+No gate-level run and no full sign-off was run for this record, so the new
+stimulus has not run on a netlist. The reasons of section 4 were not checked
+by a proof of equivalence. Those of mutants 29 and 100 hold only under the
+clock and reset rules of the interface datasheet, not for every input.
