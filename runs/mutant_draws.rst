@@ -164,11 +164,12 @@ The default draw's survivor (20, ``sram_stage.sv`` line 28) holds
 ``read_pending`` of a writer staging memory at 1, as listed in the testbench
 README. No legal sequence of the writer shows it.
 
-The RTL of the sorter and the queue reader is being changed for the MERGE
-rate at the time of these runs. Mutants 100, 102, 103, 105 and 107 lie in
-``msort.sv`` and ``msort_window.sv``, and mutant 16 in ``netif_fetch.sv``.
-Since the draw comes from each expression's text, a change to those
-expressions can move these mutants or replace them.
+The RTL of the sorter and of the memory readers (``msort*.sv``,
+``mreader.sv``) is being changed for the MERGE rate at the time of these
+runs. Mutants 100, 102, 103 and 105 of seed 3 and mutant 107 of seed 2 lie
+in ``msort.sv`` and ``msort_window.sv``, and no survivor lies in
+``mreader.sv``. Since the draw comes from each expression's text, a change to
+those expressions can move these mutants or replace them.
 
 5. Bench time
 =============
