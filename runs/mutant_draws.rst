@@ -63,8 +63,8 @@ Seed   Mutant                  Change                                 Caught by
                                its infinity flag only in cycles       partial sums with an infinity
                                without a valid input                  among finite ones
 3      100, msort_window.sv    Group-tag bit 2 of run record 0 of     empty-runs run, four empty
-       151                     ways 6 and 7 written at every run      runs between runs whose keys
-                               start                                  keep the leaf full
+       151                     one way of the window of ways 6 and    runs between runs whose keys
+                               7 written at every run start           keep the leaf full
 3      102, msort.sv 485       The start gate of MERGE, ADD and EMUL  workload run, throughput
                                is open at once                        target
 3      105, msort.sv 494       The count of seeded cells stays at 0,  workload run, throughput
