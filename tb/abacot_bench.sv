@@ -1116,14 +1116,23 @@ package abacot_bench_pkg;
       endcase
     endtask
 
-    // +then names a second test that follows in the same run, on the same
-    // tile, so that it costs no run of its own
+    // +then names further tests, separated by commas, that follow in the
+    // same run, on the same tile, so that they cost no run of their own
     task run(string test_name);
-      string next_test;
+      string chain;
+      int    first;
       power_on_reset();
       run_test(test_name);
-      if ($value$plusargs("then=%s", next_test)) begin
-        run_test(next_test);
+      if ($value$plusargs("then=%s", chain)) begin
+        first = 0;
+        for (int n = 0; n <= chain.len(); n++) begin
+          if ((n == chain.len()) || (chain[n] == ",")) begin
+            if (n > first) begin
+              run_test(chain.substr(first, n - 1));
+            end
+            first = n + 1;
+          end
+        end
       end
     endtask
 
