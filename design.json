@@ -97,7 +97,7 @@
       "+test=idle +cfg_phase=1",
       "+test=kinds",
       "+test=groups +cfg_phase=1 +then=empty_runs",
-      "+test=fp32",
+      "+test=fp32 +then=merge_rate +timeout_us=400",
       "+test=remote +cfg_phase=1 +then=tx_rate",
       "+test=reset_core",
       "+test=reset_cfg +cfg_phase=1",

@@ -1093,6 +1093,7 @@ package abacot_bench_pkg;
 
 
     `include "abacot_tests.svh"
+    `include "abacot_tests_merge.svh"
 
     // -------------------------------------------------------------------------
     // Test selection
@@ -1112,6 +1113,7 @@ package abacot_bench_pkg;
         "reset_net":  test_reset_net();
         "errors":     test_errors();
         "random":     test_random();
+        "merge_rate": test_merge_rate();
         default:      bench_fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

@@ -1,0 +1,220 @@
+// ============================================================================
+// abacot_tests_merge.svh
+// MERGE output rate tests of the top-level testbench
+// ============================================================================
+
+    // -------------------------------------------------------------------------
+    // MERGE output rate
+    // -------------------------------------------------------------------------
+    // The specification's throughput target (section 12) is one element per
+    // core cycle out of the sorter at any k. The bar lies 1% below it, so a
+    // table of 2,048 elements may lose at most 20 cycles.
+    localparam real MERGE_RATE_BAR         = 0.99;
+    localparam int  MERGE_RATE_LATENCY_MAX = 37;
+    localparam int  MERGE_RATE_ELEMENTS    = 2048;
+    localparam int  MERGE_RATE_STALL       = 20000;
+
+    // SPLIT of the specification, section 2.1: reader A loads ways 0 to
+    // SPLIT-1 and reader B ways SPLIT to k-1
+    function int reader_split();
+      return 2 * ((ways + 3) / 4);
+    endfunction
+
+    // One way carries a long run in every group, every other way a run of
+    // one element. The heavy run is sized so that the heavy way holds at
+    // least 90% of the elements.
+    function void skewed_table(int heavy_way, logic [1:0] semiring, ref element_t runs[$][$]);
+      element_t run[$];
+      int       heavy_length;
+      int       groups;
+      heavy_length = (10 * (ways - 1) > 160) ? 10 * (ways - 1) : 160;
+      groups       = (MERGE_RATE_ELEMENTS + heavy_length + ways - 2) / (heavy_length + ways - 1);
+      runs.delete();
+      for (int n = 0; n < groups * ways; n++) begin
+        if (n % ways == heavy_way) begin
+          random_run(heavy_length, 64, 256, 1'b1, semiring, run);
+        end else begin
+          random_run(1, 64, 256, 1'b1, semiring, run);
+        end
+        runs.push_back(run);
+      end
+    endfunction
+
+    // Runs of 14 to 18 elements on every way, with count groups that are
+    // empty on every way at the start of the table or in its middle
+    function void stretch_table(int count, bit middle, logic [1:0] semiring, ref element_t runs[$][$]);
+      element_t run[$];
+      element_t filled[$][$];
+      int       total;
+      int       first;
+      total = 0;
+      filled.delete();
+      while ((total < MERGE_RATE_ELEMENTS) || (filled.size() % ways != 0)) begin
+        random_run(14 + $urandom % 5, 16, 64, 1'b1, semiring, run);
+        filled.push_back(run);
+        total += run.size();
+      end
+      first = middle ? ways * (filled.size() / ways / 2) : 0;
+      runs.delete();
+      foreach (filled[n]) begin
+        if (n == first) begin
+          run.delete();
+          for (int e = 0; e < count * ways; e++) begin
+            runs.push_back(run);
+          end
+        end
+        runs.push_back(filled[n]);
+      end
+    endfunction
+
+    // Counted as the specification's counters count it: growth of
+    // CNT_SORTER_OUT over growth of CNT_SORTER_OUT_CYCLES
+    task read_output_counts(output logic [31:0] elements, output logic [31:0] cycles);
+      cfg_read(REG_COUNTERS + 4 * C_SORTER_OUT, elements);
+      cfg_read(REG_COUNTERS + 4 * C_OUT_CYCLES, cycles);
+    endtask
+
+    // One MERGE over runs, checked like every other descriptor. A table that
+    // does not finish within MERGE_RATE_STALL core cycles is ended by a core
+    // reset and counts as a miss with a rate of 0.
+    task merge_rate_case(string name, element_t runs[$][$], logic [1:0] semiring, output real measured,
+                         output bit stalled);
+      issued_descriptor record;
+      logic [31:0]      elements_before;
+      logic [31:0]      cycles_before;
+      logic [31:0]      elements_after;
+      logic [31:0]      cycles_after;
+      logic [31:0]      done;
+      longint unsigned  start;
+
+      read_output_counts(elements_before, cycles_before);
+      issue(merge_table(semiring, FORMAT_COO, runs), record);
+      start = vif.core_cycle;
+      do begin
+        wait_core_cycles(30);
+        cfg_read(REG_COUNTERS + 4 * C_DESC_DONE, done);
+      end while ((done != expected_count[C_DESC_DONE]) && (vif.core_cycle - start < MERGE_RATE_STALL));
+      stalled  = (done != expected_count[C_DESC_DONE]);
+      measured = 0.0;
+      if (stalled) begin
+        $display("abacot_tb: %0t %s: not finished after %0d core cycles", $realtime, name, MERGE_RATE_STALL);
+        reset_after_stall(record, name);
+        return;
+      end
+
+      finish_step(name);
+      read_output_counts(elements_after, cycles_after);
+      if (elements_after - elements_before != record.r.sorter_elements) begin
+        bench_fail($sformatf("%s: CNT_SORTER_OUT grew by %0d, the model has %0d elements", name,
+                             elements_after - elements_before, record.r.sorter_elements));
+      end
+      measured = rate(elements_after - elements_before, cycles_after - cycles_before);
+      $display("abacot_tb: %s: %0d elements out in %0d cycles", name, elements_after - elements_before,
+               cycles_after - cycles_before);
+    endtask
+
+    // Holds the memory at one fixed read latency with every channel ready,
+    // and gives back the settings in force before
+    memory_settings saved_memory;
+
+    function void hold_read_latency(int latency);
+      saved_memory = env.mem;
+      env.mem      = new();
+      env.mem.steady(latency);
+    endfunction
+
+    function void restore_memory();
+      env.mem = saved_memory;
+    endfunction
+
+    function void note_miss(string name, real measured, ref int missed, ref string misses);
+      if (missed > 0) begin
+        misses = {misses, "; "};
+      end
+      misses = {misses, $sformatf("%s rate=%0.4f", name, measured)};
+      missed++;
+    endfunction
+
+    task test_merge_rate();
+      element_t runs[$][$];
+      int       latencies[4] = '{10, 20, 30, 37};
+      int       stretches[3] = '{3, 4, 8};
+      int       heavy[$];
+      string    position[$];
+      string    misses;
+      int       cases;
+      int       missed;
+      real      measured;
+      bit       stalled;
+      string    name;
+      string    readers[2]     = '{"A", "B"};
+      string    places[2]      = '{"start", "middle"};
+      string    stall_marks[2] = '{"", " stalled"};
+      int       split;
+
+      setup_tile(8'h00, 6'd4, 1'b0, 0);
+      clear_counters();
+      split = reader_split();
+
+      // First, middle and last way of each reader
+      heavy    = '{0, split / 2, split - 1, split, split + (ways - split) / 2, ways - 1};
+      position = '{"first", "middle", "last", "first", "middle", "last"};
+
+      cases  = 0;
+      missed = 0;
+      misses = "";
+      foreach (latencies[l]) begin
+        hold_read_latency(latencies[l]);
+
+        // One way carrying most elements
+        foreach (heavy[h]) begin
+          int         heavy_elements;
+          int         total;
+          logic [1:0] semiring;
+          semiring = (h % 2 == 0) ? SEMIRING_PLUS_TIMES : SEMIRING_MIN_PLUS;
+          skewed_table(heavy[h], semiring, runs);
+          heavy_elements = 0;
+          total          = 0;
+          foreach (runs[r]) begin
+            total += runs[r].size();
+            if (r % ways == heavy[h]) begin
+              heavy_elements += runs[r].size();
+            end
+          end
+          if ((total < MERGE_RATE_ELEMENTS) || (10 * heavy_elements < 9 * total)) begin
+            bench_fail($sformatf("skewed table of way %0d has %0d of %0d elements on that way", heavy[h],
+                                 heavy_elements, total));
+          end
+          name = $sformatf("skew lat=%0d heavy=way%0d reader=%s", latencies[l], heavy[h], readers[heavy[h] >= split]);
+          merge_rate_case(name, runs, semiring, measured, stalled);
+          $display("MERGE_RATE %s position=%s share=%0.3f rate=%0.4f%s", name, position[h],
+                   real'(heavy_elements) / real'(total), measured, stall_marks[stalled]);
+          cases++;
+          if (stalled || ((latencies[l] <= MERGE_RATE_LATENCY_MAX) && (measured < MERGE_RATE_BAR))) begin
+            note_miss(name, measured, missed, misses);
+          end
+        end
+
+        // Groups empty on every way
+        foreach (stretches[s]) begin
+          for (int middle = 0; middle < 2; middle++) begin
+            stretch_table(stretches[s], middle[0], SEMIRING_PLUS_TIMES, runs);
+            name = $sformatf("empty lat=%0d groups=%0d at=%s", latencies[l], stretches[s], places[middle]);
+            merge_rate_case(name, runs, SEMIRING_PLUS_TIMES, measured, stalled);
+            $display("MERGE_RATE %s rate=%0.4f%s", name, measured, stall_marks[stalled]);
+            cases++;
+            if (stalled || ((latencies[l] <= MERGE_RATE_LATENCY_MAX) && (measured < MERGE_RATE_BAR))) begin
+              note_miss(name, measured, missed, misses);
+            end
+          end
+        end
+
+        restore_memory();
+      end
+
+      // Misses are reported after the last table, so that every case runs
+      if (missed > 0) begin
+        bench_fail($sformatf("%0d of %0d MERGE tables below %0.2f elements a cycle: %s", missed, cases,
+                             MERGE_RATE_BAR, misses));
+      end
+    endtask
