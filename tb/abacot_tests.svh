@@ -2172,11 +2172,12 @@
                last_cycle - first_cycle + 1);
       $display("abacot_tb: rates MULTIPLY in %0.4f out %0.4f, MERGE in %0.4f out %0.4f", in_rate[0], out_rate[0],
                in_rate[1], out_rate[1]);
+      workload_skewed_merge(out_rate);
       // Partial products enter the sorter only in MULTIPLY, so the input
       // figure is that descriptor's. The MERGE input rate, which includes
       // the priming of its windows from memory, is printed beside it.
       $display("FIGURE sorter_in_per_cycle %0.4f", in_rate[0]);
-      $display("FIGURE sorter_out_per_cycle %0.4f", (out_rate[0] < out_rate[1]) ? out_rate[0] : out_rate[1]);
+      $display("FIGURE sorter_out_per_cycle %0.4f", least_out_rate);
       $display("FIGURE merge_in_per_cycle %0.4f", in_rate[1]);
       cfg_read(REG_COUNTERS + 4 * C_BUSY_CYCLES, value);
       $display("abacot_tb: busy for %0d core cycles of %0.0f", value, ($realtime - start_ns) / core_period);

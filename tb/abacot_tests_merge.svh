@@ -14,6 +14,8 @@
     localparam int  MERGE_RATE_ELEMENTS    = 2048;
     localparam int  MERGE_RATE_STALL       = 20000;
 
+    real least_out_rate;
+
     // SPLIT of the specification, section 2.1: reader A loads ways 0 to
     // SPLIT-1 and reader B ways SPLIT to k-1
     function int reader_split();
@@ -216,5 +218,32 @@
       if (missed > 0) begin
         bench_fail($sformatf("%0d of %0d MERGE tables below %0.2f elements a cycle: %s", missed, cases,
                              MERGE_RATE_BAR, misses));
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Skewed MERGE of the workload run
+    // -------------------------------------------------------------------------
+    // Runs at the workload's own memory settings after its MULTIPLY and
+    // MERGE, and sets least_out_rate to the lowest output rate of the three
+    task workload_skewed_merge(real earlier[2]);
+      element_t runs[$][$];
+      real      measured;
+      bit       stalled;
+
+      skewed_table(0, SEMIRING_PLUS_TIMES, runs);
+      merge_rate_case("workload skewed MERGE", runs, SEMIRING_PLUS_TIMES, measured, stalled);
+      if (stalled) begin
+        bench_fail("workload skewed MERGE stalled");
+      end
+      $display("abacot_tb: sorter output MULTIPLY %0.4f", earlier[0]);
+      $display("abacot_tb: sorter output MERGE %0.4f", earlier[1]);
+      $display("abacot_tb: sorter output skewed MERGE %0.4f", measured);
+      least_out_rate = earlier[0];
+      if (earlier[1] < least_out_rate) begin
+        least_out_rate = earlier[1];
+      end
+      if (measured < least_out_rate) begin
+        least_out_rate = measured;
       end
     endtask
