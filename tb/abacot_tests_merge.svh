@@ -16,8 +16,7 @@
 
     real least_out_rate;
 
-    // SPLIT of the specification, section 2.1: reader A loads ways 0 to
-    // SPLIT-1 and reader B ways SPLIT to k-1
+    // First way of reader B
     function int reader_split();
       return 2 * ((ways + 3) / 4);
     endfunction
@@ -42,8 +41,7 @@
       end
     endfunction
 
-    // Runs of 14 to 18 elements on every way, with count groups that are
-    // empty on every way at the start of the table or in its middle
+    // Groups empty on every way, at the start or after half the groups
     function void stretch_table(int count, bit middle, logic [1:0] semiring, ref element_t runs[$][$]);
       element_t run[$];
       element_t filled[$][$];
@@ -69,8 +67,7 @@
       end
     endfunction
 
-    // Counted as the specification's counters count it: growth of
-    // CNT_SORTER_OUT over growth of CNT_SORTER_OUT_CYCLES
+    // Sorter output counters
     task read_output_counts(output logic [31:0] elements, output logic [31:0] cycles);
       cfg_read(REG_COUNTERS + 4 * C_SORTER_OUT, elements);
       cfg_read(REG_COUNTERS + 4 * C_OUT_CYCLES, cycles);
@@ -115,8 +112,7 @@
                cycles_after - cycles_before);
     endtask
 
-    // Holds the memory at one fixed read latency with every channel ready,
-    // and gives back the settings in force before
+    // Fixed read latency, earlier settings kept
     memory_settings saved_memory;
 
     function void hold_read_latency(int latency);
