@@ -19,6 +19,14 @@ SCAN_CHAINS   := $(PLACE_DIR)/$(TOP)_scan_chains.txt
 PLACED_PNG    := $(PLACE_DIR)/$(TOP)_placed.png
 IR_PASSED     := $(PLACE_DIR)/reports/9_ir.passed
 
+# The stages read their thread count from the layout settings. The views
+# and the delivered SDC, which are handed off, take the same count here, so
+# that the make line's THREADS sets only the cores of checks and reports.
+LAYOUT_THREADS := $(shell awk '$$1 == "set" && $$2 == "threads" { print $$3 }' $(LAYOUT_CFG))
+ifeq ($(LAYOUT_THREADS),)
+$(error $(LAYOUT_CFG) sets no threads)
+endif
+
 STAMP_setup        = flow/setup.tcl $(LAYOUT_COMMON) $(SYNTH_NETLIST) $(SDC_FILES) \
                      $(STAMPS)/cells.md5 $(STAMPS)/laypnr.version
 STAMP_floorplan    = flow/floorplan.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/1_setup.odb
@@ -242,7 +250,7 @@ $(FINAL_SPEF): $(FINAL_DEF)
 
 # Run of mode $(1) at corner $(2)
 run_views = mkdir -p $(VIEWS_DIR) && $(LAYOUT_ENV) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) \
-	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_THREADS=$(THREADS) laypnr -exit flow/views.tcl \
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_THREADS=$(LAYOUT_THREADS) laypnr -exit flow/views.tcl \
 	> $(VIEWS_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1)_$(2).log; exit 1; }
 
 $(VIEW_FUNC_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(STAMPS)/views.md5 $(CELLS)
@@ -269,7 +277,7 @@ STAMP_constraints = scripts/check_constraints.tcl $(LAYOUT_CFG) $(SDC_FILES) $(F
 
 # Run in folder $(1) of mode $(2) on SDC $(3), named $(4), with settings $(5)
 run_constraints = LAYOUT_CELLS=$(CELLS_DIR) FINAL_DIR=$(FINAL_DIR) CHECK_MODE=$(2) CHECK_SDC=$(3) \
-	CHECK_RESULT=$(1)/$(4).txt $(5) sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_constraints.tcl \
+	CHECK_RESULT=$(1)/$(4).txt $(5) sta -no_init -no_splash -threads $(LAYOUT_THREADS) -exit scripts/check_constraints.tcl \
 	> $(1)/$(4).log 2>&1
 
 $(VIEW_SDCS): $(VIEWS_DIR)/$(TOP)_%.sdc: $(STAMPS)/constraints.md5 $(CELLS)

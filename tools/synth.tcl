@@ -5,14 +5,15 @@
 #
 # Run from the project root by tools/tools.mk:
 #   gatesyn tools/synth.tcl
-# with SYNTH_FILES, SYNTH_SDC, CELLS_DIR and SYNTH_DIR in the environment.
+# with SYNTH_FILES, SYNTH_SDC, CELLS_DIR, SYNTH_DIR and SYNTH_THREADS in the
+# environment.
 
 set top        abacot_smt
 set rtl_files  $::env(SYNTH_FILES)
 set sdc_file   $::env(SYNTH_SDC)
 set cells_dir  $::env(CELLS_DIR)
 set out_dir    $::env(SYNTH_DIR)
-set threads    [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
+set threads    $::env(SYNTH_THREADS)
 set kit        $::env(FLOW_HOME)/platforms/asap7
 
 set_thread_count $threads

@@ -15,14 +15,27 @@ $(STAMPS)/%.version: FORCE
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# gatesyn runs at synth_threads of the layout settings, not at THREADS, and
+# the count is kept in a stamp of its own so that only synthesis reruns when
+# it changes.
+SYNTH_THREADS := $(shell awk '$$1 == "set" && $$2 == "synth_threads" { print $$3 }' flow/abacot_smt.cfg)
+ifeq ($(SYNTH_THREADS),)
+$(error flow/abacot_smt.cfg sets no synth_threads)
+endif
+
 STAMP_synth = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl \
-	$(STAMPS)/cells.md5 $(STAMPS)/gatesyn.version
+	$(STAMPS)/cells.md5 $(STAMPS)/gatesyn.version $(STAMPS)/synth.threads
+
+$(STAMPS)/synth.threads: FORCE
+	@mkdir -p $(@D)
+	@echo $(SYNTH_THREADS) > $@.new
+	@$(update_stamp)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.md5 $(CELLS)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	md5sum $(RTL_FILES) > $(SYNTH_DIR)/rtl.md5
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC="$(SDC_FILES)" CELLS_DIR=$(CELLS_DIR) \
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	    gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { grep -E "ERROR|Error" $(SYNTH_DIR)/synth.log | head -20; exit 1; }
 	@grep -E "FLOW-040|synth:" $(SYNTH_DIR)/synth.log
