@@ -136,9 +136,13 @@ early: $(PLACED_DEF)
 # runs/signoff.csv, or --release, which applies the release bars.
 SIGNOFF_FLAGS ?=
 
+# make runs a recipe line that names $(MAKE) even under -n, and the sign-off
+# run shares its line, so the own checks are called through OWN_FINAL.
+OWN_FINAL = $(MAKE) --no-print-directory own-final
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) --no-print-directory own-final || status=1; \
+	$(OWN_FINAL) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
