@@ -133,15 +133,24 @@ early: $(PLACED_DEF)
 # The full run on the routed tile, then the project's own checks of the
 # routed netlist. Both always run, and the target fails if either fails.
 # SIGNOFF_FLAGS passes --record, which writes the run's figures to
-# runs/signoff.csv, or --release, which applies the release bars.
+# runs/signoff.csv, or --release, which applies the release bars. Each of
+# the two reports to a folder of its own, because a run empties its folder
+# first and a release follows the record run on the same build.
 SIGNOFF_FLAGS ?=
+SIGNOFF_KIND  := $(strip $(if $(filter --record,$(SIGNOFF_FLAGS)),record) \
+                         $(if $(filter --release,$(SIGNOFF_FLAGS)),release))
+SIGNOFF_OUT   := $(SIGNOFF_DIR)/$(TOP)$(addprefix .,$(SIGNOFF_KIND))
+
+ifeq ($(words $(SIGNOFF_KIND)),2)
+$(error SIGNOFF_FLAGS gives both --record and --release, which are separate runs)
+endif
 
 # make runs a recipe line that names $(MAKE) even under -n, and the sign-off
 # run shares its line, so the own checks are called through OWN_FINAL.
 OWN_FINAL = $(MAKE) --no-print-directory own-final
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
-	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	$(OWN_FINAL) || status=1; \
 	exit $$status
 
