@@ -149,10 +149,37 @@ endif
 # run shares its line, so the own checks are called through OWN_FINAL.
 OWN_FINAL = $(MAKE) --no-print-directory own-final
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views release-1.0
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	$(OWN_FINAL) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.0
+# ----------------------------------------------------------------------------
+# Release 1.1 keeps the floorplan of release 1.0, and the frozen check of
+# sign-off compares the routed tile with release 1.0's routed DEF. That DEF
+# is rebuilt from its commit by the make of that tree, with a build folder
+# of its own. That make runs as plain make, without this make's variables
+# and flags, and with THREADS=4, because that tree still takes the thread
+# count of synthesis from the make line and release 1.0 was built at 4.
+RELEASE_1_0        := 5225231ac2bd736ddb4ddcda8f1c062e8096abfa
+RELEASE_1_0_DIR    := $(BUILD)/release_1_0
+RELEASE_1_0_SOURCE := $(RELEASE_1_0_DIR)/src
+RELEASE_1_0_DEF    := $(RELEASE_1_0_DIR)/build/final/$(TOP).def
+
+$(RELEASE_1_0_SOURCE)/Makefile:
+	rm -rf $(RELEASE_1_0_SOURCE) $(RELEASE_1_0_SOURCE).new
+	mkdir -p $(RELEASE_1_0_SOURCE).new $(RELEASE_1_0_DIR)/build
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_SOURCE).new
+	ln -s ../build $(RELEASE_1_0_SOURCE).new/build
+	mv $(RELEASE_1_0_SOURCE).new $(RELEASE_1_0_SOURCE)
+
+.PHONY: release-1.0
+release-1.0: $(RELEASE_1_0_SOURCE)/Makefile
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_1_0_SOURCE) final THREADS=4 \
+	    > $(RELEASE_1_0_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_0_DIR)/make.log; exit 1; }
+	md5sum $(RELEASE_1_0_DEF)
 
 # ----------------------------------------------------------------------------
 # Own checks of the routed tile

@@ -15,6 +15,16 @@ def   = "build/final/abacot_smt.def"
 gds   = "build/final/abacot_smt.gds"
 
 # ----------------------------------------------------------------------------
+# Floorplan of release 1.0
+# ----------------------------------------------------------------------------
+# The start is release 1.0's routed DEF, which make rebuilds from commit
+# 5225231 under build/release_1_0.
+[frozen]
+start  = "build/release_1_0/build/final/abacot_smt.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 is a functional change on release 1.0's floorplan, so the ports, the pin shapes and layers, their order along each edge and the die and core outlines stay those of release 1.0"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
