@@ -133,13 +133,53 @@ early: $(PLACED_DEF)
 # The full run on the routed tile, then the project's own checks of the
 # routed netlist. Both always run, and the target fails if either fails.
 # SIGNOFF_FLAGS passes --record, which writes the run's figures to
-# runs/signoff.csv, or --release, which applies the release bars.
+# runs/signoff.csv, or --release, which applies the release bars. Each of
+# the two reports to a folder of its own, because a run empties its folder
+# first and a release follows the record run on the same build.
 SIGNOFF_FLAGS ?=
+SIGNOFF_KIND  := $(strip $(if $(filter --record,$(SIGNOFF_FLAGS)),record) \
+                         $(if $(filter --release,$(SIGNOFF_FLAGS)),release))
+SIGNOFF_OUT   := $(SIGNOFF_DIR)/$(TOP)$(addprefix .,$(SIGNOFF_KIND))
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
-	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) --no-print-directory own-final || status=1; \
+ifeq ($(words $(SIGNOFF_KIND)),2)
+$(error SIGNOFF_FLAGS gives both --record and --release, which are separate runs)
+endif
+
+# make runs a recipe line that names $(MAKE) even under -n, and the sign-off
+# run shares its line, so the own checks are called through OWN_FINAL.
+OWN_FINAL = $(MAKE) --no-print-directory own-final
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views release-1.0
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
+	$(OWN_FINAL) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.0
+# ----------------------------------------------------------------------------
+# Release 1.1 keeps the floorplan of release 1.0, and the frozen check of
+# sign-off compares the routed tile with release 1.0's routed DEF. That DEF
+# is rebuilt from its commit by the make of that tree, with a build folder
+# of its own. That make runs as plain make, without this make's variables
+# and flags, and with THREADS=4, because that tree still takes the thread
+# count of synthesis from the make line and release 1.0 was built at 4.
+RELEASE_1_0        := 5225231ac2bd736ddb4ddcda8f1c062e8096abfa
+RELEASE_1_0_DIR    := $(BUILD)/release_1_0
+RELEASE_1_0_SOURCE := $(RELEASE_1_0_DIR)/src
+RELEASE_1_0_DEF    := $(RELEASE_1_0_DIR)/build/final/$(TOP).def
+
+$(RELEASE_1_0_SOURCE)/Makefile:
+	rm -rf $(RELEASE_1_0_SOURCE) $(RELEASE_1_0_SOURCE).new
+	mkdir -p $(RELEASE_1_0_SOURCE).new $(RELEASE_1_0_DIR)/build
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_SOURCE).new
+	ln -s ../build $(RELEASE_1_0_SOURCE).new/build
+	mv $(RELEASE_1_0_SOURCE).new $(RELEASE_1_0_SOURCE)
+
+.PHONY: release-1.0
+release-1.0: $(RELEASE_1_0_SOURCE)/Makefile
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_1_0_SOURCE) final THREADS=4 \
+	    > $(RELEASE_1_0_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_0_DIR)/make.log; exit 1; }
+	md5sum $(RELEASE_1_0_DEF)
 
 # ----------------------------------------------------------------------------
 # Own checks of the routed tile
