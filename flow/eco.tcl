@@ -118,4 +118,12 @@ timing_reports 13_eco
 report_design_area
 report_cell_usage > $report_dir/13_eco_cells.rpt
 
+# The stage fails where any group that sign-off judges, the reset ports'
+# bound in "path delay" included, misses its target. A missed layout is
+# kept under its own name for inspection.
+if {[catch {judge_slack 13_eco $setup_margin} message]} {
+    write_db $layout_dir/13_eco_missed.odb
+    error $message
+}
+
 write_db $layout_dir/13_eco.odb

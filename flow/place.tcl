@@ -6,6 +6,7 @@
 source flow/common.tcl
 read_db $layout_dir/7_scan_stitch.odb
 source flow/constrain.tcl
+source flow/reports.tcl
 
 set block [ord::get_db_block]
 
@@ -36,7 +37,6 @@ repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_place_drv.rpt
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -61,43 +61,8 @@ if {$enable_loads > $enable_limit} {
     error "place: $scan_enable has no buffer tree ($enable_loads loads at the port)"
 }
 
-# Worst slack and total negative slack of each clock's path group, first
-# with scan_en free as the flow repairs it, then held at 0 as in the
-# functional mode.
-proc clock_table {channel title} {
-    puts $channel $title
-    puts $channel [format "%-10s %10s %12s %10s %8s" clock "WNS (ps)" "TNS (ps)" failing "% period"]
-    foreach clock [all_clocks] {
-        set name [get_full_name $clock]
-        set worst [find_timing_paths -path_delay max -path_group $name -group_path_count 1]
-        if {[llength $worst] == 0} {
-            puts $channel [format "%-10s %10s" $name "no paths"]
-            continue
-        }
-        set worst [get_property [lindex $worst 0] slack]
-        set total 0.0
-        set failing 0
-        foreach end [find_timing_paths -path_delay max -path_group $name \
-                         -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-            set total [expr {$total + [get_property $end slack]}]
-            incr failing
-        }
-        puts $channel [format "%-10s %10.1f %12.1f %10d %8.1f" $name $worst $total $failing \
-            [expr {100.0 * $worst / [get_property $clock period]}]]
-    }
-    puts $channel ""
-}
-
-set timing [open $report_dir/8_place_timing.rpt w]
-clock_table $timing "$scan_enable free"
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 1 > $report_dir/8_place_paths.rpt
-set_case_analysis 0 [get_ports $scan_enable]
-clock_table $timing "$scan_enable at 0"
-close $timing
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 1 > $report_dir/8_place_paths_func.rpt
-unset_case_analysis [get_ports $scan_enable]
+# Every judged group, with scan_en free and at 0
+timing_reports 8_place
 
 # Where each unit of the top level landed, as a share of the core
 set core [$block getCoreArea]
@@ -124,7 +89,6 @@ foreach unit [lsort [dict keys $units]] {
 }
 close $placement
 
-report_checks -path_delay min -group_path_count 3 -digits 1 > $report_dir/8_place_hold.rpt
 report_design_area
 report_cell_usage > $report_dir/8_place_cells.rpt
 
