@@ -27,7 +27,7 @@ STAMP_pdn          = flow/pdn.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/3_pins.odb
 STAMP_scan_swap    = flow/scan_swap.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/4_pdn.odb
 STAMP_global_place = flow/global_place.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/5_scan_swap.odb
 STAMP_scan_stitch  = flow/scan_stitch.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/6_global_place.odb
-STAMP_place        = flow/place.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/7_scan_stitch.odb
+STAMP_place        = flow/place.tcl flow/reports.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/7_scan_stitch.odb
 STAMP_ir           = flow/ir.tcl $(LAYOUT_CFG) $(PLACED_DEF) $(STAMPS)/openroad.version
 STAMP_picture      = flow/picture.tcl $(LAYOUT_CFG) $(PLACED_DEF) $(STAMPS)/openroad.version
 
@@ -172,6 +172,30 @@ $(FINAL_PNG): $(STAMPS)/final_picture.md5
 	mkdir -p $(FINAL_DIR) && PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ LAYOUT_CELLS=$(CELLS_DIR) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Slack judgement of the ECO stage
+# ----------------------------------------------------------------------------
+# The ECO stage fails where any group that sign-off judges misses its
+# target. On the routed database, the bad case tightens the reset ports'
+# bound, and the judgement must then fail in "path delay" and nowhere else.
+SLACK_CASE := tests/cases/slack_tight_reset_bound.sdc
+SLACK_CASE_DIR := $(CHECK_DIR)/slack_case
+
+$(SLACK_CASE_DIR)/refused: $(PLACE_DIR)/13_eco.odb $(SLACK_CASE) flow/slack_case.tcl $(ROUTE_COMMON) $(SDC_FILES)
+	mkdir -p $(@D)
+	@status=0; $(LAYOUT_ENV) SLACK_CASE=$(SLACK_CASE) laypnr -exit flow/slack_case.tcl \
+	    > $(@D)/run.log 2>&1 || status=$$?; \
+	grep '^slack_case: FAIL' $(@D)/run.log | sed 's/^slack_case:/check-slack-case: bad case:/'; \
+	if [ $$status -eq 0 ] || ! grep -q '^slack_case: FAIL .* path delay: ' $(@D)/run.log \
+	    || grep '^slack_case: FAIL' $(@D)/run.log | grep -qv ' path delay: '; then \
+	    echo "check-slack-case: $(SLACK_CASE) was not refused in path delay alone (exit $$status)"; exit 1; \
+	fi
+	@echo "check-slack-case: $(SLACK_CASE) refused as expected"
+	touch $@
+
+.PHONY: check-slack-case
+check-slack-case: $(SLACK_CASE_DIR)/refused
 
 .PHONY: cts global-route route eco final gds
 cts: $(PLACE_DIR)/10_cts.odb
