@@ -128,8 +128,10 @@ port_budget clk_core [expr {0.3 * $core_period}] {scan_en scan_in* scan_out*}
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Each reset port lands on the first stage of its own reset synchronizer.
-# The port keeps a budget on its clock, so that its hold check stays.
+# Each reset port lands on the D pin of the first stage of its own
+# reset_sync, a plain flop, since the cell list has no asynchronous clear.
+# The port keeps a budget on its clock, which the specification's port
+# limits ask for and which shift mode times in full.
 # rst_cfg_n counts from clk_core, the clock that clk_cfg is divided from
 # outside the tile, because 30% of the clk_cfg period and the tree's
 # latency would leave nothing of the one-period bound below.
@@ -139,7 +141,17 @@ port_budget clk_net  [expr {0.3 * $net_period}]  rst_net_n
 if {$mode ne "shift"} {
     # Reset ports are asynchronous, so their setup check gives way to a
     # bound of one clk_net period. In shift their synchronizers take SI.
+    # The bound counts from the port's input delay, that is from the mean
+    # clock arrival plus the budget, so the tile itself keeps what is left.
     set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_net_n}]
+
+    # The first stage samples an edge that may come at any time, and the
+    # second stage resolves it, so a hold miss there only moves the release
+    # by one cycle, as a setup miss does. Its hold check is cut to keep
+    # repair from padding the port, which spent the bound above on delay
+    # cells. The flow takes the same exception.
+    set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_net_n}] \
+        -to [get_pins {u_rst_core.stage[0]*/D u_rst_cfg.stage[0]*/D u_rst_net.stage[0]*/D}]
 }
 
 # ----------------------------------------------------------------------------
