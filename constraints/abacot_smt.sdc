@@ -144,14 +144,30 @@ if {$mode ne "shift"} {
     # The bound counts from the port's input delay, that is from the mean
     # clock arrival plus the budget, so the tile itself keeps what is left.
     set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_net_n}]
+}
 
+if {$mode eq "func"} {
     # The first stage samples an edge that may come at any time, and the
     # second stage resolves it, so a hold miss there only moves the release
-    # by one cycle, as a setup miss does. Its hold check is cut to keep
-    # repair from padding the port, which spent the bound above on delay
-    # cells. The flow takes the same exception.
+    # by one cycle, as a setup miss does. The hold check of each port at
+    # that stage is cut.
     set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_net_n}] \
         -to [get_pins {u_rst_core.stage[0]*/D u_rst_cfg.stage[0]*/D u_rst_net.stage[0]*/D}]
+}
+
+if {$mode eq "flow"} {
+    # Shift mode still checks hold from the reset ports at those D pins,
+    # whose library hold arc has no scan_en condition, so the flow keeps the
+    # check and repair pads for it. Shift has no 20 ps lag of clk_cfg behind
+    # clk_core, which the hold uncertainty adds to rst_cfg_n here, so its
+    # minimum input delay is raised by those 20 ps. Every reset port then
+    # gives up 10 ps, because sign-off read the shift hold of rst_core_n
+    # 6 ps worse than the flow on one layout.
+    set reset_hold_margin 10
+    set outside [at_mean_arrival clk_core]
+    set_input_delay {*}$outside -min [expr {20 - $reset_hold_margin}] [get_ports rst_cfg_n]
+    set_input_delay {*}$outside -min [expr {-$reset_hold_margin}] [get_ports rst_core_n]
+    set_input_delay {*}[at_mean_arrival clk_net] -min [expr {-$reset_hold_margin}] [get_ports rst_net_n]
 }
 
 # ----------------------------------------------------------------------------
