@@ -244,6 +244,39 @@ $(POWER_DIR)/passed: $(POWER_DIR)/idle.power $(POWER_DIR)/workload.power $(POWER
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Idle power breakdown
+# ----------------------------------------------------------------------------
+# Tables of runs/idle_power.rst from the routed tile and both activities of
+# a build (BREAKDOWN_FROM, this build by default), with two threads a run,
+# so -j2 keeps to four. A table with an unparsed line must be refused.
+BREAKDOWN_FROM   ?= $(BUILD)
+BREAKDOWN_DIR    := $(BUILD)/breakdown
+BREAKDOWN_TABLES := $(BREAKDOWN_DIR)/idle.tsv $(BREAKDOWN_DIR)/workload.tsv
+BREAKDOWN_CASE   := tests/cases/power_table_bad.tsv
+BREAKDOWN_RESULT := --idle-result $(BREAKDOWN_FROM)/power/idle.power \
+                    --workload-result $(BREAKDOWN_FROM)/power/workload.power
+
+$(BREAKDOWN_TABLES): $(BREAKDOWN_DIR)/%.tsv: scripts/power_cells.tcl
+	mkdir -p $(@D)
+	POWER_DEF=$(BREAKDOWN_FROM)/final/$(TOP).def POWER_SPEF=$(BREAKDOWN_FROM)/final/$(TOP).spef \
+	POWER_SAIF=$(BREAKDOWN_FROM)/power/$*.saif POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
+	POWER_TABLE=$@ LAYOUT_CELLS=$(BREAKDOWN_FROM)/cells \
+	    openroad -no_init -exit scripts/power_cells.tcl > $(BREAKDOWN_DIR)/$*.log 2>&1 \
+	    || { rm -f $@; tail -20 $(BREAKDOWN_DIR)/$*.log; exit 1; }
+	@grep '^power_' $(BREAKDOWN_DIR)/$*.log | sed 's/^/$*: /'
+
+.PHONY: power-breakdown
+power-breakdown: $(BREAKDOWN_TABLES) scripts/power_breakdown.py
+	$(PYTHON) scripts/power_breakdown.py $(BREAKDOWN_TABLES) $(BREAKDOWN_RESULT) > $(BREAKDOWN_DIR)/tables.rst
+	@status=0; $(PYTHON) scripts/power_breakdown.py $(BREAKDOWN_CASE) $(BREAKDOWN_CASE) $(BREAKDOWN_RESULT) \
+	    > $(BREAKDOWN_DIR)/bad_case.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'unparsed line' $(BREAKDOWN_DIR)/bad_case.log; then \
+	    cat $(BREAKDOWN_DIR)/bad_case.log; echo "power-breakdown: $(BREAKDOWN_CASE) was not refused"; exit 1; \
+	fi
+	@sed 's/^/power-breakdown: bad case: /' $(BREAKDOWN_DIR)/bad_case.log
+	@echo "power-breakdown: tables in $(BREAKDOWN_DIR)/tables.rst"
+
+# ----------------------------------------------------------------------------
 # Unit testbenches
 # ----------------------------------------------------------------------------
 # Every bench runs once, with seed 1 where it takes a seed, and all run even
