@@ -434,19 +434,20 @@ def main():
                      ["Clock", "Level", "Buffers", "Fanout 1", "Buffer loads", "Sink loads",
                       "Idle int", "Idle sw", "Idle"], rows))
 
-    # Live flops by block
-    blocks = collections.defaultdict(lambda: [0, 0.0])
+    # Live flops by register
+    registers = collections.defaultdict(lambda: [0, 0.0, set()])
     for cell in cells:
         if kind[cell] in ("flop", "latch") and clocked(cell, "idle"):
-            parts = cell.split(".")
-            block = ".".join(parts[:2]) if len(parts) > 2 else parts[0]
-            block = re.sub(r"(\[\d+\])+", "", re.sub(r"\$.*", "", block))
-            blocks[block][0] += 1
-            blocks[block][1] += sum(design.power[cell]["idle"])
-    rows = [[name, count, mw(power)] for name, (count, power) in
-            sorted(blocks.items(), key=lambda item: -item[1][1])[:args.top * 2]]
-    out.append(table("Flops clocked in idle by block or register (first two levels of the RTL path):",
-                     ["Block or register", "Flops", "Idle"], rows))
+            name = re.sub(r"(\[\d+\])+", "", re.sub(r"\$.*", "", cell))
+            style = re.search(r"\$_(\w+?)_", cell)
+            registers[name][0] += 1
+            registers[name][1] += sum(design.power[cell]["idle"])
+            registers[name][2].add(style.group(1) if style else design.master[cell])
+    rows = [[name, count, " ".join(sorted(styles)), mw(power)] for name, (count, power, styles) in
+            sorted(registers.items(), key=lambda item: (-item[1][0], item[0]))[:args.top * 2]]
+    out.append(table(f"Flops clocked in idle by register ({len(registers)} registers), with the register "
+                     "kind from synthesis (DFFE and SDFFE have a load enable, SDFF a synchronous reset only):",
+                     ["Register", "Flops", "Kind", "Idle"], rows))
 
     # Tree above the gates
     above = [cell for cell in tree_cells if kind[cell] in ("clock tree buffer", "repair buffer on clock net")
