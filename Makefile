@@ -256,7 +256,8 @@ BREAKDOWN_CASE   := tests/cases/power_table_bad.tsv
 BREAKDOWN_RESULT := --idle-result $(BREAKDOWN_FROM)/power/idle.power \
                     --workload-result $(BREAKDOWN_FROM)/power/workload.power
 
-$(BREAKDOWN_TABLES): $(BREAKDOWN_DIR)/%.tsv: scripts/power_cells.tcl
+$(BREAKDOWN_TABLES): $(BREAKDOWN_DIR)/%.tsv: scripts/power_cells.tcl $(BREAKDOWN_FROM)/power/%.saif \
+		$(BREAKDOWN_FROM)/final/$(TOP).def $(BREAKDOWN_FROM)/final/$(TOP).spef
 	mkdir -p $(@D)
 	POWER_DEF=$(BREAKDOWN_FROM)/final/$(TOP).def POWER_SPEF=$(BREAKDOWN_FROM)/final/$(TOP).spef \
 	POWER_SAIF=$(BREAKDOWN_FROM)/power/$*.saif POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
