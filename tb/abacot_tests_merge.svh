@@ -7,14 +7,22 @@
     // MERGE output rate
     // -------------------------------------------------------------------------
     // The specification's throughput target (section 12) is one element per
-    // core cycle out of the sorter at any k. The bar lies 1% below it, so a
-    // table of 2,048 elements may lose at most 20 cycles.
+    // core cycle out of the sorter at any k, for read latencies up to the 30
+    // cycles that the MERGE refill is sized for (section 5.9). The bar lies 1%
+    // below it, so a table of 2,048 elements may lose at most 20 cycles.
+    // Beyond 30 cycles a skewed table runs out of beats and credits, and the
+    // bar is the lowest rate that section 13.6 gives at 37 cycles.
     localparam real MERGE_RATE_BAR         = 0.99;
-    localparam int  MERGE_RATE_LATENCY_MAX = 37;
+    localparam int  MERGE_RATE_LATENCY_MAX = 30;
+    localparam real MERGE_RATE_BAR_BEYOND  = 0.98;
     localparam int  MERGE_RATE_ELEMENTS    = 2048;
     localparam int  MERGE_RATE_STALL       = 20000;
 
     real least_out_rate;
+
+    function real merge_rate_bar(int latency);
+      return (latency <= MERGE_RATE_LATENCY_MAX) ? MERGE_RATE_BAR : MERGE_RATE_BAR_BEYOND;
+    endfunction
 
     // First way of reader B
     function int reader_split();
@@ -188,7 +196,7 @@
           $display("MERGE_RATE %s position=%s share=%0.3f rate=%0.4f%s", name, position[h],
                    real'(heavy_elements) / real'(total), measured, stall_marks[stalled]);
           cases++;
-          if (stalled || ((latencies[l] <= MERGE_RATE_LATENCY_MAX) && (measured < MERGE_RATE_BAR))) begin
+          if (stalled || (measured < merge_rate_bar(latencies[l]))) begin
             note_miss(name, measured, missed, misses);
           end
         end
@@ -201,7 +209,7 @@
             merge_rate_case(name, runs, SEMIRING_PLUS_TIMES, measured, stalled);
             $display("MERGE_RATE %s rate=%0.4f%s", name, measured, stall_marks[stalled]);
             cases++;
-            if (stalled || ((latencies[l] <= MERGE_RATE_LATENCY_MAX) && (measured < MERGE_RATE_BAR))) begin
+            if (stalled || (measured < merge_rate_bar(latencies[l]))) begin
               note_miss(name, measured, missed, misses);
             end
           end
@@ -212,8 +220,9 @@
 
       // Misses are reported after the last table, so that every case runs
       if (missed > 0) begin
-        bench_fail($sformatf("%0d of %0d MERGE tables below %0.2f elements a cycle: %s", missed, cases,
-                             MERGE_RATE_BAR, misses));
+        bench_fail($sformatf("%0d of %0d MERGE tables below %0.2f elements a cycle (%0.2f beyond %0d cycles): %s",
+                             missed, cases, MERGE_RATE_BAR, MERGE_RATE_BAR_BEYOND, MERGE_RATE_LATENCY_MAX,
+                             misses));
       end
     endtask
 
