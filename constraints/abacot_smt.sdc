@@ -131,43 +131,33 @@ port_budget clk_core [expr {0.3 * $core_period}] {scan_en scan_in* scan_out*}
 # Each reset port lands on the D pin of the first stage of its own
 # reset_sync, a plain flop, since the cell list has no asynchronous clear.
 # The port keeps a budget on its clock, which the specification's port
-# limits ask for and which shift mode times in full.
+# limits ask for.
 # rst_cfg_n counts from clk_core, the clock that clk_cfg is divided from
 # outside the tile, because 30% of the clk_cfg period and the tree's
 # latency would leave nothing of the one-period bound below.
 port_budget clk_core [expr {0.3 * $core_period}] {rst_core_n rst_cfg_n}
 port_budget clk_net  [expr {0.3 * $net_period}]  rst_net_n
 
-if {$mode ne "shift"} {
+if {$mode eq "shift"} {
+    # Resets held inactive through shift by the scan protocol. Every first
+    # stage takes SI while scan_en is high and no flop has an asynchronous
+    # clear, so the ports carry nothing in shift. The constant removes the
+    # hold check at the first stage's D pin, whose library arc ignores
+    # scan_en, and leaves the ports' budgets above in place.
+    set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n rst_net_n}]
+} else {
     # Reset ports are asynchronous, so their setup check gives way to a
-    # bound of one clk_net period. In shift their synchronizers take SI.
-    # The bound counts from the port's input delay, that is from the mean
-    # clock arrival plus the budget, so the tile itself keeps what is left.
+    # bound of one clk_net period. The bound counts from the port's input
+    # delay, that is from the mean clock arrival plus the budget, so the
+    # tile itself keeps what is left.
     set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_net_n}]
-}
 
-if {$mode eq "func"} {
     # The first stage samples an edge that may come at any time, and the
     # second stage resolves it, so a hold miss there only moves the release
     # by one cycle, as a setup miss does. The hold check of each port at
-    # that stage is cut.
+    # that stage is cut, in the flow too, so that repair pads none of them.
     set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_net_n}] \
         -to [get_pins {u_rst_core.stage[0]*/D u_rst_cfg.stage[0]*/D u_rst_net.stage[0]*/D}]
-}
-
-if {$mode eq "flow"} {
-    # Shift mode still checks hold from the reset ports at those D pins,
-    # whose library hold arc has no scan_en condition, so the flow keeps the
-    # check and repair pads for it. Shift has no 20 ps lag of clk_cfg behind
-    # clk_core, which the hold uncertainty adds to rst_cfg_n here, so its
-    # minimum input delay is raised by those 20 ps. Every reset port then
-    # gives up 10 ps, because sign-off read the shift hold of rst_core_n
-    # 6 ps worse than the flow on one layout.
-    set reset_hold_margin 10
-    set outside [at_mean_arrival clk_core]
-    set_input_delay {*}$outside -min [expr {20 - $reset_hold_margin}] [get_ports rst_cfg_n]
-    set_input_delay {*}$outside -min [expr {-$reset_hold_margin}] [get_ports rst_core_n]
-    set_input_delay {*}[at_mean_arrival clk_net] -min [expr {-$reset_hold_margin}] [get_ports rst_net_n]
 }
 
 # ----------------------------------------------------------------------------
