@@ -135,6 +135,16 @@ together, in any order. Each is synchronized inside the tile by two flops of
 its own clock and acts synchronously. A reset must be held low for at least
 four cycles of its own clock, with that clock running.
 
+In func mode each reset port is bounded by 1,000 ps, one clk_net period, to
+the first stage of its synchronizer, with clock latency ignored. The bound
+counts from the port's input delay and not from the pin. That delay starts
+at the mean clock arrival at the tile's registers and adds the port's budget
+of section 5, so the path inside the tile gets only what the arrival and the
+budget leave of the 1,000 ps. The hold check of each reset port at the first
+stage is cut, because a release that comes close to a clock edge is then
+taken one cycle earlier or later. In shift mode the three resets are held
+high, as section 7 describes.
+
 Each reset must also reset the tile's partner on the same interface, as
 listed in the following table. A transfer cut short by the reset is then
 dropped on both sides of the port, and no port accepts a transfer while the
@@ -295,9 +305,19 @@ runs) on that placement, whose DEF is identical to that of commit 5a37332.
 
 The tile has 12 scan chains, from scan_in[11:0] to scan_out[11:0], with
 scan_en on the west edge beside them. In shift mode scan_en is high, the
-three resets are held inactive and the tester drives all three clock pins
-from one 100 MHz clock. Every clock gate opens while scan_en is high. In func
-mode scan_en must be held low.
+tester holds rst_core_n, rst_cfg_n and rst_net_n high and drives all three
+clock pins from one 100 MHz clock. Every clock gate opens while scan_en is
+high. In func mode scan_en must be held low.
+
+The shift constraints set the three reset ports to 1, so shift mode times no
+path from them. While scan_en is high every first stage of a reset
+synchronizer takes its scan input, and no flop has an asynchronous clear, so
+the resets carry nothing in shift. The tester must also hold the three
+resets high through capture, and the test patterns must be generated with
+them at 1. Capture runs with scan_en low and has no mode of its own. The
+func constraints, which cut each reset port's hold check at the first stage,
+are the only ones that cover it, so a reset that changed during capture
+could be taken one cycle early or late.
 
 The chains of the closing layout, built by make from commit 5225231, are
 listed in the following table, from the chain file of its scan stitch stage
