@@ -23,6 +23,7 @@ Routed, ea924cc             ECO          +43.4   0      +6.2    5         0     
 Routed at freeze, 0c238c6   ECO          +37.8   0      +5.4    17        0      20,896         first_route.rst
 Closing layout, 5225231     ECO          +62.6   0      +7.7    13        0      20,754         closing_run.rst
 Reset paths, 004cc39        ECO          +52.7   0      +7.7    4         0      n/a            reset_paths.rst
+Reset paths, babd307        ECO          +19.2   0      +7.1    13        0      20,872         reset_paths.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
