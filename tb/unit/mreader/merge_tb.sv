@@ -201,6 +201,14 @@ module merge_tb;
   bit          running;
   int          gap_limit   = -1;
   int          start_limit = -1;
+  int          rate_latency = -1;
+  real         rate_floor   = -1.0;
+  real         rate_bar     = -1.0;
+  bit          rate_only    = 0;
+  string       trace_case   = "";
+  bit          trace_on     = 0;
+  logic [31:0] count_out_start;
+  logic [31:0] cycles_out_start;
 
   // Start gate of the sorter, for the wait from its opening to the first
   // element. The gate of the previous descriptor can still read open in the
@@ -262,6 +270,61 @@ module merge_tb;
     end
   end
 
+  // Cycles of each reader's unpacker by what it did
+  int unpack_data  [2];
+  int unpack_table [2];
+  int unpack_drop  [2];
+  int unpack_wait  [2];
+  int unpack_idle  [2];
+
+  always @(posedge clk) begin
+    if (running && first_out >= 0) begin
+      unpack_data[0]  += int'(u_reader_a.act_data);
+      unpack_table[0] += int'(u_reader_a.act_table);
+      unpack_drop[0]  += int'(u_reader_a.act_drop);
+      unpack_wait[0]  += int'(u_reader_a.cur_valid && !u_reader_a.act_data && !u_reader_a.act_table &&
+                              !u_reader_a.act_drop);
+      unpack_idle[0]  += int'(!u_reader_a.cur_valid);
+      unpack_data[1]  += int'(u_reader_b.act_data);
+      unpack_table[1] += int'(u_reader_b.act_table);
+      unpack_drop[1]  += int'(u_reader_b.act_drop);
+      unpack_wait[1]  += int'(u_reader_b.cur_valid && !u_reader_b.act_data && !u_reader_b.act_table &&
+                              !u_reader_b.act_drop);
+      unpack_idle[1]  += int'(!u_reader_b.cur_valid);
+    end
+  end
+
+  // Cycle trace of one case (+trace=NAME) and one way (+trace_way=N)
+  int trace_way = 0;
+
+  always @(posedge clk) begin
+    if (trace_on) begin
+      int j;
+      string reader;
+      j = (trace_way < SPLIT) ? trace_way : trace_way - SPLIT;
+      if (trace_way < SPLIT) begin
+        reader = $sformatf("A fire=%b op=%0d w=%0d | ar=%b %h+%0d | r=%b | beats free=%0d held=%0d seg=%0d cur=%0d/%0d | way has_run=%b pend=%b rem=%0d credit=%0d group=%0d",
+          u_reader_a.fire, u_reader_a.fire_op, u_reader_a.fire_way, u_reader_a.ar_push, u_reader_a.ar_addr,
+          u_reader_a.ar_len, u_reader_a.r_keep, u_reader_a.free_beats, u_reader_a.beat_count,
+          u_reader_a.seg_count, u_reader_a.cur_valid ? u_reader_a.cur_kind : 3'd7, u_reader_a.cur_way,
+          u_reader_a.way_has_run[j], u_reader_a.way_pending[j], u_reader_a.way_rem[j], u_reader_a.way_credit[j],
+          u_reader_a.way_group[j]);
+      end else begin
+        reader = $sformatf("B fire=%b op=%0d w=%0d | ar=%b %h+%0d | r=%b | beats free=%0d held=%0d seg=%0d cur=%0d/%0d | way has_run=%b pend=%b rem=%0d credit=%0d group=%0d",
+          u_reader_b.fire, u_reader_b.fire_op, u_reader_b.fire_way, u_reader_b.ar_push, u_reader_b.ar_addr,
+          u_reader_b.ar_len, u_reader_b.r_keep, u_reader_b.free_beats, u_reader_b.beat_count,
+          u_reader_b.seg_count, u_reader_b.cur_valid ? u_reader_b.cur_kind : 3'd7, u_reader_b.cur_way,
+          u_reader_b.way_has_run[j], u_reader_b.way_pending[j], u_reader_b.way_rem[j], u_reader_b.way_credit[j],
+          u_reader_b.way_group[j]);
+      end
+      $display("TRACE %0d out=%b sg=%0d cell0=w%0d%s%s g%0d | win=%0d leaf=%b | %s", cycle,
+               srt_valid && srt_ready && !srt_empty, sort_group, u_msort.u_array.cells[0].way,
+               u_msort.u_array.cells[0].hole ? " hole" : "", u_msort.u_array.cells[0].keyed ? "" : " unkeyed",
+               u_msort.u_array.cells[0].group, u_msort.occupied[trace_way], u_msort.leaf_has_head[trace_way],
+               reader);
+    end
+  end
+
   // Keys sort ahead of ways, ways ahead of the position in the run
   typedef struct {
     logic [31:0] key;
@@ -307,6 +370,16 @@ module merge_tb;
     gate_open = -1;
     gate_shut = 1'b0;
     runs = starts.size();
+    count_out_start  = u_msort.count_out;
+    cycles_out_start = u_msort.cycles_out;
+    trace_on = (trace_case != "" && trace_case == name);
+    for (int r = 0; r < 2; r++) begin
+      unpack_data[r]  = 0;
+      unpack_table[r] = 0;
+      unpack_drop[r]  = 0;
+      unpack_wait[r]  = 0;
+      unpack_idle[r]  = 0;
+    end
     for (int n = 0; n < runs; n++) begin
       for (longint i = 0; i < lens[n]; i++) begin
         item_t it;
@@ -355,6 +428,28 @@ module merge_tb;
       end
     end
     running = 1'b0;
+    trace_on = 1'b0;
+
+    // Rate at a fixed read latency, from the sorter's own counters
+    if (rate_latency >= 0) begin
+      longint elements;
+      longint span;
+      elements = longint'(u_msort.count_out - count_out_start);
+      span     = longint'(u_msort.cycles_out - cycles_out_start);
+      $display("FIGURE merge_fixed_latency %s latency %0d: rate %0.4f (%0d elements in %0d cycles), longest gap %0d, first element %0d cycles after the gate, %0d skip tokens",
+               name, rate_latency, real'(elements) / real'(span), elements, span, longest_gap,
+               first_out - gate_open, skip_tokens);
+      for (int r = 0; r < 2; r++) begin
+        $display("FIGURE merge_unpacker %s reader %s: %0d element, %0d table, %0d drop, %0d waiting, %0d empty cycles",
+                 name, r == 0 ? "A" : "B", unpack_data[r], unpack_table[r], unpack_drop[r], unpack_wait[r],
+                 unpack_idle[r]);
+      end
+      if (rate_floor > 0.0 && real'(elements) / real'(span) < rate_floor) begin
+        $error("%s: rate %0.4f at a read latency of %0d, below %0.2f", name, real'(elements) / real'(span),
+               rate_latency, rate_floor);
+        errors++;
+      end
+    end
     if (got_q.size() > 1) begin
       $display("FIGURE merge_rate %s %0.3f (%0d elements, %0d skip tokens)", name,
                real'(got_q.size()) / real'(last_out - first_out + 1), got_q.size(), skip_tokens);
@@ -467,6 +562,64 @@ module merge_tb;
     merge_lengths(name, a_addr, table_addr, lengths, max_len, 3000);
   endtask
 
+  // One heavy way with the run length given, every other way one element a group
+  task automatic merge_skew(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
+                            input int heavy, input int groups, input int heavy_len);
+    int lengths [$];
+    for (int n = 0; n < groups * K; n++) begin
+      lengths.push_back((n % K == heavy) ? heavy_len : 1);
+    end
+    merge_lengths(name, a_addr, table_addr, lengths, 1, 1 << 30);
+  endtask
+
+  // Groups empty on every way from first for count groups, runs of 1 to
+  // max_len elements elsewhere
+  task automatic merge_stretch(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
+                               input int groups, input int first, input int count, input int max_len);
+    int lengths [$];
+    for (int n = 0; n < groups * K; n++) begin
+      lengths.push_back((n / K >= first && n / K < first + count) ? 0 : -1);
+    end
+    merge_lengths(name, a_addr, table_addr, lengths, max_len, 1 << 30);
+  endtask
+
+  // Skewed tables and empty stretches at fixed read latencies, with the
+  // memory, the arbiter and the sorter's output always ready
+  task automatic rate_cases();
+    int latencies [$] = '{10, 20, 30, 37, 40};
+    int heavy_ways [$];
+    int stretches [$] = '{3, 4, 8};
+    heavy_ways = '{0, SPLIT / 2, SPLIT - 1, SPLIT, SPLIT + (K - SPLIT) / 2, K - 1};
+    ar_ready_pct = 100;
+    r_pct        = 100;
+    out_pct      = 100;
+    foreach (latencies[l]) begin
+      min_latency  = latencies[l];
+      max_latency  = latencies[l];
+      rate_latency = latencies[l];
+      rate_floor   = (latencies[l] <= 37) ? rate_bar : -1.0;
+      foreach (heavy_ways[h]) begin
+        merge_skew($sformatf("skew way %0d at %0d", heavy_ways[h], latencies[l]), 32'h0100_0000, 32'h0108_0000,
+                   heavy_ways[h], 16, 150);
+      end
+      merge_stretch($sformatf("no empty groups at %0d", latencies[l]), 32'h0110_0000, 32'h0118_0000,
+                    16, 0, 0, 40);
+      foreach (stretches[n]) begin
+        merge_stretch($sformatf("empty %0d at start at %0d", stretches[n], latencies[l]), 32'h0120_0000,
+                      32'h0128_0000, 16 + stretches[n], 0, stretches[n], 40);
+        merge_stretch($sformatf("empty %0d in middle at %0d", stretches[n], latencies[l]), 32'h0130_0000,
+                      32'h0138_0000, 16 + stretches[n], 6, stretches[n], 40);
+      end
+    end
+    rate_latency = -1;
+    rate_floor   = -1.0;
+    min_latency  = 2;
+    max_latency  = 40;
+    ar_ready_pct = 80;
+    r_pct        = 85;
+    out_pct      = 90;
+  endtask
+
   task automatic add_pair(input string name, input logic [31:0] a_addr, input longint a_count,
                           input logic [31:0] b_addr, input longint b_count);
     longint starts [$];
@@ -491,9 +644,18 @@ module merge_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     reset_between = $test$plusargs("reset_between");
+    rate_only     = $test$plusargs("rate_only");
+    void'($value$plusargs("trace=%s", trace_case));
+    void'($value$plusargs("trace_way=%d", trace_way));
     repeat (6) @(posedge clk);
     reset <= 1'b0;
     repeat (10) @(posedge clk);
+
+    rate_cases();
+    if (rate_only) begin
+      $display(errors == 0 ? "BENCH PASS" : "BENCH FAIL");
+      $finish;
+    end
 
     merge_empty("empty 4 middle", 32'h0040_0000, 32'h0041_0000, 10, '{3}, 3, 6, 20);
     merge_empty("empty 5 middle", 32'h0042_0000, 32'h0043_0000, 10, '{7}, 2, 6, 20);
