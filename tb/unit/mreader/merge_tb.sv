@@ -304,14 +304,14 @@ module merge_tb;
       j = (trace_way < SPLIT) ? trace_way : trace_way - SPLIT;
       if (trace_way < SPLIT) begin
         reader = $sformatf("A fire=%b op=%0d w=%0d | ar=%b %h+%0d | r=%b | beats free=%0d held=%0d seg=%0d cur=%0d/%0d | way has_run=%b pend=%b rem=%0d credit=%0d group=%0d",
-          u_reader_a.fire, u_reader_a.fire_op, u_reader_a.fire_way, u_reader_a.ar_push, u_reader_a.ar_addr,
+          u_reader_a.fire, u_reader_a.fire_op, u_reader_a.fire_way, u_reader_a.ar_take, u_reader_a.ar_addr,
           u_reader_a.ar_len, u_reader_a.r_keep, u_reader_a.free_beats, u_reader_a.beat_count,
           u_reader_a.seg_count, u_reader_a.cur_valid ? u_reader_a.cur_kind : 3'd7, u_reader_a.cur_way,
           u_reader_a.way_has_run[j], u_reader_a.way_pending[j], u_reader_a.way_rem[j], u_reader_a.way_credit[j],
           u_reader_a.way_group[j]);
       end else begin
         reader = $sformatf("B fire=%b op=%0d w=%0d | ar=%b %h+%0d | r=%b | beats free=%0d held=%0d seg=%0d cur=%0d/%0d | way has_run=%b pend=%b rem=%0d credit=%0d group=%0d",
-          u_reader_b.fire, u_reader_b.fire_op, u_reader_b.fire_way, u_reader_b.ar_push, u_reader_b.ar_addr,
+          u_reader_b.fire, u_reader_b.fire_op, u_reader_b.fire_way, u_reader_b.ar_take, u_reader_b.ar_addr,
           u_reader_b.ar_len, u_reader_b.r_keep, u_reader_b.free_beats, u_reader_b.beat_count,
           u_reader_b.seg_count, u_reader_b.cur_valid ? u_reader_b.cur_kind : 3'd7, u_reader_b.cur_way,
           u_reader_b.way_has_run[j], u_reader_b.way_pending[j], u_reader_b.way_rem[j], u_reader_b.way_credit[j],
