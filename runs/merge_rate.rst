@@ -1,0 +1,166 @@
+..
+   ============================================================================
+   merge_rate.rst
+   Lost output cycles of the sorter in MERGE
+   ============================================================================
+
+==================================
+Run record: merge rate of the tile
+==================================
+
+1. Result
+=========
+
+Two kinds of MERGE run table leave the sorter without output on legal
+tables. A table in which one way carries nearly every element merges at
+0.88 elements a cycle at a fixed read latency of 10 cycles and at 0.70 at
+37 cycles. A stretch of groups that are empty on every way stops the output
+for up to 403 cycles at 40. Both were measured in the merge unit bench on
+the RTL of release 1.0 and traced to their cause, which lies in the reader.
+The fix is not yet made, and the figures after it will be added to the
+table of section 4.
+
+2. Cases and command
+====================
+
+The merge bench (``make merge`` in tb/unit/mreader) runs the readers, the
+read arbiter and the sorter together. Its rate cases run at fixed read
+latencies of 10, 20, 30, 37 and 40 cycles, with the memory, the arbiter and
+the sorter's output always ready. Each rate is the growth of the sorter's
+element counter over the growth of its cycle counter for one descriptor,
+which counts from the first to the last element. The cases are listed in
+the following table.
+
+=====================  =======================================================
+Case                   Table
+=====================  =======================================================
+skew way w             16 groups, 150 elements on way w and one on every other
+                       way, 2,576 elements (93.2% on way w), for w = 0, 3 and
+                       5 (reader A) and 6, 9 and 11 (reader B)
+no empty groups        16 groups, runs of 1 to 40 elements on every way
+empty n at start       the same with n groups empty on every way first
+empty n in middle      the same with n groups empty on every way after group 5
+=====================  =======================================================
+
+The figures below are from ``make merge`` at commit eab0a14, whose RTL is
+that of release 1.0, in the log of ``+seed=1``. The traces were printed by
+the same binary with ``+seed=1 +rate_only +trace=NAME +trace_way=N``. The
+trace lines are shortened to the fields named in their heading, where
+*select* is the reader's selection, *request* a read request at its
+handshake, *r* a read beat, *free* and *held* the reader's free and filled
+beats, and the last five fields the state of the traced way.
+
+3. Cause
+========
+
+3.1 One way carrying most elements
+----------------------------------
+
+The heavy way's window runs dry at every change of group, because the way
+reads the table entry of its next run only after the last data request of
+its current run has been committed. The entry then waits for a read latency
+and for its turn in the reader's unpacker, and the first data of the new
+run follow one read latency later. The following lines of ``skew way 3 at
+10`` show way 3 at the end of its run of group 1. Its last data request is
+selected at cycle 3685, the table read at 3689, the entry arrives at 3735,
+the window is empty at 3744, cell 0 holds the way's hole from 3748, and the
+output stops from 3749 to 3761.
+
+::
+
+     cycle out sg  cell 0    win  select    request  r  free held  run pend  rem credit group
+      3685  1    1   w3        8   data w3   -         0     1    7   1   0    3    10  1
+      3686  1    1   w3        8   -         00ae0+1   0     0    7   1   0    3    11  1
+      3689  1    1   w3        8   table w3  -         0     1    7   0   0    0    11  1
+      3694  1    1   w3        8   -         800c0+1   0     1    7   0   1    0    16  2
+      3735  1    1   w3        7   data w3   -         0    12    0   1   0  150    56  2
+      3740  1    1   w6        3   -         00c40+8   0     3    0   1   0  118    29  2
+      3744  1    1   w3        0   -         00d40+4   0     0    0   1   0  102    15  2
+      3748  1    1   w3 hole   0   -         -         0     0    0   1   0  102    16  2
+      3749  0    2   w3 hole   0   -         -         0     0    0   1   0  102    16  2
+      3753  0    2   w3 hole   0   -         -         1     0    0   1   0  102    16  2
+      3761  0    2   w3        2   -         -         1     0    7   1   0  102    19  2
+      3762  1    2   w3        2   data w5   -         1     1    7   1   0  102    20  2
+
+The window is shallow at that point because of a second cause. Each reader
+unpacks one item a cycle, and a table entry and the drop of a partly used
+beat each take one of those cycles. In the skewed tables the reader of the
+heavy way carries 155 of the 161 elements of a group and also its six table
+entries, so it needs more cycles than the group has. From 3670 to 3686 the
+way's requests shrink to one beat every four cycles, with seven beats held
+and waiting for the unpacker. The bench counts the cycles of each unpacker
+from the first element on, as the following lines show.
+
+::
+
+    merge_unpacker skew way 3 at 10 reader A: 2438 element, 85 table, 93 drop, 217 waiting, 107 empty cycles
+    merge_unpacker skew way 3 at 37 reader A: 2444 element, 87 table, 87 drop, 958 waiting, 101 empty cycles
+
+At 10 cycles reader A spends 2,616 cycles on elements, table entries and
+drops, more than the 2,576 cycles that one element a cycle would take, so
+the case cannot reach 1.0 while table entries and drops share the
+unpacker. The waiting cycles grow with the latency by about one read per
+group, which is the late table read above. A table with runs on every way
+hides both, because the other reader fills the output while one waits.
+
+3.2 Groups empty on every way
+-----------------------------
+
+A way reads its table entries one at a time and only up to four groups
+ahead of sort_group, and data requests keep a lead of three groups. In the
+stretch the readers therefore cannot learn that the groups are empty, nor
+request the run after it, before the array has reached the stretch. The
+following lines of ``empty 4 in middle at 37`` (groups 6 to 9 empty, the
+group field counted modulo 8) show the last element of group 5 at cycle
+201431, the skip cells of group 7 in cell 0, and the table reads of group 9
+that become possible only then. The entries of group 10 follow at 201479 to
+201490, its data at 201540, and the output resumes at 201610, 177 cycles
+after it stopped.
+
+::
+
+     cycle out sg  cell 0    win  select    request  r  free held  run pend  rem credit group
+    201431  1    5   w1        0   -         -         0    11    1   0   0    0    64  1
+    201432  1    5   w0 skip   0   -         -         0    11    1   0   0    0    64  1
+    201433  0    7   w1 skip   0   table w1  -         0    11    1   0   0    0    64  1
+    201438  0    7   w6 skip   0   table w0  -         0     7    1   0   0    0    64  1
+    201439  0    7   w7 skip   0   -         803c0+1   0     8    0   0   0    0    64  1
+    201445  0    0   w0 hole   0   -         -         0     9    0   0   1    0    64  2
+    201479  0    0   w0 hole   0   -         -         1     9    0   0   1    0    64  2
+    201490  0    0   w0 hole   0   data w4   -         0     5    1   1   0    9    64  2
+    201493  0    0   w0 hole   0   data w5   03600+4   0     4    0   1   0    9    64  2
+    201540  0    0   w0 hole   0   -         -         1     0    0   1   0    9    64  2
+    201610  1    2   w7        0   -         -         1     0    2   0   1    0    56  3
+
+The stop grows by about one table read for each group of the stretch, as
+the specification's section 5.9 gives for release 1.0. A stretch at the
+start delays the first element in the same way, which the rate counted from
+the first element does not show.
+
+4. Rates
+========
+
+The rates of release 1.0 are listed in the following table, each with the
+longest stretch without output in cycles, for each read latency.
+
+=================  ============  ============  ============  ============  ============
+Case               10            20            30            37            40
+=================  ============  ============  ============  ============  ============
+skew way 0         0.878 (44)    0.838 (32)    0.764 (42)    0.700 (49)    0.671 (53)
+skew way 3         0.876 (22)    0.829 (32)    0.762 (43)    0.701 (50)    0.667 (53)
+skew way 5         0.884 (22)    0.830 (31)    0.760 (41)    0.702 (49)    0.671 (54)
+skew way 6         0.886 (22)    0.832 (30)    0.748 (42)    0.702 (49)    0.658 (54)
+skew way 9         0.879 (48)    0.831 (31)    0.758 (43)    0.692 (48)    0.660 (54)
+skew way 11        0.880 (45)    0.835 (31)    0.762 (43)    0.703 (50)    0.670 (54)
+no empty groups    1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)
+empty 3 at start   1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)
+empty 3 in middle  0.980 (82)    0.978 (89)    0.972 (103)   0.968 (118)   0.972 (125)
+empty 4 at start   1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)     0.998 (8)
+empty 4 in middle  0.972 (108)   0.968 (133)   0.966 (142)   0.952 (177)   0.954 (178)
+empty 8 at start   1.000 (1)     1.000 (0)     0.998 (7)     0.995 (16)    0.998 (9)
+empty 8 in middle  0.946 (230)   0.937 (270)   0.916 (332)   0.906 (386)   0.910 (403)
+=================  ============  ============  ============  ============  ============
+
+A stretch at the start delays the first element instead. From the opening
+of the start gate it took 98 to 171 cycles with four empty groups and 204
+to 393 cycles with eight, against 2 cycles without a stretch.
