@@ -670,44 +670,88 @@ A way whose first run lies four or more groups ahead is primed by its first
 skip token. The depth of 24 covers a read latency while the readers serve the
 emptiest windows first, and every cycle of it lengthens the input span.
 
-When every way is primed by a skip token, the first element does not follow
-in the next cycle. The skip cells leave first, and only then may the readers
-request the data of the first run, which is more than three groups ahead of
-the gate's group. The first element then leaves up to four table reads
-after the gate opens (section 5.9). The rates are not affected, because the
-counters start at the first element.
+In a MERGE run table the first group that holds a run takes tag 0, so some
+way's first run is in group 0 and that way is primed by its data. Groups
+empty on every way at the start of the table therefore do not delay the
+first element.
 
 5.8 Reader refill in MERGE
 --------------------------
 
-Each reader holds 12 beats of 256 bits. A request claims one beat when it is
-selected, so every request that leaves the selection finds room, and claims
-the rest of its beats when its length is fitted. The ways whose windows are
-emptiest, in steps of eight entries, are selected first, and round robin
-applies among them, so a way that the sorter drains is served ahead of ways
-that are only topping up. A request under credits waits until it can fill
-the rest of its first beat or take the whole tail of its run, and a request
-short of credits ends on a beat boundary. Requests of one or two elements
-would otherwise each hold a beat for a full read latency.
+Each reader holds 12 beats of 256 bits for data. A data request claims one
+beat when it is selected, so every request that leaves the selection finds
+room, and claims the rest of its beats when its length is fitted. The ways
+whose windows are emptiest, in steps of eight entries, are selected first,
+and round robin applies among them, so a way that the sorter drains is
+served ahead of ways that are only topping up. A request under credits
+waits until it can fill the rest of its first beat or take the whole tail
+of its run, and a request short of credits ends on a beat boundary.
+Requests of one or two elements would otherwise each hold a beat for a full
+read latency.
 
 A beat is held from its request until its last element is unpacked, about
 the read latency plus 11 cycles. Twelve beats therefore keep one way at an
-element a cycle up to a read latency of about 37 cycles. The buffers were
-raised to 12 beats from the 8 of the first synthesis for this refill rate.
+element a cycle up to a read latency of about 37 cycles, when that way has
+the reader's buffer to itself. The unpacker sends one element a cycle. When
+a request ends inside a beat and the next queued request starts a beat of
+its own, the beat is given up with the last element, so the change of
+request costs no cycle.
 
-In a MERGE run table each way reads its table entries in group order, and it
-reads the entry of group g only while ((g - sort_group) mod 8) <= 4. An empty
-entry gives no data request, and the way goes on to its next entry. Data
-requests keep the lead of section 4.6. The group tags of a way therefore
-never wrap, however many empty runs follow each other, and a way whose next
-run lies far ahead waits at its table entries.
+Table entries and the run table sweep described below take no beat. Their
+beats are taken from the read data as they arrive. Responses of one ID
+return in request order, so each reader queues its table entry and sweep
+requests, each with the number of data beats owed ahead of it. A way owes
+at most one table entry and reader A at most one sweep request, so the
+queue holds the number of the reader's ways plus two entries (8 at k = 12),
+each with a 4-bit count of data beats (at most 13 are owed), a sweep flag,
+the way and the entry's position in its beat. A table entry is applied one
+cycle after its beat arrives, and the issue pipeline waits in that cycle.
 
-Each way keeps a floor, the group tag of the last element or skip token that
-it has sent (7 at desc_start, one group before group 0). Its known group K is
-the group of the last table entry that it has received, or one group less
-while that entry holds a run with data still to send. The entries from
-floor + 1 to K are then all empty. A way that has not ended sends a skip
-token tagged sort_group + 3 when the conditions of the following table hold.
+The read arbiter holds a second request behind its port register, so it
+takes a request in every cycle that the port accepts one. With one register
+it took at most one request every second cycle, too few for a reader whose
+requests have shrunk to one beat.
+
+In a MERGE run table reader A sweeps the whole table ahead of the ways, in
+requests of up to eight beats, one at a time. Each group gets one bit in a
+ring of 16 groups, set when the length of any of its k entries is not zero.
+Entries past the end of the table in its last beat are counted too, which
+can only mark a last group as holding a run. Reader B takes the ring from
+reader A, so both readers tag groups alike. A beat of four entries closes at
+most one group, so a sweep request is sent only while every way of both
+readers is fewer than eight groups behind the sweep. At k = 12 a request
+covers 2 2/3 groups, so the sweep passes a group in about 19 cycles at a
+read latency of 40 cycles (an estimate from the request size).
+
+A group with no run on any way takes no group tag. The tag of a group is
+the number of earlier groups that hold a run, modulo 8, and the sorter and
+the writer never see the other groups. Each way keeps a ring pointer (5
+bits), the tag of the group at its pointer (3 bits) and a table-end flag.
+The way steps through the ring one group per pass of the issue pipeline. At
+a group with a run on some way it reads its own entry in a one-beat request
+and the tag moves on by one, and at a group without a run it reads nothing
+and keeps the tag. A way steps only while ((tag - sort_group) mod 8) <= 4,
+so its tags never wrap. A group without a run takes no tag, and a way that
+waits at such a group is already four groups ahead. A step that finds no
+entry ends the way (section 5.6). Data requests keep the lead of section
+4.6.
+
+A way whose current run has more than 32 elements left to request, the most
+that one request takes, steps while the run lasts. An entry that it reads
+then goes into the reader's slot, which holds one next run (address 29
+bits, length 32 bits, tag, way and two flags). The commit of the run's last
+data request loads the slot as the way's current run, so the data requests
+go on without a table read between the runs. One slot serves a reader, and
+a way that finds it taken reads its next entry after its run. A step that
+finds the end of the table while the way has a run sets the table-end flag,
+and the way ends at a later step.
+
+Each way keeps a floor, the group tag of the last element or skip token
+that it has sent (7 at desc_start, one group before group 0). Its known
+group K is one tag below its first run with data still to send, which is
+the current run, the entry owed, or the group at its ring pointer. A way
+that has not ended sends a skip token tagged sort_group + 3 when the
+conditions of the following table hold.
 
 ==============================  ==============================================
 Condition                       Meaning
@@ -724,14 +768,15 @@ of the reader without a memory access, so it follows the way's earlier
 elements. It claims no beat of the reader's buffer and takes only a
 segment-queue entry, so skip tokens in flight leave the twelve beats to the
 data requests. A way sends at most one skip token every second group, and
-only where two or more of its runs in a row are empty. A table without such
-runs sends none.
+only where two or more of its runs in a row are empty in groups that hold
+runs on other ways. A table without such runs sends none.
 
-In the following example, with groups counted without the modulo, a way has
-a run in group 10, empty runs in groups 11 to 15 and a run in group 16.
+In the following example, with tags counted without the modulo, a way has
+a run in group 10, empty runs in groups 11 to 15 and a run in group 16, and
+other ways have runs in every group.
 
 ==========  ====================================  ============================
-sort_group  Entries read by then                  Token sent
+sort_group  Entries known by then                 Token sent
 ==========  ====================================  ============================
 9           11 to 13 empty (K = 13, floor 10)     skip tagged 12
 10          14 empty (K = 14, floor 12)           none
@@ -775,34 +820,47 @@ MULTIPLY    1.0         1.0
 MERGE       0.992       1.0
 ==========  ==========  ==========
 
-A MERGE run table with two or more empty runs in a row on one way costs the
-array one cycle for each skip token, which is at most one every second group
-for that way, unless three or more groups in a row are empty on every way.
-Runs of all other tables merge at the rates above.
+The rates of MERGE run tables at a fixed read latency are listed in the
+following table, counted in the same way. The tables have 16 groups that
+hold runs. The skewed table has 150 elements a group on one way and one on
+every other way (93% on one way), and the stretches of groups empty on every
+way come first or after group 5, between groups with runs of 1 to 40
+elements on every way.
 
-Groups that are empty on every way cost more. A way reads one table entry
-at a time, the next only after the last has returned, so its known group
-moves one group for each table read. A table read takes the read latency
-plus about 14 cycles of the reader's pipeline (54 cycles at a latency of
-40). Once three or more groups in a row are empty on every way, sort_group
-jumps past each skip tag before the next entries are known, and the data of
-the run after the stretch can only be requested when the array has reached
-the group three below it. A stretch of n such groups therefore stops the
-output for up to n table reads. The cases of the design review at a fixed
-latency of 40 cycles are listed in the following table.
+==========================  =========  =========  =========  =========  =========
+Table                       10         20         30         37         40
+==========================  =========  =========  =========  =========  =========
+runs on every way           1.000      1.000      1.000      1.000      1.000
+3, 4 or 8 groups empty on   1.000      1.000      1.000      1.000      1.000
+every way, first or middle
+skewed, heavy way on        0.999 to   0.998 to   0.964 to   0.896 to   0.852 to
+either reader               1.000      1.000      0.974      0.905      0.861
+==========================  =========  =========  =========  =========  =========
 
-======================================  ==============  ==============
-Empty on every way                      Cycles idle     Limit
-======================================  ==============  ==============
-groups 11 to 13 (n = 3)                 105 to 116      162
-groups 11 to 22 (n = 12)                615 to 629      648
-======================================  ==============  ==============
+Groups empty on every way take no tag (section 5.8), so a stretch of them
+costs no cycle of output, and the first element follows the opening of the
+start gate as without them. The figures are those of ``make merge`` in the
+merge unit testbench, seed 1, on the RTL of release 1.1, as the run record
+of the merge rate of the tile gives them.
 
-The figures are the longest stretches without output in ``make merge`` of
-tb/unit/mreader at commit 5169ab8, seeds 1 (with and without resets), 2 and
-3. Only the output rate of such a table falls. The workload run has no group
-that is empty on every way, so the requirement of one element a cycle in and
-out at the workload is not affected (section 13.2).
+The skewed table reaches one element a cycle up to about 25 cycles of read
+latency. Beyond that the reader of the heavy way runs out of beats. That
+way needs about 38.5 beats for the 150 elements of a group, and the single
+elements of the reader's five other ways take one beat each, so the reader
+holds about 43.5 beats of the 161 output cycles of a group for the read
+latency plus 11 cycles each. Twelve beats hold that for 161 cycles only up to
+a read latency of about 33 cycles, and requests of one beat every fourth
+cycle leave no room to catch up, so the rate falls from about 30 cycles on.
+A table with runs on every way spreads its beats over both readers and keeps
+1.0 at every latency.
+
+A MERGE run table with two or more empty runs in a row on one way, in
+groups that hold runs on other ways, costs the array one cycle for each skip
+token, which is at most one every second group for that way. Groups with
+fewer elements than the sweep passes in a read latency are limited by the
+sweep, at k = 12 to about one group every 19 cycles at 40 cycles of latency
+(section 5.8). Release 1.0 read such tables one table entry at a time for
+each way and was slower.
 
 Partial products enter the sorter only in the MULTIPLY, so FIGURE
 sorter_in_per_cycle is the MULTIPLY's input rate, and FIGURE
@@ -1543,25 +1601,28 @@ the sorter's throughput, is not affected.
 13.2 Groups empty on every way
 ------------------------------
 
-A MERGE run table with three or more groups in a row that are empty on
-every way stops the sorter's output for up to one table read per group of
-the stretch (section 5.9), and a table whose first four groups are all empty
-delays the first element by up to four table reads (section 5.7). The limit
-comes from the reader's single outstanding table read per way and the
-three-group lead of the data requests. The writer gives no run-table entry
-for a group without elements (section 5.6), so only run tables that software
-writes with such stretches are slower.
+Release 1.0 stopped the sorter's output for up to one table read for each
+group of a stretch of groups empty on every way. The readers now sweep the
+run table ahead and give such groups no tag (section 5.8), so a stretch of
+any length costs no cycle of output and does not delay the first element.
+The sweep passes one group in about 19 cycles at k = 12 and a read latency
+of 40 cycles (an estimate), which bounds only tables whose groups hold fewer
+elements.
 
 13.3 One way carrying most elements
 -----------------------------------
 
-A MERGE in which one way carries nearly every element leaves the sorter at
-0.88 elements a cycle with a fixed read latency of 10 cycles, and at 0.67 to
-0.70 with 37 to 40 cycles, with or without skip tokens. Section 5.8 sizes
-the twelve beats of a way for one element a cycle up to about 37 cycles of
-latency, so the beats alone do not explain it. Tables with runs on every way
-merge at 1.0 at every latency from 10 to 40 cycles. The cause is not yet
-found.
+Release 1.0 merged a table with one way carrying nearly every element at
+0.88 elements a cycle at a read latency of 10 cycles and at 0.67 to 0.70 at
+37 to 40 cycles, because the heavy way read its next table entry only after
+its last data request, and because table entries and partly used beats took
+cycles of the reader's unpacker. The reader now reads the next entry into a
+slot while the run lasts, takes table entries from the read data and gives
+beats up with their last element (section 5.8). Such a table merges at one
+element a cycle up to about 25 cycles of read latency, at 0.964 to 0.974 at
+30 cycles, 0.896 to 0.905 at 37 and 0.852 to 0.861 at 40 (section 5.9).
+Above about 25 cycles the twelve beats of the heavy way's reader are too few
+for that way together with the single elements of the reader's other ways.
 
 14. Verification plan
 =====================
