@@ -7,6 +7,7 @@ module axi_rd_arb
   import abacot_pkg::*;
 (
   input  logic         clk,
+  input  logic         clk_unit,
   input  logic         reset,
   input  logic         scan_en,
 
@@ -44,22 +45,37 @@ module axi_rd_arb
   // ---------------------------------------------------------------------------
   // Address channel
   // ---------------------------------------------------------------------------
-  // Ready goes to one reader at a time and only when the output register will
-  // be empty, so a request is taken straight into the output register.
-  logic a_take;
-  logic b_take;
-  logic arvalid_next;
-  logic a_wants;
-  logic b_wants;
-  logic grant_a_next;
-  logic last_grant_b;
+  // Ready goes to one reader at a time, registered, and only while a request
+  // can still be held. The port register is backed by a second one, so that
+  // a request can be taken in every cycle that the port accepts one.
+  logic        a_take;
+  logic        b_take;
+  logic        take;
+  logic        port_take;
+  logic        a_wants;
+  logic        b_wants;
+  logic        grant_a_next;
+  logic        last_grant_b;
+  logic        spare_valid;
+  logic [3:0]  spare_id;
+  logic [39:0] spare_addr;
+  logic [7:0]  spare_len;
+  logic [1:0]  held_next;
+  logic [3:0]  take_id;
+  logic [39:0] take_addr;
+  logic [7:0]  take_len;
 
   assign a_take       = a_ar_valid & a_ar_ready;
   assign b_take       = b_ar_valid & b_ar_ready;
-  assign arvalid_next = a_take | b_take | (m_axi_arvalid & ~m_axi_arready);
+  assign take         = a_take | b_take;
+  assign port_take    = m_axi_arvalid & m_axi_arready;
+  assign held_next    = 2'(m_axi_arvalid) + 2'(spare_valid) + 2'(take) - 2'(port_take);
   assign a_wants      = a_ar_valid & ~a_take;
   assign b_wants      = b_ar_valid & ~b_take;
   assign grant_a_next = (a_wants & (~b_wants | last_grant_b)) | (~a_wants & ~b_wants & last_grant_b);
+  assign take_id      = a_take ? AXI_ID_READER_A : AXI_ID_READER_B;
+  assign take_addr    = a_take ? a_ar_addr : b_ar_addr;
+  assign take_len     = a_take ? a_ar_len : b_ar_len;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -68,24 +84,47 @@ module axi_rd_arb
       b_ar_ready    <= 1'b0;
       last_grant_b  <= 1'b0;
     end else begin
-      m_axi_arvalid <= arvalid_next;
-      a_ar_ready    <= ~arvalid_next & grant_a_next;
-      b_ar_ready    <= ~arvalid_next & ~grant_a_next;
-      if (a_take || b_take) begin
+      m_axi_arvalid <= held_next != 2'd0;
+      a_ar_ready    <= (held_next != 2'd2) & grant_a_next;
+      b_ar_ready    <= (held_next != 2'd2) & ~grant_a_next;
+      if (take) begin
         last_grant_b <= b_take;
       end
     end
   end
 
+  // The port register takes the spare request, or the new one when there is
+  // no spare
   always_ff @(posedge clk) begin
-    if (a_take) begin
-      m_axi_arid   <= AXI_ID_READER_A;
-      m_axi_araddr <= a_ar_addr;
-      m_axi_arlen  <= a_ar_len;
-    end else if (b_take) begin
-      m_axi_arid   <= AXI_ID_READER_B;
-      m_axi_araddr <= b_ar_addr;
-      m_axi_arlen  <= b_ar_len;
+    if (!m_axi_arvalid || port_take) begin
+      if (spare_valid) begin
+        m_axi_arid   <= spare_id;
+        m_axi_araddr <= spare_addr;
+        m_axi_arlen  <= spare_len;
+      end else if (take) begin
+        m_axi_arid   <= take_id;
+        m_axi_araddr <= take_addr;
+        m_axi_arlen  <= take_len;
+      end
+    end
+  end
+
+  // The spare takes a request that finds the port busy. It runs from the
+  // readers' gated clock, because a request that it holds is owed to a
+  // reader, which keeps the unit gate open until the request's beats are in.
+  always_ff @(posedge clk_unit) begin
+    if (reset) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= held_next == 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk_unit) begin
+    if (take && (spare_valid || (m_axi_arvalid && !port_take))) begin
+      spare_id   <= take_id;
+      spare_addr <= take_addr;
+      spare_len  <= take_len;
     end
   end
 

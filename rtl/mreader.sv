@@ -42,6 +42,16 @@ module mreader
   input  logic [SORTER_WAYS-1:0] win_release,
   input  logic [GROUP_BITS-1:0]  sort_group,
 
+  // Run table sweep, made by reader A and used by both
+  output logic [SWEEP_RING-1:0]       sweep_ring_out,
+  output logic [$clog2(SWEEP_RING):0] sweep_wr_out,
+  output logic                        sweep_done_out,
+  output logic                        sweep_room_out,
+  input  logic [SWEEP_RING-1:0]       sweep_ring_in,
+  input  logic [$clog2(SWEEP_RING):0] sweep_wr_in,
+  input  logic                        sweep_done_in,
+  input  logic                        sweep_room_in,
+
   output logic                   rd_error,
   output logic                   rd_busy
 );
@@ -64,6 +74,10 @@ module mreader
   localparam int SEG_PTR    = $clog2(SEGS);
   localparam int SEG_CNT    = $clog2(SEGS + 1);
   localparam int CREDITS    = WINDOW_DEPTH;
+  // Run table sweep: group bits kept ahead of the ways
+  localparam int RING        = SWEEP_RING;
+  localparam int RING_PTR    = $clog2(RING) + 1;
+  localparam int SWEEP_BEATS = 8;
 
   localparam logic [2:0] OP_DATA  = 3'd0;
   localparam logic [2:0] OP_LOAD  = 3'd1;
@@ -73,7 +87,6 @@ module mreader
 
   // Segment kinds with bit 1 set carry no beat
   localparam logic [1:0] SEG_DATA  = 2'd0;
-  localparam logic [1:0] SEG_TABLE = 2'd1;
   localparam logic [1:0] SEG_END   = 2'd2;
   localparam logic [1:0] SEG_SKIP  = 2'd3;
 
@@ -156,7 +169,27 @@ module mreader
   logic [NW-1:0] way_pending;
   logic [NW-1:0] way_done;
 
-  // Single write port shared by start-up, rewind, table entries and commit
+  // Run table position: tag of the group at the way's next table entry, and
+  // that group's bit in the sweep ring
+  logic [2:0]          way_next_group [NW];
+  logic [RING_PTR-1:0] way_ring       [NW];
+  logic [NW-1:0]       way_table_end;
+
+  // Sweep ring: one bit a group, set when the group holds a run on any way
+  logic [RING-1:0]     ring_any;
+  logic [RING_PTR-1:0] sweep_wr;
+
+  // Next run of one way, read while its current run still has data to request
+  logic          slot_wait;
+  logic          slot_full;
+  logic          slot_due;
+  logic [LW-1:0] slot_way;
+  logic [28:0]   slot_addr;
+  logic [31:0]   slot_length;
+  logic [2:0]    slot_group;
+
+  // Single write port shared by start-up, rewind, table entries, the slot and
+  // commit
   logic          wp_addr_en;
   logic          wp_rem_en;
   logic          wp_cursor_en;
@@ -239,6 +272,7 @@ module mreader
   logic [5:0] drop_count;
   logic       r_drop;
   logic       r_keep;
+  logic       r_keep_data;
 
   assign free_beats = (reserved >= BEAT_CNT'(BEATS)) ? '0 : BEAT_CNT'(BEATS) - reserved;
   assign r_drop     = r_valid & (drop_count != 6'd0);
@@ -255,6 +289,8 @@ module mreader
   logic [6:0]    s1_credit;
   logic [31:0]   s1_cursor;
   logic [2:0]    s1_group;
+  logic          s1_read;
+  logic          s1_any;
 
   logic          s2_valid;
   logic [2:0]    s2_op;
@@ -264,6 +300,8 @@ module mreader
   logic          s2_negative;
   logic [31:0]   s2_cursor;
   logic [2:0]    s2_group;
+  logic          s2_read;
+  logic          s2_any;
   logic [6:0]    s2_limit;
   logic          s2_limit_is_rem;
   logic [4:0]    s2_limit_span;
@@ -276,6 +314,8 @@ module mreader
   logic [31:0]   s3_value;
   logic [31:0]   s3_cursor;
   logic [2:0]    s3_group;
+  logic          s3_read;
+  logic          s3_any;
   logic          s3_ok;
   logic [5:0]    s3_len;
   logic [3:0]    s3_span;
@@ -294,6 +334,14 @@ module mreader
   logic [NW-1:0] lead_ok;
   logic [NW-1:0] fetch_ok;
   logic [NW-1:0] skip_due;
+  logic [NW-1:0] load_ok;
+  logic [NW-1:0] step_ok;
+  logic [NW-1:0] swept;
+  logic [NW-1:0] run_long;
+  logic [NW-1:0] next_held;
+  logic          slot_free;
+  logic          sweep_done;
+
   logic [NW-1:0] credit_ok;
   logic [NW-1:0] credit_block_ok;
   logic [NW-1:0] cand;
@@ -316,7 +364,7 @@ module mreader
   assign next_block_lead = ~group_ahead[2];
   assign block_ok        = (&credit_block_ok & next_block_lead) | ~block_more;
   assign all_done        = &way_done;
-  assign pipe_empty      = ~s1_valid & ~s2_valid & ~s3_valid & ~entry_valid;
+  assign pipe_empty      = ~s1_valid & ~s2_valid & ~s3_valid & ~entry_valid & ~slot_due;
 
   // A request under credits waits until it can fill the rest of its first
   // beat or take the whole tail of the run. Requests of one or two elements
@@ -331,11 +379,12 @@ module mreader
     end
   end
 
-  // Run table lead and skip tokens. A way reads table entries up to four
-  // groups ahead of sort_group, so that its group tag cannot wrap over a
-  // stretch of empty runs. Its entries are known empty from its floor up to
-  // known_group, and once that reaches sort_group + 3 a skip token with that
-  // tag moves the way's bound in the sorter past the empty groups.
+  // Run table lead and skip tokens. A way steps through table groups up to
+  // four tags ahead of sort_group, so that its tags cannot wrap. Groups
+  // empty on every way take no tag. The way's runs are known empty from its
+  // floor up to known_group, and once that reaches sort_group + 3 a skip
+  // token with that tag moves the way's bound in the sorter past the empty
+  // groups.
   always_comb begin
     for (int j = 0; j < NW; j++) begin
       logic [2:0] ahead;
@@ -344,25 +393,36 @@ module mreader
       logic [2:0] known_ahead;
       logic [2:0] floor_ahead;
       ahead       = way_group[j] - sort_group;
-      fetch_ahead = way_group[j] + 3'd1 - sort_group;
-      known_group = (way_has_run[j] | way_pending[j]) ? way_group[j] - 3'd1 : way_group[j];
+      fetch_ahead = way_next_group[j] - sort_group;
+      known_group = way_has_run[j] ? way_group[j] - 3'd1 :
+                    way_pending[j] ? way_next_group[j] - 3'd2 : way_next_group[j] - 3'd1;
       known_ahead = known_group - sort_group;
       floor_ahead = way_floor[j] - sort_group;
       in_pipe[j] = (s1_valid && s1_way == LW'(j)) ||
                    (s2_valid && s2_way == LW'(j)) ||
                    (s3_valid && s3_way == LW'(j));
+      swept[j]   = way_ring[j] != sweep_wr;
+      run_long[j]  = (|way_rem[j][31:6]) | (way_rem[j][5] & (|way_rem[j][4:0]));
+      next_held[j] = slot_full & (slot_way == LW'(j));
       lead_ok[j]         = ~mode_lead | ~ahead[2];
-      fetch_ok[j]        = ~mode_table | (fetch_ahead <= 3'd4);
+      fetch_ok[j]        = fetch_ahead <= 3'd4;
       skip_due[j]        = mode_table & ~way_done[j] &
                            ((known_ahead == 3'd3) | (known_ahead == 3'd4)) &
                            ((floor_ahead == 3'd7) | (floor_ahead <= 3'd1));
       credit_ok[j]       = ~mode_credit | credit_fill[j] | credit_tail[j];
       credit_block_ok[j] = way_credit[j] >= b_count[6:0];
+      load_ok[j]         = ~mode_table & ~way_has_run[j] & ~way_pending[j] & ~way_done[j] &
+                           (~mode_block | block_ok);
+      // A way with a long run takes its next entries ahead, the next run into
+      // the reader's one slot, so that its data requests go on at the end of
+      // the run. One that finds the end of the table there waits for the run
+      // to end before it ends.
+      step_ok[j]         = mode_table & ~way_pending[j] & ~way_done[j] & ~next_held[j] & fetch_ok[j] &
+                           (way_has_run[j] ? run_long[j] & swept[j] & slot_free & ~way_table_end[j]
+                                           : swept[j] | sweep_done);
       cand[j] = ~in_pipe[j] &
-                (skip_due[j] |
-                 (way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0)) |
-                 (~way_has_run[j] & ~way_pending[j] & ~way_done[j] & fetch_ok[j] &
-                  (~mode_table | (free_beats != '0)) & (~mode_block | block_ok)));
+                (skip_due[j] | step_ok[j] | load_ok[j] |
+                 (way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0)));
     end
   end
 
@@ -424,6 +484,11 @@ module mreader
   // and reads way 0, so that the read is defined for every index value.
   logic        fire_has_run;
   logic        fire_skip;
+  logic        fire_step;
+  logic        fire_swept;
+  logic        fire_group_any;
+  logic [RING_PTR-1:0] fire_ring;
+  logic [2:0]  fire_next_group;
   logic [28:0] fire_addr;
   logic [31:0] fire_rem;
   logic [6:0]  fire_credit;
@@ -433,6 +498,10 @@ module mreader
   always_comb begin
     fire_has_run = way_has_run[0];
     fire_skip    = skip_due[0];
+    fire_step    = step_ok[0];
+    fire_swept   = swept[0];
+    fire_ring    = way_ring[0];
+    fire_next_group = way_next_group[0];
     fire_addr    = way_addr[0];
     fire_rem     = way_rem[0];
     fire_credit  = way_credit[0];
@@ -442,6 +511,10 @@ module mreader
       if (fire_way == LW'(j)) begin
         fire_has_run = way_has_run[j];
         fire_skip    = skip_due[j];
+        fire_step    = step_ok[j];
+        fire_swept   = swept[j];
+        fire_ring    = way_ring[j];
+        fire_next_group = way_next_group[j];
         fire_addr    = way_addr[j];
         fire_rem     = way_rem[j];
         fire_credit  = way_credit[j];
@@ -450,6 +523,8 @@ module mreader
       end
     end
   end
+
+  assign fire_group_any = ring_any[fire_ring[RING_PTR-2:0]];
 
   assign engine_on = ~init_active & ~rewind_pending & ~flush & (drop_count[5] == 1'b0) &
                      (seg_used != SEG_CNT'(SEGS));
@@ -460,7 +535,7 @@ module mreader
     if (engine_on && advance) begin
       if (|cand) begin
         fire    = 1'b1;
-        fire_op = fire_skip ? OP_SKIP : (fire_has_run ? OP_DATA : (mode_table ? OP_TABLE : OP_LOAD));
+        fire_op = fire_skip ? OP_SKIP : fire_step ? OP_TABLE : (fire_has_run ? OP_DATA : OP_LOAD);
       end else if (mode_ld && all_done && !end_sent && pipe_empty) begin
         fire    = 1'b1;
         fire_op = OP_END;
@@ -484,7 +559,10 @@ module mreader
       s1_rem    <= fire_rem;
       s1_credit <= fire_credit;
       s1_cursor <= fire_cursor;
-      s1_group  <= fire_skip ? sort_group + 3'd3 : fire_group;
+      s1_group  <= fire_skip ? sort_group + 3'd3 : fire_step ? fire_next_group : fire_group;
+      // A step past the last swept group finds no entry and ends the way
+      s1_read   <= fire_group_any & fire_swept;
+      s1_any    <= fire_group_any & fire_swept;
     end
   end
 
@@ -538,6 +616,8 @@ module mreader
       s2_op           <= s1_op;
       s2_way          <= s1_way;
       s2_group        <= s1_group;
+      s2_read         <= s1_read;
+      s2_any          <= s1_any;
       s2_cursor       <= s1_cursor;
       s2_limit        <= limit;
       s2_limit_is_rem <= ~rem_big & ~credit_short;
@@ -567,7 +647,6 @@ module mreader
   logic [31:0] run_len;
   logic        fit_ok;
   logic [3:0]  fit_reserve;
-  logic        fit_release;
   logic [BEAT_CNT-1:0] own_beats;
 
   // A request holds one beat from its select, so its own beat counts as
@@ -587,15 +666,13 @@ module mreader
   always_comb begin
     fit_ok      = 1'b0;
     fit_reserve = 4'd0;
-    fit_release = 1'b0;
     case (s2_op)
       OP_DATA: begin
         fit_ok      = 1'b1;
         fit_reserve = fit_span - 4'd1;
       end
       OP_TABLE: begin
-        fit_ok      = run_exists;
-        fit_release = ~run_exists;
+        fit_ok = run_exists;
       end
       OP_LOAD: begin
         fit_ok = run_exists;
@@ -619,6 +696,8 @@ module mreader
       s3_op       <= s2_op;
       s3_way      <= s2_way;
       s3_group    <= s2_group;
+      s3_read     <= s2_read;
+      s3_any      <= s2_any;
       s3_addr     <= s2_addr;
       s3_ok       <= fit_ok;
       s3_cursor   <= s2_cursor + stride;
@@ -639,6 +718,7 @@ module mreader
   logic        shared;
   logic [3:0]  new_beats;
   logic        s3_segment;
+  logic        s3_entry;
   logic        needs_ar;
   logic        commit;
   logic [7:0]  end_offset;
@@ -647,11 +727,12 @@ module mreader
   assign first_beat = s3_addr[28:2];
   assign next_beat  = first_beat + {23'd0, s3_span};
   assign end_offset = {6'd0, s3_addr[1:0]} + {2'd0, s3_len};
-  assign s3_segment = s3_valid & s3_ok & ((s3_op == OP_DATA) | (s3_op == OP_TABLE));
+  assign s3_segment = s3_valid & s3_ok & (s3_op == OP_DATA);
+  assign s3_entry   = s3_valid & s3_ok & (s3_op == OP_TABLE) & s3_read;
   assign shared     = prev_open & ~prev_full & (first_beat == prev_last_beat);
   assign new_beats  = s3_span - {3'd0, shared};
-  assign needs_ar   = s3_segment & (new_beats != 4'd0);
-  assign stall      = (needs_ar & ar_valid & ~ar_ready) | entry_valid;
+  assign needs_ar   = (s3_segment & (new_beats != 4'd0)) | s3_entry;
+  assign stall      = (needs_ar & ar_valid & ~ar_ready) | entry_valid | slot_due;
   assign advance    = ~stall;
   assign commit     = s3_valid & advance & ~flush;
 
@@ -677,6 +758,7 @@ module mreader
   logic ar_take;
   logic ar_stale;
   logic ar_push;
+  logic sweep_push;
 
   assign ar_take = ar_valid & ar_ready;
   assign ar_push = commit & needs_ar;
@@ -685,7 +767,7 @@ module mreader
     if (reset) begin
       ar_valid <= 1'b0;
       ar_stale <= 1'b0;
-    end else if (ar_push) begin
+    end else if (ar_push || sweep_push) begin
       ar_valid <= 1'b1;
       ar_stale <= 1'b0;
     end else begin
@@ -700,8 +782,11 @@ module mreader
 
   always_ff @(posedge clk) begin
     if (ar_push) begin
-      ar_addr <= {mem_base_hi, (shared ? prev_next_beat : first_beat), 5'd0};
-      ar_len  <= {4'd0, new_beats - 4'd1};
+      ar_addr <= {mem_base_hi, (s3_entry || !shared) ? first_beat : prev_next_beat, 5'd0};
+      ar_len  <= s3_entry ? 8'd0 : {4'd0, new_beats - 4'd1};
+    end else if (sweep_push) begin
+      ar_addr <= {mem_base_hi, sweep_beat, 5'd0};
+      ar_len  <= {4'd0, sweep_len - 4'd1};
     end
   end
 
@@ -752,6 +837,219 @@ module mreader
   end
 
   // ---------------------------------------------------------------------------
+  // Read order
+  // ---------------------------------------------------------------------------
+  // Beats return in request order. Table entry and sweep requests are
+  // queued with the number of data beats owed ahead of them, at most 13, so
+  // that each beat's use is known on arrival. Data beats go to the beat
+  // buffer, table entries and sweep beats are taken as they arrive and hold
+  // no beat. A way owes at most one entry and the sweep one request.
+  localparam int OTHERS    = NW + 2;
+  localparam int OTHER_PTR = $clog2(OTHERS);
+
+  logic [3:0]           other_before [OTHERS];
+  logic                 other_sweep  [OTHERS];
+  logic [LW-1:0]        other_way    [OTHERS];
+  logic [1:0]           other_offset [OTHERS];
+  logic [OTHER_PTR-1:0] other_wr;
+  logic [OTHER_PTR-1:0] other_rd;
+  logic [OTHER_PTR:0]   other_count;
+  logic [3:0]           tail_beats;
+  logic [3:0]           tail_now;
+  logic                 other_push;
+  logic                 other_pop;
+  logic                 head_other;
+  logic                 data_push;
+  logic                 r_entry;
+  logic                 r_sweep;
+
+  assign other_push  = (ar_push & s3_entry) | sweep_push;
+  assign data_push   = ar_push & ~s3_entry;
+  assign head_other  = (other_count != '0) & (other_before[other_rd] == 4'd0);
+  assign r_keep_data = r_keep & ~head_other;
+  assign r_entry     = r_keep & head_other & ~other_sweep[other_rd];
+  assign r_sweep     = r_keep & head_other & other_sweep[other_rd];
+  assign other_pop   = r_keep & head_other & r_last;
+  assign tail_now    = tail_beats - 4'(r_keep_data & (other_count == '0));
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OTHERS; i++) begin
+      if (other_push && other_wr == OTHER_PTR'(i)) begin
+        other_before[i] <= tail_now;
+        other_sweep[i]  <= sweep_push;
+        other_way[i]    <= s3_way;
+        other_offset[i] <= s3_addr[1:0];
+      end else if (r_keep_data && other_count != '0 && other_rd == OTHER_PTR'(i)) begin
+        other_before[i] <= other_before[i] - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      other_wr    <= '0;
+      other_rd    <= '0;
+      other_count <= '0;
+      tail_beats  <= '0;
+    end else begin
+      if (other_push) begin
+        other_wr <= (other_wr == OTHER_PTR'(OTHERS - 1)) ? '0 : other_wr + 1'b1;
+      end
+      if (other_pop) begin
+        other_rd <= (other_rd == OTHER_PTR'(OTHERS - 1)) ? '0 : other_rd + 1'b1;
+      end
+      other_count <= other_count + (OTHER_PTR+1)'(other_push) - (OTHER_PTR+1)'(other_pop);
+      tail_beats <= other_push ? 4'd0 : tail_now + (data_push ? new_beats : 4'd0);
+    end
+  end
+
+  // Word of a table entry in its beat
+  logic [63:0] entry_word;
+
+  assign entry_word = r_data[{other_offset[other_rd], 6'd0} +: 64];
+
+  // ---------------------------------------------------------------------------
+  // Run table sweep
+  // ---------------------------------------------------------------------------
+  // In a run table MERGE reader A reads the whole table ahead, in requests
+  // of up to eight beats, and every group gets a ring bit that is set when
+  // any way has a run in it. Both readers take the ring, so both give the
+  // same tags and both leave out the groups that are empty on every way. A
+  // beat closes at most one group, so one request at a time is sent while
+  // every way of both readers is less than eight groups behind the sweep.
+  logic ring_room;
+
+  always_comb begin
+    ring_room = 1'b1;
+    for (int j = 0; j < NW; j++) begin
+      logic [RING_PTR-1:0] behind;
+      behind = sweep_wr - way_ring[j];
+      if (!way_done[j] && behind >= RING_PTR'(RING - SWEEP_BEATS)) begin
+        ring_room = 1'b0;
+      end
+    end
+  end
+
+  assign sweep_room_out = ring_room;
+
+  logic [26:0] sweep_beat;
+  logic [3:0]  sweep_len;
+
+  if (READER == 0) begin : g_sweep
+    logic [30:0] beats_left;
+    logic [1:0]  skip;
+    logic        first;
+    logic [4:0]  position;
+    logic        any;
+    logic [3:0]  owed;
+    logic        tail;
+    logic [3:0]  need;
+    logic [3:0]  to_page;
+    logic [4:0]  position_next;
+    logic        any_next;
+    logic        close;
+    logic        close_any;
+
+    assign to_page    = (sweep_beat[6:3] != 4'hF) ? 4'd8 : 4'd8 - {1'b0, sweep_beat[2:0]};
+    assign need       = (|beats_left[30:3]) ? 4'd8 : beats_left[3:0];
+    assign sweep_len  = (need < to_page) ? need : to_page;
+    assign sweep_done = (beats_left == '0) & (owed == 4'd0) & ~tail;
+    assign sweep_push = mode_table & ~init_active & ~flush & (beats_left != '0) & (owed == 4'd0) &
+                        ring_room & sweep_room_in & ~ar_push & (~ar_valid | ar_take);
+
+    // Entries of one beat in table order. Entries past the end of the table
+    // in its last beat count too, which can only mark a last group as
+    // holding a run.
+    always_comb begin
+      position_next = position;
+      any_next      = any;
+      close         = 1'b0;
+      close_any     = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        if (!first || 2'(i) >= skip) begin
+          if (r_data[64 * i + 32 +: 32] != 32'd0) begin
+            any_next = 1'b1;
+          end
+          if (position_next == 5'(SORTER_WAYS - 1)) begin
+            close         = 1'b1;
+            close_any     = any_next;
+            any_next      = 1'b0;
+            position_next = 5'd0;
+          end else begin
+            position_next = position_next + 5'd1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset || desc_start) begin
+        beats_left <= '0;
+        owed       <= '0;
+        tail       <= 1'b0;
+        sweep_wr   <= '0;
+      end else begin
+        if (init_active && init_step == '0) begin
+          beats_left <= (a_count == 32'd0) ? 31'd0 : 31'(({1'b0, a_count} + {31'd0, b_addr[4:3]} + 33'd3) >> 2);
+        end else if (sweep_push) begin
+          beats_left <= beats_left - {27'd0, sweep_len};
+        end
+        owed <= owed + (sweep_push ? sweep_len : 4'd0) - 4'(r_sweep);
+        tail <= r_sweep & (owed == 4'd1) & (beats_left == '0) & (position_next != 5'd0);
+        if ((r_sweep && close) || tail) begin
+          sweep_wr <= sweep_wr + 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (desc_start) begin
+        sweep_beat <= b_addr[31:5];
+        skip       <= b_addr[4:3];
+        first      <= 1'b1;
+        position   <= '0;
+        any        <= 1'b0;
+      end else begin
+        if (sweep_push) begin
+          sweep_beat <= sweep_beat + {23'd0, sweep_len};
+        end
+        if (r_sweep) begin
+          first    <= 1'b0;
+          position <= position_next;
+          any      <= any_next;
+        end
+      end
+    end
+
+    // Ring bits, written when a group closes or the table ends inside one
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < RING; i++) begin
+        if (sweep_wr[RING_PTR-2:0] == (RING_PTR-1)'(i)) begin
+          if (r_sweep && close) begin
+            ring_any[i] <= close_any;
+          end else if (tail) begin
+            ring_any[i] <= any;
+          end
+        end
+      end
+    end
+
+    assign sweep_ring_out = ring_any;
+    assign sweep_wr_out   = sweep_wr;
+    assign sweep_done_out = sweep_done;
+  end else begin : g_ring
+    assign sweep_beat     = '0;
+    assign sweep_len      = 4'd1;
+    assign sweep_push     = 1'b0;
+    assign ring_any       = sweep_ring_in;
+    assign sweep_wr       = sweep_wr_in;
+    assign sweep_done     = sweep_done_in;
+    assign sweep_ring_out = '0;
+    assign sweep_wr_out   = '0;
+    assign sweep_done_out = 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
   // Beat buffer
   // ---------------------------------------------------------------------------
   logic         buffer_clk;
@@ -759,14 +1057,14 @@ module mreader
 
   clock_gate u_buffer_gate (
     .clk_in     (clk),
-    .enable     (r_keep),
+    .enable     (r_keep_data),
     .test_enable(scan_en),
     .clk_out    (buffer_clk)
   );
 
   always_ff @(posedge buffer_clk) begin
     for (int i = 0; i < BEATS; i++) begin
-      if (r_keep && beat_wr == BEAT_PTR'(i)) begin
+      if (r_keep_data && beat_wr == BEAT_PTR'(i)) begin
         beat_buf[i] <= r_data;
       end
     end
@@ -798,16 +1096,27 @@ module mreader
   // A way with no further run is ended on its own, because the sorter cannot
   // otherwise tell that its last runs are missing or empty.
   logic way_end;
+  logic s3_has_run;
 
+  always_comb begin
+    s3_has_run = way_has_run[0];
+    for (int j = 1; j < NW; j++) begin
+      if (s3_way == LW'(j)) begin
+        s3_has_run = way_has_run[j];
+      end
+    end
+  end
+
+  // A way that meets the end of the table while it still has a run ends
+  // only at a later step, after the run
   assign way_end  = s3_valid & ~s3_ok & ~run_exists_q & (mode_fixed | mode_table) &
-                    ((s3_op == OP_LOAD) | (s3_op == OP_TABLE));
+                    ((s3_op == OP_LOAD) | ((s3_op == OP_TABLE) & ~s3_has_run));
   assign seg_push = commit & (s3_segment | (s3_op == OP_END) | (s3_op == OP_SKIP) | way_end);
   assign seg_head = seg_mem[seg_rd];
 
   always_comb begin
     seg_new.kind   = (s3_op == OP_END || way_end) ? SEG_END :
-                     (s3_op == OP_SKIP) ? SEG_SKIP :
-                     (s3_op == OP_TABLE) ? SEG_TABLE : SEG_DATA;
+                     (s3_op == OP_SKIP) ? SEG_SKIP : SEG_DATA;
     seg_new.way    = s3_way;
     seg_new.group  = s3_group;
     seg_new.offset = s3_addr[1:0];
@@ -889,7 +1198,7 @@ module mreader
   logic          act_drop;
   logic          act_elem;
   logic          act_data;
-  logic          act_table;
+  logic          beat_done;
   logic          cur_finish;
   logic          beat_pop;
   logic          head_used_next;
@@ -909,17 +1218,20 @@ module mreader
   assign out_busy  = out_valid | ld_valid;
   assign out_free  = ~out_busy | (mode_ld ? ld_ready : out_ready);
 
-  assign cur_beats = ~cur_kind[1];
+  assign cur_beats = cur_kind == SEG_DATA;
   assign act_end   = cur_valid & (cur_kind == SEG_END) & out_free;
   assign act_skip  = cur_valid & (cur_kind == SEG_SKIP) & out_free;
   assign act_drop  = cur_valid & cur_beats & cur_drop;
-  assign act_elem  = cur_valid & cur_beats & ~cur_drop & (beat_count != '0) &
-                     ((cur_kind == SEG_TABLE) | out_free);
-  assign act_data  = act_elem & (cur_kind == SEG_DATA);
-  assign act_table = act_elem & (cur_kind == SEG_TABLE);
+  assign act_elem  = cur_valid & cur_beats & ~cur_drop & (beat_count != '0) & out_free;
+  assign act_data  = act_elem;
 
+  // A segment that ends inside a beat gives the beat up with its last
+  // element when the next segment is queued and starts a beat of its own,
+  // so that the drop takes no cycle of its own
+  assign beat_done  = (cur_offset == 2'd3) |
+                      ((cur_left == 6'd1) & (seg_count != '0) & ~seg_head.shared & (seg_head.kind == SEG_DATA));
   assign cur_finish = act_end | act_skip | (act_elem & (cur_left == 6'd1));
-  assign beat_pop   = act_drop | (act_elem & (cur_offset == 2'd3));
+  assign beat_pop   = act_drop | (act_elem & beat_done);
   assign seg_pop    = (~cur_valid | cur_finish) & (seg_count != '0) & ~flush;
 
   always_comb begin
@@ -927,7 +1239,7 @@ module mreader
     if (act_drop) begin
       head_used_next = 1'b0;
     end else if (act_elem) begin
-      head_used_next = cur_offset != 2'd3;
+      head_used_next = ~beat_done;
     end
   end
 
@@ -957,7 +1269,7 @@ module mreader
       cur_offset <= seg_head.offset;
       cur_left   <= seg_head.len;
       cur_last   <= seg_head.last;
-      cur_drop   <= head_used_next & ~seg_head.shared & ~seg_head.kind[1];
+      cur_drop   <= head_used_next & ~seg_head.shared & (seg_head.kind == SEG_DATA);
     end else begin
       if (act_drop) begin
         cur_drop <= 1'b0;
@@ -991,36 +1303,33 @@ module mreader
       beat_rd    <= '0;
       beat_count <= '0;
     end else begin
-      if (r_keep) begin
+      if (r_keep_data) begin
         beat_wr <= (beat_wr == BEAT_PTR'(BEATS - 1)) ? '0 : beat_wr + BEAT_PTR'(1);
       end
       if (beat_pop) begin
         beat_rd <= (beat_rd == BEAT_PTR'(BEATS - 1)) ? '0 : beat_rd + BEAT_PTR'(1);
       end
-      beat_count <= beat_count + BEAT_CNT'(r_keep) - BEAT_CNT'(beat_pop);
+      beat_count <= beat_count + BEAT_CNT'(r_keep_data) - BEAT_CNT'(beat_pop);
     end
   end
 
-  // Data and table requests take one beat at the select, so that every
-  // request that leaves the select finds room, and the rest of a data
-  // request's beats at the fit
+  // Data requests take one beat at the select, so that every request that
+  // leaves the select finds room, and the rest of their beats at the fit
   logic [3:0] reserve_add;
   logic       reserve_fit;
   logic       beat_claim;
-  logic       beat_unused;
   logic       beat_shared;
 
   assign reserve_fit = advance & s2_valid & ~flush;
   assign reserve_add = reserve_fit ? fit_reserve : 4'd0;
-  assign beat_claim  = fire & ((fire_op == OP_DATA) | (fire_op == OP_TABLE));
-  assign beat_unused = reserve_fit & fit_release;
+  assign beat_claim  = fire & (fire_op == OP_DATA);
   assign beat_shared = commit & s3_segment & shared;
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + BEAT_CNT'(reserve_add) + BEAT_CNT'(beat_claim) - BEAT_CNT'(beat_unused) -
+      reserved <= reserved + BEAT_CNT'(reserve_add) + BEAT_CNT'(beat_claim) -
                   BEAT_CNT'(beat_shared) - BEAT_CNT'(beat_pop);
     end
   end
@@ -1059,24 +1368,98 @@ module mreader
   assign out_elem = elem_q;
   assign ld_elem  = elem_q;
 
-  // Table entry, applied through the write port one cycle later
+  // Table entry, taken from its beat on arrival and applied one cycle later,
+  // through the write port or into the slot when the way still has a run
+  logic          commit_data;
+  logic          commit_load;
+  logic          commit_table;
   logic [LW-1:0] entry_way;
-  logic [28:0]   entry_start;
   logic [31:0]   entry_length;
+  logic [28:0]   entry_addr;
+  logic          entry_ahead;
+  logic [2:0]    entry_group;
+
+  assign commit_data  = commit & (s3_op == OP_DATA) & s3_ok;
+  assign commit_load  = commit & (s3_op == OP_LOAD);
+  assign commit_table = commit & (s3_op == OP_TABLE);
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
       entry_valid <= 1'b0;
     end else begin
-      entry_valid <= act_table;
+      entry_valid <= r_entry;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (act_table) begin
-      entry_way    <= cur_way;
-      entry_start  <= elem_sel[28:0];
-      entry_length <= elem_sel[63:32];
+    if (r_entry) begin
+      entry_way    <= other_way[other_rd];
+      entry_addr   <= a_addr[31:3] + entry_word[28:0];
+      entry_length <= entry_word[63:32];
+    end
+  end
+
+  // The entry's tag is the one before the way's next group, because a way
+  // takes no further entry while one is owed
+  always_comb begin
+    entry_ahead = way_has_run[0];
+    entry_group = way_next_group[0] - 3'd1;
+    for (int j = 1; j < NW; j++) begin
+      if (entry_way == LW'(j)) begin
+        entry_ahead = way_has_run[j];
+        entry_group = way_next_group[j] - 3'd1;
+      end
+    end
+  end
+
+  // Slot of the next run. The commit of the run's last data request keeps
+  // the way's run flag, and the slot is written through the write port in
+  // the next cycle, with the pipeline held, which keeps the slot's select off
+  // the address adder of the commit.
+  logic slot_load;
+  logic slot_apply;
+
+  assign slot_free  = ~slot_wait & ~slot_full;
+  assign slot_load  = commit_data & s3_run_last & slot_full & ~slot_due & (slot_way == s3_way);
+  assign slot_apply = slot_due & ~entry_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      slot_due <= 1'b0;
+    end else if (slot_load) begin
+      slot_due <= 1'b1;
+    end else if (slot_apply) begin
+      slot_due <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      slot_wait <= 1'b0;
+      slot_full <= 1'b0;
+    end else begin
+      if (fire && fire_step && fire_has_run && fire_group_any) begin
+        slot_wait <= 1'b1;
+      end else if (slot_wait && ((entry_valid && entry_way == slot_way) ||
+                                 (commit_table && !s3_ok && s3_way == slot_way))) begin
+        slot_wait <= 1'b0;
+      end
+      if (entry_valid && entry_ahead && entry_length != 32'd0) begin
+        slot_full <= 1'b1;
+      end else if (slot_apply) begin
+        slot_full <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire && fire_step && fire_has_run && fire_group_any) begin
+      slot_way <= fire_way;
+    end
+    if (entry_valid && entry_ahead) begin
+      slot_addr   <= entry_addr;
+      slot_length <= entry_length;
+      slot_group  <= entry_group;
     end
   end
 
@@ -1102,14 +1485,8 @@ module mreader
   // ---------------------------------------------------------------------------
   // Way state updates
   // ---------------------------------------------------------------------------
-  logic        commit_data;
-  logic        commit_load;
-  logic        commit_table;
   logic        init_cursor;
 
-  assign commit_data  = commit & (s3_op == OP_DATA) & s3_ok;
-  assign commit_load  = commit & (s3_op == OP_LOAD);
-  assign commit_table = commit & (s3_op == OP_TABLE);
   assign init_cursor  = init_active & (init_step >= STEP_BITS'(W0)) & (init_step < STEP_BITS'(W0 + NW));
 
   always_comb begin
@@ -1132,8 +1509,14 @@ module mreader
       wp_cursor_en = 1'b1;
     end else if (entry_valid) begin
       wp_way     = entry_way;
-      wp_addr    = a_addr[31:3] + entry_start;
+      wp_addr    = entry_addr;
       wp_rem     = entry_length;
+      wp_addr_en = ~entry_ahead;
+      wp_rem_en  = ~entry_ahead;
+    end else if (slot_due) begin
+      wp_way     = slot_way;
+      wp_addr    = slot_addr;
+      wp_rem     = slot_length;
       wp_addr_en = 1'b1;
       wp_rem_en  = 1'b1;
     end else if (commit_data) begin
@@ -1148,7 +1531,6 @@ module mreader
       wp_group_en  = 1'b1;
     end else if (commit_table && s3_ok) begin
       wp_cursor_en = 1'b1;
-      wp_group_en  = 1'b1;
     end
   end
 
@@ -1188,11 +1570,13 @@ module mreader
         // A table entry stalls the pipeline, so no commit comes with it
         if (entry_valid && entry_way == LW'(j)) begin
           way_pending[j] <= 1'b0;
-          way_has_run[j] <= entry_length != 32'd0;
+          if (!entry_ahead) begin
+            way_has_run[j] <= entry_length != 32'd0;
+          end
         end
         if (commit && s3_way == LW'(j)) begin
           if (commit_data && s3_run_last) begin
-            way_has_run[j] <= 1'b0;
+            way_has_run[j] <= slot_load;
             way_done[j]    <= mode_stream;
           end
           if (commit_load) begin
@@ -1200,9 +1584,28 @@ module mreader
             way_done[j]    <= ~s3_ok;
           end
           if (commit_table) begin
-            way_pending[j] <= s3_ok;
-            way_done[j]    <= ~s3_ok & ~run_exists_q;
+            way_pending[j] <= s3_ok & s3_read;
+            way_done[j]    <= ~s3_ok & ~run_exists_q & ~way_has_run[j];
           end
+        end
+      end
+    end
+  end
+
+  // Table position. A step that finds its entry moves the way to the next
+  // group, and the tag only past a group with a run on some way.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NW; j++) begin
+      if (desc_start) begin
+        way_next_group[j] <= 3'd0;
+        way_ring[j]       <= '0;
+        way_table_end[j]  <= 1'b0;
+      end else if (commit_table && s3_way == LW'(j)) begin
+        if (s3_ok) begin
+          way_next_group[j] <= way_next_group[j] + {2'd0, s3_any};
+          way_ring[j]       <= way_ring[j] + 1'b1;
+        end else begin
+          way_table_end[j]  <= 1'b1;
         end
       end
     end
@@ -1227,6 +1630,12 @@ module mreader
       end else begin
         if (wp_group_en && wp_way == LW'(j)) begin
           way_group[j] <= wp_group;
+        end
+        if (entry_valid && !entry_ahead && entry_way == LW'(j)) begin
+          way_group[j] <= entry_group;
+        end
+        if (slot_apply && slot_way == LW'(j)) begin
+          way_group[j] <= slot_group;
         end
         if (mode_credit || mode_block) begin
           way_credit[j] <= way_credit[j] + {6'd0, win_release[W0 + j]} - credit_take[j];
@@ -1275,7 +1684,8 @@ module mreader
 
   always_ff @(posedge clk) begin
     if (!reset && reset_applied) begin
-      assert (!(r_keep && beat_count == BEAT_CNT'(BEATS)));
+      assert (!(r_keep_data && beat_count == BEAT_CNT'(BEATS)));
+      assert (!(other_push && other_count == (OTHER_PTR+1)'(OTHERS) && !other_pop));
       assert (reserved <= BEAT_CNT'(BEATS + 1));
     end
   end

@@ -65,6 +65,10 @@ module merge_tb;
   logic [K-1:0] win_release;
   logic [2:0]   sort_group;
   logic         rda_error, rdb_error;
+  logic [SWEEP_RING-1:0]         sweep_ring;
+  logic [$clog2(SWEEP_RING):0]   sweep_wr;
+  logic                         sweep_done;
+  logic                         sweep_room_b;
   logic         gen_ready;
 
   logic         srt_valid;
@@ -75,7 +79,7 @@ module merge_tb;
   logic [127:0] sort_counters;
 
   axi_rd_arb u_arb (
-    .clk(clk), .reset(reset), .scan_en(1'b0),
+    .clk(clk), .clk_unit(clk), .reset(reset), .scan_en(1'b0),
     .a_ar_valid(rda_ar_valid), .a_ar_ready(rda_ar_ready), .a_ar_addr(rda_ar_addr), .a_ar_len(rda_ar_len),
     .a_r_valid(rda_r_valid), .a_r_data(rda_r_data), .a_r_last(rda_r_last), .a_r_resp(rda_r_resp),
     .b_ar_valid(rdb_ar_valid), .b_ar_ready(rdb_ar_ready), .b_ar_addr(rdb_ar_addr), .b_ar_len(rdb_ar_len),
@@ -94,7 +98,10 @@ module merge_tb;
     .rewind(1'b0), .rewind_index(32'd0),
     .ld_valid(rda_ld_valid), .ld_ready(rda_ld_ready), .ld_elem(rda_ld_elem), .ld_way(rda_ld_way),
     .ld_group(rda_ld_group), .ld_last(rda_ld_last), .ld_end(rda_ld_end), .ld_skip(rda_ld_skip),
-    .win_release(win_release), .sort_group(sort_group), .rd_error(rda_error)
+    .win_release(win_release), .sort_group(sort_group),
+    .sweep_ring_out(sweep_ring), .sweep_wr_out(sweep_wr), .sweep_done_out(sweep_done), .sweep_room_out(),
+    .sweep_ring_in('0), .sweep_wr_in('0), .sweep_done_in(1'b0), .sweep_room_in(sweep_room_b),
+    .rd_error(rda_error)
   );
 
   mreader #(.READER(1)) u_reader_b (
@@ -105,7 +112,10 @@ module merge_tb;
     .rewind(1'b0), .rewind_index(32'd0),
     .ld_valid(rdb_ld_valid), .ld_ready(rdb_ld_ready), .ld_elem(rdb_ld_elem), .ld_way(rdb_ld_way),
     .ld_group(rdb_ld_group), .ld_last(rdb_ld_last), .ld_end(rdb_ld_end), .ld_skip(rdb_ld_skip),
-    .win_release(win_release), .sort_group(sort_group), .rd_error(rdb_error)
+    .win_release(win_release), .sort_group(sort_group),
+    .sweep_ring_out(), .sweep_wr_out(), .sweep_done_out(), .sweep_room_out(sweep_room_b),
+    .sweep_ring_in(sweep_ring), .sweep_wr_in(sweep_wr), .sweep_done_in(sweep_done), .sweep_room_in(1'b1),
+    .rd_error(rdb_error)
   );
 
   msort u_msort (
@@ -229,10 +239,12 @@ module merge_tb;
 
   // A skip token claims no beat of the reader's buffer
   always @(posedge clk) begin
-    if (u_reader_a.fire && u_reader_a.fire_op == 3'd4 && u_reader_a.beat_claim) begin
+    if ((u_reader_a.fire && u_reader_a.fire_op == 3'd4 && u_reader_a.beat_claim) ||
+        (u_reader_a.reserve_fit && u_reader_a.s2_op == 3'd4 && u_reader_a.fit_reserve != 4'd0)) begin
       skip_beats++;
     end
-    if (u_reader_b.fire && u_reader_b.fire_op == 3'd4 && u_reader_b.beat_claim) begin
+    if ((u_reader_b.fire && u_reader_b.fire_op == 3'd4 && u_reader_b.beat_claim) ||
+        (u_reader_b.reserve_fit && u_reader_b.s2_op == 3'd4 && u_reader_b.fit_reserve != 4'd0)) begin
       skip_beats++;
     end
   end
@@ -280,16 +292,14 @@ module merge_tb;
   always @(posedge clk) begin
     if (running && first_out >= 0) begin
       unpack_data[0]  += int'(u_reader_a.act_data);
-      unpack_table[0] += int'(u_reader_a.act_table);
+      unpack_table[0] += int'(u_reader_a.act_elem && !u_reader_a.act_data);
       unpack_drop[0]  += int'(u_reader_a.act_drop);
-      unpack_wait[0]  += int'(u_reader_a.cur_valid && !u_reader_a.act_data && !u_reader_a.act_table &&
-                              !u_reader_a.act_drop);
+      unpack_wait[0]  += int'(u_reader_a.cur_valid && !u_reader_a.act_elem && !u_reader_a.act_drop);
       unpack_idle[0]  += int'(!u_reader_a.cur_valid);
       unpack_data[1]  += int'(u_reader_b.act_data);
-      unpack_table[1] += int'(u_reader_b.act_table);
+      unpack_table[1] += int'(u_reader_b.act_elem && !u_reader_b.act_data);
       unpack_drop[1]  += int'(u_reader_b.act_drop);
-      unpack_wait[1]  += int'(u_reader_b.cur_valid && !u_reader_b.act_data && !u_reader_b.act_table &&
-                              !u_reader_b.act_drop);
+      unpack_wait[1]  += int'(u_reader_b.cur_valid && !u_reader_b.act_elem && !u_reader_b.act_drop);
       unpack_idle[1]  += int'(!u_reader_b.cur_valid);
     end
   end
@@ -691,10 +701,9 @@ module merge_tb;
     merge_empty("rate empty 6 two ways", 32'h0070_0000, 32'h0078_0000, 12, '{2, 9}, 3, 8, 150);
     merge_empty("rate empty 2 one way", 32'h0080_0000, 32'h0088_0000, 12, '{7}, 4, 5, 150);
 
-    // Design review cases C1 to C4, with the memory at its longest latency.
-    // A stretch of groups empty on every way may stop the output for one
-    // table read a group, and four empty groups at the start delay the first
-    // element by up to four table reads.
+    // Design review cases C1 to C4, with the memory at its longest latency
+    // and the limits of release 1.0, one table read for each group of a
+    // stretch empty on every way and four at the start
     begin
       int every_way [$];
       int other_ways [$];

@@ -75,7 +75,7 @@ module mreader_tb;
   logic         rda_error, rdb_error;
 
   axi_rd_arb u_arb (
-    .clk(clk), .reset(reset), .scan_en(1'b0),
+    .clk(clk), .clk_unit(clk), .reset(reset), .scan_en(1'b0),
     .a_ar_valid(rda_ar_valid), .a_ar_ready(rda_ar_ready), .a_ar_addr(rda_ar_addr), .a_ar_len(rda_ar_len),
     .a_r_valid(rda_r_valid), .a_r_data(rda_r_data), .a_r_last(rda_r_last), .a_r_resp(rda_r_resp),
     .b_ar_valid(rdb_ar_valid), .b_ar_ready(rdb_ar_ready), .b_ar_addr(rdb_ar_addr), .b_ar_len(rdb_ar_len),
@@ -86,6 +86,11 @@ module mreader_tb;
     .m_axi_rlast(m_axi_rlast), .m_axi_rvalid(m_axi_rvalid), .m_axi_rready(m_axi_rready)
   );
 
+  logic [SWEEP_RING-1:0]       sweep_ring;
+  logic [$clog2(SWEEP_RING):0] sweep_wr;
+  logic                       sweep_done;
+  logic                       sweep_room_b;
+
   mreader #(.READER(0)) u_reader_a (
     .clk(clk), .reset(reset), .scan_en(1'b0), .desc(desc), .desc_start(desc_start),
     .mem_base_hi(mem_base_hi),
@@ -95,7 +100,10 @@ module mreader_tb;
     .rewind(rewind), .rewind_index(rewind_index),
     .ld_valid(rda_ld_valid), .ld_ready(rda_ld_ready), .ld_elem(rda_ld_elem), .ld_way(rda_ld_way),
     .ld_group(rda_ld_group), .ld_last(rda_ld_last), .ld_end(rda_ld_end), .ld_skip(rda_ld_skip),
-    .win_release(win_release), .sort_group(sort_group), .rd_error(rda_error)
+    .win_release(win_release), .sort_group(sort_group),
+    .sweep_ring_out(sweep_ring), .sweep_wr_out(sweep_wr), .sweep_done_out(sweep_done), .sweep_room_out(),
+    .sweep_ring_in('0), .sweep_wr_in('0), .sweep_done_in(1'b0), .sweep_room_in(sweep_room_b),
+    .rd_error(rda_error)
   );
 
   mreader #(.READER(1)) u_reader_b (
@@ -107,7 +115,10 @@ module mreader_tb;
     .rewind(1'b0), .rewind_index(32'd0),
     .ld_valid(rdb_ld_valid), .ld_ready(rdb_ld_ready), .ld_elem(rdb_ld_elem), .ld_way(rdb_ld_way),
     .ld_group(rdb_ld_group), .ld_last(rdb_ld_last), .ld_end(rdb_ld_end), .ld_skip(rdb_ld_skip),
-    .win_release(win_release), .sort_group(sort_group), .rd_error(rdb_error)
+    .win_release(win_release), .sort_group(sort_group),
+    .sweep_ring_out(), .sweep_wr_out(), .sweep_done_out(), .sweep_room_out(sweep_room_b),
+    .sweep_ring_in(sweep_ring), .sweep_wr_in(sweep_wr), .sweep_done_in(sweep_done), .sweep_room_in(1'b1),
+    .rd_error(rdb_error)
   );
 
   // ---------------------------------------------------------------------------
