@@ -213,7 +213,7 @@ module merge_tb;
   int          start_limit = -1;
   int          rate_latency = -1;
   real         rate_floor   = -1.0;
-  real         rate_bar     = -1.0;
+  real         rate_bar     = 0.99;
   bit          rate_only    = 0;
   string       trace_case   = "";
   bit          trace_on     = 0;
