@@ -11,14 +11,17 @@ Run record: merge rate of the tile
 1. Result
 =========
 
-Two kinds of MERGE run table leave the sorter without output on legal
-tables. A table in which one way carries nearly every element merges at
-0.88 elements a cycle at a fixed read latency of 10 cycles and at 0.70 at
-37 cycles. A stretch of groups that are empty on every way stops the output
-for up to 403 cycles at 40. Both were measured in the merge unit bench on
-the RTL of release 1.0 and traced to their cause, which lies in the reader.
-The fix is not yet made, and the figures after it will be added to the
-table of section 4.
+Two kinds of MERGE run table left the sorter without output on legal
+tables in release 1.0. A table in which one way carries nearly every
+element merged at 0.88 elements a cycle at a fixed read latency of 10 cycles
+and at 0.70 at 37 cycles. A stretch of groups that are empty on every way
+stopped the output for up to 403 cycles at 40. Both were traced to the
+reader. After the fix of commit 9d57754, groups empty on every way cost no
+cycle at any latency from 10 to 40, and the skewed tables merge at 0.998 to
+1.000 up to 20 cycles. At 30 and 37 cycles the skewed tables stay below one
+element a cycle (0.961 to 0.970 and 0.889 to 0.901), because the twelve
+beats of the heavy way's reader are too few there. These twelve cases are
+misses of the merge bench's bar of 0.99.
 
 2. Cases and command
 ====================
@@ -42,8 +45,10 @@ empty n at start       the same with n groups empty on every way first
 empty n in middle      the same with n groups empty on every way after group 5
 =====================  =======================================================
 
-The figures below are from ``make merge`` at commit eab0a14, whose RTL is
-that of release 1.0, in the log of ``+seed=1``. The traces were printed by
+The figures of release 1.0 are from ``make merge`` at commit eab0a14,
+whose RTL is that of release 1.0, and the figures after the fix from ``make
+merge`` at commit c4302fc, whose RTL is that of commit 9d57754, both in the
+log of ``+seed=1``. The traces were printed by
 the same binary with ``+seed=1 +rate_only +trace=NAME +trace_way=N``. The
 trace lines are shortened to the fields named in their heading, where
 *select* is the reader's selection, *request* a read request at its
@@ -137,30 +142,155 @@ the specification's section 5.9 gives for release 1.0. A stretch at the
 start delays the first element in the same way, which the rate counted from
 the first element does not show.
 
-4. Rates
+4. Fix
+======
+
+The specification's sections 5.8 and 5.9 describe the changed reader. Reader
+A now sweeps the whole run table ahead of the ways, in requests of up to
+eight beats, and keeps one bit for each of 16 groups, set when any way has a
+run in the group. Reader B takes the same ring, so both readers give the
+same tags, and a group that holds no run takes no tag. The ways step
+through the ring and read only their entries of groups that hold a run.
+Table entries and sweep beats are taken from the read data as they arrive,
+through a queue of the table and sweep requests owed with the number of
+data beats ahead of each, so they take neither a beat nor a cycle of the
+unpacker. A way with more than 32 elements of its run left reads its next
+entry ahead into a slot, one for each reader, which becomes its run at the
+commit of the run's last data request. A request that ends inside a beat
+gives the beat up with its last element. The read arbiter has a second
+request register, so that it takes a request in every cycle that the port
+accepts one.
+
+The following lines of ``skew way 3 at 10`` after the fix show the same
+change of group as in section 3.1. The last data request of the run of group
+1 is selected at cycle 3292, the slot's next run is the way's run from cycle
+3297 (150 elements left), its first data request follows at 3301, and the
+output and the window of 20 to 23 entries go on throughout. The table read
+selected at 3297 takes the entry after it into the slot.
+
+::
+
+     cycle out sg  cell 0    win  select    request  r  free held  run pend  rem credit group
+      3292  1    1   w3       22   data w3   -         0     3    5   1   0    1     4  1
+      3293  1    1   w3       22   -         00b40+1   1     2    5   1   0    1     5  1
+      3296  1    1   w3       22   -         -         0     3    5   1   0    0     7  1
+      3297  1    1   w3       22   table w3  00b60+1   1     3    5   1   0  150     8  2
+      3301  1    1   w3       23   data w3   -         1     4    5   1   1  150    11  2
+      3302  1    1   w3       23   -         80120+1   0     3    6   1   1  150    12  2
+      3305  1    1   w3       23   data w3   -         0     2    5   1   1  139     4  2
+
+These lines are from the binary of ``make merge`` at commit c4302fc, run
+with ``+seed=1 +rate_only +trace="skew way 3 at 10" +trace_way=3``. The
+unpacker of reader A in ``skew way 3`` now spends no cycle on table
+entries, as the following lines show.
+
+::
+
+    merge_unpacker skew way 3 at 10 reader A: 2442 element, 0 table, 1 drop, 86 waiting, 47 empty cycles
+    merge_unpacker skew way 3 at 37 reader A: 2442 element, 0 table, 1 drop, 416 waiting, 12 empty cycles
+
+5. Rates
 ========
 
-The rates of release 1.0 are listed in the following table, each with the
-longest stretch without output in cycles, for each read latency.
+The rates are listed in the following table for each read latency, release
+1.0 first and after the fix second, each with the longest stretch without
+output in cycles.
 
 =================  ============  ============  ============  ============  ============
 Case               10            20            30            37            40
 =================  ============  ============  ============  ============  ============
 skew way 0         0.878 (44)    0.838 (32)    0.764 (42)    0.700 (49)    0.671 (53)
+                   0.999 (2)     1.000 (1)     0.964 (13)    0.889 (22)    0.853 (24)
 skew way 3         0.876 (22)    0.829 (32)    0.762 (43)    0.701 (50)    0.667 (53)
+                   1.000 (1)     1.000 (0)     0.961 (13)    0.897 (22)    0.855 (24)
 skew way 5         0.884 (22)    0.830 (31)    0.760 (41)    0.702 (49)    0.671 (54)
+                   1.000 (1)     1.000 (1)     0.961 (13)    0.895 (21)    0.855 (22)
 skew way 6         0.886 (22)    0.832 (30)    0.748 (42)    0.702 (49)    0.658 (54)
+                   1.000 (1)     0.998 (4)     0.964 (17)    0.901 (19)    0.854 (24)
 skew way 9         0.879 (48)    0.831 (31)    0.758 (43)    0.692 (48)    0.660 (54)
+                   1.000 (1)     0.999 (2)     0.970 (12)    0.901 (20)    0.849 (23)
 skew way 11        0.880 (45)    0.835 (31)    0.762 (43)    0.703 (50)    0.670 (54)
+                   1.000 (0)     0.999 (2)     0.969 (12)    0.899 (21)    0.858 (22)
 no empty groups    1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)
+                   1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)
 empty 3 at start   1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)
+                   1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)
 empty 3 in middle  0.980 (82)    0.978 (89)    0.972 (103)   0.968 (118)   0.972 (125)
+                   1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)
 empty 4 at start   1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)     0.998 (8)
+                   1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)
 empty 4 in middle  0.972 (108)   0.968 (133)   0.966 (142)   0.952 (177)   0.954 (178)
+                   1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)
 empty 8 at start   1.000 (1)     1.000 (0)     0.998 (7)     0.995 (16)    0.998 (9)
+                   1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)
 empty 8 in middle  0.946 (230)   0.937 (270)   0.916 (332)   0.906 (386)   0.910 (403)
+                   1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)     1.000 (0)
 =================  ============  ============  ============  ============  ============
 
-A stretch at the start delays the first element instead. From the opening
-of the start gate it took 98 to 171 cycles with four empty groups and 204
-to 393 cycles with eight, against 2 cycles without a stretch.
+A stretch at the start delayed the first element in release 1.0. From the
+opening of the start gate it took 98 to 171 cycles with four empty groups
+and 204 to 393 cycles with eight. After the fix the first element follows
+the gate by 2 cycles in every case. The design review's cases give the
+same picture, as the following lines of the log show.
+
+::
+
+    merge_idle C1 empty 11 to 13 every way: longest gap 0 cycles, first element 2 cycles after the gate
+    merge_idle C1 empty 11 to 22 every way: longest gap 0 cycles, first element 2 cycles after the gate
+    merge_idle C4 empty 0 to 3 every way: longest gap 0 cycles, first element 2 cycles after the gate
+
+At 30 cycles and beyond the skewed tables are held by the beats of the heavy
+way's reader. In the trace of ``skew way 3 at 37`` the reader has at most
+one free beat in four cycles of five, and nearly every request of the heavy
+way is a single beat, one every fourth cycle, which carries at most one
+element a cycle and leaves no room to refill the window. On an earlier state
+of this change, four more beats a reader raised the rate at 37 cycles only
+to 0.92 to 0.95, so the beats are not the only bound there.
+
+6. Cost
+=======
+
+``make synth`` of commit 9d57754 gave the figures of the following table
+against release 1.0. All new flops are clock-gated, the reader's behind the
+unit gate, and the arbiter's second request register runs from reader A's
+gated clock. The timing figures are synthesis estimates with ideal clocks
+before repair. The worst path runs from the third stage of reader A's
+request pipeline through the address adder to the way's address register.
+
+==================================  =============  =============
+Figure                              Release 1.0    Commit 9d57754
+==================================  =============  =============
+Logic cells                         87,409         90,632
+Flops                               27,385         27,980
+Gated flops                         26,843         27,438
+Worst slack, estimate               -236.1 ps      -432.7 ps
+==================================  =============  =============
+
+Synthesis of one reader on its own, on an earlier state of this change,
+put about 470 of the new cells in the sweep of reader A and about 1,300 in
+each reader for the entry queue, the slot and the ring steps.
+
+7. Runs and what was not run
+============================
+
+The following runs were made on the RTL of commit 9d57754, with four threads.
+
+=====================================  ==========================================
+Command                                Result
+=====================================  ==========================================
+``make merge`` (tb/unit/mreader)       four runs, each BENCH FAIL with exactly
+                                       the twelve rate misses of section 5 and no
+                                       other error
+``make run`` (tb/unit/mreader)         seeds 1 to 4 pass
+``tb/unit/msort/run.sh``               k = 12, 16 and 20, seeds 1 to 4, pass
+``make sim``                           12 of 12 runs pass
+``make synth``                         the figures of section 6
+=====================================  ==========================================
+
+The workload run of ``make sim`` prints sorter_out_per_cycle 0.9976 and
+merge_in_per_cycle 1.0064, and the same run on release 1.0 printed 0.9976
+and 1.0069. The readers are exercised only at k = 12 by the unit benches.
+Placement, routing, the idle power run, equivalence and sign-off were not
+run on the changed RTL. The synthesis estimate of the worst path is worse
+than release 1.0's, which closed after repair, and needs the layout to
+confirm it.
