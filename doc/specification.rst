@@ -690,9 +690,11 @@ Requests of one or two elements would otherwise each hold a beat for a full
 read latency.
 
 A beat is held from its request until its last element is unpacked, about
-the read latency plus 11 cycles. Twelve beats therefore keep one way at an
-element a cycle up to a read latency of about 37 cycles, when that way has
-the reader's buffer to itself. The unpacker sends one element a cycle. When
+the read latency plus 11 cycles. Twelve beats therefore carry one way at an
+element a cycle up to a read latency of about 37 cycles, with nothing to
+spare there, and only when that way has the reader's buffer to itself.
+Beyond about 37 cycles the credit of 64 entries also runs short (section
+5.9). The unpacker sends one element a cycle. When
 a request ends inside a beat and the next queued request starts a beat of
 its own, the beat is given up with the last element, so the change of
 request costs no cycle.
@@ -833,15 +835,15 @@ Table                       10         20         30         37         40
 runs on every way           1.000      1.000      1.000      1.000      1.000
 3, 4 or 8 groups empty on   1.000      1.000      1.000      1.000      1.000
 every way, first or middle
-skewed, heavy way on        0.999 to   0.998 to   0.964 to   0.896 to   0.852 to
-either reader               1.000      1.000      0.974      0.905      0.861
+skewed, heavy way on        0.999 to   0.998 to   0.961 to   0.889 to   0.849 to
+either reader               1.000      1.000      0.970      0.901      0.858
 ==========================  =========  =========  =========  =========  =========
 
 Groups empty on every way take no tag (section 5.8), so a stretch of them
 costs no cycle of output, and the first element follows the opening of the
 start gate as without them. The figures are those of ``make merge`` in the
-merge unit testbench, seed 1, on the RTL of release 1.1, as the run record
-of the merge rate of the tile gives them.
+merge unit testbench at commit c4302fc (the RTL of commit 9d57754), in the
+log of seed 1.
 
 The skewed table reaches one element a cycle up to about 25 cycles of read
 latency. Beyond that the reader of the heavy way runs out of beats. That
@@ -1619,8 +1621,8 @@ its last data request, and because table entries and partly used beats took
 cycles of the reader's unpacker. The reader now reads the next entry into a
 slot while the run lasts, takes table entries from the read data and gives
 beats up with their last element (section 5.8). Such a table merges at one
-element a cycle up to about 25 cycles of read latency, at 0.964 to 0.974 at
-30 cycles, 0.896 to 0.905 at 37 and 0.852 to 0.861 at 40 (section 5.9).
+element a cycle up to about 25 cycles of read latency, at 0.961 to 0.970 at
+30 cycles, 0.889 to 0.901 at 37 and 0.849 to 0.858 at 40 (section 5.9).
 Above about 25 cycles the twelve beats of the heavy way's reader are too few
 for that way together with the single elements of the reader's other ways.
 
