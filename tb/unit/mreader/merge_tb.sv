@@ -690,6 +690,14 @@ module merge_tb;
     merge_table("table", 32'h0020_0000, 32'h0021_0008, 60, 100, 15, 3000);
     merge_table("table mostly empty", 32'h0022_0008, 32'h0023_0000, 90, 150, 60, 3000);
     merge_table("table short", 32'h0024_0000, 32'h0025_0018, 200, 6, 20, 300);
+    begin
+      int no_runs [$];
+      merge_lengths("table of no runs", 32'h0026_0000, 32'h0027_0008, no_runs, 1, 300);
+      for (int n = 0; n < 3 * K + 5; n++) begin
+        no_runs.push_back(0);
+      end
+      merge_lengths("table of empty runs only", 32'h0026_0000, 32'h0027_0008, no_runs, 1, 300);
+    end
     max_latency  = 40;
     ar_ready_pct = 100;
     r_pct        = 100;
