@@ -316,6 +316,7 @@ module mreader
   logic [2:0]    s3_group;
   logic          s3_read;
   logic          s3_any;
+  logic [1:0]    s3_offset;
   logic          s3_ok;
   logic [5:0]    s3_len;
   logic [3:0]    s3_span;
@@ -697,6 +698,7 @@ module mreader
       s3_way      <= s2_way;
       s3_group    <= s2_group;
       s3_read     <= s2_read;
+      s3_offset   <= s2_addr[1:0];
       s3_any      <= s2_any;
       s3_addr     <= s2_addr;
       s3_ok       <= fit_ok;
@@ -865,12 +867,42 @@ module mreader
 
   assign other_push  = (ar_push & s3_entry) | sweep_push;
   assign data_push   = ar_push & ~s3_entry;
-  assign head_other  = (other_count != '0) & (other_before[other_rd] == 4'd0);
   assign r_keep_data = r_keep & ~head_other;
   assign r_entry     = r_keep & head_other & ~other_sweep[other_rd];
   assign r_sweep     = r_keep & head_other & other_sweep[other_rd];
   assign other_pop   = r_keep & head_other & r_last;
   assign tail_now    = tail_beats - 4'(r_keep_data & (other_count == '0));
+
+  // Whether the next beat is the head request's, registered, because it
+  // gates the beat buffer's clock
+  logic                 head_other_next;
+
+  always_comb begin
+    logic [OTHER_PTR:0]   next_count;
+    logic [OTHER_PTR-1:0] next_rd;
+    logic [3:0]           next_before;
+    next_count = other_count + (OTHER_PTR+1)'(other_push) - (OTHER_PTR+1)'(other_pop);
+    next_rd    = other_rd;
+    if (other_pop) begin
+      next_rd = (other_rd == OTHER_PTR'(OTHERS - 1)) ? '0 : other_rd + 1'b1;
+    end
+    if (other_push && other_wr == next_rd && other_count == (OTHER_PTR+1)'(other_pop)) begin
+      next_before = tail_now;
+    end else if (!other_pop && r_keep_data && other_count != '0) begin
+      next_before = other_before[other_rd] - 4'd1;
+    end else begin
+      next_before = other_before[next_rd];
+    end
+    head_other_next = (next_count != '0) && (next_before == 4'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      head_other <= 1'b0;
+    end else begin
+      head_other <= head_other_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < OTHERS; i++) begin
@@ -878,7 +910,7 @@ module mreader
         other_before[i] <= tail_now;
         other_sweep[i]  <= sweep_push;
         other_way[i]    <= s3_way;
-        other_offset[i] <= s3_addr[1:0];
+        other_offset[i] <= s3_offset;
       end else if (r_keep_data && other_count != '0 && other_rd == OTHER_PTR'(i)) begin
         other_before[i] <= other_before[i] - 4'd1;
       end
@@ -1686,6 +1718,7 @@ module mreader
     if (!reset && reset_applied) begin
       assert (!(r_keep_data && beat_count == BEAT_CNT'(BEATS)));
       assert (!(other_push && other_count == (OTHER_PTR+1)'(OTHERS) && !other_pop));
+      assert (head_other == ((other_count != '0) && (other_before[other_rd] == 4'd0)));
       assert (reserved <= BEAT_CNT'(BEATS + 1));
     end
   end
