@@ -250,47 +250,63 @@ to 0.92 to 0.95, so the beats are not the only bound there.
 6. Cost
 =======
 
-``make synth`` of commit 9d57754 gave the figures of the following table
-against release 1.0. All new flops are clock-gated, the reader's behind the
-unit gate, and the arbiter's second request register runs from reader A's
-gated clock. The timing figures are synthesis estimates with ideal clocks
-before repair. The worst path runs from the third stage of reader A's
-request pipeline through the address adder to the way's address register.
+``make synth`` gave the figures of the following table against release 1.0.
+All new flops are clock-gated, the reader's behind the unit gate, and the
+arbiter's second request register runs from reader A's gated clock. The
+timing figures are synthesis estimates with ideal clocks before repair. The
+count of logic cells moves by a few hundred with small changes of the RTL
+(90,632 at commit 9d57754, 90,650 with the offset copy alone, 90,999 at
+commit 32539f5).
 
 ==================================  =============  =============
-Figure                              Release 1.0    Commit 9d57754
+Figure                              Release 1.0    Commit 32539f5
 ==================================  =============  =============
-Logic cells                         87,409         90,632
-Flops                               27,385         27,980
-Gated flops                         26,843         27,438
-Worst slack, estimate               -236.1 ps      -432.7 ps
+Logic cells                         87,409         90,999
+Flops                               27,385         27,986
+Gated flops                         26,843         27,444
+Worst slack, estimate               -236.1 ps      -330.2 ps
+Worst slack of a reader, estimate   -214.1 ps      -317.5 ps
 ==================================  =============  =============
 
-Synthesis of one reader on its own, on an earlier state of this change,
-put about 470 of the new cells in the sweep of reader A and about 1,300 in
-each reader for the entry queue, the slot and the ring steps.
+The worst path at commit 32539f5 is the writer's, from m_axi_wready, which
+the change does not touch. The reader's runs from the third stage of the
+request pipeline through the subtractor of the run's remainder to the way's
+register, a path of release 1.0 that has one more source at its write port.
+Synthesis of one reader on its own, on an earlier state of this change, put
+about 470 of the new cells in the sweep of reader A and about 1,300 in each
+reader for the entry queue, the slot and the ring steps.
 
 7. Runs and what was not run
 ============================
 
-The following runs were made on the RTL of commit 9d57754, with four threads.
+The following runs were made on the RTL of commit 32539f5, with four
+threads.
 
 =====================================  ==========================================
 Command                                Result
 =====================================  ==========================================
 ``make merge`` (tb/unit/mreader)       four runs, each BENCH FAIL with exactly
                                        the twelve rate misses of section 5 and no
-                                       other error
+                                       other error, the rate lines of section 5
+                                       unchanged
 ``make run`` (tb/unit/mreader)         seeds 1 to 4 pass
 ``tb/unit/msort/run.sh``               k = 12, 16 and 20, seeds 1 to 4, pass
 ``make sim``                           12 of 12 runs pass
 ``make synth``                         the figures of section 6
 =====================================  ==========================================
 
+On the RTL of commit 9d57754 the merge bench also ran with seeds 4 to 8, and
+the reader bench with seeds 5 to 8, with the same result. A copy of the
+package with SORTER_WAYS at 16 and at 20, outside the repository, ran the
+merge bench with seeds 1 and 2 without any error but rate misses. At k = 16
+the misses are those of k = 12. At k = 20, where the heavy way carries 89%
+of the elements, the skewed tables fall to 0.983 to 0.996 at 10 cycles and
+0.966 to 0.984 at 20.
+
 The workload run of ``make sim`` prints sorter_out_per_cycle 0.9976 and
 merge_in_per_cycle 1.0064, and the same run on release 1.0 printed 0.9976
-and 1.0069. The readers are exercised only at k = 12 by the unit benches.
-Placement, routing, the idle power run, equivalence and sign-off were not
-run on the changed RTL. The synthesis estimate of the worst path is worse
-than release 1.0's, which closed after repair, and needs the layout to
-confirm it.
+and 1.0069. The readers are exercised only at k = 12 by the project's unit
+benches. Placement, routing, the idle power run, equivalence and sign-off
+were not run on the changed RTL. The synthesis estimates of the worst paths
+are worse than release 1.0's, which closed after repair, and need the
+layout to confirm them.
