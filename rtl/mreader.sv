@@ -842,22 +842,24 @@ module mreader
   // Read order
   // ---------------------------------------------------------------------------
   // Beats return in request order. Table entry and sweep requests are
-  // queued with the number of data beats owed ahead of them, at most 13, so
-  // that each beat's use is known on arrival. Data beats go to the beat
+  // queued with the number of data beats owed ahead of them, at most one
+  // more than the buffer's beats, so that each beat's use is known on
+  // arrival. Data beats go to the beat
   // buffer, table entries and sweep beats are taken as they arrive and hold
   // no beat. A way owes at most one entry and the sweep one request.
   localparam int OTHERS    = NW + 2;
   localparam int OTHER_PTR = $clog2(OTHERS);
+  localparam int OWED_BITS = $clog2(BEATS + 2);
 
-  logic [3:0]           other_before [OTHERS];
+  logic [OWED_BITS-1:0] other_before [OTHERS];
   logic                 other_sweep  [OTHERS];
   logic [LW-1:0]        other_way    [OTHERS];
   logic [1:0]           other_offset [OTHERS];
   logic [OTHER_PTR-1:0] other_wr;
   logic [OTHER_PTR-1:0] other_rd;
   logic [OTHER_PTR:0]   other_count;
-  logic [3:0]           tail_beats;
-  logic [3:0]           tail_now;
+  logic [OWED_BITS-1:0] tail_beats;
+  logic [OWED_BITS-1:0] tail_now;
   logic                 other_push;
   logic                 other_pop;
   logic                 head_other;
@@ -871,7 +873,7 @@ module mreader
   assign r_entry     = r_keep & head_other & ~other_sweep[other_rd];
   assign r_sweep     = r_keep & head_other & other_sweep[other_rd];
   assign other_pop   = r_keep & head_other & r_last;
-  assign tail_now    = tail_beats - 4'(r_keep_data & (other_count == '0));
+  assign tail_now    = tail_beats - OWED_BITS'(r_keep_data & (other_count == '0));
 
   // Whether the next beat is the head request's, registered, because it
   // gates the beat buffer's clock
@@ -880,7 +882,7 @@ module mreader
   always_comb begin
     logic [OTHER_PTR:0]   next_count;
     logic [OTHER_PTR-1:0] next_rd;
-    logic [3:0]           next_before;
+    logic [OWED_BITS-1:0] next_before;
     next_count = other_count + (OTHER_PTR+1)'(other_push) - (OTHER_PTR+1)'(other_pop);
     next_rd    = other_rd;
     if (other_pop) begin
@@ -889,11 +891,11 @@ module mreader
     if (other_push && other_wr == next_rd && other_count == (OTHER_PTR+1)'(other_pop)) begin
       next_before = tail_now;
     end else if (!other_pop && r_keep_data && other_count != '0) begin
-      next_before = other_before[other_rd] - 4'd1;
+      next_before = other_before[other_rd] - 1'b1;
     end else begin
       next_before = other_before[next_rd];
     end
-    head_other_next = (next_count != '0) && (next_before == 4'd0);
+    head_other_next = (next_count != '0) && (next_before == '0);
   end
 
   always_ff @(posedge clk) begin
@@ -912,7 +914,7 @@ module mreader
         other_way[i]    <= s3_way;
         other_offset[i] <= s3_offset;
       end else if (r_keep_data && other_count != '0 && other_rd == OTHER_PTR'(i)) begin
-        other_before[i] <= other_before[i] - 4'd1;
+        other_before[i] <= other_before[i] - 1'b1;
       end
     end
   end
@@ -931,7 +933,7 @@ module mreader
         other_rd <= (other_rd == OTHER_PTR'(OTHERS - 1)) ? '0 : other_rd + 1'b1;
       end
       other_count <= other_count + (OTHER_PTR+1)'(other_push) - (OTHER_PTR+1)'(other_pop);
-      tail_beats <= other_push ? 4'd0 : tail_now + (data_push ? new_beats : 4'd0);
+      tail_beats <= other_push ? '0 : tail_now + (data_push ? OWED_BITS'(new_beats) : '0);
     end
   end
 
@@ -1718,7 +1720,7 @@ module mreader
     if (!reset && reset_applied) begin
       assert (!(r_keep_data && beat_count == BEAT_CNT'(BEATS)));
       assert (!(other_push && other_count == (OTHER_PTR+1)'(OTHERS) && !other_pop));
-      assert (head_other == ((other_count != '0) && (other_before[other_rd] == 4'd0)));
+      assert (head_other == ((other_count != '0) && (other_before[other_rd] == '0)));
       assert (reserved <= BEAT_CNT'(BEATS + 1));
     end
   end
