@@ -243,9 +243,21 @@ At 30 cycles and beyond the skewed tables are held by the beats of the heavy
 way's reader. In the trace of ``skew way 3 at 37`` the reader has at most
 one free beat in four cycles of five, and nearly every request of the heavy
 way is a single beat, one every fourth cycle, which carries at most one
-element a cycle and leaves no room to refill the window. On an earlier state
-of this change, four more beats a reader raised the rate at 37 cycles only
-to 0.92 to 0.95, so the beats are not the only bound there.
+element a cycle and leaves no room to refill the window. Copies of commit
+6f55e2b with more beats (at 14 beats no different from commit 32539f5),
+outside the repository, gave the skewed rates of
+the following table (merge bench, seed 1). Neither reaches 0.99 at 37
+cycles, where the credit of 64 entries a way also runs short. Synthesis of
+the tile with 14 beats a reader gave 92,722 logic cells.
+
+==============  =================  =================  =================
+Beats a reader  30 cycles          37 cycles          40 cycles
+==============  =================  =================  =================
+12              0.961 to 0.970     0.889 to 0.901     0.849 to 0.858
+14              0.996 to 0.999     0.963 to 0.975     0.942 to 0.948
+16              0.998 to 1.000     0.977 to 0.989     0.959 to 0.976
+==============  =================  =================  =================
+
 
 6. Cost
 =======
