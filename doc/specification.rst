@@ -741,9 +741,11 @@ entry ends the way (section 5.6). Data requests keep the lead of section
 A way whose current run has more than 32 elements left to request, the most
 that one request takes, steps while the run lasts. An entry that it reads
 then goes into the reader's slot, which holds one next run (address 29
-bits, length 32 bits, tag, way and two flags). The commit of the run's last
-data request loads the slot as the way's current run, so the data requests
-go on without a table read between the runs. One slot serves a reader, and
+bits, length 32 bits, tag, way and three flags). In the cycle after the
+commit of the run's last data request the slot is written as the way's
+current run, with the issue pipeline held for that cycle, which keeps the
+slot's select off the address adder of the commit. The data requests go on
+without a table read between the runs. One slot serves a reader, and
 a way that finds it taken reads its next entry after its run. A step that
 finds the end of the table while the way has a run sets the table-end flag,
 and the way ends at a later step.
