@@ -155,8 +155,8 @@ Table entries and sweep beats are taken from the read data as they arrive,
 through a queue of the table and sweep requests owed with the number of
 data beats ahead of each, so they take neither a beat nor a cycle of the
 unpacker. A way with more than 32 elements of its run left reads its next
-entry ahead into a slot, one for each reader, which becomes its run at the
-commit of the run's last data request. A request that ends inside a beat
+entry ahead into a slot, one for each reader, which becomes its run in the
+cycle after the commit of the run's last data request. A request that ends inside a beat
 gives the beat up with its last element. The read arbiter has a second
 request register, so that it takes a request in every cycle that the port
 accepts one.
