@@ -353,10 +353,10 @@ module abacot_smt
   logic [GROUP_BITS-1:0]        sort_group;
 
   // Run table sweep of reader A, shared with reader B
-  logic [SWEEP_RING-1:0]       sweep_ring;
-  logic [$clog2(SWEEP_RING):0] sweep_wr;
-  logic                       sweep_done;
-  logic                       sweep_room_b;
+  logic [SWEEP_RING-1:0]        sweep_ring;
+  logic [$clog2(SWEEP_RING):0]  sweep_wr;
+  logic                         sweep_done;
+  logic                         sweep_room_b;
 
   mreader #(.READER(0)) u_mreader_a (
     .clk            (rda_clk),
@@ -389,14 +389,14 @@ module abacot_smt
     .ld_skip        (rda_ld_skip),
     .win_release    (win_release),
     .sort_group     (sort_group),
-    .sweep_ring_out  (sweep_ring),
-    .sweep_wr_out    (sweep_wr),
-    .sweep_done_out  (sweep_done),
-    .sweep_room_out  (),
-    .sweep_ring_in   ('0),
-    .sweep_wr_in     ('0),
-    .sweep_done_in   (1'b0),
-    .sweep_room_in   (sweep_room_b),
+    .sweep_ring_out (sweep_ring),
+    .sweep_wr_out   (sweep_wr),
+    .sweep_done_out (sweep_done),
+    .sweep_room_out (),
+    .sweep_ring_in  ('0),
+    .sweep_wr_in    ('0),
+    .sweep_done_in  (1'b0),
+    .sweep_room_in  (sweep_room_b),
     .rd_error       (rda_error),
     .rd_busy        (rda_busy)
   );
@@ -432,14 +432,14 @@ module abacot_smt
     .ld_skip        (rdb_ld_skip),
     .win_release    (win_release),
     .sort_group     (sort_group),
-    .sweep_ring_out  (),
-    .sweep_wr_out    (),
-    .sweep_done_out  (),
-    .sweep_room_out  (sweep_room_b),
-    .sweep_ring_in   (sweep_ring),
-    .sweep_wr_in     (sweep_wr),
-    .sweep_done_in   (sweep_done),
-    .sweep_room_in   (1'b1),
+    .sweep_ring_out (),
+    .sweep_wr_out   (),
+    .sweep_done_out (),
+    .sweep_room_out (sweep_room_b),
+    .sweep_ring_in  (sweep_ring),
+    .sweep_wr_in    (sweep_wr),
+    .sweep_done_in  (sweep_done),
+    .sweep_room_in  (1'b1),
     .rd_error       (rdb_error),
     .rd_busy        (rdb_busy)
   );
