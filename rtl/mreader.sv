@@ -65,9 +65,9 @@ module mreader
   localparam int LW         = (NW > 1) ? $clog2(NW) : 1;
   localparam int STEP_BITS  = $clog2(SORTER_WAYS + 1);
   // A beat is held from its request until its last element is unpacked,
-  // about the read latency plus 11 cycles, so 12 beats keep one way at an
-  // element a cycle up to a latency of about 37 cycles
-  localparam int BEATS      = 12;
+  // about the read latency plus 11 cycles. Sixteen beats match the 64
+  // entries of a way's window credit, so neither runs short before the other.
+  localparam int BEATS      = 16;
   localparam int SEGS       = 16;
   localparam int BEAT_PTR   = $clog2(BEATS);
   localparam int BEAT_CNT   = $clog2(BEATS + 2);
@@ -1239,9 +1239,8 @@ module mreader
   logic          elem_last;
   logic [LW-1:0] elem_way;
 
-  // The pointer has four bits for twelve entries. A value past the last
-  // entry never occurs, and reads entry 0, so that the read is defined for
-  // every pointer value.
+  // Entry 0 is the default, so that the read stays defined for every
+  // pointer value at any number of beats.
   always_comb begin
     head_beat = beat_buf[0];
     for (int i = 1; i < BEATS; i++) begin
