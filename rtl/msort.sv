@@ -59,6 +59,7 @@ module msort
   localparam int SPLIT      = 2 * ((WAYS + 3) / 4);
   localparam int LEAF_DEPTH  = 3;
   localparam int START_DEPTH = 24;
+  localparam int PRIME_WAIT  = 96;
 
   // ---------------------------------------------------------------------------
   // Descriptor
@@ -443,9 +444,9 @@ module msort
   // In MULTIPLY the first group merges only once the generator has begun
   // group 2 (or ended). The generator then runs two groups ahead, and every
   // run that ends finds its successor already in its window. In the other
-  // kinds a way is primed when its window holds START_DEPTH elements, its
-  // first run is loaded to its last element, a skip token for it is loaded,
-  // or it has ended. The depth
+  // kinds a way is primed when its window holds START_DEPTH elements, the
+  // entry after its first run is loaded, a skip token for it is loaded, or
+  // it has ended. The depth
   // covers a read latency while the readers give the emptiest windows
   // first turn, and every cycle of it lengthens the input span.
   logic            loaded_far;
@@ -462,27 +463,57 @@ module msort
     end
   end
 
+  logic [WAYS-1:0] first_loaded;
+  logic [6:0]      prime_wait;
+
   for (genvar w = 0; w < WAYS; w++) begin : g_primed
     logic run_loaded;
+    logic skip_loaded;
+    logic entry_loaded;
     logic window_deep;
 
     assign window_deep = (occupied[w] >= 7'(START_DEPTH));
 
-    assign run_loaded = (lane_valid[0] && (!lane_end[0] || lane_skip[0]) && lane_last[0] &&
-                         lane_way[0] == 5'(w)) ||
-                        (lane_valid[1] && (!lane_end[1] || lane_skip[1]) && lane_last[1] &&
-                         lane_way[1] == 5'(w));
+    assign entry_loaded = (lane_valid[0] && (!lane_end[0] || lane_skip[0]) && lane_way[0] == 5'(w)) ||
+                          (lane_valid[1] && (!lane_end[1] || lane_skip[1]) && lane_way[1] == 5'(w));
+
+    assign run_loaded = (lane_valid[0] && !lane_end[0] && lane_last[0] && lane_way[0] == 5'(w)) ||
+                        (lane_valid[1] && !lane_end[1] && lane_last[1] && lane_way[1] == 5'(w));
+
+    assign skip_loaded = (lane_valid[0] && lane_skip[0] && lane_way[0] == 5'(w)) ||
+                         (lane_valid[1] && lane_skip[1] && lane_way[1] == 5'(w));
+
+    // A way whose first run is short also waits for the entry after that
+    // run, because its last element could leave before then and put a hole
+    // into the next change of group. The wait is bounded, since a source may
+    // hold that entry back until its group is emitted.
+    always_ff @(posedge clk_sort) begin
+      if (init) begin
+        first_loaded[w] <= 1'b0;
+      end else if (run_loaded) begin
+        first_loaded[w] <= 1'b1;
+      end
+    end
 
     always_ff @(posedge clk_sort) begin
       if (init) begin
         primed[w] <= 1'b0;
-      end else if (!primed[w] && (window_deep || run_loaded || owner_ended[w])) begin
+      end else if (!primed[w] && (window_deep || skip_loaded || (first_loaded[w] && entry_loaded) ||
+                                  owner_ended[w])) begin
         primed[w] <= 1'b1;
       end
     end
   end
 
-  assign hold = multiply ? !loaded_far : !(&primed);
+  always_ff @(posedge clk_sort) begin
+    if (init) begin
+      prime_wait <= '0;
+    end else if (&(primed | first_loaded) && prime_wait != 7'(PRIME_WAIT)) begin
+      prime_wait <= prime_wait + 7'd1;
+    end
+  end
+
+  assign hold = multiply ? !loaded_far : !(&primed || prime_wait == 7'(PRIME_WAIT));
 
   // The start holes are replaced while the gate is shut, so the first
   // element leaves in the cycle after it opens. A start hole always sorts
