@@ -208,6 +208,7 @@ module merge_tb;
   longint      last_out;
   longint      longest_gap;
   longint      gate_open;
+  longint      desc_begin;
   bit          running;
   int          gap_limit   = -1;
   int          start_limit = -1;
@@ -276,11 +277,50 @@ module merge_tb;
         end
         if (srt_desc_end) begin
           desc_ends++;
+          credits_at_end();
         end
       end
       srt_ready <= ($urandom_range(0, 99) < out_pct);
     end
   end
+
+  // The next descriptor's start sets every credit to 64. Every window must
+  // be empty by this descriptor's end token, which comes before the
+  // writer's end and thus before any next start, so that no release pulse
+  // can raise a credit past 64. Credit that requests took without filling
+  // the window is only counted.
+  int credits_short;
+
+  function automatic void credits_at_end();
+    for (int w = 0; w < K; w++) begin
+      if (u_msort.occupied[w] != 7'd0) begin
+        $error("way %0d holds %0d window entries at the end token", w, u_msort.occupied[w]);
+        errors++;
+      end
+    end
+    for (int j = 0; j < SPLIT; j++) begin
+      credits_short += 64 - int'(u_reader_a.way_credit[j]);
+    end
+    for (int j = 0; j < K - SPLIT; j++) begin
+      credits_short += 64 - int'(u_reader_b.way_credit[j]);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    for (int j = 0; j < SPLIT; j++) begin
+      if (!reset && u_reader_a.way_credit[j] > 7'd64) begin
+        $error("way %0d holds %0d credits", j, u_reader_a.way_credit[j]);
+        errors++;
+      end
+    end
+    for (int j = 0; j < K - SPLIT; j++) begin
+      if (!reset && u_reader_b.way_credit[j] > 7'd64) begin
+        $error("way %0d holds %0d credits", SPLIT + j, u_reader_b.way_credit[j]);
+        errors++;
+      end
+    end
+  end
+
 
   // Cycles of each reader's unpacker by what it did
   int unpack_data  [2];
@@ -418,6 +458,7 @@ module merge_tb;
     desc_start <= 1'b0;
     running = 1'b1;
     t0 = cycle;
+    desc_begin = cycle;
     while (desc_ends == 0 && cycle - t0 < 100000) begin
       @(posedge clk);
     end
@@ -446,9 +487,9 @@ module merge_tb;
       longint span;
       elements = longint'(u_msort.count_out - count_out_start);
       span     = longint'(u_msort.cycles_out - cycles_out_start);
-      $display("FIGURE merge_fixed_latency %s latency %0d: rate %0.4f (%0d elements in %0d cycles), longest gap %0d, first element %0d cycles after the gate, %0d skip tokens",
+      $display("FIGURE merge_fixed_latency %s latency %0d: rate %0.4f (%0d elements in %0d cycles), longest gap %0d, first element %0d cycles after the gate and %0d after the start, %0d skip tokens",
                name, rate_latency, real'(elements) / real'(span), elements, span, longest_gap,
-               first_out - gate_open, skip_tokens);
+               first_out - gate_open, first_out - desc_begin, skip_tokens);
       for (int r = 0; r < 2; r++) begin
         $display("FIGURE merge_unpacker %s reader %s: %0d element, %0d table, %0d drop, %0d waiting, %0d empty cycles",
                  name, r == 0 ? "A" : "B", unpack_data[r], unpack_table[r], unpack_drop[r], unpack_wait[r],
@@ -593,10 +634,82 @@ module merge_tb;
     merge_lengths(name, a_addr, table_addr, lengths, max_len, 1 << 30);
   endtask
 
+  // One way carrying every element, the other ways empty
+  task automatic merge_alone(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
+                             input int way, input int groups, input int run_len);
+    int lengths [$];
+    for (int n = 0; n < groups * K; n++) begin
+      lengths.push_back((n % K == way) ? run_len : 0);
+    end
+    merge_lengths(name, a_addr, table_addr, lengths, 1, 1 << 30);
+  endtask
+
+  // Runs of one length on every way
+  task automatic merge_short(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
+                             input int groups, input int run_len);
+    int lengths [$];
+    for (int n = 0; n < groups * K; n++) begin
+      lengths.push_back(run_len);
+    end
+    merge_lengths(name, a_addr, table_addr, lengths, 1, 1 << 30);
+  endtask
+
+  // One run a group, on way g mod k in group g
+  task automatic merge_rotate(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
+                              input int groups, input int run_len);
+    int lengths [$];
+    for (int n = 0; n < groups * K; n++) begin
+      lengths.push_back((n % K == (n / K) % K) ? run_len : 0);
+    end
+    merge_lengths(name, a_addr, table_addr, lengths, 1, 1 << 30);
+  endtask
+
+  // Tables of the design review of release 1.1, measured at fixed read
+  // latencies. Only the tables that one element a cycle is claimed for
+  // carry the bar.
+  task automatic review_cases();
+    int latencies [$] = '{10, 20, 30, 37, 40};
+    int short_lengths [$] = '{1, 2, 3, 4, 8};
+    int long_stretches [$] = '{64, 100};
+    ar_ready_pct = 100;
+    r_pct        = 100;
+    out_pct      = 100;
+    foreach (latencies[l]) begin
+      min_latency  = latencies[l];
+      max_latency  = latencies[l];
+      rate_latency = latencies[l];
+      rate_floor   = (latencies[l] <= 37) ? rate_bar : -1.0;
+      merge_alone($sformatf("alone way 0 at %0d", latencies[l]), 32'h0140_0000, 32'h0148_0000, 0, 16, 150);
+      merge_alone($sformatf("alone way %0d at %0d", K - 1, latencies[l]), 32'h0140_0000, 32'h0148_0000, K - 1,
+                  16, 150);
+      add_pair($sformatf("add a nearly all at %0d", latencies[l]), 32'h0150_0000, 2400, 32'h0158_0000, 24);
+      add_pair($sformatf("add b nearly all at %0d", latencies[l]), 32'h0150_0000, 24, 32'h0158_0000, 2400);
+      rate_floor = -1.0;
+      foreach (short_lengths[n]) begin
+        merge_short($sformatf("runs of %0d at %0d", short_lengths[n], latencies[l]), 32'h0160_0000,
+                    32'h0168_0000, 32, short_lengths[n]);
+      end
+      merge_rotate($sformatf("rotating run of 24 at %0d", latencies[l]), 32'h0170_0000, 32'h0178_0000, 48, 24);
+      if (latencies[l] == 10 || latencies[l] == 40) begin
+        foreach (long_stretches[n]) begin
+          merge_stretch($sformatf("empty %0d in middle at %0d", long_stretches[n], latencies[l]), 32'h0180_0000,
+                        32'h0188_0000, 16 + long_stretches[n], 6, long_stretches[n], 40);
+        end
+      end
+    end
+    rate_latency = -1;
+    rate_floor   = -1.0;
+    min_latency  = 2;
+    max_latency  = 40;
+    ar_ready_pct = 80;
+    r_pct        = 85;
+    out_pct      = 90;
+  endtask
+
   // Skewed tables and empty stretches at fixed read latencies, with the
   // memory, the arbiter and the sorter's output always ready
   task automatic rate_cases();
-    int latencies [$] = '{10, 20, 30, 37, 40};
+    int latencies [$] = '{10, 20, 25, 30, 33, 35, 37, 40, 45};
     int heavy_ways [$];
     int stretches [$] = '{3, 4, 8};
     heavy_ways = '{0, SPLIT / 2, SPLIT - 1, SPLIT, SPLIT + (K - SPLIT) / 2, K - 1};
@@ -662,6 +775,7 @@ module merge_tb;
     repeat (10) @(posedge clk);
 
     rate_cases();
+    review_cases();
     if (rate_only) begin
       $display(errors == 0 ? "BENCH PASS" : "BENCH FAIL");
       $finish;
@@ -752,6 +866,7 @@ module merge_tb;
     add_pair("add empty b", 32'h0001_0008, 40, 32'h0002_0FF0, 0);
     add_pair("add long", 32'h0001_0008, 300, 32'h0002_0FF0, 211);
 
+    $display("FIGURE merge_credits_short %0d credits below 64 at end tokens, summed over every descriptor", credits_short);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
