@@ -306,6 +306,24 @@ module merge_tb;
     end
   endfunction
 
+  // Largest fill of each reader's queue of table and sweep requests, and
+  // the most data beats owed ahead of a queued request
+  int queue_most [2];
+  int owed_most  [2];
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (int'(u_reader_a.other_count) > queue_most[0]) queue_most[0] = int'(u_reader_a.other_count);
+      if (int'(u_reader_b.other_count) > queue_most[1]) queue_most[1] = int'(u_reader_b.other_count);
+      for (int i = 0; i < SPLIT + 2; i++) begin
+        if (int'(u_reader_a.other_before[i]) > owed_most[0]) owed_most[0] = int'(u_reader_a.other_before[i]);
+      end
+      for (int i = 0; i < K - SPLIT + 2; i++) begin
+        if (int'(u_reader_b.other_before[i]) > owed_most[1]) owed_most[1] = int'(u_reader_b.other_before[i]);
+      end
+    end
+  end
+
   always @(posedge clk) begin
     for (int j = 0; j < SPLIT; j++) begin
       if (!reset && u_reader_a.way_credit[j] > 7'd64) begin
@@ -866,6 +884,8 @@ module merge_tb;
     add_pair("add empty b", 32'h0001_0008, 40, 32'h0002_0FF0, 0);
     add_pair("add long", 32'h0001_0008, 300, 32'h0002_0FF0, 211);
 
+    $display("FIGURE merge_queue reader A: at most %0d of %0d entries, %0d data beats owed ahead; reader B: at most %0d of %0d entries, %0d data beats owed ahead",
+             queue_most[0], SPLIT + 2, owed_most[0], queue_most[1], K - SPLIT + 2, owed_most[1]);
     $display("FIGURE merge_credits_short %0d credits below 64 at end tokens, summed over every descriptor", credits_short);
     if (errors == 0) begin
       $display("BENCH PASS");
