@@ -370,7 +370,10 @@ Signal          Width   From      Meaning
 valid, ready    1       both      handshake, ready registered
 elem            64      producer  element
 way             5       producer  target way
-group           3       producer  group tag, (input run div k) mod 8
+group           3       producer  group tag, mod 8. In a MERGE run
+                                  table it counts the earlier groups that
+                                  hold a run (section 5.8), and otherwise
+                                  it is (input run div k).
 last            1       producer  with an element, last element of its run.
                                   With end, the token ends only the way
                                   named.
@@ -664,21 +667,51 @@ or its end. The generator is then two groups ahead of the group being
 emitted, and every run that ends finds its successor already in its window.
 
 In MERGE, ADD and EMUL the gate opens once every way is primed. A way is
-primed when its window holds 24 entries, when its first run is loaded to its
-last element, when a skip token for it has been loaded, or when it has ended.
-A way whose first run lies four or more groups ahead is primed by its first
-skip token. The depth of 24 covers a read latency while the readers serve the
-emptiest windows first, and every cycle of it lengthens the input span.
+primed when its window holds 24 entries, when the entry after its first run
+has been loaded, when a skip token for it has been loaded, or when it has
+ended. A way whose first run lies four or more groups ahead is primed by its
+first skip token. A way with a short first run waits for the entry after it,
+because the run's last element can otherwise leave the array before the next
+run arrives. The hole that it leaves would reach cell 0 at the first change
+of group and cost an output cycle there. A source may hold that entry back
+until its group is emitted (section 4.6), so the gate also opens 96 cycles
+after every way has been primed or has loaded its first run.
 
-In a MERGE run table the first group that holds a run takes tag 0, so some
-way's first run is in group 0 and that way is primed by its data. Groups
-empty on every way at the start of the table therefore do not delay the
-first element.
+The depth of 24 does not cover a read latency on its own. A way that the
+array drains at one element a cycle empties 24 entries in 24 cycles, while an
+element requested at the opening reaches the window about L + 13 cycles
+later, where L is the read latency (53 cycles at L = 40, section 5.9). The
+gate works because the readers go on requesting while the windows fill, so
+that at the opening a way holds its 24 entries and up to 40 more in flight
+under its credit. Every cycle of the depth lengthens the input span.
+
+In a MERGE run table the first group that holds a run takes tag 0. That
+group is known only once the sweep request holding its entries has returned,
+and sweep requests go out one at a time, so groups empty on every way at the
+start of the table delay the first element by about one sweep request for
+every 2 2/3 groups at k = 12. The delay from desc_start to the first element
+is listed in the following table for the stretch tables of section 5.9, each
+against the same kind of table with the stretch after group 5.
+
+================  ================  ================  ================  ================
+Groups empty      At start, 10      In middle, 10     At start, 40      In middle, 40
+on every way      cycles            cycles            cycles            cycles
+================  ================  ================  ================  ================
+3                 295               251               442               359
+4                 283               267               421               360
+8                 321               252               531               383
+================  ================  ================  ================  ================
+
+The figures are the FIGURE merge_fixed_latency lines of the merge unit
+testbench at commit 98023ad, seed 1, run with +rate_only. The wait for the
+entry after a short first run is part of them. Against the RTL of commit
+7db5820, which primes a way by its first run alone, it adds up to about 90
+cycles to the first element (44 cycles in the skewed tables at 10 cycles).
 
 5.8 Reader refill in MERGE
 --------------------------
 
-Each reader holds 12 beats of 256 bits for data. A data request claims one
+Each reader holds 16 beats of 256 bits for data. A data request claims one
 beat when it is selected, so every request that leaves the selection finds
 room, and claims the rest of its beats when its length is fitted. The ways
 whose windows are emptiest, in steps of eight entries, are selected first,
@@ -690,11 +723,12 @@ Requests of one or two elements would otherwise each hold a beat for a full
 read latency.
 
 A beat is held from its request until its last element is unpacked, about
-the read latency plus 11 cycles. Twelve beats therefore carry one way at an
-element a cycle up to a read latency of about 37 cycles, with nothing to
-spare there, and only when that way has the reader's buffer to itself.
-Beyond about 37 cycles the credit of 64 entries also runs short (section
-5.9). The unpacker sends one element a cycle. When
+L + 11 cycles. One way at an element a cycle therefore holds (L + 11) / 4
+beats, 12.75 at L = 40, and every element in flight for another way of the
+reader holds a beat of its own. Sixteen beats hold the 64 elements of a
+way's credit (section 5.2), so the beats and the credit of one way run short
+at about the same latency (section 5.9). The unpacker sends one element a
+cycle. When
 a request ends inside a beat and the next queued request starts a beat of
 its own, the beat is given up with the last element, so the change of
 request costs no cycle.
@@ -703,11 +737,16 @@ Table entries and the run table sweep described below take no beat. Their
 beats are taken from the read data as they arrive. Responses of one ID
 return in request order, so each reader queues its table entry and sweep
 requests, each with the number of data beats owed ahead of it. A way owes
-at most one table entry and reader A at most one sweep request, so the
-queue holds the number of the reader's ways plus two entries (8 at k = 12),
-each with a 4-bit count of data beats (at most 13 are owed), a sweep flag,
-the way and the entry's position in its beat. A table entry is applied one
-cycle after its beat arrives, and the issue pipeline waits in that cycle.
+at most one table entry and reader A at most one sweep request, so at most
+the number of the reader's ways plus one requests are queued, 7 at k = 12.
+The queue has one entry more than that, 8 entries at k = 12, 10 at k = 16
+and 12 at k = 20. Every data beat owed holds a claim on a beat of the
+buffer, and a request that shares its first beat with the request before
+it holds one beat too many until its commit, so at most 17 data beats are
+owed ahead of a queued request, counted in 5 bits. Both maxima are reached
+in the merge unit testbench. Each entry also holds a sweep flag, the way and
+the entry's position in its beat. A table entry is applied one cycle after
+its beat arrives, and the issue pipeline waits in that cycle.
 
 The read arbiter holds a second request behind its port register, so it
 takes a request in every cycle that the port accepts one. With one register
@@ -723,7 +762,9 @@ reader A, so both readers tag groups alike. A beat of four entries closes at
 most one group, so a sweep request is sent only while every way of both
 readers is fewer than eight groups behind the sweep. At k = 12 a request
 covers 2 2/3 groups, so the sweep passes a group in about 19 cycles at a
-read latency of 40 cycles (an estimate from the request size).
+read latency of 40 cycles (an estimate from the request size). At k = 16 a
+request covers 2 groups, about 25 cycles each, and at k = 20 1.6 groups,
+about 31 cycles each.
 
 A group with no run on any way takes no group tag. The tag of a group is
 the number of earlier groups that hold a run, modulo 8, and the sorter and
@@ -770,8 +811,8 @@ The tag lies within the lead of section 4.6, and it is at least two groups
 above the floor. The token passes the request pipeline and the segment queue
 of the reader without a memory access, so it follows the way's earlier
 elements. It claims no beat of the reader's buffer and takes only a
-segment-queue entry, so skip tokens in flight leave the twelve beats to the
-data requests. A way sends at most one skip token every second group, and
+segment-queue entry, so skip tokens in flight leave the sixteen beats to
+the data requests. A way sends at most one skip token every second group, and
 only where two or more of its runs in a row are empty in groups that hold
 runs on other ways. A table without such runs sends none.
 
@@ -809,20 +850,43 @@ a cycle in steady state, for any k. With runs of 32 and the generator only
 one group ahead, a way that ends its run early would wait hundreds of cycles
 for its next run, and the sorter would fall to about 0.53 elements a cycle.
 
-In MERGE the credit of 64 entries a way covers 40 cycles of read latency at
-one element a cycle, and leaves 24 entries for the request granularity. ADD
-and EMUL use two ways under the same rule.
+In MERGE, ADD and EMUL an element's credit is taken when its request is
+selected and comes back with the win_release pulse of its macro read. The
+loop between them is listed in the following table for a read latency of L
+cycles.
+
+====================================================  ===============
+Step                                                  Cycles
+====================================================  ===============
+Select to unpacking, read latency included            about L + 11
+(section 5.8)
+Loader's macro write, and the macro read into the     2
+leaf with its release pulse
+Loop                                                  about L + 13
+====================================================  ===============
+
+At one element a cycle a way thus holds about L + 13 credits, 53 of its 64
+at L = 40, which leaves 11 for requests that wait to fill a beat and for
+elements that wait in the window. Each element in that loop also holds a
+quarter of a beat of its reader until it is unpacked (section 5.8). ADD and
+EMUL use two ways under the same rule.
 
 The rates of the workload run are listed in the following table. Each is
 the growth of the sorter's element counter over the growth of its cycle
-counter for one descriptor.
+counter for one descriptor. The workload run reads at a fixed latency of 24
+cycles.
 
 ==========  ==========  ==========
 Descriptor  Input       Output
 ==========  ==========  ==========
-MULTIPLY    1.0         1.0
-MERGE       0.992       1.0
+MULTIPLY    1.0000      1.0000
+MERGE       1.0050      0.9961
 ==========  ==========  ==========
+
+The figures are those of ``make sim`` at commit 1b7c3a5 (FIGURE
+sorter_in_per_cycle, merge_in_per_cycle and sorter_out_per_cycle, the last
+being the lower of the two outputs). The MERGE loses 32 output cycles, as
+section 13.5 explains.
 
 The rates of MERGE run tables at a fixed read latency are listed in the
 following table, counted in the same way. The tables have 16 groups that
@@ -837,34 +901,51 @@ Table                       10         20         30         37         40
 runs on every way           1.000      1.000      1.000      1.000      1.000
 3, 4 or 8 groups empty on   1.000      1.000      1.000      1.000      1.000
 every way, first or middle
-skewed, heavy way on        0.999 to   0.998 to   0.961 to   0.889 to   0.849 to
-either reader               1.000      1.000      0.970      0.901      0.858
+skewed, heavy way on        1.000      1.000      1.000      0.981 to   0.962 to
+either reader                                                0.989      0.977
 ==========================  =========  =========  =========  =========  =========
 
-Groups empty on every way take no tag (section 5.8), so a stretch of them
-costs no cycle of output, and the first element follows the opening of the
-start gate as without them. The figures are those of ``make merge`` in the
-merge unit testbench at commit c4302fc (the RTL of commit 9d57754), in the
-log of seed 1.
+The skewed table merges at one element a cycle up to a read latency of 30
+cycles, which is the latency that the MERGE refill is sized for. The rates
+of the six skewed tables (heavy way 0, 3, 5, 6, 9 and 11) around that knee
+are listed in the following table.
 
-The skewed table reaches one element a cycle up to about 25 cycles of read
-latency. Beyond that the reader of the heavy way runs out of beats. That
-way needs about 38.5 beats for the 150 elements of a group, and the single
-elements of the reader's five other ways take one beat each, so the reader
-holds about 43.5 beats of the 161 output cycles of a group for the read
-latency plus 11 cycles each. Twelve beats hold that for 161 cycles only up to
-a read latency of about 33 cycles, and requests of one beat every fourth
-cycle leave no room to catch up, so the rate falls from about 30 cycles on.
-A table with runs on every way spreads its beats over both readers and keeps
-1.0 at every latency.
+=============  ===============
+Read latency   Skewed tables
+=============  ===============
+25             1.0000
+30             1.0000
+33             0.9965 to 0.9988
+35             0.9866 to 0.9946
+37             0.9810 to 0.9885
+40             0.9623 to 0.9769
+45             0.9330 to 0.9408
+=============  ===============
 
+The figures of both tables are the FIGURE merge_fixed_latency lines of the
+merge unit testbench at commit 98023ad, seed 1, run with +rate_only. Groups
+empty on every way take no tag (section 5.8), so a stretch of 3 to 8 of them
+costs no cycle of output. It delays only the first element when it comes
+first (section 5.7).
+
+Above 30 cycles the heavy way's reader runs out of beats and the heavy way
+out of credits together. At 37 cycles the reader has no free beat in most
+cycles, the heavy way has 8 to 12 credits and 9 window entries, and its
+requests have shrunk to one beat every fourth cycle, which carries exactly
+one element a cycle. The light ways' beats and the start of each request
+then take turns that the window cannot make up, and it runs dry for a few
+cycles now and then (longest gaps of 7 to 15 cycles at 37). The loop of the
+table above holds L + 13 of the way's 64 credits and (L + 11) / 4 of the
+reader's 16 beats, 43 credits and 10.25 beats at 30 cycles. The rest is
+taken by the light ways' beats and by requests that claim all their beats
+and credits at once, and from 33 cycles on it no longer covers them. More
+beats alone would not move the knee, because the 64 credits are bounded by
+the run-buffer macros.
 A MERGE run table with two or more empty runs in a row on one way, in
 groups that hold runs on other ways, costs the array one cycle for each skip
-token, which is at most one every second group for that way. Groups with
-fewer elements than the sweep passes in a read latency are limited by the
-sweep, at k = 12 to about one group every 19 cycles at 40 cycles of latency
-(section 5.8). Release 1.0 read such tables one table entry at a time for
-each way and was slower.
+token, which is at most one every second group for that way (section 13.4).
+Tables of short runs are limited by each way's table-entry round trip and by
+the read port (section 13.3).
 
 Partial products enter the sorter only in the MULTIPLY, so FIGURE
 sorter_in_per_cycle is the MULTIPLY's input rate, and FIGURE
@@ -1586,47 +1667,135 @@ Reset              no control output unknown after    project four-state simulat
 Floorplan          52% at first floorplan, outline    project floorplan script (utilization,
                    fixed at freeze                    keep-outs, pin sides, macro orientation,
                                                       bump cells, chains, routing layers)
-Size               about 79,000 logic cells at 12     synthesized logic cell count, sign-off
-                   ways, at most 96,000               size check
+Size               94,832 logic cells at 12 ways      synthesized logic cell count, sign-off
+                   (synthesis of commit 1b7c3a5), at  size check
+                   most 96,000
 =================  =================================  ==========================================
 
 13. Known limits
 ================
 
+The rates of sections 13.2 to 13.4 and 13.6 are the FIGURE
+merge_fixed_latency lines of the merge unit testbench at commit 98023ad, seed
+1, run with +rate_only, at fixed read latencies with the memory and the
+sorter's output always ready. Those of sections 13.1 and 13.5 are from the
+workload run of ``make sim`` at commit 1b7c3a5.
+
 13.1 MERGE input rate
 ---------------------
 
-The workload run gives a MERGE input rate of 0.992 elements a cycle, with
-the output at 1.0. The input span of a MERGE includes the priming of the run
-windows from memory at its start and the tail of the last runs at its end,
-where elements enter at less than one a cycle. The output rate, and with it
-the sorter's throughput, is not affected.
+The input span of a MERGE includes the priming of the run windows from
+memory at its start and the tail of the last runs at its end, and both lanes
+can load in one cycle. The workload run gives a MERGE input rate of 1.0050
+elements a cycle (section 5.9), so the input is not what holds the output
+back.
 
 13.2 Groups empty on every way
 ------------------------------
 
-Release 1.0 stopped the sorter's output for up to one table read for each
-group of a stretch of groups empty on every way. The readers now sweep the
-run table ahead and give such groups no tag (section 5.8), so a stretch of
-any length costs no cycle of output and does not delay the first element.
-The sweep passes one group in about 19 cycles at k = 12 and a read latency
-of 40 cycles (an estimate), which bounds only tables whose groups hold fewer
-elements.
+The readers sweep the run table ahead and give groups empty on every way no
+tag (section 5.8), so a stretch of 3 to 8 such groups costs no cycle of
+output in the middle of a table. At the start of a table it delays the first
+element by about one sweep request for every 2 2/3 groups at k = 12 (section
+5.7). A long stretch in the middle stops the output, because a way waits at
+the first group of the stretch until sort_group is within four tags of the
+next group with a run, while the sweep stops about eight groups ahead of the
+ways. The stretches of the following table lie after group 5, between groups
+with runs of 1 to 40 elements on every way.
 
-13.3 One way carrying most elements
------------------------------------
+==============  ============  ==============  ============  ==============
+Groups empty    Rate at 10    Longest stop    Rate at 40    Longest stop
+on every way    cycles        at 10 cycles    cycles        at 40 cycles
+==============  ============  ==============  ============  ==============
+8               1.000         0               1.000         0
+64              0.951         198             0.831         769
+100             0.904         444             0.721         1,447
+==============  ============  ==============  ============  ==============
 
-Release 1.0 merged a table with one way carrying nearly every element at
-0.88 elements a cycle at a read latency of 10 cycles and at 0.67 to 0.70 at
-37 to 40 cycles, because the heavy way read its next table entry only after
-its last data request, and because table entries and partly used beats took
-cycles of the reader's unpacker. The reader now reads the next entry into a
-slot while the run lasts, takes table entries from the read data and gives
-beats up with their last element (section 5.8). Such a table merges at one
-element a cycle up to about 25 cycles of read latency, at 0.961 to 0.970 at
-30 cycles, 0.889 to 0.901 at 37 and 0.849 to 0.858 at 40 (section 5.9).
-Above about 25 cycles the twelve beats of the heavy way's reader are too few
-for that way together with the single elements of the reader's other ways.
+This limit was found by the design review of release 1.1 and a change was
+not attempted. Stepping through groups without a run regardless of the tag
+lead, or a second sweep request in flight, would shorten the stop.
+
+13.3 Short runs on every way
+----------------------------
+
+Every way reads its own table entry for every group that holds a run and
+owes at most one entry at a time, so a group cannot pass faster than one
+entry round trip of about L + 4 cycles. Runs of one or two elements are
+bounded by the one 256-bit read port before that, because each run costs a
+data beat and its entry costs a beat on the port. The rates of tables with
+runs of one length on every way, 32 groups at k = 12, are listed in the
+following table for read latencies of 10 to 40 cycles.
+
+==============  =========  =========  =========  =========  =========
+Run length      10         20         30         37         40
+==============  =========  =========  =========  =========  =========
+1               0.373      0.291      0.236      0.209      0.199
+2               0.707      0.602      0.469      0.408      0.392
+3               0.991      0.855      0.720      0.608      0.614
+4               1.000      0.999      0.900      0.781      0.798
+8               1.000      1.000      1.000      1.000      1.000
+==============  =========  =========  =========  =========  =========
+
+Runs of 3 and 4 fall below the review's estimate from the entry round trip
+alone (0.88 for runs of 3 at 37 cycles), and the remainder was not traced.
+This limit was found by the design review of release 1.1 and a change was
+not attempted. Letting a way owe two entries, or taking its entries from the
+sweep's beats, would raise runs of 3 and more. Runs of one or two elements
+cannot reach one element a cycle on one 256-bit port.
+
+13.4 Skip cells
+---------------
+
+A skip token takes an output cycle when its cell leaves cell 0 (section
+5.6), and a way with two or more empty runs in a row sends one every second
+group. A table in which one way carries every element and the other eleven
+ways are empty therefore loses about 5.5 cycles a group. A table whose single
+run of 24 elements rotates over the ways (group g on way g mod 12) loses
+about 4.8 cycles a group to skip cells, and more at longer latencies. The
+rates are listed in the following table for read latencies of 10 to 40
+cycles (16 groups of 150 elements, and 48 groups of 24).
+
+===========================  =========  =========  =========  =========  =========
+Table                        10         20         30         37         40
+===========================  =========  =========  =========  =========  =========
+every element on way 0       0.967      0.967      0.965      0.937      0.922
+every element on way 11      0.969      0.969      0.966      0.944      0.927
+run of 24 rotating           0.786      0.562      0.440      0.383      0.364
+===========================  =========  =========  =========  =========  =========
+
+At 10 cycles the table with every element on way 0 loses 83 cycles to 77
+skip tokens, and the rotating table 314 cycles to 230. The further loss of
+the rotating table at longer latencies was not traced. This limit was found
+by the design review of release 1.1 and a change of the sorter was not
+attempted. ADD and EMUL with one operand carrying nearly every element (2,400
+against 24) send no skip token and merge at 1.000 at every latency from 10
+to 40 cycles.
+
+13.5 One reader carrying most of the output
+-------------------------------------------
+
+Each reader unpacks one element a cycle for all its ways. When the sorter
+draws nearly all its output from the ways of one reader for a stretch, that
+reader's unpacker has no cycle to spare, and beats of its other ways, queued
+ahead in the beat buffer, delay the data of the way being drained. In the
+MERGE of the workload run each reader holds 8 beats in its buffer through
+such a stretch, 32 cycles of unpacking, and the output stops twice for 16
+cycles while way 0 is empty, which gives the output rate of 0.9961. With 12 beats a reader the same run
+gave 0.9976, because the queue was shorter. Serving first the ways that the
+sorter has drained since their last request raised the rate to 0.9968 in a
+trial outside the repository, which was not kept. The limit is open.
+
+13.6 Read latency beyond 30 cycles
+----------------------------------
+
+A table with one way carrying nearly every element merges at one element a
+cycle up to a read latency of 30 cycles. Above it the heavy way runs out of
+its reader's beats and of its credits together, at 0.981 to 0.989 elements a
+cycle at 37 cycles, 0.962 to 0.977 at 40 and 0.933 to 0.941 at 45 (section
+5.9). The credit of 64 entries a way is bounded by the run-buffer macros, so
+more beats alone would not move the knee. A table with runs on every way
+spreads its requests over both readers and merges at 1.000 up to 40 cycles.
 
 14. Verification plan
 =====================
