@@ -324,6 +324,21 @@ module merge_tb;
     end
   end
 
+  // No credit may move between the end token and the next start
+  logic [6:0] credit_end [K];
+
+  always @(posedge clk) begin
+    for (int w = 0; w < K; w++) begin
+      logic [6:0] now;
+      now = (w < SPLIT) ? u_reader_a.way_credit[w] : u_reader_b.way_credit[w - SPLIT];
+      if (!reset && desc_ends > 0 && !desc_start && now != credit_end[w]) begin
+        $error("way %0d credit moved from %0d to %0d after the end token", w, credit_end[w], now);
+        errors++;
+      end
+      credit_end[w] = now;
+    end
+  end
+
   always @(posedge clk) begin
     for (int j = 0; j < SPLIT; j++) begin
       if (!reset && u_reader_a.way_credit[j] > 7'd64) begin
