@@ -357,11 +357,125 @@ column names that case.
 The run records on the empty runs and on the network queues give the
 failing lines of each case and the fixes of the RTL.
 
-4. Open limits
+4. Review of release 1.1
+========================
+
+Release 1.1 changed the MERGE refill of the readers and the sorter's groups
+(the run table sweep, table entries taken from the read data, the next-run
+slot and the second request register of the read arbiter). The changed
+sections of the specification were reviewed in the same way as before,
+against the requirements, with cases worked through the text. Each finding
+was then measured in the merge unit testbench at fixed read latencies, and
+the last column names that case. Rates are elements a cycle out of the
+sorter at k = 12, from seed 1 of the testbench at commit 98023ad. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D1
+     - high
+     - The credit was sized for a read latency of 40 cycles and the twelve
+       beats of a reader for about 37. A way streaming alone needs 12.75
+       beats at 40 cycles, and the skewed tables merged at 0.849 to 0.858
+       there.
+     - 16 beats a reader (2,048 flops, behind the beat buffer's clock
+       gate, 94,832 logic cells). The skewed tables merge at 1.000 up to 30
+       cycles, 0.981 to 0.989 at 37 and 0.962 to 0.977 at 40. The 64
+       credits, fixed by the run-buffer macros, hold the knee at 30 cycles,
+       which the specification now states as the sized latency. ADD with
+       one operand carrying nearly every element merges at 1.000 up to 40.
+       A table with every element on one way stays at 0.922 to 0.969
+       because of its skip cells (D4).
+     - merge unit testbench, skew, alone and add cases at 10 to 45 cycles.
+       The skewed tables at 35 and 37 cycles and the alone tables are
+       listed misses of the bar of 0.99.
+   * - D2
+     - medium
+     - The knee of the skewed table was given as 25, 30 and 33 cycles,
+       and the model did not explain the loss from 20 to 33 cycles.
+     - One knee, 30 cycles, from runs at 25, 30, 33, 35, 37, 40 and 45.
+       The loss of 0.001 to 0.002 at 10 and 20 cycles was a hole of a light
+       way at the first change of group, because a way was primed by its
+       first run of one element. A way with a short first run now also
+       waits for its next entry, within 96 cycles, and the skewed tables
+       lose no cycle up to 30.
+     - merge unit testbench, rate cases
+   * - D3
+     - high
+     - Short groups are bounded by each way's table-entry round trip and,
+       for runs of one or two elements, by the one read port. Runs of 3 on
+       every way were estimated at 0.88 at 37 cycles.
+     - None, the change was not small. Measured 0.373 at 10 cycles to
+       0.199 at 40 for runs of 1, 0.991 at 10 to 0.608 at 37 for runs of 3,
+       below the estimate, and 1.000 for runs of 8. Stated as a known limit.
+     - merge unit testbench, runs of 1, 2, 3, 4 and 8
+   * - D4
+     - high
+     - Skip cells take output cycles. A run of 24 rotating over the ways
+       was estimated at 0.83.
+     - None, a change of the sorter is beyond this release. Measured 0.786
+       at 10 cycles (230 skip tokens in 48 groups), falling to 0.364 at 40.
+       Stated as a known limit.
+     - merge unit testbench, rotating run of 24
+   * - D5
+     - medium
+     - Groups empty on every way at the start delay the first element, and
+       a stretch of about 57 groups or more in the middle stops the output.
+     - None. Measured 16 to 69 cycles of extra delay for 3 to 8 groups at
+       the start at 10 cycles and 61 to 148 at 40, and stops of 198 and 444
+       cycles for 64 and 100 groups at 10 cycles, 769 and 1,447 at 40.
+       Stated in the start gate and known-limit sections.
+     - merge unit testbench, empty n at start, empty 64 and 100 in middle
+   * - D6
+     - medium
+     - The credit and priming figures left out the read path, about 11
+       entries to spare at 40 cycles and not 24, and a priming depth of 24
+       against a loop of 51 cycles.
+     - Text. The credit loop is given as about L + 13 cycles, and the start
+       gate section explains why a depth of 24 suffices. Sixteen beats hold
+       the 64 elements of a way's credit.
+     - none (text), the knee runs of D2
+   * - D7
+     - low
+     - The group field of the loader streams contradicted the MERGE tag.
+     - Text. The field counts the earlier groups that hold a run in a MERGE
+       run table.
+     - none (text)
+   * - D8
+     - low
+     - The queue of table and sweep requests (8 entries) and the beats owed
+       ahead (13) did not follow from the reasons given.
+     - Text. Seven entries are needed at k = 12 and the eighth is spare, 10
+       and 12 entries at k = 16 and 20. A request that shares its first
+       beat holds one beat more until its commit, so 17 beats are owed at
+       most with 16 beats. Both maxima are reached.
+     - merge unit testbench, FIGURE merge_queue
+   * - D9
+     - low
+     - A MERGE desc_start with window releases of the previous descriptor
+       still due could overrun a window, the floor and sort_group could
+       reset apart, and beats owed across a core reset could be taken as
+       data.
+     - Text. The next desc_start waits for the writer's end of the
+       previous descriptor, every window is then empty, and no credit
+       moves after the end token. The floor and sort_group are set at the
+       same edge after desc_start. A core reset also resets the memory
+       port's partner, so no beat is owed across it.
+     - merge unit testbench, end-token checks on every descriptor and the
+       run with +reset_between
+
+5. Open limits
 ==============
 
 The design as built has the limits listed in the following table. The
-abacot-smt specification, section 13, gives their causes.
+abacot-smt specification, section 13, gives their causes and measured rates.
 
 .. list-table::
    :header-rows: 1
@@ -370,15 +484,24 @@ abacot-smt specification, section 13, gives their causes.
    * - Limit
      - Effect
      - Handling
-   * - MERGE input span includes the priming of the windows and the tail
-     - 0.992 elements a cycle in, 1.0 out (workload run)
-     - The output rate, which the targets name, is not affected.
-   * - Groups empty on every way of a MERGE run table
-     - A stretch of n such groups costs up to n table reads without output.
-     - Stated in the specification. The workload has no such group.
-   * - One way carrying nearly every element of a MERGE
-     - The output rate falls to 0.88 at 10 cycles of read latency and to
-       0.67 to 0.70 at 37 to 40 cycles, with or without skip tokens.
-     - Found in the merge unit testbench. The cause is not found yet. A
-       weakness to fix.
-
+   * - Long stretches of groups empty on every way in a MERGE run table
+     - No cost up to 8 groups in the middle. A stretch at the start delays
+       the first element, and 64 or 100 groups in the middle stop the
+       output for 198 to 1,447 cycles.
+     - Stated in the specification (D5).
+   * - Short runs on every way
+     - Runs of one to four elements merge below one element a cycle, runs
+       of 8 at 1.000 up to 40 cycles.
+     - Stated in the specification (D3).
+   * - Skip cells
+     - About one output cycle for each skip token, 0.922 to 0.969 for a
+       table with every element on one way.
+     - Stated in the specification (D4).
+   * - One reader carrying the output for a stretch
+     - The MERGE of the workload run gives 0.9961 out.
+     - Open. A weakness to fix.
+   * - Read latency beyond 30 cycles
+     - A table with one way carrying nearly every element falls to 0.981 to
+       0.989 at 37 cycles and 0.962 to 0.977 at 40.
+     - Stated in the specification. The credits are bounded by the
+       run-buffer macros.
