@@ -322,3 +322,185 @@ benches. Placement, routing, the idle power run, equivalence and sign-off
 were not run on the changed RTL. The synthesis estimates of the worst paths
 are worse than release 1.0's, which closed after repair, and need the
 layout to confirm them.
+
+
+8. Second round
+===============
+
+8.1 Result
+----------
+
+The design review of release 1.1 asked for one element a cycle within the
+read latency that the design is sized for. Two changes were made. Each
+reader now holds 16 beats (commit 7db5820), and the sorter's start gate
+waits for the entry after a short first run (commit 1b7c3a5). The skewed
+tables of the merge bench now merge at 1.000 up to 30 cycles of read
+latency, without a lost cycle, and the skewed MERGE of the tile
+testbench's workload run prints 1.0000. Above 30 cycles the beats and the
+credit of the heavy way run short together, and the 64 credits are fixed by
+the run-buffer macros, so 30 cycles is the sized latency. The plain MERGE of
+the workload run still loses 32 cycles (0.9961), for a cause of its own
+(section 8.5).
+
+8.2 Cause of the last lost cycles
+---------------------------------
+
+With 16 beats the skewed tables still lost one to four cycles at 10 and 20
+cycles, all at the first change of group. A way is primed for the start gate
+when its first run is loaded to its last element. A light way's first run is
+a single element, so the way is primed before its run of group 1 has been
+read. If the element's key is small it leaves the array at once, and the way
+is replaced by a hole with the start of group 1 as its bound. That hole
+sorts ahead of every element of group 1 and leaves cell 0 only there, where
+it takes a cycle. The following lines of ``skew way 6 at 10`` show the holes
+of four light ways in cell 0 at the change of group. Way 7's element of
+group 0 left at cycle 8834, its element of group 1 reached the leaf at 8872,
+and its hole still cost cycle 8993.
+
+::
+
+     cycle  out  sort_group  cell 0
+      8991  1    0           w6
+      8992  1    0           w8 hole
+      8993  0    1           w7 hole
+      8994  0    1           w5 hole
+      8995  0    1           w9 hole
+      8996  0    1           w6
+      8997  1    1           w6
+
+These lines are from the merge bench built on the RTL of commit 7db5820 and
+run with ``+seed=1 +rate_only +trace="skew way 6 at 10" +trace_way=7``,
+shortened to the fields named in the heading.
+
+8.3 Fix
+-------
+
+A way with a short first run is now primed only once the next entry of the
+way (a run, a skip token or its end) has been loaded. A source may hold that
+entry back until its group is emitted, which the sorter's unit testbench does
+in its late_run case, so the gate also opens 96 cycles after every way has
+been primed or has loaded its first run. The change costs one flop a way and
+a 7-bit counter, all behind the sorter's clock gate, and delays the first
+element by up to about 90 cycles (section 8.4).
+
+8.4 Rates
+---------
+
+The rates of the six skewed tables (heavy way 0, 3, 5, 6, 9 and 11) are
+listed in the following table for each state of the RTL. They are from
+``+seed=1`` runs of the merge bench. The first row is that of section 5, the
+second is from the bench of commit 2628bdd built on the RTL of commit
+7db5820, and the last from the bench of commit 98023ad with ``+rate_only``.
+
+================  ==============  ==============  ==============  ==============  ==============
+RTL               10 cycles       20 cycles       30 cycles       37 cycles       40 cycles
+================  ==============  ==============  ==============  ==============  ==============
+12 beats          0.999 to 1.000  0.998 to 1.000  0.961 to 0.970  0.889 to 0.901  0.849 to 0.858
+16 beats          0.998 to 1.000  0.999 to 1.000  0.998 to 1.000  0.977 to 0.989  0.959 to 0.976
+16 beats, gate    1.000           1.000           1.000           0.981 to 0.989  0.962 to 0.977
+================  ==============  ==============  ==============  ==============  ==============
+
+On the final RTL the skewed tables give 1.000 at 25 cycles, 0.9965 to 0.9988
+at 33, 0.9866 to 0.9946 at 35 and 0.9330 to 0.9408 at 45. The trace of
+``skew way 3 at 37`` shows why the rate falls above 30 cycles. The reader
+has no free beat, the way 8 to 12 credits and 9 window entries, and the
+requests are single beats every fourth cycle, until the window runs dry.
+
+::
+
+     cycle  out  window  free beats  held beats  credit
+    299290  1    9       1           2           10
+    299294  1    5       3           0           6
+    299300  1    0       2           0           8
+    299304  0    0       1           2           8
+    299306  0    2       0           4           0
+    299312  1    2       1           4           5
+
+The review's other tables were run at 10 to 40 cycles. Their rates are in
+the specification's section 13 and its design review. The wait for the
+next entry lengthens the start. The first element after desc_start is
+listed in the following table in cycles, from ``+seed=1 +rate_only`` runs of
+the bench of commit 64eb164, whose tables are those of commit 98023ad, built
+on either RTL.
+
+===========================  ==============  ==============
+Table                        Commit 7db5820  Commit 1b7c3a5
+===========================  ==============  ==============
+skew way 0 at 10             116             160
+no empty groups at 40        327             353
+empty 8 at start at 40       470             531
+runs of 8 at 40              217             295
+rotating run of 24 at 40     389             476
+===========================  ==============  ==============
+
+8.5 Tile testbench
+------------------
+
+The tile testbench with the merge-rate test and the skewed MERGE of the
+workload run was merged into a scratch branch with the RTL of commit
+1b7c3a5, outside this branch. Its workload run prints sorter output
+MULTIPLY 1.0000, MERGE 0.9961 and skewed MERGE 1.0000, so FIGURE
+sorter_out_per_cycle is 0.9961. The skewed MERGE printed 0.9985 with the
+first round's RTL and with 16 beats alone. The merge_rate run (after fp32)
+ends with 4 of 48 tables below 0.99, the skewed tables at 37 cycles of heavy
+way 0, 3, 9 and 11 (0.9832 to 0.9894). The others at 37 give 0.9918 and
+0.9923, those at 30 cycles 0.9995 to 1.0000, and every table at 10 and 20
+cycles and every stretch table 1.0000.
+
+The plain MERGE of the workload run loses 32 cycles in two stops of 16, while
+way 0 of reader A is empty. In that stretch the sorter takes nearly all its
+output from reader A, whose unpacker sends one element a cycle and holds 8
+beats of its other ways ahead of way 0's data. With 12 beats the same run
+gave 0.9976. Two trials outside the repository did not help. Holding a
+request back while more than 2, 4 or 6 beats wait to be unpacked gave 0.9871,
+0.9918 and 0.9927, the first two with the skewed MERGE at 0.746 and 0.821.
+Serving first the ways drained since their last request gave 0.9966 to
+0.9968. Neither was kept, and the limit is open.
+
+8.6 Cost
+--------
+
+``make synth`` on the RTL of commit 1b7c3a5 gave the figures of the
+following table against commit 32539f5. The 2,091 new flops are the four
+beats of each reader (2,048), the counts of owed and held beats that grow by
+a bit, and the start gate's 19 flops, all gated. The timing
+figures are synthesis estimates with ideal clocks before repair.
+
+===============================  ==============  ==============
+Figure                           Commit 32539f5  Commit 1b7c3a5
+===============================  ==============  ==============
+Logic cells                      90,999          94,832
+Flops                            27,986          30,077
+Gated flops                      27,444          29,535
+Worst slack, estimate            -330.2 ps       -515.9 ps
+===============================  ==============  ==============
+
+The worst path now runs from desc_start through the reader's keep of a read
+beat to the enables of the beat buffer's inferred clock gates, ending in a
+five-input gate of the smallest size that drives 37 loads (992 ps). It needs
+repair in the layout, which was not run.
+
+8.7 Runs and what was not run
+-----------------------------
+
+The following runs were made on the RTL of commit 1b7c3a5, with four
+threads.
+
+=====================================  ==========================================
+Command                                Result
+=====================================  ==========================================
+``make merge`` (tb/unit/mreader),      four runs, each BENCH FAIL with rate
+bench of commit d638fb7                misses only, 17, 15, 14 and 16 (the
+                                       alone tables at 10 to 37 cycles, the
+                                       skewed tables at 37 and some at 35)
+``make run`` (tb/unit/mreader)         seeds 1 to 4 pass
+``tb/unit/msort/run.sh``               k = 12, 16 and 20, seeds 1 to 4, pass
+``make sim``                           12 of 12 runs pass
+``make synth``                         the figures of section 8.6
+=====================================  ==========================================
+
+The end-token checks of the merge bench were seen to fail once each in
+copies outside the repository, one checking the windows at every group end
+and one checking the credits from the start of each descriptor. Placement,
+routing, the idle power run, equivalence and sign-off were not run. The
+readers and the start gate were run only at k = 12 in the merge bench.
