@@ -883,9 +883,11 @@ MULTIPLY    1.0000      1.0000
 MERGE       1.0050      0.9961
 ==========  ==========  ==========
 
-The figures are those of ``make sim`` at commit 1b7c3a5 (FIGURE
-sorter_in_per_cycle, merge_in_per_cycle and sorter_out_per_cycle, the last
-being the lower of the two outputs). The MERGE loses 32 output cycles, as
+The inputs and the MERGE output are the FIGURE sorter_in_per_cycle,
+merge_in_per_cycle and sorter_out_per_cycle lines of ``make sim`` at commit
+1b7c3a5, the last being the lower of the two outputs. The MULTIPLY output is
+from the same run on a later testbench that prints each descriptor's output
+rate. The MERGE loses 32 output cycles, as
 section 13.5 explains.
 
 The rates of MERGE run tables at a fixed read latency are listed in the
