@@ -58,7 +58,7 @@ module msort
   localparam int MACROS     = WAYS / 2;
   localparam int SPLIT      = 2 * ((WAYS + 3) / 4);
   localparam int LEAF_DEPTH  = 3;
-  localparam int START_DEPTH = 24;
+  localparam int START_DEPTH = 48;
   localparam int PRIME_WAIT  = 96;
 
   // ---------------------------------------------------------------------------
@@ -446,9 +446,10 @@ module msort
   // run that ends finds its successor already in its window. In the other
   // kinds a way is primed when its window holds START_DEPTH elements, the
   // entry after its first run is loaded, a skip token for it is loaded, or
-  // it has ended. The depth
-  // covers a read latency while the readers give the emptiest windows
-  // first turn, and every cycle of it lengthens the input span.
+  // it has ended. A way that the array drains alone after the opening is
+  // refilled only behind the beats already queued for its reader's other
+  // ways, so the depth covers that queue as well as a read latency. Every
+  // cycle of it lengthens the input span.
   logic            loaded_far;
   logic [WAYS-1:0] primed;
   logic            hold;
