@@ -60,6 +60,7 @@ module msort
   localparam int LEAF_DEPTH  = 3;
   localparam int START_DEPTH = 48;
   localparam int PRIME_WAIT  = 96;
+  localparam int SETTLE      = 6;
 
   // ---------------------------------------------------------------------------
   // Descriptor
@@ -514,7 +515,23 @@ module msort
     end
   end
 
-  assign hold = multiply ? !loaded_far : !(&primed || prime_wait == 7'(PRIME_WAIT));
+  // The gate opens SETTLE cycles after the last way is primed. An entry that
+  // primes its way is then in the leaf before the way's first element can
+  // leave, which would otherwise put a hole into the first change of group.
+  logic       ready_all;
+  logic [2:0] settle;
+
+  assign ready_all = &primed || prime_wait == 7'(PRIME_WAIT);
+
+  always_ff @(posedge clk_sort) begin
+    if (init) begin
+      settle <= '0;
+    end else if (ready_all && settle != 3'(SETTLE)) begin
+      settle <= settle + 3'd1;
+    end
+  end
+
+  assign hold = multiply ? !loaded_far : (settle != 3'(SETTLE));
 
   // The start holes are replaced while the gate is shut, so the first
   // element leaves in the cycle after it opens. A start hole always sorts
