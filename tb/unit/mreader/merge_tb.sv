@@ -65,6 +65,10 @@ module merge_tb;
   logic [K-1:0] win_release;
   logic [2:0]   sort_group;
   logic         rda_error, rdb_error;
+  logic [SWEEP_RING-1:0]         sweep_ring;
+  logic [$clog2(SWEEP_RING):0]   sweep_wr;
+  logic                         sweep_done;
+  logic                         sweep_room_b;
   logic         gen_ready;
 
   logic         srt_valid;
@@ -75,7 +79,7 @@ module merge_tb;
   logic [127:0] sort_counters;
 
   axi_rd_arb u_arb (
-    .clk(clk), .reset(reset), .scan_en(1'b0),
+    .clk(clk), .clk_unit(clk), .reset(reset), .scan_en(1'b0),
     .a_ar_valid(rda_ar_valid), .a_ar_ready(rda_ar_ready), .a_ar_addr(rda_ar_addr), .a_ar_len(rda_ar_len),
     .a_r_valid(rda_r_valid), .a_r_data(rda_r_data), .a_r_last(rda_r_last), .a_r_resp(rda_r_resp),
     .b_ar_valid(rdb_ar_valid), .b_ar_ready(rdb_ar_ready), .b_ar_addr(rdb_ar_addr), .b_ar_len(rdb_ar_len),
@@ -94,7 +98,10 @@ module merge_tb;
     .rewind(1'b0), .rewind_index(32'd0),
     .ld_valid(rda_ld_valid), .ld_ready(rda_ld_ready), .ld_elem(rda_ld_elem), .ld_way(rda_ld_way),
     .ld_group(rda_ld_group), .ld_last(rda_ld_last), .ld_end(rda_ld_end), .ld_skip(rda_ld_skip),
-    .win_release(win_release), .sort_group(sort_group), .rd_error(rda_error)
+    .win_release(win_release), .sort_group(sort_group),
+    .sweep_ring_out(sweep_ring), .sweep_wr_out(sweep_wr), .sweep_done_out(sweep_done), .sweep_room_out(),
+    .sweep_ring_in('0), .sweep_wr_in('0), .sweep_done_in(1'b0), .sweep_room_in(sweep_room_b),
+    .rd_error(rda_error)
   );
 
   mreader #(.READER(1)) u_reader_b (
@@ -105,7 +112,10 @@ module merge_tb;
     .rewind(1'b0), .rewind_index(32'd0),
     .ld_valid(rdb_ld_valid), .ld_ready(rdb_ld_ready), .ld_elem(rdb_ld_elem), .ld_way(rdb_ld_way),
     .ld_group(rdb_ld_group), .ld_last(rdb_ld_last), .ld_end(rdb_ld_end), .ld_skip(rdb_ld_skip),
-    .win_release(win_release), .sort_group(sort_group), .rd_error(rdb_error)
+    .win_release(win_release), .sort_group(sort_group),
+    .sweep_ring_out(), .sweep_wr_out(), .sweep_done_out(), .sweep_room_out(sweep_room_b),
+    .sweep_ring_in(sweep_ring), .sweep_wr_in(sweep_wr), .sweep_done_in(sweep_done), .sweep_room_in(1'b1),
+    .rd_error(rdb_error)
   );
 
   msort u_msort (
@@ -201,6 +211,14 @@ module merge_tb;
   bit          running;
   int          gap_limit   = -1;
   int          start_limit = -1;
+  int          rate_latency = -1;
+  real         rate_floor   = -1.0;
+  real         rate_bar     = 0.99;
+  bit          rate_only    = 0;
+  string       trace_case   = "";
+  bit          trace_on     = 0;
+  logic [31:0] count_out_start;
+  logic [31:0] cycles_out_start;
 
   // Start gate of the sorter, for the wait from its opening to the first
   // element. The gate of the previous descriptor can still read open in the
@@ -221,10 +239,12 @@ module merge_tb;
 
   // A skip token claims no beat of the reader's buffer
   always @(posedge clk) begin
-    if (u_reader_a.fire && u_reader_a.fire_op == 3'd4 && u_reader_a.beat_claim) begin
+    if ((u_reader_a.fire && u_reader_a.fire_op == 3'd4 && u_reader_a.beat_claim) ||
+        (u_reader_a.reserve_fit && u_reader_a.s2_op == 3'd4 && u_reader_a.fit_reserve != 4'd0)) begin
       skip_beats++;
     end
-    if (u_reader_b.fire && u_reader_b.fire_op == 3'd4 && u_reader_b.beat_claim) begin
+    if ((u_reader_b.fire && u_reader_b.fire_op == 3'd4 && u_reader_b.beat_claim) ||
+        (u_reader_b.reserve_fit && u_reader_b.s2_op == 3'd4 && u_reader_b.fit_reserve != 4'd0)) begin
       skip_beats++;
     end
   end
@@ -259,6 +279,59 @@ module merge_tb;
         end
       end
       srt_ready <= ($urandom_range(0, 99) < out_pct);
+    end
+  end
+
+  // Cycles of each reader's unpacker by what it did
+  int unpack_data  [2];
+  int unpack_table [2];
+  int unpack_drop  [2];
+  int unpack_wait  [2];
+  int unpack_idle  [2];
+
+  always @(posedge clk) begin
+    if (running && first_out >= 0) begin
+      unpack_data[0]  += int'(u_reader_a.act_data);
+      unpack_table[0] += int'(u_reader_a.act_elem && !u_reader_a.act_data);
+      unpack_drop[0]  += int'(u_reader_a.act_drop);
+      unpack_wait[0]  += int'(u_reader_a.cur_valid && !u_reader_a.act_elem && !u_reader_a.act_drop);
+      unpack_idle[0]  += int'(!u_reader_a.cur_valid);
+      unpack_data[1]  += int'(u_reader_b.act_data);
+      unpack_table[1] += int'(u_reader_b.act_elem && !u_reader_b.act_data);
+      unpack_drop[1]  += int'(u_reader_b.act_drop);
+      unpack_wait[1]  += int'(u_reader_b.cur_valid && !u_reader_b.act_elem && !u_reader_b.act_drop);
+      unpack_idle[1]  += int'(!u_reader_b.cur_valid);
+    end
+  end
+
+  // Cycle trace of one case (+trace=NAME) and one way (+trace_way=N)
+  int trace_way = 0;
+
+  always @(posedge clk) begin
+    if (trace_on) begin
+      int j;
+      string reader;
+      j = (trace_way < SPLIT) ? trace_way : trace_way - SPLIT;
+      if (trace_way < SPLIT) begin
+        reader = $sformatf("A fire=%b op=%0d w=%0d | ar=%b %h+%0d | r=%b | beats free=%0d held=%0d seg=%0d cur=%0d/%0d | way has_run=%b pend=%b rem=%0d credit=%0d group=%0d",
+          u_reader_a.fire, u_reader_a.fire_op, u_reader_a.fire_way, u_reader_a.ar_take, u_reader_a.ar_addr,
+          u_reader_a.ar_len, u_reader_a.r_keep, u_reader_a.free_beats, u_reader_a.beat_count,
+          u_reader_a.seg_count, u_reader_a.cur_valid ? u_reader_a.cur_kind : 3'd7, u_reader_a.cur_way,
+          u_reader_a.way_has_run[j], u_reader_a.way_pending[j], u_reader_a.way_rem[j], u_reader_a.way_credit[j],
+          u_reader_a.way_group[j]);
+      end else begin
+        reader = $sformatf("B fire=%b op=%0d w=%0d | ar=%b %h+%0d | r=%b | beats free=%0d held=%0d seg=%0d cur=%0d/%0d | way has_run=%b pend=%b rem=%0d credit=%0d group=%0d",
+          u_reader_b.fire, u_reader_b.fire_op, u_reader_b.fire_way, u_reader_b.ar_take, u_reader_b.ar_addr,
+          u_reader_b.ar_len, u_reader_b.r_keep, u_reader_b.free_beats, u_reader_b.beat_count,
+          u_reader_b.seg_count, u_reader_b.cur_valid ? u_reader_b.cur_kind : 3'd7, u_reader_b.cur_way,
+          u_reader_b.way_has_run[j], u_reader_b.way_pending[j], u_reader_b.way_rem[j], u_reader_b.way_credit[j],
+          u_reader_b.way_group[j]);
+      end
+      $display("TRACE %0d out=%b sg=%0d cell0=w%0d%s%s g%0d | win=%0d leaf=%b | %s", cycle,
+               srt_valid && srt_ready && !srt_empty, sort_group, u_msort.u_array.cells[0].way,
+               u_msort.u_array.cells[0].hole ? " hole" : "", u_msort.u_array.cells[0].keyed ? "" : " unkeyed",
+               u_msort.u_array.cells[0].group, u_msort.occupied[trace_way], u_msort.leaf_has_head[trace_way],
+               reader);
     end
   end
 
@@ -307,6 +380,16 @@ module merge_tb;
     gate_open = -1;
     gate_shut = 1'b0;
     runs = starts.size();
+    count_out_start  = u_msort.count_out;
+    cycles_out_start = u_msort.cycles_out;
+    trace_on = (trace_case != "" && trace_case == name);
+    for (int r = 0; r < 2; r++) begin
+      unpack_data[r]  = 0;
+      unpack_table[r] = 0;
+      unpack_drop[r]  = 0;
+      unpack_wait[r]  = 0;
+      unpack_idle[r]  = 0;
+    end
     for (int n = 0; n < runs; n++) begin
       for (longint i = 0; i < lens[n]; i++) begin
         item_t it;
@@ -355,6 +438,28 @@ module merge_tb;
       end
     end
     running = 1'b0;
+    trace_on = 1'b0;
+
+    // Rate at a fixed read latency, from the sorter's own counters
+    if (rate_latency >= 0) begin
+      longint elements;
+      longint span;
+      elements = longint'(u_msort.count_out - count_out_start);
+      span     = longint'(u_msort.cycles_out - cycles_out_start);
+      $display("FIGURE merge_fixed_latency %s latency %0d: rate %0.4f (%0d elements in %0d cycles), longest gap %0d, first element %0d cycles after the gate, %0d skip tokens",
+               name, rate_latency, real'(elements) / real'(span), elements, span, longest_gap,
+               first_out - gate_open, skip_tokens);
+      for (int r = 0; r < 2; r++) begin
+        $display("FIGURE merge_unpacker %s reader %s: %0d element, %0d table, %0d drop, %0d waiting, %0d empty cycles",
+                 name, r == 0 ? "A" : "B", unpack_data[r], unpack_table[r], unpack_drop[r], unpack_wait[r],
+                 unpack_idle[r]);
+      end
+      if (rate_floor > 0.0 && real'(elements) / real'(span) < rate_floor) begin
+        $error("%s: rate %0.4f at a read latency of %0d, below %0.2f", name, real'(elements) / real'(span),
+               rate_latency, rate_floor);
+        errors++;
+      end
+    end
     if (got_q.size() > 1) begin
       $display("FIGURE merge_rate %s %0.3f (%0d elements, %0d skip tokens)", name,
                real'(got_q.size()) / real'(last_out - first_out + 1), got_q.size(), skip_tokens);
@@ -467,6 +572,64 @@ module merge_tb;
     merge_lengths(name, a_addr, table_addr, lengths, max_len, 3000);
   endtask
 
+  // One heavy way with the run length given, every other way one element a group
+  task automatic merge_skew(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
+                            input int heavy, input int groups, input int heavy_len);
+    int lengths [$];
+    for (int n = 0; n < groups * K; n++) begin
+      lengths.push_back((n % K == heavy) ? heavy_len : 1);
+    end
+    merge_lengths(name, a_addr, table_addr, lengths, 1, 1 << 30);
+  endtask
+
+  // Groups empty on every way from first for count groups, runs of 1 to
+  // max_len elements elsewhere
+  task automatic merge_stretch(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
+                               input int groups, input int first, input int count, input int max_len);
+    int lengths [$];
+    for (int n = 0; n < groups * K; n++) begin
+      lengths.push_back((n / K >= first && n / K < first + count) ? 0 : -1);
+    end
+    merge_lengths(name, a_addr, table_addr, lengths, max_len, 1 << 30);
+  endtask
+
+  // Skewed tables and empty stretches at fixed read latencies, with the
+  // memory, the arbiter and the sorter's output always ready
+  task automatic rate_cases();
+    int latencies [$] = '{10, 20, 30, 37, 40};
+    int heavy_ways [$];
+    int stretches [$] = '{3, 4, 8};
+    heavy_ways = '{0, SPLIT / 2, SPLIT - 1, SPLIT, SPLIT + (K - SPLIT) / 2, K - 1};
+    ar_ready_pct = 100;
+    r_pct        = 100;
+    out_pct      = 100;
+    foreach (latencies[l]) begin
+      min_latency  = latencies[l];
+      max_latency  = latencies[l];
+      rate_latency = latencies[l];
+      rate_floor   = (latencies[l] <= 37) ? rate_bar : -1.0;
+      foreach (heavy_ways[h]) begin
+        merge_skew($sformatf("skew way %0d at %0d", heavy_ways[h], latencies[l]), 32'h0100_0000, 32'h0108_0000,
+                   heavy_ways[h], 16, 150);
+      end
+      merge_stretch($sformatf("no empty groups at %0d", latencies[l]), 32'h0110_0000, 32'h0118_0000,
+                    16, 0, 0, 40);
+      foreach (stretches[n]) begin
+        merge_stretch($sformatf("empty %0d at start at %0d", stretches[n], latencies[l]), 32'h0120_0000,
+                      32'h0128_0000, 16 + stretches[n], 0, stretches[n], 40);
+        merge_stretch($sformatf("empty %0d in middle at %0d", stretches[n], latencies[l]), 32'h0130_0000,
+                      32'h0138_0000, 16 + stretches[n], 6, stretches[n], 40);
+      end
+    end
+    rate_latency = -1;
+    rate_floor   = -1.0;
+    min_latency  = 2;
+    max_latency  = 40;
+    ar_ready_pct = 80;
+    r_pct        = 85;
+    out_pct      = 90;
+  endtask
+
   task automatic add_pair(input string name, input logic [31:0] a_addr, input longint a_count,
                           input logic [31:0] b_addr, input longint b_count);
     longint starts [$];
@@ -491,9 +654,18 @@ module merge_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     reset_between = $test$plusargs("reset_between");
+    rate_only     = $test$plusargs("rate_only");
+    void'($value$plusargs("trace=%s", trace_case));
+    void'($value$plusargs("trace_way=%d", trace_way));
     repeat (6) @(posedge clk);
     reset <= 1'b0;
     repeat (10) @(posedge clk);
+
+    rate_cases();
+    if (rate_only) begin
+      $display(errors == 0 ? "BENCH PASS" : "BENCH FAIL");
+      $finish;
+    end
 
     merge_empty("empty 4 middle", 32'h0040_0000, 32'h0041_0000, 10, '{3}, 3, 6, 20);
     merge_empty("empty 5 middle", 32'h0042_0000, 32'h0043_0000, 10, '{7}, 2, 6, 20);
@@ -518,6 +690,14 @@ module merge_tb;
     merge_table("table", 32'h0020_0000, 32'h0021_0008, 60, 100, 15, 3000);
     merge_table("table mostly empty", 32'h0022_0008, 32'h0023_0000, 90, 150, 60, 3000);
     merge_table("table short", 32'h0024_0000, 32'h0025_0018, 200, 6, 20, 300);
+    begin
+      int no_runs [$];
+      merge_lengths("table of no runs", 32'h0026_0000, 32'h0027_0008, no_runs, 1, 300);
+      for (int n = 0; n < 3 * K + 5; n++) begin
+        no_runs.push_back(0);
+      end
+      merge_lengths("table of empty runs only", 32'h0026_0000, 32'h0027_0008, no_runs, 1, 300);
+    end
     max_latency  = 40;
     ar_ready_pct = 100;
     r_pct        = 100;
@@ -529,10 +709,9 @@ module merge_tb;
     merge_empty("rate empty 6 two ways", 32'h0070_0000, 32'h0078_0000, 12, '{2, 9}, 3, 8, 150);
     merge_empty("rate empty 2 one way", 32'h0080_0000, 32'h0088_0000, 12, '{7}, 4, 5, 150);
 
-    // Design review cases C1 to C4, with the memory at its longest latency.
-    // A stretch of groups empty on every way may stop the output for one
-    // table read a group, and four empty groups at the start delay the first
-    // element by up to four table reads.
+    // Design review cases C1 to C4, with the memory at its longest latency
+    // and the limits of release 1.0, one table read for each group of a
+    // stretch empty on every way and four at the start
     begin
       int every_way [$];
       int other_ways [$];
