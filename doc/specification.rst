@@ -666,24 +666,29 @@ In MULTIPLY the gate opens once the generator has sent an element of group 2,
 or its end. The generator is then two groups ahead of the group being
 emitted, and every run that ends finds its successor already in its window.
 
-In MERGE, ADD and EMUL the gate opens once every way is primed. A way is
-primed when its window holds 24 entries, when the entry after its first run
-has been loaded, when a skip token for it has been loaded, or when it has
-ended. A way whose first run lies four or more groups ahead is primed by its
-first skip token. A way with a short first run waits for the entry after it,
-because the run's last element can otherwise leave the array before the next
-run arrives. The hole that it leaves would reach cell 0 at the first change
-of group and cost an output cycle there. A source may hold that entry back
-until its group is emitted (section 4.6), so the gate also opens 96 cycles
-after every way has been primed or has loaded its first run.
+In MERGE, ADD and EMUL the gate opens 6 cycles after every way is primed. A
+way is primed when its window holds 48 entries, when the entry after its
+first run has been loaded, when a skip token for it has been loaded, or when
+it has ended. A way whose first run lies four or more groups ahead is primed
+by its first skip token. A way with a short first run waits for the entry
+after it, because the run's last element can otherwise leave the array
+before the next run arrives. The hole that it leaves would reach cell 0 at
+the first change of group and cost an output cycle there. A source may hold
+that entry back until its group is emitted (section 4.6), so the gate also
+opens 96 cycles after every way has been primed or has loaded its first run.
+The 6 cycles let the entry that primed the last way reach its leaf before
+that way's first element can leave the array.
 
-The depth of 24 does not cover a read latency on its own. A way that the
-array drains at one element a cycle empties 24 entries in 24 cycles, while an
-element requested at the opening reaches the window about L + 13 cycles
-later, where L is the read latency (53 cycles at L = 40, section 5.9). The
-gate works because the readers go on requesting while the windows fill, so
-that at the opening a way holds its 24 entries and up to 40 more in flight
-under its credit. Every cycle of the depth lengthens the input span.
+A way that the array drains alone after the opening is refilled only behind
+the beats that its reader has already queued for its other ways, because a
+reader unpacks its beats in request order (section 5.8). At the opening of
+the workload run's MERGE reader A held 8 beats, so a request for the drained
+way was unpacked 40 cycles after its select at L = 24, where L is the read
+latency, and the way's first refill request came about 11 cycles after the
+drain began. The way held 35 entries when the drain began and ran dry. With
+48 entries the same way falls to 12 entries and recovers. In ``make sim``,
+depths of 32 and 40 still lost output cycles in that run, and 44 was the
+least that lost none. Every cycle of the depth lengthens the input span.
 
 In a MERGE run table the first group that holds a run takes tag 0. That
 group is known only once the sweep request holding its entries has returned,
@@ -697,16 +702,18 @@ against the same kind of table with the stretch after group 5.
 Groups empty      At start, 10      In middle, 10     At start, 40      In middle, 40
 on every way      cycles            cycles            cycles            cycles
 ================  ================  ================  ================  ================
-3                 295               251               442               359
-4                 283               267               421               360
-8                 321               252               531               383
+3                 337               304               504               409
+4                 398               299               528               432
+8                 419               337               602               478
 ================  ================  ================  ================  ================
 
 The figures are the FIGURE merge_fixed_latency lines of the merge unit
-testbench at commit 98023ad, seed 1, run with +rate_only. The wait for the
-entry after a short first run is part of them. Against the RTL of commit
-7db5820, which primes a way by its first run alone, it adds up to about 90
-cycles to the first element (44 cycles in the skewed tables at 10 cycles).
+testbench at commit d638fb7 on the RTL of commit 4062bda, seed 1, run with
++rate_only. The wait for the entry after a short first run and the depth
+of 48 are part of them. Against the depth of 24 (RTL of commit 1b7c3a5)
+the first element of the skewed tables moves by -2 to 13 cycles, and that
+of the tables with runs on every way by -53 to 154 cycles, at read
+latencies of 10 to 45 cycles.
 
 5.8 Reader refill in MERGE
 --------------------------
@@ -728,10 +735,12 @@ beats, 12.75 at L = 40, and every element in flight for another way of the
 reader holds a beat of its own. Sixteen beats hold the 64 elements of a
 way's credit (section 5.2), so the beats and the credit of one way run short
 at about the same latency (section 5.9). The unpacker sends one element a
-cycle. When
-a request ends inside a beat and the next queued request starts a beat of
-its own, the beat is given up with the last element, so the change of
-request costs no cycle.
+cycle and takes the beats in request order. When a request ends inside a
+beat and the next queued request starts a beat of its own, the beat is
+given up with the last element, so the change of request costs no cycle. A
+beat requested for a way waits behind the beats already queued for the
+reader's other ways, up to four cycles for each, which the start gate's
+depth covers at the opening (section 5.7).
 
 Table entries and the run table sweep described below take no beat. Their
 beats are taken from the read data as they arrive. Responses of one ID
@@ -876,19 +885,19 @@ the growth of the sorter's element counter over the growth of its cycle
 counter for one descriptor. The workload run reads at a fixed latency of 24
 cycles.
 
-==========  ==========  ==========
-Descriptor  Input       Output
-==========  ==========  ==========
-MULTIPLY    1.0000      1.0000
-MERGE       1.0050      0.9961
-==========  ==========  ==========
+==============  ==========  ==========
+Descriptor      Input       Output
+==============  ==========  ==========
+MULTIPLY        1.0000      1.0000
+MERGE           0.9902      1.0000
+skewed MERGE                1.0000
+==============  ==========  ==========
 
-The inputs and the MERGE output are the FIGURE sorter_in_per_cycle,
-merge_in_per_cycle and sorter_out_per_cycle lines of ``make sim`` at commit
-1b7c3a5, the last being the lower of the two outputs. The MULTIPLY output is
-from the same run on a later testbench that prints each descriptor's output
-rate. The MERGE loses 32 output cycles, as
-section 13.5 explains.
+The figures are the FIGURE sorter_in_per_cycle and merge_in_per_cycle lines
+and the output line of each descriptor of the workload run of ``make sim``
+on the RTL of commit 4062bda with the testbench of commit bc6290b. The
+testbench's run on Verilator gives the same outputs and a MERGE input of
+0.9733.
 
 The rates of MERGE run tables at a fixed read latency are listed in the
 following table, counted in the same way. The tables have 16 groups that
@@ -903,8 +912,8 @@ Table                       10         20         30         37         40
 runs on every way           1.000      1.000      1.000      1.000      1.000
 3, 4 or 8 groups empty on   1.000      1.000      1.000      1.000      1.000
 every way, first or middle
-skewed, heavy way on        1.000      1.000      1.000      0.981 to   0.962 to
-either reader                                                0.989      0.977
+skewed, heavy way on        1.000      1.000      1.000      0.982 to   0.966 to
+either reader                                                0.989      0.976
 ==========================  =========  =========  =========  =========  =========
 
 The skewed table merges at one element a cycle up to a read latency of 30
@@ -917,15 +926,16 @@ Read latency   Skewed tables
 =============  ===============
 25             1.0000
 30             1.0000
-33             0.9965 to 0.9988
-35             0.9866 to 0.9946
-37             0.9810 to 0.9885
-40             0.9623 to 0.9769
-45             0.9330 to 0.9408
+33             0.9950 to 0.9984
+35             0.9892 to 0.9938
+37             0.9825 to 0.9889
+40             0.9662 to 0.9758
+45             0.9340 to 0.9412
 =============  ===============
 
 The figures of both tables are the FIGURE merge_fixed_latency lines of the
-merge unit testbench at commit 98023ad, seed 1, run with +rate_only. Groups
+merge unit testbench at commit d638fb7 on the RTL of commit 4062bda, seed 1,
+run with +rate_only. Groups
 empty on every way take no tag (section 5.8), so a stretch of 3 to 8 of them
 costs no cycle of output. It delays only the first element when it comes
 first (section 5.7).
@@ -1678,19 +1688,21 @@ Size               94,832 logic cells at 12 ways      synthesized logic cell cou
 ================
 
 The rates of sections 13.2 to 13.4 and 13.6 are the FIGURE
-merge_fixed_latency lines of the merge unit testbench at commit 98023ad, seed
-1, run with +rate_only, at fixed read latencies with the memory and the
-sorter's output always ready. Those of sections 13.1 and 13.5 are from the
-workload run of ``make sim`` at commit 1b7c3a5.
+merge_fixed_latency lines of the merge unit testbench at commit d638fb7 on
+the RTL of commit 4062bda, seed 1, run with +rate_only, at fixed read
+latencies with the memory and the sorter's output always ready. Those of
+sections 13.1 and 13.5 are from the tile testbench of commit bc6290b on the
+same RTL.
 
 13.1 MERGE input rate
 ---------------------
 
 The input span of a MERGE includes the priming of the run windows from
 memory at its start and the tail of the last runs at its end, and both lanes
-can load in one cycle. The workload run gives a MERGE input rate of 1.0050
-elements a cycle (section 5.9), so the input is not what holds the output
-back.
+can load in one cycle. The workload run gives a MERGE input rate of 0.9902
+elements a cycle (section 5.9), against 1.0050 with a start gate depth of 24
+entries, because the priming of 48 entries a way is part of the span. The
+output of that MERGE is 1.0000, so the input is not what holds it back.
 
 13.2 Groups empty on every way
 ------------------------------
@@ -1710,8 +1722,8 @@ Groups empty    Rate at 10    Longest stop    Rate at 40    Longest stop
 on every way    cycles        at 10 cycles    cycles        at 40 cycles
 ==============  ============  ==============  ============  ==============
 8               1.000         0               1.000         0
-64              0.951         198             0.831         769
-100             0.904         444             0.721         1,447
+64              0.951         195             0.854         755
+100             0.922         360             0.727         1,528
 ==============  ============  ==============  ============  ==============
 
 This limit was found by the design review of release 1.1 and a change was
@@ -1732,10 +1744,10 @@ following table for read latencies of 10 to 40 cycles.
 ==============  =========  =========  =========  =========  =========
 Run length      10         20         30         37         40
 ==============  =========  =========  =========  =========  =========
-1               0.373      0.291      0.236      0.209      0.199
-2               0.707      0.602      0.469      0.408      0.392
-3               0.991      0.855      0.720      0.608      0.614
-4               1.000      0.999      0.900      0.781      0.798
+1               0.376      0.291      0.237      0.211      0.200
+2               0.702      0.569      0.473      0.411      0.396
+3               1.000      0.867      0.668      0.621      0.591
+4               1.000      1.000      0.923      0.849      0.728
 8               1.000      1.000      1.000      1.000      1.000
 ==============  =========  =========  =========  =========  =========
 
@@ -1761,13 +1773,13 @@ cycles (16 groups of 150 elements, and 48 groups of 24).
 ===========================  =========  =========  =========  =========  =========
 Table                        10         20         30         37         40
 ===========================  =========  =========  =========  =========  =========
-every element on way 0       0.967      0.967      0.965      0.937      0.922
-every element on way 11      0.969      0.969      0.966      0.944      0.927
-run of 24 rotating           0.786      0.562      0.440      0.383      0.364
+every element on way 0       0.967      0.967      0.965      0.939      0.923
+every element on way 11      0.969      0.969      0.967      0.945      0.927
+run of 24 rotating           0.788      0.545      0.422      0.388      0.354
 ===========================  =========  =========  =========  =========  =========
 
 At 10 cycles the table with every element on way 0 loses 83 cycles to 77
-skip tokens, and the rotating table 314 cycles to 230. The further loss of
+skip tokens, and the rotating table 310 cycles to 230. The further loss of
 the rotating table at longer latencies was not traced. This limit was found
 by the design review of release 1.1 and a change of the sorter was not
 attempted. ADD and EMUL with one operand carrying nearly every element (2,400
@@ -1777,24 +1789,33 @@ to 40 cycles.
 13.5 One reader carrying most of the output
 -------------------------------------------
 
-Each reader unpacks one element a cycle for all its ways. When the sorter
-draws nearly all its output from the ways of one reader for a stretch, that
-reader's unpacker has no cycle to spare, and beats of its other ways, queued
-ahead in the beat buffer, delay the data of the way being drained. In the
-MERGE of the workload run each reader holds 8 beats in its buffer through
-such a stretch, 32 cycles of unpacking, and the output stops twice for 16
-cycles while way 0 is empty, which gives the output rate of 0.9961. With 12 beats a reader the same run
-gave 0.9976, because the queue was shorter. Serving first the ways that the
-sorter has drained since their last request raised the rate to 0.9968 in a
-trial outside the repository, which was not kept. The limit is open.
+Each reader unpacks one element a cycle for all its ways, in request order.
+When the sorter draws nearly all its output from one way for a stretch, that
+reader's unpacker has no cycle to spare, and the beats queued ahead for its
+other ways delay the data of the way being drained by up to four cycles
+each. The way's window must bridge that delay with the read latency. At the
+start of a MERGE the start gate's depth of 48 entries does so (section 5.7),
+and the MERGE of the workload run, which lost 32 output cycles at the start
+with a depth of 24, loses none.
+
+Later in a table a way may start such a stretch with fewer entries. In the
+merge-rate run of the tile testbench in ``make sim``, the skewed table with heavy way 9 at 30 cycles of read latency loses one
+output cycle in its middle while the heavy way's window is empty (0.9995),
+and the run on Verilator loses none. Unpacking the beat of the emptiest way
+first, with each way's beats in order, would remove the queue from the
+delay. It needs a beat buffer addressed by slot, because beats arrive in
+request order, a beat may be shared by two consecutive requests, which
+belong to different ways where their runs meet inside a beat, and
+a block of fixed runs carries several ways in one request. That change was
+not attempted.
 
 13.6 Read latency beyond 30 cycles
 ----------------------------------
 
 A table with one way carrying nearly every element merges at one element a
 cycle up to a read latency of 30 cycles. Above it the heavy way runs out of
-its reader's beats and of its credits together, at 0.981 to 0.989 elements a
-cycle at 37 cycles, 0.962 to 0.977 at 40 and 0.933 to 0.941 at 45 (section
+its reader's beats and of its credits together, at 0.982 to 0.989 elements a
+cycle at 37 cycles, 0.966 to 0.976 at 40 and 0.934 to 0.941 at 45 (section
 5.9). The credit of 64 entries a way is bounded by the run-buffer macros, so
 more beats alone would not move the knee. A table with runs on every way
 spreads its requests over both readers and merges at 1.000 up to 40 cycles.
