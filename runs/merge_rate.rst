@@ -504,3 +504,174 @@ copies outside the repository, one checking the windows at every group end
 and one checking the credits from the start of each descriptor. Placement,
 routing, the idle power run, equivalence and sign-off were not run. The
 readers and the start gate were run only at k = 12 in the merge bench.
+
+
+9. Third round
+==============
+
+9.1 Result
+----------
+
+The plain MERGE of the tile testbench's workload run lost 32 output cycles
+in ``make sim`` (0.9961). It now merges at 1.0000, as do the MULTIPLY and
+the skewed MERGE, in ``make sim`` and on Verilator. Two changes of the
+sorter's start gate were made. A way is primed at 48 window entries instead
+of 24 (commit 9f322b4), and the gate opens 6 cycles after the last way is
+primed (commit 4062bda). The reader was not changed. The MERGE's input rate
+falls from 1.0050 to 0.9902, because the priming is part of its span.
+
+9.2 Cause
+---------
+
+The stops came 90 cycles after the first element, in the start of the
+MERGE. A monitor outside the repository printed the state of reader A and
+the sorter's windows in every cycle of the workload run, run as ``make
+sim`` runs it, on the RTL of commit c6f0017. From the first element to the end of the second stop
+(126 cycles) reader A's unpacker sent an element in every cycle, with no
+table, empty or waiting cycle, so the unpacker had no bubble. The slack
+was taken by the order of the beats. The sorter drew from way 0 nearly
+alone from about cycle 10060, when its window held 35 entries. Its first
+refill request of the stretch was selected at 10071, 11 cycles later,
+because the refill priority works in steps of eight credits and way 4, drained
+just before, still had the most credits. That beat was unpacked at 10111, 40 cycles after its
+select at a read latency of 24, behind four beats of way 4 and one of way
+5 that were already queued. Way 0 received 24 elements in the 126 cycles.
+The following lines show the stretch. Cycles are counted from the start
+of the run, the request column gives the way of a data request selected in
+that cycle, and the beats column the beats held in the buffer.
+
+::
+
+     cycle  out  unpacked way  request  beats  way 0 window  way 4 window
+     10055  1    1             4        8      34            8
+     10071  1    4             0        8      23            4
+     10091  1    4             0        8      7             8
+     10098  1    4             -        8      0             14
+     10103  0    4             0        8      0             19
+     10111  0    0             3        8      0             24
+     10139  1    0             3        8      2             40
+
+Later in the MERGE the windows hold 40 to 64 entries, and the same kind of
+stretch passes without a stop. The second-round figure of 0.9976 with 12
+beats fits this, because fewer beats were queued ahead.
+
+9.3 Fix
+-------
+
+With a depth of 48 every way opens with 48 or more entries. In the
+same monitor on the final RTL, way 0 starts its stretch with 55 to 60
+entries, falls to 12 at cycle 10264 and recovers. Depths of 32 and 40 gave
+0.9971 and 0.9981 in ``make sim``, 44 and 56 gave 1.0000, and 48 was taken
+to keep a margin.
+
+With the depth alone, the merge-rate run on Verilator lost one cycle in the
+skewed table of heavy way 3 at 10 cycles (0.9995), where every table at 10
+to 30 cycles had merged at 1.0000 before. The monitor showed the hole of
+light way 4 in cell 0 at the first change of group. The light ways' second
+entries were queued behind the heavy way's 48 entries and reached the lanes
+one to five cycles before the gate opened, and way 4's element of group 0
+left the array before its next entry had reached the leaf. The gate now
+waits 6 cycles after the last way is primed, which costs a 3-bit counter.
+
+Unpacking the emptiest way's beat first, which would remove the queue from
+the delay altogether, was not attempted. The beat buffer is a ring in
+arrival order, two consecutive requests can share a beat where two ways'
+runs meet, and a block of fixed runs carries several ways in one request,
+so that change needs a beat buffer addressed by slot. A second element a
+cycle through reader B's lane would not have helped here, because reader
+B's unpacker was busy in every cycle of the stretch.
+
+9.4 Rates
+---------
+
+The workload run gives the rates of the following table, in ``make sim``
+and on Verilator (``signoff run signoff/abacot_smt.toml --only
+design,bench``). Both ran on merges of the RTL with the testbench of commit
+bc6290b, made outside the branch, the first row on the RTL of commit c6f0017
+and the second on commit 4062bda.
+
+=============  ==========  ==========  ==========  ============  ============
+RTL            MULTIPLY    MERGE       skewed      MERGE input,  MERGE input,
+                                       MERGE       simulator     Verilator
+=============  ==========  ==========  ==========  ============  ============
+c6f0017        1.0000      0.9961      1.0000      1.0050        0.9910
+4062bda        1.0000      1.0000      1.0000      0.9902        0.9733
+=============  ==========  ==========  ==========  ============  ============
+
+On commit c6f0017 Verilator already gave 1.0000 for the MERGE in that
+testbench. The merge-rate run lists the tables below 1.0000 in the
+following table.
+
+=====================  ==================================  ==================================
+Run                    Commit c6f0017                      Commit 4062bda
+=====================  ==================================  ==================================
+``make sim``           heavy way 0 at 30 (0.9995), every   heavy way 9 at 30 (0.9995), every
+                       skewed table at 37 (0.9832 to       skewed table at 37 (0.9889 to
+                       0.9923)                             0.9918)
+Verilator              every skewed table at 37 (0.9865    every skewed table at 37 (0.9884
+                       to 0.9952)                          to 0.9942)
+=====================  ==================================  ==================================
+
+The loss at 30 cycles in ``make sim`` is a single cycle in the middle of
+the table, while the heavy way's window holds 2 entries that have not yet
+reached its leaf. Its reader's beats were not traced, so the cause of
+section 9.2 is likely there but not shown. Every table passes the test's
+bars.
+
+The merge bench with ``+seed=1 +rate_only`` was run on the RTL of commits
+1b7c3a5 and 4062bda. Every skewed table, and every table with runs on every
+way with or without a stretch of 3 to 8 empty groups, keeps its rate at 10
+to 30 cycles. The tables of the known limits change. Runs of 3 elements go
+from 0.991 to 1.000 at 10 cycles and from 0.720 to 0.668 at 30, runs of 4
+from 0.798 to 0.728 at 40, the rotating run of 24 from 0.562 to 0.545 at 20
+cycles, 100 empty groups from 0.904 to 0.922 at 10 cycles, and the tables
+with every element on one way by at most 0.0022. These changes were not
+traced. The skewed tables at 33 to 45 cycles move by -0.009 to +0.014. The
+specification's sections 5.9 and 13 now hold the new figures.
+
+9.5 Cost
+--------
+
+``make synth`` on the RTL of commit 4062bda gave the figures of the
+following table against commit 1b7c3a5. The 3 new flops are the gate's
+counter, behind the sorter's clock gate. The growth of 427 logic cells is
+more than a 3-bit counter and a changed constant need, and was not traced.
+
+===============================  ==============  ==============
+Figure                           Commit 1b7c3a5  Commit 4062bda
+===============================  ==============  ==============
+Logic cells                      94,832          95,259
+Flops                            30,077          30,080
+Gated flops                      29,535          29,538
+Worst slack, estimate            -515.9 ps       -353.7 ps
+===============================  ==============  ==============
+
+9.6 Runs and what was not run
+-----------------------------
+
+The following runs were made on the RTL of commit 4062bda, with four
+threads.
+
+=========================================  ==========================================
+Command                                    Result
+=========================================  ==========================================
+``make sim``, on the testbench of commit   12 of 12 runs pass
+bc6290b merged outside the branch
+``signoff run signoff/abacot_smt.toml      design 14 of 14 and bench 17 of 17 pass,
+--only design,bench --out build/so_bench   bench_sorter_out_per_cycle 1
+-j 4``, on the same merge
+``make merge`` (tb/unit/mreader)           four runs, each BENCH FAIL with rate
+                                           misses only, 15, 17, 15 and 17 (17, 15,
+                                           14 and 16 before), the alone tables at
+                                           10 to 37 cycles and skewed tables at 35
+                                           and 37
+``make run`` (tb/unit/mreader)             seeds 1 to 4 pass
+``tb/unit/msort/run.sh``                   k = 12, 16 and 20, seeds 1 to 4, pass
+``make synth``                             the figures of section 9.5
+=========================================  ==========================================
+
+The depths of 32, 40, 44 and 56 were tried only in the workload run of
+``make sim``. Placement, routing, the idle power run, equivalence and
+sign-off beyond design and bench were not run. The design review's text on
+the depth of 24 and the size target of the specification's section 12
+still give the second round's figures.
