@@ -655,11 +655,9 @@ threads.
 =========================================  ==========================================
 Command                                    Result
 =========================================  ==========================================
-``make sim``, on the testbench of commit   12 of 12 runs pass
-bc6290b merged outside the branch
-``signoff run signoff/abacot_smt.toml      design 14 of 14 and bench 17 of 17 pass,
---only design,bench --out build/so_bench   bench_sorter_out_per_cycle 1
--j 4``, on the same merge
+``make sim``                               12 of 12 runs pass
+sign-off, design and bench groups          design 14 of 14 and bench 17 of 17 pass,
+                                           bench_sorter_out_per_cycle 1
 ``make merge`` (tb/unit/mreader)           four runs, each BENCH FAIL with rate
                                            misses only, 15, 17, 15 and 17 (17, 15,
                                            14 and 16 before), the alone tables at
@@ -670,7 +668,12 @@ bc6290b merged outside the branch
 ``make synth``                             the figures of section 9.5
 =========================================  ==========================================
 
-The depths of 32, 40, 44 and 56 were tried only in the workload run of
+``make sim`` and the sign-off groups ran on a merge of the RTL with the
+testbench of commit bc6290b, made outside the branch. The sign-off command
+was ``signoff run signoff/abacot_smt.toml --only design,bench --out
+build/so_bench -j 4``. ``make sim`` ran partly alongside ``make synth``, so
+the machine carried more than four threads for about half a minute. The
+depths of 32, 40, 44 and 56 were tried only in the workload run of
 ``make sim``. Placement, routing, the idle power run, equivalence and
 sign-off beyond design and bench were not run. The design review's text on
 the depth of 24 and the size target of the specification's section 12
