@@ -83,9 +83,9 @@ what   = "unread_input"
 names  = [
   "net_rx_data[80]", "net_rx_data[81]", "net_rx_data[82]", "net_rx_data[83]", "net_rx_data[84]", "net_rx_data[85]", "net_rx_data[86]", "net_rx_data[87]",
   "net_rx_data[88]", "net_rx_data[89]", "net_rx_data[90]", "net_rx_data[91]", "net_rx_data[92]", "net_rx_data[93]", "net_rx_data[94]", "net_rx_data[95]",
-  "m_axi_rlast", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+  "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
 ]
-reason = "packet bits 95 to 80 are reserved and ignored on receipt, the readers count the beats of each burst themselves, and registers are 32-bit words"
+reason = "packet bits 95 to 80 are reserved and ignored on receipt, and registers are 32-bit words"
 
 # ----------------------------------------------------------------------------
 # Crossings
