@@ -11,6 +11,202 @@ Run record: idle power of the tile
 1. Result
 =========
 
+The release 1.1 tile of commit 98a6b87 draws 2.858 mW in standard cells in
+idle and 18.562 mW in the workload run, a ratio of 15.39% against the
+specification's limit of 15%. Idle power rose by 0.159 mW over release 1.0.
+The rise is in the free-running part of the clk_net tree of the network
+interface, which grew from 34 to 123 buffers (0.473 to 0.644 mW), and to a
+small part in that of clk_cfg (64 to 78 buffers, 0.284 to 0.304 mW). No
+flop or clock gate was added to the sinks that run in idle. The new
+registers of both readers and the arbiter's spare request register are
+clocked from the readers' gated clock and add leakage only.
+
+The tree grew in the setup repair that follows the clock trees. That repair
+starts from the scan_en paths into the SE pins of the clock gates, which
+miss by 110 to 145 ps at this stage, and rebuilds the upper trees so that
+most netif clock gates get a leaf buffer of their own. Release 1.0 started
+from the same kind of paths and kept its trees as built.
+
+The fix in the flow makes the buffers above every clock gate smaller once
+the trees stand. The first layout swaps BUFx12f for BUFx6f (commit
+c79f221) and reaches 14.78%. The second also swaps BUFx8 for BUFx4 on
+every clock and BUFx6f for BUFx4 on clk_cfg and clk_net (commit fa952cc)
+and reaches 14.62%, at 2.689 mW in idle and 18.398 mW in the workload run.
+Both are under the limit, but neither leaves the 0.5 points that the second
+round of the reader fix is to have. The second layout misses 14.5% by 0.022 mW
+of idle power, because the repair after the trees placed BUFx6f buffers
+again. Returning the clk_net tree to release 1.0's would save up to about
+0.17 mW, which needs a change of the constraints or of the repairs
+(section 3.3).
+
+2. Release 1.1 runs
+===================
+
+The layout of commit 98a6b87 was read as it was built, with its idle
+activity file. Its workload activity was not written, because the full
+workload run of the power flow fails the MERGE rate check of the testbench
+(sorter output 0.9976 elements a cycle at 27,373 ns). The window of the
+workload run ends at 23,375.7 ns, before that check, so the second run of
+the power flow, which records activity from the window's start and is cut
+at its end, was started by hand with the same options in a folder outside
+the repository. It covered 23,044,925 ps of the 23,045,000 ps window. The
+workload figure was then taken with scripts/activity_power.tcl, as the
+Makefile's rule does, and the tables of section 3 with ``make
+power-breakdown BREAKDOWN_FROM=DIR``, where DIR holds links to that layout
+and both activity files (scripts of commit 7c61e98). Both new
+layouts were built with ``make final`` at the thread counts of the layout
+settings, and their activity was taken in the same way, because their
+workload runs fail the same check. The ratios were checked with
+scripts/check_idle_power.py. The figures are listed in the following
+table, in mW.
+
+=======================  ======  ========  =====  =================
+Layout                   Idle    Workload  Ratio  Worst setup, hold
+=======================  ======  ========  =====  =================
+Release 1.0 (5225231)    2.699   18.075    14.93  not read
+98a6b87                  2.858   18.562    15.39  52.1 ps, 6.3 ps
+c79f221, BUFx12f swap    2.723   18.423    14.78  45.5 ps, 6.4 ps
+fa952cc, three swaps     2.689   18.398    14.62  42.5 ps, 7.6 ps
+=======================  ======  ========  =====  =================
+
+The worst slacks are the figures of ``signoff run signoff/abacot_smt.toml
+--only slack,electrical -j 4`` on each layout. For 98a6b87 they were read
+from that layout's own run, which was not repeated. Every item of both
+groups passed on all three layouts.
+
+3. What rose
+============
+
+3.1 By unit and class
+---------------------
+
+Idle power by unit of release 1.0 and of commit 98a6b87 is listed in the
+following table, in mW. The network interface's share rose by 0.235 mW, of
+which 0.259 mW is its clock tree, and the other units moved by less than
+0.04 mW each.
+
+=================  ===========  =====  ======
+Unit               Release 1.0  1.1    Change
+=================  ===========  =====  ======
+u_netif            1.057        1.292  +0.235
+shared clock tree  0.611        0.572  -0.039
+u_regblk           0.340        0.349  +0.009
+u_mwriter          0.282        0.248  -0.034
+u_dseq             0.188        0.173  -0.015
+u_axi_rd_arb       0.049        0.038  -0.011
+u_msort            0.042        0.037  -0.005
+u_mreader_a        0.029        0.036  +0.007
+u_mreader_b        0.029        0.032  +0.003
+top                0.019        0.029  +0.010
+u_salu             0.031        0.029  -0.002
+u_ppgen            0.022        0.022  0.000
+Total              2.699        2.858  +0.159
+=================  ===========  =====  ======
+
+By class, the clock tree buffers rose from 1.808 to 1.997 mW and the
+repair buffers from 0.048 to 0.067 mW. Flops, inferred clock gates, logic
+and the scan buffers fell by 0.008 to 0.017 mW each.
+
+3.2 Free-running trees
+----------------------
+
+The buffers above every gate and their idle power in mW are listed by
+clock in the following table. The sinks that run in idle are the same 157 gates and
+365 flops of clk_core, 99 and 94 of clk_cfg and 105 and 84 of clk_net in
+both releases.
+
+========  ===========  ===========  ========  ========
+Clock     Buffers 1.0  Buffers 1.1  Idle 1.0  Idle 1.1
+========  ===========  ===========  ========  ========
+clk_core  193          196          1.054     1.051
+clk_cfg   64           78           0.284     0.304
+clk_net   34           123          0.473     0.644
+========  ===========  ===========  ========  ========
+
+In release 1.0 the third level of clk_net holds 17 buffers, which drive
+the 105 gates of clk_net and three of which have a single load. In 1.1 the
+same level holds 98 buffers, mostly BUFx4, and 77 of them drive a single
+gate.
+
+3.3 Where the trees changed
+---------------------------
+
+The buffers above every gate were counted in the databases of commit
+98a6b87 after each stage. The database of the clock tree stage held
+149, 105 and 65 buffers on clk_core, clk_cfg and clk_net, and after the
+repair on global routes 196, 79 and 123. Release 1.0 held 193, 64 and 34 at
+both stages. A run of the tree builder alone on the placed database of
+98a6b87 gave the same 149, 105 and 65. In the layout of commit c79f221 the
+final trees were already in place after the clock tree stage, whose setup
+repair started at -128.7 ps on 686 endpoints, the worst at
+clockgate$_2205/SE. Its worst ends were the SE pins of clock gates and of
+netif's scan flops, which scan_en must reach within its bound. The repair
+of release 1.0 started at -112.1 ps on 644 such endpoints.
+
+The repair thus closes scan_en paths by delaying the clocks of single
+gates. These paths exist in the flow alone, which leaves scan_en free with
+a bound of one clk_net period (1,000 ps) from the port, while the
+functional mode of sign-off holds scan_en at 0. Two ways to keep the
+trees as built were not tried. The constraints could time scan_en into the
+clock gates at the shift clock only, or the setup repairs after the trees
+could be kept from changing them. Both touch the constraints or the repair of every stage after the
+trees, and both change the timing closure of scan_en.
+
+4. Fix in the flow
+==================
+
+4.1 Buffer swaps
+----------------
+
+After the trees are built, flow/cts.tcl walks from each clock port through
+buffers to the first gate or register and swaps each buffer for the
+smaller one that ``free_tree_swaps`` in flow/abacot_smt.cfg names for its
+clock. The clk_cfg delay and the repairs follow the swap, so they see the
+slower trees. The swaps that were made are listed in the following table.
+
+=======  ===========================================  ====================
+Commit   Swap                                         Buffers swapped
+=======  ===========================================  ====================
+c79f221  BUFx12f to BUFx6f                            65
+fa952cc  BUFx12f to BUFx6f and BUFx8 to BUFx4, and    26 on clk_core, 68 on
+         BUFx6f to BUFx4 on clk_cfg and clk_net       clk_cfg, 42 on clk_net
+=======  ===========================================  ====================
+
+The repair after the trees still rebuilt the upper trees in both layouts,
+which again hold 196, 79 and 123 buffers above every gate. Some of the
+buffers that the repair places are BUFx6f again, 35 on clk_cfg and 7 on
+clk_net in fa952cc.
+
+4.2 Swaps measured on the first layout
+--------------------------------------
+
+Before the second layout, further swaps were made in memory on the routed
+tile of commit c79f221, with its wires and idle activity, and read at the
+typical corner as in section 10. They are listed in the following table.
+
+====================================  =====  ======  =============  ===========
+Swap on the free-running trees        Cells  Idle    clk_core skew  Worst setup
+====================================  =====  ======  =============  ===========
+none                                  0      2.723   227.3 ps       212.2 ps
+BUFx8 to BUFx4                        31     2.671   235.5 ps       212.2 ps
+BUFx6f to BUFx4                       225    2.542   294.4 ps       134.3 ps
+BUFx6f and BUFx8 to BUFx4             256    2.487   302.2 ps       134.5 ps
+====================================  =====  ======  =============  ===========
+
+No pin went over its slew limit. The BUFx6f swap raised the skew of
+clk_core by 67 ps, so clk_core keeps BUFx6f in the second layout.
+
+On the routed tile of commit fa952cc, the same kind of swap of the 42
+BUFx6f buffers that the repair placed above every gate of clk_cfg and
+clk_net takes idle power from 2.689 to 2.667 mW, with 8 ps more skew on
+clk_cfg and 10 ps less on clk_net. At an equal fall of the workload's power
+that is a ratio of 14.51%, still above 14.5%. Such a swap would have to be
+made after the last repair that changes the trees, and it was not made in
+the flow.
+
+5. Release 1.0 result
+=====================
+
 The idle run of the release 1.0 tile draws 2.699 mW in standard cells, which
 is 14.93% of the workload run's 18.075 mW against the specification's limit
 of 15%. Two thirds of it (1.811 mW) is spent in the clock buffers above every
@@ -25,7 +221,7 @@ The free-running trees are large because 908 sinks are spread over the die
 and the trees are balanced against the deep gated branches. Most of these
 sinks belong to the network interface, the register block, the writer's
 inbox and the descriptor sequencer, and most of them could move behind a
-gate without a change of function. The larger fixes of section 5 are
+gate without a change of function. The larger fixes of section 9 are
 estimated at 0.2 to 0.8 mW each, or 1 to 4 points of the ratio, against a
 margin of 0.07 points today. None of them was applied or verified.
 
@@ -34,8 +230,8 @@ With idle power unchanged, the ratio reaches 15% when the workload's
 standard-cell power falls to 17.99 mW, which is 0.08 mW (0.5%) below the
 release 1.0 figure.
 
-2. Run
-======
+6. Release 1.0 run
+==================
 
 The inputs are those of ``make own-final`` on the release 1.0 build (commit
 5225231): the routed DEF and its SPEF, the idle and workload activity files
@@ -43,7 +239,7 @@ of the gate-level runs, and the typical-corner libraries. Every standard
 cell's power was taken from the same power engine and the same reading of
 the activity as scripts/activity_power.tcl uses, and summed by
 scripts/power_breakdown.py. The idle window is 3,000 ns and the workload's
-22,995 ns. The tables in sections 3 to 5 were generated by these scripts
+22,995 ns. The tables in sections 7 to 9 were generated by these scripts
 (commit b9d2ed9) with the command::
 
     make -j2 power-breakdown BREAKDOWN_FROM=/var/cache/abacot/closing_build
@@ -67,10 +263,10 @@ whose sinks belong to more than one unit is listed as the shared clock
 tree. A cell is live in idle when its clock pin toggles at more than half of
 its clock's rate, and a sink is a clock pin of a flop, gate or macro.
 
-3. Breakdown
-============
+7. Release 1.0 breakdown
+========================
 
-3.1 By unit
+7.1 By unit
 -----------
 
 Idle power by unit, with the workload run's for comparison, is listed in the
@@ -118,7 +314,7 @@ u_ppgen            0.001       0.002        0.009  0.010  0.022
 top                0.010       0.002        0.007  0.000  0.019
 =================  ==========  ===========  =====  =====  =====
 
-3.2 By class of cell
+7.2 By class of cell
 --------------------
 
 Repair buffers are those of the placement and routing repair, scan buffers
@@ -146,7 +342,7 @@ Hold and repair buffers cost almost nothing in idle. The only buffers on
 clock nets outside the tree builder's are the eight clk_cfg delay buffers
 at the clk_cfg pin (0.008 mW), which are there on purpose.
 
-3.3 By clock
+7.3 By clock
 ------------
 
 The trees, gates and flops of each clock are listed in the following table.
@@ -170,10 +366,10 @@ clk_net   clock gates            105    105   0.053  0.053      0.055
 clk_net   flops                  758    84    0.117  0.114      0.121
 ========  =====================  =====  ====  =====  =========  ========
 
-4. What runs in idle
+8. What runs in idle
 ====================
 
-4.1 Free-running trees
+8.1 Free-running trees
 ----------------------
 
 The buffers above every gate are listed by level from the clock port in the
@@ -243,7 +439,7 @@ clk_cfg   BUFx8_ASAP7_75t_L    1      12 to 12  0.003
 The largest buffer drives the leaves of clk_net (22 of 34 buffers for 191
 sinks) and of clk_cfg (38 of 64 buffers for 193 sinks).
 
-4.2 Sinks on the free-running trees
+8.2 Sinks on the free-running trees
 -----------------------------------
 
 The sinks of each free-running tree and their cost in idle are listed in
@@ -311,7 +507,7 @@ Synthesis gave the registers with load enables no gate. Its log counts
 and 1,395 with a late or untimed enable. Of these, 323 are live in idle, and
 the rest sit behind the instantiated gates.
 
-4.3 Data nets
+8.3 Data nets
 -------------
 
 Only 19 data nets toggle in idle, with 0.016 mW of internal and switching
@@ -336,10 +532,10 @@ tracking of the clk_cfg phase (cfg_toggle, toggle_seen, second_half and the
 gates they drive), which the descriptor handshake needs in every cycle. No
 counter runs free in idle.
 
-5. Causes and fixes
+9. Causes and fixes
 ===================
 
-5.1 Ranked list
+9.1 Ranked list
 ---------------
 
 The fixes that can remove idle power without a change of function are
@@ -421,7 +617,7 @@ The 98 synchronizer and reset-stage flops of netif and the top (0.1 mW with
 their share of the trees) are left out, because they must sample every
 edge.
 
-5.2 Lines each fix touches
+9.2 Lines each fix touches
 --------------------------
 
 1. The clock-gating line of the synthesis script in tools/, which today
@@ -432,7 +628,7 @@ edge.
    (``cts_root_buffer`` and ``cts_buffers``, section "Clock trees and
    repair"), or a downsizing pass on the free-running buffers after the
    tree in flow/cts.tcl. The swap was measured for power, and for skew and
-   slack only at the typical corner (section 6).
+   slack only at the typical corner (section 10).
 3. The registers with load enables that synthesis left ungated, among
    them rtl/dseq.sv lines 249 to 265 (result_elements, result_runs) and
    317 to 329 (desc_done), rtl/mwriter_inbox.sv lines 101 to 107 (index),
@@ -470,8 +666,8 @@ edge.
    u_wr_gate instances. The saving is three free sinks and is too small to
    pay for the change.
 
-6. Clock tree swap at the typical corner
-========================================
+10. Clock tree swap at the typical corner
+=========================================
 
 Fix 2 was applied in memory to the routed netlist, with the SPEF and the
 activity unchanged, and the clock figures were read before and after at the
@@ -501,8 +697,8 @@ by the tree builder and closed at the slow and fast corners like any new
 tree. The routed wires were not changed, although smaller buffers would
 be placed and routed differently.
 
-7. Rise after the freeze
-========================
+11. Rise after the freeze
+=========================
 
 The layout of the freeze RTL with the scan chains ordered by clock branch
 drew 2.43 mW in idle (repair-cell record), and release 1.0 draws 2.70 mW.
@@ -516,19 +712,28 @@ explain about 0.06 mW. The rest of the 0.26 mW is not explained here. The
 trees were rebuilt for the new netlist, and the two layouts' trees can't be
 compared from what is left.
 
-8. Not checked
-==============
+12. Not checked
+===============
 
-- No fix was applied to the RTL, synthesis or layout. Savings from the
-  sink model are estimates, and the measured swaps kept the routed wires.
-  Only fix 2 was looked at for timing, and only at the typical corner.
+- Of the sign-off groups, only slack and electrical were run on the
+  release 1.1 layouts. The clock, power, equivalence and RTL checks, among
+  others, were not run on them.
+- The workload figures of release 1.1 come from the cut activity run alone,
+  because the full workload run fails the MERGE rate check. The Makefile's
+  idle-power target was therefore not run to its end on any 1.1 layout.
+- The cell tables of section 3 were made for commit 98a6b87 only, not for
+  the layouts with the swaps.
+- The second round of the reader fix is in none of these layouts. Its
+  2,048 flops behind the readers' gates would add about 0.006 mW of flop
+  leakage in idle at 2.9 nW a flop, plus their logic, and their workload
+  power was not measured.
+- The rebuild of the trees by the repair (section 3.3) was not changed,
+  and the two ways named there were not tried.
+- In release 1.0 no fix was applied. Savings from the sink model are
+  estimates, and the measured swaps kept the routed wires. Only fix 2 was
+  looked at for timing, and only at the typical corner.
 - The unit of a cell without an RTL path is inferred from its loads, so
   the split of logic, repair buffers and shared clock buffers by unit is
   approximate. The class and clock tables do not depend on it.
-- Release 1.1's reader logic sits behind the reader's gate and adds only
-  leakage in idle, unless synthesis leaves some of its registers ungated,
-  each of which would cost 2 to 4 µW. The lower workload power of the
-  skewed MERGE descriptor was not measured. Both move the ratio towards the
-  limit.
 - The macros' power (10.97 mW in idle) is outside the ratio and was not
   analysed.
