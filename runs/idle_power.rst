@@ -11,7 +11,17 @@ Run record: idle power of the tile
 1. Result
 =========
 
-The release 1.1 tile of commit 98a6b87 draws 2.858 mW in standard cells in
+The release build of release 1.1 (commit 5562877, built from a clean clone)
+draws 2.828 mW in standard cells in idle and 18.860 mW in the workload run,
+a ratio of 14.99% against the specification's limit of 15% and release
+1.0's 14.93% (``make idle-power POWER_STAGE=final`` on that build). It
+passes by 0.01 points. The cause of the rise is the one described below for
+the first layout of the reader fix, and release 1.1 carries no fix of it:
+the buffer swaps of this record were tried on layouts of their own and are
+not part of its flow, and a fix at the cause, in the flow's constraints on
+scan_en, was not ready for its build.
+
+The first layout of the reader fix (commit 98a6b87) draws 2.858 mW in standard cells in
 idle and 18.562 mW in the workload run, a ratio of 15.39% against the
 specification's limit of 15%. Idle power rose by 0.159 mW over release 1.0.
 The rise is in the free-running part of the clk_net tree of the network
@@ -27,8 +37,8 @@ miss by 110 to 145 ps at this stage, and rebuilds the upper trees so that
 most netif clock gates get a leaf buffer of their own. Release 1.0 started
 from the same kind of paths and kept its trees as built.
 
-The fix in the flow makes the buffers above every clock gate smaller once
-the trees stand. The first layout swaps BUFx12f for BUFx6f (commit
+A fix in the flow makes the buffers above every clock gate smaller once
+the trees stand. It was tried in two layouts outside release 1.1. The first swaps BUFx12f for BUFx6f (commit
 c79f221) and reaches 14.78%. The second also swaps BUFx8 for BUFx4 on
 every clock and BUFx6f for BUFx4 on clk_cfg and clk_net (commit fa952cc)
 and reaches 14.62%, at 2.689 mW in idle and 18.398 mW in the workload run.
