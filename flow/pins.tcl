@@ -44,7 +44,18 @@ foreach port [get_ports *] {
     }
 }
 
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2.0
+# ----------------------------------------------------------------------------
+# Places
+# ----------------------------------------------------------------------------
+# Release 1.1 keeps release 1.0's abstract, so every port goes to the place
+# that release 1.0's layout gave it, within the edges above. A port that the
+# file does not place is an error.
+source flow/pins_release_1_0.tcl
+foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+        error "pins: port [$bterm getName] has no place in flow/pins_release_1_0.tcl"
+    }
+}
 write_pin_placement $report_dir/3_pins.txt
 
 write_db $layout_dir/3_pins.odb
