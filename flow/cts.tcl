@@ -32,27 +32,28 @@ clock_tree_synthesis {*}$cts_args
 # the largest of them take most of the idle power. Those are swapped for a
 # smaller buffer before the clk_cfg delay and the repair, which see the
 # slower trees.
-set free_nets {}
-foreach clock $free_tree_clocks {
-    lappend free_nets [get_full_name [get_nets -of_objects [get_ports $clock]]]
-}
-set downsized 0
-while {[llength $free_nets] > 0} {
-    set net [lindex $free_nets 0]
-    set free_nets [lrange $free_nets 1 end]
-    foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction==input"] {
-        set inst [get_cells -of_objects $pin]
-        if {![regexp {^(BUF|INV|HB)} [get_property $inst ref_name]]} continue
-        if {[get_property $inst ref_name] eq [lindex $free_tree_swap 0]} {
-            replace_cell $inst [lindex $free_tree_swap 1]
-            incr downsized
-        }
-        foreach out [get_pins -of_objects $inst -filter "direction==output"] {
-            lappend free_nets [get_full_name [get_nets -of_objects $out]]
+foreach clock [lsort [array names free_tree_swaps]] {
+    set swaps $free_tree_swaps($clock)
+    set nets [list [get_full_name [get_nets -of_objects [get_ports $clock]]]]
+    set downsized 0
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction==input"] {
+            set inst [get_cells -of_objects $pin]
+            set master [get_property $inst ref_name]
+            if {![regexp {^(BUF|INV|HB)} $master]} continue
+            if {[dict exists $swaps $master]} {
+                replace_cell $inst [dict get $swaps $master]
+                incr downsized
+            }
+            foreach out [get_pins -of_objects $inst -filter "direction==output"] {
+                lappend nets [get_full_name [get_nets -of_objects $out]]
+            }
         }
     }
+    puts "cts: $clock $downsized free-running tree buffers made smaller"
 }
-puts "cts: $downsized free-running tree buffers from [lindex $free_tree_swap 0] to [lindex $free_tree_swap 1]"
 
 # Port budgets count from the mean clock arrival at the registers, so the
 # constraints are read again once the trees stand.
