@@ -372,14 +372,13 @@ clean:
 	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CHECK_DIR) $(STAMPS) $(EQ_DIR) $(BUILD)/sim
 
 # ----------------------------------------------------------------------------
-# Port places of release 1.0
+# Port shapes of release 1.0
 # ----------------------------------------------------------------------------
-# flow/pins_release_1_0.tcl is the pin placement that release 1.0's layout
-# wrote, without its header. The target writes it again from the release 1.0
-# build and fails if the committed file differs.
+# flow/pins_release_1_0.tcl holds the signal pin shapes of release 1.0's
+# routed DEF. The target writes it again from the release 1.0 build and fails
+# if the committed file differs.
 .PHONY: pins-release-1.0
 pins-release-1.0: release-1.0
-	{ sed -n '1,8p' flow/pins_release_1_0.tcl; \
-	  grep -v '^# generated-by' $(BUILD)/release_1_0/build/place/reports/3_pins.txt; } > $(BUILD)/pins_release_1_0.tcl
+	$(PYTHON) scripts/pins_from_def.py $(RELEASE_1_0_DEF) $(BUILD)/pins_release_1_0.tcl
 	cmp $(BUILD)/pins_release_1_0.tcl flow/pins_release_1_0.tcl
-	@echo "pins-release-1.0: flow/pins_release_1_0.tcl equals release 1.0's pin placement"
+	@echo "pins-release-1.0: flow/pins_release_1_0.tcl equals release 1.0's pin shapes"

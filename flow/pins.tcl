@@ -45,15 +45,32 @@ foreach port [get_ports *] {
 }
 
 # ----------------------------------------------------------------------------
-# Places
+# Shapes
 # ----------------------------------------------------------------------------
-# Release 1.1 keeps release 1.0's abstract, so every port goes to the place
-# that release 1.0's layout gave it, within the edges above. A port that the
-# file does not place is an error.
+# Release 1.1 keeps release 1.0's abstract, so every port takes the shape
+# that release 1.0's routed DEF gives it, to the database unit. place_pin
+# centres a pin and rounds a 69 nm pin to 70 nm, so the shapes are made
+# directly. A port that the file does not place is an error.
+if {$dbu % 1000 != 0} {
+    error "pins: $dbu database units a micron is no multiple of the DEF's 1000"
+}
+set def_scale [expr {$dbu / 1000}]
+proc pin_shape {name layer x1 y1 x2 y2} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "pins: flow/pins_release_1_0.tcl names $name, which is no port"
+    }
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set bpin [odb::dbBPin_create $bterm]
+    set scale $::def_scale
+    odb::dbBox_create $bpin $tech_layer [expr {$x1 * $scale}] [expr {$y1 * $scale}] \
+        [expr {$x2 * $scale}] [expr {$y2 * $scale}]
+    $bpin setPlacementStatus PLACED
+}
 source flow/pins_release_1_0.tcl
 foreach bterm [$block getBTerms] {
-    if {[llength [$bterm getBPins]] == 0} {
-        error "pins: port [$bterm getName] has no place in flow/pins_release_1_0.tcl"
+    if {[llength [$bterm getBPins]] == 0 && [$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND"} {
+        error "pins: port [$bterm getName] has no shape in flow/pins_release_1_0.tcl"
     }
 }
 write_pin_placement $report_dir/3_pins.txt
