@@ -85,7 +85,13 @@ proc timing_reports {stage} {
 
 # Stops the stage where the worst setup slack of any judged group at any
 # corner lies under the setup target, or the worst hold slack under zero,
-# sign-off's bar, with scan_en free and at 0
+# sign-off's bar. Hold is judged with scan_en free and at 0, setup with
+# scan_en at 0 only. With scan_en free the setup tables add only shift
+# paths at the functional clocks: the hops of the scan chains, which
+# sign-off times at the 100 MHz shift clock, and the paths from the scan_en
+# port into the SE pins of flops and clock gates under the flow's own bound
+# of one clk_net period, which sign-off does not time, since it holds
+# scan_en constant in both modes. The tables report them without judging.
 proc judge_slack {stage setup_target} {
     global scan_enable
     set misses {}
@@ -94,7 +100,11 @@ proc judge_slack {stage setup_target} {
             set_case_analysis 0 [get_ports $scan_enable]
         }
         foreach corner [corner_names] {
-            foreach {delay target} [list max $setup_target min 0.0] {
+            set checks [list min 0.0]
+            if {$held} {
+                set checks [list max $setup_target min 0.0]
+            }
+            foreach {delay target} $checks {
                 foreach group [judged_groups] {
                     set worst [group_worst $group $corner $delay]
                     if {$worst ne "" && $worst < $target} {
@@ -115,7 +125,7 @@ proc judge_slack {stage setup_target} {
     if {[llength $misses]} {
         error "$stage: [llength $misses] group slacks miss their targets"
     }
-    puts "$stage: every judged group meets setup $setup_target ps and hold 0 ps at [join [corner_names] { and }]"
+    puts "$stage: every judged group meets setup $setup_target ps ($scan_enable at 0) and hold 0 ps ($scan_enable free and at 0) at [join [corner_names] { and }]"
 }
 
 # Extracted parasitics for timing. The extraction reaches the timer only
