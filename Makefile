@@ -376,9 +376,12 @@ clean:
 # ----------------------------------------------------------------------------
 # flow/pins_release_1_0.tcl holds the signal pin shapes of release 1.0's
 # routed DEF. The target writes it again from the release 1.0 build and fails
-# if the committed file differs.
+# if the committed file differs. It first sees the writer refuse a DEF whose
+# pin is flipped and whose PINS count is wrong (tests/cases/pins_bad.def).
 .PHONY: pins-release-1.0
 pins-release-1.0: release-1.0
+	@if $(PYTHON) scripts/pins_from_def.py tests/cases/pins_bad.def $(BUILD)/pins_bad.tcl; then \
+	    echo "pins-release-1.0: tests/cases/pins_bad.def was not refused"; exit 1; fi
 	$(PYTHON) scripts/pins_from_def.py $(RELEASE_1_0_DEF) $(BUILD)/pins_release_1_0.tcl
 	cmp $(BUILD)/pins_release_1_0.tcl flow/pins_release_1_0.tcl
 	@echo "pins-release-1.0: flow/pins_release_1_0.tcl equals release 1.0's pin shapes"
