@@ -49,6 +49,25 @@
       end
     endfunction
 
+    // As skewed_table, with heavy runs shorter than a window. The reader then
+    // takes the heavy way's next run ahead only while more than 32 elements
+    // of the current run are still to be requested.
+    function void short_skewed_table(int heavy_way, int heavy_length, logic [1:0] semiring,
+                                     ref element_t runs[$][$]);
+      element_t run[$];
+      int       groups;
+      groups = (MERGE_RATE_ELEMENTS + heavy_length + ways - 2) / (heavy_length + ways - 1);
+      runs.delete();
+      for (int n = 0; n < groups * ways; n++) begin
+        if (n % ways == heavy_way) begin
+          random_run(heavy_length, 64, 256, 1'b1, semiring, run);
+        end else begin
+          random_run(1, 64, 256, 1'b1, semiring, run);
+        end
+        runs.push_back(run);
+      end
+    endfunction
+
     // Groups empty on every way, at the start or after half the groups
     function void stretch_table(int count, bit middle, logic [1:0] semiring, ref element_t runs[$][$]);
       element_t run[$];
@@ -145,6 +164,7 @@
       element_t runs[$][$];
       int       latencies[4] = '{10, 20, 30, 37};
       int       stretches[3] = '{3, 4, 8};
+      int       short_lengths[2] = '{40, 63};
       int       heavy[$];
       string    position[$];
       string    misses;
@@ -198,6 +218,25 @@
           cases++;
           if (stalled || (measured < merge_rate_bar(latencies[l]))) begin
             note_miss(name, measured, missed, misses);
+          end
+        end
+
+        // Heavy runs of 40 and 63 elements. At 10 cycles the window covers
+        // the entry round trip several times over, so only 20 and 30 run.
+        if ((latencies[l] >= 20) && (latencies[l] <= MERGE_RATE_LATENCY_MAX)) begin
+          foreach (heavy[h]) begin
+            foreach (short_lengths[k]) begin
+              short_skewed_table(heavy[h], short_lengths[k], SEMIRING_PLUS_TIMES, runs);
+              name = $sformatf("short skew lat=%0d heavy=way%0d length=%0d", latencies[l], heavy[h],
+                               short_lengths[k]);
+              merge_rate_case(name, runs, SEMIRING_PLUS_TIMES, measured, stalled);
+              $display("MERGE_RATE %s position=%s rate=%0.4f%s", name, position[h], measured,
+                       stall_marks[stalled]);
+              cases++;
+              if (stalled || (measured < merge_rate_bar(latencies[l]))) begin
+                note_miss(name, measured, missed, misses);
+              end
+            end
           end
         end
 
