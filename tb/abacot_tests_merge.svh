@@ -164,7 +164,7 @@
       element_t runs[$][$];
       int       latencies[4] = '{10, 20, 30, 37};
       int       stretches[3] = '{3, 4, 8};
-      int       short_lengths[2] = '{40, 63};
+      int       short_lengths[2] = '{48, 63};
       int       heavy[$];
       string    position[$];
       string    misses;
@@ -221,7 +221,7 @@
           end
         end
 
-        // Heavy runs of 40 and 63 elements. At 10 cycles the window covers
+        // Heavy runs of 48 and 63 elements. At 10 cycles the window covers
         // the entry round trip several times over, so only 20 and 30 run.
         if ((latencies[l] >= 20) && (latencies[l] <= MERGE_RATE_LATENCY_MAX)) begin
           foreach (heavy[h]) begin
