@@ -1,7 +1,7 @@
 ..
    ============================================================================
    mutant_draws.rst
-   Mutant draws of seeds 2 and 3 and their survivors
+   Mutant draws and their survivors
    ============================================================================
 
 ==============================
@@ -20,6 +20,14 @@ were traced by reading the RTL, and no input sequence that the interface
 allows was found that shows them. They were not proved equivalent. The
 twelve runs take 3.97 s together in the sign-off bench check, against
 3.39 s before.
+
+Section 7 repeats the three draws on the RTL of release 1.1 (main branch
+commit 227b0a3). Every draw passes both bars there. A control survivor of
+the own draw in the new reader logic is now caught by skewed tables with
+shorter heavy runs, and two survivors of seed 2 in the new logic are listed
+with their reasons. Skewed tables whose heavy runs hold 39 elements or fewer
+fall below the rate bar on that RTL at 30 cycles of read latency, and those
+of 32 or fewer also at 20 (section 7.3).
 
 2. Draws
 ========
@@ -213,3 +221,234 @@ No gate-level run and no full sign-off was run for this record, so the new
 stimulus has not run on a netlist. The reasons of section 4 were not checked
 by a proof of equivalence. Those of mutants 29 and 100 hold only under the
 clock and reset rules of the interface datasheet, not for every input.
+
+7. Draws on the release 1.1 RTL
+===============================
+
+The three draws were run again on main branch commit 227b0a3, whose readers,
+read arbiter and sorter carry the changes for the MERGE rate: 16 beats a
+reader, the run table sweep, the slot for a way's next run, the second
+request register of the arbiter, and the start gate's depth of 48 entries
+with its wait of 6 cycles. They were then run on the bench of commit
+544d344 of this branch, which adds the short skewed tables of section 7.2.
+The RTL is the same in both. Each draw was run with ``signoff run
+signoff/abacot_smt.toml --only mutants -j 4``, with ``--seed 2`` or
+``--seed 3`` where named. The results are listed in the following table.
+
+======  ================  ================  ================  ================
+Draw    All, 227b0a3      All, 544d344      Control, 227b0a3  Control, 544d344
+======  ================  ================  ================  ================
+Own     29 of 30          29 of 30          19 of 20          20 of 20
+Seed 2  27 of 30          27 of 30          15 of 20          15 of 20
+Seed 3  29 of 30          29 of 30          17 of 20          17 of 20
+======  ================  ================  ================  ================
+
+Every draw passes both bars, 26 of 30 and 14 of 20, before and after, and
+the draws of seeds 2 and 3 leave the same survivors after as before. The
+check proved one mutant equivalent in the own draw and in seed 2 and two in
+seed 3, and replaced each. The lines of the own draw were, before and
+after::
+
+    PASS  mutants      2 of 2 items passed, 527 s
+            note: survivor 20 (all): rtl/sram_stage.sv:28: u_mwriter.g_stage[1].u_stage.read_pending stuck at 1
+            note: survivor 107 (control): rtl/mreader.sv:406: '|way_rem[j][4:0]' inverted, in the logic of u_mreader_b.run_long
+    PASS  mutants      2 of 2 items passed, 512 s
+            note: survivor 20 (all): rtl/sram_stage.sv:28: u_mwriter.g_stage[1].u_stage.read_pending stuck at 1
+
+The draw of 227b0a3 places 7 mutants of the own draw, 8 of seed 2 and 4 of
+seed 3 in ``mreader.sv``, ``axi_rd_arb.sv`` and the start gate of
+``msort.sv`` (lines 445 to 535). Of these, three survive and one is proved
+equivalent. The draws of seeds 2 and 3 on 227b0a3 were run with ``-j 3``,
+so that one thread stayed free for the simulator runs by hand. The number
+of threads changes no verdict.
+
+7.1 Survivors in the new logic
+------------------------------
+
+The survivors of the following table lie in the logic that release 1.1
+changed.
+
+=====  ======================  =====================================  ==============================
+Draw   Mutant                  Change                                 Result
+=====  ======================  =====================================  ==============================
+Own    107, mreader.sv 406     ``run_long`` of reader B's way 9 is    Caught by the short skewed
+                               true for 32 remaining elements and     tables of the MERGE-rate test
+                               false for 33 to 63                     (section 7.2)
+2      5, msort.sv 479         The lane-0 term of ``entry_loaded``    No test, see below
+                               for way 9 inverted
+2      97, mreader.sv 1061     One bit of the sweep ring is never     No test, see below
+                               written
+=====  ======================  =====================================  ==============================
+
+Mutant 5 changes the term only where lane 0 holds way 9 without a valid
+entry. The start gate uses ``primed`` only outside MULTIPLY, and in MERGE,
+ADD and EMUL lane 0 carries reader A, whose ways are 0 to 5, so the way
+field can read 9 only while it still holds a value from before the
+descriptor. The generator's end token leaves way 0 there, so that takes
+a MULTIPLY cut by a core reset just after a product of way 9, followed by a
+MERGE in which reader B loads the whole first run of way 9 before reader A
+loads anything. Way 9 is then primed without waiting for its next entry.
+The gate still waits for reader A's ways, which only lane 0 can prime, and
+an early prime of way 9 can at most open it before way 9's next entry is in
+its leaf. That is the hole at the first change of group which the 6-cycle
+wait removes (specification, section 5.7). No run sets up that sequence,
+and the bench cannot choose through the tile's ports the way of the product
+that a reset cuts.
+
+Mutant 97 leaves one bit of reader A's sweep ring at its power-up value,
+which is all ones in the check's runs (``+verilator+rand+reset+1``). A
+group with runs is marked as such anyway. A group empty on every way at
+that ring position takes a tag, as every group did in release 1.0, and
+every way reads its entry and finds an empty run. Results stay right. Its
+cost was measured by hand on the check's mutated netlist with tables of 1,
+2, 5, 9, 12, 15 and 16 groups empty on every way, first and after half the
+groups, at 10, 20 and 30 cycles of read latency. All 42 tables gave 1.0000
+with and without the mutant. A stretch of 16 groups covers every ring
+position, so the extra tag costs no cycle of output at any of them. From a power-up value of 0 the mutant would
+drop the runs of every group at that position, which the result check shows,
+but the check does not start from zeros or from a random state.
+
+7.2 Short skewed tables
+-----------------------
+
+The reader takes a way's next table entry ahead, into its slot, while the way
+still has a run with more than 32 elements to request. Mutant 107 changes
+that test for way 9 alone. The skewed tables of the MERGE-rate test have
+heavy runs of 160 elements, whose next entry is taken ahead while more than
+63 elements remain, where the mutant changes nothing. The test now also runs
+skewed tables whose heavy runs hold 48 and 63 elements, at 20 and 30 cycles,
+on the same six heavy ways, and holds them to the bar of 0.99. The check's
+run of mutant 107 in the draw on 544d344 failed with::
+
+    BENCH FAIL: 3 of 72 MERGE tables below 0.99 elements a cycle (0.98 beyond 30 cycles):
+    short skew lat=20 heavy=way9 length=63 rate=0.9593; short skew lat=30 heavy=way9
+    length=48 rate=0.8901; short skew lat=30 heavy=way9 length=63 rate=0.8416 (at 278185.725 ns)
+
+The RTL gives 1.0000 in all 24 tables with the bench's own seed, and 0.9986
+or more with ``+seed=7`` and ``+seed=8``. The simulator of ``make sim``, run
+by hand with its files and seed but ``+test=merge_rate`` alone, passed with
+0.9981 to 1.0000 on them. Heavy runs of 40 elements were
+tried first (commit e6b07be). They caught the mutant as well, but the RTL
+gave 0.9919 on one of them with ``+seed=8``, too close to the bar for the
+runs that reseed the bench.
+
+7.3 Weakness of the RTL
+-----------------------
+
+While the lengths were chosen, skewed tables with shorter heavy runs were
+run by hand on the RTL, with one heavy way on every group and one element on
+every other way, at the heavy ways of the MERGE-rate test. Their rates are
+listed in the following table, as the least and greatest of the six heavy
+ways. The rows of 48 and 63 come from the new tables of the test, with the
+bench's own seed and with ``+seed=7`` and ``+seed=8``.
+
+============  ================  ================
+Heavy run     20 cycles         30 cycles
+============  ================  ================
+24            0.8746 to 0.9057  0.6967 to 0.7198
+28            0.8822 to 0.9852  0.7910 to 0.8055
+32            0.9109 to 0.9198  0.8088 to 0.8746
+33            0.9995 to 1.0000  0.8845 to 0.9499
+36            1.0000            0.9486 to 0.9952
+39            1.0000            0.9818 to 1.0000
+48            1.0000            1.0000
+63            1.0000            0.9986 to 1.0000
+============  ================  ================
+
+A heavy run of 32 elements or fewer is never taken ahead (``run_long``), so
+its next entry is read only after its last data request. The loss of runs of
+33 to 39 elements at 30 cycles was not traced. These tables lie below the
+0.99 that the specification's throughput target gives up to 30 cycles, and
+section 13.3 of the specification covers only short runs on every way. They
+are not in the bench, because they would fail it on the RTL of release 1.1,
+and they are reported here as an open limit.
+
+7.4 Survivors outside the new logic
+-----------------------------------
+
+The other survivors are the ones of section 4 under new numbers, with the
+same change at the same line, and their reasons stand. They are listed in
+the following table.
+
+=====  ========================  ===========================
+Draw   Mutant on 227b0a3         Section 4
+=====  ========================  ===========================
+Own    20, sram_stage.sv 28      default draw, mutant 20
+2      23, sram_runbuf.sv 35     seed 2, mutant 23
+2      29, clock_gate.sv 13      seed 2, mutant 29
+2      101, ppgen.sv 586         seed 2, mutant 100
+2      106, salu.sv 274          seed 2, mutant 105
+2      107, ppgen.sv 73          seed 2, mutant 106
+2      108, msort_window.sv 209  seed 2, mutant 107
+3      16, netif_fetch.sv 42     seed 3, mutant 16
+3      98, salu.sv 331           seed 3, mutant 97
+3      103, msort_window.sv 178  seed 3, mutant 103
+3      109, mwriter.sv 464       seed 3, mutant 109
+=====  ========================  ===========================
+
+In the new draw of seed 3, mutants 95 and 100 lie at ``fp32_add.sv`` line
+98, where section 3's mutant 95 lay, and are caught by the fp32 and
+configuration-reset runs. Mutant 101 changes a group-tag bit at
+``msort_window.sv`` line 151 and is caught by the groups run. No mutant of
+seed 3 lies in the start gate's new lines, and mutant 105, in the count of
+seeded cells, is caught by the workload run.
+
+7.5 Bench time, coverage and toggles
+------------------------------------
+
+The sign-off bench check (``signoff run signoff/abacot_smt.toml --only
+bench -j 4``) passed 17 of 17 items on the bench of 544d344, with the figures
+``bench_sorter_in_per_cycle=1``, ``bench_sorter_out_per_cycle=1`` and
+``bench_merge_in_per_cycle=0.9733``. The following table gives the
+simulator's wall time of each run from the logs of the mutant check's runs
+without a mutant, on the bench of 227b0a3 and on that of 544d344, and from the
+bench check. The machine was shared with a release run and other jobs.
+
+============================================  ===========  ===========  ============
+Run                                           227b0a3, s   544d344, s   Bench check
+============================================  ===========  ===========  ============
+``test=workload``                             0.767        0.896        0.511
+``test=idle,cfg_phase=1``                     0.094        0.064        0.057
+``test=kinds``                                0.526        0.674        0.397
+``test=groups,cfg_phase=1,then=empty_runs``   1.524        1.081        1.038
+``test=fp32,then=merge_rate,timeout_us=400``  6.537        8.863        8.946
+``test=remote,cfg_phase=1,then=tx_rate``      0.153        0.211        0.093
+``test=reset_core``                           0.158        0.220        0.116
+``test=reset_cfg,cfg_phase=1``                0.060        0.049        0.083
+``test=reset_net``                            0.167        0.280        0.227
+``test=errors``                               0.361        0.270        0.134
+``test=random,seed=1``                        0.267        0.221        0.127
+``test=random,seed=2,cfg_phase=1``            0.210        0.155        0.177
+Total                                         10.824       12.984       11.906
+============================================  ===========  ===========  ============
+
+The 24 new tables add about 2.3 s to the fp32 run, and its simulated time
+goes from 188 us to 277 us, under its watchdog of 400 us. The twelve runs
+stay under the limit of 40 s.
+
+The sign-off coverage check (``--only coverage -j 4``) on the bench of
+544d344 passed with lines at 99.85% (2,728 of 2,732) and branches at 99.85%
+(1,354 of 1,356), against 100% of 2,513 and 1,240 on the RTL of release 1.0.
+The points not reached are lines 779, 780, 807 and 808 of ``mreader.sv``,
+the stale flag of a read request that a rewind finds still waiting and the
+drop of its beats. The groups run reached them on the RTL of release 1.0
+through its rewinds with ARREADY at 5%. On the RTL of release 1.1 no rewind
+of the twelve runs finds a request still waiting. The cause was not traced,
+and no test was added for them.
+
+``make toggles`` on the bench of 544d344 refused both of its bad cases and
+passed, with 49,419 of 57,155 bits rising and falling (86.46%, against the
+bar of 85%) and 99,523 of 114,310 transitions seen (87.06%). Its twelve
+runs took 33 s, four at a time. The two readers leave 918 (reader A) and 945
+(reader B) of their bits uncovered, against 828 and 852 on the RTL of
+release 1.0. Coverage and toggles were not measured on the bench of
+227b0a3.
+
+7.6 What was not run
+--------------------
+
+No gate-level run and no full sign-off was run for this record. The reasons
+of section 7.1 come from reading the RTL and from the runs by hand named
+there, not from a proof. ``make sim`` was not run as a whole, and of its
+runs only the MERGE-rate test was run by hand. The tables of section 7.3
+were not added to any run.
