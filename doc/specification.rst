@@ -1820,6 +1820,36 @@ cycle at 37 cycles, 0.966 to 0.976 at 40 and 0.934 to 0.941 at 45 (section
 more beats alone would not move the knee. A table with runs on every way
 spreads its requests over both readers and merges at 1.000 up to 40 cycles.
 
+13.7 Short runs on the heavy way
+--------------------------------
+
+The skewed tables of section 5.9 carry runs of 150 elements on the heavy
+way, and the testbench's MERGE-rate run adds heavy runs of 48 and 63
+elements, which merge at 1.000 up to 30 cycles (0.9986 at worst for 63 at
+30). A heavy way whose runs hold 32 elements or fewer does not reach one
+element a cycle. Such a run is never taken into the reader's next-run slot,
+which takes only a run with more than 32 elements left to request, so the
+way reads its next table entry only after the run's last data request, as
+release 1.0 did for every run. The rates measured by hand on the RTL of
+release 1.1, with one element on every other way, are listed in the
+following table as the least and greatest over the six heavy ways of the
+MERGE-rate run.
+
+============  ================  ================
+Heavy run     20 cycles         30 cycles
+============  ================  ================
+24            0.8746 to 0.9057  0.6967 to 0.7198
+28            0.8822 to 0.9852  0.7910 to 0.8055
+32            0.9109 to 0.9198  0.8088 to 0.8746
+33            0.9995 to 1.0000  0.8845 to 0.9499
+36            1.0000            0.9486 to 0.9952
+39            1.0000            0.9818 to 1.0000
+============  ================  ================
+
+The loss of runs of 33 to 39 elements at 30 cycles was not traced. These
+tables were found after the RTL of release 1.1 was built and are not fixed
+in it. They are not in the testbench, whose bar they would miss.
+
 14. Verification plan
 =====================
 
