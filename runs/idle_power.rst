@@ -11,15 +11,25 @@ Run record: idle power of the tile
 1. Result
 =========
 
-The release build of release 1.1 (commit 5562877, built from a clean clone)
-draws 2.828 mW in standard cells in idle and 18.860 mW in the workload run,
-a ratio of 14.99% against the specification's limit of 15% and release
-1.0's 14.93% (``make idle-power POWER_STAGE=final`` on that build). It
-passes by 0.01 points. The cause of the rise is the one described below for
-the first layout of the reader fix, and release 1.1 carries no fix of it:
-the buffer swaps of this record were tried on layouts of their own and are
-not part of its flow, and a fix at the cause, in the flow's constraints on
-scan_en, was not ready for its build.
+The release build of release 1.1 (commit 1105ede, built from a clean clone
+with the port shapes of release 1.0 and the smaller buffers above the clock
+gates of commits 6e01fa0 and fb7f39a) draws 2.438 mW in standard cells in
+idle and 18.564 mW in the workload run, a ratio of 13.13% against the
+specification's limit of 15% and release 1.0's 14.93% (``make idle-power
+POWER_STAGE=final`` on that build, as ``make own-final`` runs it). A first
+release build without the smaller buffers (commit 5562877) gave 14.99%
+(2.828 of 18.860 mW). Its layout was not kept, because its pins had moved
+(runs/release_1_1.rst).
+
+The smaller buffers treat the effect. The cause, described below for the
+first layout of the reader fix, stays in release 1.1: the flow's setup
+repair rebuilds the free-running clock trees to meet its own bound of
+1,000 ps on scan_en into the clock gates' SE pins, which sign-off does not
+time. A flow constraint of 7,000 ps on those pins (the 10 ns shift period
+less the tester's 30%), tried on a layout of its own without the smaller
+buffers, kept the clk_net tree at release 1.0's 34 buffers and gave 13.94%
+(2.615 of 18.752 mW), with sign-off's slack and electrical groups passing.
+It is not part of release 1.1.
 
 The first layout of the reader fix (commit 98a6b87) draws 2.858 mW in standard cells in
 idle and 18.562 mW in the workload run, a ratio of 15.39% against the
