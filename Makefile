@@ -318,6 +318,27 @@ power-breakdown: $(BREAKDOWN_TABLES) scripts/power_breakdown.py
 	@echo "power-breakdown: tables in $(BREAKDOWN_DIR)/tables.rst"
 
 # ----------------------------------------------------------------------------
+# Timing models against another release
+# ----------------------------------------------------------------------------
+# Arcs moved by more than 1 ps, and pins added or removed, from the models in
+# MODELS_BEFORE to those in MODELS_AFTER. Both bad cases must be refused.
+MODELS_BEFORE ?=
+MODELS_AFTER  ?= $(BUILD)/views
+MODELS_DIR    := $(BUILD)/compare_models
+MODELS_CASES  := tests/cases/models_missing_pin.lib tests/cases/models_unparsed.lib
+
+.PHONY: compare-models
+compare-models:
+	@[ -n "$(MODELS_BEFORE)" ] || { echo "compare-models: MODELS_BEFORE names no folder"; exit 1; }
+	@mkdir -p $(MODELS_DIR)
+	@$(foreach case,$(MODELS_CASES),status=0; $(PYTHON) scripts/compare_models.py $(case) $(case) \
+	    > $(MODELS_DIR)/$(notdir $(case)).log 2>&1 || status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'FAIL' $(MODELS_DIR)/$(notdir $(case)).log; then \
+	    cat $(MODELS_DIR)/$(notdir $(case)).log; echo "compare-models: $(case) was not refused"; exit 1; \
+	fi; grep FAIL $(MODELS_DIR)/$(notdir $(case)).log | sed 's/^/compare-models: bad case: /';)
+	$(PYTHON) scripts/compare_models.py $(MODELS_BEFORE) $(MODELS_AFTER) --report $(MODELS_DIR)/report.txt
+
+# ----------------------------------------------------------------------------
 # Unit testbenches
 # ----------------------------------------------------------------------------
 # Every bench runs once, with seed 1 where it takes a seed, and all run even
