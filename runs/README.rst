@@ -24,10 +24,14 @@ Routed at freeze, 0c238c6   ECO          +37.8   0      +5.4    17        0     
 Closing layout, 5225231     ECO          +62.6   0      +7.7    13        0      20,754         closing_run.rst
 Reset paths, 004cc39        ECO          +52.7   0      +7.7    4         0      n/a            reset_paths.rst
 Reset paths, babd307        ECO          +19.2   0      +7.1    13        0      20,872         reset_paths.rst
+MERGE rate, 32539f5         synthesis    -330    n/a    n/a     n/a       n/a    n/a            merge_rate.rst
+MERGE rate, 1b7c3a5         synthesis    -516    n/a    n/a     n/a       n/a    n/a            merge_rate.rst
+MERGE rate, 4062bda         synthesis    -354    n/a    n/a     n/a       n/a    n/a            merge_rate.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
-fan-out wires, before any repair. Placement area is the design area that the
+fan-out wires, before any repair, and the rows of the MERGE rate give the
+worst slack of the whole tile. Placement area is the design area that the
 placement stage reports, macros included. After the clock tree, slack is
 with propagated clocks, and after routing on extracted parasitics read back
 from the SPEF; hold is the worst of the slow and fast corners. Overflow
@@ -51,4 +55,10 @@ repair_cells.rst            Repair cell classes and scan chains ordered by
 views_against_tile.rst      Timing models against the routed tile
 closing_run.rst             The closing run and the burn-down of the freeze
                             design's misses
+workload_merge.rst          The lost output cycles of the workload run's
+                            MERGE and the start gate's depth
+idle_power.rst              Where the idle power of release 1.0 goes, and
+                            the fixes that would lower it
+mutant_draws.rst            Mutant draws of seeds 2 and 3, the survivors
+                            caught by new checks and those left
 ==========================  ==================================================
