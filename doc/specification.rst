@@ -36,9 +36,10 @@ What is visible at the ports (signals, registers, descriptors, memory
 formats, packets, resets and arithmetic) is given in the abacot-smt interface
 datasheet. This document gives the design behind it as built, with its sizes
 and margins. Every figure names its source, which is the plan (an estimate),
-the first synthesis, the workload run of the testbench or the last placement
-run. The placement run was made at 12 ways, before the readers' buffers grew
-from 8 to 12 beats.
+the first synthesis, the workload run of the testbench, the last placement
+run or the release build of release 1.1 (commit 56c93cd). The placement run
+was made at 12 ways, before the readers' buffers grew from 8 to 12 beats in
+release 1.0 and to 16 beats in release 1.1.
 
 The main figures are listed in the following table.
 
@@ -51,16 +52,16 @@ Throughput               1 element per core cycle into and out of the
                          sorter, 0.8 G elements/s, for any k
 Sorter ways              SORTER_WAYS = 12 (even, 12 to 20), SPLIT = 6
 Macros                   10 (6 run buffers, 2 network queues, 2 staging)
-Logic cells              79,362 at 12 ways with 8-beat reader buffers (first
-                         synthesis), about 84,500 with 12-beat buffers
-                         (estimate)
-Core outline             218.160 µm by 154.440 µm, 52.17% at the floorplan
-                         (placement run)
+Reader buffers           16 beats of 256 bits a reader
+Logic cells              95,184 at 12 ways with 16-beat reader buffers
+                         (release build)
+Core outline             225.504 µm by 159.840 µm, fixed at RTL freeze
+                         (section 10.1)
 Routing layers           M1 to M7 signals, M8 and M9 power
 Modes                    func, shift (12 scan chains at 100 MHz)
 =======================  =====================================================
 
-The tile is one flat level. At about 80,000 logic cells and 10 macros it
+The tile is one flat level. At about 95,000 logic cells and 10 macros it
 fits one place-and-route run, and flat placement keeps the sorter's loop and
 its memories in one timing view.
 
@@ -225,7 +226,8 @@ Requirement's estimate                         about 48,000  requirement
 Sum of units at 16 ways                        58,500        plan (estimate)
 16 ways, 8-beat reader buffers                 85,483        first synthesis
 12 ways, 8-beat reader buffers                 79,362        first synthesis
-12 ways, 12-beat reader buffers                about 84,500  estimate
+12 ways, 12-beat reader buffers                87,409        release 1.0
+12 ways, 16-beat reader buffers                95,184        release 1.1 build
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -233,12 +235,14 @@ The count moves by about 1,530 cells a way, so every setting from 12 to 20
 stays above the requirement's estimate. SORTER_WAYS is set to 12, the setting
 nearest to it, and the planned size of the tile is corrected to the measured
 count, about 79,000 logic cells. The readers' buffers were later raised from
-8 to 12 beats for the MERGE refill rate (section 5.8), which adds about 5,000
-cells. The figure of about 84,500 is an estimate from synthesis of the
-commit that raised the buffers, and the next recorded synthesis gives the
-count. Neither padding nor removal of function is used to close the gap to
-the requirement. The hold buffers of the macro inputs are added in layout
-and are not in these counts (section 11.2).
+8 to 12 beats for the MERGE refill rate (section 5.8), and release 1.0
+synthesizes to 87,409 logic cells (commit 5225231). Release 1.1 holds 16
+beats a reader and adds the run-table sweep, the next-run slots and the
+start gate's waits (sections 5.7 and 5.8). Its release build synthesizes to
+95,184 logic cells and 30,080 flops (95,303 cells with buffers and ties),
+816 cells below the sign-off limit. Neither padding nor removal of function
+is used to close the gap to the requirement. The hold buffers of the macro
+inputs are added in layout and are not in these counts (section 11.2).
 
 4. Internal interfaces
 ======================
@@ -1679,9 +1683,9 @@ Reset              no control output unknown after    project four-state simulat
 Floorplan          52% at first floorplan, outline    project floorplan script (utilization,
                    fixed at freeze                    keep-outs, pin sides, macro orientation,
                                                       bump cells, chains, routing layers)
-Size               94,832 logic cells at 12 ways      synthesized logic cell count, sign-off
-                   (synthesis of commit 1b7c3a5), at  size check
-                   most 96,000
+Size               95,184 logic cells at 12 ways      synthesized logic cell count, sign-off
+                   (release build of commit           size check
+                   56c93cd), at most 96,000
 =================  =================================  ==========================================
 
 13. Known limits
