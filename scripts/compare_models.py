@@ -235,14 +235,22 @@ def named_point(table, slew, load):
     return tuple(point)
 
 
+def inside(table, point):
+    return all(index[0] - 1e-9 <= value <= index[-1] + 1e-9 for index, value in zip(table[1], point))
+
+
 def change(before, after, slew, load):
-    """Largest change of one table, with its values and point."""
+    """Largest change of one table, with its values and point, or None."""
     if before[0] != after[0]:
         raise Unreadable(f"table variables {before[0]} and {after[0]} differ")
     if slew is not None:
         points = [named_point(before, slew, load)]
     else:
+        # A table characterised over a longer range is compared only where
+        # both tables have points, because a change found by extrapolation
+        # beyond the other table's last point tells only of its drive.
         points = grid(before) + [point for point in grid(after) if point not in grid(before)]
+        points = [point for point in points if inside(before, point) and inside(after, point)]
     largest = None
     for point in points:
         old, new = lookup(before, point), lookup(after, point)
@@ -289,7 +297,7 @@ def main():
             old_pins, new_pins = before[name], after[name]
             added = sorted(set(new_pins) - set(old_pins))
             removed = sorted(set(old_pins) - set(new_pins))
-            compared = moved = 0
+            compared = moved = reindexed = 0
             for pin in sorted(set(old_pins) & set(new_pins)):
                 old_arcs, new_arcs = old_pins[pin], new_pins[pin]
                 for key in sorted(set(old_arcs) | set(new_arcs)):
@@ -308,11 +316,18 @@ def main():
                             lines.append(f"{label} {table:<16} {state} table")
                             arc_moved = True
                             continue
+                        old_table, new_table = old_arcs[key][table], new_arcs[key][table]
                         try:
-                            delta, old, new, point = change(old_arcs[key][table], new_arcs[key][table],
-                                                            args.slew, args.load)
+                            largest = change(old_table, new_table, args.slew, args.load)
                         except Unreadable as error:
                             raise Unreadable(f"{name} pin {pin} {kind} {table}: {error}")
+                        if old_table[1] != new_table[1]:
+                            reindexed += 1
+                        if largest is None:
+                            lines.append(f"{label} {table:<16} no point inside both tables")
+                            arc_moved = True
+                            continue
+                        delta, old, new, point = largest
                         if abs(delta) > args.limit_ps:
                             lines.append(f"{label} {table:<16} {delta:+9.2f} ps  {old:9.2f} to {new:9.2f}"
                                          f"  at {describe(old_arcs[key][table][0], point)}")
@@ -322,14 +337,14 @@ def main():
                 lines.append(f"{name:<14} {pin:<22} added pin")
             for pin in removed:
                 lines.append(f"{name:<14} {pin:<22} removed pin")
-            summary.append(f"compare_models: {name}: {compared} arcs compared, {moved} moved by more "
+            summary.append(f"compare_models: {name}: {compared} arcs in both, {moved} moved by more "
                            f"than {args.limit_ps:g} ps or added or removed, {len(added)} pins added, "
-                           f"{len(removed)} removed")
+                           f"{len(removed)} removed, {reindexed} tables with other indices")
     except Unreadable as error:
         print(f"compare_models: FAIL {error}", file=sys.stderr)
         sys.exit(2)
 
-    point = "every characterised point" if args.slew is None else f"slew {args.slew:g} ps, load {args.load:g} fF"
+    point = "the characterised points inside both tables" if args.slew is None else f"slew {args.slew:g} ps, load {args.load:g} fF"
     header = [f"compare_models: {args.before} against {args.after}, at {point}"]
     text = "\n".join(header + lines + summary) + "\n"
     if args.report:
