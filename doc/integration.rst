@@ -45,9 +45,10 @@ Chip-level signals pass around the tile, in the channels between tiles.
 ----------
 
 The tile contains 10 ASAP7 platform macros at SORTER_WAYS = 12, as listed in
-the following table for the closing layout, built by make from commit
-5225231. Origins are the lower-left corners of the placed macros in its
-routed DEF, from the die origin.
+the following table. Origins are the lower-left corners of the placed macros
+in the routed DEF, from the die origin. They are those of the closing
+layout, built by make from commit 5225231, and the release build of commit
+56c93cd places every macro at the same origin and orientation.
 
 ============================================  ==================  ==============  ================  ===========
 Instance                                      Macro               Use             Origin (µm)       Orientation
@@ -262,9 +263,11 @@ Scan                    scan_en     clk_core  375 ps  west   y 49.3 to 113.9    
 
 The 1,006 signal pins sit on the die edge, on the horizontal layers (M4, M6)
 at the east and west edges and on the vertical layers (M5, M7) at the north
-and south edges. The reset ports are asynchronous, so in func mode their
-setup check gives way to a bound of 1 ns from the pin, and the budget keeps
-their hold check. clk_core (M6, y = 114.4 µm) and clk_cfg (M4, y = 114.8 µm)
+and south edges. The reset ports are asynchronous. In func mode their setup
+check gives way to a bound of 1 ns from the port's input delay and their
+hold check at the first stage of the synchronizer is cut, and in shift mode
+they are held at 1, so their budgets are timed in neither mode (section
+4.1). clk_core (M6, y = 114.4 µm) and clk_cfg (M4, y = 114.8 µm)
 sit 0.4 µm apart on the west edge, so the chip can bring both clocks to the
 tile along one route for the 20 ps rule of section 3.
 
@@ -319,40 +322,41 @@ func constraints, which cut each reset port's hold check at the first stage,
 are the only ones that cover it, so a reset that changed during capture
 could be taken one cycle early or late.
 
-The chains of the closing layout, built by make from commit 5225231, are
-listed in the following table, from the chain file of its scan stitch stage
-(build/place/abacot_smt_scan_chains.txt). The lockup latches and the end
-inverter that the file names are instances of the routed netlist. Every
-chain starts and ends in clk_core, on which the scan ports are timed, and
-passes a lockup latch wherever it enters or leaves another clock domain.
-The latches take up the difference between the clock trees of section 3.
-The stitch stage inserts them as DLLx1, and repair has sized two of them
-(scan_lockup_7_0 and scan_lockup_10_1) up to DLLx2 in the routed netlist.
-The flops of a domain are counted in the order in which the chain passes
-them.
+The chains of the release build of commit 56c93cd are listed in the
+following table, from the chain file of its scan stitch stage
+(build/place/abacot_smt_scan_chains.txt). Every chain starts and ends in
+clk_core, on which the scan ports are timed, and passes a lockup latch
+wherever it enters or leaves another clock domain. The latches take up the
+difference between the clock trees of section 3. The stitch stage inserts
+them as DLLx1, and all four are DLLx1 in the routed netlist. The flops of a
+domain are counted in the order in which the chain passes them.
 
 =====  =====  ==========================================  ==============
 Chain  Flops  Domains from scan_in to scan_out            Lockup latches
 =====  =====  ==========================================  ==============
-0      2,282  clk_core                                    0
-1      2,282  clk_core                                    0
-2      2,282  clk_core                                    0
-3      2,282  clk_core                                    0
-4      2,282  clk_core                                    0
-5      2,283  clk_core                                    0
-6      2,282  clk_core                                    0
-7      2,282  clk_core 1,514, clk_net 757, clk_core 11    2
-8      2,282  clk_core                                    0
-9      2,282  clk_core                                    0
-10     2,282  clk_core 189, clk_cfg 1,410, clk_core 683   2
-11     2,282  clk_core                                    0
+0      2,507  clk_core                                    0
+1      2,506  clk_core                                    0
+2      2,507  clk_core                                    0
+3      2,507  clk_core                                    0
+4      2,506  clk_core                                    0
+5      2,507  clk_core                                    0
+6      2,507  clk_core                                    0
+7      2,506  clk_core                                    0
+8      2,507  clk_core 40, clk_cfg 1,342, clk_net 757,    4
+              clk_cfg 68, clk_core 300
+9      2,507  clk_core                                    0
+10     2,506  clk_core                                    0
+11     2,507  clk_core                                    0
 =====  =====  ==========================================  ==============
 
-The chains hold 27,385 scan flops and 4 lockup latches in all. Chain 5 ends
-in an inverter that restores the polarity of its odd length, and the other
-eleven end in a flop, so every chain gives back at scan_out the bits that
-entered at scan_in. One load or unload takes 2,283 cycles, or 22.83 µs at
-100 MHz.
+The chains hold 30,080 scan flops and 4 lockup latches in all. The eight
+chains of 2,507 flops end in an inverter that restores the polarity of their
+odd length, and the four of 2,506 end in a flop, so every chain gives back
+at scan_out the bits that entered at scan_in. The routed netlist holds seven
+of the eight end inverters that the chain file names. Repair removed that of
+chain 5 (scan_out_inv_5) and drives scan_out[5] from the last flop's output
+through three inverters, one of them shared with the logic, which keeps the
+polarity. One load or unload takes 2,507 cycles, or 25.07 µs at 100 MHz.
 
 The shift was simulated through every chain of the closing layout's routed
 netlist with the routed delays, by ``make scan-shift-final`` (part of ``make
@@ -489,10 +493,11 @@ Netlist                abacot_smt.v                     routed, Verilog
 Parasitics             abacot_smt.spef                  routed, extracted
 =====================  ===============================  =======================
 
-The figures of this section come from the views of the closing layout,
-built by make from commit 5225231, and from its checks of the abstract and
-the constraints. The comparison of the models with the tile (section 11.3)
-was run on the same views and routed database.
+The figures of this section come from the views of the release build of
+commit 56c93cd and from its checks of the abstract and the constraints. The
+comparison of the models with the tile (section 11.3) was not run on that
+build, and its figures are those of the closing layout of release 1.0,
+built by make from commit 5225231.
 
 11.1 Layout and macros
 ----------------------
@@ -502,8 +507,8 @@ each macro as a reference to an empty cell of the macro's name. The chip's
 merge must supply each of these cells from the macro's own layout, under the
 same name and with its origin at the lower-left corner of the macro's LEF
 outline, because the tile places the references by that outline. The cells
-in the GDS of the closing layout, built by make from commit 5225231, are
-listed in the following table.
+in the GDS of the release build of commit 56c93cd are listed in the
+following table.
 
 ==================  =====  ============  ==================================================
 Cell                Count  Outline (µm)  Instances
@@ -513,14 +518,14 @@ fakeregfile_64x64   2      8.36 x 28.0   u_netif.u_txq.u_macro, u_netif.u_rxq.u_
 fakeram_256x64      2      16.72 x 42.0  u_mwriter.g_stage[0] and [1].u_stage.u_macro
 ==================  =====  ============  ==================================================
 
-These three are the only empty cells among the 326 cells of the GDS, as its
-reading with KLayout's Python module shows. A merge that leaves them empty
+These three are the only empty cells among the 334 cells of the GDS, as its
+reading with KLayout's Python module shows (326 in release 1.0). A merge that leaves them empty
 gives a chip without memory layout.
 
 11.2 Abstract
 -------------
 
-The abstract of the closing layout gives every signal pin the layer, shape
+The abstract of the release build gives every signal pin the layer, shape
 and edge that it has in the routed DEF, 29 pins on the west edge, 198 on the
 east, 672 on the south and 107 on the north. M1 to M9 are obstructed over
 the whole tile. VDD and VSS are pins of 28 straps each on M9, the straps of
@@ -529,7 +534,7 @@ section 6, which the chip reaches from above.
 ``make check-abstract`` compares the abstract with the routed DEF for its
 size, pins and directions, layers, edges, pin shapes, the obstruction of M1
 to M7 over the whole tile and the supply pins on M9. Every rule passes on the
-abstract of the closing layout, and a bad abstract that breaks each rule
+abstract of the release build, and a bad abstract that breaks each rule
 once is refused.
 
 11.3 Timing models
@@ -546,24 +551,28 @@ following.
   chip must not derate the tile's instance again.
 
 The insertion delays of the clock-tree arcs at an ideal clock edge, in the
-func models of the closing layout, built by make from commit 5225231, are
-listed in the following table (shortest and longest branch, ps). The shift
-models carry the same arcs.
+func models of the release build of commit 56c93cd, are listed in the
+following table (shortest and longest branch of a rising edge, ps). The
+shift models carry the same arcs.
 
 =========  ==============  ===========  ===========
 Clock      Pin at SS (fF)  SS           FF
 =========  ==============  ===========  ===========
-clk_core   5.9             294 to 407   176 to 245
-clk_cfg    0.8             333 to 399   198 to 237
-clk_net    8.8             100 to 155   61 to 96
+clk_core   6.2             277 to 380   169 to 231
+clk_cfg    0.8             310 to 376   184 to 222
+clk_net    5.3             102 to 148   63 to 91
 =========  ==============  ===========  ===========
 
-The models leave out the tile's path exceptions. The reset ports are
-therefore timed as setup checks against their clocks, where the tile bounds
-each by 1,000 ps from the pin with clock latency ignored, and the chip must
-keep that bound itself. The unread inputs (m_axi_rlast, net_rx_data[95:80],
-and bits 1 and 0 of s_axil_awaddr and s_axil_araddr) have no arcs, and
-neither has scan_en, which each mode's case analysis holds constant.
+The models leave out the tile's path exceptions. In the func models the
+reset ports are therefore timed as setup and hold checks against their
+clocks, where the tile bounds each by 1,000 ps from the port's input delay
+with clock latency ignored and cuts its hold check, and the chip must keep
+that bound itself. The shift models have no arcs on the reset ports, which
+shift mode holds at 1. The unread inputs (net_rx_data[95:80], and bits 1 and
+0 of s_axil_awaddr and s_axil_araddr) have no arcs, and neither has scan_en,
+which each mode's case analysis holds constant. m_axi_rlast, which release
+1.0 did not read, ends each run-table and sweep burst in the readers of
+release 1.1 and has setup and hold arcs.
 
 In shift the scan ports are timed on clk_core at 100 MHz with a budget of
 3 ns, and the shift models give their arcs. The other ports keep arcs in the
@@ -588,7 +597,8 @@ Scan           1.0           scan_out[5]      output hold
 Each of these is at SS in func mode, and shift mode gives the same figures.
 The comparison's limit is 5 ps. The reset ports differ by up to 566 ps in
 the setup check of func mode, because the model times them against their
-clocks where the tile bounds them from the pin, as described above.
+clocks where the tile bounds them from the port's input delay, as described
+above.
 
 11.4 Constraints
 ----------------
@@ -602,19 +612,19 @@ Each port budget counts from the clock arrival at one register, given as
 the reference pin of the port's delay. It is the register whose arrival lies
 nearest the clock's mean at all three corners together, where sign-off
 chooses it at each corner alone. The reference registers of the func SDC of
-the closing layout, built by make from commit 5225231, are listed in the
-following table.
+the release build of commit 56c93cd are listed in the following table.
 
 =========  =============================================  =====
 Clock      Reference register                             Ports
 =========  =============================================  =====
-clk_core   u_netif.u_core.u_fetch.out_data[42]$_DFFE_PP_  699
-clk_cfg    u_regblk.u_queue.entry[1][180]$_DFFE_PP_       107
-clk_net    u_netif.u_net.check_data[68]$_DFFE_PP_         197
+clk_core   u_ppgen.ld_elem[61]$_DFFE_PP_                  699
+clk_cfg    u_regblk.u_queue.entry[3][150]$_DFFE_PP_       107
+clk_net    u_netif.u_net.check_syndrome[2]$_DFFE_PP_      197
 =========  =============================================  =====
 
 ``make check-constraints`` reads each delivered SDC alone in sta on the
 routed netlist and SPEF at SS, TT and FF, and requires the slacks of the
 tile's own SDC at the 20 worst endpoints of every path group and at every
-port. On the closing layout both delivered SDCs pass, and a copy of the
-func SDC with the m_axi_rvalid budget lowered by 100 ps is refused.
+port. On the release build both delivered SDCs pass (1,426 slack lines in
+func and 1,381 in shift), and a copy of the func SDC with the m_axi_rvalid
+budget lowered by 100 ps is refused.
