@@ -570,8 +570,8 @@ with clock latency ignored and cuts its hold check, and the chip must keep
 that bound itself. The shift models have no arcs on the reset ports, which
 shift mode holds at 1. The unread inputs (net_rx_data[95:80], and bits 1 and
 0 of s_axil_awaddr and s_axil_araddr) have no arcs, and neither has scan_en,
-which each mode's case analysis holds constant. m_axi_rlast, which release
-1.0 did not read, ends each run-table and sweep burst in the readers of
+which each mode's case analysis holds constant. m_axi_rlast, which the
+readers of release 1.0 did not use, ends each run-table and sweep burst in
 release 1.1 and has setup and hold arcs.
 
 In shift the scan ports are timed on clk_core at 100 MHz with a budget of
@@ -628,3 +628,122 @@ tile's own SDC at the 20 worst endpoints of every path group and at every
 port. On the release build both delivered SDCs pass (1,426 slack lines in
 func and 1,381 in shift), and a copy of the func SDC with the m_axi_rvalid
 budget lowered by 100 ps is refused.
+
+12. Changes from release 1.0
+============================
+
+Release 1.1 changes the readers' MERGE refill and the sorter's start gate
+(abacot-smt specification, sections 5.7 to 5.9) on the floorplan of release
+1.0. The figures of this section compare the release build of commit
+56c93cd, built by make in a clean clone, with the closing layout of release
+1.0, built by make from commit 5225231.
+
+12.1 What the chip must redo
+----------------------------
+
+The items that a chip team must take up again are listed in the following
+table.
+
+=====================  ========================================================
+Item                   Change for release 1.1
+=====================  ========================================================
+Test program           The tester holds rst_core_n, rst_cfg_n and rst_net_n
+                       high through shift and capture, and the patterns are
+                       generated with them at 1 (section 7). Release 1.0 asked
+                       for this in shift only.
+Memory read port       m_axi_rlast is now used, so the memory controller must
+                       mark the last beat of every read burst as AXI4 requires
+                       (section 11.3).
+Views                  Every view of section 11 is new and replaces release
+                       1.0's. The chip is timed again with the new models and
+                       insertion delays (section 12.2).
+=====================  ========================================================
+
+12.2 Timing models
+------------------
+
+The six timing models were compared arc by arc with those of release 1.0 by
+``make compare-models``, with MODELS_BEFORE set to the views of the closing
+layout and MODELS_AFTER to those of the release build, at commit 47a14e7 of
+the comparison script. Each table is compared at every characterised point
+of either release that lies inside both tables. Nearly every table is
+characterised at other slews and loads than before, so one of the two is
+interpolated there.
+
+No pin was added or removed. Every model gained the setup and hold arcs of
+m_axi_rlast, and the shift models lost the six arcs of the reset ports. Of
+the 1,934 arcs that both func models hold, 1,933 moved by more than 1 ps at
+SS, 1,932 at TT and 1,926 at FF. The shift models give 1,927, 1,926 and
+1,920 of 1,928. The changes follow from the new placement, clock trees and
+repair of a tile that was built again from synthesis.
+
+The largest changes at a named point (slew 20 ps, load 4 fF) of the func
+model at SS are listed in the following table by interface, in ps. They
+come from the same script with ``--slew 20 --load 4``. Output delays are
+those of the late groups, and a positive change of a setup or hold
+constraint asks more of the chip.
+
+=============  =================  ===============  ===============
+Interface      Clock to output    Input setup      Input hold
+=============  =================  ===============  ===============
+Memory read    -239.1 to +95.2    -36.5 to +160.8  -95.3 to +22.3
+Memory write   -265.1 to +134.5   -51.9 to +62.7   -83.7 to +16.0
+Configuration  -58.8 to -7.3      -38.8 to +73.8   -39.5 to +27.2
+Router link    -60.6 to +100.9    -71.7 to +69.0   -66.1 to +57.0
+Scan           -211.6 to +167.8   -65.9 to +98.6   -87.9 to +49.7
+Resets                            -122.0 to -52.0  +44.0 to +99.6
+=============  =================  ===============  ===============
+
+At FF the same changes are about half as large, from -123.3 to +81.3 ps on
+the outputs and from -47.0 to +84.0 ps on the input constraints. The longest
+clock-tree branch of a rising edge at an ideal clock edge is 7 to 27 ps
+shorter at SS on every clock (section 11.3). The tile's own timing of its ports against their
+budgets is judged by sign-off on the routed tile, and the models were not
+compared with that routed tile (section 11.3).
+
+12.3 Size
+---------
+
+The synthesis counts of the two releases are listed in the following table,
+from synth/counts.txt of each build.
+
+===================  ===========  ===========
+Figure               Release 1.0  Release 1.1
+===================  ===========  ===========
+Cells                87,518       95,303
+Logic cells          87,409       95,184
+Flops                27,385       30,080
+Gated flops          26,843       29,538
+Clock gates          3,746        4,142
+SLVT share           2.9%         2.8%
+===================  ===========  ===========
+
+The 2,695 new flops are mostly the four further beats of each reader's
+buffer (2,048), and every one of them is behind a clock gate. The
+specification's size limit is 96,000 logic cells.
+
+12.4 MERGE rates
+----------------
+
+The sorter's output rates of MERGE run tables at fixed read latencies are
+listed in the following table, in elements a cycle. Release 1.0's figures
+come from the run record of the merge rate (section 5), and release 1.1's
+from the abacot-smt specification (section 5.9), both from the merge unit testbench
+with seed 1. The skewed tables carry 93% of their elements on one way, and
+the stretches are 3, 4 or 8 groups empty on every way, after group 5.
+
+==================  =======  ==============  ==============  ==============  ==============  ==============
+Table               Release  10 cycles       20 cycles       30 cycles       37 cycles       40 cycles
+==================  =======  ==============  ==============  ==============  ==============  ==============
+Skewed, heavy way   1.0      0.876 to 0.886  0.829 to 0.838  0.748 to 0.764  0.692 to 0.703  0.658 to 0.671
+on either reader    1.1      1.000           1.000           1.000           0.982 to 0.989  0.966 to 0.976
+Groups empty on     1.0      0.946 to 0.980  0.937 to 0.978  0.916 to 0.972  0.906 to 0.968  0.910 to 0.972
+every way           1.1      1.000           1.000           1.000           1.000           1.000
+==================  =======  ==============  ==============  ==============  ==============  ==============
+
+A stretch of 8 groups empty on every way stopped the output of release 1.0
+for up to 403 cycles at 40 cycles of read latency, and costs no cycle in
+release 1.1. The read latency that the MERGE refill is sized for is 30
+cycles. The tile testbench's workload run gives 1.0000 for the MULTIPLY,
+the MERGE and the skewed MERGE on release 1.1, where release 1.0 gave 0.8427
+for the skewed MERGE (abacot-smt testbench, section 5).
