@@ -575,8 +575,9 @@ readers of release 1.0 did not use, ends each run-table and sweep burst in
 release 1.1 and has setup and hold arcs.
 
 In shift the scan ports are timed on clk_core at 100 MHz with a budget of
-3 ns, and the shift models give their arcs. The other ports keep arcs in the
-shift models too, for the tester's 100 MHz on every clock pin.
+3 ns, and the shift models give their arcs. The other ports but the resets
+keep arcs in the shift models too, for the tester's 100 MHz on every clock
+pin.
 
 The models are compared with the tile's own timing of the same ports on the
 routed database, with the same budgets, drivers and loads, in func and shift
