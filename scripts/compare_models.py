@@ -16,6 +16,8 @@ import liberty_models  # noqa: E402
 MODELS = [f"{mode}{corner}" for mode in ("", "shift_") for corner in ("slow", "typical", "fast")]
 SLEWS = ("input_net_transition", "related_pin_transition", "constrained_pin_transition")
 LOADS = ("total_output_net_capacitance",)
+TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint",
+          "fall_constraint")
 TIME_UNITS = {"1ps": 1.0, "1ns": 1000.0, "10ps": 10.0, "100ps": 100.0}
 LOAD_UNITS = {"ff": 1.0, "pf": 1000.0}
 
@@ -156,11 +158,15 @@ def read_model(path):
                 key = key[:3] + (key[3] + 1,)
             tables = {}
             for group in timing.groups:
-                if "values" in group.attributes:
+                if group.kind in TABLES or "values" in group.attributes:
+                    if group.kind in tables:
+                        raise Unreadable(f"{where} pin {pin}: two {group.kind} tables in one arc")
                     variables, indices, rows = read_table(group, templates, f"{where} pin {pin}")
                     indices = [[value * (load_scale if variable in LOADS else scale) for value in index]
                                for variable, index in zip(variables, indices)]
                     tables[group.kind] = (variables, indices, [[value * scale for value in row] for row in rows])
+            if not tables:
+                raise Unreadable(f"{where} pin {pin}: a {key[1]} arc from {key[0]} has no table")
             arcs[key] = tables
         pins[pin] = arcs
     return pins
@@ -298,6 +304,7 @@ def main():
             added = sorted(set(new_pins) - set(old_pins))
             removed = sorted(set(old_pins) - set(new_pins))
             compared = moved = reindexed = 0
+            arcs_changed = {"added": 0, "removed": 0}
             for pin in sorted(set(old_pins) & set(new_pins)):
                 old_arcs, new_arcs = old_pins[pin], new_pins[pin]
                 for key in sorted(set(old_arcs) | set(new_arcs)):
@@ -305,8 +312,9 @@ def main():
                     condition += f" #{count}" if count > 1 else ""
                     label = f"{name:<14} {pin:<22} {related:<9} {kind:<20} {condition:<5}"
                     if key not in new_arcs or key not in old_arcs:
-                        lines.append(f"{label} {'removed' if key in old_arcs else 'added'} arc")
-                        moved += 1
+                        state = "removed" if key in old_arcs else "added"
+                        lines.append(f"{label} {state} arc")
+                        arcs_changed[state] += 1
                         continue
                     compared += 1
                     arc_moved = False
@@ -337,8 +345,9 @@ def main():
                 lines.append(f"{name:<14} {pin:<22} added pin")
             for pin in removed:
                 lines.append(f"{name:<14} {pin:<22} removed pin")
-            summary.append(f"compare_models: {name}: {compared} arcs in both, {moved} moved by more "
-                           f"than {args.limit_ps:g} ps or added or removed, {len(added)} pins added, "
+            summary.append(f"compare_models: {name}: {moved} of {compared} arcs moved by more than "
+                           f"{args.limit_ps:g} ps, {arcs_changed['added']} arcs added and "
+                           f"{arcs_changed['removed']} removed, {len(added)} pins added and "
                            f"{len(removed)} removed, {reindexed} tables with other indices")
     except Unreadable as error:
         print(f"compare_models: FAIL {error}", file=sys.stderr)
