@@ -416,27 +416,27 @@ is in memory.
 9. Power consumption
 ====================
 
-The power of the closing layout at the typical corner is listed in the
+The power of the release build at the typical corner is listed in the
 following table. It comes from ``make idle-power POWER_STAGE=final`` on the
-routed netlist and SPEF of the closing layout, built by make from commit
-5225231, with the activity of the testbench's workload run (sustained load,
-one element a cycle through the sorter) and of its idle run (descriptor
-queue empty, all clocks running), annotated on every pin. The macro power,
-and so the total, is an estimate (section 1.1).
+routed netlist and SPEF of the release build of commit 56c93cd, with the
+activity of the testbench's workload run (sustained load, one element a
+cycle through the sorter) and of its idle run (descriptor queue empty, all
+clocks running), annotated on every pin. The macro power, and so the total,
+is an estimate (section 1.1).
 
 ==========  ===========  ==================  ===============  ==================
 Run         Window       Standard cells      Macros           Total
 ==========  ===========  ==================  ===============  ==================
-Workload    22,994.9 ns  18.07 mW            39.37 mW         57.45 mW
+Workload    23,197.4 ns  18.86 mW            39.40 mW         58.26 mW
                                              (estimate)       (estimate)
-Idle        3,000.0 ns   2.70 mW             10.97 mW         13.67 mW
+Idle        3,000.0 ns   2.83 mW             10.97 mW         13.80 mW
                                              (estimate)       (estimate)
 ==========  ===========  ==================  ===============  ==================
 
-The standard-cell power of the idle run is 14.93% of the workload run's,
+The standard-cell power of the idle run is 14.99% of the workload run's,
 against the limit of 15% in the abacot-smt specification, section 12. Of
-the workload's standard-cell power, 9.85 mW is internal, 8.03 mW switching
-and 0.19 mW leakage.
+the workload's standard-cell power, 10.46 mW is internal, 8.21 mW switching
+and 0.20 mW leakage.
 
 10. Bump grid and tile placement
 ================================
@@ -723,7 +723,26 @@ The 2,695 new flops are mostly the four further beats of each reader's
 buffer (2,048), and every one of them is behind a clock gate. The
 specification's size limit is 96,000 logic cells.
 
-12.4 MERGE rates
+12.4 Power
+----------
+
+The standard-cell power of both releases at the typical corner is listed in
+the following table, in mW, from the idle power check of each build (``make
+idle-power POWER_STAGE=final``, section 9).
+
+=====================  ===========  ===========
+Figure                 Release 1.0  Release 1.1
+=====================  ===========  ===========
+Workload run           18.074       18.860
+Idle run               2.699        2.828
+Idle share             14.93%       14.99%
+=====================  ===========  ===========
+
+Both pass the specification's limit of 15%, and release 1.1 keeps 0.01
+points of it. The idle run draws 0.129 mW more, which was not broken down by
+unit. The macro estimate of the workload run moves from 39.37 to 39.40 mW.
+
+12.5 MERGE rates
 ----------------
 
 The sorter's output rates of MERGE run tables at fixed read latencies are
