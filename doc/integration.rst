@@ -16,10 +16,11 @@ supply domain, three clock ports and three reset ports. Its signals are
 described in the abacot-smt interface datasheet, and its design in the
 abacot-smt specification.
 
-The figures in these notes come from the closing layout, built by make from
-commit 5225231, unless a table names another run. Its main physical figures
-are listed in the following table, with the cell counts and the utilization
-from its check of cell shares.
+The figures in these notes come from the release build of release 1.1,
+built by make from commit 1105ede in a clean clone, unless a section names
+another run. Its main physical figures are listed in the following table,
+with the cell counts and the utilization from its check of cell shares.
+Section 12 compares it with release 1.0.
 
 =================  ===========================================================
 Item               Value
@@ -28,8 +29,8 @@ Die                229.824 µm by 164.160 µm (37,727.9 µm²), fixed at RTL
                    freeze
 Core               225.504 µm by 159.840 µm (36,044.6 µm²), 2.16 µm inside
                    the die on every side
-Cells              104,002 standard cells, 27,385 of them scan flops, at
-                   57.99% utilization of the core (fill, tap and end cap
+Cells              112,213 standard cells, 30,080 of them scan flops, at
+                   62.09% utilization of the core (fill, tap and end cap
                    cells not counted)
 Macros             10 (section 1.1)
 Signal layers      M1 to M7, blocked over the whole tile in the abstract
@@ -47,8 +48,8 @@ Chip-level signals pass around the tile, in the channels between tiles.
 The tile contains 10 ASAP7 platform macros at SORTER_WAYS = 12, as listed in
 the following table. Origins are the lower-left corners of the placed macros
 in the routed DEF, from the die origin. They are those of the closing
-layout, built by make from commit 5225231, and the release build of commit
-56c93cd places every macro at the same origin and orientation.
+layout of release 1.0, built by make from commit 5225231, and the release
+build places every macro at the same origin and orientation.
 
 ============================================  ==================  ==============  ================  ===========
 Instance                                      Macro               Use             Origin (µm)       Orientation
@@ -108,18 +109,18 @@ delivers at the pins.
 
 The latencies of the routed clock trees, from the clock pin to the clock pins
 of the flops, latches and macros, are listed in the following table for the
-closing layout, built by make from commit 5225231. They were computed by the
-clock latency report of ``tb/scan/routed_delays.tcl`` on its routed netlist
-and SPEF, under the tile's constraints in shift mode with their derates, and
-are those of rising edges. The trees are the same in func mode. The chip's
-clock tree takes these latencies as the tile's insertion delay.
+release build. They were computed by the clock latency report of
+``tb/scan/routed_delays.tcl`` on its routed netlist and SPEF, under the
+tile's constraints in shift mode with their derates, and are those of rising
+edges. The trees are the same in func mode. The chip's clock tree takes
+these latencies as the tile's insertion delay.
 
 =========  ===================  ===================
 Clock      Slow corner (SS)     Fast corner (FF)
 =========  ===================  ===================
-clk_core   336.1 to 422.8 ps    197.9 to 243.7 ps
-clk_cfg    348.0 to 405.2 ps    204.2 to 239.5 ps
-clk_net    129.4 to 164.4 ps    72.9 to 93.8 ps
+clk_core   341.7 to 425.3 ps    190.9 to 238.1 ps
+clk_cfg    337.4 to 413.2 ps    195.1 to 238.0 ps
+clk_net    156.8 to 208.4 ps    84.1 to 112.2 ps
 =========  ===================  ===================
 
 In shift mode the tester drives all three clock pins at 100 MHz, and clk_cfg
@@ -230,13 +231,14 @@ rst_net_n    reads CNT_LOST_TX and CNT_LOST_RX and clears IRQ_STATUS.DROP.
 5. Ports
 ========
 
-The signal pins of the closing layout, built by make from commit 5225231,
-are listed by interface in the following table. Sides, spans and layers are
-read from the PINS section of its routed DEF, and a span runs along its edge
-from the die origin. A budget is the share of the cycle that the chip takes
-outside the tile, for inputs and outputs alike, counted from the mean clock
-arrival at the registers. The budgets are those of func mode. In shift mode
-every port has 30% of 10 ns.
+The signal pins of the closing layout of release 1.0, built by make from
+commit 5225231, are listed by interface in the following table. The release
+build keeps every pin of it, and the PINS sections of the two routed DEFs are
+equal. Sides, spans and layers are read from the PINS section of its routed
+DEF, and a span runs along its edge from the die origin. A budget is the share
+of the cycle that the chip takes outside the tile, for inputs and outputs
+alike, counted from the mean clock arrival at the registers. The budgets are
+those of func mode. In shift mode every port has 30% of 10 ns.
 
 ======================  ==========  ========  ======  =====  =================  ======  =====
 Interface               Ports       Clock     Budget  Side   Span (µm)          Layers  Pins
@@ -264,12 +266,12 @@ Scan                    scan_en     clk_core  375 ps  west   y 49.3 to 113.9    
 The 1,006 signal pins sit on the die edge, on the horizontal layers (M4, M6)
 at the east and west edges and on the vertical layers (M5, M7) at the north
 and south edges. The reset ports are asynchronous. In func mode their setup
-check gives way to a bound of 1 ns from the port's input delay and their
-hold check at the first stage of the synchronizer is cut, and in shift mode
-they are held at 1, so their budgets are timed in neither mode (section
-4.1). clk_core (M6, y = 114.4 µm) and clk_cfg (M4, y = 114.8 µm)
-sit 0.4 µm apart on the west edge, so the chip can bring both clocks to the
-tile along one route for the 20 ps rule of section 3.
+check gives way to a bound of 1 ns from the port's input delay and their hold
+check at the first stage of the synchronizer is cut, and in shift mode they
+are held at 1, so their budgets are timed in neither mode (section 4.1).
+clk_core (M6, y = 114.4 µm) and clk_cfg (M4, y = 114.8 µm) sit 0.4 µm apart on
+the west edge, so the chip can bring both clocks to the tile along one route
+for the 20 ps rule of section 3.
 
 The timing models assume that every input is driven by a BUFx4 cell and
 that every output drives 4 fF, except the router link outputs, which drive
@@ -322,14 +324,14 @@ func constraints, which cut each reset port's hold check at the first stage,
 are the only ones that cover it, so a reset that changed during capture
 could be taken one cycle early or late.
 
-The chains of the release build of commit 56c93cd are listed in the
-following table, from the chain file of its scan stitch stage
-(build/place/abacot_smt_scan_chains.txt). Every chain starts and ends in
-clk_core, on which the scan ports are timed, and passes a lockup latch
-wherever it enters or leaves another clock domain. The latches take up the
-difference between the clock trees of section 3. The stitch stage inserts
-them as DLLx1, and all four are DLLx1 in the routed netlist. The flops of a
-domain are counted in the order in which the chain passes them.
+The chains of the release build are listed in the following table, from the
+chain file of its scan stitch stage (build/place/abacot_smt_scan_chains.txt).
+Every chain starts and ends in clk_core, on which the scan ports are timed,
+and passes a lockup latch wherever it enters or leaves another clock domain.
+The latches take up the difference between the clock trees of section 3. The
+stitch stage inserts them as DLLx1, and all four are DLLx1 in the routed
+netlist. The flops of a domain are counted in the order in which the chain
+passes them.
 
 =====  =====  ==========================================  ==============
 Chain  Flops  Domains from scan_in to scan_out            Lockup latches
@@ -342,9 +344,9 @@ Chain  Flops  Domains from scan_in to scan_out            Lockup latches
 5      2,507  clk_core                                    0
 6      2,507  clk_core                                    0
 7      2,506  clk_core                                    0
-8      2,507  clk_core 40, clk_cfg 1,342, clk_net 757,    4
-              clk_cfg 68, clk_core 300
-9      2,507  clk_core                                    0
+8      2,507  clk_core                                    0
+9      2,507  clk_core 29, clk_cfg 1,410, clk_core 186,   4
+              clk_net 757, clk_core 125
 10     2,506  clk_core                                    0
 11     2,507  clk_core                                    0
 =====  =====  ==========================================  ==============
@@ -352,32 +354,31 @@ Chain  Flops  Domains from scan_in to scan_out            Lockup latches
 The chains hold 30,080 scan flops and 4 lockup latches in all. The eight
 chains of 2,507 flops end in an inverter that restores the polarity of their
 odd length, and the four of 2,506 end in a flop, so every chain gives back
-at scan_out the bits that entered at scan_in. The routed netlist holds seven
-of the eight end inverters that the chain file names. Repair removed that of
-chain 5 (scan_out_inv_5) and drives scan_out[5] from the last flop's output
-through three inverters, one of them shared with the logic, which keeps the
-polarity. One load or unload takes 2,507 cycles, or 25.07 µs at 100 MHz.
+at scan_out the bits that entered at scan_in. The routed netlist holds six
+of the eight end inverters that the chain file names. Repair removed those
+of chains 3 and 8 and drives their scan outputs through other inverters,
+and the shift simulation below shows both chains giving back their bits.
+One load or unload takes 2,507 cycles, or 25.07 µs at 100 MHz.
 
-The shift was simulated through every chain of the closing layout's routed
+The shift was simulated through every chain of the release build's routed
 netlist with the routed delays, by ``make scan-shift-final`` (part of ``make
-own-final``) on the build of commit 5225231, as listed in the following
-table. The SDF of each corner was written by ``tb/scan/routed_delays.tcl``
-from the routed netlist and SPEF. Each run shifts a random stream through
-all 12 chains at once for 4,630 cycles, and any timing check that fires
-fails the run.
+own-final``), as listed in the following table. The SDF of each corner was
+written by ``tb/scan/routed_delays.tcl`` from the routed netlist and SPEF.
+Each run shifts a random stream through all 12 chains at once for 5,078
+cycles, and any timing check that fires fails the run.
 
 =====  ======  ========  ==================  ==========  =============
 Run    Corner  Delays    Annotated cells     Violations  Chains passed
 =====  ======  ========  ==================  ==========  =============
-Slow   SS      maximum   103,227 of 103,227  0           12 of 12
-Fast   FF      minimum   103,227 of 103,227  0           12 of 12
+Slow   SS      maximum   111,430 of 111,430  0           12 of 12
+Fast   FF      minimum   111,430 of 111,430  0           12 of 12
 =====  ======  ========  ==================  ==========  =============
 
 The simulator applied every cell delay and timing check of the SDF, and
-303,866 of its 304,416 wire delays in both runs. It could model the
-negative setup and hold limits only in part (27,333 check offsets
-infeasible in each run, and more loosened), so some checks were looser than
-their SDF limits. Capture is not simulated.
+331,761 of its 332,311 wire delays in both runs. It could model the
+negative setup and hold limits only in part (30,057 check offsets
+infeasible at SS and 30,031 at FF, and more loosened), so some checks were
+looser than their SDF limits. Capture is not simulated.
 
 8. Sideband rules
 =================
@@ -418,7 +419,7 @@ is in memory.
 
 The power of the release build at the typical corner is listed in the
 following table. It comes from ``make idle-power POWER_STAGE=final`` on the
-routed netlist and SPEF of the release build of commit 56c93cd, with the
+routed netlist and SPEF of the release build, with the
 activity of the testbench's workload run (sustained load, one element a
 cycle through the sorter) and of its idle run (descriptor queue empty, all
 clocks running), annotated on every pin. The macro power, and so the total,
@@ -427,16 +428,16 @@ is an estimate (section 1.1).
 ==========  ===========  ==================  ===============  ==================
 Run         Window       Standard cells      Macros           Total
 ==========  ===========  ==================  ===============  ==================
-Workload    23,197.4 ns  18.86 mW            39.40 mW         58.26 mW
+Workload    23,197.4 ns  18.56 mW            39.40 mW         57.96 mW
                                              (estimate)       (estimate)
-Idle        3,000.0 ns   2.83 mW             10.97 mW         13.80 mW
+Idle        3,000.0 ns   2.44 mW             10.97 mW         13.41 mW
                                              (estimate)       (estimate)
 ==========  ===========  ==================  ===============  ==================
 
-The standard-cell power of the idle run is 14.99% of the workload run's,
+The standard-cell power of the idle run is 13.13% of the workload run's,
 against the limit of 15% in the abacot-smt specification, section 12. Of
-the workload's standard-cell power, 10.46 mW is internal, 8.21 mW switching
-and 0.20 mW leakage.
+the workload's standard-cell power, 10.00 mW is internal, 8.38 mW switching
+and 0.18 mW leakage.
 
 10. Bump grid and tile placement
 ================================
@@ -493,8 +494,8 @@ Netlist                abacot_smt.v                     routed, Verilog
 Parasitics             abacot_smt.spef                  routed, extracted
 =====================  ===============================  =======================
 
-The figures of this section come from the views of the release build of
-commit 56c93cd and from its checks of the abstract and the constraints. The
+The figures of this section come from the views of the release build and
+from its checks of the abstract and the constraints. The
 comparison of the models with the tile (section 11.3) was not run on that
 build, and its figures are those of the closing layout of release 1.0,
 built by make from commit 5225231.
@@ -507,8 +508,7 @@ each macro as a reference to an empty cell of the macro's name. The chip's
 merge must supply each of these cells from the macro's own layout, under the
 same name and with its origin at the lower-left corner of the macro's LEF
 outline, because the tile places the references by that outline. The cells
-in the GDS of the release build of commit 56c93cd are listed in the
-following table.
+in the GDS of the release build are listed in the following table.
 
 ==================  =====  ============  ==================================================
 Cell                Count  Outline (µm)  Instances
@@ -518,7 +518,7 @@ fakeregfile_64x64   2      8.36 x 28.0   u_netif.u_txq.u_macro, u_netif.u_rxq.u_
 fakeram_256x64      2      16.72 x 42.0  u_mwriter.g_stage[0] and [1].u_stage.u_macro
 ==================  =====  ============  ==================================================
 
-These three are the only empty cells among the 334 cells of the GDS, as its
+These three are the only empty cells among the 335 cells of the GDS, as its
 reading with KLayout's Python module shows (326 in release 1.0). A merge that leaves them empty
 gives a chip without memory layout.
 
@@ -551,16 +551,16 @@ following.
   chip must not derate the tile's instance again.
 
 The insertion delays of the clock-tree arcs at an ideal clock edge, in the
-func models of the release build of commit 56c93cd, are listed in the
-following table (shortest and longest branch of a rising edge, ps). The
-shift models carry the same arcs.
+func models of the release build, are listed in the following table
+(shortest and longest branch of a rising edge, ps). The shift models carry
+the same arcs.
 
 =========  ==============  ===========  ===========
 Clock      Pin at SS (fF)  SS           FF
 =========  ==============  ===========  ===========
-clk_core   6.2             277 to 380   169 to 231
-clk_cfg    0.8             310 to 376   184 to 222
-clk_net    5.3             102 to 148   63 to 91
+clk_core   5.3             301 to 421   175 to 246
+clk_cfg    0.7             327 to 417   189 to 241
+clk_net    7.7             128 to 198   72 to 112
 =========  ==============  ===========  ===========
 
 The models leave out the tile's path exceptions. In the func models the
@@ -613,14 +613,14 @@ Each port budget counts from the clock arrival at one register, given as
 the reference pin of the port's delay. It is the register whose arrival lies
 nearest the clock's mean at all three corners together, where sign-off
 chooses it at each corner alone. The reference registers of the func SDC of
-the release build of commit 56c93cd are listed in the following table.
+the release build are listed in the following table.
 
 =========  =============================================  =====
 Clock      Reference register                             Ports
 =========  =============================================  =====
-clk_core   u_ppgen.ld_elem[61]$_DFFE_PP_                  699
-clk_cfg    u_regblk.u_queue.entry[3][150]$_DFFE_PP_       107
-clk_net    u_netif.u_net.check_syndrome[2]$_DFFE_PP_      197
+clk_core   u_ppgen.u_mul.rows_1[2][3]$_DFFE_PP_           699
+clk_cfg    u_regblk.u_axil.write_data[13]$_DFFE_PP_       107
+clk_net    u_netif.u_net.check_data[43]$_DFFE_PP_         197
 =========  =============================================  =====
 
 ``make check-constraints`` reads each delivered SDC alone in sta on the
@@ -636,7 +636,7 @@ budget lowered by 100 ps is refused.
 Release 1.1 changes the readers' MERGE refill and the sorter's start gate
 (abacot-smt specification, sections 5.7 to 5.9) on the floorplan of release
 1.0. The figures of this section compare the release build of commit
-56c93cd, built by make in a clean clone, with the closing layout of release
+1105ede, built by make in a clean clone, with the closing layout of release
 1.0, built by make from commit 5225231.
 
 12.1 What the chip must redo
@@ -648,6 +648,12 @@ table.
 =====================  ========================================================
 Item                   Change for release 1.1
 =====================  ========================================================
+Floorplan              None. The frozen check of the sign-off record run on
+                       the release build passes (4 of 4 items), so the ports,
+                       the pin shapes and layers, the pin order along each
+                       edge and the die and core outlines are those of release
+                       1.0's routed DEF. The layers, the bump rule (section
+                       10) and the port budgets (section 5) are unchanged.
 Test program           The tester holds rst_core_n, rst_cfg_n and rst_net_n
                        high through shift and capture, and the patterns are
                        generated with them at 1 (section 7). Release 1.0 asked
@@ -657,7 +663,7 @@ Memory read port       m_axi_rlast is now used, so the memory controller must
                        (section 11.3).
 Views                  Every view of section 11 is new and replaces release
                        1.0's. The chip is timed again with the new models and
-                       insertion delays (section 12.2).
+                       clock latencies (sections 3 and 12.2).
 =====================  ========================================================
 
 12.2 Timing models
@@ -673,9 +679,9 @@ interpolated there.
 
 No pin was added or removed. Every model gained the setup and hold arcs of
 m_axi_rlast, and the shift models lost the six arcs of the reset ports. Of
-the 1,934 arcs that both func models hold, 1,933 moved by more than 1 ps at
-SS, 1,932 at TT and 1,926 at FF. The shift models give 1,927, 1,926 and
-1,920 of 1,928. The changes follow from the new placement, clock trees and
+the 1,934 arcs that both func models hold, 1,930 moved by more than 1 ps at
+SS, 1,924 at TT and 1,911 at FF. The shift models give 1,924, 1,918 and
+1,905 of 1,928. The changes follow from the new placement, clock trees and
 repair of a tile that was built again from synthesis.
 
 The largest changes at a named point (slew 20 ps, load 4 fF) of the func
@@ -687,37 +693,41 @@ constraint asks more of the chip.
 =============  =================  ===============  ===============
 Interface      Clock to output    Input setup      Input hold
 =============  =================  ===============  ===============
-Memory read    -239.1 to +95.2    -36.5 to +160.8  -95.3 to +22.3
-Memory write   -265.1 to +134.5   -51.9 to +62.7   -83.7 to +16.0
-Configuration  -58.8 to -7.3      -38.8 to +73.8   -39.5 to +27.2
-Router link    -60.6 to +100.9    -71.7 to +69.0   -66.1 to +57.0
-Scan           -211.6 to +167.8   -65.9 to +98.6   -87.9 to +49.7
-Resets                            -122.0 to -52.0  +44.0 to +99.6
+Memory read    -177.1 to +186.4   -43.6 to +239.7  -40.2 to +48.9
+Memory write   -189.1 to +157.5   -110.3 to +49.5  -57.2 to +114.3
+Configuration  -18.8 to +35.8     -67.3 to +5.8    -5.7 to +57.7
+Router link    -18.4 to +146.3    -85.2 to +17.1   -14.5 to +84.0
+Scan           -181.0 to +131.7   -73.0 to +66.6   -57.7 to +60.9
+Resets                            -128.9 to -93.8  +90.4 to +113.8
 =============  =================  ===============  ===============
 
-At FF the same changes are about half as large, from -123.3 to +81.3 ps on
-the outputs and from -47.0 to +84.0 ps on the input constraints. The longest
-clock-tree branch of a rising edge at an ideal clock edge is 7 to 27 ps
-shorter at SS on every clock (section 11.3). The tile's own timing of its ports against their
-budgets is judged by sign-off on the routed tile, and the models were not
-compared with that routed tile (section 11.3).
+At FF the changes run from -99.5 to +78.5 ps on the outputs and from -56.7
+to +120.9 ps on the input constraints. The largest rise of a setup
+constraint is that of m_axi_arready. The longest clock-tree branch of a
+rising edge at an ideal clock edge is 14 to 43 ps longer at SS than in
+release 1.0, the most on clk_net (section 11.3). Sign-off judges the tile's
+own timing of its ports against their budgets, and the models were not
+compared with the routed tile of the release build (section 11.3).
 
 12.3 Size
 ---------
 
-The synthesis counts of the two releases are listed in the following table,
-from synth/counts.txt of each build.
+The cell counts of the two releases are listed in the following table. The
+synthesis figures come from synth/counts.txt of each build, and the routed
+ones from its check of cell shares.
 
-===================  ===========  ===========
-Figure               Release 1.0  Release 1.1
-===================  ===========  ===========
-Cells                87,518       95,303
-Logic cells          87,409       95,184
-Flops                27,385       30,080
-Gated flops          26,843       29,538
-Clock gates          3,746        4,142
-SLVT share           2.9%         2.8%
-===================  ===========  ===========
+==========================  ===========  ===========
+Figure                      Release 1.0  Release 1.1
+==========================  ===========  ===========
+Cells, synthesis            87,518       95,303
+Logic cells, synthesis      87,409       95,184
+Flops                       27,385       30,080
+Gated flops                 26,843       29,538
+Clock gates, synthesis      3,746        4,142
+Standard cells, routed      104,002      112,213
+SLVT share, routed          6.04%        4.50%
+Utilization of the core     57.99%       62.09%
+==========================  ===========  ===========
 
 The 2,695 new flops are mostly the four further beats of each reader's
 buffer (2,048), and every one of them is behind a clock gate. The
@@ -733,14 +743,16 @@ idle-power POWER_STAGE=final``, section 9).
 =====================  ===========  ===========
 Figure                 Release 1.0  Release 1.1
 =====================  ===========  ===========
-Workload run           18.074       18.860
-Idle run               2.699        2.828
-Idle share             14.93%       14.99%
+Workload run           18.074       18.564
+Idle run               2.699        2.438
+Idle share             14.93%       13.13%
 =====================  ===========  ===========
 
-Both pass the specification's limit of 15%, and release 1.1 keeps 0.01
-points of it. The idle run draws 0.129 mW more, which was not broken down by
-unit. The macro estimate of the workload run moves from 39.37 to 39.40 mW.
+Both pass the specification's limit of 15%. The idle run draws 0.261 mW
+less and the workload run 0.490 mW more. The run record of the idle power
+puts the fall of the idle run on the smaller buffers of the free-running
+clock trees above the clock gates in release 1.1. The macro estimate of the workload run
+moves from 39.37 to 39.40 mW.
 
 12.5 MERGE rates
 ----------------
@@ -748,8 +760,8 @@ unit. The macro estimate of the workload run moves from 39.37 to 39.40 mW.
 The sorter's output rates of MERGE run tables at fixed read latencies are
 listed in the following table, in elements a cycle. Release 1.0's figures
 come from the run record of the merge rate (section 5), and release 1.1's
-from the abacot-smt specification (section 5.9), both from the merge unit testbench
-with seed 1. The skewed tables carry 93% of their elements on one way, and
+from the abacot-smt specification (section 5.9), both from the merge unit
+testbench with seed 1. The skewed tables carry 93% of their elements on one way, and
 the stretches are 3, 4 or 8 groups empty on every way, after group 5.
 
 ==================  =======  ==============  ==============  ==============  ==============  ==============
@@ -764,6 +776,9 @@ every way           1.1      1.000           1.000           1.000           1.0
 A stretch of 8 groups empty on every way stopped the output of release 1.0
 for up to 403 cycles at 40 cycles of read latency, and costs no cycle in
 release 1.1. The read latency that the MERGE refill is sized for is 30
-cycles. The tile testbench's workload run gives 1.0000 for the MULTIPLY,
-the MERGE and the skewed MERGE on release 1.1, where release 1.0 gave 0.8427
-for the skewed MERGE (abacot-smt testbench, section 5).
+cycles. Heavy ways whose runs hold 32 elements or fewer still fall below one
+element a cycle (abacot-smt specification, section 13.7). The tile
+testbench's workload run gives 1.0000 for the MULTIPLY, the MERGE and the
+skewed MERGE on release 1.1, where release 1.0 gave 0.8427 for the skewed
+MERGE, and every table of its MERGE-rate test meets its bar (abacot-smt
+testbench, section 5).
