@@ -37,7 +37,7 @@ formats, packets, resets and arithmetic) is given in the abacot-smt interface
 datasheet. This document gives the design behind it as built, with its sizes
 and margins. Every figure names its source, which is the plan (an estimate),
 the first synthesis, the workload run of the testbench, the last placement
-run or the release build of release 1.1 (commit 56c93cd). The placement run
+run or the release build of release 1.1 (commit 1105ede). The placement run
 was made at 12 ways, before the readers' buffers grew from 8 to 12 beats in
 release 1.0 and to 16 beats in release 1.1.
 
@@ -1685,7 +1685,7 @@ Floorplan          52% at first floorplan, outline    project floorplan script (
                                                       bump cells, chains, routing layers)
 Size               95,184 logic cells at 12 ways      synthesized logic cell count, sign-off
                    (release build of commit           size check
-                   56c93cd), at most 96,000
+                   1105ede), at most 96,000
 =================  =================================  ==========================================
 
 13. Known limits
