@@ -637,7 +637,10 @@ Release 1.1 changes the readers' MERGE refill and the sorter's start gate
 (abacot-smt specification, sections 5.7 to 5.9) on the floorplan of release
 1.0. The figures of this section compare the release build of commit
 1105ede, built by make in a clean clone, with the closing layout of release
-1.0, built by make from commit 5225231.
+1.0, built by make from commit 5225231. The sign-off record run on the
+release build (``signoff run signoff/abacot_smt.toml --record``) passes all
+29 groups that apply, with a worst setup slack of 61.4 ps and a worst hold
+slack of 4.4 ps.
 
 12.1 What the chip must redo
 ----------------------------
