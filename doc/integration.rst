@@ -674,7 +674,7 @@ Views                  Every view of section 11 is new and replaces release
 
 The six timing models were compared arc by arc with those of release 1.0 by
 ``make compare-models``, with MODELS_BEFORE set to the views of the closing
-layout and MODELS_AFTER to those of the release build, at commit e5f2901 of
+layout and MODELS_AFTER to those of the release build, at commit 9669f36 of
 the comparison script. Each table is compared at every characterised point
 of either release that lies inside both tables. Nearly every table is
 characterised at other slews and loads than before, so one of the two is
