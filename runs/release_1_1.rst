@@ -23,8 +23,8 @@ The release run, ``make signoff THREADS=10 SIGNOFF_FLAGS=--release`` on the
 same build with the record in place, is given in the README's section 3.
 
 The tile was laid out again from synthesis rather than placed into release
-1.0's routed database, because the reader fix touches about 5,000 cells
-spread over both readers, the arbiter and the sorter, and 16 beats a reader
+1.0's routed database, because the reader fix adds about 7,800 logic cells
+spread over both readers, the arbiter and the sorter, and its 16 beats a reader
 add 2,048 flops, which an incremental placement into a routed tile at 58%
 utilization would have had to squeeze between routed cells. The floorplan
 scripts are release 1.0's, with the port shapes taken from its routed DEF.
