@@ -27,6 +27,8 @@ Reset paths, babd307        ECO          +19.2   0      +7.1    13        0     
 MERGE rate, 32539f5         synthesis    -330    n/a    n/a     n/a       n/a    n/a            merge_rate.rst
 MERGE rate, 1b7c3a5         synthesis    -516    n/a    n/a     n/a       n/a    n/a            merge_rate.rst
 MERGE rate, 4062bda         synthesis    -354    n/a    n/a     n/a       n/a    n/a            merge_rate.rst
+Release build, 5562877      ECO          +99.1   0      +7.5    4         0      22,411         release_1_1.rst
+Release build, 1105ede      ECO          +27.1   0      +7.5    33        0      22,379         release_1_1.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -55,6 +57,8 @@ repair_cells.rst            Repair cell classes and scan chains ordered by
 views_against_tile.rst      Timing models against the routed tile
 closing_run.rst             The closing run and the burn-down of the freeze
                             design's misses
+release_1_1.rst             The release 1.1 build, its frozen check, and the
+                            two builds that did not stand
 workload_merge.rst          The lost output cycles of the workload run's
                             MERGE and the start gate's depth
 idle_power.rst              Where the idle power of release 1.0 goes, and
