@@ -386,7 +386,8 @@ findings are listed in the following table.
        beats at 40 cycles, and the skewed tables merged at 0.849 to 0.858
        there.
      - 16 beats a reader (2,048 flops, behind the beat buffer's clock
-       gate, 94,832 logic cells). The skewed tables merge at 1.000 up to 30
+       gate, 94,832 logic cells at commit 1b7c3a5 and 95,184 in the release
+       build). The skewed tables merge at 1.000 up to 30
        cycles, 0.981 to 0.989 at 37 and 0.962 to 0.977 at 40. The 64
        credits, fixed by the run-buffer macros, hold the knee at 30 cycles,
        which the specification now states as the sized latency. ADD with
@@ -438,9 +439,10 @@ findings are listed in the following table.
      - The credit and priming figures left out the read path, about 11
        entries to spare at 40 cycles and not 24, and a priming depth of 24
        against a loop of 51 cycles.
-     - Text. The credit loop is given as about L + 13 cycles, and the start
-       gate section explains why a depth of 24 suffices. Sixteen beats hold
-       the 64 elements of a way's credit.
+     - Text, then RTL. The credit loop is given as about L + 13 cycles.
+       The depth of 24 did not suffice: the workload run's MERGE lost 32
+       output cycles at its start, and the start gate now primes a way at
+       48 entries. Sixteen beats hold the 64 elements of a way's credit.
      - none (text), the knee runs of D2
    * - D7
      - low
@@ -498,8 +500,10 @@ abacot-smt specification, section 13, gives their causes and measured rates.
        table with every element on one way.
      - Stated in the specification (D4).
    * - One reader carrying the output for a stretch
-     - The MERGE of the workload run gives 0.9961 out.
-     - Open. A weakness to fix.
+     - The MERGE of the workload run gave 0.9961 out with a start gate
+       depth of 24 and 1.0000 with 48. One cycle is still lost mid-table in
+       one skewed table of the simulator (0.9995).
+     - Start gate depth of 48. Unpacking by need was not attempted.
    * - Read latency beyond 30 cycles
      - A table with one way carrying nearly every element falls to 0.981 to
        0.989 at 37 cycles and 0.962 to 0.977 at 40.
