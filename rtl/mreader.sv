@@ -1456,13 +1456,14 @@ module mreader
   assign slot_load  = commit_data & s3_run_last & slot_full & ~slot_due & (slot_way == s3_way);
   assign slot_apply = slot_due & ~entry_valid;
 
+  // slot_due, slot_full and the table position are written as expressions.
+  // As if-else chains, whose conditions are exclusive, they reached the
+  // equivalence reference as selects with an undefined default.
   always_ff @(posedge clk) begin
     if (reset || flush) begin
       slot_due <= 1'b0;
-    end else if (slot_load) begin
-      slot_due <= 1'b1;
-    end else if (slot_apply) begin
-      slot_due <= 1'b0;
+    end else begin
+      slot_due <= slot_load | (slot_due & ~slot_apply);
     end
   end
 
@@ -1477,11 +1478,7 @@ module mreader
                                  (commit_table && !s3_ok && s3_way == slot_way))) begin
         slot_wait <= 1'b0;
       end
-      if (entry_valid && entry_ahead && entry_length != 32'd0) begin
-        slot_full <= 1'b1;
-      end else if (slot_apply) begin
-        slot_full <= 1'b0;
-      end
+      slot_full <= (entry_valid & entry_ahead & (entry_length != 32'd0)) | (slot_full & ~slot_apply);
     end
   end
 
@@ -1627,20 +1624,19 @@ module mreader
 
   // Table position. A step that finds its entry moves the way to the next
   // group, and the tag only past a group with a run on some way.
+  logic [NW-1:0] step_hit;
+
+  always_comb begin
+    for (int j = 0; j < NW; j++) begin
+      step_hit[j] = commit_table & s3_ok & (s3_way == LW'(j));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < NW; j++) begin
-      if (desc_start) begin
-        way_next_group[j] <= 3'd0;
-        way_ring[j]       <= '0;
-        way_table_end[j]  <= 1'b0;
-      end else if (commit_table && s3_way == LW'(j)) begin
-        if (s3_ok) begin
-          way_next_group[j] <= way_next_group[j] + {2'd0, s3_any};
-          way_ring[j]       <= way_ring[j] + 1'b1;
-        end else begin
-          way_table_end[j]  <= 1'b1;
-        end
-      end
+      way_next_group[j] <= desc_start ? 3'd0 : way_next_group[j] + {2'd0, s3_any & step_hit[j]};
+      way_ring[j]       <= desc_start ? '0 : way_ring[j] + RING_PTR'(step_hit[j]);
+      way_table_end[j]  <= ~desc_start & (way_table_end[j] | (commit_table & ~s3_ok & (s3_way == LW'(j))));
     end
   end
 
