@@ -71,13 +71,13 @@ foreach inst [concat $macros $cells] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
-set low  [expr {$core_utilization - 1.0}]
-set high [expr {$core_utilization + $utilization_growth}]
+set low  [expr {$start_utilization - 1.0}]
+set high [expr {$start_utilization + $utilization_growth}]
 set problems {}
 if {$utilization < $low || $utilization > $high} {
     lappend problems [format "%.2f %% is outside %.1f to %.1f %%" $utilization $low $high]
 }
-verdict utilization $problems [format "%.2f %% of a %.1f um2 core (start %.1f %%)" $utilization $core_area $core_utilization]
+verdict utilization $problems [format "%.2f %% of a %.1f um2 core (start %.1f %%)" $utilization $core_area $start_utilization]
 
 # ----------------------------------------------------------------------------
 # Macro halos
