@@ -11,8 +11,8 @@ Run record: release 1.1 build
 1. Result
 =========
 
-Release 1.1 was built by make from a clean clone of commit 1105ede on
-release 1.0's floorplan, laid out again from synthesis. The full sign-off
+A release 1.1 candidate was built by make from a clean clone of commit
+1105ede on release 1.0's floorplan, laid out again from synthesis. The full sign-off
 run with ``--record`` (55 minutes at ten cores) ended::
 
     SIGNOFF PASS abacot_smt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -132,7 +132,32 @@ paths of the ALU (u_salu.t_marks[1][1] to u_salu.s_part[3][1]/SI).
 .. image:: abacot_smt_routed.png
    :width: 480
 
-5. Not run or left open
+5. Refused by CI
+================
+
+CI ran ``make test`` on a clean clone of the commit that holds this build's
+documents and refused it in two of the project's own checks:
+
+::
+
+    equiv: reference x Const in abacot_smt
+    equiv: the RTL leaves values undefined (see build/equiv/synth/in/findings.txt)
+    FAIL utilization: 59.67 % of a 36044.6 um2 core (start 52.0 %)
+         59.67 % is outside 51.0 to 58.0 %
+
+The reference of the equivalence job held selects with an undefined
+default for five new registers of the reader (the next-run slot's two
+flags and each way's table position), whose if-else chains have exclusive
+conditions. Commit 138343f writes them as expressions of the same function,
+and the reference of the reader then names no undefined value. The
+floorplan check compared the placed utilization with the 52% that sized
+release 1.0's core, while release 1.1's netlist fills 57.2% of that frozen
+core before placement. Commit 996be6d takes the start from the floorplan
+report of this build. The RTL change gives another netlist, so this build
+is not release 1.1, and its record in runs/signoff.csv will not match the
+next build's figures.
+
+6. Not run or left open
 =======================
 
 The timing models were not compared with the tile again (the comparison of
