@@ -20,7 +20,11 @@ run with ``--record`` (55 minutes at ten cores) ended::
 Its figures are in runs/signoff.csv (commit 66b78a4). The project's own
 checks of the routed tile (``make own-final``) passed on the same build.
 The release run, ``make signoff THREADS=10 SIGNOFF_FLAGS=--release`` on the
-same build with the record in place, is given in the README's section 3.
+same build with the record in place (58 minutes at ten cores), ended as
+follows, with the record check passing, and ``make own-final`` passed after
+it::
+
+    SIGNOFF PASS abacot_smt: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The tile was laid out again from synthesis rather than placed into release
 1.0's routed database, because the reader fix adds about 7,800 logic cells
