@@ -386,8 +386,8 @@ findings are listed in the following table.
        beats at 40 cycles, and the skewed tables merged at 0.849 to 0.858
        there.
      - 16 beats a reader (2,048 flops, behind the beat buffer's clock
-       gate, 94,832 logic cells at commit 1b7c3a5 and 95,184 in the release
-       build). The skewed tables merge at 1.000 up to 30
+       gate, 94,832 logic cells at commit 1b7c3a5 and 95,021 in the release
+       build of commit 9610d5d). The skewed tables merge at 1.000 up to 30
        cycles, 0.981 to 0.989 at 37 and 0.962 to 0.977 at 40. The 64
        credits, fixed by the run-buffer macros, hold the knee at 30 cycles,
        which the specification now states as the sized latency. ADD with

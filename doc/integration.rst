@@ -17,7 +17,7 @@ described in the abacot-smt interface datasheet, and its design in the
 abacot-smt specification.
 
 The figures in these notes come from the release build of release 1.1,
-built by make from commit 1105ede in a clean clone, unless a section names
+built by make from commit 9610d5d in a clean clone, unless a section names
 another run. Its main physical figures are listed in the following table,
 with the cell counts and the utilization from its check of cell shares.
 Section 12 compares it with release 1.0.
@@ -29,8 +29,8 @@ Die                229.824 µm by 164.160 µm (37,727.9 µm²), fixed at RTL
                    freeze
 Core               225.504 µm by 159.840 µm (36,044.6 µm²), 2.16 µm inside
                    the die on every side
-Cells              112,213 standard cells, 30,080 of them scan flops, at
-                   62.09% utilization of the core (fill, tap and end cap
+Cells              114,657 standard cells, 30,080 of them scan flops, at
+                   63.08% utilization of the core (fill, tap and end cap
                    cells not counted)
 Macros             10 (section 1.1)
 Signal layers      M1 to M7, blocked over the whole tile in the abstract
@@ -428,16 +428,16 @@ is an estimate (section 1.1).
 ==========  ===========  ==================  ===============  ==================
 Run         Window       Standard cells      Macros           Total
 ==========  ===========  ==================  ===============  ==================
-Workload    23,197.4 ns  18.56 mW            39.40 mW         57.96 mW
+Workload    23,197.4 ns  19.05 mW            39.40 mW         58.45 mW
                                              (estimate)       (estimate)
-Idle        3,000.0 ns   2.44 mW             10.97 mW         13.41 mW
+Idle        3,000.0 ns   2.42 mW             10.97 mW         13.40 mW
                                              (estimate)       (estimate)
 ==========  ===========  ==================  ===============  ==================
 
-The standard-cell power of the idle run is 13.13% of the workload run's,
+The standard-cell power of the idle run is 12.72% of the workload run's,
 against the limit of 15% in the abacot-smt specification, section 12. Of
-the workload's standard-cell power, 10.00 mW is internal, 8.38 mW switching
-and 0.18 mW leakage.
+the workload's standard-cell power, 10.23 mW is internal, 8.62 mW switching
+and 0.20 mW leakage.
 
 10. Bump grid and tile placement
 ================================
@@ -636,11 +636,11 @@ budget lowered by 100 ps is refused.
 Release 1.1 changes the readers' MERGE refill and the sorter's start gate
 (abacot-smt specification, sections 5.7 to 5.9) on the floorplan of release
 1.0. The figures of this section compare the release build of commit
-1105ede, built by make in a clean clone, with the closing layout of release
+9610d5d, built by make in a clean clone, with the closing layout of release
 1.0, built by make from commit 5225231. The sign-off record run on the
 release build (``signoff run signoff/abacot_smt.toml --record``) passes all
-29 groups that apply, with a worst setup slack of 61.4 ps and a worst hold
-slack of 4.4 ps.
+29 groups that apply, with a worst setup slack of 82.3 ps and a worst hold
+slack of 7.4 ps.
 
 12.1 What the chip must redo
 ----------------------------
@@ -722,14 +722,14 @@ ones from its check of cell shares.
 ==========================  ===========  ===========
 Figure                      Release 1.0  Release 1.1
 ==========================  ===========  ===========
-Cells, synthesis            87,518       95,303
-Logic cells, synthesis      87,409       95,184
+Cells, synthesis            87,518       95,113
+Logic cells, synthesis      87,409       95,021
 Flops                       27,385       30,080
 Gated flops                 26,843       29,538
-Clock gates, synthesis      3,746        4,142
-Standard cells, routed      104,002      112,213
-SLVT share, routed          6.04%        4.50%
-Utilization of the core     57.99%       62.09%
+Clock gates, synthesis      3,746        4,118
+Standard cells, routed      104,002      114,657
+SLVT share, routed          6.04%        5.74%
+Utilization of the core     57.99%       63.08%
 ==========================  ===========  ===========
 
 The 2,695 new flops are mostly the four further beats of each reader's
@@ -746,13 +746,13 @@ idle-power POWER_STAGE=final``, section 9).
 =====================  ===========  ===========
 Figure                 Release 1.0  Release 1.1
 =====================  ===========  ===========
-Workload run           18.074       18.564
-Idle run               2.699        2.438
-Idle share             14.93%       13.13%
+Workload run           18.074       19.051
+Idle run               2.699        2.423
+Idle share             14.93%       12.72%
 =====================  ===========  ===========
 
-Both pass the specification's limit of 15%. The idle run draws 0.261 mW
-less and the workload run 0.490 mW more. The run record of the idle power
+Both pass the specification's limit of 15%. The idle run draws 0.276 mW
+less and the workload run 0.977 mW more. The run record of the idle power
 puts the fall of the idle run on the smaller buffers of the free-running
 clock trees above the clock gates in release 1.1. The macro estimate of the workload run
 moves from 39.37 to 39.40 mW.

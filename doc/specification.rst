@@ -37,7 +37,7 @@ formats, packets, resets and arithmetic) is given in the abacot-smt interface
 datasheet. This document gives the design behind it as built, with its sizes
 and margins. Every figure names its source, which is the plan (an estimate),
 the first synthesis, the workload run of the testbench, the last placement
-run or the release build of release 1.1 (commit 1105ede). The placement run
+run or the release build of release 1.1 (commit 9610d5d). The placement run
 was made at 12 ways, before the readers' buffers grew from 8 to 12 beats in
 release 1.0 and to 16 beats in release 1.1.
 
@@ -53,7 +53,7 @@ Throughput               1 element per core cycle into and out of the
 Sorter ways              SORTER_WAYS = 12 (even, 12 to 20), SPLIT = 6
 Macros                   10 (6 run buffers, 2 network queues, 2 staging)
 Reader buffers           16 beats of 256 bits a reader
-Logic cells              95,184 at 12 ways with 16-beat reader buffers
+Logic cells              95,021 at 12 ways with 16-beat reader buffers
                          (release build)
 Core outline             225.504 µm by 159.840 µm, fixed at RTL freeze
                          (section 10.1)
@@ -227,7 +227,7 @@ Sum of units at 16 ways                        58,500        plan (estimate)
 16 ways, 8-beat reader buffers                 85,483        first synthesis
 12 ways, 8-beat reader buffers                 79,362        first synthesis
 12 ways, 12-beat reader buffers                87,409        release 1.0
-12 ways, 16-beat reader buffers                95,184        release 1.1 build
+12 ways, 16-beat reader buffers                95,021        release 1.1 build
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -239,8 +239,8 @@ count, about 79,000 logic cells. The readers' buffers were later raised from
 synthesizes to 87,409 logic cells (commit 5225231). Release 1.1 holds 16
 beats a reader and adds the run-table sweep, the next-run slots and the
 start gate's waits (sections 5.7 and 5.8). Its release build synthesizes to
-95,184 logic cells and 30,080 flops (95,303 cells with buffers and ties),
-816 cells below the sign-off limit. Neither padding nor removal of function
+95,021 logic cells and 30,080 flops (95,113 cells with buffers and ties),
+979 cells below the sign-off limit. Neither padding nor removal of function
 is used to close the gap to the requirement. The hold buffers of the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
@@ -1683,9 +1683,9 @@ Reset              no control output unknown after    project four-state simulat
 Floorplan          52% at first floorplan, outline    project floorplan script (utilization,
                    fixed at freeze                    keep-outs, pin sides, macro orientation,
                                                       bump cells, chains, routing layers)
-Size               95,184 logic cells at 12 ways      synthesized logic cell count, sign-off
+Size               95,021 logic cells at 12 ways      synthesized logic cell count, sign-off
                    (release build of commit           size check
-                   1105ede), at most 96,000
+                   9610d5d), at most 96,000
 =================  =================================  ==========================================
 
 13. Known limits

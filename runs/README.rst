@@ -29,6 +29,7 @@ MERGE rate, 1b7c3a5         synthesis    -516    n/a    n/a     n/a       n/a   
 MERGE rate, 4062bda         synthesis    -354    n/a    n/a     n/a       n/a    n/a            merge_rate.rst
 Release build, 5562877      ECO          +99.1   0      +7.5    4         0      22,411         release_1_1.rst
 Release build, 1105ede      ECO          +27.1   0      +7.5    33        0      22,379         release_1_1.rst
+Release 1.1, 9610d5d        ECO          +40.4   0      +7.4    22        0      22,684         release_1_1.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and

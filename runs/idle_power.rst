@@ -21,6 +21,11 @@ release build without the smaller buffers (commit 5562877) gave 14.99%
 (2.828 of 18.860 mW). Its layout was not kept, because its pins had moved
 (runs/release_1_1.rst).
 
+The release build of commit 9610d5d, on which release 1.1 was signed off,
+gives 12.72% (2.423 of 19.051 mW, ``make own-final`` on that build), with
+the same flow and the reader's RTL written differently for the same
+function (runs/release_1_1.rst).
+
 The smaller buffers treat the effect. The cause, described below for the
 first layout of the reader fix, stays in release 1.1: the flow's setup
 repair rebuilds the free-running clock trees to meet its own bound of
