@@ -674,17 +674,19 @@ Views                  Every view of section 11 is new and replaces release
 
 The six timing models were compared arc by arc with those of release 1.0 by
 ``make compare-models``, with MODELS_BEFORE set to the views of the closing
-layout and MODELS_AFTER to those of the release build, at commit 9669f36 of
-the comparison script. Each table is compared at every characterised point
+layout and MODELS_AFTER to those of the release build. The counts below
+are those of the release build of commit 9610d5d (scripts/compare_models.py
+on the views of both builds); the interface table further down was made on
+the candidate build of commit 1105ede and was not made again. Each table is compared at every characterised point
 of either release that lies inside both tables. Nearly every table is
 characterised at other slews and loads than before, so one of the two is
 interpolated there.
 
 No pin was added or removed. Every model gained the setup and hold arcs of
 m_axi_rlast, and the shift models lost the six arcs of the reset ports. Of
-the 1,934 arcs that both func models hold, 1,930 moved by more than 1 ps at
-SS, 1,924 at TT and 1,911 at FF. The shift models give 1,924, 1,918 and
-1,905 of 1,928. The changes follow from the new placement, clock trees and
+the 1,934 arcs that both func models hold, 1,932 moved by more than 1 ps at
+SS, 1,932 at TT and 1,925 at FF. The shift models give 1,926, 1,926 and
+1,919 of 1,928. The changes follow from the new placement, clock trees and
 repair of a tile that was built again from synthesis.
 
 The largest changes at a named point (slew 20 ps, load 4 fF) of the func

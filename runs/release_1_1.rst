@@ -11,20 +11,31 @@ Run record: release 1.1 build
 1. Result
 =========
 
-A release 1.1 candidate was built by make from a clean clone of commit
-1105ede on release 1.0's floorplan, laid out again from synthesis. The full sign-off
-run with ``--record`` (55 minutes at ten cores) ended::
+Release 1.1 was built by make from a clean clone of commit 9610d5d on
+release 1.0's floorplan, laid out again from synthesis (``make final``, 11
+minutes, and ``make release-1.0`` beside it). The full sign-off run with
+``--record`` (71 minutes at ten cores, beside ``make views`` and ``make
+own-final``) ended::
 
     SIGNOFF PASS abacot_smt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Its figures are in runs/signoff.csv (commit 66b78a4). The project's own
+Its figures are in runs/signoff.csv (commit 6a81c1f). The project's own
 checks of the routed tile (``make own-final``) passed on the same build.
 The release run, ``make signoff THREADS=10 SIGNOFF_FLAGS=--release`` on the
-same build with the record in place (58 minutes at ten cores), ended as
-follows, with the record check passing, and ``make own-final`` passed after
-it::
+same build with the record in place (67 minutes at ten cores), ended
+as follows, and ``make own-final`` passed after it::
 
     SIGNOFF PASS abacot_smt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release run's figures were compared with those of the record run and
+of section 1: of the 121 figures that both sign-off runs report, 120 are
+equal, and the one that differs is the simulator's run time of the bench
+(15.9 s against 12.9 s). The record check passed with every recorded
+figure within its tolerance.
+
+An earlier candidate, the build of commit 1105ede, passed its record run
+and its release run but was refused by CI (section 5); its figures are
+given beside this build's below.
 
 The tile was laid out again from synthesis rather than placed into release
 1.0's routed database, because the reader fix adds about 7,800 logic cells
@@ -83,19 +94,19 @@ The frozen check compared the routed DEF with release 1.0's, which make
 rebuilds from commit 5225231 (``make release-1.0``). Its items and figures
 are listed in the following table.
 
-================  ===========================================
-Item or figure    Release build of commit 1105ede
-================  ===========================================
-ports             0 changes
-pins              0 changes
-pin_order         0 changes
-outline           0 changes
-cells_added       32,826
-cells_removed     24,615
-cells_resized     44,324
-cells_moved       79,386
-nets_rerouted     125,105
-================  ===========================================
+================  ==================  ============================
+Item or figure    Release 1.1         Candidate, commit 1105ede
+================  ==================  ============================
+ports             0 changes           0 changes
+pins              0 changes           0 changes
+pin_order         0 changes           0 changes
+outline           0 changes           0 changes
+cells_added       33,933              32,826
+cells_removed     23,278              24,615
+cells_resized     45,248              44,324
+cells_moved       80,723              79,386
+nets_rerouted     126,129             125,105
+================  ==================  ============================
 
 The cell figures count a layout made again from synthesis, so they measure
 how much of the tile moved, not a change of its abstract.
@@ -103,35 +114,44 @@ how much of the tile moved, not a change of its abstract.
 4. Figures against release 1.0
 ==============================
 
-The following table gives the sign-off figures of both record runs and the
-project's own checks.
+The following table gives the sign-off figures of the record runs and the
+project's own checks of release 1.0, of release 1.1 and of the candidate
+build of commit 1105ede.
 
-==========================  ====================  ====================
-Figure                      Release 1.0           Release 1.1
-==========================  ====================  ====================
-Worst setup, func SS        +6.2 ps (rst_cfg_n)   +61.4 ps
-Worst hold, func FF         +7.0 ps               +4.4 ps
-Reset bound, rst_cfg_n SS   +6.2 ps               +129.1 ps (flow)
-Static IR drop, VSS         2.11% (14.8 mV)       2.11% (14.8 mV)
-Static IR drop, VDD         1.17% (8.2 mV)        1.16% (8.1 mV)
-Logic cells (synthesis)     87,409                95,184
-Placed cells                104,002               112,213
-Flops                       27,385                30,080
-Utilization                 57.99%                62.09%
-SLVT share                  6.04%                 4.50%
-Gated flops                 98.02%                98.20%
-Idle power ratio            14.93%                13.13%
-Router violations           0                     0
-Mutants, all and control    29/30, 20/20          29/30, 20/20
-Lines and branches          100%, 100%            99.85%, 99.85%
-Sorter output, workload     1.0                   1.0 (skewed MERGE too)
-==========================  ====================  ====================
+==========================  ====================  ====================  ====================
+Figure                      Release 1.0           Release 1.1           Candidate, 1105ede
+==========================  ====================  ====================  ====================
+Worst setup, func SS        +6.2 ps (rst_cfg_n)   +82.3 ps              +61.4 ps
+Worst hold, func FF         +7.0 ps               +7.4 ps               +4.4 ps
+Reset bound, rst_cfg_n SS   +6.2 ps               +120.7 ps (flow)      +129.1 ps (flow)
+Static IR drop, VSS         2.11% (14.8 mV)       2.11% (14.8 mV)       2.11% (14.8 mV)
+Static IR drop, VDD         1.17% (8.2 mV)        1.16% (8.1 mV)        1.16% (8.1 mV)
+Logic cells (synthesis)     87,409                95,021                95,184
+Placed cells                104,002               114,657               112,213
+Flops                       27,385                30,080                30,080
+Utilization                 57.99%                63.08%                62.09%
+SLVT share                  6.04%                 5.74%                 4.50%
+Gated flops                 98.02%                98.20%                98.20%
+Idle power ratio            14.93%                12.72%                13.13%
+Global-route overflow       13 edges              22 edges              33 edges
+Router violations           0                     0                     0
+Mutants, all and control    29/30, 20/20          29/30, 20/20          29/30, 20/20
+Lines and branches          100%, 100%            99.85%, 99.85%        99.85%, 99.85%
+Sorter output, workload     1.0                   1.0 (skewed MERGE     1.0 (skewed MERGE
+                                                  too)                  too)
+==========================  ====================  ====================  ====================
 
-The worst setup item of release 1.1 is u_regblk.inbox_reg[4] to
-u_mwriter.u_inbox.beat_addr[23]. The reset ports no longer get hold
-cells, and the bound on rst_cfg_n keeps 129.1 ps at the slow corner in the
-flow's table (runs/reset_paths.rst). The worst hold item is in the shift
-paths of the ALU (u_salu.t_marks[1][1] to u_salu.s_part[3][1]/SI).
+The worst setup item of release 1.1 is u_mwriter.u_inbox.index[0] to
+u_mwriter.u_inbox.beat_addr[26] (the candidate's was u_regblk.inbox_reg[4]
+to u_mwriter.u_inbox.beat_addr[23]). The reset ports get no hold cells:
+rst_cfg_n reaches the first stage of its synchronizer through one buffer
+and one inverter, and keeps 120.7 ps of the 1,000 ps bound at the slow
+corner in the flow's table (runs/reset_paths.rst). The worst hold item is
+in the shift paths of the ALU (u_salu.u_first_sum.result[15] to
+u_salu.t_pass[3][16]/SI). The bench's MERGE rates of the release build's
+record run (test fp32 with merge_rate) equal the candidate's: 1.0000 for
+every table at 10, 20 and 30 cycles of read latency, 1.0000 for the empty
+stretches at 37, and 0.9846 to 0.9923 for the skewed tables at 37.
 
 .. image:: abacot_smt_routed.png
    :width: 480
@@ -139,8 +159,8 @@ paths of the ALU (u_salu.t_marks[1][1] to u_salu.s_part[3][1]/SI).
 5. Refused by CI
 ================
 
-CI ran ``make test`` on a clean clone of the commit that holds this build's
-documents and refused it in two of the project's own checks:
+CI ran ``make test`` on a clean clone of the commit that held the candidate
+build's documents and refused it in two of the project's own checks:
 
 ::
 
@@ -157,9 +177,9 @@ and the reference of the reader then names no undefined value. The
 floorplan check compared the placed utilization with the 52% that sized
 release 1.0's core, while release 1.1's netlist fills 57.2% of that frozen
 core before placement. Commit 996be6d takes the start from the floorplan
-report of this build. The RTL change gives another netlist, so this build
-is not release 1.1, and its record in runs/signoff.csv will not match the
-next build's figures.
+report of the candidate build. The RTL change gives another netlist, so the
+candidate is not release 1.1; the release build's record replaced its
+figures in runs/signoff.csv.
 
 6. Not run or left open
 =======================
