@@ -95,7 +95,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle +cfg_phase=1",
-      "+test=kinds",
+      "+test=kinds +then=merge_tables +timeout_us=500",
       "+test=groups +cfg_phase=1 +then=empty_runs",
       "+test=fp32 +then=merge_rate +timeout_us=400",
       "+test=remote +cfg_phase=1 +then=tx_rate",

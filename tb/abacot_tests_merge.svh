@@ -53,10 +53,10 @@
     // takes the heavy way's next run ahead only while more than 32 elements
     // of the current run are still to be requested.
     function void short_skewed_table(int heavy_way, int heavy_length, logic [1:0] semiring,
-                                     ref element_t runs[$][$]);
+                                     ref element_t runs[$][$], input int elements = MERGE_RATE_ELEMENTS);
       element_t run[$];
       int       groups;
-      groups = (MERGE_RATE_ELEMENTS + heavy_length + ways - 2) / (heavy_length + ways - 1);
+      groups = (elements + heavy_length + ways - 2) / (heavy_length + ways - 1);
       runs.delete();
       for (int n = 0; n < groups * ways; n++) begin
         if (n % ways == heavy_way) begin
@@ -69,14 +69,15 @@
     endfunction
 
     // Groups empty on every way, at the start or after half the groups
-    function void stretch_table(int count, bit middle, logic [1:0] semiring, ref element_t runs[$][$]);
+    function void stretch_table(int count, bit middle, logic [1:0] semiring, ref element_t runs[$][$],
+                                input int elements = MERGE_RATE_ELEMENTS);
       element_t run[$];
       element_t filled[$][$];
       int       total;
       int       first;
       total = 0;
       filled.delete();
-      while ((total < MERGE_RATE_ELEMENTS) || (filled.size() % ways != 0)) begin
+      while ((total < elements) || (filled.size() % ways != 0)) begin
         random_run(14 + $urandom % 5, 16, 64, 1'b1, semiring, run);
         filled.push_back(run);
         total += run.size();
@@ -108,13 +109,31 @@
       issued_descriptor record;
       logic [31:0]      elements_before;
       logic [31:0]      cycles_before;
-      logic [31:0]      elements_after;
-      logic [31:0]      cycles_after;
-      logic [31:0]      done;
-      longint unsigned  start;
 
       read_output_counts(elements_before, cycles_before);
       issue(merge_table(semiring, FORMAT_COO, runs), record);
+      merge_rate_finish(name, record, elements_before, cycles_before, measured, stalled);
+    endtask
+
+    // As merge_rate_case, with the runs laid by merge_table_laid
+    task merge_rate_laid_case(string name, element_t runs[$][$], logic [1:0] semiring, bit own_beats,
+                              output real measured, output bit stalled);
+      issued_descriptor record;
+      logic [31:0]      elements_before;
+      logic [31:0]      cycles_before;
+
+      read_output_counts(elements_before, cycles_before);
+      issue(merge_table_laid(semiring, runs, own_beats), record);
+      merge_rate_finish(name, record, elements_before, cycles_before, measured, stalled);
+    endtask
+
+    task merge_rate_finish(string name, issued_descriptor record, logic [31:0] elements_before,
+                           logic [31:0] cycles_before, output real measured, output bit stalled);
+      logic [31:0]     elements_after;
+      logic [31:0]     cycles_after;
+      logic [31:0]     done;
+      longint unsigned start;
+
       start = vif.core_cycle;
       do begin
         wait_core_cycles(30);
@@ -266,28 +285,222 @@
     endtask
 
     // -------------------------------------------------------------------------
+    // MERGE tables of the known limits
+    // -------------------------------------------------------------------------
+    // Tables of the specification's sections 13.2 to 13.4 and 13.7, held to
+    // the bars of the MERGE-rate test. Each stays near 1,000 elements, or at
+    // the group count of the section's own table, to keep the run short.
+    localparam int MERGE_TABLE_ELEMENTS = 1000;
+    localparam int ONE_WAY_GROUPS       = 7;
+    localparam int ONE_WAY_LENGTH       = 150;
+    localparam int ROTATING_GROUPS      = 48;
+    localparam int ROTATING_LENGTH      = 24;
+    localparam int SHORT_RUN_GROUPS     = 32;
+
+    // Every element on one way, every other way empty
+    function void one_way_table(int way, logic [1:0] semiring, ref element_t runs[$][$]);
+      element_t run[$];
+      runs.delete();
+      for (int n = 0; n < ONE_WAY_GROUPS * ways; n++) begin
+        if (n % ways == way) begin
+          random_run(ONE_WAY_LENGTH, 64, 256, 1'b1, semiring, run);
+        end else begin
+          run.delete();
+        end
+        runs.push_back(run);
+      end
+    endfunction
+
+    // One run a group, group g on way g mod ways
+    function void rotating_table(logic [1:0] semiring, ref element_t runs[$][$]);
+      element_t run[$];
+      runs.delete();
+      for (int n = 0; n < ROTATING_GROUPS * ways; n++) begin
+        if (n % ways == (n / ways) % ways) begin
+          random_run(ROTATING_LENGTH, 64, 256, 1'b1, semiring, run);
+        end else begin
+          run.delete();
+        end
+        runs.push_back(run);
+      end
+    endfunction
+
+    // Runs of one length on every way
+    function void short_run_table(int length, logic [1:0] semiring, ref element_t runs[$][$]);
+      element_t run[$];
+      runs.delete();
+      for (int n = 0; n < SHORT_RUN_GROUPS * ways; n++) begin
+        random_run(length, 64, 256, 1'b1, semiring, run);
+        runs.push_back(run);
+      end
+    endfunction
+
+    // Runs laid as the tile writes a result (interface datasheet, section
+    // 3.3), each from the end of the one before and the first at element 0,
+    // or each from a 32-byte beat of its own with unused elements between.
+    function descriptor merge_table_laid(logic [1:0] semiring, element_t runs[$][$], bit own_beats);
+      descriptor   d;
+      element_t    flat[$];
+      logic [63:0] table_entries[$];
+      int          total;
+      d     = make_descriptor(KIND_MERGE, semiring, FORMAT_COO);
+      total = 0;
+      foreach (runs[r]) begin
+        total += runs[r].size();
+      end
+      d.a_addr = allocate(8 * (total + 3 * runs.size()), !own_beats);
+      foreach (runs[r]) begin
+        while (own_beats && (((d.a_addr + 32'(8 * flat.size())) & 32'd31) != 0)) begin
+          flat.push_back(make_element($urandom, $urandom, $urandom));
+        end
+        table_entries.push_back({32'(runs[r].size()), 32'(flat.size())});
+        foreach (runs[r][e]) begin
+          flat.push_back(runs[r][e]);
+        end
+      end
+      foreach (flat[n]) begin
+        env.preset64(env.full_address(d.a_addr + 32'(8 * n)), flat[n]);
+      end
+      d.b_addr  = place_words(table_entries);
+      d.a_count = runs.size();
+      set_outputs(d, total + 1);
+      return d;
+    endfunction
+
+    function void judge_table(string name, int latency, real measured, bit stalled, ref int cases,
+                              ref int missed, ref string misses);
+      string stall_marks[2] = '{"", " stalled"};
+      $display("MERGE_RATE %s rate=%0.4f%s", name, measured, stall_marks[stalled]);
+      cases++;
+      if (stalled || (measured < merge_rate_bar(latency))) begin
+        note_miss(name, measured, missed, misses);
+      end
+    endfunction
+
+    task test_merge_tables();
+      element_t runs[$][$];
+      int       latencies[4]     = '{10, 20, 30, 37};
+      int       heavy_lengths[6] = '{24, 28, 32, 33, 36, 39};
+      int       stretches[2]     = '{64, 100};
+      string    readers[2]       = '{"A", "B"};
+      string    places[2]        = '{"start", "middle"};
+      string    layouts[2]       = '{"packed", "beats"};
+      int       heavy[2];
+      string    misses;
+      int       cases;
+      int       missed;
+      real      measured;
+      bit       stalled;
+      string    name;
+      int       split;
+
+      setup_tile(8'h00, 6'd4, 1'b0, 0);
+      clear_counters();
+      split = reader_split();
+      heavy = '{0, ways - 1};
+
+      cases  = 0;
+      missed = 0;
+      misses = "";
+      foreach (latencies[l]) begin
+        hold_read_latency(latencies[l]);
+
+        // Heavy runs of 24 to 39 elements, section 13.7, which gives no
+        // figure beyond 30 cycles
+        if (latencies[l] <= MERGE_RATE_LATENCY_MAX) begin
+          foreach (heavy[h]) begin
+            foreach (heavy_lengths[k]) begin
+              short_skewed_table(heavy[h], heavy_lengths[k], SEMIRING_PLUS_TIMES, runs, MERGE_TABLE_ELEMENTS);
+              name = $sformatf("heavy run lat=%0d heavy=way%0d reader=%s length=%0d", latencies[l], heavy[h],
+                               readers[heavy[h] >= split], heavy_lengths[k]);
+              merge_rate_case(name, runs, SEMIRING_PLUS_TIMES, measured, stalled);
+              judge_table(name, latencies[l], measured, stalled, cases, missed, misses);
+            end
+          end
+        end
+
+        // Long stretches of groups empty on every way, section 13.2
+        foreach (stretches[s]) begin
+          for (int middle = 0; middle < 2; middle++) begin
+            stretch_table(stretches[s], middle[0], SEMIRING_PLUS_TIMES, runs, MERGE_TABLE_ELEMENTS);
+            name = $sformatf("long empty lat=%0d groups=%0d at=%s", latencies[l], stretches[s], places[middle]);
+            merge_rate_case(name, runs, SEMIRING_PLUS_TIMES, measured, stalled);
+            judge_table(name, latencies[l], measured, stalled, cases, missed, misses);
+          end
+        end
+
+        // Skip cells, section 13.4
+        foreach (heavy[h]) begin
+          one_way_table(heavy[h], SEMIRING_MIN_PLUS, runs);
+          name = $sformatf("one way lat=%0d way=%0d reader=%s", latencies[l], heavy[h], readers[heavy[h] >= split]);
+          merge_rate_case(name, runs, SEMIRING_MIN_PLUS, measured, stalled);
+          judge_table(name, latencies[l], measured, stalled, cases, missed, misses);
+        end
+        rotating_table(SEMIRING_PLUS_TIMES, runs);
+        name = $sformatf("rotating lat=%0d length=%0d", latencies[l], ROTATING_LENGTH);
+        merge_rate_case(name, runs, SEMIRING_PLUS_TIMES, measured, stalled);
+        judge_table(name, latencies[l], measured, stalled, cases, missed, misses);
+
+        // Short runs on every way, section 13.3
+        for (int length = 1; length <= 4; length++) begin
+          for (int own_beats = 0; own_beats < 2; own_beats++) begin
+            short_run_table(length, SEMIRING_PLUS_TIMES, runs);
+            name = $sformatf("short runs lat=%0d length=%0d layout=%s", latencies[l], length, layouts[own_beats]);
+            merge_rate_laid_case(name, runs, SEMIRING_PLUS_TIMES, own_beats[0], measured, stalled);
+            judge_table(name, latencies[l], measured, stalled, cases, missed, misses);
+          end
+        end
+
+        restore_memory();
+      end
+
+      // Misses are reported after the last table, so that every case runs
+      if (missed > 0) begin
+        bench_fail($sformatf("%0d of %0d MERGE tables of the known limits below %0.2f elements a cycle (%0.2f beyond %0d cycles): %s",
+                             missed, cases, MERGE_RATE_BAR, MERGE_RATE_BAR_BEYOND, MERGE_RATE_LATENCY_MAX,
+                             misses));
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
     // Skewed MERGE of the workload run
     // -------------------------------------------------------------------------
     // Runs at the workload's own memory settings after its MULTIPLY and
-    // MERGE, and sets least_out_rate to the lowest output rate of the three
+    // MERGE, then a table of runs of one laid as the tile writes one and a
+    // table with 64 groups empty on every way in its middle. Sets
+    // least_out_rate to the lowest output rate of the five.
     task workload_skewed_merge(real earlier[2]);
       element_t runs[$][$];
-      real      measured;
+      real      measured [3];
       bit       stalled;
 
       skewed_table(0, SEMIRING_PLUS_TIMES, runs);
-      merge_rate_case("workload skewed MERGE", runs, SEMIRING_PLUS_TIMES, measured, stalled);
+      merge_rate_case("workload skewed MERGE", runs, SEMIRING_PLUS_TIMES, measured[0], stalled);
       if (stalled) begin
         bench_fail("workload skewed MERGE stalled");
       end
+      short_run_table(1, SEMIRING_PLUS_TIMES, runs);
+      merge_rate_laid_case("workload runs of one", runs, SEMIRING_PLUS_TIMES, 1'b0, measured[1], stalled);
+      if (stalled) begin
+        bench_fail("workload runs of one stalled");
+      end
+      stretch_table(64, 1'b1, SEMIRING_PLUS_TIMES, runs, MERGE_TABLE_ELEMENTS);
+      merge_rate_case("workload empty groups", runs, SEMIRING_PLUS_TIMES, measured[2], stalled);
+      if (stalled) begin
+        bench_fail("workload empty groups stalled");
+      end
       $display("abacot_tb: sorter output MULTIPLY %0.4f", earlier[0]);
       $display("abacot_tb: sorter output MERGE %0.4f", earlier[1]);
-      $display("abacot_tb: sorter output skewed MERGE %0.4f", measured);
+      $display("abacot_tb: sorter output skewed MERGE %0.4f", measured[0]);
+      $display("abacot_tb: sorter output runs of one %0.4f", measured[1]);
+      $display("abacot_tb: sorter output empty groups %0.4f", measured[2]);
       least_out_rate = earlier[0];
       if (earlier[1] < least_out_rate) begin
         least_out_rate = earlier[1];
       end
-      if (measured < least_out_rate) begin
-        least_out_rate = measured;
+      foreach (measured[n]) begin
+        if (measured[n] < least_out_rate) begin
+          least_out_rate = measured[n];
+        end
       end
     endtask
