@@ -354,7 +354,7 @@
           flat.push_back(make_element($urandom, $urandom, $urandom));
         end
         table_entries.push_back({32'(runs[r].size()), 32'(flat.size())});
-        foreach (runs[r][e]) begin
+        for (int e = 0; e < runs[r].size(); e++) begin
           flat.push_back(runs[r][e]);
         end
       end
