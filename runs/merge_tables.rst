@@ -253,10 +253,20 @@ Section                  Difference
                          output longer at longer latencies
 =======================  ======================================================
 
-6. Not run
-==========
+6. Stalls and other checks
+==========================
 
-The gate-level runs, the mutant draw and the coverage check of the sign-off
-command, and ``make toggles``, were not run with the new tables. The failing
-kinds run will fail ``make toggles``, which asks every run to end with
-``BENCH PASS``. The merge unit testbench was not run.
+The stall bound was seen to work on a copy of the testbench with
+MERGE_RATE_STALL cut from 20,000 to 1,500 core cycles, built outside the
+repository and run with ``+test=merge_tables`` in Verilator. The first table
+to stall was the 64-group stretch at the start at 10 cycles. Each stalled
+table was ended by a core reset, printed ``rate=0.0000 stalled`` and counted
+as a miss, and the remaining tables still ran. All 96 tables printed their
+line, and the run ended with one ``BENCH FAIL``, without a watchdog.
+
+``make toggles`` on commit 812644a fails, because it asks every run to end
+with ``BENCH PASS`` and the kinds run now fails (``toggles: run 3 FAIL +test=kinds
++then=merge_tables +timeout_us=500``). Its twelve runs took 19 s, four at a
+time, and no toggle figure was measured. The gate-level runs, the mutant
+draw and the coverage check of the sign-off command were not run with the new
+tables, and neither was the merge unit testbench.
