@@ -287,9 +287,8 @@
     // -------------------------------------------------------------------------
     // MERGE tables of the known limits
     // -------------------------------------------------------------------------
-    // Tables of the specification's sections 13.2 to 13.4 and 13.7, held to
-    // the bars of the MERGE-rate test. Each stays near 1,000 elements, or at
-    // the group count of the section's own table, to keep the run short.
+    // Each table stays near 1,000 elements, or at the group count of the
+    // known limit's own table, to keep the run short.
     localparam int MERGE_TABLE_ELEMENTS = 1000;
     localparam int ONE_WAY_GROUPS       = 7;
     localparam int ONE_WAY_LENGTH       = 150;
@@ -335,9 +334,9 @@
       end
     endfunction
 
-    // Runs laid as the tile writes a result (interface datasheet, section
-    // 3.3), each from the end of the one before and the first at element 0,
-    // or each from a 32-byte beat of its own with unused elements between.
+    // Runs laid as the tile writes a result and its run table, each from the
+    // end of the one before and the first at element 0, or each from a
+    // 32-byte beat of its own with unused elements between
     function descriptor merge_table_laid(logic [1:0] semiring, element_t runs[$][$], bit own_beats);
       descriptor   d;
       element_t    flat[$];
@@ -405,8 +404,7 @@
       foreach (latencies[l]) begin
         hold_read_latency(latencies[l]);
 
-        // Heavy runs of 24 to 39 elements, section 13.7, which gives no
-        // figure beyond 30 cycles
+        // Heavy runs of 24 to 39 elements, up to 30 cycles
         if (latencies[l] <= MERGE_RATE_LATENCY_MAX) begin
           foreach (heavy[h]) begin
             foreach (heavy_lengths[k]) begin
@@ -419,7 +417,7 @@
           end
         end
 
-        // Long stretches of groups empty on every way, section 13.2
+        // Long stretches of empty groups
         foreach (stretches[s]) begin
           for (int middle = 0; middle < 2; middle++) begin
             stretch_table(stretches[s], middle[0], SEMIRING_PLUS_TIMES, runs, MERGE_TABLE_ELEMENTS);
@@ -429,7 +427,7 @@
           end
         end
 
-        // Skip cells, section 13.4
+        // Skip cells
         foreach (heavy[h]) begin
           one_way_table(heavy[h], SEMIRING_MIN_PLUS, runs);
           name = $sformatf("one way lat=%0d way=%0d reader=%s", latencies[l], heavy[h], readers[heavy[h] >= split]);
@@ -441,7 +439,7 @@
         merge_rate_case(name, runs, SEMIRING_PLUS_TIMES, measured, stalled);
         judge_table(name, latencies[l], measured, stalled, cases, missed, misses);
 
-        // Short runs on every way, section 13.3
+        // Short runs on every way
         for (int length = 1; length <= 4; length++) begin
           for (int own_beats = 0; own_beats < 2; own_beats++) begin
             short_run_table(length, SEMIRING_PLUS_TIMES, runs);
@@ -456,9 +454,10 @@
 
       // Misses are reported after the last table, so that every case runs
       if (missed > 0) begin
-        bench_fail($sformatf("%0d of %0d MERGE tables of the known limits below %0.2f elements a cycle (%0.2f beyond %0d cycles): %s",
-                             missed, cases, MERGE_RATE_BAR, MERGE_RATE_BAR_BEYOND, MERGE_RATE_LATENCY_MAX,
-                             misses));
+        bench_fail({$sformatf("%0d of %0d MERGE tables of the known limits below %0.2f elements a cycle", missed,
+                              cases, MERGE_RATE_BAR),
+                    $sformatf(" (%0.2f beyond %0d cycles): %s", MERGE_RATE_BAR_BEYOND, MERGE_RATE_LATENCY_MAX,
+                              misses)});
       end
     endtask
 
