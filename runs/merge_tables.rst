@@ -91,9 +91,12 @@ one after the other:
    signoff run signoff/abacot_smt.toml --only bench -j 4 --out build/signoff/bench_tables
    make sim
 
-The sign-off bench check runs Verilator with ``+verilator+seed+1``, and
-``make sim`` runs the simulator with ``--seed 1``. The two draw different
-tables from their own random sequences, so their rates differ a little.
+The same two commands on commit 18cbd8b, which changes only comments and the
+wrapping of the miss message, gave the same rate in every line of both runs
+(``--out build/signoff/bench_final``). The sign-off bench check runs
+Verilator with ``+verilator+seed+1``, and ``make sim`` runs the simulator
+with ``--seed 1``. The two draw different tables from their own random
+sequences, so their rates differ a little.
 
 3. Rates
 ========
