@@ -77,6 +77,7 @@
     "files": [
       "tb/cells/ICGx1_ASAP7_75t_L.sv",
       "model/abacot_model.sv",
+      "tb/abacot_random_pkg.sv",
       "tb/abacot_model_selftest.sv",
       "tb/abacot_tb_pkg.sv",
       "tb/axi_memory.sv",

@@ -10,6 +10,7 @@ package abacot_bench_pkg;
 
   import abacot_model::*;
   import abacot_tb_pkg::*;
+  import abacot_random_pkg::*;
 
   // ---------------------------------------------------------------------------
   // Register map and bits
@@ -125,7 +126,7 @@ package abacot_bench_pkg;
     // Configuration port master
     // -------------------------------------------------------------------------
     function int small_delay();
-      return ($urandom % 4 == 0) ? ($urandom % 3) : 0;
+      return (random_word() % 4 == 0) ? (random_word() % 3) : 0;
     endfunction
 
     task wait_cfg_cycles(int cycles);
@@ -443,14 +444,14 @@ package abacot_bench_pkg;
     // three beats, and now and then placed to straddle a 4 KiB boundary.
     function logic [31:0] allocate(longint unsigned bytes, bit eight_byte_offset = 1'b1);
       logic [31:0] address;
-      if ($urandom % 6 == 0) begin
+      if (random_word() % 6 == 0) begin
         logic [31:0] page_end;
         page_end = (next_free | 32'hFFF) + 1;
         if (page_end - next_free > 96) begin
-          next_free = page_end - 32 * (1 + $urandom % 3);
+          next_free = page_end - 32 * (1 + random_word() % 3);
         end
       end
-      address   = next_free + (eight_byte_offset ? 8 * ($urandom % 4) : 0);
+      address   = next_free + (eight_byte_offset ? 8 * (random_word() % 4) : 0);
       next_free = ((address + 32'(bytes) + 31) & ~32'd31) + 96;
       return address;
     endfunction
@@ -489,7 +490,8 @@ package abacot_bench_pkg;
     function void set_outputs(descriptor d, longint unsigned elements);
       d.out_addr = allocate(8 * elements);
       if (d.format == FORMAT_CSR) begin
-        d.aux_addr = allocate(4 * (int'(d.rows) + 1), 1'b0) + (($urandom % 2) ? 32'd4 : 32'd0);
+        d.aux_addr = allocate(4 * (int'(d.rows) + 1), 1'b0);
+        d.aux_addr += (random_word() % 2) ? 32'd4 : 32'd0;
       end else begin
         d.aux_addr = allocate(8 * elements);
       end
@@ -533,8 +535,8 @@ package abacot_bench_pkg;
       d.rows = rows;
       total = 0;
       foreach (runs[r]) begin
-        if ($urandom % 3 == 0) begin
-          flat.push_back(make_element($urandom, $urandom, $urandom));
+        if (random_word() % 3 == 0) begin
+          flat.push_back(random_element());
         end
         table_entries.push_back({32'(runs[r].size()), 32'(flat.size())});
         for (int e = 0; e < runs[r].size(); e++) begin
@@ -1018,16 +1020,33 @@ package abacot_bench_pkg;
     // -------------------------------------------------------------------------
     function logic [31:0] random_value(logic [1:0] semiring);
       int unsigned pick;
-      pick = $urandom % 10;
+      logic        sign;
+      logic [7:0]  exponent;
+      logic [22:0] fraction;
+      pick = random_word() % 10;
       if (semiring == SEMIRING_OR_AND) begin
-        return $urandom;
+        return random_word();
       end
       if (pick < 3) begin
         int small_integer;
-        small_integer = 1 + $urandom % 8;
-        return fp32_round($urandom % 2, 128'(small_integer), 0);
+        small_integer = 1 + random_word() % 8;
+        return fp32_round(random_word() % 2, 128'(small_integer), 0);
       end
-      return {1'($urandom), 8'(112 + $urandom % 32), 23'($urandom)};
+      sign     = 1'(random_word());
+      exponent = 8'(112 + random_word() % 32);
+      fraction = 23'(random_word());
+      return {sign, exponent, fraction};
+    endfunction
+
+    // Any key and value
+    function element_t random_element();
+      logic [15:0] row;
+      logic [15:0] col;
+      logic [31:0] value;
+      row   = 16'(random_word());
+      col   = 16'(random_word());
+      value = random_word();
+      return make_element(row, col, value);
     endfunction
 
     function longint unsigned element_order(element_t e, bit column_major);
@@ -1047,8 +1066,8 @@ package abacot_bench_pkg;
         int row;
         int col;
         longint unsigned position;
-        row      = row_base + ($urandom % rows);
-        col      = col_base + ($urandom % cols);
+        row      = row_base + (random_word() % rows);
+        col      = col_base + (random_word() % cols);
         position = column_major ? {col[15:0], row[15:0]} : {row[15:0], col[15:0]};
         if (!used.exists(position)) begin
           used[position] = 1'b1;
@@ -1072,13 +1091,13 @@ package abacot_bench_pkg;
       longint unsigned keys[$];
       elements.delete();
       for (int n = 0; n < count; n++) begin
-        if (repeats && (keys.size() > 0) && ($urandom % 3 == 0)) begin
-          keys.push_back(keys[$urandom % keys.size()]);
+        if (repeats && (keys.size() > 0) && (random_word() % 3 == 0)) begin
+          keys.push_back(keys[random_word() % keys.size()]);
         end else begin
           int row;
           int col;
-          row = $urandom % rows;
-          col = $urandom % cols;
+          row = random_word() % rows;
+          col = random_word() % cols;
           keys.push_back({row[15:0], col[15:0]});
         end
       end

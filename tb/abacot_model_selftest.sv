@@ -6,6 +6,7 @@
 package abacot_model_selftest;
 
   import abacot_model::*;
+  import abacot_random_pkg::*;
 
   typedef logic [31:0] fp32_vector_t [3];
 
@@ -147,8 +148,12 @@ package abacot_model_selftest;
   // near the flush threshold are left out because the host keeps subnormals.
   function automatic logic [31:0] random_normal(int exponent_low, int exponent_high);
     int unsigned exponent;
-    exponent = exponent_low + ($urandom % (exponent_high - exponent_low + 1));
-    return {1'($urandom), exponent[7:0], 23'($urandom)};
+    logic        sign;
+    logic [22:0] fraction;
+    exponent = exponent_low + (random_word() % (exponent_high - exponent_low + 1));
+    sign     = 1'(random_word());
+    fraction = 23'(random_word());
+    return {sign, exponent[7:0], fraction};
   endfunction
 
   function automatic real fp32_to_real(logic [31:0] x);
@@ -266,7 +271,9 @@ package abacot_model_selftest;
     end
 
     for (int word = 0; word < random_words; word++) begin
-      data = {8'($urandom), $urandom, $urandom};
+      data[71:64] = 8'(random_word());
+      data[63:32] = random_word();
+      data[31:0]  = random_word();
       code = {secded_check(data), data};
 
       verdict = secded_decode(code, decoded);
@@ -283,7 +290,7 @@ package abacot_model_selftest;
       // Every double error is detected
       for (int a = 0; a < 80; a++) begin
         for (int b = a + 1; b < 80; b++) begin
-          if ((word == 0) || ($urandom % 8 == 0)) begin
+          if ((word == 0) || (random_word() % 8 == 0)) begin
             hit    = code;
             hit[a] = ~hit[a];
             hit[b] = ~hit[b];

@@ -11,7 +11,7 @@ module abacot_model_test;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    void'($urandom(seed));
+    abacot_random_pkg::sequence_draws = new(seed, abacot_random_pkg::STREAM_SEQUENCE);
     errors = abacot_model_selftest::run(100000);
     if (errors == 0) begin
       $display("MODEL SELFTEST PASS");

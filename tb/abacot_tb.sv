@@ -11,6 +11,7 @@ module abacot_tb;
   import abacot_model::*;
   import abacot_tb_pkg::*;
   import abacot_bench_pkg::*;
+  import abacot_random_pkg::*;
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
@@ -252,7 +253,10 @@ module abacot_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("net_period_ns=%f", net_period));
     void'($value$plusargs("cfg_phase=%d", cfg_phase));
-    void'($urandom(seed));
+    sequence_draws = new(seed, STREAM_SEQUENCE);
+    if (random_check() != 0) begin
+      bench_fail("random stream differs from its known answer");
+    end
     env   = new();
     bench = new(tb_if, core_period, net_period, cfg_phase);
     $display("abacot_tb: test %s seed %0d clk_core %0.3f ns cfg_phase %0d", test_name, seed, core_period, cfg_phase);

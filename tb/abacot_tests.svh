@@ -23,18 +23,25 @@
     function void good_packets(int count, ref packet_t packets[$]);
       packets.delete();
       for (int n = 0; n < count; n++) begin
-        packets.push_back(router_packet(make_element($urandom % 64, $urandom % 64, random_value(SEMIRING_PLUS_TIMES)),
-                                        link_node, 2'($urandom)));
+        element_t   element;
+        logic [1:0] packet_priority;
+        element         = unsorted_element(64, 64, SEMIRING_PLUS_TIMES);
+        packet_priority = 2'(random_word());
+        packets.push_back(router_packet(element, link_node, packet_priority));
       end
     endfunction
 
     function packet_t damaged_packet(bit double_error, logic [5:0] dest);
       packet_t packet;
+      int      row;
+      int      col;
       int      first;
       int      second;
-      packet = router_packet(make_element($urandom % 64, $urandom % 64, $urandom), dest);
-      first  = $urandom % 80;
-      second = (first + 1 + $urandom % 79) % 80;
+      row    = random_word() % 64;
+      col    = random_word() % 64;
+      packet = router_packet(make_element(row, col, random_word()), dest);
+      first  = random_word() % 80;
+      second = (first + 1 + random_word() % 79) % 80;
       packet[first] = ~packet[first];
       if (double_error) begin
         packet[second] = ~packet[second];
@@ -98,7 +105,11 @@
     endfunction
 
     function element_t unsorted_element(int rows, int cols, logic [1:0] semiring);
-      return make_element($urandom % rows, $urandom % cols, random_value(semiring));
+      int row;
+      int col;
+      row = random_word() % rows;
+      col = random_word() % cols;
+      return make_element(row, col, random_value(semiring));
     endfunction
 
     // Rising keys {row, col} whose neighbours first differ at bit 31, then
@@ -107,13 +118,13 @@
     function void bit_ladder(bit from_zero, ref logic [31:0] keys[$]);
       logic [31:0] key;
       logic [31:0] steps[$];
-      key     = $urandom;
+      key     = random_word();
       key[31] = 1'b0;
       steps.push_back(key);
       for (int b = 31; b >= 0; b--) begin
         logic [31:0] below;
         below = (32'd1 << b) - 32'd1;
-        key   = (key & ~below) | ($urandom & below) | (32'd1 << b);
+        key   = (key & ~below) | (random_word() & below) | (32'd1 << b);
         if (b > 0) begin
           key[b-1] = 1'b0;
         end
@@ -130,7 +141,7 @@
       indices = '{0, 65535};
       while (indices.size() < count) begin
         int index;
-        index = $urandom % 65536;
+        index = random_word() % 65536;
         if (!(index inside {indices})) begin
           indices.push_back(index);
         end
@@ -143,7 +154,7 @@
                              ref element_t elements[$]);
       elements.delete();
       foreach (keys[n]) begin
-        if (($urandom % 100) < keep_percent) begin
+        if ((random_word() % 100) < keep_percent) begin
           elements.push_back(make_element(keys[n][31:16], keys[n][15:0], random_value(semiring)));
         end
       end
@@ -172,7 +183,7 @@
 
         runs.delete();
         for (int r = 0; r < 5; r++) begin
-          random_run($urandom % 13, 8, 8, 1'b1, semiring, c);
+          random_run(random_word() % 13, 8, 8, 1'b1, semiring, c);
           runs.push_back(c);
         end
         issue(merge_table(semiring, FORMAT_COO, runs), record);
@@ -246,12 +257,12 @@
       env.mem.w_ready_percent  = 30;
       a.delete();
       b.delete();
-      for (int row = 0; row < 3000; row += 500 + $urandom % 400) begin
+      for (int row = 0; row < 3000; row += 500 + random_word() % 400) begin
         random_matrix(1, 64, 6, 1'b0, SEMIRING_PLUS_TIMES, c, row, 0);
         foreach (c[n]) begin
           a.push_back(c[n]);
         end
-        random_matrix(1, 64, 5, 1'b0, SEMIRING_PLUS_TIMES, c, row + $urandom % 2, 0);
+        random_matrix(1, 64, 5, 1'b0, SEMIRING_PLUS_TIMES, c, row + random_word() % 2, 0);
         foreach (c[n]) begin
           b.push_back(c[n]);
         end
@@ -385,7 +396,7 @@
       issue(merge_fixed(SEMIRING_OR_AND, FORMAT_COO, c, 2), record);
       runs.delete();
       for (int r = 0; r < 3 * ways; r++) begin
-        random_run($urandom % 4, 5, 5, 1'b1, SEMIRING_MIN_PLUS, c);
+        random_run(random_word() % 4, 5, 5, 1'b1, SEMIRING_MIN_PLUS, c);
         runs.push_back(c);
       end
       issue(merge_table(SEMIRING_MIN_PLUS, FORMAT_COO, runs), record);
@@ -485,7 +496,7 @@
         if (((way < 0) || (n % ways == way)) && (n / ways >= first) && (n / ways < first + count)) begin
           run.delete();
         end else begin
-          random_run(1 + $urandom % 4, 6, 6, 1'b1, semiring, run);
+          random_run(1 + random_word() % 4, 6, 6, 1'b1, semiring, run);
         end
         runs.push_back(run);
       end
@@ -792,7 +803,7 @@
       env.mem.r_valid_percent = 10;
       c.delete();
       for (int key = 0; key < 43; key++) begin
-        for (int n = (key < 3) ? 70 + 9 * key : 1 + $urandom % 6; n > 0; n--) begin
+        for (int n = (key < 3) ? 70 + 9 * key : 1 + random_word() % 6; n > 0; n--) begin
           c.push_back(make_element(6, key, random_value(SEMIRING_PLUS_TIMES)));
         end
       end
@@ -911,8 +922,8 @@
         element_t    element;
         packet_t     packet;
         logic [71:0] data;
-        element = {16'($urandom), 16'($urandom), 32'($urandom)};
-        packet  = router_packet(element, link_node, 2'($urandom));
+        element = random_element();
+        packet  = router_packet(element, link_node, 2'(random_word()));
         packet[k] = ~packet[k];
         if ((secded_decode(packet[79:0], data) != PACKET_CORRECTED) || (data[63:0] !== element)) begin
           bench_fail($sformatf("model does not correct code bit %0d", k));
@@ -1026,8 +1037,9 @@
       for (int i = 0; i < burst / 2; i++) begin
         a.push_back(make_element(i, 0, random_value(SEMIRING_PLUS_TIMES)));
       end
-      b      = '{make_element(0, 1, random_value(SEMIRING_PLUS_TIMES)),
-                 make_element(0, 2, random_value(SEMIRING_PLUS_TIMES))};
+      b.delete();
+      b.push_back(make_element(0, 1, random_value(SEMIRING_PLUS_TIMES)));
+      b.push_back(make_element(0, 2, random_value(SEMIRING_PLUS_TIMES)));
       d      = multiply(SEMIRING_PLUS_TIMES, FORMAT_REMOTE, a, b);
       d.dest = 6'd11;
 
@@ -2144,52 +2156,67 @@
       element_t         runs[$][$];
       descriptor        d;
       int               steps;
+      logic [7:0]       base_high;
+      int               rows;
+      int               cols;
+      int               count;
+      logic [1:0]       format;
 
       env.mem.stressed();
       env.link.tx_ready_percent = 60;
-      setup_tile(8'h40 + 8'($urandom % 64), 6'($urandom), 1'b1, 0);
+      base_high = 8'h40 + 8'(random_word() % 64);
+      setup_tile(base_high, 6'(random_word()), 1'b1, 0);
 
       steps = 28;
       for (int step = 0; step < steps; step++) begin
         logic [1:0] semiring;
         int         pick;
-        semiring = $urandom % 3;
-        pick     = $urandom % 12;
+        semiring = random_word() % 3;
+        pick     = random_word() % 12;
         if ((pick < 2) && (local_results.size() > 0)) begin
-          record = local_results[$urandom % local_results.size()];
-          issue(merge_result(record, ((record.r.run_table.size() <= ways) && ($urandom % 2)) ? FORMAT_CSR : FORMAT_COO,
+          record = local_results[random_word() % local_results.size()];
+          issue(merge_result(record, ((record.r.run_table.size() <= ways) && (random_word() % 2)) ? FORMAT_CSR : FORMAT_COO,
                              64), record);
         end else if (pick < 5) begin
-          random_matrix(4 + $urandom % 30, 1 + $urandom % 8, $urandom % 40, 1'b1, semiring, a);
-          random_matrix(8, 4 + $urandom % 30, $urandom % 40, 1'b0, semiring, b);
-          d = multiply(semiring, ($urandom % 4 == 0) ? FORMAT_REMOTE : FORMAT_COO, a, b);
-          d.dest            = $urandom;
-          d.packet_priority = $urandom;
+          rows  = 4 + random_word() % 30;
+          cols  = 1 + random_word() % 8;
+          count = random_word() % 40;
+          random_matrix(rows, cols, count, 1'b1, semiring, a);
+          cols  = 4 + random_word() % 30;
+          count = random_word() % 40;
+          random_matrix(8, cols, count, 1'b0, semiring, b);
+          d = multiply(semiring, (random_word() % 4 == 0) ? FORMAT_REMOTE : FORMAT_COO, a, b);
+          d.dest            = random_word();
+          d.packet_priority = random_word();
           issue(d, record);
         end else if (pick < 7) begin
           c.delete();
-          for (int n = $urandom % 50; n > 0; n--) begin
+          for (int n = random_word() % 50; n > 0; n--) begin
             c.push_back(unsorted_element(16, 16, semiring));
           end
           issue(merge_fixed(semiring, FORMAT_COO, c, 1), record);
         end else if (pick < 9) begin
           runs.delete();
-          for (int r = $urandom % (2 * ways); r > 0; r--) begin
-            random_run($urandom % 10, 12, 12, 1'b1, semiring, c);
+          for (int r = random_word() % (2 * ways); r > 0; r--) begin
+            random_run(random_word() % 10, 12, 12, 1'b1, semiring, c);
             runs.push_back(c);
           end
-          issue(merge_table(semiring, ((runs.size() <= ways) && ($urandom % 3 == 0)) ? FORMAT_CSR : FORMAT_COO, runs,
+          issue(merge_table(semiring, ((runs.size() <= ways) && (random_word() % 3 == 0)) ? FORMAT_CSR : FORMAT_COO, runs,
                             16), record);
         end else begin
-          random_run($urandom % 40, 10, 10 + $urandom % 200, 1'b1, semiring, a);
-          random_run($urandom % 40, 10, 10 + $urandom % 200, 1'b1, semiring, b);
-          issue(pairwise((pick == 9) ? KIND_ADD : KIND_EMUL, semiring, ($urandom % 2) ? FORMAT_COO : FORMAT_CSR,
-                         a, b, 10 + $urandom % 4), record);
+          count = random_word() % 40;
+          cols  = 10 + random_word() % 200;
+          random_run(count, 10, cols, 1'b1, semiring, a);
+          count = random_word() % 40;
+          cols  = 10 + random_word() % 200;
+          random_run(count, 10, cols, 1'b1, semiring, b);
+          format = (random_word() % 2) ? FORMAT_COO : FORMAT_CSR;
+          issue(pairwise((pick == 9) ? KIND_ADD : KIND_EMUL, semiring, format, a, b, 10 + random_word() % 4), record);
         end
         if ((record.d.format == FORMAT_COO) && !record.r.failed) begin
           local_results.push_back(record);
         end
-        if ($urandom % 8 == 0) begin
+        if (random_word() % 8 == 0) begin
           finish_step($sformatf("random step %0d", step));
         end
       end

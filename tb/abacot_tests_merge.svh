@@ -77,7 +77,7 @@
       total = 0;
       filled.delete();
       while ((total < MERGE_RATE_ELEMENTS) || (filled.size() % ways != 0)) begin
-        random_run(14 + $urandom % 5, 16, 64, 1'b1, semiring, run);
+        random_run(14 + random_word() % 5, 16, 64, 1'b1, semiring, run);
         filled.push_back(run);
         total += run.size();
       end

@@ -40,6 +40,9 @@ module axi_memory (
 
   import abacot_model::*;
   import abacot_tb_pkg::*;
+  import abacot_random_pkg::*;
+
+  random_stream draws = open_stream(STREAM_MEMORY);
 
   typedef struct {
     logic [3:0]      id;
@@ -78,14 +81,14 @@ module axi_memory (
   bit               read_stalled = 1'b0;
 
   function automatic bit chance(int percent);
-    return ($urandom % 100) < percent;
+    return (draws.word() % 100) < percent;
   endfunction
 
   function automatic longint unsigned latency(int low, int high);
     if (high <= low) begin
       return low;
     end
-    return low + ($urandom % (high - low + 1));
+    return low + (draws.word() % (high - low + 1));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -115,7 +118,7 @@ module axi_memory (
         end
       end
     end
-    return candidates[$urandom % candidates.size()];
+    return candidates[draws.word() % candidates.size()];
   endfunction
 
   function automatic int pick_response();
@@ -133,7 +136,7 @@ module axi_memory (
     if (candidates.size() == 0) begin
       return -1;
     end
-    return candidates[$urandom % candidates.size()];
+    return candidates[draws.word() % candidates.size()];
   endfunction
 
   function automatic logic [255:0] read_beat(longint unsigned address);

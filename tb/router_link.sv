@@ -21,9 +21,12 @@ module router_link (
 
   import abacot_model::*;
   import abacot_tb_pkg::*;
+  import abacot_random_pkg::*;
+
+  random_stream draws = open_stream(STREAM_ROUTER);
 
   function automatic bit chance(int percent);
-    return ($urandom % 100) < percent;
+    return (draws.word() % 100) < percent;
   endfunction
 
   // Damages a looped packet as its plan entry says
