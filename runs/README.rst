@@ -66,4 +66,7 @@ idle_power.rst              Where the idle power of release 1.0 goes, and
                             the fixes that would lower it
 mutant_draws.rst            Mutant draws of seeds 2 and 3, the survivors
                             caught by new checks and those left
+simulator_race.rst          MERGE cycle counts that differed between the
+                            simulator and Verilator, and the bench's own
+                            random streams
 ==========================  ==================================================
