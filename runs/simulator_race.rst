@@ -129,7 +129,12 @@ The sign-off run passes its coverage and mutant groups as well. Lines reach
 99.853% (2,719 of 2,723) and branches 99.852% (1,348 of 1,350). The mutants
 are caught 29 of 30 over all modules, the survivor being the writer staging
 flag ``read_pending`` that the testbench README lists, and 20 of 20 in
-control logic.
+control logic. The draws of seeds 2 and 3 (``signoff run
+signoff/abacot_smt.toml --only mutants --seed 2 -j 3``, and ``--seed 3``,
+each with its own ``--out`` folder) catch 27 of 30 and 15 of 20, and 29 of
+30 and 17 of 20, the counts that the top-level README gives for them.
+``make toggles THREADS=3`` passes with 86.52% of bits rising and falling,
+against 86.47% in that README. The stand-alone model self-test passes.
 
 The new draws move the bench's other figures, in both simulators alike. The
 figures of the sign-off bench check are listed in the following table.
@@ -150,8 +155,10 @@ bench_idle_end_ns             4027             4044.5
 ==============
 
 ``make sim`` itself was not run, because its rule leaves the simulator's
-thread count at its default. Its fifth run was repeated alone with the same
-command. The gate-level, power and unit-bench runs were not made, and the
+thread count at its default. Its twelve runs were repeated one by one with
+the same command and three threads. The sign-off gate-level runs, the power
+runs and the unit benches were not made, because this build folder holds no
+netlist, and the
 benches under ``tb/unit``, ``tb/reset`` and ``tb/scan`` still draw from
 ``$urandom``. The specification's sections 5.9 and 13.5 still give the
 figures of the testbench of commit bc6290b.
