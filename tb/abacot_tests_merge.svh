@@ -78,7 +78,7 @@
       total = 0;
       filled.delete();
       while ((total < elements) || (filled.size() % ways != 0)) begin
-        random_run(14 + $urandom % 5, 16, 64, 1'b1, semiring, run);
+        random_run(14 + random_word() % 5, 16, 64, 1'b1, semiring, run);
         filled.push_back(run);
         total += run.size();
       end
@@ -350,7 +350,13 @@
       d.a_addr = allocate(8 * (total + 3 * runs.size()), !own_beats);
       foreach (runs[r]) begin
         while (own_beats && (((d.a_addr + 32'(8 * flat.size())) & 32'd31) != 0)) begin
-          flat.push_back(make_element($urandom, $urandom, $urandom));
+          int unsigned filler_row;
+          int unsigned filler_col;
+          int unsigned filler_value;
+          filler_row   = random_word();
+          filler_col   = random_word();
+          filler_value = random_word();
+          flat.push_back(make_element(filler_row, filler_col, filler_value));
         end
         table_entries.push_back({32'(runs[r].size()), 32'(flat.size())});
         for (int e = 0; e < runs[r].size(); e++) begin
