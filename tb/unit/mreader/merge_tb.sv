@@ -217,6 +217,7 @@ module merge_tb;
   real         rate_bar     = 0.99;
   bit          rate_only    = 0;
   string       trace_case   = "";
+  string       rate_set     = "";
   bit          trace_on     = 0;
   logic [31:0] count_out_start;
   logic [31:0] cycles_out_start;
@@ -315,10 +316,10 @@ module merge_tb;
     if (!reset) begin
       if (int'(u_reader_a.other_count) > queue_most[0]) queue_most[0] = int'(u_reader_a.other_count);
       if (int'(u_reader_b.other_count) > queue_most[1]) queue_most[1] = int'(u_reader_b.other_count);
-      for (int i = 0; i < SPLIT + 2; i++) begin
+      for (int i = 0; i < u_reader_a.OTHERS; i++) begin
         if (int'(u_reader_a.other_before[i]) > owed_most[0]) owed_most[0] = int'(u_reader_a.other_before[i]);
       end
-      for (int i = 0; i < K - SPLIT + 2; i++) begin
+      for (int i = 0; i < u_reader_b.OTHERS; i++) begin
         if (int'(u_reader_b.other_before[i]) > owed_most[1]) owed_most[1] = int'(u_reader_b.other_before[i]);
       end
     end
@@ -609,9 +610,12 @@ module merge_tb;
     run_merge(name, KIND_MERGE, 0, a_addr, runs, table_addr, 0, starts, lens);
   endtask
 
-  // Run table with the lengths given, -1 for a random length of 1 to max_len
+  // Run table with the lengths given, -1 for a random length of 1 to max_len.
+  // Runs lie apart by 0 to gap_max elements, and back to back at 0, as the
+  // tile's writer writes them.
   task automatic merge_lengths(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
-                               input int lengths [$], input int max_len, input int key_range);
+                               input int lengths [$], input int max_len, input int key_range,
+                               input int gap_max = 5);
     longint starts [$];
     longint lens [$];
     longint place;
@@ -623,7 +627,7 @@ module merge_tb;
       mem_table[longint'(table_addr + 32'(n * 8))] = {32'(len), 32'(place)};
       starts.push_back(place);
       lens.push_back(len);
-      place += len + longint'($urandom_range(0, 5));
+      place += len + longint'($urandom_range(0, gap_max));
     end
     run_merge(name, KIND_MERGE, 0, a_addr, lengths.size(), table_addr, 0, starts, lens);
   endtask
@@ -679,12 +683,12 @@ module merge_tb;
 
   // Runs of one length on every way
   task automatic merge_short(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
-                             input int groups, input int run_len);
+                             input int groups, input int run_len, input int gap_max = 5);
     int lengths [$];
     for (int n = 0; n < groups * K; n++) begin
       lengths.push_back(run_len);
     end
-    merge_lengths(name, a_addr, table_addr, lengths, 1, 1 << 30);
+    merge_lengths(name, a_addr, table_addr, lengths, 1, 1 << 30, gap_max);
   endtask
 
   // One run a group, on way g mod k in group g
@@ -721,6 +725,8 @@ module merge_tb;
       foreach (short_lengths[n]) begin
         merge_short($sformatf("runs of %0d at %0d", short_lengths[n], latencies[l]), 32'h0160_0000,
                     32'h0168_0000, 32, short_lengths[n]);
+        merge_short($sformatf("runs of %0d back to back at %0d", short_lengths[n], latencies[l]), 32'h0160_0000,
+                    32'h0168_0000, 32, short_lengths[n], 0);
       end
       merge_rotate($sformatf("rotating run of 24 at %0d", latencies[l]), 32'h0170_0000, 32'h0178_0000, 48, 24);
       if (latencies[l] == 10 || latencies[l] == 40) begin
@@ -776,6 +782,37 @@ module merge_tb;
     out_pct      = 90;
   endtask
 
+  // Heavy runs of 24 to 39 elements, one element on every other way, with
+  // the heavy way on each reader
+  task automatic heavy_cases();
+    int latencies [$] = '{20, 30};
+    int heavy_lengths [$] = '{24, 28, 32, 33, 36, 39};
+    int heavy_ways [$];
+    heavy_ways = '{0, SPLIT / 2, SPLIT - 1, SPLIT, SPLIT + (K - SPLIT) / 2, K - 1};
+    ar_ready_pct = 100;
+    r_pct        = 100;
+    out_pct      = 100;
+    foreach (latencies[l]) begin
+      min_latency  = latencies[l];
+      max_latency  = latencies[l];
+      rate_latency = latencies[l];
+      rate_floor   = rate_bar;
+      foreach (heavy_lengths[n]) begin
+        foreach (heavy_ways[h]) begin
+          merge_skew($sformatf("heavy %0d way %0d at %0d", heavy_lengths[n], heavy_ways[h], latencies[l]),
+                     32'h0190_0000, 32'h0198_0000, heavy_ways[h], 16, heavy_lengths[n]);
+        end
+      end
+    end
+    rate_latency = -1;
+    rate_floor   = -1.0;
+    min_latency  = 2;
+    max_latency  = 40;
+    ar_ready_pct = 80;
+    r_pct        = 85;
+    out_pct      = 90;
+  endtask
+
   task automatic add_pair(input string name, input logic [31:0] a_addr, input longint a_count,
                           input logic [31:0] b_addr, input longint b_count);
     longint starts [$];
@@ -803,12 +840,14 @@ module merge_tb;
     rate_only     = $test$plusargs("rate_only");
     void'($value$plusargs("trace=%s", trace_case));
     void'($value$plusargs("trace_way=%d", trace_way));
+    void'($value$plusargs("rate_set=%s", rate_set));
     repeat (6) @(posedge clk);
     reset <= 1'b0;
     repeat (10) @(posedge clk);
 
-    rate_cases();
-    review_cases();
+    if (rate_set == "" || rate_set == "rate") rate_cases();
+    if (rate_set == "" || rate_set == "heavy") heavy_cases();
+    if (rate_set == "" || rate_set == "review") review_cases();
     if (rate_only) begin
       $display(errors == 0 ? "BENCH PASS" : "BENCH FAIL");
       $finish;
@@ -900,7 +939,7 @@ module merge_tb;
     add_pair("add long", 32'h0001_0008, 300, 32'h0002_0FF0, 211);
 
     $display("FIGURE merge_queue reader A: at most %0d of %0d entries, %0d data beats owed ahead; reader B: at most %0d of %0d entries, %0d data beats owed ahead",
-             queue_most[0], SPLIT + 2, owed_most[0], queue_most[1], K - SPLIT + 2, owed_most[1]);
+             queue_most[0], u_reader_a.OTHERS, owed_most[0], queue_most[1], u_reader_b.OTHERS, owed_most[1]);
     $display("FIGURE merge_credits_short %0d credits below 64 at end tokens, summed over every descriptor", credits_short);
     if (errors == 0) begin
       $display("BENCH PASS");
