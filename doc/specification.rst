@@ -750,10 +750,11 @@ Table entries and the run table sweep described below take no beat. Their
 beats are taken from the read data as they arrive. Responses of one ID
 return in request order, so each reader queues its table entry and sweep
 requests, each with the number of data beats owed ahead of it. A way owes
-at most one table entry and reader A at most one sweep request, so at most
-the number of the reader's ways plus one requests are queued, 7 at k = 12.
-The queue has one entry more than that, 8 entries at k = 12, 10 at k = 16
-and 12 at k = 20. Every data beat owed holds a claim on a beat of the
+at most one table entry, the way that holds the reader's park (see below)
+owes two, and reader A owes at most one sweep request, so at most the
+number of the reader's ways plus two requests are queued, 8 at k = 12. The
+queue has one entry more than that, 9 entries at k = 12, 11 at k = 16 and
+13 at k = 20, with a 4-bit pointer. Every data beat owed holds a claim on a beat of the
 buffer, and a request that shares its first beat with the request before
 it holds one beat too many until its commit, so at most 17 data beats are
 owed ahead of a queued request, counted in 5 bits. Both maxima are reached
@@ -792,22 +793,73 @@ waits at such a group is already four groups ahead. A step that finds no
 entry ends the way (section 5.6). Data requests keep the lead of section
 4.6.
 
-A way whose current run has more than 32 elements left to request, the most
-that one request takes, steps while the run lasts. An entry that it reads
-then goes into the reader's slot, which holds one next run (address 29
-bits, length 32 bits, tag, way and three flags). In the cycle after the
-commit of the run's last data request the slot is written as the way's
-current run, with the issue pipeline held for that cycle, which keeps the
-slot's select off the address adder of the commit. The data requests go on
-without a table read between the runs. One slot serves a reader, and
-a way that finds it taken reads its next entry after its run. A step that
-finds the end of the table while the way has a run sets the table-end flag,
-and the way ends at a later step.
+A way reads its entries ahead of its runs in two ways, through the
+reader's slot and through the reader's park. Each holds one next run
+(address 29 bits, length 32 bits, tag and way). The slot has three flags
+(wait, full, due) and the park four (wait, sent, full, due). Each way
+counts the entries that it owes in 2 bits.
+
+A way whose current run has more than four elements left to request, more
+than one beat holds, steps while the run lasts, if the slot is free and the
+way does not hold the park. The entry that it reads goes into the slot. In
+the cycle after the commit of the run's last data request the slot is
+written as the way's current run, with the issue pipeline held for that
+cycle, which keeps the slot's select off the address adder of the commit.
+The data requests go on without a table read between the runs. A way that
+finds the slot taken reads its next entry after its run. A run of four
+elements or fewer is requested whole once its entry is written, so a step
+ahead of it would only delay that request by the three stages of the
+pipeline and hold the slot from a way with a longer run.
+
+A way without a run that owes one entry steps once more, for the entry
+after it, if the park is free, the way does not wait for the slot, and the
+group at its ring pointer has been swept. The park is taken by that step. Its
+entry is the later of the way's two, so it is the one that arrives while
+the way owes one entry after the park step has been committed (the sent
+flag). If it arrives while the way's first run still has data to request,
+it stays in the park and is written as the way's current run in the cycle
+after the commit of that run's last data request, with the issue pipeline
+held as for the slot. Otherwise it is written to the way on arrival like
+any other entry. In both cases the park is free again once its run has
+been written. A way therefore owes at most two entries, the entries of one
+way arrive in the order of its steps, and an entry that arrives for a way
+with a run is always the slot's or the park's. The tag of an arriving entry
+is the way's next group less the number of entries that the way still owes.
+
+A step that finds the end of the table while the way has a run or owes an
+entry sets the table-end flag and does not end the way. The way ends at a
+later step, after its run and the entries that it owed. One slot and one
+park serve a reader.
+
+In the following example the read latency L is 30 cycles and a way with
+runs of one element steps at cycle t with no run. A step's entry is
+written about L + 13 cycles after its select (the issue pipeline, the
+arbiter, the port, the capture and the entry register), and the data request of a
+one-element run is committed three cycles after its select. The cycles are
+estimates from the pipeline stages.
+
+=========  ==============================================================
+Cycle      Event
+=========  ==============================================================
+t          step for group g, the way owes one entry
+t + 4      step for group g + 1 into the free park, the way owes two
+t + 43     entry of group g written, its data request selected at t + 44
+t + 47     entry of group g + 1 arrives while the run of g is still to be
+           committed, so it stays in the park
+t + 48     commit of the last data request of g, the park is due
+t + 49     the park is written as the way's run and is free again
+t + 50     data request of g + 1 selected, committed at t + 53, after
+           which the way steps again
+=========  ==============================================================
+
+Without the park the entry of g + 1 would be selected at about t + 48 and
+written at about t + 91. The way passes two groups in about L + 24 cycles
+instead of one group in about L + 18.
 
 Each way keeps a floor, the group tag of the last element or skip token
 that it has sent (7 at desc_start, one group before group 0). Its known
 group K is one tag below its first run with data still to send, which is
-the current run, the entry owed, or the group at its ring pointer. A way
+the current run, the oldest entry owed, or the group at its ring pointer. A way
 that has not ended sends a skip token tagged sort_group + 3 when the
 conditions of the following table hold.
 
@@ -961,7 +1013,9 @@ A MERGE run table with two or more empty runs in a row on one way, in
 groups that hold runs on other ways, costs the array one cycle for each skip
 token, which is at most one every second group for that way (section 13.4).
 Tables of short runs are limited by each way's table-entry round trip and by
-the read port (section 13.3).
+the read port (section 13.3). A heavy way with runs of 24 to 39 elements
+takes its next entry into the slot and the light ways take their second
+entry into the park (sections 5.8 and 13.7).
 
 Partial products enter the sorter only in the MULTIPLY, so FIGURE
 sorter_in_per_cycle is the MULTIPLY's input rate, and FIGURE
@@ -1737,30 +1791,70 @@ lead, or a second sweep request in flight, would shorten the stop.
 13.3 Short runs on every way
 ----------------------------
 
-Every way reads its own table entry for every group that holds a run and
-owes at most one entry at a time, so a group cannot pass faster than one
-entry round trip of about L + 4 cycles. Runs of one or two elements are
-bounded by the one 256-bit read port before that, because each run costs a
-data beat and its entry costs a beat on the port. The rates of tables with
-runs of one length on every way, 32 groups at k = 12, are listed in the
-following table for read latencies of 10 to 40 cycles.
+Every way reads its own table entry for every group that holds a run, in a
+one-beat request, and the data of each run in requests of its own. A way
+with no run owes one entry, or two while it holds the reader's park
+(section 5.8). The round trip from a step's select to the next step of a
+way with a one-element run is about L + 18 cycles, L + 13 to the written
+entry and five for its data request, so with one entry owed a group of k
+runs of R elements cannot pass faster than kR / (L + 18) elements a cycle.
+That is 0.65 for runs of 3 and 0.87 for runs of 4 at 37 cycles, and it is
+the remainder that the earlier estimate from L + 4 cycles left untraced.
+With the park one way a reader at a time passes two groups in about L + 24
+cycles.
 
-==============  =========  =========  =========  =========  =========
-Run length      10         20         30         37         40
-==============  =========  =========  =========  =========  =========
-1               0.376      0.291      0.237      0.211      0.200
-2               0.702      0.569      0.473      0.411      0.396
-3               1.000      0.867      0.668      0.621      0.591
-4               1.000      1.000      0.923      0.849      0.728
-8               1.000      1.000      1.000      1.000      1.000
-==============  =========  =========  =========  =========  =========
+The read port carries one beat of 256 bits a cycle. A group of k runs of R
+elements costs k/4 sweep beats, k entry beats and k data requests. A run
+that starts at a random word of its beat spans (R + 3)/4 beats on average,
+so the port gives at most
 
-Runs of 3 and 4 fall below the review's estimate from the entry round trip
-alone (0.88 for runs of 3 at 37 cycles), and the remainder was not traced.
-This limit was found by the design review of release 1.1 and a change was
-not attempted. Letting a way owe two entries, or taking its entries from the
-sweep's beats, would raise runs of 3 and more. Runs of one or two elements
-cannot reach one element a cycle on one 256-bit port.
+    kR / (k/4 + k + k (R + 3)/4) = 4R / (R + 8)
+
+elements a cycle, 0.44 for runs of 1, 0.80 for 2, 1.09 for 3 and 1.33 for
+4, whatever the read latency. This is the bound of a table with gaps
+between its runs, and no arrangement of per-run requests moves it far. If
+every entry were taken from the sweep's beats, a gapped table would still
+cost each run its own data beats, and the bound would be 4R / (R + 4), 0.80
+for runs of 1 and 1.33 for runs of 2.
+
+The tile's writer writes its runs back to back (interface datasheet,
+section 3.3), so the runs of one group lie in kR/4 beats and their entries
+in k/4. Read in shared requests, with the entries taken from the sweep, such
+a table would cost about k/4 + kR/4 beats a group, a bound of 4R / (R + 1),
+2.0 elements a cycle for runs of 1. The port is therefore not the limit of
+a back-to-back table. The limit is the request structure of one entry
+request and one data request for every run. Requests of adjacent runs that
+follow each other in a reader already share a beat at their commit (section
+5.8), which gives the back-to-back tables their small lead over the tables
+with gaps in the following table.
+
+The rates of tables with runs of one length on every way, 32 groups at
+k = 12, are listed in the following table for release 1.1, with gaps of 0
+to 5 elements between runs and with the runs back to back.
+
+=================  =========  =========  =========  =========  =========
+Run length         10         20         30         37         40
+=================  =========  =========  =========  =========  =========
+1, gaps            0.3732     0.2916     0.2365     0.2096     0.1999
+2, gaps            0.7046     0.5525     0.4861     0.4076     0.3977
+3, gaps            1.0000     0.8330     0.7227     0.6220     0.5798
+4, gaps            1.0000     1.0000     0.9121     0.8435     0.8449
+8, gaps            1.0000     1.0000     1.0000     1.0000     1.0000
+1, back to back    0.4046     0.3077     0.2481     0.2182     0.2078
+2, back to back    0.7821     0.5935     0.4800     0.4298     0.4076
+3, back to back    1.0000     0.8616     0.7042     0.6281     0.6016
+4, back to back    1.0000     1.0000     0.9343     0.7821     0.7563
+8, back to back    1.0000     1.0000     1.0000     1.0000     1.0000
+=================  =========  =========  =========  =========  =========
+
+The figures are the FIGURE merge_fixed_latency lines of the merge unit
+testbench at commit 9dcaceb on the RTL of release 1.1, seed 1, run with
++rate_only +rate_set=review. Runs of 1 and 2 at 10 cycles lie at 84% to
+98% of the bound of a gapped table. Shared requests for the runs of one group and entries
+taken from the sweep's beats were not attempted, because a group's entries
+would have to be held for all ways of a reader until its shared request is
+sent, about 380 flops a reader at k = 12, against a size margin of under
+1,000 cells for the tile (section 3).
 
 13.4 Skip cells
 ---------------
@@ -1829,30 +1923,45 @@ spreads its requests over both readers and merges at 1.000 up to 40 cycles.
 
 The skewed tables of section 5.9 carry runs of 150 elements on the heavy
 way, and the testbench's MERGE-rate run adds heavy runs of 48 and 63
-elements, which merge at 1.000 up to 30 cycles (0.9986 at worst for 63 at
-30). A heavy way whose runs hold 32 elements or fewer does not reach one
-element a cycle. Such a run is never taken into the reader's next-run slot,
-which takes only a run with more than 32 elements left to request, so the
-way reads its next table entry only after the run's last data request, as
-release 1.0 did for every run. The rates measured by hand on the RTL of
-release 1.1, with one element on every other way, are listed in the
-following table as the least and greatest over the six heavy ways of the
-MERGE-rate run.
+elements. The merge unit testbench adds heavy runs of 24, 28, 32, 33, 36
+and 39 elements with one element on every other way, at 20 and 30 cycles,
+with the heavy way first, in the middle and last on each reader, and holds
+them to the bar of 0.99.
+
+In release 1.1 only a run with more than 32 elements left to request was
+taken into the slot, so a heavy way with runs of 32 or fewer requested its
+run whole and read its next entry only after that, one entry round trip of
+about L + 13 cycles for every run (in ``heavy 24 way 0 at 20`` the run of
+group 4 is requested at cycle 285, the step selected at 289 and the next
+entry written at 322). At 30 cycles the heavy way's window then runs dry
+in every group. Runs of 33 to 39 are taken into the slot, and their loss at
+30 cycles is on the light ways instead. Each light way owed one entry and
+passed one group in about L + 18 cycles (section 13.3), 48 at 30 cycles,
+against a group of R + 11 output cycles, 44 to 50. The cells that left cell
+0 without a token in ``heavy 33 way 0 at 30`` are holes of light ways at
+the start of a group (ways 4 to 11, 37 cycles), and none is a hole of the
+heavy way.
+
+The slot now takes a run with more than four elements left, and the park
+lets a light way owe two entries (section 5.8). The rates of release 1.1,
+the least and greatest over the six heavy ways, are listed in the
+following table.
 
 ============  ================  ================
 Heavy run     20 cycles         30 cycles
 ============  ================  ================
-24            0.8746 to 0.9057  0.6967 to 0.7198
-28            0.8822 to 0.9852  0.7910 to 0.8055
-32            0.9109 to 0.9198  0.8088 to 0.8746
-33            0.9995 to 1.0000  0.8845 to 0.9499
-36            1.0000            0.9486 to 0.9952
-39            1.0000            0.9818 to 1.0000
+24            0.8805 to 0.9195  0.7349 to 0.7832
+28            0.9070 to 0.9556  0.7610 to 0.8265
+32            0.9210 to 0.9745  0.8009 to 0.8360
+33            1.0000            0.8991 to 0.9387
+36            1.0000            0.9604 to 0.9921
+39            1.0000            0.9732 to 1.0000
 ============  ================  ================
 
-The loss of runs of 33 to 39 elements at 30 cycles was not traced. These
-tables were found after the RTL of release 1.1 was built and are not fixed
-in it. They are not in the testbench, whose bar they would miss.
+The figures are the FIGURE merge_fixed_latency lines of the merge unit
+testbench at commit 9dcaceb on the RTL of release 1.1, seed 1, run with
++rate_only +rate_set=heavy, and the trace lines of the same binary with
++trace=NAME +trace_way=0.
 
 14. Verification plan
 =====================
