@@ -167,7 +167,14 @@ module mreader
   logic [6:0]  way_credit [NW];
   logic [NW-1:0] way_has_run;
   logic [NW-1:0] way_pending;
+  logic [1:0]    way_owed [NW];
   logic [NW-1:0] way_done;
+
+  always_comb begin
+    for (int j = 0; j < NW; j++) begin
+      way_pending[j] = way_owed[j] != 2'd0;
+    end
+  end
 
   // Run table position: tag of the group at the way's next table entry, and
   // that group's bit in the sweep ring
@@ -187,6 +194,17 @@ module mreader
   logic [28:0]   slot_addr;
   logic [31:0]   slot_length;
   logic [2:0]    slot_group;
+
+  // Second entry of a way without a run, parked while the way's first run
+  // still has data to request
+  logic          park_wait;
+  logic          park_sent;
+  logic          park_full;
+  logic          park_due;
+  logic [LW-1:0] park_way;
+  logic [28:0]   park_addr;
+  logic [31:0]   park_length;
+  logic [2:0]    park_group;
 
   // Single write port shared by start-up, rewind, table entries, the slot and
   // commit
@@ -338,9 +356,9 @@ module mreader
   logic [NW-1:0] load_ok;
   logic [NW-1:0] step_ok;
   logic [NW-1:0] swept;
-  logic [NW-1:0] run_long;
-  logic [NW-1:0] next_held;
-  logic          slot_free;
+  logic [NW-1:0] run_more;
+  logic [NW-1:0] slot_room;
+  logic [NW-1:0] park_room;
   logic          sweep_done;
 
   logic [NW-1:0] credit_ok;
@@ -365,7 +383,7 @@ module mreader
   assign next_block_lead = ~group_ahead[2];
   assign block_ok        = (&credit_block_ok & next_block_lead) | ~block_more;
   assign all_done        = &way_done;
-  assign pipe_empty      = ~s1_valid & ~s2_valid & ~s3_valid & ~entry_valid & ~slot_due;
+  assign pipe_empty      = ~s1_valid & ~s2_valid & ~s3_valid & ~entry_valid & ~slot_due & ~park_due;
 
   // A request under credits waits until it can fill the rest of its first
   // beat or take the whole tail of the run. Requests of one or two elements
@@ -395,16 +413,17 @@ module mreader
       logic [2:0] floor_ahead;
       ahead       = way_group[j] - sort_group;
       fetch_ahead = way_next_group[j] - sort_group;
-      known_group = way_has_run[j] ? way_group[j] - 3'd1 :
-                    way_pending[j] ? way_next_group[j] - 3'd2 : way_next_group[j] - 3'd1;
+      known_group = way_has_run[j] ? way_group[j] - 3'd1 : way_next_group[j] - 3'd1 - {1'b0, way_owed[j]};
       known_ahead = known_group - sort_group;
       floor_ahead = way_floor[j] - sort_group;
       in_pipe[j] = (s1_valid && s1_way == LW'(j)) ||
                    (s2_valid && s2_way == LW'(j)) ||
                    (s3_valid && s3_way == LW'(j));
       swept[j]   = way_ring[j] != sweep_wr;
-      run_long[j]  = (|way_rem[j][31:6]) | (way_rem[j][5] & (|way_rem[j][4:0]));
-      next_held[j] = slot_full & (slot_way == LW'(j));
+      run_more[j]  = (|way_rem[j][31:3]) | (way_rem[j][2] & (|way_rem[j][1:0]));
+      slot_room[j] = ~slot_wait & ~slot_full & ~((park_wait | park_full) & (park_way == LW'(j)));
+      park_room[j] = ~park_wait & ~park_full & (way_owed[j] == 2'd1) &
+                     ~(slot_wait & (slot_way == LW'(j)));
       lead_ok[j]         = ~mode_lead | ~ahead[2];
       fetch_ok[j]        = fetch_ahead <= 3'd4;
       skip_due[j]        = mode_table & ~way_done[j] &
@@ -414,13 +433,17 @@ module mreader
       credit_block_ok[j] = way_credit[j] >= b_count[6:0];
       load_ok[j]         = ~mode_table & ~way_has_run[j] & ~way_pending[j] & ~way_done[j] &
                            (~mode_block | block_ok);
-      // A way with a long run takes its next entries ahead, the next run into
-      // the reader's one slot, so that its data requests go on at the end of
-      // the run. One that finds the end of the table there waits for the run
-      // to end before it ends.
-      step_ok[j]         = mode_table & ~way_pending[j] & ~way_done[j] & ~next_held[j] & fetch_ok[j] &
-                           (way_has_run[j] ? run_long[j] & swept[j] & slot_free & ~way_table_end[j]
-                                           : swept[j] | sweep_done);
+      // A way whose run holds more than one beat of elements still to request
+      // takes its next entry ahead into the reader's slot, so that its data
+      // requests go on at the end of the run. A way without a run that owes
+      // one entry may owe a second one, which the reader's park holds if it
+      // arrives while the first run still has data to request. A way that
+      // finds the end of the table ahead waits for its run and its entries
+      // before it ends.
+      step_ok[j]         = mode_table & ~way_done[j] & fetch_ok[j] &
+                           (way_has_run[j] ? run_more[j] & swept[j] & slot_room[j] & ~way_table_end[j]
+                                           : way_pending[j] ? park_room[j] & swept[j] & ~way_table_end[j]
+                                                            : swept[j] | sweep_done);
       cand[j] = ~in_pipe[j] &
                 (skip_due[j] | step_ok[j] | load_ok[j] |
                  (way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0)));
@@ -484,6 +507,7 @@ module mreader
   // NW need not be a power of two. An index past the last way never occurs,
   // and reads way 0, so that the read is defined for every index value.
   logic        fire_has_run;
+  logic        fire_pending;
   logic        fire_skip;
   logic        fire_step;
   logic        fire_swept;
@@ -498,6 +522,7 @@ module mreader
 
   always_comb begin
     fire_has_run = way_has_run[0];
+    fire_pending = way_pending[0];
     fire_skip    = skip_due[0];
     fire_step    = step_ok[0];
     fire_swept   = swept[0];
@@ -511,6 +536,7 @@ module mreader
     for (int j = 1; j < NW; j++) begin
       if (fire_way == LW'(j)) begin
         fire_has_run = way_has_run[j];
+        fire_pending = way_pending[j];
         fire_skip    = skip_due[j];
         fire_step    = step_ok[j];
         fire_swept   = swept[j];
@@ -734,7 +760,7 @@ module mreader
   assign shared     = prev_open & ~prev_full & (first_beat == prev_last_beat);
   assign new_beats  = s3_span - {3'd0, shared};
   assign needs_ar   = (s3_segment & (new_beats != 4'd0)) | s3_entry;
-  assign stall      = (needs_ar & ar_valid & ~ar_ready) | entry_valid | slot_due;
+  assign stall      = (needs_ar & ar_valid & ~ar_ready) | entry_valid | slot_due | park_due;
   assign advance    = ~stall;
   assign commit     = s3_valid & advance & ~flush;
 
@@ -846,8 +872,9 @@ module mreader
   // more than the buffer's beats, so that each beat's use is known on
   // arrival. Data beats go to the beat
   // buffer, table entries and sweep beats are taken as they arrive and hold
-  // no beat. A way owes at most one entry and the sweep one request.
-  localparam int OTHERS    = NW + 2;
+  // no beat. A way owes at most one entry, the way that holds the park two,
+  // and the sweep one request.
+  localparam int OTHERS    = NW + 3;
   localparam int OTHER_PTR = $clog2(OTHERS);
   localparam int OWED_BITS = $clog2(BEATS + 2);
 
@@ -1133,16 +1160,16 @@ module mreader
   logic s3_has_run;
 
   always_comb begin
-    s3_has_run = way_has_run[0];
+    s3_has_run = way_has_run[0] | way_pending[0];
     for (int j = 1; j < NW; j++) begin
       if (s3_way == LW'(j)) begin
-        s3_has_run = way_has_run[j];
+        s3_has_run = way_has_run[j] | way_pending[j];
       end
     end
   end
 
-  // A way that meets the end of the table while it still has a run ends
-  // only at a later step, after the run
+  // A way that meets the end of the table while it still has a run or owes
+  // an entry ends only at a later step, after the run and the entry
   assign way_end  = s3_valid & ~s3_ok & ~run_exists_q & (mode_fixed | mode_table) &
                     ((s3_op == OP_LOAD) | ((s3_op == OP_TABLE) & ~s3_has_run));
   assign seg_push = commit & (s3_segment | (s3_op == OP_END) | (s3_op == OP_SKIP) | way_end);
@@ -1222,7 +1249,6 @@ module mreader
   logic [LW-1:0] tag_way;
   logic [6:0]    tag_left;
 
-  logic [255:0]  head_beat;
   logic [63:0]   elem_sel;
   logic          out_busy;
   logic          out_free;
@@ -1239,15 +1265,19 @@ module mreader
   logic          elem_last;
   logic [LW-1:0] elem_way;
 
-  // Entry 0 is the default, so that the read stays defined for every
-  // pointer value at any number of beats.
+  // The element is selected from the words of all beats at once, one
+  // 64-way select in place of a 16-way select of beats behind a 4-way
+  // select of words, which takes fewer cells. Word 0 of entry 0 is the
+  // default, so that the read stays defined for every pointer value at any
+  // number of beats.
   always_comb begin
-    head_beat = beat_buf[0];
-    for (int i = 1; i < BEATS; i++) begin
-      if (beat_rd == BEAT_PTR'(i)) head_beat = beat_buf[i];
+    elem_sel = beat_buf[0][63:0];
+    for (int i = 0; i < BEATS; i++) begin
+      for (int w = 0; w < 4; w++) begin
+        if (beat_rd == BEAT_PTR'(i) && cur_offset == 2'(w)) elem_sel = beat_buf[i][64 * w +: 64];
+      end
     end
   end
-  assign elem_sel  = head_beat[{cur_offset, 6'd0} +: 64];
   assign out_busy  = out_valid | ld_valid;
   assign out_free  = ~out_busy | (mode_ld ? ld_ready : out_ready);
 
@@ -1432,15 +1462,19 @@ module mreader
     end
   end
 
-  // The entry's tag is the one before the way's next group, because a way
-  // takes no further entry while one is owed
+  // The entry's tag counts back from the way's next group by the entries
+  // still owed, the oldest first
+  logic entry_last;
+
   always_comb begin
     entry_ahead = way_has_run[0];
-    entry_group = way_next_group[0] - 3'd1;
+    entry_group = way_next_group[0] - {1'b0, way_owed[0]};
+    entry_last  = way_owed[0] == 2'd1;
     for (int j = 1; j < NW; j++) begin
       if (entry_way == LW'(j)) begin
         entry_ahead = way_has_run[j];
-        entry_group = way_next_group[j] - 3'd1;
+        entry_group = way_next_group[j] - {1'b0, way_owed[j]};
+        entry_last  = way_owed[j] == 2'd1;
       end
     end
   end
@@ -1448,11 +1482,17 @@ module mreader
   // Slot of the next run. The commit of the run's last data request keeps
   // the way's run flag, and the slot is written through the write port in
   // the next cycle, with the pipeline held, which keeps the slot's select off
-  // the address adder of the commit.
+  // the address adder of the commit. An entry that arrives for a way with a
+  // run is the slot's, because a way with a run steps only into the slot.
   logic slot_load;
   logic slot_apply;
+  logic slot_fire;
+  logic park_fire;
+  logic park_arrive;
+  logic park_load;
+  logic park_apply;
 
-  assign slot_free  = ~slot_wait & ~slot_full;
+  assign slot_fire  = fire & fire_step & fire_has_run & fire_group_any;
   assign slot_load  = commit_data & s3_run_last & slot_full & ~slot_due & (slot_way == s3_way);
   assign slot_apply = slot_due & ~entry_valid;
 
@@ -1461,35 +1501,59 @@ module mreader
   // equivalence reference as selects with an undefined default.
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      slot_due <= 1'b0;
-    end else begin
-      slot_due <= slot_load | (slot_due & ~slot_apply);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset || flush) begin
+      slot_due  <= 1'b0;
       slot_wait <= 1'b0;
       slot_full <= 1'b0;
     end else begin
-      if (fire && fire_step && fire_has_run && fire_group_any) begin
-        slot_wait <= 1'b1;
-      end else if (slot_wait && ((entry_valid && entry_way == slot_way) ||
-                                 (commit_table && !s3_ok && s3_way == slot_way))) begin
-        slot_wait <= 1'b0;
-      end
-      slot_full <= (entry_valid & entry_ahead & (entry_length != 32'd0)) | (slot_full & ~slot_apply);
+      slot_due  <= slot_load | (slot_due & ~slot_apply);
+      slot_wait <= slot_fire | (slot_wait & ~(entry_valid & (entry_way == slot_way)) &
+                                ~(commit_table & ~s3_ok & (s3_way == slot_way)));
+      slot_full <= (entry_valid & entry_ahead & ~park_arrive & (entry_length != 32'd0)) |
+                   (slot_full & ~slot_apply);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fire && fire_step && fire_has_run && fire_group_any) begin
+    if (slot_fire) begin
       slot_way <= fire_way;
     end
-    if (entry_valid && entry_ahead) begin
+    if (entry_valid && entry_ahead && !park_arrive) begin
       slot_addr   <= entry_addr;
       slot_length <= entry_length;
       slot_group  <= entry_group;
+    end
+  end
+
+  // Park. The parked entry is the later of the way's two, so it is the one
+  // that arrives while the way owes one entry after the park step's commit.
+  assign park_fire   = fire & fire_step & ~fire_has_run & fire_pending & fire_group_any;
+  assign park_arrive = entry_valid & park_wait & park_sent & (entry_way == park_way) & entry_last;
+  assign park_load   = commit_data & s3_run_last & park_full & ~park_due & (park_way == s3_way);
+  assign park_apply  = park_due & ~entry_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      park_due  <= 1'b0;
+      park_wait <= 1'b0;
+      park_sent <= 1'b0;
+      park_full <= 1'b0;
+    end else begin
+      park_due  <= park_load | (park_due & ~park_apply);
+      park_wait <= park_fire | (park_wait & ~park_arrive &
+                                ~(commit_table & ~s3_ok & (s3_way == park_way)));
+      park_sent <= park_wait & ~park_fire & (park_sent | (commit_table & (s3_way == park_way)));
+      park_full <= (park_arrive & entry_ahead & (entry_length != 32'd0)) | (park_full & ~park_apply);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_fire) begin
+      park_way <= fire_way;
+    end
+    if (park_arrive && entry_ahead) begin
+      park_addr   <= entry_addr;
+      park_length <= entry_length;
+      park_group  <= entry_group;
     end
   end
 
@@ -1549,6 +1613,12 @@ module mreader
       wp_rem     = slot_length;
       wp_addr_en = 1'b1;
       wp_rem_en  = 1'b1;
+    end else if (park_due) begin
+      wp_way     = park_way;
+      wp_addr    = park_addr;
+      wp_rem     = park_length;
+      wp_addr_en = 1'b1;
+      wp_rem_en  = 1'b1;
     end else if (commit_data) begin
       wp_addr_en = 1'b1;
       wp_rem_en  = 1'b1;
@@ -1583,11 +1653,11 @@ module mreader
     for (int j = 0; j < NW; j++) begin
       if (reset) begin
         way_has_run[j] <= 1'b0;
-        way_pending[j] <= 1'b0;
+        way_owed[j]    <= 2'd0;
         way_done[j]    <= 1'b1;
       end else if (desc_start) begin
         way_has_run[j] <= 1'b0;
-        way_pending[j] <= 1'b0;
+        way_owed[j]    <= 2'd0;
         way_done[j]    <= 1'b1;
       end else if (init_last) begin
         way_done[j] <= (j != 0) & ~mode_fixed & ~mode_table;
@@ -1599,14 +1669,14 @@ module mreader
       end else begin
         // A table entry stalls the pipeline, so no commit comes with it
         if (entry_valid && entry_way == LW'(j)) begin
-          way_pending[j] <= 1'b0;
+          way_owed[j] <= way_owed[j] - 2'd1;
           if (!entry_ahead) begin
             way_has_run[j] <= entry_length != 32'd0;
           end
         end
         if (commit && s3_way == LW'(j)) begin
           if (commit_data && s3_run_last) begin
-            way_has_run[j] <= slot_load;
+            way_has_run[j] <= slot_load | park_load;
             way_done[j]    <= mode_stream;
           end
           if (commit_load) begin
@@ -1614,8 +1684,8 @@ module mreader
             way_done[j]    <= ~s3_ok;
           end
           if (commit_table) begin
-            way_pending[j] <= s3_ok & s3_read;
-            way_done[j]    <= ~s3_ok & ~run_exists_q & ~way_has_run[j];
+            way_owed[j] <= way_owed[j] + {1'b0, s3_ok & s3_read};
+            way_done[j] <= ~s3_ok & ~run_exists_q & ~way_has_run[j] & ~way_pending[j];
           end
         end
       end
@@ -1665,6 +1735,9 @@ module mreader
         end
         if (slot_apply && slot_way == LW'(j)) begin
           way_group[j] <= slot_group;
+        end
+        if (park_apply && park_way == LW'(j)) begin
+          way_group[j] <= park_group;
         end
         if (mode_credit || mode_block) begin
           way_credit[j] <= way_credit[j] + {6'd0, win_release[W0 + j]} - credit_take[j];
