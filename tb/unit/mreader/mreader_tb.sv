@@ -645,10 +645,24 @@ module mreader_tb;
   task automatic test_merge(input string name, input logic [31:0] a_addr, input longint count,
                             input longint run_len, input logic [31:0] table_addr, input bit expect_error);
     longint runs;
+    int     tags [$];
+    bit     held;
     test_name = name;
     clear_loader();
     loader_mode = 1;
     runs = (run_len > 0) ? (count + run_len - 1) / run_len : count;
+    // In a run table a group takes as tag the number of earlier groups
+    // that hold a run on some way, so groups empty on every way take none
+    tags.delete();
+    for (longint n = 0; n < runs; n++) begin
+      if (n % K == 0) begin
+        tags.push_back((n == 0) ? 0 : tags[n / K - 1] + int'(held));
+        held = 1'b0;
+      end
+      if (run_len == 0 && mem_word(elem_addr(table_addr, n))[63:32] != 32'd0) begin
+        held = 1'b1;
+      end
+    end
     for (longint n = 0; n < runs; n++) begin
       longint first;
       longint len;
@@ -662,7 +676,8 @@ module mreader_tb;
         len   = longint'(entry[63:32]);
       end
       for (longint i = 0; i < len; i++) begin
-        expect_q.push_back({5'(n % K), i == len - 1, 3'(n / K), mem_word(elem_addr(a_addr, first + i))});
+        expect_q.push_back({5'(n % K), i == len - 1, (run_len > 0) ? 3'(n / K) : 3'(tags[n / K]),
+                            mem_word(elem_addr(a_addr, first + i))});
       end
     end
     start(make_desc(KIND_MERGE, run_len > 0, a_addr, 32'(count), table_addr,
