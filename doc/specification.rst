@@ -753,11 +753,11 @@ Table entries and the run table sweep described below take no beat. Their
 beats are taken from the read data as they arrive. Responses of one ID
 return in request order, so each reader queues its table entry and sweep
 requests, each with the number of data beats owed ahead of it. A way owes
-at most one table entry, the way that holds the reader's park (see below)
-owes two, and reader A owes at most one sweep request, so at most the
-number of the reader's ways plus two requests are queued, 8 at k = 12. The
-queue has one entry more than that, 9 entries at k = 12, 11 at k = 16 and
-13 at k = 20, with a 4-bit pointer. Every data beat owed holds a claim on a beat of the
+at most one table entry, the ways that hold the reader's park or its slot
+as a second park (see below) owe two, and reader A owes at most one sweep
+request, so at most the number of the reader's ways plus three requests are
+queued, 9 at k = 12. The queue has one entry more than that, 10 entries at
+k = 12, 12 at k = 16 and 14 at k = 20, with a 4-bit pointer. Every data beat owed holds a claim on a beat of the
 buffer, and a request that shares its first beat with the request before
 it holds one beat too many until its commit, so at most 17 data beats are
 owed ahead of a queued request, counted in 5 bits. Both maxima are reached
@@ -798,9 +798,8 @@ entry ends the way (section 5.6). Data requests keep the lead of section
 
 A way reads its entries ahead of its runs in two ways, through the
 reader's slot and through the reader's park. Each holds one next run
-(address 29 bits, length 32 bits, tag and way). The slot has three flags
-(wait, full, due) and the park four (wait, sent, full, due). Each way
-counts the entries that it owes in 2 bits.
+(address 29 bits, length 32 bits, tag and way) and four flags (wait, sent,
+full, due). Each way counts the entries that it owes in 2 bits.
 
 A way whose current run has more than four elements left to request, more
 than one beat holds, steps while the run lasts, if the slot is free and the
@@ -815,24 +814,32 @@ ahead of it would only delay that request by the three stages of the
 pipeline and hold the slot from a way with a longer run.
 
 A way without a run that owes one entry steps once more, for the entry
-after it, if the park is free, the way does not wait for the slot, and the
-group at its ring pointer has been swept. The park is taken by that step. Its
-entry is the later of the way's two, so it is the one that arrives while
-the way owes one entry after the park step has been committed (the sent
-flag). If it arrives while the way's first run still has data to request,
+after it, if the park is free, the way does not wait for the slot, the
+group at its ring pointer has been swept, and the reader has at least two
+free beats. The park is taken by that step. While the park is taken and no
+way of the reader has a run with more than four elements left, such a step
+takes the free slot instead, which then serves as a second park. The entry
+of the park or of the slot is the later of its way's entries, so it is the
+one that arrives while the way owes one entry after the step into the park
+or the slot has been committed (the sent flag). The slot's entry for a way
+with a run is found the same way, because such a way owes no other entry. If it arrives while the way's first run still has data to request,
 it stays in the park and is written as the way's current run in the cycle
 after the commit of that run's last data request, with the issue pipeline
 held as for the slot. Otherwise it is written to the way on arrival like
 any other entry. In both cases the park is free again once its run has
-been written. A way therefore owes at most two entries, the entries of one
-way arrive in the order of its steps, and an entry that arrives for a way
-with a run is always the slot's or the park's. The tag of an arriving entry
+been written, and the same holds for the slot. A way therefore owes at most
+two entries, the entries of one way arrive in the order of its steps, and
+an entry that arrives for a way with a run is always the slot's or the
+park's. Second entries wait for two free beats because their data requests
+come early. At the heavy way's knee of beats and credits (section 13.6) they
+took the beats that the heavy way needed, and a skewed table at 30 cycles
+lost output cycles. The tag of an arriving entry
 is the way's next group less the number of entries that the way still owes.
 
 A step that finds the end of the table while the way has a run or owes an
 entry sets the table-end flag and does not end the way. The way ends at a
 later step, after its run and the entries that it owed. One slot and one
-park serve a reader.
+park serve a reader, so at most two of its ways owe two entries.
 
 In the following example the read latency L is 30 cycles and a way with
 runs of one element steps at cycle t with no run. A step's entry is
