@@ -188,6 +188,7 @@ module mreader
 
   // Next run of one way, read while its current run still has data to request
   logic          slot_wait;
+  logic          slot_sent;
   logic          slot_full;
   logic          slot_due;
   logic [LW-1:0] slot_way;
@@ -359,6 +360,10 @@ module mreader
   logic [NW-1:0] run_more;
   logic [NW-1:0] slot_room;
   logic [NW-1:0] park_room;
+  logic [NW-1:0] spare_room;
+  logic          park_free;
+  logic          beats_spare;
+  logic          any_long;
   logic          sweep_done;
 
   logic [NW-1:0] credit_ok;
@@ -383,6 +388,16 @@ module mreader
   assign next_block_lead = ~group_ahead[2];
   assign block_ok        = (&credit_block_ok & next_block_lead) | ~block_more;
   assign all_done        = &way_done;
+  assign park_free       = ~park_wait & ~park_full;
+
+  assign any_long        = (way_has_run & run_more) != '0;
+
+  // Registered to keep the beat count off the select. A cycle late it only
+  // moves when a second entry is read, never what it holds.
+  always_ff @(posedge clk) begin
+    beats_spare <= free_beats >= BEAT_CNT'(2);
+  end
+
   assign pipe_empty      = ~s1_valid & ~s2_valid & ~s3_valid & ~entry_valid & ~slot_due & ~park_due;
 
   // A request under credits waits until it can fill the rest of its first
@@ -422,8 +437,9 @@ module mreader
       swept[j]   = way_ring[j] != sweep_wr;
       run_more[j]  = (|way_rem[j][31:3]) | (way_rem[j][2] & (|way_rem[j][1:0]));
       slot_room[j] = ~slot_wait & ~slot_full & ~((park_wait | park_full) & (park_way == LW'(j)));
-      park_room[j] = ~park_wait & ~park_full & (way_owed[j] == 2'd1) &
-                     ~(slot_wait & (slot_way == LW'(j)));
+      park_room[j] = park_free & (way_owed[j] == 2'd1) & ~(slot_wait & (slot_way == LW'(j)));
+      spare_room[j] = ~slot_wait & ~slot_full & ~any_long & (way_owed[j] == 2'd1) &
+                      ~(park_wait & (park_way == LW'(j)));
       lead_ok[j]         = ~mode_lead | ~ahead[2];
       fetch_ok[j]        = fetch_ahead <= 3'd4;
       skip_due[j]        = mode_table & ~way_done[j] &
@@ -437,12 +453,15 @@ module mreader
       // takes its next entry ahead into the reader's slot, so that its data
       // requests go on at the end of the run. A way without a run that owes
       // one entry may owe a second one, which the reader's park holds if it
-      // arrives while the first run still has data to request. A way that
-      // finds the end of the table ahead waits for its run and its entries
-      // before it ends.
+      // arrives while the first run still has data to request. The slot
+      // serves as a second park while no way of the reader has such a run.
+      // Second entries wait for two free beats, because at the heavy way's
+      // knee of beats and credits their data requests cost it output
+      // cycles. A way that finds the end of the table ahead waits for its
+      // run and its entries before it ends.
       step_ok[j]         = mode_table & ~way_done[j] & fetch_ok[j] &
                            (way_has_run[j] ? run_more[j] & swept[j] & slot_room[j] & ~way_table_end[j]
-                                           : way_pending[j] ? park_room[j] & swept[j] & ~way_table_end[j]
+                                           : way_pending[j] ? (park_room[j] | spare_room[j]) & swept[j] & ~way_table_end[j] & beats_spare
                                                             : swept[j] | sweep_done);
       cand[j] = ~in_pipe[j] &
                 (skip_due[j] | step_ok[j] | load_ok[j] |
@@ -874,7 +893,7 @@ module mreader
   // buffer, table entries and sweep beats are taken as they arrive and hold
   // no beat. A way owes at most one entry, the way that holds the park two,
   // and the sweep one request.
-  localparam int OTHERS    = NW + 3;
+  localparam int OTHERS    = NW + 4;
   localparam int OTHER_PTR = $clog2(OTHERS);
   localparam int OWED_BITS = $clog2(BEATS + 2);
 
@@ -1482,17 +1501,21 @@ module mreader
   // Slot of the next run. The commit of the run's last data request keeps
   // the way's run flag, and the slot is written through the write port in
   // the next cycle, with the pipeline held, which keeps the slot's select off
-  // the address adder of the commit. An entry that arrives for a way with a
-  // run is the slot's, because a way with a run steps only into the slot.
+  // the address adder of the commit. The slot's entry, like the park's, is
+  // the one that arrives while its way owes one entry after the slot step's
+  // commit. An entry that arrives for a way with a run is always one of
+  // them.
   logic slot_load;
   logic slot_apply;
   logic slot_fire;
+  logic slot_arrive;
   logic park_fire;
   logic park_arrive;
   logic park_load;
   logic park_apply;
 
-  assign slot_fire  = fire & fire_step & fire_has_run & fire_group_any;
+  assign slot_fire  = fire & fire_step & fire_group_any & (fire_has_run | (fire_pending & ~park_free));
+  assign slot_arrive = entry_valid & slot_wait & slot_sent & (entry_way == slot_way) & entry_last;
   assign slot_load  = commit_data & s3_run_last & slot_full & ~slot_due & (slot_way == s3_way);
   assign slot_apply = slot_due & ~entry_valid;
 
@@ -1503,13 +1526,14 @@ module mreader
     if (reset || flush) begin
       slot_due  <= 1'b0;
       slot_wait <= 1'b0;
+      slot_sent <= 1'b0;
       slot_full <= 1'b0;
     end else begin
       slot_due  <= slot_load | (slot_due & ~slot_apply);
-      slot_wait <= slot_fire | (slot_wait & ~(entry_valid & (entry_way == slot_way)) &
+      slot_wait <= slot_fire | (slot_wait & ~slot_arrive &
                                 ~(commit_table & ~s3_ok & (s3_way == slot_way)));
-      slot_full <= (entry_valid & entry_ahead & ~park_arrive & (entry_length != 32'd0)) |
-                   (slot_full & ~slot_apply);
+      slot_sent <= slot_wait & ~slot_fire & (slot_sent | (commit_table & (s3_way == slot_way)));
+      slot_full <= (slot_arrive & entry_ahead & (entry_length != 32'd0)) | (slot_full & ~slot_apply);
     end
   end
 
@@ -1517,7 +1541,7 @@ module mreader
     if (slot_fire) begin
       slot_way <= fire_way;
     end
-    if (entry_valid && entry_ahead && !park_arrive) begin
+    if (slot_arrive && entry_ahead) begin
       slot_addr   <= entry_addr;
       slot_length <= entry_length;
       slot_group  <= entry_group;
@@ -1526,7 +1550,7 @@ module mreader
 
   // Park. The parked entry is the later of the way's two, so it is the one
   // that arrives while the way owes one entry after the park step's commit.
-  assign park_fire   = fire & fire_step & ~fire_has_run & fire_pending & fire_group_any;
+  assign park_fire   = fire & fire_step & ~fire_has_run & fire_pending & fire_group_any & park_free;
   assign park_arrive = entry_valid & park_wait & park_sent & (entry_way == park_way) & entry_last;
   assign park_load   = commit_data & s3_run_last & park_full & ~park_due & (park_way == s3_way);
   assign park_apply  = park_due & ~entry_valid;
@@ -1790,6 +1814,7 @@ module mreader
       assert (!(other_push && other_count == (OTHER_PTR+1)'(OTHERS) && !other_pop));
       assert (head_other == ((other_count != '0) && (other_before[other_rd] == '0)));
       assert (reserved <= BEAT_CNT'(BEATS + 1));
+      assert (!(entry_valid && entry_ahead && !slot_arrive && !park_arrive));
     end
   end
 `endif
