@@ -228,7 +228,7 @@ Sum of units at 16 ways                        58,500        plan (estimate)
 12 ways, 8-beat reader buffers                 79,362        first synthesis
 12 ways, 12-beat reader buffers                87,409        release 1.0
 12 ways, 16-beat reader buffers                95,021        release 1.1 build
-12 ways, with the readers' park                95,628        synthesis, d8787de
+12 ways, with the readers' park                95,948        synthesis, e6ac295
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -241,10 +241,11 @@ synthesizes to 87,409 logic cells (commit 5225231). Release 1.1 holds 16
 beats a reader and adds the run-table sweep, the next-run slots and the
 start gate's waits (sections 5.7 and 5.8). Its release build synthesizes to
 95,021 logic cells and 30,080 flops (95,113 cells with buffers and ties),
-979 cells below the sign-off limit. The readers' park and the longer
-queue of table and sweep requests add 647 cells, and the element select
-from the words of all beats gives 40 back, which leaves 95,628 logic
-cells, 372 below the limit. Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
+979 cells below the sign-off limit. The readers' park, the slot as a
+second park and the longer queue of table and sweep requests bring the
+tile to 95,948 logic cells, 52 below the limit. The element select from the
+words of all beats gives 40 cells of that back (95,628 against 95,668 for
+the park alone with the old select). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
 4. Internal interfaces
@@ -1005,6 +1006,15 @@ run with +rate_only. Groups
 empty on every way take no tag (section 5.8), so a stretch of 3 to 8 of them
 costs no cycle of output. It delays only the first element when it comes
 first (section 5.7).
+
+With the readers' park of section 5.8 (RTL of commit e6ac295, the merge
+unit testbench of commit 9dcaceb, seed 1, +rate_only +rate_set=rate) the
+skewed tables give 1.0000 at 10 to 25 cycles, 0.9992 to 1.0000 at 30,
+0.9954 to 0.9984 at 33, 0.9874 to 0.9923 at 35, 0.9791 to 0.9889 at 37,
+0.9688 to 0.9724 at 40 and 0.9350 to 0.9436 at 45. At 30 cycles the
+table with heavy way 9 loses two output cycles, in the one group where the
+heavy way's window held 2 entries, its credit 2 and its reader 1 free
+beat, which is the knee described below reached early.
 
 Above 30 cycles the heavy way's reader runs out of beats and the heavy way
 out of credits together. At 37 cycles the reader has no free beat in most
@@ -1862,29 +1872,31 @@ testbench at commit 9dcaceb on the RTL of release 1.1, seed 1, run with
 +rate_only +rate_set=review. Runs of 1 and 2 at 10 cycles lie at 84% to
 98% of the bound of a gapped table.
 
-With the slot and the park of section 5.8 (RTL of commit d8787de, the same
+With the slot and the park of section 5.8 (RTL of commit e6ac295, the same
 testbench and run) the rates are listed in the following table.
 
 =================  =========  =========  =========  =========  =========
 Run length         10         20         30         37         40
 =================  =========  =========  =========  =========  =========
-1, gaps            0.4004     0.3322     0.2731     0.2340     0.2252
-2, gaps            0.7634     0.6672     0.5154     0.4621     0.4439
-3, gaps            1.0000     0.9481     0.7784     0.6861     0.6647
-4, gaps            1.0000     1.0000     1.0000     0.9078     0.8529
+1, gaps            0.4470     0.3596     0.2981     0.2654     0.2535
+2, gaps            0.8042     0.6869     0.5668     0.5043     0.4797
+3, gaps            1.0000     0.9664     0.8446     0.7466     0.7016
+4, gaps            1.0000     1.0000     1.0000     0.9846     0.9298
 8, gaps            1.0000     1.0000     1.0000     1.0000     1.0000
-1, back to back    0.4424     0.3401     0.2765     0.2441     0.2327
-2, back to back    0.8067     0.6465     0.5175     0.4677     0.4483
-3, back to back    1.0000     0.9450     0.8028     0.6999     0.6621
-4, back to back    1.0000     1.0000     0.9961     0.9326     0.8807
+1, back to back    0.4788     0.3761     0.3094     0.2751     0.2630
+2, back to back    0.8196     0.7178     0.5931     0.5221     0.4942
+3, back to back    1.0000     0.9983     0.8571     0.7500     0.7129
+4, back to back    1.0000     1.0000     1.0000     0.9612     0.9270
 8, back to back    1.0000     1.0000     1.0000     1.0000     1.0000
 =================  =========  =========  =========  =========  =========
 
-Runs of 1 at 10 cycles now lie at 90% and 100% of that bound and runs of 2
-at 95% and 101%, where beats shared at the commit lift the back-to-back
-table above it. Runs of 3 stay below one element a cycle from 20 cycles on
-and runs of 4 from 30, because one park serves the six ways of a reader and every
-other way still owes one entry at a time. Shared requests for the runs of one group and entries
+Runs of 1 and 2 at 10 cycles now reach the bound of a gapped table (1.01
+and 1.08 times it for runs of 1, 1.01 and 1.02 for runs of 2). The bound
+takes no beat as shared, and the commit shares one wherever two adjacent
+runs follow each other in a reader's requests. Runs of 3 stay below one
+element a cycle from 20 cycles on and runs of 4 from 37, because at most
+two ways of a reader owe two entries at a time (the park and the slot as a
+second park) and every other way owes one. Shared requests for the runs of one group and entries
 taken from the sweep's beats were not attempted, because a group's entries
 would have to be held for all ways of a reader until its shared request is
 sent, about 380 flops a reader at k = 12, against a size margin of under
@@ -1995,28 +2007,33 @@ Heavy run     20 cycles         30 cycles
 The figures are the FIGURE merge_fixed_latency lines of the merge unit
 testbench at commit 9dcaceb on the RTL of release 1.1, seed 1, run with
 +rate_only +rate_set=heavy, and the trace lines of the same binary with
-+trace=NAME +trace_way=0. With the slot and the park (RTL of commit d8787de,
++trace=NAME +trace_way=0. With the slot and the park (RTL of commit e6ac295,
 the same testbench and run) the rates are listed in the following table.
 
 ============  ================  ================
 Heavy run     20 cycles         30 cycles
 ============  ================  ================
-24            0.9272 to 0.9807  0.7724 to 0.8151
-28            0.9905 to 1.0000  0.8536 to 0.9004
-32            0.9985 to 1.0000  0.9348 to 0.9914
-33            1.0000            0.9591 to 0.9986
-36            1.0000            0.9856 to 1.0000
-39            1.0000            0.9963 to 1.0000
+24            0.9877 to 1.0000  0.7735 to 0.8669
+28            0.9984 to 1.0000  0.8536 to 0.9369
+32            0.9971 to 1.0000  0.9477 to 0.9829
+33            1.0000            0.9578 to 1.0000
+36            1.0000            0.9567 to 1.0000
+39            1.0000            1.0000
 ============  ================  ================
 
-Of the 72 tables, 28 stay below the bar (48 in release 1.1): runs of 24 at
-20 and 30 cycles, and runs of 28 to 36 at 30. In ``heavy 24 way 0 at 30``
-the cells that leave cell 0 without a token in the output span are holes
-of light ways in 128 cycles (way 10 in 97, way 5 in 25, ways 4 and 9 in 3
-each) and of the heavy way in 19. One park serves the light ways of a reader, so at most one of
-them is two entries ahead at a time, while each needs a group every R + 11
-= 35 cycles against its round trip of about L + 18 = 48. A slot of two runs for the heavy way did not raise these
-tables in the merge bench and was left out.
+Of the 72 tables, 23 stay below the bar (48 in release 1.1): runs of 24 on
+two heavy ways at 20 cycles (0.9877), and runs of 24 to 36 at 30 cycles.
+In ``heavy 24 way 0 at 30`` (0.7735) the cells that leave cell 0 without a
+token in the output span are holes of the heavy way in 123 cycles and of
+light ways in 26 (way 5 in 23, way 4 in 3). The heavy way reads one entry
+ahead through the slot. Its run of 24 is requested in a few requests once
+it is written, and the next entry is written about L + 13 = 43 cycles
+after the step that follows, so a run passes in about 45 cycles against a
+group of R + 11 = 35 output cycles, 0.78 elements a cycle. Runs of 24 and
+28 at 30 cycles need two entries ahead on the heavy way. A slot of two runs
+for the heavy way, tried without the park, did not raise these tables in
+the merge bench and was left out, and a way that owes the slot's entry
+takes no park.
 
 14. Verification plan
 =====================
