@@ -40,6 +40,21 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.md5 $(CELLS)
 	    || { grep -E "ERROR|Error" $(SYNTH_DIR)/synth.log | head -20; exit 1; }
 	@grep -E "FLOW-040|synth:" $(SYNTH_DIR)/synth.log
 
+# One unit alone, for its cell count, as in
+#   make synth-unit SYNTH_UNIT=mreader SYNTH_UNIT_PARAMETER=READER=1
+SYNTH_UNIT           ?= mreader
+SYNTH_UNIT_PARAMETER ?=
+SYNTH_UNIT_DIR       := $(BUILD)/synth_unit/$(SYNTH_UNIT)$(if $(SYNTH_UNIT_PARAMETER),_$(subst =,,$(SYNTH_UNIT_PARAMETER)))
+
+.PHONY: synth-unit
+synth-unit: $(CELLS)
+	rm -rf $(SYNTH_UNIT_DIR) && mkdir -p $(SYNTH_UNIT_DIR)
+	SYNTH_FILES="$(RTL_FILES)" UNIT_TOP=$(SYNTH_UNIT) UNIT_PARAMETER="$(SYNTH_UNIT_PARAMETER)" \
+	UNIT_SDC=constraints/unit_core.sdc CELLS_DIR=$(CELLS_DIR) UNIT_DIR=$(SYNTH_UNIT_DIR) \
+	    gatesyn tools/synth_unit.tcl > $(SYNTH_UNIT_DIR)/synth.log 2>&1 \
+	    || { grep -E "ERROR|Error" $(SYNTH_UNIT_DIR)/synth.log | head -20; exit 1; }
+	@cat $(SYNTH_UNIT_DIR)/counts.txt
+
 # ----------------------------------------------------------------------------
 # Equivalence of the netlists with the RTL
 # ----------------------------------------------------------------------------
