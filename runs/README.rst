@@ -30,6 +30,7 @@ MERGE rate, 4062bda         synthesis    -354    n/a    n/a     n/a       n/a   
 Release build, 5562877      ECO          +99.1   0      +7.5    4         0      22,411         release_1_1.rst
 Release build, 1105ede      ECO          +27.1   0      +7.5    33        0      22,379         release_1_1.rst
 Release 1.1, 9610d5d        ECO          +40.4   0      +7.4    22        0      22,684         release_1_1.rst
+Reader entries, e6ac295     synthesis    -321    n/a    n/a     n/a       n/a    n/a            reader_entries.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
