@@ -1813,15 +1813,15 @@ lead, or a second sweep request in flight, would shorten the stop.
 
 Every way reads its own table entry for every group that holds a run, in a
 one-beat request, and the data of each run in requests of its own. A way
-with no run owes one entry, or two while it holds the reader's park
-(section 5.8). The round trip from a step's select to the next step of a
+with no run owes one entry, or two while it holds the reader's park or
+the slot as a second park (section 5.8). The round trip from a step's select to the next step of a
 way with a one-element run is about L + 18 cycles, L + 13 to the written
 entry and five for its data request, so with one entry owed a group of k
 runs of R elements cannot pass faster than kR / (L + 18) elements a cycle.
 That is 0.65 for runs of 3 and 0.87 for runs of 4 at 37 cycles, and it is
 the remainder that the earlier estimate from L + 4 cycles left untraced.
-With the park one way a reader at a time passes two groups in about L + 24
-cycles.
+With the park and the slot as a second park, up to two ways a reader at a
+time pass two groups in about L + 24 cycles.
 
 The read port carries one beat of 256 bits a cycle. A group of k runs of R
 elements costs k/4 sweep beats, k entry beats and k data requests. A run
