@@ -695,12 +695,14 @@ depths of 32 and 40 still lost output cycles in that run, and 44 was the
 least that lost none. Every cycle of the depth lengthens the input span.
 
 In a MERGE run table the first group that holds a run takes tag 0. That
-group is known only once the sweep request holding its entries has returned,
-and sweep requests go out one at a time, so groups empty on every way at the
-start of the table delay the first element by about one sweep request for
-every 2 2/3 groups at k = 12. The delay from desc_start to the first element
-is listed in the following table for the stretch tables of section 5.9, each
-against the same kind of table with the stretch after group 5.
+group is known only once the sweep request holding its entries has returned.
+Reader A keeps two sweep requests of eight beats in flight (section 5.8), so
+groups empty on every way at the start of the table delay the first element
+by about one read round trip for every 5 1/3 groups at k = 12. The delay
+from desc_start to the first element in release 1.1, which sent one sweep
+request at a time, is listed in the following table for the stretch tables
+of section 5.9, each against the same kind of table with the stretch after
+group 5.
 
 ================  ================  ================  ================  ================
 Groups empty      At start, 10      In middle, 10     At start, 40      In middle, 40
@@ -750,10 +752,11 @@ Table entries and the run table sweep described below take no beat. Their
 beats are taken from the read data as they arrive. Responses of one ID
 return in request order, so each reader queues its table entry and sweep
 requests, each with the number of data beats owed ahead of it. A way owes
-at most one table entry and reader A at most one sweep request, so at most
-the number of the reader's ways plus one requests are queued, 7 at k = 12.
-The queue has one entry more than that, 8 entries at k = 12, 10 at k = 16
-and 12 at k = 20. Every data beat owed holds a claim on a beat of the
+at most one table entry and reader A at most two sweep requests, so at most
+the number of the reader's ways plus two requests are queued. The queue has
+exactly that many entries, 8 at k = 12, 10 at k = 16 and 12 at k = 20, the
+same number as in release 1.1, whose spare entry now holds the second sweep
+request. Every data beat owed holds a claim on a beat of the
 buffer, and a request that shares its first beat with the request before
 it holds one beat too many until its commit, so at most 17 data beats are
 owed ahead of a queued request, counted in 5 bits. Both maxima are reached
@@ -767,30 +770,66 @@ it took at most one request every second cycle, too few for a reader whose
 requests have shrunk to one beat.
 
 In a MERGE run table reader A sweeps the whole table ahead of the ways, in
-requests of up to eight beats, one at a time. Each group gets one bit in a
-ring of 16 groups, set when the length of any of its k entries is not zero.
-Entries past the end of the table in its last beat are counted too, which
-can only mark a last group as holding a run. Reader B takes the ring from
-reader A, so both readers tag groups alike. A beat of four entries closes at
-most one group, so a sweep request is sent only while every way of both
-readers is fewer than eight groups behind the sweep. At k = 12 a request
-covers 2 2/3 groups, so the sweep passes a group in about 19 cycles at a
-read latency of 40 cycles (an estimate from the request size). At k = 16 a
-request covers 2 groups, about 25 cycles each, and at k = 20 1.6 groups,
-about 31 cycles each.
+requests of up to eight beats, with at most two requests in flight. Each
+group gets one bit in a ring of 16 groups, set when the length of any of its
+k entries is not zero. Entries past the end of the table in its last beat are
+counted too, which can only mark a last group as holding a run. Reader A
+also counts the groups without a run that the sweep has closed since the
+last group with one (the gap count, 5 bits, held at 31). Reader B takes the
+ring, the sweep pointer and the gap count from reader A, so both readers tag
+groups alike.
+
+The ring must keep the bit of every group from the ring pointer of the
+slowest way up to the last group that the requests in flight can close. The
+32 entries of one request end at most ceil(32 / k) groups, and the end of
+the table one more, which gives 4 groups at k = 12 and 3 at k = 16 and 20. A
+sweep request is therefore sent only while fewer than two are in flight and
+every way of both readers that has not ended is at most 16 - 2 x 4 = 8
+groups behind the sweep pointer at k = 12 (10 at k = 16 and 20). At k = 12
+two requests cover 5 1/3 groups in a read round trip of about L + 12
+cycles, 0.13 groups a cycle at a read latency of 30 cycles (an estimate
+from the request size).
 
 A group with no run on any way takes no group tag. The tag of a group is
 the number of earlier groups that hold a run, modulo 8, and the sorter and
 the writer never see the other groups. Each way keeps a ring pointer (5
 bits), the tag of the group at its pointer (3 bits) and a table-end flag.
-The way steps through the ring one group per pass of the issue pipeline. At
-a group with a run on some way it reads its own entry in a one-beat request
-and the tag moves on by one, and at a group without a run it reads nothing
-and keeps the tag. A way steps only while ((tag - sort_group) mod 8) <= 4,
-so its tags never wrap. A group without a run takes no tag, and a way that
-waits at such a group is already four groups ahead. A step that finds no
-entry ends the way (section 5.6). Data requests keep the lead of section
-4.6.
+The way moves through the ring by passes of the issue pipeline. At a group
+with a run on some way it reads its own entry in a one-beat request and the
+tag moves on by one. A way steps to such a group only while ((tag -
+sort_group) mod 8) <= 4, so its tags never wrap.
+
+Groups without a run take neither a read nor a tag. A way whose ring pointer
+lies in the stretch of such groups that ends at the sweep pointer, that is
+when (sweep pointer - ring pointer) mod 32 is at least 1 and at most the gap
+count, passes the whole stretch in one pass. The pass moves its ring pointer
+to the sweep pointer and its table cursor by k entries for every group of
+the stretch. It is taken whatever the tag lead, the way's current run or
+the slot, so a long stretch never holds the sweep at the ring pointers of
+ways that wait for sort_group. A way whose data request is ready sends that
+first, because the pass does nothing for its output. A group without a run
+that lies ahead of a swept group with a run is outside that stretch, and the
+way steps over it alone, under the tag lead and the rules for a way with a
+run below. A step that finds no entry ends the way (section 5.6). Data
+requests keep the lead of section 4.6.
+
+In the following example at k = 12, groups 0 to 5 and 106 onwards hold
+runs and groups 6 to 105 are empty on every way. The pointers count groups
+from the start of the table, modulo 32, and each row gives the sweep's
+state after the group named closed.
+
+=================  ==========  =============================  ==============================
+Sweep pointer      Gap count   Way                            Pass
+=================  ==========  =============================  ==============================
+6 (group 5)        0           at 5, 20 elements of its run   none, it steps to 5 after that
+                               of group 4 left to request     run's last data request
+14 (group 13)      8           at 6                           to 14, cursor + 96
+14 (group 13)      8           at 5 (as above)                none, and the sweep waits,
+                                                              because 14 - 5 = 9 > 8
+10 (group 105)     31          at 4 (group 100)               to 10, cursor + 72
+11 (group 106)     0           at 10 (group 106)              reads its entry of group 106
+                                                              once its tag is within 4
+=================  ==========  =============================  ==============================
 
 A way whose current run has more than 32 elements left to request, the most
 that one request takes, steps while the run lasts. An entry that it reads
@@ -940,9 +979,11 @@ Read latency   Skewed tables
 The figures of both tables are the FIGURE merge_fixed_latency lines of the
 merge unit testbench at commit d638fb7 on the RTL of commit 4062bda, seed 1,
 run with +rate_only. Groups
-empty on every way take no tag (section 5.8), so a stretch of 3 to 8 of them
-costs no cycle of output. It delays only the first element when it comes
-first (section 5.7).
+empty on every way take no tag, and the ways pass a stretch of them in one
+step behind the sweep (section 5.8). A stretch in the middle of a table
+costs no cycle of output as long as the sweep passes it while the array
+emits the groups ahead of it (section 13.2). A stretch that comes first
+delays only the first element (section 5.7).
 
 Above 30 cycles the heavy way's reader runs out of beats and the heavy way
 out of credits together. At 37 cycles the reader has no free beat in most
@@ -1691,9 +1732,10 @@ Size               95,021 logic cells at 12 ways      synthesized logic cell cou
 13. Known limits
 ================
 
-The rates of sections 13.2 to 13.4 and 13.6 are the FIGURE
+The rates of sections 13.3 and 13.6 are the FIGURE
 merge_fixed_latency lines of the merge unit testbench at commit d638fb7 on
-the RTL of commit 4062bda, seed 1, run with +rate_only, at fixed read
+the RTL of commit 4062bda, seed 1, run with +rate_only, and sections 13.2
+and 13.4 name their own runs, at fixed read
 latencies with the memory and the sorter's output always ready. Those of
 sections 13.1 and 13.5 are from the tile testbench of commit bc6290b on the
 same RTL.
@@ -1712,27 +1754,63 @@ output of that MERGE is 1.0000, so the input is not what holds it back.
 ------------------------------
 
 The readers sweep the run table ahead and give groups empty on every way no
-tag (section 5.8), so a stretch of 3 to 8 such groups costs no cycle of
-output in the middle of a table. At the start of a table it delays the first
-element by about one sweep request for every 2 2/3 groups at k = 12 (section
-5.7). A long stretch in the middle stops the output, because a way waits at
-the first group of the stretch until sort_group is within four tags of the
-next group with a run, while the sweep stops about eight groups ahead of the
-ways. The stretches of the following table lie after group 5, between groups
-with runs of 1 to 40 elements on every way.
+tag, and the ways pass a stretch of them behind the sweep in one step
+(section 5.8). At the start of a table a stretch delays the first element
+by about one read round trip for every 5 1/3 groups at k = 12 (section
+5.7). In the middle of a table it costs no output cycle when the sweep has
+passed it, and the ways have read the entries and the first data of the
+next group with a run, before the array has emitted the groups ahead of
+it. The stretches of the following tables lie after group 5, between groups
+with runs of 1 to 40 elements on every way, 16 groups in all.
 
-==============  ============  ==============  ============  ==============
-Groups empty    Rate at 10    Longest stop    Rate at 40    Longest stop
-on every way    cycles        at 10 cycles    cycles        at 40 cycles
-==============  ============  ==============  ============  ==============
-8               1.000         0               1.000         0
-64              0.951         195             0.854         755
-100             0.922         360             0.727         1,528
-==============  ============  ==============  ============  ==============
+Release 1.1 stopped the output in the middle of a long stretch. The merge
+unit testbench of commit 3e19815 on the RTL of release 1.1 (commit
+e6fbca2), seed 1, run with +rate_only, gives the rates and the lost output
+cycles listed in the following table. A lost cycle is counted by the state
+of cell 0 and of its way (FIGURE merge_lost). *Waits for sweep* is a hole
+whose way's ring pointer has reached the sweep pointer, and *skip not due*
+a hole whose way has no run, no entry owed and a swept group at its ring
+pointer.
 
-This limit was found by the design review of release 1.1 and a change was
-not attempted. Stepping through groups without a run regardless of the tag
-lead, or a second sweep request in flight, would shorten the stop.
+==============  =======  ======  ==========  ==================  ===========
+Stretch         Latency  Rate    Lost        Waits for sweep     Skip not
+                                 cycles                          due
+==============  =======  ======  ==========  ==================  ===========
+64 groups       10       0.9701  121         0                   0
+64 groups       30       0.8952  474         188                 121
+64 groups       37       0.8500  659         337                 136
+100 groups      10       0.9244  346         86                  152
+100 groups      30       0.7872  1,100       552                 403
+100 groups      37       0.7341  1,395       890                 340
+==============  =======  ======  ==========  ==================  ===========
+
+The traces give three causes, which act together. First, a way stepped
+through groups without a run only while its tag was within four of
+sort_group, and the sweep stopped eight groups ahead of the slowest way. A
+way whose next run lay after the stretch therefore held the sweep until
+sort_group had reached the last group ahead of the stretch (*skip not due*).
+Second, a way passed one group a pass of the issue pipeline, so the six ways
+of a reader took an issue slot for every group of the stretch. Third, one
+sweep request was in flight at a time, 2 2/3 groups a read round trip, so
+the ways waited at the sweep pointer for most of the stretch (*waits for
+sweep*). The rest, a few tens of cycles, are the entries and data of the
+first group after the stretch, which the readers could request only once the
+sweep had passed it.
+
+The sweep now keeps two requests in flight, a way passes the whole stretch
+behind the sweep pointer in one step whatever its tag lead, and its data
+requests go ahead of that step (section 5.8). The stretch is then limited by
+the ways ahead of it. A way whose current run has 32 elements or fewer left
+to request steps to its next group with a run only after the commit of its
+run's last data request (section 5.8), so before the stretch the ways wait
+at the last group with a run, and the sweep stops 8 groups beyond them. The
+rest of the stretch must be swept while the array emits the groups ahead of
+it, about three to four groups of 250 elements. A ring of 32 groups lets
+the sweep run 24 groups ahead. On a copy of the RTL with that ring, outside
+the repository, the table with 100 groups merged at 1.0000, 0.9997 and
+0.9898 at 10, 20 and 30 cycles (the same bench and seed), and synthesis
+gave 343 logic cells more than with the ring of 16, which the size limit of
+section 3 does not leave room for.
 
 13.3 Short runs on every way
 ----------------------------
@@ -1767,28 +1845,68 @@ cannot reach one element a cycle on one 256-bit port.
 
 A skip token takes an output cycle when its cell leaves cell 0 (section
 5.6), and a way with two or more empty runs in a row sends one every second
-group. A table in which one way carries every element and the other eleven
-ways are empty therefore loses about 5.5 cycles a group. A table whose single
-run of 24 elements rotates over the ways (group g on way g mod 12) loses
-about 4.8 cycles a group to skip cells, and more at longer latencies. The
-rates are listed in the following table for read latencies of 10 to 40
-cycles (16 groups of 150 elements, and 48 groups of 24).
+group. The array inserts exactly one entry a cycle, in the place of the cell
+that leaves, so every cell that reaches cell 0 without a token costs one
+output cycle, and dropping a skip entry ahead of the array saves a cycle
+only where the way's following entry is already in its leaf. A way whose
+next element lies more than three groups ahead must still hold a cell keyed
+within the lead of section 4.6, and that cell reaches cell 0 at least every
+third group. A sorter without this cost needs a wider group tag in the
+cells, leaves and run records, or a way that can leave the array while it
+has no element and enter it again without a cycle of its own. Neither was
+attempted, because both change the insertion loop of section 5.4.
 
-===========================  =========  =========  =========  =========  =========
-Table                        10         20         30         37         40
-===========================  =========  =========  =========  =========  =========
-every element on way 0       0.967      0.967      0.965      0.939      0.923
-every element on way 11      0.969      0.969      0.967      0.945      0.927
-run of 24 rotating           0.788      0.545      0.422      0.388      0.354
-===========================  =========  =========  =========  =========  =========
+The rates of the tables of this section, 16 groups of 150 elements on one
+way with the other eleven ways empty and 48 groups with one run of 24
+elements rotating over the ways (group g on way g mod 12), are listed in
+the following table with their lost output cycles by the state of cell 0.
+They are from the merge unit testbench of commit 3e19815 on the RTL of
+release 1.1 (commit e6fbca2), seed 1, run with +rate_only.
 
-At 10 cycles the table with every element on way 0 loses 83 cycles to 77
-skip tokens, and the rotating table 310 cycles to 230. The further loss of
-the rotating table at longer latencies was not traced. This limit was found
-by the design review of release 1.1 and a change of the sorter was not
-attempted. ADD and EMUL with one operand carrying nearly every element (2,400
-against 24) send no skip token and merge at 1.000 at every latency from 10
-to 40 cycles.
+=========================  =======  ======  ======  =====  =======  =====  ======
+Table                      Latency  Rate    Skip    Entry  Skip in  Entry  Data
+                                            cells   late   reader   owed   not
+                                                                           sent
+=========================  =======  ======  ======  =====  =======  =====  ======
+every element on way 0     10       0.9666  77      6      0        0      0
+every element on way 0     30       0.9654  77      6      0        0      0
+every element on way 0     37       0.9390  77      8      0        0      0
+rotating run of 24         10       0.7869  230     77     5        0      0
+rotating run of 24         20       0.5774  221     116    342      107    9
+rotating run of 24         30       0.4319  200     98     711      275    100
+rotating run of 24         37       0.3727  143     129    919      399    162
+=========================  =======  ======  ======  =====  =======  =====  ======
+
+*Entry late* is a hole whose way's next entry reached its leaf in that
+cycle, *skip in reader* a hole whose way has sent the skip token or element
+that would replace it and whose token still waits in its reader, *entry
+owed* a hole whose way waits for its own table entry, and *data not sent* a
+hole whose way knows its run but has not requested it. The table with
+every element on way 0 loses only its 77 skip cells and a few late entries
+up to 30 cycles, and at 37 cycles 71 more while the heavy way's window runs
+dry (section 13.6). The table with
+every element on way 11 gives the same figures within 7 cycles.
+
+The rotating table loses more than its skip cells for two reasons, which
+grow with the read latency. Every group holds a run, so every way reads its
+own entry in every group, one entry at a time, and a round trip of about
+L + 14 cycles is longer than a group of 24 elements. The way's known group
+then falls behind sort_group, and its skip tokens become due late. A skip
+token also passes the reader's segment queue in request order, behind the
+data segments of the reader's other ways, which wait for their beats. It
+reaches the sorter up to about L + 11 cycles after it was sent, while it is
+sent only two groups, 48 cycles, before its cell is needed. Each way
+carries 4 of the 48 runs, so the readers also rarely have data in flight
+when a group starts. The sweep already reads every entry of the table, and
+keeping one bit a group for each way, set when the way's run is not empty,
+would let a way pass its empty runs without a read. The ring of 16 groups
+would need 192 flops in reader A for it and was not built, because of the
+size limit of section 3. A skip token that bypasses the segment queue when
+its way has no segment queued would remove the second cause. Both were
+left, so the rotating table stays far below one element a cycle. ADD and
+EMUL with one operand carrying nearly every element (2,400 against 24)
+send no skip token and merge at 1.000 at every latency from 10 to 40
+cycles.
 
 13.5 One reader carrying most of the output
 -------------------------------------------
