@@ -228,6 +228,7 @@ Sum of units at 16 ways                        58,500        plan (estimate)
 12 ways, 8-beat reader buffers                 79,362        first synthesis
 12 ways, 12-beat reader buffers                87,409        release 1.0
 12 ways, 16-beat reader buffers                95,021        release 1.1 build
+Two sweep requests and stretch steps           95,665        commit 141c550
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -240,7 +241,10 @@ synthesizes to 87,409 logic cells (commit 5225231). Release 1.1 holds 16
 beats a reader and adds the run-table sweep, the next-run slots and the
 start gate's waits (sections 5.7 and 5.8). Its release build synthesizes to
 95,021 logic cells and 30,080 flops (95,113 cells with buffers and ties),
-979 cells below the sign-off limit. Neither padding nor removal of function
+979 cells below the sign-off limit. The second sweep request and the steps
+over stretches of groups without a run (section 5.8) add 644 logic cells
+(``make synth`` on commit 141c550, 95,665 logic cells and 30,118 flops), 335
+below the limit. Neither padding nor removal of function
 is used to close the gap to the requirement. The hold buffers of the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
@@ -699,22 +703,25 @@ group is known only once the sweep request holding its entries has returned.
 Reader A keeps two sweep requests of eight beats in flight (section 5.8), so
 groups empty on every way at the start of the table delay the first element
 by about one read round trip for every 5 1/3 groups at k = 12. The delay
-from desc_start to the first element in release 1.1, which sent one sweep
-request at a time, is listed in the following table for the stretch tables
-of section 5.9, each against the same kind of table with the stretch after
-group 5.
+from desc_start to the first element is listed in the following table for
+the stretch tables of section 5.9 and section 13.2, each against the same
+kind of table with the stretch after group 5, for release 1.1 (one sweep
+request at a time) and with two requests in flight.
 
-================  ================  ================  ================  ================
-Groups empty      At start, 10      In middle, 10     At start, 40      In middle, 40
-on every way      cycles            cycles            cycles            cycles
-================  ================  ================  ================  ================
-3                 337               304               504               409
-4                 398               299               528               432
-8                 419               337               602               478
-================  ================  ================  ================  ================
+================  ==============  ==============  ==============  ==============
+Groups empty on   At start, 10    In middle, 10   At start, 40    In middle, 40
+every way         cycles          cycles          cycles          cycles
+================  ==============  ==============  ==============  ==============
+3                 335 / 316       321 / 329       505 / 463       429 / 433
+4                 375 / 341       316 / 321       478 / 438       369 / 394
+8                 370 / 353       341 / 346       597 / 488       408 / 415
+64                886 / 631       282 / 300       1,706 / 1,069   458 / 440
+100               1,193 / 791     304 / 315       2,347 / 1,402   416 / 411
+================  ==============  ==============  ==============  ==============
 
 The figures are the FIGURE merge_fixed_latency lines of the merge unit
-testbench at commit d638fb7 on the RTL of commit 4062bda, seed 1, run with
+testbench, release 1.1 first (testbench of commit 3e19815 on the RTL of
+commit e6fbca2) and the RTL of commit 141c550 second, seed 1, run with
 +rate_only. The wait for the entry after a short first run and the depth
 of 48 are part of them. Against the depth of 24 (RTL of commit 1b7c3a5)
 the first element of the skewed tables moves by -2 to 13 cycles, and that
@@ -955,12 +962,19 @@ Table                       10         20         30         37         40
 runs on every way           1.000      1.000      1.000      1.000      1.000
 3, 4 or 8 groups empty on   1.000      1.000      1.000      1.000      1.000
 every way, first or middle
+64 groups empty on every    1.000      1.000      1.000      0.966      1.000
+way, in the middle
+100 groups empty on every   1.000      0.985      0.958      0.934      0.931
+way, in the middle
 skewed, heavy way on        1.000      1.000      1.000      0.982 to   0.966 to
 either reader                                                0.989      0.976
 ==========================  =========  =========  =========  =========  =========
 
-The skewed table merges at one element a cycle up to a read latency of 30
-cycles, which is the latency that the MERGE refill is sized for. The rates
+The stretches of 64 and 100 groups are from the merge unit testbench on the
+RTL of commit 141c550, seed 1, run with +rate_only, and section 13.2 gives
+what holds the stretch of 100 groups below one element a cycle. The skewed
+table merges at one element a cycle up to a read latency of 30 cycles,
+which is the latency that the MERGE refill is sized for. The rates
 of the six skewed tables (heavy way 0, 3, 5, 6, 9 and 11) around that knee
 are listed in the following table.
 
@@ -1799,8 +1813,25 @@ sweep had passed it.
 
 The sweep now keeps two requests in flight, a way passes the whole stretch
 behind the sweep pointer in one step whatever its tag lead, and its data
-requests go ahead of that step (section 5.8). The stretch is then limited by
-the ways ahead of it. A way whose current run has 32 elements or fewer left
+requests go ahead of that step (section 5.8). The rates of the same tables
+on the RTL of commit 141c550 (same testbench, seed and options) are listed
+in the following table against release 1.1. A stretch at the start loses
+no cycle in either, and its first element comes 29% to 41% earlier for 64
+and 100 groups at 10, 30 and 40 cycles (section 5.7).
+
+==============  ===============  ===============  ===============  ===============  ===============
+Stretch         10 cycles        20 cycles        30 cycles        37 cycles        40 cycles
+==============  ===============  ===============  ===============  ===============  ===============
+64 groups       0.9701 / 1.0000  0.9573 / 1.0000  0.8952 / 1.0000  0.8500 / 0.9664  0.8345 / 0.9997
+100 groups      0.9244 / 1.0000  0.8212 / 0.9846  0.7872 / 0.9576  0.7341 / 0.9343  0.7569 / 0.9309
+==============  ===============  ===============  ===============  ===============  ===============
+
+The 180 cycles that the stretch of 100 groups still loses at 30 cycles are
+holes of ways whose data of the first group after the stretch is in flight
+(61) or not yet requested (7), whose entry is owed (36) or whose skip token
+waits in the reader (37), 22 cycles of late entries and window refill, and
+17 cycles of ways at or near the sweep pointer. The stretch is thus limited
+by the ways ahead of it. A way whose current run has 32 elements or fewer left
 to request steps to its next group with a run only after the commit of its
 run's last data request (section 5.8), so before the stretch the ways wait
 at the last group with a run, and the sweep stops 8 groups beyond them. The
