@@ -66,4 +66,7 @@ idle_power.rst              Where the idle power of release 1.0 goes, and
                             the fixes that would lower it
 mutant_draws.rst            Mutant draws of seeds 2 and 3, the survivors
                             caught by new checks and those left
+empty_stretches.rst         Lost output cycles of long stretches of empty
+                            groups and of skip cells, two sweep requests in
+                            flight and stretch steps
 ==========================  ==================================================
