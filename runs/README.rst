@@ -70,4 +70,7 @@ mutant_draws.rst            Mutant draws of seeds 2 and 3, the survivors
 simulator_race.rst          MERGE cycle counts that differed between the
                             simulator and Verilator, and the bench's own
                             random streams
+empty_stretches.rst         Lost output cycles of long stretches of empty
+                            groups and of skip cells, and a sweep change
+                            that does not fit the size limit
 ==========================  ==================================================
