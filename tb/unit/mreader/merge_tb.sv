@@ -279,6 +279,7 @@ module merge_tb;
         if (srt_desc_end) begin
           desc_ends++;
           credits_at_end();
+          entries_free("the end token");
         end
       end
       srt_ready <= ($urandom_range(0, 99) < out_pct);
@@ -407,6 +408,99 @@ module merge_tb;
                u_msort.u_array.cells[0].group, u_msort.occupied[trace_way], u_msort.leaf_has_head[trace_way],
                reader);
     end
+  end
+
+  // Slot and park of each reader. A slot or park step that finds the end
+  // of the table frees its slot or park at the commit, a step over a group
+  // without a run takes neither, and an entry that arrives after its way's
+  // run has been requested is written as the way's run on arrival.
+  int park_end_steps;
+  int slot_end_steps;
+  int empty_group_steps;
+  int late_slot_entries;
+  int late_park_entries;
+
+  `define ENTRY_WATCH(R, NAME) \
+  always @(posedge clk) begin \
+    static bit park_end = 1'b0; \
+    static bit slot_end = 1'b0; \
+    static bit late_slot = 1'b0; \
+    static bit late_park = 1'b0; \
+    static int late_way = 0; \
+    static logic [31:0] late_length = '0; \
+    static logic [2:0] late_group = '0; \
+    if (reset) begin \
+      park_end  = 1'b0; \
+      slot_end  = 1'b0; \
+      late_slot = 1'b0; \
+      late_park = 1'b0; \
+    end else begin \
+      if ((park_end && R.park_wait) || (slot_end && R.slot_wait)) begin \
+        $error("reader %s: %s still taken after its step found the end of the table", NAME, \
+               park_end ? "park" : "slot"); \
+        errors++; \
+      end \
+      if ((late_slot && (R.slot_wait || R.slot_full)) || (late_park && (R.park_wait || R.park_full))) begin \
+        $error("reader %s: slot or park still taken after its entry was written to way %0d", NAME, late_way); \
+        errors++; \
+      end \
+      if ((late_slot || late_park) && \
+          (R.way_has_run[late_way] != (late_length != 32'd0) || \
+           (late_length != 32'd0 && R.way_group[late_way] != late_group))) begin \
+        $error("reader %s: way %0d not given its entry on arrival (run %b, group %0d, expected %0d)", NAME, \
+               late_way, R.way_has_run[late_way], R.way_group[late_way], late_group); \
+        errors++; \
+      end \
+      park_end  = R.commit_table && !R.s3_ok && R.park_wait && !R.park_sent && R.s3_way == R.park_way; \
+      slot_end  = R.commit_table && !R.s3_ok && R.slot_wait && !R.slot_sent && R.s3_way == R.slot_way; \
+      park_end_steps += int'(park_end); \
+      slot_end_steps += int'(slot_end); \
+      if (R.fire && R.fire_op == 3'd2 && R.fire_pending && !R.fire_has_run && !R.fire_group_any) begin \
+        empty_group_steps++; \
+        if (R.park_fire || R.slot_fire) begin \
+          $error("reader %s: way %0d took the slot or park at a group without a run", NAME, R.fire_way); \
+          errors++; \
+        end \
+      end \
+      late_slot   = R.slot_arrive && !R.entry_ahead; \
+      late_park   = R.park_arrive && !R.entry_ahead; \
+      late_way    = int'(R.entry_way); \
+      late_length = R.entry_length; \
+      late_group  = R.entry_group; \
+      late_slot_entries += int'(late_slot); \
+      late_park_entries += int'(late_park); \
+    end \
+  end
+
+  `ENTRY_WATCH(u_reader_a, "A")
+  `ENTRY_WATCH(u_reader_b, "B")
+
+  // A descriptor leaves the slot and the park of both readers free, at its
+  // end token and at the next start
+  function automatic void entries_free(input string at);
+    if (u_reader_a.slot_wait || u_reader_a.slot_full || u_reader_a.slot_due ||
+        u_reader_a.park_wait || u_reader_a.park_full || u_reader_a.park_due ||
+        u_reader_b.slot_wait || u_reader_b.slot_full || u_reader_b.slot_due ||
+        u_reader_b.park_wait || u_reader_b.park_full || u_reader_b.park_due) begin
+      $error("slot or park taken at %s: A slot %b%b%b park %b%b%b (way %0d), B slot %b%b%b park %b%b%b (way %0d)", at,
+             u_reader_a.slot_wait, u_reader_a.slot_full, u_reader_a.slot_due,
+             u_reader_a.park_wait, u_reader_a.park_full, u_reader_a.park_due, u_reader_a.park_way,
+             u_reader_b.slot_wait, u_reader_b.slot_full, u_reader_b.slot_due,
+             u_reader_b.park_wait, u_reader_b.park_full, u_reader_b.park_due, u_reader_b.park_way);
+      errors++;
+    end
+  endfunction
+
+  bit desc_start_q;
+
+  always @(posedge clk) begin
+    if (!reset && desc_start) begin
+      entries_free("desc_start");
+    end
+    if (!reset && desc_start_q) begin
+      entries_free("the cycle after desc_start");
+    end
+    desc_start_q = desc_start;
   end
 
   // Keys sort ahead of ways, ways ahead of the position in the run
@@ -701,6 +795,41 @@ module merge_tb;
     merge_lengths(name, a_addr, table_addr, lengths, 1, 1 << 30);
   endtask
 
+  // Slot and park at the end of the table and at groups without a run, at
+  // 30 cycles. Each table starts one entry into its first beat, so that its
+  // last beat holds three entries past the end, which the sweep marks as a
+  // group with a run. Steps there find no entry.
+  task automatic entry_cases();
+    ar_ready_pct = 100;
+    r_pct        = 100;
+    out_pct      = 100;
+    min_latency  = 30;
+    max_latency  = 30;
+    rate_latency = 30;
+    park_end_steps    = 0;
+    slot_end_steps    = 0;
+    empty_group_steps = 0;
+    late_slot_entries = 0;
+    late_park_entries = 0;
+    merge_short("park at table end", 32'h01A0_0000, 32'h01A8_0008, 16, 1);
+    merge_stretch("park by empty groups", 32'h01B0_0000, 32'h01B8_0008, 20, 6, 3, 1);
+    merge_skew("slot at table end", 32'h01C0_0000, 32'h01C8_0008, 0, 16, 24);
+    merge_skew("slot at table end on reader B", 32'h01C0_0000, 32'h01C8_0008, K - 1, 16, 24);
+    $display("FIGURE merge_entries park steps at the table end %0d, slot steps at the table end %0d, steps of a way owing an entry at a group without a run %0d, slot entries written on arrival %0d, park entries written on arrival %0d",
+             park_end_steps, slot_end_steps, empty_group_steps, late_slot_entries, late_park_entries);
+    if (park_end_steps == 0 || slot_end_steps == 0 || empty_group_steps == 0 || late_slot_entries == 0 ||
+        late_park_entries == 0) begin
+      $error("entry cases: a slot or park event was not reached");
+      errors++;
+    end
+    rate_latency = -1;
+    min_latency  = 2;
+    max_latency  = 40;
+    ar_ready_pct = 80;
+    r_pct        = 85;
+    out_pct      = 90;
+  endtask
+
   // Tables of the design review of release 1.1, measured at fixed read
   // latencies. Only the tables that one element a cycle is claimed for
   // carry the bar.
@@ -848,8 +977,9 @@ module merge_tb;
     if (rate_set == "" || rate_set == "rate") rate_cases();
     if (rate_set == "" || rate_set == "heavy") heavy_cases();
     if (rate_set == "" || rate_set == "review") review_cases();
+    if (rate_set == "entries") entry_cases();
     if (rate_only) begin
-      $display(errors == 0 ? "BENCH PASS" : "BENCH FAIL");
+      $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
       $finish;
     end
 
@@ -868,6 +998,7 @@ module merge_tb;
     merge_table("table empty uncapped", 32'h0054_0000, 32'h0055_0000, 240, 30, 70, 3000, 1000);
     merge_table("table empty short", 32'h0056_0000, 32'h0057_0000, 300, 3, 60, 300, 1000);
 
+    entry_cases();
     merge_fixed("fixed 1", 32'h0010_0008, 200, 1, 50);
     merge_fixed("fixed 7", 32'h0011_0FF0, 500, 7, 2000);
     merge_fixed("fixed 64", 32'h0012_0000, 2100, 64, 100000);
