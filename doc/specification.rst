@@ -788,11 +788,13 @@ A group with no run on any way takes no group tag. The tag of a group is
 the number of earlier groups that hold a run, modulo 8, and the sorter and
 the writer never see the other groups. Each way keeps a ring pointer (5
 bits), the tag of the group at its pointer (3 bits) and a table-end flag.
-The way steps through the ring one group per pass of the issue pipeline. At
-a group with a run on some way it reads its own entry in a one-beat request
-and the tag moves on by one, and at a group without a run it reads nothing
-and keeps the tag. A way steps only while ((tag - sort_group) mod 8) <= 4,
-so its tags never wrap. A group without a run takes no tag, and a way that
+The way steps through the ring one group per pass of the issue pipeline.
+Every step waits until the group at its ring pointer has been swept. Once
+the sweep has ended, a step past the last swept group reads nothing and
+finds no entry. At a group with a run on some way a step reads its own
+entry in a one-beat request and the tag moves on by one, and at a group
+without a run it reads nothing and keeps the tag. A way steps only while
+((tag - sort_group) mod 8) <= 4, so its tags never wrap. A group without a run takes no tag, and a way that
 waits at such a group is already four groups ahead. A step that finds no
 entry ends the way (section 5.6). Data requests keep the lead of section
 4.6.
@@ -808,17 +810,30 @@ way does not hold the park. The entry that it reads goes into the slot. In
 the cycle after the commit of the run's last data request the slot is
 written as the way's current run, with the issue pipeline held for that
 cycle, which keeps the slot's select off the address adder of the commit.
-The data requests go on without a table read between the runs. A way that
-finds the slot taken reads its next entry after its run. A run of four
+The data requests go on without a table read between the runs. If the
+slot's entry arrives after the commit of the run's last data request, it is
+written to the way on arrival like any other entry, in the cycle that holds
+the issue pipeline for every table entry, and the slot is free again. A way
+that may step and also has data to request makes the step first, so the
+slot step goes ahead of the first data request of its run. A way that finds
+the slot taken reads its next entry after its run. Slot steps are selected
+in the order of the data requests (emptiest windows first, round robin
+among them), and no way has priority for the slot. A way with a fuller
+window than the others therefore makes its slot step after their steps and
+requests (in ``heavy 24 way 0 at 30`` of the merge unit testbench, 10 to
+14 cycles after its run is written in most groups, section 13.7). A run of
+four
 elements or fewer is requested whole once its entry is written, so a step
 ahead of it would only delay that request by the three stages of the
 pipeline and hold the slot from a way with a longer run.
 
 A way without a run that owes one entry steps once more, for the entry
-after it, if the park is free, the way does not wait for the slot, the
-group at its ring pointer has been swept, and the reader has at least two
-free beats. The park is taken by that step. While the park is taken and no
-way of the reader has a run with more than four elements left, such a step
+after it, if the park is free, the way does not wait for the slot, and the
+reader has at least two free beats. The park is taken by that step if its
+group holds a run on some way. A step at a group without a run reads
+nothing and takes neither the park nor the slot. While the park is taken
+and no way of the reader has a run with more than four elements left, such
+a step
 takes the free slot instead, which then serves as a second park. The entry
 of the park or of the slot is the later of its way's entries, so it is the
 one that arrives while the way owes one entry after the step into the park
@@ -839,14 +854,21 @@ is the way's next group less the number of entries that the way still owes.
 
 A step that finds the end of the table while the way has a run or owes an
 entry sets the table-end flag and does not end the way. The way ends at a
-later step, after its run and the entries that it owed. One slot and one
-park serve a reader, so at most two of its ways owe two entries.
+later step, after its run and the entries that it owed. A slot or park step
+that finds the end, which happens where the sweep marks entries past the
+end in the table's last beat as a group with a run, frees the slot or the
+park at its commit. An entry that the way still owed and that arrived
+before that commit has already been written to the way. The slot and the
+park are cleared at desc_start. One slot and one park serve a reader, so at
+most two of its ways owe two entries.
 
 In the following example the read latency L is 30 cycles and a way with
 runs of one element steps at cycle t with no run. A step's entry is
 written about L + 13 cycles after its select (the issue pipeline, the
 arbiter, the port, the capture and the entry register), and the data request of a
-one-element run is committed three cycles after its select. The cycles are
+one-element run is committed three cycles after its select, one cycle later
+where a table entry holds the issue pipeline in between. Because of that
+hold, no entry is applied in the cycle of a commit. The cycles are
 estimates from the pipeline stages.
 
 =========  ==============================================================
@@ -855,9 +877,11 @@ Cycle      Event
 t          step for group g, the way owes one entry
 t + 4      step for group g + 1 into the free park, the way owes two
 t + 43     entry of group g written, its data request selected at t + 44
-t + 47     entry of group g + 1 arrives while the run of g is still to be
-           committed, so it stays in the park
-t + 48     commit of the last data request of g, the park is due
+t + 47     entry of group g + 1 arrives and holds the issue pipeline, so
+           the run of g is still to be committed and the entry stays in
+           the park
+t + 48     commit of the last data request of g, one cycle late because
+           of the hold, and the park is due
 t + 49     the park is written as the way's run and is free again
 t + 50     data request of g + 1 selected, committed at t + 53, after
            which the way steps again
@@ -1817,9 +1841,14 @@ with no run owes one entry, or two while it holds the reader's park or
 the slot as a second park (section 5.8). The round trip from a step's select to the next step of a
 way with a one-element run is about L + 18 cycles, L + 13 to the written
 entry and five for its data request, so with one entry owed a group of k
-runs of R elements cannot pass faster than kR / (L + 18) elements a cycle.
-That is 0.65 for runs of 3 and 0.87 for runs of 4 at 37 cycles, and it is
-the remainder that the earlier estimate from L + 4 cycles left untraced.
+runs of R elements passes at most kR / (L + 18) elements a cycle in steady
+state. That is 0.65 for runs of 3 and 0.87 for runs of 4 at 37 cycles, and
+it is the remainder that the earlier estimate from L + 4 cycles left
+untraced. The rates of the tables below are counted over the output span,
+from the first element out, which leaves out the first round trip. A table
+of N groups can therefore reach N kR / ((N - 1)(L + 18) + kR), 0.2122 for
+32 groups of runs of 1 at 40 cycles against the steady-state 0.2069, and
+the 0.2078 of release 1.1 lies between the two.
 With the park and the slot as a second park, up to two ways a reader at a
 time pass two groups in about L + 24 cycles.
 
@@ -2025,15 +2054,67 @@ Of the 72 tables, 23 stay below the bar (48 in release 1.1): runs of 24 on
 two heavy ways at 20 cycles (0.9877), and runs of 24 to 36 at 30 cycles.
 In ``heavy 24 way 0 at 30`` (0.7735) the cells that leave cell 0 without a
 token in the output span are holes of the heavy way in 123 cycles and of
-light ways in 26 (way 5 in 23, way 4 in 3). The heavy way reads one entry
-ahead through the slot. Its run of 24 is requested in a few requests once
-it is written, and the next entry is written about L + 13 = 43 cycles
-after the step that follows, so a run passes in about 45 cycles against a
-group of R + 11 = 35 output cycles, 0.78 elements a cycle. Runs of 24 and
-28 at 30 cycles need two entries ahead on the heavy way. A slot of two runs
-for the heavy way, tried without the park, did not raise these tables in
-the merge bench and was left out, and a way that owes the slot's entry
-takes no park.
+light ways in 26 (way 5 in 23, way 4 in 3). A slot of two runs for the
+heavy way, tried without the park, did not raise these tables in the merge
+bench and was left out, and a way that owes the slot's entry takes no park.
+
+Two bounds remain for heavy runs of 24 to 32 at 30 cycles. The heavy way
+reads one entry ahead through the slot. Its next slot step can be selected
+no earlier than the cycle after the slot is written as its run, and that
+step's entry is written about L + 13 cycles later, so the heavy way passes
+one group in about L + 14 cycles at best. With groups of R + 11 output
+cycles the table merges at most at about
+
+    (R + 11) / (L + 14)
+
+elements a cycle in steady state. The bound is listed in the following
+table beside the light ways' bound below.
+
+The light ways of the heavy way's reader, W = k/2 - 1 of them, share the
+park, because the slot holds the heavy way's next run. A light way that
+owes one entry passes a group every L + 18 cycles (section 13.3), and a
+park, held about L + 15 cycles from its step to the write of its run, gives
+its way one group more. With P parks the light ways let the table merge at
+most at about
+
+    (R + 11) (1 / (L + 18) + P / (W (L + 15)))
+
+elements a cycle. This is an estimate, with W = 5 and P = 1 at k = 12. On
+the other reader, six light ways with the park and the slot as a second
+park (P = 2) give 0.988 for runs of 24 at 30 cycles.
+
+==========  =====================  =====================  ================
+Heavy run   Heavy way, 30 cycles   Light ways, 30 cycles  Measured
+==========  =====================  =====================  ================
+24          0.795                  0.885                  0.7735 to 0.8669
+28          0.886                  0.986                  0.8536 to 0.9369
+32          0.977                  above 1                0.9477 to 0.9829
+33          1.000                  above 1                0.9578 to 1.0000
+==========  =====================  =====================  ================
+
+At 20 cycles the heavy way passes a group every 34 cycles, less than the
+shortest group of 35, so neither bound limits runs of 24 there. The
+measured rates are those of the table above. In ``heavy 24 way 0 at 30``
+the heavy way's runs are written 42 to 56 cycles apart from its fourth run
+on, 52 to 56 in eight of twelve, against L + 14 = 44. Each slot step's
+entry is written 40 to 43 cycles after the step from the fourth run on,
+but the step is selected 10 to 14 cycles after the run is written in ten
+of fifteen runs, behind the steps of the reader's light ways, whose
+windows are emptier.
+Rates over the output span can exceed the heavy way's bound (0.8669 with
+heavy way 3), because the span leaves out the start, where the heavy way's
+first runs are read before the first element goes out. That excess was not
+traced further.
+
+The heavy way's bound is the larger cause at 30 cycles. Clearing it needs
+a second entry ahead for the heavy way. A slot step selected ahead of the
+light ways' requests could shorten the heavy way's groups from about 54
+cycles towards 44, which was not tried. Runs of 33 and 36 at 30 cycles and
+runs of 24 at 20 cycles are limited by neither bound, and their losses
+were not traced. The spacing figures are from the trace lines of the merge
+unit testbench of commit 9cce9e9 on the RTL of commit
+e6ac295, seed 1, run with +rate_only +rate_set=heavy +trace=NAME
++trace_way=0.
 
 14. Verification plan
 =====================
