@@ -475,6 +475,15 @@ module merge_tb;
   `ENTRY_WATCH(u_reader_a, "A")
   `ENTRY_WATCH(u_reader_b, "B")
 
+  // Slot steps of reader A by way
+  int slot_takes [SPLIT];
+
+  always @(posedge clk) begin
+    if (!reset && u_reader_a.slot_fire) begin
+      slot_takes[int'(u_reader_a.fire_way)]++;
+    end
+  end
+
   // A descriptor leaves the slot and the park of both readers free, at its
   // end token and at the next start
   function automatic void entries_free(input string at);
@@ -815,6 +824,20 @@ module merge_tb;
     merge_stretch("park by empty groups", 32'h01B0_0000, 32'h01B8_0008, 20, 6, 3, 1);
     merge_skew("slot at table end", 32'h01C0_0000, 32'h01C8_0008, 0, 16, 24);
     merge_skew("slot at table end on reader B", 32'h01C0_0000, 32'h01C8_0008, K - 1, 16, 24);
+
+    // Runs of 5 on way 1 beside the heavy way 0, both taking the slot
+    begin
+      int lengths [$];
+      for (int n = 0; n < 16 * K; n++) begin
+        lengths.push_back((n % K == 0) ? 32 : (n % K == 1) ? 5 : 1);
+      end
+      foreach (slot_takes[w]) begin
+        slot_takes[w] = 0;
+      end
+      merge_lengths("slot shared with runs of 5", 32'h01D0_0000, 32'h01D8_0008, lengths, 1, 1 << 30);
+      $display("FIGURE merge_slot_takes slot shared with runs of 5: way 0 %0d, way 1 %0d, other ways %0d",
+               slot_takes[0], slot_takes[1], slot_takes.sum() - slot_takes[0] - slot_takes[1]);
+    end
     $display("FIGURE merge_entries park steps at the table end %0d, slot steps at the table end %0d, steps of a way owing an entry at a group without a run %0d, slot entries written on arrival %0d, park entries written on arrival %0d",
              park_end_steps, slot_end_steps, empty_group_steps, late_slot_entries, late_park_entries);
     if (park_end_steps == 0 || slot_end_steps == 0 || empty_group_steps == 0 || late_slot_entries == 0 ||
