@@ -473,7 +473,122 @@ findings are listed in the following table.
      - merge unit testbench, end-token checks on every descriptor and the
        run with +reset_between
 
-5. Open limits
+5. Review of the MERGE table changes
+====================================
+
+The readers' table-entry change (the slot for a run of more than four
+elements left, a park per reader) was reviewed against the requirements
+with cases worked through the text of sections 4.4 to 4.6, 5.2, 5.8, 5.9,
+13.3 and 13.7 as of commit 456600d. That text predates the slot serving as
+a second park and the wait for two free beats, and those later rules were
+not reviewed again. Each finding was checked against the text and the RTL
+of main branch commit 1e90468, whose reader is that of commit e6ac295. The
+rates are from the merge unit testbench at seed 1 with +rate_only. The
+findings and their outcomes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 34 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Test or run
+   * - F1
+     - medium
+     - With one entry ahead the heavy way passes at most one group every
+       L + 14 cycles, so heavy runs of 24 and 28 cannot reach 0.99 at 30
+       cycles.
+     - Confirmed, no change of the design. The bound of about
+       (R + 11) / (L + 14), 0.795 for runs of 24, 0.886 for 28 and 0.977
+       for 32 at 30 cycles, is stated in the specification, section 13.7,
+       as the remaining cause.
+       The heavy way's runs are written 52 to 56 cycles apart in most
+       groups, not 44, because its slot step waits 10 to 14 cycles behind
+       the light ways' steps, and each step's entry takes 40 to 43 cycles. The measured 0.7735 to 0.8669 for runs of 24 lie
+       about the bound. The output span leaves out the start, so some
+       tables exceed it.
+     - merge unit testbench, ``heavy 24 way 0 at 30`` with +trace_way=0,
+       and the heavy tables, which stay listed misses of the bar
+   * - F2
+     - medium
+     - One park a reader cannot carry six light ways at 30 cycles, with a
+       hard bound of 0.95 for heavy runs of 24.
+     - Partly confirmed, no change of the design. The slot now serves as a
+       second park while no way of the reader has a long run, so a reader
+       of six light ways has eight entries in flight and the hard bound
+       (6 x 43 / 8 = 32.25 cycles a group) lies below the group of 35
+       cycles and does not limit runs of 24. On the heavy way's reader
+       five light ways share one park, a hard bound of 0.977 for runs of
+       24, and the estimate of section 13.7 gives 0.885. The light ways'
+       holes cost 26 cycles in ``heavy 24 way 0 at 30`` against the heavy
+       way's 123.
+     - merge unit testbench, heavy tables, hole counts of the run record
+       of the readers' table entries
+   * - F3
+     - low
+     - The example's commit at t + 48 contradicts the three-cycle commit,
+       and the text does not say what an entry does in the cycle of the
+       last commit.
+     - Text. The entry of g + 1 holds the issue pipeline at t + 47, so the
+       commit is made one cycle late, at t + 48, and no entry is applied
+       in the cycle of a commit. The example and L + 24 stand.
+     - none (text, read from the RTL's stall term)
+   * - F4
+     - low
+     - The release 1.1 rate of 0.2078 for runs of 1 back to back at 40
+       cycles exceeds the stated hard bound kR / (L + 18) = 0.2069.
+     - Text. The bound holds in steady state. The rates are counted over
+       the output span, which leaves out the first round trip, so 32
+       groups can reach N kR / ((N - 1)(L + 18) + kR) = 0.2122.
+     - none (text)
+   * - F5
+     - low
+     - A step that reads nothing might take the park and leave it held to
+       the end of the descriptor, nothing is said to clear the slot and
+       the park at desc_start, and only the park step is said to wait for
+       the sweep.
+     - Text. The RTL was found correct: a step at a group without a run
+       takes neither the slot nor the park, a slot or park step that finds
+       the end of the table frees it at its commit, and both are cleared
+       at desc_start. The text now says so, and that every step waits for
+       its group to be swept.
+     - merge unit testbench, ``park at table end``, ``park by empty
+       groups``, ``slot at table end`` (+rate_set=entries), and the check
+       of both readers' slot and park at every end token and desc_start
+   * - F6
+     - low
+     - No rule for a slot entry that arrives after the run's last commit,
+       and the order of the slot step against the run's first data request
+       is open.
+     - Text. The RTL writes such an entry to the way on arrival and frees
+       the slot, and a way that may step makes the step before its data
+       request. The text now says both.
+     - merge unit testbench, ``slot at table end`` and ``slot at table end
+       on reader B``, with the check of every entry written on arrival
+   * - F7
+     - low
+     - The priority among ways that qualify for the slot is not stated,
+       and a way with runs of 5 could take the slot ahead of the heavy way
+       every time.
+     - Text. Slot steps follow the order of the data requests, emptiest
+       windows first with round robin among them, and no way has priority.
+       The same order delays the heavy way's own slot step (F1). With runs
+       of 5 on way 1 beside runs of 32 on way 0 at 30 cycles, way 0 took
+       the slot in 13 of 16 groups and way 1 in 5, and the table merged at
+       0.9728, so way 1 does not retake the slot every time.
+     - merge unit testbench, ``slot shared with runs of 5``
+       (+rate_set=entries, commit 07be3b0)
+
+The checks of F5 and F6 (merge unit testbench of commit 9cce9e9) were seen
+to fail on readers changed for the purpose, and pass on the RTL of commit
+1e90468 in the four runs of ``make units``. A park that was not freed
+by a step at the end of the table, a park taken at a group without a run,
+a slot entry kept in the slot after it was written to its way, and a park
+left taken past the end of the descriptor were each reported.
+
+6. Open limits
 ==============
 
 The design as built has the limits listed in the following table. The
@@ -509,3 +624,9 @@ abacot-smt specification, section 13, gives their causes and measured rates.
        0.989 at 37 cycles and 0.962 to 0.977 at 40.
      - Stated in the specification. The credits are bounded by the
        run-buffer macros.
+   * - Heavy runs of 24 to 36 elements at 30 cycles, and of 24 at 20
+     - 23 of the 72 heavy tables stay below the bar, at 0.7735 to 0.9829
+       at 30 cycles and 0.9877 at 20. The heavy way passes at most one
+       group every L + 14 cycles, and the light ways of its reader share
+       one park.
+     - Stated in the specification (F1, F2).
