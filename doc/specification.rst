@@ -2112,9 +2112,15 @@ light ways' requests could shorten the heavy way's groups from about 54
 cycles towards 44, which was not tried. Runs of 33 and 36 at 30 cycles and
 runs of 24 at 20 cycles are limited by neither bound, and their losses
 were not traced. The spacing figures are from the trace lines of the merge
-unit testbench of commit 9cce9e9 on the RTL of commit
-e6ac295, seed 1, run with +rate_only +rate_set=heavy +trace=NAME
-+trace_way=0.
+unit testbench of commit 9cce9e9 on the RTL of commit e6ac295, seed 1, run
+with +rate_only +rate_set=heavy +trace=NAME +trace_way=0.
+
+A second way with runs of five or more elements competes with the heavy
+way for the slot, and no way has priority for it (section 5.8). With runs
+of 5 on way 1 beside runs of 32 on way 0 at 30 cycles, way 1 took the slot
+in 1 to 10 of the 16 groups in the four runs of ``make units`` on commit
+07be3b0 (seeds 1 to 3, and seed 1 with +reset_between), and the table
+merged at 0.9987 where it took 1 and at 0.9093 where it took 10.
 
 14. Verification plan
 =====================
