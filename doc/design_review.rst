@@ -574,12 +574,15 @@ findings and their outcomes are listed in the following table.
        every time.
      - Text. Slot steps follow the order of the data requests, emptiest
        windows first with round robin among them, and no way has priority.
-       The same order delays the heavy way's own slot step (F1). With runs
-       of 5 on way 1 beside runs of 32 on way 0 at 30 cycles, way 0 took
-       the slot in 13 of 16 groups and way 1 in 5, and the table merged at
-       0.9728, so way 1 does not retake the slot every time.
+       The same order delays the heavy way's own slot step (F1). Partly
+       confirmed: with runs of 5 on way 1 beside runs of 32 on way 0 at 30
+       cycles, way 1 took the slot in 1 to 10 of 16 groups over the runs,
+       and the table merged at 0.9093 where it took 10 and at 0.9987 where
+       it took 1. No priority was added, and the case is stated in the
+       specification, section 13.7.
      - merge unit testbench, ``slot shared with runs of 5``
-       (+rate_set=entries, commit 07be3b0)
+       (+rate_set=entries, and the four runs of ``make units``, commit
+       07be3b0)
 
 The checks of F5 and F6 (merge unit testbench of commit 9cce9e9) were seen
 to fail on readers changed for the purpose, and pass on the RTL of commit
