@@ -277,3 +277,51 @@ tables (runs 4 at a time, 18 s), and without the row it failed on run 3 as
 before. The gate-level runs, the mutant
 draw and the coverage check of the sign-off command were not run with the new
 tables, and neither was the merge unit testbench.
+
+7. With the testbench's own random streams and the readers' change
+===================================================================
+
+The testbench of commit 0e1a7d0 draws from its own random streams, so its
+tables differ from those of section 3 in their keys, run lengths and
+fillers. On the RTL of release 1.1 it gives 60 misses of 96 in the sign-off
+bench check (``signoff run signoff/abacot_smt.toml --only design,bench -j 8``,
+report folder bench_merge1). The readers' table-entry change
+(runs/reader_entries.rst) brings that to 50 (commit f4f3f76, report folder
+bench_merge2), and the workload's least output rate from 0.2805 to 0.3466.
+The rates of both runs are listed in the following table, release 1.1
+first and the change second, each the lower of the two heavy ways or of
+the two ways that carry every element. The table was taken by a short
+script from the MERGE_RATE lines of the two logs. Heavy runs are not run
+at 37 cycles.
+
+==================================  ===============  ===============  ===============  ===============
+Table                               10 cycles        20 cycles        30 cycles        37 cycles
+==================================  ===============  ===============  ===============  ===============
+heavy run of 24                     1.0000 1.0000    0.8803 0.9741    0.7371 0.7302    ..
+heavy run of 28                     1.0000 1.0000    0.9584 1.0000    0.8041 0.8910    ..
+heavy run of 32                     0.9933 1.0000    0.9206 1.0000    0.8672 0.9627    ..
+heavy run of 33                     1.0000 1.0000    1.0000 1.0000    0.9293 0.9529    ..
+heavy run of 36                     1.0000 1.0000    1.0000 1.0000    0.9801 0.9857    ..
+heavy run of 39                     1.0000 1.0000    1.0000 1.0000    1.0000 0.9980    ..
+empty groups, 64 at start           1.0000 1.0000    1.0000 1.0000    1.0000 1.0000    1.0000 1.0000
+empty groups, 64 at middle          0.8890 0.9113    0.7493 0.7904    0.6771 0.6709    0.5936 0.6337
+empty groups, 100 at start          1.0000 1.0000    1.0000 1.0000    1.0000 1.0000    1.0000 1.0000
+empty groups, 100 at middle         0.7130 0.7294    0.5910 0.6043    0.4913 0.5017    0.4457 0.4521
+every element on one way            0.9786 0.9786    0.9786 0.9786    0.9767 0.9767    0.9651 0.9651
+run of 24 rotating                  0.7967 0.8050    0.5815 0.6898    0.4181 0.5517    0.3721 0.4546
+runs of 1, packed                   0.4004 0.4898    0.3153 0.3761    0.2479 0.3122    0.2224 0.2518
+runs of 1, beats                    0.3602 0.4329    0.2809 0.3485    0.2302 0.2905    0.2046 0.2602
+runs of 2, packed                   0.7821 0.8639    0.5953 0.7105    0.4873 0.5926    0.4283 0.5100
+runs of 2, beats                    0.7131 0.8303    0.5565 0.6857    0.4582 0.5723    0.4066 0.5134
+runs of 3, packed                   1.0000 1.0000    0.8848 1.0000    0.7046 0.8747    0.6288 0.7544
+runs of 3, beats                    1.0000 1.0000    0.8288 1.0000    0.6813 0.8584    0.6063 0.7559
+runs of 4, packed                   1.0000 1.0000    1.0000 1.0000    0.9783 1.0000    0.8529 0.9935
+runs of 4, beats                    1.0000 1.0000    1.0000 1.0000    0.9057 1.0000    0.8046 0.9968
+==================================  ===============  ===============  ===============  ===============
+
+The change clears the heavy runs of 28 and 32 at 20 cycles, the runs of 3
+up to 20 cycles and of 4 up to 30 cycles, and raises every table of short
+runs and the rotating table. It does not reach the stretches in the middle
+or the skip cells, and it lowers the heavy runs of 24 at 30 cycles from
+0.7371 to 0.7302 and of 39 from 1.0000 to 0.9980 (specification, section
+13.7).
