@@ -286,7 +286,7 @@ tables differ from those of section 3 in their keys, run lengths and
 fillers. On the RTL of release 1.1 it gives 60 misses of 96 in the sign-off
 bench check (``signoff run signoff/abacot_smt.toml --only design,bench -j 8``,
 report folder bench_merge1). The readers' table-entry change
-(runs/reader_entries.rst) brings that to 50 (commit f4f3f76, report folder
+(runs/reader_entries.rst) brings that to 50 (commit 1e90468, report folder
 bench_merge2), and the workload's least output rate from 0.2805 to 0.3466.
 The rates of both runs are listed in the following table, release 1.1
 first and the change second, each the lower of the two heavy ways or of
