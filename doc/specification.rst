@@ -987,8 +987,8 @@ skewed MERGE                1.0000
 The figures are the FIGURE sorter_in_per_cycle and merge_in_per_cycle lines
 and the output line of each descriptor of the workload run of ``make sim``
 on the RTL of commit 4062bda with the testbench of commit bc6290b. The
-testbench's run on Verilator gives the same outputs and a MERGE input of
-0.9733.
+testbench of commit fc1637b gives the same outputs in both simulators
+and a MERGE input of 0.9904.
 
 The rates of MERGE run tables at a fixed read latency are listed in the
 following table, counted in the same way. The tables have 16 groups that
@@ -1792,9 +1792,35 @@ Size               95,021 logic cells at 12 ways      synthesized logic cell cou
 The rates of sections 13.2 to 13.4 and 13.6 are the FIGURE
 merge_fixed_latency lines of the merge unit testbench at commit d638fb7 on
 the RTL of commit 4062bda, seed 1, run with +rate_only, at fixed read
-latencies with the memory and the sorter's output always ready. Those of
-sections 13.1 and 13.5 are from the tile testbench of commit bc6290b on the
-same RTL.
+latencies with the memory and the sorter's output always ready, unless a
+section names another run. Those of sections 13.1 and 13.5 are from the
+tile testbench of commit bc6290b on the same RTL.
+
+The tile testbench runs the tables of sections 13.2 to 13.4 and 13.7 after
+its kinds run, at 10, 20, 30 and 37 cycles of read latency, and holds each to
+0.99 elements a cycle up to 30 cycles and 0.98 at 37. Tables that miss stay
+in the testbench as listed misses of the sign-off. The lowest rates of those
+tables on the RTL of commit 1e90468, in the sign-off bench check, are listed
+in the following table.
+
+==============================  =========  =========  =========  =========
+Table                           10         20         30         37
+==============================  =========  =========  =========  =========
+heavy runs of 24                1.0000     0.9741     0.7302
+heavy runs of 28 and 32         1.0000     1.0000     0.8910
+heavy runs of 33 to 39          1.0000     1.0000     0.9529
+64 groups empty, middle         0.9113     0.7904     0.6709     0.6337
+100 groups empty, middle        0.7294     0.6043     0.5017     0.4521
+every element on one way        0.9786     0.9786     0.9767     0.9651
+run of 24 rotating              0.8050     0.6898     0.5517     0.4546
+runs of 1                       0.4329     0.3485     0.2905     0.2518
+runs of 2                       0.8303     0.6857     0.5723     0.5100
+runs of 3                       1.0000     1.0000     0.8584     0.7544
+runs of 4                       1.0000     1.0000     1.0000     0.9935
+==============================  =========  =========  =========  =========
+
+Stretches of groups empty on every way at the start, and heavy runs at 10
+cycles, merge at 1.0000. Heavy runs are not run at 37 cycles.
 
 13.1 MERGE input rate
 ---------------------
@@ -1828,9 +1854,16 @@ on every way    cycles        at 10 cycles    cycles        at 40 cycles
 100             0.922         360             0.727         1,528
 ==============  ============  ==============  ============  ==============
 
-This limit was found by the design review of release 1.1 and a change was
-not attempted. Stepping through groups without a run regardless of the tag
-lead, or a second sweep request in flight, would shorten the stop.
+In the merge unit testbench the lost cycles of a stretch of 100 groups at
+30 cycles were holes of ways that waited for the sweep (552 of 1,100) or
+whose skip token was not yet due (403). A change with two sweep requests in
+flight and ways that pass a stretch of groups without a run in one step
+gave 1.0000 up to 30 cycles for 64 groups and 1.0000, 0.9846 and 0.9576 at
+10, 20 and 30 cycles for 100 groups. It added 644 logic cells, and beside
+the readers' table-entry change of section 5.8 the tile came to 96,671, over
+the size limit of 96,000, so it is not part of the design. A ring of 32
+groups on top of it reached 0.9898 at 30 cycles for 100 groups and 96,008
+cells on its own.
 
 13.3 Short runs on every way
 ----------------------------
@@ -1952,10 +1985,18 @@ run of 24 rotating           0.788      0.545      0.422      0.388      0.354
 ===========================  =========  =========  =========  =========  =========
 
 At 10 cycles the table with every element on way 0 loses 83 cycles to 77
-skip tokens, and the rotating table 310 cycles to 230. The further loss of
-the rotating table at longer latencies was not traced. This limit was found
-by the design review of release 1.1 and a change of the sorter was not
-attempted. ADD and EMUL with one operand carrying nearly every element (2,400
+skip tokens, and the rotating table 310 cycles to 230. In the merge unit
+testbench at 30 cycles the rotating table lost 1,515 cycles, 200 of them to
+skip cells, 711 to holes of ways whose skip token waited in the reader's
+segment queue behind other ways' data, 275 to table entries owed and the
+rest to late data. Every cell that leaves cell 0 without a token costs an
+output cycle, because the array inserts one entry a cycle, and with group
+tags of 3 bits a way without runs must refresh its cell at least every
+second or third group. Removing that cost needs wider tags in the cells,
+leaves and run records, or a way that can leave and enter the array without
+a cycle of its own, both of which change the insertion loop of section 5.4,
+and no change of the sorter was made. The readers' change of section 5.8
+raises the rotating table to 0.5517 at 30 cycles in the tile testbench. ADD and EMUL with one operand carrying nearly every element (2,400
 against 24) send no skip token and merge at 1.000 at every latency from 10
 to 40 cycles.
 
@@ -1971,10 +2012,15 @@ start of a MERGE the start gate's depth of 48 entries does so (section 5.7),
 and the MERGE of the workload run, which lost 32 output cycles at the start
 with a depth of 24, loses none.
 
-Later in a table a way may start such a stretch with fewer entries. In the
-merge-rate run of the tile testbench in ``make sim``, the skewed table with heavy way 9 at 30 cycles of read latency loses one
-output cycle in its middle while the heavy way's window is empty (0.9995),
-and the run on Verilator loses none. Unpacking the beat of the emptiest way
+Later in a table a way may start such a stretch with fewer entries.
+Whether a table loses a cycle there depends on the keys and memory timing
+that the testbench draws. The simulator and Verilator once gave different
+rates for the same run because they drew different numbers from
+``$urandom`` (runs/simulator_race.rst). Since commit fc1637b the testbench
+draws from random streams of its own, and both give the same rate in every
+table. With seed 1 every MERGE-rate table up to 30 cycles merges at 1.0000
+on the RTL of release 1.1, and seeds 2 and 3 each lose one output cycle in
+one skewed table with heavy runs of 63 at 30 cycles (0.9995). Unpacking the beat of the emptiest way
 first, with each way's beats in order, would remove the queue from the
 delay. It needs a beat buffer addressed by slot, because beats arrive in
 request order, a beat may be shared by two consecutive requests, which
