@@ -149,37 +149,65 @@ endif
 # run shares its line, so the own checks are called through OWN_FINAL.
 OWN_FINAL = $(MAKE) --no-print-directory own-final
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views release-1.0
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views release-1.1
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	$(OWN_FINAL) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Release 1.0
+# Released tiles
 # ----------------------------------------------------------------------------
-# Release 1.1 keeps the floorplan of release 1.0, and the frozen check of
-# sign-off compares the routed tile with release 1.0's routed DEF. That DEF
-# is rebuilt from its commit by the make of that tree, with a build folder
-# of its own. That make runs as plain make, without this make's variables
-# and flags, and with THREADS=4, because that tree still takes the thread
-# count of synthesis from the make line and release 1.0 was built at 4.
+# The next release keeps the floorplan of release 1.1, and the frozen check
+# of sign-off compares the routed tile with release 1.1's routed DEF. Each
+# released DEF is rebuilt from its commit by the make of that tree, with a
+# build folder of its own. That make runs as plain make, without this
+# make's variables and flags. Release 1.0's tree still takes the thread
+# count of synthesis from the make line, and release 1.0 was built at 4.
+# Release 1.1's tree takes its thread counts from its layout settings, and
+# its final target needs no release 1.0 build.
 RELEASE_1_0        := 5225231ac2bd736ddb4ddcda8f1c062e8096abfa
 RELEASE_1_0_DIR    := $(BUILD)/release_1_0
 RELEASE_1_0_SOURCE := $(RELEASE_1_0_DIR)/src
 RELEASE_1_0_DEF    := $(RELEASE_1_0_DIR)/build/final/$(TOP).def
 
-$(RELEASE_1_0_SOURCE)/Makefile:
-	rm -rf $(RELEASE_1_0_SOURCE) $(RELEASE_1_0_SOURCE).new
-	mkdir -p $(RELEASE_1_0_SOURCE).new $(RELEASE_1_0_DIR)/build
-	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_SOURCE).new
-	ln -s ../build $(RELEASE_1_0_SOURCE).new/build
-	mv $(RELEASE_1_0_SOURCE).new $(RELEASE_1_0_SOURCE)
+RELEASE_1_1        := 9610d5db8568a9d79800f789eb017f0357201724
+RELEASE_1_1_DIR    := $(BUILD)/release_1_1
+RELEASE_1_1_SOURCE := $(RELEASE_1_1_DIR)/src
+RELEASE_1_1_DEF    := $(RELEASE_1_1_DIR)/build/final/$(TOP).def
 
-.PHONY: release-1.0
+# Source tree of release $(1) at commit $(2) in folder $(3)
+define release_source
+$(3)/src/Makefile:
+	rm -rf $(3)/src $(3)/src.new
+	mkdir -p $(3)/src.new $(3)/build
+	git archive $(2) | tar -x -C $(3)/src.new
+	ln -s ../build $(3)/src.new/build
+	mv $(3)/src.new $(3)/src
+endef
+$(eval $(call release_source,1.0,$(RELEASE_1_0),$(RELEASE_1_0_DIR)))
+$(eval $(call release_source,1.1,$(RELEASE_1_1),$(RELEASE_1_1_DIR)))
+
+.PHONY: release-1.0 release-1.1
 release-1.0: $(RELEASE_1_0_SOURCE)/Makefile
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_1_0_SOURCE) final THREADS=4 \
 	    > $(RELEASE_1_0_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_0_DIR)/make.log; exit 1; }
 	md5sum $(RELEASE_1_0_DEF)
+
+# The stamps of a build are content sums, so a build folder made from the
+# same sources can be given as RELEASE_1_1_FROM to start the tree's build.
+# Its make then reruns only the stages whose inputs differ, and the log
+# shows which did.
+RELEASE_1_1_FROM ?=
+
+release-1.1: $(RELEASE_1_1_SOURCE)/Makefile
+ifneq ($(RELEASE_1_1_FROM),)
+	@[ -f $(RELEASE_1_1_FROM)/stamps/synth.md5 ] || { echo "release-1.1: $(RELEASE_1_1_FROM) holds no build"; exit 1; }
+	[ -f $(RELEASE_1_1_DIR)/build/stamps/synth.md5 ] || \
+	    cp -a $(foreach part,cells cells.log stamps synth place final,$(RELEASE_1_1_FROM)/$(part)) $(RELEASE_1_1_DIR)/build/
+endif
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_1_1_SOURCE) final \
+	    > $(RELEASE_1_1_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/make.log; exit 1; }
+	md5sum $(RELEASE_1_1_DEF)
 
 # ----------------------------------------------------------------------------
 # Own checks of the routed tile

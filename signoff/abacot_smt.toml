@@ -15,14 +15,14 @@ def   = "build/final/abacot_smt.def"
 gds   = "build/final/abacot_smt.gds"
 
 # ----------------------------------------------------------------------------
-# Floorplan of release 1.0
+# Floorplan of release 1.1
 # ----------------------------------------------------------------------------
-# The start is release 1.0's routed DEF, which make rebuilds from commit
-# 5225231 under build/release_1_0.
+# The start is release 1.1's routed DEF, which make rebuilds from commit
+# 9610d5d under build/release_1_1.
 [frozen]
-start  = "build/release_1_0/build/final/abacot_smt.def"
+start  = "build/release_1_1/build/final/abacot_smt.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.1 is a functional change on release 1.0's floorplan, so the ports, the pin shapes and layers, their order along each edge and the die and core outlines stay those of release 1.0"
+reason = "the next release is a base-layer change of release 1.1 on its floorplan, so the ports, the pin shapes and layers, their order along each edge and the die and core outlines stay those of release 1.1"
 
 # ----------------------------------------------------------------------------
 # Modes
