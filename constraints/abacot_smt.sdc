@@ -21,10 +21,12 @@ if {[info exists ::SIGNOFF_MODE]} {
 # ----------------------------------------------------------------------------
 # In shift the tester drives all three clock ports at 100 MHz from one
 # source.
+set shift_period 10000
+
 if {$mode eq "shift"} {
-    set core_period 10000
-    set cfg_period  10000
-    set net_period  10000
+    set core_period $shift_period
+    set cfg_period  $shift_period
+    set net_period  $shift_period
 } else {
     set core_period 1250
     set cfg_period  2500
@@ -59,10 +61,14 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
 } else {
     # In the flow scan_en stays free so that hold repair sees the shift
-    # paths. It fans out to every clock gate in all three domains and only
-    # switches between shift and capture, so its tree gets one clk_net
-    # period from the port instead of each domain's setup check.
-    set_max_delay 1000 -from [get_ports scan_en]
+    # paths. It fans out to every scan flop and clock gate in all three
+    # domains and switches only between shift and capture, with the clocks
+    # stopped or at the shift rate. The next capture or first shift edge
+    # comes one shift period after the tester's edge, and the tester takes
+    # 30% of it, as the shift mode's port budget gives. The tree keeps the
+    # other 70% (7,000 ps) from the port, in place of each domain's setup
+    # check at its functional period.
+    set_max_delay [expr {0.7 * $shift_period}] -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
