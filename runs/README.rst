@@ -30,6 +30,8 @@ MERGE rate, 4062bda         synthesis    -354    n/a    n/a     n/a       n/a   
 Release build, 5562877      ECO          +99.1   0      +7.5    4         0      22,411         release_1_1.rst
 Release build, 1105ede      ECO          +27.1   0      +7.5    33        0      22,379         release_1_1.rst
 Release 1.1, 9610d5d        ECO          +40.4   0      +7.4    22        0      22,684         release_1_1.rst
+scan_en bound, 12bbf25      ECO          +84.3   0      +7.1    9         0      22,356         idle_power.rst
+Same, no smaller buffers    ECO          +105.8  0      +7.1    24        0      22,389         idle_power.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and

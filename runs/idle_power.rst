@@ -36,6 +36,11 @@ buffers, kept the clk_net tree at release 1.0's 34 buffers and gave 13.94%
 (2.615 of 18.752 mW), with sign-off's slack and electrical groups passing.
 It is not part of release 1.1.
 
+For the next release the constraints derive the flow's bound on scan_en
+from the shift protocol and set it to 7,000 ps from the port (section
+4.3). With that bound the smaller buffers still lower the idle ratio from
+14.19% to 13.08%, so they stay in the flow.
+
 The first layout of the reader fix (commit 98a6b87) draws 2.858 mW in standard cells in
 idle and 18.562 mW in the workload run, a ratio of 15.39% against the
 specification's limit of 15%. Idle power rose by 0.159 mW over release 1.0.
@@ -228,6 +233,51 @@ clk_cfg and 10 ps less on clk_net. At an equal fall of the workload's power
 that is a ratio of 14.51%, still above 14.5%. Such a swap would have to be
 made after the last repair that changes the trees, and it was not made in
 the flow.
+
+4.3 scan_en bound from the shift protocol
+-----------------------------------------
+
+scan_en switches only between shift and capture, while the clocks are
+stopped or run at the 100 MHz shift rate, and must settle before the next
+capture edge or the first shift edge. That edge comes one shift period
+(10 ns) after the tester's edge, and the tester takes 30% of the period,
+as the shift mode's port budget gives it. The flow's bound from the scan_en
+port is therefore 70% of the shift period, 7,000 ps, in place of one
+clk_net period (commit 12bbf25). Sign-off holds scan_en constant in both
+modes, so the bound exists in the flow alone.
+
+Two layouts were built with that bound by ``make final THREADS=8`` on the
+release 1.1 build, one with the smaller buffers above the clock gates and
+one with ``free_tree_swaps`` emptied in flow/abacot_smt.cfg (not
+committed), and each was measured with ``make idle-power
+POWER_STAGE=final``. Their figures and those of release 1.1 are listed in
+the following table. Power is in mW, slack in ps at the ECO stage with
+extracted wires (clk_core, slow corner for setup, the worse corner for
+hold), and the buffer counts are every buffer from each clock port down to
+the first gate or register, counted in the final DEF.
+
+==============================  =====  ========  =====  =====  =====  ============
+Layout                          Idle   Workload  Ratio  Setup  Hold   Buffers
+                                                                      core/cfg/net
+==============================  =====  ========  =====  =====  =====  ============
+Release 1.1 (9610d5d), 1,000    2.423  19.051    12.72  +40.4  +7.4   130/70/64
+ps, smaller buffers
+7,000 ps, smaller buffers       2.433  18.598    13.08  +84.3  +7.1   178/70/52
+7,000 ps, tree builder's        2.692  18.966    14.19  +105.8 +7.1   178/69/52
+buffers
+==============================  =====  ========  =====  =====  =====  ============
+
+With the bound of 7,000 ps the scan_en paths no longer bind the repair: the
+setup table with scan_en free equals the one with scan_en at 0 (+84.3 ps
+on clk_core), where release 1.1's flow read +28.4 ps with scan_en free. The
+clk_net tree shrank from 64 to 52 buffers, but the clk_core tree grew from
+130 to 178, and the idle ratio of the layout with the smaller buffers is
+0.36 points above release 1.1's. Where the clk_core buffers went was not
+traced. The smaller buffers save 0.259 mW of idle power (1.11 points) on
+the new bound, so they stay in the flow. Setup reads 21.5 ps better
+without them. Overflow after global routing was 9 gcell edges with the
+smaller buffers and 24 without, and the router left no violation in either.
+Each layout took 4.3 to 4.4 minutes and each power run 5.5 minutes.
 
 5. Release 1.0 result
 =====================
