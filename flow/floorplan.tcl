@@ -355,8 +355,14 @@ set tap_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tap_master} { incr tap_count }
 }
-set used [expr {$cell_area + $macro_area + $tap_count * $tap_area}]
 puts $report [format "%-28s %10d" "taps and end caps" $tap_count]
+
+# ----------------------------------------------------------------------------
+# Spare gates
+# ----------------------------------------------------------------------------
+source flow/spares.tcl
+
+set used [expr {$cell_area + $macro_area + $tap_count * $tap_area + $spare_area}]
 puts $report [format "%-28s %10.2f %%" "utilization with scan" [expr {100.0 * $used / ($core_width * $core_height)}]]
 close $report
 

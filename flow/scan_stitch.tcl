@@ -59,6 +59,9 @@ set flops {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {![string match SDF* $cell]} continue
+
+    # Spare flops stay out of the chains, with every input tied low
+    if {[string match ${spare_prefix}_* [$inst getName]]} continue
     set clock_net [[$inst findITerm CLK] getNet]
     if {$clock_net eq "NULL"} {
         error "scan_stitch: [$inst getName] has no clock"

@@ -356,6 +356,7 @@ set lengths {}
 set lockups 0
 set flops 0
 foreach inst $cells {
+    if {[string match ${spare_prefix}_* [$inst getName]]} continue
     if {[string match SDF* [[$inst getMaster] getName]]} { incr flops }
 }
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
