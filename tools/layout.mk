@@ -29,7 +29,7 @@ endif
 
 STAMP_setup        = flow/setup.tcl $(LAYOUT_COMMON) $(SYNTH_NETLIST) $(SDC_FILES) \
                      $(STAMPS)/cells.md5 $(STAMPS)/laypnr.version
-STAMP_floorplan    = flow/floorplan.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/1_setup.odb
+STAMP_floorplan    = flow/floorplan.tcl flow/spares.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/1_setup.odb
 STAMP_pins         = flow/pins.tcl flow/pins_release_1_0.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/2_floorplan.odb
 STAMP_pdn          = flow/pdn.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/3_pins.odb
 STAMP_scan_swap    = flow/scan_swap.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/4_pdn.odb
