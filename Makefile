@@ -210,6 +210,18 @@ endif
 	md5sum $(RELEASE_1_1_DEF)
 
 # ----------------------------------------------------------------------------
+# Metal-only trial
+# ----------------------------------------------------------------------------
+# The frozen check holds the trial's routed DEF to the base layers, pins and
+# outline of the routed tile that it was made from. The trial is never
+# released.
+METAL_TRIAL_CONFIG := signoff/$(TOP)_metal_trial.toml
+
+.PHONY: metal-trial-frozen
+metal-trial-frozen: metal-trial $(FINAL_DEF)
+	signoff run $(METAL_TRIAL_CONFIG) --only frozen -j $(THREADS) --out $(SIGNOFF_DIR)/$(TOP)_metal_trial
+
+# ----------------------------------------------------------------------------
 # Own checks of the routed tile
 # ----------------------------------------------------------------------------
 # Withdrawn cells (clock tree, hold and repair buffers included), the SLVT
