@@ -205,6 +205,23 @@ $(SLACK_CASE_DIR)/refused: $(PLACE_DIR)/13_eco.odb $(SLACK_CASE) flow/slack_case
 .PHONY: check-slack-case
 check-slack-case: $(SLACK_CASE_DIR)/refused
 
+# ----------------------------------------------------------------------------
+# Metal-only trial
+# ----------------------------------------------------------------------------
+# A logic change mapped onto spare gates of the routed database by routing
+# alone, written to a folder of its own. The routed database stays as it is.
+METAL_TRIAL_DIR := $(BUILD)/metal_trial
+METAL_TRIAL_DEF := $(METAL_TRIAL_DIR)/$(TOP).def
+
+$(METAL_TRIAL_DEF): flow/eco_metal.tcl $(ROUTE_COMMON) $(SDC_FILES) $(PLACE_DIR)/13_eco.odb $(CELLS)
+	mkdir -p $(METAL_TRIAL_DIR) && LAYOUT_DIR=$(METAL_TRIAL_DIR) LAYOUT_CELLS=$(CELLS_DIR) LAYOUT_SDC="$(SDC_FILES)" \
+	    TRIAL_START=$(PLACE_DIR)/13_eco.odb TRIAL_DIR=$(METAL_TRIAL_DIR) \
+	    laypnr -exit flow/eco_metal.tcl > $(METAL_TRIAL_DIR)/eco_metal.log 2>&1 \
+	    || { tail -20 $(METAL_TRIAL_DIR)/eco_metal.log; exit 1; }
+
+.PHONY: metal-trial
+metal-trial: $(METAL_TRIAL_DEF)
+
 .PHONY: cts global-route route eco final gds
 cts: $(PLACE_DIR)/10_cts.odb
 global-route: $(PLACE_DIR)/11_global_route.odb
