@@ -47,19 +47,6 @@ estimate_parasitics -placement
 with_output_to_variable setup_problems {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
 }
-
-# Spare flops have their clock pin tied low, so their pins are taken off
-# the unclocked list, and a warning that names no other pin is dropped.
-set kept {}
-foreach warning [regexp -all -inline {Warning:[^\n]*(?:\n  [^\n]*)*} $setup_problems] {
-    set lines [split $warning \n]
-    set pins [lsearch -all -inline -not -glob [lrange $lines 1 end] "  ${spare_prefix}_*"]
-    if {[llength $lines] == 1 || [llength $pins] > 0} {
-        lappend kept [join [concat [lrange $lines 0 0] $pins] \n]
-    }
-}
-regsub -all {Warning:[^\n]*(?:\n  [^\n]*)*} $setup_problems {} rest
-set setup_problems [join [concat $kept [list [string trim $rest]]] \n]
 if {[string trim $setup_problems] ne ""} {
     puts $setup_problems
     error "place: the constraints leave points unconstrained or unclocked"

@@ -116,8 +116,8 @@ proc free_site {entry x width} {
 # since the reduced set has no mux cell), inverters (716), NAND2 (675), AOI
 # (579), OAI21 (474) and NOR (323), as net gains by kind. A cluster holds
 # two of each of the three most used kinds and one of the others, a buffer,
-# an XOR, a scan flop and a clock gate, enough for a fix of a few gates
-# anywhere in the tile.
+# an XOR and a clock gate, enough for a fix of a few gates anywhere in the
+# tile.
 #
 # Each cell of a cluster goes to the free site nearest the box centre,
 # searching the rows outward from it, so a cluster stays compact and moves
@@ -144,8 +144,8 @@ for {set column 0} {$column < $spare_columns} {incr column} {
                 lappend members [list ${prefix}_${kind}_$index $master $kind]
             }
         }
-        # Logic spares and the sequential ones are tied apart, so that the
-        # cells kept from repair and the free ones share no tie.
+        # Logic spares and the clock gate are tied apart, so that the cells
+        # kept from repair and the free one share no tie.
         foreach side {logic free} {
             set inputs 0
             foreach member $members {
@@ -211,8 +211,8 @@ for {set column 0} {$column < $spare_columns} {incr column} {
 
         # Inputs tied low, outputs open. The logic spares, every tie and
         # every tie net are kept from repair, which otherwise splits a tie
-        # net into a tie cell for each pin. The flop and the clock gate stay
-        # free, because a dont_touch flop stops the tree builder.
+        # net into a tie cell for each pin. The clock gate stays free, so
+        # that the tree builder never meets a kept cell.
         set tie_index 0
         set kept {}
         foreach side {logic free} {

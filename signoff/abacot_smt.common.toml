@@ -75,12 +75,13 @@ names  = [
 ]
 reason = "packet bits 95 to 80 are reserved and ignored on receipt, and registers are 32-bit words"
 
-# The floorplan places spare gates with every input tied low, and their
-# clock pins stay off the clock trees until a late fix connects them.
+# The floorplan places spare gates with every input tied low, and the
+# spare clock gates' clock pins stay off the clock trees until a late fix
+# connects them.
 [[allow]]
 what   = "undriven"
-names  = ["spare_*_scanflop_*.CLK", "spare_*_clockgate_*.CLK"]
-reason = "the clock pins of the spare flops and clock gates are tied low and stay off the clock trees until a late fix connects them"
+names  = ["spare_*_clockgate_*.CLK"]
+reason = "the clock pins of the spare clock gates are tied low and stay off the clock trees until a late fix connects them"
 
 # ----------------------------------------------------------------------------
 # Crossings
