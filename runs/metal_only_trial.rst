@@ -18,7 +18,7 @@ released, and the tile's function changes with it.
 
 The change inverts the D input of cfg_irq's register
 (``u_regblk.cfg_irq$_DFF_P_``) through the spare inverter nearest to it,
-spare_3_3_inverter_1, 17.2 µm away. The inverter's input leaves its tie
+spare_3_3_inverter_1, 26.1 µm away. The inverter's input leaves its tie
 net for the register's old D net, and its output drives the D pin on a
 new net. No cell is added, moved or resized.
 
@@ -26,13 +26,16 @@ new net. No cell is added, moved or resized.
 ======
 
 The stage is flow/eco_metal.tcl (commit cf390c2), which ``make
-metal-trial`` runs on build/place/13_eco.odb of the spare-gate layout
-(runs/spare_cells.rst) and writes to build/metal_trial. The routed
+metal-trial`` runs on build/place/13_eco.odb of the final spare-gate
+layout of commit 2b7a162 (runs/spare_cells.rst) and writes to
+build/metal_trial. A first run on the layout with spare flops (commit
+db29e49) took 39 s, used the same inverter at 17.2 µm and passed the same
+check with the same figures. The routed
 database and build/final stay as they are. The stage clears the spare's
 and the tie net's dont_touch, reconnects the pins, destroys the wires of
 the old D net and of the tie net, routes them again with an incremental
 global route and the detailed router, and extracts, times and judges the
-result as the ECO stage does. It took 39 s at eight threads, and the
+result as the ECO stage does. It took 29 s at eight threads, and the
 router ended with no violation.
 
 The frozen check ran with its own configuration,
@@ -60,14 +63,14 @@ nets_rerouted              3
 The changed path's slack after extraction is listed in the following
 table, from build/metal_trial/reports/14_metal_changed_path.rpt. The
 flow's tables of every group are those of the routed tile (clk_core setup
-+18.3 ps, hold +7.0 ps at the fast corner), and the stage's judgement
++13.7 ps, hold +7.0 ps at the fast corner), and the stage's judgement
 passed.
 
 =====================================  ======  =======  ========
 Path through spare_3_3_inverter_1      Check   Corner   Slack
 =====================================  ======  =======  ========
-u_dseq.done_event to cfg_irq register  hold    fast     +72.6 ps
-u_rst_core.stage[1] to cfg_irq         setup   slow     +573.1 ps
+u_dseq.done_event to cfg_irq register  hold    fast     +86.2 ps
+u_rst_core.stage[1] to cfg_irq         setup   slow     +471.5 ps
 register
 =====================================  ======  =======  ========
 
