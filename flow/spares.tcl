@@ -111,10 +111,10 @@ proc free_site {entry x width} {
 # Clusters
 # ----------------------------------------------------------------------------
 # The mix follows release 1.1's reader fix, the last logic change, which
-# added 7,943 cells to release 1.0's synthesized netlist: 2,696 flops and
-# 372 clock gates, then mostly OAI22 (1,430, the netlist's two-input mux,
-# since the reduced set has no mux cell), inverters (716), NAND2 (675), AOI
-# (579), OAI21 (474) and NOR (323), as net gains by kind. A cluster holds
+# added 7,595 cells to release 1.0's synthesized netlist: 2,690 flops and
+# 372 clock gates, then mostly OAI22 (1,432, the netlist's two-input mux,
+# since the reduced set has no mux cell), AOI (651), inverters (496), NAND2
+# (437), OAI21 (426) and NOR (332), as net gains by kind. A cluster holds
 # two of each of the three most used kinds and one of the others, a buffer,
 # an XOR and a clock gate, enough for a fix of a few gates anywhere in the
 # tile.
