@@ -32,6 +32,9 @@ Release build, 1105ede      ECO          +27.1   0      +7.5    33        0     
 Release 1.1, 9610d5d        ECO          +40.4   0      +7.4    22        0      22,684         release_1_1.rst
 scan_en bound, 12bbf25      ECO          +84.3   0      +7.1    9         0      22,356         idle_power.rst
 Same, no smaller buffers    ECO          +105.8  0      +7.1    24        0      22,389         idle_power.rst
+Spares with flops, db29e49  ECO          +18.3   0      +7.0    14        0      22,387         spare_cells.rst
+Spares, 2b7a162             ECO          +13.7   0      +7.0    13        0      22,464         spare_cells.rst
+Metal-only trial, 2b7a162   metal ECO    +13.7   0      +7.0    n/a       0      22,464         metal_only_trial.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -68,4 +71,6 @@ idle_power.rst              Where the idle power of release 1.0 goes, and
                             the fixes that would lower it
 mutant_draws.rst            Mutant draws of seeds 2 and 3, the survivors
                             caught by new checks and those left
+metal_only_trial.rst        A logic change mapped onto the spare gates by
+                            routing alone, and its frozen check
 ==========================  ==================================================
