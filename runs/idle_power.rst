@@ -279,6 +279,14 @@ without them. Overflow after global routing was 9 gcell edges with the
 smaller buffers and 24 without, and the router left no violation in either.
 Each layout took 4.3 to 4.4 minutes and each power run 5.5 minutes.
 
+Synthesis reads the same constraints, and under the new bound it made a
+larger netlist from the same RTL: 95,461 cells and 95,335 logic cells,
+against release 1.1's 95,113 and 95,021, with the same 30,080 flops
+(build/synth/counts.txt). Its estimate ended with 0 ps to spare, where
+release 1.1's had 1 ps. The margin to the sign-off size limit of 96,000
+logic cells falls from 979 to 665. The cause was not traced, and the size
+check was not run.
+
 5. Release 1.0 result
 =====================
 
