@@ -284,8 +284,10 @@ larger netlist from the same RTL: 95,461 cells and 95,335 logic cells,
 against release 1.1's 95,113 and 95,021, with the same 30,080 flops
 (build/synth/counts.txt). Its estimate ended with 0 ps to spare, where
 release 1.1's had 1 ps. The margin to the sign-off size limit of 96,000
-logic cells falls from 979 to 665. The cause was not traced, and the size
-check was not run.
+logic cells falls from 979 to 665. The cause was not traced. Sign-off's
+size and lock checks passed on this build (``signoff run
+signoff/abacot_smt.toml --only size,lock -j 4 --out
+build/signoff/size_lock``, synth_cells 95,461).
 
 5. Release 1.0 result
 =====================
