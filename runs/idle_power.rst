@@ -256,16 +256,16 @@ extracted wires (clk_core, slow corner for setup, the worse corner for
 hold), and the buffer counts are every buffer from each clock port down to
 the first gate or register, counted in the final DEF.
 
-==============================  =====  ========  =====  =====  =====  ============
-Layout                          Idle   Workload  Ratio  Setup  Hold   Buffers
-                                                                      core/cfg/net
-==============================  =====  ========  =====  =====  =====  ============
-Release 1.1 (9610d5d), 1,000    2.423  19.051    12.72  +40.4  +7.4   130/70/64
+==============================  =====  ========  =====  ======  =====  ============
+Layout                          Idle   Workload  Ratio  Setup   Hold   Buffers
+                                                                       core/cfg/net
+==============================  =====  ========  =====  ======  =====  ============
+Release 1.1 (9610d5d), 1,000    2.423  19.051    12.72  +40.4   +7.4   130/70/64
 ps, smaller buffers
-7,000 ps, smaller buffers       2.433  18.598    13.08  +84.3  +7.1   178/70/52
-7,000 ps, tree builder's        2.692  18.966    14.19  +105.8 +7.1   178/69/52
+7,000 ps, smaller buffers       2.433  18.598    13.08  +84.3   +7.1   178/70/52
+7,000 ps, tree builder's        2.692  18.966    14.19  +105.8  +7.1   178/69/52
 buffers
-==============================  =====  ========  =====  =====  =====  ============
+==============================  =====  ========  =====  ======  =====  ============
 
 With the bound of 7,000 ps the scan_en paths no longer bind the repair: the
 setup table with scan_en free equals the one with scan_en at 0 (+84.3 ps

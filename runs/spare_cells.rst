@@ -77,21 +77,21 @@ muxes from OAI22, so OAI22 stands for the mux. Each cluster holds the
 cells listed in the following table, logic in RVT for its leakage and the
 clock gate in LVT, as every clock gate is.
 
-=============  ===================  ===========  ======
-Kind           Master               In cluster   Total
-=============  ===================  ===========  ======
-inverter       INVxp67_ASAP7_75t_R  2            48
-buffer         BUFx2_ASAP7_75t_R    1            24
-nand           NAND2xp5_ASAP7_75t_R 2            48
-nor            NOR2xp67_ASAP7_75t_R 1            24
-aoi21          AOI21xp5_ASAP7_75t_R 1            24
-oai21          OAI21xp5_ASAP7_75t_R 1            24
-aoi22          AOI22xp5_ASAP7_75t_R 1            24
-mux            OAI22xp5_ASAP7_75t_R 2            48
-xor            XOR2xp5_ASAP7_75t_R  1            24
-clockgate      ICGx1_ASAP7_75t_L    1            24
-tie            TIELOx1_ASAP7_75t_R  4            96
-=============  ===================  ===========  ======
+=============  ======================  ==========  ======
+Kind           Master                  In cluster  Total
+=============  ======================  ==========  ======
+inverter       INVxp67_ASAP7_75t_R     2           48
+buffer         BUFx2_ASAP7_75t_R       1           24
+nand           NAND2xp5_ASAP7_75t_R    2           48
+nor            NOR2xp67_ASAP7_75t_R    1           24
+aoi21          AOI21xp5_ASAP7_75t_R    1           24
+oai21          OAI21xp5_ASAP7_75t_R    1           24
+aoi22          AOI22xp5_ASAP7_75t_R    1           24
+mux            OAI22xp5_ASAP7_75t_R    2           48
+xor            XOR2xp5_ASAP7_75t_R     1           24
+clockgate      ICGx1_ASAP7_75t_L       1           24
+tie            TIELOx1_ASAP7_75t_R     4           96
+=============  ======================  ==========  ======
 
 Every input is tied low, three ties serving the 29 logic inputs and one
 the three inputs of the clock gate, at most 12 pins a tie.
@@ -119,9 +119,9 @@ holds no spare, so the spares never reach the synthesized and logic cell
 counts. These counts did change in this build, from release 1.1's 95,113
 and 95,021 to 95,461 and 95,335 (build/synth/counts.txt), because
 synthesis reads the constraints and the new scan_en bound
-(runs/idle_power.rst, section 4.3). The size check passed on this build. The placement check counts
-every placed instance other than fill, decap and taps, so its
-placed_cells and cell_area_um2 include the spares.
+(runs/idle_power.rst, section 4.3). The size check passed on this build.
+The placement check counts every placed instance other than fill, decap
+and taps, so its placed_cells and cell_area_um2 include the spares.
 
 Sign-off's structure check took the tied clock pins of the spare clock
 gates as undriven (and those of the spare flops in the first layout), and
