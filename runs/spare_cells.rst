@@ -219,11 +219,11 @@ resized and 93,384 moved, and 126,215 nets routed again.
 
 - Function, gate-level, equivalence, RTL, crossings, timing corners,
   parasitics, SDC, exceptions and antenna checks of sign-off were not run
-  on the layouts with spares. ``make scan-shift`` and ``make equiv`` (the
-  synthesized and placed netlists against the RTL, and both bad cases)
-  passed on the layout with spare flops, and ``make check-floorplan`` and
-  ``make shares`` passed on it too. None of these was run again on the
-  final layout.
+  on the layouts with spares. On the final layout ``make check-floorplan
+  shares scan-shift equiv THREADS=8`` passed, with each bad case refused:
+  60.13% placed utilization, 12 chains of 2,506 to 2,507 flops shifting,
+  98.20% of 30,080 flops gated, and the placed netlist proved equal to the
+  RTL.
 - The scan stitch and the floorplan check still skip spare cells by
   name, which no longer holds a flop.
 - No spare was used for a fix in the released flow. The metal-only trial
