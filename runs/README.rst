@@ -31,6 +31,11 @@ Release build, 5562877      ECO          +99.1   0      +7.5    4         0     
 Release build, 1105ede      ECO          +27.1   0      +7.5    33        0      22,379         release_1_1.rst
 Release 1.1, 9610d5d        ECO          +40.4   0      +7.4    22        0      22,684         release_1_1.rst
 Reader entries, e6ac295     synthesis    -321    n/a    n/a     n/a       n/a    n/a            reader_entries.rst
+scan_en bound, 12bbf25      ECO          +84.3   0      +7.1    9         0      22,356         idle_power.rst
+Same, no smaller buffers    ECO          +105.8  0      +7.1    24        0      22,389         idle_power.rst
+Spares with flops, db29e49  ECO          +18.3   0      +7.0    14        0      22,387         spare_cells.rst
+Spares, 2b7a162             ECO          +13.7   0      +7.0    13        0      22,464         spare_cells.rst
+Metal-only trial, 2b7a162   metal ECO    +13.7   0      +7.0    n/a       0      22,464         metal_only_trial.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -73,4 +78,9 @@ simulator_race.rst          MERGE cycle counts that differed between the
 empty_stretches.rst         Lost output cycles of long stretches of empty
                             groups and of skip cells, and a sweep change
                             that does not fit the size limit
+metal_only_trial.rst        A logic change mapped onto the spare gates by
+                            routing alone, and its frozen check
+merge_tables.rst            The MERGE tables of the known limits in the tile
+                            testbench, on release 1.1 and with the readers'
+                            table-entry change
 ==========================  ==================================================

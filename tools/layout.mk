@@ -29,7 +29,7 @@ endif
 
 STAMP_setup        = flow/setup.tcl $(LAYOUT_COMMON) $(SYNTH_NETLIST) $(SDC_FILES) \
                      $(STAMPS)/cells.md5 $(STAMPS)/laypnr.version
-STAMP_floorplan    = flow/floorplan.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/1_setup.odb
+STAMP_floorplan    = flow/floorplan.tcl flow/spares.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/1_setup.odb
 STAMP_pins         = flow/pins.tcl flow/pins_release_1_0.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/2_floorplan.odb
 STAMP_pdn          = flow/pdn.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/3_pins.odb
 STAMP_scan_swap    = flow/scan_swap.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/4_pdn.odb
@@ -204,6 +204,23 @@ $(SLACK_CASE_DIR)/refused: $(PLACE_DIR)/13_eco.odb $(SLACK_CASE) flow/slack_case
 
 .PHONY: check-slack-case
 check-slack-case: $(SLACK_CASE_DIR)/refused
+
+# ----------------------------------------------------------------------------
+# Metal-only trial
+# ----------------------------------------------------------------------------
+# A logic change mapped onto spare gates of the routed database by routing
+# alone, written to a folder of its own. The routed database stays as it is.
+METAL_TRIAL_DIR := $(BUILD)/metal_trial
+METAL_TRIAL_DEF := $(METAL_TRIAL_DIR)/$(TOP).def
+
+$(METAL_TRIAL_DEF): flow/eco_metal.tcl $(ROUTE_COMMON) $(SDC_FILES) $(PLACE_DIR)/13_eco.odb $(CELLS)
+	mkdir -p $(METAL_TRIAL_DIR) && LAYOUT_DIR=$(METAL_TRIAL_DIR) LAYOUT_CELLS=$(CELLS_DIR) LAYOUT_SDC="$(SDC_FILES)" \
+	    TRIAL_START=$(PLACE_DIR)/13_eco.odb TRIAL_DIR=$(METAL_TRIAL_DIR) \
+	    laypnr -exit flow/eco_metal.tcl > $(METAL_TRIAL_DIR)/eco_metal.log 2>&1 \
+	    || { tail -20 $(METAL_TRIAL_DIR)/eco_metal.log; exit 1; }
+
+.PHONY: metal-trial
+metal-trial: $(METAL_TRIAL_DEF)
 
 .PHONY: cts global-route route eco final gds
 cts: $(PLACE_DIR)/10_cts.odb
