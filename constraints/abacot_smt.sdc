@@ -65,10 +65,14 @@ if {$mode eq "func"} {
     # domains and switches only between shift and capture, with the clocks
     # stopped or at the shift rate. The next capture or first shift edge
     # comes one shift period after the tester's edge, and the tester takes
-    # 30% of it, as the shift mode's port budget gives. The tree keeps the
-    # other 70% (7,000 ps) from the port, in place of each domain's setup
-    # check at its functional period.
-    set_max_delay [expr {0.7 * $shift_period}] -from [get_ports scan_en]
+    # 30% of it, as the shift mode's port budget gives, so the protocol
+    # allows the tree 70% (7,000 ps) from the port.
+    #
+    # The flow keeps the tighter 1,000 ps. With 7,000 ps the routed tile's
+    # idle ratio rose from 12.72% to 13.08%, and synthesis of the same RTL
+    # gave 314 more logic cells, which took the tile with the readers'
+    # table-entry change over the size limit (96,372 of 96,000).
+    set_max_delay 1000 -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

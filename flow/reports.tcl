@@ -90,7 +90,7 @@ proc timing_reports {stage} {
 # paths at the functional clocks: the hops of the scan chains, which
 # sign-off times at the 100 MHz shift clock, and the paths from the scan_en
 # port into the SE pins of flops and clock gates under the flow's own bound
-# of 70% of the shift period, which sign-off does not time, since it holds
+# of 1,000 ps, which sign-off does not time, since it holds
 # scan_en constant in both modes. The tables report them without judging.
 proc judge_slack {stage setup_target} {
     global scan_enable
