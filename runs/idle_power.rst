@@ -36,10 +36,13 @@ buffers, kept the clk_net tree at release 1.0's 34 buffers and gave 13.94%
 (2.615 of 18.752 mW), with sign-off's slack and electrical groups passing.
 It is not part of release 1.1.
 
-For the next release the constraints derive the flow's bound on scan_en
-from the shift protocol and set it to 7,000 ps from the port (section
-4.3). With that bound the smaller buffers still lower the idle ratio from
-14.19% to 13.08%, so they stay in the flow.
+The constraints derive the flow's bound on scan_en from the shift protocol,
+7,000 ps from the port (section 4.3). With that bound the smaller buffers
+still lower the idle ratio from 14.19% to 13.08%, but the ratio lies above
+release 1.1's 12.72%, and synthesis gives 314 more logic cells, which takes
+the tile with the readers' table-entry change over the size limit. The flow
+therefore keeps 1,000 ps, and the derivation stands in the constraints'
+comment.
 
 The first layout of the reader fix (commit 98a6b87) draws 2.858 mW in standard cells in
 idle and 18.562 mW in the workload run, a ratio of 15.39% against the
@@ -288,6 +291,12 @@ logic cells falls from 979 to 665. The cause was not traced. Sign-off's
 size and lock checks passed on this build (``signoff run
 signoff/abacot_smt.toml --only size,lock -j 4 --out
 build/signoff/size_lock``, synth_cells 95,461).
+
+With the readers' table-entry change of the main branch (commit fe146ed),
+the same bound gave 96,372 logic cells in ``make synth THREADS=8``, 372
+over the size limit, where the bound of 1,000 ps gives 95,948 (commit
+682cbbb). The flow's bound went back to 1,000 ps for that
+reason and for the idle ratio above.
 
 5. Release 1.0 result
 =====================
