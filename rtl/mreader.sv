@@ -901,6 +901,31 @@ module mreader
   logic                 other_sweep  [OTHERS];
   logic [LW-1:0]        other_way    [OTHERS];
   logic [1:0]           other_offset [OTHERS];
+
+  // Queue reads
+  // The queue is not a power of two deep, so its reads go through copies
+  // padded with zeros, which keep a read at any pointer value defined.
+  localparam int OTHER_SLOTS = 2 ** OTHER_PTR;
+
+  logic [OWED_BITS-1:0] before_read [OTHER_SLOTS];
+  logic                 sweep_read  [OTHER_SLOTS];
+  logic [LW-1:0]        way_read    [OTHER_SLOTS];
+  logic [1:0]           offset_read [OTHER_SLOTS];
+
+  for (genvar slot = 0; slot < OTHER_SLOTS; slot++) begin : g_other_read
+    if (slot < OTHERS) begin : g_entry
+      assign before_read[slot] = other_before[slot];
+      assign sweep_read[slot]  = other_sweep[slot];
+      assign way_read[slot]    = other_way[slot];
+      assign offset_read[slot] = other_offset[slot];
+    end else begin : g_pad
+      assign before_read[slot] = '0;
+      assign sweep_read[slot]  = 1'b0;
+      assign way_read[slot]    = '0;
+      assign offset_read[slot] = '0;
+    end
+  end
+
   logic [OTHER_PTR-1:0] other_wr;
   logic [OTHER_PTR-1:0] other_rd;
   logic [OTHER_PTR:0]   other_count;
@@ -916,8 +941,8 @@ module mreader
   assign other_push  = (ar_push & s3_entry) | sweep_push;
   assign data_push   = ar_push & ~s3_entry;
   assign r_keep_data = r_keep & ~head_other;
-  assign r_entry     = r_keep & head_other & ~other_sweep[other_rd];
-  assign r_sweep     = r_keep & head_other & other_sweep[other_rd];
+  assign r_entry     = r_keep & head_other & ~sweep_read[other_rd];
+  assign r_sweep     = r_keep & head_other & sweep_read[other_rd];
   assign other_pop   = r_keep & head_other & r_last;
   assign tail_now    = tail_beats - OWED_BITS'(r_keep_data & (other_count == '0));
 
@@ -937,9 +962,9 @@ module mreader
     if (other_push && other_wr == next_rd && other_count == (OTHER_PTR+1)'(other_pop)) begin
       next_before = tail_now;
     end else if (!other_pop && r_keep_data && other_count != '0) begin
-      next_before = other_before[other_rd] - 1'b1;
+      next_before = before_read[other_rd] - 1'b1;
     end else begin
-      next_before = other_before[next_rd];
+      next_before = before_read[next_rd];
     end
     head_other_next = (next_count != '0) && (next_before == '0);
   end
@@ -986,7 +1011,7 @@ module mreader
   // Word of a table entry in its beat
   logic [63:0] entry_word;
 
-  assign entry_word = r_data[{other_offset[other_rd], 6'd0} +: 64];
+  assign entry_word = r_data[{offset_read[other_rd], 6'd0} +: 64];
 
   // ---------------------------------------------------------------------------
   // Run table sweep
@@ -1475,7 +1500,7 @@ module mreader
 
   always_ff @(posedge clk) begin
     if (r_entry) begin
-      entry_way    <= other_way[other_rd];
+      entry_way    <= way_read[other_rd];
       entry_addr   <= a_addr[31:3] + entry_word[28:0];
       entry_length <= entry_word[63:32];
     end
@@ -1735,13 +1760,13 @@ module mreader
   end
 
   // Floor: group of the last element or skip token sent for the way
+  // Written as a select, because the equivalence reference gives an
+  // if-else chain over a loop index an undefined default.
   always_ff @(posedge clk) begin
     for (int j = 0; j < NW; j++) begin
-      if (desc_start) begin
-        way_floor[j] <= 3'd7;
-      end else if (commit && s3_way == LW'(j) && (commit_data || s3_op == OP_SKIP)) begin
-        way_floor[j] <= s3_group;
-      end
+      way_floor[j] <= desc_start ? 3'd7
+                    : (commit && s3_way == LW'(j) && (commit_data || s3_op == OP_SKIP)) ? s3_group
+                    : way_floor[j];
     end
   end
 
@@ -1812,7 +1837,7 @@ module mreader
     if (!reset && reset_applied) begin
       assert (!(r_keep_data && beat_count == BEAT_CNT'(BEATS)));
       assert (!(other_push && other_count == (OTHER_PTR+1)'(OTHERS) && !other_pop));
-      assert (head_other == ((other_count != '0) && (other_before[other_rd] == '0)));
+      assert (head_other == ((other_count != '0) && (before_read[other_rd] == '0)));
       assert (reserved <= BEAT_CNT'(BEATS + 1));
       assert (!(entry_valid && entry_ahead && !slot_arrive && !park_arrive));
     end
