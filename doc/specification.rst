@@ -229,6 +229,7 @@ Sum of units at 16 ways                        58,500        plan (estimate)
 12 ways, 12-beat reader buffers                87,409        release 1.0
 12 ways, 16-beat reader buffers                95,021        release 1.1 build
 12 ways, with the readers' park                95,948        synthesis, e6ac295
+12 ways, park, queue reads padded              95,737        synthesis, 61e0684
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -245,7 +246,11 @@ start gate's waits (sections 5.7 and 5.8). Its release build synthesizes to
 second park and the longer queue of table and sweep requests bring the
 tile to 95,948 logic cells, 52 below the limit. The element select from the
 words of all beats gives 40 cells of that back (95,628 against 95,668 for
-the park alone with the old select). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
+the park alone with the old select). Reading the queue of ten entries
+through copies padded to sixteen, which keeps the equivalence reference
+free of undefined values, gave 95,737 (commit 61e0684, 263 below the
+limit). The count moves by more than 150 cells between builds of near
+equal RTL. Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
 4. Internal interfaces
