@@ -36,6 +36,7 @@ Same, no smaller buffers    ECO          +105.8  0      +7.1    24        0     
 Spares with flops, db29e49  ECO          +18.3   0      +7.0    14        0      22,387         spare_cells.rst
 Spares, 2b7a162             ECO          +13.7   0      +7.0    13        0      22,464         spare_cells.rst
 Metal-only trial, 2b7a162   metal ECO    +13.7   0      +7.0    n/a       0      22,464         metal_only_trial.rst
+Main branch, 682cbbb        ECO          +32.4   0      +7.9    8         0      22,542         main_layout.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and

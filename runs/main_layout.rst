@@ -1,0 +1,67 @@
+..
+   ============================================================================
+   main_layout.rst
+   Layout of the main branch with spares and the readers' change
+   ============================================================================
+
+==========================================
+Run record: layout of the main branch
+==========================================
+
+1. Result
+=========
+
+The main branch's design files of commit 682cbbb (the readers' table-entry
+change, the spare gates and the flow's scan_en bound of 1,000 ps) were laid
+out by ``make final THREADS=8`` on release 1.1's floorplan in about seven
+minutes. Sign-off ran every layout and structure group on that build
+(``signoff run signoff/abacot_smt.toml --only size,equiv,rtl,structure,
+crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,
+levels,rebuilt -j 12``, 32 minutes) and ended with 22 groups passed and
+antenna, rebuilt and levels not applicable::
+
+    SIGNOFF PARTIAL abacot_smt (not signed off): 22 passed; not applicable: antenna, rebuilt, levels; not run: lock, design, bench, coverage, mutants, gatesim, goals, faults, record
+
+The bench, coverage, mutant and gate-level groups were left out, because
+the kinds run fails on its listed MERGE-table misses. The hand-off views
+were not written, and the project's own checks of the routed tile (``make
+own-final``) were not run on this build.
+
+2. Figures
+==========
+
+The figures of this build and of release 1.1 are listed in the following
+table.
+
+===============================  ==================  ==================
+Figure                           Release 1.1         This build
+===============================  ==================  ==================
+Logic cells, synthesis           95,021              95,948
+Setup, sign-off (SS)             +82.3 ps            +95.7 ps
+Hold, sign-off (FF)              +7.4 ps             +4.7 ps
+clk_core in the flow (ECO)       +40.4 / +7.4 ps     +32.4 / +7.9 ps
+Overflow before routing          22 edges            8 edges
+Router violations                0                   0
+Placed cells                     114,657             113,939
+Utilization                      63.08%              62.54%
+Static IR drop, VSS and VDD      2.11%, 1.16%        2.11%, 1.13%
+===============================  ==================  ==================
+
+The frozen check against release 1.1's routed DEF, which ``make
+release-1.1`` rebuilt from commit 9610d5d, reported 0 changes of ports,
+pins, pin order and outline, with 21,166 cells added, 21,884 removed,
+52,277 resized and 92,770 moved, and 126,898 nets rerouted. The tile was
+laid out again from synthesis, so every cell may move.
+
+The picture runs/abacot_smt_main_routed.png is the final stage's picture of
+this build (flow/picture.tcl). The spare gates are too small to show in it.
+
+3. Not checked
+==============
+
+The RTL of the main branch changed after this build only in how the
+reader's request queue and floor are written (commit 61e0684, 95,737 logic
+cells), which make equiv proved equal to the RTL on the new synthesized
+and placed netlists. That change was not laid out. The idle ratio of this
+build was not measured.
