@@ -53,6 +53,11 @@ for {set step 0} {$step < abs($steps)} {incr step} {
 # slew limit at sign-off. Slews and loads are repaired on the extracted
 # wires with a margin before hold is padded again.
 repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+
+# The setup repair at global route sees estimated wires, and a path of a
+# few ps can miss once the routes are extracted, so setup is repaired on the
+# extracted wires ahead of hold.
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Setup repair may take out a port's own buffer, and a new hold delay cell
