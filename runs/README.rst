@@ -37,6 +37,8 @@ Spares with flops, db29e49  ECO          +18.3   0      +7.0    14        0     
 Spares, 2b7a162             ECO          +13.7   0      +7.0    13        0      22,464         spare_cells.rst
 Metal-only trial, 2b7a162   metal ECO    +13.7   0      +7.0    n/a       0      22,464         metal_only_trial.rst
 Main branch, 682cbbb        ECO          +32.4   0      +7.9    8         0      22,542         main_layout.rst
+ECO missed, 61e0684         ECO          -4.3    n/a    n/a     5         0      22,615         main_layout.rst
+ECO setup repair, 7fb5311   ECO          +20.4   0      +8.5    5         0      22,615         main_layout.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and

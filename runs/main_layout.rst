@@ -57,11 +57,36 @@ laid out again from synthesis, so every cell may move.
 The picture runs/abacot_smt_main_routed.png is the final stage's picture of
 this build (flow/picture.tcl). The spare gates are too small to show in it.
 
-3. Not checked
+3. Rebuild with the reader's queue reads padded
+================================================
+
+Commit 61e0684 writes the reader's request queue reads and floor so that
+the equivalence reference holds no undefined value (95,737 logic cells).
+``make idle-power POWER_STAGE=final THREADS=8`` rebuilt the layout from
+synthesis for it, and the ECO stage stopped on the flow's own judgement::
+
+    13_eco: FAIL scan_en at 0 setup slow clk_core: -4.3 ps, under 0.0
+
+The path ran from u_regblk.inbox_reg[3] to u_mwriter.u_inbox.beat_addr[26],
+the writer's inbox path that was already the worst of release 1.1 (+82.3
+ps at sign-off), and not through the reader. The ECO stage repaired hold
+and slews on the extracted wires but not setup, so a path that met at
+global route on estimated wires could miss by a few picoseconds once
+extracted. The stage now runs a setup repair on the extracted wires ahead
+of the hold repair (commit 7fb5311). ``make final THREADS=8`` then redid only the ECO
+stage and those after it (1.2 minutes), and the flow read clk_core setup
++20.4 ps and hold +8.5 ps.
+
+Sign-off's slack, electrical, routing, equivalence and size groups passed
+on that build (``signoff run signoff/abacot_smt.toml --only
+slack,electrical,routing,equiv,rtl,size -j 8``), with setup +37.7 ps at SS
+(m_axi_awready into the writer) and hold +7.9 ps at FF. ``make idle-power
+POWER_STAGE=final`` gave an idle ratio of 13.34% (2.459 of 18.425 mW in
+standard cells), against 12.72% in release 1.1, with the limit at 15%.
+
+4. Not checked
 ==============
 
-The RTL of the main branch changed after this build only in how the
-reader's request queue and floor are written (commit 61e0684, 95,737 logic
-cells), which make equiv proved equal to the RTL on the new synthesized
-and placed netlists. That change was not laid out. The idle ratio of this
-build was not measured.
+The other sign-off groups were not run again on the rebuilt layout, the
+project's own checks of the routed tile other than the idle ratio were not
+run, and the hand-off views were not written.
