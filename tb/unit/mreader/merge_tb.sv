@@ -978,6 +978,261 @@ module merge_tb;
     run_merge(name, KIND_ADD, 0, a_addr, a_count, b_addr, b_count, starts, lens);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // One way holding the park and the slot
+  // ---------------------------------------------------------------------------
+  // Checked in every table. A way that holds the park while it owes only the
+  // park's entry and has no run meets every other condition of a step into
+  // the free slot in case A (after a run of its own) and case B (after an
+  // empty entry). Such cycles are counted to show that the tables reach them.
+  typedef struct {
+    int     episodes;
+    int     cycles;
+    longint first_cycle;
+    int     first_way;
+  } holder_reach_t;
+
+  holder_reach_t reach_a    [2];
+  holder_reach_t reach_b    [2];
+  holder_reach_t reach_slot [2];
+  int            double_holds;
+  int            owed_faults;
+  int            runs_twice;
+  int            holder_slot_steps;
+
+  function automatic void reach_clear();
+    for (int r = 0; r < 2; r++) begin
+      reach_a[r]    = '{0, 0, -1, -1};
+      reach_b[r]    = '{0, 0, -1, -1};
+      reach_slot[r] = '{0, 0, -1, -1};
+    end
+  endfunction
+
+  function automatic holder_reach_t reach_step(input holder_reach_t reach, input bit fresh, input int way,
+                                               input longint now);
+    holder_reach_t next;
+    next = reach;
+    next.cycles++;
+    if (fresh) begin
+      next.episodes++;
+      if (next.first_cycle < 0) begin
+        next.first_cycle = now;
+        next.first_way   = way;
+      end
+    end
+    return next;
+  endfunction
+
+  `define HOLDER_WATCH(R, INDEX, NAME, BASE) \
+  always @(posedge clk) begin \
+    static bit held_both  [K]; \
+    static bit park_run   [K]; \
+    static bit park_empty [K]; \
+    static bit in_a       [K]; \
+    static bit in_b       [K]; \
+    static bit in_slot    [K]; \
+    static bit written [longint]; \
+    if (reset || desc_start) begin \
+      written.delete(); \
+      for (int j = 0; j < K; j++) begin \
+        held_both[j]  = 1'b0; \
+        park_run[j]   = 1'b0; \
+        park_empty[j] = 1'b0; \
+        in_a[j]       = 1'b0; \
+        in_b[j]       = 1'b0; \
+        in_slot[j]    = 1'b0; \
+      end \
+    end else begin \
+      for (int j = 0; j < R.NW; j++) begin \
+        bit holds_park; \
+        bit holds_slot; \
+        bit step_rest; \
+        bit parked_only; \
+        bit slot_only; \
+        holds_park = (R.park_wait || R.park_full || R.park_due) && int'(R.park_way) == j; \
+        holds_slot = (R.slot_wait || R.slot_full || R.slot_due) && int'(R.slot_way) == j; \
+        \
+        /* holders and entries owed */ \
+        if (holds_park && holds_slot && !held_both[j]) begin \
+          $error("reader %s: way %0d holds the park (wsfd %b%b%b%b) and the slot (wsfd %b%b%b%b) at cycle %0d, owes %0d, run %b", \
+                 NAME, BASE + j, R.park_wait, R.park_sent, R.park_full, R.park_due, \
+                 R.slot_wait, R.slot_sent, R.slot_full, R.slot_due, cycle, R.way_owed[j], R.way_has_run[j]); \
+          errors++; \
+          double_holds++; \
+        end \
+        held_both[j] = holds_park && holds_slot; \
+        if (R.way_owed[j] == 2'd3 || (R.way_owed[j] == 2'd2 && !holds_park && !holds_slot)) begin \
+          $error("reader %s: way %0d owes %0d entries at cycle %0d, park %b, slot %b", NAME, BASE + j, \
+                 R.way_owed[j], cycle, holds_park, holds_slot); \
+          errors++; \
+          owed_faults++; \
+        end \
+        if (R.fire && R.slot_fire && int'(R.fire_way) == j && holds_park) begin \
+          holder_slot_steps++; \
+        end \
+        \
+        /* first entry of a way that holds the park */ \
+        if (R.entry_valid && int'(R.entry_way) == j && holds_park && !R.park_arrive) begin \
+          park_empty[j] = !R.entry_ahead && R.entry_length == 32'd0; \
+          park_run[j]   = !park_empty[j]; \
+        end \
+        if (!holds_park) begin \
+          park_run[j]   = 1'b0; \
+          park_empty[j] = 1'b0; \
+        end \
+        \
+        /* second step open but for the holder */ \
+        step_rest   = R.mode_table && !R.way_done[j] && R.fetch_ok[j] && R.swept[j] && \
+                      !R.way_table_end[j] && R.beats_spare && !R.in_pipe[j] && \
+                      R.ring_any[R.way_ring[j][$clog2(SWEEP_RING)-1:0]]; \
+        parked_only = !R.way_has_run[j] && R.way_owed[j] == 2'd1 && R.park_wait && R.park_sent && \
+                      int'(R.park_way) == j && !R.slot_wait && !R.slot_full && !R.any_long && step_rest; \
+        slot_only   = !R.way_has_run[j] && R.way_owed[j] == 2'd1 && R.slot_wait && R.slot_sent && \
+                      int'(R.slot_way) == j && !R.park_wait && !R.park_full && step_rest; \
+        if (parked_only && park_run[j]) begin \
+          reach_a[INDEX] = reach_step(reach_a[INDEX], !in_a[j], BASE + j, cycle); \
+        end \
+        if (parked_only && park_empty[j]) begin \
+          reach_b[INDEX] = reach_step(reach_b[INDEX], !in_b[j], BASE + j, cycle); \
+        end \
+        if (slot_only) begin \
+          reach_slot[INDEX] = reach_step(reach_slot[INDEX], !in_slot[j], BASE + j, cycle); \
+        end \
+        in_a[j]    = parked_only && park_run[j]; \
+        in_b[j]    = parked_only && park_empty[j]; \
+        in_slot[j] = slot_only; \
+      end \
+      \
+      /* runs written to a way, by word address */ \
+      begin \
+        longint written_at; \
+        bit     write; \
+        write = 1'b1; \
+        if (R.entry_valid && !R.entry_ahead && R.entry_length != 32'd0) begin \
+          written_at = longint'(R.entry_addr); \
+        end else if (R.slot_apply) begin \
+          written_at = longint'(R.slot_addr); \
+        end else if (R.park_apply) begin \
+          written_at = longint'(R.park_addr); \
+        end else begin \
+          write = 1'b0; \
+        end \
+        if (write && R.mode_table) begin \
+          if (written.exists(written_at)) begin \
+            $error("reader %s: run at word %h written to a way a second time at cycle %0d", NAME, written_at, cycle); \
+            errors++; \
+            runs_twice++; \
+          end \
+          written[written_at] = 1'b1; \
+        end \
+      end \
+    end \
+  end
+
+  `HOLDER_WATCH(u_reader_a, 0, "A", 0)
+  `HOLDER_WATCH(u_reader_b, 1, "B", SPLIT)
+
+  function automatic string reach_first(input holder_reach_t reach);
+    return reach.first_cycle < 0 ? "none" : $sformatf("cycle %0d way %0d", reach.first_cycle, reach.first_way);
+  endfunction
+
+  function automatic void reach_show(input string name);
+    $display("FIGURE merge_holders %s: case A %0d times in %0d cycles (first on A %s, on B %s), case B %0d times in %0d cycles (first on A %s, on B %s), slot then park %0d times",
+             name, reach_a[0].episodes + reach_a[1].episodes, reach_a[0].cycles + reach_a[1].cycles,
+             reach_first(reach_a[0]), reach_first(reach_a[1]),
+             reach_b[0].episodes + reach_b[1].episodes, reach_b[0].cycles + reach_b[1].cycles,
+             reach_first(reach_b[0]), reach_first(reach_b[1]),
+             reach_slot[0].episodes + reach_slot[1].episodes);
+  endfunction
+
+  // Holder flags of the traced way
+  always @(posedge clk) begin
+    if (trace_on) begin
+      if (trace_way < SPLIT) begin
+        $display("HOLD %0d way %0d run=%b owed=%0d | park wsfd=%b%b%b%b w%0d | slot wsfd=%b%b%b%b w%0d | long=%b step=%b fire=%b/%0d slot_fire=%b park_fire=%b entry=%b/%0d len=%0d",
+                 cycle, trace_way, u_reader_a.way_has_run[trace_way], u_reader_a.way_owed[trace_way],
+                 u_reader_a.park_wait, u_reader_a.park_sent, u_reader_a.park_full, u_reader_a.park_due,
+                 u_reader_a.park_way, u_reader_a.slot_wait, u_reader_a.slot_sent, u_reader_a.slot_full,
+                 u_reader_a.slot_due, u_reader_a.slot_way, u_reader_a.any_long, u_reader_a.step_ok[trace_way],
+                 u_reader_a.fire, u_reader_a.fire_way, u_reader_a.slot_fire, u_reader_a.park_fire,
+                 u_reader_a.entry_valid, u_reader_a.entry_way, u_reader_a.entry_length);
+      end else begin
+        $display("HOLD %0d way %0d run=%b owed=%0d | park wsfd=%b%b%b%b w%0d | slot wsfd=%b%b%b%b w%0d | long=%b step=%b fire=%b/%0d slot_fire=%b park_fire=%b entry=%b/%0d len=%0d",
+                 cycle, trace_way, u_reader_b.way_has_run[trace_way - SPLIT], u_reader_b.way_owed[trace_way - SPLIT],
+                 u_reader_b.park_wait, u_reader_b.park_sent, u_reader_b.park_full, u_reader_b.park_due,
+                 u_reader_b.park_way, u_reader_b.slot_wait, u_reader_b.slot_sent, u_reader_b.slot_full,
+                 u_reader_b.slot_due, u_reader_b.slot_way, u_reader_b.any_long, u_reader_b.step_ok[trace_way - SPLIT],
+                 u_reader_b.fire, u_reader_b.fire_way, u_reader_b.slot_fire, u_reader_b.park_fire,
+                 u_reader_b.entry_valid, u_reader_b.entry_way, u_reader_b.entry_length);
+      end
+    end
+  end
+
+  // Runs of one element on every way, with empty runs on one way of each
+  // reader or at random, so that a way's first entry is empty in case B
+  int holder_a_total;
+  int holder_b_total;
+  int holder_slot_total;
+
+  task automatic holder_table(input string name, input int lengths [$]);
+    reach_clear();
+    merge_lengths(name, 32'h01F0_0000, 32'h01F8_0000, lengths, 1, 1 << 30);
+    reach_show(name);
+    holder_a_total    += reach_a[0].episodes + reach_a[1].episodes;
+    holder_b_total    += reach_b[0].episodes + reach_b[1].episodes;
+    holder_slot_total += reach_slot[0].episodes + reach_slot[1].episodes;
+  endtask
+
+  task automatic holder_cases();
+    int latencies [$] = '{20, 30, 37};
+    ar_ready_pct      = 100;
+    r_pct             = 100;
+    out_pct           = 100;
+    holder_a_total    = 0;
+    holder_b_total    = 0;
+    holder_slot_total = 0;
+    double_holds      = 0;
+    owed_faults       = 0;
+    runs_twice        = 0;
+    holder_slot_steps = 0;
+
+    foreach (latencies[l]) begin
+      min_latency  = latencies[l];
+      max_latency  = latencies[l];
+      rate_latency = latencies[l];
+      for (int w = 0; w < SPLIT; w++) begin
+        for (int period = 2; period <= 3; period++) begin
+          int lengths [$];
+          for (int n = 0; n < 24 * K; n++) begin
+            lengths.push_back(((n % K == w || n % K == SPLIT + w) && (n / K) % period == 1) ? 0 : 1);
+          end
+          holder_table($sformatf("holders way %0d empty 1 in %0d at %0d", w, period, latencies[l]), lengths);
+        end
+      end
+      for (int percent = 10; percent <= 40; percent += 10) begin
+        int lengths [$];
+        for (int n = 0; n < 24 * K; n++) begin
+          lengths.push_back(($urandom_range(0, 99) < percent) ? 0 : 1);
+        end
+        holder_table($sformatf("holders %0d%% empty at %0d", percent, latencies[l]), lengths);
+      end
+    end
+
+    $display("FIGURE merge_holders totals: case A %0d, case B %0d, slot then park %0d, slot steps of a way holding the park %0d, ways holding both %0d, owed faults %0d, runs written twice %0d",
+             holder_a_total, holder_b_total, holder_slot_total, holder_slot_steps, double_holds, owed_faults,
+             runs_twice);
+    if (holder_a_total == 0 || holder_b_total == 0 || holder_slot_total == 0) begin
+      $error("holder cases: case A, case B or slot then park was not reached");
+      errors++;
+    end
+    rate_latency = -1;
+    min_latency  = 2;
+    max_latency  = 40;
+    ar_ready_pct = 80;
+    r_pct        = 85;
+    out_pct      = 90;
+  endtask
+
   initial begin
     #(20_000_000);
     $error("watchdog expired");
@@ -1001,6 +1256,7 @@ module merge_tb;
     if (rate_set == "" || rate_set == "heavy") heavy_cases();
     if (rate_set == "" || rate_set == "review") review_cases();
     if (rate_set == "entries") entry_cases();
+    if (rate_set == "holders") holder_cases();
     if (rate_only) begin
       $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
       $finish;
@@ -1022,6 +1278,7 @@ module merge_tb;
     merge_table("table empty short", 32'h0056_0000, 32'h0057_0000, 300, 3, 60, 300, 1000);
 
     entry_cases();
+    holder_cases();
     merge_fixed("fixed 1", 32'h0010_0008, 200, 1, 50);
     merge_fixed("fixed 7", 32'h0011_0FF0, 500, 7, 2000);
     merge_fixed("fixed 64", 32'h0012_0000, 2100, 64, 100000);
