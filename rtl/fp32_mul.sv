@@ -79,13 +79,22 @@ module fp32_mul (
     rows_6[5] = rows_8[7];
   end
 
-  logic        valid_1;
-  logic [47:0] rows_1 [6];
-  logic [8:0]  exp_sum_1;
-  logic        sign_1;
-  logic        nan_1;
-  logic        inf_1;
-  logic        zero_1;
+  // Only the row bits that can change are registered. Bit 46 of row 2
+  // comes from the two hidden bits alone and is always set, and the bits
+  // outside each range are always clear.
+  logic         valid_1;
+  logic [37:0]  row_0_1;
+  logic [32:5]  row_1_1;
+  logic [45:10] row_2_1;
+  logic [43:15] row_3_1;
+  logic [44:21] row_4_1;
+  logic [46:23] row_5_1;
+  logic [47:0]  rows_1 [6];
+  logic [8:0]   exp_sum_1;
+  logic         sign_1;
+  logic         nan_1;
+  logic         inf_1;
+  logic         zero_1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -97,7 +106,12 @@ module fp32_mul (
 
   always_ff @(posedge clk) begin
     if (enable && in_valid) begin
-      rows_1    <= rows_6;
+      row_0_1   <= rows_6[0][37:0];
+      row_1_1   <= rows_6[1][32:5];
+      row_2_1   <= rows_6[2][45:10];
+      row_3_1   <= rows_6[3][43:15];
+      row_4_1   <= rows_6[4][44:21];
+      row_5_1   <= rows_6[5][46:23];
       exp_sum_1 <= {1'b0, a[30:23]} + {1'b0, b[30:23]};
       sign_1    <= a[31] ^ b[31];
       nan_1     <= a_nan | b_nan | (a_zero & b_inf) | (a_inf & b_zero);
@@ -109,11 +123,20 @@ module fp32_mul (
   // ---------------------------------------------------------------------------
   // Stage 2: reduce 6 rows to 2, final add, exponent candidates
   // ---------------------------------------------------------------------------
+  assign rows_1[0] = {10'd0, row_0_1};
+  assign rows_1[1] = {15'd0, row_1_1, 5'd0};
+  assign rows_1[2] = {2'b01, row_2_1, 10'd0};
+  assign rows_1[3] = {4'd0, row_3_1, 15'd0};
+  assign rows_1[4] = {3'd0, row_4_1, 21'd0};
+  assign rows_1[5] = {1'b0, row_5_1, 23'd0};
+
   logic [47:0] rows_4 [4];
   logic [47:0] rows_3 [3];
   logic [47:0] rows_2 [2];
   logic [47:0] product;
   logic [9:0]  exp_base;
+  logic [9:0]  exp_base_plus_1;
+  logic [9:0]  exp_base_plus_2;
 
   always_comb begin
     {rows_4[1], rows_4[0]} = compress(rows_1[0], rows_1[1], rows_1[2]);
@@ -123,15 +146,17 @@ module fp32_mul (
     {rows_2[1], rows_2[0]} = compress(rows_3[0], rows_3[1], rows_3[2]);
   end
 
-  assign product      = rows_2[0] + rows_2[1];
-  assign exp_base = {1'b0, exp_sum_1} - 10'd127;
+  assign product         = rows_2[0] + rows_2[1];
+  assign exp_base        = {1'b0, exp_sum_1} - 10'd127;
+  assign exp_base_plus_1 = exp_base + 10'd1;
+  assign exp_base_plus_2 = exp_base + 10'd2;
 
   logic        valid_2;
   logic [25:0] product_2;
   logic        sticky_2;
   logic [9:0]  exp_2;
-  logic [9:0]  exp_plus_1_2;
-  logic [9:0]  exp_plus_2_2;
+  logic [9:1]  exp_plus_1_2;
+  logic [9:2]  exp_plus_2_2;
   logic        sign_2;
   logic        nan_2;
   logic        inf_2;
@@ -150,8 +175,8 @@ module fp32_mul (
       product_2    <= product[47:22];
       sticky_2     <= |product[21:0];
       exp_2        <= exp_base;
-      exp_plus_1_2 <= exp_base + 10'd1;
-      exp_plus_2_2 <= exp_base + 10'd2;
+      exp_plus_1_2 <= exp_base_plus_1[9:1];
+      exp_plus_2_2 <= exp_base_plus_2[9:2];
       sign_2       <= sign_1;
       nan_2        <= nan_1;
       inf_2        <= inf_1;
@@ -173,20 +198,26 @@ module fp32_mul (
   logic        overflow;
   logic        underflow;
   logic [31:0] packed_value;
+  logic [9:0]  exp_plus_1;
+  logic [9:0]  exp_plus_2;
+
+  // Low bits of the exponent candidates
+  assign exp_plus_1 = {exp_plus_1_2, ~exp_2[0]};
+  assign exp_plus_2 = {exp_plus_2_2, ~exp_2[1], exp_2[0]};
 
   always_comb begin
     if (product_2[25]) begin
       mantissa   = product_2[25:2];
       guard      = product_2[1];
       sticky     = product_2[0] | sticky_2;
-      exp_normal = exp_plus_1_2;
-      exp_carry  = exp_plus_2_2;
+      exp_normal = exp_plus_1;
+      exp_carry  = exp_plus_2;
     end else begin
       mantissa   = product_2[24:1];
       guard      = product_2[0];
       sticky     = sticky_2;
       exp_normal = exp_2;
-      exp_carry  = exp_plus_1_2;
+      exp_carry  = exp_plus_1;
     end
   end
 
