@@ -129,6 +129,9 @@ module fp32_add (
   logic [24:0] near_difference;
   logic        near_case;
   logic [9:0]  exp_wide;
+  logic [9:0]  exp_wide_minus_1;
+  logic [9:0]  exp_wide_plus_1;
+  logic [9:0]  exp_wide_plus_2;
 
   // Amounts of 27 and more leave only the sticky bit
   assign align_amount  = (shift_1[7:5] != 3'd0) ? 5'd31 : shift_1[4:0];
@@ -141,7 +144,12 @@ module fp32_add (
   assign near_small      = shift_1[0] ? {1'b0, small_1} : {small_1, 1'b0};
   assign near_difference = {big_1, 1'b0} - near_small;
   assign near_case       = subtract_1 && (shift_1[7:1] == 7'd0) && !near_difference[24];
-  assign exp_wide        = {2'b00, exp_1};
+
+  // Exponent candidates
+  assign exp_wide         = {2'b00, exp_1};
+  assign exp_wide_minus_1 = exp_wide - 10'd1;
+  assign exp_wide_plus_1  = exp_wide + 10'd1;
+  assign exp_wide_plus_2  = exp_wide + 10'd2;
 
   logic        valid_2;
   logic        sign_2;
@@ -150,9 +158,9 @@ module fp32_add (
   logic [24:0] near_difference_2;
   logic [4:0]  near_zeros_2;
   logic        near_2;
-  logic [9:0]  exp_minus_1_2;
-  logic [9:0]  exp_plus_1_2;
-  logic [9:0]  exp_plus_2_2;
+  logic [8:2]  exp_minus_1_2;
+  logic [8:1]  exp_plus_1_2;
+  logic [8:2]  exp_plus_2_2;
   logic        nan_2;
   logic        inf_2;
   logic        zero_2;
@@ -174,9 +182,9 @@ module fp32_add (
       near_difference_2 <= near_difference;
       near_zeros_2      <= leading_zeros({near_difference, 7'h7F});
       near_2            <= near_case;
-      exp_minus_1_2     <= exp_wide - 10'd1;
-      exp_plus_1_2      <= exp_wide + 10'd1;
-      exp_plus_2_2      <= exp_wide + 10'd2;
+      exp_minus_1_2     <= exp_wide_minus_1[8:2];
+      exp_plus_1_2      <= exp_wide_plus_1[8:1];
+      exp_plus_2_2      <= exp_wide_plus_2[8:2];
       nan_2             <= nan_1;
       inf_2             <= inf_1;
       zero_2            <= zero_1;
@@ -202,25 +210,34 @@ module fp32_add (
   logic        near_underflow;
   logic        near_exact_zero;
   logic [31:0] packed_value;
+  logic [9:0]  exp_minus_1;
+  logic [9:0]  exp_plus_1;
+  logic [9:0]  exp_plus_2;
+
+  // The candidates come from an 8-bit exponent, so only exp_minus_1 can
+  // reach bit 9 (from 0 to -1), and their lowest bits follow from exp_2.
+  assign exp_minus_1 = {exp_minus_1_2[8], exp_minus_1_2, ~exp_plus_1_2[1], ~exp_2[0]};
+  assign exp_plus_1  = {1'b0, exp_plus_1_2, ~exp_2[0]};
+  assign exp_plus_2  = {1'b0, exp_plus_2_2, ~exp_2[1], exp_2[0]};
 
   always_comb begin
     if (far_sum_2[27]) begin
       far_mantissa  = far_sum_2[27:4];
       far_guard     = far_sum_2[3];
       far_sticky    = |far_sum_2[2:0];
-      far_exp       = exp_plus_1_2;
-      far_exp_carry = exp_plus_2_2;
+      far_exp       = exp_plus_1;
+      far_exp_carry = exp_plus_2;
     end else if (far_sum_2[26]) begin
       far_mantissa  = far_sum_2[26:3];
       far_guard     = far_sum_2[2];
       far_sticky    = |far_sum_2[1:0];
       far_exp       = {2'b00, exp_2};
-      far_exp_carry = exp_plus_1_2;
+      far_exp_carry = exp_plus_1;
     end else begin
       far_mantissa  = far_sum_2[25:2];
       far_guard     = far_sum_2[1];
       far_sticky    = far_sum_2[0];
-      far_exp       = exp_minus_1_2;
+      far_exp       = exp_minus_1;
       far_exp_carry = {2'b00, exp_2};
     end
   end
