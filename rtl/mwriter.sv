@@ -332,7 +332,7 @@ module mwriter
   // ---------------------------------------------------------------------------
   logic [7:0] fill_word;
   logic       fill_macro;
-  logic [7:0] block_first;
+  logic [1:0] block_first;
   logic [1:0] busy;
   logic       fill_write;
   logic       block_full;
@@ -343,27 +343,28 @@ module mwriter
   assign fill_free    = ~busy[fill_macro];
   assign fill_write   = tok_pop & elem_here;
   assign block_full   = fill_write & (fill_word == 8'd255);
-  assign block_flush  = tok_pop & head.desc_end & ~block_full & (fill_write | (fill_word != block_first));
+  assign block_flush  = tok_pop & head.desc_end & ~block_full & (fill_write | (fill_word != {6'd0, block_first}));
   assign enqueue      = block_full | block_flush;
   assign enqueue_last = fill_write ? fill_word : fill_word - 8'd1;
 
   always_ff @(posedge desc_clk) begin
     if (desc_start) begin
       fill_word   <= {6'd0, out_addr[4:3]};
-      block_first <= {6'd0, out_addr[4:3]};
+      block_first <= out_addr[4:3];
       fill_macro  <= 1'b0;
     end else if (fill_write) begin
       fill_word <= fill_word + 8'd1;
       if (block_full) begin
         fill_macro  <= ~fill_macro;
-        block_first <= 8'd0;
+        block_first <= 2'd0;
       end
     end
   end
 
-  // Block queue
+  // Block queue. A block starts within its first beat, so only the word
+  // of its first element is kept.
   logic       bq_macro [2];
-  logic [7:0] bq_first [2];
+  logic [1:0] bq_first [2];
   logic [7:0] bq_last  [2];
   logic       bq_wr;
   logic       bq_rd;
@@ -372,11 +373,11 @@ module mwriter
   logic [7:0] ob_beats;
   logic [26:0] ob_addr;
   logic [6:0] enqueue_beats;
-  logic [7:0] burst_len;
+  logic [4:0] burst_len;
   logic       len_stale;
   logic       out_start;
 
-  assign enqueue_beats = {1'b0, enqueue_last[7:2]} - {1'b0, block_first[7:2]} + 7'd1;
+  assign enqueue_beats = {1'b0, enqueue_last[7:2]} + 7'd1;
 
   always_ff @(posedge desc_clk) begin
     if (reset) begin
@@ -410,9 +411,9 @@ module mwriter
       ob_beats <= 8'd0;
       ob_addr  <= out_addr[31:5];
     end else begin
-      ob_beats <= ob_beats + (enqueue ? {1'b0, enqueue_beats} : 8'd0) - (out_start ? burst_len : 8'd0);
+      ob_beats <= ob_beats + (enqueue ? {1'b0, enqueue_beats} : 8'd0) - (out_start ? {3'd0, burst_len} : 8'd0);
       if (out_start) begin
-        ob_addr <= ob_addr + {19'd0, burst_len};
+        ob_addr <= ob_addr + {22'd0, burst_len};
       end
     end
   end
@@ -457,9 +458,9 @@ module mwriter
 
   always_ff @(posedge desc_clk) begin
     if (drain_start) begin
-      drain_word <= block_first;
+      drain_word <= {6'd0, block_first};
     end else if (drain_follow) begin
-      drain_word <= bq_first[~bq_rd];
+      drain_word <= {6'd0, bq_first[~bq_rd]};
     end else if (drain_read) begin
       drain_word <= lane_is_last ? {drain_word[7:2] + 6'd1, 2'd0} : drain_word + 8'd1;
     end
@@ -625,7 +626,7 @@ module mwriter
   logic         aux_start;
   logic         inbox_start;
   logic         out_active;
-  logic [7:0]   out_left;
+  logic [3:0]   out_left;
   logic [7:0]   burst_cap;
   logic [7:0]   page_room;
   logic [7:0]   len_a;
@@ -655,7 +656,7 @@ module mwriter
   // word a cycle into two assembly entries, so an output beat that waits a
   // cycle for the channel stops the drain, and with it the fill and the
   // sorter.
-  assign out_want     = (burst_len != 8'd0) & ~len_stale & asm_ready & (bursts != 5'(BURSTS_MAX));
+  assign out_want     = (burst_len != 5'd0) & ~len_stale & asm_ready & (bursts != 5'(BURSTS_MAX));
   assign out_start    = channel_free & out_want;
   assign inbox_start  = channel_free & ~out_want & inbox_valid;
   assign aux_start    = channel_free & ~out_want & ~inbox_valid & aux_pending & (bursts != 5'(BURSTS_MAX));
@@ -664,13 +665,14 @@ module mwriter
   assign aux_take     = aux_start;
 
   // Burst length is sized a cycle ahead. It can only grow until the next
-  // start, so the cycle after a start takes no new burst.
+  // start, so the cycle after a start takes no new burst. It is at most
+  // burst_cap, 16 beats.
   always_ff @(posedge desc_clk) begin
     if (reset) begin
-      burst_len <= 8'd0;
+      burst_len <= 5'd0;
       len_stale <= 1'b0;
     end else begin
-      burst_len <= len_now;
+      burst_len <= len_now[4:0];
       len_stale <= out_start;
     end
   end
@@ -697,50 +699,71 @@ module mwriter
   always_ff @(posedge desc_clk) begin
     if (reset) begin
       out_active <= 1'b0;
-    end else if (out_start || (out_load && out_left == 8'd1)) begin
-      out_active <= out_start & (burst_len != 8'd1);
+    end else if (out_start || (out_load && out_left == 4'd1)) begin
+      out_active <= out_start & (burst_len != 5'd1);
     end
   end
 
   always_ff @(posedge desc_clk) begin
     if (out_start || out_load) begin
-      out_left <= (out_start ? burst_len : out_left) - 8'd1;
+      out_left <= 4'((out_start ? burst_len : {1'b0, out_left}) - 5'd1);
     end
   end
+
+  // Write IDs fit in two bits, bursts are at most 16 beats, addresses are
+  // beat aligned and every strobe covers a whole 32-bit word, so only the
+  // bits that can change are registered.
+  logic [1:0]  aw_id;
+  logic [39:5] aw_addr;
+  logic [3:0]  aw_len;
+  logic [7:0]  word_strobes;
 
   always_ff @(posedge clk) begin
     if (inbox_start) begin
-      m_axi_awid   <= AXI_ID_INBOX;
-      m_axi_awaddr <= {inbox_beat, 5'd0};
-      m_axi_awlen  <= 8'd0;
+      aw_id   <= AXI_ID_INBOX[1:0];
+      aw_addr <= inbox_beat;
+      aw_len  <= 4'd0;
     end else if (aux_start) begin
-      m_axi_awid   <= AXI_ID_AUX;
-      m_axi_awaddr <= {mem_base_hi, aux_beat, 5'd0};
-      m_axi_awlen  <= 8'd0;
+      aw_id   <= AXI_ID_AUX[1:0];
+      aw_addr <= {mem_base_hi, aux_beat};
+      aw_len  <= 4'd0;
     end else if (out_start) begin
-      m_axi_awid   <= AXI_ID_OUTPUT;
-      m_axi_awaddr <= {mem_base_hi, ob_addr, 5'd0};
-      m_axi_awlen  <= burst_len - 8'd1;
+      aw_id   <= AXI_ID_OUTPUT[1:0];
+      aw_addr <= {mem_base_hi, ob_addr};
+      aw_len  <= 4'(burst_len - 5'd1);
     end
   end
 
+  // Inbox strobes come in 64-bit lanes, so every fourth bit gives its word.
   always_ff @(posedge data_clk) begin
     if (inbox_start) begin
       m_axi_wdata <= inbox_data;
-      m_axi_wstrb <= inbox_strb;
+      for (int i = 0; i < 8; i++) begin
+        word_strobes[i] <= inbox_strb[4 * i];
+      end
       m_axi_wlast <= 1'b1;
     end else if (aux_start) begin
       for (int i = 0; i < 8; i++) begin
         m_axi_wdata[32 * i +: 32] <= aux_data[i];
-        m_axi_wstrb[4 * i +: 4]   <= {4{aux_lanes[i]}};
+        word_strobes[i]           <= aux_lanes[i];
       end
       m_axi_wlast <= 1'b1;
     end else if (out_start || out_load) begin
       for (int i = 0; i < 4; i++) begin
         m_axi_wdata[64 * i +: 64] <= asm_data[asm_rd][i];
-        m_axi_wstrb[8 * i +: 8]   <= {8{asm_lanes[asm_rd][i]}};
+        word_strobes[2 * i +: 2]  <= {2{asm_lanes[asm_rd][i]}};
       end
-      m_axi_wlast <= out_start ? (burst_len == 8'd1) : (out_left == 8'd1);
+      m_axi_wlast <= out_start ? (burst_len == 5'd1) : (out_left == 4'd1);
+    end
+  end
+
+  assign m_axi_awid   = {2'd0, aw_id};
+  assign m_axi_awaddr = {aw_addr, 5'd0};
+  assign m_axi_awlen  = {4'd0, aw_len};
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      m_axi_wstrb[4 * i +: 4] = {4{word_strobes[i]}};
     end
   end
 

@@ -67,6 +67,15 @@ names  = [
 reason = "packet bits 95 to 80 are reserved and sent as 0, and every register access answers OKAY"
 
 [[allow]]
+what   = "constant_output"
+names  = [
+  "m_axi_awid[2]", "m_axi_awid[3]",
+  "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]",
+  "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]",
+]
+reason = "write bursts are 32-byte aligned and at most 16 beats long, and the three write IDs are 0 to 2"
+
+[[allow]]
 what   = "unread_input"
 names  = [
   "net_rx_data[80]", "net_rx_data[81]", "net_rx_data[82]", "net_rx_data[83]", "net_rx_data[84]", "net_rx_data[85]", "net_rx_data[86]", "net_rx_data[87]",
