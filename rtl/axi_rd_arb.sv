@@ -48,6 +48,10 @@ module axi_rd_arb
   // Ready goes to one reader at a time, registered, and only while a request
   // can still be held. The port register is backed by a second one, so that
   // a request can be taken in every cycle that the port accepts one.
+  //
+  // The readers ask for whole beats, at most 16 of them, and their IDs fit
+  // in one bit, so the request registers leave out the address bits below
+  // a beat, the upper length bits and the upper ID bits, which stay 0.
   logic        a_take;
   logic        b_take;
   logic        take;
@@ -57,13 +61,16 @@ module axi_rd_arb
   logic        grant_a_next;
   logic        last_grant_b;
   logic        spare_valid;
-  logic [3:0]  spare_id;
-  logic [39:0] spare_addr;
-  logic [7:0]  spare_len;
+  logic        spare_id;
+  logic [39:5] spare_addr;
+  logic [3:0]  spare_len;
   logic [1:0]  held_next;
-  logic [3:0]  take_id;
-  logic [39:0] take_addr;
-  logic [7:0]  take_len;
+  logic        take_id;
+  logic [39:5] take_addr;
+  logic [3:0]  take_len;
+  logic        port_id;
+  logic [39:5] port_addr;
+  logic [3:0]  port_len;
 
   assign a_take       = a_ar_valid & a_ar_ready;
   assign b_take       = b_ar_valid & b_ar_ready;
@@ -73,9 +80,9 @@ module axi_rd_arb
   assign a_wants      = a_ar_valid & ~a_take;
   assign b_wants      = b_ar_valid & ~b_take;
   assign grant_a_next = (a_wants & (~b_wants | last_grant_b)) | (~a_wants & ~b_wants & last_grant_b);
-  assign take_id      = a_take ? AXI_ID_READER_A : AXI_ID_READER_B;
-  assign take_addr    = a_take ? a_ar_addr : b_ar_addr;
-  assign take_len     = a_take ? a_ar_len : b_ar_len;
+  assign take_id      = a_take ? AXI_ID_READER_A[0] : AXI_ID_READER_B[0];
+  assign take_addr    = a_take ? a_ar_addr[39:5] : b_ar_addr[39:5];
+  assign take_len     = a_take ? a_ar_len[3:0] : b_ar_len[3:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -98,16 +105,20 @@ module axi_rd_arb
   always_ff @(posedge clk) begin
     if (!m_axi_arvalid || port_take) begin
       if (spare_valid) begin
-        m_axi_arid   <= spare_id;
-        m_axi_araddr <= spare_addr;
-        m_axi_arlen  <= spare_len;
+        port_id   <= spare_id;
+        port_addr <= spare_addr;
+        port_len  <= spare_len;
       end else if (take) begin
-        m_axi_arid   <= take_id;
-        m_axi_araddr <= take_addr;
-        m_axi_arlen  <= take_len;
+        port_id   <= take_id;
+        port_addr <= take_addr;
+        port_len  <= take_len;
       end
     end
   end
+
+  assign m_axi_arid   = {3'd0, port_id};
+  assign m_axi_araddr = {port_addr, 5'd0};
+  assign m_axi_arlen  = {4'd0, port_len};
 
   // The spare takes a request that finds the port busy. It runs from the
   // readers' gated clock, because a request that it holds is owed to a

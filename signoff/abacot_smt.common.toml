@@ -76,6 +76,15 @@ names  = [
 reason = "write bursts are 32-byte aligned and at most 16 beats long, and the three write IDs are 0 to 2"
 
 [[allow]]
+what   = "constant_output"
+names  = [
+  "m_axi_arid[1]", "m_axi_arid[2]", "m_axi_arid[3]",
+  "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+  "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+]
+reason = "read bursts are 32-byte aligned and at most 16 beats long, and the two read IDs are 0 and 1"
+
+[[allow]]
 what   = "unread_input"
 names  = [
   "net_rx_data[80]", "net_rx_data[81]", "net_rx_data[82]", "net_rx_data[83]", "net_rx_data[84]", "net_rx_data[85]", "net_rx_data[86]", "net_rx_data[87]",
