@@ -230,6 +230,7 @@ Sum of units at 16 ways                        58,500        plan (estimate)
 12 ways, 16-beat reader buffers                95,021        release 1.1 build
 12 ways, with the readers' park                95,948        synthesis, e6ac295
 12 ways, park, queue reads padded              95,737        synthesis, 61e0684
+12 ways, fixed register bits removed           94,624        synthesis, 6c4a4c7
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -250,7 +251,11 @@ the park alone with the old select). Reading the queue of ten entries
 through copies padded to sixteen, which keeps the equivalence reference
 free of undefined values, gave 95,737 (commit 61e0684, 263 below the
 limit). The count moves by more than 150 cells between builds of near
-equal RTL. Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
+equal RTL. Registers whose bits are fixed by the logic in front of them
+(partial-product rows and exponent candidates of the FP32 units, the
+writer's strobes and burst fields, the arbiter's request fields) were
+then declared without those bits, which gives 94,624 logic cells and
+29,930 flops (commit 6c4a4c7, 1,376 below the limit). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
 4. Internal interfaces
