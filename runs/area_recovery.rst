@@ -212,8 +212,12 @@ edges over capacity, where the flow accepts 40 (main branch's layout: 5)::
 
     global_route: 44 gcell edges overflow in build/place/reports/11_congestion.rpt
 
-The tightest area of the congestion report lies at (126.5, 102.6) um, where
-demand reached 123% of what detailed routing can fill.
+Of the 44 edges, 42 lie on the line x = 131.67 um between y = 32 and 64
+um, all horizontal. That is the west edge of the ALU's region, which the
+floorplan sizes from the ALU's cells at a density of 0.60, so the region
+shrank with the ALU (on the main branch's netlist it spans 49.4 um from x
+= 130.8 um). ``make global-route`` on the netlist of commit 24fbb10 left 5
+edges, as the main branch's layout record gives.
 
 The routing settings were not changed, so the tile has no routed layout
 at this commit, and its timing, drop and sign-off's layout groups were not
@@ -221,8 +225,9 @@ judged. Sign-off's size, structure and RTL checks read the final DEF, and
 were run with the placed DEF copied to that path. The size check counts
 94,755 cells with buffers and ties. The structure check matched all 43
 listed constant outputs. The RTL check proved 538 of 538 outputs and
-29,909 of 29,931 registers' next states, and the other 22 (all in the
-network interface's parity and syndrome registers) showed no difference
-in 64 random runs of 20,000 cycles. It took 745 s. ``make units`` passes 8 of 9 benches. The merge bench fails as on
-commit 24fbb10, with equal logs. The bad case of ``make equiv`` was not
-run.
+29,909 of 29,931 registers' next states, and the other 22 (the parity
+and syndrome checks and the fetch registers of ``u_netif.u_net``) showed
+no difference in 64 random runs of 20,000 cycles. It took 745 s.
+
+``make units`` passes 8 of 9 benches. The merge bench fails as on commit
+24fbb10, with equal logs. The bad case of ``make equiv`` was not run.
