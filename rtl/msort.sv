@@ -56,6 +56,7 @@ module msort
 );
 
   localparam int MACROS     = WAYS / 2;
+  localparam int WAY_W      = $clog2(WAYS);
   localparam int SPLIT      = 2 * ((WAYS + 3) / 4);
   localparam int LEAF_DEPTH  = 3;
   localparam int START_DEPTH = 48;
@@ -139,21 +140,21 @@ module msort
   logic            lane1_fire;
   logic            lane0_end_in;
 
+  // Both readers see one ready flop
   always_ff @(posedge clk) begin
     if (reset) begin
       gen_ready <= 1'b0;
       rda_ready <= 1'b0;
-      rdb_ready <= 1'b0;
     end else if (starting) begin
       gen_ready <= multiply;
       rda_ready <= !multiply;
-      rdb_ready <= !multiply;
     end else begin
       gen_ready <= active && !finished && multiply && !(|window_full);
       rda_ready <= active && !finished && !multiply;
-      rdb_ready <= active && !finished && !multiply;
     end
   end
+
+  assign rdb_ready = rda_ready;
 
   assign lane0_fire   = multiply ? (gen_valid && gen_ready) : (rda_valid && rda_ready);
   assign lane1_fire   = rdb_valid && rdb_ready;
@@ -161,7 +162,7 @@ module msort
 
   logic [1:0]                 lane_valid;
   logic [1:0][ELEM_BITS-1:0]  lane_elem;
-  logic [1:0][WAY_BITS-1:0]   lane_way;
+  logic [1:0][WAY_W-1:0]      lane_way;
   logic [1:0][GROUP_BITS-1:0] lane_group;
   logic [1:0]                 lane_last;
   logic [1:0]                 lane_end;
@@ -180,7 +181,7 @@ module msort
   always_ff @(posedge clk_sort) begin
     if (lane0_fire) begin
       lane_elem[0]  <= multiply ? gen_elem  : rda_elem;
-      lane_way[0]   <= multiply ? gen_way   : rda_way;
+      lane_way[0]   <= WAY_W'(multiply ? gen_way : rda_way);
       lane_group[0] <= multiply ? gen_group : rda_group;
       lane_last[0]  <= multiply ? gen_last  : rda_last;
       lane_end[0]   <= lane0_end_in;
@@ -188,7 +189,7 @@ module msort
     end
     if (lane1_fire) begin
       lane_elem[1]  <= rdb_elem;
-      lane_way[1]   <= rdb_way;
+      lane_way[1]   <= WAY_W'(rdb_way);
       lane_group[1] <= rdb_group;
       lane_last[1]  <= rdb_last;
       lane_end[1]   <= rdb_end;
@@ -196,27 +197,23 @@ module msort
     end
   end
 
-  // Window occupancy from the loader port to the macro read. The generator
-  // may send whenever every way has a free entry after this edge. A read in
-  // this cycle is not counted there, which keeps the pop out of gen_ready.
+  // Window occupancy from the loader port to the macro read, as the window's
+  // own count plus the element in the lane. The generator may send whenever
+  // every way has a free entry after this edge. A read in this cycle is not
+  // counted there, which keeps the pop out of gen_ready.
   logic [WAYS-1:0][6:0] occupied;
+  logic [WAYS-1:0][6:0] window_count;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_occupied
-    logic       take;
-    logic [6:0] occupied_next;
+    logic take;
+    logic in_lane;
 
     assign take = (lane0_fire && !lane0_end_in && (multiply ? gen_way : rda_way) == 5'(w)) ||
                   (lane1_fire && !rdb_end && rdb_way == 5'(w));
-    assign occupied_next  = occupied[w] + 7'(take) - 7'(reading[w]);
+    assign in_lane = (lane_valid[0] && !lane_end[0] && lane_way[0] == WAY_W'(w)) ||
+                     (lane_valid[1] && !lane_end[1] && lane_way[1] == WAY_W'(w));
+    assign occupied[w]    = window_count[w] + 7'(in_lane);
     assign window_full[w] = (occupied[w] == 7'd64) || (occupied[w] == 7'd63 && take);
-
-    always_ff @(posedge clk_sort) begin
-      if (init) begin
-        occupied[w] <= 7'd0;
-      end else if (take != reading[w]) begin
-        occupied[w] <= occupied_next;
-      end
-    end
   end
 
   // End tokens. An end token with last set ends only the way it names, so a
@@ -242,12 +239,12 @@ module msort
       owner_ended <= start_pair ? pair_unused : '0;
     end else begin
       for (int w = 0; w < WAYS; w++) begin
-        if (lane_valid[0] && lane_end[0] && !lane_skip[0] && (lane_last[0] ? lane_way[0] == 5'(w)
+        if (lane_valid[0] && lane_end[0] && !lane_skip[0] && (lane_last[0] ? lane_way[0] == WAY_W'(w)
                                                                             : (multiply || w < SPLIT))) begin
           owner_ended[w] <= 1'b1;
         end
         if (lane_valid[1] && lane_end[1] && !lane_skip[1] && w >= SPLIT &&
-            (!lane_last[1] || lane_way[1] == 5'(w))) begin
+            (!lane_last[1] || lane_way[1] == WAY_W'(w))) begin
           owner_ended[w] <= 1'b1;
         end
       end
@@ -277,10 +274,10 @@ module msort
     logic lane0_skip;
     logic lane1_skip;
 
-    assign lane0_hit  = lane_valid[0] && !lane_end[0] && (lane_way[0][4:1] == 4'(m));
-    assign lane1_hit  = lane_valid[1] && !lane_end[1] && (lane_way[1][4:1] == 4'(m));
-    assign lane0_skip = lane_valid[0] && lane_skip[0] && (lane_way[0][4:1] == 4'(m));
-    assign lane1_skip = lane_valid[1] && lane_skip[1] && (lane_way[1][4:1] == 4'(m));
+    assign lane0_hit  = lane_valid[0] && !lane_end[0] && (lane_way[0][WAY_W-1:1] == (WAY_W-1)'(m));
+    assign lane1_hit  = lane_valid[1] && !lane_end[1] && (lane_way[1][WAY_W-1:1] == (WAY_W-1)'(m));
+    assign lane0_skip = lane_valid[0] && lane_skip[0] && (lane_way[0][WAY_W-1:1] == (WAY_W-1)'(m));
+    assign lane1_skip = lane_valid[1] && lane_skip[1] && (lane_way[1][WAY_W-1:1] == (WAY_W-1)'(m));
 
     msort_window #(
       .LEAF_DEPTH (LEAF_DEPTH)
@@ -302,6 +299,7 @@ module msort
       .fill_group    (fill_group[m]),
       .fill_last     (fill_last[m]),
       .reading       (reading[2*m +: 2]),
+      .count         (window_count[2*m +: 2]),
       .release_pulse (win_release[2*m +: 2])
     );
   end
@@ -476,14 +474,14 @@ module msort
 
     assign window_deep = (occupied[w] >= 7'(START_DEPTH));
 
-    assign entry_loaded = (lane_valid[0] && (!lane_end[0] || lane_skip[0]) && lane_way[0] == 5'(w)) ||
-                          (lane_valid[1] && (!lane_end[1] || lane_skip[1]) && lane_way[1] == 5'(w));
+    assign entry_loaded = (lane_valid[0] && (!lane_end[0] || lane_skip[0]) && lane_way[0] == WAY_W'(w)) ||
+                          (lane_valid[1] && (!lane_end[1] || lane_skip[1]) && lane_way[1] == WAY_W'(w));
 
-    assign run_loaded = (lane_valid[0] && !lane_end[0] && lane_last[0] && lane_way[0] == 5'(w)) ||
-                        (lane_valid[1] && !lane_end[1] && lane_last[1] && lane_way[1] == 5'(w));
+    assign run_loaded = (lane_valid[0] && !lane_end[0] && lane_last[0] && lane_way[0] == WAY_W'(w)) ||
+                        (lane_valid[1] && !lane_end[1] && lane_last[1] && lane_way[1] == WAY_W'(w));
 
-    assign skip_loaded = (lane_valid[0] && lane_skip[0] && lane_way[0] == 5'(w)) ||
-                         (lane_valid[1] && lane_skip[1] && lane_way[1] == 5'(w));
+    assign skip_loaded = (lane_valid[0] && lane_skip[0] && lane_way[0] == WAY_W'(w)) ||
+                         (lane_valid[1] && lane_skip[1] && lane_way[1] == WAY_W'(w));
 
     // A way whose first run is short also waits for the entry after that
     // run, because its last element could leave before then and put a hole

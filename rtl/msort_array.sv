@@ -46,28 +46,30 @@ module msort_array #(
   // A skip cell is the one cell with neither hole nor keyed set. It stands at
   // the start of its group, is popped like an element, emits nothing, and its
   // bound is the start of the next group.
+  localparam int WAY_W = $clog2(WAYS);
+
   typedef struct packed {
-    logic        ended;
-    logic [2:0]  group;
-    logic        keyed;
-    logic [15:0] row;
-    logic [15:0] col;
-    logic [4:0]  way;
-    logic [31:0] value;
-    logic        last;
-    logic        hole;
+    logic             ended;
+    logic [2:0]       group;
+    logic             keyed;
+    logic [15:0]      row;
+    logic [15:0]      col;
+    logic [WAY_W-1:0] way;
+    logic [31:0]      value;
+    logic             last;
+    logic             hole;
   } cell_t;
 
   function automatic cell_t start_bound(input int way);
     cell_t c;
     c       = '0;
-    c.way   = 5'(way);
+    c.way   = WAY_W'(way);
     c.hole  = 1'b1;
     return c;
   endfunction
 
   // A skip entry holds no element, so its row and column are cleared
-  function automatic cell_t from_leaf(input logic [69:0] entry, input logic [4:0] way);
+  function automatic cell_t from_leaf(input logic [69:0] entry, input logic [WAY_W-1:0] way);
     cell_t c;
     logic  skip;
     skip    = entry[69] && !entry[68];
@@ -119,7 +121,7 @@ module msort_array #(
     logic       body_less;
     logic       way_less;
     group_diff = a.group - b.group;
-    body_less  = magnitude_less({a.keyed, a.row, a.col, a.way}, {b.keyed, b.row, b.col, b.way});
+    body_less  = magnitude_less({a.keyed, a.row, a.col, 5'(a.way)}, {b.keyed, b.row, b.col, 5'(b.way)});
     way_less   = (a.way < b.way);
     if (a.ended || b.ended) begin
       return b.ended && (!a.ended || way_less);
@@ -181,13 +183,13 @@ module msort_array #(
   logic            other_found;
 
   assign pop_valid = advance && !x.hole;
-  assign pop_way   = cells[0].way;
+  assign pop_way   = 5'(cells[0].way);
 
   // Leaves of the ways in cells 0 and 1, selected one-hot
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      same_select[w]  = (cells[0].way == 5'(w));
-      other_select[w] = (cells[1].way == 5'(w));
+      same_select[w]  = (cells[0].way == WAY_W'(w));
+      other_select[w] = (cells[1].way == WAY_W'(w));
     end
     same_head   = '0;
     same_second = '0;
@@ -263,7 +265,7 @@ module msort_array #(
   assign token_valid     = advance && (cells[0].ended ? !desc_end_sent : (!cells[0].hole && cells[0].keyed));
   assign token_empty     = cells[0].ended;
   assign token_elem      = {cells[0].row, cells[0].col, cells[0].value};
-  assign token_way       = cells[0].way;
+  assign token_way       = 5'(cells[0].way);
   assign token_group_end = !cells[0].ended && !group_goes_on;
   assign token_desc_end  = cells[0].ended || (cells[1].ended && x.ended);
   assign head_group      = cells[0].group;

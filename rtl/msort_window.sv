@@ -28,6 +28,7 @@ module msort_window #(
   output logic        fill_last,
 
   output logic [1:0]  reading,
+  output logic [1:0][6:0] count,
   output logic [1:0]  release_pulse
 );
 
@@ -215,6 +216,7 @@ module msort_window #(
   end
 
   assign reading = read_entry;
+  assign count   = avail;
 
   sram_runbuf u_runbuf (
     .clk        (clk),
