@@ -145,16 +145,18 @@ module msort
     if (reset) begin
       gen_ready <= 1'b0;
       rda_ready <= 1'b0;
+      rdb_ready <= 1'b0;
     end else if (starting) begin
       gen_ready <= multiply;
       rda_ready <= !multiply;
+      rdb_ready <= !multiply;
     end else begin
       gen_ready <= active && !finished && multiply && !(|window_full);
       rda_ready <= active && !finished && !multiply;
+      rdb_ready <= active && !finished && !multiply;
     end
   end
 
-  assign rdb_ready = rda_ready;
 
   assign lane0_fire   = multiply ? (gen_valid && gen_ready) : (rda_valid && rda_ready);
   assign lane1_fire   = rdb_valid && rdb_ready;
