@@ -140,7 +140,6 @@ module msort
   logic            lane1_fire;
   logic            lane0_end_in;
 
-  // Both readers see one ready flop
   always_ff @(posedge clk) begin
     if (reset) begin
       gen_ready <= 1'b0;
@@ -156,7 +155,6 @@ module msort
       rdb_ready <= active && !finished && !multiply;
     end
   end
-
 
   assign lane0_fire   = multiply ? (gen_valid && gen_ready) : (rda_valid && rda_ready);
   assign lane1_fire   = rdb_valid && rdb_ready;
