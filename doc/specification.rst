@@ -230,6 +230,7 @@ Sum of units at 16 ways                        58,500        plan (estimate)
 12 ways, 16-beat reader buffers                95,021        release 1.1 build
 12 ways, with the readers' park                95,948        synthesis, e6ac295
 12 ways, park, queue reads padded              95,737        synthesis, 61e0684
+12 ways, sorter's window count, 4-bit ways     95,366        synthesis, 3548416
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -249,8 +250,11 @@ words of all beats gives 40 cells of that back (95,628 against 95,668 for
 the park alone with the old select). Reading the queue of ten entries
 through copies padded to sixteen, which keeps the equivalence reference
 free of undefined values, gave 95,737 (commit 61e0684, 263 below the
-limit). The count moves by more than 150 cells between builds of near
-equal RTL. Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
+limit). The sorter's windows then serve as the count of the generator's
+window space, in place of 84 flops that counted the same entries, and the
+lanes and cells hold the way in 4 bits, which gives 95,366 (commit
+3548416, 634 below the limit). The count moves by more than 150 cells
+between builds of near equal RTL. Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
 4. Internal interfaces
@@ -608,27 +612,6 @@ and one select, about 16 gate levels for any k. The leaf FIFOs and the array
 are placed together in one compact region, because the broadcast and the
 candidate selection are the loop.
 
-Besides the advance, two changes are made to a single cell in place, without
-a cycle of the array. Both concern resting cells (section 5.6), and both
-keep the cells sorted.
-
-============  ===============================================================
-Change        Cell and condition
-============  ===============================================================
-Wake          Cell 1 holds a resting cell, cell 0 does not, and x neither
-              rests nor has ended. If the head of cell 1's way's leaf is an
-              element that is not held back (section 5.6), the element
-              replaces the resting cell and is popped.
-Release       The first resting cell becomes a hole keyed at the start of
-              group m + 1, where m is the lowest rest bound. This is done
-              when a held-back entry enters as a hole (section 5.6), and
-              when cell 0 rests and its way has no entry.
-============  ===============================================================
-
-The woken element is the other candidate of the next x, so the wake adds
-one select at cell 1 and no leaf select. The release changes only the tag
-and flags of one cell. Neither touches the compare of x with the cells.
-
 5.5 Order
 ---------
 
@@ -637,10 +620,8 @@ modulo 8 by the sign of their 3-bit difference. This is exact, because no
 element is more than three groups ahead of the group being emitted. The next
 group's elements therefore sort behind the current group, and the array never
 drains between groups. A hole at the start of a group sorts ahead of every
-element of that group. A resting cell sorts behind every element, hole and
-skip cell, whatever its bound, and resting cells among themselves in the
-order in which they came to rest. A cell of an ended way sorts behind every
-other cell, and ended cells among themselves in way order. Equal keys leave in way order,
+element of that group. A cell of an ended way sorts behind every other cell,
+and ended cells among themselves in way order. Equal keys leave in way order,
 and within a way in run order. The order of equal keys, and with it every
 FP32 sum, does not depend on when an element arrived.
 
@@ -661,96 +642,16 @@ array advances in every cycle that its output buffer has room. A way shows
 that it has no run in the current group by the later group tag of its next
 element, by a skip token, or by its end.
 
-A skip token is needed where a way's next element lies four or more groups
-ahead. The element cannot be sent within the lead of section 4.6, and
+A skip entry enters the array as a skip cell. Its key is the start of its
+group (keyed clear, row and column 0), so it sorts ahead of every element of
+that group. It is popped from its leaf like an element, and when it reaches
+cell 0 it leaves without a token and sets sort_group like any cell. The
+bound that follows it is the start of the next group, as after the last
+element of a run. Each skip cell therefore costs the array one cycle in
+cell 0. A skip token is needed where a way's next element lies four or more
+groups ahead. The element cannot be sent within the lead of section 4.6, and
 without the skip token the way's hole would stay in cell 0 with the start of
-the current group as its bound. A skip entry that enters the array as x
-makes its way rest, when its tag is not earlier than the group of any cell
-or candidate that neither rests nor has ended. The way's cell is then a resting
-cell, which sorts behind all such cells (section 5.5), and the way keeps
-the tag as its rest bound. The bound says that the way's next element lies
-at or after the start of the group after it. The skip entry stays at the
-head of the leaf, and from the next cycle on the way's own refresh pops
-every skip entry that reaches the head of its leaf and takes its tag as the
-bound. Further skip tokens of a resting way therefore cost the array no
-cycle.
-
-A skip entry whose tag is earlier enters as a skip cell, as where no way
-rests. Its key is the start of its group (keyed clear, row and column 0),
-so it sorts ahead of every element of that group. It is popped from its
-leaf like an element, and when it reaches cell 0 it leaves without a token
-and sets sort_group like any cell. The bound that follows it is the start
-of the next group, as after the last element of a run. Each skip cell costs
-the array one cycle in cell 0.
-
-The rules of the following table keep every cell that neither rests nor has
-ended at or below the start of group m + 1, where m is the lowest rest
-bound. A resting way's next element lies at or after that key, so it can
-take the place of the first resting cell without moving any other cell, and
-no element passes the bound of a resting way.
-
-=============  ==============================================================
-Rule           Effect
-=============  ==============================================================
-Hold-back      A candidate element or skip entry of a way is taken as a hole
-               (section 5.4) while its group is later than the rest bound of
-               another resting way. It stays in its leaf.
-Rest           Only a skip entry whose tag is not earlier than the group of
-               any cell or candidate that neither rests nor has ended can
-               rest. The check is made when the candidate is selected, so a
-               skip entry selected in a cycle with a wake or release enters
-               as a skip cell.
-Wake           The first resting cell, in cell 1, takes its way's next
-               element in place (section 5.4). That element has passed the
-               hold-back.
-Release        The first resting cell becomes a hole at the start of group
-               m + 1 (section 5.4), when a held-back entry enters as a hole
-               or cell 0 rests without an entry of its way.
-=============  ==============================================================
-
-Where every cell rests or has ended, cell 0 holds a resting cell. The array
-then advances when that way's next entry is an element or an end entry,
-which enters as x. While a skip entry is at the head of that way's leaf the
-array waits for the refresh, and when the way has no entry the cell is
-released. Resting cells give no token, and they neither set sort_group nor
-count for group_end. Every release leaves one cell fewer at rest, so a
-held-back way or a way behind the first resting cell waits at most until
-the cells ahead of it have been released. A release costs the cycle in
-which the released hole leaves cell 0. A table with runs on most ways and
-a gap on one way therefore costs about what its skip cells cost before,
-one cycle for the held-back entry and one for the released way.
-
-The worked example of the following table follows the table whose one run
-of 24 elements rotates over the ways at k = 12 (group g on way a = g mod 12,
-ways counted mod 12). Way a + 1's run is requested at sort_group g - 2, the
-skip tokens that a way sends after its run are tagged two and more groups
-ahead of it (section 5.8), and the cells are those in force after each step.
-
-=====  ===================  ===================  ==============================
-Step   Cell 0               Cell 1               Cells 2 to 11
-=====  ===================  ===================  ==============================
-1      a, element of g      a + 1, resting       a + 2 to a + 11, resting, in
-                                                 that order
-2      a, element of g      a + 1, first         a + 2 to a + 11, resting
-                            element of g + 1
-3      a + 1, element of    a + 2, resting       a + 3 to a + 11 resting,
-       g + 1                                     then a resting
-=====  ===================  ===================  ==============================
-
-At step 1 way a emits its run at one element a cycle, and x is always a's
-next element, which sorts ahead of cell 1. Way a + 1's first element
-reaches its leaf, and the other resting ways' bounds reach g + 1 with their
-skip tokens. Step 2 is the wake, made when both have happened, and cell 0
-goes on emitting. Step 3 is the advance in which a's last element of g
-leaves with group_end, because cell 1 holds group g + 1 and x rests. The x
-is a's skip entry tagged g + 2, which is not earlier than group g + 1 of
-a + 1's element, so a rests behind a + 11. The next cycle emits a + 1's
-first element. No cycle is lost, where the same group cost about five skip
-cells and holes before. Cycles are lost where a's skip entry, a + 1's
-element or one of the bounds arrives after step 3. Without a's skip entry
-x is a hole at the start of g + 1, which leaves cell 0 without a token.
-Without a + 1's element, or with it held back, cell 0 holds a + 1's cell
-until the element enters as x.
+the current group as its bound.
 
 End tokens are given per way. An end token with last set ends only the way
 that it names, so a reader can end a way that has no further run while its
@@ -768,8 +669,7 @@ desc_end follows it. A descriptor without any element gives one token with
 empty and desc_end set, which passes the ALU and lets the writer complete. A
 group without any element gives no result run and no run-table entry. A skip
 cell gives no token, and its group differs from the elements ahead of it, so
-group_end is set as without it. A resting cell in cell 1 or a resting x
-does not hold back group_end.
+group_end is set as without it.
 
 5.7 Start gate
 --------------
@@ -1039,14 +939,11 @@ sort_group  Entries known by then                 Token sent
 13          none                                  elements of group 16
 ==========  ====================================  ============================
 
-Where the other ways' cells already hold group 13 when the way's last
-element of group 10 leaves cell 0, the token tagged 12 enters the sorter as
-a skip cell. The skip cell of group 12 then leaves cell 0 at the start of
-group 12, and the skip cell of group 14, loaded during group 11, takes its
-place. Otherwise the way rests with bound 12, takes 14 as its bound without
-a cycle, and is released when the first element of group 15 is held back
-(section 5.6). The first element of group 16 is requested at sort_group 13
-and is needed at the latest at the start of group 15.
+In the sorter the skip cell of group 12 leaves cell 0 at the start of group
+12, and the skip cell of group 14, loaded during group 11, takes its place.
+The first element of group 16 is requested at sort_group 13 and is needed
+when the skip cell of group 14 leaves cell 0, or at the latest at the start
+of group 15.
 
 5.9 Throughput
 --------------
@@ -1166,9 +1063,8 @@ and credits at once, and from 33 cycles on it no longer covers them. More
 beats alone would not move the knee, because the 64 credits are bounded by
 the run-buffer macros.
 A MERGE run table with two or more empty runs in a row on one way, in
-groups that hold runs on other ways, sends a skip token at most every second
-group for that way. Where the way rests its tokens cost the array no cycle,
-and otherwise each costs one (sections 5.6 and 13.4).
+groups that hold runs on other ways, costs the array one cycle for each skip
+token, which is at most one every second group for that way (section 13.4).
 Tables of short runs are limited by each way's table-entry round trip and by
 the read port (section 13.3). A heavy way with runs of 24 to 39 elements
 takes its next entry into the slot and the light ways take their second
@@ -2080,18 +1976,15 @@ sent, about 380 flops a reader at k = 12, against a size margin of under
 13.4 Skip cells
 ---------------
 
-A way with two or more empty runs in a row, in groups that hold runs on
-other ways, sends a skip token every second group (section 5.8). Before
-resting cells (section 5.6) each token entered the array as a skip cell,
-which cost an output cycle when it left cell 0. A table in which one way
-carries every element and the other eleven ways are empty therefore lost
-about 5.5 cycles a group, and a table whose single run of 24 elements
-rotates over the ways (group g on way g mod 12) lost about 4.8 cycles a
-group to skip cells and more to holes of ways whose skip token was late.
-The lowest rates of the tile testbench on the RTL of commit 1e90468 are
-given in section 13. The merge unit testbench of commit fba08c9 on the same
-sorter (``merge_tb +seed=1 +rate_only +rate_set=review +select=NAME``)
-sorts the lost cycles as listed in the following table.
+A skip token takes an output cycle when its cell leaves cell 0 (section
+5.6), and a way with two or more empty runs in a row sends one every second
+group. A table in which one way carries every element and the other eleven
+ways are empty therefore loses about 5.5 cycles a group. A table whose single
+run of 24 elements rotates over the ways (group g on way g mod 12) loses
+about 4.8 cycles a group to skip cells, and more at longer latencies. The
+lost cycles of the merge unit testbench of commit fba08c9 on the sorter of
+main (``merge_tb +seed=1 +rate_only +rate_set=review +select=NAME``) are
+listed by cause in the following table.
 
 ============================  =======  ======  ======================================
 Table                         Rate     Lost    Lost cycles by cause
@@ -2108,18 +2001,24 @@ run of 24 rotating, 30        0.5316   1,015   211 skip cell, 408 hole with skip
                                                26 other holes
 ============================  =======  ======  ======================================
 
-A way that rests takes its further skip tokens as rest bounds outside the
-array, so in the table with every element on one way the eleven empty ways
-rest from their first skip token and cost no cycle. The rotating table
-costs no cycle while each way's first element, the other ways' bounds and
-its own skip entry after its run arrive in time, as in the example of
-section 5.6. The cycles that remain are those of late entries. A way whose
-skip entry has not reached its leaf when its last element leaves cell 0
-leaves a hole at the start of the next group, which costs a cycle, and a
-way whose first element or whose neighbours' bounds are late holds cell 0
-until they arrive. At 30 cycles these entries travel behind other ways'
-data in the reader's segment queue, and the next run's table entry can be
-owed (section 5.8), which the sorter cannot hide.
+Every cell that leaves cell 0 without a token costs an output cycle,
+because the array inserts one entry a cycle. A sorter in which a way rests
+behind the active cells and takes its further skip tokens as a bound
+outside the array was built and measured in the same testbench (commit
+b53c82d, run record of the skip cells). It removed the skip cells of both tables and raised the table with every
+element on one way to 0.9963, 0.9917, 0.9824 and 0.9604 at 10, 20, 30 and
+37 cycles. The rotating table rose to 0.8540 at 10 cycles and fell to
+0.7003 and 0.5082 at 20 and 30, because its remaining losses are skip
+tokens and table entries that arrive late from the readers. The change
+took the sorter from 19,229 to 23,275 logic cells, which the size limit
+cannot hold, so the sorter keeps its skip cells. Two further limits stand
+beyond the sorter. A skip token takes a cycle of its reader's lane, which
+a way that carries one element a cycle needs for itself, so the table with
+every element on one way loses the skip tokens that its window cannot
+cover (about 21 entries at 30 cycles). In the rotating table a way's skip
+token after its run and its next table entry travel behind other ways'
+data in the reader's segment queue. Both tables stay listed misses of the
+tile testbench.
 
 ADD and EMUL with one operand carrying nearly every element (2,400 against
 24) send no skip token and merge at 1.000 at every latency from 10 to 40
