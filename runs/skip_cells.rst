@@ -217,8 +217,12 @@ Command                                        Result
 Same on the trial's RTL                        bench 16 of 17, 40 of 96 tables miss
 ``tb/unit/msort/run.sh`` on the trial          k = 12 seed 1 passes, seed 2 fails
 ``make synth``                                 95,366 logic cells, clock met with 6 ps
+Equivalence of the synthesized netlist         equivalent, and the case with an undefined
+(``build/equiv/synth/passed`` and              read refused
+``build/equiv/undefined/refused``)
 =============================================  ===============================================
 
-Equivalence, coverage, mutants, gate-level runs, the second simulator and
-the layout were not run. The trial's figures are from seed 1 only, and the
+The equivalence of the placed netlist and its bad-gate case need a layout
+and were not run, nor were coverage, mutants, gate-level runs, the second
+simulator and the layout. The trial's figures are from seed 1 only, and the
 trial was not reviewed beyond its specification commit.
