@@ -134,7 +134,6 @@ module msort
   // Lane 0 carries the generator in MULTIPLY and reader A otherwise, lane 1
   // carries reader B. The owners never write the same macro in one cycle.
   // Ready rises with the init edge, so no beat is taken before it.
-  logic [WAYS-1:0] reading;
   logic [WAYS-1:0] window_full;
   logic            lane0_fire;
   logic            lane1_fire;
@@ -298,7 +297,6 @@ module msort
       .fill_elem     (fill_elem[m]),
       .fill_group    (fill_group[m]),
       .fill_last     (fill_last[m]),
-      .reading       (reading[2*m +: 2]),
       .count         (window_count[2*m +: 2]),
       .release_pulse (win_release[2*m +: 2])
     );

@@ -27,7 +27,6 @@ module msort_window #(
   output logic [2:0]  fill_group,
   output logic        fill_last,
 
-  output logic [1:0]  reading,
   output logic [1:0][6:0] count,
   output logic [1:0]  release_pulse
 );
@@ -215,7 +214,6 @@ module msort_window #(
     end
   end
 
-  assign reading = read_entry;
   assign count   = avail;
 
   sram_runbuf u_runbuf (
