@@ -203,8 +203,10 @@ with another flop kind (no enable), and are not redundant.
 7. Runs and what was not run
 ============================
 
-The runs of the final state (commit 3548416, testbench of commit cc583a0)
-and of the trial are listed in the following table.
+The runs of the final state and of the trial are listed in the following
+table. The units and the equivalence proof ran on commit 3548416, and the
+tile testbench, synthesis and ``make merge`` again on commit 20db75b, which
+only removes a read strobe that nothing reads.
 
 =============================================  ===============================================
 Command                                        Result
