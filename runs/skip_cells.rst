@@ -189,6 +189,15 @@ Window count and 4-bit ways (3548416)               95,366       18,636        5
 4-bit ways and shared ready                         95,695       n/a           n/a
 ==================================================  ===========  ============  =============
 
+The trial's cost was probed by synthesizing the sorter with one of its
+mechanisms tied off, which leaves a sorter that is not correct and only
+shows where the cells go. Without the wake the sorter has 21,470 logic
+cells, without the hold-back 21,490, without the release 21,573, and
+without all three 21,062. The resting cells, their bounds and the skip
+pipeline alone thus cost about 1,830 cells, three times the room left under
+the size limit, and each of the three mechanisms adds about 1,700 more
+while the others are in place, mostly on the paths into the leaves' pops.
+
 The trial's estimate missed the clock by 50 ps, on the path from
 u_msort.sort_group to a clock gate of the readers, which the trial's group
 after the lowest bound lengthens. The registers that synthesis finds constant or equal to others,
