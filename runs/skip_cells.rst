@@ -195,8 +195,9 @@ shows where the cells go. Without the wake the sorter has 21,470 logic
 cells, without the hold-back 21,490, without the release 21,573, and
 without all three 21,062. The resting cells, their bounds and the skip
 pipeline alone thus cost about 1,830 cells, three times the room left under
-the size limit, and each of the three mechanisms adds about 1,700 more
-while the others are in place, mostly on the paths into the leaves' pops.
+the size limit. Each of the three mechanisms adds about 1,700 more while
+the others are in place, far more than its own gates, and where synthesis
+spends them was not traced.
 
 The trial's estimate missed the clock by 50 ps, on the path from
 u_msort.sort_group to a clock gate of the readers, which the trial's group
