@@ -231,6 +231,8 @@ Sum of units at 16 ways                        58,500        plan (estimate)
 12 ways, with the readers' park                95,948        synthesis, e6ac295
 12 ways, park, queue reads padded              95,737        synthesis, 61e0684
 12 ways, fixed register bits removed           94,624        synthesis, 6c4a4c7
+12 ways, sorter's window count, 4-bit ways     95,366        synthesis, 3548416
+12 ways, both                                  93,987        synthesis, MERGE
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -255,7 +257,11 @@ equal RTL. Registers whose bits are fixed by the logic in front of them
 (partial-product rows and exponent candidates of the FP32 units, the
 writer's strobes and burst fields, the arbiter's request fields) were
 then declared without those bits, which gives 94,624 logic cells and
-29,930 flops (commit 6c4a4c7, 1,376 below the limit). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
+29,930 flops (commit 6c4a4c7, 1,376 below the limit). The sorter's windows
+serve as the count of the generator's window space, in place of 84 flops
+that counted the same entries, and the lanes and cells hold the way in 4
+bits, which gives 95,366 alone (commit 3548416) and 93,987 with the
+registers above (commit MERGE). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
 4. Internal interfaces
@@ -1983,32 +1989,47 @@ group. A table in which one way carries every element and the other eleven
 ways are empty therefore loses about 5.5 cycles a group. A table whose single
 run of 24 elements rotates over the ways (group g on way g mod 12) loses
 about 4.8 cycles a group to skip cells, and more at longer latencies. The
-rates are listed in the following table for read latencies of 10 to 40
-cycles (16 groups of 150 elements, and 48 groups of 24).
+lost cycles of the merge unit testbench of commit fba08c9 on the sorter of
+main (``merge_tb +seed=1 +rate_only +rate_set=review +select=NAME``) are
+listed by cause in the following table.
 
-===========================  =========  =========  =========  =========  =========
-Table                        10         20         30         37         40
-===========================  =========  =========  =========  =========  =========
-every element on way 0       0.967      0.967      0.965      0.939      0.923
-every element on way 11      0.969      0.969      0.967      0.945      0.927
-run of 24 rotating           0.788      0.545      0.422      0.388      0.354
-===========================  =========  =========  =========  =========  =========
+============================  =======  ======  ======================================
+Table                         Rate     Lost    Lost cycles by cause
+============================  =======  ======  ======================================
+every element on way 0, 10    0.9666   83      77 skip cell, 6 hole with entry in leaf
+every element on way 0, 30    0.9654   86      77 skip cell, 6 hole with entry in
+                                               leaf, 3 hole at window refill
+run of 24 rotating, 10        0.8006   287     230 skip cell, 57 hole with entry in
+                                               leaf
+run of 24 rotating, 30        0.5316   1,015   211 skip cell, 408 hole with skip or
+                                               end in reader, 216 hole with table
+                                               entry owed, 114 hole with entry in
+                                               leaf, 40 hole with skip not due,
+                                               26 other holes
+============================  =======  ======  ======================================
 
-At 10 cycles the table with every element on way 0 loses 83 cycles to 77
-skip tokens, and the rotating table 310 cycles to 230. In the merge unit
-testbench at 30 cycles the rotating table lost 1,515 cycles, 200 of them to
-skip cells, 711 to holes of ways whose skip token waited in the reader's
-segment queue behind other ways' data, 275 to table entries owed and the
-rest to late data. Every cell that leaves cell 0 without a token costs an
-output cycle, because the array inserts one entry a cycle, and with group
-tags of 3 bits a way without runs must refresh its cell at least every
-second or third group. Removing that cost needs wider tags in the cells,
-leaves and run records, or a way that can leave and enter the array without
-a cycle of its own, both of which change the insertion loop of section 5.4,
-and no change of the sorter was made. The readers' change of section 5.8
-raises the rotating table to 0.5517 at 30 cycles in the tile testbench. ADD and EMUL with one operand carrying nearly every element (2,400
-against 24) send no skip token and merge at 1.000 at every latency from 10
-to 40 cycles.
+Every cell that leaves cell 0 without a token costs an output cycle,
+because the array inserts one entry a cycle. A sorter in which a way rests
+behind the active cells and takes its further skip tokens as a bound
+outside the array was built and measured in the same testbench (commit
+b53c82d, run record of the skip cells). It removed the skip cells of both tables and raised the table with every
+element on one way to 0.9963, 0.9917, 0.9824 and 0.9604 at 10, 20, 30 and
+37 cycles. The rotating table rose to 0.8540 at 10 cycles and fell to
+0.7003 and 0.5082 at 20 and 30, because its remaining losses are skip
+tokens and table entries that arrive late from the readers. The change
+took the sorter from 19,229 to 23,275 logic cells, which the size limit
+cannot hold, so the sorter keeps its skip cells. Two further limits stand
+beyond the sorter. A skip token takes a cycle of its reader's lane, which
+a way that carries one element a cycle needs for itself, so the table with
+every element on one way loses the skip tokens that its window cannot
+cover (about 21 entries at 30 cycles). In the rotating table a way's skip
+token after its run and its next table entry travel behind other ways'
+data in the reader's segment queue. Both tables stay listed misses of the
+tile testbench.
+
+ADD and EMUL with one operand carrying nearly every element (2,400 against
+24) send no skip token and merge at 1.000 at every latency from 10 to 40
+cycles.
 
 13.5 One reader carrying most of the output
 -------------------------------------------
