@@ -232,7 +232,7 @@ Sum of units at 16 ways                        58,500        plan (estimate)
 12 ways, park, queue reads padded              95,737        synthesis, 61e0684
 12 ways, fixed register bits removed           94,624        synthesis, 6c4a4c7
 12 ways, sorter's window count, 4-bit ways     95,366        synthesis, 3548416
-12 ways, both                                  93,987        synthesis, MERGE
+12 ways, both                                  93,987        synthesis, 5a38ea4
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -261,7 +261,7 @@ then declared without those bits, which gives 94,624 logic cells and
 serve as the count of the generator's window space, in place of 84 flops
 that counted the same entries, and the lanes and cells hold the way in 4
 bits, which gives 95,366 alone (commit 3548416) and 93,987 with the
-registers above (commit MERGE). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
+registers above (commit 5a38ea4). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
 4. Internal interfaces
