@@ -715,14 +715,15 @@ module merge_tb;
 
   // Run table with the lengths given, -1 for a random length of 1 to max_len.
   // Runs lie apart by 0 to gap_max elements, and back to back at 0, as the
-  // tile's writer writes them.
+  // tile's writer writes them. A gap_max of -1 starts every run on a beat of
+  // its own.
   task automatic merge_lengths(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
                                input int lengths [$], input int max_len, input int key_range,
-                               input int gap_max = 5);
+                               input int gap_max = 5, input longint first_place = 5);
     longint starts [$];
     longint lens [$];
     longint place;
-    place = 5;
+    place = first_place;
     for (int n = 0; n < lengths.size(); n++) begin
       longint len;
       len = (lengths[n] < 0) ? longint'($urandom_range(1, max_len)) : longint'(lengths[n]);
@@ -730,7 +731,11 @@ module merge_tb;
       mem_table[longint'(table_addr + 32'(n * 8))] = {32'(len), 32'(place)};
       starts.push_back(place);
       lens.push_back(len);
-      place += len + longint'($urandom_range(0, gap_max));
+      if (gap_max < 0) begin
+        place = (place + len + 3) & ~longint'(3);
+      end else begin
+        place += len + longint'($urandom_range(0, gap_max));
+      end
     end
     run_merge(name, KIND_MERGE, 0, a_addr, lengths.size(), table_addr, 0, starts, lens);
   endtask
@@ -786,12 +791,13 @@ module merge_tb;
 
   // Runs of one length on every way
   task automatic merge_short(input string name, input logic [31:0] a_addr, input logic [31:0] table_addr,
-                             input int groups, input int run_len, input int gap_max = 5);
+                             input int groups, input int run_len, input int gap_max = 5,
+                             input longint first_place = 5);
     int lengths [$];
     for (int n = 0; n < groups * K; n++) begin
       lengths.push_back(run_len);
     end
-    merge_lengths(name, a_addr, table_addr, lengths, 1, 1 << 30, gap_max);
+    merge_lengths(name, a_addr, table_addr, lengths, 1, 1 << 30, gap_max, first_place);
   endtask
 
   // One run a group, on way g mod k in group g
@@ -886,6 +892,40 @@ module merge_tb;
           merge_stretch($sformatf("empty %0d in middle at %0d", long_stretches[n], latencies[l]), 32'h0180_0000,
                         32'h0188_0000, 16 + long_stretches[n], 6, long_stretches[n], 40);
         end
+      end
+    end
+    rate_latency = -1;
+    rate_floor   = -1.0;
+    min_latency  = 2;
+    max_latency  = 40;
+    ar_ready_pct = 80;
+    r_pct        = 85;
+    out_pct      = 90;
+  endtask
+
+  // Short runs as the tile testbench lays them: packed from element 0 as the
+  // tile's writer writes a result, or each run on a beat of its own. The bar
+  // is that of the tile testbench. Runs of one on their own beats are held
+  // to the read port's bound of 0.8 elements a cycle less 1% at every
+  // latency, because the bound does not depend on it.
+  localparam real OWN_BEATS_BAR = 0.792;
+
+  task automatic short_cases();
+    int latencies [$] = '{10, 20, 30, 37};
+    ar_ready_pct = 100;
+    r_pct        = 100;
+    out_pct      = 100;
+    foreach (latencies[l]) begin
+      min_latency  = latencies[l];
+      max_latency  = latencies[l];
+      rate_latency = latencies[l];
+      for (int length = 1; length <= 4; length++) begin
+        rate_floor = (latencies[l] <= 30) ? 0.99 : 0.98;
+        merge_short($sformatf("short %0d packed at %0d", length, latencies[l]), 32'h01E0_0000, 32'h01E8_0000,
+                    32, length, 0, 0);
+        rate_floor = (length == 1) ? OWN_BEATS_BAR : (latencies[l] <= 30) ? 0.99 : 0.98;
+        merge_short($sformatf("short %0d own beats at %0d", length, latencies[l]), 32'h01E0_0000,
+                    32'h01E8_0000, 32, length, -1, 0);
       end
     end
     rate_latency = -1;
@@ -1001,6 +1041,7 @@ module merge_tb;
     if (rate_set == "" || rate_set == "heavy") heavy_cases();
     if (rate_set == "" || rate_set == "review") review_cases();
     if (rate_set == "entries") entry_cases();
+    if (rate_set == "short") short_cases();
     if (rate_only) begin
       $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
       $finish;
