@@ -941,6 +941,95 @@ The first element of group 16 is requested at sort_group 13 and is needed
 when the skip cell of group 14 leaves cell 0, or at the latest at the start
 of group 15.
 
+Groups of short runs are read in shared requests. A table that the tile
+writes has its runs back to back, so the entries of a reader's ways in one
+group lie in two beats at k = 12 (three where the table does not start on a
+beat), and their runs of one to four elements in a few more. Each reader
+keeps a group pointer, a ring pointer and tag of its own that step through
+the ring like a way's. While every way of the reader is at the group
+pointer's group with no run and no entry owed, and the slot and the park
+are free, the reader makes group steps in place of the ways' steps. A group
+step passes the issue pipeline like a way's step, keeps its lead (a tag at
+most four ahead of sort_group), and reads the beats of the reader's entries
+of the group in one request. It queues one entry in the queue of table
+entries, which needs no more entries than before, because the ways owe
+none while group steps are made.
+
+The entries are taken from their beats on arrival, four to a beat, into a
+group record. The record holds the word address of the group's first run
+(29 bits), the length (3 bits) and the word from the first run's start (5
+bits) of each way's run, the group's tag and a shared flag, 81 bits at
+k = 12. A group is shared when every run of the reader's ways in it holds at
+most four elements and the runs lie in way order within eight beats. A
+group step claims a record at its select, because the read data has no
+ready, and waits for a free one. The reader holds four records, one for
+each group step that the lead lets it owe.
+
+The oldest record of a shared group passes the issue pipeline as one data
+request, from the beat of its first run's first element to the beat of its
+last run's last element. It claims its beats and takes its ways' credits at
+the select like any data request, and waits, like them, until every way
+with a run in the group has credit for it. At its commit the record is
+free again, and the lengths, words and tag (51 bits) move into one of four
+unpack records, which the group's segment names. A data request waits for
+a free unpack record. The unpacker gives the group's elements out way by way,
+one a cycle, with last on the last element of each run, and passes over
+the words between runs without a cycle. A way with an empty run in the
+group sends nothing for it. Each way's tag moves on by the group, and its
+floor moves to the group where its run is not empty.
+
+A group that is not shared ends the group steps. Its entries are not used,
+the ways take the group pointer as their ring pointer and tag, and each
+way steps on its own from that group on, as described above. Group steps
+start again at the first group where every way of the reader is back at
+one group with no run and no entry owed, and the slot and the park are
+free. At desc_start every way is at the first group, so a table starts
+with group steps.
+
+Skip tokens follow the rules above, with the group pointer as the known
+group of every way while group steps are made. A way that has empty runs
+in two or more groups in a row therefore sends its skip tokens as before.
+
+In the following example the read latency L is 30 cycles and reader A
+(ways 0 to 5) reads group g of a back-to-back table of runs of one. The
+table and the element array start on a beat, so the reader's entries of
+group g are table words 12g to 12g + 5, in beats 3g (ways 0 to 3) and
+3g + 1 (ways 4 and 5), and its elements are array words 12g to 12g + 5, in
+beats 3g and 3g + 1 of the array. The cycles are estimates from the
+pipeline stages.
+
+=========  ==============================================================
+Cycle      Event
+=========  ==============================================================
+t          group step of g selected, at sort_group g - 4 at the earliest
+t + 3      committed, one request of two table beats
+t + 41     table beat 3g arrives, entries of ways 0 to 3 taken into the
+           record
+t + 42     table beat 3g + 1 arrives, entries of ways 4 and 5 taken, the
+           record holds first word 12g, lengths 1, words 0 to 5, shared
+t + 44     data request of g selected, at sort_group g - 3 at the earliest,
+           for array beats 3g and 3g + 1, one segment of six runs
+t + 47     committed, one request of two beats, the record is free and
+           the unpack record taken
+t + 85     first element of way 0 unpacked, ways 1 to 5 follow in the next
+           five cycles, and the unpack record is free again at t + 90
+=========  ==============================================================
+
+The group costs the reader two requests and four beats, against eight
+requests and eight beats for six steps and the two data requests that
+share their beats today. The next group step can be selected in the next
+cycle, when the lead and a free record allow it. A record is held about
+L + 17 cycles and an unpack record about L + 13, so four of each keep a
+group of runs of one every 12 cycles up to about 30 cycles of read
+latency. Section 13.3 derives the rates that the port and the group lead
+leave.
+
+The eight records and the group pointer take about 540 flops a reader, and
+with their selects and the unpacker's walk over the ways an estimated
+2,500 logic cells for the tile. That is more than the size margin of
+section 3, so the shared requests can land only with area recovered in the
+readers (their beat buffers and element select) or elsewhere.
+
 5.9 Throughput
 --------------
 
@@ -1061,8 +1150,8 @@ the run-buffer macros.
 A MERGE run table with two or more empty runs in a row on one way, in
 groups that hold runs on other ways, costs the array one cycle for each skip
 token, which is at most one every second group for that way (section 13.4).
-Tables of short runs are limited by each way's table-entry round trip and by
-the read port (section 13.3). A heavy way with runs of 24 to 39 elements
+Tables of short runs are limited by the readers' table steps, and groups of
+short runs are read in shared requests (section 13.3). A heavy way with runs of 24 to 39 elements
 takes its next entry into the slot and the light ways take their second
 entry into the park (sections 5.8 and 13.7).
 
@@ -1803,7 +1892,9 @@ tile testbench of commit bc6290b on the same RTL.
 
 The tile testbench runs the tables of sections 13.2 to 13.4 and 13.7 after
 its kinds run, at 10, 20, 30 and 37 cycles of read latency, and holds each to
-0.99 elements a cycle up to 30 cycles and 0.98 at 37. Tables that miss stay
+0.99 elements a cycle up to 30 cycles and 0.98 at 37, except the tables of
+runs of one on beats of their own, which are held to the port's bound less
+1% (section 13.3). Tables that miss stay
 in the testbench as listed misses of the sign-off. The lowest rates of those
 tables on the RTL of commit 1e90468, in the sign-off bench check, are listed
 in the following table.
@@ -1873,101 +1964,113 @@ cells on its own.
 13.3 Short runs on every way
 ----------------------------
 
-Every way reads its own table entry for every group that holds a run, in a
-one-beat request, and the data of each run in requests of its own. A way
-with no run owes one entry, or two while it holds the reader's park or
-the slot as a second park (section 5.8). The round trip from a step's select to the next step of a
-way with a one-element run is about L + 18 cycles, L + 13 to the written
-entry and five for its data request, so with one entry owed a group of k
-runs of R elements passes at most kR / (L + 18) elements a cycle in steady
-state. That is 0.65 for runs of 3 and 0.87 for runs of 4 at 37 cycles, and
-it is the remainder that the earlier estimate from L + 4 cycles left
-untraced. The rates of the tables below are counted over the output span,
-from the first element out, which leaves out the first round trip. A table
-of N groups can therefore reach N kR / ((N - 1)(L + 18) + kR), 0.2122 for
-32 groups of runs of 1 at 40 cycles against the steady-state 0.2069, and
-the 0.2078 of release 1.1 lies between the two.
-With the park and the slot as a second park, up to two ways a reader at a
-time pass two groups in about L + 24 cycles.
+Three bounds apply to a table with runs of R elements on every way, R of
+one to four. The first is set by the read port, the second by the sorter's
+group lead, and the third by the readers' request structure, which the
+shared requests of section 5.8 change.
 
-The read port carries one beat of 256 bits a cycle. A group of k runs of R
-elements costs k/4 sweep beats, k entry beats and k data requests. A run
-that starts at a random word of its beat spans (R + 3)/4 beats on average,
-so the port gives at most
+The read port's figures are listed in the following table.
 
-    kR / (k/4 + k + k (R + 3)/4) = 4R / (R + 8)
+========================  ================================================
+Figure                    Value
+========================  ================================================
+Beats a cycle             1, of 256 bits
+Requests a cycle          1, both readers together (section 5.8)
+Table entries a beat      4, of 64 bits
+Elements a beat           4, of 64 bits
+========================  ================================================
 
-elements a cycle, 0.44 for runs of 1, 0.80 for 2, 1.09 for 3 and 1.33 for
-4, whatever the read latency. This is the bound of a table with gaps
-between its runs, and no arrangement of per-run requests moves it far. If
-every entry were taken from the sweep's beats, a gapped table would still
-cost each run its own data beats, and the bound would be 4R / (R + 4), 0.80
-for runs of 1 and 1.33 for runs of 2.
+A group of k runs carries kR elements and needs its k entries, which lie in
+k/4 beats wherever the runs lie. A table that the tile writes has its runs
+back to back (interface datasheet, section 3.3), so the runs of a group lie
+in kR/4 beats. Read once, such a table costs k/4 + kR/4 beats a group,
+and the port carries
 
-The tile's writer writes its runs back to back (interface datasheet,
-section 3.3), so the runs of one group lie in kR/4 beats and their entries
-in k/4. Read in shared requests, with the entries taken from the sweep, such
-a table would cost about k/4 + kR/4 beats a group, a bound of 4R / (R + 1),
-2.0 elements a cycle for runs of 1. The port is therefore not the limit of
-a back-to-back table. The limit is the request structure of one entry
-request and one data request for every run. Requests of adjacent runs that
-follow each other in a reader already share a beat at their commit (section
-5.8), which gives the back-to-back tables their small lead over the tables
-with gaps in the following table.
+    4R / (R + 1)
 
-The rates of tables with runs of one length on every way, 32 groups at
-k = 12, are listed in the following table for release 1.1, with gaps of 0
-to 5 elements between runs and with the runs back to back.
+elements a cycle, 2.0 for runs of one. The port is not the limit of a
+back-to-back table. The readers read the table twice, once in the sweep and
+once for the entries, which still leaves 4R / (R + 2), 1.33 for runs of
+one.
 
-=================  =========  =========  =========  =========  =========
-Run length         10         20         30         37         40
-=================  =========  =========  =========  =========  =========
-1, gaps            0.3732     0.2916     0.2365     0.2096     0.1999
-2, gaps            0.7046     0.5525     0.4861     0.4076     0.3977
-3, gaps            1.0000     0.8330     0.7227     0.6220     0.5798
-4, gaps            1.0000     1.0000     0.9121     0.8435     0.8449
-8, gaps            1.0000     1.0000     1.0000     1.0000     1.0000
-1, back to back    0.4046     0.3077     0.2481     0.2182     0.2078
-2, back to back    0.7821     0.5935     0.4800     0.4298     0.4076
-3, back to back    1.0000     0.8616     0.7042     0.6281     0.6016
-4, back to back    1.0000     1.0000     0.9343     0.7821     0.7563
-8, back to back    1.0000     1.0000     1.0000     1.0000     1.0000
-=================  =========  =========  =========  =========  =========
+In a table with gaps, each run lies on beats of its own, which no other run
+shares, and needs a data request of its own. A run of R elements that
+starts on a beat then costs ceil(R/4) beats and one request, and its entry a
+quarter beat. The port carries at most
+
+    R / (ceil(R/4) + 1/4)
+
+elements a cycle by its beats and R by its requests, so a gapped table of
+runs of one is bound to 0.80 elements a cycle at any read latency, and
+gapped tables of runs of two to four are not bound below one element a
+cycle by the port (1.60, 2.40 and 3.20). A table whose runs lie closer
+shares some beats and lies between the two bounds. The tile testbench
+holds the gapped tables of runs of one to 0.792 elements a cycle (0.80 less
+1%) at every latency, and every other short-run table to the bar of section
+5.9.
+
+The second bound holds for any request structure. A way's data request for
+group g + 3 can be selected once sort_group reaches g (section 4.6), and its
+elements reach the array about L + 15 cycles later (section 5.9, and two
+cycles through the leaf). In that time the sorter passes groups g to g + 2,
+3kR elements, so a table of short runs merges at most at
+
+    3kR / (L + 15)
+
+elements a cycle. At k = 12 that is 1.03 for runs of one at 20 cycles,
+0.80 at 30 and 0.69 at 37, and at least 1.38 for runs of two up to 37
+cycles. The lead follows from the sorter's four run records a way and its
+3-bit group tags (sections 5.2 and 5.5), which this bound does not change.
+Runs of one at 30 and 37 cycles therefore stay below one element a cycle,
+packed or gapped, and are listed misses of the bar.
+
+The third bound is that of the per-way table steps. Every way reads its own
+entry for every group that holds a run, in a one-beat request, and the data
+of each run in a request of its own. The round trip from a step's select to
+the next step of a way with a one-element run is about L + 18 cycles, L + 13
+to the written entry and five for its data request, so with one entry owed
+a group of k runs of R elements passes at most kR / (L + 18) elements a
+cycle. The park and the slot as a second park let up to two ways a reader
+pass two groups in about L + 24 cycles. In ``short 1 packed at 30`` of the
+merge unit testbench, reader A sends 192 one-beat step requests and 64
+data requests of one beat for 32 groups. Besides the sweep's read, it reads
+the table beat of ways 0 to 3 four times in every group and that of ways 4
+and 5 twice. The request structure, not the port, is the limit of
+every short-run table that misses at 10 and 20 cycles.
+
+With the shared requests of section 5.8 a group of short runs costs a
+reader one table request and one data request, and a reader keeps up to
+four groups stepped ahead. A back-to-back group of runs of one then costs
+both readers 11 beats and 4 requests for 12 elements (the sweep's 3 beats,
+4 beats of entries, of which one is read by both readers, and 4 data beats),
+1.09 elements a cycle. A gapped group of runs of one costs 19 beats, 0.63
+elements a cycle, below the port's 0.80 because of the table's second read
+in the sweep.
+
+The rates of the tables, 32 groups at k = 12, on the RTL of commit 24fbb10
+are listed in the following table.
+
+==========================  =========  =========  =========  =========
+Table                       10         20         30         37
+==========================  =========  =========  =========  =========
+runs of 1, back to back     0.4892     0.3817     0.3132     0.2787
+runs of 1, own beats        0.4206     0.3491     0.2907     0.2607
+runs of 2, back to back     0.8961     0.7328     0.5885     0.5007
+runs of 2, own beats        0.8384     0.6845     0.5727     0.5137
+runs of 3, back to back     1.0000     0.9991     0.8458     0.7639
+runs of 3, own beats        1.0000     1.0000     0.8571     0.7534
+runs of 4, back to back     1.0000     1.0000     1.0000     0.9955
+runs of 4, own beats        1.0000     1.0000     1.0000     0.9808
+==========================  =========  =========  =========  =========
 
 The figures are the FIGURE merge_fixed_latency lines of the merge unit
-testbench at commit 9dcaceb on the RTL of release 1.1, seed 1, run with
-+rate_only +rate_set=review. Runs of 1 and 2 at 10 cycles lie at 84% to
-98% of the bound of a gapped table.
-
-With the slot and the park of section 5.8 (RTL of commit e6ac295, the same
-testbench and run) the rates are listed in the following table.
-
-=================  =========  =========  =========  =========  =========
-Run length         10         20         30         37         40
-=================  =========  =========  =========  =========  =========
-1, gaps            0.4470     0.3596     0.2981     0.2654     0.2535
-2, gaps            0.8042     0.6869     0.5668     0.5043     0.4797
-3, gaps            1.0000     0.9664     0.8446     0.7466     0.7016
-4, gaps            1.0000     1.0000     1.0000     0.9846     0.9298
-8, gaps            1.0000     1.0000     1.0000     1.0000     1.0000
-1, back to back    0.4788     0.3761     0.3094     0.2751     0.2630
-2, back to back    0.8196     0.7178     0.5931     0.5221     0.4942
-3, back to back    1.0000     0.9983     0.8571     0.7500     0.7129
-4, back to back    1.0000     1.0000     1.0000     0.9612     0.9270
-8, back to back    1.0000     1.0000     1.0000     1.0000     1.0000
-=================  =========  =========  =========  =========  =========
-
-Runs of 1 and 2 at 10 cycles now reach the bound of a gapped table (1.01
-and 1.08 times it for runs of 1, 1.01 and 1.02 for runs of 2). The bound
-takes no beat as shared, and the commit shares one wherever two adjacent
-runs follow each other in a reader's requests. Runs of 3 stay below one
-element a cycle from 20 cycles on and runs of 4 from 37, because at most
-two ways of a reader owe two entries at a time (the park and the slot as a
-second park) and every other way owes one. Shared requests for the runs of one group and entries
-taken from the sweep's beats were not attempted, because a group's entries
-would have to be held for all ways of a reader until its shared request is
-sent, about 380 flops a reader at k = 12, against a size margin of under
-1,000 cells for the tile (section 3).
+testbench at commit c6aefe8, seed 1, run with +rate_only +rate_set=short.
+Back-to-back tables start at element 0, and tables on own beats start each
+run on a 32-byte boundary, as the tile testbench lays them (section 13).
+The expected rates with shared requests, the least of the three bounds, are
+1.0 for every table up to 20 cycles, 1.0 for runs of two to four at 30 and
+37 cycles, and 0.80 and 0.69 for runs of one at 30 and 37 cycles, or 0.63
+for runs of one on their own beats.
 
 13.4 Skip cells
 ---------------
