@@ -15,6 +15,11 @@
     localparam real MERGE_RATE_BAR         = 0.99;
     localparam int  MERGE_RATE_LATENCY_MAX = 30;
     localparam real MERGE_RATE_BAR_BEYOND  = 0.98;
+    // Runs of one, each on a 32-byte beat of its own, cost the read port a
+    // beat and a quarter beat of entry each, so the port carries at most 0.8
+    // elements a cycle of them at any latency (specification, section 13.3).
+    // The bar is that bound less 1%.
+    localparam real OWN_BEAT_RUNS_BAR      = 0.792;
     localparam int  MERGE_RATE_ELEMENTS    = 2048;
     localparam int  MERGE_RATE_STALL       = 20000;
 
@@ -373,11 +378,14 @@
     endfunction
 
     function void judge_table(string name, int latency, real measured, bit stalled, ref int cases,
-                              ref int missed, ref string misses);
+                              ref int missed, ref string misses, input real bar = -1.0);
       string stall_marks[2] = '{"", " stalled"};
       $display("MERGE_RATE %s rate=%0.4f%s", name, measured, stall_marks[stalled]);
       cases++;
-      if (stalled || (measured < merge_rate_bar(latency))) begin
+      if (bar < 0.0) begin
+        bar = merge_rate_bar(latency);
+      end
+      if (stalled || (measured < bar)) begin
         note_miss(name, measured, missed, misses);
       end
     endfunction
@@ -451,7 +459,8 @@
             short_run_table(length, SEMIRING_PLUS_TIMES, runs);
             name = $sformatf("short runs lat=%0d length=%0d layout=%s", latencies[l], length, layouts[own_beats]);
             merge_rate_laid_case(name, runs, SEMIRING_PLUS_TIMES, own_beats[0], measured, stalled);
-            judge_table(name, latencies[l], measured, stalled, cases, missed, misses);
+            judge_table(name, latencies[l], measured, stalled, cases, missed, misses,
+                        (length == 1 && own_beats == 1) ? OWN_BEAT_RUNS_BAR : -1.0);
           end
         end
 
@@ -462,8 +471,8 @@
       if (missed > 0) begin
         bench_fail({$sformatf("%0d of %0d MERGE tables of the known limits below %0.2f elements a cycle", missed,
                               cases, MERGE_RATE_BAR),
-                    $sformatf(" (%0.2f beyond %0d cycles): %s", MERGE_RATE_BAR_BEYOND, MERGE_RATE_LATENCY_MAX,
-                              misses)});
+                    $sformatf(" (%0.2f beyond %0d cycles, %0.3f for runs of one on own beats): %s",
+                              MERGE_RATE_BAR_BEYOND, MERGE_RATE_LATENCY_MAX, OWN_BEAT_RUNS_BAR, misses)});
       end
     endtask
 
