@@ -941,8 +941,9 @@ The first element of group 16 is requested at sort_group 13 and is needed
 when the skip cell of group 14 leaves cell 0, or at the latest at the start
 of group 15.
 
-Groups of short runs are read in shared requests. A table that the tile
-writes has its runs back to back, so the entries of a reader's ways in one
+Groups of short runs are to be read in shared requests, as described
+below. The readers of the present RTL do not yet make them, and every way
+steps on its own. A table that the tile writes has its runs back to back, so the entries of a reader's ways in one
 group lie in two beats at k = 12 (three where the table does not start on a
 beat), and their runs of one to four elements in a few more. Each reader
 keeps a group pointer, a ring pointer and tag of its own that step through
@@ -2070,7 +2071,11 @@ run on a 32-byte boundary, as the tile testbench lays them (section 13).
 The expected rates with shared requests, the least of the three bounds, are
 1.0 for every table up to 20 cycles, 1.0 for runs of two to four at 30 and
 37 cycles, and 0.80 and 0.69 for runs of one at 30 and 37 cycles, or 0.63
-for runs of one on their own beats.
+for runs of one on their own beats. The shared requests are not built yet,
+and the figures above are those of the present readers. Joining a data
+request to the reader's request still waiting at the port raised the tables
+on their own beats by up to 0.044, cleared none, and did not fit the size
+limit (96,182 logic cells), so it is not in the design.
 
 13.4 Skip cells
 ---------------
