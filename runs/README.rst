@@ -86,4 +86,6 @@ metal_only_trial.rst        A logic change mapped onto the spare gates by
 merge_tables.rst            The MERGE tables of the known limits in the tile
                             testbench, on release 1.1 and with the readers'
                             table-entry change
+short_runs.rst              Bounds of short runs on every way, and joined
+                            data requests, which did not fit the size limit
 ==========================  ==================================================

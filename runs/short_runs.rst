@@ -1,0 +1,177 @@
+..
+   ============================================================================
+   short_runs.rst
+   Short runs on every way, bounds and request trials
+   ============================================================================
+
+=====================================
+Run record: short runs on every way
+=====================================
+
+1. Result
+=========
+
+Tables with runs of one to three elements on every way miss the bar because
+every way reads its own run-table entry in a one-beat request and waits for
+it before its next step. The read port is not their limit. The
+specification now derives the bounds of these tables from the port's
+figures and from the sorter's group lead (section 13.3), and specifies
+shared requests for groups of short runs (section 5.8, commit 9c96092). The
+shared requests are not built, and the RTL of this branch is that of main.
+
+One step was tried in the RTL. Data requests that continue the reader's
+request still waiting at the port were joined to it. It raised the tables
+on their own beats by up to 0.044 and lowered three tables at 37 cycles by
+up to 0.014, cleared no table, and took the tile to 96,182 logic cells,
+over the size limit of 96,000. It was not kept.
+
+The tile testbench's kinds run misses 50 of its 96 tables, as on main. The
+gapped tables of runs of one are now held to 0.792, the port's bound less
+1%, and still miss it (0.2602 to 0.4329).
+
+2. Cause
+========
+
+The merge unit testbench now runs the tile testbench's short-run tables
+(commit c6aefe8, ``+rate_set=short``). In ``short 1 packed at 30`` the
+trace of reader A (``+trace="short 1 packed at 30" +trace_way=0``) shows
+the following traffic for 32 groups of six runs of one element.
+
+=====================  =========  =======  =============================
+Requests               Count      Beats    Note
+=====================  =========  =======  =============================
+Way steps (entries)    192        192      one a way a group
+Sweep                  12         96       eight beats each
+Data                   64         64       two a group, beats shared
+=====================  =========  =======  =============================
+
+Each table beat that holds the entries of ways 0 to 3 is read four times,
+and the beat of ways 4 and 5 twice, besides the sweep. The six ways step
+within about 12 cycles of each other, and each waits about L + 18 cycles
+from one step to the next. The unpackers of both readers wait for data in
+814 and 819 of the 1,226 cycles of the output span.
+
+The bounds that section 13.3 derives are listed in the following table for
+k = 12. The port bound is that of a table read once. The lead bound comes
+from the data requests of group g + 3, which can be selected only once
+sort_group reaches g, and reach the array about L + 15 cycles later.
+
+========================  =======================  ========================
+Bound                     Formula                  Runs of one
+========================  =======================  ========================
+Port, back to back        4R / (R + 1)             2.0
+Port, own beats           R / (ceil(R/4) + 1/4)    0.80
+Sorter's group lead       3kR / (L + 15)           1.03, 0.80 and 0.69 at
+                                                   20, 30 and 37 cycles
+Per-way steps             kR / (L + 18)            0.43 to 0.22 at 10 to
+                                                   37 cycles
+========================  =======================  ========================
+
+Runs of two to four are bound below one element a cycle only by the
+per-way steps. The workload run reads at 24 cycles, so its table of runs of
+one is bound to 0.92 by the group lead, whatever the readers do.
+
+3. Rates
+========
+
+The rates of the tile testbench's short-run tables are listed in the
+following table. Both columns come from the sign-off bench check, which
+runs Verilator with seed 1: before on the RTL of main (commit 24fbb10,
+``--out build/signoff/bench_base``), after on commit ae64f0e with the same
+RTL (``--out build/signoff/bench``). A rate marked with an asterisk misses
+its bar.
+
+==============================  =================  =================  =================  =================
+Table                           10                 20                 30                 37
+==============================  =================  =================  =================  =================
+Runs of 1, packed               0.4898* / 0.4898*  0.3761* / 0.3761*  0.3122* / 0.3122*  0.2518* / 0.2518*
+Runs of 1, own beats            0.4329* / 0.4329*  0.3485* / 0.3485*  0.2905* / 0.2905*  0.2602* / 0.2602*
+Runs of 2, packed               0.8639* / 0.8639*  0.7105* / 0.7105*  0.5926* / 0.5926*  0.5100* / 0.5100*
+Runs of 2, own beats            0.8303* / 0.8303*  0.6857* / 0.6857*  0.5723* / 0.5723*  0.5134* / 0.5134*
+Runs of 3, packed               1.0000 / 1.0000    1.0000 / 1.0000    0.8747* / 0.8747*  0.7544* / 0.7544*
+Runs of 3, own beats            1.0000 / 1.0000    1.0000 / 1.0000    0.8584* / 0.8584*  0.7559* / 0.7559*
+Runs of 4, packed               1.0000 / 1.0000    1.0000 / 1.0000    1.0000 / 1.0000    0.9935 / 0.9935
+Runs of 4, own beats            1.0000 / 1.0000    1.0000 / 1.0000    1.0000 / 1.0000    0.9968 / 0.9968
+==============================  =================  =================  =================  =================
+
+The bench check ends as before::
+
+   fail run/test=kinds,then=merge_tables,timeout_us=500: BENCH FAIL: 50 of 96 MERGE tables of the
+        known limits below 0.99 elements a cycle (0.98 beyond 30 cycles, 0.792 for runs of one on own
+        beats): ...
+
+The rates of the merge unit testbench (commit c6aefe8, seed 1, ``+rate_only
++rate_set=short``) on main's RTL and with the joined requests of section 4
+are listed in the following table.
+
+==============================  =================  =================  =================  =================
+Table                           10                 20                 30                 37
+==============================  =================  =================  =================  =================
+Runs of 1, packed               0.4892 / 0.4892    0.3817 / 0.3825    0.3132 / 0.3140    0.2787 / 0.2787
+Runs of 1, own beats            0.4206 / 0.4460    0.3491 / 0.3714    0.2907 / 0.2986    0.2607 / 0.2555
+Runs of 2, packed               0.8961 / 0.9121    0.7328 / 0.7349    0.5885 / 0.5958    0.5007 / 0.5079
+Runs of 2, own beats            0.8384 / 0.8477    0.6845 / 0.7280    0.5727 / 0.5863    0.5137 / 0.5130
+Runs of 3, packed               1.0000 / 1.0000    0.9991 / 1.0000    0.8458 / 0.8662    0.7639 / 0.7495
+Runs of 3, own beats            1.0000 / 1.0000    1.0000 / 1.0000    0.8571 / 0.8714    0.7534 / 0.7466
+Runs of 4, packed               1.0000 / 1.0000    1.0000 / 1.0000    1.0000 / 1.0000    0.9955 / 0.9974
+Runs of 4, own beats            1.0000 / 1.0000    1.0000 / 1.0000    1.0000 / 1.0000    0.9808 / 0.9815
+==============================  =================  =================  =================  =================
+
+4. Trials that did not stand
+============================
+
+Joined data requests. A data request whose first new beat follows the last
+beat of the reader's request still waiting at the port was added to that
+request, within its 4 KB page and up to eight beats, and the issue pipeline
+did not wait for the port. The beats, the beat claims and the queue of
+table entries were unchanged, only the number of requests. Tables on their
+own beats gained most, because a reader's runs of one group lie on
+consecutive beats there. The first version allowed 16 beats, and ``make
+merge`` stopped in seeds 1 and 3 with ``no end of descriptor``, because a
+request of 16 beats wrapped the four-bit beat count of the reader's
+in-flight beats. With eight beats the four runs of ``make merge`` show no
+error other than the rate misses, which are 40, 34, 37 and 37 against 41,
+37, 41 and 40 on main. Its cost is listed in the following table, from
+``make synth`` and ``make synth-unit SYNTH_UNIT=mreader
+SYNTH_UNIT_PARAMETER=READER=N``, with registers by unit counted from the
+tile's netlist.
+
+=========================  ===========  ===========  ========
+Count                      Main         Trial        Change
+=========================  ===========  ===========  ========
+Tile, logic cells          95,737       96,182       +445
+mreader, READER=0, logic   17,028       17,066       +38
+mreader, READER=1, logic   16,442       16,550       +108
+u_mreader_a, registers     6,350        6,358        +8
+u_mreader_b, registers     6,256        6,264        +8
+Other units, registers     no change    no change    0
+=========================  ===========  ===========  ========
+
+Synthesis does not name the logic of a unit in the tile's netlist, so the
+tile's logic is split by unit only through the unit runs. The tile grows
+three times as much as the two units, and synthesis's own slack estimate
+falls from +5 ps to +2 ps, with the latest path in reader B's queue of
+table entries. The trial is kept as a patch outside the repository.
+
+Indexed element select. Writing the unpacker's 64-way select as one index
+of beat and word, in place of the loop of exclusive conditions, was tried
+as area recovery for the trial. Reader B gave 16,566 logic cells against
+16,550, so the select was already mapped as well, and it was dropped.
+
+5. What remains
+===============
+
+The shared requests of section 5.8 remain to be built: the group step and
+its queue entry, the four group records filled four entries to a beat, the
+shared data request with its unpack records, the unpacker's walk over the
+ways, and the hand-over to the ways' own steps at a group that is not
+shared. The section estimates about 540 flops a reader and 2,500 logic
+cells for the tile, which the size limit leaves only with area recovered.
+Even built, they leave runs of one below one element a cycle at 30 and 37
+cycles (group lead), and runs of one on their own beats at about 0.63
+(the sweep's second read of the table).
+
+The following was not run: ``make equiv``, because the RTL is main's;
+``make sim``; sign-off groups other than the bench; the design review of
+the specification change. Synthesis was confined to three cores with
+taskset, while its script keeps its own four threads.
