@@ -2025,6 +2025,21 @@ cycles. The lead follows from the sorter's four run records a way and its
 Runs of one at 30 and 37 cycles therefore stay below one element a cycle,
 packed or gapped, and are listed misses of the bar.
 
+Table steps keep a lead of four tags (section 5.8), so the entries of group
+g + 4 are read no earlier than when sort_group reaches g. Their round trip
+and that of the data that follows take about 2L + 28 cycles before the
+elements reach the array, and in that time the sorter passes 4kR elements.
+A design that reads its entries under this lead therefore merges at most at
+
+    4kR / (2L + 28)
+
+elements a cycle, 1.0 for runs of one at 10 cycles, 0.71 at 20, 0.55 at 30
+and 0.47 at 37, and 1.09 and 0.94 for runs of two at 30 and 37 cycles. It
+applies to the present readers and to the group steps of section 5.8
+alike. To
+reach the bound of the group lead, entries must be read further ahead than
+four tags.
+
 The third bound is that of the per-way table steps. Every way reads its own
 entry for every group that holds a run, in a one-beat request, and the data
 of each run in a request of its own. The round trip from a step's select to
@@ -2068,14 +2083,32 @@ The figures are the FIGURE merge_fixed_latency lines of the merge unit
 testbench at commit c6aefe8, seed 1, run with +rate_only +rate_set=short.
 Back-to-back tables start at element 0, and tables on own beats start each
 run on a 32-byte boundary, as the tile testbench lays them (section 13).
-The expected rates with shared requests, the least of the three bounds, are
-1.0 for every table up to 20 cycles, 1.0 for runs of two to four at 30 and
-37 cycles, and 0.80 and 0.69 for runs of one at 30 and 37 cycles, or 0.63
-for runs of one on their own beats. The shared requests are not built yet,
-and the figures above are those of the present readers. Joining a data
-request to the reader's request still waiting at the port raised the tables
-on their own beats by up to 0.044, cleared none, and did not fit the size
-limit (96,182 logic cells), so it is not in the design.
+The shared requests are not in the design, and the figures above are those
+of the present readers. Two steps toward them were tried and left out for
+size. Joining a data request to the reader's request still waiting at the
+port raised the tables on their own beats by up to 0.044, cleared none, and
+took synthesis to 96,182 logic cells. Group steps, with two group records a
+reader whose runs are written to the ways at once and requested way by way,
+gave the rates of the following table in the same testbench and run, and
+took synthesis to 103,576 logic cells.
+
+=================  =========  =========  =========  =========
+Table              10         20         30         37
+=================  =========  =========  =========  =========
+runs of 1, packed  0.7983     0.6542     0.5393     0.4842
+runs of 1, beats   0.6400     0.5590     0.4571     0.4389
+runs of 2, packed  0.9987     0.9974     0.9143     0.8403
+runs of 2, beats   0.9948     0.9759     0.8817     0.8153
+runs of 3, packed  1.0000     1.0000     0.9991     0.9983
+runs of 3, beats   1.0000     1.0000     0.9983     0.9991
+runs of 4, either  1.0000     1.0000     1.0000     1.0000
+=================  =========  =========  =========  =========
+
+Runs of one lie near the bound of the step lead from 20 cycles on (0.65
+against 0.71 at 20 cycles, 0.54 against 0.55 at 30). With group
+steps up to six tags ahead, runs of two gave 0.9734 and 0.9540 at 30 and
+37 cycles, but one table of the merge unit testbench lost elements, so a
+lead beyond four needs its own review.
 
 13.4 Skip cells
 ---------------
