@@ -87,5 +87,6 @@ merge_tables.rst            The MERGE tables of the known limits in the tile
                             testbench, on release 1.1 and with the readers'
                             table-entry change
 short_runs.rst              Bounds of short runs on every way, and joined
-                            data requests, which did not fit the size limit
+                            data requests and group steps, which did not fit
+                            the size limit
 ==========================  ==================================================

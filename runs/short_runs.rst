@@ -15,15 +15,18 @@ Tables with runs of one to three elements on every way miss the bar because
 every way reads its own run-table entry in a one-beat request and waits for
 it before its next step. The read port is not their limit. The
 specification now derives the bounds of these tables from the port's
-figures and from the sorter's group lead (section 13.3), and specifies
-shared requests for groups of short runs (section 5.8, commit 9c96092). The
-shared requests are not built, and the RTL of this branch is that of main.
+figures, from the sorter's group lead and from the table steps' lead of
+four tags (section 13.3), and specifies shared requests for groups of short
+runs (section 5.8, commit 9c96092). The RTL of this branch is that of main.
 
-One step was tried in the RTL. Data requests that continue the reader's
-request still waiting at the port were joined to it. It raised the tables
-on their own beats by up to 0.044 and lowered three tables at 37 cycles by
-up to 0.014, cleared no table, and took the tile to 96,182 logic cells,
-over the size limit of 96,000. It was not kept.
+Two steps were tried in the RTL and left out for size. Data requests that
+continue the reader's request still waiting at the port were joined to it,
+which cleared no table and took the tile to 96,182 logic cells, over the
+size limit of 96,000. Group steps read the entries of a reader's ways four
+to a beat in one request a group. They raised runs of 3 to 0.9983 and more
+up to 37 cycles and runs of 2 to 0.8153 and more, with every output checked
+in the four runs of the merge unit testbench, and took the tile to 103,576
+logic cells.
 
 The tile testbench's kinds run misses 50 of its 96 tables, as on main. The
 gapped tables of runs of one are now held to 0.792, the port's bound less
@@ -153,6 +156,59 @@ three times as much as the two units, and synthesis's own slack estimate
 falls from +5 ps to +2 ps, with the latest path in reader B's queue of
 table entries. The trial is kept as a patch outside the repository.
 
+Group steps. Each reader reads its ways' entries of one group in one
+request of two or three beats, while every way is at that group, into one
+of two group records. A group whose runs all hold one to four elements is
+written to the six ways at once, each way as soon as its own run has been
+requested, and every way then requests its run as before, so adjacent runs
+still share their beats. Any other group, or the end of the table, hands
+the ways their own steps from that group on. The steps keep the lead of
+four tags. The rates of the merge unit testbench (commit c6aefe8, seed 1,
+``+rate_only +rate_set=short``) on main's RTL and with the group steps are
+listed in the following table.
+
+==============================  =================  =================  =================  =================
+Table                           10                 20                 30                 37
+==============================  =================  =================  =================  =================
+Runs of 1, packed               0.4892 / 0.7983    0.3817 / 0.6542    0.3132 / 0.5393    0.2787 / 0.4842
+Runs of 1, own beats            0.4206 / 0.6400    0.3491 / 0.5590    0.2907 / 0.4571    0.2607 / 0.4389
+Runs of 2, packed               0.8961 / 0.9987    0.7328 / 0.9974    0.5885 / 0.9143    0.5007 / 0.8403
+Runs of 2, own beats            0.8384 / 0.9948    0.6845 / 0.9759    0.5727 / 0.8817    0.5137 / 0.8153
+Runs of 3, packed               1.0000 / 1.0000    0.9991 / 1.0000    0.8458 / 0.9991    0.7639 / 0.9983
+Runs of 3, own beats            1.0000 / 1.0000    1.0000 / 1.0000    0.8571 / 0.9983    0.7534 / 0.9991
+Runs of 4, packed               1.0000 / 1.0000    1.0000 / 1.0000    1.0000 / 1.0000    0.9955 / 1.0000
+Runs of 4, own beats            1.0000 / 1.0000    1.0000 / 1.0000    1.0000 / 1.0000    0.9808 / 1.0000
+==============================  =================  =================  =================  =================
+
+The four runs of ``make merge`` (seeds 1 to 3, and seed 1 with a reset
+between tables) checked every output against the reference and found no
+error. They missed the rate bar in 39, 41, 38 and 40 tables against 41, 37,
+41 and 40 on main: heavy runs of 24 at 20 cycles lose a little more (0.9756
+against 0.9947 on way 11), because their first group hands the ways their
+own steps after one group round trip. The directed check of the park
+failed in each run, because the table ``park by empty groups`` is now read
+in group steps and no way steps over an empty group while owing an entry.
+Four records gave the same rates as two. With group steps up to six tags
+ahead, runs of 2 reached 0.9734 and 0.9540 at 30 and 37 cycles, but ``empty
+4 short runs`` gave 190 of 205 elements in seed 1, so that lead was not
+pursued.
+
+The cost of two records is listed in the following table.
+
+=========================  ===========  ===========  ========
+Count                      Main         Trial        Change
+=========================  ===========  ===========  ========
+Tile, logic cells          95,737       103,576      +7,839
+Tile, registers            30,288       31,374       +1,086
+mreader, READER=0, logic   17,028       20,778       +3,750
+mreader, READER=1, logic   16,442       20,162       +3,720
+=========================  ===========  ===========  ========
+
+Most of the cost is the select of each arriving word into a record and the
+records' writes into the ways, which this first version builds from 29-bit
+adders for every word and way. The trial is kept as a patch outside the
+repository.
+
 Indexed element select. Writing the unpacker's 64-way select as one index
 of beat and word, in place of the loop of exclusive conditions, was tried
 as area recovery for the trial. Reader B gave 16,566 logic cells against
@@ -161,15 +217,15 @@ as area recovery for the trial. Reader B gave 16,566 logic cells against
 5. What remains
 ===============
 
-The shared requests of section 5.8 remain to be built: the group step and
-its queue entry, the four group records filled four entries to a beat, the
-shared data request with its unpack records, the unpacker's walk over the
-ways, and the hand-over to the ways' own steps at a group that is not
-shared. The section estimates about 540 flops a reader and 2,500 logic
-cells for the tile, which the size limit leaves only with area recovered.
-Even built, they leave runs of one below one element a cycle at 30 and 37
-cycles (group lead), and runs of one on their own beats at about 0.63
-(the sweep's second read of the table).
+The group steps work but do not fit. To land, they need their record
+select rebuilt for size (one adder a word, the start and a five-bit offset
+a way), area recovered in the readers or elsewhere for what remains, a
+directed table that still takes the park over empty groups, and the design
+review of section 5.8. The shared data request with its unpack records,
+which section 5.8 gives, was not tried. Runs of 2 at 30 and 37 cycles and
+runs of 1 at every latency stay below the bar with group steps, because
+entries are read under the step lead of four tags. Entries read further
+ahead would need the lead reviewed, since the trial with six lost elements.
 
 The following was not run: ``make equiv``, because the RTL is main's;
 ``make sim``; sign-off groups other than the bench; the design review of
