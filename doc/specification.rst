@@ -2088,9 +2088,10 @@ of the present readers. Two steps toward them were tried and left out for
 size. Joining a data request to the reader's request still waiting at the
 port raised the tables on their own beats by up to 0.044, cleared none, and
 took synthesis to 96,182 logic cells. Group steps, with two group records a
-reader whose runs are written to the ways at once and requested way by way,
-gave the rates of the following table in the same testbench and run, and
-took synthesis to 103,576 logic cells.
+reader whose runs are written to the ways as each way becomes free and
+requested way by way, and a group step split at a 4 KB page, gave the rates
+of the following table in the same testbench and run, and took synthesis to
+103,955 logic cells.
 
 =================  =========  =========  =========  =========
 Table              10         20         30         37
@@ -2105,7 +2106,11 @@ runs of 4, either  1.0000     1.0000     1.0000     1.0000
 =================  =========  =========  =========  =========
 
 Runs of one lie near the bound of the step lead from 20 cycles on (0.65
-against 0.71 at 20 cycles, 0.54 against 0.55 at 30). With group
+against 0.71 at 20 cycles, 0.54 against 0.55 at 30). In the tile
+testbench the group steps cleared runs of 2 at 10 cycles, runs of 2 packed
+at 20, runs of 3 at 30 and 37 and heavy runs of 33 and 36 on way 0 at 30,
+so that 41 of its 96 tables missed against 50, and the workload's
+sorter_out_per_cycle rose from 0.3466 to 0.5872. With group
 steps up to six tags ahead, runs of two gave 0.9734 and 0.9540 at 30 and
 37 cycles, but one table of the merge unit testbench lost elements, so a
 lead beyond four needs its own review.
