@@ -937,6 +937,24 @@ module merge_tb;
     out_pct      = 90;
   endtask
 
+  // Run tables that start at each word of a beat, with empty runs on one
+  // way, and short-run tables that cross a 4 KB page, under the random
+  // stalls of the memory and the sorter
+  task automatic layout_cases();
+    for (int word = 0; word < 4; word++) begin
+      merge_empty($sformatf("empty way 4 from word %0d", word), 32'h0190_0000, 32'h0198_0000 + 32'(8 * word), 5,
+                  '{4}, 1, 3, 4);
+      merge_empty($sformatf("empty way 3 first from word %0d", word), 32'h0190_0000, 32'h0198_0000 + 32'(8 * word),
+                  6, '{3}, 0, 3, 4);
+      merge_empty($sformatf("empty way 7 from word %0d", word), 32'h0190_0000, 32'h0198_0000 + 32'(8 * word), 8,
+                  '{7}, 2, 5, 4);
+      merge_short($sformatf("runs of 1 across a page from word %0d", word), 32'h0190_0000,
+                  32'h0198_0C00 + 32'(8 * word), 32, 1, 0, 0);
+      merge_short($sformatf("runs of 2 on own beats across a page from word %0d", word), 32'h0190_0000,
+                  32'h0198_0F40 + 32'(8 * word), 32, 2, -1, 0);
+    end
+  endtask
+
   // Skewed tables and empty stretches at fixed read latencies, with the
   // memory, the arbiter and the sorter's output always ready
   task automatic rate_cases();
@@ -1042,6 +1060,7 @@ module merge_tb;
     if (rate_set == "" || rate_set == "review") review_cases();
     if (rate_set == "entries") entry_cases();
     if (rate_set == "short") short_cases();
+    if (rate_set == "layouts") layout_cases();
     if (rate_only) begin
       $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
       $finish;
