@@ -23,10 +23,9 @@ Two steps were tried in the RTL and left out for size. Data requests that
 continue the reader's request still waiting at the port were joined to it,
 which cleared no table and took the tile to 96,182 logic cells, over the
 size limit of 96,000. Group steps read the entries of a reader's ways four
-to a beat in one request a group. They raised runs of 3 to 0.9983 and more
-up to 37 cycles and runs of 2 to 0.8153 and more, with every output checked
-in the four runs of the merge unit testbench, and took the tile to 103,576
-logic cells.
+to a beat in one request a group. In the tile testbench they cleared nine
+tables (41 of 96 missed against 50) with every output checked, and they
+took the tile to 103,955 logic cells.
 
 The tile testbench's kinds run misses 50 of its 96 tables, as on main. The
 gapped tables of runs of one are now held to 0.792, the port's bound less
@@ -157,15 +156,15 @@ falls from +5 ps to +2 ps, with the latest path in reader B's queue of
 table entries. The trial is kept as a patch outside the repository.
 
 Group steps. Each reader reads its ways' entries of one group in one
-request of two or three beats, while every way is at that group, into one
-of two group records. A group whose runs all hold one to four elements is
-written to the six ways at once, each way as soon as its own run has been
-requested, and every way then requests its run as before, so adjacent runs
-still share their beats. Any other group, or the end of the table, hands
-the ways their own steps from that group on. The steps keep the lead of
-four tags. The rates of the merge unit testbench (commit c6aefe8, seed 1,
-``+rate_only +rate_set=short``) on main's RTL and with the group steps are
-listed in the following table.
+request of two or three beats, split in two where the beats cross a 4 KB
+page, while every way is at that group, into one of two group records. A
+group whose runs all hold one to four elements is written to its six ways,
+each way as soon as its own run has been requested, and every way then
+requests its run as before, so adjacent runs still share their beats. Any
+other group, or the end of the table, hands the ways their own steps from
+that group on. The steps keep the lead of four tags. The rates of the merge
+unit testbench (commit c6aefe8, seed 1, ``+rate_only +rate_set=short``) on
+main's RTL and with the group steps are listed in the following table.
 
 ==============================  =================  =================  =================  =================
 Table                           10                 20                 30                 37
@@ -193,21 +192,70 @@ ahead, runs of 2 reached 0.9734 and 0.9540 at 30 and 37 cycles, but ``empty
 4 short runs`` gave 190 of 205 elements in seed 1, so that lead was not
 pursued.
 
-The cost of two records is listed in the following table.
+The tile testbench found two faults that the merge unit testbench had not.
+A group step taken in the cycle that handed the ways their own steps kept
+its record live, and the ways were later placed one group too far, which
+lost group 1 of ``three empty runs on way 4`` (run groups, descriptor d14,
+a wrong word at element 18). No group step is now taken in that cycle.
+Tables that cross a 4 KB page handed the ways their own steps at the page
+for the rest of the table, which left most short-run tables of the tile
+testbench at their old rates. The group step is now split at the page.
+The merge unit testbench now runs tables that start at every word of a
+beat, with empty runs on one way, and short-run tables across a page
+(``+rate_only +rate_set=layouts``, commit 75b114f). They pass on main's RTL
+in seeds 1 to 8, lose elements with the first fault in seeds 1 and 4 (``empty
+way 4 from word 2: 129 elements out, expected 143``), and pass with the
+trial after both fixes in seeds 1 to 8.
+
+The rates of the sign-off bench check with the group steps (``--out
+build/signoff/bench_trial_groups4``) are listed in the following table for
+the short runs, beside main's.
+
+==============================  =================  =================  =================  =================
+Table                           10                 20                 30                 37
+==============================  =================  =================  =================  =================
+Runs of 1, packed               0.4898 / 0.8033    0.3761 / 0.6337    0.3122 / 0.5210    0.2518 / 0.4712
+Runs of 1, own beats            0.4329 / 0.6295    0.3485 / 0.5740    0.2905 / 0.4770    0.2602 / 0.4439
+Runs of 2, packed               0.8639 / 0.9974    0.7105 / 0.9961    0.5926 / 0.8899    0.5100 / 0.8258
+Runs of 2, own beats            0.8303 / 1.0000    0.6857 / 0.9759    0.5723 / 0.8707    0.5134 / 0.7909
+Runs of 3, packed               1.0000 / 1.0000    1.0000 / 1.0000    0.8747 / 0.9991    0.7544 / 1.0000
+Runs of 3, own beats            1.0000 / 1.0000    1.0000 / 1.0000    0.8584 / 0.9983    0.7559 / 0.9965
+Runs of 4, packed               1.0000 / 1.0000    1.0000 / 1.0000    1.0000 / 1.0000    0.9935 / 1.0000
+Runs of 4, own beats            1.0000 / 1.0000    1.0000 / 1.0000    1.0000 / 1.0000    0.9968 / 1.0000
+==============================  =================  =================  =================  =================
+
+Besides these, heavy runs of 33 and 36 on way 0 at 30 cycles cleared the
+bar (0.9941 and 1.0000), and no table that passed on main missed. Heavy
+runs of 24 on way 11 fell from 0.9854 to 0.9495 at 20 cycles and from
+0.8192 to 0.7193 at 30, and stay misses. The bench check ends with 16 of 17
+items passed:
+
+::
+
+   fail run/test=kinds,then=merge_tables,timeout_us=500: BENCH FAIL: 41 of 96 MERGE tables of the
+        known limits below 0.99 elements a cycle (0.98 beyond 30 cycles, 0.792 for runs of one on own
+        beats): ...
+   figures: ... bench_sorter_out_per_cycle=0.5872 ...
+
+The cost of two records is listed in the following table. Synthesis's own
+slack estimate is +4 ps, against +5 ps on main.
 
 =========================  ===========  ===========  ========
 Count                      Main         Trial        Change
 =========================  ===========  ===========  ========
-Tile, logic cells          95,737       103,576      +7,839
-Tile, registers            30,288       31,374       +1,086
-mreader, READER=0, logic   17,028       20,778       +3,750
-mreader, READER=1, logic   16,442       20,162       +3,720
+Tile, logic cells          95,737       103,955      +8,218
+Tile, registers            30,288       31,396       +1,108
+u_mreader_a, registers     6,350        6,904        +554
+u_mreader_b, registers     6,256        6,810        +554
+mreader, READER=0, logic   17,028       20,337       +3,309
+mreader, READER=1, logic   16,442       19,833       +3,391
 =========================  ===========  ===========  ========
 
-Most of the cost is the select of each arriving word into a record and the
-records' writes into the ways, which this first version builds from 29-bit
-adders for every word and way. The trial is kept as a patch outside the
-repository.
+Taking each word of a beat once and adding the array's base at the write
+into the way saved 432 cells in reader B against the first version. The
+rest is spread over the records, the group pointer's adders and the ways'
+added write inputs, and was not broken down further. The trial is kept as a
+patch outside the repository.
 
 Indexed element select. Writing the unpacker's 64-way select as one index
 of beat and word, in place of the loop of exclusive conditions, was tried
@@ -217,11 +265,13 @@ as area recovery for the trial. Reader B gave 16,566 logic cells against
 5. What remains
 ===============
 
-The group steps work but do not fit. To land, they need their record
-select rebuilt for size (one adder a word, the start and a five-bit offset
-a way), area recovered in the readers or elsewhere for what remains, a
-directed table that still takes the park over empty groups, and the design
-review of section 5.8. The shared data request with its unpack records,
+The group steps work but do not fit. To land, they need their cost cut
+(the start and a five-bit offset a way in place of six starts, and the
+placement of the ways without an adder a way), area recovered in the
+readers or elsewhere for what remains, a directed table that still takes
+the park over empty groups, and the design review of section 5.8 with the
+trial's differences (records written to the ways, data requested way by
+way, the split at a page). The shared data request with its unpack records,
 which section 5.8 gives, was not tried. Runs of 2 at 30 and 37 cycles and
 runs of 1 at every latency stay below the bar with group steps, because
 entries are read under the step lead of four tags. Entries read further
