@@ -65,13 +65,17 @@ Port, back to back        4R / (R + 1)             2.0
 Port, own beats           R / (ceil(R/4) + 1/4)    0.80
 Sorter's group lead       3kR / (L + 15)           1.03, 0.80 and 0.69 at
                                                    20, 30 and 37 cycles
+Table steps' lead         4kR / (2L + 28)          1.0, 0.71, 0.55 and 0.47
+                                                   at 10 to 37 cycles
 Per-way steps             kR / (L + 18)            0.43 to 0.22 at 10 to
                                                    37 cycles
 ========================  =======================  ========================
 
-Runs of two to four are bound below one element a cycle only by the
-per-way steps. The workload run reads at 24 cycles, so its table of runs of
-one is bound to 0.92 by the group lead, whatever the readers do.
+Runs of two are bound below one element a cycle by the table steps' lead
+at 37 cycles (0.94), and runs of two to four otherwise only by the per-way
+steps. The workload run reads at 24 cycles, so its table of runs of
+one is bound to 0.63 by the table steps' lead and to 0.92 by the sorter's
+group lead.
 
 3. Rates
 ========
