@@ -91,4 +91,7 @@ merge_tables.rst            The MERGE tables of the known limits in the tile
                             table-entry change
 area_recovery.rst           Registers with fixed bits removed from the FP32
                             units, the writer and the read arbiter
+short_runs.rst              Bounds of short runs on every way, and joined
+                            data requests and group steps, which did not fit
+                            the size limit
 ==========================  ==================================================
