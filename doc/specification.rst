@@ -952,96 +952,6 @@ The first element of group 16 is requested at sort_group 13 and is needed
 when the skip cell of group 14 leaves cell 0, or at the latest at the start
 of group 15.
 
-Groups of short runs are to be read in shared requests, as described
-below. The readers of the present RTL do not yet make them, and every way
-steps on its own. A table that the tile writes has its runs back to back, so the entries of a reader's ways in one
-group lie in two beats at k = 12 (three where the table does not start on a
-beat), and their runs of one to four elements in a few more. Each reader
-keeps a group pointer, a ring pointer and tag of its own that step through
-the ring like a way's. While every way of the reader is at the group
-pointer's group with no run and no entry owed, and the slot and the park
-are free, the reader makes group steps in place of the ways' steps. A group
-step passes the issue pipeline like a way's step, keeps its lead (a tag at
-most four ahead of sort_group), and reads the beats of the reader's entries
-of the group in one request. It queues one entry in the queue of table
-entries, which needs no more entries than before, because the ways owe
-none while group steps are made.
-
-The entries are taken from their beats on arrival, four to a beat, into a
-group record. The record holds the word address of the group's first run
-(29 bits), the length (3 bits) and the word from the first run's start (5
-bits) of each way's run, the group's tag and a shared flag, 81 bits at
-k = 12. A group is shared when every run of the reader's ways in it holds at
-most four elements and the runs lie in way order within eight beats. A
-group step claims a record at its select, because the read data has no
-ready, and waits for a free one. The reader holds four records, one for
-each group step that the lead lets it owe.
-
-The oldest record of a shared group passes the issue pipeline as one data
-request, from the beat of its first run's first element to the beat of its
-last run's last element. It claims its beats and takes its ways' credits at
-the select like any data request, and waits, like them, until every way
-with a run in the group has credit for it. At its commit the record is
-free again, and the lengths, words and tag (51 bits) move into one of four
-unpack records, which the group's segment names. A data request waits for
-a free unpack record. The unpacker gives the group's elements out way by way,
-one a cycle, with last on the last element of each run, and passes over
-the words between runs without a cycle. A way with an empty run in the
-group sends nothing for it. Each way's tag moves on by the group, and its
-floor moves to the group where its run is not empty.
-
-A group that is not shared ends the group steps. Its entries are not used,
-the ways take the group pointer as their ring pointer and tag, and each
-way steps on its own from that group on, as described above. Group steps
-start again at the first group where every way of the reader is back at
-one group with no run and no entry owed, and the slot and the park are
-free. At desc_start every way is at the first group, so a table starts
-with group steps.
-
-Skip tokens follow the rules above, with the group pointer as the known
-group of every way while group steps are made. A way that has empty runs
-in two or more groups in a row therefore sends its skip tokens as before.
-
-In the following example the read latency L is 30 cycles and reader A
-(ways 0 to 5) reads group g of a back-to-back table of runs of one. The
-table and the element array start on a beat, so the reader's entries of
-group g are table words 12g to 12g + 5, in beats 3g (ways 0 to 3) and
-3g + 1 (ways 4 and 5), and its elements are array words 12g to 12g + 5, in
-beats 3g and 3g + 1 of the array. The cycles are estimates from the
-pipeline stages.
-
-=========  ==============================================================
-Cycle      Event
-=========  ==============================================================
-t          group step of g selected, at sort_group g - 4 at the earliest
-t + 3      committed, one request of two table beats
-t + 41     table beat 3g arrives, entries of ways 0 to 3 taken into the
-           record
-t + 42     table beat 3g + 1 arrives, entries of ways 4 and 5 taken, the
-           record holds first word 12g, lengths 1, words 0 to 5, shared
-t + 44     data request of g selected, at sort_group g - 3 at the earliest,
-           for array beats 3g and 3g + 1, one segment of six runs
-t + 47     committed, one request of two beats, the record is free and
-           the unpack record taken
-t + 85     first element of way 0 unpacked, ways 1 to 5 follow in the next
-           five cycles, and the unpack record is free again at t + 90
-=========  ==============================================================
-
-The group costs the reader two requests and four beats, against eight
-requests and eight beats for six steps and the two data requests that
-share their beats today. The next group step can be selected in the next
-cycle, when the lead and a free record allow it. A record is held about
-L + 17 cycles and an unpack record about L + 13, so four of each keep a
-group of runs of one every 12 cycles up to about 30 cycles of read
-latency. Section 13.3 derives the rates that the port and the group lead
-leave.
-
-The eight records and the group pointer take about 540 flops a reader, and
-with their selects and the unpacker's walk over the ways an estimated
-2,500 logic cells for the tile. That is more than the size margin of
-section 3, so the shared requests can land only with area recovered in the
-readers (their beat buffers and element select) or elsewhere.
-
 5.9 Throughput
 --------------
 
@@ -1162,8 +1072,8 @@ the run-buffer macros.
 A MERGE run table with two or more empty runs in a row on one way, in
 groups that hold runs on other ways, costs the array one cycle for each skip
 token, which is at most one every second group for that way (section 13.4).
-Tables of short runs are limited by the readers' table steps, and groups of
-short runs are read in shared requests (section 13.3). A heavy way with runs of 24 to 39 elements
+Tables of short runs are limited by the readers' table steps (section
+13.3). A heavy way with runs of 24 to 39 elements
 takes its next entry into the slot and the light ways take their second
 entry into the park (sections 5.8 and 13.7).
 
@@ -1978,8 +1888,7 @@ cells on its own.
 
 Three bounds apply to a table with runs of R elements on every way, R of
 one to four. The first is set by the read port, the second by the sorter's
-group lead, and the third by the readers' request structure, which the
-shared requests of section 5.8 change.
+group lead, and the third by the readers' request structure.
 
 The read port's figures are listed in the following table.
 
@@ -2046,7 +1955,7 @@ A design that reads its entries under this lead therefore merges at most at
 
 elements a cycle, 1.0 for runs of one at 10 cycles, 0.71 at 20, 0.55 at 30
 and 0.47 at 37, and 1.09 and 0.94 for runs of two at 30 and 37 cycles. It
-applies to the present readers and to the group steps of section 5.8
+applies to the present readers and to the group steps described below
 alike. To
 reach the bound of the group lead, entries must be read further ahead than
 four tags.
@@ -2065,7 +1974,7 @@ the table beat of ways 0 to 3 four times in every group and that of ways 4
 and 5 twice. The request structure, not the port, is the limit of
 every short-run table that misses at 10 and 20 cycles.
 
-With the shared requests of section 5.8 a group of short runs costs a
+With the shared requests described below, a group of short runs costs a
 reader one table request and one data request, and a reader keeps up to
 four groups stepped ahead. A back-to-back group of runs of one then costs
 both readers 11 beats and 4 requests for 12 elements (the sweep's 3 beats,
@@ -2125,6 +2034,96 @@ sorter_out_per_cycle rose from 0.3466 to 0.5872. With group
 steps up to six tags ahead, runs of two gave 0.9734 and 0.9540 at 30 and
 37 cycles, but one table of the merge unit testbench lost elements, so a
 lead beyond four needs its own review.
+
+Shared requests, which would lift the third bound, are described in the
+rest of this section. They are not in the design, whose ways step on their
+own as section 5.8 describes. A table that the tile writes has its runs back to back, so the entries of a reader's ways in one
+group lie in two beats at k = 12 (three where the table does not start on a
+beat), and their runs of one to four elements in a few more. Each reader
+keeps a group pointer, a ring pointer and tag of its own that step through
+the ring like a way's. While every way of the reader is at the group
+pointer's group with no run and no entry owed, and the slot and the park
+are free, the reader makes group steps in place of the ways' steps. A group
+step passes the issue pipeline like a way's step, keeps its lead (a tag at
+most four ahead of sort_group), and reads the beats of the reader's entries
+of the group in one request. It queues one entry in the queue of table
+entries, which needs no more entries than before, because the ways owe
+none while group steps are made.
+
+The entries are taken from their beats on arrival, four to a beat, into a
+group record. The record holds the word address of the group's first run
+(29 bits), the length (3 bits) and the word from the first run's start (5
+bits) of each way's run, the group's tag and a shared flag, 81 bits at
+k = 12. A group is shared when every run of the reader's ways in it holds at
+most four elements and the runs lie in way order within eight beats. A
+group step claims a record at its select, because the read data has no
+ready, and waits for a free one. The reader holds four records, one for
+each group step that the lead lets it owe.
+
+The oldest record of a shared group passes the issue pipeline as one data
+request, from the beat of its first run's first element to the beat of its
+last run's last element. It claims its beats and takes its ways' credits at
+the select like any data request, and waits, like them, until every way
+with a run in the group has credit for it. At its commit the record is
+free again, and the lengths, words and tag (51 bits) move into one of four
+unpack records, which the group's segment names. A data request waits for
+a free unpack record. The unpacker gives the group's elements out way by way,
+one a cycle, with last on the last element of each run, and passes over
+the words between runs without a cycle. A way with an empty run in the
+group sends nothing for it. Each way's tag moves on by the group, and its
+floor moves to the group where its run is not empty.
+
+A group that is not shared ends the group steps. Its entries are not used,
+the ways take the group pointer as their ring pointer and tag, and each
+way steps on its own from that group on, as described above. Group steps
+start again at the first group where every way of the reader is back at
+one group with no run and no entry owed, and the slot and the park are
+free. At desc_start every way is at the first group, so a table starts
+with group steps.
+
+Skip tokens follow the rules above, with the group pointer as the known
+group of every way while group steps are made. A way that has empty runs
+in two or more groups in a row therefore sends its skip tokens as before.
+
+In the following example the read latency L is 30 cycles and reader A
+(ways 0 to 5) reads group g of a back-to-back table of runs of one. The
+table and the element array start on a beat, so the reader's entries of
+group g are table words 12g to 12g + 5, in beats 3g (ways 0 to 3) and
+3g + 1 (ways 4 and 5), and its elements are array words 12g to 12g + 5, in
+beats 3g and 3g + 1 of the array. The cycles are estimates from the
+pipeline stages.
+
+=========  ==============================================================
+Cycle      Event
+=========  ==============================================================
+t          group step of g selected, at sort_group g - 4 at the earliest
+t + 3      committed, one request of two table beats
+t + 41     table beat 3g arrives, entries of ways 0 to 3 taken into the
+           record
+t + 42     table beat 3g + 1 arrives, entries of ways 4 and 5 taken, the
+           record holds first word 12g, lengths 1, words 0 to 5, shared
+t + 44     data request of g selected, at sort_group g - 3 at the earliest,
+           for array beats 3g and 3g + 1, one segment of six runs
+t + 47     committed, one request of two beats, the record is free and
+           the unpack record taken
+t + 85     first element of way 0 unpacked, ways 1 to 5 follow in the next
+           five cycles, and the unpack record is free again at t + 90
+=========  ==============================================================
+
+The group costs the reader two requests and four beats, against eight
+requests and eight beats for six steps and the two data requests that
+share their beats today. The next group step can be selected in the next
+cycle, when the lead and a free record allow it. A record is held about
+L + 17 cycles and an unpack record about L + 13, so four of each keep a
+group of runs of one every 12 cycles up to about 30 cycles of read
+latency. The bounds above give the rates that the port and the group lead
+leave.
+
+The eight records and the group pointer take about 540 flops a reader, and
+with their selects and the unpacker's walk over the ways an estimated
+2,500 logic cells for the tile. That is more than the size margin of
+section 3, so the shared requests can land only with area recovered in the
+readers (their beat buffers and element select) or elsewhere.
 
 13.4 Skip cells
 ---------------
