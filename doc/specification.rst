@@ -704,12 +704,16 @@ depths of 32 and 40 still lost output cycles in that run, and 44 was the
 least that lost none. Every cycle of the depth lengthens the input span.
 
 In a MERGE run table the first group that holds a run takes tag 0. That
-group is known only once the sweep request holding its entries has returned,
-and sweep requests go out one at a time, so groups empty on every way at the
-start of the table delay the first element by about one sweep request for
-every 2 2/3 groups at k = 12. The delay from desc_start to the first element
-is listed in the following table for the stretch tables of section 5.9, each
-against the same kind of table with the stretch after group 5.
+group is known only once the sweep request holding its entries has returned.
+Reader A keeps up to two sweep requests of eight beats in flight (section
+5.8), so groups empty on every way at the start of the table delay the first
+element by about one read round trip for every 5 1/3 groups at k = 12. Past
+the fourth such group in a row the sweep folds the groups (section 5.8), so
+a long stretch at the start costs only its sweep time. The delay from
+desc_start to the first element with one sweep request at a time, as in
+release 1.1, is listed in the following table for the stretch tables of
+section 5.9, each against the same kind of table with the stretch after
+group 5.
 
 ================  ================  ================  ================  ================
 Groups empty      At start, 10      In middle, 10     At start, 40      In middle, 40
@@ -760,10 +764,10 @@ beats are taken from the read data as they arrive. Responses of one ID
 return in request order, so each reader queues its table entry and sweep
 requests, each with the number of data beats owed ahead of it. A way owes
 at most one table entry, the ways that hold the reader's park or its slot
-as a second park (see below) owe two, and reader A owes at most one sweep
-request, so at most the number of the reader's ways plus three requests are
-queued, 9 at k = 12. The queue has one entry more than that, 10 entries at
-k = 12, 12 at k = 16 and 14 at k = 20, with a 4-bit pointer. Every data beat owed holds a claim on a beat of the
+as a second park (see below) owe two, and reader A owes at most two sweep
+requests, so at most the number of the reader's ways plus four requests are
+queued. The queue holds exactly that many, 10 entries at k = 12, 12 at
+k = 16 and 14 at k = 20, with a 4-bit pointer. Every data beat owed holds a claim on a beat of the
 buffer, and a request that shares its first beat with the request before
 it holds one beat too many until its commit, so at most 17 data beats are
 owed ahead of a queued request, counted in 5 bits. Both maxima are reached
@@ -777,32 +781,99 @@ it took at most one request every second cycle, too few for a reader whose
 requests have shrunk to one beat.
 
 In a MERGE run table reader A sweeps the whole table ahead of the ways, in
-requests of up to eight beats, one at a time. Each group gets one bit in a
-ring of 16 groups, set when the length of any of its k entries is not zero.
+requests of up to eight beats, with at most two requests in flight. A group
+closes when the sweep has read its k entries, or when the table ends inside
+it. A closing group normally gets one bit in a ring of 16 groups, written at
+the sweep pointer (5 bits, counted modulo 32), which then moves on by one.
+The bit is set when the length of any of the group's entries is not zero.
 Entries past the end of the table in its last beat are counted too, which
-can only mark a last group as holding a run. Reader B takes the ring from
-reader A, so both readers tag groups alike. A beat of four entries closes at
-most one group, so a sweep request is sent only while every way of both
-readers is fewer than eight groups behind the sweep. At k = 12 a request
-covers 2 2/3 groups, so the sweep passes a group in about 19 cycles at a
-read latency of 40 cycles (an estimate from the request size). At k = 16 a
-request covers 2 groups, about 25 cycles each, and at k = 20 1.6 groups,
-about 31 cycles each.
+can only mark a last group as holding a run. Reader A also keeps the gap
+count (5 bits, held at 31), the number of groups without a run written into
+the ring since the last group with one. Reader B takes the ring, the sweep
+pointer, the gap count and the fold record below from reader A, so both
+readers tag groups alike.
+
+The ring must keep the bit of every group from the ring pointer of the
+slowest way up to the last group that the requests in flight can close. The
+32 entries of one request end at most ceil(32 / k) groups, and the end of
+the table one more, which gives 4 groups at k = 12 and 3 at k = 16 and 20. A
+sweep request is therefore sent only while fewer than two are in flight and
+every way of both readers that has not ended is at most 16 - 2 x 4 = 8
+groups behind the sweep pointer at k = 12 (10 at k = 16 and 20). At k = 12
+two requests cover 5 1/3 groups in a read round trip of about L + 12
+cycles, 0.13 groups a cycle at a read latency of 30 cycles (an estimate
+from the request size).
+
+A long stretch of groups without a run is folded, so that it does not fill
+the ring. A group without a run that closes while the gap count is at least
+4 is folded when the fold record is free or at the sweep pointer, and its
+skip is below 32,768. A folded group writes no ring bit and leaves the sweep
+pointer where it is. The fold record holds a valid flag, a position (5 bits)
+and a skip (16 bits). The first folded group sets the flag, takes the sweep
+pointer as the position and sets the skip to k, and each further folded
+group adds k to the skip. The position is therefore the ring position of the
+next group that closes without being folded, and the skip is the number of
+table entries of the folded groups ahead of it. The group that the end of
+the table closes inside its last beat is never folded. The record is free
+again once the sweep pointer has moved past its position and every way of
+both readers that has not ended has its ring pointer past it. Reader B
+reports to reader A whether one of its ways is at or before the position.
 
 A group with no run on any way takes no group tag. The tag of a group is
 the number of earlier groups that hold a run, modulo 8, and the sorter and
 the writer never see the other groups. Each way keeps a ring pointer (5
-bits), the tag of the group at its pointer (3 bits) and a table-end flag.
-The way steps through the ring one group per pass of the issue pipeline.
-Every step waits until the group at its ring pointer has been swept. Once
-the sweep has ended, a step past the last swept group reads nothing and
-finds no entry. At a group with a run on some way a step reads its own
-entry in a one-beat request and the tag moves on by one, and at a group
-without a run it reads nothing and keeps the tag. A way steps only while
-((tag - sort_group) mod 8) <= 4, so its tags never wrap. A group without a run takes no tag, and a way that
-waits at such a group is already four groups ahead. A step that finds no
-entry ends the way (section 5.6). Data requests keep the lead of section
-4.6.
+bits), the tag of the group at its pointer (3 bits), a table cursor (the
+index of its entry in the group at its pointer) and a table-end flag. The
+way moves through the ring by passes of the issue pipeline. Every step waits
+until the group at its ring pointer has been swept, that is, until the ring
+pointer differs from the sweep pointer. Once the sweep has ended, a step past
+the last swept group reads nothing and finds no entry. At a group with a run
+on some way a step reads its own entry in a one-beat request, the tag moves
+on by one and the cursor by k. A way steps to such a group only while ((tag
+- sort_group) mod 8) <= 4, so its tags never wrap. A step whose ring
+pointer is the valid fold record's position first adds the record's skip to
+the cursor, so that it reads the entry of the group after the folded
+groups.
+
+Groups without a run take neither a read nor a tag. A way whose ring pointer
+lies in the stretch of such groups that ends at the sweep pointer, that is
+when (sweep pointer - ring pointer) mod 32 is at least 1 and at most the gap
+count, passes the whole stretch in one pass. The pass moves its ring pointer
+to the sweep pointer and its cursor by k for every group of the stretch,
+and by the skip as well if the fold record's position lies in the stretch.
+Only a way that owes no entry passes, and it does so whatever the tag
+lead, its current run or the slot, so a long stretch never holds the
+sweep at the ring pointers of ways that wait for sort_group. A way whose
+data request is ready sends that first, because the pass does nothing for
+its output. A group without a run that lies ahead of a swept group with a
+run is outside that stretch, and the way steps over it alone, under the tag
+lead and the rules for a way with a run below. A step that finds no entry
+ends the way (section 5.6). Data requests keep the lead of section 4.6.
+
+In the following example at k = 12, groups 0 to 5 and 106 onwards hold runs
+and groups 6 to 105 are empty on every way. Groups 6 to 9 take ring
+positions 6 to 9, and groups 10 to 105 are folded, so the fold record holds
+position 10 and a skip of 96 x 12 = 1,152 entries. Group 106 then takes
+position 10. The pointers count ring positions modulo 32, and each row gives
+the sweep's state after the group named has closed. The cursor of way j is
+12 g + j at group g of the table.
+
+=================  ==========  ===============================  ==============================
+Sweep pointer      Gap count   Way (ring pointer, cursor)       Pass or step
+=================  ==========  ===============================  ==============================
+6 (group 5)        0           5, 60 + j, 20 elements of its    none, it steps to 5 after
+                               run of group 4 left to request   that run's last data request
+10 (group 9)       4           6, 72 + j                        pass to 10, cursor 120 + j
+10 (group 40)      4           10, 120 + j                      none, 10 is the sweep pointer
+10 (group 105)     4           5, 60 + j                        step reads its entry of group
+                                                                5, then pass to 10
+11 (group 106)     0           10, 120 + j                      step adds the skip and reads
+                                                                entry 1,272 + j of group 106
+=================  ==========  ===============================  ==============================
+
+The way at ring position 5 in the fourth row holds the sweep at no point,
+because the folded groups take no position. Without the fold the sweep
+would stop 8 groups past that way until it had stepped to group 5.
 
 A way reads its entries ahead of its runs in two ways, through the
 reader's slot and through the reader's park. Each holds one next run
@@ -821,13 +892,14 @@ written to the way on arrival like any other entry, in the cycle that holds
 the issue pipeline for every table entry, and the slot is free again. A way
 that may step and also has data to request makes the step first, so the
 slot step goes ahead of the first data request of its run. A way that finds
-the slot taken reads its next entry after its run. Slot steps are selected
-in the order of the data requests (emptiest windows first, round robin
-among them), and no way has priority for the slot. A way with a fuller
-window than the others therefore makes its slot step after their steps and
-requests (in ``heavy 24 way 0 at 30`` of the merge unit testbench, 10 to
-14 cycles after its run is written in most groups, section 13.7). A run of
-four
+the slot taken reads its next entry after its run. A way with a run that may
+step is selected ahead of every other candidate of its reader, and among
+such ways the order of the data requests applies (emptiest windows first,
+round robin among them). Before, slot steps had no priority, and a heavy
+way with a fuller window than the light ways made its slot step after
+their steps and requests, 10 to 14 cycles after its run was written in most
+groups of ``heavy 24 way 0 at 30`` of the merge unit testbench (section
+13.7). A run of four
 elements or fewer is requested whole once its entry is written, so a step
 ahead of it would only delay that request by the three stages of the
 pipeline and hold the slot from a way with a longer run.
@@ -1841,14 +1913,20 @@ output of that MERGE is 1.0000, so the input is not what holds it back.
 ------------------------------
 
 The readers sweep the run table ahead and give groups empty on every way no
-tag (section 5.8), so a stretch of 3 to 8 such groups costs no cycle of
-output in the middle of a table. At the start of a table it delays the first
-element by about one sweep request for every 2 2/3 groups at k = 12 (section
-5.7). A long stretch in the middle stops the output, because a way waits at
-the first group of the stretch until sort_group is within four tags of the
-next group with a run, while the sweep stops about eight groups ahead of the
-ways. The stretches of the following table lie after group 5, between groups
-with runs of 1 to 40 elements on every way.
+tag, the ways pass a stretch of them behind the sweep in one step, and the
+sweep folds every such group past the fourth in a row (section 5.8). In the
+middle of a table a stretch then costs no output cycle if the sweep has
+passed it, and the ways have read the entries and the first data of the
+next group with a run, before the array has emitted the groups ahead of it.
+At the start of a table a stretch delays the first element by its sweep
+time, about one read round trip for every 5 1/3 groups at k = 12 (section
+5.7).
+
+In release 1.1, with one sweep request at a time and ways that stepped
+through groups without a run one at a time under the tag lead, a long
+stretch in the middle stopped the output. The stretches of the following
+table lie after group 5, between groups with runs of 1 to 40 elements on
+every way.
 
 ==============  ============  ==============  ============  ==============
 Groups empty    Rate at 10    Longest stop    Rate at 40    Longest stop
@@ -1861,14 +1939,22 @@ on every way    cycles        at 10 cycles    cycles        at 40 cycles
 
 In the merge unit testbench the lost cycles of a stretch of 100 groups at
 30 cycles were holes of ways that waited for the sweep (552 of 1,100) or
-whose skip token was not yet due (403). A change with two sweep requests in
-flight and ways that pass a stretch of groups without a run in one step
-gave 1.0000 up to 30 cycles for 64 groups and 1.0000, 0.9846 and 0.9576 at
-10, 20 and 30 cycles for 100 groups. It added 644 logic cells, and beside
-the readers' table-entry change of section 5.8 the tile came to 96,671, over
-the size limit of 96,000, so it is not part of the design. A ring of 32
-groups on top of it reached 0.9898 at 30 cycles for 100 groups and 96,008
-cells on its own.
+whose skip token was not yet due (403). Two sweep requests in flight and
+ways that pass a stretch of groups without a run in one step, built on
+release 1.1's readers (commit 141c550), gave 1.0000 up to 30 cycles for 64
+groups and 1.0000, 0.9846 and 0.9576 at 10, 20 and 30 cycles for 100
+groups, and a ring of 32 groups on top of them 0.9898 at 30 cycles.
+
+What these changes leave is the ring. Before the stretch every way must
+step to the last group with a run, and a way whose run holds more than four
+elements still to request does so only through its reader's one slot
+(section 5.8), so the ways of a reader take that step one after another,
+about L + 14 cycles apart. The sweep can run only 8 ring positions past the
+slowest of them, and it covers the stretch at about 0.13 groups a cycle at
+30 cycles, so the rest of a stretch of 100 groups is swept after the array
+has emitted most of the groups ahead of it. The fold of section 5.8 takes
+the groups past the fourth out of the ring, so the sweep runs through the
+stretch while the slowest way still waits for the slot.
 
 13.3 Short runs on every way
 ----------------------------
@@ -2157,12 +2243,36 @@ heavy way 3), because the span leaves out the start, where the heavy way's
 first runs are read before the first element goes out. That excess was not
 traced further.
 
-The heavy way's bound is the larger cause at 30 cycles. Clearing it needs
-a second entry ahead for the heavy way. A slot step selected ahead of the
-light ways' requests could shorten the heavy way's groups from about 54
-cycles towards 44, which was not tried. Runs of 33 and 36 at 30 cycles and
-runs of 24 at 20 cycles are limited by neither bound, and their losses
-were not traced. The spacing figures are from the trace lines of the merge
+The heavy way's bound is the larger cause at 30 cycles. The heavy way's
+slot step is now selected ahead of the light ways' steps and requests
+(section 5.8), which brings its groups from about 54 cycles to the bound's
+L + 14. Clearing the bound itself needs a second entry ahead for the heavy
+way. Runs of 33 and 36 at 30 cycles and runs of 24 at 20 cycles are limited
+by neither bound.
+
+In the following example of the priority the read latency L is 30 cycles
+and the heavy way has runs of 24 elements. Its run of group g was requested
+whole, so the slot's entry of group g + 1 arrives while the way has no run
+and is written to it at cycle t. The cycles are estimates from the pipeline
+stages.
+
+=========  ==================================================================
+Cycle      Event
+=========  ==================================================================
+t          the entry of g + 1 is written as the heavy way's run
+t + 1      the heavy way's slot step for g + 2 is selected, ahead of the
+           light ways' steps and of its own data request of g + 1
+t + 2      the data request of g + 1, 24 elements, is selected
+t + 44     the entry of g + 2 arrives and is written as the way's run,
+           because the run of g + 1 has been requested whole
+=========  ==================================================================
+
+The heavy way therefore passes a group in L + 14 = 44 cycles, against a
+group of R + 11 = 35 output cycles.
+
+Without the priority the step of t + 2 was selected after the steps and
+one-element requests of the five light ways, which had emptier windows,
+about 10 cycles later. The spacing figures are from the trace lines of the merge
 unit testbench of commit 9cce9e9 on the RTL of commit e6ac295, seed 1, run
 with +rate_only +rate_set=heavy +trace=NAME +trace_way=0.
 
