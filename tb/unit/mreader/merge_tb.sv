@@ -218,6 +218,7 @@ module merge_tb;
   bit          rate_only    = 0;
   string       trace_case   = "";
   string       rate_set     = "";
+  string       select_case  = "";
   bit          trace_on     = 0;
   logic [31:0] count_out_start;
   logic [31:0] cycles_out_start;
@@ -379,6 +380,85 @@ module merge_tb;
     end
   end
 
+  // Cycles without an element from the array, from the first element to the
+  // last, by the state of cell 0 and of its way. Cycles after the last
+  // element are dropped at the next element or at the end.
+  localparam int LOST_KINDS = 12;
+
+  string lost_name [LOST_KINDS] = '{
+    "skip cell", "hole, entry in leaf", "hole, window refill", "hole, skip or end in reader",
+    "hole, data in flight", "hole, data not requested", "hole, table entry owed",
+    "hole, way waits for sweep", "hole, way held by tag lead", "hole, skip not due",
+    "array stopped", "other"};
+
+  int lost_count [LOST_KINDS];
+  int lost_since [LOST_KINDS];
+
+  function automatic int lost_kind();
+    int w;
+    int j;
+    bit a;
+    bit has_run;
+    bit pending;
+    bit swept;
+    bit done;
+    logic [6:0] credit;
+    logic [2:0] floor_ahead;
+    logic [2:0] next_ahead;
+    w = int'(u_msort.u_array.cells[0].way);
+    a = w < SPLIT;
+    j = a ? w : w - SPLIT;
+    if (!u_msort.advance) begin
+      return 10;
+    end
+    if (!u_msort.u_array.cells[0].hole) begin
+      return (!u_msort.u_array.cells[0].keyed && !u_msort.u_array.cells[0].ended) ? 0 : 11;
+    end
+    if (u_msort.leaf_has_head[w]) begin
+      return 1;
+    end
+    if (u_msort.occupied[w] != 7'd0) begin
+      return 2;
+    end
+    has_run     = a ? u_reader_a.way_has_run[j] : u_reader_b.way_has_run[j];
+    pending     = a ? u_reader_a.way_pending[j] : u_reader_b.way_pending[j];
+    done        = a ? u_reader_a.way_done[j] : u_reader_b.way_done[j];
+    credit      = a ? u_reader_a.way_credit[j] : u_reader_b.way_credit[j];
+    floor_ahead = (a ? u_reader_a.way_floor[j] : u_reader_b.way_floor[j]) - u_msort.u_array.cells[0].group;
+    next_ahead  = (a ? u_reader_a.way_next_group[j] : u_reader_b.way_next_group[j]) - sort_group;
+    swept       = a ? (u_reader_a.way_ring[j] != u_reader_a.sweep_wr) || u_reader_a.sweep_done
+                    : (u_reader_b.way_ring[j] != u_reader_b.sweep_wr) || u_reader_b.sweep_done;
+    if (has_run) begin
+      return (credit != 7'd64) ? 4 : 5;
+    end
+    if (done || floor_ahead <= 3'd3) begin
+      return 3;
+    end
+    if (pending) begin
+      return 6;
+    end
+    if (!swept) begin
+      return 7;
+    end
+    if (next_ahead > 3'd4) begin
+      return 8;
+    end
+    return 9;
+  endfunction
+
+  always @(posedge clk) begin
+    if (running && first_out >= 0 && desc_ends == 0) begin
+      if (u_msort.u_array.token_valid && !u_msort.u_array.token_empty) begin
+        for (int i = 0; i < LOST_KINDS; i++) begin
+          lost_count[i] += lost_since[i];
+          lost_since[i] = 0;
+        end
+      end else begin
+        lost_since[lost_kind()]++;
+      end
+    end
+  end
+
   // Cycle trace of one case (+trace=NAME) and one way (+trace_way=N)
   int trace_way = 0;
 
@@ -402,11 +482,12 @@ module merge_tb;
           u_reader_b.way_has_run[j], u_reader_b.way_pending[j], u_reader_b.way_rem[j], u_reader_b.way_credit[j],
           u_reader_b.way_group[j]);
       end
-      $display("TRACE %0d out=%b sg=%0d cell0=w%0d%s%s g%0d | win=%0d leaf=%b | %s", cycle,
+      $display("TRACE %0d out=%b sg=%0d cell0=w%0d%s%s g%0d | win=%0d leaf=%b | sweep=%0d ring=%0d next=%0d | %s", cycle,
                srt_valid && srt_ready && !srt_empty, sort_group, u_msort.u_array.cells[0].way,
                u_msort.u_array.cells[0].hole ? " hole" : "", u_msort.u_array.cells[0].keyed ? "" : " unkeyed",
                u_msort.u_array.cells[0].group, u_msort.occupied[trace_way], u_msort.leaf_has_head[trace_way],
-               reader);
+               u_reader_a.sweep_wr, (trace_way < SPLIT) ? u_reader_a.way_ring[j] : u_reader_b.way_ring[j],
+               (trace_way < SPLIT) ? u_reader_a.way_next_group[j] : u_reader_b.way_next_group[j], reader);
     end
   end
 
@@ -541,12 +622,33 @@ module merge_tb;
     end
   endfunction
 
+  function automatic int unsigned name_seed(input string name);
+    int unsigned hash;
+    hash = 32'd2166136261;
+    for (int i = 0; i < name.len(); i++) begin
+      hash = (hash ^ 32'(name[i])) * 32'd16777619;
+    end
+    return hash;
+  endfunction
+
+  function automatic bit name_has(input string name, input string part);
+    for (int i = 0; i + part.len() <= name.len(); i++) begin
+      if (name.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic run_merge(input string name, input logic [1:0] kind, input bit fixed,
                            input logic [31:0] a_addr, input longint a_count, input logic [31:0] b_addr,
                            input longint b_count, input longint starts [$], input longint lens [$]);
     longint t0;
     item_t items [$];
     int runs;
+    if (select_case != "" && !name_has(name, select_case)) begin
+      return;
+    end
     expect_q.delete();
     got_q.delete();
     desc_ends = 0;
@@ -560,6 +662,10 @@ module merge_tb;
     count_out_start  = u_msort.count_out;
     cycles_out_start = u_msort.cycles_out;
     trace_on = (trace_case != "" && trace_case == name);
+    for (int i = 0; i < LOST_KINDS; i++) begin
+      lost_count[i] = 0;
+      lost_since[i] = 0;
+    end
     for (int r = 0; r < 2; r++) begin
       unpack_data[r]  = 0;
       unpack_table[r] = 0;
@@ -581,6 +687,10 @@ module merge_tb;
           add_group(items);
         end
       end
+    end
+    // The memory's and the output's draws start from the case's own seed too
+    if (rate_latency >= 0) begin
+      void'($urandom(seed ^ ~name_seed(name)));
     end
     @(posedge clk);
     desc <= '0;
@@ -631,6 +741,19 @@ module merge_tb;
         $display("FIGURE merge_unpacker %s reader %s: %0d element, %0d table, %0d drop, %0d waiting, %0d empty cycles",
                  name, r == 0 ? "A" : "B", unpack_data[r], unpack_table[r], unpack_drop[r], unpack_wait[r],
                  unpack_idle[r]);
+      end
+      begin
+        string lost;
+        int total;
+        lost = "";
+        total = 0;
+        for (int i = 0; i < LOST_KINDS; i++) begin
+          if (lost_count[i] != 0) begin
+            lost = {lost, $sformatf(", %0d %s", lost_count[i], lost_name[i])};
+            total += lost_count[i];
+          end
+        end
+        $display("FIGURE merge_lost %s: %0d cycles%s", name, total, lost);
       end
       if (rate_floor > 0.0 && real'(elements) / real'(span) < rate_floor) begin
         $error("%s: rate %0.4f at a read latency of %0d, below %0.2f", name, real'(elements) / real'(span),
@@ -722,6 +845,11 @@ module merge_tb;
     longint starts [$];
     longint lens [$];
     longint place;
+    // Each table at a fixed latency draws from a seed of its own name, so that
+    // +select runs and traces give exactly the table of the full run
+    if (rate_latency >= 0) begin
+      void'($urandom(seed ^ name_seed(name)));
+    end
     place = 5;
     for (int n = 0; n < lengths.size(); n++) begin
       longint len;
@@ -880,12 +1008,13 @@ module merge_tb;
         merge_short($sformatf("runs of %0d back to back at %0d", short_lengths[n], latencies[l]), 32'h0160_0000,
                     32'h0168_0000, 32, short_lengths[n], 0);
       end
+      rate_floor = (latencies[l] <= 30) ? rate_bar : -1.0;
       merge_rotate($sformatf("rotating run of 24 at %0d", latencies[l]), 32'h0170_0000, 32'h0178_0000, 48, 24);
-      if (latencies[l] == 10 || latencies[l] == 40) begin
-        foreach (long_stretches[n]) begin
-          merge_stretch($sformatf("empty %0d in middle at %0d", long_stretches[n], latencies[l]), 32'h0180_0000,
-                        32'h0188_0000, 16 + long_stretches[n], 6, long_stretches[n], 40);
-        end
+      foreach (long_stretches[n]) begin
+        merge_stretch($sformatf("empty %0d at start at %0d", long_stretches[n], latencies[l]), 32'h0190_0000,
+                      32'h0198_0000, 16 + long_stretches[n], 0, long_stretches[n], 40);
+        merge_stretch($sformatf("empty %0d in middle at %0d", long_stretches[n], latencies[l]), 32'h0180_0000,
+                      32'h0188_0000, 16 + long_stretches[n], 6, long_stretches[n], 40);
       end
     end
     rate_latency = -1;
@@ -993,6 +1122,7 @@ module merge_tb;
     void'($value$plusargs("trace=%s", trace_case));
     void'($value$plusargs("trace_way=%d", trace_way));
     void'($value$plusargs("rate_set=%s", rate_set));
+    void'($value$plusargs("select=%s", select_case));
     repeat (6) @(posedge clk);
     reset <= 1'b0;
     repeat (10) @(posedge clk);
