@@ -355,6 +355,7 @@ module abacot_smt
   // Run table sweep of reader A, shared with reader B
   logic [SWEEP_RING-1:0]        sweep_ring;
   logic [$clog2(SWEEP_RING):0]  sweep_wr;
+  logic [$clog2(SWEEP_RING):0]  sweep_gap;
   logic                         sweep_done;
   logic                         sweep_room_b;
 
@@ -391,10 +392,12 @@ module abacot_smt
     .sort_group     (sort_group),
     .sweep_ring_out (sweep_ring),
     .sweep_wr_out   (sweep_wr),
+    .sweep_gap_out  (sweep_gap),
     .sweep_done_out (sweep_done),
     .sweep_room_out (),
     .sweep_ring_in  ('0),
     .sweep_wr_in    ('0),
+    .sweep_gap_in   ('0),
     .sweep_done_in  (1'b0),
     .sweep_room_in  (sweep_room_b),
     .rd_error       (rda_error),
@@ -434,10 +437,12 @@ module abacot_smt
     .sort_group     (sort_group),
     .sweep_ring_out (),
     .sweep_wr_out   (),
+    .sweep_gap_out  (),
     .sweep_done_out (),
     .sweep_room_out (sweep_room_b),
     .sweep_ring_in  (sweep_ring),
     .sweep_wr_in    (sweep_wr),
+    .sweep_gap_in   (sweep_gap),
     .sweep_done_in  (sweep_done),
     .sweep_room_in  (1'b1),
     .rd_error       (rdb_error),

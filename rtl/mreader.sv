@@ -47,10 +47,12 @@ module mreader
   output logic [$clog2(SWEEP_RING):0] sweep_wr_out,
   output logic                        sweep_done_out,
   output logic                        sweep_room_out,
+  output logic [$clog2(SWEEP_RING):0] sweep_gap_out,
   input  logic [SWEEP_RING-1:0]       sweep_ring_in,
   input  logic [$clog2(SWEEP_RING):0] sweep_wr_in,
   input  logic                        sweep_done_in,
   input  logic                        sweep_room_in,
+  input  logic [$clog2(SWEEP_RING):0] sweep_gap_in,
 
   output logic                   rd_error,
   output logic                   rd_busy
@@ -78,6 +80,11 @@ module mreader
   localparam int RING        = SWEEP_RING;
   localparam int RING_PTR    = $clog2(RING) + 1;
   localparam int SWEEP_BEATS = 8;
+  localparam int SWEEP_DEPTH = 2;
+  // Groups that one sweep request can close: its entries end at most
+  // ceil(4 SWEEP_BEATS / k) groups, and the end of the table one more
+  localparam int SWEEP_CLOSE = (4 * SWEEP_BEATS + SORTER_WAYS - 1) / SORTER_WAYS + 1;
+  localparam int RING_BEHIND = RING - SWEEP_DEPTH * SWEEP_CLOSE;
 
   localparam logic [2:0] OP_DATA  = 3'd0;
   localparam logic [2:0] OP_LOAD  = 3'd1;
@@ -182,9 +189,12 @@ module mreader
   logic [RING_PTR-1:0] way_ring       [NW];
   logic [NW-1:0]       way_table_end;
 
-  // Sweep ring: one bit a group, set when the group holds a run on any way
+  // Sweep ring: one bit a group, set when the group holds a run on any way,
+  // and the number of groups without a run that the sweep has closed since
+  // the last group with one
   logic [RING-1:0]     ring_any;
   logic [RING_PTR-1:0] sweep_wr;
+  logic [RING_PTR-1:0] sweep_gap;
 
   // Next run of one way, read while its current run still has data to request
   logic          slot_wait;
@@ -310,6 +320,7 @@ module mreader
   logic [2:0]    s1_group;
   logic          s1_read;
   logic          s1_any;
+  logic [RING_PTR-1:0] s1_steps;
 
   logic          s2_valid;
   logic [2:0]    s2_op;
@@ -321,6 +332,7 @@ module mreader
   logic [2:0]    s2_group;
   logic          s2_read;
   logic          s2_any;
+  logic [RING_PTR-1:0] s2_steps;
   logic [6:0]    s2_limit;
   logic          s2_limit_is_rem;
   logic [4:0]    s2_limit_span;
@@ -335,6 +347,7 @@ module mreader
   logic [2:0]    s3_group;
   logic          s3_read;
   logic          s3_any;
+  logic [RING_PTR-1:0] s3_steps;
   logic [1:0]    s3_offset;
   logic          s3_ok;
   logic [5:0]    s3_len;
@@ -356,6 +369,9 @@ module mreader
   logic [NW-1:0] skip_due;
   logic [NW-1:0] load_ok;
   logic [NW-1:0] step_ok;
+  logic [NW-1:0] gap_ok;
+  logic [RING_PTR-1:0] way_ahead [NW];
+  logic [NW-1:0] data_ok;
   logic [NW-1:0] swept;
   logic [NW-1:0] run_more;
   logic [NW-1:0] slot_room;
@@ -435,6 +451,11 @@ module mreader
                    (s2_valid && s2_way == LW'(j)) ||
                    (s3_valid && s3_way == LW'(j));
       swept[j]   = way_ring[j] != sweep_wr;
+      // A way in the stretch of groups without a run that ends at the sweep
+      // passes the whole stretch in one step, whatever its tag lead, its run
+      // or the slot, because such groups take no tag and no read
+      way_ahead[j] = sweep_wr - way_ring[j];
+      gap_ok[j]  = mode_table & ~way_pending[j] & ~way_done[j] & swept[j] & (way_ahead[j] <= sweep_gap);
       run_more[j]  = (|way_rem[j][31:3]) | (way_rem[j][2] & (|way_rem[j][1:0]));
       slot_room[j] = ~slot_wait & ~slot_full & ~((park_wait | park_full) & (park_way == LW'(j)));
       park_room[j] = park_free & (way_owed[j] == 2'd1) & ~(slot_wait & (slot_way == LW'(j)));
@@ -463,9 +484,8 @@ module mreader
                            (way_has_run[j] ? run_more[j] & swept[j] & slot_room[j] & ~way_table_end[j]
                                            : way_pending[j] ? (park_room[j] | spare_room[j]) & swept[j] & ~way_table_end[j] & beats_spare
                                                             : swept[j] | sweep_done);
-      cand[j] = ~in_pipe[j] &
-                (skip_due[j] | step_ok[j] | load_ok[j] |
-                 (way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0)));
+      data_ok[j] = way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0);
+      cand[j]    = ~in_pipe[j] & (skip_due[j] | step_ok[j] | gap_ok[j] | load_ok[j] | data_ok[j]);
     end
   end
 
@@ -529,6 +549,9 @@ module mreader
   logic        fire_pending;
   logic        fire_skip;
   logic        fire_step;
+  logic        fire_gap;
+  logic [RING_PTR-1:0] fire_ahead;
+  logic        fire_data;
   logic        fire_swept;
   logic        fire_group_any;
   logic [RING_PTR-1:0] fire_ring;
@@ -544,6 +567,9 @@ module mreader
     fire_pending = way_pending[0];
     fire_skip    = skip_due[0];
     fire_step    = step_ok[0];
+    fire_gap     = gap_ok[0];
+    fire_ahead   = way_ahead[0];
+    fire_data    = data_ok[0];
     fire_swept   = swept[0];
     fire_ring    = way_ring[0];
     fire_next_group = way_next_group[0];
@@ -558,6 +584,9 @@ module mreader
         fire_pending = way_pending[j];
         fire_skip    = skip_due[j];
         fire_step    = step_ok[j];
+        fire_gap     = gap_ok[j];
+        fire_ahead   = way_ahead[j];
+        fire_data    = data_ok[j];
         fire_swept   = swept[j];
         fire_ring    = way_ring[j];
         fire_next_group = way_next_group[j];
@@ -581,7 +610,10 @@ module mreader
     if (engine_on && advance) begin
       if (|cand) begin
         fire    = 1'b1;
-        fire_op = fire_skip ? OP_SKIP : fire_step ? OP_TABLE : (fire_has_run ? OP_DATA : OP_LOAD);
+        // A step through a group without a run waits for the way's own data
+        // request, which a long stretch of such groups would otherwise starve
+        fire_op = fire_skip ? OP_SKIP :
+                  (fire_step | (fire_gap & ~fire_data)) ? OP_TABLE : (fire_has_run ? OP_DATA : OP_LOAD);
       end else if (mode_ld && all_done && !end_sent && pipe_empty) begin
         fire    = 1'b1;
         fire_op = OP_END;
@@ -605,10 +637,11 @@ module mreader
       s1_rem    <= fire_rem;
       s1_credit <= fire_credit;
       s1_cursor <= fire_cursor;
-      s1_group  <= fire_skip ? sort_group + 3'd3 : fire_step ? fire_next_group : fire_group;
+      s1_group  <= fire_skip ? sort_group + 3'd3 : (fire_step | (fire_gap & ~fire_data)) ? fire_next_group : fire_group;
       // A step past the last swept group finds no entry and ends the way
       s1_read   <= fire_group_any & fire_swept;
       s1_any    <= fire_group_any & fire_swept;
+      s1_steps  <= (fire_gap & ~fire_data) ? fire_ahead : RING_PTR'(1);
     end
   end
 
@@ -663,6 +696,7 @@ module mreader
       s2_way          <= s1_way;
       s2_group        <= s1_group;
       s2_read         <= s1_read;
+      s2_steps        <= s1_steps;
       s2_any          <= s1_any;
       s2_cursor       <= s1_cursor;
       s2_limit        <= limit;
@@ -743,11 +777,12 @@ module mreader
       s3_way      <= s2_way;
       s3_group    <= s2_group;
       s3_read     <= s2_read;
+      s3_steps    <= s2_steps;
       s3_offset   <= s2_addr[1:0];
       s3_any      <= s2_any;
       s3_addr     <= s2_addr;
       s3_ok       <= fit_ok;
-      s3_cursor   <= s2_cursor + stride;
+      s3_cursor   <= s2_cursor + ((s2_steps == RING_PTR'(1)) ? stride : 32'(s2_steps) * SORTER_WAYS);
       s3_run_last <= s2_limit_is_rem & limit_le_cap;
       s3_value    <= (s2_op == OP_LOAD) ? run_len : s2_value;
       s3_len      <= (s2_op == OP_DATA) ? fit_len : 6'd1;
@@ -891,8 +926,9 @@ module mreader
   // more than the buffer's beats, so that each beat's use is known on
   // arrival. Data beats go to the beat
   // buffer, table entries and sweep beats are taken as they arrive and hold
-  // no beat. A way owes at most one entry, the way that holds the park two,
-  // and the sweep one request.
+  // no beat. A way owes at most one entry, the ways that hold the park or
+  // the slot as a second park two, and the sweep two requests, which the
+  // queue holds exactly.
   localparam int OTHERS    = NW + 4;
   localparam int OTHER_PTR = $clog2(OTHERS);
   localparam int OWED_BITS = $clog2(BEATS + 2);
@@ -1019,9 +1055,10 @@ module mreader
   // In a run table MERGE reader A reads the whole table ahead, in requests
   // of up to eight beats, and every group gets a ring bit that is set when
   // any way has a run in it. Both readers take the ring, so both give the
-  // same tags and both leave out the groups that are empty on every way. A
-  // beat closes at most one group, so one request at a time is sent while
-  // every way of both readers is less than eight groups behind the sweep.
+  // same tags and both leave out the groups that are empty on every way. Two
+  // requests may be in flight, and a request is sent only while every way
+  // of both readers is close enough behind the sweep that the groups both
+  // requests can close still fit the ring.
   logic ring_room;
 
   always_comb begin
@@ -1029,7 +1066,7 @@ module mreader
     for (int j = 0; j < NW; j++) begin
       logic [RING_PTR-1:0] behind;
       behind = sweep_wr - way_ring[j];
-      if (!way_done[j] && behind >= RING_PTR'(RING - SWEEP_BEATS)) begin
+      if (!way_done[j] && behind > RING_PTR'(RING_BEHIND)) begin
         ring_room = 1'b0;
       end
     end
@@ -1046,7 +1083,8 @@ module mreader
     logic        first;
     logic [4:0]  position;
     logic        any;
-    logic [3:0]  owed;
+    logic [4:0]  owed;
+    logic [1:0]  requests;
     logic        tail;
     logic [3:0]  need;
     logic [3:0]  to_page;
@@ -1058,8 +1096,9 @@ module mreader
     assign to_page    = (sweep_beat[6:3] != 4'hF) ? 4'd8 : 4'd8 - {1'b0, sweep_beat[2:0]};
     assign need       = (|beats_left[30:3]) ? 4'd8 : beats_left[3:0];
     assign sweep_len  = (need < to_page) ? need : to_page;
-    assign sweep_done = (beats_left == '0) & (owed == 4'd0) & ~tail;
-    assign sweep_push = mode_table & ~init_active & ~flush & (beats_left != '0) & (owed == 4'd0) &
+    assign sweep_done = (beats_left == '0) & (owed == 5'd0) & ~tail;
+    assign sweep_push = mode_table & ~init_active & ~flush & (beats_left != '0) &
+                        (requests != 2'(SWEEP_DEPTH)) &
                         ring_room & sweep_room_in & ~ar_push & (~ar_valid | ar_take);
 
     // Entries of one beat in table order. Entries past the end of the table
@@ -1091,18 +1130,26 @@ module mreader
       if (reset || desc_start) begin
         beats_left <= '0;
         owed       <= '0;
+        requests   <= '0;
         tail       <= 1'b0;
         sweep_wr   <= '0;
+        sweep_gap  <= '0;
       end else begin
         if (init_active && init_step == '0) begin
           beats_left <= (a_count == 32'd0) ? 31'd0 : 31'(({1'b0, a_count} + {31'd0, b_addr[4:3]} + 33'd3) >> 2);
         end else if (sweep_push) begin
           beats_left <= beats_left - {27'd0, sweep_len};
         end
-        owed <= owed + (sweep_push ? sweep_len : 4'd0) - 4'(r_sweep);
-        tail <= r_sweep & (owed == 4'd1) & (beats_left == '0) & (position_next != 5'd0);
+        owed     <= owed + (sweep_push ? {1'b0, sweep_len} : 5'd0) - 5'(r_sweep);
+        requests <= requests + 2'(sweep_push) - 2'(r_sweep & r_last);
+        tail     <= r_sweep & (owed == 5'd1) & (beats_left == '0) & (position_next != 5'd0);
         if ((r_sweep && close) || tail) begin
           sweep_wr <= sweep_wr + 1'b1;
+        end
+        if (r_sweep && close) begin
+          sweep_gap <= close_any ? '0 : sweep_gap + RING_PTR'(~&sweep_gap);
+        end else if (tail) begin
+          sweep_gap <= any ? '0 : sweep_gap + RING_PTR'(~&sweep_gap);
         end
       end
     end
@@ -1141,6 +1188,7 @@ module mreader
 
     assign sweep_ring_out = ring_any;
     assign sweep_wr_out   = sweep_wr;
+    assign sweep_gap_out  = sweep_gap;
     assign sweep_done_out = sweep_done;
   end else begin : g_ring
     assign sweep_beat     = '0;
@@ -1148,9 +1196,11 @@ module mreader
     assign sweep_push     = 1'b0;
     assign ring_any       = sweep_ring_in;
     assign sweep_wr       = sweep_wr_in;
+    assign sweep_gap      = sweep_gap_in;
     assign sweep_done     = sweep_done_in;
     assign sweep_ring_out = '0;
     assign sweep_wr_out   = '0;
+    assign sweep_gap_out  = '0;
     assign sweep_done_out = 1'b0;
   end
 
@@ -1754,7 +1804,7 @@ module mreader
   always_ff @(posedge clk) begin
     for (int j = 0; j < NW; j++) begin
       way_next_group[j] <= desc_start ? 3'd0 : way_next_group[j] + {2'd0, s3_any & step_hit[j]};
-      way_ring[j]       <= desc_start ? '0 : way_ring[j] + RING_PTR'(step_hit[j]);
+      way_ring[j]       <= desc_start ? '0 : way_ring[j] + (step_hit[j] ? s3_steps : '0);
       way_table_end[j]  <= ~desc_start & (way_table_end[j] | (commit_table & ~s3_ok & (s3_way == LW'(j))));
     end
   end
