@@ -356,6 +356,10 @@ module abacot_smt
   logic [SWEEP_RING-1:0]        sweep_ring;
   logic [$clog2(SWEEP_RING):0]  sweep_wr;
   logic [$clog2(SWEEP_RING):0]  sweep_gap;
+  logic                         fold_valid;
+  logic [$clog2(SWEEP_RING):0]  fold_pos;
+  logic [15:0]                  fold_skip;
+  logic                         fold_held_b;
   logic                         sweep_done;
   logic                         sweep_room_b;
 
@@ -398,6 +402,14 @@ module abacot_smt
     .sweep_ring_in  ('0),
     .sweep_wr_in    ('0),
     .sweep_gap_in   ('0),
+    .fold_valid_out (fold_valid),
+    .fold_pos_out   (fold_pos),
+    .fold_skip_out  (fold_skip),
+    .fold_held_out  (),
+    .fold_valid_in  (1'b0),
+    .fold_pos_in    ('0),
+    .fold_skip_in   ('0),
+    .fold_held_in   (fold_held_b),
     .sweep_done_in  (1'b0),
     .sweep_room_in  (sweep_room_b),
     .rd_error       (rda_error),
@@ -443,6 +455,14 @@ module abacot_smt
     .sweep_ring_in  (sweep_ring),
     .sweep_wr_in    (sweep_wr),
     .sweep_gap_in   (sweep_gap),
+    .fold_valid_out (),
+    .fold_pos_out   (),
+    .fold_skip_out  (),
+    .fold_held_out  (fold_held_b),
+    .fold_valid_in  (fold_valid),
+    .fold_pos_in    (fold_pos),
+    .fold_skip_in   (fold_skip),
+    .fold_held_in   (1'b0),
     .sweep_done_in  (sweep_done),
     .sweep_room_in  (1'b1),
     .rd_error       (rdb_error),

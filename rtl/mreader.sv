@@ -53,6 +53,14 @@ module mreader
   input  logic                        sweep_done_in,
   input  logic                        sweep_room_in,
   input  logic [$clog2(SWEEP_RING):0] sweep_gap_in,
+  output logic                        fold_valid_out,
+  output logic [$clog2(SWEEP_RING):0] fold_pos_out,
+  output logic [15:0]                 fold_skip_out,
+  output logic                        fold_held_out,
+  input  logic                        fold_valid_in,
+  input  logic [$clog2(SWEEP_RING):0] fold_pos_in,
+  input  logic [15:0]                 fold_skip_in,
+  input  logic                        fold_held_in,
 
   output logic                   rd_error,
   output logic                   rd_busy
@@ -85,6 +93,7 @@ module mreader
   // ceil(4 SWEEP_BEATS / k) groups, and the end of the table one more
   localparam int SWEEP_CLOSE = (4 * SWEEP_BEATS + SORTER_WAYS - 1) / SORTER_WAYS + 1;
   localparam int RING_BEHIND = RING - SWEEP_DEPTH * SWEEP_CLOSE;
+  localparam int FOLD_GAP    = 4;
 
   localparam logic [2:0] OP_DATA  = 3'd0;
   localparam logic [2:0] OP_LOAD  = 3'd1;
@@ -188,6 +197,7 @@ module mreader
   logic [2:0]          way_next_group [NW];
   logic [RING_PTR-1:0] way_ring       [NW];
   logic [NW-1:0]       way_table_end;
+  logic [NW-1:0]       way_folded;
 
   // Sweep ring: one bit a group, set when the group holds a run on any way,
   // and the number of groups without a run that the sweep has closed since
@@ -195,6 +205,13 @@ module mreader
   logic [RING-1:0]     ring_any;
   logic [RING_PTR-1:0] sweep_wr;
   logic [RING_PTR-1:0] sweep_gap;
+
+  // Fold record: run-less groups past the fourth in a row take no ring
+  // position, and a way stepping at the record's position first moves its
+  // cursor past them
+  logic                fold_valid;
+  logic [RING_PTR-1:0] fold_pos;
+  logic [15:0]         fold_skip;
 
   // Next run of one way, read while its current run still has data to request
   logic          slot_wait;
@@ -321,6 +338,7 @@ module mreader
   logic          s1_read;
   logic          s1_any;
   logic [RING_PTR-1:0] s1_steps;
+  logic                s1_fold;
 
   logic          s2_valid;
   logic [2:0]    s2_op;
@@ -333,6 +351,7 @@ module mreader
   logic          s2_read;
   logic          s2_any;
   logic [RING_PTR-1:0] s2_steps;
+  logic                s2_fold;
   logic [6:0]    s2_limit;
   logic          s2_limit_is_rem;
   logic [4:0]    s2_limit_span;
@@ -348,6 +367,7 @@ module mreader
   logic          s3_read;
   logic          s3_any;
   logic [RING_PTR-1:0] s3_steps;
+  logic                s3_fold;
   logic [1:0]    s3_offset;
   logic          s3_ok;
   logic [5:0]    s3_len;
@@ -554,6 +574,7 @@ module mreader
   logic        fire_data;
   logic        fire_swept;
   logic        fire_group_any;
+  logic        fire_folded;
   logic [RING_PTR-1:0] fire_ring;
   logic [2:0]  fire_next_group;
   logic [28:0] fire_addr;
@@ -572,6 +593,7 @@ module mreader
     fire_data    = data_ok[0];
     fire_swept   = swept[0];
     fire_ring    = way_ring[0];
+    fire_folded  = way_folded[0];
     fire_next_group = way_next_group[0];
     fire_addr    = way_addr[0];
     fire_rem     = way_rem[0];
@@ -589,6 +611,7 @@ module mreader
         fire_data    = data_ok[j];
         fire_swept   = swept[j];
         fire_ring    = way_ring[j];
+        fire_folded  = way_folded[j];
         fire_next_group = way_next_group[j];
         fire_addr    = way_addr[j];
         fire_rem     = way_rem[j];
@@ -600,6 +623,14 @@ module mreader
   end
 
   assign fire_group_any = ring_any[fire_ring[RING_PTR-2:0]];
+
+  // A way at the fold record's position first passes the folded groups,
+  // reading nothing and leaving its ring pointer where it is
+  logic fire_fold;
+  logic fire_any;
+
+  assign fire_fold = fold_valid & (fold_pos == fire_ring) & ~fire_folded;
+  assign fire_any  = fire_group_any & fire_swept & ~fire_fold;
 
   assign engine_on = ~init_active & ~rewind_pending & ~flush & (drop_count[5] == 1'b0) &
                      (seg_used != SEG_CNT'(SEGS));
@@ -639,9 +670,10 @@ module mreader
       s1_cursor <= fire_cursor;
       s1_group  <= fire_skip ? sort_group + 3'd3 : (fire_step | (fire_gap & ~fire_data)) ? fire_next_group : fire_group;
       // A step past the last swept group finds no entry and ends the way
-      s1_read   <= fire_group_any & fire_swept;
-      s1_any    <= fire_group_any & fire_swept;
+      s1_read   <= fire_any;
+      s1_any    <= fire_any;
       s1_steps  <= (fire_gap & ~fire_data) ? fire_ahead : RING_PTR'(1);
+      s1_fold   <= fire_fold;
     end
   end
 
@@ -699,6 +731,7 @@ module mreader
       s2_steps        <= s1_steps;
       s2_any          <= s1_any;
       s2_cursor       <= s1_cursor;
+      s2_fold         <= s1_fold;
       s2_limit        <= limit;
       s2_limit_is_rem <= ~rem_big & ~credit_short;
       s2_limit_span   <= limit_end[6:2];
@@ -778,11 +811,13 @@ module mreader
       s3_group    <= s2_group;
       s3_read     <= s2_read;
       s3_steps    <= s2_steps;
+      s3_fold     <= s2_fold;
       s3_offset   <= s2_addr[1:0];
       s3_any      <= s2_any;
       s3_addr     <= s2_addr;
       s3_ok       <= fit_ok;
-      s3_cursor   <= s2_cursor + ((s2_steps == RING_PTR'(1)) ? stride : 32'(s2_steps) * SORTER_WAYS);
+      s3_cursor   <= s2_cursor + (s2_fold ? {16'd0, fold_skip} :
+                                  (s2_steps == RING_PTR'(1)) ? stride : 32'(s2_steps) * SORTER_WAYS);
       s3_run_last <= s2_limit_is_rem & limit_le_cap;
       s3_value    <= (s2_op == OP_LOAD) ? run_len : s2_value;
       s3_len      <= (s2_op == OP_DATA) ? fit_len : 6'd1;
@@ -1074,6 +1109,22 @@ module mreader
 
   assign sweep_room_out = ring_room;
 
+  // A way at or before the fold record's position still needs its skip
+  logic fold_held;
+
+  always_comb begin
+    logic [RING_PTR-1:0] to_sweep;
+    to_sweep  = sweep_wr - fold_pos;
+    fold_held = 1'b0;
+    for (int j = 0; j < NW; j++) begin
+      if (!way_done[j] && RING_PTR'(sweep_wr - way_ring[j]) >= to_sweep) begin
+        fold_held = 1'b1;
+      end
+    end
+  end
+
+  assign fold_held_out = fold_held;
+
   logic [26:0] sweep_beat;
   logic [3:0]  sweep_len;
 
@@ -1092,6 +1143,7 @@ module mreader
     logic        any_next;
     logic        close;
     logic        close_any;
+    logic        fold;
 
     assign to_page    = (sweep_beat[6:3] != 4'hF) ? 4'd8 : 4'd8 - {1'b0, sweep_beat[2:0]};
     assign need       = (|beats_left[30:3]) ? 4'd8 : beats_left[3:0];
@@ -1126,6 +1178,25 @@ module mreader
       end
     end
 
+    // A full run-less group past the fourth in a row is folded into the
+    // record while the record is free or still open at the sweep pointer
+    assign fold = r_sweep & close & ~close_any & (sweep_gap >= RING_PTR'(FOLD_GAP)) &
+                  (~fold_valid | ((fold_pos == sweep_wr) & ~fold_skip[15]));
+
+    always_ff @(posedge clk) begin
+      if (reset || desc_start) begin
+        fold_valid <= 1'b0;
+        fold_pos   <= '0;
+        fold_skip  <= '0;
+      end else if (fold) begin
+        fold_valid <= 1'b1;
+        fold_pos   <= sweep_wr;
+        fold_skip  <= (fold_valid ? fold_skip : 16'd0) + 16'(SORTER_WAYS);
+      end else if (fold_valid && fold_pos != sweep_wr && !fold_held && !fold_held_in) begin
+        fold_valid <= 1'b0;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (reset || desc_start) begin
         beats_left <= '0;
@@ -1143,10 +1214,16 @@ module mreader
         owed     <= owed + (sweep_push ? {1'b0, sweep_len} : 5'd0) - 5'(r_sweep);
         requests <= requests + 2'(sweep_push) - 2'(r_sweep & r_last);
         tail     <= r_sweep & (owed == 5'd1) & (beats_left == '0) & (position_next != 5'd0);
-        if ((r_sweep && close) || tail) begin
+        if ((r_sweep && close && !fold) || tail) begin
           sweep_wr <= sweep_wr + 1'b1;
         end
-        if (r_sweep && close) begin
+        // The group at the fold record's position restarts the gap count,
+        // so that no pass covers the position
+        if (fold) begin
+          sweep_gap <= sweep_gap;
+        end else if (((r_sweep && close) || tail) && fold_valid && fold_pos == sweep_wr) begin
+          sweep_gap <= '0;
+        end else if (r_sweep && close) begin
           sweep_gap <= close_any ? '0 : sweep_gap + RING_PTR'(~&sweep_gap);
         end else if (tail) begin
           sweep_gap <= any ? '0 : sweep_gap + RING_PTR'(~&sweep_gap);
@@ -1177,7 +1254,7 @@ module mreader
     always_ff @(posedge clk) begin
       for (int i = 0; i < RING; i++) begin
         if (sweep_wr[RING_PTR-2:0] == (RING_PTR-1)'(i)) begin
-          if (r_sweep && close) begin
+          if (r_sweep && close && !fold) begin
             ring_any[i] <= close_any;
           end else if (tail) begin
             ring_any[i] <= any;
@@ -1190,6 +1267,9 @@ module mreader
     assign sweep_wr_out   = sweep_wr;
     assign sweep_gap_out  = sweep_gap;
     assign sweep_done_out = sweep_done;
+    assign fold_valid_out = fold_valid;
+    assign fold_pos_out   = fold_pos;
+    assign fold_skip_out  = fold_skip;
   end else begin : g_ring
     assign sweep_beat     = '0;
     assign sweep_len      = 4'd1;
@@ -1202,6 +1282,12 @@ module mreader
     assign sweep_wr_out   = '0;
     assign sweep_gap_out  = '0;
     assign sweep_done_out = 1'b0;
+    assign fold_valid     = fold_valid_in;
+    assign fold_pos       = fold_pos_in;
+    assign fold_skip      = fold_skip_in;
+    assign fold_valid_out = 1'b0;
+    assign fold_pos_out   = '0;
+    assign fold_skip_out  = '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -1589,7 +1675,7 @@ module mreader
   logic park_load;
   logic park_apply;
 
-  assign slot_fire  = fire & fire_step & fire_group_any & (fire_has_run | (fire_pending & ~park_free));
+  assign slot_fire  = fire & fire_step & fire_group_any & ~fire_fold & (fire_has_run | (fire_pending & ~park_free));
   assign slot_arrive = entry_valid & slot_wait & slot_sent & (entry_way == slot_way) & entry_last;
   assign slot_load  = commit_data & s3_run_last & slot_full & ~slot_due & (slot_way == s3_way);
   assign slot_apply = slot_due & ~entry_valid;
@@ -1625,7 +1711,7 @@ module mreader
 
   // Park. The parked entry is the later of the way's two, so it is the one
   // that arrives while the way owes one entry after the park step's commit.
-  assign park_fire   = fire & fire_step & ~fire_has_run & fire_pending & fire_group_any & park_free;
+  assign park_fire   = fire & fire_step & ~fire_has_run & fire_pending & fire_group_any & ~fire_fold & park_free;
   assign park_arrive = entry_valid & park_wait & park_sent & (entry_way == park_way) & entry_last;
   assign park_load   = commit_data & s3_run_last & park_full & ~park_due & (park_way == s3_way);
   assign park_apply  = park_due & ~entry_valid;
@@ -1804,7 +1890,8 @@ module mreader
   always_ff @(posedge clk) begin
     for (int j = 0; j < NW; j++) begin
       way_next_group[j] <= desc_start ? 3'd0 : way_next_group[j] + {2'd0, s3_any & step_hit[j]};
-      way_ring[j]       <= desc_start ? '0 : way_ring[j] + (step_hit[j] ? s3_steps : '0);
+      way_ring[j]       <= desc_start ? '0 : way_ring[j] + ((step_hit[j] && !s3_fold) ? s3_steps : '0);
+      way_folded[j]     <= ~desc_start & (step_hit[j] ? s3_fold : way_folded[j]);
       way_table_end[j]  <= ~desc_start & (way_table_end[j] | (commit_table & ~s3_ok & (s3_way == LW'(j))));
     end
   end
