@@ -814,7 +814,9 @@ pointer as the position and sets the skip to k, and each further folded
 group adds k to the skip. The position is therefore the ring position of the
 next group that closes without being folded, and the skip is the number of
 table entries of the folded groups ahead of it. The group that the end of
-the table closes inside its last beat is never folded. The record is free
+the table closes inside its last beat is never folded. The group that takes
+the record's position, with or without a run, sets the gap count to 0, so
+that no pass covers the position. The record is free
 again once the sweep pointer has moved past its position and every way of
 both readers that has not ended has its ring pointer past it. Reader B
 reports to reader A whether one of its ways is at or before the position.
@@ -823,24 +825,27 @@ A group with no run on any way takes no group tag. The tag of a group is
 the number of earlier groups that hold a run, modulo 8, and the sorter and
 the writer never see the other groups. Each way keeps a ring pointer (5
 bits), the tag of the group at its pointer (3 bits), a table cursor (the
-index of its entry in the group at its pointer) and a table-end flag. The
+index of its entry in the group at its pointer), a fold flag and a
+table-end flag. The
 way moves through the ring by passes of the issue pipeline. Every step waits
 until the group at its ring pointer has been swept, that is, until the ring
 pointer differs from the sweep pointer. Once the sweep has ended, a step past
 the last swept group reads nothing and finds no entry. At a group with a run
 on some way a step reads its own entry in a one-beat request, the tag moves
 on by one and the cursor by k. A way steps to such a group only while ((tag
-- sort_group) mod 8) <= 4, so its tags never wrap. A step whose ring
-pointer is the valid fold record's position first adds the record's skip to
-the cursor, so that it reads the entry of the group after the folded
-groups.
+- sort_group) mod 8) <= 4, so its tags never wrap. A way whose ring pointer
+is the valid fold record's position and whose fold flag is clear first makes
+a fold step. The fold step reads nothing, adds the record's skip to the
+cursor, sets the fold flag and leaves the ring pointer and the tag where
+they are, and it is selected like any other step of the way. The next step
+at that position reads the entry of the group after the folded groups, and
+every step or pass that moves the ring pointer clears the flag.
 
 Groups without a run take neither a read nor a tag. A way whose ring pointer
 lies in the stretch of such groups that ends at the sweep pointer, that is
 when (sweep pointer - ring pointer) mod 32 is at least 1 and at most the gap
 count, passes the whole stretch in one pass. The pass moves its ring pointer
-to the sweep pointer and its cursor by k for every group of the stretch,
-and by the skip as well if the fold record's position lies in the stretch.
+to the sweep pointer and its cursor by k for every group of the stretch.
 Only a way that owes no entry passes, and it does so whatever the tag
 lead, its current run or the slot, so a long stretch never holds the
 sweep at the ring pointers of ways that wait for sort_group. A way whose
@@ -867,8 +872,9 @@ Sweep pointer      Gap count   Way (ring pointer, cursor)       Pass or step
 10 (group 40)      4           10, 120 + j                      none, 10 is the sweep pointer
 10 (group 105)     4           5, 60 + j                        step reads its entry of group
                                                                 5, then pass to 10
-11 (group 106)     0           10, 120 + j                      step adds the skip and reads
-                                                                entry 1,272 + j of group 106
+11 (group 106)     0           10, 120 + j                      fold step, cursor 1,272 + j,
+                                                                then a step that reads the
+                                                                entry of group 106
 =================  ==========  ===============================  ==============================
 
 The way at ring position 5 in the fourth row holds the sweep at no point,
