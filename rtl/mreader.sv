@@ -549,8 +549,15 @@ module mreader
     end
   end
 
-  assign cand_need = cand & need_top;
-  assign cand_set  = (|cand_need) ? cand_need : cand;
+  // A way with a run that may step goes ahead of the others, so that the
+  // heavy way's next entry is not read behind the light ways' requests
+  logic [NW-1:0] cand_step;
+  logic [NW-1:0] cand_first;
+
+  assign cand_step  = cand & step_ok & way_has_run;
+  assign cand_first = (|cand_step) ? cand_step : cand;
+  assign cand_need  = cand_first & need_top;
+  assign cand_set   = (|cand_need) ? cand_need : cand_first;
   assign cand_high = cand_set & rr_mask;
   assign cand_pick = (|cand_high) ? cand_high : cand_set;
 
