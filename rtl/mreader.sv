@@ -336,7 +336,6 @@ module mreader
   logic [31:0]   s1_cursor;
   logic [2:0]    s1_group;
   logic          s1_read;
-  logic          s1_any;
   logic [RING_PTR-1:0] s1_steps;
   logic                s1_fold;
 
@@ -349,7 +348,6 @@ module mreader
   logic [31:0]   s2_cursor;
   logic [2:0]    s2_group;
   logic          s2_read;
-  logic          s2_any;
   logic [RING_PTR-1:0] s2_steps;
   logic                s2_fold;
   logic [6:0]    s2_limit;
@@ -365,10 +363,8 @@ module mreader
   logic [31:0]   s3_cursor;
   logic [2:0]    s3_group;
   logic          s3_read;
-  logic          s3_any;
   logic [RING_PTR-1:0] s3_steps;
   logic                s3_fold;
-  logic [1:0]    s3_offset;
   logic          s3_ok;
   logic [5:0]    s3_len;
   logic [3:0]    s3_span;
@@ -678,7 +674,6 @@ module mreader
       s1_group  <= fire_skip ? sort_group + 3'd3 : (fire_step | (fire_gap & ~fire_data)) ? fire_next_group : fire_group;
       // A step past the last swept group finds no entry and ends the way
       s1_read   <= fire_any;
-      s1_any    <= fire_any;
       s1_steps  <= (fire_gap & ~fire_data) ? fire_ahead : RING_PTR'(1);
       s1_fold   <= fire_fold;
     end
@@ -736,7 +731,6 @@ module mreader
       s2_group        <= s1_group;
       s2_read         <= s1_read;
       s2_steps        <= s1_steps;
-      s2_any          <= s1_any;
       s2_cursor       <= s1_cursor;
       s2_fold         <= s1_fold;
       s2_limit        <= limit;
@@ -819,8 +813,6 @@ module mreader
       s3_read     <= s2_read;
       s3_steps    <= s2_steps;
       s3_fold     <= s2_fold;
-      s3_offset   <= s2_addr[1:0];
-      s3_any      <= s2_any;
       s3_addr     <= s2_addr;
       s3_ok       <= fit_ok;
       s3_cursor   <= s2_cursor + (s2_fold ? {16'd0, fold_skip} :
@@ -835,7 +827,6 @@ module mreader
   // Commit with beat sharing
   logic        prev_open;
   logic        prev_full;
-  logic [26:0] prev_last_beat;
   logic [26:0] prev_next_beat;
   logic [26:0] first_beat;
   logic [26:0] next_beat;
@@ -853,7 +844,7 @@ module mreader
   assign end_offset = {6'd0, s3_addr[1:0]} + {2'd0, s3_len};
   assign s3_segment = s3_valid & s3_ok & (s3_op == OP_DATA);
   assign s3_entry   = s3_valid & s3_ok & (s3_op == OP_TABLE) & s3_read;
-  assign shared     = prev_open & ~prev_full & (first_beat == prev_last_beat);
+  assign shared     = prev_open & ~prev_full & (first_beat + 27'd1 == prev_next_beat);
   assign new_beats  = s3_span - {3'd0, shared};
   assign needs_ar   = (s3_segment & (new_beats != 4'd0)) | s3_entry;
   assign stall      = (needs_ar & ar_valid & ~ar_ready) | entry_valid | slot_due | park_due;
@@ -871,7 +862,6 @@ module mreader
   always_ff @(posedge clk) begin
     if (commit && s3_segment) begin
       prev_full      <= end_offset[1:0] == 2'd0;
-      prev_last_beat <= first_beat + {23'd0, s3_span - 4'd1};
       prev_next_beat <= next_beat;
     end
   end
@@ -904,15 +894,22 @@ module mreader
     end
   end
 
+  // Requests are whole beats, at most 16 of them
+  logic [34:0] ar_beat;
+  logic [3:0]  ar_beats_less;
+
   always_ff @(posedge clk) begin
     if (ar_push) begin
-      ar_addr <= {mem_base_hi, (s3_entry || !shared) ? first_beat : prev_next_beat, 5'd0};
-      ar_len  <= s3_entry ? 8'd0 : {4'd0, new_beats - 4'd1};
+      ar_beat       <= {mem_base_hi, (s3_entry || !shared) ? first_beat : prev_next_beat};
+      ar_beats_less <= s3_entry ? 4'd0 : new_beats - 4'd1;
     end else if (sweep_push) begin
-      ar_addr <= {mem_base_hi, sweep_beat, 5'd0};
-      ar_len  <= {4'd0, sweep_len - 4'd1};
+      ar_beat       <= {mem_base_hi, sweep_beat};
+      ar_beats_less <= sweep_len - 4'd1;
     end
   end
+
+  assign ar_addr = {ar_beat, 5'd0};
+  assign ar_len  = {4'd0, ar_beats_less};
 
   // Beats owed by the memory. Those requested before a flush are dropped on
   // arrival, because responses of one ID return in order.
@@ -920,7 +917,7 @@ module mreader
   logic [BEAT_CNT-1:0] inflight_next;
   logic [5:0] drop_next;
 
-  assign ar_beats = ar_len[3:0] + 4'd1;
+  assign ar_beats = ar_beats_less + 4'd1;
 
   always_comb begin
     inflight_next = inflight - BEAT_CNT'(r_valid & (drop_count == 6'd0));
@@ -1061,7 +1058,7 @@ module mreader
         other_before[i] <= tail_now;
         other_sweep[i]  <= sweep_push;
         other_way[i]    <= s3_way;
-        other_offset[i] <= s3_offset;
+        other_offset[i] <= s3_addr[1:0];
       end else if (r_keep_data && other_count != '0 && other_rd == OTHER_PTR'(i)) begin
         other_before[i] <= other_before[i] - 1'b1;
       end
@@ -1587,7 +1584,10 @@ module mreader
   // ---------------------------------------------------------------------------
   // Output registers
   // ---------------------------------------------------------------------------
-  logic [63:0] elem_q;
+  logic [63:0]   elem_q;
+  logic [LW-1:0] ld_local;
+
+  assign ld_way = WAY_BITS'(W0) + WAY_BITS'(ld_local);
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
@@ -1611,7 +1611,7 @@ module mreader
       ld_last <= act_data ? elem_last : cur_last;
       ld_end  <= ~act_data;
       ld_skip <= act_skip;
-      ld_way  <= WAY_BITS'(W0) + WAY_BITS'(act_data ? elem_way : cur_way);
+      ld_local <= act_data ? elem_way : cur_way;
     end
   end
 
@@ -1752,20 +1752,26 @@ module mreader
   // ---------------------------------------------------------------------------
   // Rewind
   // ---------------------------------------------------------------------------
+  // Only reader A rewinds, in MULTIPLY
   logic [31:0] rewind_at;
 
-  always_ff @(posedge clk) begin
-    if (reset || desc_start) begin
-      rewind_pending <= 1'b0;
-    end else begin
-      rewind_pending <= rewind_take;
+  if (READER == 0) begin : g_rewind
+    always_ff @(posedge clk) begin
+      if (reset || desc_start) begin
+        rewind_pending <= 1'b0;
+      end else begin
+        rewind_pending <= rewind_take;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (rewind_take) begin
-      rewind_at <= rewind_index;
+    always_ff @(posedge clk) begin
+      if (rewind_take) begin
+        rewind_at <= rewind_index;
+      end
     end
+  end else begin : g_no_rewind
+    assign rewind_pending = 1'b0;
+    assign rewind_at      = '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -1896,7 +1902,7 @@ module mreader
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < NW; j++) begin
-      way_next_group[j] <= desc_start ? 3'd0 : way_next_group[j] + {2'd0, s3_any & step_hit[j]};
+      way_next_group[j] <= desc_start ? 3'd0 : way_next_group[j] + {2'd0, s3_read & step_hit[j]};
       way_ring[j]       <= desc_start ? '0 : way_ring[j] + ((step_hit[j] && !s3_fold) ? s3_steps : '0);
       way_folded[j]     <= ~desc_start & (step_hit[j] ? s3_fold : way_folded[j]);
       way_table_end[j]  <= ~desc_start & (way_table_end[j] | (commit_table & ~s3_ok & (s3_way == LW'(j))));
