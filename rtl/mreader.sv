@@ -1297,8 +1297,12 @@ module mreader
   // ---------------------------------------------------------------------------
   // Beat buffer
   // ---------------------------------------------------------------------------
+  // The buffer holds each beat inverted. The flops keep their register's
+  // polarity and give only the inverted output, and the read arbiter's data
+  // register does the same, so true data took an inverter at every one of
+  // the 4,096 flops and the select inverted it back.
   logic         buffer_clk;
-  logic [255:0] beat_buf [BEATS];
+  logic [255:0] beat_buf_n [BEATS];
 
   clock_gate u_buffer_gate (
     .clk_in     (clk),
@@ -1310,7 +1314,7 @@ module mreader
   always_ff @(posedge buffer_clk) begin
     for (int i = 0; i < BEATS; i++) begin
       if (r_keep_data && beat_wr == BEAT_PTR'(i)) begin
-        beat_buf[i] <= r_data;
+        beat_buf_n[i] <= ~r_data;
       end
     end
   end
@@ -1454,14 +1458,18 @@ module mreader
   // select of words, which takes fewer cells. Word 0 of entry 0 is the
   // default, so that the read stays defined for every pointer value at any
   // number of beats.
+  logic [63:0] elem_sel_n;
+
   always_comb begin
-    elem_sel = beat_buf[0][63:0];
+    elem_sel_n = beat_buf_n[0][63:0];
     for (int i = 0; i < BEATS; i++) begin
       for (int w = 0; w < 4; w++) begin
-        if (beat_rd == BEAT_PTR'(i) && cur_offset == 2'(w)) elem_sel = beat_buf[i][64 * w +: 64];
+        if (beat_rd == BEAT_PTR'(i) && cur_offset == 2'(w)) elem_sel_n = beat_buf_n[i][64 * w +: 64];
       end
     end
   end
+
+  assign elem_sel = ~elem_sel_n;
   assign out_busy  = out_valid | ld_valid;
   assign out_free  = ~out_busy | (mode_ld ? ld_ready : out_ready);
 
