@@ -1297,10 +1297,9 @@ module mreader
   // ---------------------------------------------------------------------------
   // Beat buffer
   // ---------------------------------------------------------------------------
-  // The buffer holds each beat inverted. The flops keep their register's
-  // polarity and give only the inverted output, and the read arbiter's data
-  // register does the same, so true data took an inverter at every one of
-  // the 4,096 flops and the select inverted it back.
+  // The buffer holds each beat inverted. Its flops and the read arbiter's
+  // data register give only their inverted outputs, so true data needed an
+  // inverter on each of the 256 data bits ahead of the buffer.
   logic         buffer_clk;
   logic [255:0] beat_buf_n [BEATS];
 
