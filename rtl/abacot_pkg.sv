@@ -14,6 +14,7 @@ package abacot_pkg;
   localparam int WINDOW_DEPTH  = 64;
   localparam int RUN_CUT       = 21;
   localparam int SWEEP_RING    = 16;
+  localparam int SWEEP_DEPTH   = 3;
   localparam int RUNBUF_MACROS = SORTER_WAYS / 2;
   localparam int ELEM_BITS     = 64;
   localparam int DESC_BITS     = 256;

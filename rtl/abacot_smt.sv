@@ -361,7 +361,7 @@ module abacot_smt
   logic [15:0]                  fold_skip;
   logic                         fold_held_b;
   logic                         sweep_done;
-  logic                         sweep_room_b;
+  logic [SWEEP_DEPTH-1:0]       sweep_room_b;
 
   mreader #(.READER(0)) u_mreader_a (
     .clk            (rda_clk),
@@ -464,7 +464,7 @@ module abacot_smt
     .fold_skip_in   (fold_skip),
     .fold_held_in   (1'b0),
     .sweep_done_in  (sweep_done),
-    .sweep_room_in  (1'b1),
+    .sweep_room_in  ('1),
     .rd_error       (rdb_error),
     .rd_busy        (rdb_busy)
   );

@@ -46,12 +46,12 @@ module mreader
   output logic [SWEEP_RING-1:0]       sweep_ring_out,
   output logic [$clog2(SWEEP_RING):0] sweep_wr_out,
   output logic                        sweep_done_out,
-  output logic                        sweep_room_out,
+  output logic [SWEEP_DEPTH-1:0]      sweep_room_out,
   output logic [$clog2(SWEEP_RING):0] sweep_gap_out,
   input  logic [SWEEP_RING-1:0]       sweep_ring_in,
   input  logic [$clog2(SWEEP_RING):0] sweep_wr_in,
   input  logic                        sweep_done_in,
-  input  logic                        sweep_room_in,
+  input  logic [SWEEP_DEPTH-1:0]      sweep_room_in,
   input  logic [$clog2(SWEEP_RING):0] sweep_gap_in,
   output logic                        fold_valid_out,
   output logic [$clog2(SWEEP_RING):0] fold_pos_out,
@@ -88,12 +88,10 @@ module mreader
   localparam int RING        = SWEEP_RING;
   localparam int RING_PTR    = $clog2(RING) + 1;
   localparam int SWEEP_BEATS = 8;
-  localparam int SWEEP_DEPTH = 2;
   // Groups that one sweep request can close: its entries end at most
   // ceil(4 SWEEP_BEATS / k) groups, and the end of the table one more
   localparam int SWEEP_CLOSE = (4 * SWEEP_BEATS + SORTER_WAYS - 1) / SORTER_WAYS + 1;
-  localparam int RING_BEHIND = RING - SWEEP_DEPTH * SWEEP_CLOSE;
-  localparam int FOLD_GAP    = 4;
+  localparam int FOLD_GAP    = 2;
 
   localparam logic [2:0] OP_DATA  = 3'd0;
   localparam logic [2:0] OP_LOAD  = 3'd1;
@@ -966,9 +964,9 @@ module mreader
   // arrival. Data beats go to the beat
   // buffer, table entries and sweep beats are taken as they arrive and hold
   // no beat. A way owes at most one entry, the ways that hold the park or
-  // the slot as a second park two, and the sweep two requests, which the
-  // queue holds exactly.
-  localparam int OTHERS    = NW + 4;
+  // the slot as a second park two, and the sweep SWEEP_DEPTH requests,
+  // which the queue holds exactly.
+  localparam int OTHERS    = NW + 2 + SWEEP_DEPTH;
   localparam int OTHER_PTR = $clog2(OTHERS);
   localparam int OWED_BITS = $clog2(BEATS + 2);
 
@@ -1094,19 +1092,23 @@ module mreader
   // In a run table MERGE reader A reads the whole table ahead, in requests
   // of up to eight beats, and every group gets a ring bit that is set when
   // any way has a run in it. Both readers take the ring, so both give the
-  // same tags and both leave out the groups that are empty on every way. Two
-  // requests may be in flight, and a request is sent only while every way
-  // of both readers is close enough behind the sweep that the groups both
-  // requests can close still fit the ring.
-  logic ring_room;
+  // same tags and both leave out the groups that are empty on every way. Up
+  // to SWEEP_DEPTH requests may be in flight, and a request is sent only
+  // while every way of both readers is close enough behind the sweep that
+  // the groups all of them can close still fit the ring.
+  // Room for request n + 1 while n are in flight: every way at most
+  // RING - (n + 1) SWEEP_CLOSE groups behind the sweep
+  logic [SWEEP_DEPTH-1:0] ring_room;
 
   always_comb begin
-    ring_room = 1'b1;
+    ring_room = '1;
     for (int j = 0; j < NW; j++) begin
       logic [RING_PTR-1:0] behind;
       behind = sweep_wr - way_ring[j];
-      if (!way_done[j] && behind > RING_PTR'(RING_BEHIND)) begin
-        ring_room = 1'b0;
+      for (int n = 0; n < SWEEP_DEPTH; n++) begin
+        if (!way_done[j] && behind > RING_PTR'(RING - (n + 1) * SWEEP_CLOSE)) begin
+          ring_room[n] = 1'b0;
+        end
       end
     end
   end
@@ -1153,9 +1155,12 @@ module mreader
     assign need       = (|beats_left[30:3]) ? 4'd8 : beats_left[3:0];
     assign sweep_len  = (need < to_page) ? need : to_page;
     assign sweep_done = (beats_left == '0) & (owed == 5'd0) & ~tail;
-    assign sweep_push = mode_table & ~init_active & ~flush & (beats_left != '0) &
-                        (requests != 2'(SWEEP_DEPTH)) &
-                        ring_room & sweep_room_in & ~ar_push & (~ar_valid | ar_take);
+    // Padded to four, so that the select is defined at every count
+    logic [3:0] room_now;
+
+    assign room_now   = 4'(ring_room & sweep_room_in);
+    assign sweep_push = mode_table & ~init_active & ~flush & (beats_left != '0) & room_now[requests] &
+                        ~ar_push & (~ar_valid | ar_take);
 
     // Entries of one beat in table order. Entries past the end of the table
     // in its last beat count too, which can only mark a last group as

@@ -72,7 +72,7 @@ module merge_tb;
   logic                         fold_valid, fold_held_b;
   logic [$clog2(SWEEP_RING):0]   fold_pos;
   logic [15:0]                  fold_skip;
-  logic                         sweep_room_b;
+  logic [SWEEP_DEPTH-1:0]        sweep_room_b;
   logic         gen_ready;
 
   logic         srt_valid;
@@ -122,7 +122,7 @@ module merge_tb;
     .win_release(win_release), .sort_group(sort_group),
     .sweep_ring_out(), .sweep_wr_out(), .sweep_done_out(), .sweep_room_out(sweep_room_b),
     .sweep_gap_out(), .sweep_ring_in(sweep_ring), .sweep_wr_in(sweep_wr), .sweep_done_in(sweep_done),
-    .sweep_room_in(1'b1), .sweep_gap_in(sweep_gap),
+    .sweep_room_in('1), .sweep_gap_in(sweep_gap),
     .fold_valid_out(), .fold_pos_out(), .fold_skip_out(), .fold_held_out(fold_held_b),
     .fold_valid_in(fold_valid), .fold_pos_in(fold_pos), .fold_skip_in(fold_skip), .fold_held_in(1'b0),
     .rd_error(rdb_error)
