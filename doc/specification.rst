@@ -230,6 +230,10 @@ Sum of units at 16 ways                        58,500        plan (estimate)
 12 ways, 16-beat reader buffers                95,021        release 1.1 build
 12 ways, with the readers' park                95,948        synthesis, e6ac295
 12 ways, park, queue reads padded              95,737        synthesis, 61e0684
+Two sweep requests, pass over stretches        96,548        synthesis, 59cb031
+Fold record, slot step's priority              96,959        synthesis, 2e198d7
+Kept registers removed, inverted beat buffer   96,320        synthesis, f92afaa
+Third sweep request                            97,211        synthesis, f288a8d
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -249,8 +253,13 @@ words of all beats gives 40 cells of that back (95,628 against 95,668 for
 the park alone with the old select). Reading the queue of ten entries
 through copies padded to sixteen, which keeps the equivalence reference
 free of undefined values, gave 95,737 (commit 61e0684, 263 below the
-limit). The count moves by more than 150 cells between builds of near
-equal RTL. Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
+limit). The sweep and fold changes of section 5.8 with the slot step's
+priority, less the registers that synthesis kept constant or equal to
+others and the inverters that the beat buffers' polarity saved, give
+97,211 (commit f288a8d), 1,211 over the limit. The count moves by more
+than 150 cells between builds of near equal RTL, and by up to about 900
+for the third sweep request, whose reader A synthesized alone grows by 86
+cells (17,676 to 17,762, reader B 16,735 to 16,876). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
 4. Internal interfaces
@@ -705,11 +714,11 @@ least that lost none. Every cycle of the depth lengthens the input span.
 
 In a MERGE run table the first group that holds a run takes tag 0. That
 group is known only once the sweep request holding its entries has returned.
-Reader A keeps up to two sweep requests of eight beats in flight (section
+Reader A keeps up to three sweep requests of eight beats in flight (section
 5.8), so groups empty on every way at the start of the table delay the first
-element by about one read round trip for every 5 1/3 groups at k = 12. Past
-the fourth such group in a row the sweep folds the groups (section 5.8), so
-a long stretch at the start costs only its sweep time. The delay from
+element by about one read round trip for every 8 groups at k = 12. Past the
+second such group in a row the sweep folds the groups (section 5.8), so a
+long stretch at the start costs only its sweep time. The delay from
 desc_start to the first element with one sweep request at a time, as in
 release 1.1, is listed in the following table for the stretch tables of
 section 5.9, each against the same kind of table with the stretch after
@@ -764,10 +773,10 @@ beats are taken from the read data as they arrive. Responses of one ID
 return in request order, so each reader queues its table entry and sweep
 requests, each with the number of data beats owed ahead of it. A way owes
 at most one table entry, the ways that hold the reader's park or its slot
-as a second park (see below) owe two, and reader A owes at most two sweep
-requests, so at most the number of the reader's ways plus four requests are
-queued. The queue holds exactly that many, 10 entries at k = 12, 12 at
-k = 16 and 14 at k = 20, with a 4-bit pointer. Every data beat owed holds a claim on a beat of the
+as a second park (see below) owe two, and reader A owes at most three sweep
+requests, so at most the number of the reader's ways plus five requests are
+queued. The queue holds exactly that many, 11 entries at k = 12, 13 at
+k = 16 and 15 at k = 20, with a 4-bit pointer. Every data beat owed holds a claim on a beat of the
 buffer, and a request that shares its first beat with the request before
 it holds one beat too many until its commit, so at most 17 data beats are
 owed ahead of a queued request, counted in 5 bits. Both maxima are reached
@@ -781,7 +790,7 @@ it took at most one request every second cycle, too few for a reader whose
 requests have shrunk to one beat.
 
 In a MERGE run table reader A sweeps the whole table ahead of the ways, in
-requests of up to eight beats, with at most two requests in flight. A group
+requests of up to eight beats, with at most three requests in flight. A group
 closes when the sweep has read its k entries, or when the table ends inside
 it. A closing group normally gets one bit in a ring of 16 groups, written at
 the sweep pointer (5 bits, counted modulo 32), which then moves on by one.
@@ -796,17 +805,19 @@ readers tag groups alike.
 The ring must keep the bit of every group from the ring pointer of the
 slowest way up to the last group that the requests in flight can close. The
 32 entries of one request end at most ceil(32 / k) groups, and the end of
-the table one more, which gives 4 groups at k = 12 and 3 at k = 16 and 20. A
-sweep request is therefore sent only while fewer than two are in flight and
-every way of both readers that has not ended is at most 16 - 2 x 4 = 8
-groups behind the sweep pointer at k = 12 (10 at k = 16 and 20). At k = 12
-two requests cover 5 1/3 groups in a read round trip of about L + 12
-cycles, 0.13 groups a cycle at a read latency of 30 cycles (an estimate
-from the request size).
+the table one more, which gives C = 4 groups at k = 12 and 3 at k = 16 and
+20. While n requests are in flight (n = 0, 1 or 2) a further one is sent
+only if every way of both readers that has not ended is at most 16 - (n + 1)
+C groups behind the sweep pointer, 12, 8 and 4 at k = 12. Each reader reports
+the three conditions for its own ways. At k = 12 three requests cover 8
+groups in a read round trip of about L + 12 cycles, 0.19 groups a cycle at
+a read latency of 30 cycles (an estimate from the request size). The third
+request is sent mostly in a long stretch, where the fold keeps the slowest
+way at most three positions behind the sweep.
 
 A long stretch of groups without a run is folded, so that it does not fill
 the ring. A group without a run that closes while the gap count is at least
-4 is folded when the fold record is free or at the sweep pointer, and its
+2 is folded when the fold record is free or at the sweep pointer, and its
 skip is below 32,768. A folded group writes no ring bit and leaves the sweep
 pointer where it is. The fold record holds a valid flag, a position (5 bits)
 and a skip (16 bits). The first folded group sets the flag, takes the sweep
@@ -856,10 +867,10 @@ lead and the rules for a way with a run below. A step that finds no entry
 ends the way (section 5.6). Data requests keep the lead of section 4.6.
 
 In the following example at k = 12, groups 0 to 5 and 106 onwards hold runs
-and groups 6 to 105 are empty on every way. Groups 6 to 9 take ring
-positions 6 to 9, and groups 10 to 105 are folded, so the fold record holds
-position 10 and a skip of 96 x 12 = 1,152 entries. Group 106 then takes
-position 10. The pointers count ring positions modulo 32, and each row gives
+and groups 6 to 105 are empty on every way. Groups 6 and 7 take ring
+positions 6 and 7, and groups 8 to 105 are folded, so the fold record holds
+position 8 and a skip of 98 x 12 = 1,176 entries. Group 106 then takes
+position 8. The pointers count ring positions modulo 32, and each row gives
 the sweep's state after the group named has closed. The cursor of way j is
 12 g + j at group g of the table.
 
@@ -868,17 +879,18 @@ Sweep pointer      Gap count   Way (ring pointer, cursor)       Pass or step
 =================  ==========  ===============================  ==============================
 6 (group 5)        0           5, 60 + j, 20 elements of its    none, it steps to 5 after
                                run of group 4 left to request   that run's last data request
-10 (group 9)       4           6, 72 + j                        pass to 10, cursor 120 + j
-10 (group 40)      4           10, 120 + j                      none, 10 is the sweep pointer
-10 (group 105)     4           5, 60 + j                        step reads its entry of group
-                                                                5, then pass to 10
-11 (group 106)     0           10, 120 + j                      fold step, cursor 1,272 + j,
+8 (group 7)        2           6, 72 + j                        pass to 8, cursor 96 + j
+8 (group 40)       2           8, 96 + j                        none, 8 is the sweep pointer
+8 (group 105)      2           5, 60 + j                        step reads its entry of group
+                                                                5, then pass to 8
+9 (group 106)      0           8, 96 + j                        fold step, cursor 1,272 + j,
                                                                 then a step that reads the
                                                                 entry of group 106
 =================  ==========  ===============================  ==============================
 
 The way at ring position 5 in the fourth row holds the sweep at no point,
-because the folded groups take no position. Without the fold the sweep
+because the folded groups take no position, and being three positions
+behind it lets all three sweep requests go out. Without the fold the sweep
 would stop 8 groups past that way until it had stepped to group 5.
 
 A way reads its entries ahead of its runs in two ways, through the
@@ -1883,27 +1895,28 @@ The tile testbench runs the tables of sections 13.2 to 13.4 and 13.7 after
 its kinds run, at 10, 20, 30 and 37 cycles of read latency, and holds each to
 0.99 elements a cycle up to 30 cycles and 0.98 at 37. Tables that miss stay
 in the testbench as listed misses of the sign-off. The lowest rates of those
-tables on the RTL of commit 1e90468, in the sign-off bench check, are listed
-in the following table.
+tables in the sign-off bench check are listed in the following table, on the
+RTL of commit 1e90468 first and of commit f288a8d second.
 
-==============================  =========  =========  =========  =========
-Table                           10         20         30         37
-==============================  =========  =========  =========  =========
-heavy runs of 24                1.0000     0.9741     0.7302
-heavy runs of 28 and 32         1.0000     1.0000     0.8910
-heavy runs of 33 to 39          1.0000     1.0000     0.9529
-64 groups empty, middle         0.9113     0.7904     0.6709     0.6337
-100 groups empty, middle        0.7294     0.6043     0.5017     0.4521
-every element on one way        0.9786     0.9786     0.9767     0.9651
-run of 24 rotating              0.8050     0.6898     0.5517     0.4546
-runs of 1                       0.4329     0.3485     0.2905     0.2518
-runs of 2                       0.8303     0.6857     0.5723     0.5100
-runs of 3                       1.0000     1.0000     0.8584     0.7544
-runs of 4                       1.0000     1.0000     1.0000     0.9935
-==============================  =========  =========  =========  =========
+==============================  ===============  ===============  ===============  ===============
+Table                           10               20               30               37
+==============================  ===============  ===============  ===============  ===============
+heavy runs of 24                1.0000 / 0.9990  0.9741 / 0.9694  0.7302 / 0.7986
+heavy runs of 28 and 32         1.0000 / 1.0000  1.0000 / 1.0000  0.8910 / 0.8741
+heavy runs of 33 to 39          1.0000 / 1.0000  1.0000 / 1.0000  0.9529 / 0.9806
+64 groups empty, middle         0.9113 / 1.0000  0.7904 / 1.0000  0.6709 / 1.0000  0.6337 / 1.0000
+100 groups empty, middle        0.7294 / 1.0000  0.6043 / 1.0000  0.5017 / 1.0000  0.4521 / 0.9991
+every element on one way        0.9786 / 0.9786  0.9786 / 0.9786  0.9767 / 0.9786  0.9651 / 0.9660
+run of 24 rotating              0.8050 / 0.7972  0.6898 / 0.6936  0.5517 / 0.5584  0.4546 / 0.4553
+runs of 1                       0.4329 / 0.4369  0.3485 / 0.3494  0.2905 / 0.2907  0.2518 / 0.2603
+runs of 2                       0.8303 / 0.8412  0.6857 / 0.6845  0.5723 / 0.5723  0.5100 / 0.5089
+runs of 3                       1.0000 / 1.0000  1.0000 / 0.9991  0.8584 / 0.8623  0.7544 / 0.7418
+runs of 4                       1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9935 / 0.9777
+==============================  ===============  ===============  ===============  ===============
 
-Stretches of groups empty on every way at the start, and heavy runs at 10
-cycles, merge at 1.0000. Heavy runs are not run at 37 cycles.
+Stretches of groups empty on every way at the start merge at 1.0000, and
+heavy runs at 10 cycles at 0.9990 or more. Heavy runs are not run at 37
+cycles.
 
 13.1 MERGE input rate
 ---------------------
@@ -1920,13 +1933,12 @@ output of that MERGE is 1.0000, so the input is not what holds it back.
 
 The readers sweep the run table ahead and give groups empty on every way no
 tag, the ways pass a stretch of them behind the sweep in one step, and the
-sweep folds every such group past the fourth in a row (section 5.8). In the
+sweep folds every such group past the second in a row (section 5.8). In the
 middle of a table a stretch then costs no output cycle if the sweep has
 passed it, and the ways have read the entries and the first data of the
 next group with a run, before the array has emitted the groups ahead of it.
 At the start of a table a stretch delays the first element by its sweep
-time, about one read round trip for every 5 1/3 groups at k = 12 (section
-5.7).
+time, about one read round trip for every 8 groups at k = 12 (section 5.7).
 
 In release 1.1, with one sweep request at a time and ways that stepped
 through groups without a run one at a time under the tag lead, a long
@@ -1959,8 +1971,27 @@ about L + 14 cycles apart. The sweep can run only 8 ring positions past the
 slowest of them, and it covers the stretch at about 0.13 groups a cycle at
 30 cycles, so the rest of a stretch of 100 groups is swept after the array
 has emitted most of the groups ahead of it. The fold of section 5.8 takes
-the groups past the fourth out of the ring, so the sweep runs through the
-stretch while the slowest way still waits for the slot.
+the groups past the second out of the ring, so the sweep runs through the
+stretch while the slowest way still waits for the slot. With two requests
+in flight the sweep still needed about 790 cycles at 30 cycles for the 300
+beats of a stretch of 100 groups, more than the 3 groups of 190 elements
+ahead of it in the tile testbench's table, so a third request is sent while
+the slowest way is at most four positions behind.
+
+The rates of the stretch tables of the merge unit testbench, before and
+after, are listed in the following table (commit 24fbb10 against commit
+f288a8d, seed 1, +rate_only, the testbench of commit 2599721).
+
+==================  ===============  ===============  ===============  ===============
+Stretch, middle     10 cycles        20 cycles        30 cycles        37 cycles
+==================  ===============  ===============  ===============  ===============
+64 groups           0.9997 / 1.0000  0.9815 / 1.0000  0.9129 / 1.0000  0.8596 / 1.0000
+100 groups          0.9695 / 1.0000  0.8405 / 1.0000  0.8186 / 1.0000  0.7606 / 1.0000
+==================  ===============  ===============  ===============  ===============
+
+In the tile testbench's kinds run (sign-off bench check, commit f288a8d) the
+stretches of 64 and 100 groups in the middle merge at 1.0000 at 10, 20 and 30
+cycles, and at 1.0000 and 0.9991 at 37.
 
 13.3 Short runs on every way
 ----------------------------
@@ -2275,6 +2306,40 @@ t + 44     the entry of g + 2 arrives and is written as the way's run,
 
 The heavy way therefore passes a group in L + 14 = 44 cycles, against a
 group of R + 11 = 35 output cycles.
+
+The rates of the heavy-run tables of the merge unit testbench, the least
+and greatest over the six heavy ways, are listed in the following table,
+commit 24fbb10 first and commit f288a8d second (seed 1, +rate_only, the
+testbench of commit 2599721).
+
+============  ================================  ================================
+Heavy run     20 cycles                         30 cycles
+============  ================================  ================================
+24            0.9739 to 0.9964 / 0.9722 to      0.7778 to 0.8723 / 0.8116 to
+              0.9982                            0.8889
+28            0.9984 to 1.0000 / 1.0000         0.8501 to 0.9313 / 0.9017 to
+                                                0.9300
+32            1.0000 / 1.0000                   0.9636 to 0.9928 / 0.9787 to
+                                                0.9957
+33            1.0000 / 1.0000                   0.9565 to 0.9986 / 0.9805 to
+                                                1.0000
+36            0.9973 to 1.0000 / 1.0000         0.9895 to 1.0000 / 0.9895 to
+                                                1.0000
+39            1.0000 / 1.0000                   0.9864 to 1.0000 / 1.0000
+============  ================================  ================================
+
+The priority alone, before the third sweep request (commit 2e198d7), gave
+0.9912 to 0.9964 for runs of 24 at 20 cycles. The third request takes the
+port from reader A's heavy way in some groups and lowers heavy way 0 to
+0.9722 there. Runs of 24 and 28 at 30 cycles stay at the heavy way's bound
+and below the light ways' estimate, and heavy way 0 with runs of 32 to 36
+loses 8 to 20 cycles at 30, mostly as holes of light ways whose element
+reached the leaf one cycle late (FIGURE merge_lost). A second entry ahead
+for the heavy way through the park, which lets the heavy way step again
+while it owes its slot's entry, raised the misses of the merge unit
+testbench from 35 to 38 because the light ways of its reader lost the
+park, and was left out. A second slot or a park for every way needs about
+64 flops an entry, which the size limit does not leave.
 
 Without the priority the step of t + 2 was selected after the steps and
 one-element requests of the five light ways, which had emptier windows,
