@@ -1192,18 +1192,17 @@ module mreader
     assign fold = r_sweep & close & ~close_any & (sweep_gap >= RING_PTR'(FOLD_GAP)) &
                   (~fold_valid | ((fold_pos == sweep_wr) & ~fold_skip[15]));
 
+    // Written as expressions, because an if-else chain reached the
+    // equivalence reference as a select with an undefined default
+    logic fold_free;
+
+    assign fold_free = fold_valid & (fold_pos != sweep_wr) & ~fold_held & ~fold_held_in;
+
     always_ff @(posedge clk) begin
-      if (reset || desc_start) begin
-        fold_valid <= 1'b0;
-        fold_pos   <= '0;
-        fold_skip  <= '0;
-      end else if (fold) begin
-        fold_valid <= 1'b1;
-        fold_pos   <= sweep_wr;
-        fold_skip  <= (fold_valid ? fold_skip : 16'd0) + 16'(SORTER_WAYS);
-      end else if (fold_valid && fold_pos != sweep_wr && !fold_held && !fold_held_in) begin
-        fold_valid <= 1'b0;
-      end
+      fold_valid <= ~reset & ~desc_start & (fold | (fold_valid & ~fold_free));
+      fold_pos   <= (reset || desc_start) ? '0 : fold ? sweep_wr : fold_pos;
+      fold_skip  <= (reset || desc_start) ? '0 :
+                    fold ? (fold_valid ? fold_skip : 16'd0) + 16'(SORTER_WAYS) : fold_skip;
     end
 
     always_ff @(posedge clk) begin
