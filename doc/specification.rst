@@ -234,6 +234,7 @@ Two sweep requests, pass over stretches        96,548        synthesis, 59cb031
 Fold record, slot step's priority              96,959        synthesis, 2e198d7
 Kept registers removed, inverted beat buffer   96,320        synthesis, f92afaa
 Third sweep request                            97,211        synthesis, f288a8d
+Same, fold record as expressions               96,694        synthesis, e44773d
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -256,10 +257,11 @@ free of undefined values, gave 95,737 (commit 61e0684, 263 below the
 limit). The sweep and fold changes of section 5.8 with the slot step's
 priority, less the registers that synthesis kept constant or equal to
 others and the inverters that the beat buffers' polarity saved, give
-97,211 (commit f288a8d), 1,211 over the limit. The count moves by more
-than 150 cells between builds of near equal RTL, and by up to about 900
-for the third sweep request, whose reader A synthesized alone grows by 86
-cells (17,676 to 17,762, reader B 16,735 to 16,876). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
+96,694 (commit e44773d), 694 over the limit. The count moves by more
+than 150 cells between builds of near equal RTL, and commits f288a8d and
+e44773d, which differ only in how three flops are written, gave 97,211 and
+96,694. The readers synthesized alone grew from 17,028 and 16,442 cells to
+17,559 and 16,876. Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
 4. Internal interfaces
