@@ -1,0 +1,320 @@
+..
+   ============================================================================
+   heavy_runs.rst
+   Long empty stretches and heavy runs in the MERGE readers
+   ============================================================================
+
+==================================================
+Run record: long empty stretches and heavy runs
+==================================================
+
+1. Result
+=========
+
+The readers now keep up to three sweep requests in flight, pass a stretch
+of run-less groups in one step, fold every run-less group past the second
+in a row out of the sweep ring, and select a way with a run that may step
+ahead of their other candidates (specification, sections 5.7 and 5.8). In
+the tile testbench's kinds run, 41 of the 96 MERGE tables of the known
+limits miss their bar, against 50 on commit 24fbb10. Every table with a
+stretch of 64 or 100 groups empty on every way now merges at 1.0000 up to
+30 cycles of read latency (0.9991 for 100 groups at 37). Heavy runs of 24
+and 28 elements at 30 cycles stay below the bar, and so do heavy runs of
+24 at 20 cycles on way 0 (0.9694), of 32 on both heavy ways and of 33 on
+way 0 at 30 cycles. Packed runs of 4 at 37 cycles fall below their bar
+(0.9935 to 0.9777). The tile synthesizes to 96,694 logic cells, 694 over the
+sign-off limit of 96,000, and the synthesized netlist is proved equal to the
+RTL. The change has not been laid out.
+
+2. Cases and commands
+=====================
+
+The merge unit testbench of commit 2599721 carries the bench of commit
+3e19815 onto the main branch's readers: stretches of 64 and 100 groups at
+the start and in the middle at every fixed latency, a seed of each table's
+own name for ``+select=TEXT``, and a FIGURE merge_lost line that sorts each
+lost output cycle by the state of cell 0 and of its way. Every rate of the
+merge unit testbench below is from ``merge_tb +seed=1 +rate_only`` built
+with Verilator from the tree named, and its miss count is the number of
+rate errors that the bench raises (tables held to a bar, 0.99 up to 30
+cycles). A case run alone with ``+select`` draws its own table but can
+give a rate a little apart from the full run, for example 0.9684 against
+0.9937 for the stretch of 100 groups at 30 cycles on commit 59cb031, so the
+traces were read from ``+select`` runs and every rate in the tables is from
+a full run.
+
+The tile testbench was run with the sign-off bench check, each tree with
+its own output folder, and the rates were read from the ``MERGE_RATE``
+lines of the kinds run's log.
+
+::
+
+   signoff run signoff/abacot_smt.toml --only bench -j 3 --out build/signoff/bench
+
+Commit 24fbb10 was measured in the same worktree with its RTL checked out
+(``--out build/signoff/bench_main``). Logic cells are ``make synth``
+(synthesis at three threads, ``logic`` of build/synth/counts.txt). Readers
+synthesized alone are ``make synth-unit SYNTH_UNIT=mreader``.
+
+3. Causes
+=========
+
+**Stretch of 100 groups.** With two sweep requests in flight and the pass
+over a stretch (commit 59cb031), the stretch of 100 groups in the middle
+still lost 133 cycles at 30 cycles in one stop. The trace of way 0 shows
+the sweep pointer standing at ring position 16 from cycle 295 to about
+1,000, 8 positions past the slowest way, while the ways stepped to group 5,
+the last group with a run before the stretch, at cycles 565 to 908, one
+after another. A way whose run has more than four elements left steps
+there only through its reader's one slot, so the six ways of a reader
+take that step about L + 14 cycles apart. After cycle 1,000 the sweep
+needed about 720 cycles for the rest of the stretch and reached group 106
+after the array had emitted group 5.
+
+::
+
+    FIGURE merge_lost empty 100 in middle at 30: 133 cycles, 12 hole, entry in leaf,
+        8 hole, window refill, 82 hole, data in flight, 7 hole, data not requested,
+        24 hole, table entry owed
+     295 out=0 sg=0 cell0=w0 g0 | win=21 leaf=1 | sweep=16 ring=3 next=3
+    1015 out=1 sg=2 cell0=w9 g2 | win=52 leaf=1 | sweep=21 ring=21 next=6
+    1855 out=0 sg=6 cell0=w5 hole unkeyed g6 | win=20 leaf=1 | sweep=20 ring=12 next=0
+
+The fold (commit c94d565) takes the run-less groups out of the ring, so the
+sweep no longer waits for the slowest way. In the merge unit testbench that
+cleared the stretch at every latency. The tile testbench's table has only
+three groups of about 190 elements ahead of its stretch, and there the sweep
+rate was the limit. Two requests of eight beats a round trip read the 300
+beats of the stretch in about 790 cycles at 30 cycles, and the table gave
+0.9617, 0.8562 and 0.7973 at 20, 30 and 37 cycles. A third request in
+flight (commit f288a8d) gives 1.0000, 1.0000 and 0.9991.
+
+**Heavy runs.** In ``heavy 24 way 0 at 30`` of commit 59cb031 the heavy
+way's run of group 5 was written at cycle 351 and requested whole at 368,
+and its slot step for group 6 was selected at 361, after five steps of the
+light ways of reader A at 351 to 359. The slot's entry was written at 404,
+53 cycles after the run before it, where a group holds 35 output cycles.
+The first stage that leaves the sorter without an element is therefore the
+heavy way's table entry, one entry ahead, at about L + 14 cycles a group at
+best (design review, finding F1). Behind it the light ways' elements wait
+in the reader's unpacker behind the heavy way's beats, and the merge_lost
+line counts most lost cycles there.
+
+::
+
+    FIGURE merge_lost heavy 24 way 0 at 30: 156 cycles, 28 hole, entry in leaf,
+        35 hole, window refill, 59 hole, skip or end in reader, 34 hole, data in flight
+     351 ... A fire=1 op=2 w=1 | ... way has_run=1 pend=0 rem=24 credit=25 group=5
+     361 ... A fire=1 op=2 w=0 | ... way has_run=1 pend=0 rem=24 credit=31 group=5
+     404 ... A fire=1 op=2 w=2 | ... way has_run=1 pend=0 rem=24 credit=30 group=6
+
+The slot step's priority (commit 2e198d7) brings the heavy way's groups to
+about L + 14 cycles. That clears runs of 24 at 20 cycles in the merge unit
+testbench and most runs of 32 to 36 at 30, and leaves runs of 24 and 28 at
+30 cycles at the bound (R + 11) / (L + 14), 0.795 and 0.886.
+
+4. Fix
+======
+
+The changes are listed in the following table in the order of their
+commits. Each changes only rtl/mreader.sv, with its ports in
+rtl/abacot_smt.sv and the unit testbenches.
+
+=========  ==========================================================================
+Commit     Change
+=========  ==========================================================================
+59cb031    two sweep requests in flight, the gap count, the pass over the stretch
+           that ends at the sweep (commit 141c550 on the main branch's readers)
+c94d565    the fold record and the fold step
+2e198d7    a way with a run that may step is selected first
+30838e1    registers kept constant or equal removed at their cause
+f92afaa    the beat buffer holds the beats inverted
+f288a8d    a third sweep request, the room by requests in flight, the fold after
+           two run-less groups
+e44773d    the fold record's flops written as expressions for the equivalence
+           reference
+=========  ==========================================================================
+
+The kept registers were s1_any to s3_any (equal to the read flags),
+s3_offset (the address bits), prev_last_beat (the next beat less one), the
+five low address bits and four high length bits of each request, the way
+bits of ld_way that the reader's offset fixes, and reader B's rewind_at and
+rewind_pending. The beat buffer's flops and the read arbiter's data
+register give only inverted outputs, so a buffer of true data needed an
+inverter on each of the 256 data bits of each reader.
+
+5. Trials
+=========
+
+The trials are listed in the following table with the misses of the merge
+unit testbench (tables held to a bar, of 381), the misses of the tile
+testbench's kinds run (of 96) where it was run, and the logic cells of the
+tile.
+
+===================================================  =======  =======  ===========
+Trial                                                Merge    Kinds    Logic cells
+===================================================  =======  =======  ===========
+commit 24fbb10                                       48       50       95,737
+two sweep requests and the pass (59cb031)            41       not run  96,548
+fold with the skip added at the read, not kept       41       not run  97,021
+fold step (c94d565)                                  41       not run  96,956
+slot step's priority (2e198d7)                       35       not run  96,959
+heavy way's second entry through the park, not kept  38       not run  not run
+kept registers removed (30838e1)                     35       not run  96,472
+inverted beat buffer (f92afaa)                       35       44       96,320
+third sweep request (f288a8d)                        39       41       97,211
+fold record as expressions (e44773d)                 39       41       96,694
+third request only while a fold is open, not kept    36       42       not run
+===================================================  =======  =======  ===========
+
+The fold first added the record's skip to the cursor ahead of the entry's
+address, which put a 32-bit adder in front of both address adders of each
+reader, and the fold step took 65 cells fewer. Its first build also moved a
+way's tag at the fold step, which the merge unit testbench caught as data
+out of order in the stretch tables of 8 and 64 groups. The heavy way's
+second entry through the park let the heavy way step again while it owed
+its slot's entry, and the light ways of its reader lost the park. With the
+third request only while a fold is open the merge unit testbench gave back
+runs of 24 at 20 cycles, but the tile testbench's stretch of 100 groups fell
+to 0.9688 at 37 cycles, so the request is sent whenever the ring has room.
+
+6. Rates
+========
+
+The rates of the tile testbench's kinds run that changed are listed in the
+following table, commit 24fbb10 first and commit f288a8d second. A rate
+marked with an asterisk misses its bar.
+
+===================================  ===============  ===============  ===============  ===============
+Table                                10               20               30               37
+===================================  ===============  ===============  ===============  ===============
+heavy way0, run of 24                1.0000 / 1.0000  0.9741*/ 0.9694*  0.7302*/ 0.8043*  n/a
+heavy way0, run of 28                1.0000 / 1.0000  1.0000 / 1.0000  0.8910*/ 0.8741*  n/a
+heavy way0, run of 32                1.0000 / 1.0000  1.0000 / 1.0000  0.9627*/ 0.9857*  n/a
+heavy way0, run of 33                1.0000 / 1.0000  1.0000 / 1.0000  0.9529*/ 0.9806*  n/a
+heavy way0, run of 36                1.0000 / 1.0000  1.0000 / 1.0000  0.9857*/ 0.9990  n/a
+heavy way0, run of 39                1.0000 / 1.0000  1.0000 / 1.0000  0.9980 / 1.0000  n/a
+heavy way11, run of 24               1.0000 / 0.9990  0.9854*/ 0.9961  0.8192*/ 0.7986*  n/a
+heavy way11, run of 28               1.0000 / 1.0000  1.0000 / 1.0000  0.9135*/ 0.8981*  n/a
+heavy way11, run of 32               1.0000 / 1.0000  1.0000 / 1.0000  0.9699*/ 0.9876*  n/a
+heavy way11, run of 33               1.0000 / 1.0000  1.0000 / 1.0000  0.9970 / 0.9922  n/a
+empty 64, middle                     0.9113*/ 1.0000  0.7904*/ 1.0000  0.6709*/ 1.0000  0.6337*/ 1.0000
+empty 100, middle                    0.7294*/ 1.0000  0.6043*/ 1.0000  0.5017*/ 1.0000  0.4521*/ 0.9991
+one way, way 0                       0.9786*/ 0.9786*  0.9786*/ 0.9786*  0.9767*/ 0.9786*  0.9660*/ 0.9677*
+one way, way 11                      0.9795*/ 0.9795*  0.9795*/ 0.9795*  0.9767*/ 0.9795*  0.9651*/ 0.9660*
+rotating run of 24                   0.8050*/ 0.7972*  0.6898*/ 0.6936*  0.5517*/ 0.5584*  0.4546*/ 0.4553*
+runs of 1, packed                    0.4898*/ 0.4660*  0.3761*/ 0.3821*  0.3122*/ 0.3124*  0.2518*/ 0.2751*
+runs of 1, beats                     0.4329*/ 0.4369*  0.3485*/ 0.3494*  0.2905*/ 0.2907*  0.2602*/ 0.2603*
+runs of 2, packed                    0.8639*/ 0.8717*  0.7105*/ 0.7111*  0.5926*/ 0.5787*  0.5100*/ 0.5089*
+runs of 2, beats                     0.8303*/ 0.8412*  0.6857*/ 0.6845*  0.5723*/ 0.5723*  0.5134*/ 0.5130*
+runs of 3, packed                    1.0000 / 1.0000  1.0000 / 0.9991  0.8747*/ 0.8623*  0.7544*/ 0.7418*
+runs of 3, beats                     1.0000 / 1.0000  1.0000 / 1.0000  0.8584*/ 0.8642*  0.7559*/ 0.7634*
+runs of 4, packed                    1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9935 / 0.9777*
+runs of 4, beats                     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9968 / 0.9903
+===================================  ===============  ===============  ===============  ===============
+
+The stretches of 64 and 100 groups at the start merged at 1.0000 before
+and after. The merge unit testbench's stretch tables are in the
+specification, section 13.2, and its heavy runs in section 13.7.
+
+One table misses on commit f288a8d that passed on commit 24fbb10, the
+packed runs of 4 at 37 cycles (0.9935 to 0.9777). The short-run tables move
+by up to 0.03 either way, because the sweep's further requests share the
+read port and the request queue with their table entries, which was not
+traced further. Ten tables pass that missed before: the stretches of 64 and
+100 groups in the middle at 10 to 37 cycles, heavy way 0 with runs of 36 at
+30 cycles and heavy way 11 with runs of 24 at 20 cycles.
+
+7. Size
+=======
+
+``make synth`` gave the counts of the following table. The count by unit
+was taken from the synthesized netlist by a script outside the repository,
+in the way of the run record of the long empty stretches (section 6), and
+its totals include buffers and ties. Units outside the readers move by up
+to 90 cells, which is the noise of synthesis.
+
+================  ==============  ==============
+Unit              Commit 24fbb10  Commit e44773d
+================  ==============  ==============
+u_msort           18,706          18,622
+u_mreader_a       16,744          17,651
+u_mreader_b       16,137          16,253
+u_salu            11,701          11,719
+u_ppgen           11,304          11,356
+u_mwriter         6,928           6,948
+u_regblk          5,353           5,364
+u_netif           5,307           5,291
+u_dseq            1,846           1,840
+top level         1,220           1,205
+u_axi_rd_arb      567             547
+other             17              17
+Cells             95,830          96,813
+Logic cells       95,737          96,694
+Flops             30,288          30,269
+================  ==============  ==============
+
+The readers synthesized alone, which move less with unrelated changes,
+are listed in the following table by commit.
+
+=========  ===========  ===========
+Commit     Reader A     Reader B
+=========  ===========  ===========
+24fbb10    17,028       16,442
+59cb031    17,112       16,496
+c94d565    17,426       16,707
+2e198d7    17,566       16,783
+30838e1    17,437       16,589
+f92afaa    17,676       16,735
+f288a8d    17,762       16,876
+e44773d    17,559       16,876
+=========  ===========  ===========
+
+The tile count moves by up to about 500 cells between builds of the same
+function. Commits f288a8d and e44773d differ only in how three flops of
+reader A are written and gave 97,211 and 96,694. The readers alone moved
+by 84 to 314 cells a step, and together by 965 from commit 24fbb10. The
+inverted beat buffer costs cells in a reader synthesized alone, where the
+read data comes from an input port, and saved 152 in the tile, where it
+comes from the arbiter's register.
+
+In the tile, the two sweep requests and the pass took 811 cells, the fold
+408 and the priority 3, and the removed registers and the inverted buffer
+gave back 639 (tile counts of the trials table). None of the parts that add
+cells fits alone beside commit 24fbb10, which leaves 263 cells below the
+limit. The whole change needs about 700 cells, and 1,211 with the build of
+commit f288a8d, from the recovery outside the readers and the sorter.
+
+8. Runs and what was not run
+============================
+
+The following runs were made on commit e44773d, ``make units`` on commit
+f288a8d, whose function is the same.
+
+=============================================  ===========================================
+Command                                        Result
+=============================================  ===========================================
+``make units``                                 8 of 9 benches pass, merge fails with rate
+                                               misses only (39, 40, 35 and 39 in its four
+                                               runs) and no data, slot or park error
+merge bench with ``+rate_set=entries``         BENCH PASS (slot and park checks)
+``signoff run signoff/abacot_smt.toml          bench 16 of 17 items, the kinds run fails
+--only bench -j 3``                            with 41 of 96 tables, the other runs pass,
+                                               workload figures as on commit 24fbb10
+``make synth``                                 96,694 logic cells, the clock met with 1 ps
+                                               by synthesis's estimate of the layout,
+                                               worst slack before repair -462 ps
+                                               (into reader A's park_wait)
+``make build/equiv/synth/passed``              synthesized netlist proved equal to the
+                                               RTL
+``make build/equiv/undefined/refused``         the undefined read of the test case is
+                                               refused
+=============================================  ===========================================
+
+The workload run's figures did not move (``sorter_in_per_cycle`` 1,
+``sorter_out_per_cycle`` 0.3466, ``merge_in_per_cycle`` 0.9909). The
+change was not placed or routed, so timing after routing, the gate-level
+runs, coverage, the mutants and the equivalence of a placed netlist were not
+run. The simulator's own
+runs (``make sim``) were not run, and the readers were run only at
+k = 12.
