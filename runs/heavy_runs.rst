@@ -182,36 +182,37 @@ to 0.9688 at 37 cycles, so the request is sent whenever the ring has room.
 ========
 
 The rates of the tile testbench's kinds run that changed are listed in the
-following table, commit 24fbb10 first and commit f288a8d second. A rate
-marked with an asterisk misses its bar.
+following table, commit 24fbb10 first and commit e44773d second (commit
+f288a8d gave the same rates). A rate marked with an asterisk misses its
+bar.
 
-===================================  ===============  ===============  ===============  ===============
-Table                                10               20               30               37
-===================================  ===============  ===============  ===============  ===============
-heavy way0, run of 24                1.0000 / 1.0000  0.9741*/ 0.9694*  0.7302*/ 0.8043*  n/a
-heavy way0, run of 28                1.0000 / 1.0000  1.0000 / 1.0000  0.8910*/ 0.8741*  n/a
-heavy way0, run of 32                1.0000 / 1.0000  1.0000 / 1.0000  0.9627*/ 0.9857*  n/a
-heavy way0, run of 33                1.0000 / 1.0000  1.0000 / 1.0000  0.9529*/ 0.9806*  n/a
-heavy way0, run of 36                1.0000 / 1.0000  1.0000 / 1.0000  0.9857*/ 0.9990  n/a
-heavy way0, run of 39                1.0000 / 1.0000  1.0000 / 1.0000  0.9980 / 1.0000  n/a
-heavy way11, run of 24               1.0000 / 0.9990  0.9854*/ 0.9961  0.8192*/ 0.7986*  n/a
-heavy way11, run of 28               1.0000 / 1.0000  1.0000 / 1.0000  0.9135*/ 0.8981*  n/a
-heavy way11, run of 32               1.0000 / 1.0000  1.0000 / 1.0000  0.9699*/ 0.9876*  n/a
-heavy way11, run of 33               1.0000 / 1.0000  1.0000 / 1.0000  0.9970 / 0.9922  n/a
-empty 64, middle                     0.9113*/ 1.0000  0.7904*/ 1.0000  0.6709*/ 1.0000  0.6337*/ 1.0000
-empty 100, middle                    0.7294*/ 1.0000  0.6043*/ 1.0000  0.5017*/ 1.0000  0.4521*/ 0.9991
-one way, way 0                       0.9786*/ 0.9786*  0.9786*/ 0.9786*  0.9767*/ 0.9786*  0.9660*/ 0.9677*
-one way, way 11                      0.9795*/ 0.9795*  0.9795*/ 0.9795*  0.9767*/ 0.9795*  0.9651*/ 0.9660*
-rotating run of 24                   0.8050*/ 0.7972*  0.6898*/ 0.6936*  0.5517*/ 0.5584*  0.4546*/ 0.4553*
-runs of 1, packed                    0.4898*/ 0.4660*  0.3761*/ 0.3821*  0.3122*/ 0.3124*  0.2518*/ 0.2751*
-runs of 1, beats                     0.4329*/ 0.4369*  0.3485*/ 0.3494*  0.2905*/ 0.2907*  0.2602*/ 0.2603*
-runs of 2, packed                    0.8639*/ 0.8717*  0.7105*/ 0.7111*  0.5926*/ 0.5787*  0.5100*/ 0.5089*
-runs of 2, beats                     0.8303*/ 0.8412*  0.6857*/ 0.6845*  0.5723*/ 0.5723*  0.5134*/ 0.5130*
-runs of 3, packed                    1.0000 / 1.0000  1.0000 / 0.9991  0.8747*/ 0.8623*  0.7544*/ 0.7418*
-runs of 3, beats                     1.0000 / 1.0000  1.0000 / 1.0000  0.8584*/ 0.8642*  0.7559*/ 0.7634*
-runs of 4, packed                    1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9935 / 0.9777*
-runs of 4, beats                     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9968 / 0.9903
-===================================  ===============  ===============  ===============  ===============
+===================================  ==================  ==================  ==================  ==================
+Table                                10                  20                  30                  37
+===================================  ==================  ==================  ==================  ==================
+heavy way0, run of 24                1.0000 / 1.0000     0.9741* / 0.9694*   0.7302* / 0.8043*   n/a
+heavy way0, run of 28                1.0000 / 1.0000     1.0000 / 1.0000     0.8910* / 0.8741*   n/a
+heavy way0, run of 32                1.0000 / 1.0000     1.0000 / 1.0000     0.9627* / 0.9857*   n/a
+heavy way0, run of 33                1.0000 / 1.0000     1.0000 / 1.0000     0.9529* / 0.9806*   n/a
+heavy way0, run of 36                1.0000 / 1.0000     1.0000 / 1.0000     0.9857* / 0.9990    n/a
+heavy way0, run of 39                1.0000 / 1.0000     1.0000 / 1.0000     0.9980 / 1.0000     n/a
+heavy way11, run of 24               1.0000 / 0.9990     0.9854* / 0.9961    0.8192* / 0.7986*   n/a
+heavy way11, run of 28               1.0000 / 1.0000     1.0000 / 1.0000     0.9135* / 0.8981*   n/a
+heavy way11, run of 32               1.0000 / 1.0000     1.0000 / 1.0000     0.9699* / 0.9876*   n/a
+heavy way11, run of 33               1.0000 / 1.0000     1.0000 / 1.0000     0.9970 / 0.9922     n/a
+empty 64, middle                     0.9113* / 1.0000    0.7904* / 1.0000    0.6709* / 1.0000    0.6337* / 1.0000
+empty 100, middle                    0.7294* / 1.0000    0.6043* / 1.0000    0.5017* / 1.0000    0.4521* / 0.9991
+one way, way 0                       0.9786* / 0.9786*   0.9786* / 0.9786*   0.9767* / 0.9786*   0.9660* / 0.9677*
+one way, way 11                      0.9795* / 0.9795*   0.9795* / 0.9795*   0.9767* / 0.9795*   0.9651* / 0.9660*
+rotating run of 24                   0.8050* / 0.7972*   0.6898* / 0.6936*   0.5517* / 0.5584*   0.4546* / 0.4553*
+runs of 1, packed                    0.4898* / 0.4660*   0.3761* / 0.3821*   0.3122* / 0.3124*   0.2518* / 0.2751*
+runs of 1, beats                     0.4329* / 0.4369*   0.3485* / 0.3494*   0.2905* / 0.2907*   0.2602* / 0.2603*
+runs of 2, packed                    0.8639* / 0.8717*   0.7105* / 0.7111*   0.5926* / 0.5787*   0.5100* / 0.5089*
+runs of 2, beats                     0.8303* / 0.8412*   0.6857* / 0.6845*   0.5723* / 0.5723*   0.5134* / 0.5130*
+runs of 3, packed                    1.0000 / 1.0000     1.0000 / 0.9991     0.8747* / 0.8623*   0.7544* / 0.7418*
+runs of 3, beats                     1.0000 / 1.0000     1.0000 / 1.0000     0.8584* / 0.8642*   0.7559* / 0.7634*
+runs of 4, packed                    1.0000 / 1.0000     1.0000 / 1.0000     1.0000 / 1.0000     0.9935 / 0.9777*
+runs of 4, beats                     1.0000 / 1.0000     1.0000 / 1.0000     1.0000 / 1.0000     0.9968 / 0.9903
+===================================  ==================  ==================  ==================  ==================
 
 The stretches of 64 and 100 groups at the start merged at 1.0000 before
 and after. The merge unit testbench's stretch tables are in the
@@ -298,8 +299,8 @@ Command                                        Result
                                                misses only (39, 40, 35 and 39 in its four
                                                runs) and no data, slot or park error
 merge bench with ``+rate_set=entries``         BENCH PASS (slot and park checks)
-``signoff run signoff/abacot_smt.toml          bench 16 of 17 items, the kinds run fails
---only bench -j 3``                            with 41 of 96 tables, the other runs pass,
+sign-off bench check (section 2)               bench 16 of 17 items, the kinds run fails
+                                               with 41 of 96 tables, the other runs pass,
                                                workload figures as on commit 24fbb10
 ``make synth``                                 96,694 logic cells, the clock met with 1 ps
                                                by synthesis's estimate of the layout,
