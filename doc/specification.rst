@@ -2340,8 +2340,10 @@ reached the leaf one cycle late (FIGURE merge_lost). A second entry ahead
 for the heavy way through the park, which lets the heavy way step again
 while it owes its slot's entry, raised the misses of the merge unit
 testbench from 35 to 38 because the light ways of its reader lost the
-park, and was left out. A second slot or a park for every way needs about
-64 flops an entry, which the size limit does not leave.
+park, and was left out. A park of its own for the heavy way raised them
+from 39 to 70 on commit e44773d, because the way that holds it may not take
+the slot (runs/heavy_runs.rst). A second slot or a park for every way needs
+about 64 flops an entry, which the size limit does not leave.
 
 Without the priority the step of t + 2 was selected after the steps and
 one-element requests of the five light ways, which had emptier windows,
