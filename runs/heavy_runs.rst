@@ -164,6 +164,7 @@ kept registers removed (30838e1)                     35       not run  96,472
 inverted beat buffer (f92afaa)                       35       44       96,320
 third sweep request (f288a8d)                        39       41       97,211
 fold record as expressions (e44773d)                 39       41       96,694
+a park of its own for the heavy way, not kept        70       not run  not run
 third request only while a fold is open, not kept    36       42       not run
 ===================================================  =======  =======  ===========
 
@@ -177,6 +178,14 @@ its slot's entry, and the light ways of its reader lost the park. With the
 third request only while a fold is open the merge unit testbench gave back
 runs of 24 at 20 cycles, but the tile testbench's stretch of 100 groups fell
 to 0.9688 at 37 cycles, so the request is sent whenever the ring has room.
+A park of its own for the heavy way, which the slot's way takes while it
+owes the slot's entry and has no run left to request, leaves the shared
+park to the light ways. On commit e44773d it lowered heavy runs of 32 to 39
+at 30 cycles to 0.8923 to 0.9780 and runs of 32 to 39 at 20 cycles below
+the bar, 70 misses in all. The heavy way that holds that park may not take
+the slot, so its next slot step waits until the park's run is written,
+which is the likely cause. It was not traced further, and it would cost
+about 64 flops a reader.
 
 6. Rates
 ========
@@ -310,6 +319,8 @@ sign-off bench check (section 2)               bench 16 of 17 items, the kinds r
                                                RTL
 ``make build/equiv/undefined/refused``         the undefined read of the test case is
                                                refused
+sign-off lock, design and size groups          lock 2 of 2 and design 14 of 14 pass, size
+                                               fails at 96,694 cells against 96,000
 =============================================  ===========================================
 
 The workload run's figures did not move (``sorter_in_per_cycle`` 1,
