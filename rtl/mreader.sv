@@ -204,7 +204,7 @@ module mreader
   logic [RING_PTR-1:0] sweep_wr;
   logic [RING_PTR-1:0] sweep_gap;
 
-  // Fold record: run-less groups past the fourth in a row take no ring
+  // Fold record: run-less groups past the first FOLD_GAP in a row take no ring
   // position, and a way stepping at the record's position first moves its
   // cursor past them
   logic                fold_valid;
@@ -1187,7 +1187,7 @@ module mreader
       end
     end
 
-    // A full run-less group past the fourth in a row is folded into the
+    // A full run-less group past the first FOLD_GAP in a row is folded into the
     // record while the record is free or still open at the sweep pointer
     assign fold = r_sweep & close & ~close_any & (sweep_gap >= RING_PTR'(FOLD_GAP)) &
                   (~fold_valid | ((fold_pos == sweep_wr) & ~fold_skip[15]));
