@@ -813,9 +813,11 @@ only if every way of both readers that has not ended is at most 16 - (n + 1)
 C groups behind the sweep pointer, 12, 8 and 4 at k = 12. Each reader reports
 the three conditions for its own ways. At k = 12 three requests cover 8
 groups in a read round trip of about L + 12 cycles, 0.19 groups a cycle at
-a read latency of 30 cycles (an estimate from the request size). The third
-request is sent mostly in a long stretch, where the fold keeps the slowest
-way at most three positions behind the sweep.
+a read latency of 30 cycles (an estimate from the request size). In a long
+stretch the fold keeps the slowest way three positions behind the sweep, so
+the third request goes out there. It also goes out in tables with runs in
+every group whenever the ways are close enough behind the sweep, where it
+can take the port from reader A's heavy way (section 13.7).
 
 A long stretch of groups without a run is folded, so that it does not fill
 the ring. A group without a run that closes while the gap count is at least
