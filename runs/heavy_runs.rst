@@ -117,8 +117,9 @@ testbench and most runs of 32 to 36 at 30, and leaves runs of 24 and 28 at
 ======
 
 The changes are listed in the following table in the order of their
-commits. Each changes only rtl/mreader.sv, with its ports in
-rtl/abacot_smt.sv and the unit testbenches.
+commits. Each changes rtl/mreader.sv, with its ports in rtl/abacot_smt.sv
+and the unit testbenches, and the third request adds SWEEP_DEPTH to the
+package.
 
 =========  ==========================================================================
 Commit     Change
@@ -147,7 +148,7 @@ inverter on each of the 256 data bits of each reader.
 =========
 
 The trials are listed in the following table with the misses of the merge
-unit testbench (tables held to a bar, of 381), the misses of the tile
+unit testbench (tables below their bar), the misses of the tile
 testbench's kinds run (of 96) where it was run, and the logic cells of the
 tile.
 
@@ -170,9 +171,9 @@ third request only while a fold is open, not kept    36       42       not run
 
 The fold first added the record's skip to the cursor ahead of the entry's
 address, which put a 32-bit adder in front of both address adders of each
-reader, and the fold step took 65 cells fewer. Its first build also moved a
-way's tag at the fold step, which the merge unit testbench caught as data
-out of order in the stretch tables of 8 and 64 groups. The heavy way's
+reader, and the fold step gave a tile of 65 cells fewer. The fold step's
+first build also moved a way's tag, which the merge unit testbench caught as
+data out of order in the stretch tables of 8 and 64 groups. The heavy way's
 second entry through the park let the heavy way step again while it owed
 its slot's entry, and the light ways of its reader lost the park. With the
 third request only while a fold is open the merge unit testbench gave back
