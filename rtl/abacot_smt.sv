@@ -355,7 +355,6 @@ module abacot_smt
   // Run table sweep of reader A, shared with reader B
   logic [SWEEP_RING-1:0]        sweep_ring;
   logic [$clog2(SWEEP_RING):0]  sweep_wr;
-  logic [$clog2(SWEEP_RING):0]  sweep_gap;
   logic                         fold_valid;
   logic [$clog2(SWEEP_RING):0]  fold_pos;
   logic [15:0]                  fold_skip;
@@ -396,12 +395,10 @@ module abacot_smt
     .sort_group     (sort_group),
     .sweep_ring_out (sweep_ring),
     .sweep_wr_out   (sweep_wr),
-    .sweep_gap_out  (sweep_gap),
     .sweep_done_out (sweep_done),
     .sweep_room_out (),
     .sweep_ring_in  ('0),
     .sweep_wr_in    ('0),
-    .sweep_gap_in   ('0),
     .fold_valid_out (fold_valid),
     .fold_pos_out   (fold_pos),
     .fold_skip_out  (fold_skip),
@@ -449,12 +446,10 @@ module abacot_smt
     .sort_group     (sort_group),
     .sweep_ring_out (),
     .sweep_wr_out   (),
-    .sweep_gap_out  (),
     .sweep_done_out (),
     .sweep_room_out (sweep_room_b),
     .sweep_ring_in  (sweep_ring),
     .sweep_wr_in    (sweep_wr),
-    .sweep_gap_in   (sweep_gap),
     .fold_valid_out (),
     .fold_pos_out   (),
     .fold_skip_out  (),

@@ -47,12 +47,10 @@ module mreader
   output logic [$clog2(SWEEP_RING):0] sweep_wr_out,
   output logic                        sweep_done_out,
   output logic [SWEEP_DEPTH-1:0]      sweep_room_out,
-  output logic [$clog2(SWEEP_RING):0] sweep_gap_out,
   input  logic [SWEEP_RING-1:0]       sweep_ring_in,
   input  logic [$clog2(SWEEP_RING):0] sweep_wr_in,
   input  logic                        sweep_done_in,
   input  logic [SWEEP_DEPTH-1:0]      sweep_room_in,
-  input  logic [$clog2(SWEEP_RING):0] sweep_gap_in,
   output logic                        fold_valid_out,
   output logic [$clog2(SWEEP_RING):0] fold_pos_out,
   output logic [15:0]                 fold_skip_out,
@@ -197,12 +195,9 @@ module mreader
   logic [NW-1:0]       way_table_end;
   logic [NW-1:0]       way_folded;
 
-  // Sweep ring: one bit a group, set when the group holds a run on any way,
-  // and the number of groups without a run that the sweep has closed since
-  // the last group with one
+  // Sweep ring: one bit a group, set when the group holds a run on any way
   logic [RING-1:0]     ring_any;
   logic [RING_PTR-1:0] sweep_wr;
-  logic [RING_PTR-1:0] sweep_gap;
 
   // Fold record: run-less groups past the first FOLD_GAP in a row take no ring
   // position, and a way stepping at the record's position first moves its
@@ -334,7 +329,6 @@ module mreader
   logic [31:0]   s1_cursor;
   logic [2:0]    s1_group;
   logic          s1_read;
-  logic [RING_PTR-1:0] s1_steps;
   logic                s1_fold;
 
   logic          s2_valid;
@@ -346,7 +340,6 @@ module mreader
   logic [31:0]   s2_cursor;
   logic [2:0]    s2_group;
   logic          s2_read;
-  logic [RING_PTR-1:0] s2_steps;
   logic                s2_fold;
   logic [6:0]    s2_limit;
   logic          s2_limit_is_rem;
@@ -361,7 +354,6 @@ module mreader
   logic [31:0]   s3_cursor;
   logic [2:0]    s3_group;
   logic          s3_read;
-  logic [RING_PTR-1:0] s3_steps;
   logic                s3_fold;
   logic          s3_ok;
   logic [5:0]    s3_len;
@@ -383,9 +375,6 @@ module mreader
   logic [NW-1:0] skip_due;
   logic [NW-1:0] load_ok;
   logic [NW-1:0] step_ok;
-  logic [NW-1:0] gap_ok;
-  logic [RING_PTR-1:0] way_ahead [NW];
-  logic [NW-1:0] data_ok;
   logic [NW-1:0] swept;
   logic [NW-1:0] run_more;
   logic [NW-1:0] slot_room;
@@ -465,11 +454,6 @@ module mreader
                    (s2_valid && s2_way == LW'(j)) ||
                    (s3_valid && s3_way == LW'(j));
       swept[j]   = way_ring[j] != sweep_wr;
-      // A way in the stretch of groups without a run that ends at the sweep
-      // passes the whole stretch in one step, whatever its tag lead, its run
-      // or the slot, because such groups take no tag and no read
-      way_ahead[j] = sweep_wr - way_ring[j];
-      gap_ok[j]  = mode_table & ~way_pending[j] & ~way_done[j] & swept[j] & (way_ahead[j] <= sweep_gap);
       run_more[j]  = (|way_rem[j][31:3]) | (way_rem[j][2] & (|way_rem[j][1:0]));
       slot_room[j] = ~slot_wait & ~slot_full & ~((park_wait | park_full) & (park_way == LW'(j)));
       park_room[j] = park_free & (way_owed[j] == 2'd1) & ~(slot_wait & (slot_way == LW'(j)));
@@ -498,8 +482,9 @@ module mreader
                            (way_has_run[j] ? run_more[j] & swept[j] & slot_room[j] & ~way_table_end[j]
                                            : way_pending[j] ? (park_room[j] | spare_room[j]) & swept[j] & ~way_table_end[j] & beats_spare
                                                             : swept[j] | sweep_done);
-      data_ok[j] = way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0);
-      cand[j]    = ~in_pipe[j] & (skip_due[j] | step_ok[j] | gap_ok[j] | load_ok[j] | data_ok[j]);
+      cand[j] = ~in_pipe[j] &
+                (skip_due[j] | step_ok[j] | load_ok[j] |
+                 (way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0)));
     end
   end
 
@@ -570,9 +555,6 @@ module mreader
   logic        fire_pending;
   logic        fire_skip;
   logic        fire_step;
-  logic        fire_gap;
-  logic [RING_PTR-1:0] fire_ahead;
-  logic        fire_data;
   logic        fire_swept;
   logic        fire_group_any;
   logic        fire_folded;
@@ -589,9 +571,6 @@ module mreader
     fire_pending = way_pending[0];
     fire_skip    = skip_due[0];
     fire_step    = step_ok[0];
-    fire_gap     = gap_ok[0];
-    fire_ahead   = way_ahead[0];
-    fire_data    = data_ok[0];
     fire_swept   = swept[0];
     fire_ring    = way_ring[0];
     fire_folded  = way_folded[0];
@@ -607,9 +586,6 @@ module mreader
         fire_pending = way_pending[j];
         fire_skip    = skip_due[j];
         fire_step    = step_ok[j];
-        fire_gap     = gap_ok[j];
-        fire_ahead   = way_ahead[j];
-        fire_data    = data_ok[j];
         fire_swept   = swept[j];
         fire_ring    = way_ring[j];
         fire_folded  = way_folded[j];
@@ -642,10 +618,7 @@ module mreader
     if (engine_on && advance) begin
       if (|cand) begin
         fire    = 1'b1;
-        // A step through a group without a run waits for the way's own data
-        // request, which a long stretch of such groups would otherwise starve
-        fire_op = fire_skip ? OP_SKIP :
-                  (fire_step | (fire_gap & ~fire_data)) ? OP_TABLE : (fire_has_run ? OP_DATA : OP_LOAD);
+        fire_op = fire_skip ? OP_SKIP : fire_step ? OP_TABLE : (fire_has_run ? OP_DATA : OP_LOAD);
       end else if (mode_ld && all_done && !end_sent && pipe_empty) begin
         fire    = 1'b1;
         fire_op = OP_END;
@@ -669,10 +642,9 @@ module mreader
       s1_rem    <= fire_rem;
       s1_credit <= fire_credit;
       s1_cursor <= fire_cursor;
-      s1_group  <= fire_skip ? sort_group + 3'd3 : (fire_step | (fire_gap & ~fire_data)) ? fire_next_group : fire_group;
+      s1_group  <= fire_skip ? sort_group + 3'd3 : fire_step ? fire_next_group : fire_group;
       // A step past the last swept group finds no entry and ends the way
       s1_read   <= fire_any;
-      s1_steps  <= (fire_gap & ~fire_data) ? fire_ahead : RING_PTR'(1);
       s1_fold   <= fire_fold;
     end
   end
@@ -728,7 +700,6 @@ module mreader
       s2_way          <= s1_way;
       s2_group        <= s1_group;
       s2_read         <= s1_read;
-      s2_steps        <= s1_steps;
       s2_cursor       <= s1_cursor;
       s2_fold         <= s1_fold;
       s2_limit        <= limit;
@@ -809,12 +780,10 @@ module mreader
       s3_way      <= s2_way;
       s3_group    <= s2_group;
       s3_read     <= s2_read;
-      s3_steps    <= s2_steps;
       s3_fold     <= s2_fold;
       s3_addr     <= s2_addr;
       s3_ok       <= fit_ok;
-      s3_cursor   <= s2_cursor + (s2_fold ? {16'd0, fold_skip} :
-                                  (s2_steps == RING_PTR'(1)) ? stride : 32'(s2_steps) * SORTER_WAYS);
+      s3_cursor   <= s2_cursor + (s2_fold ? {16'd0, fold_skip} : stride);
       s3_run_last <= s2_limit_is_rem & limit_le_cap;
       s3_value    <= (s2_op == OP_LOAD) ? run_len : s2_value;
       s3_len      <= (s2_op == OP_DATA) ? fit_len : 6'd1;
@@ -1150,6 +1119,9 @@ module mreader
     logic        close;
     logic        close_any;
     logic        fold;
+    // Run-less groups written into the ring since the last group with a
+    // run, held at FOLD_GAP
+    logic [$clog2(FOLD_GAP + 1)-1:0] sweep_gap;
 
     assign to_page    = (sweep_beat[6:3] != 4'hF) ? 4'd8 : 4'd8 - {1'b0, sweep_beat[2:0]};
     assign need       = (|beats_left[30:3]) ? 4'd8 : beats_left[3:0];
@@ -1189,7 +1161,7 @@ module mreader
 
     // A full run-less group past the first FOLD_GAP in a row is folded into the
     // record while the record is free or still open at the sweep pointer
-    assign fold = r_sweep & close & ~close_any & (sweep_gap >= RING_PTR'(FOLD_GAP)) &
+    assign fold = r_sweep & close & ~close_any & (sweep_gap == FOLD_GAP) &
                   (~fold_valid | ((fold_pos == sweep_wr) & ~fold_skip[15]));
 
     // Written as expressions, because an if-else chain reached the
@@ -1212,7 +1184,6 @@ module mreader
         requests   <= '0;
         tail       <= 1'b0;
         sweep_wr   <= '0;
-        sweep_gap  <= '0;
       end else begin
         if (init_active && init_step == '0) begin
           beats_left <= (a_count == 32'd0) ? 31'd0 : 31'(({1'b0, a_count} + {31'd0, b_addr[4:3]} + 33'd3) >> 2);
@@ -1225,18 +1196,19 @@ module mreader
         if ((r_sweep && close && !fold) || tail) begin
           sweep_wr <= sweep_wr + 1'b1;
         end
-        // The group at the fold record's position restarts the gap count,
-        // so that no pass covers the position
-        if (fold) begin
-          sweep_gap <= sweep_gap;
-        end else if (((r_sweep && close) || tail) && fold_valid && fold_pos == sweep_wr) begin
-          sweep_gap <= '0;
-        end else if (r_sweep && close) begin
-          sweep_gap <= close_any ? '0 : sweep_gap + RING_PTR'(~&sweep_gap);
-        end else if (tail) begin
-          sweep_gap <= any ? '0 : sweep_gap + RING_PTR'(~&sweep_gap);
-        end
       end
+    end
+
+    logic gap_close;
+    logic gap_clear;
+
+    assign gap_close = ((r_sweep & close) | tail) & ~fold;
+    assign gap_clear = (r_sweep & close) ? close_any : any;
+
+    always_ff @(posedge clk) begin
+      sweep_gap <= (reset || desc_start) ? '0 :
+                   !gap_close ? sweep_gap :
+                   gap_clear ? '0 : sweep_gap + (sweep_gap != FOLD_GAP);
     end
 
     always_ff @(posedge clk) begin
@@ -1273,7 +1245,6 @@ module mreader
 
     assign sweep_ring_out = ring_any;
     assign sweep_wr_out   = sweep_wr;
-    assign sweep_gap_out  = sweep_gap;
     assign sweep_done_out = sweep_done;
     assign fold_valid_out = fold_valid;
     assign fold_pos_out   = fold_pos;
@@ -1284,11 +1255,9 @@ module mreader
     assign sweep_push     = 1'b0;
     assign ring_any       = sweep_ring_in;
     assign sweep_wr       = sweep_wr_in;
-    assign sweep_gap      = sweep_gap_in;
     assign sweep_done     = sweep_done_in;
     assign sweep_ring_out = '0;
     assign sweep_wr_out   = '0;
-    assign sweep_gap_out  = '0;
     assign sweep_done_out = 1'b0;
     assign fold_valid     = fold_valid_in;
     assign fold_pos       = fold_pos_in;
@@ -1914,7 +1883,7 @@ module mreader
   always_ff @(posedge clk) begin
     for (int j = 0; j < NW; j++) begin
       way_next_group[j] <= desc_start ? 3'd0 : way_next_group[j] + {2'd0, s3_read & step_hit[j]};
-      way_ring[j]       <= desc_start ? '0 : way_ring[j] + ((step_hit[j] && !s3_fold) ? s3_steps : '0);
+      way_ring[j]       <= desc_start ? '0 : way_ring[j] + RING_PTR'(step_hit[j] & ~s3_fold);
       way_folded[j]     <= ~desc_start & (step_hit[j] ? s3_fold : way_folded[j]);
       way_table_end[j]  <= ~desc_start & (way_table_end[j] | (commit_table & ~s3_ok & (s3_way == LW'(j))));
     end

@@ -88,7 +88,6 @@ module mreader_tb;
 
   logic [SWEEP_RING-1:0]       sweep_ring;
   logic [$clog2(SWEEP_RING):0] sweep_wr;
-  logic [$clog2(SWEEP_RING):0] sweep_gap;
   logic                       sweep_done;
   logic                       fold_valid, fold_held_b;
   logic [$clog2(SWEEP_RING):0] fold_pos;
@@ -107,7 +106,7 @@ module mreader_tb;
     .win_release(win_release), .sort_group(sort_group),
     .sweep_ring_out(sweep_ring), .sweep_wr_out(sweep_wr), .sweep_done_out(sweep_done), .sweep_room_out(),
     .sweep_ring_in('0), .sweep_wr_in('0), .sweep_done_in(1'b0), .sweep_room_in(sweep_room_b),
-    .sweep_gap_out(sweep_gap), .sweep_gap_in('0),
+   
     .fold_valid_out(fold_valid), .fold_pos_out(fold_pos), .fold_skip_out(fold_skip), .fold_held_out(),
     .fold_valid_in(1'b0), .fold_pos_in('0), .fold_skip_in('0), .fold_held_in(fold_held_b),
     .rd_error(rda_error)
@@ -125,7 +124,7 @@ module mreader_tb;
     .win_release(win_release), .sort_group(sort_group),
     .sweep_ring_out(), .sweep_wr_out(), .sweep_done_out(), .sweep_room_out(sweep_room_b),
     .sweep_ring_in(sweep_ring), .sweep_wr_in(sweep_wr), .sweep_done_in(sweep_done), .sweep_room_in('1),
-    .sweep_gap_out(), .sweep_gap_in(sweep_gap),
+   
     .fold_valid_out(), .fold_pos_out(), .fold_skip_out(), .fold_held_out(fold_held_b),
     .fold_valid_in(fold_valid), .fold_pos_in(fold_pos), .fold_skip_in(fold_skip), .fold_held_in(1'b0),
     .rd_error(rdb_error)
