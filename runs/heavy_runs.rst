@@ -11,20 +11,19 @@ Run record: long empty stretches and heavy runs
 1. Result
 =========
 
-The readers now keep up to three sweep requests in flight, pass a stretch
-of run-less groups in one step, fold every run-less group past the second
-in a row out of the sweep ring, and select a way with a run that may step
-ahead of their other candidates (specification, sections 5.7 and 5.8). In
-the tile testbench's kinds run, 41 of the 96 MERGE tables of the known
-limits miss their bar, against 50 on commit 24fbb10. Every table with a
+The readers now keep up to three sweep requests in flight, fold every
+run-less group past the second in a row out of the sweep ring, and select
+a way with a run that may step ahead of their other candidates
+(specification, sections 5.7 and 5.8). In the tile testbench's kinds run,
+40 of the 96 MERGE tables of the known limits miss their bar, against 50 on
+commit 24fbb10, and no table misses that passed before. Every table with a
 stretch of 64 or 100 groups empty on every way now merges at 1.0000 up to
-30 cycles of read latency (0.9991 for 100 groups at 37). Heavy runs of 24
-and 28 elements at 30 cycles stay below the bar, and so do heavy runs of
-24 at 20 cycles on way 0 (0.9694), of 32 on both heavy ways and of 33 on
-way 0 at 30 cycles. Packed runs of 4 at 37 cycles fall below their bar
-(0.9935 to 0.9777). The tile synthesizes to 96,694 logic cells, 694 over the
-sign-off limit of 96,000, and the synthesized netlist is proved equal to the
-RTL. The change has not been laid out.
+30 cycles of read latency (0.9835 for 100 groups at 37). Heavy runs of 24
+to 32 elements at 30 cycles stay below the bar on both heavy ways, and so
+do runs of 33 at 30 cycles and of 24 at 20 cycles (0.9874) on way 0. The
+tile synthesizes to 96,113 logic cells, 113 over the sign-off limit of
+96,000, and the synthesized netlist is proved equal to the RTL. The change
+has not been laid out.
 
 2. Cases and commands
 =====================
@@ -87,7 +86,8 @@ three groups of about 190 elements ahead of its stretch, and there the sweep
 rate was the limit. Two requests of eight beats a round trip read the 300
 beats of the stretch in about 790 cycles at 30 cycles, and the table gave
 0.9617, 0.8562 and 0.7973 at 20, 30 and 37 cycles. A third request in
-flight (commit f288a8d) gives 1.0000, 1.0000 and 0.9991.
+flight (commit f288a8d) gives 1.0000, 1.0000 and 0.9991, and 1.0000, 1.0000
+and 0.9835 once the pass is removed (commit 49a2e29).
 
 **Heavy runs.** In ``heavy 24 way 0 at 30`` of commit 59cb031 the heavy
 way's run of group 5 was written at cycle 351 and requested whole at 368,
@@ -134,6 +134,8 @@ f288a8d    a third sweep request, the room by requests in flight, the fold after
            two run-less groups
 e44773d    the fold record's flops written as expressions for the equivalence
            reference
+49a2e29    the one-step pass over a stretch removed, which the fold had made
+           redundant, and the gap count kept in reader A alone
 =========  ==========================================================================
 
 The kept registers were s1_any to s3_any (equal to the read flags),
@@ -165,6 +167,7 @@ kept registers removed (30838e1)                     35       not run  96,472
 inverted beat buffer (f92afaa)                       35       44       96,320
 third sweep request (f288a8d)                        39       41       97,211
 fold record as expressions (e44773d)                 39       41       96,694
+one-step pass removed (49a2e29)                      39       40       96,113
 a park of its own for the heavy way, not kept        70       not run  not run
 third request only while a fold is open, not kept    36       42       not run
 ===================================================  =======  =======  ===========
@@ -187,54 +190,60 @@ the bar, 70 misses in all. The heavy way that holds that park may not take
 the slot, so its next slot step waits until the park's run is written,
 which is the likely cause. It was not traced further, and it would cost
 about 64 flops a reader.
+With the fold after two run-less groups in a row a way steps over at most
+two run-less positions and the fold step, so the one-step pass over a
+stretch was tried out of the design. The merge unit testbench gave the same
+rate in every table, the tile testbench 40 misses against 41, and the tile
+lost 581 cells, so the pass was removed.
 
 6. Rates
 ========
 
 The rates of the tile testbench's kinds run that changed are listed in the
-following table, commit 24fbb10 first and commit e44773d second (commit
-f288a8d gave the same rates). A rate marked with an asterisk misses its
-bar.
+following table, commit 24fbb10 first and commit 49a2e29 second. A rate
+marked with an asterisk misses its bar.
 
 ===================================  ==================  ==================  ==================  ==================
 Table                                10                  20                  30                  37
 ===================================  ==================  ==================  ==================  ==================
-heavy way0, run of 24                1.0000 / 1.0000     0.9741* / 0.9694*   0.7302* / 0.8043*   n/a
-heavy way0, run of 28                1.0000 / 1.0000     1.0000 / 1.0000     0.8910* / 0.8741*   n/a
-heavy way0, run of 32                1.0000 / 1.0000     1.0000 / 1.0000     0.9627* / 0.9857*   n/a
-heavy way0, run of 33                1.0000 / 1.0000     1.0000 / 1.0000     0.9529* / 0.9806*   n/a
-heavy way0, run of 36                1.0000 / 1.0000     1.0000 / 1.0000     0.9857* / 0.9990    n/a
+heavy way0, run of 24                1.0000 / 1.0000     0.9741* / 0.9874*   0.7302* / 0.7955*   n/a
+heavy way0, run of 28                1.0000 / 1.0000     1.0000 / 1.0000     0.8910* / 0.8794*   n/a
+heavy way0, run of 32                1.0000 / 1.0000     1.0000 / 1.0000     0.9627* / 0.9810*   n/a
+heavy way0, run of 33                1.0000 / 1.0000     1.0000 / 1.0000     0.9529* / 0.9778*   n/a
+heavy way0, run of 36                1.0000 / 1.0000     1.0000 / 1.0000     0.9857* / 1.0000    n/a
 heavy way0, run of 39                1.0000 / 1.0000     1.0000 / 1.0000     0.9980 / 1.0000     n/a
-heavy way11, run of 24               1.0000 / 0.9990     0.9854* / 0.9961    0.8192* / 0.7986*   n/a
-heavy way11, run of 28               1.0000 / 1.0000     1.0000 / 1.0000     0.9135* / 0.8981*   n/a
-heavy way11, run of 32               1.0000 / 1.0000     1.0000 / 1.0000     0.9699* / 0.9876*   n/a
-heavy way11, run of 33               1.0000 / 1.0000     1.0000 / 1.0000     0.9970 / 0.9922     n/a
+heavy way11, run of 24               1.0000 / 0.9990     0.9854* / 0.9951    0.8192* / 0.8299*   n/a
+heavy way11, run of 28               1.0000 / 1.0000     1.0000 / 1.0000     0.9135* / 0.8810*   n/a
+heavy way11, run of 32               1.0000 / 1.0000     1.0000 / 1.0000     0.9699* / 0.9895*   n/a
+heavy way11, run of 33               1.0000 / 1.0000     1.0000 / 1.0000     0.9970 / 0.9951     n/a
 empty 64, middle                     0.9113* / 1.0000    0.7904* / 1.0000    0.6709* / 1.0000    0.6337* / 1.0000
-empty 100, middle                    0.7294* / 1.0000    0.6043* / 1.0000    0.5017* / 1.0000    0.4521* / 0.9991
+empty 100, middle                    0.7294* / 1.0000    0.6043* / 1.0000    0.5017* / 1.0000    0.4521* / 0.9835
 one way, way 0                       0.9786* / 0.9786*   0.9786* / 0.9786*   0.9767* / 0.9786*   0.9660* / 0.9677*
-one way, way 11                      0.9795* / 0.9795*   0.9795* / 0.9795*   0.9767* / 0.9795*   0.9651* / 0.9660*
-rotating run of 24                   0.8050* / 0.7972*   0.6898* / 0.6936*   0.5517* / 0.5584*   0.4546* / 0.4553*
-runs of 1, packed                    0.4898* / 0.4660*   0.3761* / 0.3821*   0.3122* / 0.3124*   0.2518* / 0.2751*
-runs of 1, beats                     0.4329* / 0.4369*   0.3485* / 0.3494*   0.2905* / 0.2907*   0.2602* / 0.2603*
-runs of 2, packed                    0.8639* / 0.8717*   0.7105* / 0.7111*   0.5926* / 0.5787*   0.5100* / 0.5089*
-runs of 2, beats                     0.8303* / 0.8412*   0.6857* / 0.6845*   0.5723* / 0.5723*   0.5134* / 0.5130*
-runs of 3, packed                    1.0000 / 1.0000     1.0000 / 0.9991     0.8747* / 0.8623*   0.7544* / 0.7418*
-runs of 3, beats                     1.0000 / 1.0000     1.0000 / 1.0000     0.8584* / 0.8642*   0.7559* / 0.7634*
-runs of 4, packed                    1.0000 / 1.0000     1.0000 / 1.0000     1.0000 / 1.0000     0.9935 / 0.9777*
-runs of 4, beats                     1.0000 / 1.0000     1.0000 / 1.0000     1.0000 / 1.0000     0.9968 / 0.9903
+one way, way 11                      0.9795* / 0.9795*   0.9795* / 0.9795*   0.9767* / 0.9795*   0.9651* / 0.9651*
+rotating run of 24                   0.8050* / 0.7983*   0.6898* / 0.7259*   0.5517* / 0.5661*   0.4546* / 0.4612*
+runs of 1, packed                    0.4898* / 0.4747*   0.3761* / 0.3754*   0.3122* / 0.3124*   0.2518* / 0.2777*
+runs of 1, beats                     0.4329* / 0.4496*   0.3485* / 0.3488*   0.2905* / 0.2907*   0.2602* / 0.2541*
+runs of 2, packed                    0.8639* / 0.8717*   0.7105* / 0.7442*   0.5926* / 0.5872*   0.5100* / 0.5172*
+runs of 2, beats                     0.8303* / 0.8533*   0.6857* / 0.6839*   0.5723* / 0.5719*   0.5134* / 0.5130*
+runs of 3, packed                    1.0000 / 1.0000     1.0000 / 1.0000     0.8747* / 0.8694*   0.7544* / 0.7539*
+runs of 3, beats                     1.0000 / 1.0000     1.0000 / 1.0000     0.8584* / 0.8754*   0.7559* / 0.7569*
+runs of 4, packed                    1.0000 / 1.0000     1.0000 / 1.0000     1.0000 / 1.0000     0.9935 / 0.9846
+runs of 4, beats                     1.0000 / 1.0000     1.0000 / 1.0000     1.0000 / 1.0000     0.9968 / 0.9922
 ===================================  ==================  ==================  ==================  ==================
 
 The stretches of 64 and 100 groups at the start merged at 1.0000 before
 and after. The merge unit testbench's stretch tables are in the
 specification, section 13.2, and its heavy runs in section 13.7.
 
-One table misses on commit f288a8d that passed on commit 24fbb10, the
-packed runs of 4 at 37 cycles (0.9935 to 0.9777). The short-run tables move
-by up to 0.03 either way, because the sweep's further requests share the
-read port and the request queue with their table entries, which was not
-traced further. Ten tables pass that missed before: the stretches of 64 and
-100 groups in the middle at 10 to 37 cycles, heavy way 0 with runs of 36 at
-30 cycles and heavy way 11 with runs of 24 at 20 cycles.
+No table misses on commit 49a2e29 that passed on commit 24fbb10. Ten tables
+pass that missed before: the stretches of 64 and 100 groups in the middle
+at 10 to 37 cycles, heavy way 0 with runs of 36 at 30 cycles and heavy way
+11 with runs of 24 at 20 cycles. The short-run tables move by up to 0.03
+either way, because the sweep's further requests share the read port and
+the request queue with their table entries, and the runs of the tile
+testbench draw their memory timing in table order, so a table after a
+changed one can move by a few cycles. Neither was traced further. On commit
+f288a8d, with the pass, the packed runs of 4 at 37 cycles missed at 0.9777.
 
 7. Size
 =======
@@ -242,27 +251,27 @@ traced further. Ten tables pass that missed before: the stretches of 64 and
 ``make synth`` gave the counts of the following table. The count by unit
 was taken from the synthesized netlist by a script outside the repository,
 in the way of the run record of the long empty stretches (section 6), and
-its totals include buffers and ties. Units outside the readers move by up
-to 90 cells, which is the noise of synthesis.
+its totals include buffers, ties and the ten macros. Units outside the
+readers move by up to 80 cells, which is the noise of synthesis.
 
 ================  ==============  ==============
-Unit              Commit 24fbb10  Commit e44773d
+Unit              Commit 24fbb10  Commit 49a2e29
 ================  ==============  ==============
-u_msort           18,706          18,622
-u_mreader_a       16,744          17,651
-u_mreader_b       16,137          16,253
-u_salu            11,701          11,719
-u_ppgen           11,304          11,356
-u_mwriter         6,928           6,948
-u_regblk          5,353           5,364
-u_netif           5,307           5,291
-u_dseq            1,846           1,840
-top level         1,220           1,205
-u_axi_rd_arb      567             547
+u_msort           18,706          18,628
+u_mreader_a       16,744          17,267
+u_mreader_b       16,137          16,046
+u_salu            11,701          11,728
+u_ppgen           11,304          11,300
+u_mwriter         6,928           6,917
+u_regblk          5,353           5,394
+u_netif           5,307           5,282
+u_dseq            1,846           1,861
+top level         1,220           1,222
+u_axi_rd_arb      567             548
 other             17              17
-Cells             95,830          96,813
-Logic cells       95,737          96,694
-Flops             30,288          30,269
+Cells             95,830          96,210
+Logic cells       95,737          96,113
+Flops             30,288          30,236
 ================  ==============  ==============
 
 The readers synthesized alone, which move less with unrelated changes,
@@ -279,28 +288,29 @@ c94d565    17,426       16,707
 f92afaa    17,676       16,735
 f288a8d    17,762       16,876
 e44773d    17,559       16,876
+49a2e29    17,516       16,775
 =========  ===========  ===========
 
 The tile count moves by up to about 500 cells between builds of the same
 function. Commits f288a8d and e44773d differ only in how three flops of
-reader A are written and gave 97,211 and 96,694. The readers alone moved
-by 84 to 314 cells a step, and together by 965 from commit 24fbb10. The
-inverted beat buffer costs cells in a reader synthesized alone, where the
-read data comes from an input port, and saved 152 in the tile, where it
-comes from the arbiter's register.
+reader A are written and gave 97,211 and 96,694. The inverted beat buffer
+costs cells in a reader synthesized alone, where the read data comes from
+an input port, and saved 152 in the tile, where it comes from the
+arbiter's register.
 
 In the tile, the two sweep requests and the pass took 811 cells, the fold
-408 and the priority 3, and the removed registers and the inverted buffer
-gave back 639 (tile counts of the trials table). None of the parts that add
-cells fits alone beside commit 24fbb10, which leaves 263 cells below the
-limit. The whole change needs about 700 cells, and 1,211 with the build of
-commit f288a8d, from the recovery outside the readers and the sorter.
+408, the priority 3 and the third request 891 (much of it noise, 227 in
+the readers alone). The removed registers, the inverted buffer and the
+removed pass gave back 1,220, and writing the fold record as expressions
+517 more (tile counts of the trials table). None of the
+parts that add cells fits alone beside commit 24fbb10, which leaves 263
+cells below the limit. The whole change needs 113 cells from the recovery
+outside the readers and the sorter.
 
 8. Runs and what was not run
 ============================
 
-The following runs were made on commit e44773d, ``make units`` on commit
-f288a8d, whose function is the same.
+The following runs were made on commit 49a2e29.
 
 =============================================  ===========================================
 Command                                        Result
@@ -310,18 +320,19 @@ Command                                        Result
                                                runs) and no data, slot or park error
 merge bench with ``+rate_set=entries``         BENCH PASS (slot and park checks)
 sign-off bench check (section 2)               bench 16 of 17 items, the kinds run fails
-                                               with 41 of 96 tables, the other runs pass,
+                                               with 40 of 96 tables, the other runs pass,
                                                workload figures as on commit 24fbb10
-``make synth``                                 96,694 logic cells, the clock met with 1 ps
+``make synth``                                 96,113 logic cells, the clock met with 4 ps
                                                by synthesis's estimate of the layout,
-                                               worst slack before repair -462 ps
-                                               (into reader A's park_wait)
+                                               worst slack before repair -378 ps
+                                               (into reader A's way_addr)
 ``make build/equiv/synth/passed``              synthesized netlist proved equal to the
                                                RTL
 ``make build/equiv/undefined/refused``         the undefined read of the test case is
                                                refused
-sign-off lock, design and size groups          lock 2 of 2 and design 14 of 14 pass, size
-                                               fails at 96,694 cells against 96,000
+sign-off lock, design and size groups          lock 2 of 2 and design 14 of 14 pass on
+                                               commit e44773d, size fails at 96,113 cells
+                                               against 96,000
 =============================================  ===========================================
 
 The workload run's figures did not move (``sorter_in_per_cycle`` 1,
