@@ -32,6 +32,7 @@ Release build, 1105ede      ECO          +27.1   0      +7.5    33        0     
 Release 1.1, 9610d5d        ECO          +40.4   0      +7.4    22        0      22,684         release_1_1.rst
 Reader entries, e6ac295     synthesis    -321    n/a    n/a     n/a       n/a    n/a            reader_entries.rst
 Heavy runs, e44773d         synthesis    -462    n/a    n/a     n/a       n/a    18,379         heavy_runs.rst
+Heavy runs, 49a2e29         synthesis    -378    n/a    n/a     n/a       n/a    18,327         heavy_runs.rst
 scan_en bound, 12bbf25      ECO          +84.3   0      +7.1    9         0      22,356         idle_power.rst
 Same, no smaller buffers    ECO          +105.8  0      +7.1    24        0      22,389         idle_power.rst
 Spares with flops, db29e49  ECO          +18.3   0      +7.0    14        0      22,387         spare_cells.rst
