@@ -230,9 +230,16 @@ Sum of units at 16 ways                        58,500        plan (estimate)
 12 ways, 16-beat reader buffers                95,021        release 1.1 build
 12 ways, with the readers' park                95,948        synthesis, e6ac295
 12 ways, park, queue reads padded              95,737        synthesis, 61e0684
+Two sweep requests, pass over stretches        96,548        synthesis, 59cb031
+Fold record, slot step's priority              96,959        synthesis, 2e198d7
+Kept registers removed, inverted beat buffer   96,320        synthesis, f92afaa
+Third sweep request                            97,211        synthesis, f288a8d
+Same, fold record as expressions               96,694        synthesis, e44773d
+Pass over stretches removed                    96,113        synthesis, 49a2e29
 12 ways, fixed register bits removed           94,624        synthesis, 6c4a4c7
 12 ways, sorter's window count, 4-bit ways     95,366        synthesis, 3548416
 12 ways, both                                  93,987        synthesis, 5a38ea4
+All of the above                               TOTALCOUNT    synthesis, MERGEHASH
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -252,8 +259,15 @@ words of all beats gives 40 cells of that back (95,628 against 95,668 for
 the park alone with the old select). Reading the queue of ten entries
 through copies padded to sixteen, which keeps the equivalence reference
 free of undefined values, gave 95,737 (commit 61e0684, 263 below the
-limit). The count moves by more than 150 cells between builds of near
-equal RTL. Registers whose bits are fixed by the logic in front of them
+limit). The sweep and fold changes of section 5.8 with the slot step's
+priority, less the registers that synthesis kept constant or equal to
+others and the inverters that the beat buffers' polarity saved, give
+96,694 (commit e44773d), and 96,113 once the fold had made the one-step
+pass over a stretch redundant and it was removed (commit 49a2e29), 113 over
+the limit. The count moves by more than 150 cells between builds of near
+equal RTL, and commits f288a8d and e44773d, which differ only in how three
+flops are written, gave 97,211 and 96,694.
+Registers whose bits are fixed by the logic in front of them
 (partial-product rows and exponent candidates of the FP32 units, the
 writer's strobes and burst fields, the arbiter's request fields) were
 then declared without those bits, which gives 94,624 logic cells and
@@ -261,7 +275,8 @@ then declared without those bits, which gives 94,624 logic cells and
 serve as the count of the generator's window space, in place of 84 flops
 that counted the same entries, and the lanes and cells hold the way in 4
 bits, which gives 95,366 alone (commit 3548416) and 93,987 with the
-registers above (commit 5a38ea4). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
+registers above (commit 5a38ea4). With the readers' changes the tile
+synthesizes to TOTALCOUNT logic cells (commit MERGEHASH). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
 4. Internal interfaces
@@ -715,12 +730,16 @@ depths of 32 and 40 still lost output cycles in that run, and 44 was the
 least that lost none. Every cycle of the depth lengthens the input span.
 
 In a MERGE run table the first group that holds a run takes tag 0. That
-group is known only once the sweep request holding its entries has returned,
-and sweep requests go out one at a time, so groups empty on every way at the
-start of the table delay the first element by about one sweep request for
-every 2 2/3 groups at k = 12. The delay from desc_start to the first element
-is listed in the following table for the stretch tables of section 5.9, each
-against the same kind of table with the stretch after group 5.
+group is known only once the sweep request holding its entries has returned.
+Reader A keeps up to three sweep requests of eight beats in flight (section
+5.8), so groups empty on every way at the start of the table delay the first
+element by about one read round trip for every 8 groups at k = 12. Past the
+second such group in a row the sweep folds the groups (section 5.8), so a
+long stretch at the start costs only its sweep time. The delay from
+desc_start to the first element with one sweep request at a time, as in
+release 1.1, is listed in the following table for the stretch tables of
+section 5.9, each against the same kind of table with the stretch after
+group 5.
 
 ================  ================  ================  ================  ================
 Groups empty      At start, 10      In middle, 10     At start, 40      In middle, 40
@@ -771,10 +790,10 @@ beats are taken from the read data as they arrive. Responses of one ID
 return in request order, so each reader queues its table entry and sweep
 requests, each with the number of data beats owed ahead of it. A way owes
 at most one table entry, the ways that hold the reader's park or its slot
-as a second park (see below) owe two, and reader A owes at most one sweep
-request, so at most the number of the reader's ways plus three requests are
-queued, 9 at k = 12. The queue has one entry more than that, 10 entries at
-k = 12, 12 at k = 16 and 14 at k = 20, with a 4-bit pointer. Every data beat owed holds a claim on a beat of the
+as a second park (see below) owe two, and reader A owes at most three sweep
+requests, so at most the number of the reader's ways plus five requests are
+queued. The queue holds exactly that many, 11 entries at k = 12, 13 at
+k = 16 and 15 at k = 20, with a 4-bit pointer. Every data beat owed holds a claim on a beat of the
 buffer, and a request that shares its first beat with the request before
 it holds one beat too many until its commit, so at most 17 data beats are
 owed ahead of a queued request, counted in 5 bits. Both maxima are reached
@@ -788,32 +807,102 @@ it took at most one request every second cycle, too few for a reader whose
 requests have shrunk to one beat.
 
 In a MERGE run table reader A sweeps the whole table ahead of the ways, in
-requests of up to eight beats, one at a time. Each group gets one bit in a
-ring of 16 groups, set when the length of any of its k entries is not zero.
+requests of up to eight beats, with at most three requests in flight. A group
+closes when the sweep has read its k entries, or when the table ends inside
+it. A closing group normally gets one bit in a ring of 16 groups, written at
+the sweep pointer (5 bits, counted modulo 32), which then moves on by one.
+The bit is set when the length of any of the group's entries is not zero.
 Entries past the end of the table in its last beat are counted too, which
-can only mark a last group as holding a run. Reader B takes the ring from
-reader A, so both readers tag groups alike. A beat of four entries closes at
-most one group, so a sweep request is sent only while every way of both
-readers is fewer than eight groups behind the sweep. At k = 12 a request
-covers 2 2/3 groups, so the sweep passes a group in about 19 cycles at a
-read latency of 40 cycles (an estimate from the request size). At k = 16 a
-request covers 2 groups, about 25 cycles each, and at k = 20 1.6 groups,
-about 31 cycles each.
+can only mark a last group as holding a run. Reader A also keeps the gap
+count (2 bits, held at 2), the number of groups without a run written into
+the ring since the last group with one. Reader B takes the ring, the sweep
+pointer and the fold record below from reader A, so both readers tag groups
+alike.
+
+The ring must keep the bit of every group from the ring pointer of the
+slowest way up to the last group that the requests in flight can close. The
+32 entries of one request end at most ceil(32 / k) groups, and the end of
+the table one more, which gives C = 4 groups at k = 12 and 3 at k = 16 and
+20. While n requests are in flight (n = 0, 1 or 2) a further one is sent
+only if every way of both readers that has not ended is at most 16 - (n + 1)
+C groups behind the sweep pointer, 12, 8 and 4 at k = 12. Each reader reports
+the three conditions for its own ways. At k = 12 three requests cover 8
+groups in a read round trip of about L + 12 cycles, 0.19 groups a cycle at
+a read latency of 30 cycles (an estimate from the request size). In a long
+stretch the fold keeps the slowest way three positions behind the sweep, so
+the third request goes out there. It also goes out in tables with runs in
+every group whenever the ways are close enough behind the sweep, where it
+can take the port from reader A's heavy way (section 13.7).
+
+A long stretch of groups without a run is folded, so that it does not fill
+the ring. A group without a run that closes while the gap count is at least
+2 is folded when the fold record is free or at the sweep pointer, and its
+skip is below 32,768. A folded group writes no ring bit and leaves the sweep
+pointer where it is. The fold record holds a valid flag, a position (5 bits)
+and a skip (16 bits). The first folded group sets the flag, takes the sweep
+pointer as the position and sets the skip to k, and each further folded
+group adds k to the skip. The position is therefore the ring position of the
+next group that closes without being folded, and the skip is the number of
+table entries of the folded groups ahead of it. The group that the end of
+the table closes inside its last beat is never folded. The record is free
+again once the sweep pointer has moved past its position and every way of
+both readers that has not ended has its ring pointer past it. Reader B
+reports to reader A whether one of its ways is at or before the position.
 
 A group with no run on any way takes no group tag. The tag of a group is
 the number of earlier groups that hold a run, modulo 8, and the sorter and
 the writer never see the other groups. Each way keeps a ring pointer (5
-bits), the tag of the group at its pointer (3 bits) and a table-end flag.
-The way steps through the ring one group per pass of the issue pipeline.
-Every step waits until the group at its ring pointer has been swept. Once
-the sweep has ended, a step past the last swept group reads nothing and
-finds no entry. At a group with a run on some way a step reads its own
-entry in a one-beat request and the tag moves on by one, and at a group
-without a run it reads nothing and keeps the tag. A way steps only while
-((tag - sort_group) mod 8) <= 4, so its tags never wrap. A group without a run takes no tag, and a way that
-waits at such a group is already four groups ahead. A step that finds no
-entry ends the way (section 5.6). Data requests keep the lead of section
-4.6.
+bits), the tag of the group at its pointer (3 bits), a table cursor (the
+index of its entry in the group at its pointer), a fold flag and a
+table-end flag. The
+way moves through the ring by passes of the issue pipeline. Every step waits
+until the group at its ring pointer has been swept, that is, until the ring
+pointer differs from the sweep pointer. Once the sweep has ended, a step past
+the last swept group reads nothing and finds no entry. At a group with a run
+on some way a step reads its own entry in a one-beat request, the tag moves
+on by one and the cursor by k. A way steps to such a group only while ((tag
+- sort_group) mod 8) <= 4, so its tags never wrap. A way whose ring pointer
+is the valid fold record's position and whose fold flag is clear first makes
+a fold step. The fold step reads nothing, adds the record's skip to the
+cursor, sets the fold flag and leaves the ring pointer and the tag where
+they are, and it is selected like any other step of the way. The next step
+at that position reads the entry of the group after the folded groups, and
+every step that moves the ring pointer clears the flag.
+
+Groups without a run take neither a read nor a tag. A way steps over such a
+group in one pass of the issue pipeline, under the tag lead and the rules
+for a way with a run below, and its cursor moves by k. Because the fold
+leaves at most two of them in a row in the ring, a way passes a long
+stretch in at most three steps, the last of them the fold step. A step that
+finds no entry ends the way (section 5.6). Data requests keep the lead of
+section 4.6.
+
+In the following example at k = 12, groups 0 to 5 and 106 onwards hold runs
+and groups 6 to 105 are empty on every way. Groups 6 and 7 take ring
+positions 6 and 7, and groups 8 to 105 are folded, so the fold record holds
+position 8 and a skip of 98 x 12 = 1,176 entries. Group 106 then takes
+position 8. The pointers count ring positions modulo 32, and each row gives
+the sweep's state after the group named has closed. The cursor of way j is
+12 g + j at group g of the table.
+
+=================  ==========  ===============================  ==============================
+Sweep pointer      Gap count   Way (ring pointer, cursor)       Steps
+=================  ==========  ===============================  ==============================
+6 (group 5)        0           5, 60 + j, 20 elements of its    none, it steps to 5 after
+                               run of group 4 left to request   that run's last data request
+8 (group 7)        2           6, 72 + j                        to 7 and 8, cursor 96 + j
+8 (group 40)       2           8, 96 + j                        none, 8 is the sweep pointer
+8 (group 105)      2           5, 60 + j                        step reads its entry of group
+                                                                5, then steps to 7 and 8
+9 (group 106)      0           8, 96 + j                        fold step, cursor 1,272 + j,
+                                                                then a step that reads the
+                                                                entry of group 106
+=================  ==========  ===============================  ==============================
+
+The way at ring position 5 in the fourth row holds the sweep at no point,
+because the folded groups take no position, and being three positions
+behind it lets all three sweep requests go out. Without the fold the sweep
+would stop 8 groups past that way until it had stepped to group 5.
 
 A way reads its entries ahead of its runs in two ways, through the
 reader's slot and through the reader's park. Each holds one next run
@@ -832,13 +921,14 @@ written to the way on arrival like any other entry, in the cycle that holds
 the issue pipeline for every table entry, and the slot is free again. A way
 that may step and also has data to request makes the step first, so the
 slot step goes ahead of the first data request of its run. A way that finds
-the slot taken reads its next entry after its run. Slot steps are selected
-in the order of the data requests (emptiest windows first, round robin
-among them), and no way has priority for the slot. A way with a fuller
-window than the others therefore makes its slot step after their steps and
-requests (in ``heavy 24 way 0 at 30`` of the merge unit testbench, 10 to
-14 cycles after its run is written in most groups, section 13.7). A run of
-four
+the slot taken reads its next entry after its run. A way with a run that may
+step is selected ahead of every other candidate of its reader, and among
+such ways the order of the data requests applies (emptiest windows first,
+round robin among them). Before, slot steps had no priority, and a heavy
+way with a fuller window than the light ways made its slot step after
+their steps and requests, 10 to 14 cycles after its run was written in most
+groups of ``heavy 24 way 0 at 30`` of the merge unit testbench (section
+13.7). A run of four
 elements or fewer is requested whole once its entry is written, so a step
 ahead of it would only delay that request by the three stages of the
 pipeline and hold the slot from a way with a longer run.
@@ -1818,27 +1908,28 @@ its kinds run, at 10, 20, 30 and 37 cycles of read latency, and holds each to
 runs of one on beats of their own, which are held to the port's bound less
 1% (section 13.3). Tables that miss stay
 in the testbench as listed misses of the sign-off. The lowest rates of those
-tables on the RTL of commit 1e90468, in the sign-off bench check, are listed
-in the following table.
+tables in the sign-off bench check are listed in the following table, on the
+RTL of commit 1e90468 first and of commit 49a2e29 second.
 
-==============================  =========  =========  =========  =========
-Table                           10         20         30         37
-==============================  =========  =========  =========  =========
-heavy runs of 24                1.0000     0.9741     0.7302
-heavy runs of 28 and 32         1.0000     1.0000     0.8910
-heavy runs of 33 to 39          1.0000     1.0000     0.9529
-64 groups empty, middle         0.9113     0.7904     0.6709     0.6337
-100 groups empty, middle        0.7294     0.6043     0.5017     0.4521
-every element on one way        0.9786     0.9786     0.9767     0.9651
-run of 24 rotating              0.8050     0.6898     0.5517     0.4546
-runs of 1                       0.4329     0.3485     0.2905     0.2518
-runs of 2                       0.8303     0.6857     0.5723     0.5100
-runs of 3                       1.0000     1.0000     0.8584     0.7544
-runs of 4                       1.0000     1.0000     1.0000     0.9935
-==============================  =========  =========  =========  =========
+==============================  ===============  ===============  ===============  ===============
+Table                           10               20               30               37
+==============================  ===============  ===============  ===============  ===============
+heavy runs of 24                1.0000 / 0.9990  0.9741 / 0.9874  0.7302 / 0.7955
+heavy runs of 28 and 32         1.0000 / 1.0000  1.0000 / 1.0000  0.8910 / 0.8794
+heavy runs of 33 to 39          1.0000 / 1.0000  1.0000 / 1.0000  0.9529 / 0.9778
+64 groups empty, middle         0.9113 / 1.0000  0.7904 / 1.0000  0.6709 / 1.0000  0.6337 / 1.0000
+100 groups empty, middle        0.7294 / 1.0000  0.6043 / 1.0000  0.5017 / 1.0000  0.4521 / 0.9835
+every element on one way        0.9786 / 0.9786  0.9786 / 0.9786  0.9767 / 0.9786  0.9651 / 0.9651
+run of 24 rotating              0.8050 / 0.7983  0.6898 / 0.7259  0.5517 / 0.5661  0.4546 / 0.4612
+runs of 1                       0.4329 / 0.4496  0.3485 / 0.3488  0.2905 / 0.2907  0.2518 / 0.2541
+runs of 2                       0.8303 / 0.8533  0.6857 / 0.6839  0.5723 / 0.5719  0.5100 / 0.5130
+runs of 3                       1.0000 / 1.0000  1.0000 / 1.0000  0.8584 / 0.8694  0.7544 / 0.7539
+runs of 4                       1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9935 / 0.9846
+==============================  ===============  ===============  ===============  ===============
 
-Stretches of groups empty on every way at the start, and heavy runs at 10
-cycles, merge at 1.0000. Heavy runs are not run at 37 cycles.
+Stretches of groups empty on every way at the start merge at 1.0000, and
+heavy runs at 10 cycles at 0.9990 or more. Heavy runs are not run at 37
+cycles.
 
 13.1 MERGE input rate
 ---------------------
@@ -1854,14 +1945,19 @@ output of that MERGE is 1.0000, so the input is not what holds it back.
 ------------------------------
 
 The readers sweep the run table ahead and give groups empty on every way no
-tag (section 5.8), so a stretch of 3 to 8 such groups costs no cycle of
-output in the middle of a table. At the start of a table it delays the first
-element by about one sweep request for every 2 2/3 groups at k = 12 (section
-5.7). A long stretch in the middle stops the output, because a way waits at
-the first group of the stretch until sort_group is within four tags of the
-next group with a run, while the sweep stops about eight groups ahead of the
-ways. The stretches of the following table lie after group 5, between groups
-with runs of 1 to 40 elements on every way.
+tag, and the sweep folds every such group past the second in a row, so that
+a way passes a stretch in at most three steps (section 5.8). In the
+middle of a table a stretch then costs no output cycle if the sweep has
+passed it, and the ways have read the entries and the first data of the
+next group with a run, before the array has emitted the groups ahead of it.
+At the start of a table a stretch delays the first element by its sweep
+time, about one read round trip for every 8 groups at k = 12 (section 5.7).
+
+In release 1.1, with one sweep request at a time and ways that stepped
+through groups without a run one at a time under the tag lead, a long
+stretch in the middle stopped the output. The stretches of the following
+table lie after group 5, between groups with runs of 1 to 40 elements on
+every way.
 
 ==============  ============  ==============  ============  ==============
 Groups empty    Rate at 10    Longest stop    Rate at 40    Longest stop
@@ -1874,14 +1970,45 @@ on every way    cycles        at 10 cycles    cycles        at 40 cycles
 
 In the merge unit testbench the lost cycles of a stretch of 100 groups at
 30 cycles were holes of ways that waited for the sweep (552 of 1,100) or
-whose skip token was not yet due (403). A change with two sweep requests in
-flight and ways that pass a stretch of groups without a run in one step
-gave 1.0000 up to 30 cycles for 64 groups and 1.0000, 0.9846 and 0.9576 at
-10, 20 and 30 cycles for 100 groups. It added 644 logic cells, and beside
-the readers' table-entry change of section 5.8 the tile came to 96,671, over
-the size limit of 96,000, so it is not part of the design. A ring of 32
-groups on top of it reached 0.9898 at 30 cycles for 100 groups and 96,008
-cells on its own.
+whose skip token was not yet due (403). Two sweep requests in flight and
+ways that pass a stretch of groups without a run in one step, built on
+release 1.1's readers (commit 141c550), gave 1.0000 up to 30 cycles for 64
+groups and 1.0000, 0.9846 and 0.9576 at 10, 20 and 30 cycles for 100
+groups, and a ring of 32 groups on top of them 0.9898 at 30 cycles.
+
+What these changes leave is the ring. Before the stretch every way must
+step to the last group with a run, and a way whose run holds more than four
+elements still to request does so only through its reader's one slot
+(section 5.8), so the ways of a reader take that step one after another,
+about L + 14 cycles apart. The sweep can run only 8 ring positions past the
+slowest of them, and it covers the stretch at about 0.13 groups a cycle at
+30 cycles, so the rest of a stretch of 100 groups is swept after the array
+has emitted most of the groups ahead of it. The fold of section 5.8 takes
+the groups past the second out of the ring, so the sweep runs through the
+stretch while the slowest way still waits for the slot. With the fold the
+one-step pass over a stretch no longer changed any rate and was removed.
+With two requests
+in flight the sweep still needed about 790 cycles at 30 cycles for the 300
+beats of a stretch of 100 groups, more than the 3 groups of 190 elements
+ahead of it in the tile testbench's table, so a third request is sent while
+the slowest way is at most four positions behind.
+
+The rates of the stretch tables of the merge unit testbench, before and
+after, are listed in the following table (commit 24fbb10 against commits
+f288a8d and 49a2e29, which give the same rates, seed 1, +rate_only, the
+testbench of commit 2599721).
+
+==================  ===============  ===============  ===============  ===============
+Stretch, middle     10 cycles        20 cycles        30 cycles        37 cycles
+==================  ===============  ===============  ===============  ===============
+64 groups           0.9997 / 1.0000  0.9815 / 1.0000  0.9129 / 1.0000  0.8596 / 1.0000
+100 groups          0.9695 / 1.0000  0.8405 / 1.0000  0.8186 / 1.0000  0.7606 / 1.0000
+==================  ===============  ===============  ===============  ===============
+
+In the tile testbench's kinds run (sign-off bench check, commit 49a2e29) the
+stretches of 64 and 100 groups in the middle merge at 1.0000 at 10, 20 and 30
+cycles, and at 1.0000 and 0.9835 at 37 (0.9991 with the pass, commit
+f288a8d).
 
 13.3 Short runs on every way
 ----------------------------
@@ -2328,12 +2455,72 @@ heavy way 3), because the span leaves out the start, where the heavy way's
 first runs are read before the first element goes out. That excess was not
 traced further.
 
-The heavy way's bound is the larger cause at 30 cycles. Clearing it needs
-a second entry ahead for the heavy way. A slot step selected ahead of the
-light ways' requests could shorten the heavy way's groups from about 54
-cycles towards 44, which was not tried. Runs of 33 and 36 at 30 cycles and
-runs of 24 at 20 cycles are limited by neither bound, and their losses
-were not traced. The spacing figures are from the trace lines of the merge
+The heavy way's bound is the larger cause at 30 cycles. The heavy way's
+slot step is now selected ahead of the light ways' steps and requests
+(section 5.8), which brings its groups from about 54 cycles to the bound's
+L + 14. Clearing the bound itself needs a second entry ahead for the heavy
+way. Runs of 33 and 36 at 30 cycles and runs of 24 at 20 cycles are limited
+by neither bound.
+
+In the following example of the priority the read latency L is 30 cycles
+and the heavy way has runs of 24 elements. Its run of group g was requested
+whole, so the slot's entry of group g + 1 arrives while the way has no run
+and is written to it at cycle t. The cycles are estimates from the pipeline
+stages.
+
+=========  ==================================================================
+Cycle      Event
+=========  ==================================================================
+t          the entry of g + 1 is written as the heavy way's run
+t + 1      the heavy way's slot step for g + 2 is selected, ahead of the
+           light ways' steps and of its own data request of g + 1
+t + 2      the data request of g + 1, 24 elements, is selected
+t + 44     the entry of g + 2 arrives and is written as the way's run,
+           because the run of g + 1 has been requested whole
+=========  ==================================================================
+
+The heavy way therefore passes a group in L + 14 = 44 cycles, against a
+group of R + 11 = 35 output cycles.
+
+The rates of the heavy-run tables of the merge unit testbench, the least
+and greatest over the six heavy ways, are listed in the following table,
+commit 24fbb10 first and commit f288a8d second, whose rates commit 49a2e29
+repeats (seed 1, +rate_only, the testbench of commit 2599721).
+
+============  ================================  ================================
+Heavy run     20 cycles                         30 cycles
+============  ================================  ================================
+24            0.9739 to 0.9964 / 0.9722 to      0.7778 to 0.8723 / 0.8116 to
+              0.9982                            0.8889
+28            0.9984 to 1.0000 / 1.0000         0.8501 to 0.9313 / 0.9017 to
+                                                0.9300
+32            1.0000 / 1.0000                   0.9636 to 0.9928 / 0.9787 to
+                                                0.9957
+33            1.0000 / 1.0000                   0.9565 to 0.9986 / 0.9805 to
+                                                1.0000
+36            0.9973 to 1.0000 / 1.0000         0.9895 to 1.0000 / 0.9895 to
+                                                1.0000
+39            1.0000 / 1.0000                   0.9864 to 1.0000 / 1.0000
+============  ================================  ================================
+
+The priority alone, before the third sweep request (commit 2e198d7), gave
+0.9912 to 0.9964 for runs of 24 at 20 cycles. The third request takes the
+port from reader A's heavy way in some groups and lowers heavy way 0 to
+0.9722 there. Runs of 24 and 28 at 30 cycles stay at the heavy way's bound
+and below the light ways' estimate, and heavy way 0 with runs of 32 to 36
+loses 8 to 20 cycles at 30, mostly as holes of light ways whose element
+reached the leaf one cycle late (FIGURE merge_lost). A second entry ahead
+for the heavy way through the park, which lets the heavy way step again
+while it owes its slot's entry, raised the misses of the merge unit
+testbench from 35 to 38 because the light ways of its reader lost the
+park, and was left out. A park of its own for the heavy way raised them
+from 39 to 70 on commit e44773d, because the way that holds it may not take
+the slot (runs/heavy_runs.rst). A second slot or a park for every way needs
+about 64 flops an entry, which the size limit does not leave.
+
+Without the priority the step of t + 2 was selected after the steps and
+one-element requests of the five light ways, which had emptier windows,
+about 10 cycles later. The spacing figures are from the trace lines of the merge
 unit testbench of commit 9cce9e9 on the RTL of commit e6ac295, seed 1, run
 with +rate_only +rate_set=heavy +trace=NAME +trace_way=0.
 

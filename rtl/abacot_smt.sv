@@ -355,8 +355,12 @@ module abacot_smt
   // Run table sweep of reader A, shared with reader B
   logic [SWEEP_RING-1:0]        sweep_ring;
   logic [$clog2(SWEEP_RING):0]  sweep_wr;
+  logic                         fold_valid;
+  logic [$clog2(SWEEP_RING):0]  fold_pos;
+  logic [15:0]                  fold_skip;
+  logic                         fold_held_b;
   logic                         sweep_done;
-  logic                         sweep_room_b;
+  logic [SWEEP_DEPTH-1:0]       sweep_room_b;
 
   mreader #(.READER(0)) u_mreader_a (
     .clk            (rda_clk),
@@ -395,6 +399,14 @@ module abacot_smt
     .sweep_room_out (),
     .sweep_ring_in  ('0),
     .sweep_wr_in    ('0),
+    .fold_valid_out (fold_valid),
+    .fold_pos_out   (fold_pos),
+    .fold_skip_out  (fold_skip),
+    .fold_held_out  (),
+    .fold_valid_in  (1'b0),
+    .fold_pos_in    ('0),
+    .fold_skip_in   ('0),
+    .fold_held_in   (fold_held_b),
     .sweep_done_in  (1'b0),
     .sweep_room_in  (sweep_room_b),
     .rd_error       (rda_error),
@@ -438,8 +450,16 @@ module abacot_smt
     .sweep_room_out (sweep_room_b),
     .sweep_ring_in  (sweep_ring),
     .sweep_wr_in    (sweep_wr),
+    .fold_valid_out (),
+    .fold_pos_out   (),
+    .fold_skip_out  (),
+    .fold_held_out  (fold_held_b),
+    .fold_valid_in  (fold_valid),
+    .fold_pos_in    (fold_pos),
+    .fold_skip_in   (fold_skip),
+    .fold_held_in   (1'b0),
     .sweep_done_in  (sweep_done),
-    .sweep_room_in  (1'b1),
+    .sweep_room_in  ('1),
     .rd_error       (rdb_error),
     .rd_busy        (rdb_busy)
   );

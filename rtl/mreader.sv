@@ -46,11 +46,19 @@ module mreader
   output logic [SWEEP_RING-1:0]       sweep_ring_out,
   output logic [$clog2(SWEEP_RING):0] sweep_wr_out,
   output logic                        sweep_done_out,
-  output logic                        sweep_room_out,
+  output logic [SWEEP_DEPTH-1:0]      sweep_room_out,
   input  logic [SWEEP_RING-1:0]       sweep_ring_in,
   input  logic [$clog2(SWEEP_RING):0] sweep_wr_in,
   input  logic                        sweep_done_in,
-  input  logic                        sweep_room_in,
+  input  logic [SWEEP_DEPTH-1:0]      sweep_room_in,
+  output logic                        fold_valid_out,
+  output logic [$clog2(SWEEP_RING):0] fold_pos_out,
+  output logic [15:0]                 fold_skip_out,
+  output logic                        fold_held_out,
+  input  logic                        fold_valid_in,
+  input  logic [$clog2(SWEEP_RING):0] fold_pos_in,
+  input  logic [15:0]                 fold_skip_in,
+  input  logic                        fold_held_in,
 
   output logic                   rd_error,
   output logic                   rd_busy
@@ -78,6 +86,10 @@ module mreader
   localparam int RING        = SWEEP_RING;
   localparam int RING_PTR    = $clog2(RING) + 1;
   localparam int SWEEP_BEATS = 8;
+  // Groups that one sweep request can close: its entries end at most
+  // ceil(4 SWEEP_BEATS / k) groups, and the end of the table one more
+  localparam int SWEEP_CLOSE = (4 * SWEEP_BEATS + SORTER_WAYS - 1) / SORTER_WAYS + 1;
+  localparam int FOLD_GAP    = 2;
 
   localparam logic [2:0] OP_DATA  = 3'd0;
   localparam logic [2:0] OP_LOAD  = 3'd1;
@@ -181,10 +193,18 @@ module mreader
   logic [2:0]          way_next_group [NW];
   logic [RING_PTR-1:0] way_ring       [NW];
   logic [NW-1:0]       way_table_end;
+  logic [NW-1:0]       way_folded;
 
   // Sweep ring: one bit a group, set when the group holds a run on any way
   logic [RING-1:0]     ring_any;
   logic [RING_PTR-1:0] sweep_wr;
+
+  // Fold record: run-less groups past the first FOLD_GAP in a row take no ring
+  // position, and a way stepping at the record's position first moves its
+  // cursor past them
+  logic                fold_valid;
+  logic [RING_PTR-1:0] fold_pos;
+  logic [15:0]         fold_skip;
 
   // Next run of one way, read while its current run still has data to request
   logic          slot_wait;
@@ -309,7 +329,7 @@ module mreader
   logic [31:0]   s1_cursor;
   logic [2:0]    s1_group;
   logic          s1_read;
-  logic          s1_any;
+  logic                s1_fold;
 
   logic          s2_valid;
   logic [2:0]    s2_op;
@@ -320,7 +340,7 @@ module mreader
   logic [31:0]   s2_cursor;
   logic [2:0]    s2_group;
   logic          s2_read;
-  logic          s2_any;
+  logic                s2_fold;
   logic [6:0]    s2_limit;
   logic          s2_limit_is_rem;
   logic [4:0]    s2_limit_span;
@@ -334,8 +354,7 @@ module mreader
   logic [31:0]   s3_cursor;
   logic [2:0]    s3_group;
   logic          s3_read;
-  logic          s3_any;
-  logic [1:0]    s3_offset;
+  logic                s3_fold;
   logic          s3_ok;
   logic [5:0]    s3_len;
   logic [3:0]    s3_span;
@@ -509,8 +528,15 @@ module mreader
     end
   end
 
-  assign cand_need = cand & need_top;
-  assign cand_set  = (|cand_need) ? cand_need : cand;
+  // A way with a run that may step goes ahead of the others, so that the
+  // heavy way's next entry is not read behind the light ways' requests
+  logic [NW-1:0] cand_step;
+  logic [NW-1:0] cand_first;
+
+  assign cand_step  = cand & step_ok & way_has_run;
+  assign cand_first = (|cand_step) ? cand_step : cand;
+  assign cand_need  = cand_first & need_top;
+  assign cand_set   = (|cand_need) ? cand_need : cand_first;
   assign cand_high = cand_set & rr_mask;
   assign cand_pick = (|cand_high) ? cand_high : cand_set;
 
@@ -531,6 +557,7 @@ module mreader
   logic        fire_step;
   logic        fire_swept;
   logic        fire_group_any;
+  logic        fire_folded;
   logic [RING_PTR-1:0] fire_ring;
   logic [2:0]  fire_next_group;
   logic [28:0] fire_addr;
@@ -546,6 +573,7 @@ module mreader
     fire_step    = step_ok[0];
     fire_swept   = swept[0];
     fire_ring    = way_ring[0];
+    fire_folded  = way_folded[0];
     fire_next_group = way_next_group[0];
     fire_addr    = way_addr[0];
     fire_rem     = way_rem[0];
@@ -560,6 +588,7 @@ module mreader
         fire_step    = step_ok[j];
         fire_swept   = swept[j];
         fire_ring    = way_ring[j];
+        fire_folded  = way_folded[j];
         fire_next_group = way_next_group[j];
         fire_addr    = way_addr[j];
         fire_rem     = way_rem[j];
@@ -571,6 +600,14 @@ module mreader
   end
 
   assign fire_group_any = ring_any[fire_ring[RING_PTR-2:0]];
+
+  // A way at the fold record's position first passes the folded groups,
+  // reading nothing and leaving its ring pointer where it is
+  logic fire_fold;
+  logic fire_any;
+
+  assign fire_fold = fold_valid & (fold_pos == fire_ring) & ~fire_folded;
+  assign fire_any  = fire_group_any & fire_swept & ~fire_fold;
 
   assign engine_on = ~init_active & ~rewind_pending & ~flush & (drop_count[5] == 1'b0) &
                      (seg_used != SEG_CNT'(SEGS));
@@ -607,8 +644,8 @@ module mreader
       s1_cursor <= fire_cursor;
       s1_group  <= fire_skip ? sort_group + 3'd3 : fire_step ? fire_next_group : fire_group;
       // A step past the last swept group finds no entry and ends the way
-      s1_read   <= fire_group_any & fire_swept;
-      s1_any    <= fire_group_any & fire_swept;
+      s1_read   <= fire_any;
+      s1_fold   <= fire_fold;
     end
   end
 
@@ -663,8 +700,8 @@ module mreader
       s2_way          <= s1_way;
       s2_group        <= s1_group;
       s2_read         <= s1_read;
-      s2_any          <= s1_any;
       s2_cursor       <= s1_cursor;
+      s2_fold         <= s1_fold;
       s2_limit        <= limit;
       s2_limit_is_rem <= ~rem_big & ~credit_short;
       s2_limit_span   <= limit_end[6:2];
@@ -743,11 +780,10 @@ module mreader
       s3_way      <= s2_way;
       s3_group    <= s2_group;
       s3_read     <= s2_read;
-      s3_offset   <= s2_addr[1:0];
-      s3_any      <= s2_any;
+      s3_fold     <= s2_fold;
       s3_addr     <= s2_addr;
       s3_ok       <= fit_ok;
-      s3_cursor   <= s2_cursor + stride;
+      s3_cursor   <= s2_cursor + (s2_fold ? {16'd0, fold_skip} : stride);
       s3_run_last <= s2_limit_is_rem & limit_le_cap;
       s3_value    <= (s2_op == OP_LOAD) ? run_len : s2_value;
       s3_len      <= (s2_op == OP_DATA) ? fit_len : 6'd1;
@@ -758,7 +794,6 @@ module mreader
   // Commit with beat sharing
   logic        prev_open;
   logic        prev_full;
-  logic [26:0] prev_last_beat;
   logic [26:0] prev_next_beat;
   logic [26:0] first_beat;
   logic [26:0] next_beat;
@@ -776,7 +811,7 @@ module mreader
   assign end_offset = {6'd0, s3_addr[1:0]} + {2'd0, s3_len};
   assign s3_segment = s3_valid & s3_ok & (s3_op == OP_DATA);
   assign s3_entry   = s3_valid & s3_ok & (s3_op == OP_TABLE) & s3_read;
-  assign shared     = prev_open & ~prev_full & (first_beat == prev_last_beat);
+  assign shared     = prev_open & ~prev_full & (first_beat + 27'd1 == prev_next_beat);
   assign new_beats  = s3_span - {3'd0, shared};
   assign needs_ar   = (s3_segment & (new_beats != 4'd0)) | s3_entry;
   assign stall      = (needs_ar & ar_valid & ~ar_ready) | entry_valid | slot_due | park_due;
@@ -794,7 +829,6 @@ module mreader
   always_ff @(posedge clk) begin
     if (commit && s3_segment) begin
       prev_full      <= end_offset[1:0] == 2'd0;
-      prev_last_beat <= first_beat + {23'd0, s3_span - 4'd1};
       prev_next_beat <= next_beat;
     end
   end
@@ -827,15 +861,22 @@ module mreader
     end
   end
 
+  // Requests are whole beats, at most 16 of them
+  logic [34:0] ar_beat;
+  logic [3:0]  ar_beats_less;
+
   always_ff @(posedge clk) begin
     if (ar_push) begin
-      ar_addr <= {mem_base_hi, (s3_entry || !shared) ? first_beat : prev_next_beat, 5'd0};
-      ar_len  <= s3_entry ? 8'd0 : {4'd0, new_beats - 4'd1};
+      ar_beat       <= {mem_base_hi, (s3_entry || !shared) ? first_beat : prev_next_beat};
+      ar_beats_less <= s3_entry ? 4'd0 : new_beats - 4'd1;
     end else if (sweep_push) begin
-      ar_addr <= {mem_base_hi, sweep_beat, 5'd0};
-      ar_len  <= {4'd0, sweep_len - 4'd1};
+      ar_beat       <= {mem_base_hi, sweep_beat};
+      ar_beats_less <= sweep_len - 4'd1;
     end
   end
+
+  assign ar_addr = {ar_beat, 5'd0};
+  assign ar_len  = {4'd0, ar_beats_less};
 
   // Beats owed by the memory. Those requested before a flush are dropped on
   // arrival, because responses of one ID return in order.
@@ -843,7 +884,7 @@ module mreader
   logic [BEAT_CNT-1:0] inflight_next;
   logic [5:0] drop_next;
 
-  assign ar_beats = ar_len[3:0] + 4'd1;
+  assign ar_beats = ar_beats_less + 4'd1;
 
   always_comb begin
     inflight_next = inflight - BEAT_CNT'(r_valid & (drop_count == 6'd0));
@@ -891,9 +932,10 @@ module mreader
   // more than the buffer's beats, so that each beat's use is known on
   // arrival. Data beats go to the beat
   // buffer, table entries and sweep beats are taken as they arrive and hold
-  // no beat. A way owes at most one entry, the way that holds the park two,
-  // and the sweep one request.
-  localparam int OTHERS    = NW + 4;
+  // no beat. A way owes at most one entry, the ways that hold the park or
+  // the slot as a second park two, and the sweep SWEEP_DEPTH requests,
+  // which the queue holds exactly.
+  localparam int OTHERS    = NW + 2 + SWEEP_DEPTH;
   localparam int OTHER_PTR = $clog2(OTHERS);
   localparam int OWED_BITS = $clog2(BEATS + 2);
 
@@ -983,7 +1025,7 @@ module mreader
         other_before[i] <= tail_now;
         other_sweep[i]  <= sweep_push;
         other_way[i]    <= s3_way;
-        other_offset[i] <= s3_offset;
+        other_offset[i] <= s3_addr[1:0];
       end else if (r_keep_data && other_count != '0 && other_rd == OTHER_PTR'(i)) begin
         other_before[i] <= other_before[i] - 1'b1;
       end
@@ -1019,23 +1061,44 @@ module mreader
   // In a run table MERGE reader A reads the whole table ahead, in requests
   // of up to eight beats, and every group gets a ring bit that is set when
   // any way has a run in it. Both readers take the ring, so both give the
-  // same tags and both leave out the groups that are empty on every way. A
-  // beat closes at most one group, so one request at a time is sent while
-  // every way of both readers is less than eight groups behind the sweep.
-  logic ring_room;
+  // same tags and both leave out the groups that are empty on every way. Up
+  // to SWEEP_DEPTH requests may be in flight, and a request is sent only
+  // while every way of both readers is close enough behind the sweep that
+  // the groups all of them can close still fit the ring.
+  // Room for request n + 1 while n are in flight: every way at most
+  // RING - (n + 1) SWEEP_CLOSE groups behind the sweep
+  logic [SWEEP_DEPTH-1:0] ring_room;
 
   always_comb begin
-    ring_room = 1'b1;
+    ring_room = '1;
     for (int j = 0; j < NW; j++) begin
       logic [RING_PTR-1:0] behind;
       behind = sweep_wr - way_ring[j];
-      if (!way_done[j] && behind >= RING_PTR'(RING - SWEEP_BEATS)) begin
-        ring_room = 1'b0;
+      for (int n = 0; n < SWEEP_DEPTH; n++) begin
+        if (!way_done[j] && behind > RING_PTR'(RING - (n + 1) * SWEEP_CLOSE)) begin
+          ring_room[n] = 1'b0;
+        end
       end
     end
   end
 
   assign sweep_room_out = ring_room;
+
+  // A way at or before the fold record's position still needs its skip
+  logic fold_held;
+
+  always_comb begin
+    logic [RING_PTR-1:0] to_sweep;
+    to_sweep  = sweep_wr - fold_pos;
+    fold_held = 1'b0;
+    for (int j = 0; j < NW; j++) begin
+      if (!way_done[j] && RING_PTR'(sweep_wr - way_ring[j]) >= to_sweep) begin
+        fold_held = 1'b1;
+      end
+    end
+  end
+
+  assign fold_held_out = fold_held;
 
   logic [26:0] sweep_beat;
   logic [3:0]  sweep_len;
@@ -1046,7 +1109,8 @@ module mreader
     logic        first;
     logic [4:0]  position;
     logic        any;
-    logic [3:0]  owed;
+    logic [4:0]  owed;
+    logic [1:0]  requests;
     logic        tail;
     logic [3:0]  need;
     logic [3:0]  to_page;
@@ -1054,13 +1118,21 @@ module mreader
     logic        any_next;
     logic        close;
     logic        close_any;
+    logic        fold;
+    // Run-less groups written into the ring since the last group with a
+    // run, held at FOLD_GAP
+    logic [$clog2(FOLD_GAP + 1)-1:0] sweep_gap;
 
     assign to_page    = (sweep_beat[6:3] != 4'hF) ? 4'd8 : 4'd8 - {1'b0, sweep_beat[2:0]};
     assign need       = (|beats_left[30:3]) ? 4'd8 : beats_left[3:0];
     assign sweep_len  = (need < to_page) ? need : to_page;
-    assign sweep_done = (beats_left == '0) & (owed == 4'd0) & ~tail;
-    assign sweep_push = mode_table & ~init_active & ~flush & (beats_left != '0) & (owed == 4'd0) &
-                        ring_room & sweep_room_in & ~ar_push & (~ar_valid | ar_take);
+    assign sweep_done = (beats_left == '0) & (owed == 5'd0) & ~tail;
+    // Padded to four, so that the select is defined at every count
+    logic [3:0] room_now;
+
+    assign room_now   = 4'(ring_room & sweep_room_in);
+    assign sweep_push = mode_table & ~init_active & ~flush & (beats_left != '0) & room_now[requests] &
+                        ~ar_push & (~ar_valid | ar_take);
 
     // Entries of one beat in table order. Entries past the end of the table
     // in its last beat count too, which can only mark a last group as
@@ -1087,10 +1159,29 @@ module mreader
       end
     end
 
+    // A full run-less group past the first FOLD_GAP in a row is folded into the
+    // record while the record is free or still open at the sweep pointer
+    assign fold = r_sweep & close & ~close_any & (sweep_gap == FOLD_GAP) &
+                  (~fold_valid | ((fold_pos == sweep_wr) & ~fold_skip[15]));
+
+    // Written as expressions, because an if-else chain reached the
+    // equivalence reference as a select with an undefined default
+    logic fold_free;
+
+    assign fold_free = fold_valid & (fold_pos != sweep_wr) & ~fold_held & ~fold_held_in;
+
+    always_ff @(posedge clk) begin
+      fold_valid <= ~reset & ~desc_start & (fold | (fold_valid & ~fold_free));
+      fold_pos   <= (reset || desc_start) ? '0 : fold ? sweep_wr : fold_pos;
+      fold_skip  <= (reset || desc_start) ? '0 :
+                    fold ? (fold_valid ? fold_skip : 16'd0) + 16'(SORTER_WAYS) : fold_skip;
+    end
+
     always_ff @(posedge clk) begin
       if (reset || desc_start) begin
         beats_left <= '0;
         owed       <= '0;
+        requests   <= '0;
         tail       <= 1'b0;
         sweep_wr   <= '0;
       end else begin
@@ -1099,12 +1190,25 @@ module mreader
         end else if (sweep_push) begin
           beats_left <= beats_left - {27'd0, sweep_len};
         end
-        owed <= owed + (sweep_push ? sweep_len : 4'd0) - 4'(r_sweep);
-        tail <= r_sweep & (owed == 4'd1) & (beats_left == '0) & (position_next != 5'd0);
-        if ((r_sweep && close) || tail) begin
+        owed     <= owed + (sweep_push ? {1'b0, sweep_len} : 5'd0) - 5'(r_sweep);
+        requests <= requests + 2'(sweep_push) - 2'(r_sweep & r_last);
+        tail     <= r_sweep & (owed == 5'd1) & (beats_left == '0) & (position_next != 5'd0);
+        if ((r_sweep && close && !fold) || tail) begin
           sweep_wr <= sweep_wr + 1'b1;
         end
       end
+    end
+
+    logic gap_close;
+    logic gap_clear;
+
+    assign gap_close = ((r_sweep & close) | tail) & ~fold;
+    assign gap_clear = (r_sweep & close) ? close_any : any;
+
+    always_ff @(posedge clk) begin
+      sweep_gap <= (reset || desc_start) ? '0 :
+                   !gap_close ? sweep_gap :
+                   gap_clear ? '0 : sweep_gap + (sweep_gap != FOLD_GAP);
     end
 
     always_ff @(posedge clk) begin
@@ -1130,7 +1234,7 @@ module mreader
     always_ff @(posedge clk) begin
       for (int i = 0; i < RING; i++) begin
         if (sweep_wr[RING_PTR-2:0] == (RING_PTR-1)'(i)) begin
-          if (r_sweep && close) begin
+          if (r_sweep && close && !fold) begin
             ring_any[i] <= close_any;
           end else if (tail) begin
             ring_any[i] <= any;
@@ -1142,6 +1246,9 @@ module mreader
     assign sweep_ring_out = ring_any;
     assign sweep_wr_out   = sweep_wr;
     assign sweep_done_out = sweep_done;
+    assign fold_valid_out = fold_valid;
+    assign fold_pos_out   = fold_pos;
+    assign fold_skip_out  = fold_skip;
   end else begin : g_ring
     assign sweep_beat     = '0;
     assign sweep_len      = 4'd1;
@@ -1152,13 +1259,22 @@ module mreader
     assign sweep_ring_out = '0;
     assign sweep_wr_out   = '0;
     assign sweep_done_out = 1'b0;
+    assign fold_valid     = fold_valid_in;
+    assign fold_pos       = fold_pos_in;
+    assign fold_skip      = fold_skip_in;
+    assign fold_valid_out = 1'b0;
+    assign fold_pos_out   = '0;
+    assign fold_skip_out  = '0;
   end
 
   // ---------------------------------------------------------------------------
   // Beat buffer
   // ---------------------------------------------------------------------------
+  // The buffer holds each beat inverted. Its flops and the read arbiter's
+  // data register give only their inverted outputs, so true data needed an
+  // inverter on each of the 256 data bits ahead of the buffer.
   logic         buffer_clk;
-  logic [255:0] beat_buf [BEATS];
+  logic [255:0] beat_buf_n [BEATS];
 
   clock_gate u_buffer_gate (
     .clk_in     (clk),
@@ -1170,7 +1286,7 @@ module mreader
   always_ff @(posedge buffer_clk) begin
     for (int i = 0; i < BEATS; i++) begin
       if (r_keep_data && beat_wr == BEAT_PTR'(i)) begin
-        beat_buf[i] <= r_data;
+        beat_buf_n[i] <= ~r_data;
       end
     end
   end
@@ -1314,14 +1430,18 @@ module mreader
   // select of words, which takes fewer cells. Word 0 of entry 0 is the
   // default, so that the read stays defined for every pointer value at any
   // number of beats.
+  logic [63:0] elem_sel_n;
+
   always_comb begin
-    elem_sel = beat_buf[0][63:0];
+    elem_sel_n = beat_buf_n[0][63:0];
     for (int i = 0; i < BEATS; i++) begin
       for (int w = 0; w < 4; w++) begin
-        if (beat_rd == BEAT_PTR'(i) && cur_offset == 2'(w)) elem_sel = beat_buf[i][64 * w +: 64];
+        if (beat_rd == BEAT_PTR'(i) && cur_offset == 2'(w)) elem_sel_n = beat_buf_n[i][64 * w +: 64];
       end
     end
   end
+
+  assign elem_sel = ~elem_sel_n;
   assign out_busy  = out_valid | ld_valid;
   assign out_free  = ~out_busy | (mode_ld ? ld_ready : out_ready);
 
@@ -1444,7 +1564,10 @@ module mreader
   // ---------------------------------------------------------------------------
   // Output registers
   // ---------------------------------------------------------------------------
-  logic [63:0] elem_q;
+  logic [63:0]   elem_q;
+  logic [LW-1:0] ld_local;
+
+  assign ld_way = WAY_BITS'(W0) + WAY_BITS'(ld_local);
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
@@ -1468,7 +1591,7 @@ module mreader
       ld_last <= act_data ? elem_last : cur_last;
       ld_end  <= ~act_data;
       ld_skip <= act_skip;
-      ld_way  <= WAY_BITS'(W0) + WAY_BITS'(act_data ? elem_way : cur_way);
+      ld_local <= act_data ? elem_way : cur_way;
     end
   end
 
@@ -1539,7 +1662,7 @@ module mreader
   logic park_load;
   logic park_apply;
 
-  assign slot_fire  = fire & fire_step & fire_group_any & (fire_has_run | (fire_pending & ~park_free));
+  assign slot_fire  = fire & fire_step & fire_group_any & ~fire_fold & (fire_has_run | (fire_pending & ~park_free));
   assign slot_arrive = entry_valid & slot_wait & slot_sent & (entry_way == slot_way) & entry_last;
   assign slot_load  = commit_data & s3_run_last & slot_full & ~slot_due & (slot_way == s3_way);
   assign slot_apply = slot_due & ~entry_valid;
@@ -1575,7 +1698,7 @@ module mreader
 
   // Park. The parked entry is the later of the way's two, so it is the one
   // that arrives while the way owes one entry after the park step's commit.
-  assign park_fire   = fire & fire_step & ~fire_has_run & fire_pending & fire_group_any & park_free;
+  assign park_fire   = fire & fire_step & ~fire_has_run & fire_pending & fire_group_any & ~fire_fold & park_free;
   assign park_arrive = entry_valid & park_wait & park_sent & (entry_way == park_way) & entry_last;
   assign park_load   = commit_data & s3_run_last & park_full & ~park_due & (park_way == s3_way);
   assign park_apply  = park_due & ~entry_valid;
@@ -1609,20 +1732,26 @@ module mreader
   // ---------------------------------------------------------------------------
   // Rewind
   // ---------------------------------------------------------------------------
+  // Only reader A rewinds, in MULTIPLY
   logic [31:0] rewind_at;
 
-  always_ff @(posedge clk) begin
-    if (reset || desc_start) begin
-      rewind_pending <= 1'b0;
-    end else begin
-      rewind_pending <= rewind_take;
+  if (READER == 0) begin : g_rewind
+    always_ff @(posedge clk) begin
+      if (reset || desc_start) begin
+        rewind_pending <= 1'b0;
+      end else begin
+        rewind_pending <= rewind_take;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (rewind_take) begin
-      rewind_at <= rewind_index;
+    always_ff @(posedge clk) begin
+      if (rewind_take) begin
+        rewind_at <= rewind_index;
+      end
     end
+  end else begin : g_no_rewind
+    assign rewind_pending = 1'b0;
+    assign rewind_at      = '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -1753,8 +1882,9 @@ module mreader
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < NW; j++) begin
-      way_next_group[j] <= desc_start ? 3'd0 : way_next_group[j] + {2'd0, s3_any & step_hit[j]};
-      way_ring[j]       <= desc_start ? '0 : way_ring[j] + RING_PTR'(step_hit[j]);
+      way_next_group[j] <= desc_start ? 3'd0 : way_next_group[j] + {2'd0, s3_read & step_hit[j]};
+      way_ring[j]       <= desc_start ? '0 : way_ring[j] + RING_PTR'(step_hit[j] & ~s3_fold);
+      way_folded[j]     <= ~desc_start & (step_hit[j] ? s3_fold : way_folded[j]);
       way_table_end[j]  <= ~desc_start & (way_table_end[j] | (commit_table & ~s3_ok & (s3_way == LW'(j))));
     end
   end

@@ -68,7 +68,10 @@ module merge_tb;
   logic [SWEEP_RING-1:0]         sweep_ring;
   logic [$clog2(SWEEP_RING):0]   sweep_wr;
   logic                         sweep_done;
-  logic                         sweep_room_b;
+  logic                         fold_valid, fold_held_b;
+  logic [$clog2(SWEEP_RING):0]   fold_pos;
+  logic [15:0]                  fold_skip;
+  logic [SWEEP_DEPTH-1:0]        sweep_room_b;
   logic         gen_ready;
 
   logic         srt_valid;
@@ -100,7 +103,10 @@ module merge_tb;
     .ld_group(rda_ld_group), .ld_last(rda_ld_last), .ld_end(rda_ld_end), .ld_skip(rda_ld_skip),
     .win_release(win_release), .sort_group(sort_group),
     .sweep_ring_out(sweep_ring), .sweep_wr_out(sweep_wr), .sweep_done_out(sweep_done), .sweep_room_out(),
-    .sweep_ring_in('0), .sweep_wr_in('0), .sweep_done_in(1'b0), .sweep_room_in(sweep_room_b),
+    .sweep_ring_in('0), .sweep_wr_in('0), .sweep_done_in(1'b0),
+    .sweep_room_in(sweep_room_b),
+    .fold_valid_out(fold_valid), .fold_pos_out(fold_pos), .fold_skip_out(fold_skip), .fold_held_out(),
+    .fold_valid_in(1'b0), .fold_pos_in('0), .fold_skip_in('0), .fold_held_in(fold_held_b),
     .rd_error(rda_error)
   );
 
@@ -114,7 +120,10 @@ module merge_tb;
     .ld_group(rdb_ld_group), .ld_last(rdb_ld_last), .ld_end(rdb_ld_end), .ld_skip(rdb_ld_skip),
     .win_release(win_release), .sort_group(sort_group),
     .sweep_ring_out(), .sweep_wr_out(), .sweep_done_out(), .sweep_room_out(sweep_room_b),
-    .sweep_ring_in(sweep_ring), .sweep_wr_in(sweep_wr), .sweep_done_in(sweep_done), .sweep_room_in(1'b1),
+    .sweep_ring_in(sweep_ring), .sweep_wr_in(sweep_wr), .sweep_done_in(sweep_done),
+    .sweep_room_in('1),
+    .fold_valid_out(), .fold_pos_out(), .fold_skip_out(), .fold_held_out(fold_held_b),
+    .fold_valid_in(fold_valid), .fold_pos_in(fold_pos), .fold_skip_in(fold_skip), .fold_held_in(1'b0),
     .rd_error(rdb_error)
   );
 
@@ -219,6 +228,7 @@ module merge_tb;
   string       trace_case   = "";
   string       select_case  = "";
   string       rate_set     = "";
+  string       select_case  = "";
   bit          trace_on     = 0;
   logic [31:0] count_out_start;
   logic [31:0] cycles_out_start;
@@ -1017,11 +1027,11 @@ module merge_tb;
       end
       rate_floor = (latencies[l] <= 30) ? rate_bar : -1.0;
       merge_rotate($sformatf("rotating run of 24 at %0d", latencies[l]), 32'h0170_0000, 32'h0178_0000, 48, 24);
-      if (latencies[l] == 10 || latencies[l] == 40) begin
-        foreach (long_stretches[n]) begin
-          merge_stretch($sformatf("empty %0d in middle at %0d", long_stretches[n], latencies[l]), 32'h0180_0000,
-                        32'h0188_0000, 16 + long_stretches[n], 6, long_stretches[n], 40);
-        end
+      foreach (long_stretches[n]) begin
+        merge_stretch($sformatf("empty %0d at start at %0d", long_stretches[n], latencies[l]), 32'h0190_0000,
+                      32'h0198_0000, 16 + long_stretches[n], 0, long_stretches[n], 40);
+        merge_stretch($sformatf("empty %0d in middle at %0d", long_stretches[n], latencies[l]), 32'h0180_0000,
+                      32'h0188_0000, 16 + long_stretches[n], 6, long_stretches[n], 40);
       end
     end
     rate_latency = -1;
