@@ -239,7 +239,7 @@ Pass over stretches removed                    96,113        synthesis, 49a2e29
 12 ways, fixed register bits removed           94,624        synthesis, 6c4a4c7
 12 ways, sorter's window count, 4-bit ways     95,366        synthesis, 3548416
 12 ways, both                                  93,987        synthesis, 5a38ea4
-All of the above                               TOTALCOUNT    synthesis, MERGEHASH
+All of the above                               94,172        synthesis, 810bd22
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -276,7 +276,8 @@ serve as the count of the generator's window space, in place of 84 flops
 that counted the same entries, and the lanes and cells hold the way in 4
 bits, which gives 95,366 alone (commit 3548416) and 93,987 with the
 registers above (commit 5a38ea4). With the readers' changes the tile
-synthesizes to TOTALCOUNT logic cells (commit MERGEHASH). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
+synthesizes to 94,172 logic cells and 29,796 flops (commit 810bd22, 1,828
+below the limit). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
 4. Internal interfaces
