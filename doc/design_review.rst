@@ -591,7 +591,148 @@ by a step at the end of the table, a park taken at a group without a run,
 a slot entry kept in the slot after it was written to its way, and a park
 left taken past the end of the descriptor were each reported.
 
-6. Open limits
+7. Review of the shared requests for short runs
+===============================================
+
+The shared requests for groups of short runs (group steps, group records
+and unpack records) were reviewed against the requirements with cases
+worked through the text of sections 5.8, 5.9 and 13.3 as of commit
+9c96092, before any RTL was written. Two steps toward them were then tried
+in the RTL (runs/short_runs.rst). Joined data requests cleared no table,
+and group steps cleared nine tables of the tile testbench but took the tile
+to 103,955 logic cells, so neither is in the design. The shared requests
+stand in section 13.3 as a sketch that the design does not hold, and the
+findings stand against that sketch. The findings and their outcomes are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 50
+
+   * - ID
+     - Severity
+     - Failing case
+     - Outcome
+   * - G1
+     - high
+     - With the group pointer as every way's known group, a way sends a skip
+       token tagged s + 3 ahead of its own elements of s + 2 held in a record.
+     - Not built. The sketch needs the known group one tag below the oldest
+       record held.
+   * - G2
+     - high
+     - A group found not shared after later group steps were made loses or
+       reorders the groups already stepped.
+     - Not built. The group-step trial dropped the later records and restarted
+       the ways at the group that was not shared, and the tile testbench found
+       no wrong result in it. The sketch's text was not corrected.
+   * - G3
+     - high
+     - The ways' ring pointers do not move during group steps, so the sweep
+       stops eight groups on and the descriptor stalls.
+     - Not built. The sketch must move the ways' pointers with the group
+       pointer.
+   * - G4
+     - high
+     - Group steps have no end-of-table rule, and desc_start leaves records
+       and the group pointer set.
+     - Not built. The trial cleared them at desc_start. Two faults of the
+       trial that the tile testbench found (a group stepped in the cycle it
+       was handed back, groups across a 4 KB page) are in the run record.
+   * - G5
+     - high
+     - The queue of table entries can hold 12 entries of 10 at the change
+       from group steps to way steps.
+     - Not built.
+   * - G6
+     - medium
+     - Entries read four tags ahead bound runs of one to 4kR / (2L + 29), 0.54
+       at 30 cycles, below the expected rates.
+     - Confirmed. Section 13.3 now gives the bound of the table steps' lead,
+       4kR / (2L + 28), which the trial met (0.54 against 0.55 at 30 cycles).
+   * - G7
+     - medium
+     - One sweep request at a time bounds runs of one to 0.65 to 0.78 at 30
+       cycles.
+     - Partly answered by the design. The readers now keep up to three sweep
+       requests in flight (section 5.8).
+   * - G8
+     - medium
+     - After one group that is not shared the ways never stand at one group
+       again, so group steps never restart.
+     - Not built.
+   * - G9
+     - medium
+     - Gapped runs of one cannot exceed 0.63 with the table read twice, below
+       both 1.0 and the bar of 0.792.
+     - Confirmed. The bar stays at the port's bound less 1%, and the tables
+       are listed misses (section 13.3).
+   * - G10 to G16
+     - medium and low
+     - Figures of the skewed and park tables, the cost of an empty stretch,
+       the third bound against its own figures, the skip-token example, the
+       shared group's missing rules, the knee at 37 cycles and the tag rule of
+       an arriving entry.
+     - Not built. G12, G13 and G15 concern text that stands for the design
+       as built and were not corrected in this change.
+
+8. Review of the resting cells
+==============================
+
+The resting cells of the sorter (a way with a skip entry waits behind the
+active cells and takes further skip tokens as bounds outside the array)
+were reviewed against the requirements with cases worked through the text
+of sections 5.4 to 5.6, 5.8, 5.9 and 13.4 as of commit a4cc1c5, before the
+RTL was written. The trial of commit b53c82d took the sorter from 19,229 to
+23,275 logic cells and failed the sorter's unit testbench at k = 12 with
+seed 2 (elements out of order from element 70), which was not traced, so
+the sorter was returned to its skip cells (runs/skip_cells.rst). Sections
+5.4 to 5.6 describe the skip cells again. The findings and their outcomes
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 50
+
+   * - ID
+     - Severity
+     - Failing case
+     - Outcome
+   * - K1
+     - high
+     - A release in place rewrites the first resting cell while the entering
+       element is compared against its old key, so cells leave order.
+     - Not built. The trial's failure at seed 2 is of this kind but was not
+       traced to K1.
+   * - K2
+     - high
+     - Wake and release both act on cell 1 in one cycle.
+     - Not built.
+   * - K3
+     - high
+     - A way that holds the park can also take the slot as a second park.
+     - Not in the design. The readers exclude the park's way from the slot
+       step and the slot's way from the park step. The merge unit
+       testbench's holder tables reach both cases (641 and 59 times at seed
+       1) and check that no way holds both. Section 5.8 now states the
+       exclusion (finding H1 of section 6).
+   * - K4 and K5
+     - medium
+     - The hold-back rule stops step 3 of the rotating example, and the
+       skip rule leaves bounds two groups below the next run, which bounds
+       the rotating table near 0.92.
+     - Not built. K5's reading of the skip rule matches the 230 skip cells
+       of the rotating table at 10 cycles, which is how the design as built
+       sends its tokens (section 13.4).
+   * - K6 to K13
+     - medium and low
+     - The cost of short gaps, rate figures from other commits, an ended way
+       that rests, the rest check, the example's wait, the skip-token
+       example, the rate definition and the compare width.
+     - Not built. K11 concerns the skip-token example of section 5.8, which
+       stands for the design as built and was not corrected in this change.
+
+9. Open limits
 ==============
 
 The design as built has the limits listed in the following table. The
