@@ -228,7 +228,6 @@ module merge_tb;
   string       trace_case   = "";
   string       select_case  = "";
   string       rate_set     = "";
-  string       select_case  = "";
   bit          trace_on     = 0;
   logic [31:0] count_out_start;
   logic [31:0] cycles_out_start;
