@@ -153,6 +153,15 @@ module merge_tb;
     return 64'hDEAD_0000_0000_0000 | 64'(addr);
   endfunction
 
+  // Reads accepted before a reset are answered after it, unless
+  // memory_resets is set, which resets the memory with the readers
+  bit     memory_resets = 0;
+  bit     trace_on      = 0;
+  bit     reset_q;
+  int     stale_beats [2];
+
+  always @(posedge clk) reset_q <= reset;
+
   longint req_addr  [2][$];
   int     req_beats [2][$];
   longint req_due   [2][$];
@@ -165,10 +174,26 @@ module merge_tb;
       m_axi_rvalid  <= 1'b0;
       req_sent[0] = 0;
       req_sent[1] = 0;
+      if (memory_resets) begin
+        for (int id = 0; id < 2; id++) begin
+          req_addr[id].delete();
+          req_beats[id].delete();
+          req_due[id].delete();
+        end
+      end
     end else begin
+      if (reset_q) begin
+        stale_beats[0] = 0;
+        stale_beats[1] = 0;
+        foreach (req_beats[0][i]) stale_beats[0] += req_beats[0][i];
+        foreach (req_beats[1][i]) stale_beats[1] += req_beats[1][i];
+      end
       if (m_axi_arvalid && m_axi_arready) begin
         int id;
         id = int'(m_axi_arid);
+        if (trace_on) begin
+          $display("TRACE %0d memory read ID %0d at %h, %0d beats", cycle, id, m_axi_araddr, int'(m_axi_arlen) + 1);
+        end
         req_addr[id].push_back(longint'(m_axi_araddr));
         req_beats[id].push_back(int'(m_axi_arlen) + 1);
         req_due[id].push_back(cycle + longint'(min_latency) +
@@ -195,6 +220,10 @@ module merge_tb;
           m_axi_rdata  <= data;
           m_axi_rresp  <= 2'b00;
           m_axi_rlast  <= (req_sent[choice] == req_beats[choice][0] - 1);
+          if (trace_on) begin
+            $display("TRACE %0d memory beat ID %0d at %h, beat %0d of %0d", cycle, choice, beat,
+                     req_sent[choice] + 1, req_beats[choice][0]);
+          end
           req_sent[choice]++;
           if (req_sent[choice] == req_beats[choice][0]) begin
             req_sent[choice] = 0;
@@ -228,7 +257,6 @@ module merge_tb;
   string       trace_case   = "";
   string       select_case  = "";
   string       rate_set     = "";
-  bit          trace_on     = 0;
   logic [31:0] count_out_start;
   logic [31:0] cycles_out_start;
 
@@ -600,6 +628,76 @@ module merge_tb;
       entries_free("the cycle after desc_start");
     end
     desc_start_q = desc_start;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fold record and sweep state
+  // ---------------------------------------------------------------------------
+  // A descriptor must start with no table entry or sweep response owed,
+  // and in the cycle after desc_start the fold record, the sweep and every
+  // way's ring state must be clear, or a record left by the previous table
+  // would be applied to the new one.
+  int fold_stale_records;
+  int fold_steps [2];
+  int fold_skip_most;
+  bit fold_end_valid;
+  int fold_end_pos;
+  int fold_end_skip;
+  int fold_end_sweep;
+  bit fold_started;
+
+  always @(posedge clk) begin
+    fold_started <= !reset && desc_start;
+    if (!reset && desc_start) begin
+      if (fold_valid) begin
+        fold_stale_records++;
+        $display("FIGURE merge_fold_start cycle %0d: record set at desc_start, position %0d, skip %0d, sweep pointer %0d",
+                 cycle, fold_pos, fold_skip, sweep_wr);
+      end
+      if (u_reader_a.other_count != '0 || u_reader_b.other_count != '0 || u_reader_a.g_sweep.owed != '0) begin
+        $error("responses owed at desc_start (cycle %0d): A %0d queued, %0d sweep beats, B %0d queued", cycle,
+               u_reader_a.other_count, u_reader_a.g_sweep.owed, u_reader_b.other_count);
+        errors++;
+      end
+    end
+    if (!reset && fold_started) begin
+      if (fold_valid || fold_pos != '0 || fold_skip != '0 || sweep_wr != '0 ||
+          u_reader_a.g_sweep.sweep_gap != '0 || u_reader_a.g_sweep.owed != '0 ||
+          u_reader_a.g_sweep.requests != '0 || u_reader_a.g_sweep.tail) begin
+        $error("sweep not clear after desc_start (cycle %0d): record %b position %0d skip %0d, sweep pointer %0d, gap %0d, owed %0d, requests %0d, tail %b",
+               cycle, fold_valid, fold_pos, fold_skip, sweep_wr, u_reader_a.g_sweep.sweep_gap,
+               u_reader_a.g_sweep.owed, u_reader_a.g_sweep.requests, u_reader_a.g_sweep.tail);
+        errors++;
+      end
+      for (int j = 0; j < SPLIT; j++) begin
+        if (u_reader_a.way_folded[j] || u_reader_a.way_ring[j] != '0 || u_reader_a.way_table_end[j]) begin
+          $error("reader A way %0d not clear after desc_start: fold flag %b, ring pointer %0d, table end %b", j,
+                 u_reader_a.way_folded[j], u_reader_a.way_ring[j], u_reader_a.way_table_end[j]);
+          errors++;
+        end
+      end
+      for (int j = 0; j < K - SPLIT; j++) begin
+        if (u_reader_b.way_folded[j] || u_reader_b.way_ring[j] != '0 || u_reader_b.way_table_end[j]) begin
+          $error("reader B way %0d not clear after desc_start: fold flag %b, ring pointer %0d, table end %b",
+                 SPLIT + j, u_reader_b.way_folded[j], u_reader_b.way_ring[j], u_reader_b.way_table_end[j]);
+          errors++;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (running && !desc_start && fold_valid && int'(fold_skip) > fold_skip_most) fold_skip_most = int'(fold_skip);
+      if (u_reader_a.fire && u_reader_a.fire_op == 3'd2 && u_reader_a.fire_fold) fold_steps[0]++;
+      if (u_reader_b.fire && u_reader_b.fire_op == 3'd2 && u_reader_b.fire_fold) fold_steps[1]++;
+      if (srt_valid && srt_ready && srt_desc_end) begin
+        fold_end_valid = fold_valid;
+        fold_end_pos   = int'(fold_pos);
+        fold_end_skip  = int'(fold_skip);
+        fold_end_sweep = int'(sweep_wr);
+      end
+    end
   end
 
   // Keys sort ahead of ways, ways ahead of the position in the run
@@ -1162,6 +1260,160 @@ module merge_tb;
     out_pct      = 90;
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Fold record at the end of a table, at desc_start and across a reset
+  // ---------------------------------------------------------------------------
+  // Lengths of a table of groups, empty on every way from first_empty to
+  // last_empty, with extra run-less entries after the last full group
+  function automatic void fold_lengths(output int lengths [$], input int groups, input int first_empty,
+                                       input int last_empty, input int extra = 0);
+    lengths.delete();
+    for (int n = 0; n < groups * K; n++) begin
+      lengths.push_back((n / K >= first_empty && n / K <= last_empty) ? 0 : -1);
+    end
+    for (int n = 0; n < extra; n++) begin
+      lengths.push_back(0);
+    end
+  endfunction
+
+  task automatic fold_table(input string name, input logic [31:0] table_addr, input int lengths [$]);
+    if (select_case != "" && !name_has(name, select_case)) begin
+      return;
+    end
+    fold_steps[0]  = 0;
+    fold_steps[1]  = 0;
+    fold_skip_most = 0;
+    fold_end_valid = 1'b0;
+    merge_lengths(name, 32'h0200_0000, table_addr, lengths, 40, 1 << 30);
+    $display("FIGURE merge_fold %s: %0d entries, largest skip %0d, fold steps A %0d B %0d, record at the end token %s position %0d skip %0d, sweep pointer %0d",
+             name, lengths.size(), fold_skip_most, fold_steps[0], fold_steps[1],
+             fold_end_valid ? "set" : "free", fold_end_pos, fold_end_skip, fold_end_sweep);
+  endtask
+
+  // A reset of the readers while reader A owes sweep beats and reader B
+  // owes table entries, then a table checked as any other
+  task automatic fold_reset(input string name, input bit memory_too, input logic [31:0] table_addr);
+    int lengths [$];
+    longint place;
+    longint t0;
+    int owed_sweep;
+    int queued_a;
+    int queued_b;
+    if (select_case != "" && !name_has(name, select_case)) begin
+      return;
+    end
+    fold_lengths(lengths, 40, 6, 39);
+    place = 5;
+    foreach (lengths[n]) begin
+      longint len;
+      len = (lengths[n] < 0) ? longint'($urandom_range(1, 40)) : 0;
+      fill_run(32'h0200_0000, place, len, 1 << 30);
+      mem_table[longint'(table_addr + 32'(n * 8))] = {32'(len), 32'(place)};
+      place += len + longint'($urandom_range(0, 5));
+    end
+
+    @(posedge clk);
+    desc <= '0;
+    desc[DESC_KIND_LSB +: 2]     <= KIND_MERGE;
+    desc[DESC_A_ADDR_LSB +: 32]  <= 32'h0200_0000;
+    desc[DESC_A_COUNT_LSB +: 32] <= 32'(lengths.size());
+    desc[DESC_B_ADDR_LSB +: 32]  <= table_addr;
+    desc_start <= 1'b1;
+    @(posedge clk);
+    desc_start <= 1'b0;
+    t0 = cycle;
+    while (!(u_reader_a.g_sweep.owed != '0 && u_reader_b.other_count != '0) && cycle - t0 < 20000) begin
+      @(posedge clk);
+    end
+    if (cycle - t0 >= 20000) begin
+      $error("%s: reader A never owed sweep beats while reader B owed table entries", name);
+      errors++;
+      return;
+    end
+    owed_sweep = int'(u_reader_a.g_sweep.owed);
+    queued_a   = int'(u_reader_a.other_count);
+    queued_b   = int'(u_reader_b.other_count);
+
+    memory_resets = memory_too;
+    $display("FIGURE merge_fold_reset %s: reset at cycle %0d, %0d cycles into the table, A owed %0d sweep beats with %0d requests queued, B %0d queued, memory %s",
+             name, cycle, cycle - t0, owed_sweep, queued_a, queued_b, memory_too ? "reset too" : "keeps its reads");
+    trace_on = (trace_case != "" && name_has(trace_case, name));
+    reset <= 1'b1;
+    repeat (4) @(posedge clk);
+    reset <= 1'b0;
+    repeat (2) @(posedge clk);
+    memory_resets = 1'b0;
+    $display("FIGURE merge_fold_reset %s: %0d beats of ID 0 and %0d of ID 1 still to be answered after the reset",
+             name, stale_beats[0], stale_beats[1]);
+    repeat (8) @(posedge clk);
+
+    fold_lengths(lengths, 16, 3, 10);
+    fold_table({name, " after"}, table_addr + 32'h0000_4000, lengths);
+  endtask
+
+  task automatic fold_cases();
+    int lengths [$];
+    int second [$];
+    int runs [$];
+    int stretch_first [$];
+    int runless [$];
+    logic [31:0] place;
+    place = 32'h0210_0000;
+    fold_lengths(runs, 16, -1, -1);
+    fold_lengths(stretch_first, 60, 0, 49);
+    fold_lengths(runless, 106, 0, 105);
+
+    // Stretch to the last group, the table ending at each word of a beat
+    for (int word = 0; word < 4; word++) begin
+      fold_lengths(lengths, 106, 6, 105);
+      fold_table($sformatf("fold to the end from word %0d", word), place + 32'(8 * word), lengths);
+      place += 32'h0001_0000;
+    end
+
+    // Table ending inside a partial run-less group
+    for (int extra = 1; extra <= 4; extra++) begin
+      fold_lengths(lengths, 106, 6, 105, extra);
+      fold_table($sformatf("fold to a partial group of %0d", extra), place, lengths);
+      place += 32'h0001_0000;
+    end
+
+    fold_table("fold run-less only", place, runless);
+    place += 32'h0001_0000;
+    fold_table("fold run-less only from word 2", place + 32'd16, runless);
+    place += 32'h0001_0000;
+    fold_lengths(lengths, 106, 6, 104);
+    fold_table("fold ends one group early", place, lengths);
+    place += 32'h0001_0000;
+
+    // Back to back, with and without a record left by the first table
+    fold_lengths(lengths, 106, 6, 105);
+    fold_table("fold pair 1 stretch at end", place, lengths);
+    fold_table("fold pair 1 then runs", place + 32'h8000, runs);
+    place += 32'h0001_0000;
+    fold_table("fold pair 2 stretch at end", place, lengths);
+    fold_table("fold pair 2 then stretch first", place + 32'h8000, stretch_first);
+    place += 32'h0001_0000;
+    fold_table("fold pair 3 runs", place, runs);
+    fold_table("fold pair 3 then stretch first", place + 32'h8000, stretch_first);
+    place += 32'h0001_0000;
+    fold_table("fold pair 4 run-less only", place, runless);
+    fold_table("fold pair 4 then stretch first", place + 32'h8000, stretch_first);
+    place += 32'h0001_0000;
+    fold_lengths(second, 106, 6, 104);
+    fold_table("fold pair 5 one group early", place, second);
+    fold_table("fold pair 5 then runs", place + 32'h8000, runs);
+    place += 32'h0001_0000;
+
+    fold_reset("fold reset memory reset", 1'b1, place);
+    $display("FIGURE merge_fold totals: %0d records set at desc_start", fold_stale_records);
+  endtask
+
+  // Run last, because beats of reads made before the reset hang the next
+  // table and can end the run at the error limit
+  task automatic fold_reset_kept();
+    fold_reset("fold reset memory kept", 1'b0, 32'h0230_0000);
+  endtask
+
   task automatic add_pair(input string name, input logic [31:0] a_addr, input longint a_count,
                           input logic [31:0] b_addr, input longint b_count);
     longint starts [$];
@@ -1457,6 +1709,10 @@ module merge_tb;
     if (rate_set == "holders") holder_cases();
     if (rate_set == "short") short_cases();
     if (rate_set == "layouts") layout_cases();
+    if (rate_set == "folds") begin
+      fold_cases();
+      fold_reset_kept();
+    end
     if (rate_only) begin
       $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
       $finish;
@@ -1479,6 +1735,7 @@ module merge_tb;
 
     entry_cases();
     holder_cases();
+    fold_cases();
     merge_fixed("fixed 1", 32'h0010_0008, 200, 1, 50);
     merge_fixed("fixed 7", 32'h0011_0FF0, 500, 7, 2000);
     merge_fixed("fixed 64", 32'h0012_0000, 2100, 64, 100000);
@@ -1548,6 +1805,7 @@ module merge_tb;
     add_pair("add short", 32'h0001_0008, 60, 32'h0002_0FF0, 50);
     add_pair("add empty b", 32'h0001_0008, 40, 32'h0002_0FF0, 0);
     add_pair("add long", 32'h0001_0008, 300, 32'h0002_0FF0, 211);
+    fold_reset_kept();
 
     $display("FIGURE merge_queue reader A: at most %0d of %0d entries, %0d data beats owed ahead; reader B: at most %0d of %0d entries, %0d data beats owed ahead",
              queue_most[0], u_reader_a.OTHERS, owed_most[0], queue_most[1], u_reader_b.OTHERS, owed_most[1]);
