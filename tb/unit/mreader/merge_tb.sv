@@ -1232,7 +1232,7 @@ module merge_tb;
   // Heavy runs of 24 to 39 elements, one element on every other way, with
   // the heavy way on each reader
   task automatic heavy_cases();
-    int latencies [$] = '{20, 30};
+    int latencies [$] = '{20, 30, 37};
     int heavy_lengths [$] = '{24, 28, 32, 33, 36, 39};
     int heavy_ways [$];
     heavy_ways = '{0, SPLIT / 2, SPLIT - 1, SPLIT, SPLIT + (K - SPLIT) / 2, K - 1};
@@ -1243,13 +1243,79 @@ module merge_tb;
       min_latency  = latencies[l];
       max_latency  = latencies[l];
       rate_latency = latencies[l];
-      rate_floor   = rate_bar;
+      rate_floor   = (latencies[l] <= 30) ? rate_bar : 0.98;
       foreach (heavy_lengths[n]) begin
         foreach (heavy_ways[h]) begin
           merge_skew($sformatf("heavy %0d way %0d at %0d", heavy_lengths[n], heavy_ways[h], latencies[l]),
                      32'h0190_0000, 32'h0198_0000, heavy_ways[h], 16, heavy_lengths[n]);
         end
       end
+    end
+    rate_latency = -1;
+    rate_floor   = -1.0;
+    min_latency  = 2;
+    max_latency  = 40;
+    ar_ready_pct = 80;
+    r_pct        = 85;
+    out_pct      = 90;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Long stretches behind a short head, and two stretches close together
+  // ---------------------------------------------------------------------------
+  // Groups listed as stretches (first group, count) are empty on every way.
+  // The head groups hold runs of 1 to 4 elements, the others 1 to 40.
+  task automatic stretch_table(input string name, input int head, input int groups, input int firsts [$],
+                               input int counts [$]);
+    int lengths [$];
+    for (int n = 0; n < groups * K; n++) begin
+      int group;
+      bit empty;
+      group = n / K;
+      empty = 1'b0;
+      foreach (firsts[i]) begin
+        if (group >= firsts[i] && group < firsts[i] + counts[i]) begin
+          empty = 1'b1;
+        end
+      end
+      lengths.push_back(empty ? 0 : (group < head) ? 1 + n % 4 : -1);
+    end
+    merge_lengths(name, 32'h0210_0000, 32'h0218_0000, lengths, 40, 1 << 30);
+  endtask
+
+  task automatic stretch_cases();
+    int latencies [$] = '{20, 30, 37};
+    int long_stretches [$] = '{64, 100};
+    ar_ready_pct = 100;
+    r_pct        = 100;
+    out_pct      = 100;
+    foreach (latencies[l]) begin
+      min_latency  = latencies[l];
+      max_latency  = latencies[l];
+      rate_latency = latencies[l];
+      rate_floor   = (latencies[l] <= 30) ? rate_bar : 0.98;
+
+      // One stretch behind a head of one or two short groups
+      foreach (long_stretches[n]) begin
+        for (int head = 1; head <= 2; head++) begin
+          stretch_table($sformatf("head %0d short, empty %0d at %0d", head, long_stretches[n], latencies[l]),
+                        head, head + long_stretches[n] + 14, '{head}, '{long_stretches[n]});
+        end
+      end
+
+      // One stretch after 24 groups, with the sweep in steady state
+      stretch_table($sformatf("empty 100 after 24 groups at %0d", latencies[l]), 0, 24 + 100 + 14, '{24},
+                    '{100});
+
+      // Two stretches a few groups apart
+      stretch_table($sformatf("empty 16, 2 groups, empty 16 at %0d", latencies[l]), 0, 6 + 16 + 2 + 16 + 10,
+                    '{6, 24}, '{16, 16});
+      stretch_table($sformatf("empty 16, 3 groups, empty 64 at %0d", latencies[l]), 0, 6 + 16 + 3 + 64 + 10,
+                    '{6, 25}, '{16, 64});
+      stretch_table($sformatf("empty 64, 2 groups, empty 16 at %0d", latencies[l]), 0, 6 + 64 + 2 + 16 + 10,
+                    '{6, 72}, '{64, 16});
+      stretch_table($sformatf("empty 64, 4 groups, empty 64 at %0d", latencies[l]), 0, 6 + 64 + 4 + 64 + 10,
+                    '{6, 74}, '{64, 64});
     end
     rate_latency = -1;
     rate_floor   = -1.0;
@@ -1705,6 +1771,7 @@ module merge_tb;
     if (rate_set == "" || rate_set == "rate") rate_cases();
     if (rate_set == "" || rate_set == "heavy") heavy_cases();
     if (rate_set == "" || rate_set == "review") review_cases();
+    if (rate_set == "" || rate_set == "stretches") stretch_cases();
     if (rate_set == "entries") entry_cases();
     if (rate_set == "holders") holder_cases();
     if (rate_set == "short") short_cases();
