@@ -721,40 +721,64 @@ that way's first element can leave the array.
 
 A way that the array drains alone after the opening is refilled only behind
 the beats that its reader has already queued for its other ways, because a
-reader unpacks its beats in request order (section 5.8). At the opening of
-the workload run's MERGE reader A held 8 beats, so a request for the drained
-way was unpacked 40 cycles after its select at L = 24, where L is the read
-latency, and the way's first refill request came about 11 cycles after the
-drain began. The way held 35 entries when the drain began and ran dry. With
-48 entries the same way falls to 12 entries and recovers. In ``make sim``,
-depths of 32 and 40 still lost output cycles in that run, and 44 was the
-least that lost none. Every cycle of the depth lengthens the input span.
+reader unpacks its beats in request order (section 5.8). Its first refill
+request is selected about 11 cycles after the drain begins, and its first
+element is unpacked about L + 11 cycles after that select, where L is the
+read latency, plus up to four cycles for each of the Q beats queued ahead
+of it. A way drained at one element a cycle from the opening therefore
+keeps output while its depth D satisfies
+
+    D >= L + 22 + 4Q
+
+The depth of 48 covers L + 4Q up to 26, for example a read latency of 26
+cycles with no beat queued. Beyond that the drained way runs dry once, at
+the opening, for up to L + 4Q - 26 cycles, 11 at 37 cycles with no beat
+queued and 71 with the 15 beats that a reader can hold for its other ways.
+The depth cannot exceed the 64 credits of a way (section 5.2), which would
+cover L + 4Q up to 42, so no depth covers a full queue at 30 cycles or
+more. The loss is bounded to the start of the descriptor, where it
+lengthens the input span (section 13.1).
+
+The depth of 48 was chosen from the workload run of ``make sim`` at 24
+cycles, where reader A held 8 beats at the opening and a request for the
+drained way was unpacked 40 cycles after its select. There, depths of 32
+and 40 still lost output cycles and 44 was the least that lost none. In that
+run the way was not drained at one element a cycle throughout, and each
+depth changes the timing of the whole run, so these figures are
+measurements of one run and not a bound. Every cycle of the depth lengthens
+the input span.
 
 In a MERGE run table the first group that holds a run takes tag 0. That
 group is known only once the sweep request holding its entries has returned.
 Reader A keeps up to three sweep requests of eight beats in flight (section
-5.8), so groups empty on every way at the start of the table delay the first
-element by about one read round trip for every 8 groups at k = 12. Past the
-second such group in a row the sweep folds the groups (section 5.8), so a
-long stretch at the start costs only its sweep time. The delay from
-desc_start to the first element with one sweep request at a time, as in
-release 1.1, is listed in the following table for the stretch tables of
-section 5.9, each against the same kind of table with the stretch after
-group 5.
+5.8), 8 groups at k = 12 in a read round trip of about L + 12 cycles, and
+the read port carries at most one beat a cycle. Groups empty on every way
+at the start of the table therefore delay the first element by about
+k (L + 12) / 96 cycles each, and by at least the 3 beats of a group where
+the port is the limit. Past the second such group in a row the sweep folds
+the groups (section 5.8), so a long stretch at the start costs only this
+sweep time. The delay from desc_start to the first element is listed in
+the following table for the stretch tables of sections 5.9 and 13.2, each
+against the same kind of table with the stretch after group 5.
 
 ================  ================  ================  ================  ================
 Groups empty      At start, 10      In middle, 10     At start, 40      In middle, 40
 on every way      cycles            cycles            cycles            cycles
 ================  ================  ================  ================  ================
-3                 337               304               504               409
-4                 398               299               528               432
-8                 419               337               602               478
+3                 300               352               454               460
+4                 342               319               449               402
+8                 345               378               509               419
+64                542               308               905               469
+100               690               334               1,101             438
 ================  ================  ================  ================  ================
 
-The figures are the FIGURE merge_fixed_latency lines of the merge unit
-testbench at commit d638fb7 on the RTL of commit 4062bda, seed 1, run with
-+rate_only. The wait for the entry after a short first run and the depth
-of 48 are part of them. Against the depth of 24 (RTL of commit 1b7c3a5)
+The figures are the FIGURE merge_fixed_latency lines of the full run of the
+merge unit testbench of commit 5829aac on the RTL of commit d4d66a6, seed 1.
+From 64 to 100 groups the delay grows by 148 cycles at 10 cycles and by 196
+at 40, 4.1 and 5.4 cycles a group, against the 3 and 6.5 of the estimate.
+Up to 8 groups the delay is set by the priming of the ways, the depth of 48
+and the wait for the entry after a short first run, and each table draws
+runs of its own, so these tables do not order by their stretch. Against the depth of 24 (RTL of commit 1b7c3a5)
 the first element of the skewed tables moves by -2 to 13 cycles, and that
 of the tables with runs on every way by -53 to 154 cycles, at read
 latencies of 10 to 45 cycles.
@@ -783,8 +807,8 @@ cycle and takes the beats in request order. When a request ends inside a
 beat and the next queued request starts a beat of its own, the beat is
 given up with the last element, so the change of request costs no cycle. A
 beat requested for a way waits behind the beats already queued for the
-reader's other ways, up to four cycles for each, which the start gate's
-depth covers at the opening (section 5.7).
+reader's other ways, up to four cycles for each. At the opening the start
+gate's depth covers that wait only up to the latency given in section 5.7.
 
 Table entries and the run table sweep described below take no beat. Their
 beats are taken from the read data as they arrive. Responses of one ID
@@ -794,11 +818,22 @@ at most one table entry, the ways that hold the reader's park or its slot
 as a second park (see below) owe two, and reader A owes at most three sweep
 requests, so at most the number of the reader's ways plus five requests are
 queued. The queue holds exactly that many, 11 entries at k = 12, 13 at
-k = 16 and 15 at k = 20, with a 4-bit pointer. Every data beat owed holds a claim on a beat of the
-buffer, and a request that shares its first beat with the request before
-it holds one beat too many until its commit, so at most 17 data beats are
-owed ahead of a queued request, counted in 5 bits. Both maxima are reached
-in the merge unit testbench. Each entry also holds a sweep flag, the way and
+k = 16 and 15 at k = 20, with a 4-bit pointer.
+
+Each queued request holds the number of data beats requested between it
+and the request queued before it, which counts down as those beats arrive.
+Every data beat owed holds a claim on a beat of the buffer. A request
+needs one free beat at its select, and the fit of the request ahead of it
+in the same cycle counts its own select claim as free, so both can take the
+last free beat and the claims reach 17, one more than the buffer's beats.
+A request that shares its first beat with the request before it does not
+ask the port for that beat again, so the beat that it claims too many until
+its commit is not owed. At most 17 data beats are therefore owed ahead of a
+queued request, counted in 5 bits. The reader asserts at most 17 claims and
+that no beat arrives at a full buffer. The full run of the merge unit
+testbench reaches 11 queued requests in reader A and 17 owed beats in both
+readers (FIGURE merge_queue, commit 5829aac, seeds 1 to 3 and seed 1 with
++reset_between). Each entry also holds a sweep flag, the way and
 the entry's position in its beat. A table entry is applied one cycle after
 its beat arrives, and the issue pipeline waits in that cycle.
 
@@ -826,8 +861,10 @@ slowest way up to the last group that the requests in flight can close. The
 the table one more, which gives C = 4 groups at k = 12 and 3 at k = 16 and
 20. While n requests are in flight (n = 0, 1 or 2) a further one is sent
 only if every way of both readers that has not ended is at most 16 - (n + 1)
-C groups behind the sweep pointer, 12, 8 and 4 at k = 12. Each reader reports
-the three conditions for its own ways. At k = 12 three requests cover 8
+C ring positions behind the sweep pointer, 12, 8 and 4 at k = 12. Each
+reader reports the three conditions for its own ways. A first request can
+thus go out with the slowest way 12 positions behind, and the groups that it
+closes take the sweep up to 16 positions past that way, where it stops. At k = 12 three requests cover 8
 groups in a read round trip of about L + 12 cycles, 0.19 groups a cycle at
 a read latency of 30 cycles (an estimate from the request size). In a long
 stretch the fold keeps the slowest way three positions behind the sweep, so
@@ -849,6 +886,21 @@ the table closes inside its last beat is never folded. The record is free
 again once the sweep pointer has moved past its position and every way of
 both readers that has not ended has its ring pointer past it. Reader B
 reports to reader A whether one of its ways is at or before the position.
+
+The last group of a table is folded like any other when the sweep closes it
+by its k entries, which is the case for a table of whole groups that ends
+on a beat boundary, such as 1,272 entries at k = 12. The record is then
+still set when the table ends, with its position at the sweep pointer, and
+each way ends at the step after its fold step, which finds no entry. The
+next desc_start clears it with the rest of the sweep state (see below).
+
+The record serves one stretch at a time. A group without a run that closes
+while the record still belongs to an earlier stretch, because a way has not
+yet passed its position, is not folded and takes a ring position. A second
+stretch that follows the first within about 16 groups therefore fills the
+ring until the slowest way has passed the first stretch's position, and the
+sweep waits there. Once the record is free, the following groups of the
+second stretch fold into it again.
 
 A group with no run on any way takes no group tag. The tag of a group is
 the number of earlier groups that hold a run, modulo 8, and the sorter and
@@ -874,7 +926,9 @@ Groups without a run take neither a read nor a tag. A way steps over such a
 group in one pass of the issue pipeline, under the tag lead and the rules
 for a way with a run below, and its cursor moves by k. Because the fold
 leaves at most two of them in a row in the ring, a way passes a long
-stretch in at most three steps, the last of them the fold step. A step that
+stretch in at most three steps, the last of them the fold step, unless the
+stretch closes while the record still serves an earlier one (see above).
+A way that owes an entry steps on only once that entry has been written. A step that
 finds no entry ends the way (section 5.6). Data requests keep the lead of
 section 4.6.
 
@@ -889,12 +943,16 @@ the sweep's state after the group named has closed. The cursor of way j is
 =================  ==========  ===============================  ==============================
 Sweep pointer      Gap count   Way (ring pointer, cursor)       Steps
 =================  ==========  ===============================  ==============================
-6 (group 5)        0           5, 60 + j, 20 elements of its    none, it steps to 5 after
-                               run of group 4 left to request   that run's last data request
+6 (group 5)        0           5, 60 + j, 20 elements of its    none, the slot is taken by
+                               run of group 4 left to request   another way, so it steps to 5
+                                                                after that run's last data
+                                                                request
 8 (group 7)        2           6, 72 + j                        to 7 and 8, cursor 96 + j
 8 (group 40)       2           8, 96 + j                        none, 8 is the sweep pointer
 8 (group 105)      2           5, 60 + j                        step reads its entry of group
-                                                                5, then steps to 7 and 8
+                                                                5, and once that entry has
+                                                                been written, about L + 13
+                                                                cycles later, steps to 7 and 8
 9 (group 106)      0           8, 96 + j                        fold step, cursor 1,272 + j,
                                                                 then a step that reads the
                                                                 entry of group 106
@@ -903,7 +961,8 @@ Sweep pointer      Gap count   Way (ring pointer, cursor)       Steps
 The way at ring position 5 in the fourth row holds the sweep at no point,
 because the folded groups take no position, and being three positions
 behind it lets all three sweep requests go out. Without the fold the sweep
-would stop 8 groups past that way until it had stepped to group 5.
+would stop 12 to 16 positions past that way until it had stepped to group
+5.
 
 A way reads its entries ahead of its runs in two ways, through the
 reader's slot and through the reader's park. Each holds one next run
@@ -939,19 +998,31 @@ after it, if the park is free, the way does not wait for the slot, and the
 reader has at least two free beats. The park is taken by that step if its
 group holds a run on some way. A step at a group without a run reads
 nothing and takes neither the park nor the slot. While the park is taken
-and no way of the reader has a run with more than four elements left, such
-a step
-takes the free slot instead, which then serves as a second park. The entry
-of the park or of the slot is the later of its way's entries, so it is the
-one that arrives while the way owes one entry after the step into the park
-or the slot has been committed (the sent flag). The slot's entry for a way
+and no way of the reader has a run with more than four elements left, the
+step of a way without a run for the entry after the one it owes takes the
+free slot instead, which then serves as a second park.
+
+A way holds at most one of the two. A way whose park step waits for its
+entry, or whose parked entry waits to be written, makes no slot step, and a
+way that waits for the slot's entry makes no park step. The entry of the
+park or of the slot is the later of its way's entries, so it is the one
+that arrives while the way owes one entry after the step into the park or
+the slot has been committed (the sent flag). Because no way holds both,
+that entry belongs to the one register whose way it is and whose sent flag
+is set. The slot's entry for a way
 with a run is found the same way, because such a way owes no other entry. If it arrives while the way's first run still has data to request,
 it stays in the park and is written as the way's current run in the cycle
 after the commit of that run's last data request, with the issue pipeline
 held as for the slot. Otherwise it is written to the way on arrival like
 any other entry. In both cases the park is free again once its run has
-been written, and the same holds for the slot. A way therefore owes at most
-two entries, the entries of one way arrive in the order of its steps, and
+been written, and the same holds for the slot. A due slot or park is
+written in a cycle in which no table entry is applied. An entry applied in
+the same cycle goes first, then the slot, then the park, each in a cycle of
+its own with the issue pipeline held. A slot or park is due only once its
+entry has arrived and been kept, so an entry of its own that arrives in the
+cycle of the commit or later finds the way without a run and is written to
+it as an ordinary entry, which frees the register. A way therefore owes at
+most two entries, the entries of one way arrive in the order of its steps, and
 an entry that arrives for a way with a run is always the slot's or the
 park's. Second entries wait for two free beats because their data requests
 come early. At the heavy way's knee of beats and credits (section 13.6) they
@@ -965,14 +1036,45 @@ later step, after its run and the entries that it owed. A slot or park step
 that finds the end, which happens where the sweep marks entries past the
 end in the table's last beat as a group with a run, frees the slot or the
 park at its commit. An entry that the way still owed and that arrived
-before that commit has already been written to the way. The slot and the
-park are cleared at desc_start. One slot and one park serve a reader, so at
-most two of its ways owe two entries.
+before that commit has already been written to the way. One slot and one
+park serve a reader and no way holds both, so at most two of its ways owe
+two entries.
+
+At desc_start the readers owe no table entry and no sweep beat, which the
+merge unit testbench checks at every desc_start. The state that desc_start and a reset of clk_core clear is listed in the
+following table. Data beats still owed at desc_start are counted and
+dropped as they arrive. A reset clears that count too, so the memory must
+be reset with the core (section 8.4). A table entry or sweep beat that a
+memory returned after the reset would otherwise be taken as the answer to
+a new request.
+
+==========================================  ================  ================
+State                                       desc_start        Core reset
+==========================================  ================  ================
+Sweep pointer, gap count, beats left,       cleared           cleared
+beats and requests owed, fold record
+Queue of table entry and sweep requests     cleared           cleared
+Slot and park (wait, sent, full, due)       cleared           cleared
+Every way's run flag and entries owed       cleared           cleared
+Every way ended                             set, until the    set
+                                            start-up pass
+Every way's ring pointer, tag, fold flag    cleared           held until the
+and table-end flag                                            next desc_start
+Every way's floor                           7                 held until the
+                                                              next desc_start
+Table cursors                               set by the        held until the
+                                            start-up pass     next desc_start
+Data beats owed                             dropped on        not dropped
+                                            arrival
+==========================================  ================  ================
 
 In the following example the read latency L is 30 cycles and a way with
 runs of one element steps at cycle t with no run. A step's entry is
-written about L + 13 cycles after its select (the issue pipeline, the
-arbiter, the port, the capture and the entry register), and the data request of a
+written L + 8 to L + 13 cycles after its select (the issue pipeline, the
+arbiter, the port, the capture and the entry register), the longer where
+data beats are queued ahead of it on the port. The slot steps of section
+13.7 take 38 to 43 cycles at 30 cycles, and release 1.1's trace at 20
+cycles gave 33. The example takes L + 13. The data request of a
 one-element run is committed three cycles after its select, one cycle later
 where a table entry holds the issue pipeline in between. Because of that
 hold, no entry is applied in the cycle of a commit. The cycles are
@@ -1033,7 +1135,7 @@ sort_group  Entries known by then                 Token sent
 9           11 to 13 empty (K = 13, floor 10)     skip tagged 12
 10          14 empty (K = 14, floor 12)           none
 11          15 empty (K = 15, floor 12)           skip tagged 14
-12          16 holds a run (K = 15, floor 14)     none, the run is 4 ahead
+12          16 holds a run (K = 15, floor 14)     none, the floor is 2 ahead
 13          none                                  elements of group 16
 ==========  ====================================  ============================
 
@@ -1979,15 +2081,17 @@ groups, and a ring of 32 groups on top of them 0.9898 at 30 cycles.
 
 What these changes leave is the ring. Before the stretch every way must
 step to the last group with a run, and a way whose run holds more than four
-elements still to request does so only through its reader's one slot
-(section 5.8), so the ways of a reader take that step one after another,
-about L + 14 cycles apart. The sweep can run only 8 ring positions past the
-slowest of them, and it covers the stretch at about 0.13 groups a cycle at
+elements still to request does so only through its reader's one slot, or
+after its run if the slot is taken (section 5.8), so the ways of a reader
+take that step one after another, about L + 14 cycles apart. The sweep can
+run only 12 to 16 ring positions past the slowest of them, and it covers the stretch at about 0.13 groups a cycle at
 30 cycles, so the rest of a stretch of 100 groups is swept after the array
 has emitted most of the groups ahead of it. The fold of section 5.8 takes
 the groups past the second out of the ring, so the sweep runs through the
 stretch while the slowest way still waits for the slot. With the fold the
-one-step pass over a stretch no longer changed any rate and was removed.
+one-step pass over a stretch no longer changed any rate of the merge unit
+testbench and was removed. It did change a rate of the tile testbench, as
+given below.
 With two requests
 in flight the sweep still needed about 790 cycles at 30 cycles for the 300
 beats of a stretch of 100 groups, more than the 3 groups of 190 elements
@@ -2008,8 +2112,56 @@ Stretch, middle     10 cycles        20 cycles        30 cycles        37 cycles
 
 In the tile testbench's kinds run (sign-off bench check, commit 49a2e29) the
 stretches of 64 and 100 groups in the middle merge at 1.0000 at 10, 20 and 30
-cycles, and at 1.0000 and 0.9835 at 37 (0.9991 with the pass, commit
-f288a8d).
+cycles, and at 1.0000 and 0.9835 at 37. With the one-step pass (commit
+f288a8d) the stretch of 100 groups gave 0.9991 at 37 cycles, so removing the
+pass cost 0.0156 there, within that testbench's bar of 0.98 at 37 cycles.
+
+In steady state the sweep covers a stretch at about 96 / (k (L + 12))
+groups a cycle, three requests of eight beats in a round trip, or 1/3 group
+a cycle where the port's beat a cycle is the limit. A stretch of G groups
+thus takes about G k (L + 12) / 96 cycles to sweep, 525 cycles for 100
+groups at 30 cycles. It costs no output cycle while the groups ahead of it,
+which the ring limits to 12 to 16 positions, take the array longer than
+that to emit. Behind a head of one or two short groups the sweep starts
+with the first element, and the stretch stops the output for about its
+sweep time. From 64 to 100 groups the longest stop grows by 131, 198 and
+207 cycles at 20, 30 and 37 cycles, 3.6 to 5.8 cycles a group against 4.0,
+5.25 and 6.1 of the estimate.
+
+The fold record serves one stretch at a time (section 5.8). A second
+stretch that closes before every way has passed the first one's position
+takes ring positions, and the sweep waits for the slowest way there. In the
+tables below the two to four groups between the stretches, with runs of 1
+to 40 elements on every way, take the array longer than that wait, so
+neither stretch costs an output cycle. Two stretches separated by groups
+of short runs were not run.
+
+The rates of the stretch tables of the merge unit testbench are listed in
+the following table, the least and greatest over seeds 1 to 3 (commit
+5829aac on the RTL of commit d4d66a6, +rate_only +rate_set=stretches). The
+head holds runs of one to four elements, and 14 groups of runs of 1 to 40
+elements follow the stretch. The two-stretch tables start with 6 groups and
+end with 10.
+
+=================================  ================  ================  ================
+Table                              20 cycles         30 cycles         37 cycles
+=================================  ================  ================  ================
+64 groups behind 1 short group     0.9412 to 0.9442  0.9164 to 0.9222  0.9047 to 0.9122
+64 groups behind 2 short groups    0.9226 to 0.9322  0.9171 to 0.9210  0.8979 to 0.9021
+100 groups behind 1 short group    0.8969 to 0.9101  0.8724 to 0.8764  0.8559 to 0.8676
+100 groups behind 2 short groups   0.8925 to 0.9013  0.8646 to 0.8770  0.8504 to 0.8625
+100 groups after 24 groups         1.0000            1.0000            1.0000
+16 and 16 groups, 2 apart          1.0000            1.0000            1.0000
+16 and 64 groups, 3 apart          1.0000            1.0000            1.0000
+64 and 16 groups, 2 apart          1.0000            1.0000            1.0000
+64 and 64 groups, 4 apart          1.0000            1.0000            1.0000
+=================================  ================  ================  ================
+
+The stretches behind a short head miss the bar at every latency and are
+listed misses of the merge unit testbench. With seed 1 the longest stops
+are 212 to 371 cycles for 64 groups and 343 to 584 for 100, and most of
+the lost cycles are holes of ways that wait for the sweep (62 to 399) or
+whose data is in flight (40 to 99).
 
 13.3 Short runs on every way
 ----------------------------
@@ -2040,7 +2192,17 @@ and the port carries
 elements a cycle, 2.0 for runs of one. The port is not the limit of a
 back-to-back table. The readers read the table twice, once in the sweep and
 once for the entries, which still leaves 4R / (R + 2), 1.33 for runs of
-one.
+one, if the entries of four ways are read in one beat. Each way reads its
+own entry in a one-beat request, however (third bound below), so a group
+costs k/4 sweep beats, k entry beats and its data beats. At k = 12 a
+back-to-back group of runs of one then needs 18 beats for 12 elements, 0.67
+elements a cycle, and a gapped one 27 beats, 0.44. Such a group also costs
+about 24.4 requests (12 entry requests, 12 data requests and 3/8 of a sweep
+request), which limits runs of one to about 0.49 elements a cycle at the
+port's one request a cycle, and runs of two to about 0.98. The beat buffers
+add a bound for gapped runs of one, each of which holds a beat of its own
+for about L + 11 cycles, so the 32 beats of both readers carry at most
+32 / (L + 11) such runs a cycle, 0.78 at 30 cycles and 0.67 at 37.
 
 In a table with gaps, each run lies on beats of its own, which no other run
 shares, and needs a data request of its own. A run of R elements that
@@ -2100,7 +2262,8 @@ merge unit testbench, reader A sends 192 one-beat step requests and 64
 data requests of one beat for 32 groups. Besides the sweep's read, it reads
 the table beat of ways 0 to 3 four times in every group and that of ways 4
 and 5 twice. The request structure, not the port, is the limit of
-every short-run table that misses at 10 and 20 cycles.
+every short-run table that misses at 10 and 20 cycles, through the port's requests
+and beats that it takes.
 
 With the shared requests described below, a group of short runs costs a
 reader one table request and one data request, and a reader keeps up to
@@ -2349,9 +2512,9 @@ spreads its requests over both readers and merges at 1.000 up to 40 cycles.
 The skewed tables of section 5.9 carry runs of 150 elements on the heavy
 way, and the testbench's MERGE-rate run adds heavy runs of 48 and 63
 elements. The merge unit testbench adds heavy runs of 24, 28, 32, 33, 36
-and 39 elements with one element on every other way, at 20 and 30 cycles,
-with the heavy way first, in the middle and last on each reader, and holds
-them to the bar of 0.99.
+and 39 elements with one element on every other way, at 20, 30 and 37
+cycles, with the heavy way first, in the middle and last on each reader, and
+holds them to the bar of 0.99 up to 30 cycles and 0.98 at 37.
 
 In release 1.1 only a run with more than 32 elements left to request was
 taken into the slot, so a heavy way with runs of 32 or fewer requested its
@@ -2411,36 +2574,69 @@ bench and was left out, and a way that owes the slot's entry takes no park.
 Two bounds remain for heavy runs of 24 to 32 at 30 cycles. The heavy way
 reads one entry ahead through the slot. Its next slot step can be selected
 no earlier than the cycle after the slot is written as its run, and that
-step's entry is written about L + 13 cycles later, so the heavy way passes
-one group in about L + 14 cycles at best. With groups of R + 11 output
-cycles the table merges at most at about
+step's entry is written L + 8 to L + 13 cycles later, depending on the data
+beats queued ahead of it on the port. In ``heavy 24 way 0 at 30`` on the
+RTL of commit d4d66a6 the slot steps' entries are written 38 to 43 cycles
+after their select, 39 to 42 in most steps, and the heavy way passes a
+group in about L + 10 to L + 14 cycles. With groups of R + 11 output cycles
+the table merges at most at about
 
     (R + 11) / (L + 14)
 
-elements a cycle in steady state. The bound is listed in the following
+elements a cycle in steady state in the groups where the entry takes
+longest. One entry ahead therefore keeps one element a cycle in every group
+only for heavy runs of R >= L + 3, 33 elements at 30 cycles and 40 at 37.
+This is a limit of the design. Clearing it needs a second entry ahead for
+the heavy way. The bound is listed in the following
 table beside the light ways' bound below.
 
 The light ways of the heavy way's reader, W = k/2 - 1 of them, share the
 park, because the slot holds the heavy way's next run. A light way that
-owes one entry passes a group every L + 18 cycles (section 13.3), and a
-park, held about L + 15 cycles from its step to the write of its run, gives
-its way one group more. With P parks the light ways let the table merge at
-most at about
+owes one entry passes a group every L + 18 cycles (section 13.3). A park is
+held about L + 15 cycles from its step to the write of its run, and its way
+passes two groups in about L + 24 cycles in place of one in L + 18 (section
+5.8), so each use gains 2 - (L + 24) / (L + 18) groups, 0.875 at 30 cycles.
+With P parks the light ways let the table merge at most at about
 
-    (R + 11) (1 / (L + 18) + P / (W (L + 15)))
+    (R + 11) (1 / (L + 18) + P (2 - (L + 24) / (L + 18)) / (W (L + 15)))
 
 elements a cycle. This is an estimate, with W = 5 and P = 1 at k = 12. On
 the other reader, six light ways with the park and the slot as a second
-park (P = 2) give 0.988 for runs of 24 at 30 cycles.
+park (P = 2) give 0.956 for runs of 24 at 30 cycles, below the bar. The
+same estimate with W = 6 and P = 2 bounds every table whose ways all carry
+short runs, which section 13.3 covers.
 
 ==========  =====================  =====================  ================
 Heavy run   Heavy way, 30 cycles   Light ways, 30 cycles  Measured
 ==========  =====================  =====================  ================
-24          0.795                  0.885                  0.7735 to 0.8669
-28          0.886                  0.986                  0.8536 to 0.9369
+24          0.795                  0.865                  0.7735 to 0.8669
+28          0.886                  0.964                  0.8536 to 0.9369
 32          0.977                  above 1                0.9477 to 0.9829
 33          1.000                  above 1                0.9578 to 1.0000
 ==========  =====================  =====================  ================
+
+The measured rates are those of commit e6ac295 above. At 37 cycles both
+bounds lie below one element a cycle for every heavy run of the merge unit
+testbench. The bounds and the rates of the RTL of commit d4d66a6 (testbench
+of commit 5829aac, seed 1, +rate_only +rate_set=heavy) are listed in the
+following table. The light ways' bound is given for the heavy way's reader
+(W = 5, P = 1) and for the other reader (W = 6, P = 2).
+
+==========  ==========  ================  ================  ================
+Heavy run   Heavy way   Light ways,       Light ways,       Measured
+                        heavy reader      other reader
+==========  ==========  ================  ================  ================
+24          0.686       0.756             0.836             0.7368 to 0.7789
+28          0.765       0.843             0.932             0.7889 to 0.8560
+32          0.843       0.929             above 1           0.8643 to 0.9077
+33          0.863       0.951             above 1           0.8991 to 0.9227
+36          0.922       above 1           above 1           0.9137 to 0.9817
+39          0.980       above 1           above 1           0.9674 to 0.9852
+==========  ==========  ================  ================  ================
+
+Of the 36 tables at 37 cycles, 33 miss the bar of 0.98. They stay in the
+merge unit testbench as listed misses, with the heavy tables at 20 and 30
+cycles that miss.
 
 At 20 cycles the heavy way passes a group every 34 cycles, less than the
 shortest group of 35, so neither bound limits runs of 24 there. The
@@ -2452,16 +2648,24 @@ but the step is selected 10 to 14 cycles after the run is written in ten
 of fifteen runs, behind the steps of the reader's light ways, whose
 windows are emptier.
 Rates over the output span can exceed the heavy way's bound (0.8669 with
-heavy way 3), because the span leaves out the start, where the heavy way's
-first runs are read before the first element goes out. That excess was not
-traced further.
+heavy way 3, and 0.7368 to 0.7789 against 0.686 for runs of 24 at 37
+cycles), because the span leaves out the start. The heavy way's first runs
+are read before the first element goes out, which gives it a head start of
+about two groups in a table of 16, and the span rate can then reach about
+16 / 14 of the steady state. A table whose steady state lies just below one
+element a cycle can therefore pass the bar, so the steady state is given by
+the bounds and not by the rates of 16-group tables. Longer heavy tables were
+not run.
 
 The heavy way's bound is the larger cause at 30 cycles. The heavy way's
 slot step is now selected ahead of the light ways' steps and requests
 (section 5.8), which brings its groups from about 54 cycles to the bound's
 L + 14. Clearing the bound itself needs a second entry ahead for the heavy
-way. Runs of 33 and 36 at 30 cycles and runs of 24 at 20 cycles are limited
-by neither bound.
+way. Runs of 36 at 30 cycles and runs of 24 at 20 cycles are limited by
+neither bound. Runs of 33 at 30 cycles sit exactly at the heavy way's bound
+(44 / 44), so a cycle in which the issue pipeline is held in a group, such
+as a light way's table entry applied at t + 1 of the example below, costs
+an output cycle there (0.9805 to 1.0000 on the RTL of commit d4d66a6).
 
 In the following example of the priority the read latency L is 30 cycles
 and the heavy way has runs of 24 elements. Its run of group g was requested
@@ -2517,20 +2721,28 @@ testbench from 35 to 38 because the light ways of its reader lost the
 park, and was left out. A park of its own for the heavy way raised them
 from 39 to 70 on commit e44773d, because the way that holds it may not take
 the slot (runs/heavy_runs.rst). A second slot or a park for every way needs
-about 64 flops an entry, which the size limit does not leave.
+about 72 flops an entry at k = 12 (address 29 bits, length 32, tag 3, way
+4 and four flags), which the size limit does not leave.
 
-Without the priority the step of t + 2 was selected after the steps and
+Without the priority the step of t + 1 was selected after the steps and
 one-element requests of the five light ways, which had emptier windows,
 about 10 cycles later. The spacing figures are from the trace lines of the merge
 unit testbench of commit 9cce9e9 on the RTL of commit e6ac295, seed 1, run
 with +rate_only +rate_set=heavy +trace=NAME +trace_way=0.
 
 A second way with runs of five or more elements competes with the heavy
-way for the slot, and no way has priority for it (section 5.8). With runs
-of 5 on way 1 beside runs of 32 on way 0 at 30 cycles, way 1 took the slot
-in 1 to 10 of the 16 groups in the four runs of ``make units`` on commit
-07be3b0 (seeds 1 to 3, and seed 1 with +reset_between), and the table
-merged at 0.9987 where it took 1 and at 0.9093 where it took 10.
+way for the slot. Among the ways of a reader with a run that may step, the
+one with the emptiest window takes it, with round robin among equals
+(section 5.8). The way that goes without it reads its next entry after its
+run and passes a group in about L + 18 cycles, so a group of G output
+cycles in which one of them goes without the slot merges at most at about
+G / (L + 18), 47 / 48 = 0.979 for runs of 32 on way 0 and 5 on way 1 at 30
+cycles. Before the priority, way 1 took the slot in 1 to 10 of the 16 groups
+in the four runs of ``make units`` on commit 07be3b0 (seeds 1 to 3, and
+seed 1 with +reset_between), and the table merged at 0.9987 where it took 1
+and at 0.9093 where it took 10. On the RTL of commit d4d66a6 (testbench of
+commit 5829aac, seeds 1 to 3, +rate_only +rate_set=entries) way 1 took it 4
+to 8 times and the table merged at 0.9908 to 1.0000.
 
 14. Verification plan
 =====================
