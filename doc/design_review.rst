@@ -591,6 +591,253 @@ by a step at the end of the table, a park taken at a group without a run,
 a slot entry kept in the slot after it was written to its way, and a park
 left taken past the end of the descriptor were each reported.
 
+6. Review of the sweep, fold and slot-priority change
+=====================================================
+
+The change of the MERGE readers (three sweep requests in flight, the fold
+record, the fold step of a way and priority for a way's slot step) was
+reviewed twice against the requirements, with cases worked through the
+changed sections of the specification. The first review read the text of
+sections 5.7, 5.8, 13.2 and 13.7 as of commit ab60e0d, with two sweep
+requests, the one-step pass and no fold yet (findings H1 to H11). The second
+read sections 5.7 to 5.9, 13.2 and 13.7 as of commit 32b8987, the design as
+built (findings T1 to T12, numbered R1 to R12 by that review). Both reviews
+came after the first RTL of the change. The text of commit ab60e0d preceded
+the RTL commits, and that of commit 32b8987 was reviewed after the RTL was
+built.
+
+Neither review covered sections 4.6, 5.2, 5.6 and 13.6, the MULTIPLY gate,
+ADD and EMUL, k = 14 and 18, where group boundaries fall inside beats, the
+timing of the priority select and of the slot write, the delay of the
+state that reader B takes from reader A, or resets of one domain. The
+reviews did not rerun the measured figures.
+
+Each finding was checked against the text and against the readers' RTL of
+main branch commit d4d66a6, which was not changed. Figures in question were
+run in the merge unit testbench of commit 5829aac with +rate_only, seed 1
+unless a row names other seeds. No finding showed wrong results or a stall
+of the RTL. The findings and their outcomes are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 34 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Test or run
+   * - H1
+     - high
+     - A way that holds the park can take the slot as a second park, and
+       an arriving entry then matches both holders, so a run is written
+       twice or a holder is lost until desc_start.
+     - Not in the RTL, which excludes a way that holds or waits for the
+       park from the slot step and a way that waits for the slot's entry
+       from the park step. The text did not say so. Section 5.8 now states
+       the exclusion, names the step that takes the slot as a second park,
+       and matches an entry to its holder by way and sent flag.
+     - merge unit testbench, holder tables (+rate_set=holders), seeds 1 to
+       5 on main, and the full run (seeds 1 to 3): no way held both
+   * - H2
+     - high
+     - The fold record survives the end of a table whose last group folds,
+       and a stale skip moves the next table's cursors.
+     - Partly confirmed. The last group of a table of whole groups does
+       fold, and the record is still set at the end token, but the readers
+       clear it at desc_start with the rest of the sweep state, so the next
+       table merges correctly. Section 5.8 now lists what desc_start and a
+       core reset clear and requires the memory to be reset with the core
+       for responses owed across a reset.
+     - merge unit testbench, fold tables (+rate_set=folds), seeds 1 to 4.
+       A reset with a memory that keeps its reads stays a listed miss.
+   * - H3
+     - medium
+     - The depth of 48 does not follow from the refill figures and runs
+       dry at 37 cycles.
+     - Confirmed. Section 5.7 now gives D >= L + 22 + 4Q for a way drained
+       at one element a cycle, states that 48 covers L + 4Q up to 26 and a
+       loss of up to L + 4Q - 26 cycles at the opening beyond it, and gives
+       the figures of 32 to 48 as measurements of one run.
+     - none (derivation). The workload run was not repeated.
+   * - H4
+     - medium
+     - Heavy runs shorter than L + 3 cannot reach the rate, and no heavy
+       table is run at 37 cycles.
+     - Confirmed. Section 13.7 states R >= L + 3 as a limit of the design
+       with one entry ahead and gives both bounds and the rates at 37
+       cycles, 0.7368 to 0.9852, where 33 of 36 tables miss 0.98.
+     - merge unit testbench, heavy tables (+rate_set=heavy), now also at 37
+       cycles as listed misses
+   * - H5
+     - medium
+     - One slot cannot serve two ways with runs over four, and the text
+       says that no way has priority for it.
+     - Partly confirmed. The slot goes to the way with the emptiest window
+       among those with a run that may step. Section 13.7 now says so and
+       bounds a group in which one of them goes without the slot to about
+       G / (L + 18). With the priority the table merges at 0.9908 to
+       1.0000, way 1 taking the slot 4 to 8 times.
+     - merge unit testbench, ``slot shared with runs of 5``
+       (+rate_set=entries), seeds 1 to 3
+   * - H6
+     - medium
+     - Short runs on every way exceed the port and the beat buffers,
+       because every way reads its entry in a one-beat request.
+     - Partly confirmed. Section 13.3 gave the port with the entries read
+       four to a beat. It now adds the bounds of one-beat entry reads (18
+       and 27 beats a group, 0.67 and 0.44 elements a cycle, about 24.4
+       requests a group, 0.49) and of the beat buffers for gapped runs of
+       one, 32 / (L + 11). The shared requests of section 13.3, which
+       would lift them, are not in the design.
+     - merge unit testbench, short tables (+rate_set=short) of section
+       13.3, 0.4892 and 0.4206 for runs of one at 10 cycles
+   * - H7
+     - low
+     - The entry delay of L + 13 disagrees with the trace.
+     - Confirmed. The entry of a slot step is written 38 to 43 cycles after
+       its select at 30 cycles. Sections 5.8 and 13.7 now give L + 8 to
+       L + 13, the longer where data beats are queued ahead, and the heavy
+       way's group as L + 10 to L + 14. The bounds keep L + 14, the
+       longest group.
+     - merge unit testbench, ``heavy 24 way 0 at 30`` with +trace_way=0
+   * - H8
+     - low
+     - Rows 1 and 4 of the fold example and the text of section 13.2
+       contradict the slot and pass rules, and the sweep's stop is not 8
+       groups past the slowest way.
+     - Confirmed. Row 1 now has the slot taken by another way, row 4 steps
+       on once the entry is written, section 13.2 names the step after the
+       run, and the sweep stops 12 to 16 positions past the slowest way.
+     - none (text)
+   * - H9
+     - low
+     - The first-element table was measured with one sweep request and the
+       depth of 48, and its differences follow no round trip.
+     - Confirmed. Section 5.7 now gives the delay of the design as built
+       for 3 to 100 groups at 10 and 40 cycles and explains that up to 8
+       groups the priming, not the sweep, sets it.
+     - merge unit testbench, full run, FIGURE merge_fixed_latency
+   * - H10
+     - low
+     - Rates over 16-group tables include the heavy way's head start.
+     - Confirmed. Section 13.7 states the head start of about two groups,
+       up to about 16 / 14 of the steady state, seen as 0.7368 to 0.7789
+       against the bound of 0.686 for runs of 24 at 37 cycles. Longer
+       tables were not run.
+     - merge unit testbench, heavy tables at 37 cycles
+   * - H11
+     - low
+     - The bound of 17 owed beats does not follow from the claims.
+     - Partly confirmed. The figure of 17 holds and is reached, but the
+       reason given was wrong. A fit and another request's select in one
+       cycle can both take the last free beat, so the claims reach 17,
+       which the reader asserts, and a shared beat is not requested again.
+       Section 5.8 now gives this and how the count is kept.
+     - merge unit testbench, full run, FIGURE merge_queue (17 in both
+       readers, seeds 1 to 3)
+   * - T1
+     - high
+     - The fold record survives the end of a table (as H2, with a table of
+       50 groups).
+     - As H2. Section 5.8 also states that the last group of a table folds
+       when the sweep closes it by its k entries.
+     - as H2
+   * - T2
+     - high
+     - One way can hold both the park and the slot (as H1).
+     - As H1.
+     - as H1
+   * - T3
+     - medium
+     - The priming depth does not follow from the figures, and section
+       5.8 relies on it for the wait behind other ways' beats.
+     - As H3. Section 5.8 now says that the depth covers that wait only up
+       to the latency of section 5.7.
+     - none (derivation)
+   * - T4
+     - medium
+     - A long stretch in the middle is swept too late in steady state,
+       because the sweep can start it only 12 to 16 positions ahead of the
+       slowest way.
+     - Partly confirmed. Section 13.2 now gives the sweep rate of about
+       96 / (k (L + 12)) groups a cycle and a stretch's cost as its sweep
+       time less the output of the groups ahead. Behind a head of one or
+       two short groups it misses at 0.8504 to 0.9442, listed misses. A
+       stretch of 100 groups after 24 groups of runs of 1 to 40 elements
+       merges at 1.0000 up to 37 cycles.
+     - merge unit testbench, stretch tables (+rate_set=stretches), seeds 1
+       to 3
+   * - T5
+     - medium
+     - Two stretches close together are not both folded.
+     - Partly confirmed. The record serves one stretch at a time, and
+       sections 5.8 and 13.2 now say so. With two to four groups of runs of
+       1 to 40 elements between stretches of 16 to 64 groups, every table
+       merges at 1.0000 at 20, 30 and 37 cycles. Stretches separated by
+       short groups were not run.
+     - merge unit testbench, stretch tables, seeds 1 to 3
+   * - T6
+     - medium
+     - Removing the one-step pass lowered the tile testbench's stretch of
+       100 groups at 37 cycles from 0.9991 to 0.9835.
+     - Partly confirmed. The text's claim held only for the merge unit
+       testbench, and section 13.2 now gives the loss. The rate stays
+       above the tile testbench's bar of 0.98 at 37 cycles, so the pass
+       was not restored.
+     - tile testbench figures of commits f288a8d and 49a2e29 (sign-off
+       bench check), not rerun
+   * - T7
+     - medium
+     - Heavy runs shorter than L + 3 cannot reach 1.0, and runs of 33 at
+       30 cycles have no margin.
+     - As H4. Section 13.7 also states that runs of 33 at 30 cycles sit at
+       the bound, where a held cycle of the issue pipeline costs output
+       (0.9805 to 1.0000). The rates above the bound are the head start of
+       H10.
+     - as H4
+   * - T8
+     - medium
+     - The light-way estimate credits a park with a whole group, and it
+       also bounds tables of short groups.
+     - Confirmed. Section 13.7 now uses the gain of 2 - (L + 24) /
+       (L + 18) groups a park use, 0.865 and 0.964 for runs of 24 and 28
+       at 30 cycles and 0.956 on the other reader, below the bar, and
+       refers tables of short runs to section 13.3.
+     - none (estimate)
+   * - T9
+     - low
+     - The sweep's limit is given as 8 groups and in groups rather than
+       positions.
+     - Confirmed. Sections 5.8 and 13.2 now give 12 and 16 ring positions.
+     - none (text)
+   * - T10
+     - low
+     - The start-delay table does not support its text (as H9).
+     - As H9.
+     - as H9
+   * - T11
+     - low
+     - Two writes in the cycle after a commit are not ordered.
+     - Not a fault of the RTL. A due slot or park is written only in a
+       cycle without a table entry, in the order entry, slot, park. Its own
+       entry arriving in or after the cycle of the commit finds the way
+       without a run and is written as an ordinary entry, which frees the
+       register. Section 5.8 now states this.
+     - merge unit testbench, slot and park tables (+rate_set=entries),
+       which check that such an entry frees its slot or park
+   * - T12
+     - low
+     - Inexact figures and labels (flops an entry, the step of t + 2, the
+       skip example's reason, two counts of runs, 17 beats).
+     - Partly confirmed. Section 13.7 now gives 72 flops an entry and the
+       step of t + 1, the skip example names the floor, and the 17 beats
+       are as H11. The two counts of runs in the spacing of ``heavy 24 way
+       0 at 30`` come from the trace of commit e6ac295, which was not
+       rerun, and are left.
+     - none (text)
+
 7. Review of the shared requests for short runs
 ===============================================
 
@@ -750,6 +997,11 @@ abacot-smt specification, section 13, gives their causes and measured rates.
        the first element, and 64 or 100 groups in the middle stop the
        output for 198 to 1,447 cycles.
      - Stated in the specification (D5).
+   * - A long stretch behind a head of one or two short groups
+     - The output stops for about the stretch's sweep time, and tables of
+       64 and 100 groups merge at 0.8504 to 0.9442 at 20 to 37 cycles.
+     - Stated in the specification (T4). Listed misses of the merge unit
+       testbench.
    * - Short runs on every way
      - Runs of one to four elements merge below one element a cycle, runs
        of 8 at 1.000 up to 40 cycles.
@@ -768,9 +1020,11 @@ abacot-smt specification, section 13, gives their causes and measured rates.
        0.989 at 37 cycles and 0.962 to 0.977 at 40.
      - Stated in the specification. The credits are bounded by the
        run-buffer macros.
-   * - Heavy runs of 24 to 36 elements at 30 cycles, and of 24 at 20
-     - 23 of the 72 heavy tables stay below the bar, at 0.7735 to 0.9829
-       at 30 cycles and 0.9877 at 20. The heavy way passes at most one
-       group every L + 14 cycles, and the light ways of its reader share
-       one park.
-     - Stated in the specification (F1, F2).
+   * - Heavy runs of 24 to 36 elements at 30 cycles, of 24 at 20, and
+       of 24 to 39 at 37
+     - On the RTL of commit d4d66a6, 54 of the 108 heavy tables stay below
+       the bar, at 0.9689 to 0.9894 at 20 cycles, 0.8116 to 0.9895 at 30
+       and 0.7368 to 0.9852 at 37. The heavy way passes at most one group
+       every L + 14 cycles, so runs shorter than L + 3 cannot keep one
+       element a cycle, and the light ways of its reader share one park.
+     - Stated in the specification (F1, F2, H4).
