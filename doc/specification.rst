@@ -735,8 +735,8 @@ cycles with no beat queued. Beyond that the drained way runs dry once, at
 the opening, for up to L + 4Q - 26 cycles, 11 at 37 cycles with no beat
 queued and 71 with the 15 beats that a reader can hold for its other ways.
 The depth cannot exceed the 64 credits of a way (section 5.2), which would
-cover L + 4Q up to 42, so no depth covers a full queue at 30 cycles or
-more. The loss is bounded to the start of the descriptor, where it
+cover L + 4Q up to 42, so no depth covers a full queue of 15 beats at any
+latency. The loss is bounded to the start of the descriptor, where it
 lengthens the input span (section 13.1).
 
 The depth of 48 was chosen from the workload run of ``make sim`` at 24
@@ -778,8 +778,8 @@ From 64 to 100 groups the delay grows by 148 cycles at 10 cycles and by 196
 at 40, 4.1 and 5.4 cycles a group, against the 3 and 6.5 of the estimate.
 Up to 8 groups the delay is set by the priming of the ways, the depth of 48
 and the wait for the entry after a short first run, and each table draws
-runs of its own, so these tables do not order by their stretch. Against the depth of 24 (RTL of commit 1b7c3a5)
-the first element of the skewed tables moves by -2 to 13 cycles, and that
+runs of its own, so these tables do not order by their stretch. Against
+the depth of 24 (RTL of commit 1b7c3a5) the first element of the skewed tables moves by -2 to 13 cycles, and that
 of the tables with runs on every way by -53 to 154 cycles, at read
 latencies of 10 to 45 cycles.
 
