@@ -707,9 +707,12 @@ table.
      - Rows 1 and 4 of the fold example and the text of section 13.2
        contradict the slot and pass rules, and the sweep's stop is not 8
        groups past the slowest way.
-     - Confirmed. Row 1 now has the slot taken by another way, row 4 steps
-       on once the entry is written, section 13.2 names the step after the
-       run, and the sweep stops 12 to 16 positions past the slowest way.
+     - Confirmed. Row 1 now has the slot taken by another way. In row 4 a
+       way that owes its entry passes the run-less groups under the
+       conditions of the park step, which the text now states, and
+       otherwise once the entry is written. Section 13.2 names the step
+       after the run, and the sweep stops 12 to 16 positions past the
+       slowest way.
      - none (text)
    * - H9
      - low

@@ -928,8 +928,9 @@ for a way with a run below, and its cursor moves by k. Because the fold
 leaves at most two of them in a row in the ring, a way passes a long
 stretch in at most three steps, the last of them the fold step, unless the
 stretch closes while the record still serves an earlier one (see above).
-A way that owes an entry steps on only once that entry has been written. A step that
-finds no entry ends the way (section 5.6). Data requests keep the lead of
+A way without a run that owes an entry passes such a group under the
+conditions of the park step below, so with the park and the slot taken it
+passes only once its entry has been written. A step that finds no entry ends the way (section 5.6). Data requests keep the lead of
 section 4.6.
 
 In the following example at k = 12, groups 0 to 5 and 106 onwards hold runs
@@ -950,9 +951,10 @@ Sweep pointer      Gap count   Way (ring pointer, cursor)       Steps
 8 (group 7)        2           6, 72 + j                        to 7 and 8, cursor 96 + j
 8 (group 40)       2           8, 96 + j                        none, 8 is the sweep pointer
 8 (group 105)      2           5, 60 + j                        step reads its entry of group
-                                                                5, and once that entry has
-                                                                been written, about L + 13
-                                                                cycles later, steps to 7 and 8
+                                                                5, then steps to 7 and 8 if
+                                                                the park is free, else once
+                                                                that entry has been written,
+                                                                about L + 13 cycles later
 9 (group 106)      0           8, 96 + j                        fold step, cursor 1,272 + j,
                                                                 then a step that reads the
                                                                 entry of group 106
