@@ -76,6 +76,7 @@ def number(text):
 
 def report(folder, runs, limit):
     lines = []
+    failures = []
     worst_difference = 0.0
     for run in runs:
         tile = read_slacks(f"{folder}/tile_{run}.tsv")
@@ -100,6 +101,10 @@ def report(folder, runs, limit):
                     both = [pair for pair in timed if pair[1] is not None and pair[2] is not None]
                     one_side = [pair[0] for pair in timed if pair[1] is None or pair[2] is None]
                     label = f"{direction[:2]} {check}"
+                    # The resets are bounded by an exception that the
+                    # model leaves out, so they are listed and not judged.
+                    if one_side and name != "reset":
+                        failures.append(f"{run} {label}: timed on one side only: {' '.join(one_side[:3])}")
                     if not both:
                         lines.append(f"{name:<14} {label:<13} timed on one side only: {' '.join(one_side[:3])}")
                         continue
@@ -108,13 +113,19 @@ def report(folder, runs, limit):
                     difference = far[2] - far[1]
                     if name != "reset":
                         worst_difference = max(worst_difference, abs(difference))
+                        if abs(difference) > limit:
+                            failures.append(f"{run} {label}: {far[0]} differs by {difference:+.1f} ps")
                     flag = " over" if abs(difference) > limit else ""
                     lines.append(f"{name:<14} {label:<13} {port:<22} {tile_slack:>9.1f} {model_slack:>9.1f} "
                                  f"{model_slack - tile_slack:>8.1f}   {far[0]} {difference:+.1f}{flag}"
                                  + (f" ({len(one_side)} one side)" if one_side else ""))
         lines.append("")
     lines.append(f"largest difference outside the resets: {worst_difference:.1f} ps (limit {limit:g} ps)")
+    lines += [f"FAIL {failure}" for failure in failures]
+    if not failures:
+        lines.append(f"PASS every port outside the resets within {limit:g} ps in {len(runs)} runs")
     print("\n".join(lines))
+    return 1 if failures else 0
 
 
 def main():
@@ -133,7 +144,7 @@ def main():
         if args.command == "wrapper":
             wrapper(args.netlist, args.top, args.out)
         else:
-            report(args.dir, args.runs, args.limit)
+            return report(args.dir, args.runs, args.limit)
     except (OSError, ValueError, KeyError) as error:
         print(f"views_against_tile: {error}")
         return 2
