@@ -383,11 +383,14 @@ check-abstract: $(VIEW_LEF) $(FINAL_DEF) $(ABSTRACT_CASE_LEF) $(ABSTRACT_CASE_DE
 # ----------------------------------------------------------------------------
 # laypnr times every port of the routed database with the final SPEF, and
 # sta the model behind a wrapper with the same budgets, drivers and loads,
-# per mode at the slow and fast corners. sta times no register behind a
+# per mode at every corner of the views. sta times no register behind a
 # clock gate whose test enable is held at 1, so in shift it can't time the
-# tile itself. The table sets the two slacks side by side.
+# tile itself. The table sets the two slacks side by side and fails where
+# they differ by more than 5 ps outside the resets. The bad case holds one
+# port 25.7 ps apart and one timed on the model's side alone.
 COMPARE_DIR     := $(BUILD)/views_against_tile
-COMPARE_CORNERS := slow fast
+COMPARE_CORNERS := $(VIEW_CORNERS)
+COMPARE_CASE    := tests/cases/views_against_tile_bad
 COMPARE_RUNS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(COMPARE_CORNERS),$(mode)_$(corner)))
 COMPARE_ENV      = COMPARE_SIDE=$(1) COMPARE_MODE=$(firstword $(subst _, ,$*)) \
 	COMPARE_CORNER=$(lastword $(subst _, ,$*)) COMPARE_DIR=$(COMPARE_DIR) LAYOUT_CELLS=$(CELLS_DIR) \
@@ -413,6 +416,14 @@ $(COMPARE_DIR)/model_%.tsv: $(COMPARE_DIR)/tile_%.tsv $(COMPARE_DIR)/wrapper.v $
 views-against-tile: $(foreach run,$(COMPARE_RUNS),$(COMPARE_DIR)/tile_$(run).tsv $(COMPARE_DIR)/model_$(run).tsv)
 	$(PYTHON) scripts/views_against_tile.py report --dir $(COMPARE_DIR) --runs $(COMPARE_RUNS) \
 	    | tee $(COMPARE_DIR)/report.txt
+	@status=0; $(PYTHON) scripts/views_against_tile.py report --dir $(COMPARE_CASE) --runs func_slow \
+	    > $(COMPARE_DIR)/bad_case.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL func_slow in setup: m_axi_arready ' $(COMPARE_DIR)/bad_case.log \
+	    || ! grep -q '^FAIL func_slow ou hold: timed on one side only: net_tx_valid' $(COMPARE_DIR)/bad_case.log; then \
+	    cat $(COMPARE_DIR)/bad_case.log; echo "views-against-tile: $(COMPARE_CASE) was not refused (exit $$status)"; exit 1; \
+	fi
+	@grep '^FAIL' $(COMPARE_DIR)/bad_case.log | sed 's/^/views-against-tile: bad case: /'
+	@echo "views-against-tile: $(COMPARE_CASE) refused as expected"
 
 .PHONY: views
 views: $(VIEW_FUNC_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_SDCS) $(VIEW_LEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) \
