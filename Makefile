@@ -209,6 +209,30 @@ endif
 	    > $(RELEASE_1_1_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/make.log; exit 1; }
 	md5sum $(RELEASE_1_1_DEF)
 
+# Timing models of release 1.1, written by the views rules of its own tree
+# from its routed database, as they were handed off
+RELEASE_1_1_VIEWS  := $(RELEASE_1_1_DIR)/build/views
+RELEASE_1_1_MODELS := $(foreach mode,_ _shift_,$(foreach corner,slow typical fast, \
+                          $(RELEASE_1_1_VIEWS)/$(TOP)$(mode)$(corner).lib))
+
+.PHONY: release-1.1-views
+release-1.1-views: release-1.1
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_1_1_SOURCE) $(RELEASE_1_1_MODELS:$(RELEASE_1_1_DIR)/%=%) \
+	    > $(RELEASE_1_1_DIR)/views.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/views.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off of a routed build
+# ----------------------------------------------------------------------------
+# The views and their checks, the models against the routed tile and against
+# release 1.1's, the arc table of the integration notes and the own checks
+# of the routed tile, one after the other on the build as it stands.
+.PHONY: handoff
+handoff: release-1.1-views
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views-against-tile
+	$(MAKE) --no-print-directory model-arcs MODELS_BEFORE=$(RELEASE_1_1_VIEWS)
+	$(MAKE) --no-print-directory own-final
+
 # ----------------------------------------------------------------------------
 # Metal-only trial
 # ----------------------------------------------------------------------------
@@ -377,6 +401,26 @@ compare-models:
 	    cat $(MODELS_DIR)/$(notdir $(case)).log; echo "compare-models: $(case) was not refused"; exit 1; \
 	fi; grep FAIL $(MODELS_DIR)/$(notdir $(case)).log | sed 's/^/compare-models: bad case: /';)
 	$(PYTHON) scripts/compare_models.py $(MODELS_BEFORE) $(MODELS_AFTER) --report $(MODELS_DIR)/report.txt
+
+# ----------------------------------------------------------------------------
+# Model arcs by interface
+# ----------------------------------------------------------------------------
+# The arc table of the integration notes, from the func models at SS and FF
+# of MODELS_AFTER against MODELS_BEFORE, named after the commit that ran it.
+# The table is committed with the notes. The bad case holds a pin of no
+# interface and must be refused.
+MODEL_ARCS      := doc/model_arcs.rst
+MODEL_ARCS_CASE := tests/cases/model_arcs_no_interface.lib
+
+.PHONY: model-arcs
+model-arcs: compare-models
+	@status=0; $(PYTHON) scripts/model_arcs.py $(MODEL_ARCS_CASE) $(MODEL_ARCS_CASE) --out $(MODELS_DIR)/bad_case.rst \
+	    --commit none --command none > $(MODELS_DIR)/model_arcs_case.log 2>&1 || status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'FAIL pin debug_out' $(MODELS_DIR)/model_arcs_case.log; then \
+	    cat $(MODELS_DIR)/model_arcs_case.log; echo "model-arcs: $(MODEL_ARCS_CASE) was not refused"; exit 1; \
+	fi; sed 's/^/model-arcs: bad case: /' $(MODELS_DIR)/model_arcs_case.log
+	$(PYTHON) scripts/model_arcs.py $(MODELS_BEFORE) $(MODELS_AFTER) --out $(MODEL_ARCS) \
+	    --commit $$(git describe --always --dirty --abbrev=7) --command "make handoff"
 
 # ----------------------------------------------------------------------------
 # Unit testbenches
