@@ -405,9 +405,10 @@ compare-models:
 # ----------------------------------------------------------------------------
 # Model arcs by interface
 # ----------------------------------------------------------------------------
-# The arc table of the integration notes, from the func models at SS and FF
-# of MODELS_AFTER against MODELS_BEFORE, named after the commit that ran it.
-# The table is committed with the notes. The bad case holds a pin of no
+# The model tables of the integration notes, from the func models at SS and
+# FF of MODELS_AFTER against MODELS_BEFORE, the comparison's counts and the
+# port slacks of views-against-tile, named after the commit that ran it.
+# The file is committed with the notes. The bad case holds a pin of no
 # interface and must be refused.
 MODEL_ARCS      := doc/model_arcs.rst
 MODEL_ARCS_CASE := tests/cases/model_arcs_no_interface.lib
@@ -420,7 +421,8 @@ model-arcs: compare-models
 	    cat $(MODELS_DIR)/model_arcs_case.log; echo "model-arcs: $(MODEL_ARCS_CASE) was not refused"; exit 1; \
 	fi; sed 's/^/model-arcs: bad case: /' $(MODELS_DIR)/model_arcs_case.log
 	$(PYTHON) scripts/model_arcs.py $(MODELS_BEFORE) $(MODELS_AFTER) --out $(MODEL_ARCS) \
-	    --commit $$(git describe --always --dirty --abbrev=7) --command "make handoff"
+	    --commit $$(git describe --always --dirty --abbrev=7) --command "make handoff" \
+	    --moved $(MODELS_DIR)/report.txt --against-tile $(COMPARE_DIR) --runs $(COMPARE_RUNS)
 
 # ----------------------------------------------------------------------------
 # Unit testbenches

@@ -6,12 +6,14 @@
 
 import argparse
 import os
+import re
 import sys
 import textwrap
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import compare_models  # noqa: E402
+import views_against_tile  # noqa: E402
 from compare_models import Unreadable  # noqa: E402
 
 INTERFACES = [
@@ -24,6 +26,7 @@ INTERFACES = [
 ]
 CLOCKS = ("clk_core", "clk_cfg", "clk_net")
 CORNERS = (("slow", "SS"), ("fast", "FF"))
+CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 # Column of each arc kind, and the tables that give its value
 COLUMNS = {
@@ -103,6 +106,62 @@ def clock_tree(model, slew):
 
 
 # ----------------------------------------------------------------------------
+# Summaries of the comparisons
+# ----------------------------------------------------------------------------
+SUMMARY = re.compile(r"compare_models: (func|shift) (slow|typical|fast): (\d+) of (\d+) arcs moved by more than "
+                     r"([\d.]+) ps, (\d+) arcs added and (\d+) removed, (\d+) pins added and (\d+) removed")
+
+
+def moved(report):
+    """Sentence on the arcs moved in each model, from the comparison's report."""
+    with open(report, encoding="utf-8") as handle:
+        found = {(match[1], match[2]): match for match in map(SUMMARY.match, handle) if match}
+    models = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "typical", "fast")]
+    missing = [f"{mode} {corner}" for mode, corner in models if (mode, corner) not in found]
+    if missing:
+        raise Unreadable(f"{report} has no summary of {', '.join(missing)}")
+    parts = []
+    for mode in ("func", "shift"):
+        rows = [found[(mode, corner)] for corner in ("slow", "typical", "fast")]
+        if len({row[4] for row in rows}) != 1:
+            raise Unreadable(f"{report}: the {mode} models hold different arc counts")
+        counts = [f"{int(row[3]):,}" for row in rows]
+        parts.append(f"of the {int(rows[0][4]):,} arcs that both {mode} models hold, {counts[0]} moved by more "
+                     f"than {rows[0][5]} ps at SS, {counts[1]} at TT and {counts[2]} at FF")
+    changed = [sum(int(found[model][index]) for model in models) for index in (6, 7, 8, 9)]
+    text = f"{parts[0]}, and {parts[1]}. "
+    if any(changed):
+        text += (f"Over the six models {changed[0]} arcs were added and {changed[1]} removed, and {changed[2]} "
+                 f"pins added and {changed[3]} removed.")
+    else:
+        text += "No pin and no arc was added or removed."
+    return text
+
+
+def against_tile(folder, runs):
+    """Largest difference of port slack by interface over the runs, resets aside."""
+    largest = {}
+    for run in runs:
+        tile = views_against_tile.read_slacks(f"{folder}/tile_{run}.tsv")
+        model = views_against_tile.read_slacks(f"{folder}/model_{run}.tsv")
+        for port, row in tile.items():
+            group = interface(port)
+            if group in (None, "Resets") or port not in model:
+                continue
+            for column, check in (("setup_ps", "setup"), ("hold_ps", "hold")):
+                old, new = row[column], model[port][column]
+                if "none" in (old, new):
+                    continue
+                difference = float(new) - float(old)
+                label = f"{row['direction']} {check}"
+                if group not in largest or abs(difference) > abs(largest[group][0]):
+                    largest[group] = (difference, port, label, run)
+    if not largest:
+        raise Unreadable(f"{folder} holds no port slacks of the runs {' '.join(runs)}")
+    return largest
+
+
+# ----------------------------------------------------------------------------
 # Text
 # ----------------------------------------------------------------------------
 def span(values):
@@ -168,8 +227,21 @@ def write(before_set, after_set, args):
     header = ["Clock"] + [f"{label}, {side}" for _, label in CORNERS for side in (args.before_short, "this build")]
     lines += grid(header, table)
     lines.append("")
-    lines += paragraph(f"The models hold {pins} pins. Output changes are those of the late groups, "
+    lines += paragraph(f"The models hold {pins:,} pins. Output changes are those of the late groups, "
                        f"and a positive change of a setup or hold constraint asks more of the chip.")
+    if args.moved:
+        lines += paragraph(f"Compared at every characterised point inside both tables, {moved(args.moved)}")
+    if args.against_tile:
+        largest = against_tile(args.against_tile, args.runs)
+        modes = list(dict.fromkeys(run.split("_")[0] for run in args.runs))
+        corners = list(dict.fromkeys(CORNER_NAMES[run.split("_")[1]] for run in args.runs))
+        lines += paragraph(f"The largest differences of port slack between the models and the routed tile "
+                           f"(model minus tile) in {' and '.join(modes)} mode at {', '.join(corners[:-1])} and "
+                           f"{corners[-1]} are listed in the following table by interface, the resets aside.")
+        table = [[name, f"{largest[name][0]:+.1f}", largest[name][1], largest[name][2],
+                  largest[name][3].replace("_", " ")] for name, _ in INTERFACES if name in largest]
+        lines += grid(["Interface", "Largest (ps)", "Port", "Check", "Run"], table)
+        lines.append("")
     return "\n".join(lines).rstrip("\n") + "\n"
 
 
@@ -183,6 +255,9 @@ def main():
     parser.add_argument("--command", required=True, help="command that writes the table")
     parser.add_argument("--before-name", default="release 1.1")
     parser.add_argument("--before-short", default="1.1")
+    parser.add_argument("--moved", help="report of compare_models.py, for the counts of moved arcs")
+    parser.add_argument("--against-tile", help="folder of the port slacks of the models and the tile")
+    parser.add_argument("--runs", nargs="+", default=[], help="runs of the port slacks, such as func_slow")
     parser.add_argument("--slew", type=float, default=20.0)
     parser.add_argument("--load", type=float, default=4.0)
     args = parser.parse_args()
@@ -190,7 +265,7 @@ def main():
         before = read_set(args.before)
         after = read_set(args.after)
         text = write(before, after, args)
-    except Unreadable as error:
+    except (Unreadable, OSError, ValueError, KeyError) as error:
         print(f"model_arcs: FAIL {error}", file=sys.stderr)
         return 2
     with open(args.out, "w", encoding="utf-8") as handle:
