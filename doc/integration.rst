@@ -20,7 +20,8 @@ The figures in these notes come from the release build of release 1.1,
 built by make from commit 9610d5d in a clean clone, unless a section names
 another run. Its main physical figures are listed in the following table,
 with the cell counts and the utilization from its check of cell shares.
-Section 12 compares it with release 1.0.
+Section 12 gives the changes of the next release from release 1.1, and
+section 13 those of release 1.1 from release 1.0.
 
 =================  ===========================================================
 Item               Value
@@ -630,7 +631,192 @@ port. On the release build both delivered SDCs pass (1,426 slack lines in
 func and 1,381 in shift), and a copy of the func SDC with the m_axi_rvalid
 budget lowered by 100 ps is refused.
 
-12. Changes from release 1.0
+12. Changes from release 1.1
+============================
+
+The next release changes how the readers take the run table's entries in a
+MERGE (abacot-smt specification, section 5.8) and adds spare cells to the
+base layers, on the floorplan of release 1.1. It is not made, and release
+1.1 stays the released tile. The figures of this section come from the
+main branch's build, laid out by make from the design files of commit
+61e0684 with the flow of commit 7fb5311, unless a figure names another run.
+``make handoff`` wrote its views, the comparisons of its models and the
+tables of section 12.4 on commit 8cb6187, with nothing of the layout to
+redo. The RTL will still change before the release, so every figure here
+must be taken again from the release build. The tables of section 12.4 are
+written again by ``make handoff`` on that build.
+
+12.1 What the chip must redo
+----------------------------
+
+The items that a chip team must take up again are listed in the following
+table.
+
+=====================  ========================================================
+Item                   Change from release 1.1
+=====================  ========================================================
+Floorplan              None. The frozen check on this build against release
+                       1.1's routed DEF (``signoff run signoff/abacot_smt.toml
+                       --only frozen``) found 0 changes of the ports, the pin
+                       shapes and layers, the pin order along each edge and
+                       the die and core outlines. The bump rule (section 10),
+                       the layers and the port budgets (section 5) are those
+                       of release 1.1.
+Views                  Every view of section 11 is new, because the tile was
+                       built again from synthesis. The chip is timed again
+                       with the new models and clock latencies (section
+                       12.4).
+Test program           The 30,288 scan flops form 12 chains of 2,524 flops,
+                       where release 1.1 had 30,080 in chains of 2,506 and
+                       2,507. One load or unload takes 2,524 cycles (25.24
+                       µs at 100 MHz). The patterns must be generated again.
+Ports and protocol     None. The interface datasheet is unchanged.
+=====================  ========================================================
+
+The chains were read from the chain file of this build's scan stitch, and
+``make scan-shift-final`` shifted every chain of its routed netlist with the
+routed delays at SS and FF without a timing violation.
+
+12.2 Readers' table entries
+---------------------------
+
+A way of a reader now takes its next table entry into the slot for any run
+with more than four elements left, where release 1.1 took only runs of more
+than 32, and a light way may owe two entries while it holds the park. Heavy
+runs and short runs on every way therefore lose fewer output cycles
+(abacot-smt specification, sections 5.8 and 13). The lowest rates of the
+MERGE tables of the known limits, in elements a cycle, are listed in the
+following table for release 1.1 and for the RTL of commit 1e90468. They are
+the sign-off bench check of the testbench of commit 0e1a7d0 with seed 1, as
+given in the run record of the MERGE tables (section 7). Commit 61e0684
+changes only how the reader's request queue is written, and gives the same
+rates.
+
+==============================  ===========  ===========  ===========  ===========
+Table                           1.1, 20      Next, 20     1.1, 30      Next, 30
+==============================  ===========  ===========  ===========  ===========
+heavy runs of 24                0.8803       0.9741       0.7371       0.7302
+heavy runs of 28                0.9584       1.0000       0.8041       0.8910
+heavy runs of 32                0.9206       1.0000       0.8672       0.9627
+heavy runs of 33 to 39          1.0000       1.0000       0.9293       0.9529
+64 groups empty, middle         0.7493       0.7904       0.6771       0.6709
+100 groups empty, middle        0.5910       0.6043       0.4913       0.5017
+every element on one way        0.9786       0.9786       0.9767       0.9767
+run of 24 rotating              0.5815       0.6898       0.4181       0.5517
+runs of 1                       0.2809       0.3485       0.2302       0.2905
+runs of 2                       0.5565       0.6857       0.4582       0.5723
+runs of 3                       0.8288       1.0000       0.6813       0.8584
+runs of 4                       1.0000       1.0000       0.9057       1.0000
+==============================  ===========  ===========  ===========  ===========
+
+Of the 96 tables at 10, 20, 30 and 37 cycles, 60 miss the bar of 0.99
+(0.98 at 37 cycles) on release 1.1 and 50 on the RTL of commit 1e90468.
+Stretches of groups empty on every way at the start merge at 1.0000 in
+both. The read latency that the MERGE refill is sized for is 30 cycles.
+
+12.3 Spare cells
+----------------
+
+The tile holds 408 spare cells in 24 clusters, so that a late fix of a few
+gates can be made in the metal layers alone. The clusters stand on a grid of
+6 columns by 4 rows over the core, at a pitch of 37.584 µm by 39.96 µm, and
+every point of every row lies within 28.8 µm of a cluster. Each cell is
+locked on the free site nearest its cluster's centre, off the taps,
+blockages and macros. Every cluster holds the cells listed in the following
+table.
+
+=============  ======================  ===========  ======
+Kind           Master                  In cluster   Total
+=============  ======================  ===========  ======
+inverter       INVxp67_ASAP7_75t_R     2            48
+buffer         BUFx2_ASAP7_75t_R       1            24
+nand           NAND2xp5_ASAP7_75t_R    2            48
+nor            NOR2xp67_ASAP7_75t_R    1            24
+aoi21          AOI21xp5_ASAP7_75t_R    1            24
+oai21          OAI21xp5_ASAP7_75t_R    1            24
+aoi22          AOI22xp5_ASAP7_75t_R    1            24
+mux            OAI22xp5_ASAP7_75t_R    2            48
+xor            XOR2xp5_ASAP7_75t_R     1            24
+clockgate      ICGx1_ASAP7_75t_L       1            24
+tie            TIELOx1_ASAP7_75t_R     4            96
+=============  ======================  ===========  ======
+
+The instances are named spare_<column>_<row>_<kind>_<index>, with column 0
+at the west and row 0 at the south (spare_3_3_inverter_1, for example).
+Every input is tied low and every output is open. The reduced cell set has
+no mux cell, so OAI22 stands for the mux, as it does in the synthesized
+netlist. The spares take 32.2 µm² of cell area, 0.09% of the core.
+
+The spares are supplied from the rails like every other cell, and sign-off's
+grid, power and IR drop checks, and the fill of the final stage, include
+them. Sign-off passed those groups on the main branch's layout of commit
+682cbbb, which holds the same spares (static IR drop 2.11% on VSS). The
+spares are out of the scan chains, which hold the 30,288 synthesized flops,
+and out of the clock trees. The clock pin of each spare clock gate is tied
+low, and a fix that uses one connects it to a clock net.
+
+12.4 Timing models
+------------------
+
+The six timing models of this build were compared arc by arc with those of
+release 1.1 by ``make compare-models``, with MODELS_BEFORE set to release
+1.1's views, which ``make release-1.1-views`` writes in release 1.1's own
+tree from its routed database. ``make views-against-tile`` timed every port
+of the routed database and of the models with the same budgets, drivers
+and loads, in both modes at SS, TT and FF, and passed with 2.1 ps at most
+outside the resets, against its limit of 5 ps. The reset ports differ by up
+to 601 ps in the setup check of func mode, because the models leave out the
+1,000 ps bound of section 4.1, which the chip must keep itself.
+
+The tables below are written by ``make handoff`` (scripts/model_arcs.py)
+and are not edited by hand.
+
+.. include:: model_arcs.rst
+
+The largest rise of a clock-to-output delay, about 270 ps at SS, is that of
+m_axi_araddr[37:34], and its cause was not traced. Every output still meets
+its budget in the tile's own sign-off timing, which counts from the mean
+clock arrival (``signoff run signoff/abacot_smt.toml --only
+slack,electrical,routing,equiv,rtl,size`` on this build, worst setup slack
++37.7 ps at SS and worst hold slack +7.9 ps at FF).
+
+12.5 Metal-only changes
+-----------------------
+
+A fix that the spares can carry changes only the metal layers and vias of
+the tile. Its abstract, ports and base layers then stay, and the chip takes
+a new GDS, netlist, SPEF and timing models of the tile. ``make metal-trial``
+tried the path on the spare-gate layout of commit 2b7a162. It inverted the
+D input of cfg_irq's register through spare_3_3_inverter_1, 26.1 µm away,
+by reconnecting its pins and routing three nets again, and sign-off's
+frozen check (``make metal-trial-frozen``) found 0 changes of the base
+layers, the pins and the outline. The trial is not part of any release,
+and its function was not simulated.
+
+12.6 Size and power
+-------------------
+
+The size and power of release 1.1 and of this build are listed in the
+following table. The cell counts come from synthesis and from the check of
+cell shares on the routed netlist, and the power from ``make idle-power
+POWER_STAGE=final`` at the typical corner (section 9).
+
+==========================  ===========  ==========
+Figure                      Release 1.1  This build
+==========================  ===========  ==========
+Logic cells, synthesis      95,021       95,737
+Flops                       30,080       30,288
+Standard cells, routed      114,657      114,000
+SLVT share, routed          5.74%        4.26%
+Utilization of the core     63.08%       62.74%
+Workload run, cells         19.051 mW    18.425 mW
+Idle run, cells             2.423 mW     2.459 mW
+Idle share                  12.72%       13.34%
+==========================  ===========  ==========
+
+The specification's limits are 96,000 logic cells and an idle share of 15%.
+
+13. Changes from release 1.0
 ============================
 
 Release 1.1 changes the readers' MERGE refill and the sorter's start gate
@@ -642,7 +828,7 @@ release build (``signoff run signoff/abacot_smt.toml --record``) passes all
 29 groups that apply, with a worst setup slack of 82.3 ps and a worst hold
 slack of 7.4 ps.
 
-12.1 What the chip must redo
+13.1 What the chip must redo
 ----------------------------
 
 The items that a chip team must take up again are listed in the following
@@ -666,10 +852,10 @@ Memory read port       m_axi_rlast is now used, so the memory controller must
                        (section 11.3).
 Views                  Every view of section 11 is new and replaces release
                        1.0's. The chip is timed again with the new models and
-                       clock latencies (sections 3 and 12.2).
+                       clock latencies (sections 3 and 13.2).
 =====================  ========================================================
 
-12.2 Timing models
+13.2 Timing models
 ------------------
 
 The six timing models were compared arc by arc with those of release 1.0 by
@@ -714,7 +900,7 @@ release 1.0, the most on clk_net (section 11.3). Sign-off judges the tile's
 own timing of its ports against their budgets, and the models were not
 compared with the routed tile of the release build (section 11.3).
 
-12.3 Size
+13.3 Size
 ---------
 
 The cell counts of the two releases are listed in the following table. The
@@ -738,7 +924,7 @@ The 2,695 new flops are mostly the four further beats of each reader's
 buffer (2,048), and every one of them is behind a clock gate. The
 specification's size limit is 96,000 logic cells.
 
-12.4 Power
+13.4 Power
 ----------
 
 The standard-cell power of both releases at the typical corner is listed in
@@ -759,7 +945,7 @@ puts the fall of the idle run on the smaller buffers of the free-running
 clock trees above the clock gates in release 1.1. The macro estimate of the workload run
 moves from 39.37 to 39.40 mW.
 
-12.5 MERGE rates
+13.5 MERGE rates
 ----------------
 
 The sorter's output rates of MERGE run tables at fixed read latencies are
