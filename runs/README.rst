@@ -86,4 +86,7 @@ metal_only_trial.rst        A logic change mapped onto the spare gates by
 merge_tables.rst            The MERGE tables of the known limits in the tile
                             testbench, on release 1.1 and with the readers'
                             table-entry change
+handoff_views.rst           Hand-off views of the main build, its models
+                            against the routed tile and against release
+                            1.1's, and the own checks of the routed tile
 ==========================  ==================================================
