@@ -12,12 +12,12 @@ Run record: hand-off of the main build
 =========
 
 The hand-off views of the main branch's routed tile (design files of commit
-61e0684, flow of commit 7fb5311, runs/main_layout.rst) were written, held
-against the routed tile and against release 1.1's models, and the project's
-own checks of the routed tile were run on the same build. Every check
-passed. The comparison with the tile gave no verdict of its own, and now
-fails beyond its limit of 5 ps (section 3). One command repeats all of it
-on a new build::
+61e0684, flow of commit 7fb5311, run record of the main branch's layout)
+were written, held against the routed tile and against release 1.1's models,
+and the project's own checks of the routed tile were run on the same build.
+Every check passed. The comparison with the tile gave no verdict of its own,
+and now fails beyond its limit of 5 ps (section 3). One command repeats all
+of it on a new build::
 
     make handoff THREADS=4
 
@@ -92,7 +92,8 @@ Resets, func setup          601.4 ps              601.4 ps
 ==========================  ====================  ======================
 
 The resets differ because the models leave out the tile's 1,000 ps bound on
-them, as runs/views_against_tile.rst found for the freeze design. Their hold
+them, as the run record of the models against the tile found for the
+freeze design. Their hold
 checks are timed on the model's side only, because the tile cuts them.
 
 4. Models against release 1.1
@@ -137,8 +138,8 @@ Idle power                  13.34% (2.459 of 18.425 mW in standard cells,
                             limit 15%)
 ==========================  ===================================================
 
-Each bad case of these checks was refused. The idle figures equal those of
-runs/main_layout.rst, because the power results of the copied build were
+Each bad case of these checks was refused. The idle figures equal those of the
+run record of the main branch's layout, because the power results of the copied build were
 current and only the check ran again. The routed clock latencies at SS were
 373.3 to 462.1 ps on clk_core, 353.1 to 432.5 ps on clk_cfg and 149.3 to
 206.4 ps on clk_net.
@@ -158,4 +159,4 @@ again.
 - No chip-level timer read the models or the delivered SDCs.
 - The cause of the slower m_axi_araddr[37:34] outputs was not traced.
 - The other sign-off groups were not run on this build beyond those of
-  runs/main_layout.rst.
+  the run record of the main branch's layout.
