@@ -29,11 +29,12 @@ endif
 
 STAMP_setup        = flow/setup.tcl $(LAYOUT_COMMON) $(SYNTH_NETLIST) $(SDC_FILES) \
                      $(STAMPS)/cells.md5 $(STAMPS)/laypnr.version
-STAMP_floorplan    = flow/floorplan.tcl flow/spares.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/1_setup.odb
+STAMP_floorplan    = flow/floorplan.tcl flow/spares.tcl flow/spare_sites.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/1_setup.odb
 STAMP_pins         = flow/pins.tcl flow/pins_release_1_0.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/2_floorplan.odb
 STAMP_pdn          = flow/pdn.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/3_pins.odb
 STAMP_scan_swap    = flow/scan_swap.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/4_pdn.odb
-STAMP_global_place = flow/global_place.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/5_scan_swap.odb
+STAMP_global_place = flow/global_place.tcl flow/spare_flops.tcl flow/spare_sites.tcl $(LAYOUT_COMMON) \
+                     $(PLACE_DIR)/5_scan_swap.odb
 STAMP_scan_stitch  = flow/scan_stitch.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/6_global_place.odb
 STAMP_place        = flow/place.tcl flow/reports.tcl $(LAYOUT_COMMON) $(PLACE_DIR)/7_scan_stitch.odb
 STAMP_ir           = flow/ir.tcl $(LAYOUT_CFG) $(PLACED_DEF) $(STAMPS)/openroad.version
