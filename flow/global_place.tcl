@@ -11,6 +11,11 @@ source flow/constrain.tcl
 set_dont_touch [get_nets -of_objects [get_ports $scan_enable]]
 global_placement -timing_driven -density $place_density
 
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+source flow/spare_flops.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max
