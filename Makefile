@@ -411,6 +411,10 @@ compare-models:
 # The file is committed with the notes. The bad case holds a pin of no
 # interface and must be refused.
 MODEL_ARCS      := doc/model_arcs.rst
+
+# The commit is marked as modified only where files that make the build
+# differ from it, so that edits of the documents leave the table's name.
+MODEL_ARCS_INPUTS := design.json Makefile rtl constraints flow scripts tools model
 MODEL_ARCS_CASE := tests/cases/model_arcs_no_interface.lib
 
 .PHONY: model-arcs
@@ -421,7 +425,8 @@ model-arcs: compare-models
 	    cat $(MODELS_DIR)/model_arcs_case.log; echo "model-arcs: $(MODEL_ARCS_CASE) was not refused"; exit 1; \
 	fi; sed 's/^/model-arcs: bad case: /' $(MODELS_DIR)/model_arcs_case.log
 	$(PYTHON) scripts/model_arcs.py $(MODELS_BEFORE) $(MODELS_AFTER) --out $(MODEL_ARCS) \
-	    --commit $$(git describe --always --dirty --abbrev=7) --command "make handoff" \
+	    --commit $$(git rev-parse --short=7 HEAD)$$(git diff --quiet HEAD -- $(MODEL_ARCS_INPUTS) || echo -modified) \
+	    --command "make handoff" \
 	    --moved $(MODELS_DIR)/report.txt --against-tile $(COMPARE_DIR) --runs $(COMPARE_RUNS)
 
 # ----------------------------------------------------------------------------
