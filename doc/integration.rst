@@ -638,13 +638,14 @@ The next release changes how the readers take the run table's entries in a
 MERGE (abacot-smt specification, section 5.8) and adds spare cells to the
 base layers, on the floorplan of release 1.1. It is not made, and release
 1.1 stays the released tile. The figures of this section come from the
-main branch's build, laid out by make from the design files of commit
-61e0684 with the flow of commit 7fb5311, unless a figure names another run.
-``make handoff`` wrote its views, the comparisons of its models and the
-tables of section 12.4 on commit 8cb6187, with nothing of the layout to
-redo. The RTL will still change before the release, so every figure here
-must be taken again from the release build. The tables of section 12.4 are
-written again by ``make handoff`` on that build.
+build of the handoff branch, laid out by ``make final`` from the design
+files of commit 61e0684 with the spare flops of commit 3343801, unless a
+figure names another run. ``make handoff`` wrote its views, the
+comparisons of its models, the tables of section 12.4 and its own checks
+on commit 9682c7e, with nothing of the layout to redo. The RTL will still
+change before the release, so every figure here must be taken again from
+the release build. The tables of section 12.4 are written again by ``make
+handoff`` on that build.
 
 12.1 What the chip must redo
 ----------------------------
@@ -717,8 +718,8 @@ both. The read latency that the MERGE refill is sized for is 30 cycles.
 12.3 Spare cells
 ----------------
 
-The tile holds 408 spare cells in 24 clusters, so that a late fix of a few
-gates can be made in the metal layers alone. The clusters stand on a grid of
+The tile holds 432 spare cells in 24 clusters, so that a late fix of a few
+gates or a register can be made in the metal layers alone. The clusters stand on a grid of
 6 columns by 4 rows over the core, at a pitch of 37.584 µm by 39.96 µm, and
 every point of every row lies within 28.8 µm of a cluster. Each cell is
 locked on the free site nearest its cluster's centre, off the taps,
@@ -738,22 +739,28 @@ aoi22          AOI22xp5_ASAP7_75t_R    1            24
 mux            OAI22xp5_ASAP7_75t_R    2            48
 xor            XOR2xp5_ASAP7_75t_R     1            24
 clockgate      ICGx1_ASAP7_75t_L       1            24
+scanflop       SDFHx1_ASAP7_75t_L      1            24
 tie            TIELOx1_ASAP7_75t_R     4            96
 =============  ======================  ===========  ======
 
 The instances are named spare_<column>_<row>_<kind>_<index>, with column 0
 at the west and row 0 at the south (spare_3_3_inverter_1, for example).
-Every input is tied low and every output is open. The reduced cell set has
-no mux cell, so OAI22 stands for the mux, as it does in the synthesized
-netlist. The spares take 32.2 µm² of cell area, 0.09% of the core.
+Every data input is tied low and every output is open. The reduced cell set
+has no mux cell, so OAI22 stands for the mux, as it does in the synthesized
+netlist. The scan flop is placed after global placement, within 1.0 µm of
+its cluster's centre, and its clock pin is on a leaf of the clk_core tree,
+because sign-off refuses a register that no clock reaches. The spares take
+40.9 µm² of cell area, 0.11% of the core.
 
 The spares are supplied from the rails like every other cell, and sign-off's
 grid, power and IR drop checks, and the fill of the final stage, include
 them. Sign-off passed those groups on the main branch's layout of commit
-682cbbb, which holds the same spares (static IR drop 2.11% on VSS). The
-spares are out of the scan chains, which hold the 30,288 synthesized flops,
-and out of the clock trees. The clock pin of each spare clock gate is tied
-low, and a fix that uses one connects it to a clock net.
+682cbbb, which holds the same spare gates (static IR drop 2.11% on VSS),
+and its power and timing groups on this build with the spare flops. Every
+spare is out of the scan chains, which hold the 30,288 synthesized flops.
+The spare gates are out of the clock trees, because the clock pin of each
+spare clock gate is tied low, and a fix that uses one connects it to a
+clock net.
 
 12.4 Timing models
 ------------------
@@ -763,9 +770,9 @@ release 1.1 by ``make compare-models``, with MODELS_BEFORE set to release
 1.1's views, which ``make release-1.1-views`` writes in release 1.1's own
 tree from its routed database. ``make views-against-tile`` timed every port
 of the routed database and of the models with the same budgets, drivers
-and loads, in both modes at SS, TT and FF, and passed with 2.1 ps at most
+and loads, in both modes at SS, TT and FF, and passed with 1.8 ps at most
 outside the resets, against its limit of 5 ps. The reset ports differ by up
-to 601 ps in the setup check of func mode, because the models leave out the
+to 589 ps in the setup check of func mode, because the models leave out the
 1,000 ps bound of section 4.1, which the chip must keep itself.
 
 The tables below are written by ``make handoff`` (scripts/model_arcs.py)
@@ -773,12 +780,12 @@ and are not edited by hand.
 
 .. include:: model_arcs.rst
 
-The largest rise of a clock-to-output delay, about 270 ps at SS, is that of
-m_axi_araddr[37:34], and its cause was not traced. Every output still meets
+The largest rise of a clock-to-output delay, about 230 ps at SS, is that of
+m_axi_araddr[36:35], and its cause was not traced. Every output still meets
 its budget in the tile's own sign-off timing, which counts from the mean
 clock arrival (``signoff run signoff/abacot_smt.toml --only
-slack,electrical,routing,equiv,rtl,size`` on this build, worst setup slack
-+37.7 ps at SS and worst hold slack +7.9 ps at FF).
+timing,structure,power`` on this build, worst setup slack +36.4 ps at SS
+and worst hold slack +6.5 ps at FF).
 
 12.5 Metal-only changes
 -----------------------
@@ -806,15 +813,20 @@ Figure                      Release 1.1  This build
 ==========================  ===========  ==========
 Logic cells, synthesis      95,021       95,737
 Flops                       30,080       30,288
-Standard cells, routed      114,657      114,000
-SLVT share, routed          5.74%        4.26%
-Utilization of the core     63.08%       62.74%
-Workload run, cells         19.051 mW    18.425 mW
-Idle run, cells             2.423 mW     2.459 mW
-Idle share                  12.72%       13.34%
+Standard cells, routed      114,657      114,767
+SLVT share, routed          5.74%        7.06%
+Utilization of the core     63.08%       62.88%
+Workload run, cells         19.051 mW    18.840 mW
+Idle run, cells             2.423 mW     2.752 mW
+Idle share                  12.72%       14.61%
 ==========================  ===========  ==========
 
 The specification's limits are 96,000 logic cells and an idle share of 15%.
+The spare flops and the leaf buffers that serve them alone draw 0.047 mW
+in the idle run. The rest of the rise comes from the layout, whose clock
+trees and repair were built again, and the main branch's layout without
+spare flops gave 13.34%. The idle share is therefore within 0.4 points of
+its limit, and must be checked again on the release build.
 
 13. Changes from release 1.0
 ============================
