@@ -151,7 +151,30 @@ outline against release 1.1's routed DEF. It counted 18,889 cells added,
 19,546 removed, 53,707 resized and 95,107 moved, and 127,502 nets routed
 again.
 
-6. Not checked
+6. The same command on the spare-flop build
+===========================================
+
+The layout with spare flops (flow of commit 3343801, run record of the
+spare gates, section 7) is a new build, and ``make handoff THREADS=4`` ran
+on it unchanged in 27.8 minutes and passed. Its figures beside those of
+the main build are listed in the following table. The model tables of the
+integration notes now come from this build (commit 9682c7e).
+
+====================================  ==============  ==============
+Figure                                Main build      Spare flops
+====================================  ==============  ==============
+Models against tile, resets aside     2.1 ps          1.8 ps
+Resets, func setup                    601.4 ps        588.7 ps
+Arcs moved, func SS, of 1,936         1,931           1,933
+Largest clock-to-output rise, SS      +273.2 ps       +231.0 ps
+Delivered SDC lines, func and shift   1,426, 1,381    1,426, 1,381
+SLVT share                            4.26%           7.06%
+Gated flops                           98.21%          98.13%
+Scan shift, SS and FF                 pass            pass
+Idle ratio                            13.34%          14.61%
+====================================  ==============  ==============
+
+7. Not checked
 ==============
 
 - The models were compared with the tile only at the BUFx4 drive and the

@@ -29,7 +29,8 @@ unconstrained::
 
 A spare flop on a clock tree would be clocked, but the tree builder would
 then take it into its tree, which the spares must stay out of. A fix that
-needs a register must therefore change the base layers.
+needs a register must therefore change the base layers. Section 7 places
+a spare scan flop on the core clock's tree instead, and sign-off passes it.
 
 2. Clusters
 ===========
@@ -224,7 +225,111 @@ resized and 93,384 moved, and 126,215 nets routed again.
   60.13% placed utilization, 12 chains of 2,506 to 2,507 flops shifting,
   98.20% of 30,080 flops gated, and the placed netlist proved equal to the
   RTL.
-- The scan stitch and the floorplan check still skip spare cells by
-  name, which no longer holds a flop.
+- The scan stitch and the floorplan check skip spare cells by name, which
+  keeps the spare flops of section 7 out of the chains and the flop count.
 - No spare was used for a fix in the released flow. The metal-only trial
   (runs/metal_only_trial.rst) used one inverter.
+
+7. Spare flops on the clock tree
+================================
+
+A spare scan flop now joins each of the 24 clusters. flow/spare_flops.tcl,
+sourced by the global placement stage once the cells are placed, locks an
+SDFHx1_ASAP7_75t_L on the free site nearest each cluster's centre (0.7 to
+1.0 µm from it), counting only cells that the placers cannot move, so that
+detailed placement moves the others off it. The site search is the one of
+the spare gates, now shared in flow/spare_sites.tcl, and the 408 gate
+spares stand exactly where they stood (their DEF lines are equal). Each
+flop is named spare_<column>_<row>_scanflop_0. Its clock pin is on the
+clk_core port net, D, SI and SE join the tie net of the cluster's clock
+gate, and QN is open. The flop is not kept from repair, because a kept flop
+stops the tree builder, and the scan stitch skips it by name. The chains
+hold the same 30,288 flops.
+
+The layout was built by ``make final THREADS=4`` on commit 3343801's flow
+(9.4 minutes, held to four cores). The tree builder took the 24 flops as
+sinks of clk_core without a message, and in the routed DEF each hangs on a
+leaf buffer of clk_core (BUFx4 on 18, BUFx6f on 6), twelve of them on a
+leaf of their own. clk_core's leaf buffers rose from 1,129 to 1,163 and
+clk_cfg's from 110 to 127, because the tree was built again for the new
+placement. No entry of the sign-off configuration was added. Sign-off judged
+the layout with::
+
+    signoff run signoff/abacot_smt.toml --only timing,structure,power -j 4 --out build/signoff/spare_flop
+
+Every group passed in 29 minutes, as listed in the following table. The
+constrained check, which refused the tied spare flops of section 1, found
+no register without a clock::
+
+    PASS  constrained  19 of 19 items passed, 1759 s
+    constrained registers pass 0 registers are clocked in no mode
+
+=============  ================  ==================================
+Check          Result            Figures
+=============  ================  ==================================
+structure      pass, 7 of 7      no new listed item
+electrical     pass, 13 of 13
+parasitics     pass, 3 of 3
+slack          pass, 36 of 36    setup +36.4 ps at SS, hold +6.5 ps
+                                 at FF
+corners        pass, 11 of 11
+power          pass, 5 of 5      91.68 mW on the workload at TT
+exceptions     pass, 3 of 3
+clocks         pass, 22 of 22    skew 82.4 ps, clock slew 33.8 ps,
+                                 30,326 clock pins
+constrained    pass, 19 of 19    0 registers clocked in no mode
+sdc            pass, 24 of 24
+=============  ================  ==================================
+
+The flow and sign-off figures of the layout without and with the spare
+flops are listed in the following table. The layout without them is the
+main build of commit 7fb5311 (design files of commit 61e0684), whose
+sign-off slack comes from the run record of the main branch's layout. Its
+ECO timing report gives clk_core setup +2.6 ps and hold +20.4 ps at SS and
++8.5 ps at FF, where that record reads +20.4 ps as setup.
+
+=============================  ==============  ==============
+Figure                         Without flops   With flops
+=============================  ==============  ==============
+Spare cells                    408             432
+Spare cell area                32.2 µm²        40.9 µm²
+clk_core setup, flow (SS)      +2.6 ps         +0.3 ps
+clk_core hold, flow (FF)       +8.5 ps         +7.2 ps
+Overflow after global route    5               8
+Router violations              0               0
+Design area after the ECO      22,615 µm²      22,665 µm²
+Setup, sign-off (SS)           +37.7 ps        +36.4 ps
+Hold, sign-off (FF)            +7.9 ps         +6.5 ps
+Idle ratio                     13.34%          14.61%
+=============================  ==============  ==============
+
+``make handoff THREADS=4`` on the layout (commit 9682c7e) ran the own
+checks, and the idle power check passed at 14.61% (2.752 of 18.840 mW in
+standard cells), against the limit of 15%. The spare flops draw 0.024 mW in
+the idle run and the twelve leaf buffers that serve them alone 0.023 mW,
+as read per instance from the routed netlist's SAIF, the SPEF and the
+typical corner by a copy of the breakdown script's set-up outside the
+project. A second ``make handoff`` simulated both runs again on the routed
+netlist and gave 14.61% again. Without those 0.047 mW the
+ratio would be 14.39%, so the spares cost about 0.2 points, and the other
+1.05 points come from the layout built again. The SLVT share rose from
+4.26% to 7.06%, clk_cfg's leaf buffers from 110 to 127, and the ratio has
+moved by about a point between layouts of one flow before (section 4).
+``make power-breakdown`` was run without POWER_STAGE=final, so its SAIF
+rule simulated the idle run again on the placed netlist, and the script
+then stopped on the routed DEF, with the cause not traced. Its per-cell
+table reached spare_0_0_aoi21_0 before the failure::
+
+    [ERROR STA-2204] get_property NULL is not an object.
+    Error: power_cells.tcl, 90 STA-2204
+
+The frozen check against release 1.1's routed DEF passed on the layout
+(``signoff run signoff/abacot_smt.toml --only frozen -j 4 --out
+build/signoff/frozen_spare_flop``, 154 s) with 0 changes of ports, pins,
+pin order and outline.
+
+The spare flop is kept in the flow. A late fix can now take a register in
+the metal layers by moving the flop's D and Q to its logic, since the clock
+already reaches it. Neither the equivalence checks nor the RTL check were
+run on this layout, and sign-off's layout and decks groups other than the
+power and frozen checks were not run on it either.
