@@ -33,14 +33,14 @@ every stamp of the copy was checked against its inputs with ``md5sum -c``,
 the tool versions were compared with the version stamps, and ``make final
 THREADS=4`` then redid nothing in 5.6 s. The layout tools take eight
 threads from the layout settings, so every layout and views run was held to
-four cores with ``taskset -c 0-3``, and laypnr then reported four threads.
+four cores with ``taskset -c 0-3``, and the router then reported four threads.
 
 2. Views
 ========
 
 ``make views THREADS=4`` wrote the six models, the abstract and the two
 delivered SDCs in 11.6 minutes, most of it in the delivered-constraints
-check. Each model came from a laypnr run of its own (about 20 s each). A
+check. Each model came from a run of the router of its own (about 20 s each). A
 probe in the same tool read the FF libraries, then the routed database, and
 found the same 15 libraries loaded after read_db as before, so no other
 corner enters a view's session. A second probe replaced set_driving_cell as
