@@ -637,9 +637,9 @@ budget lowered by 100 ps is refused.
 The next release changes how the readers take the run table's entries in a
 MERGE (abacot-smt specification, section 5.8) and adds spare cells to the
 base layers, on the floorplan of release 1.1. It is not made, and release
-1.1 stays the released tile. The figures of this section come from the
-build of the handoff branch, laid out by ``make final`` from the design
-files of commit 61e0684 with the spare flops of commit 3343801, unless a
+1.1 stays the released tile. The figures of this section come from a
+build laid out by ``make final`` from the design files of commit 61e0684
+and the flow of commit 3343801, which adds the spare flops, unless a
 figure names another run. ``make handoff`` wrote its views, the
 comparisons of its models, the tables of section 12.4 and its own checks
 on commit 9682c7e, with nothing of the layout to redo. The RTL will still
