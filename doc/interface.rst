@@ -251,10 +251,10 @@ Offset   Name               Access  Description
 0x080    CNT_DESC_DONE      RO      Descriptors completed, failed ones too
 0x084    CNT_SORTER_IN      RO      Elements accepted by the sorter
 0x088    CNT_SORTER_OUT     RO      Elements emitted by the sorter
-0x08C    CNT_SORTER_IN_     RO      Core cycles from the first to the last
+0x08C    CNT_SORTER_IN\_    RO      Core cycles from the first to the last
          CYCLES                     element accepted by the sorter in each
                                     descriptor, both included, summed
-0x090    CNT_SORTER_OUT_    RO      The same for elements emitted
+0x090    CNT_SORTER_OUT\_   RO      The same for elements emitted
          CYCLES
 0x094    CNT_BUSY_CYCLES    RO      Core cycles with a descriptor running
 0x098    CNT_PKT_SENT       RO      Packets entered into the transmit queue

@@ -124,10 +124,9 @@ Table               10 cycles        20 cycles        30 cycles        37 cycles
 64 in the middle    0.9701 / 1.0000  0.9573 / 1.0000  0.8952 / 1.0000  0.8500 / 0.9664  0.8345 / 0.9997
 100 in the middle   0.9244 / 1.0000  0.8212 / 0.9846  0.7872 / 0.9576  0.7341 / 0.9343  0.7569 / 0.9309
 64 or 100 at start  1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000
-every element on    0.9666 / 0.9666  0.9666 / 0.9666  0.9654 / 0.9654  0.9390 / 0.9438  0.9266 / 0.9288
-way 0
+all on way 0        0.9666 / 0.9666  0.9666 / 0.9666  0.9654 / 0.9654  0.9390 / 0.9438  0.9266 / 0.9288
 rotating run of 24  0.7869 / 0.7810  0.5774 / 0.5857  0.4319 / 0.4248  0.3727 / 0.3922  0.3606 / 0.3551
-skewed, six tables  1.0000 / 1.0000  1.0000 / 1.0000  0.9996 to       0.9810 to        0.9605 to
+skewed, six tables  1.0000 / 1.0000  1.0000 / 1.0000  0.9996 to        0.9810 to        0.9605 to
                                                       1.0000, same     0.9858 / 0.9817  0.9769 / 0.9644
                                                                        to 0.9866        to 0.9772
 ==================  ===============  ===============  ===============  ===============  ===============
@@ -187,9 +186,9 @@ Command                                        Result
 ``make units``                                 8 of 9 benches pass, merge fails with rate
                                                misses only (20, 20, 18 and 18 in its four
                                                runs), as release 1.1 failed with 15 to 17
-``signoff run signoff/abacot_smt.toml          design 14 of 14, bench 17 of 17, MERGE
---only design,bench -j 4``                     input 0.9744, sorter input and output 1
-``make synth``                                 95,665 logic cells, FLOW-040 met with 1 ps
+``signoff run --only design,bench -j 4``       design 14 of 14, bench 17 of 17, MERGE
+                                               input 0.9744, sorter input and output 1
+``make synth``                                 95,665 logic cells, the clock met with 1 ps
                                                by its estimate, as release 1.1
 =============================================  ===========================================
 

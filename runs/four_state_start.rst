@@ -155,7 +155,7 @@ from 2 ps to 0 ps, still met.
 5. Open
 =======
 
-``make eqcheck`` stops before the proof on 05129df and on ddb5eac alike,
+The equivalence target of make stops before the proof on 05129df and on ddb5eac alike,
 because the reference names an undefined read at rtl/netif_fetch.sv line
 113 (``held`` read past entry 2). The equivalence of the new netlist is
 therefore unchecked. No layout was run on it.

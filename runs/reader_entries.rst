@@ -68,19 +68,19 @@ at once, which gave back 40 cells.
 Trials that did not stand are listed in the following table (seed 1, merge
 bench, tables below the bar of 72).
 
-================================================  =======  ===============
-Trial                                             Misses   Logic cells
-================================================  =======  ===============
-release 1.1                                       48       95,021
-slot for any run length                           64       not measured
-slot for runs over 4, no park                     44       not measured
-slot for runs over 4, two runs deep, no park      42       about 95,500
-slot two runs deep, one park                      29       about 96,360
-slot for runs over 4, one park (commit d8787de)   28       95,628
-with the slot as a second park, hints unlatched   22       96,132
-the same with both hints registered               36       95,800
-the same with the beat count registered (e6ac295) 23       95,948
-================================================  =======  ===============
+=================================================  =======  ===============
+Trial                                              Misses   Logic cells
+=================================================  =======  ===============
+release 1.1                                        48       95,021
+slot for any run length                            64       not measured
+slot for runs over 4, no park                      44       not measured
+slot for runs over 4, two runs deep, no park       42       about 95,500
+slot two runs deep, one park                       29       about 96,360
+slot for runs over 4, one park (commit d8787de)    28       95,628
+with the slot as a second park, hints unlatched    22       96,132
+the same with both hints registered                36       95,800
+the same with the beat count registered (e6ac295)  23       95,948
+=================================================  =======  ===============
 
 A slot for any length let light ways take it ahead of their one-element
 data requests and lowered the heavy runs of 33 to 39 at 20 cycles to 0.92
