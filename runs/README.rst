@@ -40,7 +40,7 @@ Spares, 2b7a162             ECO          +13.7   0      +7.0    13        0     
 Metal-only trial, 2b7a162   metal ECO    +13.7   0      +7.0    n/a       0      22,464         metal_only_trial.rst
 Main branch, 682cbbb        ECO          +32.4   0      +7.9    8         0      22,542         main_layout.rst
 ECO missed, 61e0684         ECO          -4.3    n/a    n/a     5         0      22,615         main_layout.rst
-ECO setup repair, 7fb5311   ECO          +20.4   0      +8.5    5         0      22,615         main_layout.rst
+ECO setup repair, 7fb5311   ECO          +2.6    0      +8.5    5         0      22,615         main_layout.rst
 Spare flops, 3343801        ECO          +0.3    0      +7.2    8         0      22,665         spare_cells.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 

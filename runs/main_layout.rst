@@ -75,7 +75,7 @@ global route on estimated wires could miss by a few picoseconds once
 extracted. The stage now runs a setup repair on the extracted wires ahead
 of the hold repair (commit 7fb5311). ``make final THREADS=8`` then redid only the ECO
 stage and those after it (1.2 minutes), and the flow read clk_core setup
-+20.4 ps and hold +8.5 ps.
++2.6 ps at SS and hold +20.4 ps at SS and +8.5 ps at FF (13_eco_timing.rpt).
 
 Sign-off's slack, electrical, routing, equivalence and size groups passed
 on that build (``signoff run signoff/abacot_smt.toml --only
