@@ -2014,7 +2014,8 @@ runs of one on beats of their own, which are held to the port's bound less
 1% (section 13.3). Tables that miss stay
 in the testbench as listed misses of the sign-off. The lowest rates of those
 tables in the sign-off bench check are listed in the following table, on the
-RTL of commit 1e90468 first and of commit 49a2e29 second.
+RTL of commit 1e90468 first and of commit 810bd22 second, whose readers
+are those of commit 49a2e29 and give the same rates.
 
 ==============================  ===============  ===============  ===============  ===============
 Table                           10               20               30               37
