@@ -12,6 +12,16 @@ unset_dont_use [get_lib_cells $hold_cells]
 
 set block [ord::get_db_block]
 read_extracted $layout_dir/13_eco_before.spef
+
+# Port budgets count from the mean clock arrival at the registers, and the
+# reference pin was chosen on estimated wires. On the extracted routes
+# another register lies nearest the mean, so the constraints are read again
+# and the hold repair sees the budgets that sign-off sets (scan_in[10]
+# missed hold at FF by 4.2 ps at sign-off while the stage read it met).
+foreach sdc $sdc_files {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
 timing_reports 13_eco_before
 
 # Places and masters of the routed cells, to find what the repair changes
