@@ -634,18 +634,17 @@ budget lowered by 100 ps is refused.
 12. Changes from release 1.1
 ============================
 
-The next release changes how the readers take the run table's entries in a
-MERGE (abacot-smt specification, section 5.8) and adds spare cells to the
-base layers, on the floorplan of release 1.1. It is not made, and release
-1.1 stays the released tile. The figures of this section come from a
-build laid out by ``make final`` from the design files of commit 61e0684
-and the flow of commit 3343801, which adds the spare flops, unless a
-figure names another run. ``make handoff`` wrote its views, the
-comparisons of its models, the tables of section 12.4 and its own checks
-on commit 9682c7e, with nothing of the layout to redo. The RTL will still
-change before the release, so every figure here must be taken again from
-the release build. The tables of section 12.4 are written again by ``make
-handoff`` on that build.
+The next release changes how the readers take the run table's entries and
+sweep the run table in a MERGE (abacot-smt specification, sections 5.7 and
+5.8), removes registers that held a constant or a copy, and adds spare
+cells to the base layers, on the floorplan of release 1.1. It is not made,
+and release 1.1 stays the released tile. The figures of this section come
+from the build of the design files of commit c52368e, laid out by ``make
+final`` and judged by ``make signoff SIGNOFF_FLAGS=--record``, unless a
+figure names another run. The views, the comparisons of its models and
+the tables of section 12.4 were written on that build by the steps of
+``make handoff``. A release build must take every figure again, and ``make
+handoff`` writes the tables of section 12.4 again on it.
 
 12.1 What the chip must redo
 ----------------------------
@@ -667,53 +666,62 @@ Views                  Every view of section 11 is new, because the tile was
                        built again from synthesis. The chip is timed again
                        with the new models and clock latencies (section
                        12.4).
-Test program           The 30,288 scan flops form 12 chains of 2,524 flops,
+Test program           The 29,796 scan flops form 12 chains of 2,483 flops,
                        where release 1.1 had 30,080 in chains of 2,506 and
-                       2,507. One load or unload takes 2,524 cycles (25.24
+                       2,507. One load or unload takes 2,483 cycles (24.83
                        µs at 100 MHz). The patterns must be generated again.
-Ports and protocol     None. The interface datasheet is unchanged.
+Ports and protocol     None in the interface datasheet. 23 outputs whose
+                       value the protocol fixes are now driven by tie cells
+                       and have no timing arc in the models: m_axi_araddr
+                       and m_axi_awaddr bits 4 to 0 (bursts are 32-byte
+                       aligned), m_axi_arlen and m_axi_awlen bits 7 to 4
+                       (at most 16 beats), m_axi_arid bits 3 to 1 and
+                       m_axi_awid bits 3 and 2 (IDs 0 and 1 for reads, 0 to
+                       2 for writes).
 =====================  ========================================================
 
 The chains were read from the chain file of this build's scan stitch, and
 ``make scan-shift-final`` shifted every chain of its routed netlist with the
 routed delays at SS and FF without a timing violation.
 
-12.2 Readers' table entries
----------------------------
+12.2 MERGE readers
+------------------
 
 A way of a reader now takes its next table entry into the slot for any run
 with more than four elements left, where release 1.1 took only runs of more
-than 32, and a light way may owe two entries while it holds the park. Heavy
-runs and short runs on every way therefore lose fewer output cycles
-(abacot-smt specification, sections 5.8 and 13). The lowest rates of the
-MERGE tables of the known limits, in elements a cycle, are listed in the
-following table for release 1.1 and for the RTL of commit 1e90468. They are
-the sign-off bench check of the testbench of commit 0e1a7d0 with seed 1, as
-given in the run record of the MERGE tables (section 7). Commit 61e0684
-changes only how the reader's request queue is written, and gives the same
-rates.
+than 32, and a light way may owe two entries while it holds the park. The
+readers keep up to three sweep requests in flight and fold a stretch of
+run-less groups out of the ring, and a way's slot step is selected ahead of
+the other requests of its reader (abacot-smt specification, sections 5.7,
+5.8 and 13). The lowest rates of the MERGE tables of the known limits, in
+elements a cycle, are listed in the following table for release 1.1 and for
+the RTL of commit 810bd22. Release 1.1's rates are those of the run record
+of the MERGE tables (section 7), and the others are the sign-off bench
+check of the testbench of commit 810bd22 with seed 1.
 
 ==============================  ===========  ===========  ===========  ===========
 Table                           1.1, 20      Next, 20     1.1, 30      Next, 30
 ==============================  ===========  ===========  ===========  ===========
-heavy runs of 24                0.8803       0.9741       0.7371       0.7302
-heavy runs of 28                0.9584       1.0000       0.8041       0.8910
-heavy runs of 32                0.9206       1.0000       0.8672       0.9627
-heavy runs of 33 to 39          1.0000       1.0000       0.9293       0.9529
-64 groups empty, middle         0.7493       0.7904       0.6771       0.6709
-100 groups empty, middle        0.5910       0.6043       0.4913       0.5017
-every element on one way        0.9786       0.9786       0.9767       0.9767
-run of 24 rotating              0.5815       0.6898       0.4181       0.5517
-runs of 1                       0.2809       0.3485       0.2302       0.2905
-runs of 2                       0.5565       0.6857       0.4582       0.5723
-runs of 3                       0.8288       1.0000       0.6813       0.8584
+heavy runs of 24                0.8803       0.9874       0.7371       0.7955
+heavy runs of 28                0.9584       1.0000       0.8041       0.8794
+heavy runs of 32                0.9206       1.0000       0.8672       0.9810
+heavy runs of 33 to 39          1.0000       1.0000       0.9293       0.9778
+64 groups empty, middle         0.7493       1.0000       0.6771       1.0000
+100 groups empty, middle        0.5910       1.0000       0.4913       1.0000
+every element on one way        0.9786       0.9786       0.9767       0.9786
+run of 24 rotating              0.5815       0.7259       0.4181       0.5661
+runs of 1                       0.2809       0.3488       0.2302       0.2907
+runs of 2                       0.5565       0.6839       0.4582       0.5719
+runs of 3                       0.8288       1.0000       0.6813       0.8694
 runs of 4                       1.0000       1.0000       0.9057       1.0000
 ==============================  ===========  ===========  ===========  ===========
 
 Of the 96 tables at 10, 20, 30 and 37 cycles, 60 miss the bar of 0.99
-(0.98 at 37 cycles) on release 1.1 and 50 on the RTL of commit 1e90468.
-Stretches of groups empty on every way at the start merge at 1.0000 in
-both. The read latency that the MERGE refill is sized for is 30 cycles.
+(0.98 at 37 cycles) on release 1.1 and 40 on the RTL of commit 810bd22.
+The tables of runs of one on beats of their own are held to 0.792, the
+read port's bound less 1%. Stretches of groups empty on every way at the
+start merge at 1.0000 in both. The read latency that the MERGE refill is
+sized for is 30 cycles.
 
 12.3 Spare cells
 ----------------
@@ -770,10 +778,16 @@ release 1.1 by ``make compare-models``, with MODELS_BEFORE set to release
 1.1's views, which ``make release-1.1-views`` writes in release 1.1's own
 tree from its routed database. ``make views-against-tile`` timed every port
 of the routed database and of the models with the same budgets, drivers
-and loads, in both modes at SS, TT and FF, and passed with 1.8 ps at most
-outside the resets, against its limit of 5 ps. The reset ports differ by up
-to 589 ps in the setup check of func mode, because the models leave out the
-1,000 ps bound of section 4.1, which the chip must keep itself.
+and loads, in both modes at SS, TT and FF. Outside the resets every port
+agrees within 2.0 ps but one. The hold check of m_axi_bresp[1] is 6.5 ps
+looser in the model than in the tile at SS and 6.1 ps at TT, beyond the
+comparison's limit of 5 ps, so the comparison fails on this build. The
+worst hold port of the memory interface (m_axi_rid[2]) agrees within 0.1
+ps, so the chip's timing of that interface is set by a port that the
+model gives right, but a path into m_axi_bresp[1] that comes within 6.5 ps
+of its hold limit must be checked against the tile. The reset ports differ
+by more, because the models leave out the 1,000 ps bound of section 4.1,
+which the chip must keep itself.
 
 The tables below are written by ``make handoff`` (scripts/model_arcs.py)
 and are not edited by hand.
