@@ -84,7 +84,59 @@ slack,electrical,routing,equiv,rtl,size -j 8``), with setup +37.7 ps at SS
 POWER_STAGE=final`` gave an idle ratio of 13.34% (2.459 of 18.425 mW in
 standard cells), against 12.72% in release 1.1, with the limit at 15%.
 
-4. Not checked
+4. Merged design with spare flops
+=================================
+
+The design files of commit c52368e (the readers' sweep, fold and priority
+change, the area recovery, the sorter's recovery, the ALU's region at 0.56
+and the spare flops) were laid out by ``make final`` on release 1.1's
+floorplan from a worktree with an empty build folder, apart from release
+1.1's build, which was copied in. The first layout of the same RTL, on the
+flow of commit 991bcfe, met hold in the flow while sign-off found one path
+4.2 ps short::
+
+    fail hold/func/FF: -0.004188 ns (at least 0), scan_in[10] to u_mreader_a.way_addr[0][6]$_DFFE_PP_/SI
+
+Port budgets count from the register nearest the mean clock arrival, and
+the ECO stage had chosen that register on estimated wires. The stage now
+reads the constraints again once the routes are extracted (commit 6fc2465),
+and redid only that stage and those after it. ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` then ran every check of sign-off on the
+build (69 minutes with the views) and wrote runs/signoff.csv::
+
+    SIGNOFF OPEN abacot_smt (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The open checks are those of signoff/pending. The kinds run misses 40 of
+its 96 MERGE tables, on the RTL, the synthesized netlist and the routed
+netlist alike, and the workload's least output rate is 0.3466.
+
+The figures of this build are listed in the following table.
+
+===============================  ==================  ==================
+Figure                           Release 1.1         This build
+===============================  ==================  ==================
+Logic cells, synthesis           95,021              94,172
+Registers                        30,080              29,796
+Setup, sign-off (SS)             +82.3 ps            +44.3 ps
+Hold, sign-off (FF)              +7.4 ps             +5.2 ps
+clk_core in the flow (ECO)       +40.4 / +7.4 ps     +23.7 / +6.2 ps
+Overflow before routing          22 edges            10 edges
+Router violations                0                   0
+Placed cells                     114,657 (shares)    112,125 (sign-off)
+Utilization                      63.08%              62.01%
+Static IR drop, VSS              2.11%               2.11%
+Power, workload (sign-off)       not compared        91.6 mW
+===============================  ==================  ==================
+
+The frozen check against release 1.1's routed DEF reported 0 changes of
+ports, pins, pin order and outline, with 29,764 cells added, 32,296
+removed, 53,851 resized and 82,361 moved, and 125,808 nets rerouted. The
+flow's figures are those of 13_eco_timing.rpt with scan_en at 0, and the
+sign-off figures are those of runs/signoff.csv. The picture
+runs/abacot_smt_main_routed.png is now the final stage's picture of this
+build.
+
+5. Not checked
 ==============
 
 The other sign-off groups were not run again on the rebuilt layout, the
