@@ -825,22 +825,23 @@ POWER_STAGE=final`` at the typical corner (section 9).
 ==========================  ===========  ==========
 Figure                      Release 1.1  This build
 ==========================  ===========  ==========
-Logic cells, synthesis      95,021       95,737
-Flops                       30,080       30,288
-Standard cells, routed      114,657      114,767
-SLVT share, routed          5.74%        7.06%
-Utilization of the core     63.08%       62.88%
-Workload run, cells         19.051 mW    18.840 mW
-Idle run, cells             2.423 mW     2.752 mW
-Idle share                  12.72%       14.61%
+Logic cells, synthesis      95,021       94,172
+Flops                       30,080       29,796
+Standard cells, routed      114,657      112,125
+SLVT share, routed          5.74%        5.73%
+Utilization of the core     63.08%       62.01%
+Workload run, cells         19.051 mW    18.689 mW
+Idle run, cells             2.423 mW     2.774 mW
+Idle share                  12.72%       14.84%
 ==========================  ===========  ==========
 
 The specification's limits are 96,000 logic cells and an idle share of 15%.
 The spare flops and the leaf buffers that serve them alone draw 0.047 mW
 in the idle run. The rest of the rise comes from the layout, whose clock
-trees and repair were built again, and the main branch's layout without
-spare flops gave 13.34%. The idle share is therefore within 0.4 points of
-its limit, and must be checked again on the release build.
+trees and repair were built again, and the main branch's layout of
+commit 7fb5311 without spare flops gave 13.34%. The idle share is
+therefore within 0.2 points of its limit, and must be checked again on the
+release build.
 
 13. Changes from release 1.0
 ============================
