@@ -42,6 +42,7 @@ Main branch, 682cbbb        ECO          +32.4   0      +7.9    8         0     
 ECO missed, 61e0684         ECO          -4.3    n/a    n/a     5         0      22,615         main_layout.rst
 ECO setup repair, 7fb5311   ECO          +2.6    0      +8.5    5         0      22,615         main_layout.rst
 Spare flops, 3343801        ECO          +0.3    0      +7.2    8         0      22,665         spare_cells.rst
+Merged design, c52368e      ECO          +23.7   0      +6.2    10        0      22,350         main_layout.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
