@@ -139,6 +139,12 @@ build.
 5. Not checked
 ==============
 
-The other sign-off groups were not run again on the rebuilt layout, the
-project's own checks of the routed tile other than the idle ratio were not
-run, and the hand-off views were not written.
+On the rebuild of section 3 the other sign-off groups were not run again,
+the project's own checks of the routed tile other than the idle ratio were
+not run, and the hand-off views were not written. On the merged design of
+section 4 every sign-off group ran and the own checks passed (idle share
+14.84%). The steps of ``make handoff`` ran on a copy of that build: the
+comparison of the models with the routed tile failed on the input hold of
+m_axi_bresp[1] (6.5 ps at SS against a limit of 5 ps), which was not
+traced, and the model tables were then written by ``make model-arcs`` on
+their own. No release run was made, because checks are open.
