@@ -3,9 +3,14 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size is about 48,000 instances. Synthesized logic cells may reach
-# 1.5 times this setting, so 64,000 caps them at 96,000, twice the estimate.
-cells = 64000
+# Planned size at SORTER_WAYS = 12: 110,000 synthesized logic cells. The
+# first estimate, about 48,000 instances at 16 ways, was corrected to the
+# synthesized tile (about 94,000 logic cells at the smallest way count of the
+# accepted range) with the logic that the MERGE readers and the sorter need
+# for one element a cycle on short runs, long runs and skip cells. The size
+# check allows 1.5 times this setting (165,000); the fixed outline of the
+# die-area goal below and the routed utilization bind before it.
+cells = 110000
 
 [limits]
 ir_drop_pct = 3
