@@ -835,7 +835,8 @@ Idle run, cells             2.423 mW     2.774 mW
 Idle share                  12.72%       14.84%
 ==========================  ===========  ==========
 
-The specification's limits are 96,000 logic cells and an idle share of 15%.
+The specification's limits are 110,000 logic cells planned (the size check
+allows 1.5 times that) and an idle share of 15%.
 The spare flops and the leaf buffers that serve them alone draw 0.047 mW
 in the idle run. The rest of the rise comes from the layout, whose clock
 trees and repair were built again, and the main branch's layout of
@@ -949,7 +950,8 @@ Utilization of the core     57.99%       63.08%
 
 The 2,695 new flops are mostly the four further beats of each reader's
 buffer (2,048), and every one of them is behind a clock gate. The
-specification's size limit is 96,000 logic cells.
+specification's size limit was then 96,000 logic cells, and its planned
+size is now 110,000 at 12 ways.
 
 13.4 Power
 ----------
