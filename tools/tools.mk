@@ -411,6 +411,39 @@ $(POWER_DIR)/%.saif: $(STAMPS)/power_sim.md5
 	echo "power: $* activity over $$duration ps in $$(( $$(date +%s) - start )) s"
 	mv -f $@.new $@
 
+# ----------------------------------------------------------------------------
+# Idle window of the gated-idle bad case
+# ----------------------------------------------------------------------------
+# The idle activity run again on the bad case's netlist, with the window and
+# the cell models of the idle power run. It is cut at the window's end as
+# above.
+GATED_DIR := $(BUILD)/gated_idle
+
+$(GATED_DIR)/bad_case/idle.saif: $(GATED_DIR)/bad_case/netlist.v $(POWER_DIR)/idle.saif
+	rm -f $@ $@.new
+	printf '%s\n' $(subst $(POWER_NETLIST),$<,$(POWER_SIM_FILES)) > $(@D)/idle.f
+	@grep -qx $< $(@D)/idle.f || { echo "gated-idle: $(POWER_NETLIST) is not among the power run's files"; exit 1; }
+	@bench=$(POWER_DIR)/idle_bench.log; activity=$(@D)/activity.log; \
+	period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	from=$$(awk '$$1 == "FIGURE" && $$2 == "idle_start_ns" { printf "%d", $$3 * 1000 }' $$bench); \
+	to=$$(awk '$$1 == "FIGURE" && $$2 == "idle_end_ns" { printf "%d", $$3 * 1000 }' $$bench); \
+	if [ -z "$$from" ] || [ -z "$$to" ] || [ "$$to" -le "$$from" ]; then \
+	    echo "gated-idle: no window in $$bench"; exit 1; \
+	fi; \
+	start=$$(date +%s); status=0; \
+	poppy sim -f $(@D)/idle.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 --x-initial 0 \
+	    $(POWER_RUN_idle) +period_ns=$$period --activity $@.new --activity-scope $(POWER_SCOPE) \
+	    --activity-from $$from -timeout $$to > $$activity 2>&1 || status=$$?; \
+	duration=$$(grep -m1 -oE '^\(DURATION [0-9]+\)' $@.new 2>/dev/null | tr -dc 0-9); \
+	if [ $$status -gt 1 ] || grep -qE "BENCH FAIL|ERROR" $$activity \
+	    || ! grep -q "FIGURE idle_start_ns" $$activity \
+	    || [ -z "$$duration" ] || [ $$(( 100 * duration )) -lt $$(( 99 * (to - from) )) ]; then \
+	    echo "gated-idle: the bad case's activity run did not cover its window (exit $$status, see $$activity)"; \
+	    exit 1; \
+	fi; \
+	echo "gated-idle: bad case activity over $$duration ps in $$(( $$(date +%s) - start )) s"
+	mv -f $@.new $@
+
 # The findings check must stop the job on RTL that reads past the end of a
 # twelve-entry array through a four-bit index.
 EQ_UNDEFINED_CASE := tests/cases/equiv_undefined_read.sv
