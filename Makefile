@@ -250,10 +250,12 @@ metal-trial-frozen: metal-trial $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # Withdrawn cells (clock tree, hold and repair buffers included), the SLVT
 # and gated-flop shares with the utilization, the scan shift through every
-# chain, and the idle power ratio on the routed netlist and its parasitics.
+# chain, the idle power ratio on the routed netlist and its parasitics, and
+# the readers' and sorter's clock pins in the idle run.
 .PHONY: own-final check-final shares-final
 own-final: check-final shares-final scan-shift-final
 	$(MAKE) --no-print-directory idle-power POWER_STAGE=final
+	$(MAKE) --no-print-directory gated-idle POWER_STAGE=final
 
 # ----------------------------------------------------------------------------
 # Routed delays for the scan shift
@@ -345,6 +347,53 @@ $(POWER_DIR)/passed: $(POWER_DIR)/idle.power $(POWER_DIR)/workload.power $(POWER
 	fi
 	@grep '^FAIL idle ratio' $(POWER_DIR)/bad_case_check.log | sed 's/^/idle-power: bad case: /'
 	@echo "idle-power: the workload activity given as the idle one refused as expected"
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Readers and sorter stopped while idle
+# ----------------------------------------------------------------------------
+# No clock pin of a flop, latch, clock gate or macro of the readers and the
+# sorter may toggle in the window of the idle run, and the descriptor
+# queue's count must hold through it. An instance that has to run while
+# idle is listed with its reason in GATED_ALLOW. The bad case moves a reader
+# flop to the clock input of the reader's unit gate and reruns the idle
+# window on that netlist, and the check must then name that flop alone.
+GATED_UNITS := u_mreader_a u_mreader_b u_msort
+GATED_QUEUE := u_regblk.u_queue.count
+GATED_ALLOW := scripts/gated_idle_allow.txt
+GATED_CASE  := tests/cases/gated_idle_free_clock.py
+GATED_FLOP  := u_mreader_a.park_full$$_DFF_P_
+GATED_GATE  := u_rda_gate.u_icg
+GATED_LIBS   = $(POWER_TT_LIBS) $(MACRO_LIBS)
+
+STAMP_gated_case = $(GATED_CASE) $(POWER_NETLIST)
+
+# Check of activity $(1) taken on netlist $(2)
+gated_check = $(PYTHON) scripts/check_gated_idle.py $(1) --netlist $(2) $(addprefix --lib ,$(GATED_LIBS)) \
+	--scope $(subst .,/,$(POWER_SCOPE)) $(addprefix --unit ,$(GATED_UNITS)) --static $(GATED_QUEUE) \
+	--allow $(GATED_ALLOW)
+
+$(GATED_DIR)/bad_case/netlist.v: $(STAMPS)/gated_case.md5
+	@mkdir -p $(@D)
+	$(PYTHON) $(GATED_CASE) $(POWER_NETLIST) $@.new '$(GATED_FLOP)' $(GATED_GATE)
+	mv -f $@.new $@
+
+.PHONY: gated-idle
+gated-idle: $(GATED_DIR)/passed
+
+$(GATED_DIR)/passed: $(POWER_DIR)/idle.saif $(GATED_DIR)/bad_case/idle.saif $(CELLS) \
+		scripts/check_gated_idle.py $(GATED_ALLOW)
+	$(call gated_check,$(POWER_DIR)/idle.saif,$(POWER_NETLIST)) --report $(GATED_DIR)/registers.txt \
+	    | tee $(GATED_DIR)/check.log
+	@status=0; $(call gated_check,$(GATED_DIR)/bad_case/idle.saif,$(GATED_DIR)/bad_case/netlist.v) \
+	    > $(GATED_DIR)/bad_case/check.log || status=$$?; \
+	if [ $$status -ne 1 ] || [ "$$(grep -c '^FAIL ' $(GATED_DIR)/bad_case/check.log)" != 1 ] \
+	    || ! grep -qF 'FAIL $(GATED_FLOP) ' $(GATED_DIR)/bad_case/check.log; then \
+	    cat $(GATED_DIR)/bad_case/check.log; \
+	    echo 'gated-idle: $(GATED_FLOP) on the free clock was not refused alone'; exit 1; \
+	fi
+	@grep '^FAIL ' $(GATED_DIR)/bad_case/check.log | sed 's/^/gated-idle: bad case: /'
+	@echo 'gated-idle: $(GATED_FLOP) on the free clock refused as expected'
 	touch $@
 
 # ----------------------------------------------------------------------------
