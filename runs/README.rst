@@ -101,4 +101,7 @@ short_runs.rst              Bounds of short runs on every way, and joined
 handoff_views.rst           Hand-off views of the main build, its models
                             against the routed tile and against release
                             1.1's, and the own checks of the routed tile
+gated_idle.rst              The readers' and sorter's clock pins in the idle
+                            window of the routed tile, and the check's bad
+                            case
 ==========================  ==================================================
