@@ -253,15 +253,14 @@ module msort
   // ---------------------------------------------------------------------------
   // Run windows, leaves and insertion array
   // ---------------------------------------------------------------------------
-  logic                          pop_valid;
-  logic [4:0]                    pop_way;
+  logic                          entered;
   logic [WAYS-1:0]               leaf_pop;
   logic [WAYS-1:0]               fill_valid;
   logic [WAYS-1:0]               fill_end;
   logic [WAYS-1:0]               fill_skip;
   logic [MACROS-1:0][63:0]       fill_elem;
-  logic [MACROS-1:0][2:0]        fill_group;
-  logic [MACROS-1:0]             fill_last;
+  logic [WAYS-1:0][2:0]          fill_group;
+  logic [WAYS-1:0]               fill_last;
   logic [WAYS-1:0][69:0]         leaf_head;
   logic [WAYS-1:0][69:0]         leaf_second;
   logic [WAYS-1:0]               leaf_has_head;
@@ -295,16 +294,14 @@ module msort
       .fill_end      (fill_end[2*m +: 2]),
       .fill_skip     (fill_skip[2*m +: 2]),
       .fill_elem     (fill_elem[m]),
-      .fill_group    (fill_group[m]),
-      .fill_last     (fill_last[m]),
+      .fill_group    (fill_group[2*m +: 2]),
+      .fill_last     (fill_last[2*m +: 2]),
       .count         (window_count[2*m +: 2]),
       .release_pulse (win_release[2*m +: 2])
     );
   end
 
   for (genvar w = 0; w < WAYS; w++) begin : g_leaf
-    assign leaf_pop[w] = pop_valid && (pop_way == 5'(w));
-
     msort_leaf #(
       .DEPTH (LEAF_DEPTH),
       .WIDTH (70)
@@ -313,7 +310,7 @@ module msort
       .init       (init),
       .pop        (leaf_pop[w]),
       .push       (fill_valid[w]),
-      .push_entry ({fill_skip[w], fill_end[w], fill_last[w/2], fill_group[w/2], fill_elem[w/2]}),
+      .push_entry ({fill_skip[w], fill_end[w], fill_last[w], fill_group[w], fill_elem[w/2]}),
       .head       (leaf_head[w]),
       .second     (leaf_second[w]),
       .has_head   (leaf_has_head[w]),
@@ -337,6 +334,7 @@ module msort
     .clk             (clk_sort),
     .init            (init),
     .advance         (advance),
+    .sort_group      (sort_group),
     .leaf_head       (leaf_head),
     .leaf_second     (leaf_second),
     .leaf_has_head   (leaf_has_head),
@@ -347,8 +345,8 @@ module msort
     .fill_elem       (fill_elem),
     .fill_group      (fill_group),
     .fill_last       (fill_last),
-    .pop_valid       (pop_valid),
-    .pop_way         (pop_way),
+    .leaf_pop        (leaf_pop),
+    .entered         (entered),
     .token_valid     (token_valid),
     .token_elem      (token_elem),
     .token_way       (token_way),
@@ -535,12 +533,12 @@ module msort
   always_ff @(posedge clk_sort) begin
     if (init) begin
       seeded <= 5'd0;
-    end else if (pop_valid && seeded != 5'(WAYS)) begin
+    end else if (entered && seeded != 5'(WAYS)) begin
       seeded <= seeded + 5'd1;
     end
   end
 
-  assign seed_more = (seeded != 5'(WAYS)) && !(pop_valid && seeded == 5'(WAYS - 1));
+  assign seed_more = (seeded != 5'(WAYS)) && !(entered && seeded == 5'(WAYS - 1));
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -9,6 +9,7 @@ module msort_array #(
   input  logic                       clk,
   input  logic                       init,
   input  logic                       advance,
+  input  logic [2:0]                 sort_group,
 
   // Leaf FIFOs and their fill ports, entry = {skip, end, last, group, elem}
   input  logic [WAYS-1:0][69:0]      leaf_head,
@@ -19,11 +20,11 @@ module msort_array #(
   input  logic [WAYS-1:0]            fill_end,
   input  logic [WAYS-1:0]            fill_skip,
   input  logic [WAYS/2-1:0][63:0]    fill_elem,
-  input  logic [WAYS/2-1:0][2:0]     fill_group,
-  input  logic [WAYS/2-1:0]          fill_last,
+  input  logic [WAYS-1:0][2:0]       fill_group,
+  input  logic [WAYS-1:0]            fill_last,
 
-  output logic                       pop_valid,
-  output logic [4:0]                 pop_way,
+  output logic [WAYS-1:0]            leaf_pop,
+  output logic                       entered,
 
   output logic                       token_valid,
   output logic [63:0]                token_elem,
@@ -43,13 +44,15 @@ module msort_array #(
   // A hole stands for a way whose next element is not in its leaf yet. Its key
   // is a lower bound of that element: the popped key, or the start of the next
   // group (keyed = 0) after a last-of-run. A hole emits nothing when it leaves.
-  // A skip cell is the one cell with neither hole nor keyed set. It stands at
-  // the start of its group, is popped like an element, emits nothing, and its
-  // bound is the start of the next group.
+  // A skip cell has neither hole nor keyed set. It stands at the start of its
+  // group, is popped like an element, emits nothing, and its bound is the
+  // start of the next group. A resting cell sorts behind every cell that has
+  // not ended, and its group is the tag it came to rest with.
   localparam int WAY_W = $clog2(WAYS);
 
   typedef struct packed {
     logic             ended;
+    logic             rest;
     logic [2:0]       group;
     logic             keyed;
     logic [15:0]      row;
@@ -69,11 +72,13 @@ module msort_array #(
   endfunction
 
   // A skip entry holds no element, so its row and column are cleared
-  function automatic cell_t from_leaf(input logic [69:0] entry, input logic [WAY_W-1:0] way);
+  function automatic cell_t from_leaf(input logic [69:0] entry, input logic [WAY_W-1:0] way,
+                                      input logic rest);
     cell_t c;
     logic  skip;
     skip    = entry[69] && !entry[68];
     c.ended = entry[68];
+    c.rest  = skip && rest;
     c.last  = entry[67] && !entry[68];
     c.group = entry[66:64];
     c.keyed = !skip;
@@ -85,14 +90,61 @@ module msort_array #(
     return c;
   endfunction
 
+  // A hole at the start of a group clears row and column, so that only a
+  // released hole carries row bit 15 without keyed
   function automatic cell_t bound_of(input cell_t c);
     cell_t b;
     b       = c;
+    b.rest  = 1'b0;
     b.group = c.group + {2'b00, c.last};
     b.keyed = c.keyed && !c.last;
+    b.row   = (c.keyed && !c.last) ? c.row : (c.keyed ? 16'd0 : c.row);
+    b.col   = (c.keyed && !c.last) ? c.col : (c.keyed ? 16'd0 : c.col);
     b.last  = 1'b0;
     b.hole  = 1'b1;
     return b;
+  endfunction
+
+  // Released holes compare equal within their group, whatever their way, so
+  // that every order in which they were released is sorted
+  function automatic logic [WAY_W-1:0] order_way(input cell_t c);
+    return (!c.keyed && c.row[15]) ? WAY_W'(0) : c.way;
+  endfunction
+
+  function automatic logic [37:0] body_of(input cell_t c, input logic [WAY_W-1:0] way);
+    return {c.keyed, c.row, c.col, 5'(way)};
+  endfunction
+
+  // A resting cell holds row and column 0 from its skip entry
+  function automatic cell_t released_cell(input cell_t c, input logic [2:0] group);
+    cell_t r;
+    r         = c;
+    r.rest    = 1'b0;
+    r.group   = group;
+    r.keyed   = 1'b0;
+    r.row[15] = 1'b1;
+    r.last    = 1'b0;
+    r.hole    = 1'b1;
+    return r;
+  endfunction
+
+  function automatic cell_t released_of(input cell_t c, input logic [2:0] group);
+    cell_t r;
+    r       = c;
+    r.rest  = 1'b0;
+    r.group = group;
+    r.keyed = 1'b0;
+    r.row   = 16'h8000;
+    r.col   = 16'd0;
+    r.last  = 1'b0;
+    r.hole  = 1'b1;
+    return r;
+  endfunction
+
+  function automatic logic later(input logic [2:0] a, input logic [2:0] b);
+    logic [2:0] diff;
+    diff = a - b;
+    return (diff != 3'd0) && !diff[2];
   endfunction
 
   // Prefix compare, so that the depth stays logarithmic whatever synthesis does
@@ -115,16 +167,18 @@ module msort_array #(
   endfunction
 
   // Group tags differ by at most three, so the sign of the 3-bit difference
-  // orders them
-  function automatic logic key_less(input cell_t a, input cell_t b);
+  // orders them. A resting x goes behind every resting cell.
+  function automatic logic key_less(input cell_t a, input cell_t b, input logic [37:0] b_body);
     logic [2:0] group_diff;
     logic       body_less;
     logic       way_less;
     group_diff = a.group - b.group;
-    body_less  = magnitude_less({a.keyed, a.row, a.col, 5'(a.way)}, {b.keyed, b.row, b.col, 5'(b.way)});
+    body_less  = magnitude_less(body_of(a, order_way(a)), b_body);
     way_less   = (a.way < b.way);
     if (a.ended || b.ended) begin
       return b.ended && (!a.ended || way_less);
+    end else if (a.rest || b.rest) begin
+      return b.rest;
     end else if (group_diff != 3'd0) begin
       return group_diff[2];
     end else begin
@@ -137,21 +191,37 @@ module msort_array #(
   // ---------------------------------------------------------------------------
   cell_t [WAYS-1:0] cells;
   cell_t [WAYS-1:0] cells_next;
+  cell_t [WAYS-1:0] cells_new;
+  logic [WAYS-1:0]  cell_load;
+  cell_t            cell0_now;
   cell_t            same_way;
   cell_t            other_way;
   cell_t            same_next;
   cell_t            other_next;
   cell_t            x;
+  logic [37:0]      same_body;
+  logic [37:0]      other_body;
+  logic [37:0]      x_body;
+  logic             same_held;
+  logic             other_held;
+  logic             x_held;
   logic             take_other;
+  logic             advance_taken;
   logic [WAYS:0]    below;
   logic             desc_end_sent;
 
-  assign x = take_other ? other_way : same_way;
+  assign x      = take_other ? other_way : same_way;
+  assign x_body = take_other ? other_body : same_body;
+  assign x_held = take_other ? other_held : same_held;
+
+  // A resting cell 0 waits while its way refreshes, and is released where
+  // the way has no entry
+  assign advance_taken = advance && !(cells[0].rest && (x.hole || x.rest));
 
   assign below[0]    = 1'b1;
   assign below[WAYS] = 1'b0;
   for (genvar j = 1; j < WAYS; j++) begin : g_compare
-    assign below[j] = key_less(cells[j], x);
+    assign below[j] = key_less(cells[j], x, x_body);
   end
 
   for (genvar i = 0; i < WAYS; i++) begin : g_cell
@@ -181,9 +251,10 @@ module msort_array #(
   logic            same_found;
   logic [69:0]     other_entry;
   logic            other_found;
+  logic            pop_valid;
 
-  assign pop_valid = advance && !x.hole;
-  assign pop_way   = 5'(cells[0].way);
+  assign pop_valid = advance_taken && !x.hole && !x.rest;
+  assign entered   = advance_taken && !x.hole;
 
   // Leaves of the ways in cells 0 and 1, selected one-hot
   always_comb begin
@@ -202,10 +273,12 @@ module msort_array #(
       other_head  = other_head  | ({70{other_select[w]}} & leaf_head[w]);
     end
     for (int m = 0; m < WAYS / 2; m++) begin
-      same_fill  = same_fill  | ({70{same_select[2*m] || same_select[2*m+1]}} &
-                                 {2'b00, fill_last[m], fill_group[m], fill_elem[m]});
-      other_fill = other_fill | ({70{other_select[2*m] || other_select[2*m+1]}} &
-                                 {2'b00, fill_last[m], fill_group[m], fill_elem[m]});
+      same_fill[63:0]  = same_fill[63:0]  | ({64{same_select[2*m] || same_select[2*m+1]}} & fill_elem[m]);
+      other_fill[63:0] = other_fill[63:0] | ({64{other_select[2*m] || other_select[2*m+1]}} & fill_elem[m]);
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      same_fill[67:64]  = same_fill[67:64]  | ({4{same_select[w]}}  & {fill_last[w], fill_group[w]});
+      other_fill[67:64] = other_fill[67:64] | ({4{other_select[w]}} & {fill_last[w], fill_group[w]});
     end
     same_fill[69]    = |(same_select & fill_skip);
     other_fill[69]   = |(other_select & fill_skip);
@@ -231,10 +304,183 @@ module msort_array #(
     other_entry = other_has_head ? other_head : other_fill;
   end
 
-  assign same_next  = same_found ? from_leaf(same_entry, cells[0].way)
-                                 : bound_of(advance ? x : cells[0]);
-  assign other_next = other_found ? from_leaf(other_entry, cells[1].way)
-                                  : bound_of(cells[1]);
+  // ---------------------------------------------------------------------------
+  // Resting ways
+  // ---------------------------------------------------------------------------
+  logic [WAYS-1:0]       resting;
+  logic [WAYS-1:0]       released;
+  logic [WAYS-1:0][2:0]  rest_group;
+  logic [WAYS-1:0]       head_skip;
+  logic [WAYS-1:0]       head_element;
+  logic [WAYS-1:0]       bounding;
+  logic [WAYS-1:0]       refresh;
+  logic [WAYS-1:0]       cell_active;
+  logic [WAYS-1:0]       last_active;
+  logic [WAYS-1:0]       first_rest;
+  logic                  any_active;
+  logic [2:0]            top_group;
+  logic [2:0]            least_bound;
+  logic [2:0]            release_group;
+  logic                  wake;
+  logic                  release_cell;
+  logic                  same_rest;
+  logic                  other_rest;
+  logic                  same_take;
+  logic                  other_take;
+  logic                  same_late;
+  logic                  other_late;
+  logic                  same_blocked;
+  logic                  other_blocked;
+  logic                  any_rest;
+  logic [WAY_W-1:0]      first_rest_index;
+  cell_t                 woken;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      head_skip[w]    = leaf_has_head[w] && leaf_head[w][69] && !leaf_head[w][68];
+      head_element[w] = leaf_has_head[w] && !leaf_head[w][69] && !leaf_head[w][68];
+      bounding[w]     = resting[w] && !(leaf_has_head[w] && leaf_head[w][68]);
+      refresh[w]   = resting[w] && head_skip[w] && !(pop_valid && same_select[w]);
+    end
+  end
+
+  // Cells that neither rest nor have ended come first, so the last of them
+  // holds the highest group
+  always_comb begin
+    for (int j = 0; j < WAYS; j++) begin
+      cell_active[j] = !cells[j].rest && !cells[j].ended;
+    end
+    for (int j = 0; j < WAYS; j++) begin
+      last_active[j] = cell_active[j] && (j == WAYS - 1 || !cell_active[(j + 1) % WAYS]);
+      first_rest[j]  = cells[j].rest && (j == 0 || !cells[(j + WAYS - 1) % WAYS].rest);
+    end
+    any_active = cell_active[0];
+    any_rest   = |first_rest;
+    first_rest_index = '0;
+    for (int j = 0; j < WAYS; j++) begin
+      if (first_rest[j]) begin
+        first_rest_index = WAY_W'(j);
+      end
+    end
+    top_group  = '0;
+    for (int j = 0; j < WAYS; j++) begin
+      top_group = top_group | ({3{last_active[j]}} & cells[j].group);
+    end
+  end
+
+  // Lowest rest bound, counted from sort_group - 1, which no bound is below
+  always_comb begin
+    logic [2:0] least;
+    logic [2:0] ahead;
+    least = 3'd7;
+    for (int w = 0; w < WAYS; w++) begin
+      ahead = rest_group[w] - (sort_group - 3'd1);
+      if (bounding[w] && ahead < least) begin
+        least = ahead;
+      end
+    end
+    least_bound   = least + sort_group - 3'd1;
+    release_group = (any_active || |bounding) ? least_bound + 3'd1 : sort_group;
+  end
+
+  // Hold-back: an entry later than another resting way's bound stays in its leaf
+  function automatic logic held_back(input logic [2:0] group, input logic [WAYS-1:0] own);
+    logic held;
+    held = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      held = held || (bounding[w] && !own[w] && later(group, rest_group[w]));
+    end
+    return held;
+  endfunction
+
+  // A skip entry may rest where no cell or x that neither rests nor has ended
+  // is in a later group, and no cell changes in place in this cycle
+  // It also keeps the lowest bound, so that no held-back hole is above it.
+  function automatic logic may_rest(input logic [2:0] group);
+    return !(any_active && later(top_group, group)) &&
+           !(!x.rest && !x.ended && later(x.group, group)) &&
+           !(|bounding && later(least_bound, group)) && !wake && !release_cell;
+  endfunction
+
+  // A skip entry of a way that already rests is its refresh, never a skip cell
+  assign same_rest     = same_entry[69] && !same_entry[68] && (|(resting & same_select) ||
+                                                                may_rest(same_entry[66:64]));
+  assign other_rest    = other_entry[69] && !other_entry[68] && (|(resting & other_select) ||
+                                                                  may_rest(other_entry[66:64]));
+  assign same_late     = held_back(same_entry[66:64], same_select);
+  assign other_late    = held_back(other_entry[66:64], other_select);
+  assign same_blocked  = !same_entry[68] && !same_rest && same_late;
+  assign other_blocked = !other_entry[68] && !other_rest && other_late;
+  assign same_take     = same_found && !same_blocked;
+  assign other_take    = other_found && !other_blocked;
+
+  // Wake: the first resting cell in cell 1 takes its way's next element in place
+  assign wake  = cell_active[0] && cells[1].rest && other_has_head && !other_entry[69] && !other_entry[68] &&
+                 !other_late && !(advance_taken && (x.rest || x.ended));
+  assign woken = from_leaf(other_entry, cells[1].way, 1'b0);
+
+  // Release: the first resting cell becomes a hole at the start of group
+  // least_bound + 1, when a held-back entry enters or cell 0 rests alone
+  assign release_cell = (advance_taken && x_held && !wake && |(resting & head_element)) ||
+                        (advance && cells[0].rest && x.hole);
+
+  // The first resting cell is also where cells_next keeps it, because x
+  // neither rests nor has ended when it is released
+  always_comb begin
+    for (int j = 0; j < WAYS; j++) begin
+      cell_load[j] = advance_taken || (release_cell && first_rest[j]);
+      cells_new[j] = (release_cell && first_rest[j]) ? released_cell(cells_next[j], release_group)
+                                                     : cells_next[j];
+    end
+    if (wake) begin
+      cell_load[1] = 1'b1;
+      cells_new[1] = woken;
+    end
+  end
+
+  // A held-back entry stands as a hole at the start of the group after the
+  // lowest bound, behind every element that may still leave before it
+  // A released way keeps its last rest bound, and its hole moves up to it as
+  // the lowest bound of the other ways rises, so that sort_group can reach
+  // the groups that its reader still has to send
+  function automatic logic [2:0] lifted(input logic [2:0] bound);
+    return (|bounding && later(bound, least_bound)) ? least_bound + 3'd1 : bound + 3'd1;
+  endfunction
+
+  assign cell0_now = (release_cell && cells[0].rest) ? released_cell(cells[0], release_group) : cells[0];
+
+  always_comb begin
+    logic [2:0] same_bound;
+    logic [2:0] other_bound;
+    logic       same_released;
+    logic       other_released;
+    same_bound     = '0;
+    other_bound    = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      same_bound  = same_bound  | ({3{same_select[w]}}  & rest_group[w]);
+      other_bound = other_bound | ({3{other_select[w]}} & rest_group[w]);
+    end
+    same_released  = |(released & same_select);
+    other_released = |(released & other_select);
+    if (same_take) begin
+      same_next = from_leaf(same_entry, cells[0].way, same_rest);
+    end else if (same_found) begin
+      same_next = released_of(advance_taken ? x : cell0_now, least_bound + 3'd1);
+    end else if (same_released) begin
+      same_next = released_of(advance_taken ? x : cell0_now, lifted(same_bound));
+    end else begin
+      same_next = bound_of(advance_taken ? x : cell0_now);
+    end
+    if (other_take) begin
+      other_next = from_leaf(other_entry, cells[1].way, other_rest);
+    end else if (other_found) begin
+      other_next = released_of(cells[1], least_bound + 3'd1);
+    end else if (other_released) begin
+      other_next = released_of(cells[1], lifted(other_bound));
+    end else begin
+      other_next = bound_of(cells[1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (init) begin
@@ -243,32 +489,90 @@ module msort_array #(
       end
       same_way   <= start_bound(0);
       other_way  <= start_bound(1);
+      same_body  <= body_of(start_bound(0), WAY_W'(0));
+      other_body <= body_of(start_bound(1), WAY_W'(1));
+      same_held  <= 1'b0;
+      other_held <= 1'b0;
       take_other <= 1'b0;
     end else begin
-      if (advance) begin
-        cells <= cells_next;
+      for (int j = 0; j < WAYS; j++) begin
+        if (cell_load[j]) begin
+          cells[j] <= cells_new[j];
+        end
       end
       same_way   <= same_next;
       other_way  <= other_next;
-      take_other <= advance && below[1];
+      same_body  <= body_of(same_next, order_way(same_next));
+      other_body <= body_of(other_next, order_way(other_next));
+      same_held  <= same_found && same_blocked;
+      other_held <= other_found && other_blocked;
+      take_other <= advance_taken && below[1];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      released <= '0;
+    end else begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (entered && same_select[w]) begin
+          released[w] <= 1'b0;
+        end
+        if (release_cell && cells[first_rest_index].way == WAY_W'(w)) begin
+          released[w] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      resting <= '0;
+    end else begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (entered && same_select[w]) begin
+          resting[w] <= x.rest;
+        end
+        if ((wake && other_select[w]) || (release_cell && cells[first_rest_index].way == WAY_W'(w))) begin
+          resting[w] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // An element at the head of a resting way's leaf raises the bound to the
+  // group before it, so that ways with runs close behind it are not held back
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (refresh[w]) begin
+        rest_group[w] <= leaf_head[w][66:64];
+      end else if (entered && x.rest && same_select[w]) begin
+        rest_group[w] <= x.group;
+      end else if (resting[w] && head_element[w]) begin
+        rest_group[w] <= leaf_head[w][66:64] - 3'd1;
+      end
+    end
+  end
+
+  assign leaf_pop = ({WAYS{pop_valid}} & same_select) | ({WAYS{wake}} & other_select) | refresh;
 
   // ---------------------------------------------------------------------------
   // Output tokens
   // ---------------------------------------------------------------------------
   logic group_goes_on;
 
-  assign group_goes_on   = (!cells[1].ended && cells[1].group == cells[0].group) ||
-                           (!x.ended && x.group == cells[0].group);
+  assign group_goes_on   = (!cells[1].ended && !cells[1].rest && cells[1].group == cells[0].group) ||
+                           (!x.ended && !x.rest && x.group == cells[0].group);
 
-  assign token_valid     = advance && (cells[0].ended ? !desc_end_sent : (!cells[0].hole && cells[0].keyed));
+  assign token_valid     = advance_taken && (cells[0].ended ? !desc_end_sent : (!cells[0].hole && cells[0].keyed));
   assign token_empty     = cells[0].ended;
   assign token_elem      = {cells[0].row, cells[0].col, cells[0].value};
   assign token_way       = 5'(cells[0].way);
   assign token_group_end = !cells[0].ended && !group_goes_on;
   assign token_desc_end  = cells[0].ended || (cells[1].ended && x.ended);
-  assign head_group      = cells[0].group;
+  // With every cell at rest the group being emitted is the one after the
+  // lowest bound, so that the readers go on sending
+  assign head_group      = !cells[0].rest ? cells[0].group : (|bounding ? least_bound + 3'd1 : sort_group);
   assign head_ended      = cells[0].ended;
   assign finished        = cells[0].ended && (desc_end_sent || advance);
 

@@ -24,8 +24,8 @@ module msort_window #(
   output logic [1:0]  fill_end,
   output logic [1:0]  fill_skip,
   output logic [63:0] fill_elem,
-  output logic [2:0]  fill_group,
-  output logic        fill_last,
+  output logic [1:0][2:0] fill_group,
+  output logic [1:0]  fill_last,
 
   output logic [1:0][6:0] count,
   output logic [1:0]  release_pulse
@@ -51,15 +51,21 @@ module msort_window #(
   logic        mid_valid;
   logic        mid_odd;
   logic        mid_last;
-  logic        mid_skip;
   logic [2:0]  mid_group;
   logic        data_valid;
   logic        data_odd;
   logic        data_last;
-  logic        data_skip;
   logic [2:0]  data_group;
 
+  // Skip pipeline of each way, as deep as the read pipeline
+  logic [1:0]      skip_mid;
+  logic [1:0][2:0] skip_mid_group;
+  logic [1:0]      skip_data;
+  logic [1:0][2:0] skip_data_group;
+
   logic [1:0]  want;
+  logic [1:0]  space;
+  logic [1:0]  skip_issue;
   logic [1:0]  inflight;
   logic [1:0]  end_push;
   logic [1:0]  issue;
@@ -74,22 +80,24 @@ module msort_window #(
   // ---------------------------------------------------------------------------
   // Refill arbiter
   // ---------------------------------------------------------------------------
-  // A skip record at the read side passes in a read slot of its own, without
-  // a macro read, ahead of the entries of later records
+  // A skip record at the read side passes beside the arbiter, in a pipeline
+  // of its own, ahead of the entries of later records. It therefore never
+  // waits for a way that is popped in every cycle.
   for (genvar i = 0; i < 2; i++) begin : g_want
     assign drained[i]    = (run_write[i] == run_read[i]);
     assign head_skip[i]  = !drained[i] && run_skip[i][run_read[i][1:0]];
-    assign want[i]       = ((avail[i] != 7'd0) || head_skip[i]) &&
-                           ((slots[i] < 3'(LEAF_DEPTH)) || leaf_pop[i]);
+    assign space[i]      = (slots[i] < 3'(LEAF_DEPTH)) || leaf_pop[i];
+    assign want[i]       = (avail[i] != 7'd0) && !head_skip[i] && space[i];
+    assign skip_issue[i] = head_skip[i] && space[i];
     assign inflight[i]   = (mid_valid && mid_odd == i[0]) ||
-                           (data_valid && data_odd == i[0]);
+                           (data_valid && data_odd == i[0]) || skip_mid[i] || skip_data[i];
     assign end_push[i]   = owner_ended[i] && !end_pushed[i] && (avail[i] == 7'd0) && !head_skip[i] &&
                            !inflight[i] && (slots[i] < 3'(LEAF_DEPTH));
     assign head_last[i]  = run_closed[i][run_read[i][1:0]] &&
                            (run_end[i][run_read[i][1:0]] == read_ptr[i]);
     assign write_way[i]  = write_valid && (write_odd == i[0]);
     assign skip_way[i]   = write_skip && (write_odd == i[0]);
-    assign read_entry[i] = issue[i] && !head_skip[i];
+    assign read_entry[i] = issue[i];
   end
 
   // The popped way goes first. Otherwise the odd way does, which cannot
@@ -126,13 +134,13 @@ module msort_window #(
         if (read_entry[i]) begin
           read_ptr[i] <= read_ptr[i] + 6'd1;
         end
-        if (issue[i] && (head_last[i] || head_skip[i])) begin
+        if ((issue[i] && head_last[i]) || skip_issue[i]) begin
           run_read[i] <= run_read[i] + 3'd1;
         end
         if (write_way[i] != read_entry[i]) begin
           avail[i] <= write_way[i] ? avail[i] + 7'd1 : avail[i] - 7'd1;
         end
-        if ((issue[i] || end_push[i]) != leaf_pop[i]) begin
+        if ((issue[i] || skip_issue[i] || end_push[i]) != leaf_pop[i]) begin
           slots[i] <= leaf_pop[i] ? slots[i] - 3'd1 : slots[i] + 3'd1;
         end
         if (end_push[i]) begin
@@ -190,11 +198,15 @@ module msort_window #(
   always_ff @(posedge clk) begin
     if (init) begin
       mid_valid     <= 1'b0;
-      data_valid     <= 1'b0;
+      data_valid    <= 1'b0;
+      skip_mid      <= 2'b00;
+      skip_data     <= 2'b00;
       release_pulse <= 2'b00;
     end else begin
       mid_valid     <= issue[0] || issue[1];
-      data_valid     <= mid_valid;
+      data_valid    <= mid_valid;
+      skip_mid      <= skip_issue;
+      skip_data     <= skip_mid;
       release_pulse <= read_entry;
     end
   end
@@ -202,15 +214,24 @@ module msort_window #(
   always_ff @(posedge clk) begin
     if (issue[0] || issue[1]) begin
       mid_odd   <= pick;
-      mid_last  <= head_last[pick] || head_skip[pick];
-      mid_skip  <= head_skip[pick];
+      mid_last  <= head_last[pick];
       mid_group <= run_group[pick][run_read[pick][1:0]];
     end
     if (mid_valid) begin
       data_odd   <= mid_odd;
       data_last  <= mid_last;
-      data_skip  <= mid_skip;
       data_group <= mid_group;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_skip_pipe
+    always_ff @(posedge clk) begin
+      if (skip_issue[i]) begin
+        skip_mid_group[i] <= run_group[i][run_read[i][1:0]];
+      end
+      if (skip_mid[i]) begin
+        skip_data_group[i] <= skip_mid_group[i];
+      end
     end
   end
 
@@ -229,13 +250,15 @@ module msort_window #(
   // ---------------------------------------------------------------------------
   // Leaf fill
   // ---------------------------------------------------------------------------
-  assign fill_valid[0] = (data_valid && !data_odd) || end_push[0];
-  assign fill_valid[1] = (data_valid && data_odd) || end_push[1];
+  assign fill_valid[0] = (data_valid && !data_odd) || skip_data[0] || end_push[0];
+  assign fill_valid[1] = (data_valid && data_odd) || skip_data[1] || end_push[1];
   assign fill_end      = end_push;
-  assign fill_skip[0]  = data_valid && !data_odd && data_skip;
-  assign fill_skip[1]  = data_valid && data_odd && data_skip;
-  assign fill_group    = data_group;
-  assign fill_last     = data_last;
+  assign fill_skip     = skip_data;
+
+  for (genvar i = 0; i < 2; i++) begin : g_fill
+    assign fill_group[i] = skip_data[i] ? skip_data_group[i] : data_group;
+    assign fill_last[i]  = skip_data[i] || data_last;
+  end
 
   // Checks
 `ifndef SYNTHESIS

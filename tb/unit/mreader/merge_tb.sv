@@ -503,6 +503,8 @@ module merge_tb;
     if (trace_on) begin
       int j;
       string reader;
+      string cell_list;
+      string bound_list;
       j = (trace_way < SPLIT) ? trace_way : trace_way - SPLIT;
       if (trace_way < SPLIT) begin
         reader = $sformatf("A fire=%b op=%0d w=%0d | ar=%b %h+%0d | r=%b | beats free=%0d held=%0d seg=%0d cur=%0d/%0d | way has_run=%b pend=%b rem=%0d credit=%0d group=%0d",
@@ -519,6 +521,23 @@ module merge_tb;
           u_reader_b.way_has_run[j], u_reader_b.way_pending[j], u_reader_b.way_rem[j], u_reader_b.way_credit[j],
           u_reader_b.way_group[j]);
       end
+      cell_list = "";
+      for (int c = 0; c < K; c++) begin
+        cell_list = {cell_list, $sformatf(" %0d%s%0d", u_msort.u_array.cells[c].way,
+                     u_msort.u_array.cells[c].ended ? "E" : u_msort.u_array.cells[c].rest ? "R" :
+                     u_msort.u_array.cells[c].hole ? (u_msort.u_array.cells[c].row[15] ? "F" : "H") :
+                     u_msort.u_array.cells[c].keyed ? "k" : "S", u_msort.u_array.cells[c].group)};
+      end
+      bound_list = "";
+      for (int w = 0; w < K; w++) begin
+        bound_list = {bound_list, $sformatf("%0d", u_msort.u_array.rest_group[w])};
+      end
+      $display("CELLS %0d adv=%b x=%0d%s%0d held=%b wake=%b release=%b resting=%b bound=%s |%s", cycle,
+               u_msort.u_array.advance_taken, u_msort.u_array.x.way,
+               u_msort.u_array.x.rest ? "R" : u_msort.u_array.x.hole ? "H" : u_msort.u_array.x.keyed ? "k" : "S",
+               u_msort.u_array.x.group, u_msort.u_array.x_held, u_msort.u_array.wake,
+               u_msort.u_array.release_cell, u_msort.u_array.resting, bound_list,
+               cell_list);
       $display("TRACE %0d out=%b sg=%0d cell0=w%0d%s%s g%0d | win=%0d leaf=%b | sweep=%0d ring=%0d next=%0d | %s", cycle,
                srt_valid && srt_ready && !srt_empty, sort_group, u_msort.u_array.cells[0].way,
                u_msort.u_array.cells[0].hole ? " hole" : "", u_msort.u_array.cells[0].keyed ? "" : " unkeyed",
