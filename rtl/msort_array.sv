@@ -202,9 +202,7 @@ module msort_array #(
   logic [37:0]      same_body;
   logic [37:0]      other_body;
   logic [37:0]      x_body;
-  logic             same_held;
-  logic             other_held;
-  logic             x_held;
+  logic             x_waiting;
   logic             take_other;
   logic             advance_taken;
   logic [WAYS:0]    below;
@@ -212,7 +210,10 @@ module msort_array #(
 
   assign x      = take_other ? other_way : same_way;
   assign x_body = take_other ? other_body : same_body;
-  assign x_held = take_other ? other_held : same_held;
+
+  // Held-back entries and released ways stand as holes that only a later
+  // bound can move
+  assign x_waiting = x.hole && !x.keyed && x.row[15];
 
   // A resting cell 0 waits while its way refreshes, and is released where
   // the way has no entry
@@ -313,13 +314,17 @@ module msort_array #(
   logic [WAYS-1:0]       head_skip;
   logic [WAYS-1:0]       head_element;
   logic [WAYS-1:0]       bounding;
+  logic [WAYS-1:0]       new_rest;
+  logic                  rest_entry;
   logic [WAYS-1:0]       refresh;
   logic [WAYS-1:0]       cell_active;
   logic [WAYS-1:0]       last_active;
   logic [WAYS-1:0]       first_rest;
   logic                  any_active;
   logic [2:0]            top_group;
-  logic [2:0]            least_bound;
+  logic [WAYS-1:0][2:0]  bound_ahead;
+  logic [2:0]            least_ahead;
+  logic [2:0]            least_next;
   logic [2:0]            release_group;
   logic                  wake;
   logic                  release_cell;
@@ -335,12 +340,18 @@ module msort_array #(
   logic [WAY_W-1:0]      first_rest_index;
   cell_t                 woken;
 
+  // A skip entry that comes to rest bounds the other ways from the cycle in
+  // which it enters, because the candidates selected then are not checked
+  // again before they enter
+  assign rest_entry = advance && x.rest && !cells[0].rest;
+
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       head_skip[w]    = leaf_has_head[w] && leaf_head[w][69] && !leaf_head[w][68];
       head_element[w] = leaf_has_head[w] && !leaf_head[w][69] && !leaf_head[w][68];
-      bounding[w]     = resting[w] && !(leaf_has_head[w] && leaf_head[w][68]);
-      refresh[w]   = resting[w] && head_skip[w] && !(pop_valid && same_select[w]);
+      new_rest[w]     = rest_entry && same_select[w];
+      bounding[w]     = (resting[w] || new_rest[w]) && !(leaf_has_head[w] && leaf_head[w][68]);
+      refresh[w]      = resting[w] && head_skip[w] && !(pop_valid && same_select[w]);
     end
   end
 
@@ -368,27 +379,42 @@ module msort_array #(
     end
   end
 
-  // Lowest rest bound, counted from sort_group - 1, which no bound is below
+  // Rest bounds span five groups, from sort_group - 1 to sort_group + 3, one
+  // more than a modulo-8 compare of tags can order. They are therefore
+  // compared as distances from sort_group - 1.
+  function automatic logic [2:0] ahead_of(input logic [2:0] group);
+    return group - (sort_group - 3'd1);
+  endfunction
+
+  // A hole after a bound of sort_group + 3 is kept at sort_group + 3, because
+  // a tag four groups ahead would sort ahead of the current group
+  function automatic logic [2:0] after(input logic [2:0] ahead);
+    return sort_group + ((ahead > 3'd3) ? 3'd3 : ahead);
+  endfunction
+
+  // Lowest rest bound
   always_comb begin
     logic [2:0] least;
-    logic [2:0] ahead;
     least = 3'd7;
     for (int w = 0; w < WAYS; w++) begin
-      ahead = rest_group[w] - (sort_group - 3'd1);
-      if (bounding[w] && ahead < least) begin
-        least = ahead;
+      bound_ahead[w] = ahead_of(new_rest[w] ? x.group : rest_group[w]);
+      if (bounding[w] && bound_ahead[w] < least) begin
+        least = bound_ahead[w];
       end
     end
-    least_bound   = least + sort_group - 3'd1;
-    release_group = (any_active || |bounding) ? least_bound + 3'd1 : sort_group;
+    least_ahead   = least;
+    least_next    = after(least);
+    release_group = (any_active || |bounding) ? least_next : sort_group;
   end
 
   // Hold-back: an entry later than another resting way's bound stays in its leaf
   function automatic logic held_back(input logic [2:0] group, input logic [WAYS-1:0] own);
-    logic held;
-    held = 1'b0;
+    logic       held;
+    logic [2:0] ahead;
+    held  = 1'b0;
+    ahead = ahead_of(group);
     for (int w = 0; w < WAYS; w++) begin
-      held = held || (bounding[w] && !own[w] && later(group, rest_group[w]));
+      held = held || (bounding[w] && !own[w] && ahead > bound_ahead[w]);
     end
     return held;
   endfunction
@@ -399,7 +425,7 @@ module msort_array #(
   function automatic logic may_rest(input logic [2:0] group);
     return !(any_active && later(top_group, group)) &&
            !(!x.rest && !x.ended && later(x.group, group)) &&
-           !(|bounding && later(least_bound, group)) && !wake && !release_cell;
+           !(|bounding && least_ahead > ahead_of(group)) && !wake && !release_cell;
   endfunction
 
   // A skip entry of a way that already rests is its refresh, never a skip cell
@@ -419,9 +445,11 @@ module msort_array #(
                  !other_late && !(advance_taken && (x.rest || x.ended));
   assign woken = from_leaf(other_entry, cells[1].way, 1'b0);
 
-  // Release: the first resting cell becomes a hole at the start of group
-  // least_bound + 1, when a held-back entry enters or cell 0 rests alone
-  assign release_cell = (advance_taken && x_held && !wake && |(resting & head_element)) ||
+  // Release: the first resting cell becomes a hole at the start of the group
+  // after the lowest bound, when a waiting hole enters while a resting way has
+  // an element, or cell 0 rests alone. A way with an element behind the first
+  // resting cell can only enter once the cells ahead of it are released.
+  assign release_cell = (advance_taken && x_waiting && !wake && |(resting & head_element)) ||
                         (advance && cells[0].rest && x.hole);
 
   // The first resting cell is also where cells_next keeps it, because x
@@ -443,8 +471,8 @@ module msort_array #(
   // A released way keeps its last rest bound, and its hole moves up to it as
   // the lowest bound of the other ways rises, so that sort_group can reach
   // the groups that its reader still has to send
-  function automatic logic [2:0] lifted(input logic [2:0] bound);
-    return (|bounding && later(bound, least_bound)) ? least_bound + 3'd1 : bound + 3'd1;
+  function automatic logic [2:0] lifted(input logic [2:0] ahead);
+    return after((|bounding && ahead > least_ahead) ? least_ahead : ahead);
   endfunction
 
   assign cell0_now = (release_cell && cells[0].rest) ? released_cell(cells[0], release_group) : cells[0];
@@ -457,15 +485,16 @@ module msort_array #(
     same_bound     = '0;
     other_bound    = '0;
     for (int w = 0; w < WAYS; w++) begin
-      same_bound  = same_bound  | ({3{same_select[w]}}  & rest_group[w]);
-      other_bound = other_bound | ({3{other_select[w]}} & rest_group[w]);
+      same_bound  = same_bound  | ({3{same_select[w]}}  & bound_ahead[w]);
+      other_bound = other_bound | ({3{other_select[w]}} & bound_ahead[w]);
     end
-    same_released  = |(released & same_select);
+    // A way that enters in this cycle is released no longer
+    same_released  = |(released & same_select) && !entered;
     other_released = |(released & other_select);
     if (same_take) begin
       same_next = from_leaf(same_entry, cells[0].way, same_rest);
     end else if (same_found) begin
-      same_next = released_of(advance_taken ? x : cell0_now, least_bound + 3'd1);
+      same_next = released_of(advance_taken ? x : cell0_now, least_next);
     end else if (same_released) begin
       same_next = released_of(advance_taken ? x : cell0_now, lifted(same_bound));
     end else begin
@@ -474,7 +503,7 @@ module msort_array #(
     if (other_take) begin
       other_next = from_leaf(other_entry, cells[1].way, other_rest);
     end else if (other_found) begin
-      other_next = released_of(cells[1], least_bound + 3'd1);
+      other_next = released_of(cells[1], least_next);
     end else if (other_released) begin
       other_next = released_of(cells[1], lifted(other_bound));
     end else begin
@@ -491,8 +520,6 @@ module msort_array #(
       other_way  <= start_bound(1);
       same_body  <= body_of(start_bound(0), WAY_W'(0));
       other_body <= body_of(start_bound(1), WAY_W'(1));
-      same_held  <= 1'b0;
-      other_held <= 1'b0;
       take_other <= 1'b0;
     end else begin
       for (int j = 0; j < WAYS; j++) begin
@@ -504,8 +531,6 @@ module msort_array #(
       other_way  <= other_next;
       same_body  <= body_of(same_next, order_way(same_next));
       other_body <= body_of(other_next, order_way(other_next));
-      same_held  <= same_found && same_blocked;
-      other_held <= other_found && other_blocked;
       take_other <= advance_taken && below[1];
     end
   end
@@ -572,7 +597,7 @@ module msort_array #(
   assign token_desc_end  = cells[0].ended || (cells[1].ended && x.ended);
   // With every cell at rest the group being emitted is the one after the
   // lowest bound, so that the readers go on sending
-  assign head_group      = !cells[0].rest ? cells[0].group : (|bounding ? least_bound + 3'd1 : sort_group);
+  assign head_group      = !cells[0].rest ? cells[0].group : (|bounding ? least_next : sort_group);
   assign head_ended      = cells[0].ended;
   assign finished        = cells[0].ended && (desc_end_sent || advance);
 

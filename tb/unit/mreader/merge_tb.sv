@@ -523,19 +523,21 @@ module merge_tb;
       end
       cell_list = "";
       for (int c = 0; c < K; c++) begin
-        cell_list = {cell_list, $sformatf(" %0d%s%0d", u_msort.u_array.cells[c].way,
+        cell_list = {cell_list, $sformatf(" %0d%s%0d%s", u_msort.u_array.cells[c].way,
                      u_msort.u_array.cells[c].ended ? "E" : u_msort.u_array.cells[c].rest ? "R" :
                      u_msort.u_array.cells[c].hole ? (u_msort.u_array.cells[c].row[15] ? "F" : "H") :
-                     u_msort.u_array.cells[c].keyed ? "k" : "S", u_msort.u_array.cells[c].group)};
+                     u_msort.u_array.cells[c].keyed ? "k" : "S", u_msort.u_array.cells[c].group,
+                     u_msort.u_array.cells[c].keyed ? $sformatf(":%h%s", {u_msort.u_array.cells[c].row,
+                     u_msort.u_array.cells[c].col}, u_msort.u_array.cells[c].last ? "L" : "") : "")};
       end
       bound_list = "";
       for (int w = 0; w < K; w++) begin
         bound_list = {bound_list, $sformatf("%0d", u_msort.u_array.rest_group[w])};
       end
-      $display("CELLS %0d adv=%b x=%0d%s%0d held=%b wake=%b release=%b resting=%b bound=%s |%s", cycle,
+      $display("CELLS %0d adv=%b x=%0d%s%0d waiting=%b wake=%b release=%b resting=%b bound=%s |%s", cycle,
                u_msort.u_array.advance_taken, u_msort.u_array.x.way,
                u_msort.u_array.x.rest ? "R" : u_msort.u_array.x.hole ? "H" : u_msort.u_array.x.keyed ? "k" : "S",
-               u_msort.u_array.x.group, u_msort.u_array.x_held, u_msort.u_array.wake,
+               u_msort.u_array.x.group, u_msort.u_array.x_waiting, u_msort.u_array.wake,
                u_msort.u_array.release_cell, u_msort.u_array.resting, bound_list,
                cell_list);
       $display("TRACE %0d out=%b sg=%0d cell0=w%0d%s%s g%0d | win=%0d leaf=%b | sweep=%0d ring=%0d next=%0d | %s", cycle,
