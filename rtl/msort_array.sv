@@ -199,8 +199,8 @@ module msort_array #(
   cell_t            same_next;
   cell_t            other_next;
   cell_t            x;
-  logic [37:0]      same_body;
-  logic [37:0]      other_body;
+  logic [WAY_W-1:0] same_order;
+  logic [WAY_W-1:0] other_order;
   logic [37:0]      x_body;
   logic             x_waiting;
   logic             take_other;
@@ -209,7 +209,7 @@ module msort_array #(
   logic             desc_end_sent;
 
   assign x      = take_other ? other_way : same_way;
-  assign x_body = take_other ? other_body : same_body;
+  assign x_body = body_of(x, take_other ? other_order : same_order);
 
   // Held-back entries and released ways stand as holes that only a later
   // bound can move
@@ -516,22 +516,22 @@ module msort_array #(
       for (int i = 0; i < WAYS; i++) begin
         cells[i] <= start_bound(i);
       end
-      same_way   <= start_bound(0);
-      other_way  <= start_bound(1);
-      same_body  <= body_of(start_bound(0), WAY_W'(0));
-      other_body <= body_of(start_bound(1), WAY_W'(1));
-      take_other <= 1'b0;
+      same_way    <= start_bound(0);
+      other_way   <= start_bound(1);
+      same_order  <= WAY_W'(0);
+      other_order <= WAY_W'(1);
+      take_other  <= 1'b0;
     end else begin
       for (int j = 0; j < WAYS; j++) begin
         if (cell_load[j]) begin
           cells[j] <= cells_new[j];
         end
       end
-      same_way   <= same_next;
-      other_way  <= other_next;
-      same_body  <= body_of(same_next, order_way(same_next));
-      other_body <= body_of(other_next, order_way(other_next));
-      take_other <= advance_taken && below[1];
+      same_way    <= same_next;
+      other_way   <= other_next;
+      same_order  <= order_way(same_next);
+      other_order <= order_way(other_next);
+      take_other  <= advance_taken && below[1];
     end
   end
 
