@@ -326,6 +326,7 @@ module msort
   logic                  token_desc_end;
   logic                  token_empty;
   logic [GROUP_BITS-1:0] head_group;
+  logic [GROUP_BITS-1:0] group_floor;
   logic                  head_ended;
 
   msort_array #(
@@ -334,7 +335,7 @@ module msort
     .clk             (clk_sort),
     .init            (init),
     .advance         (advance),
-    .sort_group      (sort_group),
+    .group_floor     (group_floor),
     .leaf_head       (leaf_head),
     .leaf_second     (leaf_second),
     .leaf_has_head   (leaf_has_head),
@@ -556,6 +557,17 @@ module msort
       sort_group <= '0;
     end else if (active && !head_ended && sort_group != head_group) begin
       sort_group <= head_group;
+    end
+  end
+
+  // The array counts its rest bounds from a copy of sort_group - 1 of its
+  // own, because sort_group also times the readers' requests, and the
+  // array's compares on it made that net the latest path to the readers
+  always_ff @(posedge clk_sort) begin
+    if (init) begin
+      group_floor <= 3'd7;
+    end else if (active && !head_ended && sort_group != head_group) begin
+      group_floor <= head_group - 3'd1;
     end
   end
 

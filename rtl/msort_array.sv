@@ -9,7 +9,7 @@ module msort_array #(
   input  logic                       clk,
   input  logic                       init,
   input  logic                       advance,
-  input  logic [2:0]                 sort_group,
+  input  logic [2:0]                 group_floor,
 
   // Leaf FIFOs and their fill ports, entry = {skip, end, last, group, elem}
   input  logic [WAYS-1:0][69:0]      leaf_head,
@@ -381,15 +381,15 @@ module msort_array #(
 
   // Rest bounds span five groups, from sort_group - 1 to sort_group + 3, one
   // more than a modulo-8 compare of tags can order. They are therefore
-  // compared as distances from sort_group - 1.
+  // compared as distances from group_floor, which is sort_group - 1.
   function automatic logic [2:0] ahead_of(input logic [2:0] group);
-    return group - (sort_group - 3'd1);
+    return group - group_floor;
   endfunction
 
   // A hole after a bound of sort_group + 3 is kept at sort_group + 3, because
   // a tag four groups ahead would sort ahead of the current group
   function automatic logic [2:0] after(input logic [2:0] ahead);
-    return sort_group + ((ahead > 3'd3) ? 3'd3 : ahead);
+    return group_floor + ((ahead > 3'd3) ? 3'd4 : ahead + 3'd1);
   endfunction
 
   // Lowest rest bound
@@ -404,7 +404,7 @@ module msort_array #(
     end
     least_ahead   = least;
     least_next    = after(least);
-    release_group = (any_active || |bounding) ? least_next : sort_group;
+    release_group = (any_active || |bounding) ? least_next : group_floor + 3'd1;
   end
 
   // Hold-back: an entry later than another resting way's bound stays in its leaf
@@ -597,7 +597,7 @@ module msort_array #(
   assign token_desc_end  = cells[0].ended || (cells[1].ended && x.ended);
   // With every cell at rest the group being emitted is the one after the
   // lowest bound, so that the readers go on sending
-  assign head_group      = !cells[0].rest ? cells[0].group : (|bounding ? least_next : sort_group);
+  assign head_group      = !cells[0].rest ? cells[0].group : (|bounding ? least_next : group_floor + 3'd1);
   assign head_ended      = cells[0].ended;
   assign finished        = cells[0].ended && (desc_end_sent || advance);
 
