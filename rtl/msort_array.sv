@@ -336,8 +336,7 @@ module msort_array #(
   logic                  other_late;
   logic                  same_blocked;
   logic                  other_blocked;
-  logic                  any_rest;
-  logic [WAY_W-1:0]      first_rest_index;
+  logic [WAY_W-1:0]      first_rest_way;
   cell_t                 woken;
 
   // A skip entry that comes to rest bounds the other ways from the cycle in
@@ -366,16 +365,11 @@ module msort_array #(
       first_rest[j]  = cells[j].rest && (j == 0 || !cells[(j + WAYS - 1) % WAYS].rest);
     end
     any_active = cell_active[0];
-    any_rest   = |first_rest;
-    first_rest_index = '0;
+    first_rest_way = '0;
+    top_group      = '0;
     for (int j = 0; j < WAYS; j++) begin
-      if (first_rest[j]) begin
-        first_rest_index = WAY_W'(j);
-      end
-    end
-    top_group  = '0;
-    for (int j = 0; j < WAYS; j++) begin
-      top_group = top_group | ({3{last_active[j]}} & cells[j].group);
+      first_rest_way = first_rest_way | ({WAY_W{first_rest[j]}} & cells[j].way);
+      top_group      = top_group | ({3{last_active[j]}} & cells[j].group);
     end
   end
 
@@ -543,7 +537,7 @@ module msort_array #(
         if (entered && same_select[w]) begin
           released[w] <= 1'b0;
         end
-        if (release_cell && cells[first_rest_index].way == WAY_W'(w)) begin
+        if (release_cell && first_rest_way == WAY_W'(w)) begin
           released[w] <= 1'b1;
         end
       end
@@ -558,7 +552,7 @@ module msort_array #(
         if (entered && same_select[w]) begin
           resting[w] <= x.rest;
         end
-        if ((wake && other_select[w]) || (release_cell && cells[first_rest_index].way == WAY_W'(w))) begin
+        if ((wake && other_select[w]) || (release_cell && first_rest_way == WAY_W'(w))) begin
           resting[w] <= 1'b0;
         end
       end
