@@ -62,8 +62,9 @@ Record                      Subject
 sorter_empty_runs.rst       Skip tokens for empty runs in a MERGE run table,
                             and the review findings C1 to C5
 skip_cells.rst              Skip cells in the sorter, the resting-cell trial
-                            that did not fit the size limit, and the sorter's
-                            registers that synthesis finds equal to others
+                            that did not fit the size limit, the sorter's
+                            registers that synthesis finds equal to others,
+                            and the resting cells within the corrected size
 network_queues.rst          Prefetching queue readers, exact packet totals
                             across a link reset, and the review findings C6
                             to C14

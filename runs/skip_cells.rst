@@ -25,8 +25,11 @@ reached 1.0000 at 10 and 20 cycles, 0.9953 at 30 and 0.9813 at 37, and 40
 of the 96 tables of the known limits missed their bar instead of 50. The
 trial took the tile from 95,737 to 98,438 logic cells and missed the
 synthesis estimate of the clock by 50 ps, so it was taken out again
-(commit cc583a0). The sorter keeps its skip cells, and both tables stay
-listed misses of the kinds run.
+(commit cc583a0). Once the planned size had been corrected to 110,000
+logic cells, the resting cells were brought back with their faults fixed
+(section 8). The table with every element on one way then passes in the
+tile testbench at every latency, and the tile synthesizes to 96,770 logic
+cells.
 
 Registers that synthesis finds equal to others were removed at their cause
 in the sorter, and the tile synthesizes to 95,366 logic cells (commit
@@ -238,3 +241,159 @@ The equivalence of the placed netlist and its bad-gate case need a layout
 and were not run, nor were coverage, mutants, gate-level runs, the second
 simulator and the layout. The trial's figures are from seed 1 only, and the
 trial was not reviewed beyond its specification commit.
+
+8. Resting cells within the corrected size
+==========================================
+
+With the planned size corrected to 110,000 logic cells, the resting cells
+of the trial were brought onto the current sorter (window count and 4-bit
+ways, commit 19ce466) and their faults traced. The sorter's unit testbench
+failed at k = 12 with seed 2 in the table skip_4, where way 2's elements
+left again after they had been emitted and way 6 and way 10 followed out of
+order. At cycle 27,219 every resting way had a rest bound of 4 while
+sort_group was 1, because the readers may tag skip tokens up to three
+groups ahead. A released way's hole was then keyed at the start of group
+5, four groups ahead, and the compare of section 5.5, which takes the sign
+of the 3-bit difference, sorted it ahead of the elements of group 1. The
+cells were no longer in order, so the insertion lost way 3's element of
+group 4 and held way 6's element twice, and sort_group went from 1 to 5 and
+back. The trace is the following (way, kind, group, element index).
+
+::
+
+    27223  x = 6k1:56 | 6F1 9F1 10F1 2k1:42 11F2 5k2 3k4:a5 4F5 7R1 1R1 8R1 0R4
+    27224  x = 9k1:57 | 9F1 10F1 2k1:42 6k1:56 11F2 5k2 4F5 6k1:56 7R1 1R1 8R1 0R4
+
+Rest bounds lie from sort_group - 1 to sort_group + 3, five tags, which is
+one more than a modulo-8 compare orders. The fix compares bounds and the
+tags held against them as distances from sort_group - 1 and keeps every
+hole at or below sort_group + 3 (commit 15c1dd2). Four further faults then
+showed at other seeds and in ``make merge``, and were fixed in the same
+commit.
+
+============================================  ==================================================
+Case and effect                               Cause and fix
+============================================  ==================================================
+k = 12 seed 2, skip_5: group_end missing on   A way that entered in the same cycle was still
+the last element of way 7's run               taken as released, so its hole after the last
+                                              element kept its old group. The flag is ignored
+                                              in the cycle that the way enters.
+k = 12 seed 5, skip_2: way 7's group 1        A hole was lifted by a modulo-8 compare of bound
+skipped, sort_group from 1 to 4               4 with bound 0, which read 4 as earlier. Fixed
+                                              by the distances above.
+k = 12 seed 5, skip_3: no progress for        A way with its element in the leaf stood behind
+20,000 cycles                                 the first resting cell, whose way had no entry,
+                                              while a released hole circled in cell 0. A
+                                              waiting hole now releases the first resting cell
+                                              while a resting way has an element.
+``make merge`` seed 1, holders 40% empty at   A candidate selected in the cycle in which a skip
+37: 164 of 172 elements, way 2 in two cells   entry came to rest was not held back against its
+                                              bound. The new bound counts from that cycle.
+============================================  ==================================================
+
+Findings K1 and K2 of the resting-cell review (design review, section 8)
+cannot arise in the fixed design. A release is made only while x is a
+waiting hole or cell 0 rests, so the entering x is never an element
+compared against the released cell's old key, and the wake needs an active
+cell 0, so wake and release never act in one cycle.
+
+The trial's miss of the synthesis estimate by 50 ps ran from
+u_msort.sort_group to a clock gate of the readers. With the fixes the path
+from sort_group[1] to reader B met the clock by 2.9 ps, and its first 134 ps
+went to the two inverters that drive its 137 loads. The array now counts
+its bounds from a register of its own that holds sort_group - 1 behind the
+sorter's clock gate (commit 00f23bd). The path is then no longer among the
+four latest of the estimate, the last of which has 7.4 ps to spare, and the
+tile meets the estimate with 6 ps to spare on commit 2daf6a1, as main
+does.
+
+The readers' share of the remaining losses was traced in the merge unit
+testbench (figures of section 13.4 of the specification). In the table
+with every element on way 0 at 30 cycles, reader A sends 35 skip tokens in
+its lane, one for each cycle that the heavy way needs, and the window's 21
+spare entries cover fewer of them. 37 of the 42 lost cycles are holes of
+the heavy way at window refill or with data in flight. A sorter that took
+the tokens outside the lane would need a second port from the reader, so no
+change of the sorter was made. In the rotating table at 30 cycles the 206
+skip tokens waited 18 cycles on average in the readers' segment queues (79
+at most), behind 11 or 12 elements of other ways, and 34 of them waited 50
+cycles or more, until those elements' beats had returned. The way's hole
+then stands in cell 0 (465 cycles), or the late bound holds back the next
+way's first element (most of the 297 cycles with an entry in the leaf).
+
+The rates are listed in the following table, for the merge unit testbench
+(``+seed=1 +rate_only +rate_set=review +select=NAME``) and the sign-off bench
+check (``signoff run signoff/abacot_smt.toml --only bench --out
+build/signoff/bench_rest_final -j 2``), on main (commit 7215216) and on
+commit 2daf6a1.
+
+===========================  ================  ================  ================  ================
+Table and read latency       Unit bench, main  Unit bench, rest  Tile bench, main  Tile bench, rest
+===========================  ================  ================  ================  ================
+every element on way 0, 10   0.9666            0.9963            0.9786            1.0000
+every element on way 0, 30   0.9654            0.9828            0.9786            0.9962
+every element on way 0, 37   0.9434            0.9627            0.9677            0.9831
+run of 24 rotating, 10       0.8033            0.8546            0.7983            0.8546
+run of 24 rotating, 20       0.7236            0.6886            0.7259            0.7059
+run of 24 rotating, 30       0.5491            0.5378            0.5661            0.5376
+run of 24 rotating, 37       0.4519            0.4640            0.4612            0.4400
+===========================  ================  ================  ================  ================
+
+In the tile testbench 34 of the 96 tables miss their bar, against 40, and
+the workload's sorter_out_per_cycle is 0.3459 against 0.3466. Both one-way
+tables pass at every latency and the heavy runs of 24 on way 0 at 20 cycles
+pass. Three tables without a skip token fell below their bar (heavy runs of
+24 on way 11 at 20 cycles, 0.9951 to 0.9864, of 33 on way 11 at 30, 0.9951
+to 0.9873, and runs of 3 packed at 20, 1.0000 to 0.9813). Without skip
+tokens no way rests, and the sorter then behaves as main's, which the unit
+testbench's heavy tables confirm with equal rates. The tile testbench's
+memory model draws its ready and beat choices from one stream in every
+cycle, and the earlier tables now end sooner, so these tables run with
+other interleavings of the two readers' beats. That reading was not
+checked table by table. In ``make merge`` 81, 81, 75 and 81 tables miss
+their rate against 84, 85, 79 and 85 on main, and the rotating table falls
+at 20 and 30 cycles by up to 0.07 at seed 1.
+
+The cells are listed in the following table (synthesis at three cores, logic
+cells without buffers and ties).
+
+===========================================  ===========  ============  =============
+Build                                        Tile         msort unit    msort flops
+===========================================  ===========  ============  =============
+Main (7215216)                               94,172       18,636        5,534
+Resting cells brought on, fixed (15c1dd2)    97,410       21,258        5,768
+Order way instead of key copies (4bbaf73)    97,224       21,925        5,700
+Bound register (00f23bd)                     97,198       21,142        5,703
+One-hot select of the first rest (2daf6a1)   96,770       21,263        5,703
+===========================================  ===========  ============  =============
+
+The resting cells cost 2,598 logic cells and 169 flops in the tile, every
+one of the flops behind the sorter's clock gate (29,423 of 29,965 flops are
+gated, against 29,254 of 29,796, so the ungated 542 are main's). Each
+candidate's registered copy of its 38-bit key, of which 34 bits equal the
+candidate's own flops, was cut to the 4-bit way that the order needs. The
+unit counts move by several hundred cells between near-equal builds.
+
+The runs of commit 2daf6a1 are listed in the following table.
+
+=============================================  ===============================================
+Command                                        Result
+=============================================  ===============================================
+``tb/unit/msort/run.sh 12 16 20``,             every seed passes at k = 12, 16 and 20
+seeds 1 to 8
+``make merge``, four runs                      only the reset with the memory keeping its
+                                               reads fails, as on main, with the rate misses
+                                               above
+``signoff run ... --only bench -j 2``          bench 16 of 17, 34 of 96 tables miss
+``make synth``                                 96,770 logic cells, estimate met with 6 ps
+``make synth-unit SYNTH_UNIT=msort``           21,263 logic cells, met with 4 ps
+Equivalence of the synthesized netlist         equivalent, and the case with an undefined
+(``build/equiv/synth/passed`` and              read refused
+``build/equiv/undefined/refused``)
+=============================================  ===============================================
+
+The equivalence of the placed netlist and its bad-gate case need a layout
+and were not run, nor were coverage, mutants, gate-level runs, the second
+simulator and the layout. The merge unit testbench ran at seeds 1 to 3
+only, and the text of sections 5.3 to 5.6 was not reviewed again after this
+change.
