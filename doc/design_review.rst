@@ -935,10 +935,12 @@ were reviewed against the requirements with cases worked through the text
 of sections 5.4 to 5.6, 5.8, 5.9 and 13.4 as of commit a4cc1c5, before the
 RTL was written. The trial of commit b53c82d took the sorter from 19,229 to
 23,275 logic cells and failed the sorter's unit testbench at k = 12 with
-seed 2 (elements out of order from element 70), which was not traced, so
-the sorter was returned to its skip cells (runs/skip_cells.rst). Sections
-5.4 to 5.6 describe the skip cells again. The findings and their outcomes
-are listed in the following table.
+seed 2 (elements out of order from element 70), so the sorter was first
+returned to its skip cells. With the planned size corrected, the resting
+cells were built again with that fault and four others fixed (skip cells
+run record, section 8), and sections 5.3 to 5.6 describe them as built
+(commit 177d64d). The findings and their outcomes are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -952,12 +954,16 @@ are listed in the following table.
      - high
      - A release in place rewrites the first resting cell while the entering
        element is compared against its old key, so cells leave order.
-     - Not built. The trial's failure at seed 2 is of this kind but was not
-       traced to K1.
+     - Cannot arise as built. A release is made only while x is a waiting
+       hole or cell 0 rests, so no element is compared against a released
+       cell's old key. The failure at seed 2 had another cause, a hole keyed
+       four groups ahead of sort_group.
    * - K2
      - high
      - Wake and release both act on cell 1 in one cycle.
-     - Not built.
+     - Cannot arise as built. The wake needs an active cell 0, and a release
+       is made only with a waiting hole as x or with cell 0 resting, and not
+       in a cycle with a wake.
    * - K3
      - high
      - A way that holds the park can also take the slot as a second park.
@@ -971,16 +977,16 @@ are listed in the following table.
      - The hold-back rule stops step 3 of the rotating example, and the
        skip rule leaves bounds two groups below the next run, which bounds
        the rotating table near 0.92.
-     - Not built. K5's reading of the skip rule matches the 230 skip cells
-       of the rotating table at 10 cycles, which is how the design as built
-       sends its tokens (section 13.4).
+     - Open. The rotating table merges at 0.8546, 0.7059, 0.5376 and 0.4400
+       at 10, 20, 30 and 37 cycles in the tile testbench (section 13.4), and
+       its late bounds and tokens come from the readers.
    * - K6 to K13
      - medium and low
      - The cost of short gaps, rate figures from other commits, an ended way
        that rests, the rest check, the example's wait, the skip-token
        example, the rate definition and the compare width.
-     - Not built. K11 concerns the skip-token example of section 5.8, which
-       stands for the design as built and was not corrected in this change.
+     - Not reviewed again. K11 concerns the skip-token example of section
+       5.8, which was not corrected in this change.
 
 9. Open limits
 ==============
