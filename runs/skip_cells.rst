@@ -380,10 +380,13 @@ The runs of commit 2daf6a1 are listed in the following table.
 Command                                        Result
 =============================================  ===============================================
 ``tb/unit/msort/run.sh 12 16 20``,             every seed passes at k = 12, 16 and 20
-seeds 1 to 8
+seeds 1 to 32
 ``make merge``, four runs                      only the reset with the memory keeping its
                                                reads fails, as on main, with the rate misses
                                                above
+``merge_tb`` at seeds 4, 5 and 6               the same reset case fails alone, with 77, 76
+                                               and 79 rate misses
+``make units``                                 8 of 9 benches pass, merge fails as above
 ``signoff run ... --only bench -j 2``          bench 16 of 17, 34 of 96 tables miss
 ``make synth``                                 96,770 logic cells, estimate met with 6 ps
 ``make synth-unit SYNTH_UNIT=msort``           21,263 logic cells, met with 4 ps
