@@ -1057,6 +1057,10 @@ Sweep pointer, gap count, beats left,       cleared           cleared
 beats and requests owed, fold record
 Queue of table entry and sweep requests     cleared           cleared
 Slot and park (wait, sent, full, due)       cleared           cleared
+Group steps' flag, records' used, filled    cleared           cleared
+and dropped flags
+Group pointer                               set to the first  held until the
+                                            group             next desc_start
 Every way's run flag and entries owed       cleared           cleared
 Every way ended                             set, until the    set
                                             start-up pass
@@ -1146,6 +1150,114 @@ In the sorter the skip cell of group 12 leaves cell 0 at the start of group
 The first element of group 16 is requested at sort_group 13 and is needed
 when the skip cell of group 14 leaves cell 0, or at the latest at the start
 of group 15.
+
+In a MERGE run table each reader first reads its ways' entries in group
+steps, one request a group, in place of one step a way. A group step reads
+the beats that hold the entries of the reader's ways in one group, two or
+three beats at k = 12, and the reader takes the entries into a group record
+on arrival, four to a beat. While every run in the records holds one to
+four elements, the ways take their runs from the records and request their
+data as before, so that adjacent runs still share their beats. A group
+step costs one request where six way steps cost six, and it reads each
+table beat once.
+
+The reader keeps a group pointer, which steps through the ring like a way.
+It holds a ring pointer (5 bits), a tag (3 bits), the table cursor of the
+reader's first way and a fold flag. At desc_start it stands at the first
+group, and the start-up pass turns group steps on. The group pointer moves
+in one of three steps, each in one cycle and outside the issue pipeline.
+
+==================  ==========================================================
+Step                Taken when
+==================  ==========================================================
+Group step          the group has been swept, holds a run on some way, lies
+                    whole inside the table, a record is free, its tag is at
+                    most four ahead ((tag - sort_group) mod 8 <= 4), and the
+                    read request register is free in that cycle
+Pass                the group has been swept and holds no run, under the same
+                    lead
+Fold step           the group pointer is at the fold record's position with
+                    its fold flag clear
+==================  ==========================================================
+
+A group step claims a record, sends its request and moves the ring pointer
+by one, the tag by one and the cursor by k. A pass moves the ring pointer
+and the cursor alike and leaves the tag. A fold step adds the record's skip
+to the cursor and sets the fold flag, as a way's fold step does. The sweep's
+request, a data request and a table step of the issue pipeline go ahead of
+a group step in the same cycle.
+
+The request starts at the beat of the first way's entry and holds the beats
+up to that of the last way's entry. Where these beats cross a 4 KB page the
+group step is split into two requests, one on each page, which go out in
+consecutive free cycles of the request register and fill one record. Each
+request takes one entry of the queue of table entries and sweep requests,
+marked as a group request, with the record and the word of the first way's
+entry in its first beat. Because the ways owe no entry while group steps are
+made, two records split in two and three sweep requests queue at most seven
+entries, fewer than the queue holds.
+
+Each reader holds two group records. The fields of a record are listed in
+the following table.
+
+=====================  ======  ================================================
+Field                  Bits    Content
+=====================  ======  ================================================
+Start                  29      word address of the first way's run in the
+                               element array
+Offset, each way       5       words from the start to the way's run
+Length, each way       3       elements of the way's run
+Short                  1       every run of the record is short
+Ring pointer, tag      5, 3    the group's position and tag
+Cursor                 32      table cursor of the reader's first way
+Fold flag              1       the group pointer's fold flag at the step
+Used, filled, dropped  3       the record's state
+=====================  ======  ================================================
+
+A run is short when it holds one to four elements and starts 0 to 31 words
+after the first way's run. A record whose group holds a run that is not
+short, an empty run among them, is marked not short. The start takes the
+array's base address when the first way's entry is taken, and each way's
+offset and length are taken from the word that its place in the group and
+the first way's word select in the arriving beat. A record is filled when
+the last beat of its group step has arrived.
+
+The oldest filled record that is short places its runs. Each way without a
+run takes its run from it in the cycle in which it is found without one,
+with the address formed from the start and the way's offset, the length as
+its remaining elements and the record's tag. Adding the offset changes the
+low five bits of the address, and the rest takes the start's upper bits or
+those bits plus one, which is formed once for the record. A way therefore
+takes its next run as soon as the data request of its earlier run has been
+committed, without a read of its own. The record is free again once every
+way has taken its run.
+
+A record that is not short ends the group steps for the rest of the table.
+Once it is the oldest, is filled, and every way has requested its last run,
+with no table entry, slot or park to be written and no second request of a
+split step to send, every way is placed at the record's group. The ring
+pointer, tag, fold flag and cursor come from the record, the cursor of way j
+being the record's cursor plus j. At k = 12, 16 and 20 the reader's first
+way's cursor has fixed low two bits, so the ways' cursors are formed from
+the record's with one shared increment. Later records are dropped, their
+beats are taken on arrival and not used, and the ways make their own steps
+from that group on, as described above, once no record is held. Group
+steps also end when the group pointer reaches the sweep pointer after the
+sweep has ended, or a group that lies only partly inside the table. The
+ways are then placed at the group pointer, once no record is held, and
+read their last entries or find the end of the table with steps of their
+own.
+
+The tag lead of a group step is four, as for a way's step, so the entries
+of group g + 4 are read once sort_group reaches g. A record's runs take the
+record's tag, and their data requests keep the lead of section 4.6.
+
+While group steps are made, the ways owe no entry and send no skip token,
+because every group stepped holds a short run on every way of the reader.
+The park and the slot therefore stay free, and serve the ways' own steps
+after the group steps have ended. In the sweep's room rule and in the fold
+record's hold, the oldest record's ring pointer, or the group pointer while
+no record is held, stands for every way of the reader.
 
 5.9 Throughput
 --------------
@@ -2268,6 +2380,19 @@ and 5 twice. The request structure, not the port, is the limit of
 every short-run table that misses at 10 and 20 cycles, through the port's requests
 and beats that it takes.
 
+Group steps (section 5.8) lift the third bound for tables whose runs are
+all short. A group then costs a reader one table request of two or three
+beats and one data request a way, whose beats adjacent runs share. For a
+back-to-back group of runs of one, both readers together take the sweep's
+3 beats, 4 beats of entries and 4 data beats, 11 beats for 12 elements, and
+about 14.4 requests (2 table requests, 12 data requests and 3/8 of a sweep
+request), 0.83 elements a cycle at the port's one request a cycle. A
+gapped group of runs of one takes 19 beats, 0.63 elements a cycle. The
+bound of the step lead above applies to group steps as to way steps, and
+it is the lower one for runs of one from 20 cycles on and for runs of two
+at 37 cycles. A table that holds one group with a run that is not short
+reads its later groups in way steps and keeps the third bound from there.
+
 With the shared requests described below, a group of short runs costs a
 reader one table request and one data request, and a reader keeps up to
 four groups stepped ahead. A back-to-back group of runs of one then costs
@@ -2297,15 +2422,13 @@ The figures are the FIGURE merge_fixed_latency lines of the merge unit
 testbench at commit c6aefe8, seed 1, run with +rate_only +rate_set=short.
 Back-to-back tables start at element 0, and tables on own beats start each
 run on a 32-byte boundary, as the tile testbench lays them (section 13).
-The shared requests are not in the design, and the figures above are those
-of the present readers. Two steps toward them were tried and left out for
-size. Joining a data request to the reader's request still waiting at the
-port raised the tables on their own beats by up to 0.044, cleared none, and
-took synthesis to 96,182 logic cells. Group steps, with two group records a
-reader whose runs are written to the ways as each way becomes free and
-requested way by way, and a group step split at a 4 KB page, gave the rates
-of the following table in the same testbench and run, and took synthesis to
-103,955 logic cells.
+The figures above are those of the readers without group steps. Joining
+a data request to the reader's request still waiting at the port was tried
+and left out for size. It raised the tables on their own beats by up to
+0.044, cleared none, and took synthesis to 96,182 logic cells. The first
+build of the group steps, whose records held a full address a way, gave the
+rates of the following table in the same testbench and run, and took
+synthesis to 103,955 logic cells.
 
 =================  =========  =========  =========  =========
 Table              10         20         30         37
@@ -2329,9 +2452,11 @@ steps up to six tags ahead, runs of two gave 0.9734 and 0.9540 at 30 and
 37 cycles, but one table of the merge unit testbench lost elements, so a
 lead beyond four needs its own review.
 
-Shared requests, which would lift the third bound, are described in the
-rest of this section. They are not in the design, whose ways step on their
-own as section 5.8 describes. A table that the tile writes has its runs back to back, so the entries of a reader's ways in one
+Shared requests, which would also share a group's data request, are
+described in the rest of this section. They are not in the design, which
+shares only the table read in its group steps (section 5.8). The sketch
+below keeps its own records and rules, which the group steps do not
+follow. A table that the tile writes has its runs back to back, so the entries of a reader's ways in one
 group lie in two beats at k = 12 (three where the table does not start on a
 beat), and their runs of one to four elements in a few more. Each reader
 keeps a group pointer, a ring pointer and tag of its own that step through
