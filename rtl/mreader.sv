@@ -227,6 +227,66 @@ module mreader
   logic [31:0]   park_length;
   logic [2:0]    park_group;
 
+  // Group steps: the reader's group pointer, and records of the entries of
+  // the reader's ways in one group, read in one request
+  localparam int RECS    = 2;
+  localparam int REC_PTR = $clog2(RECS);
+
+  logic                group_on;
+  logic                group_busy;
+  logic [RING_PTR-1:0] group_ring;
+  logic [2:0]          group_tag;
+  logic [31:0]         group_cursor;
+  logic                group_folded;
+  logic [28:0]         group_word;
+  logic [4:0]          span_words;
+  logic [2:0]          group_span;
+  logic [2:0]          group_lead;
+  logic                group_fits;
+  logic [7:0]          page_room;
+  logic                group_cross;
+  logic [2:0]          first_beats;
+  logic                fold_due;
+  logic                port_free;
+  logic                group_move;
+  logic                group_fold;
+  logic                group_pass;
+  logic                group_push;
+  logic                group_part;
+  logic                group_last;
+  logic                group_second;
+  logic                group_stop;
+  logic                group_free;
+  logic                group_apply;
+  logic                group_fall;
+  logic                group_place;
+  logic [1:0]          group_beat;
+
+  logic [RECS-1:0]     rec_used;
+  logic [RECS-1:0]     rec_filled;
+  logic [RECS-1:0]     rec_drop;
+  logic [REC_PTR-1:0]  rec_wr;
+  logic [REC_PTR-1:0]  rec_rd;
+  logic [REC_PTR-1:0]  rec_fill;
+  logic                rec_place;
+  logic [NW-1:0]       rec_applied;
+  logic [28:0]         rec_start  [RECS];
+  logic [4:0]          rec_offset [RECS][NW];
+  logic [2:0]          rec_length [RECS][NW];
+  logic [RECS-1:0]     rec_short;
+  logic [RING_PTR-1:0] rec_ring   [RECS];
+  logic [2:0]          rec_tag    [RECS];
+  logic [31:0]         rec_cursor [RECS];
+  logic [RECS-1:0]     rec_folded;
+
+  logic [NW-1:0]       way_apply;
+  logic [28:0]         place_addr [NW];
+  logic [RING_PTR-1:0] place_ring;
+  logic [2:0]          place_tag;
+  logic [31:0]         place_cursor;
+  logic                place_folded;
+  logic [31:0]         place_way_cursor [NW];
+
   // Single write port shared by start-up, rewind, table entries, the slot and
   // commit
   logic          wp_addr_en;
@@ -241,13 +301,20 @@ module mreader
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < NW; j++) begin
-      if (wp_addr_en && wp_way == LW'(j)) begin
-        way_addr[j] <= wp_addr;
+      if (way_apply[j]) begin
+        way_addr[j] <= place_addr[j];
+        way_rem[j]  <= {29'd0, rec_length[rec_rd][j]};
+      end else begin
+        if (wp_addr_en && wp_way == LW'(j)) begin
+          way_addr[j] <= wp_addr;
+        end
+        if (wp_rem_en && wp_way == LW'(j)) begin
+          way_rem[j] <= wp_rem;
+        end
       end
-      if (wp_rem_en && wp_way == LW'(j)) begin
-        way_rem[j] <= wp_rem;
-      end
-      if (wp_cursor_en && wp_way == LW'(j)) begin
+      if (group_place) begin
+        way_cursor[j] <= place_way_cursor[j];
+      end else if (wp_cursor_en && wp_way == LW'(j)) begin
         way_cursor[j] <= wp_cursor;
       end
     end
@@ -461,7 +528,7 @@ module mreader
                       ~(park_wait & (park_way == LW'(j)));
       lead_ok[j]         = ~mode_lead | ~ahead[2];
       fetch_ok[j]        = fetch_ahead <= 3'd4;
-      skip_due[j]        = mode_table & ~way_done[j] &
+      skip_due[j]        = mode_table & ~way_done[j] & ~group_busy &
                            ((known_ahead == 3'd3) | (known_ahead == 3'd4)) &
                            ((floor_ahead == 3'd7) | (floor_ahead <= 3'd1));
       credit_ok[j]       = ~mode_credit | credit_fill[j] | credit_tail[j];
@@ -478,7 +545,7 @@ module mreader
       // knee of beats and credits their data requests cost it output
       // cycles. A way that finds the end of the table ahead waits for its
       // run and its entries before it ends.
-      step_ok[j]         = mode_table & ~way_done[j] & fetch_ok[j] &
+      step_ok[j]         = mode_table & ~way_done[j] & fetch_ok[j] & ~group_busy &
                            (way_has_run[j] ? run_more[j] & swept[j] & slot_room[j] & ~way_table_end[j]
                                            : way_pending[j] ? (park_room[j] | spare_room[j]) & swept[j] & ~way_table_end[j] & beats_spare
                                                             : swept[j] | sweep_done);
@@ -848,7 +915,7 @@ module mreader
     if (reset) begin
       ar_valid <= 1'b0;
       ar_stale <= 1'b0;
-    end else if (ar_push || sweep_push) begin
+    end else if (ar_push || sweep_push || group_push) begin
       ar_valid <= 1'b1;
       ar_stale <= 1'b0;
     end else begin
@@ -872,6 +939,12 @@ module mreader
     end else if (sweep_push) begin
       ar_beat       <= {mem_base_hi, sweep_beat};
       ar_beats_less <= sweep_len - 4'd1;
+    end else if (group_push && group_second) begin
+      ar_beat       <= {mem_base_hi, group_word[28:9] + 20'd1, 7'd0};
+      ar_beats_less <= {1'b0, group_span - first_beats - 3'd1};
+    end else if (group_push) begin
+      ar_beat       <= {mem_base_hi, group_word[28:2]};
+      ar_beats_less <= {1'b0, (group_cross ? first_beats : group_span) - 3'd1};
     end
   end
 
@@ -941,6 +1014,8 @@ module mreader
 
   logic [OWED_BITS-1:0] other_before [OTHERS];
   logic                 other_sweep  [OTHERS];
+  logic                 other_group  [OTHERS];
+  logic                 other_part   [OTHERS];
   logic [LW-1:0]        other_way    [OTHERS];
   logic [1:0]           other_offset [OTHERS];
 
@@ -951,6 +1026,8 @@ module mreader
 
   logic [OWED_BITS-1:0] before_read [OTHER_SLOTS];
   logic                 sweep_read  [OTHER_SLOTS];
+  logic                 group_read  [OTHER_SLOTS];
+  logic                 part_read   [OTHER_SLOTS];
   logic [LW-1:0]        way_read    [OTHER_SLOTS];
   logic [1:0]           offset_read [OTHER_SLOTS];
 
@@ -958,11 +1035,15 @@ module mreader
     if (slot < OTHERS) begin : g_entry
       assign before_read[slot] = other_before[slot];
       assign sweep_read[slot]  = other_sweep[slot];
+      assign group_read[slot]  = other_group[slot];
+      assign part_read[slot]   = other_part[slot];
       assign way_read[slot]    = other_way[slot];
       assign offset_read[slot] = other_offset[slot];
     end else begin : g_pad
       assign before_read[slot] = '0;
       assign sweep_read[slot]  = 1'b0;
+      assign group_read[slot]  = 1'b0;
+      assign part_read[slot]   = 1'b0;
       assign way_read[slot]    = '0;
       assign offset_read[slot] = '0;
     end
@@ -979,11 +1060,13 @@ module mreader
   logic                 data_push;
   logic                 r_entry;
   logic                 r_sweep;
+  logic                 r_group;
 
-  assign other_push  = (ar_push & s3_entry) | sweep_push;
+  assign other_push  = (ar_push & s3_entry) | sweep_push | group_push;
   assign data_push   = ar_push & ~s3_entry;
   assign r_keep_data = r_keep & ~head_other;
-  assign r_entry     = r_keep & head_other & ~sweep_read[other_rd];
+  assign r_entry     = r_keep & head_other & ~sweep_read[other_rd] & ~group_read[other_rd];
+  assign r_group     = r_keep & head_other & group_read[other_rd];
   assign r_sweep     = r_keep & head_other & sweep_read[other_rd];
   assign other_pop   = r_keep & head_other & r_last;
   assign tail_now    = tail_beats - OWED_BITS'(r_keep_data & (other_count == '0));
@@ -1024,8 +1107,10 @@ module mreader
       if (other_push && other_wr == OTHER_PTR'(i)) begin
         other_before[i] <= tail_now;
         other_sweep[i]  <= sweep_push;
-        other_way[i]    <= s3_way;
-        other_offset[i] <= s3_addr[1:0];
+        other_group[i]  <= group_push;
+        other_part[i]   <= group_part;
+        other_way[i]    <= group_push ? LW'(rec_wr) : s3_way;
+        other_offset[i] <= group_push ? group_word[1:0] : s3_addr[1:0];
       end else if (r_keep_data && other_count != '0 && other_rd == OTHER_PTR'(i)) begin
         other_before[i] <= other_before[i] - 1'b1;
       end
@@ -1069,13 +1154,27 @@ module mreader
   // RING - (n + 1) SWEEP_CLOSE groups behind the sweep
   logic [SWEEP_DEPTH-1:0] ring_room;
 
+  // While group steps are made, the oldest group record, or the group
+  // pointer, stands for every way of the reader, whose own ring pointers
+  // wait to be placed
+  logic [RING_PTR-1:0] group_at;
+
+  assign group_at = (rec_used != '0) ? rec_ring[rec_rd] : group_ring;
+
   always_comb begin
-    ring_room = '1;
+    logic [RING_PTR-1:0] group_behind;
+    ring_room    = '1;
+    group_behind = sweep_wr - group_at;
+    for (int n = 0; n < SWEEP_DEPTH; n++) begin
+      if (group_on && group_behind > RING_PTR'(RING - (n + 1) * SWEEP_CLOSE)) begin
+        ring_room[n] = 1'b0;
+      end
+    end
     for (int j = 0; j < NW; j++) begin
       logic [RING_PTR-1:0] behind;
       behind = sweep_wr - way_ring[j];
       for (int n = 0; n < SWEEP_DEPTH; n++) begin
-        if (!way_done[j] && behind > RING_PTR'(RING - (n + 1) * SWEEP_CLOSE)) begin
+        if (!group_on && !way_done[j] && behind > RING_PTR'(RING - (n + 1) * SWEEP_CLOSE)) begin
           ring_room[n] = 1'b0;
         end
       end
@@ -1090,9 +1189,9 @@ module mreader
   always_comb begin
     logic [RING_PTR-1:0] to_sweep;
     to_sweep  = sweep_wr - fold_pos;
-    fold_held = 1'b0;
+    fold_held = group_on & (RING_PTR'(sweep_wr - group_at) >= to_sweep);
     for (int j = 0; j < NW; j++) begin
-      if (!way_done[j] && RING_PTR'(sweep_wr - way_ring[j]) >= to_sweep) begin
+      if (!group_on && !way_done[j] && RING_PTR'(sweep_wr - way_ring[j]) >= to_sweep) begin
         fold_held = 1'b1;
       end
     end
@@ -1755,6 +1854,241 @@ module mreader
   end
 
   // ---------------------------------------------------------------------------
+  // Group steps
+  // ---------------------------------------------------------------------------
+  assign group_busy = group_on | (rec_used != '0);
+  assign group_word = b_addr[31:3] + group_cursor[28:0];
+  assign span_words = {3'd0, group_word[1:0]} + 5'(NW) + 5'd3;
+  assign group_span = span_words[4:2];
+  assign group_lead = group_tag - sort_group;
+
+  // A group step reads a whole group of the reader's entries, in two
+  // requests where their beats cross a 4 KB page
+  assign group_fits  = {1'b0, group_cursor} + 33'(NW) <= {1'b0, run_count};
+  assign page_room   = 8'd128 - {1'b0, group_word[8:2]};
+  assign group_cross = page_room < {5'd0, group_span};
+  assign first_beats = page_room[2:0];
+  assign fold_due    = fold_valid & (fold_pos == group_ring) & ~group_folded;
+  assign port_free   = ~ar_push & ~sweep_push & (~ar_valid | ar_take);
+
+  // No group is stepped in the cycle that hands the ways their own steps,
+  // because the record it took would not be marked as dropped
+  assign group_move  = group_on & ~init_active & ~flush & (group_ring != sweep_wr) & (group_lead <= 3'd4) &
+                       ~group_fall;
+  assign group_fold  = group_move & fold_due;
+  assign group_pass  = group_move & ~fold_due & group_fits & ~ring_any[group_ring[RING_PTR-2:0]];
+  assign group_push  = port_free & (group_second |
+                                    (group_move & ~fold_due & group_fits & ring_any[group_ring[RING_PTR-2:0]] &
+                                     ~rec_used[rec_wr]));
+  assign group_part  = group_push & group_cross & ~group_second;
+  assign group_last  = group_push & ~group_part;
+  assign group_stop  = group_on & ~init_active & ~flush & (rec_used == '0) & ~group_second &
+                       ((group_ring == sweep_wr) ? sweep_done : ~fold_due & ~group_fits);
+
+  // Each way takes its run from the oldest record once its earlier run has
+  // been requested. A record that is not short hands the ways their own
+  // steps once they have requested every run before it.
+  assign group_free  = rec_used[rec_rd] & rec_filled[rec_rd];
+  assign rec_place   = group_free & ~rec_drop[rec_rd] & rec_short[rec_rd];
+  assign way_apply   = {NW{rec_place}} & ~rec_applied & ~way_has_run;
+  assign group_apply = rec_place & ((rec_applied | way_apply) == '1);
+  assign group_fall  = group_free & ~rec_drop[rec_rd] & ~rec_short[rec_rd] & (way_has_run == '0) &
+                       ~entry_valid & ~slot_due & ~park_due & ~group_second;
+  assign group_place = group_fall | group_stop;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      group_on <= 1'b0;
+    end else if (init_last) begin
+      group_on <= mode_table;
+    end else if (group_place) begin
+      group_on <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_start) begin
+      group_ring   <= '0;
+      group_tag    <= 3'd0;
+      group_cursor <= 32'(W0);
+      group_folded <= 1'b0;
+    end else if (group_fold || group_last || group_pass) begin
+      group_ring   <= group_fold ? group_ring : group_ring + 1'b1;
+      group_tag    <= group_tag + {2'd0, group_last};
+      group_cursor <= group_cursor + (group_fold ? {16'd0, fold_skip} : stride);
+      group_folded <= group_fold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      group_second <= 1'b0;
+    end else if (group_push) begin
+      group_second <= group_part;
+    end
+  end
+
+  // Records
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      rec_used    <= '0;
+      rec_filled  <= '0;
+      rec_drop    <= '0;
+      rec_wr      <= '0;
+      rec_rd      <= '0;
+      group_beat  <= '0;
+      rec_applied <= '0;
+    end else begin
+      rec_applied <= group_apply ? '0 : rec_applied | way_apply;
+      if (group_push && !group_second) begin
+        rec_used[rec_wr]   <= 1'b1;
+        rec_filled[rec_wr] <= 1'b0;
+        rec_drop[rec_wr]   <= 1'b0;
+      end
+      if (group_last) begin
+        rec_wr <= rec_wr + 1'b1;
+      end
+      if (r_group) begin
+        group_beat <= (other_pop && !part_read[other_rd]) ? 2'd0 : group_beat + 2'd1;
+        if (other_pop && !part_read[other_rd]) begin
+          rec_filled[rec_fill] <= 1'b1;
+        end
+      end
+      if (group_fall) begin
+        rec_drop <= rec_used;
+      end
+      if (group_apply || group_fall || (group_free && rec_drop[rec_rd])) begin
+        rec_used[rec_rd] <= 1'b0;
+        rec_rd           <= rec_rd + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_push && !group_second) begin
+      rec_ring[rec_wr]   <= group_ring;
+      rec_tag[rec_wr]    <= group_tag;
+      rec_cursor[rec_wr] <= group_cursor;
+      rec_folded[rec_wr] <= group_folded;
+    end
+  end
+
+  // Entries of a group step, four to a beat. Each word of the beat is
+  // checked once against the first way's run, whose start is taken from the
+  // first beat and held for the beats after it, and each way takes the word
+  // of its place in the group.
+  logic [28:0]   word_start [4];
+  logic [4:0]    word_offset [4];
+  logic [2:0]    word_length [4];
+  logic [3:0]    word_short;
+  logic          fill_first;
+  logic [28:0]   fill_start;
+  logic [28:0]   first_start;
+  logic [23:0]   first_next;
+  logic [NW-1:0] way_here;
+  logic [1:0]    way_word [NW];
+  logic          fill_short;
+
+  assign rec_fill    = way_read[other_rd][REC_PTR-1:0];
+  assign fill_first  = group_beat == 2'd0;
+  assign first_start = fill_first ? word_start[offset_read[other_rd]] : fill_start;
+  assign first_next  = first_start[28:5] + 24'd1;
+
+  for (genvar w = 0; w < 4; w++) begin : g_word
+    assign word_start[w]  = r_data[64 * w +: 29];
+    assign word_length[w] = r_data[64 * w + 32 +: 3];
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      logic [5:0] low;
+      logic       in_reach;
+      low            = {1'b0, word_start[w][4:0]} - {1'b0, first_start[4:0]};
+      in_reach       = low[5] ? (word_start[w][28:5] == first_next) : (word_start[w][28:5] == first_start[28:5]);
+      word_offset[w] = low[4:0];
+      word_short[w]  = in_reach & (r_data[64 * w + 35 +: 29] == '0) & (word_length[w] != 3'd0) &
+                       (word_length[w] <= 3'd4);
+    end
+    fill_short = fill_first | rec_short[rec_fill];
+    for (int j = 0; j < NW; j++) begin
+      logic [3:0] place;
+      place       = 4'(j) + {2'd0, offset_read[other_rd]};
+      way_here[j] = place[3:2] == group_beat;
+      way_word[j] = place[1:0];
+      if (way_here[j] && !word_short[way_word[j]]) begin
+        fill_short = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_group && fill_first) begin
+      fill_start         <= first_start;
+      rec_start[rec_fill] <= a_addr[31:3] + first_start;
+    end
+    if (r_group) begin
+      rec_short[rec_fill] <= fill_short;
+    end
+    for (int j = 0; j < NW; j++) begin
+      if (r_group && way_here[j]) begin
+        rec_offset[rec_fill][j] <= word_offset[way_word[j]];
+        rec_length[rec_fill][j] <= word_length[way_word[j]];
+      end
+    end
+  end
+
+  // Placement. A way's address adds its offset to the low five bits of the
+  // start and takes the upper bits or the upper bits plus one. The reader's
+  // first way has fixed low cursor bits where k is a multiple of four, so
+  // the ways' cursors take the upper bits or the upper bits plus one too.
+  logic [23:0] place_next;
+
+  assign place_next = rec_start[rec_rd][28:5] + 24'd1;
+
+  always_comb begin
+    place_ring   = group_ring;
+    place_tag    = group_tag;
+    place_cursor = group_cursor;
+    place_folded = group_folded;
+    if (group_fall) begin
+      place_ring   = rec_ring[rec_rd];
+      place_tag    = rec_tag[rec_rd];
+      place_cursor = rec_cursor[rec_rd];
+      place_folded = rec_folded[rec_rd];
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < NW; j++) begin
+      logic [5:0] low;
+      low = {1'b0, rec_start[rec_rd][4:0]} + {1'b0, rec_offset[rec_rd][j]};
+      place_addr[j] = {low[5] ? place_next : rec_start[rec_rd][28:5], low[4:0]};
+    end
+  end
+
+  if (SORTER_WAYS % 4 == 0) begin : g_place_quad
+    localparam int LOW = W0 % 4;
+    localparam int UPS = (LOW + NW + 3) / 4;
+
+    logic [29:0] cursor_up [UPS];
+
+    always_comb begin
+      for (int m = 0; m < UPS; m++) begin
+        cursor_up[m] = place_cursor[31:2] + 30'(m);
+      end
+      for (int j = 0; j < NW; j++) begin
+        place_way_cursor[j] = {cursor_up[(LOW + j) / 4], 2'((LOW + j) % 4)};
+      end
+    end
+  end else begin : g_place_add
+    always_comb begin
+      for (int j = 0; j < NW; j++) begin
+        place_way_cursor[j] = place_cursor + 32'(j);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Way state updates
   // ---------------------------------------------------------------------------
   logic        init_cursor;
@@ -1844,6 +2178,8 @@ module mreader
           way_has_run[j] <= 1'b0;
           way_done[j]    <= 1'b0;
         end
+      end else if (way_apply[j]) begin
+        way_has_run[j] <= 1'b1;
       end else begin
         // A table entry stalls the pipeline, so no commit comes with it
         if (entry_valid && entry_way == LW'(j)) begin
@@ -1882,9 +2218,11 @@ module mreader
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < NW; j++) begin
-      way_next_group[j] <= desc_start ? 3'd0 : way_next_group[j] + {2'd0, s3_read & step_hit[j]};
-      way_ring[j]       <= desc_start ? '0 : way_ring[j] + RING_PTR'(step_hit[j] & ~s3_fold);
-      way_folded[j]     <= ~desc_start & (step_hit[j] ? s3_fold : way_folded[j]);
+      way_next_group[j] <= desc_start ? 3'd0 : group_place ? place_tag :
+                           way_next_group[j] + {2'd0, s3_read & step_hit[j]};
+      way_ring[j]       <= desc_start ? '0 : group_place ? place_ring :
+                           way_ring[j] + RING_PTR'(step_hit[j] & ~s3_fold);
+      way_folded[j]     <= ~desc_start & (group_place ? place_folded : step_hit[j] ? s3_fold : way_folded[j]);
       way_table_end[j]  <= ~desc_start & (way_table_end[j] | (commit_table & ~s3_ok & (s3_way == LW'(j))));
     end
   end
@@ -1908,6 +2246,9 @@ module mreader
       end else begin
         if (wp_group_en && wp_way == LW'(j)) begin
           way_group[j] <= wp_group;
+        end
+        if (way_apply[j]) begin
+          way_group[j] <= rec_tag[rec_rd];
         end
         if (entry_valid && !entry_ahead && entry_way == LW'(j)) begin
           way_group[j] <= entry_group;
