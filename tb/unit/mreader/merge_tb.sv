@@ -1063,6 +1063,16 @@ module merge_tb;
     late_park_entries = 0;
     merge_short("park at table end", 32'h01A0_0000, 32'h01A8_0008, 16, 1);
     merge_stretch("park by empty groups", 32'h01B0_0000, 32'h01B8_0008, 20, 6, 3, 1);
+    // Group steps read the table above with no way's own step. A run of
+    // eight on each reader's first way in group 0 hands the ways their own
+    // steps there, so that the park is still taken next to empty groups.
+    begin
+      int lengths [$];
+      for (int n = 0; n < 20 * K; n++) begin
+        lengths.push_back((n / K >= 6 && n / K < 9) ? 0 : (n < K && n % SPLIT == 0) ? 8 : 1);
+      end
+      merge_lengths("park by empty groups after a long run", 32'h01B4_0000, 32'h01BC_0008, lengths, 1, 1 << 30);
+    end
     merge_skew("slot at table end", 32'h01C0_0000, 32'h01C8_0008, 0, 16, 24);
     merge_skew("slot at table end on reader B", 32'h01C0_0000, 32'h01C8_0008, K - 1, 16, 24);
 
