@@ -48,6 +48,8 @@ module mreader
   output logic                        sweep_done_out,
   output logic [SWEEP_DEPTH-1:0]      sweep_room_out,
   input  logic [SWEEP_RING-1:0]       sweep_ring_in,
+  output logic [SWEEP_RING-1:0]       sweep_short_out,
+  input  logic [SWEEP_RING-1:0]       sweep_short_in,
   input  logic [$clog2(SWEEP_RING):0] sweep_wr_in,
   input  logic                        sweep_done_in,
   input  logic [SWEEP_DEPTH-1:0]      sweep_room_in,
@@ -197,6 +199,7 @@ module mreader
 
   // Sweep ring: one bit a group, set when the group holds a run on any way
   logic [RING-1:0]     ring_any;
+  logic [RING-1:0]     ring_short;
   logic [RING_PTR-1:0] sweep_wr;
 
   // Fold record: run-less groups past the first FOLD_GAP in a row take no ring
@@ -234,6 +237,8 @@ module mreader
 
   logic                group_on;
   logic                group_busy;
+  logic                group_hold;
+  logic                group_moved;
   logic [RING_PTR-1:0] group_ring;
   logic [2:0]          group_tag;
   logic [31:0]         group_cursor;
@@ -247,6 +252,8 @@ module mreader
   logic                group_cross;
   logic [2:0]          first_beats;
   logic                fold_due;
+  logic                group_any;
+  logic                group_long;
   logic                port_free;
   logic                group_move;
   logic                group_fold;
@@ -528,7 +535,7 @@ module mreader
                       ~(park_wait & (park_way == LW'(j)));
       lead_ok[j]         = ~mode_lead | ~ahead[2];
       fetch_ok[j]        = fetch_ahead <= 3'd4;
-      skip_due[j]        = mode_table & ~way_done[j] & ~group_busy &
+      skip_due[j]        = mode_table & ~way_done[j] & ~group_hold &
                            ((known_ahead == 3'd3) | (known_ahead == 3'd4)) &
                            ((floor_ahead == 3'd7) | (floor_ahead <= 3'd1));
       credit_ok[j]       = ~mode_credit | credit_fill[j] | credit_tail[j];
@@ -545,7 +552,7 @@ module mreader
       // knee of beats and credits their data requests cost it output
       // cycles. A way that finds the end of the table ahead waits for its
       // run and its entries before it ends.
-      step_ok[j]         = mode_table & ~way_done[j] & fetch_ok[j] & ~group_busy &
+      step_ok[j]         = mode_table & ~way_done[j] & fetch_ok[j] & ~group_hold &
                            (way_has_run[j] ? run_more[j] & swept[j] & slot_room[j] & ~way_table_end[j]
                                            : way_pending[j] ? (park_room[j] | spare_room[j]) & swept[j] & ~way_table_end[j] & beats_spare
                                                             : swept[j] | sweep_done);
@@ -1208,6 +1215,7 @@ module mreader
     logic        first;
     logic [4:0]  position;
     logic        any;
+    logic        short;
     logic [4:0]  owed;
     logic [1:0]  requests;
     logic        tail;
@@ -1215,8 +1223,10 @@ module mreader
     logic [3:0]  to_page;
     logic [4:0]  position_next;
     logic        any_next;
+    logic        short_next;
     logic        close;
     logic        close_any;
+    logic        close_short;
     logic        fold;
     // Run-less groups written into the ring since the last group with a
     // run, held at FOLD_GAP
@@ -1239,17 +1249,24 @@ module mreader
     always_comb begin
       position_next = position;
       any_next      = any;
+      short_next    = short;
       close         = 1'b0;
       close_any     = 1'b0;
+      close_short   = 1'b0;
       for (int i = 0; i < 4; i++) begin
         if (!first || 2'(i) >= skip) begin
           if (r_data[64 * i + 32 +: 32] != 32'd0) begin
             any_next = 1'b1;
           end
+          if (r_data[64 * i + 32 +: 32] == 32'd0 || r_data[64 * i + 32 +: 32] > 32'd4) begin
+            short_next = 1'b0;
+          end
           if (position_next == 5'(SORTER_WAYS - 1)) begin
             close         = 1'b1;
             close_any     = any_next;
+            close_short   = short_next;
             any_next      = 1'b0;
+            short_next    = 1'b1;
             position_next = 5'd0;
           end else begin
             position_next = position_next + 5'd1;
@@ -1317,6 +1334,7 @@ module mreader
         first      <= 1'b1;
         position   <= '0;
         any        <= 1'b0;
+        short      <= 1'b1;
       end else begin
         if (sweep_push) begin
           sweep_beat <= sweep_beat + {23'd0, sweep_len};
@@ -1325,6 +1343,7 @@ module mreader
           first    <= 1'b0;
           position <= position_next;
           any      <= any_next;
+          short    <= short_next;
         end
       end
     end
@@ -1334,15 +1353,18 @@ module mreader
       for (int i = 0; i < RING; i++) begin
         if (sweep_wr[RING_PTR-2:0] == (RING_PTR-1)'(i)) begin
           if (r_sweep && close && !fold) begin
-            ring_any[i] <= close_any;
+            ring_any[i]   <= close_any;
+            ring_short[i] <= close_short;
           end else if (tail) begin
-            ring_any[i] <= any;
+            ring_any[i]   <= any;
+            ring_short[i] <= 1'b0;
           end
         end
       end
     end
 
     assign sweep_ring_out = ring_any;
+    assign sweep_short_out = ring_short;
     assign sweep_wr_out   = sweep_wr;
     assign sweep_done_out = sweep_done;
     assign fold_valid_out = fold_valid;
@@ -1353,6 +1375,8 @@ module mreader
     assign sweep_len      = 4'd1;
     assign sweep_push     = 1'b0;
     assign ring_any       = sweep_ring_in;
+    assign ring_short     = sweep_short_in;
+    assign sweep_short_out = '0;
     assign sweep_wr       = sweep_wr_in;
     assign sweep_done     = sweep_done_in;
     assign sweep_ring_out = '0;
@@ -1876,14 +1900,16 @@ module mreader
   assign group_move  = group_on & ~init_active & ~flush & (group_ring != sweep_wr) & (group_lead <= 3'd4) &
                        ~group_fall;
   assign group_fold  = group_move & fold_due;
-  assign group_pass  = group_move & ~fold_due & group_fits & ~ring_any[group_ring[RING_PTR-2:0]];
+  assign group_any   = ring_any[group_ring[RING_PTR-2:0]];
+  assign group_long  = group_any & ~ring_short[group_ring[RING_PTR-2:0]];
+  assign group_pass  = group_move & ~fold_due & group_fits & ~group_any;
   assign group_push  = port_free & (group_second |
-                                    (group_move & ~fold_due & group_fits & ring_any[group_ring[RING_PTR-2:0]] &
+                                    (group_move & ~fold_due & group_fits & group_any & ~group_long &
                                      ~rec_used[rec_wr]));
   assign group_part  = group_push & group_cross & ~group_second;
   assign group_last  = group_push & ~group_part;
   assign group_stop  = group_on & ~init_active & ~flush & (rec_used == '0) & ~group_second &
-                       ((group_ring == sweep_wr) ? sweep_done : ~fold_due & ~group_fits);
+                       ((group_ring == sweep_wr) ? sweep_done : ~fold_due & (~group_fits | group_long));
 
   // Each way takes its run from the oldest record once its earlier run has
   // been requested. A record that is not short hands the ways their own
@@ -1895,6 +1921,12 @@ module mreader
   assign group_fall  = group_free & ~rec_drop[rec_rd] & ~rec_short[rec_rd] & (way_has_run == '0) &
                        ~entry_valid & ~slot_due & ~park_due & ~group_second;
   assign group_place = group_fall | group_stop;
+
+  // A table whose first group is not short hands the ways their own steps
+  // where they already stand, so they may step in that same cycle. Held one
+  // cycle longer, the heavy tables' first steps came a cycle later than
+  // without group steps, and their rates moved.
+  assign group_hold = group_busy & ~(group_on & ~group_moved & (group_ring != sweep_wr) & group_long & ~fold_due);
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
@@ -1912,7 +1944,9 @@ module mreader
       group_tag    <= 3'd0;
       group_cursor <= 32'(W0);
       group_folded <= 1'b0;
+      group_moved  <= 1'b0;
     end else if (group_fold || group_last || group_pass) begin
+      group_moved  <= 1'b1;
       group_ring   <= group_fold ? group_ring : group_ring + 1'b1;
       group_tag    <= group_tag + {2'd0, group_last};
       group_cursor <= group_cursor + (group_fold ? {16'd0, fold_skip} : stride);
@@ -1980,7 +2014,7 @@ module mreader
   logic [28:0]   word_start [4];
   logic [4:0]    word_offset [4];
   logic [2:0]    word_length [4];
-  logic [3:0]    word_short;
+  logic [3:0]    word_near;
   logic          fill_first;
   logic [28:0]   fill_start;
   logic [28:0]   first_start;
@@ -2006,8 +2040,7 @@ module mreader
       low            = {1'b0, word_start[w][4:0]} - {1'b0, first_start[4:0]};
       in_reach       = low[5] ? (word_start[w][28:5] == first_next) : (word_start[w][28:5] == first_start[28:5]);
       word_offset[w] = low[4:0];
-      word_short[w]  = in_reach & (r_data[64 * w + 35 +: 29] == '0) & (word_length[w] != 3'd0) &
-                       (word_length[w] <= 3'd4);
+      word_near[w]  = in_reach;
     end
     fill_short = fill_first | rec_short[rec_fill];
     for (int j = 0; j < NW; j++) begin
@@ -2015,7 +2048,7 @@ module mreader
       place       = 4'(j) + {2'd0, offset_read[other_rd]};
       way_here[j] = place[3:2] == group_beat;
       way_word[j] = place[1:0];
-      if (way_here[j] && !word_short[way_word[j]]) begin
+      if (way_here[j] && !word_near[way_word[j]]) begin
         fill_short = 1'b0;
       end
     end
