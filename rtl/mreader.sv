@@ -1895,9 +1895,12 @@ module mreader
   assign fold_due    = fold_valid & (fold_pos == group_ring) & ~group_folded;
   assign port_free   = ~ar_push & ~sweep_push & (~ar_valid | ar_take);
 
+  // Group steps go up to six tags ahead of sort_group, two more than a way's
+  // step, so the pointer's tag is at most sort_group + 7 after a step and
+  // never wraps onto sort_group. Data requests keep their lead of three.
   // No group is stepped in the cycle that hands the ways their own steps,
-  // because the record it took would not be marked as dropped
-  assign group_move  = group_on & ~init_active & ~flush & (group_ring != sweep_wr) & (group_lead <= 3'd4) &
+  // because the record it took would not be marked as dropped.
+  assign group_move  = group_on & ~init_active & ~flush & (group_ring != sweep_wr) & (group_lead <= 3'd6) &
                        ~group_fall;
   assign group_fold  = group_move & fold_due;
   assign group_any   = ring_any[group_ring[RING_PTR-2:0]];
