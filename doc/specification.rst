@@ -851,9 +851,12 @@ The bit is set when the length of any of the group's entries is not zero.
 Entries past the end of the table in its last beat are counted too, which
 can only mark a last group as holding a run. Reader A also keeps the gap
 count (2 bits, held at 2), the number of groups without a run written into
-the ring since the last group with one. Reader B takes the ring, the sweep
-pointer and the fold record below from reader A, so both readers tag groups
-alike.
+the ring since the last group with one. A second ring of 16 bits, written
+beside the first, marks a group as short when every one of its k entries
+holds one to four elements. The group that the end of the table closes
+inside its last beat is never marked short. Reader B takes both rings, the
+sweep pointer and the fold record below from reader A, so both readers tag
+groups alike.
 
 The ring must keep the bit of every group from the ring pointer of the
 slowest way up to the last group that the requests in flight can close. The
@@ -1170,10 +1173,10 @@ in one of three steps, each in one cycle and outside the issue pipeline.
 ==================  ==========================================================
 Step                Taken when
 ==================  ==========================================================
-Group step          the group has been swept, holds a run on some way, lies
-                    whole inside the table, a record is free, its tag is at
-                    most four ahead ((tag - sort_group) mod 8 <= 4), and the
-                    read request register is free in that cycle
+Group step          the group has been swept and is marked short, lies whole
+                    inside the table, a record is free, its tag is at most
+                    six ahead ((tag - sort_group) mod 8 <= 6), and the read
+                    request register is free in that cycle
 Pass                the group has been swept and holds no run, under the same
                     lead
 Fold step           the group pointer is at the fold record's position with
@@ -1207,22 +1210,22 @@ Start                  29      word address of the first way's run in the
                                element array
 Offset, each way       5       words from the start to the way's run
 Length, each way       3       elements of the way's run
-Short                  1       every run of the record is short
+Near                   1       every run starts within reach of the start
 Ring pointer, tag      5, 3    the group's position and tag
 Cursor                 32      table cursor of the reader's first way
 Fold flag              1       the group pointer's fold flag at the step
 Used, filled, dropped  3       the record's state
 =====================  ======  ================================================
 
-A run is short when it holds one to four elements and starts 0 to 31 words
-after the first way's run. A record whose group holds a run that is not
-short, an empty run among them, is marked not short. The start takes the
-array's base address when the first way's entry is taken, and each way's
-offset and length are taken from the word that its place in the group and
-the first way's word select in the arriving beat. A record is filled when
-the last beat of its group step has arrived.
+The sweep has already found every run of the group short. A run is within
+reach when it starts 0 to 31 words after the first way's run, and a record
+with a run out of reach is marked not near. The start takes the array's
+base address when the first way's entry is taken, and each way's offset
+and length are taken from the word that its place in the group and the
+first way's word select in the arriving beat. A record is filled when the
+last beat of its group step has arrived.
 
-The oldest filled record that is short places its runs. Each way without a
+The oldest filled record that is near places its runs. Each way without a
 run takes its run from it in the cycle in which it is found without one,
 with the address formed from the start and the way's offset, the length as
 its remaining elements and the record's tag. Adding the offset changes the
@@ -1232,8 +1235,12 @@ takes its next run as soon as the data request of its earlier run has been
 committed, without a read of its own. The record is free again once every
 way has taken its run.
 
-A record that is not short ends the group steps for the rest of the table.
-Once it is the oldest, is filled, and every way has requested its last run,
+A group that the sweep has not marked short ends the group steps for the
+rest of the table, without a read. Once no record is held, every way is
+placed at the group pointer and steps on its own from that group on, as
+described above. Where this is the table's first group, the ways already
+stand there and may step in the same cycle. A record that is not near also
+ends the group steps, after its read. Once it is the oldest, is filled, and every way has requested its last run,
 with no table entry, slot or park to be written and no second request of a
 split step to send, every way is placed at the record's group. The ring
 pointer, tag, fold flag and cursor come from the record, the cursor of way j
@@ -1248,12 +1255,16 @@ ways are then placed at the group pointer, once no record is held, and
 read their last entries or find the end of the table with steps of their
 own.
 
-The tag lead of a group step is four, as for a way's step, so the entries
-of group g + 4 are read once sort_group reaches g. A record's runs take the
-record's tag, and their data requests keep the lead of section 4.6.
+The tag lead of a group step is six, two more than a way's step, so the
+entries of group g + 6 are read once sort_group reaches g. After a group
+step the group pointer's tag is then at most sort_group + 7 and never equal
+to sort_group, and a lead of seven would let it wrap. Ways placed at the
+group pointer take their own steps only under the lead of four. A record's
+runs take the record's tag, and their data requests keep the lead of
+section 4.6, so the sorter sees no tag further ahead than before.
 
 While group steps are made, the ways owe no entry and send no skip token,
-because every group stepped holds a short run on every way of the reader.
+because every group stepped holds a short run on every way.
 The park and the slot therefore stay free, and serve the ways' own steps
 after the group steps have ended. In the sweep's room rule and in the fold
 record's hold, the oldest record's ring pointer, or the group pointer while
@@ -2360,10 +2371,14 @@ A design that reads its entries under this lead therefore merges at most at
 
 elements a cycle, 1.0 for runs of one at 10 cycles, 0.71 at 20, 0.55 at 30
 and 0.47 at 37, and 1.09 and 0.94 for runs of two at 30 and 37 cycles. It
-applies to the present readers and to the group steps described below
-alike. To
-reach the bound of the group lead, entries must be read further ahead than
-four tags.
+applies to the ways' own steps. Group steps keep a lead of six tags
+(section 5.8), which gives
+
+    6kR / (2L + 28)
+
+elements a cycle, 1.06 for runs of one at 20 cycles, 0.82 at 30 and 0.70 at
+37, above the sorter's group lead, so that the group lead is the lower
+bound for runs of one read in group steps.
 
 The third bound is that of the per-way table steps. Every way reads its own
 entry for every group that holds a run, in a one-beat request, and the data
@@ -2387,11 +2402,9 @@ back-to-back group of runs of one, both readers together take the sweep's
 3 beats, 4 beats of entries and 4 data beats, 11 beats for 12 elements, and
 about 14.4 requests (2 table requests, 12 data requests and 3/8 of a sweep
 request), 0.83 elements a cycle at the port's one request a cycle. A
-gapped group of runs of one takes 19 beats, 0.63 elements a cycle. The
-bound of the step lead above applies to group steps as to way steps, and
-it is the lower one for runs of one from 20 cycles on and for runs of two
-at 37 cycles. A table that holds one group with a run that is not short
-reads its later groups in way steps and keeps the third bound from there.
+gapped group of runs of one takes 19 beats, 0.63 elements a cycle. A table
+that holds one group with a run that is not short reads its later groups in
+way steps and keeps the third bound from there.
 
 With the shared requests described below, a group of short runs costs a
 reader one table request and one data request, and a reader keeps up to
@@ -2426,31 +2439,32 @@ The figures above are those of the readers without group steps. Joining
 a data request to the reader's request still waiting at the port was tried
 and left out for size. It raised the tables on their own beats by up to
 0.044, cleared none, and took synthesis to 96,182 logic cells. The first
-build of the group steps, whose records held a full address a way, gave the
-rates of the following table in the same testbench and run, and took
-synthesis to 103,955 logic cells.
+build of the group steps, whose records held a full address a way and
+whose lead was four tags, took synthesis to 103,955 logic cells. The group
+steps of section 5.8 take synthesis from 94,172 to 100,871 logic cells and
+give the rates of the following table in the same testbench and run, on
+the RTL of commit 820bdfc.
 
 =================  =========  =========  =========  =========
 Table              10         20         30         37
 =================  =========  =========  =========  =========
-runs of 1, packed  0.7983     0.6542     0.5393     0.4842
-runs of 1, beats   0.6400     0.5590     0.4571     0.4389
-runs of 2, packed  0.9987     0.9974     0.9143     0.8403
-runs of 2, beats   0.9948     0.9759     0.8817     0.8153
-runs of 3, packed  1.0000     1.0000     0.9991     0.9983
-runs of 3, beats   1.0000     1.0000     0.9983     0.9991
+runs of 1, packed  0.8868     0.7665     0.6164     0.5386
+runs of 1, beats   0.7085     0.6347     0.5486     0.4974
+runs of 2, packed  1.0000     1.0000     0.9948     0.9612
+runs of 2, beats   1.0000     1.0000     0.9884     0.9298
+runs of 3, either  1.0000     1.0000     1.0000     1.0000
 runs of 4, either  1.0000     1.0000     1.0000     1.0000
 =================  =========  =========  =========  =========
 
-Runs of one lie near the bound of the step lead from 20 cycles on (0.65
-against 0.71 at 20 cycles, 0.54 against 0.55 at 30). In the tile
-testbench the group steps cleared runs of 2 at 10 cycles, runs of 2 packed
-at 20, runs of 3 at 30 and 37 and heavy runs of 33 and 36 on way 0 at 30,
-so that 41 of its 96 tables missed against 50, and the workload's
-sorter_out_per_cycle rose from 0.3466 to 0.5872. With group
-steps up to six tags ahead, runs of two gave 0.9734 and 0.9540 at 30 and
-37 cycles, but one table of the merge unit testbench lost elements, so a
-lead beyond four needs its own review.
+Runs of one at 30 and 37 cycles lie below the sorter's group lead (0.62
+against 0.80 at 30 cycles). In the tile testbench the group steps clear
+runs of 2 at 10 and 20 cycles and runs of 3 at 30 and 37, so that 33 of its
+96 tables miss against 40, and the workload's sorter_out_per_cycle rises
+from 0.3466 to 0.7098. Runs of 2 at 30 cycles merge at 0.9821 and 0.9783
+there, just below the bar. The first build, with a lead of six tags, lost
+elements of ``empty 4 short runs`` in the merge unit testbench. The group steps of section 5.8 read that table's group with
+empty runs as not short from the sweep and lose no element there, with two
+or four records. The lead of six has not been reviewed.
 
 Shared requests, which would also share a group's data request, are
 described in the rest of this section. They are not in the design, which
