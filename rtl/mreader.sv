@@ -280,7 +280,7 @@ module mreader
   logic [28:0]         rec_start  [RECS];
   logic [4:0]          rec_offset [RECS][NW];
   logic [2:0]          rec_length [RECS][NW];
-  logic [RECS-1:0]     rec_short;
+  logic [RECS-1:0]     rec_near;
   logic [RING_PTR-1:0] rec_ring   [RECS];
   logic [2:0]          rec_tag    [RECS];
   logic [31:0]         rec_cursor [RECS];
@@ -1915,13 +1915,14 @@ module mreader
                        ((group_ring == sweep_wr) ? sweep_done : ~fold_due & (~group_fits | group_long));
 
   // Each way takes its run from the oldest record once its earlier run has
-  // been requested. A record that is not short hands the ways their own
-  // steps once they have requested every run before it.
+  // been requested. A record with a run beyond the reach of its offsets
+  // hands the ways their own steps once they have requested every run
+  // before it.
   assign group_free  = rec_used[rec_rd] & rec_filled[rec_rd];
-  assign rec_place   = group_free & ~rec_drop[rec_rd] & rec_short[rec_rd];
+  assign rec_place   = group_free & ~rec_drop[rec_rd] & rec_near[rec_rd];
   assign way_apply   = {NW{rec_place}} & ~rec_applied & ~way_has_run;
   assign group_apply = rec_place & ((rec_applied | way_apply) == '1);
-  assign group_fall  = group_free & ~rec_drop[rec_rd] & ~rec_short[rec_rd] & (way_has_run == '0) &
+  assign group_fall  = group_free & ~rec_drop[rec_rd] & ~rec_near[rec_rd] & (way_has_run == '0) &
                        ~entry_valid & ~slot_due & ~park_due & ~group_second;
   assign group_place = group_fall | group_stop;
 
@@ -2010,10 +2011,10 @@ module mreader
     end
   end
 
-  // Entries of a group step, four to a beat. Each word of the beat is
-  // checked once against the first way's run, whose start is taken from the
-  // first beat and held for the beats after it, and each way takes the word
-  // of its place in the group.
+  // Entries of a group step, four to a beat. The sweep has found every run
+  // short, so each word of the beat is only checked once against the first
+  // way's run, whose start is taken from the first beat and held for the
+  // beats after it, and each way takes the word of its place in the group.
   logic [28:0]   word_start [4];
   logic [4:0]    word_offset [4];
   logic [2:0]    word_length [4];
@@ -2024,7 +2025,7 @@ module mreader
   logic [23:0]   first_next;
   logic [NW-1:0] way_here;
   logic [1:0]    way_word [NW];
-  logic          fill_short;
+  logic          fill_near;
 
   assign rec_fill    = way_read[other_rd][REC_PTR-1:0];
   assign fill_first  = group_beat == 2'd0;
@@ -2045,14 +2046,14 @@ module mreader
       word_offset[w] = low[4:0];
       word_near[w]  = in_reach;
     end
-    fill_short = fill_first | rec_short[rec_fill];
+    fill_near = fill_first | rec_near[rec_fill];
     for (int j = 0; j < NW; j++) begin
       logic [3:0] place;
       place       = 4'(j) + {2'd0, offset_read[other_rd]};
       way_here[j] = place[3:2] == group_beat;
       way_word[j] = place[1:0];
       if (way_here[j] && !word_near[way_word[j]]) begin
-        fill_short = 1'b0;
+        fill_near = 1'b0;
       end
     end
   end
@@ -2063,7 +2064,7 @@ module mreader
       rec_start[rec_fill] <= a_addr[31:3] + first_start;
     end
     if (r_group) begin
-      rec_short[rec_fill] <= fill_short;
+      rec_near[rec_fill] <= fill_near;
     end
     for (int j = 0; j < NW; j++) begin
       if (r_group && way_here[j]) begin
