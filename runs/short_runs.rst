@@ -17,7 +17,8 @@ it before its next step. The read port is not their limit. The
 specification now derives the bounds of these tables from the port's
 figures, from the sorter's group lead and from the table steps' lead of
 four tags (section 13.3), and specifies shared requests for groups of short
-runs (section 5.8, commit 9c96092). The RTL of this branch is that of main.
+runs (section 5.8, commit 9c96092). The RTL described up to section 5 is
+that of main, and section 6 records the group steps as they were landed.
 
 Two steps were tried in the RTL and left out for size. Data requests that
 continue the reader's request still waiting at the port were joined to it,
@@ -285,3 +286,136 @@ The following was not run: ``make equiv``, because the RTL is main's;
 ``make sim``; sign-off groups other than the bench; the design review of
 the specification change. Synthesis was confined to three cores with
 taskset, while its script keeps its own four threads.
+
+6. Group steps landed
+=====================
+
+The group steps now stand in the readers as section 5.8 of the
+specification describes them. Each record holds the start of the first
+way's run and a five-bit offset and a three-bit length a way, in place of a
+full address a way, and the ways are placed from it with one shared
+increment of the upper address bits and of the cursor's upper bits. The
+sweep marks, in a second ring bit, each group whose entries all hold one to
+four elements, and a group step is taken only there. Group steps run up to
+six tags ahead of sort_group.
+
+The second ring bit came from the heavy tables. A table whose first group
+is not short first cost one group round trip to find out, and in the merge
+unit testbench 55 of the 108 heavy tables moved by up to 0.04 from main's
+rates. With the ring bit the group pointer hands the ways their own steps
+without a read. Held for one cycle in that hand-over, the ways still
+stepped a cycle later than on main and the tables still moved, so a first
+group that is not short lets the ways step in the same cycle. The 108
+heavy tables then merge exactly as on main (seed 1, ``+rate_only
++rate_set=heavy``).
+
+The lead of six was traced as far as the first build allows. Its binary of
+four records and six tags (kept from that run) still gives ``empty 4 short
+runs: 190 elements out, expected 205`` in seed 1. Its trace gives 9
+elements in group 4, the first group after the group with the empty runs,
+against 17 in each of groups 5 to 7, which hold the same empty ways. Group
+4's record would be one that the hand-over at group 3 drops. The RTL of
+that binary is not at hand, so the fault was not traced to a line. The
+first build also counted the sweep's room from the oldest record while
+dropped records were still held, ahead of the ways, which the landed RTL
+does not do. Putting that rule back into the landed RTL lost no element,
+so it is not shown to be the cause. In the landed design the group with
+the empty runs is not short by the sweep, so that table drops no record,
+and the drop path runs only where a group's runs lie more than 31 words
+apart. With a lead of six the group pointer's tag is at most
+sort_group + 7 after a step and never wraps, and the data requests keep
+their lead of three. With two records, and with four, the full runs of the
+merge unit testbench lose no element (seeds 1 to 3, and seed 1 with
+``+reset_between`` for two records), and the layout tables pass in seeds 1
+to 8. The lead of six was kept because it raised runs of 2 packed at 30
+cycles from 0.9209 to 0.9948 and runs of 1 packed at 30 from 0.5371 to
+0.6164 in the merge unit testbench. Four records raised runs of 1 packed
+at 30 cycles further to 0.6655 and runs of 2 on own beats at 37 from
+0.9298 to 0.9564, and were left out for their registers, about 240 a
+reader.
+
+The cost of the landed RTL against main (commit 7215216) is listed in the
+following table, from ``make synth`` and ``make synth-unit SYNTH_UNIT=mreader
+SYNTH_UNIT_PARAMETER=READER=N``, with the readers' registers counted from
+the tile's netlist for reader A and from the unit run for reader B on main.
+
+=========================  ===========  ===========  ========
+Count                      Main         Landed       Change
+=========================  ===========  ===========  ========
+Tile, logic cells          94,172       100,871      +6,699
+Tile, registers            29,796       30,503       +707
+u_mreader_a, registers     6,353        6,715        +362
+u_mreader_b, registers     6,200        6,544        +344
+mreader, READER=0, logic   17,516       20,463       +2,947
+mreader, READER=1, logic   16,775       19,789       +3,014
+Slack estimate, tile       +6 ps        +3 ps        -3 ps
+=========================  ===========  ===========  ========
+
+The first build added 8,218 logic cells and 554 registers a reader to an
+older main. The records and the placement from them take about 1,200 of the
+logic cells of reader A, measured by removing the placement, and the group
+pointer, its adders and the changed selects most of the rest. Every new
+register is in the readers and clocked by their unit clock gates, which
+stop while no descriptor is queued. Their toggling was not measured.
+
+Placing the ways one a cycle through the write port, in place of all at
+once, was tried to recover area. Readers A and B gave 20,037 and 19,204
+logic cells (20,536 and 19,839 placing all at once, lead of four), but
+with the lead of four the tile testbench lost runs of 2 on own beats at 20
+cycles (0.9974 to 0.9529) and missed 33 tables against 32. Letting the
+placement take the write port from the commit of a run's last request
+raised the packed tables and lowered those on own beats further (runs of 1
+at 20 cycles 0.5630 to 0.4419), and neither was kept.
+
+The rates of the short-run tables in the tile testbench's kinds run are
+listed in the following table, before on main's RTL (``--out
+build/signoff/bench_main``), after on commit 21967f8 (``--out
+build/signoff/bench_group_final``). A rate marked with an asterisk misses
+its bar.
+
+==============================  =================  =================  =================  =================
+Table                           10                 20                 30                 37
+==============================  =================  =================  =================  =================
+Runs of 1, packed               0.4747* / 0.8707*  0.3754* / 0.7589*  0.3124* / 0.6497*  0.2777* / 0.5356*
+Runs of 1, own beats            0.4496* / 0.6164*  0.3488* / 0.6784*  0.2907* / 0.5801*  0.2541* / 0.5134*
+Runs of 2, packed               0.8717* / 1.0000   0.7442* / 1.0000   0.5872* / 0.9821*  0.5172* / 0.9470*
+Runs of 2, own beats            0.8533* / 1.0000   0.6839* / 0.9987   0.5719* / 0.9783*  0.5130* / 0.9389*
+Runs of 3, packed               1.0000 / 1.0000    1.0000 / 1.0000    0.8694* / 1.0000   0.7539* / 1.0000
+Runs of 3, own beats            1.0000 / 1.0000    1.0000 / 1.0000    0.8754* / 1.0000   0.7569* / 1.0000
+Runs of 4, packed               1.0000 / 1.0000    1.0000 / 1.0000    1.0000 / 1.0000    0.9846 / 1.0000
+Runs of 4, own beats            1.0000 / 1.0000    1.0000 / 1.0000    1.0000 / 1.0000    0.9922 / 1.0000
+==============================  =================  =================  =================  =================
+
+The bench check ends with 16 of 17 items passed, every output checked:
+
+::
+
+   fail run/test=kinds,then=merge_tables,timeout_us=500: BENCH FAIL: 33 of 96 MERGE tables of the
+        known limits below 0.99 elements a cycle (0.98 beyond 30 cycles, 0.792 for runs of one on own
+        beats): ...
+   figures: ... bench_sorter_out_per_cycle=0.7098 ...
+
+Against main's 40 misses, eight short-run tables clear and one table
+misses that passed on main, ``heavy run lat=20 heavy=way11 reader=B
+length=24`` (0.9951 to 0.9685). That table takes no group step, and in the
+merge unit testbench, which draws each table from its own seed, the heavy
+tables merge as on main. In the tile testbench every table after the first
+short groups starts at another cycle, and this one sits near the bar on
+main too. Run alone (``+test=merge_tables`` on the same binaries), it
+gives 0.9893 on main and 0.9845 with the group steps, both misses. The
+cause of the 0.005 between those two was not traced.
+
+``make merge`` (seeds 1 to 3, and seed 1 with ``+reset_between``) misses
+the same 84, 84, 78 and 84 rate tables as main and gives no other error
+before the listed reset with the memory keeping its reads, whose errors
+remain. The entry cases' table ``park by empty groups`` is now read in
+group steps, so a table with a run of eight on each reader's first way in
+group 0 was added, which hands the ways their own steps and takes the park
+next to empty groups (12 such steps, seed 1). ``make equiv``'s proof of
+the synthesized netlist passed (EQUIVALENT, exit 0).
+
+The following was not run: the layout, and with it the placed netlist's
+proof and the changed-gate case of ``make equiv``; sign-off groups other
+than the bench; ``make sim`` and gate-level simulation; the design review
+of the changed sections 5.8 and 13.3. Timing was checked only by the
+synthesis estimate. Synthesis was confined to three cores with taskset.
