@@ -240,6 +240,7 @@ Pass over stretches removed                    96,113        synthesis, 49a2e29
 12 ways, sorter's window count, 4-bit ways     95,366        synthesis, 3548416
 12 ways, both                                  93,987        synthesis, 5a38ea4
 All of the above                               94,172        synthesis, 810bd22
+Group steps of the readers                     100,871       synthesis, 21967f8
 Sign-off size limit (1.5 times 64,000)         96,000        sign-off
 =============================================  ============  ==================
 
@@ -277,7 +278,9 @@ that counted the same entries, and the lanes and cells hold the way in 4
 bits, which gives 95,366 alone (commit 3548416) and 93,987 with the
 registers above (commit 5a38ea4). With the readers' changes the tile
 synthesizes to 94,172 logic cells and 29,796 flops (commit 810bd22, 1,828
-below the limit). Neither padding nor removal of function is used to close the gap to the requirement. The hold buffers of the macro
+below the limit). The readers' group steps (section 5.8) bring the tile to
+100,871 logic cells and 30,503 flops (commit 21967f8). Neither padding nor
+removal of function is used to close the gap to the requirement. The hold buffers of the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
 4. Internal interfaces
