@@ -241,6 +241,7 @@ Pass over stretches removed                    96,113        synthesis, 49a2e29
 12 ways, both                                  93,987        synthesis, 5a38ea4
 All of the above                               94,172        synthesis, 810bd22
 Resting cells in the sorter                    96,770        synthesis, 2daf6a1
+Group steps of the readers                     100,871       synthesis, 21967f8
 Former size limit (1.5 times 64,000)           96,000        former limits
 Planned size at 12 ways                        110,000       sign-off
 Size check (1.5 times the planned size)        165,000       sign-off
@@ -280,9 +281,11 @@ bits, which gives 95,366 alone (commit 3548416) and 93,987 with the
 registers above (commit 5a38ea4). With the readers' changes the tile
 synthesizes to 94,172 logic cells and 29,796 flops (commit 810bd22, 1,828
 below the former limit). The resting cells of section 5.6 add 2,598
-logic cells and 169 flops (96,770 and 29,965, commit 2daf6a1). Neither
-padding nor removal of function is used to close the gap to the
-requirement. The hold buffers of the macro
+logic cells and 169 flops (96,770 and 29,965, commit 2daf6a1), and the
+readers' group steps (section 5.8) alone bring the tile to 100,871 logic
+cells and 30,503 flops (commit 21967f8). Neither padding nor removal of
+function is used to close the gap to the requirement. The hold buffers of
+the macro
 inputs are added in layout and are not in these counts (section 11.2).
 
 The requirement's estimate of about 48,000 instances at 16 ways was too low
@@ -999,9 +1002,12 @@ The bit is set when the length of any of the group's entries is not zero.
 Entries past the end of the table in its last beat are counted too, which
 can only mark a last group as holding a run. Reader A also keeps the gap
 count (2 bits, held at 2), the number of groups without a run written into
-the ring since the last group with one. Reader B takes the ring, the sweep
-pointer and the fold record below from reader A, so both readers tag groups
-alike.
+the ring since the last group with one. A second ring of 16 bits, written
+beside the first, marks a group as short when every one of its k entries
+holds one to four elements. The group that the end of the table closes
+inside its last beat is never marked short. Reader B takes both rings, the
+sweep pointer and the fold record below from reader A, so both readers tag
+groups alike.
 
 The ring must keep the bit of every group from the ring pointer of the
 slowest way up to the last group that the requests in flight can close. The
@@ -1205,6 +1211,10 @@ Sweep pointer, gap count, beats left,       cleared           cleared
 beats and requests owed, fold record
 Queue of table entry and sweep requests     cleared           cleared
 Slot and park (wait, sent, full, due)       cleared           cleared
+Group steps' flag, records' used, filled    cleared           cleared
+and dropped flags
+Group pointer                               set to the first  held until the
+                                            group             next desc_start
 Every way's run flag and entries owed       cleared           cleared
 Every way ended                             set, until the    set
                                             start-up pass
@@ -1297,6 +1307,122 @@ place. Otherwise the way rests with bound 12, takes 14 as its bound without
 a cycle, and is released when the first element of group 15 is held back
 (section 5.6). The first element of group 16 is requested at sort_group 13
 and is needed at the latest at the start of group 15.
+
+In a MERGE run table each reader first reads its ways' entries in group
+steps, one request a group, in place of one step a way. A group step reads
+the beats that hold the entries of the reader's ways in one group, two or
+three beats at k = 12, and the reader takes the entries into a group record
+on arrival, four to a beat. While every run in the records holds one to
+four elements, the ways take their runs from the records and request their
+data as before, so that adjacent runs still share their beats. A group
+step costs one request where six way steps cost six, and it reads each
+table beat once.
+
+The reader keeps a group pointer, which steps through the ring like a way.
+It holds a ring pointer (5 bits), a tag (3 bits), the table cursor of the
+reader's first way and a fold flag. At desc_start it stands at the first
+group, and the start-up pass turns group steps on. The group pointer moves
+in one of three steps, each in one cycle and outside the issue pipeline.
+
+==================  ==========================================================
+Step                Taken when
+==================  ==========================================================
+Group step          the group has been swept and is marked short, lies whole
+                    inside the table, a record is free, its tag is at most
+                    six ahead ((tag - sort_group) mod 8 <= 6), and the read
+                    request register is free in that cycle
+Pass                the group has been swept and holds no run, under the same
+                    lead
+Fold step           the group pointer is at the fold record's position with
+                    its fold flag clear
+==================  ==========================================================
+
+A group step claims a record, sends its request and moves the ring pointer
+by one, the tag by one and the cursor by k. A pass moves the ring pointer
+and the cursor alike and leaves the tag. A fold step adds the record's skip
+to the cursor and sets the fold flag, as a way's fold step does. The sweep's
+request, a data request and a table step of the issue pipeline go ahead of
+a group step in the same cycle.
+
+The request starts at the beat of the first way's entry and holds the beats
+up to that of the last way's entry. Where these beats cross a 4 KB page the
+group step is split into two requests, one on each page, which go out in
+consecutive free cycles of the request register and fill one record. Each
+request takes one entry of the queue of table entries and sweep requests,
+marked as a group request, with the record and the word of the first way's
+entry in its first beat. Because the ways owe no entry while group steps are
+made, two records split in two and three sweep requests queue at most seven
+entries, fewer than the queue holds.
+
+Each reader holds two group records. The fields of a record are listed in
+the following table.
+
+=====================  ======  ================================================
+Field                  Bits    Content
+=====================  ======  ================================================
+Start                  29      word address of the first way's run in the
+                               element array
+Offset, each way       5       words from the start to the way's run
+Length, each way       3       elements of the way's run
+Near                   1       every run starts within reach of the start
+Ring pointer, tag      5, 3    the group's position and tag
+Cursor                 32      table cursor of the reader's first way
+Fold flag              1       the group pointer's fold flag at the step
+Used, filled, dropped  3       the record's state
+=====================  ======  ================================================
+
+The sweep has already found every run of the group short. A run is within
+reach when it starts 0 to 31 words after the first way's run, and a record
+with a run out of reach is marked not near. The start takes the array's
+base address when the first way's entry is taken, and each way's offset
+and length are taken from the word that its place in the group and the
+first way's word select in the arriving beat. A record is filled when the
+last beat of its group step has arrived.
+
+The oldest filled record that is near places its runs. Each way without a
+run takes its run from it in the cycle in which it is found without one,
+with the address formed from the start and the way's offset, the length as
+its remaining elements and the record's tag. Adding the offset changes the
+low five bits of the address, and the rest takes the start's upper bits or
+those bits plus one, which is formed once for the record. A way therefore
+takes its next run as soon as the data request of its earlier run has been
+committed, without a read of its own. The record is free again once every
+way has taken its run.
+
+A group that the sweep has not marked short ends the group steps for the
+rest of the table, without a read. Once no record is held, every way is
+placed at the group pointer and steps on its own from that group on, as
+described above. Where this is the table's first group, the ways already
+stand there and may step in the same cycle. A record that is not near also
+ends the group steps, after its read. Once it is the oldest, is filled, and every way has requested its last run,
+with no table entry, slot or park to be written and no second request of a
+split step to send, every way is placed at the record's group. The ring
+pointer, tag, fold flag and cursor come from the record, the cursor of way j
+being the record's cursor plus j. At k = 12, 16 and 20 the reader's first
+way's cursor has fixed low two bits, so the ways' cursors are formed from
+the record's with one shared increment. Later records are dropped, their
+beats are taken on arrival and not used, and the ways make their own steps
+from that group on, as described above, once no record is held. Group
+steps also end when the group pointer reaches the sweep pointer after the
+sweep has ended, or a group that lies only partly inside the table. The
+ways are then placed at the group pointer, once no record is held, and
+read their last entries or find the end of the table with steps of their
+own.
+
+The tag lead of a group step is six, two more than a way's step, so the
+entries of group g + 6 are read once sort_group reaches g. After a group
+step the group pointer's tag is then at most sort_group + 7 and never equal
+to sort_group, and a lead of seven would let it wrap. Ways placed at the
+group pointer take their own steps only under the lead of four. A record's
+runs take the record's tag, and their data requests keep the lead of
+section 4.6, so the sorter sees no tag further ahead than before.
+
+While group steps are made, the ways owe no entry and send no skip token,
+because every group stepped holds a short run on every way.
+The park and the slot therefore stay free, and serve the ways' own steps
+after the group steps have ended. In the sweep's room rule and in the fold
+record's hold, the oldest record's ring pointer, or the group pointer while
+no record is held, stands for every way of the reader.
 
 5.9 Throughput
 --------------
@@ -2400,10 +2526,14 @@ A design that reads its entries under this lead therefore merges at most at
 
 elements a cycle, 1.0 for runs of one at 10 cycles, 0.71 at 20, 0.55 at 30
 and 0.47 at 37, and 1.09 and 0.94 for runs of two at 30 and 37 cycles. It
-applies to the present readers and to the group steps described below
-alike. To
-reach the bound of the group lead, entries must be read further ahead than
-four tags.
+applies to the ways' own steps. Group steps keep a lead of six tags
+(section 5.8), which gives
+
+    6kR / (2L + 28)
+
+elements a cycle, 1.06 for runs of one at 20 cycles, 0.82 at 30 and 0.70 at
+37, above the sorter's group lead, so that the group lead is the lower
+bound for runs of one read in group steps.
 
 The third bound is that of the per-way table steps. Every way reads its own
 entry for every group that holds a run, in a one-beat request, and the data
@@ -2419,6 +2549,17 @@ the table beat of ways 0 to 3 four times in every group and that of ways 4
 and 5 twice. The request structure, not the port, is the limit of
 every short-run table that misses at 10 and 20 cycles, through the port's requests
 and beats that it takes.
+
+Group steps (section 5.8) lift the third bound for tables whose runs are
+all short. A group then costs a reader one table request of two or three
+beats and one data request a way, whose beats adjacent runs share. For a
+back-to-back group of runs of one, both readers together take the sweep's
+3 beats, 4 beats of entries and 4 data beats, 11 beats for 12 elements, and
+about 14.4 requests (2 table requests, 12 data requests and 3/8 of a sweep
+request), 0.83 elements a cycle at the port's one request a cycle. A
+gapped group of runs of one takes 19 beats, 0.63 elements a cycle. A table
+that holds one group with a run that is not short reads its later groups in
+way steps and keeps the third bound from there.
 
 With the shared requests described below, a group of short runs costs a
 reader one table request and one data request, and a reader keeps up to
@@ -2449,41 +2590,42 @@ The figures are the FIGURE merge_fixed_latency lines of the merge unit
 testbench at commit c6aefe8, seed 1, run with +rate_only +rate_set=short.
 Back-to-back tables start at element 0, and tables on own beats start each
 run on a 32-byte boundary, as the tile testbench lays them (section 13).
-The shared requests are not in the design, and the figures above are those
-of the present readers. Two steps toward them were tried and left out for
-size. Joining a data request to the reader's request still waiting at the
-port raised the tables on their own beats by up to 0.044, cleared none, and
-took synthesis to 96,182 logic cells. Group steps, with two group records a
-reader whose runs are written to the ways as each way becomes free and
-requested way by way, and a group step split at a 4 KB page, gave the rates
-of the following table in the same testbench and run, and took synthesis to
-103,955 logic cells.
+The figures above are those of the readers without group steps. Joining
+a data request to the reader's request still waiting at the port was tried
+and left out for size. It raised the tables on their own beats by up to
+0.044, cleared none, and took synthesis to 96,182 logic cells. The first
+build of the group steps, whose records held a full address a way and
+whose lead was four tags, took synthesis to 103,955 logic cells. The group
+steps of section 5.8 take synthesis from 94,172 to 100,871 logic cells and
+give the rates of the following table in the same testbench and run, on
+the RTL of commit 820bdfc.
 
 =================  =========  =========  =========  =========
 Table              10         20         30         37
 =================  =========  =========  =========  =========
-runs of 1, packed  0.7983     0.6542     0.5393     0.4842
-runs of 1, beats   0.6400     0.5590     0.4571     0.4389
-runs of 2, packed  0.9987     0.9974     0.9143     0.8403
-runs of 2, beats   0.9948     0.9759     0.8817     0.8153
-runs of 3, packed  1.0000     1.0000     0.9991     0.9983
-runs of 3, beats   1.0000     1.0000     0.9983     0.9991
+runs of 1, packed  0.8868     0.7665     0.6164     0.5386
+runs of 1, beats   0.7085     0.6347     0.5486     0.4974
+runs of 2, packed  1.0000     1.0000     0.9948     0.9612
+runs of 2, beats   1.0000     1.0000     0.9884     0.9298
+runs of 3, either  1.0000     1.0000     1.0000     1.0000
 runs of 4, either  1.0000     1.0000     1.0000     1.0000
 =================  =========  =========  =========  =========
 
-Runs of one lie near the bound of the step lead from 20 cycles on (0.65
-against 0.71 at 20 cycles, 0.54 against 0.55 at 30). In the tile
-testbench the group steps cleared runs of 2 at 10 cycles, runs of 2 packed
-at 20, runs of 3 at 30 and 37 and heavy runs of 33 and 36 on way 0 at 30,
-so that 41 of its 96 tables missed against 50, and the workload's
-sorter_out_per_cycle rose from 0.3466 to 0.5872. With group
-steps up to six tags ahead, runs of two gave 0.9734 and 0.9540 at 30 and
-37 cycles, but one table of the merge unit testbench lost elements, so a
-lead beyond four needs its own review.
+Runs of one at 30 and 37 cycles lie below the sorter's group lead (0.62
+against 0.80 at 30 cycles). In the tile testbench the group steps clear
+runs of 2 at 10 and 20 cycles and runs of 3 at 30 and 37, so that 33 of its
+96 tables miss against 40, and the workload's sorter_out_per_cycle rises
+from 0.3466 to 0.7098. Runs of 2 at 30 cycles merge at 0.9821 and 0.9783
+there, just below the bar. The first build, with a lead of six tags, lost
+elements of ``empty 4 short runs`` in the merge unit testbench. The group steps of section 5.8 read that table's group with
+empty runs as not short from the sweep and lose no element there, with two
+or four records. The lead of six has not been reviewed.
 
-Shared requests, which would lift the third bound, are described in the
-rest of this section. They are not in the design, whose ways step on their
-own as section 5.8 describes. A table that the tile writes has its runs back to back, so the entries of a reader's ways in one
+Shared requests, which would also share a group's data request, are
+described in the rest of this section. They are not in the design, which
+shares only the table read in its group steps (section 5.8). The sketch
+below keeps its own records and rules, which the group steps do not
+follow. A table that the tile writes has its runs back to back, so the entries of a reader's ways in one
 group lie in two beats at k = 12 (three where the table does not start on a
 beat), and their runs of one to four elements in a few more. Each reader
 keeps a group pointer, a ring pointer and tag of its own that step through
