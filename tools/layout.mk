@@ -284,7 +284,7 @@ VIEW_SHIFT_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_shift_$(
 VIEW_SDCS       := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEW_LEF        := $(VIEWS_DIR)/$(TOP).lef
 FINAL_SPEF      := $(FINAL_DIR)/$(TOP).spef
-STAMP_views      = flow/views.tcl scripts/derate_model.py $(LAYOUT_CFG) $(SDC_FILES) $(PLACE_DIR)/13_eco.odb \
+STAMP_views      = flow/views.tcl scripts/derate_model.py scripts/port_wires.py $(LAYOUT_CFG) $(SDC_FILES) $(PLACE_DIR)/13_eco.odb \
                    $(FINAL_SPEF)
 
 # The final SPEF is written beside the final DEF
