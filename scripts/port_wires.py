@@ -150,7 +150,9 @@ def drive(args):
             if port not in loads:
                 print(f"port_wires: {port} is no input pin of {args.model}")
                 return 2
-            arc = arcs.setdefault((cell, pin), driver_arc(args.liberty, cell, pin))
+            if (cell, pin) not in arcs:
+                arcs[cell, pin] = driver_arc(args.liberty, cell, pin)
+            arc = arcs[cell, pin]
             source = {"rise": float(input_rise), "fall": float(input_fall)}
             values = []
             for edge in EDGES:
