@@ -779,15 +779,17 @@ release 1.1 by ``make compare-models``, with MODELS_BEFORE set to release
 tree from its routed database. ``make views-against-tile`` timed every port
 of the routed database and of the models with the same budgets, drivers
 and loads, in both modes at SS, TT and FF. Outside the resets every port
-agrees within 2.0 ps but one. The hold check of m_axi_bresp[1] is 6.5 ps
-looser in the model than in the tile at SS and 6.1 ps at TT, beyond the
-comparison's limit of 5 ps, so the comparison fails on this build. The
-worst hold port of the memory interface (m_axi_rid[2]) agrees within 0.1
-ps, so the chip's timing of that interface is set by a port that the
-model gives right, but a path into m_axi_bresp[1] that comes within 6.5 ps
-of its hold limit must be checked against the tile. The reset ports differ
-by more, because the models leave out the 1,000 ps bound of section 4.1,
-which the chip must keep itself.
+agrees within 4.7 ps, and every input's hold within 0.8 ps. The models
+give each input's port wire as a lumped pin capacitance, which slows the
+chip's driver more than the routed wire does. The hold constraints of the
+inputs are therefore raised by that difference, measured at the SDC's
+BUFx4 drive, by up to 5.7 ps at m_axi_bresp[1], whose first cell stands
+76 um from its pin. A driver weaker than BUFx4 is slowed more by the lumped
+capacitance, and a hold path into an input with a large pin capacitance
+(m_axi_bresp[1] has 15.65 fF) must then be checked against the tile. Setup
+is left pessimistic by the lumped capacitance, by up to 4.7 ps at
+m_axi_bresp[1]. The reset ports differ by more, because the models leave
+out the 1,000 ps bound of section 4.1, which the chip must keep itself.
 
 The tables below are written by ``make handoff`` (scripts/model_arcs.py)
 and are not edited by hand.

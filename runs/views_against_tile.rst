@@ -183,3 +183,104 @@ routed database.
 - The models come from the freeze design's database of flow commit 0c238c6.
   The released views will be rebuilt by make from the final database, and
   this comparison must then be run again.
+
+5. Input hold of m_axi_bresp[1]
+===============================
+
+On the build of commit c52368e the comparison failed on one port. The
+model's input hold of m_axi_bresp[1] was 6.5 ps looser than the tile's at
+SS, 6.1 ps at TT and 4.8 ps at FF. A copy of that build was taken into
+this worktree's build folder. Its comparison folder was five minutes older
+than its final ECO database, so the comparison was run again on the copy
+first, and it gave the same figures for this port.
+
+5.1 Cause
+---------
+
+The worst hold path of the port at SS was reported in both sessions with
+the same SDC, SPEF and corner (``report_checks -from m_axi_bresp[1]
+-path_delay min``). Behind the pin the two agree. Counted from the pin, the
+tile needs the data 306.6 ps after the clock edge and so does the model.
+The difference lies in the SDC's BUFx4 driving cell, whose figures are
+listed in the following table (fall at the pin, ps and fF).
+
+=====================  =================  =================
+Figure                 Tile               Model
+=====================  =================  =================
+Driven load            routed wire, 15.5  lumped pin, 15.5
+Driving cell delay     18.8               25.4
+Slew at the pin        59.4               51.2
+Hold slack             -287.7             -281.3
+=====================  =================  =================
+
+The port's first cell (rebuffer7420) stands 76 um from the pin. The pin
+capacitance of 15.65 fF is more than twice that of any other input, and
+15.1 fF of it is wire. The model writer lumps that wire into the pin, so
+the chip's driver sees all of it, whereas on the routed wire its
+resistance shields the far end. Of the 6.5 ps, 5.5 ps come from the
+lumped capacitance. The other 1.0 ps come from the router, which derates
+the driving cell by the SDC's 0.95 on the tile's side, while the timer on
+the model's side leaves driving cells without derate. The same effect runs
+through every input. Over the 429 data inputs the hold difference at SS
+follows the pin capacitance with a correlation of 0.97, so m_axi_bresp[1]
+is only its largest case. No hold buffer stands on the port's worst hold
+path.
+
+5.2 Fix
+-------
+
+flow/views.tcl keeps the SDC's driving cells aside while the model is
+written and then times the hold of every data input twice on the routed
+tile. The first run gives the input the slew that its driving cell would
+give into the model's lumped capacitance and adds that cell's delay into
+it. Both come from the cell's tables at the low end of the pin's
+capacitance range and with the SDC's early derate (scripts/port_wires.py).
+The second run puts the driving cell back on the routed wire. The hold
+tables of the input are raised by the difference, edge by edge. At SS
+m_axi_bresp[1] rises by 5.67 ps (fall) and 4.82 ps (rise), and every other
+input by 0.02 to 1.40 ps. The setup tables are left as written, because
+the lumped capacitance only makes setup pessimistic. The correction added
+about 3 s to each model at two cores.
+
+The comparison before and after the fix is listed in the following table
+(``make views THREADS=2`` and ``make views-against-tile THREADS=2`` on the
+copy, differences model minus tile in ps).
+
+=============================  ======================  ======================
+Figure                         Before                  After
+=============================  ======================  ======================
+m_axi_bresp[1] hold, SS        +6.5                    +0.8
+m_axi_bresp[1] hold, TT        +6.1                    +0.8
+m_axi_bresp[1] hold, FF        +4.8                    +0.5
+Other inputs' hold, SS         +2.0 (net_rx_data[65])  +0.8 (net_rx_data[62])
+Largest outside the resets     6.5 (hold, SS)          4.7 (setup, TT)
+Verdict                        FAIL in 4 of 6 runs     PASS in 6 runs
+=============================  ======================  ======================
+
+Most of the hold difference left is the driving cell's derate, which the
+model's side of the comparison does not apply (5% of 25.4 ps at
+m_axi_bresp[1]). The generated
+model tables of the integration notes were written again from these views
+(``make model-arcs`` with MODELS_BEFORE at a copy of release 1.1's views).
+
+5.3 Not checked
+---------------
+
+- The hold tables are right at the SDC's BUFx4 drive. A weaker driver on
+  the chip is slowed more by the lumped capacitance, and the model stays
+  optimistic there by the part that the correction does not cover.
+- The clock ports (0.8 to 4.2 fF) are not corrected. The outputs, whose
+  arcs start at the clocks, agree within 0.8 ps.
+- At the same input slew, the model writer's setup arcs lie 0.1 to 5.4 ps
+  (0.75 ps on average) below the router's own setup timing of the same
+  inputs, most at m_axi_bresp[1], whose worst setup path ends on the
+  clock gate clockgate$_40. The lumped capacitance hides this, and
+  m_axi_bresp[1] setup is 4.7 ps pessimistic at TT, 0.3 ps inside the
+  limit. The cause was not traced.
+- A buffer beside the pin would leave the model a pin of about 0.5 fF and
+  no correction to make. The ECO stage gives a port its buffer back only
+  where the port meets logic directly, and rebuffer7420 counts as that
+  buffer. This was not tried, because it changes the routed tile.
+- ``make handoff`` was not run whole, since release 1.1's tree was not in
+  the copy, and sign-off and the own checks were not run again. The
+  routed tile is unchanged.
