@@ -47,6 +47,8 @@ $(MERGE_BUILD)/merge_tb: $(MERGE_SOURCES)
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4 --top-module merge_tb \
 	  -Mdir $(MERGE_BUILD) -o merge_tb $(MERGE_SOURCES)
 
+$(MERGE_BUILD)/merge_tb: $(CURDIR)/review_group.svh
+
 merge: $(MERGE_BUILD)/merge_tb
 	@failed=0; \
 	for args in "+seed=1" "+seed=1 +reset_between" "+seed=2" "+seed=3"; do \

@@ -1226,6 +1226,8 @@ module merge_tb;
     end
   endtask
 
+  `include "review_group.svh"
+
   // Skewed tables and empty stretches at fixed read latencies, with the
   // memory, the arbiter and the sorter's output always ready
   task automatic rate_cases();
@@ -1807,6 +1809,7 @@ module merge_tb;
     if (rate_set == "" || rate_set == "review") review_cases();
     if (rate_set == "" || rate_set == "stretches") stretch_cases();
     if (rate_set == "entries") entry_cases();
+    if (rate_set == "review_group") review_group_cases();
     if (rate_set == "holders") holder_cases();
     if (rate_set == "short") short_cases();
     if (rate_set == "layouts") layout_cases();
