@@ -150,7 +150,8 @@
   task automatic review_group_cases();
     int lengths [$];
     int extra [$];
-    int latencies [$] = '{10, 30, 37};
+    int latencies [$] = '{4, 10, 30, 37};
+    int rate_latencies [$] = '{10, 20, 30, 37};
     int outputs [$] = '{100, 50};
     review_tables     = 0;
     review_misses     = 0;
@@ -180,6 +181,21 @@
         end
         review_table($sformatf("F2 runs of one to four at %0d, output %0d%%", latency, outputs[o]),
                      32'h0380_0000, lengths, extra);
+      end
+
+      // F2 again with the read port ready part of the time, so that data
+      // requests commit late and a way that took a record can be found
+      // without a run again before another way takes it
+      for (int ready = 30; ready <= 60; ready += 30) begin
+        review_memory(latency, 100, ready);
+        review_runs(lengths, extra, 96, 1);
+        review_table($sformatf("F2 runs of one at %0d, ready %0d%%", latency, ready), 32'h0380_0000, lengths,
+                     extra);
+        for (int n = 0; n < lengths.size(); n++) begin
+          lengths[n] = 1 + (n * 5 + n / K) % 4;
+        end
+        review_table($sformatf("F2 runs of one to four at %0d, ready %0d%%", latency, ready), 32'h0380_0000,
+                     lengths, extra);
       end
 
       // F5: the previous table leaves ring position 0 with no run, or short,
@@ -286,6 +302,19 @@
                                    at, distance, latency, outputs[o]), 32'h0398_0000, lengths, extra);
           end
         end
+      end
+    end
+
+    // Steady-state rates of runs of one and two, on tables eight times as
+    // long as those of the short set, so that the sweep's lead at the start
+    // counts little
+    foreach (rate_latencies[l]) begin
+      review_memory(rate_latencies[l]);
+      for (int length = 1; length <= 2; length++) begin
+        merge_short($sformatf("C runs of %0d packed, 256 groups at %0d", length, rate_latencies[l]),
+                    32'h03A0_0000, 32'h03B0_0000, 256, length, 0, 0);
+        merge_short($sformatf("C runs of %0d own beats, 256 groups at %0d", length, rate_latencies[l]),
+                    32'h03A0_0000, 32'h03B0_0000, 256, length, -1, 0);
       end
     end
 
