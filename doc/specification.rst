@@ -1213,8 +1213,9 @@ Queue of table entry and sweep requests     cleared           cleared
 Slot and park (wait, sent, full, due)       cleared           cleared
 Group steps' flag, records' used, filled    cleared           cleared
 and dropped flags
-Group pointer                               set to the first  held until the
-                                            group             next desc_start
+Group pointer (ring pointer, tag, cursor    set to the first  held until the
+of the first way, fold flag)                group, with the   next desc_start
+                                            fold flag clear
 Every way's run flag and entries owed       cleared           cleared
 Every way ended                             set, until the    set
                                             start-up pass
@@ -1311,36 +1312,41 @@ and is needed at the latest at the start of group 15.
 In a MERGE run table each reader first reads its ways' entries in group
 steps, one request a group, in place of one step a way. A group step reads
 the beats that hold the entries of the reader's ways in one group, two or
-three beats at k = 12, and the reader takes the entries into a group record
-on arrival, four to a beat. While every run in the records holds one to
+three beats at k = 12 and 16 and up to four at k = 20, and the reader takes
+the entries into a group record on arrival, four to a beat. While every run in the records holds one to
 four elements, the ways take their runs from the records and request their
 data as before, so that adjacent runs still share their beats. A group
-step costs one request where six way steps cost six, and it reads each
-table beat once.
+step costs one request where six way steps cost six, and the reader reads
+each of its table beats once. A beat that holds entries of both readers is
+read by each of them.
 
 The reader keeps a group pointer, which steps through the ring like a way.
 It holds a ring pointer (5 bits), a tag (3 bits), the table cursor of the
 reader's first way and a fold flag. At desc_start it stands at the first
 group, and the start-up pass turns group steps on. The group pointer moves
 in one of three steps, each in one cycle and outside the issue pipeline.
+Every step, the fold step included, is taken only while the group pointer's
+ring pointer differs from the sweep pointer, so that the group at its
+position has been swept, and only under the lead of six below.
 
 ==================  ==========================================================
 Step                Taken when
 ==================  ==========================================================
-Group step          the group has been swept and is marked short, lies whole
+Group step          the group holds a run and is marked short, lies whole
                     inside the table, a record is free, its tag is at most
                     six ahead ((tag - sort_group) mod 8 <= 6), and the read
                     request register is free in that cycle
-Pass                the group has been swept and holds no run, under the same
-                    lead
+Pass                the group holds no run and lies whole inside the table
 Fold step           the group pointer is at the fold record's position with
                     its fold flag clear
 ==================  ==========================================================
 
 A group step claims a record, sends its request and moves the ring pointer
 by one, the tag by one and the cursor by k. A pass moves the ring pointer
-and the cursor alike and leaves the tag. A fold step adds the record's skip
-to the cursor and sets the fold flag, as a way's fold step does. The sweep's
+and the cursor alike and leaves the tag. Both clear the fold flag. A fold
+step adds the record's skip to the cursor and sets the fold flag, as a
+way's fold step does. Because it waits for the sweep pointer to move past
+the fold record's position, the skip is final when it is added. The sweep's
 request, a data request and a table step of the issue pipeline go ahead of
 a group step in the same cycle.
 
@@ -1350,9 +1356,14 @@ group step is split into two requests, one on each page, which go out in
 consecutive free cycles of the request register and fill one record. Each
 request takes one entry of the queue of table entries and sweep requests,
 marked as a group request, with the record and the word of the first way's
-entry in its first beat. Because the ways owe no entry while group steps are
-made, two records split in two and three sweep requests queue at most seven
-entries, fewer than the queue holds.
+entry in the step's first beat. The reader counts the step's beats across
+both requests, so that way j of the reader (counted from 0 within the
+reader) is found in beat (j + word) / 4 of the step and word (j + word)
+mod 4 of it. The second request goes out before any other group step,
+also after the group steps have ended, and the record is filled at the last
+beat of the second request. Because the ways owe no entry while group steps
+are made, two records split in two and three sweep requests queue at most
+seven entries, fewer than the queue holds.
 
 Each reader holds two group records. The fields of a record are listed in
 the following table.
@@ -1366,48 +1377,60 @@ Offset, each way       5       words from the start to the way's run
 Length, each way       3       elements of the way's run
 Near                   1       every run starts within reach of the start
 Ring pointer, tag      5, 3    the group's position and tag
-Cursor                 32      table cursor of the reader's first way
-Fold flag              1       the group pointer's fold flag at the step
+Cursor                 32      table cursor of the reader's first way in the
+                               group
+Fold flag              1       the group pointer's fold flag before the step
 Used, filled, dropped  3       the record's state
 =====================  ======  ================================================
 
 The sweep has already found every run of the group short. A run is within
 reach when it starts 0 to 31 words after the first way's run, and a record
-with a run out of reach is marked not near. The start takes the array's
-base address when the first way's entry is taken, and each way's offset
+with a run out of reach is marked not near. At k = 20 a packed table of
+runs of four and every table with its runs on beats of their own place a
+run beyond 31 words, so such tables end their group steps at the first
+record. The start takes the array's base address plus the first way's run
+address when the first way's entry is taken, and each way's offset
 and length are taken from the word that its place in the group and the
 first way's word select in the arriving beat. A record is filled when the
 last beat of its group step has arrived.
 
-The oldest filled record that is near places its runs. Each way without a
-run takes its run from it in the cycle in which it is found without one,
-with the address formed from the start and the way's offset, the length as
-its remaining elements and the record's tag. Adding the offset changes the
-low five bits of the address, and the rest takes the start's upper bits or
-those bits plus one, which is formed once for the record. A way therefore
-takes its next run as soon as the data request of its earlier run has been
-committed, without a read of its own. The record is free again once every
-way has taken its run.
+Only the oldest record places runs, once it is filled and near. A younger
+record never places a run before the older one is free. The reader holds a
+taken bit for each of its ways for the oldest record. Each way without a run
+whose bit is clear takes its run from it in the cycle in which it is found
+without one, and sets its bit, with the address formed from the start and
+the way's offset, the length as its remaining elements and the record's tag.
+Adding the offset changes the low five bits of the address, and the rest
+takes the start's upper bits or those bits plus one, which is formed once
+for the record. A way therefore takes its next run as soon as the data
+request of its earlier run has been committed, without a read of its own.
+The record is free again once every way has taken its run, and the bits are
+then cleared for the next record.
 
-A group that the sweep has not marked short ends the group steps for the
-rest of the table, without a read. Once no record is held, every way is
-placed at the group pointer and steps on its own from that group on, as
-described above. Where this is the table's first group, the ways already
-stand there and may step in the same cycle. A record that is not near also
-ends the group steps, after its read. Once it is the oldest, is filled, and every way has requested its last run,
-with no table entry, slot or park to be written and no second request of a
-split step to send, every way is placed at the record's group. The ring
-pointer, tag, fold flag and cursor come from the record, the cursor of way j
-being the record's cursor plus j. At k = 12, 16 and 20 the reader's first
-way's cursor has fixed low two bits, so the ways' cursors are formed from
-the record's with one shared increment. Later records are dropped, their
-beats are taken on arrival and not used, and the ways make their own steps
-from that group on, as described above, once no record is held. Group
-steps also end when the group pointer reaches the sweep pointer after the
-sweep has ended, or a group that lies only partly inside the table. The
-ways are then placed at the group pointer, once no record is held, and
-read their last entries or find the end of the table with steps of their
-own.
+A group that has been swept, holds a run and is not marked short ends the
+group steps for the rest of the table, without a read. Once no record is
+held, every way is placed at the group pointer and steps on its own from
+that group on, as described above. Where this is the table's first group,
+the ways already stand there and may step in the same cycle. A record that
+is not near also ends the group steps, after its read. Once it is the
+oldest, is filled, and every way has requested its last run, with no table
+entry, slot or park to be written and no second request of a split step to
+send, every way is placed at the record's group. No group is stepped in that
+cycle. The ring pointer, tag, fold flag and cursor come from the record and
+are those of the group before its step, the cursor of way j being the
+record's cursor plus j, with j counted within the reader. At k = 12, 16 and
+20 the reader's first way's cursor has fixed low two bits, so each way's
+cursor takes the record's upper 30 bits, those bits plus one or, at k = 20,
+those bits plus two, beside the way's own low bits. Later records are
+dropped at once, so that none of them places a run, their beats are taken on
+arrival and not used, and the ways make their own steps from that group on,
+as described above, once no record is held. This placement ends the group
+steps, so the ways are never placed a second time at the group pointer.
+Group steps also end when the group pointer reaches the sweep pointer after
+the sweep has ended, or a group that lies only partly inside the table. The
+ways are then placed at the group pointer, once no record is held, and read
+their last entries or find the end of the table with steps of their own. A
+placement at the group pointer copies the same four fields from it.
 
 The tag lead of a group step is six, two more than a way's step, so the
 entries of group g + 6 are read once sort_group reaches g. After a group
@@ -1417,12 +1440,17 @@ group pointer take their own steps only under the lead of four. A record's
 runs take the record's tag, and their data requests keep the lead of
 section 4.6, so the sorter sees no tag further ahead than before.
 
-While group steps are made, the ways owe no entry and send no skip token,
-because every group stepped holds a short run on every way.
-The park and the slot therefore stay free, and serve the ways' own steps
-after the group steps have ended. In the sweep's room rule and in the fold
-record's hold, the oldest record's ring pointer, or the group pointer while
-no record is held, stands for every way of the reader.
+While group steps are on, and while the reader holds a record, no way of
+the reader steps or sends a skip token, because the ways' own ring
+pointers and tags wait to be placed. The one exception is a table whose
+first group is not short, where the ways are placed where they already
+stand. Every group stepped holds a short run on every way, so no way needs
+a token in that time. The park and the slot stay free, and serve the ways'
+own steps after the group steps have ended. In the sweep's room rule and in
+the fold record's hold, the oldest record's ring pointer, or the group
+pointer while no record is held, stands for every way of the reader while
+group steps are on. From a placement on, the ways' own ring pointers count
+there, also while dropped records are still held.
 
 5.9 Throughput
 --------------
@@ -2532,8 +2560,18 @@ applies to the ways' own steps. Group steps keep a lead of six tags
     6kR / (2L + 28)
 
 elements a cycle, 1.06 for runs of one at 20 cycles, 0.82 at 30 and 0.70 at
-37, above the sorter's group lead, so that the group lead is the lower
-bound for runs of one read in group steps.
+37, above the sorter's group lead. Neither lead binds runs of one read in
+group steps, because the two records of a reader bind first. A record is
+held from its select until its last beat has arrived and its runs are
+taken, at least about L + 7 cycles, so two records a reader pass at most
+
+    2kR / (L + 7)
+
+elements a cycle, 0.89 for runs of one at 20 cycles, 0.65 at 30 and 0.55
+at 37. The measured rates lie below this bound (0.7665, 0.6164 and 0.5386
+in the table below). Four records raised runs of one packed at 30 cycles
+only to 0.6655 (run record of the short runs), so a further limit follows
+close behind the records, which was not traced.
 
 The third bound is that of the per-way table steps. Every way reads its own
 entry for every group that holds a run, in a one-beat request, and the data
@@ -2551,13 +2589,24 @@ every short-run table that misses at 10 and 20 cycles, through the port's reques
 and beats that it takes.
 
 Group steps (section 5.8) lift the third bound for tables whose runs are
-all short. A group then costs a reader one table request of two or three
-beats and one data request a way, whose beats adjacent runs share. For a
-back-to-back group of runs of one, both readers together take the sweep's
-3 beats, 4 beats of entries and 4 data beats, 11 beats for 12 elements, and
-about 14.4 requests (2 table requests, 12 data requests and 3/8 of a sweep
-request), 0.83 elements a cycle at the port's one request a cycle. A
-gapped group of runs of one takes 19 beats, 0.63 elements a cycle. A table
+all short, at k = 12 and 16 and, at k = 20, for packed runs of one to
+three (section 5.8). A group then costs a reader one table request of two
+or three beats and one data request a way, whose beats adjacent runs share.
+A data request whose beat the run before it has already requested does not
+ask the port again (section 5.8), but still takes its cycle in the issue
+pipeline. For a back-to-back group of runs of one, both readers together
+take the sweep's 3 beats, 4 beats of entries and 4 data beats, 11 beats for
+12 elements, and about 6.4 port requests (2 table requests, 4 data requests
+and 3/8 of a sweep request), so the port carries up to 1.09 elements a
+cycle. A gapped group of runs of one takes 19 beats (3 of the sweep, 4 of
+entries and 12 of data), 0.63 elements a cycle, so these tables stay below
+the tile testbench's bar of 0.792 at every latency. The tables of 32
+groups measure above that count at 10 and 20 cycles (0.7085 and 0.6347),
+because their rate is counted from the first element out, after the sweep
+and the first records have read ahead. Tables of 256 groups give 0.6222
+and 0.5751 at 10 and 20 cycles, and packed runs of one 0.8617, 0.7134,
+0.5629 and 0.4884 at 10, 20, 30 and 37 cycles (merge unit testbench of
+commit 949bc95, seed 1, +rate_only +rate_set=review_group). A table
 that holds one group with a run that is not short reads its later groups in
 way steps and keeps the third bound from there.
 
@@ -2570,8 +2619,8 @@ both readers 11 beats and 4 requests for 12 elements (the sweep's 3 beats,
 elements a cycle, below the port's 0.80 because of the table's second read
 in the sweep.
 
-The rates of the tables, 32 groups at k = 12, on the RTL of commit 24fbb10
-are listed in the following table.
+The rates of the tables without group steps, 32 groups at k = 12, are
+listed in the following table.
 
 ==========================  =========  =========  =========  =========
 Table                       10         20         30         37
@@ -2592,7 +2641,7 @@ Back-to-back tables start at element 0, and tables on own beats start each
 run on a 32-byte boundary, as the tile testbench lays them (section 13).
 The figures above are those of the readers without group steps. Joining
 a data request to the reader's request still waiting at the port was tried
-and left out for size. It raised the tables on their own beats by up to
+and left out. It raised the tables on their own beats by up to
 0.044, cleared none, and took synthesis to 96,182 logic cells. The first
 build of the group steps, whose records held a full address a way and
 whose lead was four tags, took synthesis to 103,955 logic cells. The group
@@ -2611,13 +2660,16 @@ runs of 3, either  1.0000     1.0000     1.0000     1.0000
 runs of 4, either  1.0000     1.0000     1.0000     1.0000
 =================  =========  =========  =========  =========
 
-Runs of one at 30 and 37 cycles lie below the sorter's group lead (0.62
-against 0.80 at 30 cycles). In the tile testbench the group steps clear
+Runs of one miss one element a cycle at every latency, packed and on beats
+of their own, under the two records' bound and, on their own beats, the
+port's 0.63. Runs of two miss the bar of section 5.9 at 37 cycles packed
+and at 30 and 37 cycles on their own beats. In the tile testbench the group steps clear
 runs of 2 at 10 and 20 cycles and runs of 3 at 30 and 37, so that 33 of its
 96 tables miss against 40, and the workload's sorter_out_per_cycle rises
 from 0.3466 to 0.7098. Runs of 2 at 30 cycles merge at 0.9821 and 0.9783
-there, just below the bar. The first build, with a lead of six tags, lost
-elements of ``empty 4 short runs`` in the merge unit testbench. The group steps of section 5.8 read that table's group with
+there, just below the bar. A trial of the first build with four records
+and a lead of six tags lost elements of ``empty 4 short runs`` in the merge
+unit testbench. The group steps of section 5.8 read that table's group with
 empty runs as not short from the sweep and lose no element there, with two
 or four records. The lead of six has not been reviewed.
 
@@ -2709,9 +2761,9 @@ leave.
 
 The eight records and the group pointer take about 540 flops a reader, and
 with their selects and the unpacker's walk over the ways an estimated
-2,500 logic cells for the tile. That is more than the size margin of
-section 3, so the shared requests can land only with area recovered in the
-readers (their beat buffers and element select) or elsewhere.
+2,500 logic cells for the tile. Beside the group steps (100,871 logic
+cells) that stays within the planned size of section 3, 110,000 logic
+cells. The shared requests are not built.
 
 13.4 Skip cells
 ---------------
