@@ -1037,3 +1037,255 @@ abacot-smt specification, section 13, gives their causes and measured rates.
        every L + 14 cycles, so runs shorter than L + 3 cannot keep one
        element a cycle, and the light ways of its reader share one park.
      - Stated in the specification (F1, F2, H4).
+
+10. Review of the group steps
+=============================
+
+The group steps of the MERGE readers (the group pointer, two records with a
+start and offsets, the sweep's short bit and the lead of six tags) were
+reviewed twice against the requirements, with cases worked through the
+text of sections 5.8 and 13.3. The first review read the text of commit
+e61afa5, before the sweep's short bit (findings P1 to P13). The second read
+the text of the design as built, with the lead of six (findings Q1 to Q14).
+Neither review read the RTL or the run records.
+
+Each finding was checked against the readers' RTL of main branch commit
+12d221c. No table showed a lost, duplicated or reordered element or a
+hang, so the RTL was not changed, and the text of sections 5.8 and 13.3
+was corrected to the design as built (commit c8066ff). Two sets of
+directed tables of the merge unit testbench answer the findings. Each table
+checks every element and must end within 1,000 cycles plus 8 an element and
+4 a table entry.
+
+* +rate_set=answers_group (tables of commit de90fa7) covers the first
+  review's cases: the fold of groups 6 to 105 with hand-overs after it,
+  runs of one with run-less groups and empty runs, hand-overs on the last
+  way of each reader, hand-overs while dropped records are held with
+  run-less groups 14 to 17 groups on, and group steps across a 4 KB page
+  with the address channel ready 30% of cycles. Its 138 tables pass on this
+  RTL at seeds 1 to 3.
+* +rate_set=review_group (commit 949bc95) covers the second review's cases
+  and also checks that no way steps or sends a skip token while group
+  steps hold it. Its 332 tables pass at seeds 1 to 3, and with
+  +review_break, which changes one expected key, all 332 miss.
+
+Three readers altered for this check alone show that the tables reach
+their cases. A group pointer that does not wait for the sweep loses group 0
+of a table whose previous table left ring position 0 without a run (276 of
+288 elements out). Records that keep the fold flag clear lose elements in
+18 tables after a fold (276 of 480 out). A reader without the records'
+taken bits sends 14 elements twice in one table at seed 1 and two at
+seed 3. None of these readers is committed.
+
+The merge unit testbench was also built at k = 20 for this check alone,
+with SORTER_WAYS set to 20 in a copy of the package that is not committed.
+Both sets of tables and the layout tables pass there at seed 1, and the
+short tables (+rate_set=short) miss their bars in 11 of 32 tables, all of
+them with runs of one or two and eight of them on their own beats.
+
+The findings and their outcomes are listed in the following table. Where
+both reviews found the same case, one row holds both findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 34 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Test or run
+   * - P1, Q1
+     - high
+     - The group pointer's fold step is taken while the sweep still folds,
+       so the skip is short and the ways read 65 groups early. The fold
+       flag is never cleared, and a record may keep it from after the
+       step, so the ways fold twice.
+     - Cannot occur as built. Every step of the group pointer, the fold
+       step included, waits until its ring pointer differs from the sweep
+       pointer, and while the sweep folds the fold record stands at the
+       sweep pointer. A group step and a pass clear the flag, and a
+       record keeps it from before its step. Section 5.8 now says so.
+     - answers_group, fold tables (F1). review_group, records not near
+       at 106 and 107 after the fold (F6).
+   * - P2, Q3
+     - high
+     - During group steps the ways' ring pointers and tags stay at their
+       desc_start values, so a way sends a skip token tagged 6 ahead of
+       its runs, or steps and reads its group 0 entry again.
+     - Cannot occur as built. No way steps or sends a skip token while
+       group steps are on or a record is held, except where the table's
+       first group is not short and the ways stand where they are placed.
+       Section 5.8 gives this as a rule.
+     - answers_group, runs of one and empty runs (F2). review_group
+       counts own steps and tokens while held, 0 in every table.
+   * - P3, Q4
+     - high
+     - At k = 20 one shared increment gives way 8 the cursor of way 4, so
+       way 4's run is read twice and way 8's is lost.
+     - Cannot occur as built. Each way's cursor takes the upper 30 bits
+       of the record's cursor plus 0, 1 or, at k = 20, 2, as its place
+       beside the first way needs. Section 5.8 gave one shared increment
+       and now gives both.
+     - Both sets at k = 20, seed 1: review_group 332 tables and
+       answers_group 150 tables pass, with hand-overs at records on both
+       readers
+   * - P4
+     - medium
+     - Between a placement and the end of the dropped records the oldest
+       record stands for the ways, which lets the sweep overwrite the
+       ways' ring position.
+     - Not in the design. From a placement on, the ways' own ring pointers
+       count in the room rule and the fold record's hold. Section 5.8 now
+       says so and that a placement copies ring pointer, tag, cursor and
+       fold flag.
+     - answers_group, hand-overs at 20 with run-less groups at +14 to
+       +17 (F4). review_group, the same after two passes (F8).
+   * - P5, Q7
+     - medium
+     - A group step split at a 4 KB page does not say which way word 0 of
+       the second request holds, or that the second request is sent
+       after the group steps end or before the next group step.
+     - Not in the design. The reader counts the step's beats across both
+       requests from the first way's word, the second request goes out
+       before any group step and does not wait for group steps to be on,
+       and neither hand-over is made while it is owed. Section 5.8 now
+       says so and gives up to four beats at k = 20.
+     - answers_group, page tables (F5), also with the address channel
+       ready 30% of cycles
+   * - P6
+     - medium
+     - A core reset alone leaves table and sweep beats owed, which a new
+       table takes as its own.
+     - Stands. The specification requires the memory to be reset with the
+       core (section 8.4). The readers keep no count across a reset.
+     - make merge, ``fold reset memory kept``, a listed miss
+   * - P7, Q10
+     - medium
+     - Two records a reader bound runs of one below the group lead.
+     - Confirmed. Section 13.3 gives 2kR / (L + 7), 0.65 at 30 cycles and
+       0.55 at 37, and states that neither lead binds runs of one in
+       group steps. Four records gave only 0.6655 at 30 cycles, so a
+       further limit was not traced.
+     - review_group, 256-group tables, packed runs of one 0.5629 at 30
+       and 0.4884 at 37 (seed 1)
+   * - P8
+     - medium
+     - The misses are listed only for runs of one at 30 and 37 cycles, and
+       the gapped runs of one cannot reach the bar of 0.792.
+     - Confirmed. Section 13.3 now lists runs of one at every latency and
+       runs of two at 37 cycles packed and at 30 and 37 on own beats, and
+       states the 19 beats a gapped group (0.63). The tile testbench's bar
+       was not changed. The workload question concerns a figure the text
+       no longer holds.
+     - review_group, gapped runs of one on 256 groups, 0.6222 at 10
+       cycles
+   * - P9
+     - low
+     - Two measured rates exceed the bounds that the text calls upper
+       bounds.
+     - Confirmed. The 32-group tables count from the first element, after
+       the sweep and the first records have read ahead. Section 13.3 now
+       adds tables of 256 groups, which stay under the bounds.
+     - review_group, 256-group tables (seed 1)
+   * - P10, Q12
+     - medium
+     - At k = 20 the offsets of 5 bits leave packed runs of four and all
+       gapped tables out of reach, so group steps do not lift the third
+       bound there.
+     - Confirmed as a limit. Section 5.8 states that such tables end
+       their group steps at the first record, and section 13.3 limits the
+       lift to k = 12 and 16 and to packed runs of one to three at k = 20.
+       The offsets were not widened.
+     - Short tables at k = 20, seed 1: runs of one on own beats 0.4776
+       to 0.3412 at 10 to 37 cycles, packed runs of four 1.0000
+   * - P11
+     - medium
+     - A group that is not short is read in a group step and read again
+       in way steps, a round trip that no bound holds.
+     - Answered by the design. The sweep's short bit ends group steps
+       at such a group without a read, and a table whose first group is
+       not short lets its ways step in the same cycle. Only a record that
+       is not near still costs its read.
+     - merge unit testbench, heavy tables, equal to those without group
+       steps (commit 2d7f34f)
+   * - P12
+     - low
+     - The shared-request sketch uses the design's names with other rules,
+       and the design has no cycle example.
+     - Partly corrected. The sketch stays in section 13.3, marked as not
+       built. No cycle example of the group steps was written.
+     - none
+   * - P13, Q14
+     - low
+     - Smaller inconsistencies: j for reader B, the start's address, two
+       commits for one rate table, the beat shared by both readers, the
+       reset table, a first build with a lead of four and of six, the
+       fold example's first row.
+     - Corrected in sections 5.8 and 13.3, except the 18 beats of a group
+       under way steps (19 with the shared beat read twice) and the fold
+       example's first row, which were not changed.
+     - none
+   * - Q2
+     - high
+     - A record has no taken state for each way, so a way that has sent
+       its run takes the same run again while the record is held.
+     - Cannot occur as built. The reader holds a taken bit for each of
+       its ways for the oldest record, and frees the record once every bit
+       is set. Section 5.8 now says so.
+     - review_group, each way once (F2). A reader without the bits fails
+       it.
+   * - Q5
+     - medium
+     - The end test reads a ring bit that the sweep has not written, which
+       at desc_start is the previous table's, and a run-less group both
+       ends the steps and is passed.
+     - Cannot occur as built. The group pointer reads no position that
+       the sweep has not closed, and a run-less group is passed. Section
+       5.8 now ends group steps only at a swept group that holds a run
+       and is not short.
+     - review_group, ring position 0 left run-less or short by the
+       previous table (F5). A reader that does not wait fails it.
+   * - Q6
+     - medium
+     - A record's cursor and fold flag may be those from after its step,
+       so ways placed after a fold fold again.
+     - Cannot occur as built. A record keeps the four fields from before
+       its step. Section 5.8 now says so.
+     - review_group, records not near after a fold (F6). Records with
+       the flag cleared fail it.
+   * - Q8
+     - medium
+     - A record not near and a group that is not short arm both
+       hand-overs, and the second places the ways past the record's
+       group.
+     - Cannot occur as built. The placement at the group pointer needs no
+       record held and group steps on, and the placement at a record ends
+       group steps, so it is never followed by the other. Section 5.8 now
+       says so.
+     - review_group, not near at 20 and not short at 22, with passes and
+       run-less groups at +14 to +17 (F8)
+   * - Q9
+     - medium
+     - A younger record that is near places its runs ahead of an older
+       one that is not near.
+     - Cannot occur as built. Only the oldest record places runs, and the
+       placement at a record that is not near drops every younger one at
+       once.
+     - review_group, not near at 20, and at 20 and 21 (F9)
+   * - Q11
+     - medium
+     - The port's request count contradicts the measured rates, and the
+       gapped runs of one miss at every latency.
+     - Confirmed. A data request whose beat was already requested does not
+       ask the port again, so a packed group of runs of one costs about
+       6.4 port requests, not 14.4. Section 13.3 now says so and that the
+       gapped tables miss the tile testbench's bar at every latency.
+     - review_group, 256-group tables (seed 1)
+   * - Q13
+     - low
+     - The shared requests are held out for size while the group steps
+       cost more.
+     - Corrected. Section 13.3 now compares the sketch's estimate with the
+       planned size of section 3 and states only that it is not built.
+     - none
