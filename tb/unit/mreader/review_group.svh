@@ -26,6 +26,51 @@
     end
   end
 
+  // Cycles from a record's claim to the cycle its last way takes its run
+  longint review_claim [2][2];
+  longint review_held [2];
+  longint review_held_least [2];
+  int     review_freed [2];
+
+  always @(posedge clk) begin
+    if (!reset && running) begin
+      if (u_reader_a.group_push && !u_reader_a.group_second) begin
+        review_claim[0][u_reader_a.rec_wr] = cycle;
+      end
+      if (u_reader_b.group_push && !u_reader_b.group_second) begin
+        review_claim[1][u_reader_b.rec_wr] = cycle;
+      end
+      if (u_reader_a.group_apply) begin
+        review_held[0] += cycle - review_claim[0][u_reader_a.rec_rd];
+        review_held_least[0] = (cycle - review_claim[0][u_reader_a.rec_rd] < review_held_least[0]) ?
+                               cycle - review_claim[0][u_reader_a.rec_rd] : review_held_least[0];
+        review_freed[0]++;
+      end
+      if (u_reader_b.group_apply) begin
+        review_held[1] += cycle - review_claim[1][u_reader_b.rec_rd];
+        review_held_least[1] = (cycle - review_claim[1][u_reader_b.rec_rd] < review_held_least[1]) ?
+                               cycle - review_claim[1][u_reader_b.rec_rd] : review_held_least[1];
+        review_freed[1]++;
+      end
+    end
+  end
+
+  task automatic review_rate(input string name, input int groups, input int length, input int gap);
+    if (select_case != "" && !name_has(name, select_case)) begin
+      return;
+    end
+    review_held       = '{0, 0};
+    review_held_least = '{1 << 30, 1 << 30};
+    review_freed      = '{0, 0};
+    merge_short(name, 32'h03A0_0000, 32'h03B0_0000, groups, length, gap, 0);
+    for (int r = 0; r < 2; r++) begin
+      $display("FIGURE merge_review_records %s reader %s: %0d records, held %0.1f cycles on average, %0d at the least",
+               name, (r == 0) ? "A" : "B", review_freed[r],
+               (review_freed[r] > 0) ? real'(review_held[r]) / real'(review_freed[r]) : 0.0,
+               (review_freed[r] > 0) ? review_held_least[r] : 0);
+    end
+  endtask
+
   // A way may neither step nor send a skip token while its reader's group
   // steps or records hold it
   always @(posedge clk) begin
@@ -311,10 +356,10 @@
     foreach (rate_latencies[l]) begin
       review_memory(rate_latencies[l]);
       for (int length = 1; length <= 2; length++) begin
-        merge_short($sformatf("C runs of %0d packed, 256 groups at %0d", length, rate_latencies[l]),
-                    32'h03A0_0000, 32'h03B0_0000, 256, length, 0, 0);
-        merge_short($sformatf("C runs of %0d own beats, 256 groups at %0d", length, rate_latencies[l]),
-                    32'h03A0_0000, 32'h03B0_0000, 256, length, -1, 0);
+        review_rate($sformatf("C runs of %0d packed, 256 groups at %0d", length, rate_latencies[l]), 256, length,
+                    0);
+        review_rate($sformatf("C runs of %0d own beats, 256 groups at %0d", length, rate_latencies[l]), 256,
+                    length, -1);
       end
     end
 
