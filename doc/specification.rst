@@ -2562,16 +2562,31 @@ applies to the ways' own steps. Group steps keep a lead of six tags
 elements a cycle, 1.06 for runs of one at 20 cycles, 0.82 at 30 and 0.70 at
 37, above the sorter's group lead. Neither lead binds runs of one read in
 group steps, because the two records of a reader bind first. A record is
-held from its select until its last beat has arrived and its runs are
-taken, at least about L + 7 cycles, so two records a reader pass at most
+held from its claim until its last beat has arrived and every way has
+taken its run, at least L + 6 cycles, so two records a reader pass at most
 
-    2kR / (L + 7)
+    2kR / (L + 6)
 
-elements a cycle, 0.89 for runs of one at 20 cycles, 0.65 at 30 and 0.55
-at 37. The measured rates lie below this bound (0.7665, 0.6164 and 0.5386
-in the table below). Four records raised runs of one packed at 30 cycles
-only to 0.6655 (run record of the short runs), so a further limit follows
-close behind the records, which was not traced.
+elements a cycle, 0.92 for runs of one at 20 cycles, 0.67 at 30 and 0.56
+at 37. The ways take their runs only once their earlier runs are
+requested, so the records are held longer on average. The hold times and
+rates of packed runs of one on tables of 256 groups are listed in the
+following table (merge unit testbench of commit 1ce88dd, seed 1,
++rate_only +rate_set=review_group, reader A).
+
+=========================  =========  =========  =========  =========
+Figure                     10         20         30         37
+=========================  =========  =========  =========  =========
+record held, least         19         26         36         43
+record held, average       26.3       31.9       40.9       47.5
+2kR / average hold         0.91       0.75       0.59       0.51
+measured rate              0.8617     0.7134     0.5629     0.4884
+=========================  =========  =========  =========  =========
+
+The measured rates lie within 6% of the records' bound at every latency.
+Four records raised runs of one packed at 30 cycles only to 0.6655 (run
+record of the short runs), so a further limit follows close behind the
+records, which was not traced.
 
 The third bound is that of the per-way table steps. Every way reads its own
 entry for every group that holds a run, in a one-beat request, and the data
@@ -2606,7 +2621,7 @@ because their rate is counted from the first element out, after the sweep
 and the first records have read ahead. Tables of 256 groups give 0.6222
 and 0.5751 at 10 and 20 cycles, and packed runs of one 0.8617, 0.7134,
 0.5629 and 0.4884 at 10, 20, 30 and 37 cycles (merge unit testbench of
-commit 949bc95, seed 1, +rate_only +rate_set=review_group). A table
+commit 1ce88dd, seed 1, +rate_only +rate_set=review_group). A table
 that holds one group with a run that is not short reads its later groups in
 way steps and keeps the third bound from there.
 
