@@ -1052,7 +1052,7 @@ Neither review read the RTL or the run records.
 Each finding was checked against the readers' RTL of main branch commit
 12d221c. No table showed a lost, duplicated or reordered element or a
 hang, so the RTL was not changed, and the text of sections 5.8 and 13.3
-was corrected to the design as built (commit c8066ff). Two sets of
+was corrected to the design as built (commits c8066ff and 69c7b3e). Two sets of
 directed tables of the merge unit testbench answer the findings. Each table
 checks every element and must end within 1,000 cycles plus 8 an element and
 4 a table entry.
@@ -1064,7 +1064,7 @@ checks every element and must end within 1,000 cycles plus 8 an element and
   run-less groups 14 to 17 groups on, and group steps across a 4 KB page
   with the address channel ready 30% of cycles. Its 138 tables pass on this
   RTL at seeds 1 to 3.
-* +rate_set=review_group (commit 949bc95) covers the second review's cases
+* +rate_set=review_group (commit 1ce88dd) covers the second review's cases
   and also checks that no way steps or sends a skip token while group
   steps hold it. Its 332 tables pass at seeds 1 to 3, and with
   +review_break, which changes one expected key, all 332 miss.
@@ -1163,12 +1163,13 @@ both reviews found the same case, one row holds both findings.
    * - P7, Q10
      - medium
      - Two records a reader bound runs of one below the group lead.
-     - Confirmed. Section 13.3 gives 2kR / (L + 7), 0.65 at 30 cycles and
-       0.55 at 37, and states that neither lead binds runs of one in
-       group steps. Four records gave only 0.6655 at 30 cycles, so a
-       further limit was not traced.
-     - review_group, 256-group tables, packed runs of one 0.5629 at 30
-       and 0.4884 at 37 (seed 1)
+     - Confirmed. Section 13.3 gives 2kR / (L + 6) and the measured hold
+       times, which put the records' bound within 6% of the rates of
+       packed runs of one at every latency, so neither lead binds them.
+       Four records gave only 0.6655 at 30 cycles, and the next limit
+       was not traced.
+     - review_group, 256-group tables, records held 40.9 cycles on
+       average at 30 cycles, packed runs of one 0.5629 (seed 1)
    * - P8
      - medium
      - The misses are listed only for runs of one at 30 and 37 cycles, and
