@@ -547,6 +547,7 @@ module merge_tb;
     static bit slot_end = 1'b0; \
     static bit late_slot = 1'b0; \
     static bit late_park = 1'b0; \
+    static bit late_later = 1'b0; \
     static int late_way = 0; \
     static logic [31:0] late_length = '0; \
     static logic [2:0] late_group = '0; \
@@ -561,8 +562,13 @@ module merge_tb;
                park_end ? "park" : "slot"); \
         errors++; \
       end \
-      if ((late_slot && (R.slot_wait || R.slot_full)) || (late_park && (R.park_wait || R.park_full))) begin \
+      if ((late_slot && !late_later && (R.slot_wait || R.slot_full)) || \
+          (late_park && (R.park_wait || R.park_full))) begin \
         $error("reader %s: slot or park still taken after its entry was written to way %0d", NAME, late_way); \
+        errors++; \
+      end \
+      if (late_slot && late_later && (R.later_wait || R.later_full || !(R.slot_wait || R.slot_full))) begin \
+        $error("reader %s: later entry of way %0d not moved into the slot", NAME, late_way); \
         errors++; \
       end \
       if ((late_slot || late_park) && \
@@ -585,6 +591,7 @@ module merge_tb;
       end \
       late_slot   = R.slot_arrive && !R.entry_ahead; \
       late_park   = R.park_arrive && !R.entry_ahead; \
+      late_later  = R.later_wait || R.later_full; \
       late_way    = int'(R.entry_way); \
       late_length = R.entry_length; \
       late_group  = R.entry_group; \
@@ -611,7 +618,9 @@ module merge_tb;
     if (u_reader_a.slot_wait || u_reader_a.slot_full || u_reader_a.slot_due ||
         u_reader_a.park_wait || u_reader_a.park_full || u_reader_a.park_due ||
         u_reader_b.slot_wait || u_reader_b.slot_full || u_reader_b.slot_due ||
-        u_reader_b.park_wait || u_reader_b.park_full || u_reader_b.park_due) begin
+        u_reader_b.park_wait || u_reader_b.park_full || u_reader_b.park_due ||
+        u_reader_a.later_wait || u_reader_a.later_full ||
+        u_reader_b.later_wait || u_reader_b.later_full) begin
       $error("slot or park taken at %s: A slot %b%b%b park %b%b%b (way %0d), B slot %b%b%b park %b%b%b (way %0d)", at,
              u_reader_a.slot_wait, u_reader_a.slot_full, u_reader_a.slot_due,
              u_reader_a.park_wait, u_reader_a.park_full, u_reader_a.park_due, u_reader_a.park_way,
@@ -1677,19 +1686,21 @@ module merge_tb;
   always @(posedge clk) begin
     if (trace_on) begin
       if (trace_way < SPLIT) begin
-        $display("HOLD %0d way %0d run=%b owed=%0d | park wsfd=%b%b%b%b w%0d | slot wsfd=%b%b%b%b w%0d | long=%b step=%b fire=%b/%0d slot_fire=%b park_fire=%b entry=%b/%0d len=%0d",
+        $display("HOLD %0d way %0d run=%b owed=%0d | park wsfd=%b%b%b%b w%0d | slot wsfd=%b%b%b%b w%0d later wsf=%b%b%b | long=%b step=%b fire=%b/%0d slot_fire=%b park_fire=%b entry=%b/%0d len=%0d",
                  cycle, trace_way, u_reader_a.way_has_run[trace_way], u_reader_a.way_owed[trace_way],
                  u_reader_a.park_wait, u_reader_a.park_sent, u_reader_a.park_full, u_reader_a.park_due,
                  u_reader_a.park_way, u_reader_a.slot_wait, u_reader_a.slot_sent, u_reader_a.slot_full,
-                 u_reader_a.slot_due, u_reader_a.slot_way, u_reader_a.any_long, u_reader_a.step_ok[trace_way],
+                 u_reader_a.slot_due, u_reader_a.slot_way,
+                 u_reader_a.later_wait, u_reader_a.later_sent, u_reader_a.later_full, u_reader_a.any_long, u_reader_a.step_ok[trace_way],
                  u_reader_a.fire, u_reader_a.fire_way, u_reader_a.slot_fire, u_reader_a.park_fire,
                  u_reader_a.entry_valid, u_reader_a.entry_way, u_reader_a.entry_length);
       end else begin
-        $display("HOLD %0d way %0d run=%b owed=%0d | park wsfd=%b%b%b%b w%0d | slot wsfd=%b%b%b%b w%0d | long=%b step=%b fire=%b/%0d slot_fire=%b park_fire=%b entry=%b/%0d len=%0d",
+        $display("HOLD %0d way %0d run=%b owed=%0d | park wsfd=%b%b%b%b w%0d | slot wsfd=%b%b%b%b w%0d later wsf=%b%b%b | long=%b step=%b fire=%b/%0d slot_fire=%b park_fire=%b entry=%b/%0d len=%0d",
                  cycle, trace_way, u_reader_b.way_has_run[trace_way - SPLIT], u_reader_b.way_owed[trace_way - SPLIT],
                  u_reader_b.park_wait, u_reader_b.park_sent, u_reader_b.park_full, u_reader_b.park_due,
                  u_reader_b.park_way, u_reader_b.slot_wait, u_reader_b.slot_sent, u_reader_b.slot_full,
-                 u_reader_b.slot_due, u_reader_b.slot_way, u_reader_b.any_long, u_reader_b.step_ok[trace_way - SPLIT],
+                 u_reader_b.slot_due, u_reader_b.slot_way,
+                 u_reader_b.later_wait, u_reader_b.later_sent, u_reader_b.later_full, u_reader_b.any_long, u_reader_b.step_ok[trace_way - SPLIT],
                  u_reader_b.fire, u_reader_b.fire_way, u_reader_b.slot_fire, u_reader_b.park_fire,
                  u_reader_b.entry_valid, u_reader_b.entry_way, u_reader_b.entry_length);
       end
