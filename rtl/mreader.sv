@@ -412,6 +412,7 @@ module mreader
   logic [2:0]    s1_group;
   logic          s1_read;
   logic                s1_fold;
+  logic          s1_contest;
 
   logic          s2_valid;
   logic [2:0]    s2_op;
@@ -628,6 +629,11 @@ module mreader
   assign cand_high = cand_set & rr_mask;
   assign cand_pick = (|cand_high) ? cand_high : cand_set;
 
+  // Only a choice among two or more ways moves the round robin
+  logic contest;
+
+  assign contest = (cand_set & (cand_set - NW'(1))) != '0;
+
   always_comb begin
     fire_way = '0;
     for (int j = NW - 1; j >= 0; j--) begin
@@ -734,14 +740,18 @@ module mreader
       // A step past the last swept group finds no entry and ends the way
       s1_read   <= fire_any;
       s1_fold   <= fire_fold;
+      s1_contest <= contest;
     end
   end
 
-  // Round robin moves past the way taken one cycle earlier
+  // Round robin moves past the way taken one cycle earlier. A way taken
+  // alone leaves it where it is, because the heavy way's data requests
+  // would otherwise restart it at way 1 every few cycles and keep the
+  // highest light way of the reader from the park.
   always_ff @(posedge clk) begin
     if (reset || desc_start) begin
       rr_mask <= '1;
-    end else if (advance && s1_valid && s1_op != OP_END) begin
+    end else if (advance && s1_valid && s1_op != OP_END && s1_contest) begin
       for (int j = 0; j < NW; j++) begin
         rr_mask[j] <= LW'(j) > s1_way;
       end
