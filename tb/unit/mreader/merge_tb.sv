@@ -1282,6 +1282,34 @@ module merge_tb;
     out_pct      = 90;
   endtask
 
+  // Heavy tables of 64 groups, where the heavy way's head start of about two
+  // groups no longer hides its steady rate. Run alone (+rate_set=heavy_long).
+  task automatic heavy_long_cases();
+    int heavy_lengths [$] = '{24, 28, 32, 33};
+    int heavy_ways [$];
+    heavy_ways = '{0, K - 1};
+    ar_ready_pct = 100;
+    r_pct        = 100;
+    out_pct      = 100;
+    min_latency  = 30;
+    max_latency  = 30;
+    rate_latency = 30;
+    rate_floor   = rate_bar;
+    foreach (heavy_lengths[n]) begin
+      foreach (heavy_ways[h]) begin
+        merge_skew($sformatf("long heavy %0d way %0d at 30", heavy_lengths[n], heavy_ways[h]),
+                   32'h0190_0000, 32'h0198_0000, heavy_ways[h], 64, heavy_lengths[n]);
+      end
+    end
+    rate_latency = -1;
+    rate_floor   = -1.0;
+    min_latency  = 2;
+    max_latency  = 40;
+    ar_ready_pct = 80;
+    r_pct        = 85;
+    out_pct      = 90;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Long stretches behind a short head, and two stretches close together
   // ---------------------------------------------------------------------------
@@ -1797,6 +1825,7 @@ module merge_tb;
     if (rate_set == "" || rate_set == "review") review_cases();
     if (rate_set == "" || rate_set == "stretches") stretch_cases();
     if (rate_set == "entries") entry_cases();
+    if (rate_set == "heavy_long") heavy_long_cases();
     if (rate_set == "holders") holder_cases();
     if (rate_set == "short") short_cases();
     if (rate_set == "layouts") layout_cases();
