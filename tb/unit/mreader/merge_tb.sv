@@ -540,6 +540,8 @@ module merge_tb;
   int empty_group_steps;
   int late_slot_entries;
   int late_park_entries;
+  int later_end_steps;
+  int later_moves;
 
   `define ENTRY_WATCH(R, NAME) \
   always @(posedge clk) begin \
@@ -597,17 +599,19 @@ module merge_tb;
       late_group  = R.entry_group; \
       late_slot_entries += int'(late_slot); \
       late_park_entries += int'(late_park); \
+      later_end_steps   += int'(R.later_end); \
+      later_moves       += int'(R.slot_release && (R.later_wait || R.later_full)); \
     end \
   end
 
   `ENTRY_WATCH(u_reader_a, "A")
   `ENTRY_WATCH(u_reader_b, "B")
 
-  // Slot steps of reader A by way
+  // Slot and later-entry steps of reader A by way
   int slot_takes [SPLIT];
 
   always @(posedge clk) begin
-    if (!reset && u_reader_a.slot_fire) begin
+    if (!reset && (u_reader_a.slot_fire || u_reader_a.later_fire)) begin
       slot_takes[int'(u_reader_a.fire_way)]++;
     end
   end
@@ -1073,6 +1077,8 @@ module merge_tb;
     empty_group_steps = 0;
     late_slot_entries = 0;
     late_park_entries = 0;
+    later_end_steps   = 0;
+    later_moves       = 0;
     merge_short("park at table end", 32'h01A0_0000, 32'h01A8_0008, 16, 1);
     merge_stretch("park by empty groups", 32'h01B0_0000, 32'h01B8_0008, 20, 6, 3, 1);
     // Group steps read the table above with no way's own step. A run of
@@ -1103,6 +1109,8 @@ module merge_tb;
     end
     $display("FIGURE merge_entries park steps at the table end %0d, slot steps at the table end %0d, steps of a way owing an entry at a group without a run %0d, slot entries written on arrival %0d, park entries written on arrival %0d",
              park_end_steps, slot_end_steps, empty_group_steps, late_slot_entries, late_park_entries);
+    $display("FIGURE merge_later later entries moved into the slot %0d, later steps at the table end %0d",
+             later_moves, later_end_steps);
     // A run of selected tables need not reach these events
     if (select_case == "" && (park_end_steps == 0 || slot_end_steps == 0 || empty_group_steps == 0 ||
                               late_slot_entries == 0 || late_park_entries == 0)) begin
