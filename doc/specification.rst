@@ -794,7 +794,12 @@ beat when it is selected, so every request that leaves the selection finds
 room, and claims the rest of its beats when its length is fitted. The ways
 whose windows are emptiest, in steps of eight entries, are selected first,
 and round robin applies among them, so a way that the sorter drains is
-served ahead of ways that are only topping up. A request under credits
+served ahead of ways that are only topping up. The round robin moves past
+the way taken only when it chose among two or more ways. A way taken alone,
+such as a heavy way whose data requests go out every fourth cycle, leaves
+it where it is, because it would otherwise restart at the reader's first
+way every few cycles and keep the reader's last light way from the park
+(section 13.7). A request under credits
 waits until it can fill the rest of its first beat or take the whole tail
 of its run, and a request short of credits ends on a beat boundary.
 Requests of one or two elements would otherwise each hold a beat for a full
@@ -2772,7 +2777,8 @@ takes no slot at all. With two entries ahead the light ways' bound below is
 the one left. It keeps runs of 24 below the bar on either reader (0.865 on
 the heavy way's reader, 0.956 on the other) and runs of 28 on the heavy
 way's reader (0.964), and lies above one element a cycle for runs of 32
-and longer.
+and longer. The measured rates stay below it (see the end of this
+section).
 
 The light ways of the heavy way's reader, W = k/2 - 1 of them, share the
 park, because the slot holds the heavy way's next run. A light way that
@@ -2909,6 +2915,37 @@ an entry at k = 12 (address 29 bits, length 32, tag 3, way 4 and four
 flags), which the size limit does not leave. The slot's second entry is one
 such entry a reader, without the way, and leaves the park to the light
 ways.
+
+The later entry of the slot and the round robin of section 5.8 (RTL of
+commit 0a930d7) were measured on heavy tables of 64 groups at 30 cycles,
+where the head start no longer hides the steady state. Their rates are
+listed in the following table, heavy way 0 first and heavy way 11 second
+(merge unit testbench, seed 1, +rate_set=heavy_long).
+
+==========  ================  ================
+Heavy run   Commit 7215216    Commit 0a930d7
+==========  ================  ================
+24          0.7862 / 0.8040   0.7932 / 0.8272
+28          0.8604 / 0.8610   0.8631 / 0.9073
+32          0.9412 / 0.9690   0.9663 / 0.9748
+33          0.9539 / 0.9754   0.9751 / 0.9929
+==========  ================  ================
+
+The heavy way no longer limits these tables. In ``long heavy 24 way 0 at
+30`` its current run is up to three groups ahead of the group being
+emitted, and 510 of the 584 cycles lost in the output span are holes of
+light ways 2, 3 and 5 of reader A. Every table stays below the bar and
+below the light ways' estimate above, by 0.04 to 0.07 for runs of 24 and
+0.06 to 0.10 for runs of 28, and runs of 32 and 33, which the estimate puts
+above one element a cycle, merge at 0.9663 to 0.9929. The estimate is
+therefore not a bound, and the light ways' own loss was not traced
+further. In the tile testbench the heavy tables at
+30 cycles give 0.8306, 0.9111, 0.9857 and 0.9990 on heavy way 0 and
+0.8451, 0.9021, 0.9981 and 1.0000 on heavy way 11 for runs of 24, 28, 32
+and 33, against 0.7955, 0.8794, 0.9810 and 0.9778 and 0.8299, 0.8810,
+0.9895 and 0.9951 on commit 7215216, and runs of 24 at 20 cycles give
+0.9854 on heavy way 0 (sign-off bench check, MERGE_RATE lines of the kinds
+run). Runs of 32 on heavy way 0 therefore still miss at 30 cycles.
 
 Without the priority the step of t + 1 was selected after the steps and
 one-element requests of the five light ways, which had emptier windows,
