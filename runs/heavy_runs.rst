@@ -342,3 +342,150 @@ runs, coverage, the mutants and the equivalence of a placed netlist were not
 run. The simulator's own
 runs (``make sim``) were not run, and the readers were run only at
 k = 12.
+
+9. Later entry of the slot
+==========================
+
+9.1 Cause and fix
+-----------------
+
+With one entry ahead the heavy way's next slot step is selected in the
+cycle after its run is written, and its entry is written about L + 14
+cycles later, so the heavy way passes one group in L + 14 cycles against a
+group of R + 11 output cycles. With D entries ahead it passes D groups in
+that time, and one element a cycle needs D (R + 11) >= L + 14. Two entries
+cover runs of 11 or more at 30 cycles (specification, section 13.7). The
+slot therefore holds a later entry of its own way (commit 6210b4d), which
+the way reads while it has a run with more than four elements left, and
+which moves into the slot in the cycle that the slot frees.
+
+The later entry alone raised no table. In ``heavy 24 way 0 at 30`` the
+heavy way's current run was then three groups ahead of sort_group with its
+credits spent, and 110 of the 123 lost cycles were holes of the light ways
+of reader A, 86 of them of way 5. In ``heavy 33 way 0 at 30`` 55 of 67
+lost cycles were holes of way 5, which owed one entry while ways 1 and 2
+took the park in turn. The
+heavy way, which now always has a run, sends a data request every few
+cycles as the only candidate, and each of them moved the round robin back
+to way 1. From commit 0a930d7 only a choice among two or more candidates
+moves it.
+
+::
+
+   HOLD 59751 way 5 run=0 owed=1 | park wsfd=0000 w1 | slot wsfd=0010 w0 later wsf=100 | ... fire=1/2 park_fire=1
+   HOLD 59779 way 5 run=1 owed=0 | park wsfd=1100 w2 | slot wsfd=0010 w0 later wsf=110 | ...
+
+9.2 Rates
+---------
+
+The heavy tables of the tile testbench at 30 cycles are listed in the
+following table for commit 7215216, the round robin alone on it (not
+kept), the later entry alone (commit 6210b4d) and both (commit 0a930d7).
+Each figure is the MERGE_RATE line of the kinds run of the sign-off bench
+check, each tree with its own output folder.
+
+===================  ==============  ==============  ==============  ==============
+Heavy way, run       Commit 7215216  Round robin     Later entry     Both
+===================  ==============  ==============  ==============  ==============
+way 0, 24            0.7955          0.8354          0.8088          0.8306
+way 0, 28            0.8794          0.9269          0.8756          0.9111
+way 0, 32            0.9810          0.9745          0.9699          0.9857
+way 0, 33            0.9778          0.9931          0.9816          0.9990
+way 11, 24           0.8299          0.8279          0.8225          0.8451
+way 11, 28           0.8810          0.9433          0.9102          0.9021
+way 11, 32           0.9895          0.9923          0.9819          0.9981
+way 11, 33           0.9951          0.9980          0.9970          1.0000
+Tables missing       40 of 96        38 of 96        40 of 96        38 of 96
+===================  ==============  ==============  ==============  ==============
+
+On commit 0a930d7 heavy way 0 with runs of 33 and heavy way 11 with runs
+of 32 pass at 30 cycles, and no table that passed on commit 7215216
+misses. Runs of 24 at 20 cycles give 0.9854 on heavy way 0 (0.9874 before).
+Tables of 16 groups include the heavy way's head start of about two groups,
+so the merge unit testbench gained heavy tables of 64 groups at 30 cycles
+(commit 74b764d, ``merge_tb +seed=1 +rate_set=heavy_long``). Their rates
+are listed in the following table, heavy way 0 first and heavy way 11
+second.
+
+==========  ===============  ===============  ===============  ===============
+Heavy run   Commit 7215216   Round robin      Later entry      Both
+==========  ===============  ===============  ===============  ===============
+24          0.7862 / 0.8040  0.8072 / 0.8238  0.7818 / 0.7832  0.7932 / 0.8272
+28          0.8604 / 0.8610  0.8829 / 0.9083  0.8661 / 0.8694  0.8631 / 0.9073
+32          0.9412 / 0.9690  0.9663 / 0.9728  0.9519 / 0.9513  0.9663 / 0.9748
+33          0.9539 / 0.9754  0.9741 / 0.9802  0.9523 / 0.9802  0.9751 / 0.9929
+==========  ===============  ===============  ===============  ===============
+
+In ``long heavy 24 way 0 at 30`` with both, 510 of the 584 lost cycles are
+holes of light ways 2, 3 and 5 of reader A. The light ways of the heavy
+way's reader are the limit once the heavy way reads two entries ahead, and
+they stay 0.04 to 0.10 below the estimate of section 13.7 for runs of 24
+and 28. That loss was not traced further.
+
+``make -C tb/unit/mreader merge`` gave the rate misses of the following
+table. Every other error of the four runs lies in the last case, the core
+reset with the memory keeping its reads, as on commit 7215216.
+
+==========================  ==============  ==============
+Run                         Commit 7215216  Commit 99b6ac7
+==========================  ==============  ==============
+seed 1                      84              85
+seed 1, +reset_between      84              82
+seed 2                      78              83
+seed 3                      84              78
+==========================  ==============  ==============
+
+In seed 1, 95 tables rise by more than 0.005 and 25 fall. Those that fall
+are heavy tables at 37 cycles (0.9817 to 0.9377 for runs of 36 on way 3),
+heavy runs of 32 and 33 on way 3 and way 0 at 30, the slot and park end
+cases (0.8408 to 0.8175) and runs of 2 back to back at 10 cycles (0.8610 to
+0.8179). The round robin alone gave 78 misses at seed 1. Seed 1 with
+``+rate_set=entries`` moved 38 later entries into the slot and made 3 later
+steps at the end of the table (FIGURE merge_later), with no data, slot or
+park error before the reset case. Reader A queued at most 11 of its 11
+table requests.
+
+9.3 Stretches behind a short head
+---------------------------------
+
+No change was tried for stretches of 64 or 100 groups behind a head of one
+or two short groups (design review, T4). The output stops while the sweep
+crosses the stretch at about 96 / (k (L + 12)) groups a cycle, 525 cycles
+for 100 groups at 30 cycles, and the longest gaps of seed 1 are 487 and 521
+cycles there. These tables give 0.8483 to 0.9449 at 20 to 37 cycles in
+seed 1 (0.8504 to 0.9422 before). More sweep requests in flight, or longer
+ones, are held by the ring of 16 groups, because a request of 16 beats can
+close 7 groups at k = 12 and the ring then admits only two requests.
+
+9.4 Size
+--------
+
+``make synth SYNTH_THREADS=2`` and ``make synth-unit SYNTH_UNIT=mreader``
+gave the counts of the following table.
+
+======================  ==============  ===========  ===========  ===========
+Count                   Commit 7215216  Round robin  Later entry  Both
+======================  ==============  ===========  ===========  ===========
+Tile, logic cells       94,172          94,721       94,911       94,723
+Tile, flops             29,796          29,798       29,930       29,932
+Tile, gated flops       29,254          29,256       29,388       29,390
+Tile, clock gates       4,112           4,112        4,132        4,132
+Reader A alone          17,516          17,539       17,645       17,846
+Reader B alone          16,775          16,658       16,966       16,792
+======================  ==============  ===========  ===========  ===========
+
+The later entry adds 67 flops a reader (three flags, address, length and
+tag), every one of them behind an inferred clock gate, ten more gates a
+reader. Both changes together add 551 logic cells to the tile, within the
+planned 110,000. The clock was met by synthesis's estimate of the layout
+with 4 ps (6 ps on commit 7215216), and the synthesized netlist of commit
+0a930d7 was proved equal to the RTL (``make build/equiv/synth/passed``).
+
+9.5 Not run
+-----------
+
+The change was not placed or routed, so timing after routing, the gate-level
+runs, coverage, the mutants and the sign-off size group were not run.
+``make units`` other than the merge bench, ``make sim`` and the readers at
+k other than 12 were not run. The light ways' loss in the tables of 64
+groups and the heavy tables that fall at 37 cycles were not traced.
