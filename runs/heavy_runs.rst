@@ -420,7 +420,12 @@ In ``long heavy 24 way 0 at 30`` with both, 510 of the 584 lost cycles are
 holes of light ways 2, 3 and 5 of reader A. The light ways of the heavy
 way's reader are the limit once the heavy way reads two entries ahead, and
 they stay 0.04 to 0.10 below the estimate of section 13.7 for runs of 24
-and 28. That loss was not traced further.
+and 28. In that table light way 3 owed one entry in 1,958 cycles, and the
+park was free in 74 of them, so the way read a second entry in only a few
+groups of the 64. Between its data request and its next step it waited 193
+cycles for the request to leave the issue pipeline and lost 102 selects to
+other ways. Why the light ways fall below the estimate was not traced
+further.
 
 ``make -C tb/unit/mreader merge`` gave the rate misses of the following
 table. Every other error of the four runs lies in the last case, the core
@@ -455,7 +460,11 @@ for 100 groups at 30 cycles, and the longest gaps of seed 1 are 487 and 521
 cycles there. These tables give 0.8483 to 0.9449 at 20 to 37 cycles in
 seed 1 (0.8504 to 0.9422 before). More sweep requests in flight, or longer
 ones, are held by the ring of 16 groups, because a request of 16 beats can
-close 7 groups at k = 12 and the ring then admits only two requests.
+close 7 groups at k = 12 and the ring then admits only two requests. A
+fourth request of 8 beats would need the slowest way at the sweep pointer,
+or a ring of 32 groups. Even at the read port's bound of one beat a cycle
+the sweep needs 300 cycles for 100 groups at k = 12, so the output would
+still stop for that long and these tables would stay below the bar.
 
 9.4 Size
 --------
