@@ -422,9 +422,10 @@ way's reader are the limit once the heavy way reads two entries ahead, and
 they stay 0.04 to 0.10 below the estimate of section 13.7 for runs of 24
 and 28. In that table light way 3 owed one entry in 1,958 cycles, and the
 park was free in 74 of them, so the way read a second entry in only a few
-groups of the 64. Between its data request and its next step it waited 193
-cycles for the request to leave the issue pipeline and lost 102 selects to
-other ways. Why the light ways fall below the estimate was not traced
+groups of the 64. Between its data request and its next step it spent 193
+cycles in which nothing was selected, about three a group, which matches
+its own data request passing the three stages of the issue pipeline, and
+lost 102 selects to other ways. Why the light ways fall below the estimate was not traced
 further.
 
 ``make -C tb/unit/mreader merge`` gave the rate misses of the following
