@@ -2777,8 +2777,7 @@ takes no slot at all. With two entries ahead the light ways' bound below is
 the one left. It keeps runs of 24 below the bar on either reader (0.865 on
 the heavy way's reader, 0.956 on the other) and runs of 28 on the heavy
 way's reader (0.964), and lies above one element a cycle for runs of 32
-and longer. The measured rates stay below it (see the end of this
-section).
+and longer. The measured rates stay below it (see below).
 
 The light ways of the heavy way's reader, W = k/2 - 1 of them, share the
 park, because the slot holds the heavy way's next run. A light way that
