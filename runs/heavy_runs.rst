@@ -494,8 +494,10 @@ with 4 ps (6 ps on commit 7215216), and the synthesized netlist of commit
 9.5 Not run
 -----------
 
-The change was not placed or routed, so timing after routing, the gate-level
-runs, coverage, the mutants and the sign-off size group were not run.
+The sign-off lock, design and size groups pass on commit 878a960 (2 of 2,
+14 of 14 and 2 of 2 items, 94,850 synthesized cells). The change was not
+placed or routed, so timing after routing, the gate-level runs, coverage
+and the mutants were not run.
 ``make units`` other than the merge bench, ``make sim`` and the readers at
 k other than 12 were not run. The light ways' loss in the tables of 64
 groups and the heavy tables that fall at 37 cycles were not traced.
