@@ -219,14 +219,6 @@ module mreader
   logic [31:0]   slot_length;
   logic [2:0]    slot_group;
 
-  // Later entry of the slot's way, which moves into the slot as it frees
-  logic          later_wait;
-  logic          later_sent;
-  logic          later_full;
-  logic [28:0]   later_addr;
-  logic [31:0]   later_length;
-  logic [2:0]    later_group;
-
   // Second entry of a way without a run, parked while the way's first run
   // still has data to request
   logic          park_wait;
@@ -461,7 +453,6 @@ module mreader
   logic [NW-1:0] swept;
   logic [NW-1:0] run_more;
   logic [NW-1:0] slot_room;
-  logic [NW-1:0] later_room;
   logic [NW-1:0] park_room;
   logic [NW-1:0] spare_room;
   logic          park_free;
@@ -540,10 +531,7 @@ module mreader
       swept[j]   = way_ring[j] != sweep_wr;
       run_more[j]  = (|way_rem[j][31:3]) | (way_rem[j][2] & (|way_rem[j][1:0]));
       slot_room[j] = ~slot_wait & ~slot_full & ~((park_wait | park_full) & (park_way == LW'(j)));
-      later_room[j] = (slot_wait | slot_full) & (slot_way == LW'(j)) & ~later_wait & ~later_full &
-                      ~((park_wait | park_full) & (park_way == LW'(j)));
-      park_room[j] = park_free & (way_owed[j] == 2'd1) &
-                     ~((slot_wait | later_wait) & (slot_way == LW'(j)));
+      park_room[j] = park_free & (way_owed[j] == 2'd1) & ~(slot_wait & (slot_way == LW'(j)));
       spare_room[j] = ~slot_wait & ~slot_full & ~any_long & (way_owed[j] == 2'd1) &
                       ~(park_wait & (park_way == LW'(j)));
       lead_ok[j]         = ~mode_lead | ~ahead[2];
@@ -561,14 +549,12 @@ module mreader
       // one entry may owe a second one, which the reader's park holds if it
       // arrives while the first run still has data to request. The slot
       // serves as a second park while no way of the reader has such a run.
-      // The slot's way reads one more entry ahead into the later entry, so
-      // that a heavy way passes two groups in one table round trip.
       // Second entries wait for two free beats, because at the heavy way's
       // knee of beats and credits their data requests cost it output
       // cycles. A way that finds the end of the table ahead waits for its
       // run and its entries before it ends.
       step_ok[j]         = mode_table & ~way_done[j] & fetch_ok[j] & ~group_hold &
-                           (way_has_run[j] ? run_more[j] & swept[j] & (slot_room[j] | later_room[j]) & ~way_table_end[j]
+                           (way_has_run[j] ? run_more[j] & swept[j] & slot_room[j] & ~way_table_end[j]
                                            : way_pending[j] ? (park_room[j] | spare_room[j]) & swept[j] & ~way_table_end[j] & beats_spare
                                                             : swept[j] | sweep_done);
       cand[j] = ~in_pipe[j] &
@@ -1804,36 +1790,15 @@ module mreader
   logic slot_apply;
   logic slot_fire;
   logic slot_arrive;
-  logic slot_end;
-  logic slot_release;
-  logic slot_held;
-  logic later_fire;
-  logic later_arrive;
-  logic later_end;
   logic park_fire;
   logic park_arrive;
   logic park_load;
   logic park_apply;
 
-  assign slot_held  = (slot_wait | slot_full) & (slot_way == fire_way);
-  assign slot_fire  = fire & fire_step & fire_group_any & ~fire_fold & ~slot_held &
-                      (fire_has_run | (fire_pending & ~park_free));
-  assign later_fire = fire & fire_step & fire_group_any & ~fire_fold & slot_held & fire_has_run;
-
-  // While the way owes both entries, the first to arrive is the slot's
-  assign slot_arrive  = entry_valid & slot_wait & slot_sent & (entry_way == slot_way) & (entry_last | later_sent);
-  assign later_arrive = entry_valid & later_wait & later_sent & (entry_way == slot_way) & entry_last;
-  assign slot_load    = commit_data & s3_run_last & slot_full & ~slot_due & (slot_way == s3_way);
-  assign slot_apply   = slot_due & ~entry_valid;
-
-  // A step that finds the end of the table frees the register that it was
-  // made for, which is the one not yet sent. The slot's way also steps over
-  // groups without a run, and such a step frees neither.
-  assign slot_end   = commit_table & ~s3_ok & (s3_way == slot_way) & slot_wait & ~slot_sent;
-  assign later_end  = commit_table & ~s3_ok & (s3_way == slot_way) & later_wait & ~later_sent;
-
-  assign slot_release = slot_apply | slot_end |
-                        (slot_arrive & ~(entry_ahead & (entry_length != 32'd0)));
+  assign slot_fire  = fire & fire_step & fire_group_any & ~fire_fold & (fire_has_run | (fire_pending & ~park_free));
+  assign slot_arrive = entry_valid & slot_wait & slot_sent & (entry_way == slot_way) & entry_last;
+  assign slot_load  = commit_data & s3_run_last & slot_full & ~slot_due & (slot_way == s3_way);
+  assign slot_apply = slot_due & ~entry_valid;
 
   // slot_due, slot_full and the table position are written as expressions.
   // As if-else chains, whose conditions are exclusive, they reached the
@@ -1846,11 +1811,10 @@ module mreader
       slot_full <= 1'b0;
     end else begin
       slot_due  <= slot_load | (slot_due & ~slot_apply);
-      slot_wait <= slot_fire | (slot_release ? later_wait : slot_wait & ~slot_arrive);
-      slot_sent <= slot_release ? later_sent
-                                : slot_wait & ~slot_fire & (slot_sent | (commit_table & (s3_way == slot_way)));
-      slot_full <= slot_release ? later_full
-                                : (slot_arrive & entry_ahead & (entry_length != 32'd0)) | slot_full;
+      slot_wait <= slot_fire | (slot_wait & ~slot_arrive &
+                                ~(commit_table & ~s3_ok & (s3_way == slot_way)));
+      slot_sent <= slot_wait & ~slot_fire & (slot_sent | (commit_table & (s3_way == slot_way)));
+      slot_full <= (slot_arrive & entry_ahead & (entry_length != 32'd0)) | (slot_full & ~slot_apply);
     end
   end
 
@@ -1858,36 +1822,10 @@ module mreader
     if (slot_fire) begin
       slot_way <= fire_way;
     end
-    if (slot_release && later_full) begin
-      slot_addr   <= later_addr;
-      slot_length <= later_length;
-      slot_group  <= later_group;
-    end else if (slot_arrive && entry_ahead) begin
+    if (slot_arrive && entry_ahead) begin
       slot_addr   <= entry_addr;
       slot_length <= entry_length;
       slot_group  <= entry_group;
-    end
-  end
-
-  // Later entry
-  always_ff @(posedge clk) begin
-    if (reset || flush) begin
-      later_wait <= 1'b0;
-      later_sent <= 1'b0;
-      later_full <= 1'b0;
-    end else begin
-      later_wait <= later_fire | (later_wait & ~later_arrive & ~later_end & ~slot_release);
-      later_sent <= later_wait & ~later_fire & ~slot_release &
-                    (later_sent | (commit_table & (s3_way == slot_way)));
-      later_full <= ~slot_release & ((later_arrive & entry_ahead & (entry_length != 32'd0)) | later_full);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (later_arrive && entry_ahead) begin
-      later_addr   <= entry_addr;
-      later_length <= entry_length;
-      later_group  <= entry_group;
     end
   end
 
@@ -2419,9 +2357,7 @@ module mreader
       assert (!(other_push && other_count == (OTHER_PTR+1)'(OTHERS) && !other_pop));
       assert (head_other == ((other_count != '0) && (before_read[other_rd] == '0)));
       assert (reserved <= BEAT_CNT'(BEATS + 1));
-      assert (!(entry_valid && entry_ahead && !slot_arrive && !later_arrive && !park_arrive));
-      assert (!(later_arrive && !entry_ahead));
-      assert (!((later_wait || later_full) && !(slot_wait || slot_full)));
+      assert (!(entry_valid && entry_ahead && !slot_arrive && !park_arrive));
     end
   end
 `endif

@@ -561,8 +561,6 @@ module merge_tb;
   int empty_group_steps;
   int late_slot_entries;
   int late_park_entries;
-  int later_end_steps;
-  int later_moves;
 
   `define ENTRY_WATCH(R, NAME) \
   always @(posedge clk) begin \
@@ -570,7 +568,6 @@ module merge_tb;
     static bit slot_end = 1'b0; \
     static bit late_slot = 1'b0; \
     static bit late_park = 1'b0; \
-    static bit late_later = 1'b0; \
     static int late_way = 0; \
     static logic [31:0] late_length = '0; \
     static logic [2:0] late_group = '0; \
@@ -585,13 +582,8 @@ module merge_tb;
                park_end ? "park" : "slot"); \
         errors++; \
       end \
-      if ((late_slot && !late_later && (R.slot_wait || R.slot_full)) || \
-          (late_park && (R.park_wait || R.park_full))) begin \
+      if ((late_slot && (R.slot_wait || R.slot_full)) || (late_park && (R.park_wait || R.park_full))) begin \
         $error("reader %s: slot or park still taken after its entry was written to way %0d", NAME, late_way); \
-        errors++; \
-      end \
-      if (late_slot && late_later && (R.later_wait || R.later_full || !(R.slot_wait || R.slot_full))) begin \
-        $error("reader %s: later entry of way %0d not moved into the slot", NAME, late_way); \
         errors++; \
       end \
       if ((late_slot || late_park) && \
@@ -614,25 +606,22 @@ module merge_tb;
       end \
       late_slot   = R.slot_arrive && !R.entry_ahead; \
       late_park   = R.park_arrive && !R.entry_ahead; \
-      late_later  = R.later_wait || R.later_full; \
       late_way    = int'(R.entry_way); \
       late_length = R.entry_length; \
       late_group  = R.entry_group; \
       late_slot_entries += int'(late_slot); \
       late_park_entries += int'(late_park); \
-      later_end_steps   += int'(R.later_end); \
-      later_moves       += int'(R.slot_release && (R.later_wait || R.later_full)); \
     end \
   end
 
   `ENTRY_WATCH(u_reader_a, "A")
   `ENTRY_WATCH(u_reader_b, "B")
 
-  // Slot and later-entry steps of reader A by way
+  // Slot steps of reader A by way
   int slot_takes [SPLIT];
 
   always @(posedge clk) begin
-    if (!reset && (u_reader_a.slot_fire || u_reader_a.later_fire)) begin
+    if (!reset && u_reader_a.slot_fire) begin
       slot_takes[int'(u_reader_a.fire_way)]++;
     end
   end
@@ -643,9 +632,7 @@ module merge_tb;
     if (u_reader_a.slot_wait || u_reader_a.slot_full || u_reader_a.slot_due ||
         u_reader_a.park_wait || u_reader_a.park_full || u_reader_a.park_due ||
         u_reader_b.slot_wait || u_reader_b.slot_full || u_reader_b.slot_due ||
-        u_reader_b.park_wait || u_reader_b.park_full || u_reader_b.park_due ||
-        u_reader_a.later_wait || u_reader_a.later_full ||
-        u_reader_b.later_wait || u_reader_b.later_full) begin
+        u_reader_b.park_wait || u_reader_b.park_full || u_reader_b.park_due) begin
       $error("slot or park taken at %s: A slot %b%b%b park %b%b%b (way %0d), B slot %b%b%b park %b%b%b (way %0d)", at,
              u_reader_a.slot_wait, u_reader_a.slot_full, u_reader_a.slot_due,
              u_reader_a.park_wait, u_reader_a.park_full, u_reader_a.park_due, u_reader_a.park_way,
@@ -1098,8 +1085,6 @@ module merge_tb;
     empty_group_steps = 0;
     late_slot_entries = 0;
     late_park_entries = 0;
-    later_end_steps   = 0;
-    later_moves       = 0;
     merge_short("park at table end", 32'h01A0_0000, 32'h01A8_0008, 16, 1);
     merge_stretch("park by empty groups", 32'h01B0_0000, 32'h01B8_0008, 20, 6, 3, 1);
     // Group steps read the table above with no way's own step. A run of
@@ -1130,8 +1115,6 @@ module merge_tb;
     end
     $display("FIGURE merge_entries park steps at the table end %0d, slot steps at the table end %0d, steps of a way owing an entry at a group without a run %0d, slot entries written on arrival %0d, park entries written on arrival %0d",
              park_end_steps, slot_end_steps, empty_group_steps, late_slot_entries, late_park_entries);
-    $display("FIGURE merge_later later entries moved into the slot %0d, later steps at the table end %0d",
-             later_moves, later_end_steps);
     // A run of selected tables need not reach these events
     if (select_case == "" && (park_end_steps == 0 || slot_end_steps == 0 || empty_group_steps == 0 ||
                               late_slot_entries == 0 || late_park_entries == 0)) begin
@@ -1745,21 +1728,19 @@ module merge_tb;
   always @(posedge clk) begin
     if (trace_on) begin
       if (trace_way < SPLIT) begin
-        $display("HOLD %0d way %0d run=%b owed=%0d | park wsfd=%b%b%b%b w%0d | slot wsfd=%b%b%b%b w%0d later wsf=%b%b%b | long=%b step=%b fire=%b/%0d slot_fire=%b park_fire=%b entry=%b/%0d len=%0d",
+        $display("HOLD %0d way %0d run=%b owed=%0d | park wsfd=%b%b%b%b w%0d | slot wsfd=%b%b%b%b w%0d | long=%b step=%b fire=%b/%0d slot_fire=%b park_fire=%b entry=%b/%0d len=%0d",
                  cycle, trace_way, u_reader_a.way_has_run[trace_way], u_reader_a.way_owed[trace_way],
                  u_reader_a.park_wait, u_reader_a.park_sent, u_reader_a.park_full, u_reader_a.park_due,
                  u_reader_a.park_way, u_reader_a.slot_wait, u_reader_a.slot_sent, u_reader_a.slot_full,
-                 u_reader_a.slot_due, u_reader_a.slot_way,
-                 u_reader_a.later_wait, u_reader_a.later_sent, u_reader_a.later_full, u_reader_a.any_long, u_reader_a.step_ok[trace_way],
+                 u_reader_a.slot_due, u_reader_a.slot_way, u_reader_a.any_long, u_reader_a.step_ok[trace_way],
                  u_reader_a.fire, u_reader_a.fire_way, u_reader_a.slot_fire, u_reader_a.park_fire,
                  u_reader_a.entry_valid, u_reader_a.entry_way, u_reader_a.entry_length);
       end else begin
-        $display("HOLD %0d way %0d run=%b owed=%0d | park wsfd=%b%b%b%b w%0d | slot wsfd=%b%b%b%b w%0d later wsf=%b%b%b | long=%b step=%b fire=%b/%0d slot_fire=%b park_fire=%b entry=%b/%0d len=%0d",
+        $display("HOLD %0d way %0d run=%b owed=%0d | park wsfd=%b%b%b%b w%0d | slot wsfd=%b%b%b%b w%0d | long=%b step=%b fire=%b/%0d slot_fire=%b park_fire=%b entry=%b/%0d len=%0d",
                  cycle, trace_way, u_reader_b.way_has_run[trace_way - SPLIT], u_reader_b.way_owed[trace_way - SPLIT],
                  u_reader_b.park_wait, u_reader_b.park_sent, u_reader_b.park_full, u_reader_b.park_due,
                  u_reader_b.park_way, u_reader_b.slot_wait, u_reader_b.slot_sent, u_reader_b.slot_full,
-                 u_reader_b.slot_due, u_reader_b.slot_way,
-                 u_reader_b.later_wait, u_reader_b.later_sent, u_reader_b.later_full, u_reader_b.any_long, u_reader_b.step_ok[trace_way - SPLIT],
+                 u_reader_b.slot_due, u_reader_b.slot_way, u_reader_b.any_long, u_reader_b.step_ok[trace_way - SPLIT],
                  u_reader_b.fire, u_reader_b.fire_way, u_reader_b.slot_fire, u_reader_b.park_fire,
                  u_reader_b.entry_valid, u_reader_b.entry_way, u_reader_b.entry_length);
       end
@@ -1856,8 +1837,8 @@ module merge_tb;
     if (rate_set == "" || rate_set == "review") review_cases();
     if (rate_set == "" || rate_set == "stretches") stretch_cases();
     if (rate_set == "entries") entry_cases();
-    if (rate_set == "review_group") review_group_cases();
     if (rate_set == "heavy_long") heavy_long_cases();
+    if (rate_set == "review_group") review_group_cases();
     if (rate_set == "holders") holder_cases();
     if (rate_set == "short") short_cases();
     if (rate_set == "layouts") layout_cases();
