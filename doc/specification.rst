@@ -971,7 +971,7 @@ beats are taken from the read data as they arrive. Responses of one ID
 return in request order, so each reader queues its table entry and sweep
 requests, each with the number of data beats owed ahead of it. A way owes
 at most one table entry, the ways that hold the reader's park or its slot
-(see below) owe two, and reader A owes at most three sweep
+as a second park (see below) owe two, and reader A owes at most three sweep
 requests, so at most the number of the reader's ways plus five requests are
 queued. The queue holds exactly that many, 11 entries at k = 12, 13 at
 k = 16 and 15 at k = 20, with a 4-bit pointer.
@@ -1128,10 +1128,7 @@ would stop 12 to 16 positions past that way until it had stepped to group
 A way reads its entries ahead of its runs in two ways, through the
 reader's slot and through the reader's park. Each holds one next run
 (address 29 bits, length 32 bits, tag and way) and four flags (wait, sent,
-full, due). The slot also holds a second entry of its own way (address,
-length, tag and the flags wait, sent and full), so that a heavy way reads
-two entries ahead (section 13.7). Each way counts the entries that it owes
-in 2 bits.
+full, due). Each way counts the entries that it owes in 2 bits.
 
 A way whose current run has more than four elements left to request, more
 than one beat holds, steps while the run lasts, if the slot is free and the
@@ -1156,23 +1153,6 @@ groups of ``heavy 24 way 0 at 30`` of the merge unit testbench (section
 elements or fewer is requested whole once its entry is written, so a step
 ahead of it would only delay that request by the three stages of the
 pipeline and hold the slot from a way with a longer run.
-
-A way that holds the slot and has a run with more than four elements left
-to request steps once more, for the entry after the slot's, if the slot's
-second entry is free and the group holds a run on some way. That entry
-goes into the second entry and is the later of the two. The slot frees
-when it is written as the way's run, when its entry is written to the way
-on arrival or has length zero, and when its step finds the end of the
-table. In that cycle the second entry moves into the slot with its flags
-and is handled from then on as the slot's entry. While the way owes both,
-the entry that arrives while it owes two is the slot's, and the one that
-arrives while it owes one is the second entry's. A second step that finds
-the end frees only the second entry. The way makes the second step only
-while it has a run, and every entry that a way with a run owes is the
-slot's or the second entry's, so it still owes at most two entries. In
-steady state the heavy way's step at t + 1 of the example of section 13.7
-reads the entry two groups ahead of its new run and goes into the second
-entry, because the slot already holds or awaits the next one.
 
 A way without a run that owes one entry steps once more, for the entry
 after it, if the park is free, the way does not wait for the slot, and the
@@ -1235,7 +1215,7 @@ State                                       desc_start        Core reset
 Sweep pointer, gap count, beats left,       cleared           cleared
 beats and requests owed, fold record
 Queue of table entry and sweep requests     cleared           cleared
-Slot, its second entry and park (flags)     cleared           cleared
+Slot and park (wait, sent, full, due)       cleared           cleared
 Group steps' flag, records' used, filled    cleared           cleared
 and dropped flags
 Group pointer (ring pointer, tag, cursor    set to the first  held until the
@@ -3009,8 +2989,8 @@ L + 14 cycles, and one element a cycle needs
 The entries read ahead take no window space, because a run claims credits
 only with its data requests. The data requests of the next run follow the
 commit of the run before at once, as in one long run, so the window limits
-the heavy way only at the knee of beats and credits (section 13.6). The
-slot's second entry (section 5.8) gives D = 2, which covers heavy runs of
+the heavy way only at the knee of beats and credits (section 13.6). A
+second entry in the slot gives D = 2, which covers heavy runs of
 (L + 14) / 2 - 11 elements or more, 11 at 30 cycles and 15 at 37. Every
 heavy run of the testbenches is longer, and a run of four elements or fewer
 takes no slot at all. With two entries ahead the light ways' bound below is
@@ -3089,7 +3069,8 @@ not run.
 The heavy way's bound is the larger cause at 30 cycles. The heavy way's
 slot step is now selected ahead of the light ways' steps and requests
 (section 5.8), which brings its groups from about 54 cycles to the bound's
-L + 14. The slot's second entry clears the bound itself (see above).
+L + 14. A second entry ahead clears the bound itself (see above), but it
+was built and taken out again (see below).
 Runs of 36 at 30 cycles and runs of 24 at 20 cycles are limited by neither
 bound. Runs of 33 at 30 cycles sit exactly at the heavy way's bound
 (44 / 44), so a cycle in which the issue pipeline is held in a group, such
@@ -3151,9 +3132,9 @@ park, and was left out. A park of its own for the heavy way raised them
 from 39 to 70 on commit e44773d, because the way that holds it may not take
 the slot (runs/heavy_runs.rst). A park for every way needs about 72 flops
 an entry at k = 12 (address 29 bits, length 32, tag 3, way 4 and four
-flags), which the size limit does not leave. The slot's second entry is one
-such entry a reader, without the way, and leaves the park to the light
-ways.
+flags), which the planned size does not leave. A second entry in the slot
+is one such entry a reader, without the way, and leaves the park to the
+light ways.
 
 The later entry of the slot and the round robin of section 5.8 (RTL of
 commit 0a930d7) were measured on heavy tables of 64 groups at 30 cycles,
@@ -3185,6 +3166,14 @@ and 33, against 0.7955, 0.8794, 0.9810 and 0.9778 and 0.8299, 0.8810,
 0.9895 and 0.9951 on commit 7215216, and runs of 24 at 20 cycles give
 0.9854 on heavy way 0 (sign-off bench check, MERGE_RATE lines of the kinds
 run). Runs of 32 on heavy way 0 therefore still miss at 30 cycles.
+
+With the group steps and the resting cells in the design, the round robin
+alone leaves 23 of the tile testbench's 96 tables below the bar, and the
+round robin with the later entry 24 (sign-off bench check on the RTL of
+commit 06e04cb and of its parent). The later entry cost 134 flops a tile
+and raised no further table to the bar, so it was taken out again, and
+the heavy runs of 24 to 33 at 30 cycles stay listed limits of the light
+ways of the heavy way's reader.
 
 Without the priority the step of t + 1 was selected after the steps and
 one-element requests of the five light ways, which had emptier windows,
