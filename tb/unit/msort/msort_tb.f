@@ -7,4 +7,5 @@ rtl/msort_leaf.sv
 rtl/msort_window.sv
 rtl/msort_array.sv
 rtl/msort.sv
++incdir+tb/unit/msort
 tb/unit/msort/msort_tb.sv

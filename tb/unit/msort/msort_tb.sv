@@ -250,6 +250,9 @@ module msort_tb;
               choices.push_back(w + WAYS);
             end
           end
+          if (script_on) begin
+            script_pick(choices);
+          end
           if (choices.size() != 0) begin
             int    w;
             beat_t next;
@@ -429,6 +432,11 @@ module msort_tb;
     out_cycle.delete();
     in_cycle.delete();
     out_index = 0;
+
+    if (script_on) begin
+      script_build();
+      return;
+    end
 
     groups = (run_length.size() + WAYS - 1) / WAYS;
     for (int g = 0; g < groups; g++) begin
@@ -677,6 +685,8 @@ module msort_tb;
     end
   endtask
 
+  `include "rest_tables.svh"
+
   // ---------------------------------------------------------------------------
   // Tests
   // ---------------------------------------------------------------------------
@@ -687,6 +697,9 @@ module msort_tb;
     repeat (4) @(negedge clk);
     reset = 1'b0;
     repeat (2) @(posedge clk);
+    if ($test$plusargs("rest_only")) begin
+      rest_alone();
+    end
 
     // One run a way, then the corners of run length
     produce_rate = 100;
@@ -909,6 +922,9 @@ module msort_tb;
     run_length.delete();
     run(KIND_GEN, "empty_rise");
     check_counters("rise");
+
+    rest_tables();
+    rest_cut();
 
     // Long ADD and EMUL as the readers send them, the first after a reset:
     // every way but 0 and SPLIT must start ended
