@@ -6,9 +6,10 @@
   // ---------------------------------------------------------------------------
   // Scripted reader tables
   // ---------------------------------------------------------------------------
-  // A scripted beat is sent once its gate has passed: gate_way < 0 counts
-  // gate_delay cycles from the table's start, otherwise from the cycle in
-  // which way gate_way last came to rest (or was released, with gate_release).
+  // A scripted beat is sent once its gate has passed: gate_way -1 counts
+  // gate_delay cycles from the table's start, -2 waits for gate_delay
+  // elements out, and a way counts from the cycle in which that way first
+  // came to rest (or was released, with gate_release).
   bit          script_on = 1'b0;
   beat_t       script_beats [WAYS][WAY_ROOM];
   int          script_gate_way [WAYS][WAY_ROOM];
@@ -144,9 +145,10 @@
         int     gate;
         longint from;
         gate = script_gate_way[w][way_first[w]];
-        from = (gate < 0) ? script_start :
+        from = (gate == -2) ? ((out_index >= script_gate_delay[w][way_first[w]]) ? cycle : -1) :
+               (gate < 0) ? script_start :
                script_gate_release[w][way_first[w]] ? release_since[gate] : rest_since[gate];
-        if (from >= 0 && cycle >= from + longint'(script_gate_delay[w][way_first[w]])) begin
+        if (from >= 0 && (gate == -2 || cycle >= from + longint'(script_gate_delay[w][way_first[w]]))) begin
           kept.push_back(w);
         end
       end
@@ -176,6 +178,7 @@
   int     probe_full_read;
   int     probe_full_skip;
   int     probe_reset_resting;
+  int     probe_port_refused;
   logic [2:0] last_sort_group = '0;
   bit     sort_group_known = 1'b0;
 
@@ -190,6 +193,7 @@
     probe_rest_entry         = 0;
     probe_full_read          = 0;
     probe_full_skip          = 0;
+    probe_port_refused       = 0;
   endtask
 
   always @(posedge clk) begin
@@ -268,6 +272,21 @@
             end else if (dut.g_macro[m].u_window.inflight[i]) begin
               probe_full_read++;
             end
+          end
+        end
+      end
+    end
+  end
+
+  // A way with data in its window and room in its leaf that is refused the
+  // read port, because its macro partner is popped
+  for (genvar m = 0; m < WAYS / 2; m++) begin : g_port_probe
+    always @(posedge clk) begin
+      if (!reset && dut.active) begin
+        for (int i = 0; i < 2; i++) begin
+          if (dut.g_macro[m].u_window.want[i] && !dut.g_macro[m].u_window.issue[i] &&
+              dut.g_macro[m].u_window.slots[i] == 3'd0) begin
+            probe_port_refused++;
           end
         end
       end
@@ -461,6 +480,62 @@
     $display("%-12s %0d skip entries came to rest, %0d of them above the lowest bound, %0d skip cells",
              "R3_rotate", probe_rest_entry, probe_rest_above, probe_skip_cell);
     probe_need("R3_rotate", "skip entry resting above the lowest bound", probe_rest_above);
+    rest_lost("R3_rotate");
+
+    // Groups that open on two resting ways: the rotating table with a second
+    // run of each group on way g + 5, against the rotating table above
+    script_clear();
+    for (int g = 0; g < 3 * WAYS; g++) begin
+      script_run(g % WAYS, g, 24);
+      script_run((g + 5) % WAYS, g, 24);
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      script_ends[w] = 1'b1;
+    end
+    script_pair_skips(3 * WAYS);
+    probes_clear();
+    rest_reset();
+    run(KIND_READ, "R9_two_ways");
+    rest_lost("R9_two_ways");
+    probe_need("R9_two_ways", "skip entry coming to rest", probe_rest_entry);
+
+    // Ways 0 and 1 share a macro and take turns by group. Each run reaches
+    // the window either early or, from group 2 on, only once the other
+    // way's run has begun to leave, when the popped way keeps the read port.
+    // Groups 0 and 1 come early, because they prime the start gate.
+    for (int late = 0; late < 2; late++) begin
+      script_clear();
+      for (int g = 0; g < 16; g++) begin
+        script_run(g % 2, g, 24, (late && g > 1) ? -2 : -1, (late && g > 1) ? 24 * (g - 1) + 1 : 0);
+        script_skip(g % 2, g + 1);
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        script_ends[w] = 1'b1;
+      end
+      probes_clear();
+      rest_reset();
+      run(KIND_READ, late ? "R7_late" : "R7_early");
+      rest_lost(late ? "R7_late" : "R7_early");
+      if (late) begin
+        probe_need("R7_late", "empty leaf refused the read port", probe_port_refused);
+      end else begin
+        $display("%-12s probe empty leaf refused the read port: %0d", "R7_early", probe_port_refused);
+      end
+    end
+
+    // The same with each way's skip token after its run sent early or only
+    // once its run's last element has left
+    script_clear();
+    for (int g = 0; g < 16; g++) begin
+      script_run(g % 2, g, 24);
+      script_skip(g % 2, g + 1, -2, 24 * (g + 1));
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      script_ends[w] = 1'b1;
+    end
+    rest_reset();
+    run(KIND_READ, "R8_late_skip");
+    rest_lost("R8_late_skip");
 
     // Leaf slots: ways 0 and 1 share a macro, way 1 passes a skip token
     // between each of its runs while both take turns in cell 0
@@ -511,6 +586,55 @@
         end
       end
     end
+  endfunction
+
+  // Skip tokens of a table with runs on ways g and g + 5 in group g: a way
+  // sends one for every second group after each run, up to the group before
+  // its next run
+  function automatic void script_pair_skips(input int groups);
+    for (int w = 0; w < WAYS; w++) begin
+      beat_t merged [$];
+      int    first;
+      merged.delete();
+      for (int i = 0; i < script_count[w]; i++) begin
+        merged.push_back(script_beats[w][i]);
+      end
+      script_count[w] = 0;
+      first = script_group_of(merged[0]);
+      for (int s = first % 2; s < first - 1; s += 2) begin
+        script_skip(w, s);
+      end
+      for (int i = 0; i < merged.size(); i++) begin
+        int g;
+        int next;
+        g = script_group_of(merged[i]);
+        script_put(w, merged[i], -1, 0, 0);
+        if (merged[i].last) begin
+          next = groups;
+          for (int j = i + 1; j < merged.size(); j++) begin
+            if (script_group_of(merged[j]) != g) begin
+              next = script_group_of(merged[j]);
+              break;
+            end
+          end
+          for (int s = g + 2; s < next - 1; s += 2) begin
+            script_skip(w, s);
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Output cycles lost over the middle half of the table
+  function automatic void rest_lost(input string name);
+    int     total;
+    longint first;
+    longint last;
+    total = out_cycle.size();
+    first = longint'(total) / 4;
+    last  = 3 * longint'(total) / 4;
+    $display("%-12s elements %0d to %0d: %0d cycles, %0d lost", name, first, last,
+             out_cycle[last] - out_cycle[first], out_cycle[last] - out_cycle[first] - (last - first));
   endfunction
 
   function automatic int script_group_of(input beat_t beat);
