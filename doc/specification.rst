@@ -614,8 +614,13 @@ the leaf at p+2 like read data, with last set, and the entries of later
 records follow it. Each macro's read port serves its two ways at one read a
 cycle. The way popped in that cycle goes first, and otherwise the odd way
 does, which cannot starve the even way because a leaf that is not popped
-fills in three reads. The refill read is issued in the cycle of the pop, as
-listed in the following table.
+fills in three reads. Where both ways are popped in one cycle, as in a wake
+beside the pop of cell 0, the even way goes first. A leaf's free slots are its three entries less those
+stored and those in flight, which are the reads issued and the skip passes
+in the two-stage register. A way issues at most one read or skip pass a
+cycle, and a skip pass only once the record ahead of it has issued its last
+read. The refill read is issued in the cycle of the pop, as listed in the
+following table.
 
 ======  ======================================================================
 Cycle   Step
@@ -668,20 +673,23 @@ Wake          Cell 1 holds a resting cell, cell 0 does not, and x neither
               element that is not held back (section 5.6), the element
               replaces the resting cell and is popped.
 Release       The first resting cell becomes a hole keyed at the start of
-              group m + 1, where m is the lowest rest bound. This is done
-              when a waiting hole (section 5.6) enters while a resting way
-              has an element at the head of its leaf, and when cell 0 rests
-              and its way has no entry.
+              group m + 1, where m is the lowest rest bound (section 5.6).
+              This is done when a waiting hole (section 5.6) enters while a
+              resting way has an element at the head of its leaf and no
+              wake is made, and when cell 0 rests and its way has no entry.
 ============  ===============================================================
 
 The woken element is the other candidate of the next x, so the wake adds
 one select at cell 1 and no leaf select. The release changes only the tag
 and flags of one cell. Neither touches the compare of x with the cells. A
-release is made only while x is a waiting hole or cell 0 rests, and a wake
-only while cell 0 neither rests nor is released, so the two never act in
-one cycle. The entering x, compared with the resting cell's old key, is
-then a waiting hole at or below the start of group m + 1, which keeps its
-place ahead of the released cell.
+wake needs a cell 0 that neither rests nor has ended, so it never meets the
+release on a resting cell 0. A waiting hole can enter as x in the cycle of
+a wake, and the release is then not made, because both would write cell 1
+and the woken element is popped from its leaf. The next waiting hole to
+enter makes the release if a resting way still has an element at its head.
+The entering x, compared with the resting cell's old key, is a waiting hole
+at or below the start of group m + 1, which keeps its place ahead of the
+released cell.
 
 5.5 Order
 ---------
@@ -750,15 +758,24 @@ modulo-8 compare of section 5.5 can order, so bounds and the tags compared
 with them are taken as distances from sort_group - 1, which the array holds
 in a register of its own.
 
+The lowest rest bound m is taken over the ways that rest, each from the
+cycle in which its skip entry enters. A way with an end entry at the head
+of its leaf gives no bound, because no element of it follows, and a
+released way gives none. The same m sets the hold-back, the key of a
+release and sort_group while every cell rests. If no way gives a bound, a
+release keys its hole at the start of group sort_group.
+
 =============  ==============================================================
 Rule           Effect
 =============  ==============================================================
-Hold-back      A candidate element or skip entry of a way is taken as a hole
-               (section 5.4) while its group is later than the rest bound of
-               another resting way. It stays in its leaf. A way bounds the
-               candidates from the cycle in which its skip entry enters,
-               because candidates selected in that cycle are not checked
-               again.
+Hold-back      A candidate element of a way, or a skip entry that cannot rest,
+               is taken as a hole (section 5.4) while its group is later
+               than the rest bound of another resting way. It stays in its
+               leaf. A skip entry that can rest is not held back, and its
+               tag, which is not earlier than m, leaves m unchanged. A way
+               bounds the candidates from the cycle in which its skip entry
+               enters, because candidates selected in that cycle are not
+               checked again.
 Rest           Only a skip entry whose tag is not earlier than the group of
                any cell or candidate that neither rests nor has ended, nor
                than the lowest rest bound, can rest. The check is made when
@@ -769,14 +786,15 @@ Wake           The first resting cell, in cell 1, takes its way's next
                hold-back.
 Release        The first resting cell becomes a hole at the start of group
                m + 1 (section 5.4), when a waiting hole enters while a
-               resting way has an element at the head of its leaf, or cell
-               0 rests without an entry of its way.
+               resting way has an element at the head of its leaf and no
+               wake is made, or cell 0 rests without an entry of its way.
 =============  ==============================================================
 
 A held-back entry stands as a hole at the start of group m + 1. A released
-way keeps its last rest bound, and whenever its hole leaves cell 0 without
-an entry of the way, the hole is keyed at the start of the group after the
-lower of that bound and m. As m rises, the hole therefore moves up to the
+way keeps its last rest bound until its next entry enters the array, as an
+element, a skip cell, a resting cell or an end. Until then, whenever its
+hole leaves cell 0 without an entry of the way, the hole is keyed at the
+start of the group after the lower of that bound and m. As m rises, the hole therefore moves up to the
 way's own bound, and sort_group can reach the groups that the way's reader
 has still to send. These two kinds are the waiting holes. A hole is never
 keyed beyond sort_group + 3, and after a bound of sort_group + 3 it stands
@@ -785,14 +803,24 @@ than the group being emitted.
 
 Where every cell rests or has ended, cell 0 holds a resting cell. The array
 then advances when that way's next entry is an element or an end entry,
-which enters as x. While a skip entry is at the head of that way's leaf the
-array waits for the refresh, and when the way has no entry the cell is
-released. sort_group then follows the start of group m + 1, so that the
+which enters as x. That element passes the hold-back like any candidate,
+and a held-back element counts as no entry. While a skip entry is at the
+head of that way's leaf the array waits for the refresh, and when the way
+has no entry the cell is released. sort_group then follows the start of group m + 1, so that the
 readers go on sending. Resting cells give no token, and they neither set
 sort_group nor count for group_end. Every release leaves one cell fewer at
 rest, so a held-back way or a way behind the first resting cell waits at
 most until the cells ahead of it have been released. A release costs the
-cycle in which the released hole leaves cell 0.
+cycle in which the released hole leaves cell 0, and a released way whose
+entry has not arrived costs a further cycle each time its hole reaches cell
+0.
+
+The reset of clk_core, which is synchronous, and every desc_start clear
+the cells to start holes, the rest and released flags of every way and the
+skip registers, set sort_group to 0 and the register that holds
+sort_group - 1 to 7. A way's rest bound is read only while the way rests
+and is not cleared. Group tags restart at 0 in every table (section 5.7),
+so no bound of an earlier table remains.
 
 The worked example of the following table follows the table whose one run
 of 24 elements rotates over the ways at k = 12 (group g on way a = g mod 12,
@@ -2780,6 +2808,33 @@ whose token is late holds back the next way's elements (hole with entry in
 leaf), and a way whose token has not reached the sorter holds cell 0 (hole
 with skip or end in reader). These losses and the table entries owed come
 from the readers, which no change of the sorter removes.
+
+The sorter unit testbench drives the resting cells without read latency,
+its readers sending each beat as soon as its tag is within sort_group + 3.
+The output cycles lost over the middle half of its directed tables at
+k = 12 are listed in the following table.
+
+==========================================  ==========  ======  ===========
+Table                                       Elements    Lost    Per group
+==========================================  ==========  ======  ===========
+run of 24 rotating, tokens every second     432         99      5.5
+group
+runs of 24 on ways g and g + 5 in group g   864         99      5.5
+ways 0 and 1 by turns, runs early           192         8       1.0
+ways 0 and 1 by turns, each run after the   192         8       1.0
+other's first element
+ways 0 and 1 by turns, each skip token      192         72      9.0
+after its run has left
+==========================================  ==========  ======  ===========
+
+In the rotating table 51 of the 71 skip entries that came to rest had tags
+above the lowest bound, and 13 entered as skip cells. In the table's trace
+most ways stand as released holes, which pass cell 0 at the start of a
+group. A run that
+reaches its window while its macro partner pops costs nothing more,
+because the popped way's last three elements are already in its leaf and
+the partner takes the port in those cycles. A skip token that reaches the
+sorter after its run has left costs about nine cycles a group.
 
 ADD and EMUL with one operand carrying nearly every element (2,400 against
 24) send no skip token and merge at 1.000 at every latency from 10 to 40
