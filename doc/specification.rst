@@ -2811,29 +2811,26 @@ from the readers, which no change of the sorter removes.
 
 The sorter unit testbench drives the resting cells without read latency,
 its readers sending each beat as soon as its tag is within sort_group + 3.
-The output cycles lost over the middle half of its directed tables at
-k = 12 are listed in the following table.
+The output cycles lost over the middle half of its directed tables are
+listed in the following table, from ``msort_tb +seed=1 +rest_only`` at
+k = 12 on the RTL of commit 12d221c.
 
-==========================================  ==========  ======  ===========
-Table                                       Elements    Lost    Per group
-==========================================  ==========  ======  ===========
-run of 24 rotating, tokens every second     432         99      5.5
-group
-runs of 24 on ways g and g + 5 in group g   864         99      5.5
-ways 0 and 1 by turns, runs early           192         8       1.0
-ways 0 and 1 by turns, each run after the   192         8       1.0
-other's first element
-ways 0 and 1 by turns, each skip token      192         72      9.0
-after its run has left
-==========================================  ==========  ======  ===========
+====================================================  ========  ====  =========
+Table                                                 Elements  Lost  Per group
+====================================================  ========  ====  =========
+run of 24 rotating, tokens every second group         432       99    5.5
+runs of 24 on ways g and g + 5 in group g             864       99    5.5
+ways 0 and 1 by turns, runs early                     192       8     1.0
+ways 0 and 1 by turns, runs after the other's first   192       8     1.0
+ways 0 and 1 by turns, tokens after the run has left  192       72    9.0
+====================================================  ========  ====  =========
 
 In the rotating table 51 of the 71 skip entries that came to rest had tags
 above the lowest bound, and 13 entered as skip cells. In the table's trace
 most ways stand as released holes, which pass cell 0 at the start of a
-group. A run that
-reaches its window while its macro partner pops costs nothing more,
-because the popped way's last three elements are already in its leaf and
-the partner takes the port in those cycles. A skip token that reaches the
+group. A run that reaches its window while its macro partner pops costs
+nothing more, because the popped way's last three elements are already in
+its leaf and the partner takes the port in those cycles. A skip token that reaches the
 sorter after its run has left costs about nine cycles a group.
 
 ADD and EMUL with one operand carrying nearly every element (2,400 against
