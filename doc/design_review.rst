@@ -988,8 +988,132 @@ following table.
      - Not reviewed again. K11 concerns the skip-token example of section
        5.8, which was not corrected in this change.
 
-9. Open limits
-==============
+9. Review of the resting cells as built
+=======================================
+
+The resting cells as described in sections 5.3 to 5.6 and 5.9 of commit
+177d64d were reviewed against the requirements without sections 4.6, 5.7,
+5.8 and 13. Each finding that the RTL can decide was answered with a
+directed table of the sorter unit testbench (tables R1 to R12, which also
+run alone with ``+rest_only``), which checks every element, the group ends
+and the end of the table. Each table also counts the cycles in which its
+case is present and fails if it never is, and every table checks that
+sort_group never steps back. Each guard was then removed in a copy of the
+RTL to see the table fail, at k = 12 with seeds 1 to 3. The figures are
+those of k = 12, seed 1. The findings and their outcomes are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 50
+
+   * - ID
+     - Severity
+     - Failing case
+     - Outcome
+   * - R1
+     - high
+     - A wake and a release act on cell 1 in one cycle, when a waiting hole
+       enters while the first resting cell's way has its element at the
+       head, and the element is popped and lost.
+     - Cannot arise as built, because no release is made in a cycle with a
+       wake. R1_wake reaches the case once. With the release written over
+       the wake, the table loses an element of way 1 (element 152 of 160
+       out of place). Sections 5.4 and 5.6 now state the rule.
+   * - R2
+     - high
+     - A resting way with an end entry at its head keeps its bound, so the
+       ways behind it are held back for ever.
+     - Cannot arise as built, because a way with an end entry at its head
+       gives no bound. R2_end (the case as stated, 16 groups on ways 0
+       and 1) reaches it in 43 cycles. With the bound kept, the table stops
+       after 150 of 170 elements. Section 5.6 now defines m with this rule.
+   * - R3
+     - medium
+     - The hold-back applies to skip entries, so a skip entry can rest
+       only with a tag equal to m, and the rotating example loses about
+       five cycles a group.
+     - Does not stand as built. A skip entry that can rest is not held
+       back. In R3_rotate 51 of the 71 skip entries that came to rest had
+       tags above m. Held back as the text read, 37 rest, none above m, 85
+       enter as skip cells, and the lost cycles over the middle 432
+       elements rise from 99 to 122. The hold-back row of section 5.6 is
+       corrected.
+   * - R4
+     - medium
+     - With every cell at rest, cell 0's element is taken without the
+       hold-back and leaves ahead of a resting way's earlier group.
+     - Cannot arise as built, because cell 0's entry passes the hold-back
+       in that case too. R4_held reaches it once. Without the hold-back
+       there, way 0's group-7 element leaves ahead of way 1's group 5
+       (element 738 of 746) and sort_group steps back. Gap closed in
+       section 5.6.
+   * - R5
+     - medium
+     - m and the life of a released way's kept bound are not defined, and
+       a kept bound that outlives the way's next entry moves sort_group
+       back.
+     - Cannot arise as built. Released ways give no bound, and the kept
+       bound ends when the way's next entry enters. R5_released reaches a
+       released way entering with a skip cell once. With the kept bound
+       left after the entry, R5_released still passes, but R3_rotate sees
+       sort_group step back from 3 to 2. Gap closed in section 5.6.
+   * - R7
+     - medium
+     - The popped way keeps its macro's read port, so a partner whose run
+       arrives while it pops starts its group with an empty leaf.
+     - Does not stand in the sorter unit testbench. In R7_late each run
+       reaches its window only after the other way's run has begun to
+       leave, and an empty leaf is refused the port in 210 cycles, yet it
+       loses 8 cycles in 192 elements like R7_early. The popped way's last
+       three elements are already in its leaf, so the partner takes the
+       port in those cycles. The read latency at which runs arrive that
+       late (37 cycles in the case) was not run in the merge unit
+       testbench. Section 5.3 now says which way reads when both are
+       popped.
+   * - R8
+     - medium
+     - A way's own skip token arrives after its run has left, so x is a
+       hole at the start of each group.
+     - Stands. R8_late_skip sends each token only once its run's last
+       element has left and loses 72 cycles in 192 elements, against 8.
+       The latency at which this begins was not measured. Section 13.4
+       gives the figures.
+   * - R9
+     - medium
+     - Groups that open on two resting ways start through releases, one
+       for each waiting hole, and cost more than one cycle a release.
+     - In part. R9_two_ways (runs on ways g and g + 5 in group g) loses
+       99 cycles in 864 elements, 5.5 a group, as R3_rotate does with one
+       way a group. A released way whose entry has not arrived costs a
+       cycle each time its hole reaches cell 0, which section 5.6 now
+       states. The cost as a function of k is not given.
+   * - R11
+     - medium
+     - A free slot that counts only stored entries lets a fourth entry
+       into the leaf, and skip tokens that take credits lose them.
+     - Cannot arise as built. The slot count holds stored entries, reads
+       in flight and skip passes. R11_slots holds a full leaf with a read
+       in flight in 233 cycles and with a skip pass in 7. Counting one
+       slot more overruns the leaves (leaf_overflow). Skip tokens take no
+       credit, and every table ends with 64 credits on every way. Section
+       5.3 now defines free slots.
+   * - R12
+     - medium
+     - The rest state has no value after a reset or at the next table.
+     - Cannot arise as built. The synchronous reset and desc_start clear
+       it. R12_cut resets the sorter with 10 ways resting, after a table
+       that ended at tag 5, and R12_after then passes. With the rest flags
+       kept over the reset, R12_after stops with no element out. Section
+       5.6 now lists the cleared state.
+   * - R6, R10, R13 and R14
+     - medium and low
+     - The token rule that the example needs, the rates at k = 16 and 20,
+       the key width and reductions, and the editorial points.
+     - Not answered in this review.
+
+10. Open limits
+===============
 
 The design as built has the limits listed in the following table. The
 abacot-smt specification, section 13, gives their causes and measured rates.
