@@ -17,7 +17,6 @@
   bit          script_gate_release [WAYS][WAY_ROOM];
   int          script_count [WAYS];
   bit          script_ends [WAYS];
-  int          script_group_top = 0;
   longint      script_start = 0;
   longint      rest_since [WAYS];
   longint      release_since [WAYS];
@@ -38,7 +37,6 @@
       script_count[w] = 0;
       script_ends[w]  = 1'b0;
     end
-    script_group_top = 0;
   endtask
 
   function automatic void script_put(input int way, input beat_t beat, input int gate_way, input int delay,
@@ -48,12 +46,9 @@
     script_gate_delay[way][script_count[way]]   = delay;
     script_gate_release[way][script_count[way]] = on_release;
     script_count[way]++;
-    if (int'(beat.group) > script_group_top) begin
-      script_group_top = int'(beat.group);
-    end
   endfunction
 
-  // Run of length elements in group (absolute, below 32)
+  // Run of length elements in group, counted from 0 and below 256
   function automatic void script_run(input int way, input int group, input int length,
                                      input int gate_way = -1, input int delay = 0, input bit on_release = 0);
     int unsigned keys [$];
