@@ -2811,22 +2811,22 @@ from the readers, which no change of the sorter removes.
 
 The sorter unit testbench drives the resting cells without read latency,
 its readers sending each beat as soon as its tag is within sort_group + 3.
-The output cycles lost over the middle half of its directed tables are
-listed in the following table, from ``msort_tb +seed=1 +rest_only`` at
-k = 12 on the RTL of commit 12d221c.
+The output cycles lost a group over the middle half of its directed tables
+are listed in the following table, from its full run at seed 1 on the RTL
+of commit 12d221c.
 
-====================================================  ========  ====  =========
-Table                                                 Elements  Lost  Per group
-====================================================  ========  ====  =========
-run of 24 rotating, tokens every second group         432       99    5.5
-runs of 24 on ways g and g + 5 in group g             864       99    5.5
-ways 0 and 1 by turns, runs early                     192       8     1.0
-ways 0 and 1 by turns, runs after the other's first   192       8     1.0
-ways 0 and 1 by turns, tokens after the run has left  192       72    9.0
-====================================================  ========  ====  =========
+====================================================  ========  ========  ========
+Table                                                 k = 12    k = 16    k = 20
+====================================================  ========  ========  ========
+run of 24 rotating, tokens every second group         5.5       7.3       10.9
+runs of 24 on ways g and g + 5 in group g             5.6       5.9       8.4
+ways 0 and 1 by turns, runs early                     1.0       1.0       1.0
+ways 0 and 1 by turns, runs after the other's first   1.0       1.0       1.0
+ways 0 and 1 by turns, tokens after the run has left  9.0       9.0       9.0
+====================================================  ========  ========  ========
 
-In the rotating table 51 of the 71 skip entries that came to rest had tags
-above the lowest bound, and 13 entered as skip cells. In the table's trace
+In the rotating table at k = 12, 51 of the 71 skip entries that came to
+rest had tags above the lowest bound, and 13 entered as skip cells. In the table's trace
 most ways stand as released holes, which pass cell 0 at the start of a
 group. A run that reaches its window while its macro partner pops costs
 nothing more, because the popped way's last three elements are already in
