@@ -1000,7 +1000,9 @@ and the end of the table. Each table also counts the cycles in which its
 case is present and fails if it never is, and every table checks that
 sort_group never steps back. Each guard was then removed in a copy of the
 RTL to see the table fail, at k = 12 with seeds 1 to 3. The figures are
-those of k = 12, seed 1. The findings and their outcomes are listed in
+those of ``+rest_only`` at k = 12 and seed 1 unless a k is given. The full
+sorter unit testbench with these tables passes at k = 12, 16 and 20 with
+seeds 1 to 8. The findings and their outcomes are listed in
 the following table.
 
 .. list-table::
@@ -1083,11 +1085,13 @@ the following table.
      - medium
      - Groups that open on two resting ways start through releases, one
        for each waiting hole, and cost more than one cycle a release.
-     - In part. R9_two_ways (runs on ways g and g + 5 in group g) loses
-       99 cycles in 864 elements, 5.5 a group, as R3_rotate does with one
-       way a group. A released way whose entry has not arrived costs a
-       cycle each time its hole reaches cell 0, which section 5.6 now
-       states. The cost as a function of k is not given.
+     - Stands in part. R9_two_ways (runs on ways g and g + 5 in group g)
+       loses 5.6, 5.9 and 8.4 cycles a group at k = 12, 16 and 20, no
+       more than R3_rotate with one way a group (5.5, 7.3 and 10.9). The
+       cost grows with k in both. A released way whose entry has not
+       arrived costs a cycle each time its hole reaches cell 0, which
+       section 5.6 now states, and section 13.4 gives the losses for each
+       k. No bound as a function of k is given.
    * - R11
      - medium
      - A free slot that counts only stored entries lets a fourth entry
