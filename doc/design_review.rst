@@ -1079,8 +1079,10 @@ the following table.
        hole at the start of each group.
      - Stands. R8_late_skip sends each token only once its run's last
        element has left and loses 72 cycles in 192 elements, against 8.
-       The latency at which this begins was not measured. Section 13.4
-       gives the figures.
+       In the merge unit testbench's rotating table at 30 cycles (section
+       13.4), 465 of the 990 lost cycles are already holes whose token was
+       still in the reader. The latency at which tokens start to arrive
+       late was not measured.
    * - R9
      - medium
      - Groups that open on two resting ways start through releases, one
