@@ -1118,56 +1118,6 @@ the following table.
        the key width and reductions, and the editorial points.
      - Not answered in this review.
 
-10. Open limits
-===============
-
-The design as built has the limits listed in the following table. The
-abacot-smt specification, section 13, gives their causes and measured rates.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - Limit
-     - Effect
-     - Handling
-   * - Long stretches of groups empty on every way in a MERGE run table
-     - No cost up to 8 groups in the middle. A stretch at the start delays
-       the first element, and 64 or 100 groups in the middle stop the
-       output for 198 to 1,447 cycles.
-     - Stated in the specification (D5).
-   * - A long stretch behind a head of one or two short groups
-     - The output stops for about the stretch's sweep time, and tables of
-       64 and 100 groups merge at 0.8504 to 0.9442 at 20 to 37 cycles.
-     - Stated in the specification (T4). Listed misses of the merge unit
-       testbench.
-   * - Short runs on every way
-     - Runs of one to four elements merge below one element a cycle, runs
-       of 8 at 1.000 up to 40 cycles.
-     - Stated in the specification (D3).
-   * - Skip cells
-     - About one output cycle for each skip token, 0.922 to 0.969 for a
-       table with every element on one way.
-     - Stated in the specification (D4).
-   * - One reader carrying the output for a stretch
-     - The MERGE of the workload run gave 0.9961 out with a start gate
-       depth of 24 and 1.0000 with 48. One cycle is still lost mid-table in
-       one skewed table of the simulator (0.9995).
-     - Start gate depth of 48. Unpacking by need was not attempted.
-   * - Read latency beyond 30 cycles
-     - A table with one way carrying nearly every element falls to 0.981 to
-       0.989 at 37 cycles and 0.962 to 0.977 at 40.
-     - Stated in the specification. The credits are bounded by the
-       run-buffer macros.
-   * - Heavy runs of 24 to 36 elements at 30 cycles, of 24 at 20, and
-       of 24 to 39 at 37
-     - On the RTL of commit d4d66a6, 54 of the 108 heavy tables stay below
-       the bar, at 0.9689 to 0.9894 at 20 cycles, 0.8116 to 0.9895 at 30
-       and 0.7368 to 0.9852 at 37. The heavy way passes at most one group
-       every L + 14 cycles, so runs shorter than L + 3 cannot keep one
-       element a cycle, and the light ways of its reader share one park.
-     - Stated in the specification (F1, F2, H4).
-
 10. Review of the group steps
 =============================
 
@@ -1420,3 +1370,53 @@ both reviews found the same case, one row holds both findings.
      - Corrected. Section 13.3 now compares the sketch's estimate with the
        planned size of section 3 and states only that it is not built.
      - none
+
+11. Open limits
+===============
+
+The design as built has the limits listed in the following table. The
+abacot-smt specification, section 13, gives their causes and measured rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Limit
+     - Effect
+     - Handling
+   * - Long stretches of groups empty on every way in a MERGE run table
+     - No cost up to 8 groups in the middle. A stretch at the start delays
+       the first element, and 64 or 100 groups in the middle stop the
+       output for 198 to 1,447 cycles.
+     - Stated in the specification (D5).
+   * - A long stretch behind a head of one or two short groups
+     - The output stops for about the stretch's sweep time, and tables of
+       64 and 100 groups merge at 0.8504 to 0.9442 at 20 to 37 cycles.
+     - Stated in the specification (T4). Listed misses of the merge unit
+       testbench.
+   * - Short runs on every way
+     - Runs of one to four elements merge below one element a cycle, runs
+       of 8 at 1.000 up to 40 cycles.
+     - Stated in the specification (D3).
+   * - Skip cells
+     - About one output cycle for each skip token, 0.922 to 0.969 for a
+       table with every element on one way.
+     - Stated in the specification (D4).
+   * - One reader carrying the output for a stretch
+     - The MERGE of the workload run gave 0.9961 out with a start gate
+       depth of 24 and 1.0000 with 48. One cycle is still lost mid-table in
+       one skewed table of the simulator (0.9995).
+     - Start gate depth of 48. Unpacking by need was not attempted.
+   * - Read latency beyond 30 cycles
+     - A table with one way carrying nearly every element falls to 0.981 to
+       0.989 at 37 cycles and 0.962 to 0.977 at 40.
+     - Stated in the specification. The credits are bounded by the
+       run-buffer macros.
+   * - Heavy runs of 24 to 36 elements at 30 cycles, of 24 at 20, and
+       of 24 to 39 at 37
+     - On the RTL of commit d4d66a6, 54 of the 108 heavy tables stay below
+       the bar, at 0.9689 to 0.9894 at 20 cycles, 0.8116 to 0.9895 at 30
+       and 0.7368 to 0.9852 at 37. The heavy way passes at most one group
+       every L + 14 cycles, so runs shorter than L + 3 cannot keep one
+       element a cycle, and the light ways of its reader share one park.
+     - Stated in the specification (F1, F2, H4).
