@@ -8,6 +8,7 @@
 module fp32_tb;
 
   import fp32_reference_pkg::*;
+  import abacot_random_pkg::*;
 
   // ---------------------------------------------------------------------------
   // Units under test
@@ -94,7 +95,8 @@ module fp32_tb;
   // ---------------------------------------------------------------------------
   // Stimulus
   // ---------------------------------------------------------------------------
-  int stall_percent = 25;
+  int           stall_percent = 25;
+  random_stream draws = open_stream(STREAM_SEQUENCE);
 
   task automatic send(input logic [31:0] x, input logic [31:0] y);
     logic [31:0] want_add;
@@ -126,7 +128,7 @@ module fp32_tb;
     end
     taken = 1'b0;
     while (!taken) begin
-      enable = ($urandom_range(99) >= stall_percent);
+      enable = (draws.range(99) >= stall_percent);
       @(posedge clk);
       taken = enable;
       if (!taken) begin
@@ -137,29 +139,39 @@ module fp32_tb;
     mul_queue.push_back({x, y, want_mul});
     @(negedge clk);
     in_valid = 1'b0;
-    if ($urandom_range(99) < 10) begin
-      enable = ($urandom_range(99) >= stall_percent);
+    if (draws.range(99) < 10) begin
+      enable = (draws.range(99) >= stall_percent);
     end
   endtask
 
   function automatic logic [31:0] random_value(input int exp_low, input int exp_high);
-    logic [7:0] exp;
+    logic [7:0]  exp;
+    logic        sign;
+    logic [22:0] fraction;
     exp_low  = (exp_low < 0) ? 0 : exp_low;
     exp_high = (exp_high > 255) ? 255 : exp_high;
-    exp      = 8'($urandom_range(exp_high, exp_low));
-    return {1'($urandom), exp, 23'($urandom)};
+    exp      = 8'(draws.range(exp_high, exp_low));
+    sign     = 1'(draws.word());
+    fraction = 23'(draws.word());
+    return {sign, exp, fraction};
   endfunction
 
   function automatic logic [31:0] random_special();
-    case ($urandom_range(9))
+    int unsigned pick;
+    logic        sign;
+    logic [22:0] fraction;
+    pick     = draws.range(9);
+    sign     = 1'(draws.word());
+    fraction = 23'(draws.word());
+    case (pick)
       0: return 32'h0000_0000;
       1: return 32'h8000_0000;
-      2: return {1'($urandom), 8'h00, 23'($urandom)};
-      3: return {1'($urandom), 8'hFF, 23'd0};
-      4: return {1'($urandom), 8'hFF, 23'($urandom) | 23'd1};
-      5: return {1'($urandom), 8'hFE, 23'h7FFFFF};
-      6: return {1'($urandom), 8'h01, 23'd0};
-      7: return {1'($urandom), 8'h01, 23'($urandom)};
+      2: return {sign, 8'h00, fraction};
+      3: return {sign, 8'hFF, 23'd0};
+      4: return {sign, 8'hFF, fraction | 23'd1};
+      5: return {sign, 8'hFE, 23'h7FFFFF};
+      6: return {sign, 8'h01, 23'd0};
+      7: return {sign, 8'h01, fraction};
       8: return 32'h3F80_0000;
       default: return 32'hBF80_0000;
     endcase
@@ -251,37 +263,55 @@ module fp32_tb;
 
     directed();
     for (int n = 0; n < vectors; n++) begin
-      case ($urandom_range(9))
-        0, 1: send($urandom, $urandom);
-        2: send(random_special(), random_value(0, 255));
-        3: send(random_value(0, 255), random_special());
+      logic [31:0] x;
+      logic [31:0] y;
+      int unsigned pick;
+      pick = draws.range(9);
+      case (pick)
+        0, 1: begin
+          x = draws.word();
+          y = draws.word();
+        end
+        2: begin
+          x = random_special();
+          y = random_value(0, 255);
+        end
+        3: begin
+          x = random_value(0, 255);
+          y = random_special();
+        end
         4: begin
-          logic [31:0] x;
-          x = random_value(1, 254);
-          send(x, {~x[31], 8'(int'(x[30:23]) + $urandom_range(1, 0)), 23'($urandom)});
+          int unsigned step;
+          x    = random_value(1, 254);
+          step = draws.range(1, 0);
+          y    = {~x[31], 8'(int'(x[30:23]) + step), 23'(draws.word())};
         end
         5: begin
-          logic [31:0] x;
           x = random_value(1, 254);
-          send(x, {~x[31], x[30:23], x[22:0] ^ 23'($urandom_range(255))});
+          y = {~x[31], x[30:23], x[22:0] ^ 23'(draws.range(255))};
         end
         6: begin
-          logic [31:0] x;
           x = random_value(20, 230);
-          send(x, random_value(int'(x[30:23]) - 28, int'(x[30:23]) + 28));
+          y = random_value(int'(x[30:23]) - 28, int'(x[30:23]) + 28);
         end
         7: begin
           int low;
-          low = $urandom_range(120, 1);
-          send(random_value(low, low), random_value(127 - low - 2, 127 - low + 2));
+          low = draws.range(120, 1);
+          x   = random_value(low, low);
+          y   = random_value(127 - low - 2, 127 - low + 2);
         end
         8: begin
           int high;
-          high = $urandom_range(254, 130);
-          send(random_value(high, high), random_value(381 - high - 2, 381 - high + 1));
+          high = draws.range(254, 130);
+          x    = random_value(high, high);
+          y    = random_value(381 - high - 2, 381 - high + 1);
         end
-        default: send(random_value(1, 254), random_value(1, 254));
+        default: begin
+          x = random_value(1, 254);
+          y = random_value(1, 254);
+        end
       endcase
+      send(x, y);
     end
 
     @(negedge clk);
@@ -292,6 +322,7 @@ module fp32_tb;
     $display("FIGURE mul_checked %0d", mul_checked);
     $display("FIGURE min_checked %0d", min_checked);
     $display("FIGURE add_cross_checked %0d", cross_checked);
+    random_report();
     if (add_queue.size() != 0 || mul_queue.size() != 0) begin
       $display("BENCH FAIL results missing: add %0d mul %0d", add_queue.size(), mul_queue.size());
     end else if (errors != 0) begin

@@ -9,6 +9,12 @@ module ppgen_tb;
 
   import abacot_pkg::*;
   import fp32_reference_pkg::*;
+  import abacot_random_pkg::*;
+
+  // One stream a drawing process
+  random_stream sequence_draws = open_stream(0);
+  random_stream reader_draws   = open_stream(1);
+  random_stream sorter_draws   = open_stream(2);
 
   typedef struct {
     logic [63:0] elem;
@@ -101,16 +107,22 @@ module ppgen_tb;
   endfunction
 
   function automatic logic [31:0] random_value();
+    int unsigned pick;
+    logic        sign;
+    logic [22:0] fraction;
     if (semiring == SEMIRING_OR_AND) begin
-      return $urandom;
+      return sequence_draws.word();
     end
-    case ($urandom_range(15))
-      0: return {1'($urandom), 8'h00, 23'($urandom)};
-      1: return {1'($urandom), 8'hFF, 23'd0};
+    pick     = sequence_draws.range(15);
+    sign     = 1'(sequence_draws.word());
+    fraction = 23'(sequence_draws.word());
+    case (pick)
+      0: return {sign, 8'h00, fraction};
+      1: return {sign, 8'hFF, 23'd0};
       2: return 32'h7FC0_0000;
-      3: return {1'($urandom), 8'($urandom_range(254, 190)), 23'($urandom)};
-      4: return {1'($urandom), 8'($urandom_range(64, 1)), 23'($urandom)};
-      default: return {1'($urandom), 8'($urandom_range(150, 105)), 23'($urandom)};
+      3: return {sign, 8'(sequence_draws.range(254, 190)), fraction};
+      4: return {sign, 8'(sequence_draws.range(64, 1)), fraction};
+      default: return {sign, 8'(sequence_draws.range(150, 105)), fraction};
     endcase
   endfunction
 
@@ -185,21 +197,21 @@ module ppgen_tb;
     logic [15:0] other;
     int          length;
     array.delete();
-    k = 16'($urandom_range(3));
+    k = 16'(sequence_draws.range(3));
     for (int n = 0; n < k_count; n++) begin
-      if ($urandom_range(99) < presence) begin
-        length = $urandom_range(max_length, min_length);
-        other  = 16'($urandom_range(index_range));
+      if (sequence_draws.range(99) < presence) begin
+        length = sequence_draws.range(max_length, min_length);
+        other  = 16'(sequence_draws.range(index_range));
         for (int e = 0; e < length; e++) begin
           if (column_major) begin
             array.push_back({other, k, random_value()});
           end else begin
             array.push_back({k, other, random_value()});
           end
-          other = other + 16'($urandom_range(40, 1));
+          other = other + 16'(sequence_draws.range(40, 1));
         end
       end
-      k = k + 16'($urandom_range(2, 1));
+      k = k + 16'(sequence_draws.range(2, 1));
     end
   endfunction
 
@@ -246,16 +258,22 @@ module ppgen_tb;
 
   // A held element stays offered, and a new one may follow a gap
   always @(negedge clk) begin
+    int unsigned delay;
+    int unsigned a_gap;
+    int unsigned b_gap;
+    delay = reader_draws.range(max_rewind_delay);
+    a_gap = reader_draws.range(99);
+    b_gap = reader_draws.range(99);
     if (rewind) begin
       a_index = rewind_index;
-      a_wait  = $urandom_range(max_rewind_delay);
+      a_wait  = delay;
       a_valid = 1'b0;
     end else if (a_wait > 0) begin
       a_wait--;
       a_valid = 1'b0;
     end else if (a_valid && !a_taken) begin
       a_valid = 1'b1;
-    end else if (a_index < a_array.size() && $urandom_range(99) >= a_gap_percent) begin
+    end else if (a_index < a_array.size() && a_gap >= a_gap_percent) begin
       a_valid = 1'b1;
       a_elem  = a_array[a_index];
       a_last  = (a_index == a_array.size() - 1);
@@ -264,7 +282,7 @@ module ppgen_tb;
     end
     if (b_valid && !b_taken) begin
       b_valid = 1'b1;
-    end else if (b_index < b_array.size() && $urandom_range(99) >= b_gap_percent) begin
+    end else if (b_index < b_array.size() && b_gap >= b_gap_percent) begin
       b_valid = 1'b1;
       b_elem  = b_array[b_index];
       b_last  = (b_index == b_array.size() - 1);
@@ -292,14 +310,16 @@ module ppgen_tb;
   end
 
   always @(negedge clk) begin
-    logic ready;
-    ready    = ($urandom_range(99) >= stall_percent);
+    logic        ready;
+    int unsigned leave;
+    ready    = (sorter_draws.range(99) >= stall_percent);
+    leave    = sorter_draws.range(3);
     ld_ready <= ready;
     tx_ready <= ready;
     // The merge leaves a group only after all of its runs have arrived
     if (group_hold > 0) begin
       group_hold--;
-    end else if (sort_runs + SORTER_WAYS <= received_runs && $urandom_range(3) == 0) begin
+    end else if (sort_runs + SORTER_WAYS <= received_runs && leave == 0) begin
       sort_runs  += SORTER_WAYS;
       sort_group <= sort_group + 3'd1;
     end
@@ -409,8 +429,8 @@ module ppgen_tb;
     desc[DESC_KIND_LSB +: 2]                = KIND_MULTIPLY;
     desc[DESC_SEMIRING_LSB +: 2]            = ring;
     desc[DESC_FORMAT_LSB +: 2]              = is_remote ? FORMAT_REMOTE : FORMAT_COO;
-    desc[DESC_DEST_LSB +: 6]                = 6'($urandom);
-    desc[DESC_PRIORITY_LSB +: 2]            = 2'($urandom);
+    desc[DESC_DEST_LSB +: 6]                = 6'(sequence_draws.word());
+    desc[DESC_PRIORITY_LSB +: 2]            = 2'(sequence_draws.word());
     desc[DESC_A_COUNT_LSB +: COUNT_BITS]    = 32'(a_array.size());
     desc[DESC_B_COUNT_LSB +: COUNT_BITS]    = 32'(b_array.size());
     desc_start = 1'b1;
@@ -447,23 +467,25 @@ module ppgen_tb;
     int          cycles;
     logic [15:0] k;
     logic [15:0] other;
+    int          length;
     semiring = ring;
     a_array.delete();
     b_array.delete();
-    k = 16'($urandom_range(5));
+    k = 16'(sequence_draws.range(5));
     // Every inner index in both, rows of equal length, so no join skips
     for (int n = 0; n < k_count; n++) begin
-      other = 16'($urandom_range(3000));
-      for (int e = 0; e < $urandom_range(a_max, 1); e++) begin
+      other = 16'(sequence_draws.range(3000));
+      length = sequence_draws.range(a_max, 1);
+      for (int e = 0; e < length; e++) begin
         a_array.push_back({other, k, random_value()});
-        other = other + 16'($urandom_range(40, 1));
+        other = other + 16'(sequence_draws.range(40, 1));
       end
-      other = 16'($urandom_range(3000));
+      other = 16'(sequence_draws.range(3000));
       for (int e = 0; e < b_length; e++) begin
         b_array.push_back({k, other, random_value()});
-        other = other + 16'($urandom_range(40, 1));
+        other = other + 16'(sequence_draws.range(40, 1));
       end
-      k = k + 16'($urandom_range(3, 1));
+      k = k + 16'(sequence_draws.range(3, 1));
     end
     stall_percent = 0;
     a_gap_percent = 0;
@@ -529,22 +551,30 @@ module ppgen_tb;
     // Random matrices, flow control and semirings
     for (int t = 0; t < random_tests; t++) begin
       int k_count;
-      k_count = $urandom_range(40, 1);
-      semiring = 2'($urandom_range(2));
-      make_matrix(a_array, 1'b1, k_count, $urandom_range(100, 30), 1, $urandom_range(8, 1),
-                  $urandom_range(2000, 10));
-      make_matrix(b_array, 1'b0, k_count, $urandom_range(100, 30), 1, $urandom_range(40, 1),
-                  $urandom_range(2000, 10));
-      stall_percent    = $urandom_range(40);
-      a_gap_percent    = $urandom_range(50);
-      b_gap_percent    = $urandom_range(50);
-      max_rewind_delay = $urandom_range(30);
-      run($sformatf("random_%0d", t), semiring, ($urandom_range(3) == 0), 40000);
+      int presence;
+      int max_length;
+      int index_range;
+      k_count     = sequence_draws.range(40, 1);
+      semiring    = 2'(sequence_draws.range(2));
+      presence    = sequence_draws.range(100, 30);
+      max_length  = sequence_draws.range(8, 1);
+      index_range = sequence_draws.range(2000, 10);
+      make_matrix(a_array, 1'b1, k_count, presence, 1, max_length, index_range);
+      presence    = sequence_draws.range(100, 30);
+      max_length  = sequence_draws.range(40, 1);
+      index_range = sequence_draws.range(2000, 10);
+      make_matrix(b_array, 1'b0, k_count, presence, 1, max_length, index_range);
+      stall_percent    = sequence_draws.range(40);
+      a_gap_percent    = sequence_draws.range(50);
+      b_gap_percent    = sequence_draws.range(50);
+      max_rewind_delay = sequence_draws.range(30);
+      run($sformatf("random_%0d", t), semiring, (sequence_draws.range(3) == 0), 40000);
     end
 
     repeat (10) @(posedge clk);
     $display("FIGURE tests %0d", tests);
     $display("FIGURE rewinds %0d", rewinds);
+    random_report();
     if (errors != 0) begin
       $display("BENCH FAIL %0d mismatches", errors);
     end else begin

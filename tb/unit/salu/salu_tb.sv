@@ -9,6 +9,11 @@ module salu_tb;
 
   import abacot_pkg::*;
   import fp32_reference_pkg::*;
+  import abacot_random_pkg::*;
+
+  // One stream a drawing process
+  random_stream sequence_draws = open_stream(0);
+  random_stream output_draws   = open_stream(1);
 
   localparam int SPLIT = 2 * ((SORTER_WAYS + 3) / 4);
 
@@ -192,19 +197,25 @@ module salu_tb;
   in_token_t stimulus[$];
 
   function automatic logic [31:0] random_value();
+    int unsigned pick;
+    logic        sign;
+    logic [22:0] fraction;
     if (semiring == SEMIRING_OR_AND) begin
-      return $urandom;
+      return sequence_draws.word();
     end
-    case ($urandom_range(19))
-      0: return {1'($urandom), 8'h00, 23'($urandom)};
-      1: return {1'($urandom), 31'd0};
-      2: return {1'($urandom), 8'hFF, 23'd0};
-      3: return 32'h7FC0_0000 | 32'($urandom_range(7));
-      4: return {1'($urandom), 8'($urandom_range(254, 200)), 23'($urandom)};
-      5: return {1'($urandom), 8'($urandom_range(30, 1)), 23'($urandom)};
-      6: return {1'($urandom), 8'hFE, 23'($urandom)};
-      7: return {1'($urandom), 8'h7F, 23'd0};
-      default: return {1'($urandom), 8'($urandom_range(140, 115)), 23'($urandom)};
+    pick     = sequence_draws.range(19);
+    sign     = 1'(sequence_draws.word());
+    fraction = 23'(sequence_draws.word());
+    case (pick)
+      0: return {sign, 8'h00, fraction};
+      1: return {sign, 31'd0};
+      2: return {sign, 8'hFF, 23'd0};
+      3: return 32'h7FC0_0000 | 32'(sequence_draws.range(7));
+      4: return {sign, 8'(sequence_draws.range(254, 200)), fraction};
+      5: return {sign, 8'(sequence_draws.range(30, 1)), fraction};
+      6: return {sign, 8'hFE, fraction};
+      7: return {sign, 8'h7F, 23'd0};
+      default: return {sign, 8'(sequence_draws.range(140, 115)), fraction};
     endcase
   endfunction
 
@@ -228,26 +239,27 @@ module salu_tb;
     int          repeat_count;
     int          first;
     logic        separate_end;
+    int unsigned step;
     for (int g = 0; g < groups; g++) begin
       key  = first_key;
-      keys = $urandom_range(max_keys);
-      separate_end = ($urandom_range(2) == 0) || (keys == 0);
+      keys = sequence_draws.range(max_keys);
+      separate_end = (sequence_draws.range(2) == 0) || (keys == 0);
       for (int k = 0; k < keys; k++) begin
-        repeat_count = $urandom_range(max_repeat, 1);
-        if ($urandom_range(9) == 0) begin
-          repeat_count = $urandom_range(3 * max_repeat, 1);
+        repeat_count = sequence_draws.range(max_repeat, 1);
+        if (sequence_draws.range(9) == 0) begin
+          repeat_count = sequence_draws.range(3 * max_repeat, 1);
         end
         if (kind_emul) begin
           int   a_count;
           int   b_count;
           logic b_first;
-          a_count = $urandom_range(2);
-          b_count = $urandom_range(2);
+          a_count = sequence_draws.range(2);
+          b_count = sequence_draws.range(2);
           if (a_count + b_count == 0) begin
             b_count = 1;
           end
           // The sorter sends A first, and the reverse order is kept as a robustness case
-          b_first = ($urandom_range(9) == 0);
+          b_first = (sequence_draws.range(9) == 0);
           for (int n = 0; n < a_count + b_count; n++) begin
             logic last_here;
             logic from_a;
@@ -258,13 +270,20 @@ module salu_tb;
           end
         end else begin
           for (int n = 0; n < repeat_count; n++) begin
-            logic last_here;
+            logic        last_here;
+            logic [31:0] value;
+            logic [4:0]  way;
             last_here = (k == keys - 1) && (n == repeat_count - 1) && !separate_end;
-            add_token(key, random_value(), 5'($urandom_range(SORTER_WAYS - 1)), 1'b0,
-                      last_here, last_here && (g == groups - 1));
+            value     = random_value();
+            way       = 5'(sequence_draws.range(SORTER_WAYS - 1));
+            add_token(key, value, way, 1'b0, last_here, last_here && (g == groups - 1));
           end
         end
-        key = key + 32'($urandom_range(3, 1)) + (($urandom_range(3) == 0) ? 32'h0001_0000 : 32'd0);
+        step = sequence_draws.range(3, 1);
+        key  = key + 32'(step);
+        if (sequence_draws.range(3) == 0) begin
+          key = key + 32'h0001_0000;
+        end
       end
       if (separate_end) begin
         add_token('0, '0, '0, 1'b1, 1'b1, g == groups - 1);
@@ -297,7 +316,7 @@ module salu_tb;
     while (stimulus.size() != 0) begin
       in_token_t token;
       @(negedge clk);
-      if ($urandom_range(99) < gap_percent) begin
+      if (sequence_draws.range(99) < gap_percent) begin
         in_valid = 1'b0;
         continue;
       end
@@ -325,7 +344,7 @@ module salu_tb;
   endtask
 
   always @(negedge clk) begin
-    out_ready <= ($urandom_range(99) >= stall_percent);
+    out_ready <= (output_draws.range(99) >= stall_percent);
   end
 
   always @(posedge clk) begin
@@ -419,10 +438,21 @@ module salu_tb;
 
     // Random descriptors with flow control
     for (int d = 0; d < descriptors; d++) begin
-      gap_percent   = $urandom_range(40);
-      stall_percent = $urandom_range(50);
-      run_descriptor(kinds[$urandom_range(3)], 2'($urandom_range(2)), $urandom_range(5),
-                     $urandom_range(12), $urandom_range(8, 1), 32'($urandom_range(4)));
+      logic [1:0]  kind;
+      logic [1:0]  ring;
+      int          groups;
+      int          max_keys;
+      int          max_repeat;
+      logic [31:0] first_key;
+      gap_percent   = sequence_draws.range(40);
+      stall_percent = sequence_draws.range(50);
+      kind       = kinds[sequence_draws.range(3)];
+      ring       = 2'(sequence_draws.range(2));
+      groups     = sequence_draws.range(5);
+      max_keys   = sequence_draws.range(12);
+      max_repeat = sequence_draws.range(8, 1);
+      first_key  = 32'(sequence_draws.range(4));
+      run_descriptor(kind, ring, groups, max_keys, max_repeat, first_key);
     end
 
     // One token per cycle in and out, with long runs of one key and with distinct keys
@@ -454,6 +484,7 @@ module salu_tb;
     repeat (20) @(posedge clk);
     $display("FIGURE outputs %0d", outputs_seen);
     $display("FIGURE descriptors %0d", desc_ends_seen);
+    random_report();
     if (expected.size() != 0) begin
       $display("BENCH FAIL %0d results missing", expected.size());
     end else if (errors != 0) begin
