@@ -7,4 +7,5 @@ rtl/msort_leaf.sv
 rtl/msort_window.sv
 rtl/msort_array.sv
 rtl/msort.sv
+tb/abacot_random_pkg.sv
 tb/unit/msort/msort_tb.sv

@@ -5,6 +5,7 @@
 
 module msort_tb;
   import abacot_pkg::*;
+  import abacot_random_pkg::*;
 
   parameter int WAYS = SORTER_WAYS;
 
@@ -113,7 +114,6 @@ module msort_tb;
   // ---------------------------------------------------------------------------
   int          errors = 0;
   longint      cycle = 0;
-  int          seed = 1;
 
   beat_t       gen_queue [$];
   // Per-way beat lists are plain arrays, because arrays of queues gave wrong
@@ -164,8 +164,13 @@ module msort_tb;
   longint      model_in_span = 0;
   longint      model_out_span = 0;
 
-  function automatic bit chance(input int percent);
-    return ($urandom_range(99) < percent);
+  // One stream a drawing process
+  random_stream sequence_draws  = open_stream(0);
+  random_stream generator_draws = open_stream(1);
+  random_stream output_draws    = open_stream(4);
+
+  function automatic bit chance(input random_stream draws, input int percent);
+    return (draws.range(99) < percent);
   endfunction
 
   function automatic bit lead_ok(input logic [2:0] group, input int limit);
@@ -182,6 +187,8 @@ module msort_tb;
   // Generator
   // ---------------------------------------------------------------------------
   always @(posedge clk) begin
+    bit produce;
+    produce = chance(generator_draws, produce_rate);
     if (reset) begin
       gen_valid <= 1'b0;
     end else begin
@@ -194,7 +201,7 @@ module msort_tb;
       end
       if (!gen_valid || gen_ready) begin
         gen_valid <= 1'b0;
-        if (producing && !readers_on && gen_queue.size() != 0 && chance(produce_rate) &&
+        if (producing && !readers_on && gen_queue.size() != 0 && produce &&
             (gen_queue[0].end_mark ? (cycle >= activity + longint'(end_delay))
                                    : lead_ok(gen_queue[0].group, gen_lead))) begin
           gen_valid <= 1'b1;
@@ -212,7 +219,13 @@ module msort_tb;
   // Readers: credits of 64 a way, beats never wait for ready
   // ---------------------------------------------------------------------------
   for (genvar r = 0; r < 2; r++) begin : g_reader
+    random_stream reader_draws = open_stream(2 + r);
+
     always @(posedge clk) begin
+      bit          produce;
+      int unsigned pick;
+      produce = chance(reader_draws, produce_rate);
+      pick    = reader_draws.word();
       if (reset) begin
         rd_valid[r] <= 1'b0;
       end else begin
@@ -226,7 +239,7 @@ module msort_tb;
           activity = cycle;
         end
         rd_valid[r] <= 1'b0;
-        if (producing && readers_on && chance(produce_rate)) begin
+        if (producing && readers_on && produce) begin
           int choices [$];
           int low;
           int high;
@@ -253,7 +266,7 @@ module msort_tb;
           if (choices.size() != 0) begin
             int    w;
             beat_t next;
-            w = choices[$urandom_range(choices.size() - 1)];
+            w = choices[pick % choices.size()];
             foreach (choices[c]) begin
               if (choices[c] == fast_way) begin
                 w = fast_way;
@@ -340,7 +353,7 @@ module msort_tb;
       out_ready  <= 1'b0;
       held_valid <= 1'b0;
     end else begin
-      out_ready <= chance(ready_rate);
+      out_ready <= chance(output_draws, ready_rate);
 
       // Valid and data hold while the token waits
       if (held_valid && (!out_valid ||
@@ -401,14 +414,14 @@ module msort_tb;
     logic [15:0] row;
     logic [15:0] col;
     if (key_range <= 1024) begin
-      row = 16'($urandom_range(key_range - 1));
-      col = 16'($urandom_range(1));
+      row = 16'(sequence_draws.range(key_range - 1));
+      col = 16'(sequence_draws.range(1));
     end else if (low_keys) begin
-      row = 16'($urandom_range(15));
-      col = 16'($urandom);
+      row = 16'(sequence_draws.range(15));
+      col = 16'(sequence_draws.word());
     end else begin
-      row = 16'(16 + $urandom_range(key_range - 17));
-      col = 16'($urandom);
+      row = 16'(16 + sequence_draws.range(key_range - 17));
+      col = 16'(sequence_draws.word());
     end
     return {row, col};
   endfunction
@@ -433,7 +446,7 @@ module msort_tb;
     groups = (run_length.size() + WAYS - 1) / WAYS;
     for (int g = 0; g < groups; g++) begin
       small_way.push_back((!dominant || g < dominant_from) ? -1 :
-                          (dominant_way >= 0) ? dominant_way : $urandom_range(WAYS - 1));
+                          (dominant_way >= 0) ? dominant_way : sequence_draws.range(WAYS - 1));
     end
 
     for (int n = 0; n < run_length.size(); n++) begin
@@ -586,7 +599,7 @@ module msort_tb;
         end
       end
     end
-    $display("%-12s %5d elements in %6d cycles", name, total, cycle - started);
+    $display("%s %0d elements in %0d cycles", name, total, cycle - started);
   endtask
 
   // Remote MULTIPLY: nothing may leave the sorter
@@ -608,7 +621,7 @@ module msort_tb;
       end
     end
     expect_silence = 1'b0;
-    $display("%-12s idle", "remote");
+    $display("%s idle", "remote");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -626,15 +639,17 @@ module msort_tb;
     for (int n = 0; n < runs; n++) begin
       int length;
       int pick;
-      pick = $urandom_range(99);
-      if (chance(zero_percent) && zeros[n % WAYS] < lead) begin
+      bit zero;
+      pick = sequence_draws.range(99);
+      zero = chance(sequence_draws, zero_percent);
+      if (zero && zeros[n % WAYS] < lead) begin
         length = 0;
       end else if (pick < 15) begin
         length = 1;
       end else if (pick < 35) begin
         length = max_length;
       end else begin
-        length = 1 + $urandom_range(max_length - 1);
+        length = 1 + sequence_draws.range(max_length - 1);
       end
       zeros[n % WAYS] = (length == 0) ? zeros[n % WAYS] + 1 : 0;
       run_length.push_back(length);
@@ -653,7 +668,7 @@ module msort_tb;
         errors++;
       end
     end
-    $display("%-12s counters in %0d out %0d in_cycles %0d out_cycles %0d", name,
+    $display("%s counters in %0d out %0d in_cycles %0d out_cycles %0d", name,
              counters[31:0], counters[63:32], counters[95:64], counters[127:96]);
   endtask
 
@@ -669,7 +684,7 @@ module msort_tb;
     last       = 3 * longint'(total) / 4;
     in_cycles  = in_cycle[last] - in_cycle[first];
     out_cycles = out_cycle[last] - out_cycle[first];
-    $display("%-12s elements %0d to %0d: %0d cycles in, %0d cycles out", name,
+    $display("%s elements %0d to %0d: %0d cycles in, %0d cycles out", name,
              first, last, in_cycles, out_cycles);
     if ((check_in && in_cycles != last - first) || out_cycles != last - first) begin
       $error("%s: not one element a cycle in steady state", name);
@@ -681,9 +696,6 @@ module msort_tb;
   // Tests
   // ---------------------------------------------------------------------------
   initial begin
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end
     repeat (4) @(negedge clk);
     reset = 1'b0;
     repeat (2) @(posedge clk);
@@ -711,12 +723,12 @@ module msort_tb;
 
     // Random generator streams, back to back, with stalls on out_ready
     for (int t = 0; t < 8; t++) begin
-      produce_rate = 50 + $urandom_range(50);
-      ready_rate   = (t % 2 == 0) ? 100 : 30 + $urandom_range(60);
+      produce_rate = 50 + sequence_draws.range(50);
+      ready_rate   = (t % 2 == 0) ? 100 : 30 + sequence_draws.range(60);
       key_range    = (t % 3 == 0) ? 4 : 65536;
       dominant     = (t % 3 == 1);
       gen_lead     = (t % 2 == 0) ? 2 : 3;
-      lengths($urandom_range(6 * WAYS), 21, 5, gen_lead);
+      lengths(sequence_draws.range(6 * WAYS), 21, 5, gen_lead);
       run(KIND_GEN, $sformatf("gen_%0d", t));
     end
 
@@ -740,14 +752,14 @@ module msort_tb;
 
     // Reader sources with credits, empty and long runs
     for (int t = 0; t < 8; t++) begin
-      produce_rate = 40 + $urandom_range(60);
-      ready_rate   = (t % 2 == 1) ? 100 : 30 + $urandom_range(60);
+      produce_rate = 40 + sequence_draws.range(60);
+      ready_rate   = (t % 2 == 1) ? 100 : 30 + sequence_draws.range(60);
       key_range    = (t % 3 == 0) ? 4 : 65536;
       dominant     = (t % 3 == 2);
       // Without per-way ends a way that has no run left waits for the end of
       // the whole source, so every way's data must fit its window
       way_ends     = (t % 4 != 0);
-      lengths($urandom_range(5 * WAYS), way_ends ? ((t % 4 == 3) ? 150 : 40) : 12, 20, 3);
+      lengths(sequence_draws.range(5 * WAYS), way_ends ? ((t % 4 == 3) ? 150 : 40) : 12, 20, 3);
       run(KIND_READ, $sformatf("merge_%0d", t));
     end
 
@@ -755,11 +767,11 @@ module msort_tb;
     skip_empty = 1'b1;
     way_ends   = 1'b1;
     for (int t = 0; t < 6; t++) begin
-      produce_rate = (t % 2 == 0) ? 100 : 40 + $urandom_range(60);
-      ready_rate   = (t % 3 == 0) ? 100 : 30 + $urandom_range(60);
+      produce_rate = (t % 2 == 0) ? 100 : 40 + sequence_draws.range(60);
+      ready_rate   = (t % 3 == 0) ? 100 : 30 + sequence_draws.range(60);
       key_range    = (t % 3 == 1) ? 4 : 65536;
       dominant     = 1'b0;
-      lengths(2 * WAYS + $urandom_range(10 * WAYS), (t % 2 == 0) ? 30 : 3, (t < 3) ? 50 : 80, 1000);
+      lengths(2 * WAYS + sequence_draws.range(10 * WAYS), (t % 2 == 0) ? 30 : 3, (t < 3) ? 50 : 80, 1000);
       run(KIND_READ, $sformatf("skip_%0d", t));
     end
 
@@ -779,7 +791,7 @@ module msort_tb;
       empty_skip_high = 0;
       run_length.delete();
       for (int n = 0; n < 7 * WAYS; n++) begin
-        run_length.push_back((n % WAYS == lag_way) ? pattern[n / WAYS] : 1 + $urandom_range(20));
+        run_length.push_back((n % WAYS == lag_way) ? pattern[n / WAYS] : 1 + sequence_draws.range(20));
       end
       run(KIND_READ, $sformatf("C2_way%0d", lag_way));
       $display("C2_way%0d: %0d skip tokens into an empty window, %0d with the read pointer below 32, %0d above",
@@ -900,7 +912,7 @@ module msort_tb;
     // Starts at the rising edge, back to back without reset
     start_at_rise = 1'b1;
     dominant      = 1'b0;
-    produce_rate  = 60 + $urandom_range(40);
+    produce_rate  = 60 + sequence_draws.range(40);
     ready_rate    = 80;
     lengths(3 * WAYS, 100, 10, 3);
     run(KIND_READ, "merge_rise");
@@ -934,7 +946,7 @@ module msort_tb;
       end
       run_length.delete();
       for (int n = 0; n <= SPLIT; n++) begin
-        run_length.push_back((n == 0 || n == SPLIT) ? 65 + $urandom_range(335) : 0);
+        run_length.push_back((n == 0 || n == SPLIT) ? 65 + sequence_draws.range(335) : 0);
       end
       run(KIND_READ, name);
     end
@@ -946,6 +958,7 @@ module msort_tb;
     repeat (10) @(posedge clk);
     $display("%0d descriptors, %0d ended by an empty token after their last element",
              desc_count, trailing_empty);
+    random_report();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
