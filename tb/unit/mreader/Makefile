@@ -7,7 +7,7 @@ ROOT    := $(abspath $(CURDIR)/../../..)
 BUILD   := $(ROOT)/build/unit_rw/mreader
 RTL     := $(ROOT)/rtl
 SOURCES := $(RTL)/abacot_pkg.sv $(RTL)/clock_gate.sv $(ROOT)/tb/cells/ICGx1_ASAP7_75t_L.sv \
-           $(RTL)/axi_rd_arb.sv $(RTL)/mreader.sv $(CURDIR)/mreader_tb.sv
+           $(RTL)/axi_rd_arb.sv $(RTL)/mreader.sv $(ROOT)/tb/abacot_random_pkg.sv $(CURDIR)/mreader_tb.sv
 SEEDS   := 1 2 3 4
 
 .PHONY: all run clean
@@ -38,7 +38,7 @@ MERGE_BUILD   := $(ROOT)/build/unit_rw/merge
 MERGE_SOURCES := $(RTL)/abacot_pkg.sv $(RTL)/clock_gate.sv $(ROOT)/tb/cells/ICGx1_ASAP7_75t_L.sv \
                  $(ROOT)/model/macros/fakeregfile_128x64.sv $(RTL)/sram_runbuf.sv \
                  $(RTL)/axi_rd_arb.sv $(RTL)/mreader.sv $(RTL)/msort_leaf.sv $(RTL)/msort_window.sv \
-                 $(RTL)/msort_array.sv $(RTL)/msort.sv $(CURDIR)/merge_tb.sv
+                 $(RTL)/msort_array.sv $(RTL)/msort.sv $(ROOT)/tb/abacot_random_pkg.sv $(CURDIR)/merge_tb.sv
 
 .PHONY: merge
 

@@ -7,6 +7,7 @@
 
 module merge_tb;
   import abacot_pkg::*;
+  import abacot_random_pkg::*;
 
   localparam int K     = SORTER_WAYS;
   localparam int SPLIT = 2 * ((K + 3) / 4);
@@ -21,6 +22,11 @@ module merge_tb;
   always #(period_ns / 2.0) clk = ~clk;
 
   int unsigned seed = 1;
+
+  // One stream a drawing process
+  random_stream sequence_draws = open_stream(0);
+  random_stream memory_draws   = open_stream(1);
+  random_stream output_draws   = open_stream(2);
   int max_latency  = 40;
   int min_latency  = 2;
   int ar_ready_pct = 80;
@@ -197,17 +203,17 @@ module merge_tb;
         req_addr[id].push_back(longint'(m_axi_araddr));
         req_beats[id].push_back(int'(m_axi_arlen) + 1);
         req_due[id].push_back(cycle + longint'(min_latency) +
-                              longint'($urandom_range(0, max_latency - min_latency)));
+                              longint'(memory_draws.range(0, max_latency - min_latency)));
       end
-      m_axi_arready <= ($urandom_range(0, 99) < ar_ready_pct);
+      m_axi_arready <= (memory_draws.range(0, 99) < ar_ready_pct);
       m_axi_rvalid  <= 1'b0;
-      if ($urandom_range(0, 99) < r_pct) begin
+      if (memory_draws.range(0, 99) < r_pct) begin
         int choice;
         bit ready0;
         bit ready1;
         ready0 = req_addr[0].size() > 0 && req_due[0][0] <= cycle;
         ready1 = req_addr[1].size() > 0 && req_due[1][0] <= cycle;
-        choice = (ready0 && ready1) ? int'($urandom_range(0, 1)) : (ready0 ? 0 : (ready1 ? 1 : -1));
+        choice = (ready0 && ready1) ? int'(memory_draws.range(0, 1)) : (ready0 ? 0 : (ready1 ? 1 : -1));
         if (choice >= 0) begin
           longint beat;
           logic [255:0] data;
@@ -302,11 +308,14 @@ module merge_tb;
     if (reset) begin
       srt_ready <= 1'b0;
     end else begin
+      // first_out and desc_ends take their new value after the edge, so that
+      // the processes that count cycles from them read the same value in
+      // every simulator, whichever of them runs first
       if (srt_valid && srt_ready) begin
         if (!srt_empty) begin
           got_q.push_back({srt_group_end, srt_elem});
           if (first_out < 0) begin
-            first_out = cycle;
+            first_out <= cycle;
           end else if (cycle - last_out - 1 > longest_gap) begin
             longest_gap = cycle - last_out - 1;
           end
@@ -315,12 +324,12 @@ module merge_tb;
           got_q[got_q.size() - 1][64] = 1'b1;
         end
         if (srt_desc_end) begin
-          desc_ends++;
+          desc_ends <= desc_ends + 1;
           credits_at_end();
           entries_free("the end token");
         end
       end
-      srt_ready <= ($urandom_range(0, 99) < out_pct);
+      srt_ready <= (output_draws.range(0, 99) < out_pct);
     end
   end
 
@@ -521,7 +530,7 @@ module merge_tb;
       end
       $display("TRACE %0d out=%b sg=%0d cell0=w%0d%s%s g%0d | win=%0d leaf=%b | sweep=%0d ring=%0d next=%0d | %s", cycle,
                srt_valid && srt_ready && !srt_empty, sort_group, u_msort.u_array.cells[0].way,
-               u_msort.u_array.cells[0].hole ? " hole" : "", u_msort.u_array.cells[0].keyed ? "" : " unkeyed",
+               u_msort.u_array.cells[0].hole ? string'(" hole") : string'(""), u_msort.u_array.cells[0].keyed ? string'("") : string'(" unkeyed"),
                u_msort.u_array.cells[0].group, u_msort.occupied[trace_way], u_msort.leaf_has_head[trace_way],
                u_reader_a.sweep_wr, (trace_way < SPLIT) ? u_reader_a.way_ring[j] : u_reader_b.way_ring[j],
                (trace_way < SPLIT) ? u_reader_a.way_next_group[j] : u_reader_b.way_next_group[j], reader);
@@ -721,11 +730,11 @@ module merge_tb;
                                    input int key_range);
     logic [31:0] keys [$];
     for (longint i = 0; i < len; i++) begin
-      keys.push_back(32'($urandom_range(0, key_range)));
+      keys.push_back(sequence_draws.range(0, key_range));
     end
     keys.sort();
     for (longint i = 0; i < len; i++) begin
-      mem_table[longint'(base + 32'((first + i) * 8))] = {keys[i], 32'($urandom)};
+      mem_table[longint'(base + 32'((first + i) * 8))] = {keys[i], sequence_draws.word()};
     end
   endfunction
 
@@ -797,9 +806,10 @@ module merge_tb;
     end
     // The memory's and the output's draws start from the case's own seed too
     if (rate_latency >= 0) begin
-      void'($urandom(seed ^ ~name_seed(name)));
+      memory_draws.restart(seed ^ ~name_seed(name));
+      output_draws.restart(seed ^ ~name_seed(name));
     end
-    @(posedge clk);
+    @(negedge clk);
     desc <= '0;
     desc[DESC_KIND_LSB +: 2]     <= kind;
     desc[DESC_FIXED_BIT]         <= fixed;
@@ -808,13 +818,13 @@ module merge_tb;
     desc[DESC_B_ADDR_LSB +: 32]  <= b_addr;
     desc[DESC_B_COUNT_LSB +: 32] <= 32'(b_count);
     desc_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     desc_start <= 1'b0;
     running = 1'b1;
     t0 = cycle;
     desc_begin = cycle;
     while (desc_ends == 0 && cycle - t0 < 100000) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     if (desc_ends == 0) begin
       $error("%s: no end of descriptor, %0d of %0d elements out", name, got_q.size(), expect_q.size());
@@ -893,12 +903,12 @@ module merge_tb;
     end
     // With +reset_between the design is reset before the next descriptor,
     // which gets past a sorter that stays finished after a new start.
-    repeat (200) @(posedge clk);
+    repeat (200) @(negedge clk);
     if (reset_between) begin
       reset <= 1'b1;
-      repeat (4) @(posedge clk);
+      repeat (4) @(negedge clk);
       reset <= 1'b0;
-      repeat (10) @(posedge clk);
+      repeat (10) @(negedge clk);
     end
   endtask
 
@@ -929,7 +939,10 @@ module merge_tb;
     end
     for (int n = 0; n < runs; n++) begin
       longint len;
-      len = ($urandom_range(0, 99) < zero_pct) ? 0 : longint'($urandom_range(1, max_len));
+      len = longint'(sequence_draws.range(1, max_len));
+      if (sequence_draws.range(0, 99) < zero_pct) begin
+        len = 0;
+      end
       if (len == 0 && empty_before[n % K] == empty_limit) begin
         len = 1;
       end
@@ -938,7 +951,7 @@ module merge_tb;
       mem_table[longint'(table_addr + 32'(n * 8))] = {32'(len), 32'(place)};
       starts.push_back(place);
       lens.push_back(len);
-      place += len + longint'($urandom_range(0, 5));
+      place += len + longint'(sequence_draws.range(0, 5));
     end
     run_merge(name, KIND_MERGE, 0, a_addr, runs, table_addr, 0, starts, lens);
   endtask
@@ -956,12 +969,12 @@ module merge_tb;
     // Each table at a fixed latency draws from a seed of its own name, so that
     // +select runs and traces give exactly the table of the full run
     if (rate_latency >= 0) begin
-      void'($urandom(seed ^ name_seed(name)));
+      sequence_draws.restart(seed ^ name_seed(name));
     end
     place = first_place;
     for (int n = 0; n < lengths.size(); n++) begin
       longint len;
-      len = (lengths[n] < 0) ? longint'($urandom_range(1, max_len)) : longint'(lengths[n]);
+      len = (lengths[n] < 0) ? longint'(sequence_draws.range(1, max_len)) : longint'(lengths[n]);
       fill_run(a_addr, place, len, key_range);
       mem_table[longint'(table_addr + 32'(n * 8))] = {32'(len), 32'(place)};
       starts.push_back(place);
@@ -969,7 +982,7 @@ module merge_tb;
       if (gap_max < 0) begin
         place = (place + len + 3) & ~longint'(3);
       end else begin
-        place += len + longint'($urandom_range(0, gap_max));
+        place += len + longint'(sequence_draws.range(0, gap_max));
       end
     end
     run_merge(name, KIND_MERGE, 0, a_addr, lengths.size(), table_addr, 0, starts, lens);
@@ -1353,7 +1366,7 @@ module merge_tb;
     merge_lengths(name, 32'h0200_0000, table_addr, lengths, 40, 1 << 30);
     $display("FIGURE merge_fold %s: %0d entries, largest skip %0d, fold steps A %0d B %0d, record at the end token %s position %0d skip %0d, sweep pointer %0d",
              name, lengths.size(), fold_skip_most, fold_steps[0], fold_steps[1],
-             fold_end_valid ? "set" : "free", fold_end_pos, fold_end_skip, fold_end_sweep);
+             fold_end_valid ? string'("set") : string'("free"), fold_end_pos, fold_end_skip, fold_end_sweep);
   endtask
 
   // A reset of the readers while reader A owes sweep beats and reader B
@@ -1372,24 +1385,24 @@ module merge_tb;
     place = 5;
     foreach (lengths[n]) begin
       longint len;
-      len = (lengths[n] < 0) ? longint'($urandom_range(1, 40)) : 0;
+      len = (lengths[n] < 0) ? longint'(sequence_draws.range(1, 40)) : 0;
       fill_run(32'h0200_0000, place, len, 1 << 30);
       mem_table[longint'(table_addr + 32'(n * 8))] = {32'(len), 32'(place)};
-      place += len + longint'($urandom_range(0, 5));
+      place += len + longint'(sequence_draws.range(0, 5));
     end
 
-    @(posedge clk);
+    @(negedge clk);
     desc <= '0;
     desc[DESC_KIND_LSB +: 2]     <= KIND_MERGE;
     desc[DESC_A_ADDR_LSB +: 32]  <= 32'h0200_0000;
     desc[DESC_A_COUNT_LSB +: 32] <= 32'(lengths.size());
     desc[DESC_B_ADDR_LSB +: 32]  <= table_addr;
     desc_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     desc_start <= 1'b0;
     t0 = cycle;
     while (!(u_reader_a.g_sweep.owed != '0 && u_reader_b.other_count != '0) && cycle - t0 < 20000) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     if (cycle - t0 >= 20000) begin
       $error("%s: reader A never owed sweep beats while reader B owed table entries", name);
@@ -1402,16 +1415,16 @@ module merge_tb;
 
     memory_resets = memory_too;
     $display("FIGURE merge_fold_reset %s: reset at cycle %0d, %0d cycles into the table, A owed %0d sweep beats with %0d requests queued, B %0d queued, memory %s",
-             name, cycle, cycle - t0, owed_sweep, queued_a, queued_b, memory_too ? "reset too" : "keeps its reads");
+             name, cycle, cycle - t0, owed_sweep, queued_a, queued_b, memory_too ? string'("reset too") : string'("keeps its reads"));
     trace_on = (trace_case != "" && name_has(trace_case, name));
     reset <= 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     reset <= 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
     memory_resets = 1'b0;
     $display("FIGURE merge_fold_reset %s: %0d beats of ID 0 and %0d of ID 1 still to be answered after the reset",
              name, stale_beats[0], stale_beats[1]);
-    repeat (8) @(posedge clk);
+    repeat (8) @(negedge clk);
 
     fold_lengths(lengths, 16, 3, 10);
     fold_table({name, " after"}, table_addr + 32'h0000_4000, lengths);
@@ -1727,7 +1740,7 @@ module merge_tb;
       for (int percent = 10; percent <= 40; percent += 10) begin
         int lengths [$];
         for (int n = 0; n < 24 * K; n++) begin
-          lengths.push_back(($urandom_range(0, 99) < percent) ? 0 : 1);
+          lengths.push_back((sequence_draws.range(0, 99) < percent) ? 0 : 1);
         end
         holder_table($sformatf("holders %0d%% empty at %0d", percent, latencies[l]), lengths);
       end
@@ -1757,16 +1770,15 @@ module merge_tb;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
     reset_between = $test$plusargs("reset_between");
     rate_only     = $test$plusargs("rate_only");
     void'($value$plusargs("trace=%s", trace_case));
     void'($value$plusargs("trace_way=%d", trace_way));
     void'($value$plusargs("rate_set=%s", rate_set));
     void'($value$plusargs("select=%s", select_case));
-    repeat (6) @(posedge clk);
+    repeat (6) @(negedge clk);
     reset <= 1'b0;
-    repeat (10) @(posedge clk);
+    repeat (10) @(negedge clk);
 
     if (rate_set == "" || rate_set == "rate") rate_cases();
     if (rate_set == "" || rate_set == "heavy") heavy_cases();
@@ -1781,6 +1793,7 @@ module merge_tb;
       fold_reset_kept();
     end
     if (rate_only) begin
+      random_report();
       $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
       $finish;
     end
@@ -1877,6 +1890,7 @@ module merge_tb;
     $display("FIGURE merge_queue reader A: at most %0d of %0d entries, %0d data beats owed ahead; reader B: at most %0d of %0d entries, %0d data beats owed ahead",
              queue_most[0], u_reader_a.OTHERS, owed_most[0], queue_most[1], u_reader_b.OTHERS, owed_most[1]);
     $display("FIGURE merge_credits_short %0d credits below 64 at end tokens, summed over every descriptor", credits_short);
+    random_report();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

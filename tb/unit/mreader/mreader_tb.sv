@@ -7,6 +7,7 @@
 
 module mreader_tb;
   import abacot_pkg::*;
+  import abacot_random_pkg::*;
 
   localparam int K     = SORTER_WAYS;
   localparam int SPLIT = 2 * ((K + 3) / 4);
@@ -20,7 +21,12 @@ module mreader_tb;
 
   always #(period_ns / 2.0) clk = ~clk;
 
-  int unsigned seed = 1;
+
+  // One stream a drawing process
+  random_stream sequence_draws  = open_stream(0);
+  random_stream memory_draws    = open_stream(1);
+  random_stream generator_draws = open_stream(2);
+  random_stream loader_draws    = open_stream(3);
   int max_latency   = 40;
   int ar_ready_pct  = 70;
   int r_pct         = 80;
@@ -193,17 +199,17 @@ module mreader_tb;
         end else begin
           req_addr[id].push_back(a);
           req_beats[id].push_back(int'(m_axi_arlen) + 1);
-          req_due[id].push_back(cycle + 2 + longint'($urandom_range(0, max_latency - 2)));
+          req_due[id].push_back(cycle + 2 + longint'(memory_draws.range(0, max_latency - 2)));
         end
       end
-      m_axi_arready <= ($urandom_range(0, 99) < ar_ready_pct);
+      m_axi_arready <= (memory_draws.range(0, 99) < ar_ready_pct);
 
       if (m_axi_rvalid && !m_axi_rready) begin
         $error("read data refused");
         errors++;
       end
       m_axi_rvalid <= 1'b0;
-      if ($urandom_range(0, 99) < r_pct) begin
+      if (memory_draws.range(0, 99) < r_pct) begin
         int choice;
         bit ready0;
         bit ready1;
@@ -211,7 +217,7 @@ module mreader_tb;
         ready1 = req_addr[1].size() > 0 && req_due[1][0] <= cycle;
         choice = -1;
         if (ready0 && ready1) begin
-          choice = int'($urandom_range(0, 1));
+          choice = int'(memory_draws.range(0, 1));
         end else if (ready0) begin
           choice = 0;
         end else if (ready1) begin
@@ -258,6 +264,12 @@ module mreader_tb;
       rdb_out_ready <= 1'b0;
       rewind        <= 1'b0;
     end else begin
+      int unsigned rewind_pick;
+      int unsigned a_pick;
+      int unsigned b_pick;
+      rewind_pick = generator_draws.range(0, 99);
+      a_pick      = generator_draws.range(0, 99);
+      b_pick      = generator_draws.range(0, 99);
       if (rda_out_valid && rda_out_ready) begin
         if (!multiply_mode || a_index >= a_stop) begin
           $error("reader A element beyond the stream");
@@ -290,9 +302,9 @@ module mreader_tb;
 
       rewind <= 1'b0;
       if (multiply_mode && rewinds_left > 0 && a_index > 0 && a_index < a_stop &&
-          $urandom_range(0, 99) < 3) begin
+          rewind_pick < 3) begin
         longint back;
-        back = longint'($urandom_range(0, 40));
+        back = longint'(generator_draws.range(0, 40));
         if (back > a_index) begin
           back = a_index;
         end
@@ -303,9 +315,9 @@ module mreader_tb;
         rewinds_left--;
         rewinds_done++;
       end else begin
-        rda_out_ready <= multiply_mode && a_index < a_stop && ($urandom_range(0, 99) < ready_pct);
+        rda_out_ready <= multiply_mode && a_index < a_stop && (a_pick < ready_pct);
       end
-      rdb_out_ready <= multiply_mode && b_index < b_stop && ($urandom_range(0, 99) < ready_pct);
+      rdb_out_ready <= multiply_mode && b_index < b_stop && (b_pick < ready_pct);
     end
   end
 
@@ -437,6 +449,8 @@ module mreader_tb;
       rda_ld_ready <= 1'b0;
       rdb_ld_ready <= 1'b0;
     end else begin
+      int unsigned consume_pick;
+      consume_pick = loader_draws.range(0, 99);
       if (rda_ld_valid && rda_ld_ready) begin
         take_token(1'b0, rda_ld_elem, rda_ld_way, rda_ld_group, rda_ld_last, rda_ld_end, rda_ld_skip);
       end
@@ -447,7 +461,7 @@ module mreader_tb;
       // Take one element a cycle, only once every way's head is known
       if (desc_start) begin
         sort_group <= 3'd0;
-      end else if (loader_mode && $urandom_range(0, 99) < consume_pct) begin
+      end else if (loader_mode && consume_pick < consume_pct) begin
         bit known;
         int heads [$];
         heads.delete();
@@ -474,7 +488,7 @@ module mreader_tb;
         if (known && heads.size() > 0) begin
           int w;
           logic [68:0] t;
-          w = heads[$urandom_range(0, heads.size() - 1)];
+          w = heads[loader_draws.range(0, heads.size() - 1)];
           t = window_front(w);
           pop_window(w);
           win_release[w] <= 1'b1;
@@ -489,8 +503,8 @@ module mreader_tb;
         end
       end
 
-      rda_ld_ready <= ($urandom_range(0, 99) < ready_pct);
-      rdb_ld_ready <= ($urandom_range(0, 99) < ready_pct);
+      rda_ld_ready <= (loader_draws.range(0, 99) < ready_pct);
+      rdb_ld_ready <= (loader_draws.range(0, 99) < ready_pct);
     end
   end
 
@@ -517,10 +531,10 @@ module mreader_tb;
     if ($test$plusargs("verbose")) begin
       $display("[%0d] %s", cycle, test_name);
     end
-    @(posedge clk);
+    @(negedge clk);
     desc       <= d;
     desc_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     desc_start <= 1'b0;
   endtask
 
@@ -573,7 +587,7 @@ module mreader_tb;
     int n;
     n = 0;
     while (!(ended_a && ended_b && tokens_left() == 0) && n < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       n++;
     end
     if (n >= limit) begin
@@ -614,14 +628,14 @@ module mreader_tb;
     multiply_mode = 1;
     n = 0;
     while ((a_index < a_stop || b_index < b_stop) && n < 200000) begin
-      @(posedge clk);
+      @(negedge clk);
       n++;
     end
     if (n >= 200000) begin
       $error("%s: stream stopped at A %0d of %0d, B %0d of %0d", name, a_index, a_stop, b_index, b_stop);
       errors++;
     end
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     if (stop_a < 0 && (rda_error | rdb_error) != expect_error) begin
       $error("%s: read error flags A %b B %b, expected %b", name, rda_error, rdb_error, expect_error);
       errors++;
@@ -693,7 +707,7 @@ module mreader_tb;
                     32'(run_len > 0 ? run_len : 0)));
     wait_loader(name, 400000);
     check_loader(name);
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     if ((rda_error | rdb_error) != expect_error) begin
       $error("%s: read error flags A %b B %b, expected %b", name, rda_error, rdb_error, expect_error);
       errors++;
@@ -711,14 +725,17 @@ module mreader_tb;
     for (longint n = 0; n < runs; n++) begin
       logic [31:0] len;
       logic [31:0] first;
-      len   = ($urandom_range(0, 99) < zero_pct) ? 32'd0 : 32'($urandom_range(1, max_len));
+      len   = sequence_draws.range(1, max_len);
+      if (sequence_draws.range(0, 99) < zero_pct) begin
+        len = 32'd0;
+      end
       // At most three empty runs in a row on a way here. The merge bench
       // covers longer stretches.
       if (len == 0 && empty_before[n % K] == 3) begin
         len = 32'd1;
       end
       empty_before[n % K] = (len == 0) ? empty_before[n % K] + 1 : 0;
-      first = 32'($urandom_range(0, limit));
+      first = sequence_draws.range(0, limit);
       mem_table[elem_addr(table_addr, n)] = {len, first};
     end
   endtask
@@ -752,7 +769,7 @@ module mreader_tb;
     first_cycle = -1;
     t0 = cycle;
     while (!(ended_a && ended_b) && cycle - t0 < 400000) begin
-      @(posedge clk);
+      @(negedge clk);
       if (first_cycle < 0 && tokens > 0) begin
         first_cycle = cycle;
       end
@@ -777,12 +794,10 @@ module mreader_tb;
 
   initial begin
     real rate;
-    void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($urandom(seed));
-    repeat (6) @(posedge clk);
+    repeat (6) @(negedge clk);
     reset <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     if (m_axi_rready !== 1'b1) begin
       $error("read data not accepted after reset");
       errors++;
@@ -801,10 +816,22 @@ module mreader_tb;
     test_multiply("multiply after stop", 32'h0008_0FF0, 90, 32'h0009_0008, 40, 4, -1, 0);
     test_multiply("multiply huge count", 32'h000A_0008, 64'hFFFF_FFFF, 32'h000B_0000, 3, 2, 150, 0);
     for (int i = 0; i < 12; i++) begin
-      test_multiply("multiply random", 32'($urandom_range(0, 32'h00FF_FFFF)) & 32'hFFFF_FFF8,
-                    longint'($urandom_range(0, 300)), 32'($urandom_range(0, 32'h00FF_FFFF)) & 32'hFFFF_FFF8,
-                    longint'($urandom_range(0, 300)), int'($urandom_range(0, 6)),
-                    ($urandom_range(0, 3) == 0) ? longint'($urandom_range(0, 100)) : -1, 0);
+      logic [31:0] a_addr;
+      longint      a_cnt;
+      logic [31:0] b_addr;
+      longint      b_cnt;
+      int          rewinds;
+      longint      stop;
+      a_addr  = sequence_draws.range(0, 32'h00FF_FFFF) & 32'hFFFF_FFF8;
+      a_cnt   = longint'(sequence_draws.range(0, 300));
+      b_addr  = sequence_draws.range(0, 32'h00FF_FFFF) & 32'hFFFF_FFF8;
+      b_cnt   = longint'(sequence_draws.range(0, 300));
+      rewinds = int'(sequence_draws.range(0, 6));
+      stop    = longint'(sequence_draws.range(0, 100));
+      if (sequence_draws.range(0, 3) != 0) begin
+        stop = -1;
+      end
+      test_multiply("multiply random", a_addr, a_cnt, b_addr, b_cnt, rewinds, stop, 0);
     end
 
     // One run each into the sorter
@@ -852,18 +879,18 @@ module mreader_tb;
     for (int i = 0; i < 8; i++) begin
       longint count;
       longint run_len;
-      count   = longint'($urandom_range(0, 800));
-      run_len = longint'($urandom_range(1, 90));
-      test_merge("merge fixed random", 32'($urandom_range(32'h0040_0000, 32'h004F_FFFF)) & 32'hFFFF_FFF8,
+      count   = longint'(sequence_draws.range(0, 800));
+      run_len = longint'(sequence_draws.range(1, 90));
+      test_merge("merge fixed random", 32'(sequence_draws.range(32'h0040_0000, 32'h004F_FFFF)) & 32'hFFFF_FFF8,
                  count, run_len, 32'h0, 0);
     end
     for (int i = 0; i < 4; i++) begin
       logic [31:0] t;
       longint runs;
-      t    = 32'($urandom_range(32'h0050_0000, 32'h005F_FFFF)) & 32'hFFFF_FFF8;
-      runs = longint'($urandom_range(1, 60));
-      write_table(t, runs, int'($urandom_range(1, 70)), 15, 32'd20000);
-      test_merge("merge table random", 32'($urandom_range(32'h0060_0000, 32'h006F_FFFF)) & 32'hFFFF_FFF8,
+      t    = 32'(sequence_draws.range(32'h0050_0000, 32'h005F_FFFF)) & 32'hFFFF_FFF8;
+      runs = longint'(sequence_draws.range(1, 60));
+      write_table(t, runs, int'(sequence_draws.range(1, 70)), 15, 32'd20000);
+      test_merge("merge table random", 32'(sequence_draws.range(32'h0060_0000, 32'h006F_FFFF)) & 32'hFFFF_FFF8,
                  runs, 0, t, 0);
     end
 
@@ -878,9 +905,10 @@ module mreader_tb;
     measure("rate table", 64, 0, 32'h0070_0000, rate);
     $display("FIGURE reader_rate_table %0.3f", rate);
 
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     $display("reads: %0d requests, %0d beats, %0d rewinds, largest window %0d, %0d way ends", ar_count,
              beat_total, rewinds_done, max_window, way_ends);
+    random_report();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
