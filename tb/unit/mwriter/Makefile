@@ -8,7 +8,7 @@ BUILD   := $(ROOT)/build/unit_rw/mwriter
 RTL     := $(ROOT)/rtl
 SOURCES := $(RTL)/abacot_pkg.sv $(RTL)/clock_gate.sv $(ROOT)/tb/cells/ICGx1_ASAP7_75t_L.sv \
            $(ROOT)/model/macros/fakeram_256x64.sv $(RTL)/sram_stage.sv \
-           $(RTL)/mwriter_inbox.sv $(RTL)/mwriter.sv $(CURDIR)/mwriter_tb.sv
+           $(RTL)/mwriter_inbox.sv $(RTL)/mwriter.sv $(ROOT)/tb/abacot_random_pkg.sv $(CURDIR)/mwriter_tb.sv
 SEEDS   := 1 2 3 4
 
 .PHONY: all run clean

@@ -7,6 +7,7 @@
 
 module mwriter_tb;
   import abacot_pkg::*;
+  import abacot_random_pkg::*;
 
   // ---------------------------------------------------------------------------
   // Clock, reset, settings
@@ -17,7 +18,12 @@ module mwriter_tb;
 
   always #(period_ns / 2.0) clk = ~clk;
 
-  int unsigned seed = 1;
+
+  // One stream a drawing process
+  random_stream sequence_draws = open_stream(0);
+  random_stream memory_draws   = open_stream(1);
+  random_stream token_draws    = open_stream(2);
+  random_stream receive_draws  = open_stream(3);
   int aw_ready_pct = 70;
   int w_ready_pct  = 75;
   int b_pct        = 60;
@@ -206,8 +212,8 @@ module mwriter_tb;
         w_strb.push_back(m_axi_wstrb);
         w_last.push_back(m_axi_wlast);
       end
-      m_axi_awready <= ($urandom_range(0, 99) < aw_ready_pct);
-      m_axi_wready  <= ($urandom_range(0, 99) < w_ready_pct);
+      m_axi_awready <= (memory_draws.range(0, 99) < aw_ready_pct);
+      m_axi_wready  <= (memory_draws.range(0, 99) < w_ready_pct);
 
       // Commit a burst once its address and all its beats are here
       if (aw_addr.size() > 0 && w_data.size() > aw_len[0]) begin
@@ -272,7 +278,7 @@ module mwriter_tb;
           end
         end
         resp_id.push_back(commit_id);
-        resp_due.push_back(cycle + 1 + longint'($urandom_range(0, max_b_delay)));
+        resp_due.push_back(cycle + 1 + longint'(memory_draws.range(0, max_b_delay)));
         resp_bad.push_back(commit_bad);
         resp_elems.push_back(commit_elems);
       end
@@ -283,7 +289,7 @@ module mwriter_tb;
         errors++;
       end
       m_axi_bvalid <= 1'b0;
-      if ($urandom_range(0, 99) < b_pct) begin
+      if (memory_draws.range(0, 99) < b_pct) begin
         int first_of [3];
         int choices [$];
         choices.delete();
@@ -300,7 +306,7 @@ module mwriter_tb;
         end
         if (choices.size() > 0) begin
           int pick;
-          pick = choices[$urandom_range(0, choices.size() - 1)];
+          pick = choices[memory_draws.range(0, choices.size() - 1)];
           m_axi_bvalid <= 1'b1;
           m_axi_bid    <= 4'(resp_id[pick]);
           m_axi_bresp  <= resp_bad[pick] ? 2'b10 : 2'b00;
@@ -334,7 +340,9 @@ module mwriter_tb;
       in_valid <= 1'b0;
     end else begin
       bit taken;
+      bit offer;
       taken = in_valid && in_ready;
+      offer = (token_draws.range(0, 99) < in_pct);
       if (taken) begin
         void'(token_q.pop_front());
         if (takes == 0) begin
@@ -345,7 +353,7 @@ module mwriter_tb;
       end
       if (in_valid && !taken) begin
         // hold
-      end else if (token_q.size() > 0 && $urandom_range(0, 99) < in_pct) begin
+      end else if (token_q.size() > 0 && offer) begin
         in_valid    <= 1'b1;
         in_elem     <= token_q[0][63:0];
         in_run_end  <= token_q[0][64];
@@ -368,6 +376,8 @@ module mwriter_tb;
     if (reset) begin
       rx_valid <= 1'b0;
     end else begin
+      bit offer;
+      offer = (receive_draws.range(0, 99) < rx_pct);
       if (wr_drop) begin
         drops_seen++;
       end
@@ -377,7 +387,7 @@ module mwriter_tb;
       end
       if (rx_valid && !rx_ready) begin
         // hold
-      end else if (rx_q.size() > 0 && $urandom_range(0, 99) < rx_pct) begin
+      end else if (rx_q.size() > 0 && offer) begin
         rx_valid <= 1'b1;
         rx_elem  <= rx_q[0];
       end else begin
@@ -402,13 +412,23 @@ module mwriter_tb;
   logic [31:0] done_runs;
   logic        done_error;
 
+  // Inbox bursts go on beside a descriptor, so only bursts of the other IDs
+  // whose beats are still awaited count against wr_done. An inbox burst
+  // there made the check depend on the order of the two processes.
   always @(posedge clk) begin
+    int awaited;
+    awaited = 0;
+    foreach (aw_id[n]) begin
+      if (aw_id[n] != AXI_ID_INBOX) begin
+        awaited++;
+      end
+    end
     if (wr_done) begin
       done_count++;
       done_elements = wr_elements;
       done_runs     = wr_runs;
       done_error    = wr_error;
-      if (open_data != 0 || aw_addr.size() != 0) begin
+      if (open_data != 0 || awaited != 0) begin
         $error("wr_done with %0d data bursts unanswered", open_data);
         errors++;
       end
@@ -416,7 +436,7 @@ module mwriter_tb;
   end
 
   function automatic logic [63:0] make_elem(input int row, input int col);
-    return {16'(row), 16'(col), 32'($urandom)};
+    return {16'(row), 16'(col), sequence_draws.word()};
   endfunction
 
   function automatic logic [255:0] make_desc(input logic [1:0] kind, input logic [1:0] format,
@@ -445,19 +465,20 @@ module mwriter_tb;
     end
     done_before = done_count;
     takes = 0;
-    @(posedge clk);
+    @(negedge clk);
     desc_queued <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
     desc        <= d;
     desc_start  <= 1'b1;
     desc_queued <= 1'b0;
-    @(posedge clk);
+    @(negedge clk);
     desc_start <= 1'b0;
     t0 = cycle;
     k = 0;
     for (int i = 0; i < elems.size(); i++) begin
-      bit run_end;
-      bit last;
+      bit          run_end;
+      bit          last;
+      int unsigned empty_pick;
       run_end = 0;
       while (k < run_ends.size() && run_ends[k] == i) begin
         run_end = 1;
@@ -465,23 +486,24 @@ module mwriter_tb;
       end
       last = (i == elems.size() - 1) && !desc_on_empty;
       token_q.push_back({1'b0, last, run_end, elems[i]});
-      if (run_end && empty_runs > 0 && $urandom_range(0, 3) == 0) begin
+      empty_pick = sequence_draws.range(0, 3);
+      if (run_end && empty_runs > 0 && empty_pick == 0) begin
         token_q.push_back({1'b1, 1'b0, 1'b1, 64'd0});
         empty_runs--;
       end
     end
     if (desc_on_empty || elems.size() == 0) begin
-      token_q.push_back({1'b1, 1'b1, 1'($urandom_range(0, 1)), 64'd0});
+      token_q.push_back({1'b1, 1'b1, 1'(sequence_draws.range(0, 1)), 64'd0});
     end
     while (done_count == done_before && cycle - t0 < 200000) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     cycles = int'(cycle - t0);
     if (done_count == done_before) begin
       $error("%s: no wr_done", name);
       errors++;
     end
-    @(posedge clk);
+    @(negedge clk);
     if (done_count != done_before + 1) begin
       $error("%s: %0d wr_done pulses", name, done_count - done_before);
       errors++;
@@ -511,18 +533,24 @@ module mwriter_tb;
     region_hi.push_back({mem_base_hi, inbox_addr} + 8 * longint'(inbox_limit));
     pos = 0;
     while (pos < count) begin
-      int len;
-      len = $urandom_range(1, max_run);
+      int          len;
+      int unsigned end_pick;
+      len = sequence_draws.range(1, max_run);
       if (pos + len > count) begin
         len = count - pos;
       end
       starts.push_back(pos);
       lens.push_back(len);
       for (int i = 0; i < len; i++) begin
-        elems.push_back(make_elem($urandom_range(0, 100), $urandom_range(0, 100)));
+        int row;
+        int col;
+        row = sequence_draws.range(0, 100);
+        col = sequence_draws.range(0, 100);
+        elems.push_back(make_elem(row, col));
       end
       pos += len;
-      if (pos < count || $urandom_range(0, 1) == 0) begin
+      end_pick = sequence_draws.range(0, 1);
+      if (pos < count || end_pick == 0) begin
         run_ends.push_back(pos - 1);
       end
     end
@@ -563,6 +591,7 @@ module mwriter_tb;
     int row_of [$];
     int row;
     int col;
+    bit desc_on_empty;
     region_lo.delete();
     region_hi.delete();
     region_lo.push_back({mem_base_hi, out_a});
@@ -571,7 +600,7 @@ module mwriter_tb;
     region_hi.push_back({mem_base_hi, aux_a} + 4 * (rows + 1));
     region_lo.push_back({mem_base_hi, inbox_addr});
     region_hi.push_back({mem_base_hi, inbox_addr} + 8 * longint'(inbox_limit));
-    row = (max_gap > 0) ? $urandom_range(0, max_gap) : 0;
+    row = (max_gap > 0) ? sequence_draws.range(0, max_gap) : 0;
     col = 0;
     for (int i = 0; i < count; i++) begin
       if (row >= rows) begin
@@ -579,18 +608,19 @@ module mwriter_tb;
       end
       elems.push_back(make_elem(row, col));
       row_of.push_back(row);
-      if ($urandom_range(0, 2) == 0) begin
+      if (sequence_draws.range(0, 2) == 0) begin
         run_ends.push_back(i);
       end
-      if ($urandom_range(0, 1) == 0) begin
-        row += $urandom_range(1, max_gap > 0 ? max_gap : 1);
+      if (sequence_draws.range(0, 1) == 0) begin
+        row += sequence_draws.range(1, max_gap > 0 ? max_gap : 1);
         col = 0;
       end else begin
-        col += $urandom_range(1, 5);
+        col += sequence_draws.range(1, 5);
       end
     end
+    desc_on_empty = sequence_draws.range(0, 1);
     run_desc(name, make_desc(KIND_ADD, FORMAT_CSR, rows, out_a, aux_a), elems, run_ends, 2,
-             $urandom_range(0, 1), 0, cycles);
+             desc_on_empty, 0, cycles);
     if (done_elements != 32'(elems.size()) || done_runs != 32'd0) begin
       $error("%s: %0d elements, %0d runs, expected %0d and 0", name, done_elements, done_runs, elems.size());
       errors++;
@@ -621,7 +651,11 @@ module mwriter_tb;
   // Inbox: elements land in arrival order, overflow is dropped and counted
   task automatic send_inbox(input int count);
     for (int i = 0; i < count; i++) begin
-      rx_q.push_back({16'(i), 16'($urandom), 32'($urandom)});
+      logic [15:0] col;
+      logic [31:0] value;
+      col   = 16'(sequence_draws.word());
+      value = sequence_draws.word();
+      rx_q.push_back({16'(i), col, value});
     end
   endtask
 
@@ -631,10 +665,10 @@ module mwriter_tb;
     int n;
     n = 0;
     while ((rx_q.size() > 0 || counters[31:0] != 32'(expect_recv)) && n < 20000) begin
-      @(posedge clk);
+      @(negedge clk);
       n++;
     end
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     if (counters[31:0] != 32'(expect_recv) || counters[63:32] != 32'(expect_drop)) begin
       $error("%s: pkt_recv %0d drop_overflow %0d, expected %0d and %0d", name, counters[31:0],
              counters[63:32], expect_recv, expect_drop);
@@ -647,11 +681,11 @@ module mwriter_tb;
   endtask
 
   task automatic pulse_clear();
-    @(posedge clk);
+    @(negedge clk);
     cmd_clear <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     clear <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     clear     <= 1'b0;
     cmd_clear <= 1'b0;
     drops_seen = 0;
@@ -690,12 +724,10 @@ module mwriter_tb;
     int cycles;
     int shadow_base;
     real rate;
-    void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($urandom(seed));
-    repeat (6) @(posedge clk);
+    repeat (6) @(negedge clk);
     reset <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     if (m_axi_bready !== 1'b1) begin
       $error("write responses not accepted after reset");
       errors++;
@@ -725,21 +757,21 @@ module mwriter_tb;
     begin
       int done_before;
       done_before = done_count;
-      @(posedge clk);
+      @(negedge clk);
       desc_queued <= 1'b1;
-      repeat (2) @(posedge clk);
+      repeat (2) @(negedge clk);
       desc        <= make_desc(KIND_MULTIPLY, FORMAT_REMOTE, 0, 32'h0, 32'h0);
       desc_start  <= 1'b1;
       desc_queued <= 1'b0;
-      @(posedge clk);
+      @(negedge clk);
       desc_start <= 1'b0;
-      repeat (200) @(posedge clk);
+      repeat (200) @(negedge clk);
       if (done_count != done_before || in_ready) begin
         $error("remote MULTIPLY: writer not idle");
         errors++;
       end
       gen_done <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       gen_done <= 1'b0;
     end
 
@@ -793,7 +825,7 @@ module mwriter_tb;
     rx_pct = 100;
     bad_addr[32'h0A00_0020] = 1;
     send_inbox(8);
-    repeat (300) @(posedge clk);
+    repeat (300) @(negedge clk);
     if (counters[31:0] != 32'(inbox_answered_ok) || counters[31:0] >= 32'd8 || inbox_answered != 8) begin
       $error("inbox error: pkt_recv %0d after 8 packets with one failed beat", counters[31:0]);
       errors++;
@@ -822,12 +854,25 @@ module mwriter_tb;
 
     // Random mix
     for (int i = 0; i < 10; i++) begin
-      test_coo("coo random", 32'($urandom_range(32'h0040_0000, 32'h004F_FFFF)) & 32'hFFFF_FFF8,
-               32'($urandom_range(32'h0050_0000, 32'h005F_FFFF)) & 32'hFFFF_FFF8,
-               $urandom_range(0, 1200), $urandom_range(1, 300), $urandom_range(0, 1), 0);
-      test_csr("csr random", 32'($urandom_range(32'h0060_0000, 32'h006F_FFFF)) & 32'hFFFF_FFF8,
-               32'($urandom_range(32'h0070_0000, 32'h007F_FFFF)) & 32'hFFFF_FFFC,
-               $urandom_range(1, 3000), $urandom_range(0, 800), $urandom_range(0, 30), cycles);
+      logic [31:0] out_a;
+      logic [31:0] aux_a;
+      int          count;
+      int          max_run;
+      int          rows;
+      int          max_gap;
+      bit          desc_on_empty;
+      out_a         = sequence_draws.range(32'h0040_0000, 32'h004F_FFFF) & 32'hFFFF_FFF8;
+      aux_a         = sequence_draws.range(32'h0050_0000, 32'h005F_FFFF) & 32'hFFFF_FFF8;
+      count         = sequence_draws.range(0, 1200);
+      max_run       = sequence_draws.range(1, 300);
+      desc_on_empty = sequence_draws.range(0, 1);
+      test_coo("coo random", out_a, aux_a, count, max_run, desc_on_empty, 0);
+      out_a   = sequence_draws.range(32'h0060_0000, 32'h006F_FFFF) & 32'hFFFF_FFF8;
+      aux_a   = sequence_draws.range(32'h0070_0000, 32'h007F_FFFF) & 32'hFFFF_FFFC;
+      rows    = sequence_draws.range(1, 3000);
+      count   = sequence_draws.range(0, 800);
+      max_gap = sequence_draws.range(0, 30);
+      test_csr("csr random", out_a, aux_a, rows, count, max_gap, cycles);
     end
 
     // Throughput with a ready memory
@@ -853,9 +898,10 @@ module mwriter_tb;
     $display("FIGURE writer_in_rate_csr_inbox %0.3f", real'(takes) / real'(last_take - first_take + 1));
     wait_inbox("inbox at rate", 1000, 2000);
 
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     $display("writes: %0d output bursts, %0d output beats", out_bursts, out_beats);
     $display("unit gate closed for %0d of %0d cycles", gate_closed_cycles, cycle);
+    random_report();
     if (gate_closed_cycles == 0) begin
       $error("unit gate never closed");
       errors++;
