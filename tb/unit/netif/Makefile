@@ -11,6 +11,7 @@ SOURCES := \
   $(ROOT)/tb/cells/ICGx1_ASAP7_75t_L.sv \
   $(ROOT)/model/macros/fakeregfile_64x64.sv \
   $(ROOT)/rtl/clock_gate.sv \
+  $(ROOT)/tb/abacot_random_pkg.sv \
   sync_bits_random.sv \
   $(ROOT)/rtl/reset_sync.sv \
   $(ROOT)/rtl/sram_netq.sv \

@@ -7,6 +7,8 @@
 
 module netif_tb;
 
+  import abacot_random_pkg::*;
+
   // ---------------------------------------------------------------------------
   // Clocks and resets
   // ---------------------------------------------------------------------------
@@ -134,7 +136,13 @@ module netif_tb;
   // Bookkeeping
   // ---------------------------------------------------------------------------
   int errors = 0;
-  int seed   = 1;
+
+  // One stream a drawing process
+  random_stream sequence_draws = open_stream(0);
+  random_stream transmit_draws = open_stream(1);
+  random_stream link_draws     = open_stream(2);
+  random_stream receive_draws  = open_stream(3);
+  random_stream consumer_draws = open_stream(4);
 
   task automatic fail(input string text);
     errors++;
@@ -177,6 +185,7 @@ module netif_tb;
   logic net_reset_prev  = 1'b0;
 
   always @(posedge clk_core) begin
+    bit offer;
     if (tx_valid && tx_ready) begin
       if (core_reset && core_reset_prev) fail("transmit accepted during core reset");
       tx_accepted_seq[tx_elem[63:32]] = 1'b1;
@@ -194,7 +203,8 @@ module netif_tb;
     end else if (core_reset) begin
       if (!tx_hold_after_reset) tx_valid <= 1'b0;
     end else if (!tx_valid || tx_ready) begin
-      if (tx_run && (tx_stop_at == 0 || tx_offered < tx_stop_at) && $urandom_range(99) < tx_valid_pct) begin
+      offer = (transmit_draws.range(99) < tx_valid_pct);
+      if (tx_run && (tx_stop_at == 0 || tx_offered < tx_stop_at) && offer) begin
         tx_valid  <= 1'b1;
         tx_elem   <= tx_word(tx_offered);
         tx_header <= tx_head(tx_offered);
@@ -249,7 +259,7 @@ module netif_tb;
     link_prev_ready <= net_tx_ready;
     link_cycle++;
     if (link_ready_period != 0) net_tx_ready <= link_cycle % link_ready_period < link_ready_high;
-    else net_tx_ready <= $urandom_range(99) < link_ready_pct;
+    else net_tx_ready <= link_draws.range(99) < link_ready_pct;
   end
 
   // ---------------------------------------------------------------------------
@@ -322,7 +332,7 @@ module netif_tb;
     int          p1;
     int          p2;
     elem = {32'hC000_0000 | rx_made, rx_made * 32'd2654435761};
-    pick = $urandom_range(99);
+    pick = receive_draws.range(99);
     if (rx_only_bad) begin
       rx_kind = (pick % 2 == 0) ? KIND_DOUBLE : KIND_WRONG;
     end else if (pick >= rx_error_pct) begin
@@ -336,15 +346,15 @@ module netif_tb;
         default: rx_kind = KIND_CHECK;
       endcase
     end
-    rx_dest = (rx_kind == KIND_WRONG) ? node_id + 6'd1 + 6'($urandom_range(40)) : node_id;
+    rx_dest = (rx_kind == KIND_WRONG) ? node_id + 6'd1 + 6'(receive_draws.range(40)) : node_id;
     rx_orig = elem;
-    code = make_code(elem, rx_dest, 2'($urandom_range(3)));
+    code = make_code(elem, rx_dest, 2'(receive_draws.range(3)));
     case (rx_kind)
-      KIND_SINGLE: code = flip_position(code, $urandom_range(79));
-      KIND_CHECK:  code = flip_position(code, 1 << $urandom_range(6));
+      KIND_SINGLE: code = flip_position(code, receive_draws.range(79));
+      KIND_CHECK:  code = flip_position(code, 1 << receive_draws.range(6));
       KIND_DOUBLE: begin
-        p1 = $urandom_range(79);
-        p2 = (p1 + 1 + $urandom_range(78)) % 80;
+        p1 = receive_draws.range(79);
+        p2 = (p1 + 1 + receive_draws.range(78)) % 80;
         code = flip_position(flip_position(code, p1), p2);
       end
       KIND_BEYOND: code = flip_position(flip_position(flip_position(code, 79), 48), 0);
@@ -377,6 +387,7 @@ module netif_tb;
   logic [1:0]  rx_accept_history = '0;
 
   always @(posedge clk_net) begin
+    bit offer;
     if (net_reset && !net_reset_prev) begin
       rx_at_risk += rx_accept_history[0] + rx_accept_history[1] + (net_rx_valid && net_rx_ready);
     end
@@ -388,7 +399,8 @@ module netif_tb;
     if (net_reset) begin
       net_rx_valid <= 1'b0;
     end else if (!net_rx_valid || net_rx_ready) begin
-      if (rx_run && (rx_stop_at == 0 || rx_made < rx_stop_at) && $urandom_range(99) < rx_valid_pct) begin
+      offer = (receive_draws.range(99) < rx_valid_pct);
+      if (rx_run && (rx_stop_at == 0 || rx_made < rx_stop_at) && offer) begin
         net_rx_valid <= 1'b1;
         new_packet();
       end else begin
@@ -407,6 +419,7 @@ module netif_tb;
   int unsigned rx_take_limit = '1;
 
   always @(posedge clk_core) begin
+    bit take;
     if (rx_valid && rx_ready) begin
       if (core_reset && core_reset_prev) fail("receive delivered during core reset");
       rx_delivered++;
@@ -425,7 +438,8 @@ module netif_tb;
         fail($sformatf("element %h delivered, %h expected", rx_elem, rx_expected[0]));
       end
     end
-    rx_ready <= $urandom_range(99) < rx_ready_pct && rx_delivered < rx_take_limit;
+    take = (consumer_draws.range(99) < rx_ready_pct);
+    rx_ready <= take && rx_delivered < rx_take_limit;
   end
 
   // ---------------------------------------------------------------------------
@@ -783,7 +797,7 @@ module netif_tb;
     core_cycles(20);
     $display("%s: before the reset, link write pointer %0d, core passed %0d, fetch pointer %0d, output register %0s",
              phase, dut.u_net.rx_write, dut.u_core.rx_done, dut.u_core.u_fetch.read_ptr,
-             dut.u_core.u_fetch.out_valid ? "full" : "empty");
+             dut.u_core.u_fetch.out_valid ? string'("full") : string'("empty"));
     if (dut.u_net.rx_write != 21 || dut.u_core.rx_done != 18 || dut.u_core.u_fetch.read_ptr != 21)
       fail($sformatf("%s: case not reached", phase));
     rx_take_limit = '1;
@@ -969,10 +983,6 @@ module netif_tb;
   // Sequence
   // ---------------------------------------------------------------------------
   initial begin
-    if ($value$plusargs("seed=%d", seed)) begin
-    end
-    void'($urandom(seed));
-
     // Both domains reset, with a transfer offered in the first cycle after
     repeat (6) @(posedge clk_core);
     tx_hold_after_reset = 1'b1;
@@ -1152,9 +1162,9 @@ module netif_tb;
     reset_marks();
     start_traffic();
     for (int i = 0; i < 40; i++) begin
-      core_cycles($urandom_range(0, 60));
-      if ($urandom_range(1) == 0) short_net_reset();
-      else raw_net_reset(1.0 + $urandom_range(40) * 0.1);
+      core_cycles(sequence_draws.range(0, 60));
+      if (sequence_draws.range(1) == 0) short_net_reset();
+      else raw_net_reset(1.0 + sequence_draws.range(40) * 0.1);
     end
     core_cycles(600);
     drain();
@@ -1172,14 +1182,14 @@ module netif_tb;
     for (int i = 0; i < 100; i++) begin
       @(negedge dut.u_net.hold);
       if (i % 2 == 1) begin
-        repeat ($urandom_range(0, 1)) @(posedge clk_core);
+        repeat (sequence_draws.range(0, 1)) @(posedge clk_core);
         #0.05 core_reset_direct = 1'b1;
         tx_hold_after_reset = 1'b1;
         @(posedge clk_core);
         #0.05 core_reset_direct = 1'b0;
         tx_hold_after_reset = 1'b0;
       end else begin
-        repeat ($urandom_range(0, 5)) @(posedge clk_net);
+        repeat (sequence_draws.range(0, 5)) @(posedge clk_net);
         #0.05 net_reset_direct = 1'b1;
         @(posedge clk_net);
         #0.05 net_reset_direct = 1'b0;
@@ -1194,13 +1204,13 @@ module netif_tb;
     reset_marks();
     start_traffic();
     for (int i = 0; i < 60; i++) begin
-      core_cycles($urandom_range(0, 60));
-      case ($urandom_range(3))
+      core_cycles(sequence_draws.range(0, 60));
+      case (sequence_draws.range(3))
         0: short_net_reset();
-        1: raw_net_reset(1.0 + $urandom_range(40) * 0.1);
+        1: raw_net_reset(1.0 + sequence_draws.range(40) * 0.1);
         2: begin
           tx_hold_after_reset = 1'b1;
-          core_reset_pulse($urandom_range(1, 3));
+          core_reset_pulse(sequence_draws.range(1, 3));
           tx_hold_after_reset = 1'b0;
         end
         default: fork
@@ -1242,7 +1252,7 @@ module netif_tb;
       dropped_hits = 0;
       for (int i = 0; i < 30; i++) begin
         start_traffic();
-        core_cycles($urandom_range(40, 80));
+        core_cycles(sequence_draws.range(40, 80));
         short_net_reset();
         drain();
         taken_hits   += edge_taken;
@@ -1303,11 +1313,11 @@ module netif_tb;
     balance_on = 1'b1;
     for (int i = 0; i < 20; i++) begin
       start_traffic();
-      core_cycles($urandom_range(20, 120));
+      core_cycles(sequence_draws.range(20, 120));
       if (i % 4 == 3) short_net_reset();
       tx_run = 1'b0;
       rx_run = 1'b0;
-      core_cycles($urandom_range(10, 150));
+      core_cycles(sequence_draws.range(10, 150));
     end
     drain();
     balance_on = 1'b0;
@@ -1317,6 +1327,7 @@ module netif_tb;
     $display("C14: shortest time from the last loss step to the hold, %0d link cycles; %0d loss steps after a release",
              loss_to_hold_min, late_loss_steps);
 
+    random_report();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;

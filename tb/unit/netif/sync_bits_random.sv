@@ -17,7 +17,23 @@ module sync_bits #(
   output logic [WIDTH-1:0] q
 );
 
+  import abacot_random_pkg::*;
+
   localparam realtime WINDOW = 0.9;
+
+  // Each instance draws from a stream numbered by its path
+  function automatic int unsigned path_stream();
+    string       path;
+    int unsigned hash;
+    path = $sformatf("%m");
+    hash = 32'd2166136261;
+    for (int i = 0; i < path.len(); i++) begin
+      hash = (hash ^ 32'(path[i])) * 32'd16777619;
+    end
+    return hash;
+  endfunction
+
+  random_stream draws = open_stream(path_stream());
 
   logic [WIDTH-1:0] meta;
   logic [WIDTH-1:0] stable;
@@ -33,7 +49,9 @@ module sync_bits #(
 
   always @(posedge clk) begin
     for (int i = 0; i < WIDTH; i++) begin
-      if ($realtime - changed[i] > WINDOW || $urandom_range(1) == 1) begin
+      bit late;
+      late = (draws.range(1) == 0);
+      if ($realtime - changed[i] > WINDOW || !late) begin
         meta[i] <= d[i];
       end
     end

@@ -16,6 +16,7 @@ SOURCES := \
   $(ROOT)/rtl/regblk_queue.sv \
   $(ROOT)/rtl/regblk.sv \
   $(ROOT)/rtl/dseq.sv \
+  $(ROOT)/tb/abacot_random_pkg.sv \
   regblk_tb.sv
 
 .PHONY: run build

@@ -8,6 +8,7 @@
 module regblk_tb;
 
   import abacot_pkg::*;
+  import abacot_random_pkg::*;
 
   // ---------------------------------------------------------------------------
   // Clocks, edge-aligned, configuration clock in either phase
@@ -206,7 +207,10 @@ module regblk_tb;
   // Bookkeeping
   // ---------------------------------------------------------------------------
   int errors = 0;
-  int seed   = 1;
+
+  // One stream a drawing process
+  random_stream sequence_draws = open_stream(0);
+  random_stream core_draws     = open_stream(1);
 
   task automatic fail(input string text);
     errors++;
@@ -339,7 +343,7 @@ module regblk_tb;
   endfunction
 
   function automatic logic [DESC_BITS-1:0] random_good(input int unsigned id);
-    case ($urandom_range(4))
+    case (sequence_draws.range(4))
       0: return make_desc(KIND_MULTIPLY, FORMAT_COO, id);
       1: return make_desc(KIND_MULTIPLY, FORMAT_REMOTE, id);
       2: return make_desc(KIND_MERGE, FORMAT_CSR, id);
@@ -441,7 +445,7 @@ module regblk_tb;
         else if (expected[0] != desc) fail($sformatf("descriptor %0d started out of order", desc[DESC_A_COUNT_LSB +: 32]));
         else void'(expected.pop_front());
         running_remote = desc[DESC_FORMAT_LSB +: 2] == FORMAT_REMOTE;
-        countdown = hold_cycles < 0 ? $urandom_range(0, 40) : hold_cycles;
+        countdown = hold_cycles < 0 ? core_draws.range(0, 40) : hold_cycles;
       end else if (countdown > 0) begin
         countdown--;
         if (running_remote) net_counters[31:0] <= net_counters[31:0] + 32'd1;
@@ -553,9 +557,6 @@ module regblk_tb;
     logic [31:0] data;
     int unsigned base_done;
 
-    if ($value$plusargs("seed=%d", seed)) begin
-    end
-    void'($urandom(seed));
     $display("phase %0d", phase);
 
     // Reset, with an access in the first cycle after
@@ -752,7 +753,7 @@ module regblk_tb;
       countdown = -1;
       cfg_cycles(30);
       axi_read(A_IRQ, irq);
-      $display("push at core reset end, offset %0d: %s", offset, irq[4] ? "refused" : "taken");
+      $display("push at core reset end, offset %0d: %s", offset, irq[4] ? string'("refused") : string'("taken"));
       if (irq[4]) begin
         if (started_count != before_started) fail("refused push started");
         void'(expected.pop_back());
@@ -852,13 +853,13 @@ module regblk_tb;
     hold_cycles = -1;
     base_done = completions;
     for (int i = 0; i < 60; i++) begin
-      if ($urandom_range(4) == 0) begin
-        push(bad_desc($urandom_range(11), next_id), 1'b0);
+      if (sequence_draws.range(4) == 0) begin
+        push(bad_desc(sequence_draws.range(11), next_id), 1'b0);
       end else begin
         push(random_good(next_id), 1'b1);
       end
       next_id++;
-      if ($urandom_range(3) == 0) cfg_cycles($urandom_range(30));
+      if (sequence_draws.range(3) == 0) cfg_cycles(sequence_draws.range(30));
     end
     wait_idle();
     if (expected.size() != 0) fail($sformatf("%0d descriptors never started", expected.size()));
@@ -897,6 +898,7 @@ module regblk_tb;
     if (expected.size() != 0) fail("descriptors left unstarted");
     $display("%0d descriptors started, %0d completions, %0d pops and %0d done events at clk_cfg",
              started_count, completions, pops_seen, dones_seen);
+    random_report();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
