@@ -258,6 +258,7 @@ $(RESET_DIR)/bad_case/refused: $(STAMPS)/reset_x_case.md5
 # its count, and -tchk_xgen also lets the notifier set the flop to x.
 SCAN_DIR        := $(CHECK_DIR)/scan
 SCAN_BENCH      := tb/scan/scan_shift_tb.sv
+SCAN_RANDOM     := tb/abacot_random_pkg.sv
 SCAN_CASE       := tests/cases/scan_broken_chain.py
 SCAN_CASE_CHAIN := 5
 SCAN_MODEL_DIR  := $(ASAP7)/verilog/stdcell
@@ -280,7 +281,7 @@ SCAN_NETLIST_final_fast = $(FINAL_NETLIST)
 SCAN_CHAINS_final_fast  = $(SCAN_CHAINS)
 SCAN_SDF_final_fast     = min:$(SCAN_SDF_DIR)/FF.sdf
 
-scan_stamp = scripts/threshold_models.py scripts/scan_bench.py $(SCAN_BENCH) $(MACRO_MODELS) \
+scan_stamp = scripts/threshold_models.py scripts/scan_bench.py $(SCAN_BENCH) $(SCAN_RANDOM) $(MACRO_MODELS) \
 	$(SCAN_MODELS) $(SCAN_NETLIST_$(1)) $(SCAN_CHAINS_$(1)) $(lastword $(subst :, ,$(SCAN_SDF_$(1)))) \
 	$(STAMPS)/poppy.version
 STAMP_scan_placed     = $(call scan_stamp,placed)
@@ -292,7 +293,7 @@ define scan_run
 rm -rf $(1) && mkdir -p $(1)
 $(PYTHON) scripts/threshold_models.py $(SCAN_MODEL_DIR) $(1)/cells.v
 $(PYTHON) scripts/scan_bench.py $(3) $(2) $(1)/scan_setup.sv $(SCAN_PORTS)
-printf '%s\n' $(1)/cells.v $(MACRO_MODELS) $(2) $(1)/scan_setup.sv $(SCAN_BENCH) > $(1)/files.f
+printf '%s\n' $(1)/cells.v $(MACRO_MODELS) $(2) $(1)/scan_setup.sv $(SCAN_RANDOM) $(SCAN_BENCH) > $(1)/files.f
 endef
 
 # Run folder $(1), SDF as [min:|max:]file or empty
@@ -344,6 +345,24 @@ $(SCAN_DIR)/broken/refused: $(SCAN_DIR)/placed/passed $(SCAN_CASE)
 	fi
 	@echo "scan-shift: $(SCAN_CASE) refused as expected"
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Simulator side of same-logs
+# ----------------------------------------------------------------------------
+# One bench run in poppy: file list $(1), top $(2), options and plusargs $(3),
+# log $(4). It stops at the same error count as the Verilator run.
+same_logs_sim = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 \
+	--stop-after-errors $(SAME_ERROR_LIMIT) $(3) > $(4) 2>&1
+
+same_logs_param  = -G$(1)=$(2)
+SAME_NO_DELAYS  := -nospecify
+
+# poppy's reports reduced to the words that same-logs compares: each error,
+# warning or note keeps its message, without file, line, time and scope, and
+# compile warnings are dropped
+SAME_SIM_CLEAN := sed -E -e '/^ +Time: [0-9]+ +Scope: /d' -e '/^[^ ]+:[0-9]+: (warning|note): /d' \
+	-e 's/^ERROR: [^ ]+:[0-9]+: \[ProcAssertFail\] immediate assertion failed$$/error: assertion failed/' \
+	-e 's/^(ERROR|FATAL|WARNING|INFO): [^ ]+:[0-9]+: /\L\1\E: /'
 
 # ----------------------------------------------------------------------------
 # Gate-level activity for power
