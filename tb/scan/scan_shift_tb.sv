@@ -9,6 +9,7 @@ module scan_shift_tb;
   timeprecision 1ps;
 
   import scan_chains_pkg::*;
+  import abacot_random_pkg::*;
 
   // ---------------------------------------------------------------------------
   // Shift length
@@ -41,8 +42,9 @@ module scan_shift_tb;
   // ---------------------------------------------------------------------------
   // Each falling edge samples scan_out and then drives the next scan_in bit,
   // so the bit driven in cycle t must be seen in cycle t + LENGTH.
-  bit   sent [CHAINS][CYCLES];
-  logic seen [CHAINS][CYCLES];
+  bit           sent [CHAINS][CYCLES];
+  logic         seen [CHAINS][CYCLES];
+  random_stream draws = open_stream(STREAM_SEQUENCE);
 
   initial begin : shift
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
@@ -51,7 +53,7 @@ module scan_shift_tb;
       end
       for (int chain = 0; chain < CHAINS; chain++) begin
         seen[chain][cycle] = chain_out[chain];
-        sent[chain][cycle] = 1'($urandom);
+        sent[chain][cycle] = 1'(draws.word());
         chain_in[chain]    = sent[chain][cycle];
       end
     end
@@ -123,6 +125,7 @@ module scan_shift_tb;
       end
     end
 
+    random_report();
     if (failed == 0) begin
       $display("scan_shift_tb: %0d chains shift %0d cycles", CHAINS, CYCLES);
       $display("SCAN PASS");
