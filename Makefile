@@ -461,6 +461,13 @@ units:
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
+# Unit, reset and scan benches in both simulators
+# ----------------------------------------------------------------------------
+# make same-logs fails where a bench's two logs differ for a seed. It is kept
+# out of test for CI time.
+include tb/same_logs.mk
+
+# ----------------------------------------------------------------------------
 # Toggle coverage
 # ----------------------------------------------------------------------------
 # The build with coverage points and the twelve runs take under two minutes
