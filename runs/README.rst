@@ -101,4 +101,6 @@ short_runs.rst              Bounds of short runs on every way, and joined
 handoff_views.rst           Hand-off views of the main build, its models
                             against the routed tile and against release
                             1.1's, and the own checks of the routed tile
+unit_streams.rst            The unit, reset and scan benches on the random
+                            streams, and their logs in both simulators
 ==========================  ==================================================
