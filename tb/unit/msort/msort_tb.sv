@@ -169,8 +169,13 @@ module msort_tb;
   random_stream generator_draws = open_stream(1);
   random_stream output_draws    = open_stream(4);
 
-  function automatic bit chance(input random_stream draws, input int percent);
+  function automatic bit chance_of(input random_stream draws, input int percent);
     return (draws.range(99) < percent);
+  endfunction
+
+  // Chance drawn by the sequence
+  function automatic bit chance(input int percent);
+    return chance_of(sequence_draws, percent);
   endfunction
 
   function automatic bit lead_ok(input logic [2:0] group, input int limit);
@@ -188,7 +193,7 @@ module msort_tb;
   // ---------------------------------------------------------------------------
   always @(posedge clk) begin
     bit produce;
-    produce = chance(generator_draws, produce_rate);
+    produce = chance_of(generator_draws, produce_rate);
     if (reset) begin
       gen_valid <= 1'b0;
     end else begin
@@ -224,7 +229,7 @@ module msort_tb;
     always @(posedge clk) begin
       bit          produce;
       int unsigned pick;
-      produce = chance(reader_draws, produce_rate);
+      produce = chance_of(reader_draws, produce_rate);
       pick    = reader_draws.word();
       if (reset) begin
         rd_valid[r] <= 1'b0;
@@ -353,7 +358,7 @@ module msort_tb;
       out_ready  <= 1'b0;
       held_valid <= 1'b0;
     end else begin
-      out_ready <= chance(output_draws, ready_rate);
+      out_ready <= chance_of(output_draws, ready_rate);
 
       // Valid and data hold while the token waits
       if (held_valid && (!out_valid ||
@@ -641,7 +646,7 @@ module msort_tb;
       int pick;
       bit zero;
       pick = sequence_draws.range(99);
-      zero = chance(sequence_draws, zero_percent);
+      zero = chance(zero_percent);
       if (zero && zeros[n % WAYS] < lead) begin
         length = 0;
       end else if (pick < 15) begin
