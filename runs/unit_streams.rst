@@ -110,6 +110,10 @@ misses in all four runs, as on main::
     units: merge FAIL, see build/units/merge.log
     units: 8 passed, 1 failed
 
+The tile testbench's random run (``+test=random +seed=1``) gave the same
+log in the simulator with the package of commit 7215216 and with the new
+one, because the words of every stream are unchanged.
+
 4. Not checked
 ==============
 
