@@ -356,6 +356,7 @@ same_logs_sim = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 \
 
 same_logs_param  = -G$(1)=$(2)
 SAME_NO_DELAYS  := -nospecify
+SAME_ZERO_START := --x-initial 0
 
 # poppy's reports reduced to the words that same-logs compares: each error,
 # warning or note keeps its message, without file, line, time and scope, and
