@@ -448,6 +448,7 @@ module netif_tb;
   int core_reset_age = 0;
   int net_reset_age  = 0;
   int core_reset_net_age = 0;
+  int last_accept_age    = 0;
   int link_off_age   = 0;
   int net_drops      = 0;
 
@@ -465,6 +466,9 @@ module netif_tb;
     net_reset_age      = net_reset ? net_reset_age + 1 : 0;
     core_reset_net_age = core_reset ? core_reset_net_age + 1 : 0;
     link_off_age       = !link_enable ? link_off_age + 1 : 0;
+    // The age of an accepted packet is taken here, after the count, because
+    // a process of its own read the count before or after it by simulator
+    if (net_rx_valid && net_rx_ready && core_reset_net_age > last_accept_age) last_accept_age = core_reset_net_age;
     if (net_reset_age >= 2 && (net_tx_valid || net_rx_ready)) fail("link active in link reset");
     if (core_reset_net_age >= 7 && (net_tx_valid || net_rx_ready))
       fail($sformatf("link active in core reset (net_tx_valid %0d, net_rx_ready %0d, link edge %0d of the reset)",
@@ -923,11 +927,6 @@ module netif_tb;
   int unsigned accepted_mark = 0;
   int unsigned delivered_mark = 0;
   int unsigned core_end_mark = 0;
-  int          last_accept_age = 0;
-
-  always @(posedge clk_net) begin
-    if (net_rx_valid && net_rx_ready && core_reset_net_age > last_accept_age) last_accept_age = core_reset_net_age;
-  end
 
   task automatic review_overlap(input string phase, input bit core_first, input int offset);
     reset_marks();
