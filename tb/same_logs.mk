@@ -53,11 +53,15 @@ SAME_OPTIONS_regblk := --output-split-cfuncs 0
 SAME_ARGS_netif     = +net_offset=0.$(1)$(1)
 SAME_ARGS_regblk    = +phase=$(if $(filter %1 %3 %5 %7 %9,$(1)),0,1)
 
+# The network interface bench's synchronizer models and some link-side
+# registers have no reset. They start unknown in the simulator and at 0 in
+# Verilator, and the unknowns delayed the first exchange after reset by a
+# few cycles, so the simulator starts registers at 0 for this bench.
+SAME_SIM_OPTIONS_netif = $(SAME_ZERO_START)
+
 # Listed misses run and are compared like the others, and their differences
-# are printed, but they do not fail the target. The network interface bench
-# drives both clock domains from one sequence whose writes can meet a link
-# clock edge, and the two simulators order those processes apart.
-SAME_LISTED        := netif
+# are printed, but they do not fail the target
+SAME_LISTED        :=
 
 same_top   = $(or $(SAME_TOP_$(1)),$(1)_tb)
 same_seeds = $(or $(SAME_SEEDS_$(1)),$(SAME_SEEDS))
