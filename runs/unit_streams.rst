@@ -11,17 +11,18 @@ Run record: unit, reset and scan benches on streams
 1. Cause
 ========
 
-The unit testbenches and the scan shift bench drew from ``$urandom``, and
-every unit bench was built and run in Verilator alone. The simulator and
-Verilator give other words for one seed, share the stream between processes
-or not, and evaluate several draws in one expression in other orders
-(runs/simulator_race.rst, section 3), so the two drew other stimulus. On the
-bench of commit 7215216 with seed 1, the merge bench missed 55 heavy tables
-in the simulator and 54 in Verilator, and the writer bench failed in the
-simulator alone, with ``clear left counters`` and four received-packet
-errors.
+The unit testbenches and the scan shift bench drew from ``$urandom``. Every
+unit bench was built and run in Verilator alone, and the reset test and the
+scan shift bench in the simulator alone. The simulator and Verilator give
+other words for one seed, share the stream between processes or not, and
+evaluate several draws in one expression in other orders
+(runs/simulator_race.rst, section 3), so the two drew other stimulus. On
+the bench of commit 7215216 with seed 1, the merge bench missed 55 heavy
+tables in the simulator, against 54 in Verilator in main's last build, and
+the writer bench failed in the simulator alone, with ``clear left
+counters`` and four received-packet errors.
 
-Three faults of the benches showed once the draws agreed. Verilator runs a
+Further faults of the benches showed once the draws agreed. Verilator runs a
 sequence woken by a rising edge ahead of the always blocks of that edge and
 lets its nonblocking drives act on the same edge, while the simulator
 applies them on the next one, so the reader, merge and writer benches ran a
