@@ -105,4 +105,6 @@ handoff_views.rst           Hand-off views of the main build, its models
 gated_idle.rst              The readers' and sorter's clock pins in the idle
                             window of the routed tile, and the check's bad
                             case
+unit_streams.rst            The unit, reset and scan benches on the random
+                            streams, and their logs in both simulators
 ==========================  ==================================================

@@ -8,4 +8,5 @@ rtl/msort_window.sv
 rtl/msort_array.sv
 rtl/msort.sv
 +incdir+tb/unit/msort
+tb/abacot_random_pkg.sv
 tb/unit/msort/msort_tb.sv
