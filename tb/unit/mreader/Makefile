@@ -42,7 +42,7 @@ MERGE_SOURCES := $(RTL)/abacot_pkg.sv $(RTL)/clock_gate.sv $(ROOT)/tb/cells/ICGx
 
 .PHONY: merge
 
-$(MERGE_BUILD)/merge_tb: $(MERGE_SOURCES)
+$(MERGE_BUILD)/merge_tb: $(MERGE_SOURCES) $(CURDIR)/review_answers.svh
 	mkdir -p $(MERGE_BUILD)
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4 --top-module merge_tb \
 	  -Mdir $(MERGE_BUILD) -o merge_tb $(MERGE_SOURCES)

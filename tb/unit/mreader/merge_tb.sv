@@ -1748,6 +1748,8 @@ module merge_tb;
     out_pct      = 90;
   endtask
 
+  `include "review_answers.svh"
+
   initial begin
     #(20_000_000);
     $error("watchdog expired");
@@ -1776,6 +1778,8 @@ module merge_tb;
     if (rate_set == "holders") holder_cases();
     if (rate_set == "short") short_cases();
     if (rate_set == "layouts") layout_cases();
+    if (rate_set == "answers_group") answers_group();
+    if (rate_set == "answers_heavy") answers_heavy();
     if (rate_set == "folds") begin
       fold_cases();
       fold_reset_kept();
