@@ -76,8 +76,8 @@
     end
   endtask
 
-  task automatic answer_memory(input int latency, input int out_percent = 100);
-    ar_ready_pct = 100;
+  task automatic answer_memory(input int latency, input int out_percent = 100, input int ready_percent = 100);
+    ar_ready_pct = ready_percent;
     r_pct        = 100;
     out_pct      = out_percent;
     min_latency  = latency;
@@ -195,6 +195,17 @@
       answer_table($sformatf("group F4 hand-over at 20 on B, run-less at +16 at %0d", latency), 32'h0340_0000,
                    lengths);
 
+      // Both readers hand over at group 20, so that no group pointer holds
+      // the sweep while the dropped records are held
+      for (int distance = 14; distance <= 17; distance++) begin
+        answer_runs(lengths, 48, 1);
+        lengths[20 * K] = 8;
+        lengths[20 * K + SPLIT] = 8;
+        answer_empty(lengths, 20 + distance, 21 + distance);
+        answer_table($sformatf("group F4 hand-over at 20 on A and B, run-less at +%0d at %0d", distance, latency),
+                     32'h0340_0000, lengths);
+      end
+
       // Reader B's entries of one group cross a 4 KB page when the table
       // starts on the page before
       page        = 32'h0350_0000;
@@ -227,6 +238,24 @@
       lengths[(split_group - 1) * K + SPLIT] = 8;
       lengths = lengths[0:(split_group + 1) * K - 1];
       answer_table($sformatf("group F5 hand-over before the split, end after it at %0d", latency), page, lengths);
+
+      // The same hand-overs with the address channel ready 30% of cycles,
+      // so that the second half of a split step waits while a record fills
+      answer_memory(latency, 100, 30);
+      answer_runs(lengths, split_group + 24, 1);
+      lengths[(split_group - 1) * K + SPLIT] = 8;
+      answer_table($sformatf("group F5 hand-over the group before the split at %0d, ready 30%%", latency), page,
+                   lengths);
+      answer_runs(lengths, split_group + 24, 1);
+      lengths[(split_group - 1) * K] = 8;
+      lengths[(split_group - 1) * K + SPLIT] = 8;
+      answer_table($sformatf("group F5 hand-over on A and B the group before the split at %0d, ready 30%%",
+                             latency), page, lengths);
+      answer_runs(lengths, split_group + 24, 1);
+      lengths[split_group * K + K - 1] = 8;
+      answer_table($sformatf("group F5 hand-over on way %0d in the split group at %0d, ready 30%%", K - 1,
+                             latency), page, lengths);
+      answer_memory(latency);
 
       // Reader A's entries of the group before cross the page when the
       // table starts that many words into the page before
