@@ -12,6 +12,7 @@
   longint answer_end;
   int     answer_way_steps [2];
   int     answer_slot_steps [2];
+  int     answer_slot_empty;
 
   always @(posedge clk) begin
     if (!reset && srt_valid && srt_ready && srt_desc_end && answer_end < 0) begin
@@ -22,6 +23,8 @@
       answer_way_steps[1]  += int'(u_reader_b.fire && u_reader_b.fire_op == 3'd2);
       answer_slot_steps[0] += int'(u_reader_a.slot_fire);
       answer_slot_steps[1] += int'(u_reader_b.slot_fire);
+      answer_slot_empty    += int'(u_reader_a.slot_arrive && u_reader_a.entry_length == 32'd0);
+      answer_slot_empty    += int'(u_reader_b.slot_arrive && u_reader_b.entry_length == 32'd0);
     end
   end
 
@@ -58,6 +61,7 @@
     answer_end  = -1;
     answer_way_steps  = '{0, 0};
     answer_slot_steps = '{0, 0};
+    answer_slot_empty = 0;
     merge_lengths(name, 32'h0300_0000, table_addr, lengths, 1, 1 << 30, 0, 0);
 
     span = (answer_end < 0) ? -1 : answer_end - desc_begin;
@@ -67,9 +71,9 @@
       errors++;
     end
     rate = (got_q.size() > 1) ? real'(got_q.size()) / real'(last_out - first_out + 1) : 0.0;
-    $display("FIGURE merge_answers %s: %s, %0d of %0d elements out, rate %0.4f, %0d cycles of %0d, own steps A %0d B %0d, slot steps A %0d B %0d",
+    $display("FIGURE merge_answers %s: %s, %0d of %0d elements out, rate %0.4f, %0d cycles of %0d, own steps A %0d B %0d, slot steps A %0d B %0d, empty slot entries %0d",
              name, (errors == errors_before) ? "pass" : "FAIL", got_q.size(), expect_q.size(), rate, span, limit,
-             answer_way_steps[0], answer_way_steps[1], answer_slot_steps[0], answer_slot_steps[1]);
+             answer_way_steps[0], answer_way_steps[1], answer_slot_steps[0], answer_slot_steps[1], answer_slot_empty);
     answer_tables++;
     if (errors != errors_before) begin
       answer_misses++;
@@ -264,6 +268,20 @@
       answer_table($sformatf("group F5 reader A across the page at %0d", latency), page, lengths);
       lengths[(split_group - 1) * K + 3] = 8;
       answer_table($sformatf("group F5 reader A hand-over across the page at %0d", latency), page, lengths);
+    end
+
+    // Hand-over on both readers the group before the split, over read
+    // latencies and address channel stalls, so that a record can fill while
+    // the second half of the split step still waits for the channel
+    for (int latency = 10; latency <= 40; latency += 3) begin
+      for (int ready = 25; ready <= 75; ready += 25) begin
+        answer_memory(latency, 100, ready);
+        answer_runs(lengths, split_group + 24, 1);
+        lengths[(split_group - 1) * K] = 8;
+        lengths[(split_group - 1) * K + SPLIT] = 8;
+        answer_table($sformatf("group F5 hand-over on A and B the group before the split at %0d, ready %0d%%",
+                               latency, ready), 32'h0350_0000, lengths);
+      end
     end
     answer_done("group");
   endtask
