@@ -283,7 +283,52 @@
                                latency, ready), 32'h0350_0000, lengths);
       end
     end
+
+    // Core reset alone in mid-table, then a table checked as any other. The
+    // case with the memory keeping its reads hangs the next table, so it
+    // comes last.
+    answer_memory(30);
+    answer_reset("group F6 reset with the memory at 30", 1'b1);
+    answer_reset("group F6 reset with the memory keeping its reads at 30", 1'b0);
     answer_done("group");
+  endtask
+
+  // Reset while reader A owes table or sweep beats, with group steps running
+  task automatic answer_reset(input string name, input bit memory_too);
+    int     lengths [$];
+    longint t0;
+    if (select_case != "" && !name_has(name, select_case)) begin
+      return;
+    end
+    answer_runs(lengths, 64, 1);
+    foreach (lengths[n]) begin
+      fill_run(32'h0300_0000, longint'(n), 1, 1 << 30);
+      mem_table[longint'(32'h0380_0000 + 32'(n * 8))] = {32'd1, 32'(n)};
+    end
+    @(posedge clk);
+    desc <= '0;
+    desc[DESC_KIND_LSB +: 2]     <= KIND_MERGE;
+    desc[DESC_A_ADDR_LSB +: 32]  <= 32'h0300_0000;
+    desc[DESC_A_COUNT_LSB +: 32] <= 32'(lengths.size());
+    desc[DESC_B_ADDR_LSB +: 32]  <= 32'h0380_0000;
+    desc_start <= 1'b1;
+    @(posedge clk);
+    desc_start <= 1'b0;
+    t0 = cycle;
+    while (!(cycle - t0 > 100 && u_reader_a.other_count >= 2) && cycle - t0 < 20000) begin
+      @(posedge clk);
+    end
+    $display("FIGURE merge_answers %s: reset %0d cycles into the table, reader A %0d requests queued, B %0d", name,
+             cycle - t0, u_reader_a.other_count, u_reader_b.other_count);
+    memory_resets = memory_too;
+    reset <= 1'b1;
+    repeat (4) @(posedge clk);
+    reset <= 1'b0;
+    repeat (2) @(posedge clk);
+    memory_resets = 1'b0;
+    repeat (8) @(posedge clk);
+    answer_runs(lengths, 32, 1);
+    answer_table({name, ", next table"}, 32'h0388_0000, lengths);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -338,6 +383,34 @@
     answer_table($sformatf("heavy F3 way %0d entry past the end, reader B ends at its first way", K - 1),
                  32'h0368_0000, lengths);
     answer_table("heavy F3 reader B ends at its first way, next table", 32'h036C_0000, after);
+
+    // Slot free at the opening and after tag lead stalls, with the heavy
+    // way first on each reader and the sorter's output ready 25% of cycles
+    foreach (heavy_ways[h]) begin
+      int latencies [$] = '{20, 30, 37};
+      foreach (latencies[l]) begin
+        answer_memory(latencies[l]);
+        answer_heavy_runs(lengths, 8, heavy_ways[h]);
+        answer_table($sformatf("heavy F2 way %0d slot free at the opening at %0d", heavy_ways[h], latencies[l]),
+                     32'h0364_0000, lengths);
+      end
+      answer_memory(30, 25);
+      answer_heavy_runs(lengths, 24, heavy_ways[h]);
+      answer_table($sformatf("heavy F2 way %0d after lead stalls at 30, output 25%%", heavy_ways[h]), 32'h0364_0000,
+                   lengths);
+    end
+
+    // Sweep requests across a 4 KB page, the table starting 3 beats before
+    // the page at each word of a beat, with heavy runs and runs of one
+    answer_memory(30);
+    for (int word = 0; word < 4; word++) begin
+      answer_heavy_runs(lengths, 16, 0);
+      answer_table($sformatf("heavy F10 sweep across a page from word %0d, heavy way 0", word),
+                   32'h0367_0FA0 + 32'(8 * word), lengths);
+      answer_runs(lengths, 32, 1);
+      answer_table($sformatf("heavy F10 sweep across a page from word %0d, runs of one", word),
+                   32'h0367_0FA0 + 32'(8 * word), lengths);
+    end
 
     // Empty runs of the heavy way that arrive while the slot is full
     foreach (heavy_ways[h]) begin
