@@ -430,6 +430,25 @@
       end
     end
 
+    // Lone empty runs of the heavy way, every 3, 5 or 7 groups, so that an
+    // empty entry is read two ahead in steady state
+    for (int h = 0; h < 2; h++) begin
+      int latencies [$] = '{20, 30, 37};
+      int heavy;
+      heavy = (h == 0) ? 0 : K - 1;
+      foreach (latencies[l]) begin
+        for (int spacing = 3; spacing <= 7; spacing += 2) begin
+          answer_memory(latencies[l]);
+          answer_heavy_runs(lengths, 32, heavy);
+          for (int g = 6; g < 32; g += spacing) begin
+            lengths[g * K + heavy] = 0;
+          end
+          answer_table($sformatf("heavy F4 way %0d empty every %0d groups at %0d", heavy, spacing, latencies[l]),
+                       32'h0374_0000, lengths);
+        end
+      end
+    end
+
     // The slot's way passes two run-less groups, a fold of one and a fold
     // of 100
     foreach (heavy_ways[h]) begin
