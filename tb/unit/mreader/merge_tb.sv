@@ -1825,6 +1825,8 @@ module merge_tb;
     out_pct      = 90;
   endtask
 
+  `include "review_answers.svh"
+
   initial begin
     #(20_000_000);
     $error("watchdog expired");
@@ -1854,6 +1856,8 @@ module merge_tb;
     if (rate_set == "holders") holder_cases();
     if (rate_set == "short") short_cases();
     if (rate_set == "layouts") layout_cases();
+    if (rate_set == "answers_group") answers_group();
+    if (rate_set == "answers_heavy") answers_heavy();
     if (rate_set == "folds") begin
       fold_cases();
       fold_reset_kept();
