@@ -1371,7 +1371,66 @@ both reviews found the same case, one row holds both findings.
        planned size of section 3 and states only that it is not built.
      - none
 
-11. Open limits
+11. Review of the slot's second entry
+=====================================
+
+The slot's second entry of the MERGE readers, which let a heavy way read
+two run-table entries ahead, was reviewed against the requirements with
+cases worked through the text of sections 5.8 and 13.7 of commit 5d13c0f,
+before its RTL. The review gave 13 findings (H1 to H13). The second entry
+was then built (commit 6210b4d), measured with the readers' round-robin
+change, and taken out again (commit 06e04cb), because with the group steps
+and the resting cells the tile testbench left 24 of 96 tables below the
+bar with it and 23 without it (specification, section 13.7). The findings
+therefore stand against a design that is not built, and the directed
+tables that answer them stay in the merge unit testbench
+(+rate_set=answers_heavy, 103 tables, commit f2684b2). Each table checks
+every element and must end within 1,000 cycles plus 8 an element and 4 a
+table entry. The outcomes are listed in the following table.
+
+=====  =========  ==========================================================
+Item   Kind       Outcome
+=====  =========  ==========================================================
+H1     fault      An entry that arrives after the commit and before the
+                  slot is written went to the way ahead of the slot. The
+                  27 tables of heavy runs of 24 at 29 to 31 cycles, short
+                  of credits, pass on the built design, and fail on a copy
+                  whose commit drops the run flag while the slot is due
+                  (880 to 951 of 1,120 elements out). They pass on main.
+H2     gap        When the second step may be selected. Opening tables at
+                  20, 30 and 37 cycles pass on both designs. No bar.
+H3     gap        A second step left in the slot at the table's end. The 26
+                  tables that end with the heavy way's entry past the end,
+                  each followed by a table, pass, and 23 of them fail on a
+                  copy that keeps the register after the end.
+H4     gap        A zero-length entry in the second register. It arrives
+                  there in 7 of 24 tables, which pass. Main has no such
+                  register.
+H5     gap        A way holding the slot across run-less groups and folds.
+                  Six tables with folds of 1 and 100 groups pass. The rate
+                  point of the finding is not barred.
+H6     claim      No measured figure. The built design was measured (run
+                  record of the heavy runs, section 9) and gained no table.
+H7     claim      The light ways' bound keeps runs of 24 and 28 below the
+                  bar at 30 cycles. Stands (0.80 to 0.94 on main).
+H8     claim      The slot stays with one way. Stands for the built design,
+                  and does not apply to main.
+H9     claim      Tables of short runs are not helped. Stands; the group
+                  steps of section 10 address them.
+H10    gap        Sweep requests split at a 4 KB page. Eight tables across
+                  a page pass on main and on the built design.
+H11    gap        The start gate's opening with two priority steps. Covered
+                  by the H2 tables.
+H12    editorial  The matching rule stated three ways. The text no longer
+                  describes the second entry.
+H13    editorial  Section 13.7 mixed three designs. Corrected with the
+                  measured figures.
+=====  =========  ==========================================================
+
+Tables H2, H4, H10 and H11 were seen to fail only on a broken reference
+(+answer_break), because no mutant of the readers changes their output.
+
+12. Open limits
 ===============
 
 The design as built has the limits listed in the following table. The
