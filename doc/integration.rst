@@ -635,16 +635,18 @@ budget lowered by 100 ps is refused.
 ============================
 
 The next release changes how the readers take the run table's entries and
-sweep the run table in a MERGE (abacot-smt specification, sections 5.7 and
+sweep the run table in a MERGE, adds group steps for tables of short runs
+and resting cells to the sorter (abacot-smt specification, sections 5.4 to
 5.8), removes registers that held a constant or a copy, and adds spare
 cells to the base layers, on the floorplan of release 1.1. It is not made,
 and release 1.1 stays the released tile. The figures of this section come
-from the build of the design files of commit c52368e, laid out by ``make
-final`` and judged by ``make signoff SIGNOFF_FLAGS=--record``, unless a
-figure names another run. The views, the comparisons of its models and
-the tables of section 12.4 were written on that build by the steps of
-``make handoff``. A release build must take every figure again, and ``make
-handoff`` writes the tables of section 12.4 again on it.
+from the build of the design files of commit 06e04cb, laid out by ``make
+final`` and judged by ``make signoff SIGNOFF_FLAGS=--record`` on commit
+aa33b85, which holds the same design files, unless a figure names another
+run. The views, the comparisons of its models and the tables of section
+12.4 were written on that build by the steps of ``make handoff``. A release
+build must take every figure again, and ``make handoff`` writes the tables
+of section 12.4 again on it.
 
 12.1 What the chip must redo
 ----------------------------
@@ -666,10 +668,11 @@ Views                  Every view of section 11 is new, because the tile was
                        built again from synthesis. The chip is timed again
                        with the new models and clock latencies (section
                        12.4).
-Test program           The 29,796 scan flops form 12 chains of 2,483 flops,
-                       where release 1.1 had 30,080 in chains of 2,506 and
-                       2,507. One load or unload takes 2,483 cycles (24.83
-                       µs at 100 MHz). The patterns must be generated again.
+Test program           The 30,674 scan flops form 12 chains of 2,556 and
+                       2,557 flops, where release 1.1 had 30,080 in chains
+                       of 2,506 and 2,507. One load or unload takes 2,557
+                       cycles (25.57 µs at 100 MHz). The patterns must be
+                       generated again.
 Ports and protocol     None in the interface datasheet. 23 outputs whose
                        value the protocol fixes are now driven by tie cells
                        and have no timing arc in the models: m_axi_araddr
@@ -690,38 +693,41 @@ routed delays at SS and FF without a timing violation.
 A way of a reader now takes its next table entry into the slot for any run
 with more than four elements left, where release 1.1 took only runs of more
 than 32, and a light way may owe two entries while it holds the park. The
-readers keep up to three sweep requests in flight and fold a stretch of
-run-less groups out of the ring, and a way's slot step is selected ahead of
-the other requests of its reader (abacot-smt specification, sections 5.7,
-5.8 and 13). The lowest rates of the MERGE tables of the known limits, in
-elements a cycle, are listed in the following table for release 1.1 and for
-the RTL of commit 810bd22. Release 1.1's rates are those of the run record
-of the MERGE tables (section 7), and the others are the sign-off bench
-check of the testbench of commit 810bd22 with seed 1.
+readers keep up to three sweep requests in flight, fold a stretch of
+run-less groups out of the ring, select a way's slot step ahead of the
+other requests of its reader, and read the entries of a group of short
+runs in one request into a group record. The sorter takes further skip
+tokens of an empty way as bounds outside its insertion array (abacot-smt
+specification, sections 5.4 to 5.8 and 13). The lowest rates of the MERGE
+tables of the known limits, in elements a cycle, are listed in the
+following table for release 1.1 and for this build. Release 1.1's rates
+are those of the run record of the MERGE tables (section 7), and this
+build's are those of the record run's bench check with seed 1.
 
 ==============================  ===========  ===========  ===========  ===========
 Table                           1.1, 20      Next, 20     1.1, 30      Next, 30
 ==============================  ===========  ===========  ===========  ===========
-heavy runs of 24                0.8803       0.9874       0.7371       0.7955
-heavy runs of 28                0.9584       1.0000       0.8041       0.8794
-heavy runs of 32                0.9206       1.0000       0.8672       0.9810
-heavy runs of 33 to 39          1.0000       1.0000       0.9293       0.9778
+heavy runs of 24                0.8803       0.9902       0.7371       0.7986
+heavy runs of 28                0.9584       1.0000       0.8041       0.9201
+heavy runs of 32                0.9206       1.0000       0.8672       0.9773
+heavy runs of 33 to 39          1.0000       1.0000       0.9293       0.9806
 64 groups empty, middle         0.7493       1.0000       0.6771       1.0000
-100 groups empty, middle        0.5910       1.0000       0.4913       1.0000
-every element on one way        0.9786       0.9786       0.9767       0.9786
-run of 24 rotating              0.5815       0.7259       0.4181       0.5661
-runs of 1                       0.2809       0.3488       0.2302       0.2907
-runs of 2                       0.5565       0.6839       0.4582       0.5719
-runs of 3                       0.8288       1.0000       0.6813       0.8694
+100 groups empty, middle        0.5910       1.0000       0.4913       0.9991
+every element on one way        0.9786       1.0000       0.9767       0.9962
+run of 24 rotating              0.5815       0.6931       0.4181       0.5460
+runs of 1                       0.2809       0.6833       0.2302       0.5639
+runs of 2                       0.5565       1.0000       0.4582       0.9783
+runs of 3                       0.8288       1.0000       0.6813       1.0000
 runs of 4                       1.0000       1.0000       0.9057       1.0000
 ==============================  ===========  ===========  ===========  ===========
 
 Of the 96 tables at 10, 20, 30 and 37 cycles, 60 miss the bar of 0.99
-(0.98 at 37 cycles) on release 1.1 and 40 on the RTL of commit 810bd22.
-The tables of runs of one on beats of their own are held to 0.792, the
-read port's bound less 1%. Stretches of groups empty on every way at the
-start merge at 1.0000 in both. The read latency that the MERGE refill is
-sized for is 30 cycles.
+(0.98 at 37 cycles) on release 1.1 and 23 on this build: runs of one at
+every latency, runs of two at 30 and 37 cycles, the rotating run at every
+latency and heavy runs of 24 to 33 at 30 cycles. The tables of runs of one
+on beats of their own are held to 0.792, the read port's bound less 1%.
+Stretches of groups empty on every way at the start merge at 1.0000 in
+both. The read latency that the MERGE refill is sized for is 30 cycles.
 
 12.3 Spare cells
 ----------------
@@ -765,7 +771,7 @@ grid, power and IR drop checks, and the fill of the final stage, include
 them. Sign-off passed those groups on the main branch's layout of commit
 682cbbb, which holds the same spare gates (static IR drop 2.11% on VSS),
 and its power and timing groups on this build with the spare flops. Every
-spare is out of the scan chains, which hold the 30,288 synthesized flops.
+spare is out of the scan chains, which hold the 30,674 synthesized flops.
 The spare gates are out of the clock trees, because the clock pin of each
 spare clock gate is tied low, and a fix that uses one connects it to a
 clock net.
@@ -808,12 +814,14 @@ and worst hold slack +6.5 ps at FF).
 
 A fix that the spares can carry changes only the metal layers and vias of
 the tile. Its abstract, ports and base layers then stay, and the chip takes
-a new GDS, netlist, SPEF and timing models of the tile. ``make metal-trial``
-tried the path on the spare-gate layout of commit 2b7a162. It inverted the
-D input of cfg_irq's register through spare_3_3_inverter_1, 26.1 µm away,
-by reconnecting its pins and routing three nets again, and sign-off's
-frozen check (``make metal-trial-frozen``) found 0 changes of the base
-layers, the pins and the outline. The trial is not part of any release,
+a new GDS, netlist, SPEF and timing models of the tile. ``make
+metal-trial-frozen`` tried the path on a copy of this build, in a folder of
+its own. It inverted the D input of cfg_irq's register through
+spare_3_3_inverter_1, 19.7 µm away, by reconnecting its pins and routing
+three nets again with no router violation, and sign-off's frozen check
+found 0 changes of the base layers, the pins and the outline, with no cell
+added, removed, resized or moved. The same trial on the spare-gate layout
+of commit 2b7a162 used the same inverter at 26.1 µm. The trial is not part of any release,
 and its function was not simulated.
 
 12.6 Size and power
