@@ -2353,24 +2353,27 @@ runs of one on beats of their own, which are held to the port's bound less
 1% (section 13.3). Tables that miss stay
 in the testbench as listed misses of the sign-off. The lowest rates of those
 tables in the sign-off bench check are listed in the following table, on the
-RTL of commit 1e90468 first and of commit 810bd22 second, whose readers
-are those of commit 49a2e29 and give the same rates.
+RTL of commit 810bd22 first and of commit 06e04cb second, which adds the
+readers' group steps and round robin and the sorter's resting cells.
 
 ==============================  ===============  ===============  ===============  ===============
 Table                           10               20               30               37
 ==============================  ===============  ===============  ===============  ===============
-heavy runs of 24                1.0000 / 0.9990  0.9741 / 0.9874  0.7302 / 0.7955
-heavy runs of 28 and 32         1.0000 / 1.0000  1.0000 / 1.0000  0.8910 / 0.8794
-heavy runs of 33 to 39          1.0000 / 1.0000  1.0000 / 1.0000  0.9529 / 0.9778
-64 groups empty, middle         0.9113 / 1.0000  0.7904 / 1.0000  0.6709 / 1.0000  0.6337 / 1.0000
-100 groups empty, middle        0.7294 / 1.0000  0.6043 / 1.0000  0.5017 / 1.0000  0.4521 / 0.9835
-every element on one way        0.9786 / 0.9786  0.9786 / 0.9786  0.9767 / 0.9786  0.9651 / 0.9651
-run of 24 rotating              0.8050 / 0.7983  0.6898 / 0.7259  0.5517 / 0.5661  0.4546 / 0.4612
-runs of 1                       0.4329 / 0.4496  0.3485 / 0.3488  0.2905 / 0.2907  0.2518 / 0.2541
-runs of 2                       0.8303 / 0.8533  0.6857 / 0.6839  0.5723 / 0.5719  0.5100 / 0.5130
-runs of 3                       1.0000 / 1.0000  1.0000 / 1.0000  0.8584 / 0.8694  0.7544 / 0.7539
-runs of 4                       1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9935 / 0.9846
+heavy runs of 24                0.9990 / 1.0000  0.9874 / 0.9902  0.7955 / 0.7986
+heavy runs of 28 and 32         1.0000 / 1.0000  1.0000 / 1.0000  0.8794 / 0.9201
+heavy runs of 33 to 39          1.0000 / 1.0000  1.0000 / 1.0000  0.9778 / 0.9806
+64 groups empty, middle         1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000
+100 groups empty, middle        1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 0.9991  0.9835 / 0.9991
+every element on one way        0.9786 / 1.0000  0.9786 / 1.0000  0.9786 / 0.9962  0.9651 / 0.9822
+run of 24 rotating              0.7983 / 0.8403  0.7259 / 0.6931  0.5661 / 0.5460  0.4612 / 0.4535
+runs of 1                       0.4496 / 0.6667  0.3488 / 0.6833  0.2907 / 0.5639  0.2541 / 0.5059
+runs of 2                       0.8533 / 1.0000  0.6839 / 1.0000  0.5719 / 0.9783  0.5130 / 0.9389
+runs of 3                       1.0000 / 1.0000  1.0000 / 1.0000  0.8694 / 1.0000  0.7539 / 1.0000
+runs of 4                       1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9846 / 1.0000
 ==============================  ===============  ===============  ===============  ===============
+
+Of the 96 tables, 40 miss on the RTL of commit 810bd22 and 23 on that of
+commit 06e04cb (the record run of sign-off on that RTL, seed 1).
 
 Stretches of groups empty on every way at the start merge at 1.0000, and
 heavy runs at 10 cycles at 0.9990 or more. Heavy runs are not run at 37
@@ -2719,7 +2722,8 @@ there, just below the bar. A trial of the first build with four records
 and a lead of six tags lost elements of ``empty 4 short runs`` in the merge
 unit testbench. The group steps of section 5.8 read that table's group with
 empty runs as not short from the sweep and lose no element there, with two
-or four records. The lead of six has not been reviewed.
+or four records. The lead of six was reviewed with the text of the design
+as built (design review, section 10).
 
 Shared requests, which would also share a group's data request, are
 described in the rest of this section. They are not in the design, which
