@@ -273,6 +273,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set moved [lindex $members_of_chain $index]
         set members_of_chain [concat [lreplace $members_of_chain $index $index] [list $moved]]
     }
+
+    # A lockup latch on a first stage's output would give the synchronizer
+    # a second load. At a change of domain, the nearest flop ahead of the
+    # first stages of that domain moves behind them and launches instead.
+    for {set index 1} {$index < [llength $members_of_chain] - 1} {incr index} {
+        set inst [lindex $members_of_chain $index]
+        set next [lindex $members_of_chain [expr {$index + 1}]]
+        if {$domain_of($inst) eq $domain_of($next) || ![first_stage $inst]} continue
+        set from [expr {$index - 1}]
+        while {$from >= 0} {
+            set before [lindex $members_of_chain $from]
+            if {$domain_of($before) ne $domain_of($inst)} { set from -1; break }
+            if {![first_stage $before]} break
+            incr from -1
+        }
+        if {$from < 0} {
+            error "scan_stitch: chain $chain changes domain after first stage [$inst getName]"
+        }
+        set members_of_chain [linsert [lreplace $members_of_chain $from $from] $index $before]
+        puts "scan_stitch: chain $chain: [$before getName] launches into the next domain in place of [$inst getName]"
+    }
     lappend chains $members_of_chain
 }
 
