@@ -362,7 +362,7 @@ GATED_UNITS := u_mreader_a u_mreader_b u_msort
 GATED_QUEUE := u_regblk.u_queue.count
 GATED_ALLOW := scripts/gated_idle_allow.txt
 GATED_CASE  := tests/cases/gated_idle_free_clock.py
-GATED_FLOP  := u_mreader_a.park_full$$_DFF_P_
+GATED_REG   := u_mreader_a.park_full
 GATED_GATE  := u_rda_gate.u_icg
 GATED_LIBS   = $(POWER_TT_LIBS) $(MACRO_LIBS)
 
@@ -375,7 +375,7 @@ gated_check = $(PYTHON) scripts/check_gated_idle.py $(1) --netlist $(2) $(addpre
 
 $(GATED_DIR)/bad_case/netlist.v: $(STAMPS)/gated_case.md5
 	@mkdir -p $(@D)
-	$(PYTHON) $(GATED_CASE) $(POWER_NETLIST) $@.new '$(GATED_FLOP)' $(GATED_GATE)
+	$(PYTHON) $(GATED_CASE) $(POWER_NETLIST) $@.new '$(GATED_REG)' $(GATED_GATE) $(@D)/flop.txt
 	mv -f $@.new $@
 
 .PHONY: gated-idle
@@ -385,15 +385,16 @@ $(GATED_DIR)/passed: $(POWER_DIR)/idle.saif $(GATED_DIR)/bad_case/idle.saif $(CE
 		scripts/check_gated_idle.py $(GATED_ALLOW)
 	$(call gated_check,$(POWER_DIR)/idle.saif,$(POWER_NETLIST)) --report $(GATED_DIR)/registers.txt \
 	    | tee $(GATED_DIR)/check.log
-	@status=0; $(call gated_check,$(GATED_DIR)/bad_case/idle.saif,$(GATED_DIR)/bad_case/netlist.v) \
+	@flop=$$(cat $(GATED_DIR)/bad_case/flop.txt) && [ -n "$$flop" ] || { echo 'gated-idle: no flop named for the bad case'; exit 1; }; \
+	status=0; $(call gated_check,$(GATED_DIR)/bad_case/idle.saif,$(GATED_DIR)/bad_case/netlist.v) \
 	    > $(GATED_DIR)/bad_case/check.log || status=$$?; \
 	if [ $$status -ne 1 ] || [ "$$(grep -c '^FAIL ' $(GATED_DIR)/bad_case/check.log)" != 1 ] \
-	    || ! grep -qF 'FAIL $(GATED_FLOP) ' $(GATED_DIR)/bad_case/check.log; then \
+	    || ! grep -qF "FAIL $$flop " $(GATED_DIR)/bad_case/check.log; then \
 	    cat $(GATED_DIR)/bad_case/check.log; \
-	    echo 'gated-idle: $(GATED_FLOP) on the free clock was not refused alone'; exit 1; \
-	fi
-	@grep '^FAIL ' $(GATED_DIR)/bad_case/check.log | sed 's/^/gated-idle: bad case: /'
-	@echo 'gated-idle: $(GATED_FLOP) on the free clock refused as expected'
+	    echo "gated-idle: $$flop on the free clock was not refused alone"; exit 1; \
+	fi; \
+	grep '^FAIL ' $(GATED_DIR)/bad_case/check.log | sed 's/^/gated-idle: bad case: /'; \
+	echo "gated-idle: $$flop on the free clock refused as expected"
 	touch $@
 
 # ----------------------------------------------------------------------------
