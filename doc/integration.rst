@@ -640,9 +640,8 @@ and resting cells to the sorter (abacot-smt specification, sections 5.4 to
 5.8), removes registers that held a constant or a copy, and adds spare
 cells to the base layers, on the floorplan of release 1.1. It is not made,
 and release 1.1 stays the released tile. The figures of this section come
-from the build of the design files of commit 06e04cb, laid out by ``make
-final`` and judged by ``make signoff SIGNOFF_FLAGS=--record`` on commit
-aa33b85, which holds the same design files, unless a figure names another
+from the build of commit 14d1e8f, laid out by ``make final`` and judged by
+``make signoff SIGNOFF_FLAGS=--record``, unless a figure names another
 run. The views, the comparisons of its models and the tables of section
 12.4 were written on that build by the steps of ``make handoff``. A release
 build must take every figure again, and ``make handoff`` writes the tables
@@ -785,7 +784,7 @@ release 1.1 by ``make compare-models``, with MODELS_BEFORE set to release
 tree from its routed database. ``make views-against-tile`` timed every port
 of the routed database and of the models with the same budgets, drivers
 and loads, in both modes at SS, TT and FF. Outside the resets every port
-agrees within 4.7 ps, and every input's hold within 0.8 ps. The models
+agrees within 1.2 ps (net_tx_ready setup and net_tx_data[62] hold at SS). The models
 give each input's port wire as a lumped pin capacitance, which slows the
 chip's driver more than the routed wire does. The hold constraints of the
 inputs are therefore raised by that difference, measured at the SDC's
@@ -794,7 +793,7 @@ BUFx4 drive, by up to 5.7 ps at m_axi_bresp[1], whose first cell stands
 capacitance, and a hold path into an input with a large pin capacitance
 (m_axi_bresp[1] has 15.65 fF) must then be checked against the tile. Setup
 is left pessimistic by the lumped capacitance, by up to 4.7 ps at
-m_axi_bresp[1]. The reset ports differ by more, because the models leave
+m_axi_bresp[1] on the build of commit c52368e. The reset ports differ by more, because the models leave
 out the 1,000 ps bound of section 4.1, which the chip must keep itself.
 
 The tables below are written by ``make handoff`` (scripts/model_arcs.py)
@@ -802,12 +801,11 @@ and are not edited by hand.
 
 .. include:: model_arcs.rst
 
-The largest rise of a clock-to-output delay, about 230 ps at SS, is that of
-m_axi_araddr[36:35], and its cause was not traced. Every output still meets
-its budget in the tile's own sign-off timing, which counts from the mean
-clock arrival (``signoff run signoff/abacot_smt.toml --only
-timing,structure,power`` on this build, worst setup slack +36.4 ps at SS
-and worst hold slack +6.5 ps at FF).
+The largest rise of a clock-to-output delay at SS is +157.8 ps on the
+memory read interface, and its cause was not traced. Every output still
+meets its budget in the tile's own sign-off timing, which counts from the
+mean clock arrival (the record run of this build, worst setup slack +54.6 ps
+at SS and worst hold slack +6.6 ps at FF).
 
 12.5 Metal-only changes
 -----------------------
@@ -817,7 +815,7 @@ the tile. Its abstract, ports and base layers then stay, and the chip takes
 a new GDS, netlist, SPEF and timing models of the tile. ``make
 metal-trial-frozen`` tried the path on a copy of this build, in a folder of
 its own. It inverted the D input of cfg_irq's register through
-spare_3_3_inverter_1, 19.7 µm away, by reconnecting its pins and routing
+spare_3_3_inverter_1, 19.3 µm away, by reconnecting its pins and routing
 three nets again with no router violation, and sign-off's frozen check
 found 0 changes of the base layers, the pins and the outline, with no cell
 added, removed, resized or moved. The same trial on the spare-gate layout

@@ -43,6 +43,8 @@ ECO missed, 61e0684         ECO          -4.3    n/a    n/a     5         0     
 ECO setup repair, 7fb5311   ECO          +2.6    0      +8.5    5         0      22,615         main_layout.rst
 Spare flops, 3343801        ECO          +0.3    0      +7.2    8         0      22,665         spare_cells.rst
 Merged design, c52368e      ECO          +23.7   0      +6.2    10        0      22,350         main_layout.rst
+First layout, 06e04cb       ECO          +12.1   0      +7.1    2         0      23,337         release_1_2_build.rst
+Candidate 1.2, 14d1e8f      ECO          +40.4   0      +6.4    4         0      23,180         release_1_2_build.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -107,4 +109,9 @@ gated_idle.rst              The readers' and sorter's clock pins in the idle
                             case
 unit_streams.rst            The unit, reset and scan benches on the random
                             streams, and their logs in both simulators
+release_1_2_build.rst       Layout and sign-off of the release 1.2
+                            candidate, and the metal-only trial on a copy
+merge_tables_1_2.rst        Every known-limit MERGE table's rate on the RTL
+                            of commit b223057 and of the release 1.2
+                            candidate
 ==========================  ==================================================

@@ -133,8 +133,9 @@ ports, pins, pin order and outline, with 29,764 cells added, 32,296
 removed, 53,851 resized and 82,361 moved, and 125,808 nets rerouted. The
 flow's figures are those of 13_eco_timing.rpt with scan_en at 0, and the
 sign-off figures are those of runs/signoff.csv. The picture
-runs/abacot_smt_main_routed.png is now the final stage's picture of this
-build.
+runs/abacot_smt_main_routed.png was the final stage's picture of this
+build until that of the release 1.2 candidate replaced it
+(runs/release_1_2_build.rst).
 
 5. Not checked
 ==============
