@@ -802,7 +802,8 @@ and are not edited by hand.
 .. include:: model_arcs.rst
 
 The largest rise of a clock-to-output delay at SS is +157.8 ps on the
-memory read interface, and its cause was not traced. Every output still
+memory read interface (m_axi_araddr[37] in the comparison's report), and
+its cause was not traced. Every output still
 meets its budget in the tile's own sign-off timing, which counts from the
 mean clock arrival (the record run of this build, worst setup slack +54.6 ps
 at SS and worst hold slack +6.6 ps at FF).

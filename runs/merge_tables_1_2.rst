@@ -162,3 +162,52 @@ Every other table merges at the same rate or faster. Runs of two now pass
 at 10 and 20 cycles and runs of three at every latency, the tables with every
 element on one way pass at every latency, and runs of one rise from 0.2541
 to 0.5059 at worst, still below their bars.
+
+4. Other seeds and the traced loss
+==================================
+
+The rates of section 2 are of seed 1, the seed of the sign-off bench check.
+The same kinds run was repeated with seeds 1 to 8 on both RTLs. Each seed
+draws other keys, and the tables of 16 to 48 groups then move by up to
+0.03. The following table gives the mean rate and the misses of eight for
+the tables of section 3.
+
+==========================================  ==============  ==============
+Table                                       b223057         d482dae
+==========================================  ==============  ==============
+heavy run lat=30 way11 length=24            0.8195 / 8      0.8380 / 8
+heavy run lat=30 way11 length=33            0.9912 / 1      0.9960 / 1
+heavy run lat=30 way0 length=32             0.9674 / 8      0.9822 / 7
+rotating lat=20 length=24                   0.7083 / 8      0.7003 / 8
+rotating lat=30 length=24                   0.5458 / 8      0.5379 / 8
+rotating lat=37 length=24                   0.4435 / 8      0.4471 / 8
+Misses of 96, seeds 1 to 8                  39 to 42        23 to 26
+==========================================  ==============  ==============
+
+The heavy tables' fall is therefore that of seed 1's draw, and on average
+they merge faster on the later RTL. Way 11's runs of 33 at 30 cycles give
+0.9806 in seed 1 and 0.9961 to 1.0000 in seeds 2 to 8. The rotating run
+merges about 0.008 lower at 20 and 30 cycles on average, which was not
+traced.
+
+The table of way 11's runs of 33 at 30 cycles, seed 1, was traced with a
+probe in a scratch copy of the testbench, which is not kept. Its 20 lost
+cycles are holes of reader B's light ways 6 and 10, each where the way's
+element of one group reached the sorter after its element of the group
+before had left cell 0. The light way's own table entry was late. A light
+way that owes one entry at a time passes a group of 45 cycles in 46 to 55,
+and only the reader's park lets it gain a group back. Way 6 took the park
+in 3 of the 17 picks for which it was eligible, because the round robin
+stood above it while ways 7 to 9, already a group ahead, asked too. In 87
+of the 155 cycles in which the park was free and a light way owed one
+entry, fewer than the two free beats that a second entry needs were left.
+
+Two changes of the readers were measured in scratch copies over seeds 1 to
+8 and not built into the design: the park to the way furthest behind, and
+second entries that wait for one free beat instead of two. The second gave
+172 misses of 768 against 190 and passed runs of 33 on both heavy ways
+and runs of 32 on way 11 at 30 cycles in all eight seeds, but it moved runs of 24 at 20
+cycles below the bar in seed 1 and removes the two-beat rule of the
+specification's sections 5.8 and 13.6, which the heavy way's knee at 37
+cycles needs. Neither change has had a design review, the merge unit
+testbench's full runs or a layout.
