@@ -131,6 +131,37 @@ The project's own checks of that build (``make own-final``) all passed:
   u_mreader_a.park_full$_SDFF_PP0_ to the clock input of the reader's unit
   gate, and the check refuses it alone (4,800 toggles).
 
+``make handoff THREADS=8`` then ran through on the same build as one
+target. It built release 1.1's timing models from that release's own tree,
+and ``make views-against-tile`` compared the views with the routed tile in
+both modes at SS, TT and FF::
+
+    largest difference outside the resets: 1.2 ps (limit 5 ps)
+    PASS every port outside the resets within 5 ps in 6 runs
+
+``make model-arcs`` wrote doc/model_arcs.rst, equal to the committed table
+but for the commit that its banner names. The comparison's report puts the
+largest clock-to-output rise against release 1.1 at m_axi_araddr[37]
+(+158.65 ps at SS, zero input slew, 23.04 fF). Each bad case of the steps
+was refused as expected.
+
+With the record committed, ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` ran on the same build, in the worktree of the rebuild checked
+out at commit 6bf947a, whose make found every stage up to date, into a
+report folder of its own (62 minutes at eight threads). Its last line was::
+
+    SIGNOFF FAIL abacot_smt (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, goals; not applicable: antenna, rebuilt, levels, faults
+
+The release bars count each open row of signoff/pending as failed, so the
+five checks of the record run's OPEN verdict fail here, and nothing else
+does. The record check passed 22 of 22 items, and the run's 20 figures
+equal runs/signoff.csv to the printed digits. Its IR drop (VDD 1.14%,
+VSS 2.11%) and its frozen figures equal those of section 2, and the own
+checks that the same target ran were up to date and passed. The first run
+of the rebuild, on commit d482dae before the record was committed, had
+failed its record check on four figures, against the earlier build's
+record.
+
 5. Not checked
 ==============
 
