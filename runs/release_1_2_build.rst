@@ -157,10 +157,48 @@ five checks of the record run's OPEN verdict fail here, and nothing else
 does. The record check passed 22 of 22 items, and the run's 20 figures
 equal runs/signoff.csv to the printed digits. Its IR drop (VDD 1.14%,
 VSS 2.11%) and its frozen figures equal those of section 2, and the own
-checks that the same target ran were up to date and passed. The first run
-of the rebuild, on commit d482dae before the record was committed, had
-failed its record check on four figures, against the earlier build's
-record.
+checks that the same target ran were up to date and passed.
+
+The groups of the release run, in the order in which they ended, were::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 45 s
+    ERROR coverage     1 of 2 items passed, 47 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 66 s
+    PASS  structure    7 of 7 items passed, 101 s
+    PASS  grid         7 of 7 items passed, 102 s
+    FAIL  bench        16 of 17 items passed, 143 s
+    PASS  design       14 of 14 items passed, 196 s
+    ERROR mutants      0 of 1 items passed, 281 s
+    PASS  frozen       4 of 4 items passed, 365 s
+    PASS  crossings    6 of 6 items passed, 501 s
+    PASS  lvs          7 of 7 items passed, 587 s
+    PASS  electrical   13 of 13 items passed, 611 s
+    PASS  parasitics   3 of 3 items passed, 612 s
+    PASS  slack        36 of 36 items passed, 620 s
+    PASS  corners      11 of 11 items passed, 620 s
+    PASS  equiv        6 of 6 items passed, 1516 s
+    PASS  exceptions   3 of 3 items passed, 2048 s
+    PASS  constrained  19 of 19 items passed, 2049 s
+    PASS  clocks       22 of 22 items passed, 2049 s
+    PASS  sdc          24 of 24 items passed, 2050 s
+    PASS  power        5 of 5 items passed, 2245 s
+    PASS  ir           2 of 2 items passed, 2595 s
+    PASS  macros       15 of 15 items passed, 2687 s
+    PASS  routing      6 of 6 items passed, 2891 s
+    PASS  drc          3 of 3 items passed, 3103 s
+    FAIL  gatesim      22 of 24 items passed, 3258 s
+    PASS  rtl          7 of 7 items passed, 3715 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        2 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+
+The first run of the rebuild, on commit d482dae before the record was
+committed, had failed its record check on four figures, against the
+earlier build's record.
 
 5. Not checked
 ==============
