@@ -216,7 +216,10 @@ starts where entry r ends.
 -------------
 
 Descriptors and registers hold the low 32 bits of a byte address. The
-register MEM_BASE_HI supplies bits [39:32] of every memory access. An array
+register MEM_BASE_HI supplies bits [39:32] of every memory access. A
+descriptor takes the value that MEM_BASE_HI holds when it starts, and keeps
+it for all its reads and writes. An inbox write takes the value that the
+register holds when its beat opens. An array
 must not cross a 4 GiB boundary.
 
 4. Registers
@@ -575,8 +578,9 @@ wait at the link, since net_rx_ready is low.
 
 A configuration reset (rst_cfg_n) clears every register of section 4 but the
 counters and discards the queued descriptors. A descriptor already running
-in the core runs to its end, and its completion is not reported. CTRL.LINK_EN
-falls to 0, so the link stops after the packet in flight.
+in the core runs to its end in its own address window (section 3.4), and
+its completion is not reported. CTRL.LINK_EN falls to 0, so the link stops
+after the packet in flight.
 
 A link reset (rst_net_n) clears the link registers and both network queues.
 The transmit packets that were in the queue are counted in CNT_LOST_TX, the

@@ -167,6 +167,7 @@ module abacot_smt
   );
 
   logic [DESC_BITS-1:0]         desc;
+  logic [7:0]                   desc_base_hi;
   logic                         desc_start;
   logic                         clear;
   logic                         sort_clear;
@@ -194,6 +195,7 @@ module abacot_smt
     .desc_valid     (desc_valid),
     .desc_word      (desc_word),
     .cmd_clear      (cmd_clear),
+    .mem_base_hi    (mem_base_hi),
     .desc_pop       (desc_pop),
     .done_event     (done_event),
     .done_error     (done_error),
@@ -203,6 +205,7 @@ module abacot_smt
     .drop_event     (drop_event),
     .counters       (counters),
     .desc           (desc),
+    .desc_base_hi   (desc_base_hi),
     .desc_start     (desc_start),
     .clear          (clear),
     .sort_clear     (sort_clear),
@@ -230,7 +233,7 @@ module abacot_smt
   // descriptor is queued or running and no read is owed. Their inputs from the
   // generator move only while a descriptor runs. The readies and read beats of
   // the arbiter and the ALU are used only with the unit's own request or output
-  // valid, and mem_base_hi only when a read request is loaded. The writer's
+  // valid, and desc_base_hi only when a read request is loaded. The writer's
   // descriptor path stops with them, behind u_wr_gate, and its write channels
   // and inbox stay on clk_core.
   logic                         rda_clk;
@@ -369,7 +372,7 @@ module abacot_smt
     .scan_en        (scan_en),
     .desc           (desc),
     .desc_start     (desc_start),
-    .mem_base_hi    (mem_base_hi),
+    .mem_base_hi    (desc_base_hi),
     .ar_valid       (rda_ar_valid),
     .ar_ready       (rda_ar_ready),
     .ar_addr        (rda_ar_addr),
@@ -422,7 +425,7 @@ module abacot_smt
     .scan_en        (scan_en),
     .desc           (desc),
     .desc_start     (desc_start),
-    .mem_base_hi    (mem_base_hi),
+    .mem_base_hi    (desc_base_hi),
     .ar_valid       (rdb_ar_valid),
     .ar_ready       (rdb_ar_ready),
     .ar_addr        (rdb_ar_addr),
@@ -614,6 +617,7 @@ module abacot_smt
     .desc           (desc),
     .desc_start     (desc_start),
     .clear          (clear),
+    .desc_base_hi   (desc_base_hi),
     .mem_base_hi    (mem_base_hi),
     .inbox_addr     (inbox_addr),
     .inbox_limit    (inbox_limit),

@@ -15,6 +15,7 @@ module dseq
   input  logic                   desc_valid,
   input  logic [DESC_BITS-1:0]   desc_word,
   input  logic                   cmd_clear,
+  input  logic [7:0]             mem_base_hi,
   output logic                   desc_pop,
   output logic                   done_event,
   output logic                   done_error,
@@ -26,6 +27,7 @@ module dseq
 
   // Core units
   output logic [DESC_BITS-1:0]   desc,
+  output logic [7:0]             desc_base_hi,
   output logic                   desc_start,
   output logic                   clear,
   output logic                   sort_clear,
@@ -189,9 +191,12 @@ module dseq
     .clk_out    (desc_clk)
   );
 
+  // The descriptor keeps the window it started in, since a configuration
+  // reset clears MEM_BASE_HI while the descriptor runs on to its end.
   always_ff @(posedge desc_clk) begin
     if (take) begin
-      desc <= desc_word;
+      desc         <= desc_word;
+      desc_base_hi <= mem_base_hi;
     end
   end
 

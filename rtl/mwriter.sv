@@ -13,6 +13,7 @@ module mwriter
   input  logic [DESC_BITS-1:0] desc,
   input  logic                 desc_start,
   input  logic                 clear,
+  input  logic [7:0]           desc_base_hi,
   input  logic [7:0]           mem_base_hi,
   input  logic [31:0]          inbox_addr,
   input  logic [31:0]          inbox_limit,
@@ -725,11 +726,11 @@ module mwriter
       aw_len  <= 4'd0;
     end else if (aux_start) begin
       aw_id   <= AXI_ID_AUX[1:0];
-      aw_addr <= {mem_base_hi, aux_beat};
+      aw_addr <= {desc_base_hi, aux_beat};
       aw_len  <= 4'd0;
     end else if (out_start) begin
       aw_id   <= AXI_ID_OUTPUT[1:0];
-      aw_addr <= {mem_base_hi, ob_addr};
+      aw_addr <= {desc_base_hi, ob_addr};
       aw_len  <= 4'(burst_len - 5'd1);
     end
   end

@@ -130,7 +130,7 @@ module mwriter_tb;
 
   mwriter u_dut (
     .clk(clk), .desc_clk(desc_clk), .reset(reset), .scan_en(1'b0), .desc(desc), .desc_start(desc_start), .clear(clear),
-    .mem_base_hi(mem_base_hi), .inbox_addr(inbox_addr), .inbox_limit(inbox_limit),
+    .desc_base_hi(mem_base_hi), .mem_base_hi(mem_base_hi), .inbox_addr(inbox_addr), .inbox_limit(inbox_limit),
     .in_valid(in_valid), .in_ready(in_ready), .in_elem(in_elem), .in_run_end(in_run_end),
     .in_desc_end(in_desc_end), .in_empty(in_empty),
     .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_elem(rx_elem),

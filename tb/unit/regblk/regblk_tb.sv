@@ -153,6 +153,7 @@ module regblk_tb;
     .desc_valid     (desc_valid),
     .desc_word      (desc_word),
     .cmd_clear      (cmd_clear),
+    .mem_base_hi    (mem_base_hi),
     .desc_pop       (desc_pop),
     .done_event     (done_event),
     .done_error     (done_error),
