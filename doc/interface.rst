@@ -193,7 +193,9 @@ that each descriptor kind states. Every input array address is 8-byte
 aligned. A CSR result is an element array in (row, column) order together
 with a row-pointer array of ROWS + 1 unsigned 32-bit entries, in which entry
 r is the number of result elements whose row is below r. Entry r of the
-row-pointer array at byte address P is at P + 4r.
+row-pointer array at byte address P is at P + 4r. The row pointers are defined
+only for a result of one run. A MERGE of more than SORTER_WAYS runs gives
+several, and its row pointers are then undefined.
 
 3.3 Run table
 -------------
@@ -273,6 +275,8 @@ Offset   Name               Access  Description
 0x0B8    CNT_DROP_WRITE     RO      Packets of inbox beats whose write
                                     response was an error, section 6.1
 =======  =================  ======  ==========================================
+
+Bits that the table does not name read 0 and ignore writes. CMD reads 0.
 
 Counters are 32 bits and wrap. CMD.CLEAR sets every counter and the inbox
 index to 0. Every counter is kept in the core domain (the link-domain
@@ -403,6 +407,8 @@ coordinate, one run-table entry for every non-empty result run is written at
 AUX_ADDR. With FORMAT CSR, ROWS + 1 row pointers are written at AUX_ADDR,
 which then needs only 4-byte alignment, and no run table is written.
 
+The result arrays must not overlap an input array or the run table.
+
 5.4 Execution and completion
 ----------------------------
 
@@ -415,9 +421,10 @@ and LAST_RUNS are updated, CNT_DESC_DONE counts, and IRQ_STATUS.DONE is set.
 A descriptor fails, writes nothing and completes at once, when KIND, SEMIRING
 and FORMAT don't form a valid pair (SEMIRING 3, FORMAT 3, remote with a kind
 other than MULTIPLY, CSR with MULTIPLY, FIXED with a kind other than MERGE,
-FIXED with B_COUNT 0) or when an address field that the kind uses has bits
-[2:0] set (AUX_ADDR with CSR: bits [1:0]). A descriptor that receives an
-error response still runs to its end, and then completes as failed. A failed
+FIXED with B_COUNT 0) or when an address field that the kind uses, whatever
+its count, has bits [2:0] set (AUX_ADDR with CSR: bits [1:0]). A descriptor
+that receives an error response still runs to its end, and then completes as
+failed. A failed
 descriptor sets IRQ_STATUS.ERROR and LAST_STATUS[0].
 
 An empty input gives an empty result: no element and no run-table entry, and
@@ -570,17 +577,21 @@ offers nothing (every valid and ready that it drives is low).
 A core reset (rst_core_n) clears the running descriptor, the counters, the
 inbox index, and the receive queue's reader, and starts a network queue
 reset (section 7.3). The register block
-discards the running and the queued descriptors, sets IRQ_STATUS.ABORT and
-LAST_STATUS[1] if any descriptor was running or queued, and refuses pushes
-until the core has left reset. The link domain holds both queues in reset
-until the core has left reset (section 7.3). Packets that arrive meanwhile
+discards the running and the queued descriptors and refuses pushes until the
+core has left reset. If any descriptor was running or queued, it sets
+IRQ_STATUS.ABORT, sets LAST_STATUS to 2 and leaves LAST_ELEMENTS and
+LAST_RUNS unchanged. The link domain holds both queues in reset until the
+core has left reset (section 7.3). Packets that arrive meanwhile
 wait at the link, since net_rx_ready is low.
 
 A configuration reset (rst_cfg_n) clears every register of section 4 but the
 counters and discards the queued descriptors. A descriptor already running
 in the core runs to its end in its own address window (section 3.4), and
-its completion is not reported. CTRL.LINK_EN falls to 0, so the link stops
-after the packet in flight.
+its completion is not reported. CNT_DESC_DONE counts it, and DONE and the
+LAST_ registers are not set. CTRL.LINK_EN falls to 0, so the link stops
+after the packet in flight. Received packets already in an inbox beat are
+written to it. The rest find INBOX_LIMIT at 0 and are counted in
+CNT_DROP_OVERFLOW.
 
 A link reset (rst_net_n) clears the link registers and both network queues.
 The transmit packets that were in the queue are counted in CNT_LOST_TX, the
