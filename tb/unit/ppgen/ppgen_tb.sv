@@ -499,6 +499,49 @@ module ppgen_tb;
     end
   endtask
 
+  // Rate over a repeating pattern of row and column lengths, both streams
+  // always valid; a column or row of 0 leaves that index out of A or B
+  int mix_rows[$];
+  int mix_columns[$];
+
+  task automatic run_mix(input string name, input int k_count, input logic check_rate);
+    int          cycles;
+    real         rate;
+    logic [15:0] k;
+    logic [15:0] other;
+    int          length;
+    a_array.delete();
+    b_array.delete();
+    k = 16'd2;
+    for (int n = 0; n < k_count; n++) begin
+      other  = 16'(sequence_draws.range(3000));
+      length = mix_columns[n % mix_columns.size()];
+      for (int e = 0; e < length; e++) begin
+        a_array.push_back({other, k, random_value()});
+        other = other + 16'(sequence_draws.range(40, 1));
+      end
+      other  = 16'(sequence_draws.range(3000));
+      length = mix_rows[n % mix_rows.size()];
+      for (int e = 0; e < length; e++) begin
+        b_array.push_back({k, other, random_value()});
+        other = other + 16'(sequence_draws.range(40, 1));
+      end
+      k = k + 16'd1;
+    end
+    stall_percent    = 0;
+    a_gap_percent    = 0;
+    b_gap_percent    = 0;
+    max_rewind_delay = 12;
+    run(name, SEMIRING_OR_AND, 1'b0, 20000);
+    cycles = last_cycle - first_cycle + 1;
+    rate   = real'(received) / real'(cycles);
+    $display("FIGURE %s products %0d cycles %0d rate %.3f", name, received, cycles, rate);
+    if (check_rate && rate < 0.99) begin
+      errors++;
+      $display("MISMATCH %s: %0d products took %0d cycles", name, received, cycles);
+    end
+  endtask
+
   int random_tests = 120;
 
   initial begin
@@ -534,6 +577,40 @@ module ppgen_tb;
     run_throughput("throughput_3", SEMIRING_MIN_PLUS, 3, 4, 120);
     run_throughput("throughput_16", SEMIRING_OR_AND, 16, 3, 40);
     run_throughput("throughput_7", SEMIRING_PLUS_TIMES, 7, 5, 60);
+
+    // Rows of 1 to 16 behind one another under short columns
+    mix_rows    = '{1, 16};
+    mix_columns = '{1};
+    run_mix("mix_rows_1_16_columns_1", 80, 1'b1);
+    mix_rows    = '{4, 16};
+    mix_columns = '{2};
+    run_mix("mix_rows_4_16_columns_2", 80, 1'b1);
+    mix_rows    = '{1, 1, 1, 16};
+    mix_columns = '{1};
+    run_mix("mix_rows_1_1_1_16_columns_1", 80, 1'b1);
+    mix_rows    = '{16, 1, 2, 16, 5, 1, 9};
+    mix_columns = '{1, 2, 1};
+    run_mix("mix_rows_1_to_16_columns_1_2", 84, 1'b1);
+    mix_rows    = '{3, 16, 1, 12};
+    mix_columns = '{4, 1, 3};
+    run_mix("mix_rows_1_to_16_columns_1_to_4", 96, 1'b1);
+    mix_rows    = '{1};
+    mix_columns = '{1};
+    run_mix("mix_rows_1_columns_1", 200, 1'b1);
+    mix_rows    = '{16};
+    mix_columns = '{1};
+    run_mix("mix_rows_16_columns_1", 40, 1'b1);
+
+    // Known limits: B rows passed with no column, rewinds of longer rows
+    mix_rows    = '{1, 16};
+    mix_columns = '{1, 1, 0};
+    run_mix("mix_rows_1_16_columns_0_1", 84, 1'b0);
+    mix_rows    = '{20, 1};
+    mix_columns = '{2};
+    run_mix("mix_rows_20_1_columns_2", 60, 1'b0);
+    mix_rows    = '{40};
+    mix_columns = '{3};
+    run_mix("mix_rows_40_columns_3", 30, 1'b0);
 
     // Long rows taken in segments with rewinds, and a held sorter group
     stall_percent = 10;
