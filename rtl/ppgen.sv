@@ -194,70 +194,96 @@ module ppgen
   end
 
   // ---------------------------------------------------------------------------
-  // Row segment buffers, two of 16 entries
+  // Row store, 32 entries shared by up to four segments
   // ---------------------------------------------------------------------------
-  logic [15:0] segment_col   [2][SEGMENT];
-  logic [31:0] segment_value [2][SEGMENT];
-  logic [1:0]  segment_full;
-  logic [15:0] segment_row   [2];
-  logic [3:0]  segment_end   [2];
-  logic [1:0]  segment_more;
-  logic [1:0]  release_now;
-  logic [1:0]  close_now;
-  logic [3:0]  close_end     [2];
-  logic [1:0]  close_more;
+  // Segments are packed in load order and a segment can issue while it is
+  // still loading, so a row of 16 after a row of 1 needs no wait for a whole
+  // free buffer.
+  localparam int POOL     = 2 * SEGMENT;
+  localparam int RECORDS  = 4;
+
+  logic [15:0] pool_col   [POOL];
+  logic [31:0] pool_value [POOL];
+  logic [4:0]  pool_head;
+  logic [4:0]  pool_tail;
+  logic [5:0]  pool_count;
+
+  logic [RECORDS-1:0] segment_valid;
+  logic [RECORDS-1:0] segment_closed;
+  logic [RECORDS-1:0] segment_more;
+  logic [15:0]        segment_row [RECORDS];
+  logic [3:0]         segment_end [RECORDS];
+  logic [1:0]         read_segment;
+  logic [1:0]         write_segment;
+  logic [2:0]         segment_count;
+
+  logic        head_valid;
+  logic        head_closed;
+  logic        head_more;
+  logic [15:0] head_row;
+  logic [3:0]  head_end;
+  logic [1:0]  next_segment;
+  logic        next_valid;
+  logic [15:0] next_row;
+  logic        release_now;
+
+  assign head_valid   = segment_valid[read_segment];
+  assign head_closed  = segment_closed[read_segment];
+  assign head_more    = segment_more[read_segment];
+  assign head_row     = segment_row[read_segment];
+  assign head_end     = segment_end[read_segment];
+  assign next_segment = read_segment + 2'd1;
+  assign next_valid   = segment_valid[next_segment];
+  assign next_row     = segment_row[next_segment];
 
   // ---------------------------------------------------------------------------
   // Segment loader
   // ---------------------------------------------------------------------------
-  logic        write_ptr;
   logic [4:0]  load_count;
   logic [15:0] load_row;
   logic        b_done;
   logic        draining;
 
   logic        loading;
+  logic        pool_room;
+  logic        segment_room;
   logic        boundary;
   logic        store;
-  logic        store_buffer;
+  logic        store_opens;
+  logic [1:0]  store_segment;
   logic [3:0]  store_index;
   logic        store_closes;
   logic        store_more;
-  logic [1:0]  buffer_free;
 
-  assign loading     = (load_count != 5'd0);
-  assign buffer_free = ~segment_full | release_now;
+  assign loading      = (load_count != 5'd0);
+  assign pool_room    = (pool_count != 6'(POOL));
+  assign segment_room = (segment_count != 3'(RECORDS));
 
-  // The current segment ends before the head when the row changes or 16 are held
+  // The open segment ends before the head when the row changes or 16 are held
   assign boundary = loading && b_head_valid &&
                     ((b_head_row != load_row) || (load_count == 5'(SEGMENT)));
 
   always_comb begin
-    store        = 1'b0;
-    store_buffer = write_ptr;
-    store_index  = load_count[3:0];
-    b_pop        = 1'b0;
-    close_now    = 2'b00;
-    close_end[0] = load_count[3:0] - 4'd1;
-    close_end[1] = load_count[3:0] - 4'd1;
-    close_more   = 2'b00;
+    store         = 1'b0;
+    store_segment = write_segment;
+    store_index   = load_count[3:0];
+    b_pop         = 1'b0;
 
     if (draining) begin
       b_pop = b_head_valid;
     end else if (b_head_valid) begin
       if (boundary) begin
-        close_now[write_ptr]  = 1'b1;
-        close_more[write_ptr] = (b_head_row == load_row);
-        store_buffer          = ~write_ptr;
-        store_index           = 4'd0;
-        store                 = buffer_free[~write_ptr];
+        store_segment = write_segment + 2'd1;
+        store_index   = 4'd0;
+        store         = segment_room && pool_room;
       end else if (loading) begin
-        store = 1'b1;
-      end else if (buffer_free[write_ptr]) begin
-        store        = 1'b1;
-        store_index  = 4'd0;
+        store = pool_room;
+      end else begin
+        store       = segment_room && pool_room;
+        store_index = 4'd0;
       end
     end
+    store_opens = store && (store_index == 4'd0);
 
     // Close at once when the element after the stored one is in view
     store_closes = b_head.last ||
@@ -265,28 +291,50 @@ module ppgen
     store_more   = !b_head.last && (b_next_row == b_head_row);
     if (store) begin
       b_pop = 1'b1;
-      if (store_closes) begin
-        close_now[store_buffer]  = 1'b1;
-        close_end[store_buffer]  = store_index;
-        close_more[store_buffer] = store_more;
-      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (reset || start) begin
-      write_ptr  <= 1'b0;
-      load_count <= 5'd0;
+    if (reset || start || draining) begin
+      load_count     <= 5'd0;
+      write_segment  <= 2'd0;
+      read_segment   <= 2'd0;
+      segment_count  <= 3'd0;
+      segment_valid  <= '0;
+      segment_closed <= '0;
+      pool_head      <= 5'd0;
+      pool_tail      <= 5'd0;
+      pool_count     <= 6'd0;
     end else begin
-      if (draining) begin
-        load_count <= 5'd0;
-      end else if (store) begin
+      if (store) begin
         load_count <= store_closes ? 5'd0 : {1'b0, store_index} + 5'd1;
       end else if (boundary) begin
         load_count <= 5'd0;
       end
-      if (close_now[write_ptr] ^ close_now[~write_ptr]) begin
-        write_ptr <= ~write_ptr;
+      write_segment <= write_segment + 2'(boundary) + 2'(store && store_closes);
+
+      if (store) begin
+        pool_tail <= pool_tail + 5'd1;
+      end
+      if (release_now) begin
+        pool_head    <= pool_head + {1'b0, head_end} + 5'd1;
+        read_segment <= next_segment;
+      end
+      pool_count    <= pool_count + 6'(store) - (release_now ? {2'b0, head_end} + 6'd1 : 6'd0);
+      segment_count <= segment_count + 3'(store_opens) - 3'(release_now);
+
+      for (int segment = 0; segment < RECORDS; segment++) begin
+        if (release_now && read_segment == 2'(segment)) begin
+          segment_valid[segment]  <= 1'b0;
+          segment_closed[segment] <= 1'b0;
+        end
+        if (store_opens && store_segment == 2'(segment)) begin
+          segment_valid[segment] <= 1'b1;
+        end
+        if ((boundary && write_segment == 2'(segment)) ||
+            (store && store_closes && store_segment == 2'(segment))) begin
+          segment_closed[segment] <= 1'b1;
+        end
       end
     end
   end
@@ -298,35 +346,30 @@ module ppgen
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int buffer = 0; buffer < 2; buffer++) begin
-      for (int entry = 0; entry < SEGMENT; entry++) begin
-        if (store && store_buffer == 1'(buffer) && store_index == 4'(entry)) begin
-          segment_col[buffer][entry]   <= b_head.elem[47:32];
-          segment_value[buffer][entry] <= b_head.elem[31:0];
-        end
-      end
-      if (store && store_buffer == 1'(buffer) && store_index == 4'd0) begin
-        segment_row[buffer] <= b_head_row;
-      end
-      if (close_now[buffer]) begin
-        segment_end[buffer]  <= close_end[buffer];
-        segment_more[buffer] <= close_more[buffer];
+    for (int entry = 0; entry < POOL; entry++) begin
+      if (store && pool_tail == 5'(entry)) begin
+        pool_col[entry]   <= b_head.elem[47:32];
+        pool_value[entry] <= b_head.elem[31:0];
       end
     end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (reset || start) begin
-      segment_full <= 2'b00;
-    end else begin
-      segment_full <= (segment_full & ~release_now) | close_now;
+    for (int segment = 0; segment < RECORDS; segment++) begin
+      if (store_opens && store_segment == 2'(segment)) begin
+        segment_row[segment] <= b_head_row;
+      end
+      if (boundary && write_segment == 2'(segment)) begin
+        segment_end[segment]  <= load_count[3:0] - 4'd1;
+        segment_more[segment] <= (b_head_row == load_row);
+      end
+      if (store && store_closes && store_segment == 2'(segment)) begin
+        segment_end[segment]  <= store_index;
+        segment_more[segment] <= store_more;
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Join and product issue
   // ---------------------------------------------------------------------------
-  logic        read_ptr;
   logic        current_valid;
   logic [15:0] current_row;
   logic [15:0] current_col;
@@ -345,6 +388,7 @@ module ppgen
   logic        group_ok;
   logic        end_decided;
   logic        end_now;
+  logic        in_view;
   logic        last_position;
   logic        issue;
   logic        issue_end;
@@ -353,6 +397,7 @@ module ppgen
   logic        seeking;
   logic        seek_match;
   logic        product_last;
+  logic [4:0]  read_index;
 
   logic [4:0]           run_position;
   logic [WAY_BITS-1:0]  run_way;
@@ -363,56 +408,56 @@ module ppgen
   assign group_ok      = remote || !group_lead[2];
   assign end_decided   = end_known || current_last || a_head_valid;
   assign end_now       = end_known ? end_flag : (current_last || (a_head_col != current_col));
-  assign last_position = (position == segment_end[read_ptr]);
-  assign issue         = current_valid && advance && group_ok && (!last_position || end_decided);
+  assign read_index    = pool_head + {1'b0, position};
+
+  // An open segment issues up to the element before its newest, because only
+  // the next element tells whether a position is the last
+  assign in_view       = head_closed || ({1'b0, position} + 5'd1 < load_count);
+  assign last_position = head_closed && (position == head_end);
+  assign issue         = current_valid && advance && group_ok && in_view &&
+                         (!last_position || end_decided);
   assign product_last  = (run_position == 5'(LAST_IN_RUN)) || (last_position && end_now);
 
-  assign rewind_now = current_valid && end_decided && end_now && segment_more[read_ptr] &&
+  assign rewind_now = current_valid && end_decided && end_now && head_closed && head_more &&
                       !rewound && !rewind;
 
   assign seeking    = !current_valid && !rewind && running && !end_sent;
-  assign seek_match = a_head_valid && segment_full[read_ptr] && (a_head_col == segment_row[read_ptr]);
+  assign seek_match = a_head_valid && head_valid && (a_head_col == head_row);
   assign draining   = seeking && a_done;
-  assign issue_end  = draining && b_done && !segment_full[read_ptr] && advance;
+  assign issue_end  = draining && b_done && !head_valid && advance;
 
   always_comb begin
     a_pop       = 1'b0;
     take_head   = 1'b0;
     new_column  = 1'b0;
-    release_now = 2'b00;
+    release_now = 1'b0;
     if (issue && last_position) begin
       if (!end_now) begin
         a_pop     = 1'b1;
         take_head = 1'b1;
       end else begin
-        release_now[read_ptr] = 1'b1;
-        if (!segment_more[read_ptr] && a_head_valid && !rewind && segment_full[~read_ptr] &&
-            (a_head_col == segment_row[~read_ptr])) begin
+        release_now = 1'b1;
+        if (!head_more && a_head_valid && !rewind && next_valid && (a_head_col == next_row)) begin
           a_pop      = 1'b1;
           take_head  = 1'b1;
           new_column = 1'b1;
         end
       end
-    end else if (seeking) begin
-      if (a_done) begin
-        release_now[read_ptr] = segment_full[read_ptr];
-      end else if (a_head_valid) begin
-        if (seek_match) begin
-          a_pop      = 1'b1;
-          take_head  = 1'b1;
-          new_column = 1'b1;
-        end else if (segment_full[read_ptr] && (a_head_col > segment_row[read_ptr])) begin
-          release_now[read_ptr] = 1'b1;
-        end else if (segment_full[read_ptr] || b_done) begin
-          a_pop = 1'b1;
-        end
+    end else if (seeking && !a_done && a_head_valid) begin
+      if (seek_match) begin
+        a_pop      = 1'b1;
+        take_head  = 1'b1;
+        new_column = 1'b1;
+      end else if (head_closed && (a_head_col > head_row)) begin
+        release_now = 1'b1;
+      end else if (head_valid ? (a_head_col < head_row) : b_done) begin
+        a_pop = 1'b1;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (reset || start) begin
-      read_ptr       <= 1'b0;
       current_valid  <= 1'b0;
       rewind         <= 1'b0;
       rewound        <= 1'b0;
@@ -424,10 +469,6 @@ module ppgen
       a_done         <= (desc[DESC_A_COUNT_LSB +: COUNT_BITS] == 32'd0);
       b_done         <= (desc[DESC_B_COUNT_LSB +: COUNT_BITS] == 32'd0);
     end else begin
-      if (|release_now) begin
-        read_ptr <= ~read_ptr;
-      end
-
       if (take_head) begin
         current_valid <= 1'b1;
         end_known     <= 1'b0;
@@ -533,8 +574,8 @@ module ppgen
   always_ff @(posedge gated_clk) begin
     if (issue) begin
       p_a     <= current_value;
-      p_b     <= segment_value[read_ptr][position];
-      p_key   <= {current_row, segment_col[read_ptr][position]};
+      p_b     <= pool_value[read_index];
+      p_key   <= {current_row, pool_col[read_index]};
       p_way   <= run_way;
       p_group <= run_group;
       p_last  <= product_last;

@@ -611,6 +611,9 @@ module ppgen_tb;
     mix_rows    = '{40};
     mix_columns = '{3};
     run_mix("mix_rows_40_columns_3", 30, 1'b0);
+    mix_rows    = '{17, 40};
+    mix_columns = '{1};
+    run_mix("mix_rows_17_40_columns_1", 40, 1'b0);
 
     // Long rows taken in segments with rewinds, and a held sorter group
     stall_percent = 10;
