@@ -437,10 +437,14 @@ module ppgen
         take_head = 1'b1;
       end else begin
         release_now = 1'b1;
-        if (!head_more && a_head_valid && !rewind && next_valid && (a_head_col == next_row)) begin
-          a_pop      = 1'b1;
-          take_head  = 1'b1;
-          new_column = 1'b1;
+        if (!head_more && a_head_valid && !rewind && next_valid) begin
+          if (a_head_col == next_row) begin
+            a_pop      = 1'b1;
+            take_head  = 1'b1;
+            new_column = 1'b1;
+          end else if (a_head_col < next_row) begin
+            a_pop = 1'b1;
+          end
         end
       end
     end else if (seeking && !a_done && a_head_valid) begin
@@ -450,6 +454,11 @@ module ppgen
         new_column = 1'b1;
       end else if (head_closed && (a_head_col > head_row)) begin
         release_now = 1'b1;
+        if (next_valid && (a_head_col == next_row)) begin
+          a_pop      = 1'b1;
+          take_head  = 1'b1;
+          new_column = 1'b1;
+        end
       end else if (head_valid ? (a_head_col < head_row) : b_done) begin
         a_pop = 1'b1;
       end
