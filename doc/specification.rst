@@ -99,8 +99,8 @@ macros 3 to 5) and the two never contend for a macro write port.
 MULTIPLY uses the outer-product form. Reader A streams one A sub-block in CSC
 order and reader B streams the B row block in CSR order. The partial-product
 generator joins them on the inner index k. For each k it holds B(k,:) in a
-double-buffered segment of 16 elements and forms A(i,k) times B(k,j) for every
-pair, i-major and j-minor, which is a sorted sequence. A row of B longer than
+row store of 32 elements, in segments of at most 16, and forms A(i,k) times
+B(k,j) for every pair, i-major and j-minor, which is a sorted sequence. A row of B longer than
 16 elements is taken segment by segment, and reader A is rewound to the start
 of A(:,k) for each further segment.
 
@@ -193,7 +193,7 @@ Matrix readers A and B      mreader (x2)  clk_core    read requests, beat buffer
                                                       CSR, CSC and coordinate streams,
                                                       window refill in MERGE
 Read arbiter                axi_rd_arb    clk_core    shares the read port by ID        500     710
-Partial-product generator   ppgen         clk_core    join on k, B segment buffer,      10,000  11,348
+Partial-product generator   ppgen         clk_core    join on k, B row store,           10,000  11,348
                                                       semiring multiply, local or
                                                       remote routing, run cutting
 Semiring ALU                salu          clk_core    combines equal keys, EMUL         8,000   11,849
@@ -1617,11 +1617,42 @@ sorter_out_per_cycle is the lower of the two output rates. FIGURE
 merge_in_per_cycle is printed beside them. The MERGE input rate is a known
 limit (section 13.1).
 
-The generator keeps its own rate across a change of the inner index, because
-the B segment is double-buffered. A further B segment of the same inner index
+The generator keeps its own rate across a change of the inner index. Its row
+store holds up to four segments of B packed in load order, 32 elements in
+all, and a segment issues while it is still loading, up to the element before
+the newest one, because only the next element shows whether a position is the
+last of its segment. A row of 16 after a row of 1 thus waits for no free
+buffer, and the loader stays a few elements ahead of the products even where
+every A column holds one element. A further B segment of the same inner index
 needs A(:,k) again, and the rewind leaves a gap of up to one read latency,
 less the products still due from the previous segment. Rows of B of at most
 16 elements cost no rewind.
+
+Reader B delivers one element a cycle, so the generator takes one product a
+cycle wherever every row of B of at most 16 elements meets an A column of at
+least one element. A row of B without an A column passes through the store at
+one element a cycle with no product, and such mixes are bounded by the
+products over the B elements. An A column without a row of B costs one cycle.
+The rates of some mixes are listed in the following table. Each mix repeats
+its row lengths and its column lengths over the inner indices, and a length of
+0 leaves the index out of that array.
+
+====================  ================  ======
+Rows of B             Columns of A      Rate
+====================  ================  ======
+1, 16                 1                 1.000
+4, 16                 2                 1.000
+1, 1, 1, 16           1                 1.000
+3, 16, 1, 12          4, 1, 3           1.000
+1                     0, 1              0.503
+1, 16                 1, 1, 0           0.682
+0, 16                 1                 0.943
+17, 40                1                 0.943
+====================  ================  ======
+
+The rates are the FIGURE mix lines of the generator's unit testbench, which
+reads without latency and delays a rewind by up to 12 cycles. On the RTL of
+commit 456023d the first two mixes gave 0.531 and 0.833.
 
 6. Semiring ALU and FP32 pipelines
 ==================================
