@@ -1647,7 +1647,7 @@ Rows of B             Columns of A      Rate
 1                     0, 1              0.503
 1, 16                 1, 1, 0           0.682
 0, 16                 1                 0.943
-17, 40                1                 0.943
+17, 40                1                 0.941
 ====================  ================  ======
 
 The rates are the FIGURE mix lines of the generator's unit testbench, which
