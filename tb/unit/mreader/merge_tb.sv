@@ -298,6 +298,18 @@ module merge_tb;
     end
   end
 
+  // Skip tokens by their tag's lead over sort_group as they leave a reader
+  int skip_leads [8];
+
+  always @(posedge clk) begin
+    if (rda_ld_valid && rda_ld_ready && rda_ld_skip) begin
+      skip_leads[3'(rda_ld_group - sort_group)]++;
+    end
+    if (rdb_ld_valid && rdb_ld_ready && rdb_ld_skip) begin
+      skip_leads[3'(rdb_ld_group - sort_group)]++;
+    end
+  end
+
   always @(posedge clk) begin
     if (rda_ld_valid && rda_ld_ready && rda_ld_skip) begin
       skip_tokens++;
@@ -1404,6 +1416,164 @@ module merge_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Ways without a run behind a way out of credit
+  // ---------------------------------------------------------------------------
+  // Each run's keys are its index in the table, and the runs lie back to
+  // back from element 0. The tables hang if a way without a run left gets
+  // neither a skip token nor its end while the sweep waits for a way whose
+  // run has spent its credit.
+  task automatic runless_table(input string name, input int lengths [$]);
+    longint starts [$];
+    longint lens [$];
+    longint place;
+    place = 0;
+    foreach (lengths[n]) begin
+      for (int i = 0; i < lengths[n]; i++) begin
+        mem_table[longint'(32'h0240_0000 + 32'((place + i) * 8))] = {32'(n), 32'(i)};
+      end
+      mem_table[longint'(32'h0248_0000 + 32'(n * 8))] = {32'(lengths[n]), 32'(place)};
+      starts.push_back(place);
+      lens.push_back(lengths[n]);
+      place += lengths[n];
+    end
+    run_merge(name, KIND_MERGE, 0, 32'h0240_0000, lengths.size(), 32'h0248_0000, 0, starts, lens);
+  endtask
+
+  // Two groups of the pattern, a run-less stretch, one group with a run of
+  // 24 on the last way only, and a run-less tail of 22 groups. Head and
+  // back groups hold runs of 1 to head_len on every way, and the last head
+  // group runs of one, so that the sorter can pass it before the ways
+  // without a run have read the pattern's groups.
+  task automatic runless_shape(input string name, input int pattern [$], input int stretch, input int head,
+                               input int back, input int head_len = 40);
+    int lengths [$];
+    sequence_draws.restart(seed ^ name_seed(name));
+    for (int n = 0; n < head * K; n++) begin
+      lengths.push_back((n / K == head - 1) ? 1 : int'(sequence_draws.range(1, head_len)));
+    end
+    for (int g = 0; g < 2; g++) begin
+      foreach (pattern[w]) begin
+        lengths.push_back(pattern[w]);
+      end
+    end
+    for (int n = 0; n < stretch * K; n++) begin
+      lengths.push_back(0);
+    end
+    for (int w = 0; w < K; w++) begin
+      lengths.push_back((w == K - 1) ? 24 : 0);
+    end
+    for (int n = 0; n < 22 * K; n++) begin
+      lengths.push_back(0);
+    end
+    for (int n = 0; n < back * K; n++) begin
+      lengths.push_back(int'(sequence_draws.range(1, 40)));
+    end
+    runless_table(name, lengths);
+  endtask
+
+  // Random groups: run-less stretches of up to 24 groups, and runs of up to
+  // 70 elements, which spend a way's credit within two groups, among ways
+  // without a run
+  task automatic runless_random(input string name, input int groups);
+    int lengths [$];
+    int g;
+    sequence_draws.restart(seed ^ name_seed(name));
+    g = 0;
+    while (g < groups) begin
+      int kind;
+      kind = int'(sequence_draws.range(0, 99));
+      if (kind < 15) begin
+        int count;
+        count = int'(sequence_draws.range(1, 24));
+        for (int n = 0; n < count * K; n++) begin
+          lengths.push_back(0);
+        end
+        g += count;
+      end else begin
+        int empty_pct;
+        empty_pct = int'(sequence_draws.range(0, 90));
+        for (int w = 0; w < K; w++) begin
+          lengths.push_back((int'(sequence_draws.range(0, 99)) < empty_pct) ? 0 : int'(sequence_draws.range(1, 70)));
+        end
+        g++;
+      end
+    end
+    runless_table(name, lengths);
+  endtask
+
+  task automatic runless_cases();
+    int latencies [$] = '{10, 30};
+    int pattern [$] = '{52, 0, 59, 0, 0, 47, 0, 57, 54, 0, 60, 34};
+    int one_way [$] = '{52, 0, 59, 45, 41, 47, 38, 57, 54, 49, 60, 34};
+    int stretches [$] = '{3, 20};
+    foreach (skip_leads[i]) begin
+      skip_leads[i] = 0;
+    end
+    ar_ready_pct = 100;
+    r_pct        = 100;
+    out_pct      = 100;
+    foreach (latencies[l]) begin
+      min_latency  = latencies[l];
+      max_latency  = latencies[l];
+      rate_latency = latencies[l];
+      foreach (stretches[s]) begin
+        int stretch;
+        stretch = stretches[s];
+        runless_shape($sformatf("runless five ways, %0d empty, at start at %0d", stretch, latencies[l]),
+                      pattern, stretch, 0, 0);
+        runless_shape($sformatf("runless way 1, %0d empty, at start at %0d", stretch, latencies[l]),
+                      one_way, stretch, 0, 0);
+        runless_shape($sformatf("runless five ways, %0d empty, in middle at %0d", stretch, latencies[l]),
+                      pattern, stretch, 6, 6);
+        runless_shape($sformatf("runless way 1, %0d empty, in middle at %0d", stretch, latencies[l]),
+                      one_way, stretch, 6, 6);
+        runless_shape($sformatf("runless five ways, %0d empty, after short runs at %0d", stretch, latencies[l]),
+                      pattern, stretch, 6, 6, 4);
+        runless_shape($sformatf("runless way 1, %0d empty, after short runs at %0d", stretch, latencies[l]),
+                      one_way, stretch, 6, 6, 4);
+      end
+      for (int n = 0; n < 6; n++) begin
+        runless_random($sformatf("runless random %0d at %0d", n, latencies[l]), 48);
+      end
+    end
+
+    // A way out of credit in the first group ahead of more run-less groups
+    // than the fold record can count, which then take ring positions
+    begin
+      int lengths [$];
+      for (int w = 0; w < K; w++) begin
+        lengths.push_back((w == K - 1) ? 70 : (w % 3 == 0) ? 20 : 0);
+      end
+      for (int n = 0; n < 2800 * K; n++) begin
+        lengths.push_back(0);
+      end
+      for (int w = 0; w < K; w++) begin
+        lengths.push_back((w % 2 == 0) ? 5 : 0);
+      end
+      runless_table("runless long stretch at 30", lengths);
+    end
+
+    // Random tables under random latency and stalls
+    rate_latency = -1;
+    min_latency  = 2;
+    max_latency  = 40;
+    ar_ready_pct = 80;
+    r_pct        = 85;
+    out_pct      = 90;
+    for (int n = 0; n < 6; n++) begin
+      runless_random($sformatf("runless random %0d with stalls", n), 48);
+    end
+    $display("FIGURE merge_runless skip tokens by lead over sort_group: %0d at 0, %0d at 1, %0d at 2, %0d at 3, %0d other",
+             skip_leads[0], skip_leads[1], skip_leads[2], skip_leads[3],
+             skip_leads[4] + skip_leads[5] + skip_leads[6] + skip_leads[7]);
+    min_latency  = 2;
+    max_latency  = 40;
+    ar_ready_pct = 80;
+    r_pct        = 85;
+    out_pct      = 90;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Fold record at the end of a table, at desc_start and across a reset
   // ---------------------------------------------------------------------------
   // Lengths of a table of groups, empty on every way from first_empty to
@@ -1850,6 +2020,7 @@ module merge_tb;
     if (rate_set == "" || rate_set == "heavy") heavy_cases();
     if (rate_set == "" || rate_set == "review") review_cases();
     if (rate_set == "" || rate_set == "stretches") stretch_cases();
+    if (rate_set == "" || rate_set == "runless") runless_cases();
     if (rate_set == "entries") entry_cases();
     if (rate_set == "heavy_long") heavy_long_cases();
     if (rate_set == "review_group") review_group_cases();
