@@ -1319,6 +1319,25 @@ the data requests. A way sends at most one skip token every second group, and
 only where two or more of its runs in a row are empty in groups that hold
 runs on other ways. A table without such runs sends none.
 
+A way that has no run, owes no entry and has caught up with the sweep
+before it has ended learns nothing more of the table until the sweep moves
+on. When its floor is sort_group - 1, its hole stands at the start of the
+group being emitted, and the way then sends a skip token tagged K at once,
+where (K - sort_group) mod 8 is 0, 1 or 2. The sweep can be held by the room
+rule above for a way whose run has spent its 64 credits, and that credit
+returns only as the array passes the waiting way. Without the token such a
+table stopped for good, with no element emitted where the credit ran out in
+the first two groups (section 13.2).
+
+With the token the wait cannot close on itself. While the array waits at
+the hole of a way at the sweep pointer whose floor equals K, every group
+tagged below sort_group has been emitted in full. A way that holds the sweep
+stands further back in the ring, where every group is tagged below
+sort_group, so it has no element left to request there and no credit to
+wait for. It steps up to the sweep pointer, the sweep moves on, and the
+waiting way finds its next run, the end of the table or a skip of three
+groups.
+
 In the following example, with tags counted without the modulo, a way has
 a run in group 10, empty runs in groups 11 to 15 and a run in group 16, and
 other ways have runs in every group.
@@ -2507,6 +2526,35 @@ listed misses of the merge unit testbench. With seed 1 the longest stops
 are 212 to 371 cycles for 64 groups and 343 to 584 for 100, and most of
 the lost cycles are holes of ways that wait for the sweep (62 to 399) or
 whose data is in flight (40 to 99).
+
+Ways without a run can also wait behind a way whose run has spent its
+credit. In the following table two groups hold runs of 52, 0, 59, 0, 0, 47,
+0, 57, 54, 0, 60 and 34 elements on ways 0 to 11, and 3 groups without a
+run, one group with a run of 24 on way 11 and 22 groups without a run follow.
+Way 11 spends its 64 credits in group 1 and holds the sweep, the fold record
+is held behind it, and the later groups fill the ring before the sweep has
+found the end of the table. The empty ways then know only the first three
+tags. Their skip token at the sweep pointer (section 5.8) opens the start
+gate, and the table merges at 1.000 once its first element has left. The
+figures below are from the merge unit testbench (+rate_set=runless, seed 1).
+
+=====================================  =============  ====================
+Table                                  Read latency   First element after
+                                                      desc_start
+=====================================  =============  ====================
+Five empty ways, 3 empty groups        10             315 cycles
+Five empty ways, 3 empty groups        30             352 cycles
+Five empty ways, 20 empty groups       10             309 cycles
+Five empty ways, 20 empty groups       30             380 cycles
+Way 1 empty, 3 empty groups            10             403 cycles
+Way 1 empty, 3 empty groups            30             473 cycles
+=====================================  =============  ====================
+
+On the RTL of commit 456023d none of these tables put out an element. The
+same shape after six groups of short runs, whose last group holds runs of
+one, stopped after about 170 elements at 30 cycles, because the array
+reached the pattern's first group while the empty ways knew no tag more
+than two groups ahead of it.
 
 13.3 Short runs on every way
 ----------------------------

@@ -448,6 +448,7 @@ module mreader
   logic [NW-1:0] lead_ok;
   logic [NW-1:0] fetch_ok;
   logic [NW-1:0] skip_due;
+  logic [2:0]    skip_group [NW];
   logic [NW-1:0] load_ok;
   logic [NW-1:0] step_ok;
   logic [NW-1:0] swept;
@@ -513,6 +514,11 @@ module mreader
   // floor up to known_group, and once that reaches sort_group + 3 a skip
   // token with that tag moves the way's bound in the sorter past the empty
   // groups.
+  //
+  // A way without a run that has caught up with the sweep, and whose bound
+  // the sorter has reached, sends its skip token at once, tagged with the
+  // last group it knows. The sweep may be held by a way whose run is out of
+  // credit, and that credit returns only once the sorter passes this way.
   always_comb begin
     for (int j = 0; j < NW; j++) begin
       logic [2:0] ahead;
@@ -537,8 +543,11 @@ module mreader
       lead_ok[j]         = ~mode_lead | ~ahead[2];
       fetch_ok[j]        = fetch_ahead <= 3'd4;
       skip_due[j]        = mode_table & ~way_done[j] & ~group_hold &
-                           ((known_ahead == 3'd3) | (known_ahead == 3'd4)) &
-                           ((floor_ahead == 3'd7) | (floor_ahead <= 3'd1));
+                           (((known_ahead == 3'd3) | (known_ahead == 3'd4)) &
+                            ((floor_ahead == 3'd7) | (floor_ahead <= 3'd1)) |
+                            ~way_has_run[j] & ~way_pending[j] & ~swept[j] & ~sweep_done &
+                            (known_ahead <= 3'd2) & (floor_ahead == 3'd7));
+      skip_group[j]      = (known_ahead <= 3'd2) ? known_group : sort_group + 3'd3;
       credit_ok[j]       = ~mode_credit | credit_fill[j] | credit_tail[j];
       credit_block_ok[j] = way_credit[j] >= b_count[6:0];
       load_ok[j]         = ~mode_table & ~way_has_run[j] & ~way_pending[j] & ~way_done[j] &
@@ -634,6 +643,7 @@ module mreader
   logic        fire_has_run;
   logic        fire_pending;
   logic        fire_skip;
+  logic [2:0]  fire_skip_group;
   logic        fire_step;
   logic        fire_swept;
   logic        fire_group_any;
@@ -650,6 +660,7 @@ module mreader
     fire_has_run = way_has_run[0];
     fire_pending = way_pending[0];
     fire_skip    = skip_due[0];
+    fire_skip_group = skip_group[0];
     fire_step    = step_ok[0];
     fire_swept   = swept[0];
     fire_ring    = way_ring[0];
@@ -665,6 +676,7 @@ module mreader
         fire_has_run = way_has_run[j];
         fire_pending = way_pending[j];
         fire_skip    = skip_due[j];
+        fire_skip_group = skip_group[j];
         fire_step    = step_ok[j];
         fire_swept   = swept[j];
         fire_ring    = way_ring[j];
@@ -722,7 +734,7 @@ module mreader
       s1_rem    <= fire_rem;
       s1_credit <= fire_credit;
       s1_cursor <= fire_cursor;
-      s1_group  <= fire_skip ? sort_group + 3'd3 : fire_step ? fire_next_group : fire_group;
+      s1_group  <= fire_skip ? fire_skip_group : fire_step ? fire_next_group : fire_group;
       // A step past the last swept group finds no entry and ends the way
       s1_read   <= fire_any;
       s1_fold   <= fire_fold;
