@@ -355,6 +355,7 @@ module abacot_smt
   // Run table sweep of reader A, shared with reader B
   logic [SWEEP_RING-1:0]        sweep_ring;
   logic [SWEEP_RING-1:0]        sweep_short;
+  logic [SWEEP_RING-1:0][SORTER_WAYS-1:0] sweep_own;
   logic [$clog2(SWEEP_RING):0]  sweep_wr;
   logic                         fold_valid;
   logic [$clog2(SWEEP_RING):0]  fold_pos;
@@ -396,11 +397,13 @@ module abacot_smt
     .sort_group     (sort_group),
     .sweep_ring_out (sweep_ring),
     .sweep_short_out(sweep_short),
+    .sweep_own_out  (sweep_own),
     .sweep_wr_out   (sweep_wr),
     .sweep_done_out (sweep_done),
     .sweep_room_out (),
     .sweep_ring_in  ('0),
     .sweep_short_in ('0),
+    .sweep_own_in   ('0),
     .sweep_wr_in    ('0),
     .fold_valid_out (fold_valid),
     .fold_pos_out   (fold_pos),
@@ -449,11 +452,13 @@ module abacot_smt
     .sort_group     (sort_group),
     .sweep_ring_out (),
     .sweep_short_out(),
+    .sweep_own_out  (),
     .sweep_wr_out   (),
     .sweep_done_out (),
     .sweep_room_out (sweep_room_b),
     .sweep_ring_in  (sweep_ring),
     .sweep_short_in (sweep_short),
+    .sweep_own_in   (sweep_own),
     .sweep_wr_in    (sweep_wr),
     .fold_valid_out (),
     .fold_pos_out   (),

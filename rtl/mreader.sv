@@ -50,6 +50,8 @@ module mreader
   input  logic [SWEEP_RING-1:0]       sweep_ring_in,
   output logic [SWEEP_RING-1:0]       sweep_short_out,
   input  logic [SWEEP_RING-1:0]       sweep_short_in,
+  output logic [SWEEP_RING-1:0][SORTER_WAYS-1:0] sweep_own_out,
+  input  logic [SWEEP_RING-1:0][SORTER_WAYS-1:0] sweep_own_in,
   input  logic [$clog2(SWEEP_RING):0] sweep_wr_in,
   input  logic                        sweep_done_in,
   input  logic [SWEEP_DEPTH-1:0]      sweep_room_in,
@@ -181,12 +183,12 @@ module mreader
   logic [6:0]  way_credit [NW];
   logic [NW-1:0] way_has_run;
   logic [NW-1:0] way_pending;
-  logic [1:0]    way_owed [NW];
+  logic [2:0]    way_owed [NW];
   logic [NW-1:0] way_done;
 
   always_comb begin
     for (int j = 0; j < NW; j++) begin
-      way_pending[j] = way_owed[j] != 2'd0;
+      way_pending[j] = way_owed[j] != 3'd0;
     end
   end
 
@@ -201,6 +203,8 @@ module mreader
   logic [RING-1:0]     ring_any;
   logic [RING-1:0]     ring_short;
   logic [RING_PTR-1:0] sweep_wr;
+  // One bit a way and group, set when the way's own entry is not empty
+  logic [RING-1:0][SORTER_WAYS-1:0] ring_own;
 
   // Fold record: run-less groups past the first FOLD_GAP in a row take no ring
   // position, and a way stepping at the record's position first moves its
@@ -209,15 +213,25 @@ module mreader
   logic [RING_PTR-1:0] fold_pos;
   logic [15:0]         fold_skip;
 
-  // Next run of one way, read while its current run still has data to request
+  // Next runs of one way, read while its current run still has data to
+  // request. The slot's way may owe or hold up to SLOT_DEPTH of them.
+  localparam int SLOT_DEPTH = 4;
+
   logic          slot_wait;
   logic          slot_sent;
   logic          slot_full;
   logic          slot_due;
+  logic          slot_busy;
+  logic          slot_space;
+  logic          slot_step;
+  logic [2:0]    slot_owed;
+  logic [2:0]    slot_count;
+  logic [1:0]    slot_wr;
+  logic [1:0]    slot_rd;
   logic [LW-1:0] slot_way;
-  logic [28:0]   slot_addr;
-  logic [31:0]   slot_length;
-  logic [2:0]    slot_group;
+  logic [28:0]   slot_addr   [SLOT_DEPTH];
+  logic [31:0]   slot_length [SLOT_DEPTH];
+  logic [2:0]    slot_group  [SLOT_DEPTH];
 
   // Second entry of a way without a run, parked while the way's first run
   // still has data to request
@@ -403,6 +417,7 @@ module mreader
   logic [31:0]   s1_cursor;
   logic [2:0]    s1_group;
   logic          s1_read;
+  logic          s1_fetch;
   logic                s1_fold;
   logic          s1_contest;
 
@@ -415,6 +430,7 @@ module mreader
   logic [31:0]   s2_cursor;
   logic [2:0]    s2_group;
   logic          s2_read;
+  logic          s2_fetch;
   logic                s2_fold;
   logic [6:0]    s2_limit;
   logic          s2_limit_is_rem;
@@ -429,6 +445,7 @@ module mreader
   logic [31:0]   s3_cursor;
   logic [2:0]    s3_group;
   logic          s3_read;
+  logic          s3_fetch;
   logic                s3_fold;
   logic          s3_ok;
   logic [5:0]    s3_len;
@@ -451,6 +468,8 @@ module mreader
   logic [NW-1:0] load_ok;
   logic [NW-1:0] step_ok;
   logic [NW-1:0] swept;
+  logic [NW-1:0] own_here;
+  logic [NW-1:0] pass_here;
   logic [NW-1:0] run_more;
   logic [NW-1:0] slot_room;
   logic [NW-1:0] park_room;
@@ -522,17 +541,21 @@ module mreader
       logic [2:0] floor_ahead;
       ahead       = way_group[j] - sort_group;
       fetch_ahead = way_next_group[j] - sort_group;
-      known_group = way_has_run[j] ? way_group[j] - 3'd1 : way_next_group[j] - 3'd1 - {1'b0, way_owed[j]};
+      known_group = way_has_run[j] ? way_group[j] - 3'd1 : way_next_group[j] - 3'd1 - way_owed[j];
       known_ahead = known_group - sort_group;
       floor_ahead = way_floor[j] - sort_group;
       in_pipe[j] = (s1_valid && s1_way == LW'(j)) ||
                    (s2_valid && s2_way == LW'(j)) ||
                    (s3_valid && s3_way == LW'(j));
       swept[j]   = way_ring[j] != sweep_wr;
+      own_here[j]  = ring_own[way_ring[j][RING_PTR-2:0]][W0 + j];
+      pass_here[j] = ring_any[way_ring[j][RING_PTR-2:0]] & ~own_here[j] &
+                     ~(fold_valid & (fold_pos == way_ring[j]) & ~way_folded[j]);
       run_more[j]  = (|way_rem[j][31:3]) | (way_rem[j][2] & (|way_rem[j][1:0]));
-      slot_room[j] = ~slot_wait & ~slot_full & ~((park_wait | park_full) & (park_way == LW'(j)));
-      park_room[j] = park_free & (way_owed[j] == 2'd1) & ~(slot_wait & (slot_way == LW'(j)));
-      spare_room[j] = ~slot_wait & ~slot_full & ~any_long & (way_owed[j] == 2'd1) &
+      slot_room[j] = (~slot_busy | (slot_way == LW'(j))) & slot_space &
+                     ~((park_wait | park_full) & (park_way == LW'(j)));
+      park_room[j] = park_free & (way_owed[j] == 3'd1) & ~(slot_busy & (slot_way == LW'(j)));
+      spare_room[j] = ~slot_busy & ~any_long & (way_owed[j] == 3'd1) &
                       ~(park_wait & (park_way == LW'(j)));
       lead_ok[j]         = ~mode_lead | ~ahead[2];
       fetch_ok[j]        = fetch_ahead <= 3'd4;
@@ -553,9 +576,14 @@ module mreader
       // knee of beats and credits their data requests cost it output
       // cycles. A way that finds the end of the table ahead waits for its
       // run and its entries before it ends.
+      // A group whose runs are all on other ways is passed without a read,
+      // but only by a way that owes no entry, because the tag of an owed
+      // entry is counted back from the way's next group.
       step_ok[j]         = mode_table & ~way_done[j] & fetch_ok[j] & ~group_hold &
-                           (way_has_run[j] ? run_more[j] & swept[j] & slot_room[j] & ~way_table_end[j]
-                                           : way_pending[j] ? (park_room[j] | spare_room[j]) & swept[j] & ~way_table_end[j] & beats_spare
+                           (way_has_run[j] ? swept[j] & ~way_table_end[j] &
+                                             (pass_here[j] ? ~way_pending[j] : run_more[j] & slot_room[j])
+                                           : way_pending[j] ? (park_room[j] | spare_room[j]) & swept[j] & ~way_table_end[j] &
+                                                              beats_spare & ~pass_here[j]
                                                             : swept[j] | sweep_done);
       cand[j] = ~in_pipe[j] &
                 (skip_due[j] | step_ok[j] | load_ok[j] |
@@ -638,6 +666,7 @@ module mreader
   logic        fire_swept;
   logic        fire_group_any;
   logic        fire_folded;
+  logic        fire_own;
   logic [RING_PTR-1:0] fire_ring;
   logic [2:0]  fire_next_group;
   logic [28:0] fire_addr;
@@ -654,6 +683,7 @@ module mreader
     fire_swept   = swept[0];
     fire_ring    = way_ring[0];
     fire_folded  = way_folded[0];
+    fire_own     = own_here[0];
     fire_next_group = way_next_group[0];
     fire_addr    = way_addr[0];
     fire_rem     = way_rem[0];
@@ -669,6 +699,7 @@ module mreader
         fire_swept   = swept[j];
         fire_ring    = way_ring[j];
         fire_folded  = way_folded[j];
+        fire_own     = own_here[j];
         fire_next_group = way_next_group[j];
         fire_addr    = way_addr[j];
         fire_rem     = way_rem[j];
@@ -725,6 +756,7 @@ module mreader
       s1_group  <= fire_skip ? sort_group + 3'd3 : fire_step ? fire_next_group : fire_group;
       // A step past the last swept group finds no entry and ends the way
       s1_read   <= fire_any;
+      s1_fetch  <= fire_any & fire_own;
       s1_fold   <= fire_fold;
       s1_contest <= contest;
     end
@@ -784,6 +816,7 @@ module mreader
       s2_way          <= s1_way;
       s2_group        <= s1_group;
       s2_read         <= s1_read;
+      s2_fetch        <= s1_fetch;
       s2_cursor       <= s1_cursor;
       s2_fold         <= s1_fold;
       s2_limit        <= limit;
@@ -864,6 +897,7 @@ module mreader
       s3_way      <= s2_way;
       s3_group    <= s2_group;
       s3_read     <= s2_read;
+      s3_fetch    <= s2_fetch;
       s3_fold     <= s2_fold;
       s3_addr     <= s2_addr;
       s3_ok       <= fit_ok;
@@ -894,7 +928,7 @@ module mreader
   assign next_beat  = first_beat + {23'd0, s3_span};
   assign end_offset = {6'd0, s3_addr[1:0]} + {2'd0, s3_len};
   assign s3_segment = s3_valid & s3_ok & (s3_op == OP_DATA);
-  assign s3_entry   = s3_valid & s3_ok & (s3_op == OP_TABLE) & s3_read;
+  assign s3_entry   = s3_valid & s3_ok & (s3_op == OP_TABLE) & s3_fetch;
   assign shared     = prev_open & ~prev_full & (first_beat + 27'd1 == prev_next_beat);
   assign new_beats  = s3_span - {3'd0, shared};
   assign needs_ar   = (s3_segment & (new_beats != 4'd0)) | s3_entry;
@@ -1022,10 +1056,10 @@ module mreader
   // more than the buffer's beats, so that each beat's use is known on
   // arrival. Data beats go to the beat
   // buffer, table entries and sweep beats are taken as they arrive and hold
-  // no beat. A way owes at most one entry, the ways that hold the park or
-  // the slot as a second park two, and the sweep SWEEP_DEPTH requests,
-  // which the queue holds exactly.
-  localparam int OTHERS    = NW + 2 + SWEEP_DEPTH;
+  // no beat. A way owes at most one entry, the way that holds the park two,
+  // the slot's way SLOT_DEPTH, and the sweep SWEEP_DEPTH requests, which
+  // the queue holds exactly.
+  localparam int OTHERS    = NW + SLOT_DEPTH + SWEEP_DEPTH;
   localparam int OTHER_PTR = $clog2(OTHERS);
   localparam int OWED_BITS = $clog2(BEATS + 2);
 
@@ -1226,6 +1260,7 @@ module mreader
     logic [4:0]  position;
     logic        any;
     logic        short;
+    logic [SORTER_WAYS-1:0] own;
     logic [4:0]  owed;
     logic [1:0]  requests;
     logic        tail;
@@ -1237,6 +1272,8 @@ module mreader
     logic        close;
     logic        close_any;
     logic        close_short;
+    logic [SORTER_WAYS-1:0] own_next;
+    logic [SORTER_WAYS-1:0] close_own;
     logic        fold;
     // Run-less groups written into the ring since the last group with a
     // run, held at FOLD_GAP
@@ -1260,13 +1297,20 @@ module mreader
       position_next = position;
       any_next      = any;
       short_next    = short;
+      own_next      = own;
       close         = 1'b0;
       close_any     = 1'b0;
       close_short   = 1'b0;
+      close_own     = '0;
       for (int i = 0; i < 4; i++) begin
         if (!first || 2'(i) >= skip) begin
           if (r_data[64 * i + 32 +: 32] != 32'd0) begin
             any_next = 1'b1;
+            for (int w = 0; w < SORTER_WAYS; w++) begin
+              if (position_next == 5'(w)) begin
+                own_next[w] = 1'b1;
+              end
+            end
           end
           if (r_data[64 * i + 32 +: 32] == 32'd0 || r_data[64 * i + 32 +: 32] > 32'd4) begin
             short_next = 1'b0;
@@ -1275,8 +1319,10 @@ module mreader
             close         = 1'b1;
             close_any     = any_next;
             close_short   = short_next;
+            close_own     = own_next;
             any_next      = 1'b0;
             short_next    = 1'b1;
+            own_next      = '0;
             position_next = 5'd0;
           end else begin
             position_next = position_next + 5'd1;
@@ -1345,6 +1391,7 @@ module mreader
         position   <= '0;
         any        <= 1'b0;
         short      <= 1'b1;
+        own        <= '0;
       end else begin
         if (sweep_push) begin
           sweep_beat <= sweep_beat + {23'd0, sweep_len};
@@ -1354,6 +1401,7 @@ module mreader
           position <= position_next;
           any      <= any_next;
           short    <= short_next;
+          own      <= own_next;
         end
       end
     end
@@ -1365,9 +1413,11 @@ module mreader
           if (r_sweep && close && !fold) begin
             ring_any[i]   <= close_any;
             ring_short[i] <= close_short;
+            ring_own[i]   <= close_own;
           end else if (tail) begin
             ring_any[i]   <= any;
             ring_short[i] <= 1'b0;
+            ring_own[i]   <= own;
           end
         end
       end
@@ -1375,6 +1425,7 @@ module mreader
 
     assign sweep_ring_out = ring_any;
     assign sweep_short_out = ring_short;
+    assign sweep_own_out   = ring_own;
     assign sweep_wr_out   = sweep_wr;
     assign sweep_done_out = sweep_done;
     assign fold_valid_out = fold_valid;
@@ -1387,6 +1438,8 @@ module mreader
     assign ring_any       = sweep_ring_in;
     assign ring_short     = sweep_short_in;
     assign sweep_short_out = '0;
+    assign ring_own       = sweep_own_in;
+    assign sweep_own_out  = '0;
     assign sweep_wr       = sweep_wr_in;
     assign sweep_done     = sweep_done_in;
     assign sweep_ring_out = '0;
@@ -1764,57 +1817,72 @@ module mreader
 
   // The entry's tag counts back from the way's next group by the entries
   // still owed, the oldest first
-  logic entry_last;
+  logic       entry_last;
+  logic [2:0] entry_owed;
+
+  assign entry_last = entry_owed == 3'd1;
 
   always_comb begin
     entry_ahead = way_has_run[0];
-    entry_group = way_next_group[0] - {1'b0, way_owed[0]};
-    entry_last  = way_owed[0] == 2'd1;
+    entry_group = way_next_group[0] - way_owed[0];
+    entry_owed  = way_owed[0];
     for (int j = 1; j < NW; j++) begin
       if (entry_way == LW'(j)) begin
         entry_ahead = way_has_run[j];
-        entry_group = way_next_group[j] - {1'b0, way_owed[j]};
-        entry_last  = way_owed[j] == 2'd1;
+        entry_group = way_next_group[j] - way_owed[j];
+        entry_owed  = way_owed[j];
       end
     end
   end
 
-  // Slot of the next run. The commit of the run's last data request keeps
-  // the way's run flag, and the slot is written through the write port in
-  // the next cycle, with the pipeline held, which keeps the slot's select off
-  // the address adder of the commit. The slot's entry, like the park's, is
-  // the one that arrives while its way owes one entry after the slot step's
-  // commit. An entry that arrives for a way with a run is always one of
-  // them.
+  // Slot of the next runs, a queue of entries for one way. The commit of
+  // the run's last data request keeps the way's run flag, and the head of
+  // the queue is written through the write port in the next cycle, with the
+  // pipeline held, which keeps the slot's select off the address adder of
+  // the commit. The slot's entries are the way's latest ones, so an entry
+  // of the slot's way is the slot's while the way owes no more entries than
+  // the slot does. An entry that arrives for a way with a run is always the
+  // slot's or the park's.
   logic slot_load;
   logic slot_apply;
   logic slot_fire;
   logic slot_arrive;
+  logic slot_commit;
+  logic slot_push;
   logic park_fire;
   logic park_arrive;
   logic park_load;
   logic park_apply;
 
-  assign slot_fire  = fire & fire_step & fire_group_any & ~fire_fold & (fire_has_run | (fire_pending & ~park_free));
-  assign slot_arrive = entry_valid & slot_wait & slot_sent & (entry_way == slot_way) & entry_last;
-  assign slot_load  = commit_data & s3_run_last & slot_full & ~slot_due & (slot_way == s3_way);
-  assign slot_apply = slot_due & ~entry_valid;
+  assign slot_fire   = fire & fire_step & fire_group_any & ~fire_fold & fire_own &
+                       (fire_has_run | (fire_pending & ~park_free));
+  assign slot_commit = commit_table & slot_step & (s3_way == slot_way);
+  assign slot_arrive = entry_valid & (slot_owed != 3'd0) & (entry_way == slot_way) & (entry_owed <= slot_owed);
+  assign slot_push   = slot_arrive & entry_ahead & (entry_length != 32'd0);
+  assign slot_load   = commit_data & s3_run_last & slot_full & ~slot_due & (slot_way == s3_way);
+  assign slot_apply  = slot_due & ~entry_valid;
 
-  // slot_due, slot_full and the table position are written as expressions.
-  // As if-else chains, whose conditions are exclusive, they reached the
-  // equivalence reference as selects with an undefined default.
+  assign slot_wait  = slot_step | (slot_owed != 3'd0);
+  assign slot_sent  = ~slot_step;
+  assign slot_full  = slot_count != 3'd0;
+  assign slot_busy  = slot_wait | slot_full;
+  assign slot_space = ({2'd0, slot_step} + slot_owed + slot_count) < 3'(SLOT_DEPTH);
+
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      slot_due  <= 1'b0;
-      slot_wait <= 1'b0;
-      slot_sent <= 1'b0;
-      slot_full <= 1'b0;
+      slot_due   <= 1'b0;
+      slot_step  <= 1'b0;
+      slot_owed  <= 3'd0;
+      slot_count <= 3'd0;
+      slot_wr    <= 2'd0;
+      slot_rd    <= 2'd0;
     end else begin
-      slot_due  <= slot_load | (slot_due & ~slot_apply);
-      slot_wait <= slot_fire | (slot_wait & ~slot_arrive &
-                                ~(commit_table & ~s3_ok & (s3_way == slot_way)));
-      slot_sent <= slot_wait & ~slot_fire & (slot_sent | (commit_table & (s3_way == slot_way)));
-      slot_full <= (slot_arrive & entry_ahead & (entry_length != 32'd0)) | (slot_full & ~slot_apply);
+      slot_due   <= slot_load | (slot_due & ~slot_apply);
+      slot_step  <= slot_fire | (slot_step & ~slot_commit);
+      slot_owed  <= slot_owed + {2'd0, slot_commit & s3_ok & s3_fetch} - {2'd0, slot_arrive};
+      slot_count <= slot_count + {2'd0, slot_push} - {2'd0, slot_apply};
+      slot_wr    <= slot_wr + 2'(slot_push);
+      slot_rd    <= slot_rd + 2'(slot_apply);
     end
   end
 
@@ -1822,10 +1890,12 @@ module mreader
     if (slot_fire) begin
       slot_way <= fire_way;
     end
-    if (slot_arrive && entry_ahead) begin
-      slot_addr   <= entry_addr;
-      slot_length <= entry_length;
-      slot_group  <= entry_group;
+    for (int i = 0; i < SLOT_DEPTH; i++) begin
+      if (slot_push && slot_wr == 2'(i)) begin
+        slot_addr[i]   <= entry_addr;
+        slot_length[i] <= entry_length;
+        slot_group[i]  <= entry_group;
+      end
     end
   end
 
@@ -2168,8 +2238,8 @@ module mreader
       wp_rem_en  = ~entry_ahead;
     end else if (slot_due) begin
       wp_way     = slot_way;
-      wp_addr    = slot_addr;
-      wp_rem     = slot_length;
+      wp_addr    = slot_addr[slot_rd];
+      wp_rem     = slot_length[slot_rd];
       wp_addr_en = 1'b1;
       wp_rem_en  = 1'b1;
     end else if (park_due) begin
@@ -2212,11 +2282,11 @@ module mreader
     for (int j = 0; j < NW; j++) begin
       if (reset) begin
         way_has_run[j] <= 1'b0;
-        way_owed[j]    <= 2'd0;
+        way_owed[j]    <= 3'd0;
         way_done[j]    <= 1'b1;
       end else if (desc_start) begin
         way_has_run[j] <= 1'b0;
-        way_owed[j]    <= 2'd0;
+        way_owed[j]    <= 3'd0;
         way_done[j]    <= 1'b1;
       end else if (init_last) begin
         way_done[j] <= (j != 0) & ~mode_fixed & ~mode_table;
@@ -2230,7 +2300,7 @@ module mreader
       end else begin
         // A table entry stalls the pipeline, so no commit comes with it
         if (entry_valid && entry_way == LW'(j)) begin
-          way_owed[j] <= way_owed[j] - 2'd1;
+          way_owed[j] <= way_owed[j] - 3'd1;
           if (!entry_ahead) begin
             way_has_run[j] <= entry_length != 32'd0;
           end
@@ -2245,7 +2315,7 @@ module mreader
             way_done[j]    <= ~s3_ok;
           end
           if (commit_table) begin
-            way_owed[j] <= way_owed[j] + {1'b0, s3_ok & s3_read};
+            way_owed[j] <= way_owed[j] + {2'd0, s3_ok & s3_fetch};
             way_done[j] <= ~s3_ok & ~run_exists_q & ~way_has_run[j] & ~way_pending[j];
           end
         end
@@ -2301,7 +2371,7 @@ module mreader
           way_group[j] <= entry_group;
         end
         if (slot_apply && slot_way == LW'(j)) begin
-          way_group[j] <= slot_group;
+          way_group[j] <= slot_group[slot_rd];
         end
         if (park_apply && park_way == LW'(j)) begin
           way_group[j] <= park_group;

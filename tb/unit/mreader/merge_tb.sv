@@ -71,6 +71,7 @@ module merge_tb;
   logic [K-1:0] win_release;
   logic [2:0]   sort_group;
   logic         rda_error, rdb_error;
+  logic [SWEEP_RING-1:0][SORTER_WAYS-1:0] sweep_own;
   logic [SWEEP_RING-1:0]         sweep_ring;
   logic [SWEEP_RING-1:0]         sweep_short;
   logic [$clog2(SWEEP_RING):0]   sweep_wr;
@@ -109,9 +110,9 @@ module merge_tb;
     .ld_valid(rda_ld_valid), .ld_ready(rda_ld_ready), .ld_elem(rda_ld_elem), .ld_way(rda_ld_way),
     .ld_group(rda_ld_group), .ld_last(rda_ld_last), .ld_end(rda_ld_end), .ld_skip(rda_ld_skip),
     .win_release(win_release), .sort_group(sort_group),
-    .sweep_ring_out(sweep_ring), .sweep_short_out(sweep_short),
+    .sweep_ring_out(sweep_ring), .sweep_short_out(sweep_short), .sweep_own_out(sweep_own),
     .sweep_wr_out(sweep_wr), .sweep_done_out(sweep_done), .sweep_room_out(),
-    .sweep_ring_in('0), .sweep_short_in('0), .sweep_wr_in('0), .sweep_done_in(1'b0),
+    .sweep_ring_in('0), .sweep_short_in('0), .sweep_own_in('0), .sweep_wr_in('0), .sweep_done_in(1'b0),
     .sweep_room_in(sweep_room_b),
     .fold_valid_out(fold_valid), .fold_pos_out(fold_pos), .fold_skip_out(fold_skip), .fold_held_out(),
     .fold_valid_in(1'b0), .fold_pos_in('0), .fold_skip_in('0), .fold_held_in(fold_held_b),
@@ -127,9 +128,9 @@ module merge_tb;
     .ld_valid(rdb_ld_valid), .ld_ready(rdb_ld_ready), .ld_elem(rdb_ld_elem), .ld_way(rdb_ld_way),
     .ld_group(rdb_ld_group), .ld_last(rdb_ld_last), .ld_end(rdb_ld_end), .ld_skip(rdb_ld_skip),
     .win_release(win_release), .sort_group(sort_group),
-    .sweep_ring_out(), .sweep_short_out(),
+    .sweep_ring_out(), .sweep_short_out(), .sweep_own_out(),
     .sweep_wr_out(), .sweep_done_out(), .sweep_room_out(sweep_room_b),
-    .sweep_ring_in(sweep_ring), .sweep_short_in(sweep_short), .sweep_wr_in(sweep_wr), .sweep_done_in(sweep_done),
+    .sweep_ring_in(sweep_ring), .sweep_short_in(sweep_short), .sweep_own_in(sweep_own), .sweep_wr_in(sweep_wr), .sweep_done_in(sweep_done),
     .sweep_room_in('1),
     .fold_valid_out(), .fold_pos_out(), .fold_skip_out(), .fold_held_out(fold_held_b),
     .fold_valid_in(fold_valid), .fold_pos_in(fold_pos), .fold_skip_in(fold_skip), .fold_held_in(1'b0),
@@ -577,6 +578,7 @@ module merge_tb;
     static bit slot_end = 1'b0; \
     static bit late_slot = 1'b0; \
     static bit late_park = 1'b0; \
+    static bit late_more = 1'b0; \
     static int late_way = 0; \
     static logic [31:0] late_length = '0; \
     static logic [2:0] late_group = '0; \
@@ -586,12 +588,13 @@ module merge_tb;
       late_slot = 1'b0; \
       late_park = 1'b0; \
     end else begin \
-      if ((park_end && R.park_wait) || (slot_end && R.slot_wait)) begin \
+      if ((park_end && R.park_wait) || (slot_end && R.slot_step)) begin \
         $error("reader %s: %s still taken after its step found the end of the table", NAME, \
                park_end ? "park" : "slot"); \
         errors++; \
       end \
-      if ((late_slot && (R.slot_wait || R.slot_full)) || (late_park && (R.park_wait || R.park_full))) begin \
+      if ((late_slot && (R.slot_full || (R.slot_wait && !late_more))) || \
+          (late_park && (R.park_wait || R.park_full))) begin \
         $error("reader %s: slot or park still taken after its entry was written to way %0d", NAME, late_way); \
         errors++; \
       end \
@@ -615,6 +618,7 @@ module merge_tb;
       end \
       late_slot   = R.slot_arrive && !R.entry_ahead; \
       late_park   = R.park_arrive && !R.entry_ahead; \
+      late_more   = R.slot_owed > 3'd1; \
       late_way    = int'(R.entry_way); \
       late_length = R.entry_length; \
       late_group  = R.entry_group; \
@@ -1309,6 +1313,46 @@ module merge_tb;
     out_pct      = 90;
   endtask
 
+  // One way carrying a run of R elements in every group and the others
+  // empty, back to back, and heavy runs of 24 on way 6 at 20 cycles with one
+  // element on every other way (+rate_set=alone)
+  task automatic alone_cases();
+    int latencies [$] = '{10, 20, 30, 37};
+    int run_lengths [$] = '{12, 24, 40, 150};
+    int heavy_ways [$] = '{3, 0, 5, 6, 9, 11};
+    ar_ready_pct = 100;
+    r_pct        = 100;
+    out_pct      = 100;
+    foreach (latencies[l]) begin
+      min_latency  = latencies[l];
+      max_latency  = latencies[l];
+      rate_latency = latencies[l];
+      rate_floor   = (latencies[l] <= 30) ? rate_bar : 0.98;
+      foreach (run_lengths[n]) begin
+        foreach (heavy_ways[h]) begin
+          int lengths [$];
+          for (int r = 0; r < 16 * K; r++) begin
+            lengths.push_back((r % K == heavy_ways[h]) ? run_lengths[n] : 0);
+          end
+          merge_lengths($sformatf("alone %0d way %0d at %0d", run_lengths[n], heavy_ways[h], latencies[l]),
+                        32'h01A0_0000, 32'h01A8_0000, lengths, 1, 1 << 30, 0, 0);
+        end
+      end
+    end
+    min_latency  = 20;
+    max_latency  = 20;
+    rate_latency = 20;
+    rate_floor   = rate_bar;
+    merge_skew("alone skew 24 way 6 at 20", 32'h0190_0000, 32'h0198_0000, 6, 16, 24);
+    rate_latency = -1;
+    rate_floor   = -1.0;
+    min_latency  = 2;
+    max_latency  = 40;
+    ar_ready_pct = 80;
+    r_pct        = 85;
+    out_pct      = 90;
+  endtask
+
   // Heavy tables of 64 groups, where the heavy way's head start of about two
   // groups no longer hides its steady rate. Run alone (+rate_set=heavy_long).
   task automatic heavy_long_cases();
@@ -1653,7 +1697,8 @@ module merge_tb;
           double_holds++; \
         end \
         held_both[j] = holds_park && holds_slot; \
-        if (R.way_owed[j] == 2'd3 || (R.way_owed[j] == 2'd2 && !holds_park && !holds_slot)) begin \
+        if (R.way_owed[j] > 3'(R.SLOT_DEPTH) || (R.way_owed[j] > 3'd2 && !holds_slot) || \
+            (R.way_owed[j] == 3'd2 && !holds_park && !holds_slot)) begin \
           $error("reader %s: way %0d owes %0d entries at cycle %0d, park %b, slot %b", NAME, BASE + j, \
                  R.way_owed[j], cycle, holds_park, holds_slot); \
           errors++; \
@@ -1703,7 +1748,7 @@ module merge_tb;
         if (R.entry_valid && !R.entry_ahead && R.entry_length != 32'd0) begin \
           written_at = longint'(R.entry_addr); \
         end else if (R.slot_apply) begin \
-          written_at = longint'(R.slot_addr); \
+          written_at = longint'(R.slot_addr[R.slot_rd]); \
         end else if (R.park_apply) begin \
           written_at = longint'(R.park_addr); \
         end else begin \
@@ -1852,6 +1897,7 @@ module merge_tb;
     if (rate_set == "" || rate_set == "stretches") stretch_cases();
     if (rate_set == "entries") entry_cases();
     if (rate_set == "heavy_long") heavy_long_cases();
+    if (rate_set == "alone") alone_cases();
     if (rate_set == "review_group") review_group_cases();
     if (rate_set == "holders") holder_cases();
     if (rate_set == "short") short_cases();

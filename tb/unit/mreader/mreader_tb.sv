@@ -92,6 +92,7 @@ module mreader_tb;
     .m_axi_rlast(m_axi_rlast), .m_axi_rvalid(m_axi_rvalid), .m_axi_rready(m_axi_rready)
   );
 
+  logic [SWEEP_RING-1:0][SORTER_WAYS-1:0] sweep_own;
   logic [SWEEP_RING-1:0]       sweep_ring;
   logic [SWEEP_RING-1:0]       sweep_short;
   logic [$clog2(SWEEP_RING):0] sweep_wr;
@@ -111,9 +112,9 @@ module mreader_tb;
     .ld_valid(rda_ld_valid), .ld_ready(rda_ld_ready), .ld_elem(rda_ld_elem), .ld_way(rda_ld_way),
     .ld_group(rda_ld_group), .ld_last(rda_ld_last), .ld_end(rda_ld_end), .ld_skip(rda_ld_skip),
     .win_release(win_release), .sort_group(sort_group),
-    .sweep_ring_out(sweep_ring), .sweep_short_out(sweep_short),
+    .sweep_ring_out(sweep_ring), .sweep_short_out(sweep_short), .sweep_own_out(sweep_own),
     .sweep_wr_out(sweep_wr), .sweep_done_out(sweep_done), .sweep_room_out(),
-    .sweep_ring_in('0), .sweep_short_in('0), .sweep_wr_in('0), .sweep_done_in(1'b0), .sweep_room_in(sweep_room_b),
+    .sweep_ring_in('0), .sweep_short_in('0), .sweep_own_in('0), .sweep_wr_in('0), .sweep_done_in(1'b0), .sweep_room_in(sweep_room_b),
    
     .fold_valid_out(fold_valid), .fold_pos_out(fold_pos), .fold_skip_out(fold_skip), .fold_held_out(),
     .fold_valid_in(1'b0), .fold_pos_in('0), .fold_skip_in('0), .fold_held_in(fold_held_b),
@@ -130,9 +131,9 @@ module mreader_tb;
     .ld_valid(rdb_ld_valid), .ld_ready(rdb_ld_ready), .ld_elem(rdb_ld_elem), .ld_way(rdb_ld_way),
     .ld_group(rdb_ld_group), .ld_last(rdb_ld_last), .ld_end(rdb_ld_end), .ld_skip(rdb_ld_skip),
     .win_release(win_release), .sort_group(sort_group),
-    .sweep_ring_out(), .sweep_short_out(),
+    .sweep_ring_out(), .sweep_short_out(), .sweep_own_out(),
     .sweep_wr_out(), .sweep_done_out(), .sweep_room_out(sweep_room_b),
-    .sweep_ring_in(sweep_ring), .sweep_short_in(sweep_short), .sweep_wr_in(sweep_wr), .sweep_done_in(sweep_done), .sweep_room_in('1),
+    .sweep_ring_in(sweep_ring), .sweep_short_in(sweep_short), .sweep_own_in(sweep_own), .sweep_wr_in(sweep_wr), .sweep_done_in(sweep_done), .sweep_room_in('1),
    
     .fold_valid_out(), .fold_pos_out(), .fold_skip_out(), .fold_held_out(fold_held_b),
     .fold_valid_in(fold_valid), .fold_pos_in(fold_pos), .fold_skip_in(fold_skip), .fold_held_in(1'b0),
