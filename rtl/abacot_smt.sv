@@ -341,6 +341,9 @@ module abacot_smt
   logic                         rda_ld_last;
   logic                         rda_ld_end;
   logic                         rda_ld_skip;
+  logic                         rda_side_valid;
+  logic [WAY_BITS-1:0]          rda_side_way;
+  logic [GROUP_BITS-1:0]        rda_side_group;
   logic                         rdb_ld_valid;
   logic                         rdb_ld_ready;
   logic [ELEM_BITS-1:0]         rdb_ld_elem;
@@ -349,6 +352,9 @@ module abacot_smt
   logic                         rdb_ld_last;
   logic                         rdb_ld_end;
   logic                         rdb_ld_skip;
+  logic                         rdb_side_valid;
+  logic [WAY_BITS-1:0]          rdb_side_way;
+  logic [GROUP_BITS-1:0]        rdb_side_group;
   logic [SORTER_WAYS-1:0]       win_release;
   logic [GROUP_BITS-1:0]        sort_group;
 
@@ -393,6 +399,9 @@ module abacot_smt
     .ld_last        (rda_ld_last),
     .ld_end         (rda_ld_end),
     .ld_skip        (rda_ld_skip),
+    .side_valid     (rda_side_valid),
+    .side_way       (rda_side_way),
+    .side_group     (rda_side_group),
     .win_release    (win_release),
     .sort_group     (sort_group),
     .sweep_ring_out (sweep_ring),
@@ -448,6 +457,9 @@ module abacot_smt
     .ld_last        (rdb_ld_last),
     .ld_end         (rdb_ld_end),
     .ld_skip        (rdb_ld_skip),
+    .side_valid     (rdb_side_valid),
+    .side_way       (rdb_side_way),
+    .side_group     (rdb_side_group),
     .win_release    (win_release),
     .sort_group     (sort_group),
     .sweep_ring_out (),
@@ -553,6 +565,9 @@ module abacot_smt
     .rda_last       (rda_ld_last),
     .rda_end        (rda_ld_end),
     .rda_skip       (rda_ld_skip),
+    .rda_side_valid (rda_side_valid),
+    .rda_side_way   (rda_side_way),
+    .rda_side_group (rda_side_group),
     .rdb_valid      (rdb_ld_valid),
     .rdb_ready      (rdb_ld_ready),
     .rdb_elem       (rdb_ld_elem),
@@ -561,6 +576,9 @@ module abacot_smt
     .rdb_last       (rdb_ld_last),
     .rdb_end        (rdb_ld_end),
     .rdb_skip       (rdb_ld_skip),
+    .rdb_side_valid (rdb_side_valid),
+    .rdb_side_way   (rdb_side_way),
+    .rdb_side_group (rdb_side_group),
     .win_release    (win_release),
     .sort_group     (sort_group),
     .out_valid      (srt_valid),

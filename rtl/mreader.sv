@@ -39,6 +39,9 @@ module mreader
   output logic                   ld_last,
   output logic                   ld_end,
   output logic                   ld_skip,
+  output logic                   side_valid,
+  output logic [WAY_BITS-1:0]    side_way,
+  output logic [GROUP_BITS-1:0]  side_group,
   input  logic [SORTER_WAYS-1:0] win_release,
   input  logic [GROUP_BITS-1:0]  sort_group,
 
@@ -469,6 +472,8 @@ module mreader
   logic [NW-1:0] step_ok;
   logic [NW-1:0] swept;
   logic [NW-1:0] own_here;
+  logic [NW-1:0] side_pend;
+  logic          side_take;
   logic [NW-1:0] pass_here;
   logic [NW-1:0] run_more;
   logic [NW-1:0] slot_room;
@@ -585,7 +590,7 @@ module mreader
                                            : way_pending[j] ? (park_room[j] | spare_room[j]) & swept[j] & ~way_table_end[j] &
                                                               beats_spare & ~pass_here[j]
                                                             : swept[j] | sweep_done);
-      cand[j] = ~in_pipe[j] &
+      cand[j] = ~in_pipe[j] & ~side_pend[j] &
                 (skip_due[j] | step_ok[j] | load_ok[j] |
                  (way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0)));
     end
@@ -730,7 +735,7 @@ module mreader
       if (|cand) begin
         fire    = 1'b1;
         fire_op = fire_skip ? OP_SKIP : fire_step ? OP_TABLE : (fire_has_run ? OP_DATA : OP_LOAD);
-      end else if (mode_ld && all_done && !end_sent && pipe_empty) begin
+      end else if (mode_ld && all_done && !end_sent && pipe_empty && side_pend == '0) begin
         fire    = 1'b1;
         fire_op = OP_END;
       end
@@ -1518,7 +1523,7 @@ module mreader
   // an entry ends only at a later step, after the run and the entry
   assign way_end  = s3_valid & ~s3_ok & ~run_exists_q & (mode_fixed | mode_table) &
                     ((s3_op == OP_LOAD) | ((s3_op == OP_TABLE) & ~s3_has_run));
-  assign seg_push = commit & (s3_segment | (s3_op == OP_END) | (s3_op == OP_SKIP) | way_end);
+  assign seg_push = commit & (s3_segment | (s3_op == OP_END) | ((s3_op == OP_SKIP) & ~side_take) | way_end);
   assign seg_head = seg_mem[seg_rd];
 
   always_comb begin
@@ -1783,6 +1788,82 @@ module mreader
 
   assign out_elem = elem_q;
   assign ld_elem  = elem_q;
+
+  // Skip tokens on a lane of their own. A token whose way has no segment
+  // queued or unpacking leaves beside the elements, so that the reader's
+  // empty ways take no cycle of the lane that a heavy way needs. A way
+  // with a token waiting here is not selected, which keeps its later
+  // elements behind the token.
+  logic [4:0]          seg_held [NW];
+  logic [NW-1:0]       side_pick;
+  logic [GROUP_BITS-1:0] side_tag [NW];
+  logic                side_free;
+  logic [LW-1:0]       side_local;
+  logic                side_held_way;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NW; j++) begin
+      if (reset || flush) begin
+        seg_held[j] <= 5'd0;
+      end else begin
+        seg_held[j] <= seg_held[j] + 5'(seg_push & (s3_way == LW'(j))) - 5'(cur_finish & (cur_way == LW'(j)));
+      end
+    end
+  end
+
+  always_comb begin
+    side_held_way = seg_held[0] != 5'd0;
+    for (int j = 1; j < NW; j++) begin
+      if (s3_way == LW'(j)) begin
+        side_held_way = seg_held[j] != 5'd0;
+      end
+    end
+  end
+
+  assign side_take = commit & (s3_op == OP_SKIP) & ~side_held_way;
+  assign side_free = ~side_valid | ld_ready;
+  assign side_pick = side_pend & ~(side_pend - NW'(1));
+
+  always_comb begin
+    side_local = '0;
+    for (int j = NW - 1; j >= 0; j--) begin
+      if (side_pick[j]) begin
+        side_local = LW'(j);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NW; j++) begin
+      if (reset || flush) begin
+        side_pend[j] <= 1'b0;
+      end else begin
+        side_pend[j] <= (side_take & (s3_way == LW'(j))) | (side_pend[j] & ~(side_free & side_pick[j]));
+      end
+      if (side_take && s3_way == LW'(j)) begin
+        side_tag[j] <= s3_group;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      side_valid <= 1'b0;
+    end else if (side_free) begin
+      side_valid <= side_pend != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_free && side_pend != '0) begin
+      side_way <= WAY_BITS'(W0) + WAY_BITS'(side_local);
+    end
+    for (int j = 0; j < NW; j++) begin
+      if (side_free && side_pick[j]) begin
+        side_group <= side_tag[j];
+      end
+    end
+  end
 
   // Table entry, taken from its beat on arrival and applied one cycle later,
   // through the write port or into the slot when the way still has a run

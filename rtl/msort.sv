@@ -31,6 +31,9 @@ module msort
   input  logic                  rda_last,
   input  logic                  rda_end,
   input  logic                  rda_skip,
+  input  logic                  rda_side_valid,
+  input  logic [WAY_BITS-1:0]   rda_side_way,
+  input  logic [GROUP_BITS-1:0] rda_side_group,
 
   input  logic                  rdb_valid,
   output logic                  rdb_ready,
@@ -40,6 +43,9 @@ module msort
   input  logic                  rdb_last,
   input  logic                  rdb_end,
   input  logic                  rdb_skip,
+  input  logic                  rdb_side_valid,
+  input  logic [WAY_BITS-1:0]   rdb_side_way,
+  input  logic [GROUP_BITS-1:0] rdb_side_group,
 
   output logic [WAYS-1:0]       win_release,
   output logic [GROUP_BITS-1:0] sort_group,
@@ -196,6 +202,27 @@ module msort
     end
   end
 
+  // Skip tokens that the readers send beside their elements
+  logic [1:0]                 side_valid;
+  logic [1:0][WAY_W-1:0]      side_way;
+  logic [1:0][GROUP_BITS-1:0] side_group;
+
+  always_ff @(posedge clk_sort) begin
+    if (init) begin
+      side_valid <= 2'b00;
+    end else begin
+      side_valid[0] <= !multiply && rda_side_valid && rda_ready;
+      side_valid[1] <= rdb_side_valid && rdb_ready;
+    end
+  end
+
+  always_ff @(posedge clk_sort) begin
+    side_way[0]   <= WAY_W'(rda_side_way);
+    side_group[0] <= rda_side_group;
+    side_way[1]   <= WAY_W'(rdb_side_way);
+    side_group[1] <= rdb_side_group;
+  end
+
   // Window occupancy from the loader port to the macro read, as the window's
   // own count plus the element in the lane. The generator may send whenever
   // every way has a free entry after this edge. A read in this cycle is not
@@ -271,11 +298,15 @@ module msort
     logic lane1_hit;
     logic lane0_skip;
     logic lane1_skip;
+    logic side0_hit;
+    logic side1_hit;
 
     assign lane0_hit  = lane_valid[0] && !lane_end[0] && (lane_way[0][WAY_W-1:1] == (WAY_W-1)'(m));
     assign lane1_hit  = lane_valid[1] && !lane_end[1] && (lane_way[1][WAY_W-1:1] == (WAY_W-1)'(m));
     assign lane0_skip = lane_valid[0] && lane_skip[0] && (lane_way[0][WAY_W-1:1] == (WAY_W-1)'(m));
     assign lane1_skip = lane_valid[1] && lane_skip[1] && (lane_way[1][WAY_W-1:1] == (WAY_W-1)'(m));
+    assign side0_hit  = side_valid[0] && (side_way[0][WAY_W-1:1] == (WAY_W-1)'(m));
+    assign side1_hit  = side_valid[1] && (side_way[1][WAY_W-1:1] == (WAY_W-1)'(m));
 
     msort_window #(
       .LEAF_DEPTH (LEAF_DEPTH)
@@ -288,6 +319,9 @@ module msort
       .write_elem    (lane1_hit ? lane_elem[1]   : lane_elem[0]),
       .write_group   ((lane1_hit || lane1_skip) ? lane_group[1]  : lane_group[0]),
       .write_last    (lane1_hit ? lane_last[1]   : lane_last[0]),
+      .side_skip     (side0_hit || side1_hit),
+      .side_odd      (side1_hit ? side_way[1][0] : side_way[0][0]),
+      .side_group    (side1_hit ? side_group[1] : side_group[0]),
       .owner_ended   (owner_ended[2*m +: 2]),
       .leaf_pop      (leaf_pop[2*m +: 2]),
       .fill_valid    (fill_valid[2*m +: 2]),
@@ -478,7 +512,9 @@ module msort
                         (lane_valid[1] && !lane_end[1] && lane_last[1] && lane_way[1] == WAY_W'(w));
 
     assign skip_loaded = (lane_valid[0] && lane_skip[0] && lane_way[0] == WAY_W'(w)) ||
-                         (lane_valid[1] && lane_skip[1] && lane_way[1] == WAY_W'(w));
+                         (lane_valid[1] && lane_skip[1] && lane_way[1] == WAY_W'(w)) ||
+                         (side_valid[0] && side_way[0] == WAY_W'(w)) ||
+                         (side_valid[1] && side_way[1] == WAY_W'(w));
 
     // A way whose first run is short also waits for the entry after that
     // run, because its last element could leave before then and put a hole

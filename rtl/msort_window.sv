@@ -16,6 +16,9 @@ module msort_window #(
   input  logic [63:0] write_elem,
   input  logic [2:0]  write_group,
   input  logic        write_last,
+  input  logic        side_skip,
+  input  logic        side_odd,
+  input  logic [2:0]  side_group,
   input  logic [1:0]  owner_ended,
 
   // Leaf side
@@ -71,6 +74,7 @@ module msort_window #(
   logic [1:0]  issue;
   logic [1:0]  write_way;
   logic [1:0]  skip_way;
+  logic [1:0]  side_way;
   logic [1:0]  head_last;
   logic [1:0]  head_skip;
   logic [1:0]  drained;
@@ -96,7 +100,8 @@ module msort_window #(
     assign head_last[i]  = run_closed[i][run_read[i][1:0]] &&
                            (run_end[i][run_read[i][1:0]] == read_ptr[i]);
     assign write_way[i]  = write_valid && (write_odd == i[0]);
-    assign skip_way[i]   = write_skip && (write_odd == i[0]);
+    assign side_way[i]   = side_skip && (side_odd == i[0]);
+    assign skip_way[i]   = (write_skip && (write_odd == i[0])) || side_way[i];
     assign read_entry[i] = issue[i];
   end
 
@@ -163,7 +168,7 @@ module msort_window #(
         end
       end
       if (skip_way[i]) begin
-        run_group[i][run_write[i][1:0]] <= write_group;
+        run_group[i][run_write[i][1:0]] <= side_way[i] ? side_group : write_group;
       end
     end
 
@@ -281,6 +286,8 @@ module msort_window #(
       init_applied |-> !(write_way[i] && !run_open[i] && (run_write[i] - run_read[i]) == 3'd4));
     write_after_end : assert property (@(posedge clk) disable iff (init)
       init_applied |-> !(write_way[i] && owner_ended[i]));
+    side_alone : assert property (@(posedge clk) disable iff (init)
+      init_applied |-> !(side_way[i] && (write_way[i] || (write_skip && write_odd == i[0]))));
   end
 `endif
 

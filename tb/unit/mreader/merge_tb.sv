@@ -68,6 +68,9 @@ module merge_tb;
   logic [4:0]   rda_ld_way, rdb_ld_way;
   logic [2:0]   rda_ld_group, rdb_ld_group;
   logic         rda_ld_last, rdb_ld_last, rda_ld_end, rdb_ld_end, rda_ld_skip, rdb_ld_skip;
+  logic         rda_side_valid, rdb_side_valid;
+  logic [WAY_BITS-1:0]   rda_side_way, rdb_side_way;
+  logic [GROUP_BITS-1:0] rda_side_group, rdb_side_group;
   logic [K-1:0] win_release;
   logic [2:0]   sort_group;
   logic         rda_error, rdb_error;
@@ -109,6 +112,7 @@ module merge_tb;
     .rewind(1'b0), .rewind_index(32'd0),
     .ld_valid(rda_ld_valid), .ld_ready(rda_ld_ready), .ld_elem(rda_ld_elem), .ld_way(rda_ld_way),
     .ld_group(rda_ld_group), .ld_last(rda_ld_last), .ld_end(rda_ld_end), .ld_skip(rda_ld_skip),
+    .side_valid(rda_side_valid), .side_way(rda_side_way), .side_group(rda_side_group),
     .win_release(win_release), .sort_group(sort_group),
     .sweep_ring_out(sweep_ring), .sweep_short_out(sweep_short), .sweep_own_out(sweep_own),
     .sweep_wr_out(sweep_wr), .sweep_done_out(sweep_done), .sweep_room_out(),
@@ -127,6 +131,7 @@ module merge_tb;
     .rewind(1'b0), .rewind_index(32'd0),
     .ld_valid(rdb_ld_valid), .ld_ready(rdb_ld_ready), .ld_elem(rdb_ld_elem), .ld_way(rdb_ld_way),
     .ld_group(rdb_ld_group), .ld_last(rdb_ld_last), .ld_end(rdb_ld_end), .ld_skip(rdb_ld_skip),
+    .side_valid(rdb_side_valid), .side_way(rdb_side_way), .side_group(rdb_side_group),
     .win_release(win_release), .sort_group(sort_group),
     .sweep_ring_out(), .sweep_short_out(), .sweep_own_out(),
     .sweep_wr_out(), .sweep_done_out(), .sweep_room_out(sweep_room_b),
@@ -143,8 +148,10 @@ module merge_tb;
     .gen_last(1'b0), .gen_end(1'b0),
     .rda_valid(rda_ld_valid), .rda_ready(rda_ld_ready), .rda_elem(rda_ld_elem), .rda_way(rda_ld_way),
     .rda_group(rda_ld_group), .rda_last(rda_ld_last), .rda_end(rda_ld_end), .rda_skip(rda_ld_skip),
+    .rda_side_valid(rda_side_valid), .rda_side_way(rda_side_way), .rda_side_group(rda_side_group),
     .rdb_valid(rdb_ld_valid), .rdb_ready(rdb_ld_ready), .rdb_elem(rdb_ld_elem), .rdb_way(rdb_ld_way),
     .rdb_group(rdb_ld_group), .rdb_last(rdb_ld_last), .rdb_end(rdb_ld_end), .rdb_skip(rdb_ld_skip),
+    .rdb_side_valid(rdb_side_valid), .rdb_side_way(rdb_side_way), .rdb_side_group(rdb_side_group),
     .win_release(win_release), .sort_group(sort_group),
     .out_valid(srt_valid), .out_ready(srt_ready), .out_elem(srt_elem), .out_way(srt_way),
     .out_group_end(srt_group_end), .out_desc_end(srt_desc_end), .out_empty(srt_empty),
@@ -304,6 +311,12 @@ module merge_tb;
       skip_tokens++;
     end
     if (rdb_ld_valid && rdb_ld_ready && rdb_ld_skip) begin
+      skip_tokens++;
+    end
+    if (rda_side_valid && rda_ld_ready) begin
+      skip_tokens++;
+    end
+    if (rdb_side_valid && rdb_ld_ready) begin
       skip_tokens++;
     end
   end

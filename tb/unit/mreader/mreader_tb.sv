@@ -76,6 +76,9 @@ module mreader_tb;
   logic [4:0]   rda_ld_way, rdb_ld_way;
   logic [2:0]   rda_ld_group, rdb_ld_group;
   logic         rda_ld_last, rdb_ld_last, rda_ld_end, rdb_ld_end, rda_ld_skip, rdb_ld_skip;
+  logic         rda_side_valid, rdb_side_valid;
+  logic [WAY_BITS-1:0]   rda_side_way, rdb_side_way;
+  logic [GROUP_BITS-1:0] rda_side_group, rdb_side_group;
   logic [K-1:0] win_release = '0;
   logic [2:0]   sort_group = '0;
   logic         rda_error, rdb_error;
@@ -111,6 +114,7 @@ module mreader_tb;
     .rewind(rewind), .rewind_index(rewind_index),
     .ld_valid(rda_ld_valid), .ld_ready(rda_ld_ready), .ld_elem(rda_ld_elem), .ld_way(rda_ld_way),
     .ld_group(rda_ld_group), .ld_last(rda_ld_last), .ld_end(rda_ld_end), .ld_skip(rda_ld_skip),
+    .side_valid(rda_side_valid), .side_way(rda_side_way), .side_group(rda_side_group),
     .win_release(win_release), .sort_group(sort_group),
     .sweep_ring_out(sweep_ring), .sweep_short_out(sweep_short), .sweep_own_out(sweep_own),
     .sweep_wr_out(sweep_wr), .sweep_done_out(sweep_done), .sweep_room_out(),
@@ -130,6 +134,7 @@ module mreader_tb;
     .rewind(1'b0), .rewind_index(32'd0),
     .ld_valid(rdb_ld_valid), .ld_ready(rdb_ld_ready), .ld_elem(rdb_ld_elem), .ld_way(rdb_ld_way),
     .ld_group(rdb_ld_group), .ld_last(rdb_ld_last), .ld_end(rdb_ld_end), .ld_skip(rdb_ld_skip),
+    .side_valid(rdb_side_valid), .side_way(rdb_side_way), .side_group(rdb_side_group),
     .win_release(win_release), .sort_group(sort_group),
     .sweep_ring_out(), .sweep_short_out(), .sweep_own_out(),
     .sweep_wr_out(), .sweep_done_out(), .sweep_room_out(sweep_room_b),
@@ -460,6 +465,12 @@ module mreader_tb;
       end
       if (rdb_ld_valid && rdb_ld_ready) begin
         take_token(1'b1, rdb_ld_elem, rdb_ld_way, rdb_ld_group, rdb_ld_last, rdb_ld_end, rdb_ld_skip);
+      end
+      if (rda_side_valid && rda_ld_ready) begin
+        take_token(1'b0, '0, rda_side_way, rda_side_group, 1'b1, 1'b1, 1'b1);
+      end
+      if (rdb_side_valid && rdb_ld_ready) begin
+        take_token(1'b1, '0, rdb_side_way, rdb_side_group, 1'b1, 1'b1, 1'b1);
       end
 
       // Take one element a cycle, only once every way's head is known
