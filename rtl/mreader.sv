@@ -421,6 +421,8 @@ module mreader
   logic [2:0]    s1_group;
   logic          s1_read;
   logic          s1_fetch;
+  logic          s1_two;
+  logic          s1_read_next;
   logic                s1_fold;
   logic          s1_contest;
 
@@ -434,6 +436,8 @@ module mreader
   logic [2:0]    s2_group;
   logic          s2_read;
   logic          s2_fetch;
+  logic          s2_two;
+  logic          s2_read_next;
   logic                s2_fold;
   logic [6:0]    s2_limit;
   logic          s2_limit_is_rem;
@@ -449,6 +453,8 @@ module mreader
   logic [2:0]    s3_group;
   logic          s3_read;
   logic          s3_fetch;
+  logic          s3_two;
+  logic          s3_read_next;
   logic                s3_fold;
   logic          s3_ok;
   logic [5:0]    s3_len;
@@ -473,8 +479,13 @@ module mreader
   logic [NW-1:0] swept;
   logic [NW-1:0] own_here;
   logic [NW-1:0] side_pend;
+  logic [NW-1:0] skip_ripe;
+  logic [NW-1:0] skip_now;
+  logic [4:0]    seg_held [NW];
   logic          side_take;
   logic [NW-1:0] pass_here;
+  logic [NW-1:0] pass_two;
+  logic [NW-1:0] any_next;
   logic [NW-1:0] run_more;
   logic [NW-1:0] slot_room;
   logic [NW-1:0] park_room;
@@ -544,6 +555,7 @@ module mreader
       logic [2:0] known_group;
       logic [2:0] known_ahead;
       logic [2:0] floor_ahead;
+      logic [RING_PTR-1:0] next_ring;
       ahead       = way_group[j] - sort_group;
       fetch_ahead = way_next_group[j] - sort_group;
       known_group = way_has_run[j] ? way_group[j] - 3'd1 : way_next_group[j] - 3'd1 - way_owed[j];
@@ -556,6 +568,14 @@ module mreader
       own_here[j]  = ring_own[way_ring[j][RING_PTR-2:0]][W0 + j];
       pass_here[j] = ring_any[way_ring[j][RING_PTR-2:0]] & ~own_here[j] &
                      ~(fold_valid & (fold_pos == way_ring[j]) & ~way_folded[j]);
+      // A way without a run passes two such groups in one step where it
+      // can, so that the reader's empty ways leave the issue slots to a
+      // heavy way
+      next_ring   = way_ring[j] + 1'b1;
+      any_next[j] = ring_any[next_ring[RING_PTR-2:0]];
+      pass_two[j] = pass_here[j] & ~way_has_run[j] & ~way_pending[j] & (fetch_ahead <= 3'd3) &
+                    (next_ring != sweep_wr) & ~ring_own[next_ring[RING_PTR-2:0]][W0 + j] &
+                    ~(fold_valid & (fold_pos == next_ring));
       run_more[j]  = (|way_rem[j][31:3]) | (way_rem[j][2] & (|way_rem[j][1:0]));
       slot_room[j] = (~slot_busy | (slot_way == LW'(j))) & slot_space &
                      ~((park_wait | park_full) & (park_way == LW'(j)));
@@ -563,10 +583,14 @@ module mreader
       spare_room[j] = ~slot_busy & ~any_long & (way_owed[j] == 3'd1) &
                       ~(park_wait & (park_way == LW'(j)));
       lead_ok[j]         = ~mode_lead | ~ahead[2];
-      fetch_ok[j]        = fetch_ahead <= 3'd4;
-      skip_due[j]        = mode_table & ~way_done[j] & ~group_hold &
+      fetch_ok[j]        = fetch_ahead <= (way_has_run[j] ? 3'd5 : 3'd4);
+      skip_ripe[j]       = mode_table & ~way_done[j] & ~group_hold &
                            ((known_ahead == 3'd3) | (known_ahead == 3'd4)) &
                            ((floor_ahead == 3'd7) | (floor_ahead <= 3'd1));
+      // A token of a way with nothing queued goes straight to the token
+      // lane and takes no issue slot
+      skip_now[j]        = skip_ripe[j] & ~in_pipe[j] & (seg_held[j] == 5'd0) & ~side_pend[j];
+      skip_due[j]        = skip_ripe[j] & (seg_held[j] != 5'd0);
       credit_ok[j]       = ~mode_credit | credit_fill[j] | credit_tail[j];
       credit_block_ok[j] = way_credit[j] >= b_count[6:0];
       load_ok[j]         = ~mode_table & ~way_has_run[j] & ~way_pending[j] & ~way_done[j] &
@@ -610,7 +634,8 @@ module mreader
   always_comb begin
     need_seen = 8'd0;
     for (int j = 0; j < NW; j++) begin
-      need_level[j] = way_credit[j][6] ? 3'd7 : way_credit[j][5:3];
+      need_level[j] = (~way_has_run[j] & ~way_pending[j] & pass_here[j]) ? 3'd0 :
+                      way_credit[j][6] ? 3'd7 : way_credit[j][5:3];
       if (!way_done[j]) begin
         need_seen[need_level[j]] = 1'b1;
       end
@@ -672,6 +697,8 @@ module mreader
   logic        fire_group_any;
   logic        fire_folded;
   logic        fire_own;
+  logic        fire_two;
+  logic        fire_any_next;
   logic [RING_PTR-1:0] fire_ring;
   logic [2:0]  fire_next_group;
   logic [28:0] fire_addr;
@@ -689,6 +716,8 @@ module mreader
     fire_ring    = way_ring[0];
     fire_folded  = way_folded[0];
     fire_own     = own_here[0];
+    fire_two     = pass_two[0];
+    fire_any_next = any_next[0];
     fire_next_group = way_next_group[0];
     fire_addr    = way_addr[0];
     fire_rem     = way_rem[0];
@@ -705,6 +734,8 @@ module mreader
         fire_ring    = way_ring[j];
         fire_folded  = way_folded[j];
         fire_own     = own_here[j];
+        fire_two     = pass_two[j];
+        fire_any_next = any_next[j];
         fire_next_group = way_next_group[j];
         fire_addr    = way_addr[j];
         fire_rem     = way_rem[j];
@@ -762,6 +793,8 @@ module mreader
       // A step past the last swept group finds no entry and ends the way
       s1_read   <= fire_any;
       s1_fetch  <= fire_any & fire_own;
+      s1_two    <= fire_two & ~fire_skip;
+      s1_read_next <= fire_two & fire_any_next;
       s1_fold   <= fire_fold;
       s1_contest <= contest;
     end
@@ -822,6 +855,8 @@ module mreader
       s2_group        <= s1_group;
       s2_read         <= s1_read;
       s2_fetch        <= s1_fetch;
+      s2_two          <= s1_two;
+      s2_read_next    <= s1_read_next;
       s2_cursor       <= s1_cursor;
       s2_fold         <= s1_fold;
       s2_limit        <= limit;
@@ -903,10 +938,12 @@ module mreader
       s3_group    <= s2_group;
       s3_read     <= s2_read;
       s3_fetch    <= s2_fetch;
+      s3_two      <= s2_two;
+      s3_read_next <= s2_read_next;
       s3_fold     <= s2_fold;
       s3_addr     <= s2_addr;
       s3_ok       <= fit_ok;
-      s3_cursor   <= s2_cursor + (s2_fold ? {16'd0, fold_skip} : stride);
+      s3_cursor   <= s2_cursor + (s2_fold ? {16'd0, fold_skip} : s2_two ? {stride[30:0], 1'b0} : stride);
       s3_run_last <= s2_limit_is_rem & limit_le_cap;
       s3_value    <= (s2_op == OP_LOAD) ? run_len : s2_value;
       s3_len      <= (s2_op == OP_DATA) ? fit_len : 6'd1;
@@ -1794,7 +1831,6 @@ module mreader
   // empty ways take no cycle of the lane that a heavy way needs. A way
   // with a token waiting here is not selected, which keeps its later
   // elements behind the token.
-  logic [4:0]          seg_held [NW];
   logic [NW-1:0]       side_pick;
   logic [GROUP_BITS-1:0] side_tag [NW];
   logic                side_free;
@@ -1838,10 +1874,12 @@ module mreader
       if (reset || flush) begin
         side_pend[j] <= 1'b0;
       end else begin
-        side_pend[j] <= (side_take & (s3_way == LW'(j))) | (side_pend[j] & ~(side_free & side_pick[j]));
+        side_pend[j] <= (side_take & (s3_way == LW'(j))) | skip_now[j] | (side_pend[j] & ~(side_free & side_pick[j]));
       end
       if (side_take && s3_way == LW'(j)) begin
         side_tag[j] <= s3_group;
+      end else if (skip_now[j]) begin
+        side_tag[j] <= sort_group + 3'd3;
       end
     end
   end
@@ -2417,9 +2455,9 @@ module mreader
   always_ff @(posedge clk) begin
     for (int j = 0; j < NW; j++) begin
       way_next_group[j] <= desc_start ? 3'd0 : group_place ? place_tag :
-                           way_next_group[j] + {2'd0, s3_read & step_hit[j]};
+                           way_next_group[j] + {2'd0, s3_read & step_hit[j]} + {2'd0, s3_read_next & step_hit[j]};
       way_ring[j]       <= desc_start ? '0 : group_place ? place_ring :
-                           way_ring[j] + RING_PTR'(step_hit[j] & ~s3_fold);
+                           way_ring[j] + RING_PTR'(step_hit[j] & ~s3_fold) + RING_PTR'(step_hit[j] & s3_two);
       way_folded[j]     <= ~desc_start & (group_place ? place_folded : step_hit[j] ? s3_fold : way_folded[j]);
       way_table_end[j]  <= ~desc_start & (way_table_end[j] | (commit_table & ~s3_ok & (s3_way == LW'(j))));
     end
@@ -2432,6 +2470,7 @@ module mreader
     for (int j = 0; j < NW; j++) begin
       way_floor[j] <= desc_start ? 3'd7
                     : (commit && s3_way == LW'(j) && (commit_data || s3_op == OP_SKIP)) ? s3_group
+                    : skip_now[j] ? sort_group + 3'd3
                     : way_floor[j];
     end
   end
