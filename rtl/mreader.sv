@@ -485,6 +485,7 @@ module mreader
   logic          side_take;
   logic [NW-1:0] pass_here;
   logic [NW-1:0] pass_two;
+  logic [NW-1:0] others_busy;
   logic [NW-1:0] any_next;
   logic [NW-1:0] run_more;
   logic [NW-1:0] slot_room;
@@ -583,9 +584,9 @@ module mreader
       spare_room[j] = ~slot_busy & ~any_long & (way_owed[j] == 3'd1) &
                       ~(park_wait & (park_way == LW'(j)));
       lead_ok[j]         = ~mode_lead | ~ahead[2];
-      fetch_ok[j]        = fetch_ahead <= (way_has_run[j] ? 3'd5 : 3'd4);
+      fetch_ok[j]        = fetch_ahead <= ((way_has_run[j] & own_here[j] & ~others_busy[j]) ? 3'd6 : 3'd4);
       skip_ripe[j]       = mode_table & ~way_done[j] & ~group_hold &
-                           ((known_ahead == 3'd3) | (known_ahead == 3'd4)) &
+                           (known_ahead >= 3'd3) & (known_ahead != 3'd7) &
                            ((floor_ahead == 3'd7) | (floor_ahead <= 3'd1));
       // A token of a way with nothing queued goes straight to the token
       // lane and takes no issue slot
@@ -617,6 +618,22 @@ module mreader
       cand[j] = ~in_pipe[j] & ~side_pend[j] &
                 (skip_due[j] | step_ok[j] | load_ok[j] |
                  (way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0)));
+    end
+  end
+
+  // A way whose reader's other ways have no run in the group at its ring
+  // pointer reads its entries up to six tags ahead, so that a heavy way
+  // alone keeps several runs in hand at long latencies. Where other ways
+  // have runs, the extra steps came ahead of the light ways' steps and cost
+  // those tables output.
+  always_comb begin
+    for (int j = 0; j < NW; j++) begin
+      others_busy[j] = 1'b0;
+      for (int k = 0; k < NW; k++) begin
+        if (k != j && ring_own[way_ring[j][RING_PTR-2:0]][W0 + k]) begin
+          others_busy[j] = 1'b1;
+        end
+      end
     end
   end
 
@@ -662,11 +679,20 @@ module mreader
   end
 
   // A way with a run that may step goes ahead of the others, so that the
-  // heavy way's next entry is not read behind the light ways' requests
+  // heavy way's next entry is not read behind the light ways' requests.
+  // Steps for entries beyond the first in the slot take their turn.
   logic [NW-1:0] cand_step;
+  logic [NW-1:0] slot_first;
+
+  always_comb begin
+    for (int j = 0; j < NW; j++) begin
+      slot_first[j] = ~slot_busy | (slot_way != LW'(j));
+    end
+  end
+
   logic [NW-1:0] cand_first;
 
-  assign cand_step  = cand & step_ok & way_has_run;
+  assign cand_step  = cand & step_ok & way_has_run & slot_first;
   assign cand_first = (|cand_step) ? cand_step : cand;
   assign cand_need  = cand_first & need_top;
   assign cand_set   = (|cand_need) ? cand_need : cand_first;
@@ -1985,7 +2011,21 @@ module mreader
   assign slot_sent  = ~slot_step;
   assign slot_full  = slot_count != 3'd0;
   assign slot_busy  = slot_wait | slot_full;
-  assign slot_space = ({2'd0, slot_step} + slot_owed + slot_count) < 3'(SLOT_DEPTH);
+  // The slot holds more than one entry only for a way whose reader's other
+  // ways have no run, because deeper steps cost the light ways of heavy
+  // tables their turn
+  logic slot_deep;
+
+  always_comb begin
+    slot_deep = ~others_busy[0];
+    for (int j = 1; j < NW; j++) begin
+      if (slot_way == LW'(j)) begin
+        slot_deep = ~others_busy[j];
+      end
+    end
+  end
+
+  assign slot_space = ({2'd0, slot_step} + slot_owed + slot_count) < (slot_deep ? 3'(SLOT_DEPTH) : 3'd1);
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin

@@ -1871,8 +1871,9 @@ module merge_tb;
     $display("FIGURE merge_holders totals: case A %0d, case B %0d, slot then park %0d, slot steps of a way holding the park %0d, ways holding both %0d, owed faults %0d, runs written twice %0d",
              holder_a_total, holder_b_total, holder_slot_total, holder_slot_steps, double_holds, owed_faults,
              runs_twice);
-    if (holder_a_total == 0 || holder_b_total == 0 || holder_slot_total == 0) begin
-      $error("holder cases: case A, case B or slot then park was not reached");
+    // A way reads no empty entry, so case B must not be reached at all
+    if (holder_a_total == 0 || holder_b_total != 0 || holder_slot_total == 0) begin
+      $error("holder cases: case A or slot then park was not reached, or case B was");
       errors++;
     end
     rate_latency = -1;
