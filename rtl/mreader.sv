@@ -486,6 +486,7 @@ module mreader
   logic [NW-1:0] pass_here;
   logic [NW-1:0] pass_two;
   logic [NW-1:0] others_busy;
+  logic [SWEEP_DEPTH-1:0] ring_room;
   logic [NW-1:0] any_next;
   logic [NW-1:0] run_more;
   logic [NW-1:0] slot_room;
@@ -580,7 +581,7 @@ module mreader
       run_more[j]  = (|way_rem[j][31:3]) | (way_rem[j][2] & (|way_rem[j][1:0]));
       slot_room[j] = (~slot_busy | (slot_way == LW'(j))) & slot_space &
                      ~((park_wait | park_full) & (park_way == LW'(j)));
-      park_room[j] = park_free & (way_owed[j] == 3'd1) & ~(slot_busy & (slot_way == LW'(j)));
+      park_room[j] = park_free & (way_owed[j] == 3'd1) & ~(slot_wait & (slot_way == LW'(j)));
       spare_room[j] = ~slot_busy & ~any_long & (way_owed[j] == 3'd1) &
                       ~(park_wait & (park_way == LW'(j)));
       lead_ok[j]         = ~mode_lead | ~ahead[2];
@@ -628,7 +629,7 @@ module mreader
   // those tables output.
   always_comb begin
     for (int j = 0; j < NW; j++) begin
-      others_busy[j] = 1'b0;
+      others_busy[j] = ~swept[j];
       for (int k = 0; k < NW; k++) begin
         if (k != j && ring_own[way_ring[j][RING_PTR-2:0]][W0 + k]) begin
           others_busy[j] = 1'b1;
@@ -651,7 +652,7 @@ module mreader
   always_comb begin
     need_seen = 8'd0;
     for (int j = 0; j < NW; j++) begin
-      need_level[j] = (~way_has_run[j] & ~way_pending[j] & pass_here[j]) ? 3'd0 :
+      need_level[j] = (mode_table & swept[j] & ~way_has_run[j] & ~way_pending[j] & pass_here[j] & (&ring_room)) ? 3'd0 :
                       way_credit[j][6] ? 3'd7 : way_credit[j][5:3];
       if (!way_done[j]) begin
         need_seen[need_level[j]] = 1'b1;
@@ -819,8 +820,8 @@ module mreader
       // A step past the last swept group finds no entry and ends the way
       s1_read   <= fire_any;
       s1_fetch  <= fire_any & fire_own;
-      s1_two    <= fire_two & ~fire_skip;
-      s1_read_next <= fire_two & fire_any_next;
+      s1_two    <= fire_two & fire_step & ~fire_skip;
+      s1_read_next <= fire_two & fire_step & ~fire_skip & fire_any_next;
       s1_fold   <= fire_fold;
       s1_contest <= contest;
     end
@@ -1271,7 +1272,6 @@ module mreader
   // the groups all of them can close still fit the ring.
   // Room for request n + 1 while n are in flight: every way at most
   // RING - (n + 1) SWEEP_CLOSE groups behind the sweep
-  logic [SWEEP_DEPTH-1:0] ring_room;
 
   // While group steps are made, the oldest group record, or the group
   // pointer, stands for every way of the reader, whose own ring pointers
@@ -1342,6 +1342,9 @@ module mreader
     logic        close_short;
     logic [SORTER_WAYS-1:0] own_next;
     logic [SORTER_WAYS-1:0] close_own;
+    logic        last_beat;
+
+    assign last_beat = (owed == 5'd1) & (beats_left == '0);
     logic        fold;
     // Run-less groups written into the ring since the last group with a
     // run, held at FOLD_GAP
@@ -1374,6 +1377,12 @@ module mreader
         if (!first || 2'(i) >= skip) begin
           if (r_data[64 * i + 32 +: 32] != 32'd0) begin
             any_next = 1'b1;
+          end
+          // Every entry of the table's last beat, and every way of the group
+          // that the end of the table closes, counts as the way's own,
+          // because entries past the end are not known there. Their steps
+          // read nothing and end the way as before.
+          if (r_data[64 * i + 32 +: 32] != 32'd0 || last_beat) begin
             for (int w = 0; w < SORTER_WAYS; w++) begin
               if (position_next == 5'(w)) begin
                 own_next[w] = 1'b1;
@@ -1485,7 +1494,7 @@ module mreader
           end else if (tail) begin
             ring_any[i]   <= any;
             ring_short[i] <= 1'b0;
-            ring_own[i]   <= own;
+            ring_own[i]   <= '1;
           end
         end
       end
