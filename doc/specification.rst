@@ -443,6 +443,10 @@ skip            1       reader    with end and last, skip token. It ends no
                                   way, and tells that the way named has no
                                   run in the group of its tag or in any
                                   earlier group.
+side_valid      1       reader    skip token on the token lane, taken in
+                                  every cycle of ready
+side_way        5       reader    way of the lane's skip token
+side_group      3       reader    group tag of the lane's skip token
 win_release     k       msort     one pulse per entry read out of way w's
                                   window
 sort_group      3       msort     group being emitted, mod 8
@@ -453,7 +457,11 @@ sent. A producer never sends an element or skip token whose group is more
 than three ahead of sort_group, that is ((group - sort_group) mod 8) <= 3.
 End tokens carry no group and are not held to this lead. Only the readers
 send skip tokens, in a MERGE run table (section 5.8), and the generator's
-stream has no skip field. The readers reserve window space by credits, so the
+stream has no skip field. A reader sends a skip token either in its element
+stream or on its token lane (side\_), which runs beside the elements, so
+that a token and an element of another way can enter the sorter in the same
+cycle. The sorter writes a lane token into the way's run window as a skip
+record, like a skip token of the element stream. The readers reserve window space by credits, so the
 sorter holds rda_ready and rdb_ready high through the descriptor and never
 lowers them for window space.
 
@@ -998,11 +1006,11 @@ Table entries and the run table sweep described below take no beat. Their
 beats are taken from the read data as they arrive. Responses of one ID
 return in request order, so each reader queues its table entry and sweep
 requests, each with the number of data beats owed ahead of it. A way owes
-at most one table entry, the ways that hold the reader's park or its slot
-as a second park (see below) owe two, and reader A owes at most three sweep
-requests, so at most the number of the reader's ways plus five requests are
-queued. The queue holds exactly that many, 11 entries at k = 12, 13 at
-k = 16 and 15 at k = 20, with a 4-bit pointer.
+at most one table entry, the way that holds the reader's park two, the way
+that holds its slot four (see below), and reader A owes at most three sweep
+requests, so at most the number of the reader's ways plus seven requests
+are queued. The queue holds exactly that many, 13 entries at k = 12, 15 at
+k = 16 and 17 at k = 20, with a 4-bit pointer (5 bits at k = 20).
 
 Each queued request holds the number of data beats requested between it
 and the request queued before it, which counts down as those beats arrive.
@@ -1038,7 +1046,12 @@ count (2 bits, held at 2), the number of groups without a run written into
 the ring since the last group with one. A second ring of 16 bits, written
 beside the first, marks a group as short when every one of its k entries
 holds one to four elements. The group that the end of the table closes
-inside its last beat is never marked short. Reader B takes both rings, the
+inside its last beat is never marked short. A third ring holds k bits a
+group, one a way, set when the way's own entry in the group is not empty.
+Every entry of the table's last beat, and every way of the group that the
+end of the table closes inside its last beat, is marked as not empty,
+because entries past the end are not known there, so steps there find the
+end of the table as they do without the ring. Reader B takes the rings, the
 sweep pointer and the fold record below from reader A, so both readers tag
 groups alike.
 
@@ -1101,7 +1114,8 @@ pointer differs from the sweep pointer. Once the sweep has ended, a step past
 the last swept group reads nothing and finds no entry. At a group with a run
 on some way a step reads its own entry in a one-beat request, the tag moves
 on by one and the cursor by k. A way steps to such a group only while ((tag
-- sort_group) mod 8) <= 4, so its tags never wrap. A way whose ring pointer
+- sort_group) mod 8) <= 4, or 6 for the slot steps of a way alone on its
+reader (see below), so its tags never wrap. A way whose ring pointer
 is the valid fold record's position and whose fold flag is clear first makes
 a fold step. The fold step reads nothing, adds the record's skip to the
 cursor, sets the fold flag and leaves the ring pointer and the tag where
@@ -1119,6 +1133,19 @@ A way without a run that owes an entry passes such a group under the
 conditions of the park step below, so with the park and the slot taken it
 passes only once its entry has been written. A step that finds no entry ends the way (section 5.6). Data requests keep the lead of
 section 4.6.
+
+A group with runs only on other ways is passed in the same way. A way whose
+bit in the third ring is clear steps over the group without a read, and its
+tag and cursor move on. A way that owes an entry does not pass such a
+group, because the tag of an owed entry is counted back from the way's
+next group. A way without a run passes two such groups in one step where
+both are swept and its next group is at most three tags ahead of
+sort_group. While the ring has room for a sweep request, a way whose only
+step is such a pass has the lowest refill priority, so that a heavy way's
+data requests are not selected behind the passes of its reader's empty
+ways. Without the third ring every empty way read its own entry in every
+group, one table entry a way a group in a round trip of about L + 18
+cycles, and the port carried k entry beats a group beside the data.
 
 In the following example at k = 12, groups 0 to 5 and 106 onwards hold runs
 and groups 6 to 105 are empty on every way. Groups 6 and 7 take ring
@@ -1154,9 +1181,23 @@ would stop 12 to 16 positions past that way until it had stepped to group
 5.
 
 A way reads its entries ahead of its runs in two ways, through the
-reader's slot and through the reader's park. Each holds one next run
+reader's slot and through the reader's park. The park holds one next run
 (address 29 bits, length 32 bits, tag and way) and four flags (wait, sent,
-full, due). Each way counts the entries that it owes in 2 bits.
+full, due). The slot holds up to four next runs of one way in a queue, with
+a count of the slot steps in flight and of the entries owed to it. Each way
+counts the entries that it owes in 3 bits.
+
+The slot's way may step again while it owes or holds slot entries, up to
+four in all, if the reader's other ways have no run in the group at its ring
+pointer (at its last swept group while that group is not yet swept). Such
+a way steps up to six tags ahead of sort_group. Otherwise the slot holds one
+entry, as in the rest of this section, because deeper steps came ahead of
+the light ways' steps in the heavy tables of section 13.7 and cost them
+output. Only a way's first slot step has the priority of a way with a run
+that may step (below). A way alone on its reader then reads its entries
+several groups ahead and its data requests follow each other without a
+table round trip between its runs, where one entry ahead gave a group about
+every L + 14 cycles.
 
 A way whose current run has more than four elements left to request, more
 than one beat holds, steps while the run lasts, if the slot is free and the
@@ -1211,7 +1252,8 @@ its own with the issue pipeline held. A slot or park is due only once its
 entry has arrived and been kept, so an entry of its own that arrives in the
 cycle of the commit or later finds the way without a run and is written to
 it as an ordinary entry, which frees the register. A way therefore owes at
-most two entries, the entries of one way arrive in the order of its steps, and
+most two entries, or four for the slot's way, the entries of one way arrive
+in the order of its steps, and
 an entry that arrives for a way with a run is always the slot's or the
 park's. Second entries wait for two free beats because their data requests
 come early. At the heavy way's knee of beats and credits (section 13.6) they
@@ -1227,7 +1269,7 @@ end in the table's last beat as a group with a run, frees the slot or the
 park at its commit. An entry that the way still owed and that arrived
 before that commit has already been written to the way. One slot and one
 park serve a reader and no way holds both, so at most two of its ways owe
-two entries.
+more than one entry.
 
 At desc_start the readers owe no table entry and no sweep beat, which the
 merge unit testbench checks at every desc_start. The state that desc_start and a reset of clk_core clear is listed in the
@@ -1244,6 +1286,7 @@ Sweep pointer, gap count, beats left,       cleared           cleared
 beats and requests owed, fold record
 Queue of table entry and sweep requests     cleared           cleared
 Slot and park (wait, sent, full, due)       cleared           cleared
+Token lane and the tokens waiting for it    cleared           cleared
 Group steps' flag, records' used, filled    cleared           cleared
 and dropped flags
 Group pointer (ring pointer, tag, cursor    set to the first  held until the
@@ -1305,7 +1348,7 @@ conditions of the following table hold.
 Condition                       Meaning
 ==============================  ==============================================
 ((K - sort_group) mod 8) is     the way has no run up to sort_group + 3
-3 or 4
+3 to 6
 ((floor - sort_group) mod 8)    the way's floor is at most one group ahead
 is 7, 0 or 1                    of the group being emitted
 ==============================  ==============================================
@@ -1318,6 +1361,17 @@ segment-queue entry, so skip tokens in flight leave the sixteen beats to
 the data requests. A way sends at most one skip token every second group, and
 only where two or more of its runs in a row are empty in groups that hold
 runs on other ways. A table without such runs sends none.
+
+A token of a way that has no segment queued or being unpacked leaves on the
+reader's token lane (section 4.6) instead. Where the way has no operation in
+the issue pipeline, the token is taken there as soon as it is due and takes
+no issue slot, and a token that passed the pipeline is moved to the lane at
+its commit where the way's segments have left by then. The lane sends one
+token a cycle, the lowest way first, and a way whose token waits for the
+lane is not selected, so its later elements and its end token follow the
+token. Tokens in the element stream took one cycle of the reader's lane
+each, which a heavy way needs in every cycle, so the empty ways of its
+reader cost it about k/4 cycles a group.
 
 In the following example, with tags counted without the modulo, a way has
 a run in group 10, empty runs in groups 11 to 15 and a run in group 16, and
@@ -3250,6 +3304,47 @@ seed 1 with +reset_between), and the table merged at 0.9987 where it took 1
 and at 0.9093 where it took 10. On the RTL of commit d4d66a6 (testbench of
 commit 5829aac, seeds 1 to 3, +rate_only +rate_set=entries) way 1 took it 4
 to 8 times and the table merged at 0.9908 to 1.0000.
+
+13.8 One way alone with short runs
+----------------------------------
+
+A table in which one way carries a run of R elements in every group and the
+other ways are empty is limited by the lead of section 4.6. Data of group
+sort_group + 3 can be requested only once sort_group has reached its group,
+so the three groups ahead, 3R elements, must cover the data round trip of
+about L + 11 cycles and the sorter's own stages. The heavy way's entries are
+read at most six tags ahead, which adds the entry round trip of about L + 14
+cycles in front of the data request. With runs of 12 the heavy way
+therefore passes a group in more than R cycles from about 20 cycles of read
+latency on. At 10 cycles that bound is not reached, and the 17 cycles that
+way 3's table loses there (holes of the heavy way with its entry in the
+leaf, window refill and data in flight) were not traced further. Runs of 24
+on reader B miss at 30 and 37 cycles, where the entry and data round trips
+together take more than the six groups ahead.
+
+The rates of these tables, the least and greatest over heavy ways 0, 3, 5,
+6, 9 and 11, are listed in the following table, the RTL of commit 456023d
+first and the readers of this section second (merge unit testbench, seed 1,
++rate_only +rate_set=alone).
+
+=====  ===============================  ===============================  ===============================  ===============================
+R      10 cycles                        20 cycles                        30 cycles                        37 cycles
+=====  ===============================  ===============================  ===============================  ===============================
+12     0.4444 to 0.4528 / 0.8170 to     0.3542 to 0.3772 / 0.7273 to     0.2900 to 0.3174 / 0.6295 to     0.2560 to 0.2977 / 0.5680 to
+       0.9231                           0.8458                           0.7385                           0.6667
+24     0.9121 to 0.9298 / 1.0000        0.7500 to 0.8050 / 1.0000        0.5827 to 0.6057 / 0.9846 to     0.4923 to 0.4942 / 0.9275 to
+                                                                         1.0000                           0.9821
+40     0.9831 to 0.9846 / 1.0000        0.9653 to 0.9712 / 1.0000        0.9440 to 0.9552 / 1.0000        0.8815 to 0.8828 / 0.9938
+150    0.9959 to 0.9967 / 1.0000        0.9917 to 0.9926 / 1.0000        0.9820 to 0.9828 / 0.9979        0.9585 to 0.9596 / 0.9950
+=====  ===============================  ===============================  ===============================  ===============================
+
+Runs of 12 miss the bar at every latency, and runs of 24 on ways 6, 9 and
+11 at 30 and 37 cycles. Meeting them needs a longer lead of data ahead of
+sort_group, which the tags of three bits and the four run records of a way
+in the sorter's windows do not allow. Heavy runs of 24 with one element on
+every other way at 20 cycles, with the heavy way on way 6, give 0.9877
+there, as before, because the deeper entry lookahead is not used where the
+reader's other ways have runs.
 
 14. Verification plan
 =====================
