@@ -344,6 +344,9 @@ module abacot_smt
   logic                         rda_ld_last;
   logic                         rda_ld_end;
   logic                         rda_ld_skip;
+  logic                         rda_side_valid;
+  logic [WAY_BITS-1:0]          rda_side_way;
+  logic [GROUP_BITS-1:0]        rda_side_group;
   logic                         rdb_ld_valid;
   logic                         rdb_ld_ready;
   logic [ELEM_BITS-1:0]         rdb_ld_elem;
@@ -352,12 +355,16 @@ module abacot_smt
   logic                         rdb_ld_last;
   logic                         rdb_ld_end;
   logic                         rdb_ld_skip;
+  logic                         rdb_side_valid;
+  logic [WAY_BITS-1:0]          rdb_side_way;
+  logic [GROUP_BITS-1:0]        rdb_side_group;
   logic [SORTER_WAYS-1:0]       win_release;
   logic [GROUP_BITS-1:0]        sort_group;
 
   // Run table sweep of reader A, shared with reader B
   logic [SWEEP_RING-1:0]        sweep_ring;
   logic [SWEEP_RING-1:0]        sweep_short;
+  logic [SWEEP_RING-1:0][SORTER_WAYS-1:0] sweep_own;
   logic [$clog2(SWEEP_RING):0]  sweep_wr;
   logic                         fold_valid;
   logic [$clog2(SWEEP_RING):0]  fold_pos;
@@ -395,15 +402,20 @@ module abacot_smt
     .ld_last        (rda_ld_last),
     .ld_end         (rda_ld_end),
     .ld_skip        (rda_ld_skip),
+    .side_valid     (rda_side_valid),
+    .side_way       (rda_side_way),
+    .side_group     (rda_side_group),
     .win_release    (win_release),
     .sort_group     (sort_group),
     .sweep_ring_out (sweep_ring),
     .sweep_short_out(sweep_short),
+    .sweep_own_out  (sweep_own),
     .sweep_wr_out   (sweep_wr),
     .sweep_done_out (sweep_done),
     .sweep_room_out (),
     .sweep_ring_in  ('0),
     .sweep_short_in ('0),
+    .sweep_own_in   ('0),
     .sweep_wr_in    ('0),
     .fold_valid_out (fold_valid),
     .fold_pos_out   (fold_pos),
@@ -448,15 +460,20 @@ module abacot_smt
     .ld_last        (rdb_ld_last),
     .ld_end         (rdb_ld_end),
     .ld_skip        (rdb_ld_skip),
+    .side_valid     (rdb_side_valid),
+    .side_way       (rdb_side_way),
+    .side_group     (rdb_side_group),
     .win_release    (win_release),
     .sort_group     (sort_group),
     .sweep_ring_out (),
     .sweep_short_out(),
+    .sweep_own_out  (),
     .sweep_wr_out   (),
     .sweep_done_out (),
     .sweep_room_out (sweep_room_b),
     .sweep_ring_in  (sweep_ring),
     .sweep_short_in (sweep_short),
+    .sweep_own_in   (sweep_own),
     .sweep_wr_in    (sweep_wr),
     .fold_valid_out (),
     .fold_pos_out   (),
@@ -551,6 +568,9 @@ module abacot_smt
     .rda_last       (rda_ld_last),
     .rda_end        (rda_ld_end),
     .rda_skip       (rda_ld_skip),
+    .rda_side_valid (rda_side_valid),
+    .rda_side_way   (rda_side_way),
+    .rda_side_group (rda_side_group),
     .rdb_valid      (rdb_ld_valid),
     .rdb_ready      (rdb_ld_ready),
     .rdb_elem       (rdb_ld_elem),
@@ -559,6 +579,9 @@ module abacot_smt
     .rdb_last       (rdb_ld_last),
     .rdb_end        (rdb_ld_end),
     .rdb_skip       (rdb_ld_skip),
+    .rdb_side_valid (rdb_side_valid),
+    .rdb_side_way   (rdb_side_way),
+    .rdb_side_group (rdb_side_group),
     .win_release    (win_release),
     .sort_group     (sort_group),
     .out_valid      (srt_valid),

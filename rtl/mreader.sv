@@ -39,6 +39,9 @@ module mreader
   output logic                   ld_last,
   output logic                   ld_end,
   output logic                   ld_skip,
+  output logic                   side_valid,
+  output logic [WAY_BITS-1:0]    side_way,
+  output logic [GROUP_BITS-1:0]  side_group,
   input  logic [SORTER_WAYS-1:0] win_release,
   input  logic [GROUP_BITS-1:0]  sort_group,
 
@@ -50,6 +53,8 @@ module mreader
   input  logic [SWEEP_RING-1:0]       sweep_ring_in,
   output logic [SWEEP_RING-1:0]       sweep_short_out,
   input  logic [SWEEP_RING-1:0]       sweep_short_in,
+  output logic [SWEEP_RING-1:0][SORTER_WAYS-1:0] sweep_own_out,
+  input  logic [SWEEP_RING-1:0][SORTER_WAYS-1:0] sweep_own_in,
   input  logic [$clog2(SWEEP_RING):0] sweep_wr_in,
   input  logic                        sweep_done_in,
   input  logic [SWEEP_DEPTH-1:0]      sweep_room_in,
@@ -181,12 +186,12 @@ module mreader
   logic [6:0]  way_credit [NW];
   logic [NW-1:0] way_has_run;
   logic [NW-1:0] way_pending;
-  logic [1:0]    way_owed [NW];
+  logic [2:0]    way_owed [NW];
   logic [NW-1:0] way_done;
 
   always_comb begin
     for (int j = 0; j < NW; j++) begin
-      way_pending[j] = way_owed[j] != 2'd0;
+      way_pending[j] = way_owed[j] != 3'd0;
     end
   end
 
@@ -201,6 +206,8 @@ module mreader
   logic [RING-1:0]     ring_any;
   logic [RING-1:0]     ring_short;
   logic [RING_PTR-1:0] sweep_wr;
+  // One bit a way and group, set when the way's own entry is not empty
+  logic [RING-1:0][SORTER_WAYS-1:0] ring_own;
 
   // Fold record: run-less groups past the first FOLD_GAP in a row take no ring
   // position, and a way stepping at the record's position first moves its
@@ -209,15 +216,25 @@ module mreader
   logic [RING_PTR-1:0] fold_pos;
   logic [15:0]         fold_skip;
 
-  // Next run of one way, read while its current run still has data to request
+  // Next runs of one way, read while its current run still has data to
+  // request. The slot's way may owe or hold up to SLOT_DEPTH of them.
+  localparam int SLOT_DEPTH = 4;
+
   logic          slot_wait;
   logic          slot_sent;
   logic          slot_full;
   logic          slot_due;
+  logic          slot_busy;
+  logic          slot_space;
+  logic          slot_step;
+  logic [2:0]    slot_owed;
+  logic [2:0]    slot_count;
+  logic [1:0]    slot_wr;
+  logic [1:0]    slot_rd;
   logic [LW-1:0] slot_way;
-  logic [28:0]   slot_addr;
-  logic [31:0]   slot_length;
-  logic [2:0]    slot_group;
+  logic [28:0]   slot_addr   [SLOT_DEPTH];
+  logic [31:0]   slot_length [SLOT_DEPTH];
+  logic [2:0]    slot_group  [SLOT_DEPTH];
 
   // Second entry of a way without a run, parked while the way's first run
   // still has data to request
@@ -403,6 +420,9 @@ module mreader
   logic [31:0]   s1_cursor;
   logic [2:0]    s1_group;
   logic          s1_read;
+  logic          s1_fetch;
+  logic          s1_two;
+  logic          s1_read_next;
   logic                s1_fold;
   logic          s1_contest;
 
@@ -415,6 +435,9 @@ module mreader
   logic [31:0]   s2_cursor;
   logic [2:0]    s2_group;
   logic          s2_read;
+  logic          s2_fetch;
+  logic          s2_two;
+  logic          s2_read_next;
   logic                s2_fold;
   logic [6:0]    s2_limit;
   logic          s2_limit_is_rem;
@@ -429,6 +452,9 @@ module mreader
   logic [31:0]   s3_cursor;
   logic [2:0]    s3_group;
   logic          s3_read;
+  logic          s3_fetch;
+  logic          s3_two;
+  logic          s3_read_next;
   logic                s3_fold;
   logic          s3_ok;
   logic [5:0]    s3_len;
@@ -452,6 +478,17 @@ module mreader
   logic [NW-1:0] load_ok;
   logic [NW-1:0] step_ok;
   logic [NW-1:0] swept;
+  logic [NW-1:0] own_here;
+  logic [NW-1:0] side_pend;
+  logic [NW-1:0] skip_ripe;
+  logic [NW-1:0] skip_now;
+  logic [4:0]    seg_held [NW];
+  logic          side_take;
+  logic [NW-1:0] pass_here;
+  logic [NW-1:0] pass_two;
+  logic [NW-1:0] others_busy;
+  logic [SWEEP_DEPTH-1:0] ring_room;
+  logic [NW-1:0] any_next;
   logic [NW-1:0] run_more;
   logic [NW-1:0] slot_room;
   logic [NW-1:0] park_room;
@@ -526,28 +563,45 @@ module mreader
       logic [2:0] known_group;
       logic [2:0] known_ahead;
       logic [2:0] floor_ahead;
+      logic [RING_PTR-1:0] next_ring;
       ahead       = way_group[j] - sort_group;
       fetch_ahead = way_next_group[j] - sort_group;
-      known_group = way_has_run[j] ? way_group[j] - 3'd1 : way_next_group[j] - 3'd1 - {1'b0, way_owed[j]};
+      known_group = way_has_run[j] ? way_group[j] - 3'd1 : way_next_group[j] - 3'd1 - way_owed[j];
       known_ahead = known_group - sort_group;
       floor_ahead = way_floor[j] - sort_group;
       in_pipe[j] = (s1_valid && s1_way == LW'(j)) ||
                    (s2_valid && s2_way == LW'(j)) ||
                    (s3_valid && s3_way == LW'(j));
       swept[j]   = way_ring[j] != sweep_wr;
+      own_here[j]  = ring_own[way_ring[j][RING_PTR-2:0]][W0 + j];
+      pass_here[j] = ring_any[way_ring[j][RING_PTR-2:0]] & ~own_here[j] &
+                     ~(fold_valid & (fold_pos == way_ring[j]) & ~way_folded[j]);
+      // A way without a run passes two such groups in one step where it
+      // can, so that the reader's empty ways leave the issue slots to a
+      // heavy way
+      next_ring   = way_ring[j] + 1'b1;
+      any_next[j] = ring_any[next_ring[RING_PTR-2:0]];
+      pass_two[j] = pass_here[j] & ~way_has_run[j] & ~way_pending[j] & (fetch_ahead <= 3'd3) &
+                    (next_ring != sweep_wr) & ~ring_own[next_ring[RING_PTR-2:0]][W0 + j] &
+                    ~(fold_valid & (fold_pos == next_ring));
       run_more[j]  = (|way_rem[j][31:3]) | (way_rem[j][2] & (|way_rem[j][1:0]));
-      slot_room[j] = ~slot_wait & ~slot_full & ~((park_wait | park_full) & (park_way == LW'(j)));
-      park_room[j] = park_free & (way_owed[j] == 2'd1) & ~(slot_wait & (slot_way == LW'(j)));
-      spare_room[j] = ~slot_wait & ~slot_full & ~any_long & (way_owed[j] == 2'd1) &
+      slot_room[j] = (~slot_busy | (slot_way == LW'(j))) & slot_space &
+                     ~((park_wait | park_full) & (park_way == LW'(j)));
+      park_room[j] = park_free & (way_owed[j] == 3'd1) & ~(slot_wait & (slot_way == LW'(j)));
+      spare_room[j] = ~slot_busy & ~any_long & (way_owed[j] == 3'd1) &
                       ~(park_wait & (park_way == LW'(j)));
       lead_ok[j]         = ~mode_lead | ~ahead[2];
-      fetch_ok[j]        = fetch_ahead <= 3'd4;
-      skip_due[j]        = mode_table & ~way_done[j] & ~group_hold &
-                           (((known_ahead == 3'd3) | (known_ahead == 3'd4)) &
+      fetch_ok[j]        = fetch_ahead <= ((way_has_run[j] & own_here[j] & ~others_busy[j]) ? 3'd6 : 3'd4);
+      skip_ripe[j]       = mode_table & ~way_done[j] & ~group_hold &
+                           ((known_ahead >= 3'd3) & (known_ahead != 3'd7) &
                             ((floor_ahead == 3'd7) | (floor_ahead <= 3'd1)) |
                             ~way_has_run[j] & ~way_pending[j] & ~swept[j] & ~sweep_done &
                             (known_ahead <= 3'd2) & (floor_ahead == 3'd7));
       skip_group[j]      = (known_ahead <= 3'd2) ? known_group : sort_group + 3'd3;
+      // A token of a way with nothing queued goes straight to the token
+      // lane and takes no issue slot
+      skip_now[j]        = skip_ripe[j] & ~in_pipe[j] & (seg_held[j] == 5'd0) & ~side_pend[j];
+      skip_due[j]        = skip_ripe[j] & (seg_held[j] != 5'd0);
       credit_ok[j]       = ~mode_credit | credit_fill[j] | credit_tail[j];
       credit_block_ok[j] = way_credit[j] >= b_count[6:0];
       load_ok[j]         = ~mode_table & ~way_has_run[j] & ~way_pending[j] & ~way_done[j] &
@@ -562,13 +616,34 @@ module mreader
       // knee of beats and credits their data requests cost it output
       // cycles. A way that finds the end of the table ahead waits for its
       // run and its entries before it ends.
+      // A group whose runs are all on other ways is passed without a read,
+      // but only by a way that owes no entry, because the tag of an owed
+      // entry is counted back from the way's next group.
       step_ok[j]         = mode_table & ~way_done[j] & fetch_ok[j] & ~group_hold &
-                           (way_has_run[j] ? run_more[j] & swept[j] & slot_room[j] & ~way_table_end[j]
-                                           : way_pending[j] ? (park_room[j] | spare_room[j]) & swept[j] & ~way_table_end[j] & beats_spare
+                           (way_has_run[j] ? swept[j] & ~way_table_end[j] &
+                                             (pass_here[j] ? ~way_pending[j] : run_more[j] & slot_room[j])
+                                           : way_pending[j] ? (park_room[j] | spare_room[j]) & swept[j] & ~way_table_end[j] &
+                                                              beats_spare & ~pass_here[j]
                                                             : swept[j] | sweep_done);
-      cand[j] = ~in_pipe[j] &
+      cand[j] = ~in_pipe[j] & ~side_pend[j] &
                 (skip_due[j] | step_ok[j] | load_ok[j] |
                  (way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0)));
+    end
+  end
+
+  // A way whose reader's other ways have no run in the group at its ring
+  // pointer reads its entries up to six tags ahead, so that a heavy way
+  // alone keeps several runs in hand at long latencies. Where other ways
+  // have runs, the extra steps came ahead of the light ways' steps and cost
+  // those tables output.
+  always_comb begin
+    for (int j = 0; j < NW; j++) begin
+      others_busy[j] = ~swept[j];
+      for (int k = 0; k < NW; k++) begin
+        if (k != j && ring_own[way_ring[j][RING_PTR-2:0]][W0 + k]) begin
+          others_busy[j] = 1'b1;
+        end
+      end
     end
   end
 
@@ -586,7 +661,8 @@ module mreader
   always_comb begin
     need_seen = 8'd0;
     for (int j = 0; j < NW; j++) begin
-      need_level[j] = way_credit[j][6] ? 3'd7 : way_credit[j][5:3];
+      need_level[j] = (mode_table & swept[j] & ~way_has_run[j] & ~way_pending[j] & pass_here[j] & (&ring_room)) ? 3'd0 :
+                      way_credit[j][6] ? 3'd7 : way_credit[j][5:3];
       if (!way_done[j]) begin
         need_seen[need_level[j]] = 1'b1;
       end
@@ -613,11 +689,20 @@ module mreader
   end
 
   // A way with a run that may step goes ahead of the others, so that the
-  // heavy way's next entry is not read behind the light ways' requests
+  // heavy way's next entry is not read behind the light ways' requests.
+  // Steps for entries beyond the first in the slot take their turn.
   logic [NW-1:0] cand_step;
+  logic [NW-1:0] slot_first;
+
+  always_comb begin
+    for (int j = 0; j < NW; j++) begin
+      slot_first[j] = ~slot_busy | (slot_way != LW'(j));
+    end
+  end
+
   logic [NW-1:0] cand_first;
 
-  assign cand_step  = cand & step_ok & way_has_run;
+  assign cand_step  = cand & step_ok & way_has_run & slot_first;
   assign cand_first = (|cand_step) ? cand_step : cand;
   assign cand_need  = cand_first & need_top;
   assign cand_set   = (|cand_need) ? cand_need : cand_first;
@@ -648,6 +733,9 @@ module mreader
   logic        fire_swept;
   logic        fire_group_any;
   logic        fire_folded;
+  logic        fire_own;
+  logic        fire_two;
+  logic        fire_any_next;
   logic [RING_PTR-1:0] fire_ring;
   logic [2:0]  fire_next_group;
   logic [28:0] fire_addr;
@@ -665,6 +753,9 @@ module mreader
     fire_swept   = swept[0];
     fire_ring    = way_ring[0];
     fire_folded  = way_folded[0];
+    fire_own     = own_here[0];
+    fire_two     = pass_two[0];
+    fire_any_next = any_next[0];
     fire_next_group = way_next_group[0];
     fire_addr    = way_addr[0];
     fire_rem     = way_rem[0];
@@ -681,6 +772,9 @@ module mreader
         fire_swept   = swept[j];
         fire_ring    = way_ring[j];
         fire_folded  = way_folded[j];
+        fire_own     = own_here[j];
+        fire_two     = pass_two[j];
+        fire_any_next = any_next[j];
         fire_next_group = way_next_group[j];
         fire_addr    = way_addr[j];
         fire_rem     = way_rem[j];
@@ -711,7 +805,7 @@ module mreader
       if (|cand) begin
         fire    = 1'b1;
         fire_op = fire_skip ? OP_SKIP : fire_step ? OP_TABLE : (fire_has_run ? OP_DATA : OP_LOAD);
-      end else if (mode_ld && all_done && !end_sent && pipe_empty) begin
+      end else if (mode_ld && all_done && !end_sent && pipe_empty && side_pend == '0) begin
         fire    = 1'b1;
         fire_op = OP_END;
       end
@@ -737,6 +831,9 @@ module mreader
       s1_group  <= fire_skip ? fire_skip_group : fire_step ? fire_next_group : fire_group;
       // A step past the last swept group finds no entry and ends the way
       s1_read   <= fire_any;
+      s1_fetch  <= fire_any & fire_own;
+      s1_two    <= fire_two & fire_step & ~fire_skip;
+      s1_read_next <= fire_two & fire_step & ~fire_skip & fire_any_next;
       s1_fold   <= fire_fold;
       s1_contest <= contest;
     end
@@ -796,6 +893,9 @@ module mreader
       s2_way          <= s1_way;
       s2_group        <= s1_group;
       s2_read         <= s1_read;
+      s2_fetch        <= s1_fetch;
+      s2_two          <= s1_two;
+      s2_read_next    <= s1_read_next;
       s2_cursor       <= s1_cursor;
       s2_fold         <= s1_fold;
       s2_limit        <= limit;
@@ -876,10 +976,13 @@ module mreader
       s3_way      <= s2_way;
       s3_group    <= s2_group;
       s3_read     <= s2_read;
+      s3_fetch    <= s2_fetch;
+      s3_two      <= s2_two;
+      s3_read_next <= s2_read_next;
       s3_fold     <= s2_fold;
       s3_addr     <= s2_addr;
       s3_ok       <= fit_ok;
-      s3_cursor   <= s2_cursor + (s2_fold ? {16'd0, fold_skip} : stride);
+      s3_cursor   <= s2_cursor + (s2_fold ? {16'd0, fold_skip} : s2_two ? {stride[30:0], 1'b0} : stride);
       s3_run_last <= s2_limit_is_rem & limit_le_cap;
       s3_value    <= (s2_op == OP_LOAD) ? run_len : s2_value;
       s3_len      <= (s2_op == OP_DATA) ? fit_len : 6'd1;
@@ -906,7 +1009,7 @@ module mreader
   assign next_beat  = first_beat + {23'd0, s3_span};
   assign end_offset = {6'd0, s3_addr[1:0]} + {2'd0, s3_len};
   assign s3_segment = s3_valid & s3_ok & (s3_op == OP_DATA);
-  assign s3_entry   = s3_valid & s3_ok & (s3_op == OP_TABLE) & s3_read;
+  assign s3_entry   = s3_valid & s3_ok & (s3_op == OP_TABLE) & s3_fetch;
   assign shared     = prev_open & ~prev_full & (first_beat + 27'd1 == prev_next_beat);
   assign new_beats  = s3_span - {3'd0, shared};
   assign needs_ar   = (s3_segment & (new_beats != 4'd0)) | s3_entry;
@@ -1034,10 +1137,10 @@ module mreader
   // more than the buffer's beats, so that each beat's use is known on
   // arrival. Data beats go to the beat
   // buffer, table entries and sweep beats are taken as they arrive and hold
-  // no beat. A way owes at most one entry, the ways that hold the park or
-  // the slot as a second park two, and the sweep SWEEP_DEPTH requests,
-  // which the queue holds exactly.
-  localparam int OTHERS    = NW + 2 + SWEEP_DEPTH;
+  // no beat. A way owes at most one entry, the way that holds the park two,
+  // the slot's way SLOT_DEPTH, and the sweep SWEEP_DEPTH requests, which
+  // the queue holds exactly.
+  localparam int OTHERS    = NW + SLOT_DEPTH + SWEEP_DEPTH;
   localparam int OTHER_PTR = $clog2(OTHERS);
   localparam int OWED_BITS = $clog2(BEATS + 2);
 
@@ -1181,7 +1284,6 @@ module mreader
   // the groups all of them can close still fit the ring.
   // Room for request n + 1 while n are in flight: every way at most
   // RING - (n + 1) SWEEP_CLOSE groups behind the sweep
-  logic [SWEEP_DEPTH-1:0] ring_room;
 
   // While group steps are made, the oldest group record, or the group
   // pointer, stands for every way of the reader, whose own ring pointers
@@ -1238,6 +1340,7 @@ module mreader
     logic [4:0]  position;
     logic        any;
     logic        short;
+    logic [SORTER_WAYS-1:0] own;
     logic [4:0]  owed;
     logic [1:0]  requests;
     logic        tail;
@@ -1249,6 +1352,11 @@ module mreader
     logic        close;
     logic        close_any;
     logic        close_short;
+    logic [SORTER_WAYS-1:0] own_next;
+    logic [SORTER_WAYS-1:0] close_own;
+    logic        last_beat;
+
+    assign last_beat = (owed == 5'd1) & (beats_left == '0);
     logic        fold;
     // Run-less groups written into the ring since the last group with a
     // run, held at FOLD_GAP
@@ -1272,13 +1380,26 @@ module mreader
       position_next = position;
       any_next      = any;
       short_next    = short;
+      own_next      = own;
       close         = 1'b0;
       close_any     = 1'b0;
       close_short   = 1'b0;
+      close_own     = '0;
       for (int i = 0; i < 4; i++) begin
         if (!first || 2'(i) >= skip) begin
           if (r_data[64 * i + 32 +: 32] != 32'd0) begin
             any_next = 1'b1;
+          end
+          // Every entry of the table's last beat, and every way of the group
+          // that the end of the table closes, counts as the way's own,
+          // because entries past the end are not known there. Their steps
+          // read nothing and end the way as before.
+          if (r_data[64 * i + 32 +: 32] != 32'd0 || last_beat) begin
+            for (int w = 0; w < SORTER_WAYS; w++) begin
+              if (position_next == 5'(w)) begin
+                own_next[w] = 1'b1;
+              end
+            end
           end
           if (r_data[64 * i + 32 +: 32] == 32'd0 || r_data[64 * i + 32 +: 32] > 32'd4) begin
             short_next = 1'b0;
@@ -1287,8 +1408,10 @@ module mreader
             close         = 1'b1;
             close_any     = any_next;
             close_short   = short_next;
+            close_own     = own_next;
             any_next      = 1'b0;
             short_next    = 1'b1;
+            own_next      = '0;
             position_next = 5'd0;
           end else begin
             position_next = position_next + 5'd1;
@@ -1357,6 +1480,7 @@ module mreader
         position   <= '0;
         any        <= 1'b0;
         short      <= 1'b1;
+        own        <= '0;
       end else begin
         if (sweep_push) begin
           sweep_beat <= sweep_beat + {23'd0, sweep_len};
@@ -1366,6 +1490,7 @@ module mreader
           position <= position_next;
           any      <= any_next;
           short    <= short_next;
+          own      <= own_next;
         end
       end
     end
@@ -1377,9 +1502,11 @@ module mreader
           if (r_sweep && close && !fold) begin
             ring_any[i]   <= close_any;
             ring_short[i] <= close_short;
+            ring_own[i]   <= close_own;
           end else if (tail) begin
             ring_any[i]   <= any;
             ring_short[i] <= 1'b0;
+            ring_own[i]   <= '1;
           end
         end
       end
@@ -1387,6 +1514,7 @@ module mreader
 
     assign sweep_ring_out = ring_any;
     assign sweep_short_out = ring_short;
+    assign sweep_own_out   = ring_own;
     assign sweep_wr_out   = sweep_wr;
     assign sweep_done_out = sweep_done;
     assign fold_valid_out = fold_valid;
@@ -1399,6 +1527,8 @@ module mreader
     assign ring_any       = sweep_ring_in;
     assign ring_short     = sweep_short_in;
     assign sweep_short_out = '0;
+    assign ring_own       = sweep_own_in;
+    assign sweep_own_out  = '0;
     assign sweep_wr       = sweep_wr_in;
     assign sweep_done     = sweep_done_in;
     assign sweep_ring_out = '0;
@@ -1477,7 +1607,7 @@ module mreader
   // an entry ends only at a later step, after the run and the entry
   assign way_end  = s3_valid & ~s3_ok & ~run_exists_q & (mode_fixed | mode_table) &
                     ((s3_op == OP_LOAD) | ((s3_op == OP_TABLE) & ~s3_has_run));
-  assign seg_push = commit & (s3_segment | (s3_op == OP_END) | (s3_op == OP_SKIP) | way_end);
+  assign seg_push = commit & (s3_segment | (s3_op == OP_END) | ((s3_op == OP_SKIP) & ~side_take) | way_end);
   assign seg_head = seg_mem[seg_rd];
 
   always_comb begin
@@ -1743,6 +1873,83 @@ module mreader
   assign out_elem = elem_q;
   assign ld_elem  = elem_q;
 
+  // Skip tokens on a lane of their own. A token whose way has no segment
+  // queued or unpacking leaves beside the elements, so that the reader's
+  // empty ways take no cycle of the lane that a heavy way needs. A way
+  // with a token waiting here is not selected, which keeps its later
+  // elements behind the token.
+  logic [NW-1:0]       side_pick;
+  logic [GROUP_BITS-1:0] side_tag [NW];
+  logic                side_free;
+  logic [LW-1:0]       side_local;
+  logic                side_held_way;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NW; j++) begin
+      if (reset || flush) begin
+        seg_held[j] <= 5'd0;
+      end else begin
+        seg_held[j] <= seg_held[j] + 5'(seg_push & (s3_way == LW'(j))) - 5'(cur_finish & (cur_way == LW'(j)));
+      end
+    end
+  end
+
+  always_comb begin
+    side_held_way = seg_held[0] != 5'd0;
+    for (int j = 1; j < NW; j++) begin
+      if (s3_way == LW'(j)) begin
+        side_held_way = seg_held[j] != 5'd0;
+      end
+    end
+  end
+
+  assign side_take = commit & (s3_op == OP_SKIP) & ~side_held_way;
+  assign side_free = ~side_valid | ld_ready;
+  assign side_pick = side_pend & ~(side_pend - NW'(1));
+
+  always_comb begin
+    side_local = '0;
+    for (int j = NW - 1; j >= 0; j--) begin
+      if (side_pick[j]) begin
+        side_local = LW'(j);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NW; j++) begin
+      if (reset || flush) begin
+        side_pend[j] <= 1'b0;
+      end else begin
+        side_pend[j] <= (side_take & (s3_way == LW'(j))) | skip_now[j] | (side_pend[j] & ~(side_free & side_pick[j]));
+      end
+      if (side_take && s3_way == LW'(j)) begin
+        side_tag[j] <= s3_group;
+      end else if (skip_now[j]) begin
+        side_tag[j] <= skip_group[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      side_valid <= 1'b0;
+    end else if (side_free) begin
+      side_valid <= side_pend != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_free && side_pend != '0) begin
+      side_way <= WAY_BITS'(W0) + WAY_BITS'(side_local);
+    end
+    for (int j = 0; j < NW; j++) begin
+      if (side_free && side_pick[j]) begin
+        side_group <= side_tag[j];
+      end
+    end
+  end
+
   // Table entry, taken from its beat on arrival and applied one cycle later,
   // through the write port or into the slot when the way still has a run
   logic          commit_data;
@@ -1776,57 +1983,86 @@ module mreader
 
   // The entry's tag counts back from the way's next group by the entries
   // still owed, the oldest first
-  logic entry_last;
+  logic       entry_last;
+  logic [2:0] entry_owed;
+
+  assign entry_last = entry_owed == 3'd1;
 
   always_comb begin
     entry_ahead = way_has_run[0];
-    entry_group = way_next_group[0] - {1'b0, way_owed[0]};
-    entry_last  = way_owed[0] == 2'd1;
+    entry_group = way_next_group[0] - way_owed[0];
+    entry_owed  = way_owed[0];
     for (int j = 1; j < NW; j++) begin
       if (entry_way == LW'(j)) begin
         entry_ahead = way_has_run[j];
-        entry_group = way_next_group[j] - {1'b0, way_owed[j]};
-        entry_last  = way_owed[j] == 2'd1;
+        entry_group = way_next_group[j] - way_owed[j];
+        entry_owed  = way_owed[j];
       end
     end
   end
 
-  // Slot of the next run. The commit of the run's last data request keeps
-  // the way's run flag, and the slot is written through the write port in
-  // the next cycle, with the pipeline held, which keeps the slot's select off
-  // the address adder of the commit. The slot's entry, like the park's, is
-  // the one that arrives while its way owes one entry after the slot step's
-  // commit. An entry that arrives for a way with a run is always one of
-  // them.
+  // Slot of the next runs, a queue of entries for one way. The commit of
+  // the run's last data request keeps the way's run flag, and the head of
+  // the queue is written through the write port in the next cycle, with the
+  // pipeline held, which keeps the slot's select off the address adder of
+  // the commit. The slot's entries are the way's latest ones, so an entry
+  // of the slot's way is the slot's while the way owes no more entries than
+  // the slot does. An entry that arrives for a way with a run is always the
+  // slot's or the park's.
   logic slot_load;
   logic slot_apply;
   logic slot_fire;
   logic slot_arrive;
+  logic slot_commit;
+  logic slot_push;
   logic park_fire;
   logic park_arrive;
   logic park_load;
   logic park_apply;
 
-  assign slot_fire  = fire & fire_step & fire_group_any & ~fire_fold & (fire_has_run | (fire_pending & ~park_free));
-  assign slot_arrive = entry_valid & slot_wait & slot_sent & (entry_way == slot_way) & entry_last;
-  assign slot_load  = commit_data & s3_run_last & slot_full & ~slot_due & (slot_way == s3_way);
-  assign slot_apply = slot_due & ~entry_valid;
+  assign slot_fire   = fire & fire_step & fire_group_any & ~fire_fold & fire_own &
+                       (fire_has_run | (fire_pending & ~park_free));
+  assign slot_commit = commit_table & slot_step & (s3_way == slot_way);
+  assign slot_arrive = entry_valid & (slot_owed != 3'd0) & (entry_way == slot_way) & (entry_owed <= slot_owed);
+  assign slot_push   = slot_arrive & entry_ahead & (entry_length != 32'd0);
+  assign slot_load   = commit_data & s3_run_last & slot_full & ~slot_due & (slot_way == s3_way);
+  assign slot_apply  = slot_due & ~entry_valid;
 
-  // slot_due, slot_full and the table position are written as expressions.
-  // As if-else chains, whose conditions are exclusive, they reached the
-  // equivalence reference as selects with an undefined default.
+  assign slot_wait  = slot_step | (slot_owed != 3'd0);
+  assign slot_sent  = ~slot_step;
+  assign slot_full  = slot_count != 3'd0;
+  assign slot_busy  = slot_wait | slot_full;
+  // The slot holds more than one entry only for a way whose reader's other
+  // ways have no run, because deeper steps cost the light ways of heavy
+  // tables their turn
+  logic slot_deep;
+
+  always_comb begin
+    slot_deep = ~others_busy[0];
+    for (int j = 1; j < NW; j++) begin
+      if (slot_way == LW'(j)) begin
+        slot_deep = ~others_busy[j];
+      end
+    end
+  end
+
+  assign slot_space = ({2'd0, slot_step} + slot_owed + slot_count) < (slot_deep ? 3'(SLOT_DEPTH) : 3'd1);
+
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      slot_due  <= 1'b0;
-      slot_wait <= 1'b0;
-      slot_sent <= 1'b0;
-      slot_full <= 1'b0;
+      slot_due   <= 1'b0;
+      slot_step  <= 1'b0;
+      slot_owed  <= 3'd0;
+      slot_count <= 3'd0;
+      slot_wr    <= 2'd0;
+      slot_rd    <= 2'd0;
     end else begin
-      slot_due  <= slot_load | (slot_due & ~slot_apply);
-      slot_wait <= slot_fire | (slot_wait & ~slot_arrive &
-                                ~(commit_table & ~s3_ok & (s3_way == slot_way)));
-      slot_sent <= slot_wait & ~slot_fire & (slot_sent | (commit_table & (s3_way == slot_way)));
-      slot_full <= (slot_arrive & entry_ahead & (entry_length != 32'd0)) | (slot_full & ~slot_apply);
+      slot_due   <= slot_load | (slot_due & ~slot_apply);
+      slot_step  <= slot_fire | (slot_step & ~slot_commit);
+      slot_owed  <= slot_owed + {2'd0, slot_commit & s3_ok & s3_fetch} - {2'd0, slot_arrive};
+      slot_count <= slot_count + {2'd0, slot_push} - {2'd0, slot_apply};
+      slot_wr    <= slot_wr + 2'(slot_push);
+      slot_rd    <= slot_rd + 2'(slot_apply);
     end
   end
 
@@ -1834,10 +2070,12 @@ module mreader
     if (slot_fire) begin
       slot_way <= fire_way;
     end
-    if (slot_arrive && entry_ahead) begin
-      slot_addr   <= entry_addr;
-      slot_length <= entry_length;
-      slot_group  <= entry_group;
+    for (int i = 0; i < SLOT_DEPTH; i++) begin
+      if (slot_push && slot_wr == 2'(i)) begin
+        slot_addr[i]   <= entry_addr;
+        slot_length[i] <= entry_length;
+        slot_group[i]  <= entry_group;
+      end
     end
   end
 
@@ -2180,8 +2418,8 @@ module mreader
       wp_rem_en  = ~entry_ahead;
     end else if (slot_due) begin
       wp_way     = slot_way;
-      wp_addr    = slot_addr;
-      wp_rem     = slot_length;
+      wp_addr    = slot_addr[slot_rd];
+      wp_rem     = slot_length[slot_rd];
       wp_addr_en = 1'b1;
       wp_rem_en  = 1'b1;
     end else if (park_due) begin
@@ -2224,11 +2462,11 @@ module mreader
     for (int j = 0; j < NW; j++) begin
       if (reset) begin
         way_has_run[j] <= 1'b0;
-        way_owed[j]    <= 2'd0;
+        way_owed[j]    <= 3'd0;
         way_done[j]    <= 1'b1;
       end else if (desc_start) begin
         way_has_run[j] <= 1'b0;
-        way_owed[j]    <= 2'd0;
+        way_owed[j]    <= 3'd0;
         way_done[j]    <= 1'b1;
       end else if (init_last) begin
         way_done[j] <= (j != 0) & ~mode_fixed & ~mode_table;
@@ -2242,7 +2480,7 @@ module mreader
       end else begin
         // A table entry stalls the pipeline, so no commit comes with it
         if (entry_valid && entry_way == LW'(j)) begin
-          way_owed[j] <= way_owed[j] - 2'd1;
+          way_owed[j] <= way_owed[j] - 3'd1;
           if (!entry_ahead) begin
             way_has_run[j] <= entry_length != 32'd0;
           end
@@ -2257,7 +2495,7 @@ module mreader
             way_done[j]    <= ~s3_ok;
           end
           if (commit_table) begin
-            way_owed[j] <= way_owed[j] + {1'b0, s3_ok & s3_read};
+            way_owed[j] <= way_owed[j] + {2'd0, s3_ok & s3_fetch};
             way_done[j] <= ~s3_ok & ~run_exists_q & ~way_has_run[j] & ~way_pending[j];
           end
         end
@@ -2278,9 +2516,9 @@ module mreader
   always_ff @(posedge clk) begin
     for (int j = 0; j < NW; j++) begin
       way_next_group[j] <= desc_start ? 3'd0 : group_place ? place_tag :
-                           way_next_group[j] + {2'd0, s3_read & step_hit[j]};
+                           way_next_group[j] + {2'd0, s3_read & step_hit[j]} + {2'd0, s3_read_next & step_hit[j]};
       way_ring[j]       <= desc_start ? '0 : group_place ? place_ring :
-                           way_ring[j] + RING_PTR'(step_hit[j] & ~s3_fold);
+                           way_ring[j] + RING_PTR'(step_hit[j] & ~s3_fold) + RING_PTR'(step_hit[j] & s3_two);
       way_folded[j]     <= ~desc_start & (group_place ? place_folded : step_hit[j] ? s3_fold : way_folded[j]);
       way_table_end[j]  <= ~desc_start & (way_table_end[j] | (commit_table & ~s3_ok & (s3_way == LW'(j))));
     end
@@ -2293,6 +2531,7 @@ module mreader
     for (int j = 0; j < NW; j++) begin
       way_floor[j] <= desc_start ? 3'd7
                     : (commit && s3_way == LW'(j) && (commit_data || s3_op == OP_SKIP)) ? s3_group
+                    : skip_now[j] ? skip_group[j]
                     : way_floor[j];
     end
   end
@@ -2313,7 +2552,7 @@ module mreader
           way_group[j] <= entry_group;
         end
         if (slot_apply && slot_way == LW'(j)) begin
-          way_group[j] <= slot_group;
+          way_group[j] <= slot_group[slot_rd];
         end
         if (park_apply && park_way == LW'(j)) begin
           way_group[j] <= park_group;
