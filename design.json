@@ -97,11 +97,11 @@
       "+test=workload",
       "+test=idle +cfg_phase=1",
       "+test=kinds +then=merge_tables +timeout_us=500",
-      "+test=groups +cfg_phase=1 +then=empty_runs",
-      "+test=fp32 +then=merge_rate +timeout_us=400",
+      "+test=groups +cfg_phase=1 +then=empty_runs,empty_groups",
+      "+test=fp32 +then=merge_rate,multiply_rate +timeout_us=500",
       "+test=remote +cfg_phase=1 +then=tx_rate",
       "+test=reset_core",
-      "+test=reset_cfg +cfg_phase=1",
+      "+test=reset_cfg +cfg_phase=1 +then=reset_cfg_merge",
       "+test=reset_net",
       "+test=errors",
       "+test=random +seed=1",

@@ -1119,22 +1119,25 @@ package abacot_bench_pkg;
     // -------------------------------------------------------------------------
     task run_test(string test_name);
       case (test_name)
-        "workload":     test_workload();
-        "idle":         test_idle();
-        "kinds":        test_kinds();
-        "groups":       test_groups();
-        "empty_runs":   test_empty_runs();
-        "fp32":         test_fp32();
-        "remote":       test_remote();
-        "tx_rate":      test_tx_rate();
-        "reset_core":   test_reset_core();
-        "reset_cfg":    test_reset_cfg();
-        "reset_net":    test_reset_net();
-        "errors":       test_errors();
-        "random":       test_random();
-        "merge_rate":   test_merge_rate();
-        "merge_tables": test_merge_tables();
-        default:        bench_fail($sformatf("unknown test %s", test_name));
+        "workload":        test_workload();
+        "idle":            test_idle();
+        "kinds":           test_kinds();
+        "groups":          test_groups();
+        "empty_runs":      test_empty_runs();
+        "empty_groups":    test_empty_groups();
+        "fp32":            test_fp32();
+        "remote":          test_remote();
+        "tx_rate":         test_tx_rate();
+        "reset_core":      test_reset_core();
+        "reset_cfg":       test_reset_cfg();
+        "reset_cfg_merge": test_reset_cfg_merge();
+        "reset_net":       test_reset_net();
+        "errors":          test_errors();
+        "random":          test_random();
+        "merge_rate":      test_merge_rate();
+        "merge_tables":    test_merge_tables();
+        "multiply_rate":   test_multiply_rate();
+        default:           bench_fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
 

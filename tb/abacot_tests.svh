@@ -669,6 +669,131 @@
     endtask
 
     // -------------------------------------------------------------------------
+    // Empty groups behind a head with empty ways
+    // -------------------------------------------------------------------------
+    // Two groups with runs on some ways only, a stretch of groups empty on
+    // every way, a run of 24 on the last way, and empty groups to the end.
+    // Ways without a run left in the table are primed only by the sweep.
+    localparam int SPARSE_HEAD [12]  = '{52, 0, 59, 0, 0, 47, 0, 57, 54, 0, 60, 34};
+    localparam int SPARSE_OPEN [12]  = '{52, 0, 59, 45, 38, 47, 51, 57, 54, 42, 60, 34};
+    localparam int SPARSE_TAIL       = 24;
+    localparam int SPARSE_ELEMENTS   = 750;
+    localparam int SPARSE_STALL      = 8000;
+
+    typedef struct {
+      string name;
+      bit    open_head;
+      int    empty_before;
+      int    empty_after;
+      int    full_groups;
+      int    full_shortest;
+      int    full_longest;
+    } sparse_case_t;
+
+    // Keys rise by one from each element to the next over the whole table
+    function void rising_run(int length, ref int key, ref element_t run[$]);
+      run.delete();
+      for (int e = 0; e < length; e++) begin
+        run.push_back(make_element(16'(key >> 16), 16'(key), random_value(SEMIRING_OR_AND)));
+        key++;
+      end
+    endfunction
+
+    function void sparse_table(sparse_case_t shape, ref element_t runs[$][$]);
+      element_t run[$];
+      int       key;
+      runs.delete();
+      key = 0;
+      for (int n = 0; n < shape.full_groups * ways; n++) begin
+        random_run(shape.full_shortest + random_word() % (shape.full_longest - shape.full_shortest + 1), 64, 256, 1'b1,
+                   SEMIRING_OR_AND, run);
+        runs.push_back(run);
+      end
+      for (int g = 0; g < 2; g++) begin
+        for (int w = 0; w < ways; w++) begin
+          rising_run((w >= 12) ? 0 : (shape.open_head ? SPARSE_OPEN[w] : SPARSE_HEAD[w]), key, run);
+          runs.push_back(run);
+        end
+      end
+      run.delete();
+      for (int n = 0; n < shape.empty_before * ways; n++) begin
+        runs.push_back(run);
+      end
+      for (int w = 0; w < ways; w++) begin
+        rising_run((w == ways - 1) ? SPARSE_TAIL : 0, key, run);
+        runs.push_back(run);
+      end
+      run.delete();
+      for (int n = 0; n < shape.empty_after * ways; n++) begin
+        runs.push_back(run);
+      end
+    endfunction
+
+    task test_empty_groups();
+      sparse_case_t     shapes[$];
+      int               latencies[2] = '{10, 30};
+      element_t         runs[$][$];
+      issued_descriptor record;
+      logic [31:0]      out_before;
+      logic [31:0]      out_after;
+      logic [31:0]      done;
+      logic [31:0]      status;
+      longint unsigned  start;
+      string            name;
+      string            stalled_names;
+      int               stalls;
+      int               cases;
+
+      setup_tile(8'h00, 6'd3, 1'b0, 0);
+      shapes.push_back('{"head, 3 empty groups, run of 24", 1'b0, 3, 22, 0, 1, 1});
+      shapes.push_back('{"head, 20 empty groups, run of 24", 1'b0, 20, 22, 0, 1, 1});
+      shapes.push_back('{"head with only way 1 empty, 3 empty groups, run of 24", 1'b1, 3, 22, 0, 1, 1});
+      shapes.push_back('{"2 groups of runs of 1 to 4, head, 3 empty groups, run of 24", 1'b0, 3, 22, 2, 1, 4});
+      shapes.push_back('{"6 groups of runs of 1 to 4, head, 3 empty groups, run of 24", 1'b0, 3, 22, 6, 1, 4});
+      shapes.push_back('{"4 groups of runs of 14 to 18, head, 3 empty groups, run of 24", 1'b0, 3, 22, 4, 14, 18});
+
+      stalls        = 0;
+      cases         = 0;
+      stalled_names = "";
+      foreach (shapes[s]) begin
+        foreach (latencies[l]) begin
+          name = $sformatf("%s at %0d cycles", shapes[s].name, latencies[l]);
+          sparse_table(shapes[s], runs);
+          hold_read_latency(latencies[l]);
+          cfg_read(REG_COUNTERS + 4 * C_SORTER_OUT, out_before);
+          issue(merge_table_laid(SEMIRING_OR_AND, runs, 1'b0), record);
+          if ((s == 0) && (record.r.sorter_elements != SPARSE_ELEMENTS)) begin
+            bench_fail($sformatf("%s: the model has %0d elements, the table was built for %0d", name,
+                                 record.r.sorter_elements, SPARSE_ELEMENTS));
+          end
+          start = vif.core_cycle;
+          do begin
+            wait_core_cycles(30);
+            cfg_read(REG_COUNTERS + 4 * C_DESC_DONE, done);
+          end while ((done != expected_count[C_DESC_DONE]) && (vif.core_cycle - start < SPARSE_STALL));
+          cases++;
+          if (done != expected_count[C_DESC_DONE]) begin
+            cfg_read(REG_COUNTERS + 4 * C_SORTER_OUT, out_after);
+            cfg_read(REG_STATUS, status);
+            $display("abacot_tb: %0t %s: not finished after %0d core cycles, %s", $realtime, name, SPARSE_STALL,
+                     $sformatf("CNT_SORTER_OUT grew by %0d of %0d, STATUS %h", out_after - out_before,
+                               record.r.sorter_elements, status));
+            stalls++;
+            stalled_names = (stalled_names == "") ? name : {stalled_names, "; ", name};
+            reset_after_stall(record, name);
+          end else begin
+            finish_step(name);
+          end
+          restore_memory();
+        end
+      end
+      if (stalls > 0) begin
+        bench_fail($sformatf("%0d of %0d MERGE tables with empty groups behind empty ways not finished in %0d %s",
+                             stalls, cases, SPARSE_STALL, {"core cycles: ", stalled_names}));
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
     // FP32 special values and the order of additions
     // -------------------------------------------------------------------------
     task test_fp32();
@@ -1463,6 +1588,102 @@
       issue(pairwise(KIND_ADD, SEMIRING_PLUS_TIMES, FORMAT_COO, a, b), record);
       setup_tile(8'h00, 6'd9, 1'b0, 0);
       finish_step("after the second configuration reset");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Configuration reset while a MERGE runs in a window of its own
+    // -------------------------------------------------------------------------
+    // The running MERGE keeps the window that it started in, so the port
+    // checks expect that window until it ends, while MEM_BASE_HI reads 0.
+    localparam logic [7:0] RESET_WINDOW     = 8'h5A;
+    localparam int         RESET_RUNS       = 48;
+    localparam int         RESET_RUN_LENGTH = 40;
+    localparam int         RESET_LATENCY    = 30;
+    localparam int         RESET_LIMIT      = 30000;
+
+    task cfg_reset_keep_window(int cycles);
+      next_cfg_edge();
+      #(DRIVE_SKEW);
+      vif.rst_cfg_n = 1'b0;
+      forget_cfg_registers();
+      env.base_hi = RESET_WINDOW;
+      wait_cfg_cycles(cycles);
+      #(DRIVE_SKEW);
+      vif.rst_cfg_n = 1'b1;
+    endtask
+
+    task test_reset_cfg_merge();
+      string            points[4] = '{"after the third write burst", "after the first read burst",
+                                      "half-way through the result", "after the last result element"};
+      issued_descriptor record;
+      element_t         runs[$][$];
+      element_t         run[$];
+      logic [31:0]      status;
+      longint unsigned  reads_before;
+      longint unsigned  writes_before;
+      longint unsigned  written_before;
+      longint unsigned  start;
+      longint unsigned  written;
+      bit               reached;
+      string            name;
+
+      hold_read_latency(RESET_LATENCY);
+      foreach (points[p]) begin
+        name = $sformatf("configuration reset %s of a MERGE in window %h", points[p], RESET_WINDOW);
+        setup_tile(RESET_WINDOW, 6'd9, 1'b0, 0);
+        runs.delete();
+        for (int r = 0; r < RESET_RUNS; r++) begin
+          random_run(RESET_RUN_LENGTH, 64, 256, 1'b1, SEMIRING_PLUS_TIMES, run);
+          runs.push_back(run);
+        end
+        reads_before   = env.read_bursts;
+        writes_before  = env.write_bursts;
+        written_before = env.output_elements;
+        issue(merge_table(SEMIRING_PLUS_TIMES, FORMAT_COO, runs), record);
+
+        start = vif.core_cycle;
+        do begin
+          wait_core_cycles(1);
+          written = env.output_elements - written_before;
+          case (p)
+            0:       reached = (env.write_bursts - writes_before >= 3);
+            1:       reached = (env.read_bursts - reads_before >= 1);
+            2:       reached = (2 * written >= record.r.elements.size());
+            default: reached = (written >= record.r.elements.size());
+          endcase
+        end while (!reached && (vif.core_cycle - start < RESET_LIMIT));
+        if (!reached) begin
+          bench_fail($sformatf("%s: not reached within %0d core cycles, %0d read and %0d write bursts, %s", name,
+                               RESET_LIMIT, env.read_bursts - reads_before, env.write_bursts - writes_before,
+                               $sformatf("%0d of %0d elements", written, record.r.elements.size())));
+          restore_memory();
+          return;
+        end
+        cfg_reset_keep_window(5);
+
+        // Runs to its end, unreported
+        start = vif.core_cycle;
+        do begin
+          wait_core_cycles(20);
+          cfg_read(REG_STATUS, status);
+        end while (status[3] && (vif.core_cycle - start < RESET_LIMIT));
+        if (status[3]) begin
+          bench_fail($sformatf("%s: STATUS.BUSY still set %0d core cycles after the reset, %0d of %0d %s", name,
+                               RESET_LIMIT, env.output_elements - written_before, record.r.elements.size(),
+                               "elements written"));
+          restore_memory();
+          return;
+        end
+        wait_cfg_cycles(4);
+        check_memory(record);
+        env.base_hi = 8'h00;
+        check_cfg_registers_cleared(name);
+        check_irq(name);
+        check_counters(name);
+        $display("abacot_tb: %0t checked %s, %0d read and %0d write bursts", $realtime, name,
+                 env.read_bursts - reads_before, env.write_bursts - writes_before);
+      end
+      restore_memory();
     endtask
 
     // -------------------------------------------------------------------------
@@ -2343,6 +2564,78 @@
       end
       cfg_read(REG_COUNTERS + 4 * C_BUSY_CYCLES, value);
       $display("abacot_tb: busy for %0d core cycles of %0.0f", value, ($realtime - start_ns) / core_period);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // MULTIPLY input rate on short inner indices
+    // -------------------------------------------------------------------------
+    // The generator keeps one product a cycle across a change of the inner
+    // index, since the B segment is double-buffered (specification, section
+    // 5.9). Short rows alternate with full segments of 16, so that every
+    // change of index meets a segment still to be loaded.
+    localparam int  SHORT_INDEX_COUNT   = 80;
+    localparam int  SHORT_INDEX_LATENCY = 24;
+    localparam real SHORT_INDEX_BAR     = 0.99;
+
+    task multiply_rate_case(string name, int column_length, int even_row, int odd_row, output real measured);
+      issued_descriptor record;
+      element_t         a[$];
+      element_t         b[$];
+      element_t         column[$];
+      element_t         row[$];
+      logic [31:0]      in_before;
+      logic [31:0]      cycles_before;
+      logic [31:0]      in_after;
+      logic [31:0]      cycles_after;
+
+      a.delete();
+      b.delete();
+      for (int k = 0; k < SHORT_INDEX_COUNT; k++) begin
+        random_matrix(256, 1, column_length, 1'b1, SEMIRING_OR_AND, column, 0, k);
+        random_matrix(1, 256, (k % 2 == 0) ? even_row : odd_row, 1'b0, SEMIRING_OR_AND, row, k, 0);
+        foreach (column[n]) begin
+          a.push_back(column[n]);
+        end
+        foreach (row[n]) begin
+          b.push_back(row[n]);
+        end
+      end
+
+      cfg_read(REG_COUNTERS + 4 * C_SORTER_IN, in_before);
+      cfg_read(REG_COUNTERS + 4 * C_IN_CYCLES, cycles_before);
+      issue(multiply(SEMIRING_OR_AND, FORMAT_COO, a, b), record);
+      finish_step(name);
+      cfg_read(REG_COUNTERS + 4 * C_SORTER_IN, in_after);
+      cfg_read(REG_COUNTERS + 4 * C_IN_CYCLES, cycles_after);
+      if (in_after - in_before != record.r.sorter_elements) begin
+        bench_fail($sformatf("%s: CNT_SORTER_IN grew by %0d, the model has %0d products", name, in_after - in_before,
+                             record.r.sorter_elements));
+      end
+      measured = rate(in_after - in_before, cycles_after - cycles_before);
+      $display("MULTIPLY_RATE %s lat=%0d products=%0d cycles=%0d rate=%0.4f", name, SHORT_INDEX_LATENCY,
+               in_after - in_before, cycles_after - cycles_before, measured);
+    endtask
+
+    task test_multiply_rate();
+      real   measured;
+      string misses;
+
+      setup_tile(8'h00, 6'd3, 1'b0, 0);
+      hold_read_latency(SHORT_INDEX_LATENCY);
+      misses = "";
+      multiply_rate_case("columns of 1, rows of 1 and 16", 1, 1, 16, measured);
+      if (measured < SHORT_INDEX_BAR) begin
+        misses = $sformatf("columns of 1, rows of 1 and 16 rate=%0.4f", measured);
+      end
+      multiply_rate_case("columns of 2, rows of 4 and 16", 2, 4, 16, measured);
+      if (measured < SHORT_INDEX_BAR) begin
+        misses = {misses, (misses == "") ? "" : "; ",
+                  $sformatf("columns of 2, rows of 4 and 16 rate=%0.4f", measured)};
+      end
+      restore_memory();
+      if (misses != "") begin
+        bench_fail($sformatf("MULTIPLY sorter input below %0.2f products a cycle: %s", SHORT_INDEX_BAR, misses));
+      end
     endtask
 
     // -------------------------------------------------------------------------

@@ -22,6 +22,8 @@
     localparam real OWN_BEAT_RUNS_BAR      = 0.792;
     localparam int  MERGE_RATE_ELEMENTS    = 2048;
     localparam int  MERGE_RATE_STALL       = 20000;
+    localparam int  HEAVY_WAY_GROUPS       = 16;
+    localparam int  HEAVY_ONES_GROUPS      = 64;
 
     real least_out_rate;
 
@@ -69,6 +71,18 @@
         end else begin
           random_run(1, 64, 256, 1'b1, semiring, run);
         end
+        runs.push_back(run);
+      end
+    endfunction
+
+    // One heavy way with a run in every group, the other ways empty or
+    // holding one element each
+    function void heavy_way_table(int heavy_way, int heavy_length, int light_length, int groups,
+                                  ref element_t runs[$][$]);
+      element_t run[$];
+      runs.delete();
+      for (int n = 0; n < groups * ways; n++) begin
+        random_run((n % ways == heavy_way) ? heavy_length : light_length, 64, 256, 1'b1, SEMIRING_OR_AND, run);
         runs.push_back(run);
       end
     endfunction
@@ -201,10 +215,13 @@
       string    places[2]      = '{"start", "middle"};
       string    stall_marks[2] = '{"", " stalled"};
       int       split;
+      int       heavy_ways[2];
+      int       heavy_way_lengths[4] = '{12, 24, 40, 150};
 
       setup_tile(8'h00, 6'd4, 1'b0, 0);
       clear_counters();
-      split = reader_split();
+      split      = reader_split();
+      heavy_ways = '{split / 2, ways - 1};
 
       // First, middle and last way of each reader
       heavy    = '{0, split / 2, split - 1, split, split + (ways - split) / 2, ways - 1};
@@ -278,6 +295,42 @@
           end
         end
 
+        restore_memory();
+      end
+
+      // One heavy way and empty light ways, 16 groups laid as the tile
+      // writes them, runs of 150 at 30 and 37 cycles only. They run after
+      // the other tables, which then keep their own draws.
+      foreach (latencies[l]) begin
+        hold_read_latency(latencies[l]);
+        foreach (heavy_ways[h]) begin
+          foreach (heavy_way_lengths[k]) begin
+            if ((heavy_way_lengths[k] == 150) && (latencies[l] < MERGE_RATE_LATENCY_MAX)) begin
+              continue;
+            end
+            heavy_way_table(heavy_ways[h], heavy_way_lengths[k], 0, HEAVY_WAY_GROUPS, runs);
+            name = $sformatf("heavy way lat=%0d heavy=way%0d reader=%s length=%0d light=0", latencies[l],
+                             heavy_ways[h], readers[heavy_ways[h] >= split], heavy_way_lengths[k]);
+            merge_rate_laid_case(name, runs, SEMIRING_OR_AND, 1'b0, measured, stalled);
+            $display("MERGE_RATE %s rate=%0.4f%s", name, measured, stall_marks[stalled]);
+            cases++;
+            if (stalled || (measured < merge_rate_bar(latencies[l]))) begin
+              note_miss(name, measured, missed, misses);
+            end
+          end
+        end
+        // Heavy runs of 24 on the first way of reader B, one element on
+        // every other way
+        if (latencies[l] == 20) begin
+          heavy_way_table(split, 24, 1, HEAVY_ONES_GROUPS, runs);
+          name = $sformatf("heavy way lat=%0d heavy=way%0d reader=B length=24 light=1", latencies[l], split);
+          merge_rate_laid_case(name, runs, SEMIRING_OR_AND, 1'b0, measured, stalled);
+          $display("MERGE_RATE %s rate=%0.4f%s", name, measured, stall_marks[stalled]);
+          cases++;
+          if (stalled || (measured < merge_rate_bar(latencies[l]))) begin
+            note_miss(name, measured, missed, misses);
+          end
+        end
         restore_memory();
       end
 
