@@ -775,7 +775,8 @@
           if (done != expected_count[C_DESC_DONE]) begin
             cfg_read(REG_COUNTERS + 4 * C_SORTER_OUT, out_after);
             cfg_read(REG_STATUS, status);
-            $display("abacot_tb: %0t %s: not finished after %0d core cycles, %s", $realtime, name, SPARSE_STALL,
+            $display("abacot_tb: %0t %s: CNT_DESC_DONE %0d of %0d after %0d core cycles, %s", $realtime, name, done,
+                     expected_count[C_DESC_DONE], SPARSE_STALL,
                      $sformatf("CNT_SORTER_OUT grew by %0d of %0d, STATUS %h", out_after - out_before,
                                record.r.sorter_elements, status));
             stalls++;
@@ -788,8 +789,8 @@
         end
       end
       if (stalls > 0) begin
-        bench_fail($sformatf("%0d of %0d MERGE tables with empty groups behind empty ways not finished in %0d %s",
-                             stalls, cases, SPARSE_STALL, {"core cycles: ", stalled_names}));
+        bench_fail($sformatf("%0d of %0d MERGE tables with empty groups behind empty ways not done (CNT_DESC_DONE) %s",
+                             stalls, cases, $sformatf("within %0d core cycles: %s", SPARSE_STALL, stalled_names)));
       end
     endtask
 
