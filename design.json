@@ -94,11 +94,11 @@
     "data": null,
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=multiply_rate",
       "+test=idle +cfg_phase=1",
       "+test=kinds +then=merge_tables +timeout_us=500",
       "+test=groups +cfg_phase=1 +then=empty_runs,empty_groups",
-      "+test=fp32 +then=merge_rate,multiply_rate +timeout_us=500",
+      "+test=fp32 +then=merge_rate +timeout_us=500",
       "+test=remote +cfg_phase=1 +then=tx_rate",
       "+test=reset_core",
       "+test=reset_cfg +cfg_phase=1 +then=reset_cfg_merge",
