@@ -2443,45 +2443,43 @@ Size               110,000 logic cells planned at     synthesized logic cell cou
 13. Known limits
 ================
 
-The rates of sections 13.2 to 13.4 and 13.6 are the FIGURE
-merge_fixed_latency lines of the merge unit testbench at commit d638fb7 on
-the RTL of commit 4062bda, seed 1, run with +rate_only, at fixed read
-latencies with the memory and the sorter's output always ready, unless a
-section names another run. Those of sections 13.1 and 13.5 are from the
-tile testbench of commit bc6290b on the same RTL.
+The merge unit testbench runs the readers and the sorter at fixed read
+latencies with the memory and the sorter's output always ready, and the
+tile testbench runs the whole tile. Sections 13.4 and 13.6 to 13.8 name the
+run of every figure. Where a figure of sections 13.2 and 13.3 names no run,
+it is a FIGURE merge_fixed_latency line of the merge unit testbench at
+commit d638fb7 on the RTL of commit 4062bda, seed 1, run with +rate_only,
+and the figures of sections 13.1 and 13.5 are from the tile testbench of
+commit bc6290b on the same RTL.
 
 The tile testbench runs the tables of sections 13.2 to 13.4 and 13.7 after
 its kinds run, at 10, 20, 30 and 37 cycles of read latency, and holds each to
-0.99 elements a cycle up to 30 cycles and 0.98 at 37, except the tables of
-runs of one on beats of their own, which are held to the port's bound less
-1% (section 13.3). Tables that miss stay
-in the testbench as listed misses of the sign-off. The lowest rates of those
-tables in the sign-off bench check are listed in the following table, on the
-RTL of commit 810bd22 first and of commit 06e04cb second, which adds the
-readers' group steps and round robin and the sorter's resting cells.
+0.99 elements a cycle up to 30 cycles and 0.98 at 37. The tables of runs of
+one on beats of their own are held to the port's bound less 1%, 0.792
+(section 13.3), and heavy runs are not run at 37 cycles. Tables that miss
+stay in the testbench as listed misses of the sign-off. In the sign-off
+bench check (kinds run, seed 1) 20 of the 96 tables miss. Their rates, and
+those of the table with every element on one way, are listed in the
+following table. Where a cell holds two rates, the first is that of way 0
+(the heavy way or the one way) or of packed runs, and the second that of
+way 11 or of runs on beats of their own.
 
 ==============================  ===============  ===============  ===============  ===============
 Table                           10               20               30               37
 ==============================  ===============  ===============  ===============  ===============
-heavy runs of 24                0.9990 / 1.0000  0.9874 / 0.9902  0.7955 / 0.7986
-heavy runs of 28 and 32         1.0000 / 1.0000  1.0000 / 1.0000  0.8794 / 0.9201
-heavy runs of 33 to 39          1.0000 / 1.0000  1.0000 / 1.0000  0.9778 / 0.9806
-64 groups empty, middle         1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000
-100 groups empty, middle        1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 0.9991  0.9835 / 0.9991
-every element on one way        0.9786 / 1.0000  0.9786 / 1.0000  0.9786 / 0.9962  0.9651 / 0.9822
-run of 24 rotating              0.7983 / 0.8403  0.7259 / 0.6931  0.5661 / 0.5460  0.4612 / 0.4535
-runs of 1                       0.4496 / 0.6667  0.3488 / 0.6833  0.2907 / 0.5639  0.2541 / 0.5059
-runs of 2                       0.8533 / 1.0000  0.6839 / 1.0000  0.5719 / 0.9783  0.5130 / 0.9389
-runs of 3                       1.0000 / 1.0000  1.0000 / 1.0000  0.8694 / 1.0000  0.7539 / 1.0000
-runs of 4                       1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9846 / 1.0000
+heavy runs of 24                1.0000 / 1.0000  0.9657 / 0.9932  0.8388 / 0.8313  not run
+heavy runs of 28                1.0000 / 1.0000  1.0000 / 1.0000  0.9054 / 0.9521  not run
+heavy runs of 32                1.0000 / 1.0000  1.0000 / 1.0000  0.9838 / 0.9933  not run
+every element on one way        1.0000 / 1.0000  1.0000 / 1.0000  0.9934 / 0.9943  0.9878 / 0.9868
+run of 24 rotating              1.0000           0.8714           0.7654           0.7160
+runs of 1                       0.8629 / 0.6678  0.7604 / 0.6906  0.5981 / 0.5333  0.5304 / 0.5154
+runs of 2                       1.0000 / 1.0000  1.0000 / 1.0000  0.9834 / 0.9910  0.9470 / 0.9458
 ==============================  ===============  ===============  ===============  ===============
 
-Of the 96 tables, 40 miss on the RTL of commit 810bd22 and 23 on that of
-commit 06e04cb (the record run of sign-off on that RTL, seed 1).
-
-Stretches of groups empty on every way at the start merge at 1.0000, and
-heavy runs at 10 cycles at 0.9990 or more. Heavy runs are not run at 37
-cycles.
+Every other table merges at 0.9970 or more: heavy runs of 33 to 39, runs of
+3 and 4, and the stretches of 64 and 100 groups empty on every way at the
+start and in the middle. The causes of the misses are given in sections
+13.3 (runs of one and two), 13.4 (the rotating run) and 13.7 (heavy runs).
 
 13.1 MERGE input rate
 ---------------------
@@ -2954,69 +2952,54 @@ cells. The shared requests are not built.
 ---------------
 
 A way with two or more empty runs in a row, in groups that hold runs on
-other ways, sends a skip token every second group (section 5.8). Before
-resting cells (section 5.6) each token entered the array as a skip cell,
-which cost an output cycle when it left cell 0. A table in which one way
-carries every element and the other eleven ways are empty therefore lost
-about 5.5 cycles a group, and a table whose single run of 24 elements
-rotates over the ways (group g on way g mod 12) lost about 4.8 cycles a
-group to skip cells and more to holes of ways whose skip token was late.
+other ways, sends a skip token every second group (section 5.8). A token of
+a way with nothing queued in its reader leaves on the reader's token lane
+and is written into the way's run window beside the elements (section 4.6),
+so it takes no cycle of the reader's element lane. A resting way takes its
+further tokens as its bound outside the array (section 5.6). A token that
+enters the array as a skip cell costs an output cycle when it leaves
+cell 0.
 
-The lowest rates of both tables in the sign-off bench check are listed in
-the following table, with skip cells on the RTL of commit 7215216 first and
-with resting cells on the RTL of commit 2daf6a1 second.
+In a table in which one way carries every element and the other eleven ways
+are empty, the empty ways read no entry (section 5.8) and send their tokens
+on the lane, so the heavy way loses cycles only to its own data, at the
+knee of section 13.6. The table passes its bar at every latency in the tile
+testbench (table of section 13).
 
-========================  ===============  ===============  ===============  ===============
-Table                     10               20               30               37
-========================  ===============  ===============  ===============  ===============
-every element on one way  0.9786 / 1.0000  0.9786 / 1.0000  0.9786 / 0.9962  0.9651 / 0.9804
-run of 24 rotating        0.7983 / 0.8546  0.7259 / 0.7059  0.5661 / 0.5376  0.4612 / 0.4400
-========================  ===============  ===============  ===============  ===============
+A table whose single run of 24 elements rotates over the ways (group g on
+way g mod 12) misses the bar from 20 cycles on in the tile testbench and at
+10 to 30 cycles in the merge unit testbench, which holds it to no bar at 37
+cycles. The first skip token after a way's run follows the run's segments,
+so it cannot take the lane. It enters the reader's segment queue behind the
+data segments of the other ways and leaves only after their beats have
+returned. The way's table entries, which return in request order, wait
+behind the data beats requested ahead of them in the same way. This is a
+limit of the readers' in-order segment queue, which no change of the sorter
+removes. A way whose token is still in the reader holds cell 0 (hole with
+skip or end in reader), and a way whose bound comes late holds back the
+next way's elements (hole with entry in leaf).
 
-The table with every element on one way now meets its bar at every
-latency. In the same run three further tables fell below their bar (heavy
-runs of 24 on way 11 at 20 cycles, 0.9951 to 0.9864, heavy runs of 33 on
-way 11 at 30, 0.9951 to 0.9873, and runs of 3 packed at 20, 1.0000 to
-0.9813), heavy runs of 24 on way 0 at 20 rose above it (0.9874 to 0.9902),
-and 34 of the 96 tables miss, against 40.
+The rates and lost cycles of both tables in the merge unit testbench (full
+run, seed 1, FIGURE merge_fixed_latency and merge_lost lines) are listed in
+the following table. The table with every element on one way holds 2,400
+elements on way 0 and merges at 1.0000 at 10 and 20 cycles, and the
+rotating table holds 1,152 elements.
 
-The merge unit testbench (``merge_tb +seed=1 +rate_only +rate_set=review
-+select=NAME``, 2,400 elements on one way and 1,152 in the rotating table)
-sorts the lost cycles on the same two RTL states as listed in the following
-table.
-
-============================  ===============  ===============  ====================================
-Table and read latency        Rate             Lost             Lost cycles with resting cells
-============================  ===============  ===============  ====================================
-every element on way 0, 10    0.9666 / 0.9963  83 / 9           4 window refill, 4 data in flight,
-                                                                1 entry in leaf
-every element on way 0, 30    0.9654 / 0.9828  86 / 42          20 window refill, 17 data in
-                                                                flight, 5 entry in leaf
-run of 24 rotating, 10        0.8033 / 0.8546  282 / 196        100 skip or end in reader, 84 entry
-                                                                in leaf, 12 skip cell
-run of 24 rotating, 30        0.5491 / 0.5378  946 / 990        465 skip or end in reader, 297 entry
-                                                                in leaf, 184 table entry owed,
-                                                                36 skip not due, 8 skip cell
-============================  ===============  ===============  ====================================
-
-The table with every element on one way loses cycles to its own data. A
-skip token takes a cycle of its reader's lane, which the heavy way needs in
-every cycle, so each token of the reader's five empty ways takes one entry
-from the heavy way's window. At 30 cycles the window holds about 21 entries
-beyond the loop of section 5.9, fewer than the 35 tokens that reader A
-sends in the unit testbench's 16 groups, and the tile testbench's shorter
-table stays within them. The sorter cannot take a token outside the lane, which
-is the reader's output of one entry a cycle.
-
-In the rotating table a skip token that a reader sends after a way's run
-enters the reader's segment queue behind the data segments of other ways
-and leaves it only after their beats have returned. At 30 cycles the
-tokens waited 18 cycles on average in the queue (up to 79), behind 11 or
-12 elements, and about one in six waited 50 cycles or more. A resting way
-whose token is late holds back the next way's elements (hole with entry in
-leaf), and a way whose token has not reached the sorter holds cell 0 (hole
-with skip or end in reader). These losses and the table entries owed come
-from the readers, which no change of the sorter removes.
+============================  ======  ====================================
+Table and read latency        Rate    Lost cycles
+============================  ======  ====================================
+every element on way 0, 30    0.9975  3 entry in leaf, 3 window refill
+every element on way 0, 37    0.9946  3 entry in leaf, 7 window refill,
+                                      3 data in flight
+run of 24 rotating, 10        0.9730  21 skip or end in reader, 10 entry
+                                      in leaf, 1 skip cell
+run of 24 rotating, 20        0.9223  57 entry in leaf, 20 skip or end in
+                                      reader, 20 skip cell
+run of 24 rotating, 30        0.7584  299 skip or end in reader, 62 entry
+                                      in leaf, 6 skip cell
+run of 24 rotating, 37        0.7129  358 entry in leaf, 97 skip or end in
+                                      reader, 9 skip cell
+============================  ======  ====================================
 
 The sorter unit testbench drives the resting cells without read latency,
 its readers sending each beat as soon as its tag is within sort_group + 3.
@@ -3035,16 +3018,17 @@ ways 0 and 1 by turns, tokens after the run has left  9.0       9.0       9.0
 ====================================================  ========  ========  ========
 
 In the rotating table at k = 12, 51 of the 71 skip entries that came to
-rest had tags above the lowest bound, and 13 entered as skip cells. In the table's trace
-most ways stand as released holes, which pass cell 0 at the start of a
-group. A run that reaches its window while its macro partner pops costs
-nothing more, because the popped way's last three elements are already in
-its leaf and the partner takes the port in those cycles. A skip token that reaches the
-sorter after its run has left costs about nine cycles a group.
+rest had tags above the lowest bound, and 13 entered as skip cells. In the
+table's trace most ways stand as released holes, which pass cell 0 at the
+start of a group. A run that reaches its window while its macro partner
+pops costs nothing more, because the popped way's last three elements are
+already in its leaf and the partner takes the port in those cycles. A skip
+token that reaches the sorter after its run has left costs about nine
+cycles a group.
 
 ADD and EMUL with one operand carrying nearly every element (2,400 against
-24) send no skip token and merge at 1.000 at every latency from 10 to 40
-cycles.
+24) send no skip token and merge at 1.0000 at every latency from 10 to 40
+cycles (merge unit testbench, full run, seed 1).
 
 13.5 One reader carrying most of the output
 -------------------------------------------
@@ -3077,200 +3061,178 @@ not attempted.
 13.6 Read latency beyond 30 cycles
 ----------------------------------
 
-A table with one way carrying nearly every element merges at one element a
-cycle up to a read latency of 30 cycles. Above it the heavy way runs out of
-its reader's beats and of its credits together, at 0.982 to 0.989 elements a
-cycle at 37 cycles, 0.966 to 0.976 at 40 and 0.934 to 0.941 at 45 (section
-5.9). The credit of 64 entries a way is bounded by the run-buffer macros, so
-more beats alone would not move the knee. A table with runs on every way
-spreads its requests over both readers and merges at 1.000 up to 40 cycles.
+A table whose heavy way carries long runs merges within 0.2% of one element
+a cycle up to a read latency of 30 cycles. Above it the heavy way runs out
+of its reader's beats and of its credits together, and more beats alone
+would not move the knee (section 5.9). A heavy way with short runs passes a
+group in more cycles than its run takes already below 30 cycles, with
+light ways on its reader (section 13.7) and alone (section 13.8).
+
+The rates of the skewed tables, with one element on every other way, are
+listed in the following table, the least and greatest over heavy ways 0, 3,
+5, 6, 9 and 11. The figures are from the merge unit testbench (full run,
+seed 1), whose heavy way carries runs of 150 elements (section 5.9), and
+from the tile testbench's fp32 run (seed 1), whose heavy way carries runs
+of 160.
+
+=============  ==================  ==================
+Read latency   Merge unit          Tile testbench
+=============  ==================  ==================
+10 to 25       1.0000              1.0000
+30             0.9988 to 1.0000    0.9990 to 1.0000
+33             0.9931 to 0.9977    not run
+35             0.9889 to 0.9927    not run
+37             0.9810 to 0.9874    0.9865 to 0.9913
+40             0.9659 to 0.9702    not run
+45             0.9313 to 0.9408    not run
+=============  ==================  ==================
+
+The tile testbench holds these tables to 0.98 at 37 cycles, where they pass.
+The merge unit testbench holds them to 0.99 up to 37 cycles, so heavy way 5
+at 35 cycles and all six tables at 37 are listed misses there.
+
+With the other ways empty the knee comes later, because the empty ways read
+no entry and take no beat (section 5.8). Runs of 40 and 150 on one way alone
+merge at 0.995 or more at 37 cycles (section 13.8), and the table with every
+element on one way at 0.9905 and 0.9913 at 40 cycles (merge unit testbench,
+full run, seed 1, heavy way 0 and 11). A table with runs on every way
+spreads its requests over both readers and merges at 1.0000 up to 45
+cycles in the same run.
 
 13.7 Short runs on the heavy way
 --------------------------------
 
 The skewed tables of section 5.9 carry runs of 150 elements on the heavy
-way, and the testbench's MERGE-rate run adds heavy runs of 48 and 63
-elements. The merge unit testbench adds heavy runs of 24, 28, 32, 33, 36
-and 39 elements with one element on every other way, at 20, 30 and 37
-cycles, with the heavy way first, in the middle and last on each reader, and
-holds them to the bar of 0.99 up to 30 cycles and 0.98 at 37.
+way, and the tile testbench's MERGE-rate run adds heavy runs of 48 and 63
+elements, which merge at 0.9995 or more at 20 and 30 cycles (fp32 run,
+seed 1). Shorter heavy runs, of 24, 28, 32, 33, 36 and 39 elements with one
+element on every other way, are run by the tile testbench's kinds run on
+heavy ways 0 and 11 at 10, 20 and 30 cycles (table of section 13), and by
+the merge unit testbench on heavy ways 0, 3, 5, 6, 9 and 11 at 20, 30 and
+37 cycles, with the heavy way first, in the middle and last on each reader.
+Both hold them to 0.99 up to 30 cycles and 0.98 at 37.
 
-In release 1.1 only a run with more than 32 elements left to request was
-taken into the slot, so a heavy way with runs of 32 or fewer requested its
-run whole and read its next entry only after that, one entry round trip of
-about L + 13 cycles for every run (in ``heavy 24 way 0 at 20`` the run of
-group 4 is requested at cycle 285, the step selected at 289 and the next
-entry written at 322). At 30 cycles the heavy way's window then runs dry
-in every group. Runs of 33 to 39 are taken into the slot, and their loss at
-30 cycles is on the light ways instead. Each light way owed one entry and
-passed one group in about L + 18 cycles (section 13.3), 48 at 30 cycles,
-against a group of R + 11 output cycles, 44 to 50. The cells that left cell
-0 without a token in ``heavy 33 way 0 at 30`` are holes of light ways at
-the start of a group (ways 4 to 11, 37 cycles), and none is a hole of the
-heavy way.
+The rates of the merge unit testbench, the least and greatest over the six
+heavy ways, are listed in the following table (full run, seed 1).
 
-The slot now takes a run with more than four elements left, and the park
-lets a light way owe two entries (section 5.8). The rates of release 1.1,
-the least and greatest over the six heavy ways, are listed in the
-following table.
+==========  ================  ================  ================
+Heavy run   20 cycles         30 cycles         37 cycles
+==========  ================  ================  ================
+24          0.9859 to 1.0000  0.8151 to 0.9003  0.7216 to 0.7910
+28          1.0000            0.9150 to 0.9750  0.8178 to 0.8789
+32          1.0000            0.9815 to 0.9971  0.8993 to 0.9399
+33          1.0000            0.9846 to 1.0000  0.8734 to 0.9387
+36          1.0000            0.9973 to 1.0000  0.9238 to 0.9641
+39          1.0000            0.9988 to 1.0000  0.9434 to 0.9804
+==========  ================  ================  ================
 
-============  ================  ================
-Heavy run     20 cycles         30 cycles
-============  ================  ================
-24            0.8805 to 0.9195  0.7349 to 0.7832
-28            0.9070 to 0.9556  0.7610 to 0.8265
-32            0.9210 to 0.9745  0.8009 to 0.8360
-33            1.0000            0.8991 to 0.9387
-36            1.0000            0.9604 to 0.9921
-39            1.0000            0.9732 to 1.0000
-============  ================  ================
+Of these 108 tables, 51 miss the bar: runs of 24 on ways 0 and 6 at 20
+cycles, every table of runs of 24 and 28 and the runs of 32 and 33 on way 0
+at 30 cycles, and 35 of the 36 tables at 37 cycles. In the tile testbench
+runs of 24 on way 0 miss at 20 cycles, runs of 24 and 28 on both heavy
+ways and runs of 32 on way 0 at 30. The fp32 run's table of runs of 24 on
+way 6 with one element on every other way gives 0.9885 at 20 cycles (seed
+1), below the bar, because the heavy way reads only one entry ahead where
+its reader's other ways have runs (see below).
 
-The figures are the FIGURE merge_fixed_latency lines of the merge unit
-testbench at commit 9dcaceb on the RTL of release 1.1, seed 1, run with
-+rate_only +rate_set=heavy, and the trace lines of the same binary with
-+trace=NAME +trace_way=0. With the slot and the park (RTL of commit e6ac295,
-the same testbench and run) the rates are listed in the following table.
-
-============  ================  ================
-Heavy run     20 cycles         30 cycles
-============  ================  ================
-24            0.9877 to 1.0000  0.7735 to 0.8669
-28            0.9984 to 1.0000  0.8536 to 0.9369
-32            0.9971 to 1.0000  0.9477 to 0.9829
-33            1.0000            0.9578 to 1.0000
-36            1.0000            0.9567 to 1.0000
-39            1.0000            1.0000
-============  ================  ================
-
-Of the 72 tables, 23 stay below the bar (48 in release 1.1): runs of 24 on
-two heavy ways at 20 cycles (0.9877), and runs of 24 to 36 at 30 cycles.
-In ``heavy 24 way 0 at 30`` (0.7735) the cells that leave cell 0 without a
-token in the output span are holes of the heavy way in 123 cycles and of
-light ways in 26 (way 5 in 23, way 4 in 3). A slot of two runs for the
-heavy way, tried without the park, did not raise these tables in the merge
-bench and was left out, and a way that owes the slot's entry takes no park.
-
-Two bounds remain for heavy runs of 24 to 32 at 30 cycles. The heavy way
-reads one entry ahead through the slot. Its next slot step can be selected
-no earlier than the cycle after the slot is written as its run, and that
-step's entry is written L + 8 to L + 13 cycles later, depending on the data
-beats queued ahead of it on the port. In ``heavy 24 way 0 at 30`` on the
-RTL of commit d4d66a6 the slot steps' entries are written 38 to 43 cycles
-after their select, 39 to 42 in most steps, and the heavy way passes a
-group in about L + 10 to L + 14 cycles. With groups of R + 11 output cycles
-the table merges at most at about
+The light ways of the heavy way's reader set both limits of these tables.
+Because they hold a run in every group, the slot holds one entry of the
+heavy way (section 5.8). Its next slot step is selected no earlier than the
+cycle after the slot is written as its run, and that step's entry is
+written L + 8 to L + 13 cycles later, depending on the data beats queued
+ahead of it on the port. The heavy way passes a group in about L + 14
+cycles, and with groups of R + 11 output cycles the table merges at most at
+about
 
     (R + 11) / (L + 14)
 
-elements a cycle in steady state in the groups where the entry takes
-longest. One entry ahead therefore keeps one element a cycle in every group
+elements a cycle in steady state. One entry ahead keeps one element a cycle
 only for heavy runs of R >= L + 3, 33 elements at 30 cycles and 40 at 37.
-The bound of one entry ahead is listed in the following table beside the
-light ways' bound below.
-
-With D entries ahead, the step for a group is selected in the cycle after
-the run D groups before it is written, and its entry is written about
-L + 14 cycles after that run. The heavy way then passes D groups in about
-L + 14 cycles, and one element a cycle needs
+With D entries ahead the heavy way passes D groups in about L + 14 cycles,
+and one element a cycle needs
 
     D (R + 11) >= L + 14
 
 The entries read ahead take no window space, because a run claims credits
-only with its data requests. The data requests of the next run follow the
-commit of the run before at once, as in one long run, so the window limits
-the heavy way only at the knee of beats and credits (section 13.6). A
-second entry in the slot gives D = 2, which covers heavy runs of
-(L + 14) / 2 - 11 elements or more, 11 at 30 cycles and 15 at 37. Every
-heavy run of the testbenches is longer, and a run of four elements or fewer
-takes no slot at all. With two entries ahead the light ways' bound below is
-the one left. It keeps runs of 24 below the bar on either reader (0.865 on
-the heavy way's reader, 0.956 on the other) and runs of 28 on the heavy
-way's reader (0.964), and lies above one element a cycle for runs of 32
-and longer. The measured rates stay below it (see below).
+only with its data requests. Two entries ahead would cover heavy runs of 11
+elements or more at 30 cycles and 15 at 37. Slot steps deeper than one
+entry come ahead of the light ways' steps, however, and cost them output,
+so the slot's way reads more than one entry ahead only while the reader's
+other ways have no run in its group (section 5.8).
 
-The light ways of the heavy way's reader, W = k/2 - 1 of them, share the
-park, because the slot holds the heavy way's next run. A light way that
-owes one entry passes a group every L + 18 cycles (section 13.3). A park is
-held about L + 15 cycles from its step to the write of its run, and its way
+The light ways themselves, W = k/2 - 1 of them, share the reader's park,
+because the slot holds the heavy way's next run. A light way that owes one
+entry passes a group every L + 18 cycles (section 13.3). A park is held
+about L + 15 cycles from its step to the write of its run, and its way
 passes two groups in about L + 24 cycles in place of one in L + 18 (section
 5.8), so each use gains 2 - (L + 24) / (L + 18) groups, 0.875 at 30 cycles.
 With P parks the light ways let the table merge at most at about
 
     (R + 11) (1 / (L + 18) + P (2 - (L + 24) / (L + 18)) / (W (L + 15)))
 
-elements a cycle. This is an estimate, with W = 5 and P = 1 at k = 12. On
-the other reader, six light ways with the park and the slot as a second
-park (P = 2) give 0.956 for runs of 24 at 30 cycles, below the bar. The
-same estimate with W = 6 and P = 2 bounds every table whose ways all carry
-short runs, which section 13.3 covers.
+elements a cycle. This is an estimate, with W = 5 and P = 1 on the heavy
+way's reader at k = 12. On the other reader, six light ways with the park
+and the slot as a second park (P = 2) give 0.956 for runs of 24 at 30
+cycles. The same estimate with W = 6 and P = 2 bounds every table whose
+ways all carry short runs, which section 13.3 covers.
 
-==========  =====================  =====================  ================
-Heavy run   Heavy way, 30 cycles   Light ways, 30 cycles  Measured
-==========  =====================  =====================  ================
-24          0.795                  0.865                  0.7735 to 0.8669
-28          0.886                  0.964                  0.8536 to 0.9369
-32          0.977                  above 1                0.9477 to 0.9829
-33          1.000                  above 1                0.9578 to 1.0000
-==========  =====================  =====================  ================
+The bounds at 30 cycles are listed in the following table beside the rates
+of the merge unit testbench above.
 
-The measured rates are those of commit e6ac295 above. At 37 cycles both
-bounds lie below one element a cycle for every heavy run of the merge unit
-testbench. The bounds and the rates of the RTL of commit d4d66a6 (testbench
-of commit 5829aac, seed 1, +rate_only +rate_set=heavy) are listed in the
-following table. The light ways' bound is given for the heavy way's reader
-(W = 5, P = 1) and for the other reader (W = 6, P = 2).
+==========  ================  ================  ================
+Heavy run   Heavy way         Light ways,       Measured
+                              heavy reader
+==========  ================  ================  ================
+24          0.795             0.865             0.8151 to 0.9003
+28          0.886             0.964             0.9150 to 0.9750
+32          0.977             above 1           0.9815 to 0.9971
+33          1.000             above 1           0.9846 to 1.0000
+==========  ================  ================  ================
+
+At 37 cycles the heavy way's bound lies below one element a cycle for every
+heavy run of the merge unit testbench, and the light ways' bound on the
+heavy way's reader for runs of 24 to 33. The bounds are listed in the
+following table, the light ways' bound for the heavy way's reader (W = 5,
+P = 1) and for the other reader (W = 6, P = 2).
 
 ==========  ==========  ================  ================  ================
 Heavy run   Heavy way   Light ways,       Light ways,       Measured
                         heavy reader      other reader
 ==========  ==========  ================  ================  ================
-24          0.686       0.756             0.836             0.7368 to 0.7789
-28          0.765       0.843             0.932             0.7889 to 0.8560
-32          0.843       0.929             above 1           0.8643 to 0.9077
-33          0.863       0.951             above 1           0.8991 to 0.9227
-36          0.922       above 1           above 1           0.9137 to 0.9817
-39          0.980       above 1           above 1           0.9674 to 0.9852
+24          0.686       0.756             0.836             0.7216 to 0.7910
+28          0.765       0.843             0.932             0.8178 to 0.8789
+32          0.843       0.929             above 1           0.8993 to 0.9399
+33          0.863       0.951             above 1           0.8734 to 0.9387
+36          0.922       above 1           above 1           0.9238 to 0.9641
+39          0.980       above 1           above 1           0.9434 to 0.9804
 ==========  ==========  ================  ================  ================
 
-Of the 36 tables at 37 cycles, 33 miss the bar of 0.98. They stay in the
-merge unit testbench as listed misses, with the heavy tables at 20 and 30
-cycles that miss.
+Rates over the output span can exceed the heavy way's bound (0.9003 with
+heavy way 3 at 30 cycles, against 0.795 for runs of 24), because the span
+leaves out the start. The heavy way's first runs are read before the first
+element goes out, which gives it a head start of about two groups in a
+table of 16, and the span rate can then reach about 16 / 14 of the steady
+state. A table whose steady state lies just below one element a cycle can
+therefore pass the bar, so the steady state is given by the bounds and not
+by the rates of 16-group tables.
 
-At 20 cycles the heavy way passes a group every 34 cycles, less than the
-shortest group of 35, so neither bound limits runs of 24 there. The
-measured rates are those of the table above. In ``heavy 24 way 0 at 30``
-the heavy way's runs are written 42 to 56 cycles apart from its fourth run
-on, 52 to 56 in eight of twelve, against L + 14 = 44. Each slot step's
-entry is written 40 to 43 cycles after the step from the fourth run on,
-but the step is selected 10 to 14 cycles after the run is written in ten
-of fifteen runs, behind the steps of the reader's light ways, whose
-windows are emptier.
-Rates over the output span can exceed the heavy way's bound (0.8669 with
-heavy way 3, and 0.7368 to 0.7789 against 0.686 for runs of 24 at 37
-cycles), because the span leaves out the start. The heavy way's first runs
-are read before the first element goes out, which gives it a head start of
-about two groups in a table of 16, and the span rate can then reach about
-16 / 14 of the steady state. A table whose steady state lies just below one
-element a cycle can therefore pass the bar, so the steady state is given by
-the bounds and not by the rates of 16-group tables. Longer heavy tables were
-not run.
+Runs of 33 at 30 cycles sit exactly at the heavy way's bound (44 / 44), so
+a cycle in which the issue pipeline is held in a group, such as a light
+way's table entry applied at t + 1 of the example below, costs an output
+cycle there. At 20 cycles the heavy way passes a group in about 34 cycles,
+one less than the shortest group of 35, so neither bound limits runs of 24
+there, but a group in which the heavy way's entry comes two cycles late
+costs output. On reader A the sweep's third request can take the port from
+the heavy way in such a group (section 5.8). The lost cycles of these
+tables, 8 and 7 in the merge unit testbench for heavy ways 0 and 6 at 20
+cycles, are all holes with an entry in the leaf, and were not traced
+further.
 
-The heavy way's bound is the larger cause at 30 cycles. The heavy way's
-slot step is now selected ahead of the light ways' steps and requests
-(section 5.8), which brings its groups from about 54 cycles to the bound's
-L + 14. A second entry ahead clears the bound itself (see above), but it
-was built and taken out again (see below).
-Runs of 36 at 30 cycles and runs of 24 at 20 cycles are limited by neither
-bound. Runs of 33 at 30 cycles sit exactly at the heavy way's bound
-(44 / 44), so a cycle in which the issue pipeline is held in a group, such
-as a light way's table entry applied at t + 1 of the example below, costs
-an output cycle there (0.9805 to 1.0000 on the RTL of commit d4d66a6).
-
-In the following example of the priority the read latency L is 30 cycles
-and the heavy way has runs of 24 elements. Its run of group g was requested
-whole, so the slot's entry of group g + 1 arrives while the way has no run
-and is written to it at cycle t. The cycles are estimates from the pipeline
-stages.
+In the following example of the slot step's priority the read latency L is
+30 cycles and the heavy way has runs of 24 elements. Its run of group g was
+requested whole, so the slot's entry of group g + 1 arrives while the way
+has no run and is written to it at cycle t. The cycles are estimates from
+the pipeline stages.
 
 =========  ==================================================================
 Cycle      Event
@@ -3284,91 +3246,9 @@ t + 44     the entry of g + 2 arrives and is written as the way's run,
 =========  ==================================================================
 
 The heavy way therefore passes a group in L + 14 = 44 cycles, against a
-group of R + 11 = 35 output cycles.
-
-The rates of the heavy-run tables of the merge unit testbench, the least
-and greatest over the six heavy ways, are listed in the following table,
-commit 24fbb10 first and commit f288a8d second, whose rates commit 49a2e29
-repeats (seed 1, +rate_only, the testbench of commit 2599721).
-
-============  ================================  ================================
-Heavy run     20 cycles                         30 cycles
-============  ================================  ================================
-24            0.9739 to 0.9964 / 0.9722 to      0.7778 to 0.8723 / 0.8116 to
-              0.9982                            0.8889
-28            0.9984 to 1.0000 / 1.0000         0.8501 to 0.9313 / 0.9017 to
-                                                0.9300
-32            1.0000 / 1.0000                   0.9636 to 0.9928 / 0.9787 to
-                                                0.9957
-33            1.0000 / 1.0000                   0.9565 to 0.9986 / 0.9805 to
-                                                1.0000
-36            0.9973 to 1.0000 / 1.0000         0.9895 to 1.0000 / 0.9895 to
-                                                1.0000
-39            1.0000 / 1.0000                   0.9864 to 1.0000 / 1.0000
-============  ================================  ================================
-
-The priority alone, before the third sweep request (commit 2e198d7), gave
-0.9912 to 0.9964 for runs of 24 at 20 cycles. The third request takes the
-port from reader A's heavy way in some groups and lowers heavy way 0 to
-0.9722 there. Runs of 24 and 28 at 30 cycles stay at the heavy way's bound
-and below the light ways' estimate, and heavy way 0 with runs of 32 to 36
-loses 8 to 20 cycles at 30, mostly as holes of light ways whose element
-reached the leaf one cycle late (FIGURE merge_lost). A second entry ahead
-for the heavy way through the park, which lets the heavy way step again
-while it owes its slot's entry, raised the misses of the merge unit
-testbench from 35 to 38 because the light ways of its reader lost the
-park, and was left out. A park of its own for the heavy way raised them
-from 39 to 70 on commit e44773d, because the way that holds it may not take
-the slot (runs/heavy_runs.rst). A park for every way needs about 72 flops
-an entry at k = 12 (address 29 bits, length 32, tag 3, way 4 and four
-flags), which the planned size does not leave. A second entry in the slot
-is one such entry a reader, without the way, and leaves the park to the
-light ways.
-
-The later entry of the slot and the round robin of section 5.8 (RTL of
-commit 0a930d7) were measured on heavy tables of 64 groups at 30 cycles,
-where the head start no longer hides the steady state. Their rates are
-listed in the following table, heavy way 0 first and heavy way 11 second
-(merge unit testbench, seed 1, +rate_set=heavy_long).
-
-==========  ================  ================
-Heavy run   Commit 7215216    Commit 0a930d7
-==========  ================  ================
-24          0.7862 / 0.8040   0.7932 / 0.8272
-28          0.8604 / 0.8610   0.8631 / 0.9073
-32          0.9412 / 0.9690   0.9663 / 0.9748
-33          0.9539 / 0.9754   0.9751 / 0.9929
-==========  ================  ================
-
-The heavy way no longer limits these tables. In ``long heavy 24 way 0 at
-30`` its current run is up to three groups ahead of the group being
-emitted, and 510 of the 584 cycles lost in the output span are holes of
-light ways 2, 3 and 5 of reader A. Every table stays below the bar and
-below the light ways' estimate above, by 0.04 to 0.07 for runs of 24 and
-0.06 to 0.10 for runs of 28, and runs of 32 and 33, which the estimate puts
-above one element a cycle, merge at 0.9663 to 0.9929. The estimate is
-therefore not a bound, and the light ways' own loss was not traced
-further. In the tile testbench the heavy tables at
-30 cycles give 0.8306, 0.9111, 0.9857 and 0.9990 on heavy way 0 and
-0.8451, 0.9021, 0.9981 and 1.0000 on heavy way 11 for runs of 24, 28, 32
-and 33, against 0.7955, 0.8794, 0.9810 and 0.9778 and 0.8299, 0.8810,
-0.9895 and 0.9951 on commit 7215216, and runs of 24 at 20 cycles give
-0.9854 on heavy way 0 (sign-off bench check, MERGE_RATE lines of the kinds
-run). Runs of 32 on heavy way 0 therefore still miss at 30 cycles.
-
-With the group steps and the resting cells in the design, the round robin
-alone leaves 23 of the tile testbench's 96 tables below the bar, and the
-round robin with the later entry 24 (sign-off bench check on the RTL of
-commit 06e04cb and of its parent). The later entry cost 134 flops a tile
-and raised no further table to the bar, so it was taken out again, and
-the heavy runs of 24 to 33 at 30 cycles stay listed limits of the light
-ways of the heavy way's reader.
-
-Without the priority the step of t + 1 was selected after the steps and
-one-element requests of the five light ways, which had emptier windows,
-about 10 cycles later. The spacing figures are from the trace lines of the merge
-unit testbench of commit 9cce9e9 on the RTL of commit e6ac295, seed 1, run
-with +rate_only +rate_set=heavy +trace=NAME +trace_way=0.
+group of R + 11 = 35 output cycles. Without the priority the step of t + 1
+would be selected after the steps and one-element requests of the five
+light ways, which have emptier windows.
 
 A second way with runs of five or more elements competes with the heavy
 way for the slot. Among the ways of a reader with a run that may step, the
@@ -3377,53 +3257,51 @@ one with the emptiest window takes it, with round robin among equals
 run and passes a group in about L + 18 cycles, so a group of G output
 cycles in which one of them goes without the slot merges at most at about
 G / (L + 18), 47 / 48 = 0.979 for runs of 32 on way 0 and 5 on way 1 at 30
-cycles. Before the priority, way 1 took the slot in 1 to 10 of the 16 groups
-in the four runs of ``make units`` on commit 07be3b0 (seeds 1 to 3, and
-seed 1 with +reset_between), and the table merged at 0.9987 where it took 1
-and at 0.9093 where it took 10. On the RTL of commit d4d66a6 (testbench of
-commit 5829aac, seeds 1 to 3, +rate_only +rate_set=entries) way 1 took it 4
-to 8 times and the table merged at 0.9908 to 1.0000.
+cycles. In that table of the merge unit testbench (``slot shared with runs
+of 5``, full run, seed 1) way 1 takes the slot twice and way 0 fifteen
+times, and the table merges at 1.0000.
 
 13.8 One way alone with short runs
 ----------------------------------
 
 A table in which one way carries a run of R elements in every group and the
-other ways are empty is limited by the lead of section 4.6. Data of group
-sort_group + 3 can be requested only once sort_group has reached its group,
-so the three groups ahead, 3R elements, must cover the data round trip of
-about L + 11 cycles and the sorter's own stages. The heavy way's entries are
-read at most six tags ahead, which adds the entry round trip of about L + 14
-cycles in front of the data request. With runs of 12 the heavy way
-therefore passes a group in more than R cycles from about 20 cycles of read
-latency on. At 10 cycles that bound is not reached, and the 17 cycles that
-way 3's table loses there (holes of the heavy way with its entry in the
-leaf, window refill and data in flight) were not traced further. Runs of 24
-on reader B miss at 30 and 37 cycles, where the entry and data round trips
-together take more than the six groups ahead.
+other ways are empty is limited by the sorter's lead of section 4.6. Data
+of group sort_group + 3 can be requested only once sort_group has reached
+its group, so the three groups ahead, 3R elements, must cover the data
+round trip of about L + 11 cycles and the sorter's own stages, about
+L + 15 cycles in all, and such a table merges at most at about
 
-The rates of these tables, the least and greatest over heavy ways 0, 3, 5,
-6, 9 and 11, are listed in the following table, the RTL of commit 456023d
-first and the readers of this section second (merge unit testbench, seed 1,
-+rate_only +rate_set=alone).
+    3R / (L + 15)
 
-=====  ===============================  ===============================  ===============================  ===============================
-R      10 cycles                        20 cycles                        30 cycles                        37 cycles
-=====  ===============================  ===============================  ===============================  ===============================
-12     0.4444 to 0.4528 / 0.8170 to     0.3542 to 0.3772 / 0.7273 to     0.2900 to 0.3174 / 0.6295 to     0.2560 to 0.2977 / 0.5680 to
-       0.9231                           0.8458                           0.7385                           0.6667
-24     0.9121 to 0.9298 / 1.0000        0.7500 to 0.8050 / 1.0000        0.5827 to 0.6057 / 0.9846 to     0.4923 to 0.4942 / 0.9275 to
-                                                                         1.0000                           0.9821
-40     0.9831 to 0.9846 / 1.0000        0.9653 to 0.9712 / 1.0000        0.9440 to 0.9552 / 1.0000        0.8815 to 0.8828 / 0.9938
-150    0.9959 to 0.9967 / 1.0000        0.9917 to 0.9926 / 1.0000        0.9820 to 0.9828 / 0.9979        0.9585 to 0.9596 / 0.9950
-=====  ===============================  ===============================  ===============================  ===============================
+elements a cycle, 1.03 for runs of 12 at 20 cycles, 0.80 at 30 and 0.69 at
+37. The way alone reads its entries up to six tags ahead through the slot
+queue (section 5.8), and the entry round trip of about L + 14 cycles lies
+in front of each data request. The lead follows from the sorter's 3-bit
+group tags and its four run records a way (sections 5.2 and 5.5), which
+leave no room for a longer lead of data ahead of sort_group.
 
-Runs of 12 miss the bar at every latency, and runs of 24 on ways 6, 9 and
-11 at 30 and 37 cycles. Meeting them needs a longer lead of data ahead of
-sort_group, which the tags of three bits and the four run records of a way
-in the sorter's windows do not allow. Heavy runs of 24 with one element on
-every other way at 20 cycles, with the heavy way on way 6, give 0.9877
-there, as before, because the deeper entry lookahead is not used where the
-reader's other ways have runs.
+The fp32 run of the tile testbench (seed 1) runs such tables on heavy way 3
+(reader A) and heavy way 11 (reader B) with runs of 12, 24, 40 and 150, in
+16 groups of 12 runs. Their rates are listed in the following table, way 3
+first and way 11 second.
+
+=====  ===============  ===============  ===============  ===============
+R      10 cycles        20 cycles        30 cycles        37 cycles
+=====  ===============  ===============  ===============  ===============
+12     0.9143 / 0.8649  0.8067 / 0.8000  0.6982 / 0.6598  0.6421 / 0.6508
+24     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9821 / 0.9505
+40     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9953 / 0.9953
+150    not run          not run          0.9979 / 0.9979  0.9950 / 0.9950
+=====  ===============  ===============  ===============  ===============
+
+Runs of 12 miss the bar at every latency. The bound above lies below one
+element a cycle for them from about 21 cycles on, and the rates at 30 and 37
+cycles lie 0.04 to 0.14 below it. At 10 and 20 cycles the bound is not
+reached, and the losses there (18 and 30 cycles of 192 elements at 10
+cycles) were not traced. Runs of 24 on way 11 miss at 37 cycles (0.9505,
+seed 1), where the lead of three groups, 72 elements, leaves about 20
+cycles over the data round trip, and way 3 passes there (0.9821 against
+the bar of 0.98). Why reader B's table loses more was not traced.
 
 14. Verification plan
 =====================

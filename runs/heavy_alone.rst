@@ -100,6 +100,29 @@ at 30 cycles from 0.9363 to 0.9201, both below their bar before. The
 groups, MERGE-rate, workload and random runs pass, and so do the reader
 and sorter unit testbenches.
 
+The rates of the alone tables, the least and greatest over heavy ways 0, 3,
+5, 6, 9 and 11, are listed in the following table, commit 456023d first and
+this record second (merge unit testbench, seed 1, +rate_only
++rate_set=alone).
+
+=====  ===========================  ===========================  ===========================  ===========================
+R      10 cycles                    20 cycles                    30 cycles                    37 cycles
+=====  ===========================  ===========================  ===========================  ===========================
+12     0.4444 to 0.4528 /           0.3542 to 0.3772 /           0.2900 to 0.3174 /           0.2560 to 0.2977 /
+       0.8170 to 0.9231             0.7273 to 0.8458             0.6295 to 0.7385             0.5680 to 0.6667
+24     0.9121 to 0.9298 / 1.0000    0.7500 to 0.8050 / 1.0000    0.5827 to 0.6057 /           0.4923 to 0.4942 /
+                                                                 0.9846 to 1.0000             0.9275 to 0.9821
+40     0.9831 to 0.9846 / 1.0000    0.9653 to 0.9712 / 1.0000    0.9440 to 0.9552 / 1.0000    0.8815 to 0.8828 / 0.9938
+150    0.9959 to 0.9967 / 1.0000    0.9917 to 0.9926 / 1.0000    0.9820 to 0.9828 / 0.9979    0.9585 to 0.9596 / 0.9950
+=====  ===========================  ===========================  ===========================  ===========================
+
+Runs of 12 missed at every latency and runs of 24 on ways 6, 9 and 11 at 30
+and 37 cycles. At 10 cycles way 3's table of runs of 12 lost 17 cycles to
+holes of the heavy way with its entry in the leaf, window refill and data
+in flight, which were not traced further. Heavy runs of 24 with one element
+on every other way at 20 cycles, on way 6, gave 0.9877 as on commit
+456023d.
+
 The tile testbench ran in Verilator with ``+period_ns=1.25``, for example::
 
    abacot_tb +test=kinds +then=merge_tables +timeout_us=500 +period_ns=1.25

@@ -501,3 +501,51 @@ and the mutants were not run.
 ``make units`` other than the merge bench, ``make sim`` and the readers at
 k other than 12 were not run. The light ways' loss in the tables of 64
 groups and the heavy tables that fall at 37 cycles were not traced.
+
+10. Later figures and the later entry's removal
+===============================================
+
+The merge unit testbench's heavy tables at 20 and 30 cycles gave the rates
+of the following table, the least and greatest over the six heavy ways,
+commit 24fbb10 first and commit f288a8d second (commit 49a2e29 repeats
+f288a8d, seed 1, +rate_only, the testbench of commit 2599721).
+
+==========  =====================================  =====================================
+Heavy run   20 cycles                              30 cycles
+==========  =====================================  =====================================
+24          0.9739 to 0.9964 / 0.9722 to 0.9982    0.7778 to 0.8723 / 0.8116 to 0.8889
+28          0.9984 to 1.0000 / 1.0000              0.8501 to 0.9313 / 0.9017 to 0.9300
+32          1.0000 / 1.0000                        0.9636 to 0.9928 / 0.9787 to 0.9957
+33          1.0000 / 1.0000                        0.9565 to 0.9986 / 0.9805 to 1.0000
+36          0.9973 to 1.0000 / 1.0000              0.9895 to 1.0000 / 0.9895 to 1.0000
+39          1.0000 / 1.0000                        0.9864 to 1.0000 / 1.0000
+==========  =====================================  =====================================
+
+The slot step's priority alone (commit 2e198d7) gave 0.9912 to 0.9964 for
+runs of 24 at 20 cycles. The third sweep request takes the port from reader
+A's heavy way in some groups and lowered heavy way 0 to 0.9722 there. On the
+RTL of commit d4d66a6 (testbench of commit 5829aac, +rate_set=heavy) the
+heavy tables at 37 cycles gave 0.7368 to 0.7789, 0.7889 to 0.8560, 0.8643
+to 0.9077, 0.8991 to 0.9227, 0.9137 to 0.9817 and 0.9674 to 0.9852 for runs
+of 24, 28, 32, 33, 36 and 39, and 33 of the 36 missed. Runs of 33 at 30
+cycles gave 0.9805 to 1.0000. In ``heavy 24 way 0 at 30`` of that RTL the
+heavy way's runs were written 42 to 56 cycles apart from its fourth run on,
+52 to 56 in eight of twelve, and each slot step's entry 38 to 43 cycles
+after the step, but the step was selected 10 to 14 cycles after the run was
+written in ten of fifteen runs, behind the steps of the reader's light
+ways.
+
+With runs of 32 on way 0 and 5 on way 1, before the priority, way 1 took
+the slot in 1 to 10 of the 16 groups in the four runs of ``make units`` on
+commit 07be3b0, and the table merged at 0.9987 where it took 1 and at
+0.9093 where it took 10. On the RTL of commit d4d66a6 (+rate_set=entries,
+seeds 1 to 3) way 1 took it 4 to 8 times and the table merged at 0.9908 to
+1.0000.
+
+With the group steps and the resting cells in the design, the round robin
+alone left 23 of the tile testbench's 96 tables below the bar and the round
+robin with the later entry 24 (sign-off bench check on the RTL of commit
+06e04cb and of its parent). The later entry cost 134 flops a tile and
+raised no further table, so it was taken out again. A park for every way
+would need about 72 flops an entry at k = 12 (address 29 bits, length 32,
+tag 3, way 4 and four flags), which the planned size did not leave.
