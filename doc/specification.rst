@@ -1143,9 +1143,10 @@ both are swept and its next group is at most three tags ahead of
 sort_group. While the ring has room for a sweep request, a way whose only
 step is such a pass has the lowest refill priority, so that a heavy way's
 data requests are not selected behind the passes of its reader's empty
-ways. Without the third ring every empty way read its own entry in every
-group, one table entry a way a group in a round trip of about L + 18
-cycles, and the port carried k entry beats a group beside the data.
+ways. The third ring spares every empty way the read of its own entry in
+every group, which would cost one table entry a way a group in a round trip
+of about L + 18 cycles and k entry beats a group on the port beside the
+data.
 
 In the following example at k = 12, groups 0 to 5 and 106 onwards hold runs
 and groups 6 to 105 are empty on every way. Groups 6 and 7 take ring
@@ -1191,7 +1192,7 @@ The slot's way may step again while it owes or holds slot entries, up to
 four in all, if the reader's other ways have no run in the group at its ring
 pointer (at its last swept group while that group is not yet swept). Such
 a way steps up to six tags ahead of sort_group. Otherwise the slot holds one
-entry, as in the rest of this section, because deeper steps came ahead of
+entry, as in the rest of this section, because deeper steps come ahead of
 the light ways' steps in the heavy tables of section 13.7 and cost them
 output. Only a way's first slot step has the priority of a way with a run
 that may step (below). A way alone on its reader then reads its entries
@@ -1214,10 +1215,8 @@ slot step goes ahead of the first data request of its run. A way that finds
 the slot taken reads its next entry after its run. A way with a run that may
 step is selected ahead of every other candidate of its reader, and among
 such ways the order of the data requests applies (emptiest windows first,
-round robin among them). Before, slot steps had no priority, and a heavy
-way with a fuller window than the light ways made its slot step after
-their steps and requests, 10 to 14 cycles after its run was written in most
-groups of ``heavy 24 way 0 at 30`` of the merge unit testbench (section
+round robin among them), so a heavy way with a fuller window than the
+light ways makes its slot step ahead of their steps and requests (section
 13.7). A run of four
 elements or fewer is requested whole once its entry is written, so a step
 ahead of it would only delay that request by the three stages of the
@@ -1257,8 +1256,8 @@ in the order of its steps, and
 an entry that arrives for a way with a run is always the slot's or the
 park's. Second entries wait for two free beats because their data requests
 come early. At the heavy way's knee of beats and credits (section 13.6) they
-took the beats that the heavy way needed, and a skewed table at 30 cycles
-lost output cycles. The tag of an arriving entry
+would otherwise take the beats that the heavy way needs and cost a skewed
+table output cycles at 30 cycles. The tag of an arriving entry
 is the way's next group less the number of entries that the way still owes.
 
 A step that finds the end of the table while the way has a run or owes an
@@ -1309,11 +1308,10 @@ In the following example the read latency L is 30 cycles and a way with
 runs of one element steps at cycle t with no run. A step's entry is
 written L + 8 to L + 13 cycles after its select (the issue pipeline, the
 arbiter, the port, the capture and the entry register), the longer where
-data beats are queued ahead of it on the port. The slot steps of section
-13.7 take 38 to 43 cycles at 30 cycles, and release 1.1's trace at 20
-cycles gave 33. The example takes L + 13. The data request of a
-one-element run is committed three cycles after its select, one cycle later
-where a table entry holds the issue pipeline in between. Because of that
+data beats are queued ahead of it on the port. The example takes L + 13.
+The data request of a one-element run is committed three cycles after its
+select, one cycle later where a table entry holds the issue pipeline in
+between. Because of that
 hold, no entry is applied in the cycle of a commit. The cycles are
 estimates from the pipeline stages.
 
@@ -1388,9 +1386,9 @@ no issue slot, and a token that passed the pipeline is moved to the lane at
 its commit where the way's segments have left by then. The lane sends one
 token a cycle, the lowest way first, and a way whose token waits for the
 lane is not selected, so its later elements and its end token follow the
-token. Tokens in the element stream took one cycle of the reader's lane
-each, which a heavy way needs in every cycle, so the empty ways of its
-reader cost it about k/4 cycles a group.
+token. In the element stream each token would take one cycle of the
+reader's lane, which a heavy way needs in every cycle, and the empty ways of
+its reader would cost it about k/4 cycles a group.
 
 In the following example, with tags counted without the modulo, a way has
 a run in group 10, empty runs in groups 11 to 15 and a run in group 16, and
@@ -1613,10 +1611,11 @@ testbench of commit fc1637b gives the same outputs in both simulators
 and a MERGE input of 0.9904.
 
 The rates of MERGE run tables at a fixed read latency are listed in the
-following table, counted in the same way. The tables have 16 groups that
-hold runs. The skewed table has 150 elements a group on one way and one on
-every other way (93% on one way), and the stretches of groups empty on every
-way come first or after group 5, between groups with runs of 1 to 40
+following table, counted in the same way (FIGURE merge_fixed_latency lines
+of the merge unit testbench, full run, seed 1). The tables have 16 groups
+that hold runs. The skewed table has 150 elements a group on one way and one
+on every other way (93% on one way), and the stretches of groups empty on
+every way come first or after group 5, between groups with runs of 1 to 40
 elements on every way.
 
 ==========================  =========  =========  =========  =========  =========
@@ -1625,42 +1624,16 @@ Table                       10         20         30         37         40
 runs on every way           1.000      1.000      1.000      1.000      1.000
 3, 4 or 8 groups empty on   1.000      1.000      1.000      1.000      1.000
 every way, first or middle
-skewed, heavy way on        1.000      1.000      1.000      0.982 to   0.966 to
-either reader                                                0.989      0.976
+skewed, heavy way on        1.000      1.000      0.999 to   section    section
+either reader                                     1.000      13.6       13.6
 ==========================  =========  =========  =========  =========  =========
 
-The skewed table merges at one element a cycle up to a read latency of 30
-cycles, which is the latency that the MERGE refill is sized for. The rates
-of the six skewed tables (heavy way 0, 3, 5, 6, 9 and 11) around that knee
-are listed in the following table.
-
-=============  ===============
-Read latency   Skewed tables
-=============  ===============
-25             1.0000
-30             1.0000
-33             0.9950 to 0.9984
-35             0.9892 to 0.9938
-37             0.9825 to 0.9889
-40             0.9662 to 0.9758
-45             0.9340 to 0.9412
-=============  ===============
-
-The figures of both tables are the FIGURE merge_fixed_latency lines of the
-merge unit testbench at commit d638fb7 on the RTL of commit 4062bda, seed 1,
-run with +rate_only. Groups
-empty on every way take no tag (section 5.8), so a stretch of 3 to 8 of them
-costs no cycle of output. It delays only the first element when it comes
-first (section 5.7).
-
-With the readers' park of section 5.8 (RTL of commit e6ac295, the merge
-unit testbench of commit 9dcaceb, seed 1, +rate_only +rate_set=rate) the
-skewed tables give 1.0000 at 10 to 25 cycles, 0.9992 to 1.0000 at 30,
-0.9954 to 0.9984 at 33, 0.9874 to 0.9923 at 35, 0.9791 to 0.9889 at 37,
-0.9688 to 0.9724 at 40 and 0.9350 to 0.9436 at 45. At 30 cycles the
-table with heavy way 9 loses two output cycles, in the one group where the
-heavy way's window held 2 entries, its credit 2 and its reader 1 free
-beat, which is the knee described below reached early.
+The skewed table merges at one element a cycle, less 0.2%, up to a read
+latency of 30 cycles, which is the latency that the MERGE refill is sized
+for. Its rates above that knee are given in section 13.6. Groups empty on
+every way take no tag (section 5.8), so a stretch of 3 to 8 of them costs
+no cycle of output. It delays only the first element when it comes first
+(section 5.7).
 
 Above 30 cycles the heavy way's reader runs out of beats and the heavy way
 out of credits together. At 37 cycles the reader has no free beat in most
@@ -1668,7 +1641,8 @@ cycles, the heavy way has 8 to 12 credits and 9 window entries, and its
 requests have shrunk to one beat every fourth cycle, which carries exactly
 one element a cycle. The light ways' beats and the start of each request
 then take turns that the window cannot make up, and it runs dry for a few
-cycles now and then (longest gaps of 7 to 15 cycles at 37). The loop of the
+cycles now and then (longest gaps of 8 to 12 cycles at 37 in the merge
+unit testbench). The loop of the
 table above holds L + 13 of the way's 64 credits and (L + 11) / 4 of the
 reader's 16 beats, 43 credits and 10.25 beats at 30 cycles. The rest is
 taken by the light ways' beats and by requests that claim all their beats

@@ -626,8 +626,10 @@ from 0.991 to 1.000 at 10 cycles and from 0.720 to 0.668 at 30, runs of 4
 from 0.798 to 0.728 at 40, the rotating run of 24 from 0.562 to 0.545 at 20
 cycles, 100 empty groups from 0.904 to 0.922 at 10 cycles, and the tables
 with every element on one way by at most 0.0022. These changes were not
-traced. The skewed tables at 33 to 45 cycles move by -0.009 to +0.014. The
-specification's sections 5.9 and 13 now hold the new figures.
+traced. The skewed tables at 33 to 45 cycles move by -0.009 to +0.014. On
+commit 4062bda (merge bench of commit d638fb7) they give 1.0000 at 25 and
+30 cycles, 0.9950 to 0.9984 at 33, 0.9892 to 0.9938 at 35, 0.9825 to
+0.9889 at 37, 0.9662 to 0.9758 at 40 and 0.9340 to 0.9412 at 45.
 
 9.5 Cost
 --------

@@ -108,7 +108,12 @@ Heavy run  20 cycles       30 cycles
 
 The skewed tables of 150 elements stay at 1.0000 up to 25 cycles, and at 30
 cycles the table with heavy way 9 gives 0.9992, where release 1.1 gave
-1.0000 (specification, section 5.9). The tile testbench passes
+1.0000. It loses two output cycles in the one group where the heavy way's
+window held 2 entries, its credit 2 and its reader 1 free beat, which is the
+knee of beats and credits (specification, section 5.9) reached early. Above
+the knee the skewed tables give 0.9954 to 0.9984 at 33 cycles, 0.9874 to
+0.9923 at 35, 0.9791 to 0.9889 at 37, 0.9688 to 0.9724 at 40 and 0.9350 to
+0.9436 at 45 (merge bench of commit 9dcaceb, +rate_set=rate). The tile testbench passes
 (``signoff run`` with ``--only design,bench``, 2 passed). ``make units``
 passes every bench but the merge bench, which misses its bar on the
 tables that the specification lists as limits, as it does on release 1.1,
