@@ -3248,9 +3248,9 @@ L + 15 cycles in all, and such a table merges at most at about
     3R / (L + 15)
 
 elements a cycle, 1.03 for runs of 12 at 20 cycles, 0.80 at 30 and 0.69 at
-37. The way alone reads its entries up to six tags ahead through the slot
-queue (section 5.8), and the entry round trip of about L + 14 cycles lies
-in front of each data request. The lead follows from the sorter's 3-bit
+37. The way's entries are read at most six tags ahead through the slot
+queue (section 5.8), which adds the entry round trip of about L + 14 cycles
+in front of the data requests. The lead follows from the sorter's 3-bit
 group tags and its four run records a way (sections 5.2 and 5.5), which
 leave no room for a longer lead of data ahead of sort_group.
 
