@@ -2819,11 +2819,10 @@ runs of 4, either  1.0000     1.0000     1.0000     1.0000
 Runs of one miss one element a cycle at every latency, packed and on beats
 of their own, under the two records' bound and, on their own beats, the
 port's 0.63. Runs of two miss the bar of section 5.9 at 37 cycles packed
-and at 30 and 37 cycles on their own beats. In the tile testbench the group steps clear
-runs of 2 at 10 and 20 cycles and runs of 3 at 30 and 37, so that 33 of its
-96 tables miss against 40, and the workload's sorter_out_per_cycle rises
-from 0.3466 to 0.7098. Runs of 2 at 30 cycles merge at 0.9821 and 0.9783
-there, just below the bar. A trial of the first build with four records
+and at 30 and 37 cycles on their own beats. In the tile testbench (kinds
+run, seed 1) runs of 2 merge at 0.9834 packed and 0.9910 on their own beats
+at 30 cycles and at 0.9470 and 0.9458 at 37, and runs of 3 and 4 meet the
+bar at every latency. A trial of the first build with four records
 and a lead of six tags lost elements of ``empty 4 short runs`` in the merge
 unit testbench. The group steps of section 5.8 read that table's group with
 empty runs as not short from the sweep and lose no element there, with two
