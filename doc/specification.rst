@@ -1034,6 +1034,12 @@ takes a request in every cycle that the port accepts one. With one register
 it took at most one request every second cycle, too few for a reader whose
 requests have shrunk to one beat.
 
+The arbiter's grant alternates between the readers, and a MULTIPLY starts
+with reader A, whichever reader the previous descriptor served last. If
+reader B goes first and its first request is a single beat, the products of
+that beat leave the generator well ahead of the rest, and the gap counts
+against the sorter's input rate.
+
 In a MERGE run table reader A sweeps the whole table ahead of the ways, in
 requests of up to eight beats, with at most three requests in flight. A group
 closes when the sweep has read its k entries, or when the table ends inside

@@ -289,11 +289,16 @@ module abacot_smt
   logic                         rdb_r_last;
   logic [1:0]                   rdb_r_resp;
 
+  logic multiply_start;
+
+  assign multiply_start = desc_start & (desc[DESC_KIND_LSB +: 2] == KIND_MULTIPLY);
+
   axi_rd_arb u_axi_rd_arb (
     .clk            (clk_core),
     .clk_unit       (rda_clk),
     .reset          (core_reset),
     .scan_en        (scan_en),
+    .multiply_start (multiply_start),
     .a_ar_valid     (rda_ar_valid),
     .a_ar_ready     (rda_ar_ready),
     .a_ar_addr      (rda_ar_addr),

@@ -10,6 +10,7 @@ module axi_rd_arb
   input  logic         clk_unit,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic         multiply_start,
 
   input  logic         a_ar_valid,
   output logic         a_ar_ready,
@@ -94,7 +95,12 @@ module axi_rd_arb
       m_axi_arvalid <= held_next != 2'd0;
       a_ar_ready    <= (held_next != 2'd2) & grant_a_next;
       b_ar_ready    <= (held_next != 2'd2) & ~grant_a_next;
-      if (take) begin
+      // A MULTIPLY starts with reader A, whatever the last descriptor
+      // granted. A single-beat first request of reader B would send its
+      // products well ahead of the rest, a gap that the input rate counts.
+      if (multiply_start) begin
+        last_grant_b <= 1'b1;
+      end else if (take) begin
         last_grant_b <= b_take;
       end
     end

@@ -84,7 +84,7 @@ module mreader_tb;
   logic         rda_error, rdb_error;
 
   axi_rd_arb u_arb (
-    .clk(clk), .clk_unit(clk), .reset(reset), .scan_en(1'b0),
+    .clk(clk), .clk_unit(clk), .reset(reset), .scan_en(1'b0), .multiply_start(1'b0),
     .a_ar_valid(rda_ar_valid), .a_ar_ready(rda_ar_ready), .a_ar_addr(rda_ar_addr), .a_ar_len(rda_ar_len),
     .a_r_valid(rda_r_valid), .a_r_data(rda_r_data), .a_r_last(rda_r_last), .a_r_resp(rda_r_resp),
     .b_ar_valid(rdb_ar_valid), .b_ar_ready(rdb_ar_ready), .b_ar_addr(rdb_ar_addr), .b_ar_len(rdb_ar_len),
