@@ -2438,7 +2438,7 @@ its kinds run, at 10, 20, 30 and 37 cycles of read latency, and holds each to
 one on beats of their own are held to the port's bound less 1%, 0.792
 (section 13.3), and heavy runs are not run at 37 cycles. Tables that miss
 stay in the testbench as listed misses of the sign-off. In the sign-off
-bench check (kinds run, seed 1) 20 of the 96 tables miss. Their rates, and
+bench check (kinds run, seed 1) 23 of the 96 tables miss. Their rates, and
 those of the table with every element on one way, are listed in the
 following table. Where a cell holds two rates, the first is that of way 0
 (the heavy way or the one way) or of packed runs, and the second that of
@@ -2447,16 +2447,17 @@ way 11 or of runs on beats of their own.
 ==============================  ===============  ===============  ===============  ===============
 Table                           10               20               30               37
 ==============================  ===============  ===============  ===============  ===============
-heavy runs of 24                1.0000 / 1.0000  0.9657 / 0.9932  0.8388 / 0.8313  not run
-heavy runs of 28                1.0000 / 1.0000  1.0000 / 1.0000  0.9054 / 0.9521  not run
-heavy runs of 32                1.0000 / 1.0000  1.0000 / 1.0000  0.9838 / 0.9933  not run
-every element on one way        1.0000 / 1.0000  1.0000 / 1.0000  0.9934 / 0.9943  0.9878 / 0.9868
-run of 24 rotating              1.0000           0.8714           0.7654           0.7160
-runs of 1                       0.8629 / 0.6678  0.7604 / 0.6906  0.5981 / 0.5333  0.5304 / 0.5154
-runs of 2                       1.0000 / 1.0000  1.0000 / 1.0000  0.9834 / 0.9910  0.9470 / 0.9458
+heavy runs of 24                1.0000 / 1.0000  0.9874 / 0.9941  0.8056 / 0.8259  not run
+heavy runs of 28                1.0000 / 0.9990  1.0000 / 1.0000  0.9235 / 0.9168  not run
+heavy runs of 32                1.0000 / 1.0000  1.0000 / 1.0000  0.9904 / 0.9847  not run
+heavy runs of 33                1.0000 / 1.0000  1.0000 / 1.0000  0.9768 / 1.0000  not run
+every element on one way        1.0000 / 1.0000  1.0000 / 1.0000  0.9943 / 0.9934  0.9878 / 0.9868
+run of 24 rotating              0.9821           0.9179           0.7763           0.7160
+runs of 1                       0.8649 / 0.6124  0.7619 / 0.6796  0.6124 / 0.5774  0.5371 / 0.5253
+runs of 2                       1.0000 / 1.0000  1.0000 / 1.0000  0.9759 / 0.9808  0.9446 / 0.9446
 ==============================  ===============  ===============  ===============  ===============
 
-Every other table merges at 0.9970 or more: heavy runs of 33 to 39, runs of
+Every other table merges at 0.9974 or more: heavy runs of 36 and 39, runs of
 3 and 4, and the stretches of 64 and 100 groups empty on every way at the
 start and in the middle. The causes of the misses are given in sections
 13.3 (runs of one and two), 13.4 (the rotating run) and 13.7 (heavy runs).
@@ -2537,11 +2538,9 @@ Stretch, middle     10 cycles        20 cycles        30 cycles        37 cycles
 100 groups          0.9695 / 1.0000  0.8405 / 1.0000  0.8186 / 1.0000  0.7606 / 1.0000
 ==================  ===============  ===============  ===============  ===============
 
-In the tile testbench's kinds run (sign-off bench check, commit 49a2e29) the
-stretches of 64 and 100 groups in the middle merge at 1.0000 at 10, 20 and 30
-cycles, and at 1.0000 and 0.9835 at 37. With the one-step pass (commit
-f288a8d) the stretch of 100 groups gave 0.9991 at 37 cycles, so removing the
-pass cost 0.0156 there, within that testbench's bar of 0.98 at 37 cycles.
+In the tile testbench's kinds run (sign-off bench check, seed 1) the
+stretches of 64 and 100 groups in the middle merge at 1.0000 at 10, 20 and
+30 cycles, and at 1.0000 and 0.9974 at 37.
 
 In steady state the sweep covers a stretch at about 96 / (k (L + 12))
 groups a cycle, three requests of eight beats in a round trip, or 1/3 group
@@ -2826,8 +2825,8 @@ Runs of one miss one element a cycle at every latency, packed and on beats
 of their own, under the two records' bound and, on their own beats, the
 port's 0.63. Runs of two miss the bar of section 5.9 at 37 cycles packed
 and at 30 and 37 cycles on their own beats. In the tile testbench (kinds
-run, seed 1) runs of 2 merge at 0.9834 packed and 0.9910 on their own beats
-at 30 cycles and at 0.9470 and 0.9458 at 37, and runs of 3 and 4 meet the
+run, seed 1) runs of 2 merge at 0.9759 packed and 0.9808 on their own beats
+at 30 cycles and at 0.9446 and 0.9446 at 37, and runs of 3 and 4 meet the
 bar at every latency. A trial of the first build with four records
 and a lead of six tags lost elements of ``empty 4 short runs`` in the merge
 unit testbench. The group steps of section 5.8 read that table's group with
@@ -3109,7 +3108,8 @@ Of these 108 tables, 51 miss the bar: runs of 24 on ways 0 and 6 at 20
 cycles, every table of runs of 24 and 28 and the runs of 32 and 33 on way 0
 at 30 cycles, and 35 of the 36 tables at 37 cycles. In the tile testbench
 runs of 24 on way 0 miss at 20 cycles, runs of 24 and 28 on both heavy
-ways and runs of 32 on way 0 at 30. The fp32 run's table of runs of 24 on
+ways, runs of 32 on way 11 and runs of 33 on way 0 at 30 (kinds run, seed
+1). The fp32 run's table of runs of 24 on
 way 6 with one element on every other way gives 0.9885 at 20 cycles (seed
 1), below the bar, because the heavy way reads only one entry ahead where
 its reader's other ways have runs (see below).
