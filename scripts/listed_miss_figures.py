@@ -1,0 +1,310 @@
+#!/usr/bin/env python3
+# ============================================================================
+# listed_miss_figures.py
+# Lowest MERGE rates of the listed misses over drawn seeds
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import pathlib
+import re
+import statistics
+import subprocess
+import sys
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# Each run names its bench (tile or merge), its plusargs and the number of
+# rate lines that a whole log holds. The merge unit testbench reports each
+# rate miss as an error, and without a high error limit Verilator stops at
+# the first one.
+UNIT = "+rate_only +verilator+error+limit+10000"
+RUNS = {
+    "tables": ("tile", "+test=merge_tables +timeout_us=500 +period_ns=1.25", 96),
+    "merge_rate": ("tile", "+test=merge_rate +timeout_us=500 +period_ns=1.25", 101),
+    "short": ("merge", f"{UNIT} +rate_set=short", 32),
+    "rotating": ("merge", f"{UNIT} +rate_set=review +select=rotating", 5),
+    "stretches": ("merge", f"{UNIT} +rate_set=stretches +select=short,", 12),
+    "alone": ("merge", f"{UNIT} +rate_set=alone", 97),
+    "heavy": ("merge", f"{UNIT} +rate_set=heavy", 108),
+}
+
+TILE_RATE = re.compile(r"^MERGE_RATE (?P<table>.+?) rate=(?P<rate>\d+\.\d+)(?P<stalled> stalled)?\s*$")
+TILE_END = re.compile(r"^(BENCH PASS|BENCH FAIL: \d+ of \d+ MERGE tables)")
+MERGE_RATE = re.compile(r"^FIGURE merge_fixed_latency (?P<table>.+?) latency \d+: rate (?P<rate>\d+\.\d+) ")
+MERGE_END = re.compile(r"^BENCH (PASS|FAIL)\b")
+
+# Errors that a log may hold besides its rate misses. Any other error, such
+# as a lost or misordered element, voids the log's rates.
+TILE_ERRORS = re.compile(r"%Error: .*(bench_fail: \d+ of \d+ MERGE tables|Verilog \$stop)")
+MERGE_ERRORS = re.compile(r"%Error: .*: rate \d+\.\d+ at a read latency of \d+, below ")
+
+# A run with +select closes with the holder check, which fails because the
+# holder tables were left out.
+SELECT_ERRORS = re.compile(r"%Error: .*holder cases: case A or slot then park was not reached")
+
+# ----------------------------------------------------------------------------
+# Listed kinds
+# ----------------------------------------------------------------------------
+# Kind, run, pattern of the table names with the latency as group lat, and
+# the documented figure at each latency. The tile's documented figures of
+# short runs are the lower of the two layouts.
+TILE_ONES = {10: "0.6667", 20: "0.6833", 30: "0.5639", 37: "0.5059"}
+TILE_TWOS = {10: "1.0000", 20: "1.0000", 30: "0.9783", 37: "0.9389"}
+TILE_HEAVY_24 = {10: "1.0000", 20: "0.9902", 30: "0.7986"}
+TILE_HEAVY_28 = {10: "1.0000", 20: "1.0000", 30: "0.9201"}
+TILE_HEAVY_33 = {10: "1.0000", 20: "1.0000", 30: "0.9806"}
+TILE_ALONE_12 = {lat: "0.6421 to 0.9143" for lat in (10, 20, 30, 37)}
+
+KINDS = [
+    ("Tile, runs of 1, packed", "tables", r"short runs lat=(?P<lat>\d+) length=1 layout=packed", TILE_ONES),
+    ("Tile, runs of 1, own beats", "tables", r"short runs lat=(?P<lat>\d+) length=1 layout=beats", TILE_ONES),
+    ("Tile, runs of 2, packed", "tables", r"short runs lat=(?P<lat>\d+) length=2 layout=packed", TILE_TWOS),
+    ("Tile, runs of 2, own beats", "tables", r"short runs lat=(?P<lat>\d+) length=2 layout=beats", TILE_TWOS),
+    ("Tile, run of 24 rotating", "tables", r"rotating lat=(?P<lat>\d+) length=24",
+     {10: "0.8403", 20: "0.6931", 30: "0.5460", 37: "0.4535"}),
+    ("Tile, heavy runs of 24", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=24",
+     TILE_HEAVY_24),
+    ("Tile, heavy runs of 28", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=28",
+     TILE_HEAVY_28),
+    ("Tile, heavy runs of 32", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=32",
+     TILE_HEAVY_28),
+    ("Tile, heavy runs of 33", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=33",
+     TILE_HEAVY_33),
+    ("Tile, heavy runs of 36", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=36",
+     TILE_HEAVY_33),
+    ("Tile, heavy runs of 39", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=39",
+     TILE_HEAVY_33),
+    ("Tile, alone, runs of 12", "merge_rate", r"heavy way lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=12 light=0",
+     TILE_ALONE_12),
+    ("Tile, alone, runs of 24 on way 11", "merge_rate",
+     r"heavy way lat=(?P<lat>\d+) heavy=way11 reader=B length=24 light=0", {37: "0.9505"}),
+    ("Tile, heavy 24 on way 6, light 1", "merge_rate",
+     r"heavy way lat=(?P<lat>\d+) heavy=way6 reader=B length=24 light=1", {20: "0.9885"}),
+    ("Unit, runs of 1, packed", "short", r"short 1 packed at (?P<lat>\d+)",
+     {10: "0.8868", 20: "0.7665", 30: "0.6164", 37: "0.5386"}),
+    ("Unit, runs of 1, own beats", "short", r"short 1 own beats at (?P<lat>\d+)",
+     {10: "0.7085", 20: "0.6347", 30: "0.5486", 37: "0.4974"}),
+    ("Unit, runs of 2, packed", "short", r"short 2 packed at (?P<lat>\d+)",
+     {10: "1.0000", 20: "1.0000", 30: "0.9948", 37: "0.9612"}),
+    ("Unit, runs of 2, own beats", "short", r"short 2 own beats at (?P<lat>\d+)",
+     {10: "1.0000", 20: "1.0000", 30: "0.9884", 37: "0.9298"}),
+    ("Unit, run of 24 rotating", "rotating", r"rotating run of 24 at (?P<lat>\d+)", {10: "0.8546", 30: "0.5378"}),
+    ("Unit, 64 empty behind 1 short", "stretches", r"head 1 short, empty 64 at (?P<lat>\d+)",
+     {20: "0.9412", 30: "0.9164", 37: "0.9047"}),
+    ("Unit, 64 empty behind 2 short", "stretches", r"head 2 short, empty 64 at (?P<lat>\d+)",
+     {20: "0.9226", 30: "0.9171", 37: "0.8979"}),
+    ("Unit, 100 empty behind 1 short", "stretches", r"head 1 short, empty 100 at (?P<lat>\d+)",
+     {20: "0.8969", 30: "0.8724", 37: "0.8559"}),
+    ("Unit, 100 empty behind 2 short", "stretches", r"head 2 short, empty 100 at (?P<lat>\d+)",
+     {20: "0.8925", 30: "0.8646", 37: "0.8504"}),
+    ("Unit, alone, runs of 12", "alone", r"alone 12 way \d+ at (?P<lat>\d+)",
+     {10: "0.8170", 20: "0.7273", 30: "0.6295", 37: "0.5680"}),
+    ("Unit, alone, runs of 24, reader B", "alone", r"alone 24 way (?:6|9|11) at (?P<lat>\d+)",
+     {30: "0.9846", 37: "0.9275"}),
+    ("Unit, heavy 24 on way 6, light 1", "alone", r"alone skew 24 way 6 at (?P<lat>\d+)", {20: "0.9877"}),
+    ("Unit, heavy runs of 24", "heavy", r"heavy 24 way \d+ at (?P<lat>\d+)",
+     {20: "0.9722", 30: "0.8116", 37: "0.7368"}),
+    ("Unit, heavy runs of 28", "heavy", r"heavy 28 way \d+ at (?P<lat>\d+)",
+     {20: "1.0000", 30: "0.9017", 37: "0.7889"}),
+    ("Unit, heavy runs of 32", "heavy", r"heavy 32 way \d+ at (?P<lat>\d+)",
+     {20: "1.0000", 30: "0.9787", 37: "0.8643"}),
+    ("Unit, heavy runs of 33", "heavy", r"heavy 33 way \d+ at (?P<lat>\d+)",
+     {20: "1.0000", 30: "0.9805", 37: "0.8991"}),
+    ("Unit, heavy runs of 36", "heavy", r"heavy 36 way \d+ at (?P<lat>\d+)",
+     {20: "1.0000", 30: "0.9895", 37: "0.9137"}),
+    ("Unit, heavy runs of 39", "heavy", r"heavy 39 way \d+ at (?P<lat>\d+)",
+     {20: "1.0000", 30: "1.0000", 37: "0.9674"}),
+]
+
+
+LATENCIES = (10, 20, 30, 37)
+
+
+class LogError(Exception):
+    pass
+
+
+def bar(kind, latency):
+    if "runs of 1, own beats" in kind:
+        return 0.792
+    return 0.99 if latency <= 30 else 0.98
+
+
+def seed_list(text):
+    first, _, last = text.partition("-")
+    return list(range(int(first), int(last or first) + 1))
+
+
+def log_path(folder, run, seed):
+    return pathlib.Path(folder) / f"{run}_seed{seed}.log"
+
+
+# ----------------------------------------------------------------------------
+# Log parsing
+# ----------------------------------------------------------------------------
+def read_log(path, run):
+    """Rates of one whole log, by table name"""
+    bench, _, expected = RUNS[run]
+    if bench == "tile":
+        rate_line, end_line, allowed = TILE_RATE, TILE_END, [TILE_ERRORS]
+    else:
+        rate_line, end_line, allowed = MERGE_RATE, MERGE_END, [MERGE_ERRORS]
+    if "+select=" in RUNS[run][1]:
+        allowed.append(SELECT_ERRORS)
+    rates = {}
+    ended = False
+    for line in pathlib.Path(path).read_text(errors="replace").splitlines():
+        if "%Error" in line and not any(error.search(line) for error in allowed):
+            raise LogError(f"{path}: error other than a rate miss: {line.strip()[:160]}")
+        found = rate_line.match(line)
+        if found:
+            if ended:
+                raise LogError(f"{path}: rate line after the closing line")
+            table = found.group("table")
+            if table in rates:
+                raise LogError(f"{path}: table '{table}' listed twice")
+            stalled = found.groupdict().get("stalled")
+            rates[table] = 0.0 if stalled else float(found.group("rate"))
+        elif end_line.match(line):
+            ended = True
+    if not ended:
+        raise LogError(f"{path}: no closing BENCH line, the log is cut short")
+    if len(rates) != expected:
+        raise LogError(f"{path}: {len(rates)} rate lines, {expected} expected")
+    return rates
+
+
+# ----------------------------------------------------------------------------
+# Seed runs
+# ----------------------------------------------------------------------------
+def run_seed(binary, run, seed, folder):
+    path = log_path(folder, run, seed)
+    command = [binary] + RUNS[run][1].split() + [f"+seed={seed}"]
+    with open(path, "w") as log:
+        subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, check=False)
+    return path
+
+
+def run_seeds(arguments):
+    binary = arguments.tile if RUNS[arguments.run][0] == "tile" else arguments.merge
+    if not binary:
+        sys.exit(f"listed_miss_figures: no {RUNS[arguments.run][0]} bench given for run {arguments.run}")
+    pathlib.Path(arguments.logs).mkdir(parents=True, exist_ok=True)
+    seeds = seed_list(arguments.seeds)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        paths = list(pool.map(lambda seed: run_seed(binary, arguments.run, seed, arguments.logs), seeds))
+    for path in paths:
+        read_log(path, arguments.run)
+    print(f"{arguments.run}: {len(paths)} logs in {arguments.logs}")
+
+
+# ----------------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------------
+def figures(arguments):
+    """Lowest, mean and seed of the lowest for each kind and latency"""
+    logs = {}
+    for run, seeds_text in arguments.set:
+        seeds = seed_list(seeds_text)
+        logs[run] = {seed: read_log(log_path(arguments.logs, run, seed), run) for seed in seeds}
+
+    rows = []
+    for kind, run, pattern, documented in KINDS:
+        if run not in logs:
+            continue
+        by_latency = {}
+        for seed, rates in logs[run].items():
+            for table, rate in rates.items():
+                found = re.fullmatch(pattern, table)
+                if found and int(found.group("lat")) in LATENCIES:
+                    by_latency.setdefault(int(found.group("lat")), []).append((rate, seed, table))
+        if not by_latency:
+            raise LogError(f"no table of kind '{kind}' in the logs of run {run}")
+        seeds = sorted(logs[run])
+        for latency in sorted(by_latency):
+            draws = by_latency[latency]
+            lowest, seed, _ = min(draws)
+            mean = statistics.fmean(rate for rate, _, _ in draws)
+            below = sum(rate < bar(kind, latency) for rate, _, _ in draws)
+            rows.append((kind, latency, documented.get(latency, "-"), f"{lowest:.4f}", f"{mean:.4f}",
+                         str(seed), f"{below} of {len(draws)}", f"{seeds[0]} to {seeds[-1]}"))
+    return rows
+
+
+def table_bar(table):
+    """The bar of a table of any kind, from its name"""
+    found = re.search(r"\blat=(\d+)\b|\bat (\d+)$", table)
+    if not found:
+        raise LogError(f"no latency in table name '{table}'")
+    latency = int(found.group(1) or found.group(2))
+    if re.search(r"length=1 layout=beats|^short 1 own beats", table):
+        return latency, 0.792
+    return latency, 0.99 if latency <= 30 else 0.98
+
+
+def other_misses(arguments):
+    """Tables outside the listed kinds that fell below their bar in a draw"""
+    rows = []
+    for run, seeds_text in arguments.set:
+        seeds = seed_list(seeds_text)
+        by_table = {}
+        for seed in seeds:
+            for table, rate in read_log(log_path(arguments.logs, run, seed), run).items():
+                by_table.setdefault(table, []).append((rate, seed))
+        patterns = [pattern for _, kind_run, pattern, _ in KINDS if kind_run == run]
+        for table, draws in sorted(by_table.items()):
+            latency, table_floor = table_bar(table)
+            if latency not in LATENCIES or any(re.fullmatch(pattern, table) for pattern in patterns):
+                continue
+            below = [rate for rate, _ in draws if rate < table_floor]
+            if below:
+                lowest, seed = min(draws)
+                rows.append((table, f"{table_floor:.3f}", f"{lowest:.4f}", str(seed),
+                             f"{len(below)} of {len(draws)}"))
+    return rows
+
+
+def rst_table(rows, header=("Kind", "Latency", "Documented", "Lowest", "Mean", "Seed", "Below bar", "Seeds")):
+    if not rows:
+        return "(none)"
+    widths = [max(len(str(row[n])) for row in rows + [header]) for n in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Lowest MERGE rates of the listed misses over drawn seeds")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    run = commands.add_parser("run", help="run one bench over a range of seeds")
+    run.add_argument("run", choices=sorted(RUNS))
+    run.add_argument("--seeds", required=True, help="FIRST-LAST")
+    run.add_argument("--logs", required=True)
+    run.add_argument("--tile", help="tile testbench binary")
+    run.add_argument("--merge", help="merge unit testbench binary")
+    run.add_argument("--jobs", type=int, default=4)
+
+    table = commands.add_parser("table", help="write the table of the logs")
+    table.add_argument("--logs", required=True)
+    table.add_argument("--set", nargs=2, action="append", required=True, metavar=("RUN", "SEEDS"))
+
+    arguments = parser.parse_args()
+    try:
+        if arguments.command == "run":
+            run_seeds(arguments)
+        else:
+            print(rst_table(figures(arguments)))
+            print()
+            print(rst_table(other_misses(arguments), ("Other table", "Bar", "Lowest", "Seed", "Below the bar")))
+    except (LogError, OSError) as error:
+        sys.exit(f"listed_miss_figures: {error}")
+
+
+if __name__ == "__main__":
+    main()
