@@ -15,19 +15,24 @@ import sys
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-# Each run names its bench (tile or merge), its plusargs and the number of
-# rate lines that a whole log holds. The merge unit testbench reports each
-# rate miss as an error, and without a high error limit Verilator stops at
-# the first one.
+# Each run names its bench (tile or merge), its plusargs, the number of
+# rate lines that a whole log holds and the family of its tables. The kinds
+# and fp32 runs draw the tables of the merge_tables and merge_rate tests at
+# the later points of the stream where the sign-off's bench check draws
+# them. The merge unit testbench reports each rate miss as an error, and
+# without a high error limit Verilator stops at the first one.
+TILE = "+timeout_us=500 +period_ns=1.25"
 UNIT = "+rate_only +verilator+error+limit+10000"
 RUNS = {
-    "tables": ("tile", "+test=merge_tables +timeout_us=500 +period_ns=1.25", 96),
-    "merge_rate": ("tile", "+test=merge_rate +timeout_us=500 +period_ns=1.25", 101),
-    "short": ("merge", f"{UNIT} +rate_set=short", 32),
-    "rotating": ("merge", f"{UNIT} +rate_set=review +select=rotating", 5),
-    "stretches": ("merge", f"{UNIT} +rate_set=stretches +select=short,", 12),
-    "alone": ("merge", f"{UNIT} +rate_set=alone", 97),
-    "heavy": ("merge", f"{UNIT} +rate_set=heavy", 108),
+    "tables": ("tile", f"+test=merge_tables {TILE}", 96, "tables"),
+    "kinds": ("tile", f"+test=kinds +then=merge_tables {TILE}", 96, "tables"),
+    "merge_rate": ("tile", f"+test=merge_rate {TILE}", 101, "merge_rate"),
+    "fp32": ("tile", f"+test=fp32 +then=merge_rate {TILE}", 101, "merge_rate"),
+    "short": ("merge", f"{UNIT} +rate_set=short", 32, "short"),
+    "rotating": ("merge", f"{UNIT} +rate_set=review +select=rotating", 5, "rotating"),
+    "stretches": ("merge", f"{UNIT} +rate_set=stretches +select=short,", 12, "stretches"),
+    "alone": ("merge", f"{UNIT} +rate_set=alone", 97, "alone"),
+    "heavy": ("merge", f"{UNIT} +rate_set=heavy", 108, "heavy"),
 }
 
 TILE_RATE = re.compile(r"^MERGE_RATE (?P<table>.+?) rate=(?P<rate>\d+\.\d+)(?P<stalled> stalled)?\s*$")
@@ -47,9 +52,9 @@ SELECT_ERRORS = re.compile(r"%Error: .*holder cases: case A or slot then park wa
 # ----------------------------------------------------------------------------
 # Listed kinds
 # ----------------------------------------------------------------------------
-# Kind, run, pattern of the table names with the latency as group lat, and
-# the documented figure at each latency. The tile's documented figures of
-# short runs are the lower of the two layouts.
+# Kind, family of runs, pattern of the table names with the latency as
+# group lat, and the documented figure at each latency. The tile's
+# documented figures of short runs are the lower of the two layouts.
 TILE_ONES = {10: "0.6667", 20: "0.6833", 30: "0.5639", 37: "0.5059"}
 TILE_TWOS = {10: "1.0000", 20: "1.0000", 30: "0.9783", 37: "0.9389"}
 TILE_HEAVY_24 = {10: "1.0000", 20: "0.9902", 30: "0.7986"}
@@ -146,7 +151,7 @@ def log_path(folder, run, seed):
 # ----------------------------------------------------------------------------
 def read_log(path, run):
     """Rates of one whole log, by table name"""
-    bench, _, expected = RUNS[run]
+    bench, _, expected, _ = RUNS[run]
     if bench == "tile":
         rate_line, end_line, allowed = TILE_RATE, TILE_END, [TILE_ERRORS]
     else:
@@ -203,33 +208,51 @@ def run_seeds(arguments):
 # ----------------------------------------------------------------------------
 # Tables
 # ----------------------------------------------------------------------------
-def figures(arguments):
-    """Lowest, mean and seed of the lowest for each kind and latency"""
-    logs = {}
+def draw_logs(arguments):
+    """Rates of every log named, by family and draw (run and seed)"""
+    families = {}
     for run, seeds_text in arguments.set:
-        seeds = seed_list(seeds_text)
-        logs[run] = {seed: read_log(log_path(arguments.logs, run, seed), run) for seed in seeds}
+        for seed in seed_list(seeds_text):
+            rates = read_log(log_path(arguments.logs, run, seed), run)
+            families.setdefault(RUNS[run][3], {})[(run, seed)] = rates
+    return families
 
+
+def draw_name(draw, family):
+    run, seed = draw
+    return str(seed) if run == family else f"{run} {seed}"
+
+
+def seed_ranges(draws, family):
+    runs = {}
+    for run, seed in draws:
+        runs.setdefault(run, []).append(seed)
+    return ", ".join(f"{'' if run == family else run + ' '}{min(seeds)} to {max(seeds)}"
+                     for run, seeds in sorted(runs.items(), key=lambda item: item[0] != family))
+
+
+def figures(families):
+    """Lowest, mean and draw of the lowest for each kind and latency"""
     rows = []
-    for kind, run, pattern, documented in KINDS:
-        if run not in logs:
+    for kind, family, pattern, documented in KINDS:
+        if family not in families:
             continue
         by_latency = {}
-        for seed, rates in logs[run].items():
+        for draw, rates in families[family].items():
             for table, rate in rates.items():
                 found = re.fullmatch(pattern, table)
                 if found and int(found.group("lat")) in LATENCIES:
-                    by_latency.setdefault(int(found.group("lat")), []).append((rate, seed, table))
+                    by_latency.setdefault(int(found.group("lat")), []).append((rate, draw))
         if not by_latency:
-            raise LogError(f"no table of kind '{kind}' in the logs of run {run}")
-        seeds = sorted(logs[run])
+            raise LogError(f"no table of kind '{kind}' in the logs of family {family}")
         for latency in sorted(by_latency):
             draws = by_latency[latency]
-            lowest, seed, _ = min(draws)
-            mean = statistics.fmean(rate for rate, _, _ in draws)
-            below = sum(rate < bar(kind, latency) for rate, _, _ in draws)
+            lowest, draw = min(draws)
+            mean = statistics.fmean(rate for rate, _ in draws)
+            below = sum(rate < bar(kind, latency) for rate, _ in draws)
             rows.append((kind, latency, documented.get(latency, "-"), f"{lowest:.4f}", f"{mean:.4f}",
-                         str(seed), f"{below} of {len(draws)}", f"{seeds[0]} to {seeds[-1]}"))
+                         draw_name(draw, family), f"{below} of {len(draws)}",
+                         seed_ranges(families[family], family)))
     return rows
 
 
@@ -244,24 +267,23 @@ def table_bar(table):
     return latency, 0.99 if latency <= 30 else 0.98
 
 
-def other_misses(arguments):
+def other_misses(families):
     """Tables outside the listed kinds that fell below their bar in a draw"""
     rows = []
-    for run, seeds_text in arguments.set:
-        seeds = seed_list(seeds_text)
+    for family, logs in families.items():
         by_table = {}
-        for seed in seeds:
-            for table, rate in read_log(log_path(arguments.logs, run, seed), run).items():
-                by_table.setdefault(table, []).append((rate, seed))
-        patterns = [pattern for _, kind_run, pattern, _ in KINDS if kind_run == run]
+        for draw, rates in logs.items():
+            for table, rate in rates.items():
+                by_table.setdefault(table, []).append((rate, draw))
+        patterns = [pattern for _, kind_family, pattern, _ in KINDS if kind_family == family]
         for table, draws in sorted(by_table.items()):
             latency, table_floor = table_bar(table)
             if latency not in LATENCIES or any(re.fullmatch(pattern, table) for pattern in patterns):
                 continue
             below = [rate for rate, _ in draws if rate < table_floor]
             if below:
-                lowest, seed = min(draws)
-                rows.append((table, f"{table_floor:.3f}", f"{lowest:.4f}", str(seed),
+                lowest, draw = min(draws)
+                rows.append((table, f"{table_floor:.3f}", f"{lowest:.4f}", draw_name(draw, family),
                              f"{len(below)} of {len(draws)}"))
     return rows
 
@@ -299,9 +321,10 @@ def main():
         if arguments.command == "run":
             run_seeds(arguments)
         else:
-            print(rst_table(figures(arguments)))
+            families = draw_logs(arguments)
+            print(rst_table(figures(families)))
             print()
-            print(rst_table(other_misses(arguments), ("Other table", "Bar", "Lowest", "Seed", "Below the bar")))
+            print(rst_table(other_misses(families), ("Other table", "Bar", "Lowest", "Seed", "Below bar")))
     except (LogError, OSError) as error:
         sys.exit(f"listed_miss_figures: {error}")
 
