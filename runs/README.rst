@@ -114,4 +114,6 @@ release_1_2_build.rst       Layout and sign-off of the release 1.2
 merge_tables_1_2.rst        Every known-limit MERGE table's rate on the RTL
                             of commit b223057 and of the release 1.2
                             candidate
+listed_miss_figures.rst     Lowest rates of the listed MERGE misses over
+                            drawn tables, for the figures of every table
 ==========================  ==================================================
