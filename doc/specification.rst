@@ -2462,6 +2462,31 @@ Every other table merges at 0.9974 or more: heavy runs of 36 and 39, runs of
 start and in the middle. The causes of the misses are given in sections
 13.3 (runs of one and two), 13.4 (the rotating run) and 13.7 (heavy runs).
 
+These are the rates of the tables that seed 1 draws. Tables of the same
+kinds drawn with seeds 1 to 200, and at the sign-off's place in the random
+streams with seeds 1 to 100, merge at the lowest rates listed in the
+following table (runs/listed_miss_figures.rst, RTL of commit fdf50e3,
+which differs from the design only in the read arbiter's start of a
+MULTIPLY). The lowest rate still falls as draws are added, so it is not a
+bound.
+
+==================================  =======  =======  ======================
+Table                               Latency  Lowest   Draws below the bar
+==================================  =======  =======  ======================
+runs of 1, on beats of their own    37       0.4917   300 of 300
+runs of 2, on beats of their own    37       0.9231   300 of 300
+runs of 2, on beats of their own    20       0.9783   4 of 300
+run of 24 rotating                  37       0.6927   300 of 300
+heavy runs of 24                    20       0.9495   347 of 600
+heavy runs of 24                    30       0.7955   600 of 600
+heavy runs of 36                    30       0.9682   14 of 600
+100 groups empty, in the middle     37       0.9488   25 of 300
+one way alone, runs of 12           37       0.5333   600 of 600
+one way alone, runs of 24, way 3    37       0.9771   155 of 300
+one way alone, runs of 24, way 11   37       0.9253   264 of 300
+heavy runs of 24 on way 6           20       0.9532   298 of 300
+==================================  =======  =======  ======================
+
 13.1 MERGE input rate
 ---------------------
 
@@ -2563,19 +2588,20 @@ neither stretch costs an output cycle. Two stretches separated by groups
 of short runs were not run.
 
 The rates of the stretch tables of the merge unit testbench are listed in
-the following table, the least and greatest over seeds 1 to 3 (commit
-5829aac on the RTL of commit d4d66a6, +rate_only +rate_set=stretches). The
-head holds runs of one to four elements, and 14 groups of runs of 1 to 40
+the following table. Behind a short head each rate is the lowest over seeds
+1 to 200 (runs/listed_miss_figures.rst, RTL of commit fdf50e3, +rate_only
++rate_set=stretches), and the other tables merge at 1.0000 in every seed
+of the full run. The head holds runs of one to four elements, and 14 groups of runs of 1 to 40
 elements follow the stretch. The two-stretch tables start with 6 groups and
 end with 10.
 
 =================================  ================  ================  ================
 Table                              20 cycles         30 cycles         37 cycles
 =================================  ================  ================  ================
-64 groups behind 1 short group     0.9412 to 0.9442  0.9164 to 0.9222  0.9047 to 0.9122
-64 groups behind 2 short groups    0.9226 to 0.9322  0.9171 to 0.9210  0.8979 to 0.9021
-100 groups behind 1 short group    0.8969 to 0.9101  0.8724 to 0.8764  0.8559 to 0.8676
-100 groups behind 2 short groups   0.8925 to 0.9013  0.8646 to 0.8770  0.8504 to 0.8625
+64 groups behind 1 short group     0.9330            0.9116            0.8949
+64 groups behind 2 short groups    0.9171            0.8942            0.8808
+100 groups behind 1 short group    0.8956            0.8658            0.8500
+100 groups behind 2 short groups   0.8753            0.8499            0.8326
 100 groups after 24 groups         1.0000            1.0000            1.0000
 16 and 16 groups, 2 apart          1.0000            1.0000            1.0000
 16 and 64 groups, 3 apart          1.0000            1.0000            1.0000
