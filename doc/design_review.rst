@@ -1430,11 +1430,103 @@ H13    editorial  Section 13.7 mixed three designs. Corrected with the
 Tables H2, H4, H10 and H11 were seen to fail only on a broken reference
 (+answer_break), because no mutant of the readers changes their output.
 
-12. Open limits
+13. Review of the repairs
+=========================
+
+The five repairs made after section 11 were reviewed on the RTL of commit
+9f76733 against the requirements, sections 2.2, 4.6, 5.8, 5.9 and 13 of the
+specification and sections 3.4 and 7.2 of the interface datasheet. The
+repairs are the descriptor's own MEM_BASE_HI, the generator's B row store of
+32 entries, the early skip token of a way that has caught up with the sweep,
+the readers' own ring bits with the slot queue and the token lane, and the
+read arbiter's start of a MULTIPLY with reader A. Each repair was worked
+through cycle by cycle in the RTL, and the cases that the unit testbenches
+reach were run.
+
+No case was found that loses, duplicates or reorders an element or token,
+hangs a descriptor or moves an access out of its window, so this review
+gives no finding against the RTL. The timing of the new select paths in the
+readers (the other ways' ring bits in the step select) was not checked,
+because no synthesis was run for this review. The cases worked through are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Repair
+     - Cases worked through
+     - Test or run
+   * - Descriptor window
+     - A configuration reset or a MEM_BASE_HI write at the edge where the
+       sequencer takes a descriptor. The queue head and MEM_BASE_HI are
+       register-block flops that change only at that edge, so the
+       descriptor takes the old head with the old window and runs in it.
+       Every reader request and the writer's result, run-table and
+       row-pointer bursts use the descriptor's copy, and only an inbox
+       beat uses the register.
+     - RTL only. The tile testbench's configuration resets during a MERGE
+       (+then=reset_cfg_merge) do not fall on the take edge and were not
+       run for this review.
+   * - Generator row store
+     - B rows of exactly 16, 17, 32 and 33 elements and mixes of rows of 1
+       to 65 under columns of 1 to 8, with rewinds up to 30 cycles late,
+       sorter stalls, gaps on both inputs and the sorter's group held.
+       Every product was checked and every rewind counted.
+     - Generator unit testbench, its random matrices narrowed for this
+       review alone to B rows of 14 to 34, 15 to 17, 16, 17, 32 to 33, 1
+       to 17, 16 to 48, 1 to 2 and 31 to 65 elements, 300 descriptors
+       each at seeds 1 to 6, all pass. The narrowed copy is not committed.
+   * - Early skip token
+     - Run-less tables where ways without a run wait behind a way out of
+       credit, with 3 and 20 empty groups at the start of the table and
+       after six groups of short runs.
+     - Merge unit testbench +rate_set=runless +rate_only at seeds 2 and 9
+       to 17, all pass, and the full run at seeds 4 to 27.
+   * - Ring bits, slot queue and token lane
+     - A token whose way has just unpacked its last element (ld_ready
+       stays high through a MERGE, so the element reaches the sorter two
+       cycles ahead of the token). A second token of the same way while
+       one waits on the lane, which the way's candidate mask prevents. A
+       token on the lane at desc_start or at a core reset, which flush and
+       reset clear in the reader two cycles before the sorter's ready
+       rises. Slot steps six tags ahead, which bring the way's next group
+       to sort_group + 7 at most, while tokens carry at most
+       sort_group + 3. The run records of a way's window, which its runs
+       and tokens fill only with distinct tags from sort_group to
+       sort_group + 3, so at most four.
+     - Merge unit testbench full run at seeds 4 to 27 and with
+       +reset_between at seeds 6 and 30 to 41, +rate_set=alone at seeds
+       2, 7 and 9 to 17, holders and folds at seeds 2 and 9 to 17, and
+       entries, layouts, answers_heavy and review_group at seeds 2 and 9.
+       The window's assertions (side_alone, run_overflow) never fired.
+   * - MULTIPLY starts with reader A
+     - A MULTIPLY after a descriptor whose last grant was reader A. Ready
+       is still held for reader B in the cycle after desc_start, but a
+       reader requests only after its select, fit and commit stages, four
+       cycles after desc_start at the earliest, when the grant goes to
+       reader A. A reader A without a request leaves the port to reader B
+       as before.
+     - Reader unit testbench, seeds 1 to 6.
+
+Every other error of these runs is a listed miss. The table ``fold reset
+memory kept`` hangs in every full run, and the reader's assertions and the
+owed-entry check that fire after it belong to that table. The rate misses
+are tables of the limits of section 14 but one. Heavy runs of 36 on way 5
+at 20 cycles merge at 0.9869 at seed 5 (10 cycles lost in one gap, +select
+reproduces it), below the bar, where the specification gives 1.0000 for
+every heavy way. The RTL and testbench of commit 456023d give the same
+rate and gap, so the miss does not come from the repairs. Its cause was not
+traced.
+
+14. Open limits
 ===============
 
 The design as built has the limits listed in the following table. The
 abacot-smt specification, section 13, gives their causes and measured rates.
+Where a cell names the tile testbench, the figure is from its kinds or fp32
+run at seed 1, and the lowest rate over drawn tables is from seeds 1 to 200
+(run record of the listed MERGE misses).
 
 .. list-table::
    :header-rows: 1
@@ -1444,38 +1536,69 @@ abacot-smt specification, section 13, gives their causes and measured rates.
      - Effect
      - Handling
    * - Long stretches of groups empty on every way in a MERGE run table
-     - No cost up to 8 groups in the middle. A stretch at the start delays
-       the first element, and 64 or 100 groups in the middle stop the
-       output for 198 to 1,447 cycles.
-     - Stated in the specification (D5).
+     - A stretch at the start delays the first element by its sweep time,
+       about one read round trip for every 8 groups at k = 12. In the
+       middle, stretches of 64 and 100 groups merge at 1.0000 up to 30
+       cycles and at 1.0000 and 0.9974 at 37 in the tile testbench. Over
+       drawn tables a stretch of 100 groups at 37 cycles falls to 0.9488
+       (25 of 300 below the bar).
+     - Stated in the specification (D5). Two stretches separated by groups
+       of short runs are not run.
    * - A long stretch behind a head of one or two short groups
-     - The output stops for about the stretch's sweep time, and tables of
-       64 and 100 groups merge at 0.8504 to 0.9442 at 20 to 37 cycles.
+     - The output stops for about the stretch's sweep time. Tables of 64
+       and 100 groups merge at 0.8326 to 0.9330 at 20 to 37 cycles, the
+       lowest rates over seeds 1 to 200 of the merge unit testbench.
      - Stated in the specification (T4). Listed misses of the merge unit
        testbench.
    * - Short runs on every way
-     - Runs of one to four elements merge below one element a cycle, runs
-       of 8 at 1.000 up to 40 cycles.
-     - Stated in the specification (D3).
+     - Runs of one miss the bar at every latency, 0.5253 to 0.8649 in the
+       tile testbench and 0.4917 at worst at 37 cycles. Runs of two merge
+       at 1.0000 up to 20 cycles and at 0.9446 to 0.9808 at 30 and 37, and
+       at 0.9783 and 0.9231 at worst at 20 and 37. Runs of three and four
+       merge at 0.9974 or more.
+     - Stated in the specification (D3). Listed misses of the sign-off.
    * - Skip cells
-     - About one output cycle for each skip token, 0.922 to 0.969 for a
-       table with every element on one way.
-     - Stated in the specification (D4).
+     - The table with every element on one way passes the bar at every
+       latency (0.9868 or more in the tile testbench). A run of 24 rotating
+       over the ways merges at 0.9821, 0.9179, 0.7763 and 0.7160 at 10, 20,
+       30 and 37 cycles, and at 0.6927 at worst at 37, because the token
+       after a way's run waits in the reader's in-order segment queue.
+     - Stated in the specification (D4). Listed misses of the sign-off.
    * - One reader carrying the output for a stretch
-     - The MERGE of the workload run gave 0.9961 out with a start gate
-       depth of 24 and 1.0000 with 48. One cycle is still lost mid-table in
-       one skewed table of the simulator (0.9995).
-     - Start gate depth of 48. Unpacking by need was not attempted.
+     - The MERGE of the workload run merges at 1.0000 with a start gate
+       depth of 48. Seeds 2 and 3 of the merge unit testbench lose one
+       cycle in one skewed table with heavy runs of 63 at 30 cycles
+       (0.9995).
+     - Start gate depth of 48. Unpacking by need is not attempted.
    * - Read latency beyond 30 cycles
-     - A table with one way carrying nearly every element falls to 0.981 to
-       0.989 at 37 cycles and 0.962 to 0.977 at 40.
+     - A skewed table with heavy runs of 150 merges at 0.9810 to 0.9874 at
+       37 cycles, 0.9659 to 0.9702 at 40 and 0.9313 to 0.9408 at 45 in the
+       merge unit testbench, and at 0.9865 to 0.9913 at 37 in the tile
+       testbench, which holds it to 0.98. The merge unit testbench holds it
+       to 0.99, so heavy way 5 at 35 cycles and every heavy way at 37 miss
+       at seed 1, and other heavy ways at 35 in other seeds.
      - Stated in the specification. The credits are bounded by the
-       run-buffer macros.
-   * - Heavy runs of 24 to 36 elements at 30 cycles, of 24 at 20, and
-       of 24 to 39 at 37
-     - On the RTL of commit d4d66a6, 54 of the 108 heavy tables stay below
-       the bar, at 0.9689 to 0.9894 at 20 cycles, 0.8116 to 0.9895 at 30
-       and 0.7368 to 0.9852 at 37. The heavy way passes at most one group
-       every L + 14 cycles, so runs shorter than L + 3 cannot keep one
-       element a cycle, and the light ways of its reader share one park.
-     - Stated in the specification (F1, F2, H4).
+       run-buffer macros. Listed misses of the merge unit testbench.
+   * - Heavy runs of 24 to 39 elements with an element on every other way
+     - The heavy way passes a group every L + 14 cycles, so runs shorter
+       than L + 3 cannot keep one element a cycle, and the light ways of
+       its reader share one park. In the merge unit testbench 51 of the 108
+       heavy tables miss the bar at seed 1, at 0.9859, 0.8151 and 0.7216 at
+       worst at 20, 30 and 37 cycles, and runs of 36 on way 5 miss at 20
+       cycles at seed 5 (0.9869, section 13). In the tile testbench runs of
+       24 miss at 20 cycles (0.9874) and runs of 24 to 33 at 30 (0.8056 to
+       0.9847). The lowest rates over drawn tables are 0.9495 for runs of
+       24 at 20 cycles, 0.7955 at 30, 0.9682 for runs of 36 at 30 and
+       0.9532 for runs of 24 on way 6 at 20.
+     - Stated in the specification (F1, F2, H4). Listed misses of the
+       sign-off and of the merge unit testbench.
+   * - One heavy way alone, with every other way empty
+     - The sorter's lead of three groups bounds the rate at about
+       3R / (L + 15). Runs of 12 miss the bar at every latency, 0.6421 to
+       0.9143 in the tile testbench and 0.5333 at worst at 37 cycles. Runs
+       of 24 merge at 0.9821 on way 3 and 0.9505 on way 11 at 37 cycles,
+       and at 0.9771 and 0.9253 at worst. Runs of 40 and 150 merge at 0.995
+       or more.
+     - Stated in the specification (section 13.8). The lead follows from
+       the 3-bit group tags and the four run records of a way. Listed
+       misses of the sign-off.
