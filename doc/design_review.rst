@@ -1447,9 +1447,10 @@ No case was found that loses, duplicates or reorders an element or token,
 hangs a descriptor or moves an access out of its window, so this review
 gives no finding against the RTL. The reader alone, synthesized with the
 unit constraints (1,250 ps, slow corner, ideal clock and no wires), keeps
-175 ps of slack between its registers, and its worst paths run from
-s3_len to way_addr and not through the new selects of the other ways' ring
-bits. That figure does not replace the tile's timing after routing, which
+175 ps of slack between its registers. Its twelve worst paths start at
+the commit stage (s3_len, s3_addr) or the entry queue and end at way_addr,
+way_rem, rec_start and way_credit, so none runs through the new selects of
+the other ways' ring bits. That figure does not replace the tile's timing after routing, which
 was not run for this review. The cases worked through are listed in the
 following table.
 
