@@ -1430,7 +1430,7 @@ H13    editorial  Section 13.7 mixed three designs. Corrected with the
 Tables H2, H4, H10 and H11 were seen to fail only on a broken reference
 (+answer_break), because no mutant of the readers changes their output.
 
-13. Review of the repairs
+12. Review of the repairs
 =========================
 
 The five repairs made after section 11 were reviewed on the RTL of commit
@@ -1523,7 +1523,7 @@ every heavy way. The RTL and testbench of commit 456023d give the same
 rate and gap, so the miss does not come from the repairs. Its cause was not
 traced.
 
-14. Open limits
+13. Open limits
 ===============
 
 The design as built has the limits listed in the following table. The
