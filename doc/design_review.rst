@@ -1516,7 +1516,7 @@ following table.
 Every other error of these runs is a listed miss. The table ``fold reset
 memory kept`` hangs in every full run, and the reader's assertions and the
 owed-entry check that fire after it belong to that table. The rate misses
-are tables of the limits of section 14 but one. Heavy runs of 36 on way 5
+are tables of the limits of section 13 but one. Heavy runs of 36 on way 5
 at 20 cycles merge at 0.9869 at seed 5 (10 cycles lost in one gap, +select
 reproduces it), below the bar, where the specification gives 1.0000 for
 every heavy way. The RTL and testbench of commit 456023d give the same

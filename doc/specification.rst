@@ -3130,9 +3130,11 @@ Heavy run   20 cycles         30 cycles         37 cycles
 39          1.0000            0.9988 to 1.0000  0.9434 to 0.9804
 ==========  ================  ================  ================
 
-Of these 108 tables, 51 miss the bar: runs of 24 on ways 0 and 6 at 20
-cycles, every table of runs of 24 and 28 and the runs of 32 and 33 on way 0
-at 30 cycles, and 35 of the 36 tables at 37 cycles. In the tile testbench
+Of these 108 tables, 51 miss the bar in seed 1: runs of 24 on ways 0 and
+6 at 20 cycles, every table of runs of 24 and 28 and the runs of 32 and 33 on way 0
+at 30 cycles, and 35 of the 36 tables at 37 cycles. In seed 5 runs of 36 on way 5 also
+miss at 20 cycles (0.9869, ten cycles lost in one gap), which was not
+traced. In the tile testbench
 runs of 24 on way 0 miss at 20 cycles, runs of 24 and 28 on both heavy
 ways, runs of 32 on way 11 and runs of 33 on way 0 at 30 (kinds run, seed
 1). The fp32 run's table of runs of 24 on
