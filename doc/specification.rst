@@ -2483,6 +2483,7 @@ heavy runs of 36                    30       0.9682   14 of 600
 100 groups empty, in the middle     37       0.9488   25 of 300
 one way alone, runs of 12           37       0.5333   600 of 600
 one way alone, runs of 24, way 3    37       0.9771   155 of 300
+one way alone, runs of 24, way 11   30       0.9796   220 of 300
 one way alone, runs of 24, way 11   37       0.9253   264 of 300
 heavy runs of 24 on way 6           20       0.9532   298 of 300
 ==================================  =======  =======  ======================
