@@ -9,6 +9,10 @@ design  = "design.json"
 # clk_cfg is clk_core divided by two outside the tile, edge-aligned at the pins
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The fp32 run's MERGE-rate tables simulate about 335 us, which took over
+# 20 minutes a start on the routed netlist
+patience = 2
+
 [files]
 synth = "build/synth/abacot_smt.v"
 
