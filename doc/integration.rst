@@ -672,7 +672,11 @@ Test program           The 30,674 scan flops form 12 chains of 2,556 and
                        of 2,506 and 2,507. One load or unload takes 2,557
                        cycles (25.57 µs at 100 MHz). The patterns must be
                        generated again.
-Ports and protocol     None in the interface datasheet. 23 outputs whose
+Ports and protocol     A descriptor keeps the MEM_BASE_HI value that the
+                       register held when it started, also across a
+                       configuration reset (interface datasheet, section
+                       3.4). Its other new sentences state outcomes
+                       that it left open before. 23 outputs whose
                        value the protocol fixes are now driven by tie cells
                        and have no timing arc in the models: m_axi_araddr
                        and m_axi_awaddr bits 4 to 0 (bursts are 32-byte
