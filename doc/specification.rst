@@ -283,7 +283,10 @@ synthesizes to 94,172 logic cells and 29,796 flops (commit 810bd22, 1,828
 below the former limit). The resting cells of section 5.6 add 2,598
 logic cells and 169 flops (96,770 and 29,965, commit 2daf6a1), and the
 readers' group steps (section 5.8) alone bring the tile to 100,871 logic
-cells and 30,503 flops (commit 21967f8). Neither padding nor removal of
+cells and 30,503 flops (commit 21967f8). The readers' entry queue and
+token lane and the generator's row store (sections 4.6, 5.8 and 5.9)
+bring it to 109,306 logic cells and 31,577 flops (commit b0fd31c, record
+run of sign-off). Neither padding nor removal of
 function is used to close the gap to the requirement. The hold buffers of
 the macro
 inputs are added in layout and are not in these counts (section 11.2).
