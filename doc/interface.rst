@@ -587,11 +587,11 @@ wait at the link, since net_rx_ready is low.
 A configuration reset (rst_cfg_n) clears every register of section 4 but the
 counters and discards the queued descriptors. A descriptor already running
 in the core runs to its end in its own address window (section 3.4), and
-its completion is not reported. CNT_DESC_DONE counts it, and DONE and the
-LAST_ registers are not set. CTRL.LINK_EN falls to 0, so the link stops
-after the packet in flight. Received packets already in an inbox beat are
-written to it. The rest find INBOX_LIMIT at 0 and are counted in
-CNT_DROP_OVERFLOW.
+its completion is not reported. CNT_DESC_DONE counts it, and DONE,
+LAST_STATUS, LAST_ELEMENTS and LAST_RUNS are not set. CTRL.LINK_EN falls to
+0, so the link stops after the packet in flight. Received packets already
+in an inbox beat are written to it. The rest find INBOX_LIMIT at 0 and are
+counted in CNT_DROP_OVERFLOW.
 
 A link reset (rst_net_n) clears the link registers and both network queues.
 The transmit packets that were in the queue are counted in CNT_LOST_TX, the
