@@ -635,14 +635,15 @@ budget lowered by 100 ps is refused.
 ============================
 
 The next release changes how the readers take the run table's entries and
-sweep the run table in a MERGE, adds group steps for tables of short runs
-and resting cells to the sorter (abacot-smt specification, sections 5.4 to
-5.8), removes registers that held a constant or a copy, and adds spare
-cells to the base layers, on the floorplan of release 1.1. It is not made,
-and release 1.1 stays the released tile. The figures of this section come
-from the build of commit 14d1e8f, laid out by ``make final`` and judged by
-``make signoff SIGNOFF_FLAGS=--record``, unless a figure names another
-run. The views, the comparisons of its models and the tables of section
+sweep the run table in a MERGE, adds group steps for tables of short runs,
+an entry queue and a token lane to the readers and resting cells to the
+sorter (abacot-smt specification, sections 4.6 and 5.4 to 5.9), packs the
+generator's B rows into one store, removes registers that held a constant
+or a copy, and adds spare cells to the base layers, on the floorplan of
+release 1.1. It is not made, and release 1.1 stays the released tile. The
+figures of this section come from the build of commit b0fd31c, laid out by
+``make final`` and judged by ``make signoff SIGNOFF_FLAGS=--record``, unless
+a figure names another run. The views, the comparisons of its models and the tables of section
 12.4 were written on that build by the steps of ``make handoff``. A release
 build must take every figure again, and ``make handoff`` writes the tables
 of section 12.4 again on it.
@@ -667,10 +668,10 @@ Views                  Every view of section 11 is new, because the tile was
                        built again from synthesis. The chip is timed again
                        with the new models and clock latencies (section
                        12.4).
-Test program           The 30,674 scan flops form 12 chains of 2,556 and
-                       2,557 flops, where release 1.1 had 30,080 in chains
-                       of 2,506 and 2,507. One load or unload takes 2,557
-                       cycles (25.57 µs at 100 MHz). The patterns must be
+Test program           The 31,577 scan flops form 12 chains of 2,631 and
+                       2,632 flops, where release 1.1 had 30,080 in chains
+                       of 2,506 and 2,507. One load or unload takes 2,632
+                       cycles (26.32 µs at 100 MHz). The patterns must be
                        generated again.
 Ports and protocol     A descriptor keeps the MEM_BASE_HI value that the
                        register held when it started, also across a
@@ -774,7 +775,7 @@ grid, power and IR drop checks, and the fill of the final stage, include
 them. Sign-off passed those groups on the main branch's layout of commit
 682cbbb, which holds the same spare gates (static IR drop 2.11% on VSS),
 and its power and timing groups on this build with the spare flops. Every
-spare is out of the scan chains, which hold the 30,674 synthesized flops.
+spare is out of the scan chains, which hold the 31,577 synthesized flops.
 The spare gates are out of the clock trees, because the clock pin of each
 spare clock gate is tied low, and a fix that uses one connects it to a
 clock net.
@@ -788,7 +789,7 @@ release 1.1 by ``make compare-models``, with MODELS_BEFORE set to release
 tree from its routed database. ``make views-against-tile`` timed every port
 of the routed database and of the models with the same budgets, drivers
 and loads, in both modes at SS, TT and FF. Outside the resets every port
-agrees within 1.2 ps (net_tx_ready setup and net_tx_data[62] hold at SS). The models
+agrees within 0.8 ps. The models
 give each input's port wire as a lumped pin capacitance, which slows the
 chip's driver more than the routed wire does. The hold constraints of the
 inputs are therefore raised by that difference, measured at the SDC's
@@ -805,12 +806,12 @@ and are not edited by hand.
 
 .. include:: model_arcs.rst
 
-The largest rise of a clock-to-output delay at SS is +157.8 ps on the
-memory read interface (m_axi_araddr[37] in the comparison's report), and
-its cause was not traced. Every output still
-meets its budget in the tile's own sign-off timing, which counts from the
-mean clock arrival (the record run of this build, worst setup slack +54.6 ps
-at SS and worst hold slack +6.6 ps at FF).
+The largest rises of a clock-to-output delay at SS are +289.3 ps on the
+scan interface (scan_out[10] in the comparison's report) and +178.8 ps on
+the memory read interface, and their cause was not traced. Every output
+still meets its budget in the tile's own sign-off timing, which counts from
+the mean clock arrival (the record run of this build, worst setup slack
++58.6 ps at SS and worst hold slack +6.6 ps at FF).
 
 12.5 Metal-only changes
 -----------------------
@@ -818,8 +819,8 @@ at SS and worst hold slack +6.6 ps at FF).
 A fix that the spares can carry changes only the metal layers and vias of
 the tile. Its abstract, ports and base layers then stay, and the chip takes
 a new GDS, netlist, SPEF and timing models of the tile. ``make
-metal-trial-frozen`` tried the path on a copy of this build, in a folder of
-its own. It inverted the D input of cfg_irq's register through
+metal-trial-frozen`` tried the path on a copy of the build of commit
+14d1e8f, in a folder of its own, and was not repeated on this build. It inverted the D input of cfg_irq's register through
 spare_3_3_inverter_1, 19.3 µm away, by reconnecting its pins and routing
 three nets again with no router violation, and sign-off's frozen check
 found 0 changes of the base layers, the pins and the outline, with no cell

@@ -45,6 +45,7 @@ Spare flops, 3343801        ECO          +0.3    0      +7.2    8         0     
 Merged design, c52368e      ECO          +23.7   0      +6.2    10        0      22,350         main_layout.rst
 First layout, 06e04cb       ECO          +12.1   0      +7.1    2         0      23,337         release_1_2_build.rst
 Candidate 1.2, 14d1e8f      ECO          +40.4   0      +6.4    4         0      23,180         release_1_2_build.rst
+Repairs, b0fd31c            ECO          +46.8   0      +7.6    13        0      24,356         repairs_build.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -116,4 +117,7 @@ merge_tables_1_2.rst        Every known-limit MERGE table's rate on the RTL
                             candidate
 listed_miss_figures.rst     Lowest rates of the listed MERGE misses over
                             drawn tables, for the figures of every table
+repairs_build.rst           Layout and sign-off of the RTL repairs: a
+                            descriptor's window, a MERGE hang, the
+                            generator's rate and the heavy way's tables
 ==========================  ==================================================
