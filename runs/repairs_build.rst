@@ -43,8 +43,10 @@ every latency, runs of 24 on reader B at 37 cycles, and runs of 24 on way
 of the fp32 run (specification, section 13.8).
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=12`` ran on a clean checkout
-of commit b0fd31c, with release 1.1's routed build in its folder for the
-frozen check, and wrote runs/signoff.csv::
+of commit b0fd31c, in the build folder of the first record run (section 2),
+which held release 1.1's routed build for the frozen check. The changed
+layout settings made every layout stage run again there, while synthesis,
+whose inputs had not changed, was kept. The run wrote runs/signoff.csv::
 
     SIGNOFF OPEN abacot_smt (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: antenna, rebuilt, levels, faults, record
 
