@@ -59,6 +59,43 @@ and hold by +6.6 ps at FF, the static IR drop is 2.11% on VSS and 1.12% on
 VDD, and the workload's power is 92.18 mW. The workload's least output
 rate stays 0.7205.
 
+The run's group lines, sorted by verdict, were::
+
+    N/A   antenna      the kit has no antenna rules
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    OPEN  bench        15 of 17 items passed, 145 s
+    OPEN  coverage     1 of 2 items passed, 72 s
+    OPEN  gatesim      20 of 24 items passed, 3521 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    OPEN  mutants      0 of 1 items passed, 258 s
+    PASS  clocks       22 of 22 items passed, 2784 s
+    PASS  constrained  19 of 19 items passed, 2783 s
+    PASS  corners      11 of 11 items passed, 744 s
+    PASS  crossings    6 of 6 items passed, 367 s
+    PASS  design       14 of 14 items passed, 210 s
+    PASS  drc          3 of 3 items passed, 2773 s
+    PASS  electrical   13 of 13 items passed, 716 s
+    PASS  equiv        6 of 6 items passed, 930 s
+    PASS  exceptions   3 of 3 items passed, 2781 s
+    PASS  frozen       4 of 4 items passed, 518 s
+    PASS  grid         7 of 7 items passed, 313 s
+    PASS  ir           2 of 2 items passed, 2326 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 817 s
+    PASS  macros       15 of 15 items passed, 1236 s
+    PASS  parasitics   3 of 3 items passed, 722 s
+    PASS  placement    4 of 4 items passed, 126 s
+    PASS  power        5 of 5 items passed, 2041 s
+    PASS  routing      6 of 6 items passed, 2669 s
+    PASS  rtl          7 of 7 items passed, 2801 s
+    PASS  sdc          24 of 24 items passed, 2785 s
+    PASS  size         2 of 2 items passed, 64 s
+    PASS  slack        36 of 36 items passed, 743 s
+    PASS  structure    7 of 7 items passed, 119 s
+
 2. First record run
 ===================
 
