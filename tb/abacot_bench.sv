@@ -1137,6 +1137,8 @@ package abacot_bench_pkg;
         "merge_rate":      test_merge_rate();
         "merge_tables":    test_merge_tables();
         "multiply_rate":   test_multiply_rate();
+        "one_way":         test_one_way();
+        "group_ends":      test_group_ends();
         default:           bench_fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

@@ -571,3 +571,158 @@
         end
       end
     endtask
+
+    // -------------------------------------------------------------------------
+    // One way alone
+    // -------------------------------------------------------------------------
+    // The tables of the specification's one-way case: one way of each reader
+    // carries a run of 12, 24, 40 or 150 elements in every one of 16 groups,
+    // every other way is empty, and the runs lie back to back. Runs of 150
+    // run at 30 and 37 cycles only.
+    task test_one_way();
+      element_t runs[$][$];
+      int       latencies[4] = '{10, 20, 30, 37};
+      int       lengths[4]   = '{12, 24, 40, 150};
+      string    readers[2]   = '{"A", "B"};
+      string    stall_marks[2] = '{"", " stalled"};
+      int       heavy_ways[2];
+      int       split;
+      string    misses;
+      int       cases;
+      int       missed;
+      real      measured;
+      bit       stalled;
+      string    name;
+
+      setup_tile(8'h00, 6'd4, 1'b0, 0);
+      clear_counters();
+      split      = reader_split();
+      heavy_ways = '{split / 2, ways - 1};
+      cases      = 0;
+      missed     = 0;
+      misses     = "";
+      foreach (latencies[l]) begin
+        hold_read_latency(latencies[l]);
+        foreach (heavy_ways[h]) begin
+          foreach (lengths[k]) begin
+            if ((lengths[k] == 150) && (latencies[l] < MERGE_RATE_LATENCY_MAX)) begin
+              continue;
+            end
+            heavy_way_table(heavy_ways[h], lengths[k], 0, HEAVY_WAY_GROUPS, runs);
+            name = $sformatf("one way lat=%0d way=%0d reader=%s length=%0d", latencies[l], heavy_ways[h],
+                             readers[heavy_ways[h] >= split], lengths[k]);
+            merge_rate_laid_case(name, runs, SEMIRING_OR_AND, 1'b0, measured, stalled);
+            $display("MERGE_RATE %s rate=%0.4f%s", name, measured, stall_marks[stalled]);
+            cases++;
+            if (stalled || (measured < merge_rate_bar(latencies[l]))) begin
+              note_miss(name, measured, missed, misses);
+            end
+          end
+        end
+        restore_memory();
+      end
+      if (missed > 0) begin
+        bench_fail($sformatf("%0d of %0d one-way MERGE tables below %0.2f elements a cycle (%0.2f beyond %0d cycles): %s",
+                             missed, cases, MERGE_RATE_BAR, MERGE_RATE_BAR_BEYOND, MERGE_RATE_LATENCY_MAX,
+                             misses));
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Group ends behind a way's last element
+    // -------------------------------------------------------------------------
+    // Two or-and tables in which a group's only element ends its way's run
+    // while the memory is still to answer for other ways. Every run lies on
+    // a 32-byte beat of its own, and every draw takes fresh 22-bit keys,
+    // unique within each run. The run table and LAST_RUNS must match the
+    // model's, one entry for every non-empty group.
+    localparam int GROUP_END_DRAWS = 8;
+
+    function void unique_run(int count, ref element_t elements[$]);
+      bit              used [longint unsigned];
+      longint unsigned keys[$];
+      elements.delete();
+      while (keys.size() < count) begin
+        int row;
+        int col;
+        row = random_word() % 64;
+        col = random_word() % 65536;
+        if (!used.exists({row[15:0], col[15:0]})) begin
+          used[{row[15:0], col[15:0]}] = 1'b1;
+          keys.push_back({row[15:0], col[15:0]});
+        end
+      end
+      keys.sort();
+      foreach (keys[n]) begin
+        elements.push_back(make_element(keys[n][31:16], keys[n][15:0], random_value(SEMIRING_OR_AND)));
+      end
+    endfunction
+
+    // One group, lengths of ways 0 to 11, any further way empty
+    function void lengths_group(int lengths[12], ref element_t runs[$][$]);
+      element_t run[$];
+      for (int w = 0; w < ways; w++) begin
+        unique_run((w < 12) ? lengths[w] : 0, run);
+        runs.push_back(run);
+      end
+    endfunction
+
+    function void ends_table(int which, ref element_t runs[$][$]);
+      int none[12] = '{default: 0};
+      int shape[12];
+      runs.delete();
+      if (which == 0) begin
+        shape = none; shape[6] = 1;                      lengths_group(shape, runs);
+        shape = none; shape[5] = 191;                    lengths_group(shape, runs);
+        lengths_group('{187, 118, 187, 139, 186, 105, 141, 107, 169, 107, 150, 139}, runs);
+        lengths_group('{0, 0, 9, 0, 0, 23, 0, 8, 0, 6, 0, 33}, runs);
+        lengths_group(none, runs);
+        shape = none; shape[3] = 191; shape[10] = 191;   lengths_group(shape, runs);
+        shape = none; shape[9] = 191; shape[10] = 191;   lengths_group(shape, runs);
+        shape = none; shape[5] = 1;                      lengths_group(shape, runs);
+        lengths_group(none, runs);
+        shape = none; shape[7] = 191; shape[11] = 191;   lengths_group(shape, runs);
+        shape = none; shape[5] = 1;                      lengths_group(shape, runs);
+      end else begin
+        shape = none; shape[0] = 191; shape[7] = 191;    lengths_group(shape, runs);
+        lengths_group(none, runs);
+        lengths_group('{0, 0, 18, 0, 0, 24, 24, 0, 4, 11, 0, 25}, runs);
+        shape = none; shape[1] = 1;                      lengths_group(shape, runs);
+        lengths_group(none, runs);
+        shape = none; shape[2] = 40; shape[7] = 15; shape[10] = 14;
+        lengths_group(shape, runs);
+        shape = none; shape[3] = 1;                      lengths_group(shape, runs);
+        shape = none; shape[3] = 191; shape[11] = 191;   lengths_group(shape, runs);
+        lengths_group(none, runs);
+        for (int w = 0; w < 12; w++) begin
+          shape[w] = 116 + random_word() % 83;
+        end
+        lengths_group(shape, runs);
+        lengths_group(none, runs);
+        lengths_group('{0, 0, 10, 5, 3, 0, 36, 22, 3, 0, 0, 34}, runs);
+        shape = none; shape[7] = 1;                      lengths_group(shape, runs);
+      end
+    endfunction
+
+    task test_group_ends();
+      int               latencies[2] = '{25, 10};
+      element_t         runs[$][$];
+      issued_descriptor record;
+      string            name;
+
+      if (ways < 12) begin
+        bench_fail($sformatf("group_ends: its tables need 12 ways, the tile has %0d", ways));
+        return;
+      end
+      setup_tile(8'h00, 6'd5, 1'b0, 0);
+      foreach (latencies[t]) begin
+        hold_read_latency(latencies[t]);
+        for (int draw = 0; draw < GROUP_END_DRAWS; draw++) begin
+          ends_table(t, runs);
+          name = $sformatf("group ends table %0d at %0d cycles, draw %0d", t + 1, latencies[t], draw + 1);
+          issue(merge_table_laid(SEMIRING_OR_AND, runs, 1'b1), record);
+          finish_step(name);
+          restore_memory();
+        end
+      end
+    endtask
