@@ -97,7 +97,7 @@
       "+test=workload +then=multiply_rate",
       "+test=idle +cfg_phase=1",
       "+test=kinds +then=merge_tables +timeout_us=500",
-      "+test=groups +cfg_phase=1 +then=empty_runs,empty_groups,group_ends,one_way",
+      "+test=groups +cfg_phase=1 +then=empty_runs,empty_groups,group_ends,one_way +timeout_us=500",
       "+test=fp32 +then=merge_rate +timeout_us=500",
       "+test=remote +cfg_phase=1 +then=tx_rate",
       "+test=reset_core",
