@@ -484,8 +484,11 @@ desc_end        1       msort     last token of the descriptor
 empty           1       msort     token without element, marks only
 ==============  ======  ========  ============================================
 
-The sorter sets group_end on the last element of each group, so its empty
-tokens carry desc_end alone.
+Every group that gives an element ends with group_end. The sorter sets it on
+the group's last element, or, where a hole of the group stood behind that
+element, on an empty token that follows once the hole has left cell 0
+without an element of the group (section 5.6). The ALU joins the marks of
+an empty token to the run before it.
 
 4.8 ALU to writer
 -----------------
@@ -875,9 +878,19 @@ every element. A skip token ends no way, and the way may still send elements
 or further skip tokens after it.
 
 The last element of a group carries group_end, which is set when neither
-cell 1 nor the entering x belongs to the element's group. When every way has
+cell 1 nor the entering x belongs to the element's group. Where the element
+is the last of its way's run, x is that way's next entry, which belongs to a
+later group even where it stands as a hole keyed in the element's group, so
+x is not counted. Otherwise a hole of the group in cell 1 or x can still
+give an element of the group, and the element leaves without group_end. The
+group then stays open, and the array keeps its tag. In the first cycle in
+which cell 0 leaves without an element while neither cell 1 nor x belongs
+to the open group, the array sends an empty token with group_end, which
+closes the group. No element of a later group can leave before it, because
+the open group's hole sorts ahead of that element, and an assertion of the
+array checks this order in simulation. When every way has
 ended, the last element also carries desc_end, or an empty token with
-desc_end follows it. A descriptor without any element gives one token with
+desc_end follows it, with group_end set where a group is still open. A descriptor without any element gives one token with
 empty and desc_end set, which passes the ALU and lets the writer complete. A
 group without any element gives no result run and no run-table entry. A skip
 cell gives no token, and its group differs from the elements ahead of it, so

@@ -578,22 +578,65 @@ module msort_array #(
   // ---------------------------------------------------------------------------
   // Output tokens
   // ---------------------------------------------------------------------------
-  logic group_goes_on;
+  logic       group_goes_on;
+  logic       cell0_element;
+  logic       group_open;
+  logic [2:0] open_group;
+  logic       open_goes_on;
+  logic       close_group;
 
-  assign group_goes_on   = (!cells[1].ended && !cells[1].rest && cells[1].group == cells[0].group) ||
-                           (!x.ended && !x.rest && x.group == cells[0].group);
+  // x is the next entry of cell 0's way, so after the last element of a run
+  // it holds nothing more of that group, even as a hole of the same group
+  assign cell0_element = !cells[0].ended && !cells[0].hole && cells[0].keyed;
+  assign group_goes_on = (!cells[1].ended && !cells[1].rest && cells[1].group == cells[0].group) ||
+                         (!x.ended && !x.rest && !cells[0].last && x.group == cells[0].group);
 
-  assign token_valid     = advance_taken && (cells[0].ended ? !desc_end_sent : (!cells[0].hole && cells[0].keyed));
-  assign token_empty     = cells[0].ended;
+  // An element that left without its group end while a hole of its group
+  // stood behind it leaves the group open. The group is closed by an empty
+  // token once that hole has left cell 0 without an element of the group.
+  assign open_goes_on = (!cells[1].ended && !cells[1].rest && cells[1].group == open_group) ||
+                        (!x.ended && !x.rest && x.group == open_group);
+  assign close_group  = group_open && !cells[0].ended && !cell0_element && !open_goes_on;
+
+  assign token_valid     = advance_taken && (cells[0].ended ? !desc_end_sent : (cell0_element || close_group));
+  assign token_empty     = !cell0_element;
   assign token_elem      = {cells[0].row, cells[0].col, cells[0].value};
   assign token_way       = 5'(cells[0].way);
-  assign token_group_end = !cells[0].ended && !group_goes_on;
+  assign token_group_end = cells[0].ended ? group_open : (!cell0_element || !group_goes_on);
   assign token_desc_end  = cells[0].ended || (cells[1].ended && x.ended);
   // With every cell at rest the group being emitted is the one after the
   // lowest bound, so that the readers go on sending
   assign head_group      = !cells[0].rest ? cells[0].group : (|bounding ? least_next : group_floor + 3'd1);
   assign head_ended      = cells[0].ended;
   assign finished        = cells[0].ended && (desc_end_sent || advance);
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      group_open <= 1'b0;
+    end else if (token_valid) begin
+      group_open <= !token_empty && !token_group_end && !token_desc_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token_valid && !token_empty) begin
+      open_group <= cells[0].group;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The cells are random until the first init
+  bit init_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (init) begin
+      init_seen <= 1'b1;
+    end
+  end
+
+  open_group_first : assert property (@(posedge clk) disable iff (init)
+    init_seen && token_valid && !token_empty && group_open |-> cells[0].group == open_group);
+`endif
 
   always_ff @(posedge clk) begin
     if (init) begin
