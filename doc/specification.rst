@@ -1720,8 +1720,7 @@ Rows of B             Columns of A      Rate
 ====================  ================  ======
 
 The rates are the FIGURE mix lines of the generator's unit testbench, which
-reads without latency and delays a rewind by up to 12 cycles. On the RTL of
-commit 456023d the first two mixes gave 0.531 and 0.833.
+reads without latency and delays a rewind by up to 12 cycles.
 
 6. Semiring ALU and FP32 pipelines
 ==================================
@@ -2654,12 +2653,6 @@ Five empty ways, 20 empty groups       30             380 cycles
 Way 1 empty, 3 empty groups            10             403 cycles
 Way 1 empty, 3 empty groups            30             473 cycles
 =====================================  =============  ====================
-
-On the RTL of commit 456023d none of these tables put out an element. The
-same shape after six groups of short runs, whose last group holds runs of
-one, stopped after about 170 elements at 30 cycles, because the array
-reached the pattern's first group while the empty ways knew no tag more
-than two groups ahead of it.
 
 13.3 Short runs on every way
 ----------------------------

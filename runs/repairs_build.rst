@@ -37,6 +37,15 @@ ways merges below the bar       an entry queue of four for a way alone     table
                                 tokens
 ==============================  ========================================  =====================================
 
+Before the repairs, on the RTL of commit 456023d, the first two mixes of
+specification section 5.9 gave 0.531 and 0.833 in the generator's unit
+testbench, and none of the run-less tables of specification section 13.2
+put out an element in the merge unit testbench. The same shape after six
+groups of short runs, whose last group holds runs of one, stopped after
+about 170 elements at 30 cycles, because the array reached the pattern's
+first group while the empty ways knew no tag more than two groups ahead of
+it.
+
 The fourth fault is mended in part. Runs of 12 on one heavy way miss at
 every latency, runs of 24 on reader B at 37 cycles, and runs of 24 on way
 6 with one element on every other way at 20 cycles. They are listed misses
