@@ -1139,6 +1139,7 @@ package abacot_bench_pkg;
         "multiply_rate":   test_multiply_rate();
         "one_way":         test_one_way();
         "group_ends":      test_group_ends();
+        "stretch_heads":   test_stretch_heads();
         default:           bench_fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

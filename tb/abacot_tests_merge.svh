@@ -726,3 +726,63 @@
         end
       end
     endtask
+
+    // -------------------------------------------------------------------------
+    // Stretches behind short heads
+    // -------------------------------------------------------------------------
+    // The tables of the specification's stretches behind a short head: one
+    // or two groups of runs of one to four elements, 64 or 100 groups empty
+    // on every way, then 14 groups of runs of 1 to 40 elements, laid back to
+    // back. No sign-off run holds this test. It gives the tile's rates of
+    // these known limits for the drawn figures of the listed misses.
+    task test_stretch_heads();
+      element_t runs[$][$];
+      element_t run[$];
+      int       latencies[3] = '{20, 30, 37};
+      int       stretches[2] = '{64, 100};
+      string    stall_marks[2] = '{"", " stalled"};
+      string    misses;
+      int       cases;
+      int       missed;
+      real      measured;
+      bit       stalled;
+      string    name;
+
+      setup_tile(8'h00, 6'd4, 1'b0, 0);
+      clear_counters();
+      cases  = 0;
+      missed = 0;
+      misses = "";
+      foreach (latencies[l]) begin
+        hold_read_latency(latencies[l]);
+        foreach (stretches[s]) begin
+          for (int head = 1; head <= 2; head++) begin
+            runs.delete();
+            for (int n = 0; n < head * ways; n++) begin
+              random_run(1 + n % 4, 64, 256, 1'b1, SEMIRING_OR_AND, run);
+              runs.push_back(run);
+            end
+            run.delete();
+            for (int n = 0; n < stretches[s] * ways; n++) begin
+              runs.push_back(run);
+            end
+            for (int n = 0; n < 14 * ways; n++) begin
+              random_run(1 + random_word() % 40, 64, 256, 1'b1, SEMIRING_OR_AND, run);
+              runs.push_back(run);
+            end
+            name = $sformatf("stretch lat=%0d head=%0d empty=%0d", latencies[l], head, stretches[s]);
+            merge_rate_laid_case(name, runs, SEMIRING_OR_AND, 1'b0, measured, stalled);
+            $display("MERGE_RATE %s rate=%0.4f%s", name, measured, stall_marks[stalled]);
+            cases++;
+            if (stalled || (measured < merge_rate_bar(latencies[l]))) begin
+              note_miss(name, measured, missed, misses);
+            end
+          end
+        end
+        restore_memory();
+      end
+      if (missed > 0) begin
+        bench_fail($sformatf("%0d of %0d MERGE tables with stretches behind short heads below the bar: %s", missed,
+                             cases, misses));
+      end
+    endtask
