@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
 # listed_miss_figures.py
-# Lowest MERGE rates of the listed misses over drawn seeds
+# Floors of the listed MERGE misses from drawn seeds
 # ============================================================================
 
 import argparse
+import math
 import concurrent.futures
 import pathlib
 import re
@@ -28,6 +29,8 @@ RUNS = {
     "kinds": ("tile", f"+test=kinds +then=merge_tables {TILE}", 96, "tables"),
     "merge_rate": ("tile", f"+test=merge_rate {TILE}", 101, "merge_rate"),
     "fp32": ("tile", f"+test=fp32 +then=merge_rate {TILE}", 101, "merge_rate"),
+    "one_way": ("tile", f"+test=one_way {TILE}", 28, "one_way"),
+    "stretch_heads": ("tile", f"+test=stretch_heads {TILE}", 12, "stretch_heads"),
     "short": ("merge", f"{UNIT} +rate_set=short", 32, "short"),
     "rotating": ("merge", f"{UNIT} +rate_set=review +select=rotating", 5, "rotating"),
     "stretches": ("merge", f"{UNIT} +rate_set=stretches +select=short,", 12, "stretches"),
@@ -36,13 +39,13 @@ RUNS = {
 }
 
 TILE_RATE = re.compile(r"^MERGE_RATE (?P<table>.+?) rate=(?P<rate>\d+\.\d+)(?P<stalled> stalled)?\s*$")
-TILE_END = re.compile(r"^(BENCH PASS|BENCH FAIL: \d+ of \d+ MERGE tables)")
+TILE_END = re.compile(r"^(BENCH PASS|BENCH FAIL: \d+ of \d+ (one-way )?MERGE tables)")
 MERGE_RATE = re.compile(r"^FIGURE merge_fixed_latency (?P<table>.+?) latency \d+: rate (?P<rate>\d+\.\d+) ")
 MERGE_END = re.compile(r"^BENCH (PASS|FAIL)\b")
 
 # Errors that a log may hold besides its rate misses. Any other error, such
 # as a lost or misordered element, voids the log's rates.
-TILE_ERRORS = re.compile(r"%Error: .*(bench_fail: \d+ of \d+ MERGE tables|Verilog \$stop)")
+TILE_ERRORS = re.compile(r"%Error: .*(bench_fail: \d+ of \d+ (one-way )?MERGE tables|Verilog \$stop)")
 MERGE_ERRORS = re.compile(r"%Error: .*: rate \d+\.\d+ at a read latency of \d+, below ")
 
 # A run with +select closes with the holder check, which fails because the
@@ -52,76 +55,65 @@ SELECT_ERRORS = re.compile(r"%Error: .*holder cases: case A or slot then park wa
 # ----------------------------------------------------------------------------
 # Listed kinds
 # ----------------------------------------------------------------------------
-# Kind, family of runs, pattern of the table names with the latency as
-# group lat, and the documented figure at each latency. The tile's
-# documented figures of short runs are the lower of the two layouts.
-TILE_ONES = {10: "0.6667", 20: "0.6833", 30: "0.5639", 37: "0.5059"}
-TILE_TWOS = {10: "1.0000", 20: "1.0000", 30: "0.9783", 37: "0.9389"}
-TILE_HEAVY_24 = {10: "1.0000", 20: "0.9902", 30: "0.7986"}
-TILE_HEAVY_28 = {10: "1.0000", 20: "1.0000", 30: "0.9201"}
-TILE_HEAVY_33 = {10: "1.0000", 20: "1.0000", 30: "0.9806"}
-TILE_ALONE_12 = {lat: "0.6421 to 0.9143" for lat in (10, 20, 30, 37)}
-
+# Kind, family of runs and the pattern of the table names, with the latency
+# as group lat
 KINDS = [
-    ("Tile, runs of 1, packed", "tables", r"short runs lat=(?P<lat>\d+) length=1 layout=packed", TILE_ONES),
-    ("Tile, runs of 1, own beats", "tables", r"short runs lat=(?P<lat>\d+) length=1 layout=beats", TILE_ONES),
-    ("Tile, runs of 2, packed", "tables", r"short runs lat=(?P<lat>\d+) length=2 layout=packed", TILE_TWOS),
-    ("Tile, runs of 2, own beats", "tables", r"short runs lat=(?P<lat>\d+) length=2 layout=beats", TILE_TWOS),
-    ("Tile, run of 24 rotating", "tables", r"rotating lat=(?P<lat>\d+) length=24",
-     {10: "0.8403", 20: "0.6931", 30: "0.5460", 37: "0.4535"}),
-    ("Tile, heavy runs of 24", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=24",
-     TILE_HEAVY_24),
-    ("Tile, heavy runs of 28", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=28",
-     TILE_HEAVY_28),
-    ("Tile, heavy runs of 32", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=32",
-     TILE_HEAVY_28),
-    ("Tile, heavy runs of 33", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=33",
-     TILE_HEAVY_33),
-    ("Tile, heavy runs of 36", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=36",
-     TILE_HEAVY_33),
-    ("Tile, heavy runs of 39", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=39",
-     TILE_HEAVY_33),
-    ("Tile, alone, runs of 12", "merge_rate", r"heavy way lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=12 light=0",
-     TILE_ALONE_12),
-    ("Tile, alone, runs of 24 on way 11", "merge_rate",
-     r"heavy way lat=(?P<lat>\d+) heavy=way11 reader=B length=24 light=0", {37: "0.9505"}),
+    ("Tile, runs of 1, packed", "tables", r"short runs lat=(?P<lat>\d+) length=1 layout=packed"),
+    ("Tile, runs of 1, own beats", "tables", r"short runs lat=(?P<lat>\d+) length=1 layout=beats"),
+    ("Tile, runs of 2, packed", "tables", r"short runs lat=(?P<lat>\d+) length=2 layout=packed"),
+    ("Tile, runs of 2, own beats", "tables", r"short runs lat=(?P<lat>\d+) length=2 layout=beats"),
+    ("Tile, run of 24 rotating", "tables", r"rotating lat=(?P<lat>\d+) length=24"),
+    ("Tile, heavy runs of 24", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=24"),
+    ("Tile, heavy runs of 28", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=28"),
+    ("Tile, heavy runs of 32", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=32"),
+    ("Tile, heavy runs of 33", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=33"),
+    ("Tile, heavy runs of 36", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=36"),
+    ("Tile, heavy runs of 39", "tables", r"heavy run lat=(?P<lat>\d+) heavy=way\d+ reader=\w length=39"),
+    ("Tile, 64 empty in the middle", "tables", r"long empty lat=(?P<lat>\d+) groups=64 at=middle"),
+    ("Tile, 100 empty in the middle", "tables", r"long empty lat=(?P<lat>\d+) groups=100 at=middle"),
     ("Tile, heavy 24 on way 6, light 1", "merge_rate",
-     r"heavy way lat=(?P<lat>\d+) heavy=way6 reader=B length=24 light=1", {20: "0.9885"}),
-    ("Unit, runs of 1, packed", "short", r"short 1 packed at (?P<lat>\d+)",
-     {10: "0.8868", 20: "0.7665", 30: "0.6164", 37: "0.5386"}),
-    ("Unit, runs of 1, own beats", "short", r"short 1 own beats at (?P<lat>\d+)",
-     {10: "0.7085", 20: "0.6347", 30: "0.5486", 37: "0.4974"}),
-    ("Unit, runs of 2, packed", "short", r"short 2 packed at (?P<lat>\d+)",
-     {10: "1.0000", 20: "1.0000", 30: "0.9948", 37: "0.9612"}),
-    ("Unit, runs of 2, own beats", "short", r"short 2 own beats at (?P<lat>\d+)",
-     {10: "1.0000", 20: "1.0000", 30: "0.9884", 37: "0.9298"}),
-    ("Unit, run of 24 rotating", "rotating", r"rotating run of 24 at (?P<lat>\d+)", {10: "0.8546", 30: "0.5378"}),
-    ("Unit, 64 empty behind 1 short", "stretches", r"head 1 short, empty 64 at (?P<lat>\d+)",
-     {20: "0.9412", 30: "0.9164", 37: "0.9047"}),
-    ("Unit, 64 empty behind 2 short", "stretches", r"head 2 short, empty 64 at (?P<lat>\d+)",
-     {20: "0.9226", 30: "0.9171", 37: "0.8979"}),
-    ("Unit, 100 empty behind 1 short", "stretches", r"head 1 short, empty 100 at (?P<lat>\d+)",
-     {20: "0.8969", 30: "0.8724", 37: "0.8559"}),
-    ("Unit, 100 empty behind 2 short", "stretches", r"head 2 short, empty 100 at (?P<lat>\d+)",
-     {20: "0.8925", 30: "0.8646", 37: "0.8504"}),
-    ("Unit, alone, runs of 12", "alone", r"alone 12 way \d+ at (?P<lat>\d+)",
-     {10: "0.8170", 20: "0.7273", 30: "0.6295", 37: "0.5680"}),
-    ("Unit, alone, runs of 24, reader B", "alone", r"alone 24 way (?:6|9|11) at (?P<lat>\d+)",
-     {30: "0.9846", 37: "0.9275"}),
-    ("Unit, heavy 24 on way 6, light 1", "alone", r"alone skew 24 way 6 at (?P<lat>\d+)", {20: "0.9877"}),
-    ("Unit, heavy runs of 24", "heavy", r"heavy 24 way \d+ at (?P<lat>\d+)",
-     {20: "0.9722", 30: "0.8116", 37: "0.7368"}),
-    ("Unit, heavy runs of 28", "heavy", r"heavy 28 way \d+ at (?P<lat>\d+)",
-     {20: "1.0000", 30: "0.9017", 37: "0.7889"}),
-    ("Unit, heavy runs of 32", "heavy", r"heavy 32 way \d+ at (?P<lat>\d+)",
-     {20: "1.0000", 30: "0.9787", 37: "0.8643"}),
-    ("Unit, heavy runs of 33", "heavy", r"heavy 33 way \d+ at (?P<lat>\d+)",
-     {20: "1.0000", 30: "0.9805", 37: "0.8991"}),
-    ("Unit, heavy runs of 36", "heavy", r"heavy 36 way \d+ at (?P<lat>\d+)",
-     {20: "1.0000", 30: "0.9895", 37: "0.9137"}),
-    ("Unit, heavy runs of 39", "heavy", r"heavy 39 way \d+ at (?P<lat>\d+)",
-     {20: "1.0000", 30: "1.0000", 37: "0.9674"}),
+     r"heavy way lat=(?P<lat>\d+) heavy=way6 reader=B length=24 light=1"),
+    ("Tile, one way, runs of 12", "one_way", r"one way lat=(?P<lat>\d+) way=\d+ reader=\w length=12"),
+    ("Tile, one way, runs of 24", "one_way", r"one way lat=(?P<lat>\d+) way=\d+ reader=\w length=24"),
+    ("Tile, one way, runs of 40", "one_way", r"one way lat=(?P<lat>\d+) way=\d+ reader=\w length=40"),
+    ("Tile, one way, runs of 150", "one_way", r"one way lat=(?P<lat>\d+) way=\d+ reader=\w length=150"),
+    ("Tile, 64 empty behind 1 short", "stretch_heads", r"stretch lat=(?P<lat>\d+) head=1 empty=64"),
+    ("Tile, 64 empty behind 2 short", "stretch_heads", r"stretch lat=(?P<lat>\d+) head=2 empty=64"),
+    ("Tile, 100 empty behind 1 short", "stretch_heads", r"stretch lat=(?P<lat>\d+) head=1 empty=100"),
+    ("Tile, 100 empty behind 2 short", "stretch_heads", r"stretch lat=(?P<lat>\d+) head=2 empty=100"),
+    ("Unit, runs of 1, packed", "short", r"short 1 packed at (?P<lat>\d+)"),
+    ("Unit, runs of 1, own beats", "short", r"short 1 own beats at (?P<lat>\d+)"),
+    ("Unit, runs of 2, packed", "short", r"short 2 packed at (?P<lat>\d+)"),
+    ("Unit, runs of 2, own beats", "short", r"short 2 own beats at (?P<lat>\d+)"),
+    ("Unit, run of 24 rotating", "rotating", r"rotating run of 24 at (?P<lat>\d+)"),
+    ("Unit, 64 empty behind 1 short", "stretches", r"head 1 short, empty 64 at (?P<lat>\d+)"),
+    ("Unit, 64 empty behind 2 short", "stretches", r"head 2 short, empty 64 at (?P<lat>\d+)"),
+    ("Unit, 100 empty behind 1 short", "stretches", r"head 1 short, empty 100 at (?P<lat>\d+)"),
+    ("Unit, 100 empty behind 2 short", "stretches", r"head 2 short, empty 100 at (?P<lat>\d+)"),
+    ("Unit, alone, runs of 12", "alone", r"alone 12 way \d+ at (?P<lat>\d+)"),
+    ("Unit, alone, runs of 24, reader B", "alone", r"alone 24 way (?:6|9|11) at (?P<lat>\d+)"),
+    ("Unit, heavy 24 on way 6, light 1", "alone", r"alone skew 24 way 6 at (?P<lat>\d+)"),
+    ("Unit, heavy runs of 24", "heavy", r"heavy 24 way \d+ at (?P<lat>\d+)"),
+    ("Unit, heavy runs of 28", "heavy", r"heavy 28 way \d+ at (?P<lat>\d+)"),
+    ("Unit, heavy runs of 32", "heavy", r"heavy 32 way \d+ at (?P<lat>\d+)"),
+    ("Unit, heavy runs of 33", "heavy", r"heavy 33 way \d+ at (?P<lat>\d+)"),
+    ("Unit, heavy runs of 36", "heavy", r"heavy 36 way \d+ at (?P<lat>\d+)"),
+    ("Unit, heavy runs of 39", "heavy", r"heavy 39 way \d+ at (?P<lat>\d+)"),
 ]
+
+# A kind's floor lies six standard deviations of its draws below their
+# mean, and at least three below the lowest draw, rounded down to 0.01.
+# The draws of the held-out seeds, which set no floor, are then counted
+# against it.
+FLOOR_MEANS  = 6.0
+FLOOR_LOWEST = 3.0
+
+
+def kind_floor(rates):
+    mean = statistics.fmean(rates)
+    spread = statistics.pstdev(rates)
+    figure = min(mean - FLOOR_MEANS * spread, min(rates) - FLOOR_LOWEST * spread)
+    return math.floor(100.0 * figure + 1e-9) / 100.0
 
 
 LATENCIES = (10, 20, 30, 37)
@@ -208,10 +200,10 @@ def run_seeds(arguments):
 # ----------------------------------------------------------------------------
 # Tables
 # ----------------------------------------------------------------------------
-def draw_logs(arguments):
+def draw_logs(arguments, sets):
     """Rates of every log named, by family and draw (run and seed)"""
     families = {}
-    for run, seeds_text in arguments.set:
+    for run, seeds_text in sets:
         for seed in seed_list(seeds_text):
             rates = read_log(log_path(arguments.logs, run, seed), run)
             families.setdefault(RUNS[run][3], {})[(run, seed)] = rates
@@ -231,28 +223,43 @@ def seed_ranges(draws, family):
                      for run, seeds in sorted(runs.items(), key=lambda item: item[0] != family))
 
 
-def figures(families):
-    """Lowest, mean and draw of the lowest for each kind and latency"""
+def kind_rates(families, family, pattern):
+    """Rates of one kind by latency, each with its draw"""
+    by_latency = {}
+    for draw, rates in families.get(family, {}).items():
+        for table, rate in rates.items():
+            found = re.fullmatch(pattern, table)
+            if found and int(found.group("lat")) in LATENCIES:
+                by_latency.setdefault(int(found.group("lat")), []).append((rate, draw))
+    return by_latency
+
+
+def figures(families, held_out):
+    """Lowest, mean, spread and floor of each kind and latency, and the held-out draws below the floor"""
     rows = []
-    for kind, family, pattern, documented in KINDS:
+    for kind, family, pattern in KINDS:
         if family not in families:
             continue
-        by_latency = {}
-        for draw, rates in families[family].items():
-            for table, rate in rates.items():
-                found = re.fullmatch(pattern, table)
-                if found and int(found.group("lat")) in LATENCIES:
-                    by_latency.setdefault(int(found.group("lat")), []).append((rate, draw))
+        by_latency = kind_rates(families, family, pattern)
         if not by_latency:
             raise LogError(f"no table of kind '{kind}' in the logs of family {family}")
+        held = kind_rates(held_out, family, pattern) if held_out else {}
         for latency in sorted(by_latency):
             draws = by_latency[latency]
+            rates = [rate for rate, _ in draws]
             lowest, draw = min(draws)
-            mean = statistics.fmean(rate for rate, _ in draws)
-            below = sum(rate < bar(kind, latency) for rate, _ in draws)
-            rows.append((kind, latency, documented.get(latency, "-"), f"{lowest:.4f}", f"{mean:.4f}",
-                         draw_name(draw, family), f"{below} of {len(draws)}",
-                         seed_ranges(families[family], family)))
+            floor = kind_floor(rates)
+            below = sum(rate < bar(kind, latency) for rate in rates)
+            if held_out:
+                if latency not in held:
+                    raise LogError(f"no held-out table of kind '{kind}' at {latency} cycles")
+                held_rates = [rate for rate, _ in held[latency]]
+                held_text = f"{sum(rate < floor for rate in held_rates)} of {len(held_rates)}, {min(held_rates):.4f}"
+            else:
+                held_text = "-"
+            rows.append((kind, latency, f"{lowest:.4f}", f"{statistics.fmean(rates):.4f}",
+                         f"{statistics.pstdev(rates):.4f}", f"{floor:.2f}", draw_name(draw, family),
+                         f"{below} of {len(rates)}", seed_ranges(families[family], family), held_text))
     return rows
 
 
@@ -275,7 +282,7 @@ def other_misses(families):
         for draw, rates in logs.items():
             for table, rate in rates.items():
                 by_table.setdefault(table, []).append((rate, draw))
-        patterns = [pattern for _, kind_family, pattern, _ in KINDS if kind_family == family]
+        patterns = [pattern for _, kind_family, pattern in KINDS if kind_family == family]
         for table, draws in sorted(by_table.items()):
             latency, table_floor = table_bar(table)
             if latency not in LATENCIES or any(re.fullmatch(pattern, table) for pattern in patterns):
@@ -288,7 +295,8 @@ def other_misses(families):
     return rows
 
 
-def rst_table(rows, header=("Kind", "Latency", "Documented", "Lowest", "Mean", "Seed", "Below bar", "Seeds")):
+def rst_table(rows, header=("Kind", "Latency", "Lowest", "Mean", "Spread", "Floor", "Seed", "Below bar", "Seeds",
+                            "Held out below floor, lowest")):
     if not rows:
         return "(none)"
     widths = [max(len(str(row[n])) for row in rows + [header]) for n in range(len(header))]
@@ -301,7 +309,7 @@ def rst_table(rows, header=("Kind", "Latency", "Documented", "Lowest", "Mean", "
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Lowest MERGE rates of the listed misses over drawn seeds")
+    parser = argparse.ArgumentParser(description="Floors of the listed MERGE misses from drawn seeds")
     commands = parser.add_subparsers(dest="command", required=True)
 
     run = commands.add_parser("run", help="run one bench over a range of seeds")
@@ -315,14 +323,17 @@ def main():
     table = commands.add_parser("table", help="write the table of the logs")
     table.add_argument("--logs", required=True)
     table.add_argument("--set", nargs=2, action="append", required=True, metavar=("RUN", "SEEDS"))
+    table.add_argument("--held-out", nargs=2, action="append", default=[], metavar=("RUN", "SEEDS"),
+                       help="draws counted against the floors, which they do not set")
 
     arguments = parser.parse_args()
     try:
         if arguments.command == "run":
             run_seeds(arguments)
         else:
-            families = draw_logs(arguments)
-            print(rst_table(figures(families)))
+            families = draw_logs(arguments, arguments.set)
+            held_out = draw_logs(arguments, arguments.held_out)
+            print(rst_table(figures(families, held_out)))
             print()
             print(rst_table(other_misses(families), ("Other table", "Bar", "Lowest", "Seed", "Below bar")))
     except (LogError, OSError) as error:
