@@ -650,7 +650,9 @@ module mreader
   // Refill priority by window space. The ways with the emptiest windows, in
   // steps of eight entries and a cycle late, go first, so a way that the
   // sorter drains is served ahead of ways that are only topping up. Round
-  // robin applies within that set.
+  // robin applies within that set. A way whose only step is a pass has the
+  // lowest priority while the sweep has room or has ended, because its full
+  // credit would otherwise put it ahead of a way with data to request.
   logic [NW-1:0]      need_top;
   logic [NW-1:0][2:0] need_level;
   logic [7:0]         need_seen;
@@ -661,7 +663,8 @@ module mreader
   always_comb begin
     need_seen = 8'd0;
     for (int j = 0; j < NW; j++) begin
-      need_level[j] = (mode_table & swept[j] & ~way_has_run[j] & ~way_pending[j] & pass_here[j] & (&ring_room)) ? 3'd0 :
+      need_level[j] = (mode_table & swept[j] & ~way_has_run[j] & ~way_pending[j] & pass_here[j] &
+                       ((&ring_room) | sweep_done)) ? 3'd0 :
                       way_credit[j][6] ? 3'd7 : way_credit[j][5:3];
       if (!way_done[j]) begin
         need_seen[need_level[j]] = 1'b1;
