@@ -556,6 +556,10 @@ module mreader
   // the sorter has reached, sends its skip token at once, tagged with the
   // last group it knows. The sweep may be held by a way whose run is out of
   // credit, and that credit returns only once the sorter passes this way.
+  // Once the sweep has ended, a way without a run also sends it when the
+  // sorter has reached its bound's group, also while it owes its entry of
+  // the last beat, which would otherwise hold the last groups' elements
+  // until the way's end token.
   always_comb begin
     for (int j = 0; j < NW; j++) begin
       logic [2:0] ahead;
@@ -596,7 +600,9 @@ module mreader
                            ((known_ahead >= 3'd3) & (known_ahead != 3'd7) &
                             ((floor_ahead == 3'd7) | (floor_ahead <= 3'd1)) |
                             ~way_has_run[j] & ~way_pending[j] & ~swept[j] & ~sweep_done &
-                            (known_ahead <= 3'd2) & (floor_ahead == 3'd7));
+                            (known_ahead <= 3'd2) & (floor_ahead == 3'd7) |
+                            ~way_has_run[j] & sweep_done & (known_ahead <= 3'd2) &
+                            ((floor_ahead == 3'd7) | (floor_ahead == 3'd0) & (known_ahead != 3'd0)));
       skip_group[j]      = (known_ahead <= 3'd2) ? known_group : sort_group + 3'd3;
       // A token of a way with nothing queued goes straight to the token
       // lane and takes no issue slot
@@ -1360,6 +1366,11 @@ module mreader
     logic        last_beat;
 
     assign last_beat = (owed == 5'd1) & (beats_left == '0);
+
+    // Words of the last beat past the end of the table
+    logic [1:0] end_word;
+
+    assign end_word = a_count[1:0] + b_addr[4:3];
     logic        fold;
     // Run-less groups written into the ring since the last group with a
     // run, held at FOLD_GAP
@@ -1393,11 +1404,11 @@ module mreader
           if (r_data[64 * i + 32 +: 32] != 32'd0) begin
             any_next = 1'b1;
           end
-          // Every entry of the table's last beat, and every way of the group
-          // that the end of the table closes, counts as the way's own,
-          // because entries past the end are not known there. Their steps
-          // read nothing and end the way as before.
-          if (r_data[64 * i + 32 +: 32] != 32'd0 || last_beat) begin
+          // Every entry past the end of the table in its last beat, and every
+          // way of the group that the end of the table closes, counts as the
+          // way's own, because entries past the end are not known there.
+          // Their steps read nothing and end the way as before.
+          if (r_data[64 * i + 32 +: 32] != 32'd0 || last_beat && (end_word != 2'd0) && (2'(i) >= end_word)) begin
             for (int w = 0; w < SORTER_WAYS; w++) begin
               if (position_next == 5'(w)) begin
                 own_next[w] = 1'b1;
