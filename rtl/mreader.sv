@@ -183,6 +183,7 @@ module mreader
   logic [31:0] way_cursor [NW];
   logic [2:0]  way_group  [NW];
   logic [2:0]  way_floor  [NW];
+  logic [NW-1:0] way_follows;
   logic [6:0]  way_credit [NW];
   logic [NW-1:0] way_has_run;
   logic [NW-1:0] way_pending;
@@ -197,7 +198,7 @@ module mreader
 
   // Run table position: tag of the group at the way's next table entry, and
   // that group's bit in the sweep ring
-  logic [2:0]          way_next_group [NW];
+  logic [3:0]          way_next_group [NW];
   logic [RING_PTR-1:0] way_ring       [NW];
   logic [NW-1:0]       way_table_end;
   logic [NW-1:0]       way_folded;
@@ -219,6 +220,7 @@ module mreader
   // Next runs of one way, read while its current run still has data to
   // request. The slot's way may owe or hold up to SLOT_DEPTH of them.
   localparam int SLOT_DEPTH = 4;
+  localparam int SLOT_AHEAD = 10;
 
   logic          slot_wait;
   logic          slot_sent;
@@ -477,6 +479,9 @@ module mreader
   logic [2:0]    skip_group [NW];
   logic [NW-1:0] load_ok;
   logic [NW-1:0] step_ok;
+  logic [NW-1:0] step_go;
+  logic [NW-1:0] slot_alone;
+  logic [NW-1:0] data_ok;
   logic [NW-1:0] swept;
   logic [NW-1:0] own_here;
   logic [NW-1:0] side_pend;
@@ -515,6 +520,24 @@ module mreader
   logic [2:0]    group_ahead;
   logic          block_more;
 
+  // sort_group counted modulo 16, for the table steps of a way alone, which
+  // read entries more than seven groups ahead
+  logic [2:0] sort_seen;
+  logic       sort_high;
+  logic [3:0] sort_wide;
+
+  assign sort_wide = {sort_high ^ (sort_group < sort_seen), sort_group};
+
+  always_ff @(posedge clk) begin
+    if (desc_start) begin
+      sort_seen <= 3'd0;
+      sort_high <= 1'b0;
+    end else begin
+      sort_seen <= sort_group;
+      sort_high <= sort_wide[3];
+    end
+  end
+
   // The load that finds no further block needs no credits
   assign group_ahead     = way_group[0] + 3'd1 - sort_group;
   assign next_block_lead = ~group_ahead[2];
@@ -546,11 +569,19 @@ module mreader
   end
 
   // Run table lead and skip tokens. A way steps through table groups up to
-  // four tags ahead of sort_group, so that its tags cannot wrap. Groups
+  // four tags ahead of sort_group, so that its tags cannot wrap, and a way
+  // alone on its reader up to SLOT_AHEAD through groups with its own run,
+  // its position counted modulo 16 against sort_wide. Groups
   // empty on every way take no tag. The way's runs are known empty from its
   // floor up to known_group, and once that reaches sort_group + 3 a skip
   // token with that tag moves the way's bound in the sorter past the empty
   // groups.
+  //
+  // Data requests go up to three groups ahead of sort_group, and up to five
+  // for the run of the group right after that of the way's last element
+  // sent. Such a run enters the array only behind the way's earlier run, so
+  // its tag stays within three of every cell's, and the run windows hold
+  // the six records that the lead of five needs.
   //
   // A way without a run that has caught up with the sweep, and whose bound
   // the sorter has reached, sends its skip token at once, tagged with the
@@ -563,14 +594,14 @@ module mreader
   always_comb begin
     for (int j = 0; j < NW; j++) begin
       logic [2:0] ahead;
-      logic [2:0] fetch_ahead;
+      logic [3:0] fetch_ahead;
       logic [2:0] known_group;
       logic [2:0] known_ahead;
       logic [2:0] floor_ahead;
       logic [RING_PTR-1:0] next_ring;
       ahead       = way_group[j] - sort_group;
-      fetch_ahead = way_next_group[j] - sort_group;
-      known_group = way_has_run[j] ? way_group[j] - 3'd1 : way_next_group[j] - 3'd1 - way_owed[j];
+      fetch_ahead = way_next_group[j] - sort_wide;
+      known_group = way_has_run[j] ? way_group[j] - 3'd1 : way_next_group[j][2:0] - 3'd1 - way_owed[j];
       known_ahead = known_group - sort_group;
       floor_ahead = way_floor[j] - sort_group;
       in_pipe[j] = (s1_valid && s1_way == LW'(j)) ||
@@ -585,17 +616,19 @@ module mreader
       // heavy way
       next_ring   = way_ring[j] + 1'b1;
       any_next[j] = ring_any[next_ring[RING_PTR-2:0]];
-      pass_two[j] = pass_here[j] & ~way_has_run[j] & ~way_pending[j] & (fetch_ahead <= 3'd3) &
+      pass_two[j] = pass_here[j] & ~way_has_run[j] & ~way_pending[j] & (fetch_ahead <= 4'd3) &
                     (next_ring != sweep_wr) & ~ring_own[next_ring[RING_PTR-2:0]][W0 + j] &
                     ~(fold_valid & (fold_pos == next_ring));
       run_more[j]  = (|way_rem[j][31:3]) | (way_rem[j][2] & (|way_rem[j][1:0]));
+      slot_alone[j] = slot_busy & (slot_way == LW'(j)) & ~others_busy[j];
       slot_room[j] = (~slot_busy | (slot_way == LW'(j))) & slot_space &
                      ~((park_wait | park_full) & (park_way == LW'(j)));
       park_room[j] = park_free & (way_owed[j] == 3'd1) & ~(slot_wait & (slot_way == LW'(j)));
       spare_room[j] = ~slot_busy & ~any_long & (way_owed[j] == 3'd1) &
                       ~(park_wait & (park_way == LW'(j)));
-      lead_ok[j]         = ~mode_lead | ~ahead[2];
-      fetch_ok[j]        = fetch_ahead <= ((way_has_run[j] & own_here[j] & ~others_busy[j]) ? 3'd6 : 3'd4);
+      lead_ok[j]         = ~mode_lead | ~ahead[2] |
+                           (way_follows[j] & ((way_group[j] - way_floor[j]) <= 3'd1) & (ahead <= 3'd5));
+      fetch_ok[j]        = fetch_ahead <= ((way_has_run[j] & own_here[j] & ~others_busy[j]) ? 4'(SLOT_AHEAD) : 4'd4);
       skip_ripe[j]       = mode_table & ~way_done[j] & ~group_hold &
                            ((known_ahead >= 3'd3) & (known_ahead != 3'd7) &
                             ((floor_ahead == 3'd7) | (floor_ahead <= 3'd1)) |
@@ -631,14 +664,17 @@ module mreader
                                            : way_pending[j] ? (park_room[j] | spare_room[j]) & swept[j] & ~way_table_end[j] &
                                                               beats_spare & ~pass_here[j]
                                                             : swept[j] | sweep_done);
-      cand[j] = ~in_pipe[j] & ~side_pend[j] &
-                (skip_due[j] | step_ok[j] | load_ok[j] |
-                 (way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0)));
+      data_ok[j] = way_has_run[j] & credit_ok[j] & lead_ok[j] & (free_beats != '0);
+      // A way alone on its reader with 32 or more elements left to request
+      // requests them ahead of its slot steps beyond the first, which would
+      // otherwise hold its data requests by four cycles each
+      step_go[j] = step_ok[j] & ~(data_ok[j] & slot_alone[j] & (|way_rem[j][31:5]));
+      cand[j] = ~in_pipe[j] & ~side_pend[j] & (skip_due[j] | step_ok[j] | load_ok[j] | data_ok[j]);
     end
   end
 
   // A way whose reader's other ways have no run in the group at its ring
-  // pointer reads its entries up to six tags ahead, so that a heavy way
+  // pointer reads its entries up to SLOT_AHEAD tags ahead, so that a heavy way
   // alone keeps several runs in hand at long latencies. Where other ways
   // have runs, the extra steps came ahead of the light ways' steps and cost
   // those tables output.
@@ -746,7 +782,7 @@ module mreader
   logic        fire_two;
   logic        fire_any_next;
   logic [RING_PTR-1:0] fire_ring;
-  logic [2:0]  fire_next_group;
+  logic [3:0]  fire_next_group;
   logic [28:0] fire_addr;
   logic [31:0] fire_rem;
   logic [6:0]  fire_credit;
@@ -758,7 +794,7 @@ module mreader
     fire_pending = way_pending[0];
     fire_skip    = skip_due[0];
     fire_skip_group = skip_group[0];
-    fire_step    = step_ok[0];
+    fire_step    = step_go[0];
     fire_swept   = swept[0];
     fire_ring    = way_ring[0];
     fire_folded  = way_folded[0];
@@ -777,7 +813,7 @@ module mreader
         fire_pending = way_pending[j];
         fire_skip    = skip_due[j];
         fire_skip_group = skip_group[j];
-        fire_step    = step_ok[j];
+        fire_step    = step_go[j];
         fire_swept   = swept[j];
         fire_ring    = way_ring[j];
         fire_folded  = way_folded[j];
@@ -837,7 +873,7 @@ module mreader
       s1_rem    <= fire_rem;
       s1_credit <= fire_credit;
       s1_cursor <= fire_cursor;
-      s1_group  <= fire_skip ? fire_skip_group : fire_step ? fire_next_group : fire_group;
+      s1_group  <= fire_skip ? fire_skip_group : fire_step ? fire_next_group[2:0] : fire_group;
       // A step past the last swept group finds no entry and ends the way
       s1_read   <= fire_any;
       s1_fetch  <= fire_any & fire_own;
@@ -2004,12 +2040,12 @@ module mreader
 
   always_comb begin
     entry_ahead = way_has_run[0];
-    entry_group = way_next_group[0] - way_owed[0];
+    entry_group = way_next_group[0][2:0] - way_owed[0];
     entry_owed  = way_owed[0];
     for (int j = 1; j < NW; j++) begin
       if (entry_way == LW'(j)) begin
         entry_ahead = way_has_run[j];
-        entry_group = way_next_group[j] - way_owed[j];
+        entry_group = way_next_group[j][2:0] - way_owed[j];
         entry_owed  = way_owed[j];
       end
     end
@@ -2529,8 +2565,8 @@ module mreader
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < NW; j++) begin
-      way_next_group[j] <= desc_start ? 3'd0 : group_place ? place_tag :
-                           way_next_group[j] + {2'd0, s3_read & step_hit[j]} + {2'd0, s3_read_next & step_hit[j]};
+      way_next_group[j] <= desc_start ? 4'd0 : group_place ? sort_wide + {1'b0, place_tag - sort_group} :
+                           way_next_group[j] + {3'd0, s3_read & step_hit[j]} + {3'd0, s3_read_next & step_hit[j]};
       way_ring[j]       <= desc_start ? '0 : group_place ? place_ring :
                            way_ring[j] + RING_PTR'(step_hit[j] & ~s3_fold) + RING_PTR'(step_hit[j] & s3_two);
       way_folded[j]     <= ~desc_start & (group_place ? place_folded : step_hit[j] ? s3_fold : way_folded[j]);
@@ -2538,7 +2574,8 @@ module mreader
     end
   end
 
-  // Floor: group of the last element or skip token sent for the way
+  // Floor: group of the last element or skip token sent for the way, and
+  // whether it was an element
   // Written as a select, because the equivalence reference gives an
   // if-else chain over a loop index an undefined default.
   always_ff @(posedge clk) begin
@@ -2547,6 +2584,10 @@ module mreader
                     : (commit && s3_way == LW'(j) && (commit_data || s3_op == OP_SKIP)) ? s3_group
                     : skip_now[j] ? skip_group[j]
                     : way_floor[j];
+      way_follows[j] <= desc_start ? 1'b0
+                      : (commit && s3_way == LW'(j) && (commit_data || s3_op == OP_SKIP)) ? commit_data
+                      : skip_now[j] ? 1'b0
+                      : way_follows[j];
     end
   end
 

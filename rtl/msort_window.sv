@@ -4,7 +4,8 @@
 // ============================================================================
 
 module msort_window #(
-  parameter int LEAF_DEPTH = 3
+  parameter int LEAF_DEPTH = 3,
+  parameter int RECORDS    = 6
 ) (
   input  logic        clk,
   input  logic        init,
@@ -37,18 +38,18 @@ module msort_window #(
   // ---------------------------------------------------------------------------
   // Per-way state
   // ---------------------------------------------------------------------------
-  logic [1:0][5:0]      write_ptr;
-  logic [1:0][5:0]      read_ptr;
-  logic [1:0][6:0]      avail;
-  logic [1:0][2:0]      slots;
-  logic [1:0][3:0][2:0] run_group;
-  logic [1:0][3:0][5:0] run_end;
-  logic [1:0][3:0]      run_closed;
-  logic [1:0][3:0]      run_skip;
-  logic [1:0][2:0]      run_write;
-  logic [1:0][2:0]      run_read;
-  logic [1:0]           run_open;
-  logic [1:0]           end_pushed;
+  logic [1:0][5:0]              write_ptr;
+  logic [1:0][5:0]              read_ptr;
+  logic [1:0][6:0]              avail;
+  logic [1:0][2:0]              slots;
+  logic [1:0][RECORDS-1:0][2:0] run_group;
+  logic [1:0][RECORDS-1:0][5:0] run_end;
+  logic [1:0][RECORDS-1:0]      run_skip;
+  logic [1:0][3:0]              run_write;
+  logic [1:0][3:0]              run_read;
+  logic [1:0][2:0]              tail_run;
+  logic [1:0]                   run_open;
+  logic [1:0]                   end_pushed;
 
   // Read pipeline: macro output, then the wrapper's output register
   logic        mid_valid;
@@ -81,6 +82,12 @@ module msort_window #(
   logic [1:0]  read_entry;
   logic        pick;
 
+  // Record pointers count modulo RECORDS in their low bits, with a wrap bit
+  // above them, so that a full set differs from an empty one
+  function automatic logic [3:0] next_record(input logic [3:0] pointer);
+    return (pointer[2:0] == 3'(RECORDS - 1)) ? {!pointer[3], 3'd0} : pointer + 4'd1;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Refill arbiter
   // ---------------------------------------------------------------------------
@@ -89,7 +96,7 @@ module msort_window #(
   // waits for a way that is popped in every cycle.
   for (genvar i = 0; i < 2; i++) begin : g_want
     assign drained[i]    = (run_write[i] == run_read[i]);
-    assign head_skip[i]  = !drained[i] && run_skip[i][run_read[i][1:0]];
+    assign head_skip[i]  = !drained[i] && run_skip[i][run_read[i][2:0]];
     assign space[i]      = (slots[i] < 3'(LEAF_DEPTH)) || leaf_pop[i];
     assign want[i]       = (avail[i] != 7'd0) && !head_skip[i] && space[i];
     assign skip_issue[i] = head_skip[i] && space[i];
@@ -97,8 +104,8 @@ module msort_window #(
                            (data_valid && data_odd == i[0]) || skip_mid[i] || skip_data[i];
     assign end_push[i]   = owner_ended[i] && !end_pushed[i] && (avail[i] == 7'd0) && !head_skip[i] &&
                            !inflight[i] && (slots[i] < 3'(LEAF_DEPTH));
-    assign head_last[i]  = run_closed[i][run_read[i][1:0]] &&
-                           (run_end[i][run_read[i][1:0]] == read_ptr[i]);
+    assign head_last[i]  = !(run_open[i] && run_read[i][2:0] == tail_run[i]) &&
+                           (run_end[i][run_read[i][2:0]] == read_ptr[i]);
     assign write_way[i]  = write_valid && (write_odd == i[0]);
     assign side_way[i]   = side_skip && (side_odd == i[0]);
     assign skip_way[i]   = (write_skip && (write_odd == i[0])) || side_way[i];
@@ -121,8 +128,8 @@ module msort_window #(
         read_ptr[i]   <= 6'd0;
         avail[i]      <= 7'd0;
         slots[i]      <= 3'd0;
-        run_write[i]  <= 3'd0;
-        run_read[i]   <= 3'd0;
+        run_write[i]  <= 4'd0;
+        run_read[i]   <= 4'd0;
         run_open[i]   <= 1'b0;
         end_pushed[i] <= 1'b0;
       end else begin
@@ -130,17 +137,17 @@ module msort_window #(
           write_ptr[i] <= write_ptr[i] + 6'd1;
           run_open[i]  <= !write_last;
           if (!run_open[i]) begin
-            run_write[i] <= run_write[i] + 3'd1;
+            run_write[i] <= next_record(run_write[i]);
           end
         end
         if (skip_way[i]) begin
-          run_write[i] <= run_write[i] + 3'd1;
+          run_write[i] <= next_record(run_write[i]);
         end
         if (read_entry[i]) begin
           read_ptr[i] <= read_ptr[i] + 6'd1;
         end
         if ((issue[i] && head_last[i]) || skip_issue[i]) begin
-          run_read[i] <= run_read[i] + 3'd1;
+          run_read[i] <= next_record(run_read[i]);
         end
         if (write_way[i] != read_entry[i]) begin
           avail[i] <= write_way[i] ? avail[i] + 7'd1 : avail[i] - 7'd1;
@@ -154,41 +161,30 @@ module msort_window #(
       end
     end
 
-    // Run marks and group tags beside the macro
-    logic [1:0] tail_run;
-    assign tail_run = run_open[i] ? run_write[i][1:0] - 2'd1 : run_write[i][1:0];
+    // Run marks and group tags beside the macro. Every record but the open
+    // one is closed.
+    assign tail_run[i] = !run_open[i] ? run_write[i][2:0] :
+                         (run_write[i][2:0] == 3'd0) ? 3'(RECORDS - 1) : run_write[i][2:0] - 3'd1;
 
     always_ff @(posedge clk) begin
       if (write_way[i]) begin
         if (!run_open[i]) begin
-          run_group[i][run_write[i][1:0]] <= write_group;
+          run_group[i][run_write[i][2:0]] <= write_group;
         end
         if (write_last) begin
-          run_end[i][tail_run] <= write_ptr[i];
+          run_end[i][tail_run[i]] <= write_ptr[i];
         end
       end
       if (skip_way[i]) begin
-        run_group[i][run_write[i][1:0]] <= side_way[i] ? side_group : write_group;
+        run_group[i][run_write[i][2:0]] <= side_way[i] ? side_group : write_group;
       end
     end
 
-    for (genvar r = 0; r < 4; r++) begin : g_closed
-      always_ff @(posedge clk) begin
-        if (init) begin
-          run_closed[i][r] <= 1'b0;
-        end else if (write_way[i] && !run_open[i] && run_write[i][1:0] == 2'(r)) begin
-          run_closed[i][r] <= write_last;
-        end else if (write_way[i] && write_last && tail_run == 2'(r)) begin
-          run_closed[i][r] <= 1'b1;
-        end else if (skip_way[i] && run_write[i][1:0] == 2'(r)) begin
-          run_closed[i][r] <= 1'b1;
-        end
-      end
-
+    for (genvar r = 0; r < RECORDS; r++) begin : g_skip
       always_ff @(posedge clk) begin
         if (init) begin
           run_skip[i][r] <= 1'b0;
-        end else if (((write_way[i] && !run_open[i]) || skip_way[i]) && run_write[i][1:0] == 2'(r)) begin
+        end else if (((write_way[i] && !run_open[i]) || skip_way[i]) && run_write[i][2:0] == 3'(r)) begin
           run_skip[i][r] <= skip_way[i];
         end
       end
@@ -220,7 +216,7 @@ module msort_window #(
     if (issue[0] || issue[1]) begin
       mid_odd   <= pick;
       mid_last  <= head_last[pick];
-      mid_group <= run_group[pick][run_read[pick][1:0]];
+      mid_group <= run_group[pick][run_read[pick][2:0]];
     end
     if (mid_valid) begin
       data_odd   <= mid_odd;
@@ -232,7 +228,7 @@ module msort_window #(
   for (genvar i = 0; i < 2; i++) begin : g_skip_pipe
     always_ff @(posedge clk) begin
       if (skip_issue[i]) begin
-        skip_mid_group[i] <= run_group[i][run_read[i][1:0]];
+        skip_mid_group[i] <= run_group[i][run_read[i][2:0]];
       end
       if (skip_mid[i]) begin
         skip_data_group[i] <= skip_mid_group[i];
@@ -279,11 +275,16 @@ module msort_window #(
     end
   end
 
+  function automatic logic [2:0] used_records(input logic [3:0] write, input logic [3:0] read);
+    return (write[3] == read[3]) ? write[2:0] - read[2:0] : write[2:0] + 3'(RECORDS) - read[2:0];
+  endfunction
+
   for (genvar i = 0; i < 2; i++) begin : g_check
     window_overflow : assert property (@(posedge clk) disable iff (init)
       init_applied |-> !(write_way[i] && avail[i] == 7'd64));
     run_overflow : assert property (@(posedge clk) disable iff (init)
-      init_applied |-> !(write_way[i] && !run_open[i] && (run_write[i] - run_read[i]) == 3'd4));
+      init_applied |-> !((write_way[i] && !run_open[i] || skip_way[i]) &&
+                         used_records(run_write[i], run_read[i]) == 3'(RECORDS)));
     write_after_end : assert property (@(posedge clk) disable iff (init)
       init_applied |-> !(write_way[i] && owner_ended[i]));
     side_alone : assert property (@(posedge clk) disable iff (init)
