@@ -475,7 +475,7 @@ module msort
   // group 2 (or ended). The generator then runs two groups ahead, and every
   // run that ends finds its successor already in its window. In the other
   // kinds a way is primed when its window holds START_DEPTH elements, the
-  // entry after its first run is loaded, a skip token for it is loaded, or
+  // entry after its second run is loaded, a skip token for it is loaded, or
   // it has ended. A way that the array drains alone after the opening is
   // refilled only behind the beats already queued for its reader's other
   // ways, so the depth covers that queue as well as a read latency. Every
@@ -495,6 +495,7 @@ module msort
   end
 
   logic [WAYS-1:0] first_loaded;
+  logic [WAYS-1:0] second_loaded;
   logic [6:0]      prime_wait;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_primed
@@ -516,22 +517,27 @@ module msort
                          (side_valid[0] && side_way[0] == WAY_W'(w)) ||
                          (side_valid[1] && side_way[1] == WAY_W'(w));
 
-    // A way whose first run is short also waits for the entry after that
-    // run, because its last element could leave before then and put a hole
-    // into the next change of group. The wait is bounded, since a source may
-    // hold that entry back until its group is emitted.
+    // A way whose first runs are short also waits for the entry after its
+    // second run, because a last element could leave before the next run
+    // and put a hole into a change of group. The first elements of the
+    // second run often share a beat with the end of the first and arrive
+    // with it, while the rest needs a request of its own. The wait is
+    // bounded, since a source may hold that entry back until its group is
+    // emitted.
     always_ff @(posedge clk_sort) begin
       if (init) begin
-        first_loaded[w] <= 1'b0;
+        first_loaded[w]  <= 1'b0;
+        second_loaded[w] <= 1'b0;
       end else if (run_loaded) begin
-        first_loaded[w] <= 1'b1;
+        first_loaded[w]  <= 1'b1;
+        second_loaded[w] <= first_loaded[w];
       end
     end
 
     always_ff @(posedge clk_sort) begin
       if (init) begin
         primed[w] <= 1'b0;
-      end else if (!primed[w] && (window_deep || skip_loaded || (first_loaded[w] && entry_loaded) ||
+      end else if (!primed[w] && (window_deep || skip_loaded || (second_loaded[w] && entry_loaded) ||
                                   owner_ended[w])) begin
         primed[w] <= 1'b1;
       end
