@@ -587,10 +587,6 @@ module mreader
   // the sorter has reached, sends its skip token at once, tagged with the
   // last group it knows. The sweep may be held by a way whose run is out of
   // credit, and that credit returns only once the sorter passes this way.
-  // Once the sweep has ended, a way without a run also sends it when the
-  // sorter has reached its bound's group, also while it owes its entry of
-  // the last beat, which would otherwise hold the last groups' elements
-  // until the way's end token.
   always_comb begin
     for (int j = 0; j < NW; j++) begin
       logic [2:0] ahead;
@@ -633,9 +629,7 @@ module mreader
                            ((known_ahead >= 3'd3) & (known_ahead != 3'd7) &
                             ((floor_ahead == 3'd7) | (floor_ahead <= 3'd1)) |
                             ~way_has_run[j] & ~way_pending[j] & ~swept[j] & ~sweep_done &
-                            (known_ahead <= 3'd2) & (floor_ahead == 3'd7) |
-                            ~way_has_run[j] & sweep_done & (known_ahead <= 3'd2) &
-                            ((floor_ahead == 3'd7) | (floor_ahead == 3'd0) & (known_ahead != 3'd0)));
+                            (known_ahead <= 3'd2) & (floor_ahead == 3'd7));
       skip_group[j]      = (known_ahead <= 3'd2) ? known_group : sort_group + 3'd3;
       // A token of a way with nothing queued goes straight to the token
       // lane and takes no issue slot
