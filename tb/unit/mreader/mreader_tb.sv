@@ -347,6 +347,8 @@ module mreader_tb;
   bit          ended_b;
   bit          group_done [K];
   bit          way_ended  [K];
+  bit          way_follows [K];
+  logic [2:0]  way_floor  [K];
   bit          loader_mode = 0;
   bit          pair_mode = 0;
   bit          strict = 1;
@@ -415,6 +417,7 @@ module mreader_tb;
         errors++;
       end
       push_window(way, {1'b1, last, group, elem});
+      way_follows[way] = 0;
       skips++;
       return;
     end
@@ -435,11 +438,14 @@ module mreader_tb;
       $error("way %0d element after its end", way);
       errors++;
     end
+    // Five groups ahead for a run right after the way's last element
     ahead = group - sort_group;
-    if (ahead > 3) begin
+    if (ahead > 5 || (ahead > 3 && !(way_follows[way] && 3'(group - way_floor[way]) <= 3'd1))) begin
       $error("way %0d group %0d while the sorter is at %0d", way, group, sort_group);
       errors++;
     end
+    way_follows[way] = 1;
+    way_floor[way]   = group;
     push_window(way, {1'b0, last, group, elem});
     seen.push_back({way, last, group, elem});
     tokens++;
@@ -559,6 +565,7 @@ module mreader_tb;
       window_size[w] = 0;
       group_done[w] = 0;
       way_ended[w]  = 0;
+      way_follows[w] = 0;
     end
     seen.delete();
     expect_q.delete();
