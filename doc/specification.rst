@@ -286,10 +286,13 @@ readers' group steps (section 5.8) alone bring the tile to 100,871 logic
 cells and 30,503 flops (commit 21967f8). The readers' entry queue and
 token lane and the generator's row store (sections 4.6, 5.8 and 5.9)
 bring it to 109,306 logic cells and 31,577 flops (commit b0fd31c, record
-run of sign-off). Neither padding nor removal of
-function is used to close the gap to the requirement. The hold buffers of
-the macro
-inputs are added in layout and are not in these counts (section 11.2).
+run of sign-off). The six run records a way and the longer data and entry
+leads of a way alone (sections 4.6, 5.2 and 5.8) bring it to 110,780 logic
+cells and 31,837 flops (commit 250e20b), 780 above the planned size below.
+By unit the sorter adds 468 cells, reader A 304 and reader B 320.
+Neither padding nor removal of function is used to close the gap to the
+requirement. The hold buffers of the macro inputs are added in layout and
+are not in these counts (section 11.2).
 
 The requirement's estimate of about 48,000 instances at 16 ways was too low
 for the function, and the planned size is corrected to 110,000 logic cells
@@ -455,18 +458,22 @@ win_release     k       msort     one pulse per entry read out of way w's
 sort_group      3       msort     group being emitted, mod 8
 ==============  ======  ========  ============================================
 
-Way ownership per kind is given in section 2.1. A run of length zero is never
-sent. A producer never sends an element or skip token whose group is more
-than three ahead of sort_group, that is ((group - sort_group) mod 8) <= 3.
-End tokens carry no group and are not held to this lead. Only the readers
-send skip tokens, in a MERGE run table (section 5.8), and the generator's
-stream has no skip field. A reader sends a skip token either in its element
-stream or on its token lane (side\_), which runs beside the elements, so
-that a token and an element of another way can enter the sorter in the same
-cycle. The sorter writes a lane token into the way's run window as a skip
-record, like a skip token of the element stream. The readers reserve window space by credits, so the
-sorter holds rda_ready and rdb_ready high through the descriptor and never
-lowers them for window space.
+Way ownership per kind is given in section 2.1. A run of length zero is
+never sent. A producer never sends an element or skip token whose group is
+more than three ahead of sort_group, that is ((group - sort_group) mod 8) <=
+3. A reader may send the elements of a run up to five groups ahead when the
+last element that it sent for the way lies in the run's own group or in the
+group right before it. Such a run enters the array only behind the way's
+earlier run (section 5.5). End tokens carry no group and are not held to
+this lead. Only the readers send skip tokens, in a MERGE run table (section
+5.8), and the generator's stream has no skip field. A reader sends a skip
+token either in its element stream or on its token lane (side\_), which runs
+beside the elements, so that a token and an element of another way can enter
+the sorter in the same cycle. The sorter writes a lane token into the way's
+run window as a skip record, like a skip token of the element stream. The
+readers reserve window space by credits, so the sorter holds rda_ready and
+rdb_ready high through the descriptor and never lowers them for window
+space.
 
 4.7 Sorter to ALU
 -----------------
@@ -586,18 +593,20 @@ Output buffer      two entries, the array stops on a registered almost-full
 5.2 Run windows, run records and credits
 ----------------------------------------
 
-Way w owns 64 entries of run-buffer macro w/2 (addresses 64 (w mod 2) to
-64 (w mod 2) + 63). The macro word holds the element alone. The runs of each
-way are kept in four run records in flops beside the macro, each holding the
-run's group tag, the window address of its last element and a closed flag.
-The loader opens a record with a run's first element and closes it with the
-element marked last. The refill compares its read pointer with the end
-pointer of the record being read, and so marks the last element of each run
-as it passes to the leaf. A skip token takes a record of its own, which is
-opened and closed at once with a skip flag and holds no window entry. Four
-records a way are enough, because a way receives at most one run or skip
-token a group, in increasing group order, and none is more than three groups
-ahead of the group being emitted.
+Way w owns 64 entries of run-buffer macro w/2 (addresses 64 (w mod 2) to 64
+(w mod 2) + 63). The macro word holds the element alone. The runs of each
+way are kept in six run records in flops beside the macro, each holding the
+run's group tag, the window address of its last element and a skip flag. The
+loader opens a record with a run's first element and closes it with the
+element marked last, so every record but the open one is closed. The record
+pointers count modulo six, with a wrap bit that tells a full set from an
+empty one. The refill compares its read pointer with the end pointer of the
+record being read, and so marks the last element of each run as it passes to
+the leaf. A skip token takes a record of its own, which is opened and closed
+at once with a skip flag and holds no window entry. Six records a way are
+enough, because a way receives at most one run or skip token a group, in
+increasing group order, and none is more than five groups ahead of the group
+being emitted (section 4.6).
 
 Window space is guarded in two ways. The generator sees a registered ready
 that falls while any window is full, counting every entry from the loader to
@@ -707,18 +716,21 @@ released cell.
 
 The compared key is {group tag, row, column, way}. Group tags are compared
 modulo 8 by the sign of their 3-bit difference. This is exact, because no
-element or hole is more than three groups ahead of the group being emitted.
-The next group's elements therefore sort behind the current group, and the
-array never drains between groups. A hole at the start of a group sorts
-ahead of every element of that group. Waiting holes (section 5.6) compare
-equal among themselves within a group, whatever their way, so the order in
-which they were made is always sorted. A resting cell sorts behind every
-element, hole and skip cell, whatever its bound, and resting cells among
-themselves in the order in which they came to rest. A cell of an ended way
-sorts behind every other cell, and ended cells among themselves in way
-order. Equal keys leave in way order, and within a way in run order. The
-order of equal keys, and with it every FP32 sum, does not depend on when an
-element arrived.
+element or hole in the array is more than three groups ahead of the group
+being emitted. A run that a reader sends more than three groups ahead
+follows the way's run of the group before (section 4.6), and the way's next
+entry enters the array only when its earlier element reaches cell 0, so the
+run's elements enter at most one group ahead of cell 0. The next group's
+elements therefore sort behind the current group, and the array never drains
+between groups. A hole at the start of a group sorts ahead of every element
+of that group. Waiting holes (section 5.6) compare equal among themselves
+within a group, whatever their way, so the order in which they were made is
+always sorted. A resting cell sorts behind every element, hole and skip
+cell, whatever its bound, and resting cells among themselves in the order in
+which they came to rest. A cell of an ended way sorts behind every other
+cell, and ended cells among themselves in way order. Equal keys leave in way
+order, and within a way in run order. The order of equal keys, and with it
+every FP32 sum, does not depend on when an element arrived.
 
 5.6 Holes, groups and end tokens
 --------------------------------
@@ -898,16 +910,20 @@ emitted, and every run that ends finds its successor already in its window.
 
 In MERGE, ADD and EMUL the gate opens 6 cycles after every way is primed. A
 way is primed when its window holds 48 entries, when the entry after its
-first run has been loaded, when a skip token for it has been loaded, or when
-it has ended. A way whose first run lies four or more groups ahead is primed
-by its first skip token. A way with a short first run waits for the entry
-after it, because the run's last element can otherwise leave the array
-before the next run arrives. The hole that it leaves would reach cell 0 at
-the first change of group and cost an output cycle there. A source may hold
-that entry back until its group is emitted (section 4.6), so the gate also
-opens 96 cycles after every way has been primed or has loaded its first run.
-The 6 cycles let the entry that primed the last way reach its leaf before
-that way's first element can leave the array.
+second run has been loaded, when a skip token for it has been loaded, or
+when it has ended. A way whose first run lies four or more groups ahead is
+primed by its first skip token. A way with short first runs waits for the
+entry after its second run, because a run's last element can otherwise leave
+the array before the next run arrives. The hole that it leaves would reach
+cell 0 at a change of group and cost output cycles there. The first elements
+of the second run often share a beat with the end of the first run and
+arrive with it, while the rest of the second run and the third run need
+requests of their own, so the entry after the first run alone would open the
+gate about a read round trip too early. A source may hold that entry back
+until its group is emitted (section 4.6), so the gate also opens 96 cycles
+after every way has been primed or has loaded its first run. The 6 cycles
+let the entry that primed the last way reach its leaf before that way's
+first element can leave the array.
 
 A way that the array drains alone after the opening is refilled only behind
 the beats that its reader has already queued for its other ways, because a
@@ -965,13 +981,17 @@ on every way      cycles            cycles            cycles            cycles
 The figures are the FIGURE merge_fixed_latency lines of the full run of the
 merge unit testbench of commit 5829aac on the RTL of commit d4d66a6, seed 1.
 From 64 to 100 groups the delay grows by 148 cycles at 10 cycles and by 196
-at 40, 4.1 and 5.4 cycles a group, against the 3 and 6.5 of the estimate.
-Up to 8 groups the delay is set by the priming of the ways, the depth of 48
-and the wait for the entry after a short first run, and each table draws
-runs of its own, so these tables do not order by their stretch. Against
-the depth of 24 (RTL of commit 1b7c3a5) the first element of the skewed tables moves by -2 to 13 cycles, and that
-of the tables with runs on every way by -53 to 154 cycles, at read
-latencies of 10 to 45 cycles.
+at 40, 4.1 and 5.4 cycles a group, against the 3 and 6.5 of the estimate. Up
+to 8 groups the delay is set by the priming of the ways, the depth of 48 and
+the wait for the entry after a short first run, and each table draws runs
+of its own, so these tables do not order by their stretch. Against the depth
+of 24 (RTL of commit 1b7c3a5) the first element of the skewed tables moves
+by -2 to 13 cycles, and that of the tables with runs on every way by -53 to
+154 cycles, at read latencies of 10 to 45 cycles. The wait for the entry
+after a way's second run moves the first element of the stretch tables 34 to
+87 cycles later than the wait for the entry after the first run (merge unit
+testbench, seed 1, RTL of commits 250e20b and f5d208a), and these cycles
+lengthen the input span alone.
 
 5.8 Reader refill in MERGE
 --------------------------
@@ -1044,25 +1064,26 @@ that beat leave the generator well ahead of the rest, and the gap counts
 against the sorter's input rate.
 
 In a MERGE run table reader A sweeps the whole table ahead of the ways, in
-requests of up to eight beats, with at most three requests in flight. A group
-closes when the sweep has read its k entries, or when the table ends inside
-it. A closing group normally gets one bit in a ring of 16 groups, written at
-the sweep pointer (5 bits, counted modulo 32), which then moves on by one.
-The bit is set when the length of any of the group's entries is not zero.
-Entries past the end of the table in its last beat are counted too, which
-can only mark a last group as holding a run. Reader A also keeps the gap
-count (2 bits, held at 2), the number of groups without a run written into
-the ring since the last group with one. A second ring of 16 bits, written
-beside the first, marks a group as short when every one of its k entries
-holds one to four elements. The group that the end of the table closes
-inside its last beat is never marked short. A third ring holds k bits a
-group, one a way, set when the way's own entry in the group is not empty.
-Every entry of the table's last beat, and every way of the group that the
-end of the table closes inside its last beat, is marked as not empty,
-because entries past the end are not known there, so steps there find the
-end of the table as they do without the ring. Reader B takes the rings, the
-sweep pointer and the fold record below from reader A, so both readers tag
-groups alike.
+requests of up to eight beats, with at most three requests in flight. A
+group closes when the sweep has read its k entries, or when the table ends
+inside it. A closing group normally gets one bit in a ring of 16 groups,
+written at the sweep pointer (5 bits, counted modulo 32), which then moves
+on by one. The bit is set when the length of any of the group's entries is
+not zero. Entries past the end of the table in its last beat are counted
+too, which can only mark a last group as holding a run. Reader A also keeps
+the gap count (2 bits, held at 2), the number of groups without a run
+written into the ring since the last group with one. A second ring of 16
+bits, written beside the first, marks a group as short when every one of its
+k entries holds one to four elements. The group that the end of the table
+closes inside its last beat is never marked short. A third ring holds k bits
+a group, one a way, set when the way's own entry in the group is not empty.
+Every word of the table's last beat that lies past the end of the table, and
+every way of the group that the end of the table closes inside its last
+beat, is marked as not empty, because entries past the end are not known
+there, so steps there find the end of the table as they do without the ring.
+The words past the end follow from the low two bits of the table's length
+and of its word address. Reader B takes the rings, the sweep pointer and the
+fold record below from reader A, so both readers tag groups alike.
 
 The ring must keep the bit of every group from the ring pointer of the
 slowest way up to the last group that the requests in flight can close. The
@@ -1111,26 +1132,26 @@ ring until the slowest way has passed the first stretch's position, and the
 sweep waits there. Once the record is free, the following groups of the
 second stretch fold into it again.
 
-A group with no run on any way takes no group tag. The tag of a group is
-the number of earlier groups that hold a run, modulo 8, and the sorter and
-the writer never see the other groups. Each way keeps a ring pointer (5
-bits), the tag of the group at its pointer (3 bits), a table cursor (the
-index of its entry in the group at its pointer), a fold flag and a
-table-end flag. The
-way moves through the ring by passes of the issue pipeline. Every step waits
-until the group at its ring pointer has been swept, that is, until the ring
-pointer differs from the sweep pointer. Once the sweep has ended, a step past
-the last swept group reads nothing and finds no entry. At a group with a run
-on some way a step reads its own entry in a one-beat request, the tag moves
-on by one and the cursor by k. A way steps to such a group only while ((tag
-- sort_group) mod 8) <= 4, or 6 for the slot steps of a way alone on its
-reader (see below), so its tags never wrap. A way whose ring pointer
-is the valid fold record's position and whose fold flag is clear first makes
-a fold step. The fold step reads nothing, adds the record's skip to the
-cursor, sets the fold flag and leaves the ring pointer and the tag where
-they are, and it is selected like any other step of the way. The next step
-at that position reads the entry of the group after the folded groups, and
-every step that moves the ring pointer clears the flag.
+A group with no run on any way takes no group tag. The tag of a group is the
+number of earlier groups that hold a run, modulo 8, and the sorter and the
+writer never see the other groups. Each way keeps a ring pointer (5 bits),
+the tag of the group at its pointer (3 bits), a table cursor (the index of
+its entry in the group at its pointer), a fold flag and a table-end flag.
+The way moves through the ring by passes of the issue pipeline. Every step
+waits until the group at its ring pointer has been swept, that is, until the
+ring pointer differs from the sweep pointer. Once the sweep has ended, a
+step past the last swept group reads nothing and finds no entry. At a group
+with a run on some way a step reads its own entry in a one-beat request, the
+tag moves on by one and the cursor by k. A way steps to such a group only
+while ((tag - sort_group) mod 16) <= 4, or 10 for the slot steps of a way
+alone on its reader through groups with its own run (see below), so its tags
+never wrap. A way whose ring pointer is the valid fold record's position and
+whose fold flag is clear first makes a fold step. The fold step reads
+nothing, adds the record's skip to the cursor, sets the fold flag and leaves
+the ring pointer and the tag where they are, and it is selected like any
+other step of the way. The next step at that position reads the entry of the
+group after the folded groups, and every step that moves the ring pointer
+clears the flag.
 
 Groups without a run take neither a read nor a tag. A way steps over such a
 group in one pass of the issue pipeline, under the tag lead and the rules
@@ -1145,17 +1166,19 @@ section 4.6.
 
 A group with runs only on other ways is passed in the same way. A way whose
 bit in the third ring is clear steps over the group without a read, and its
-tag and cursor move on. A way that owes an entry does not pass such a
-group, because the tag of an owed entry is counted back from the way's
-next group. A way without a run passes two such groups in one step where
-both are swept and its next group is at most three tags ahead of
-sort_group. While the ring has room for a sweep request, a way whose only
+tag and cursor move on. A way that owes an entry does not pass such a group,
+because the tag of an owed entry is counted back from the way's next group.
+A way without a run passes two such groups in one step where both are swept
+and its next group is at most three tags ahead of sort_group. While the ring
+has room for a sweep request, and once the sweep has ended, a way whose only
 step is such a pass has the lowest refill priority, so that a heavy way's
-data requests are not selected behind the passes of its reader's empty
-ways. The third ring spares every empty way the read of its own entry in
-every group, which would cost one table entry a way a group in a round trip
-of about L + 18 cycles and k entry beats a group on the port beside the
-data.
+data requests are not selected behind the passes of its reader's empty ways.
+In a table shorter than the ring the sweep ends early and leaves no room,
+and the passes, which hold full credit, would otherwise go ahead of the
+heavy way's data request after every move of sort_group. The third ring
+spares every empty way the read of its own entry in every group, which would
+cost one table entry a way a group in a round trip of about L + 18 cycles
+and k entry beats a group on the port beside the data.
 
 In the following example at k = 12, groups 0 to 5 and 106 onwards hold runs
 and groups 6 to 105 are empty on every way. Groups 6 and 7 take ring
@@ -1199,15 +1222,21 @@ counts the entries that it owes in 3 bits.
 
 The slot's way may step again while it owes or holds slot entries, up to
 four in all, if the reader's other ways have no run in the group at its ring
-pointer (at its last swept group while that group is not yet swept). Such
-a way steps up to six tags ahead of sort_group. Otherwise the slot holds one
+pointer (at its last swept group while that group is not yet swept). Such a
+way steps through groups with its own run up to ten tags ahead of
+sort_group, and through other groups up to four. Its table position then
+counts modulo 16 against a copy of sort_group that each reader widens to 4
+bits from the moves of sort_group, and its entries take the lower 3 bits. An
+entry more than six tags ahead follows the way's entries of every group
+before it, so it becomes the way's run no more than six tags ahead, and the
+tags of the run and of its data stay exact. Otherwise the slot holds one
 entry, as in the rest of this section, because deeper steps come ahead of
 the light ways' steps in the heavy tables of section 13.7 and cost them
 output. Only a way's first slot step has the priority of a way with a run
 that may step (below). A way alone on its reader then reads its entries
-several groups ahead and its data requests follow each other without a
-table round trip between its runs, where one entry ahead gave a group about
-every L + 14 cycles.
+several groups ahead and its data requests follow each other without a table
+round trip between its runs, where one entry ahead gave a group about every
+L + 14 cycles.
 
 A way whose current run has more than four elements left to request, more
 than one beat holds, steps while the run lasts, if the slot is free and the
@@ -1215,21 +1244,23 @@ way does not hold the park. The entry that it reads goes into the slot. In
 the cycle after the commit of the run's last data request the slot is
 written as the way's current run, with the issue pipeline held for that
 cycle, which keeps the slot's select off the address adder of the commit.
-The data requests go on without a table read between the runs. If the
-slot's entry arrives after the commit of the run's last data request, it is
-written to the way on arrival like any other entry, in the cycle that holds
-the issue pipeline for every table entry, and the slot is free again. A way
-that may step and also has data to request makes the step first, so the
-slot step goes ahead of the first data request of its run. A way that finds
-the slot taken reads its next entry after its run. A way with a run that may
-step is selected ahead of every other candidate of its reader, and among
-such ways the order of the data requests applies (emptiest windows first,
-round robin among them), so a heavy way with a fuller window than the
-light ways makes its slot step ahead of their steps and requests (section
-13.7). A run of four
-elements or fewer is requested whole once its entry is written, so a step
-ahead of it would only delay that request by the three stages of the
-pipeline and hold the slot from a way with a longer run.
+The data requests go on without a table read between the runs. If the slot's
+entry arrives after the commit of the run's last data request, it is written
+to the way on arrival like any other entry, in the cycle that holds the
+issue pipeline for every table entry, and the slot is free again. A way that
+may step and also has data to request makes the step first, so the slot step
+goes ahead of the first data request of its run. A way alone on its reader
+that already holds or owes slot entries and has 32 or more elements left to
+request makes its data request first, because each deeper step would hold
+its data requests by four cycles. A way that finds the slot taken reads its
+next entry after its run. A way with a run that may step is selected ahead
+of every other candidate of its reader, and among such ways the order of the
+data requests applies (emptiest windows first, round robin among them), so a
+heavy way with a fuller window than the light ways makes its slot step ahead
+of their steps and requests (section 13.7). A run of four elements or fewer
+is requested whole once its entry is written, so a step ahead of it would
+only delay that request by the three stages of the pipeline and hold the
+slot from a way with a longer run.
 
 A way without a run that owes one entry steps once more, for the entry
 after it, if the park is free, the way does not wait for the slot, and the
@@ -1633,39 +1664,38 @@ Table                       10         20         30         37         40
 runs on every way           1.000      1.000      1.000      1.000      1.000
 3, 4 or 8 groups empty on   1.000      1.000      1.000      1.000      1.000
 every way, first or middle
-skewed, heavy way on        1.000      1.000      0.999 to   section    section
-either reader                                     1.000      13.6       13.6
+skewed, heavy way on        1.000      1.000      1.000      section    section
+either reader                                                13.6       13.6
 ==========================  =========  =========  =========  =========  =========
 
-The skewed table merges at one element a cycle, less 0.2%, up to a read
-latency of 30 cycles, which is the latency that the MERGE refill is sized
-for. Its rates above that knee are given in section 13.6. Groups empty on
-every way take no tag (section 5.8), so a stretch of 3 to 8 of them costs
-no cycle of output. It delays only the first element when it comes first
-(section 5.7).
+The skewed table merges at one element a cycle up to a read latency of 35
+cycles, above the 30 cycles that the MERGE refill is sized for, because its
+heavy way's runs follow one another and its data goes up to five groups
+ahead (section 4.6). Its rates above that knee are given in section 13.6.
+Groups empty on every way take no tag (section 5.8), so a stretch of 3 to 8
+of them costs no cycle of output. It delays only the first element when it
+comes first (section 5.7).
 
-Above 30 cycles the heavy way's reader runs out of beats and the heavy way
-out of credits together. At 37 cycles the reader has no free beat in most
-cycles, the heavy way has 8 to 12 credits and 9 window entries, and its
-requests have shrunk to one beat every fourth cycle, which carries exactly
-one element a cycle. The light ways' beats and the start of each request
-then take turns that the window cannot make up, and it runs dry for a few
-cycles now and then (longest gaps of 8 to 12 cycles at 37 in the merge
-unit testbench). The loop of the
-table above holds L + 13 of the way's 64 credits and (L + 11) / 4 of the
-reader's 16 beats, 43 credits and 10.25 beats at 30 cycles. The rest is
-taken by the light ways' beats and by requests that claim all their beats
-and credits at once, and from 33 cycles on it no longer covers them. More
-beats alone would not move the knee, because the 64 credits are bounded by
-the run-buffer macros.
-A MERGE run table with two or more empty runs in a row on one way, in
-groups that hold runs on other ways, sends a skip token at most every second
-group for that way. Where the way rests its tokens cost the array no cycle,
-and otherwise each costs one (sections 5.6 and 13.4).
-Tables of short runs are limited by the readers' table steps (section
-13.3). A heavy way with runs of 24 to 39 elements
-takes its next entry into the slot and the light ways take their second
-entry into the park (sections 5.8 and 13.7).
+Above that the heavy way's reader runs out of beats and the heavy way out of
+credits together. Its requests shrink to one beat every fourth cycle, which
+carries exactly one element a cycle. The light ways' beats and the start of
+each request then take turns that the window cannot make up, and it runs dry
+for a few cycles now and then (longest gaps of 2 to 4 cycles at 37 and 5 to
+8 at 40 in the merge unit testbench). The loop of the table above holds L +
+13 of the way's 64 credits and (L + 11) / 4 of the reader's 16 beats, 43
+credits and 10.25 beats at 30 cycles. The rest is taken by the light ways'
+beats and by requests that claim all their beats and credits at once, and
+from about 37 cycles on it no longer covers them. More beats alone would not
+move the knee, because the 64 credits are bounded by the run-buffer macros.
+A MERGE run table with two or more empty runs in a row on one way, in groups
+that hold runs on other ways, sends a skip token at most every second group
+for that way. Where the way rests its tokens cost the array no cycle, and
+otherwise each costs one (sections 5.6 and 13.4). Tables of short runs are
+limited by the readers' table steps (section 13.3). A table with every
+element on one way, in runs of 12 or more, merges at 0.999 or more up to 30
+cycles and at 0.989 or more at 37 (section 13.8). A heavy way with runs of
+24 to 39 elements takes its next entry into the slot and the light ways take
+their second entry into the park (sections 5.8 and 13.7).
 
 Partial products enter the sorter only in the MULTIPLY, so FIGURE
 sorter_in_per_cycle is the MULTIPLY's input rate, and FIGURE
@@ -2705,20 +2735,21 @@ holds the gapped tables of runs of one to 0.792 elements a cycle (0.80 less
 1%) at every latency, and every other short-run table to the bar of section
 5.9.
 
-The second bound holds for any request structure. A way's data request for
-group g + 3 can be selected once sort_group reaches g (section 4.6), and its
+The second bound holds for any request structure. A way with a run in
+every group follows on its earlier run, so its data request for group
+g + 5 can be selected once sort_group reaches g (section 4.6), and its
 elements reach the array about L + 15 cycles later (section 5.9, and two
-cycles through the leaf). In that time the sorter passes groups g to g + 2,
-3kR elements, so a table of short runs merges at most at
+cycles through the leaf). In that time the sorter passes groups g to g + 4,
+5kR elements, so a table of short runs merges at most at
 
-    3kR / (L + 15)
+    5kR / (L + 15)
 
-elements a cycle. At k = 12 that is 1.03 for runs of one at 20 cycles,
-0.80 at 30 and 0.69 at 37, and at least 1.38 for runs of two up to 37
-cycles. The lead follows from the sorter's four run records a way and its
-3-bit group tags (sections 5.2 and 5.5), which this bound does not change.
-Runs of one at 30 and 37 cycles therefore stay below one element a cycle,
-packed or gapped, and are listed misses of the bar.
+elements a cycle. At k = 12 that is 1.71 for runs of one at 20 cycles,
+1.33 at 30 and 1.15 at 37. The lead follows from the sorter's six run
+records a way and its 3-bit group tags (sections 5.2 and 5.5). Runs of one
+at 30 and 37 cycles stay below one element a cycle, packed or gapped, by
+the third bound and the readers' records below, and are listed misses of
+the bar.
 
 Table steps keep a lead of four tags (section 5.8), so the entries of group
 g + 4 are read no earlier than when sort_group reaches g. Their round trip
@@ -2736,7 +2767,7 @@ applies to the ways' own steps. Group steps keep a lead of six tags
     6kR / (2L + 28)
 
 elements a cycle, 1.06 for runs of one at 20 cycles, 0.82 at 30 and 0.70 at
-37, above the sorter's group lead. Neither lead binds runs of one read in
+37, below the sorter's group lead. Neither lead binds runs of one read in
 group steps, because the two records of a reader bind first. A record is
 held from its claim until its last beat has arrived and every way has
 taken its run, at least L + 6 cycles, so two records a reader pass at most
@@ -3069,12 +3100,13 @@ not attempted.
 13.6 Read latency beyond 30 cycles
 ----------------------------------
 
-A table whose heavy way carries long runs merges within 0.2% of one element
-a cycle up to a read latency of 30 cycles. Above it the heavy way runs out
-of its reader's beats and of its credits together, and more beats alone
-would not move the knee (section 5.9). A heavy way with short runs passes a
-group in more cycles than its run takes already below 30 cycles, with
-light ways on its reader (section 13.7) and alone (section 13.8).
+A table whose heavy way carries long runs merges at one element a cycle up
+to a read latency of 35 cycles, because its runs follow one another and its
+data goes up to five groups ahead (section 4.6). Above that the heavy way
+runs out of its reader's beats and of its credits together, and more beats
+alone would not move the knee (section 5.9). A heavy way with short runs
+passes a group in more cycles than its run takes already below 30 cycles,
+with light ways on its reader (section 13.7) and alone (section 13.8).
 
 The rates of the skewed tables, with one element on every other way, are
 listed in the following table, the least and greatest over heavy ways 0, 3,
@@ -3087,22 +3119,21 @@ of 160.
 Read latency   Merge unit          Tile testbench
 =============  ==================  ==================
 10 to 25       1.0000              1.0000
-30             0.9988 to 1.0000    0.9990 to 1.0000
-33             0.9931 to 0.9977    not run
-35             0.9889 to 0.9927    not run
-37             0.9810 to 0.9874    0.9865 to 0.9913
-40             0.9659 to 0.9702    not run
-45             0.9313 to 0.9408    not run
+30             1.0000              1.0000
+33             1.0000              not run
+35             1.0000              not run
+37             0.9950 to 0.9992    1.0000
+40             0.9795 to 0.9836    not run
+45             0.9395 to 0.9495    not run
 =============  ==================  ==================
 
-The tile testbench holds these tables to 0.98 at 37 cycles, where they pass.
-The merge unit testbench holds them to 0.99 up to 37 cycles, so heavy way 5
-at 35 cycles and all six tables at 37 are listed misses there.
+The tile testbench holds these tables to 0.98 at 37 cycles and the merge
+unit testbench to 0.99 up to 37 cycles, and both pass them.
 
 With the other ways empty the knee comes later, because the empty ways read
 no entry and take no beat (section 5.8). Runs of 40 and 150 on one way alone
-merge at 0.995 or more at 37 cycles (section 13.8), and the table with every
-element on one way at 0.9905 and 0.9913 at 40 cycles (merge unit testbench,
+merge at 0.99 or more at 37 cycles (section 13.8), and the table with every
+element on one way at 0.9946 and 0.9950 at 40 cycles (merge unit testbench,
 full run, seed 1, heavy way 0 and 11). A table with runs on every way
 spreads its requests over both readers and merges at 1.0000 up to 45
 cycles in the same run.
@@ -3126,25 +3157,22 @@ heavy ways, are listed in the following table (full run, seed 1).
 ==========  ================  ================  ================
 Heavy run   20 cycles         30 cycles         37 cycles
 ==========  ================  ================  ================
-24          0.9859 to 1.0000  0.8151 to 0.9003  0.7216 to 0.7910
-28          1.0000            0.9150 to 0.9750  0.8178 to 0.8789
-32          1.0000            0.9815 to 0.9971  0.8993 to 0.9399
-33          1.0000            0.9846 to 1.0000  0.8734 to 0.9387
-36          1.0000            0.9973 to 1.0000  0.9238 to 0.9641
-39          1.0000            0.9988 to 1.0000  0.9434 to 0.9804
+24          0.9947 to 1.0000  0.8669 to 0.9032  0.7547 to 0.7977
+28          1.0000            0.9341 to 0.9689  0.8309 to 0.8991
+32          1.0000            0.9957 to 1.0000  0.9101 to 0.9477
+33          1.0000            1.0000            0.9312 to 0.9631
+36          1.0000            1.0000            0.9678 to 0.9779
+39          1.0000            1.0000            0.9547 to 0.9852
 ==========  ================  ================  ================
 
-Of these 108 tables, 51 miss the bar in seed 1: runs of 24 on ways 0 and
-6 at 20 cycles, every table of runs of 24 and 28 and the runs of 32 and 33 on way 0
-at 30 cycles, and 35 of the 36 tables at 37 cycles. In seed 5 runs of 36 on way 5 also
-miss at 20 cycles (0.9869, ten cycles lost in one gap), which was not
-traced. In the tile testbench
-runs of 24 on way 0 miss at 20 cycles, runs of 24 and 28 on both heavy
-ways, runs of 32 on way 11 and runs of 33 on way 0 at 30 (kinds run, seed
-1). The fp32 run's table of runs of 24 on
-way 6 with one element on every other way gives 0.9885 at 20 cycles (seed
-1), below the bar, because the heavy way reads only one entry ahead where
-its reader's other ways have runs (see below).
+Of these 108 tables, 44 miss the bar in seed 1: every table of runs of 24
+and 28 at 30 cycles, and 32 of the 36 tables at 37 cycles. In seed 5 runs of
+36 on way 5 also miss at 20 cycles (0.9869, ten cycles lost in one gap),
+which was not traced. In the tile testbench runs of 24 and 28 on both heavy
+ways miss at 30 cycles (kinds run, seed 1). The fp32 run's table of runs of
+24 on way 6 with one element on every other way gives 0.9773 at 20 cycles
+(seed 1), below the bar, because the heavy way reads only one entry ahead
+where its reader's other ways have runs (see below).
 
 The light ways of the heavy way's reader set both limits of these tables.
 Because they hold a run in every group, the slot holds one entry of the
@@ -3194,10 +3222,10 @@ of the merge unit testbench above.
 Heavy run   Heavy way         Light ways,       Measured
                               heavy reader
 ==========  ================  ================  ================
-24          0.795             0.865             0.8151 to 0.9003
-28          0.886             0.964             0.9150 to 0.9750
-32          0.977             above 1           0.9815 to 0.9971
-33          1.000             above 1           0.9846 to 1.0000
+24          0.795             0.865             0.8669 to 0.9032
+28          0.886             0.964             0.9341 to 0.9689
+32          0.977             above 1           0.9957 to 1.0000
+33          1.000             above 1           1.0000
 ==========  ================  ================  ================
 
 At 37 cycles the heavy way's bound lies below one element a cycle for every
@@ -3210,18 +3238,19 @@ P = 1) and for the other reader (W = 6, P = 2).
 Heavy run   Heavy way   Light ways,       Light ways,       Measured
                         heavy reader      other reader
 ==========  ==========  ================  ================  ================
-24          0.686       0.756             0.836             0.7216 to 0.7910
-28          0.765       0.843             0.932             0.8178 to 0.8789
-32          0.843       0.929             above 1           0.8993 to 0.9399
-33          0.863       0.951             above 1           0.8734 to 0.9387
-36          0.922       above 1           above 1           0.9238 to 0.9641
-39          0.980       above 1           above 1           0.9434 to 0.9804
+24          0.686       0.756             0.836             0.7547 to 0.7977
+28          0.765       0.843             0.932             0.8309 to 0.8991
+32          0.843       0.929             above 1           0.9101 to 0.9477
+33          0.863       0.951             above 1           0.9312 to 0.9631
+36          0.922       above 1           above 1           0.9678 to 0.9779
+39          0.980       above 1           above 1           0.9547 to 0.9852
 ==========  ==========  ================  ================  ================
 
-Rates over the output span can exceed the heavy way's bound (0.9003 with
-heavy way 3 at 30 cycles, against 0.795 for runs of 24), because the span
+Rates over the output span can exceed the heavy way's bound (0.9032 with
+heavy way 9 at 30 cycles, against 0.795 for runs of 24), because the span
 leaves out the start. The heavy way's first runs are read before the first
-element goes out, which gives it a head start of about two groups in a
+element goes out, and the start gate waits for the entry after its second
+run (section 5.7), which gives it a head start of about two groups in a
 table of 16, and the span rate can then reach about 16 / 14 of the steady
 state. A table whose steady state lies just below one element a cycle can
 therefore pass the bar, so the steady state is given by the bounds and not
@@ -3234,10 +3263,9 @@ cycle there. At 20 cycles the heavy way passes a group in about 34 cycles,
 one less than the shortest group of 35, so neither bound limits runs of 24
 there, but a group in which the heavy way's entry comes two cycles late
 costs output. On reader A the sweep's third request can take the port from
-the heavy way in such a group (section 5.8). The lost cycles of these
-tables, 8 and 7 in the merge unit testbench for heavy ways 0 and 6 at 20
-cycles, are all holes with an entry in the leaf, and were not traced
-further.
+the heavy way in such a group (section 5.8). The few cycles that these
+tables lose at 20 cycles (0.9947 at worst in the merge unit testbench) were
+not traced.
 
 In the following example of the slot step's priority the read latency L is
 30 cycles and the heavy way has runs of 24 elements. Its run of group g was
@@ -3276,43 +3304,60 @@ times, and the table merges at 1.0000.
 ----------------------------------
 
 A table in which one way carries a run of R elements in every group and the
-other ways are empty is limited by the sorter's lead of section 4.6. Data
-of group sort_group + 3 can be requested only once sort_group has reached
-its group, so the three groups ahead, 3R elements, must cover the data
-round trip of about L + 11 cycles and the sorter's own stages, about
-L + 15 cycles in all, and such a table merges at most at about
+other ways are empty needs the way's data and table entries far ahead of
+its output. From a move of sort_group to the first output of the group that
+it admits, a data request takes about L + 20 cycles, and the entry of that
+group's run must have arrived before the request, one round trip of about
+L + 14 cycles earlier. The way's runs follow one another, so it requests
+data up to five groups ahead of sort_group (section 4.6), and as the only
+way of its reader with a run it reads its entries up to ten groups ahead
+(section 5.8). One element a cycle then needs
 
-    3R / (L + 15)
+    5R >= L + 20    and    10R >= 2L + 34
 
-elements a cycle, 1.03 for runs of 12 at 20 cycles, 0.80 at 30 and 0.69 at
-37. The way's entries are read at most six tags ahead through the slot
-queue (section 5.8), which adds the entry round trip of about L + 14 cycles
-in front of the data requests. The lead follows from the sorter's 3-bit
-group tags and its four run records a way (sections 5.2 and 5.5), which
-leave no room for a longer lead of data ahead of sort_group.
+which runs of 12 meet up to 40 and 43 cycles. The slot's four entries
+cover an entry round trip of up to 4R cycles, 48 for runs of 12, so runs of
+12 reach that limit at about 34 cycles and lose a few cycles at 37. The
+lead of five takes the six run records a way of section 5.2.
 
-The fp32 run of the tile testbench (seed 1) runs such tables on heavy way 3
-(reader A) and heavy way 11 (reader B) with runs of 12, 24, 40 and 150, in
-16 groups of 12 runs. Their rates are listed in the following table, way 3
+Three rules keep such a table free of other losses, also at latencies
+where the leads do not bind. They are listed below with the loss that each
+avoids.
+
+1. Once the sweep has ended, the passes of the reader's empty ways, which
+   hold full credit, have the lowest refill priority (section 5.8). In a
+   table shorter than the sweep ring they would otherwise go ahead of the
+   lone way's data request after every move of sort_group, 8 to 19 cycles
+   at 10 cycles.
+2. Only the words past the end of the table in its last beat count as the
+   ways' own (section 5.8). The empty ways would otherwise read their
+   entries of the last group, at most four tags ahead, and keep their rest
+   bounds a group behind, which would hold back the lone way's last groups
+   by 9 to 22 cycles at 37 cycles.
+3. A way with short first runs is primed by the entry after its second run
+   (section 5.7). The first elements of the second run share a beat with
+   the end of the first, and the gate would otherwise open about a read
+   round trip before the rest of that run, which would cost the second and
+   third groups 4 to 25 cycles.
+
+The fp32 run of the tile testbench runs such tables on heavy way 3 (reader
+A) and heavy way 11 (reader B) with runs of 12, 24, 40 and 150, in 16 groups
+of 12 runs, and the one-way run repeats them after the groups run. The
+rates of the fp32 run (seed 1) are listed in the following table, way 3
 first and way 11 second.
 
 =====  ===============  ===============  ===============  ===============
 R      10 cycles        20 cycles        30 cycles        37 cycles
 =====  ===============  ===============  ===============  ===============
-12     0.9143 / 0.8649  0.8067 / 0.8000  0.6982 / 0.6598  0.6421 / 0.6508
-24     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9821 / 0.9505
-40     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9953 / 0.9953
-150    not run          not run          0.9979 / 0.9979  0.9950 / 0.9950
+12     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9897 / 0.9948
+24     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9897 / 0.9948
+40     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9969 / 0.9969
+150    not run          not run          0.9992 / 0.9992  0.9963 / 0.9963
 =====  ===============  ===============  ===============  ===============
 
-Runs of 12 miss the bar at every latency. The bound above lies below one
-element a cycle for them from about 21 cycles on, and the rates at 30 and 37
-cycles lie 0.04 to 0.14 below it. At 10 and 20 cycles the bound is not
-reached, and the losses there (18 and 30 cycles of 192 elements at 10
-cycles) were not traced. Runs of 24 on way 11 miss at 37 cycles (0.9505,
-seed 1), where the lead of three groups, 72 elements, leaves about 20
-cycles over the data round trip, and way 3 passes there (0.9821 against
-the bar of 0.98). Why reader B's table loses more was not traced.
+Every table meets the bar. The one-way run passes all 28 of its tables in
+seeds 1 to 3, the lowest being 0.9846 for runs of 12 on way 3 at 37 cycles
+(seed 2).
 
 14. Verification plan
 =====================
