@@ -668,10 +668,10 @@ Views                  Every view of section 11 is new, because the tile was
                        built again from synthesis. The chip is timed again
                        with the new models and clock latencies (section
                        12.4).
-Test program           The 31,577 scan flops form 12 chains of 2,631 and
-                       2,632 flops, where release 1.1 had 30,080 in chains
-                       of 2,506 and 2,507. One load or unload takes 2,632
-                       cycles (26.32 µs at 100 MHz). The patterns must be
+Test program           The 31,841 scan flops form 12 chains of 2,653 and
+                       2,654 flops, where release 1.1 had 30,080 in chains
+                       of 2,506 and 2,507. One load or unload takes 2,654
+                       cycles (26.54 µs at 100 MHz). The patterns must be
                        generated again.
 Ports and protocol     A descriptor keeps the MEM_BASE_HI value that the
                        register held when it started, also across a
@@ -701,8 +701,13 @@ readers keep up to three sweep requests in flight, fold a stretch of
 run-less groups out of the ring, select a way's slot step ahead of the
 other requests of its reader, and read the entries of a group of short
 runs in one request into a group record. The sorter takes further skip
-tokens of an empty way as bounds outside its insertion array (abacot-smt
-specification, sections 5.4 to 5.8 and 13). The lowest rates of the MERGE
+tokens of an empty way as bounds outside its insertion array. A way's
+data may go up to five groups ahead of the sorter, with six run records a
+way, and a way alone on its reader reads its entries up to ten groups
+ahead. Every result run that a MERGE writes now ends at its group's end,
+where the sorter had joined two groups into one run-table entry when a
+group's only element ended its way's run (abacot-smt specification,
+sections 4.7, 5.4 to 5.8 and 13). The lowest rates of the MERGE
 tables of the known limits, in elements a cycle, are listed in the
 following table for release 1.1 and for this build. Release 1.1's rates
 are those of the run record of the MERGE tables (section 7), and this
@@ -711,24 +716,24 @@ build's are those of the record run's bench check with seed 1.
 ==============================  ===========  ===========  ===========  ===========
 Table                           1.1, 20      Next, 20     1.1, 30      Next, 30
 ==============================  ===========  ===========  ===========  ===========
-heavy runs of 24                0.8803       0.9902       0.7371       0.7986
-heavy runs of 28                0.9584       1.0000       0.8041       0.9201
-heavy runs of 32                0.9206       1.0000       0.8672       0.9773
-heavy runs of 33 to 39          1.0000       1.0000       0.9293       0.9806
+heavy runs of 24                0.8803       0.9951       0.7371       0.8437
+heavy runs of 28                0.9584       1.0000       0.8041       0.9227
+heavy runs of 32                0.9206       1.0000       0.8672       0.9971
+heavy runs of 33 to 39          1.0000       1.0000       0.9293       0.9980
 64 groups empty, middle         0.7493       1.0000       0.6771       1.0000
-100 groups empty, middle        0.5910       1.0000       0.4913       0.9991
-every element on one way        0.9786       1.0000       0.9767       0.9962
-run of 24 rotating              0.5815       0.6931       0.4181       0.5460
-runs of 1                       0.2809       0.6833       0.2302       0.5639
-runs of 2                       0.5565       1.0000       0.4582       0.9783
+100 groups empty, middle        0.5910       1.0000       0.4913       1.0000
+every element on one way        0.9786       1.0000       0.9767       0.9981
+run of 24 rotating              0.5815       0.9071       0.4181       0.7842
+runs of 1                       0.2809       0.6443       0.2302       0.6154
+runs of 2                       0.5565       1.0000       0.4582       1.0000
 runs of 3                       0.8288       1.0000       0.6813       1.0000
 runs of 4                       1.0000       1.0000       0.9057       1.0000
 ==============================  ===========  ===========  ===========  ===========
 
 Of the 96 tables at 10, 20, 30 and 37 cycles, 60 miss the bar of 0.99
-(0.98 at 37 cycles) on release 1.1 and 23 on this build: runs of one at
-every latency, runs of two at 30 and 37 cycles, the rotating run at every
-latency and heavy runs of 24 to 33 at 30 cycles. The tables of runs of one
+(0.98 at 37 cycles) on release 1.1 and 16 on this build: runs of one at
+every latency, the rotating run at every latency and heavy runs of 24 and
+28 at 30 cycles. The tables of runs of one
 on beats of their own are held to 0.792, the read port's bound less 1%.
 Stretches of groups empty on every way at the start merge at 1.0000 in
 both. The read latency that the MERGE refill is sized for is 30 cycles.
@@ -775,7 +780,7 @@ grid, power and IR drop checks, and the fill of the final stage, include
 them. Sign-off passed those groups on the main branch's layout of commit
 682cbbb, which holds the same spare gates (static IR drop 2.11% on VSS),
 and its power and timing groups on this build with the spare flops. Every
-spare is out of the scan chains, which hold the 31,577 synthesized flops.
+spare is out of the scan chains, which hold the 31,841 synthesized flops.
 The spare gates are out of the clock trees, because the clock pin of each
 spare clock gate is tied low, and a fix that uses one connects it to a
 clock net.

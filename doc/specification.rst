@@ -287,9 +287,11 @@ cells and 30,503 flops (commit 21967f8). The readers' entry queue and
 token lane and the generator's row store (sections 4.6, 5.8 and 5.9)
 bring it to 109,306 logic cells and 31,577 flops (commit b0fd31c, record
 run of sign-off). The six run records a way and the longer data and entry
-leads of a way alone (sections 4.6, 5.2 and 5.8) bring it to 110,780 logic
-cells and 31,837 flops (commit 250e20b), 780 above the planned size below.
-By unit the sorter adds 468 cells, reader A 304 and reader B 320.
+leads of a way alone (sections 4.6, 5.2 and 5.8), with the sorter's closing
+of open groups (section 5.6), bring it to 110,746 logic cells and 31,841
+flops (commit 5ba5376, record run of sign-off), 746 above the planned size
+below and within sign-off's size limit of 1.5 times it. By unit the sorter
+adds about 470 cells, reader A 300 and reader B 320.
 Neither padding nor removal of function is used to close the gap to the
 requirement. The hold buffers of the macro inputs are added in layout and
 are not in these counts (section 11.2).
@@ -2483,7 +2485,7 @@ its kinds run, at 10, 20, 30 and 37 cycles of read latency, and holds each to
 one on beats of their own are held to the port's bound less 1%, 0.792
 (section 13.3), and heavy runs are not run at 37 cycles. Tables that miss
 stay in the testbench as listed misses of the sign-off. In the sign-off
-bench check (kinds run, seed 1) 23 of the 96 tables miss. Their rates, and
+bench check (kinds run, seed 1) 16 of the 96 tables miss. Their rates, and
 those of the table with every element on one way, are listed in the
 following table. Where a cell holds two rates, the first is that of way 0
 (the heavy way or the one way) or of packed runs, and the second that of
@@ -2492,46 +2494,51 @@ way 11 or of runs on beats of their own.
 ==============================  ===============  ===============  ===============  ===============
 Table                           10               20               30               37
 ==============================  ===============  ===============  ===============  ===============
-heavy runs of 24                1.0000 / 1.0000  0.9874 / 0.9941  0.8056 / 0.8259  not run
-heavy runs of 28                1.0000 / 0.9990  1.0000 / 1.0000  0.9235 / 0.9168  not run
-heavy runs of 32                1.0000 / 1.0000  1.0000 / 1.0000  0.9904 / 0.9847  not run
-heavy runs of 33                1.0000 / 1.0000  1.0000 / 1.0000  0.9768 / 1.0000  not run
-every element on one way        1.0000 / 1.0000  1.0000 / 1.0000  0.9943 / 0.9934  0.9878 / 0.9868
-run of 24 rotating              0.9821           0.9179           0.7763           0.7160
-runs of 1                       0.8649 / 0.6124  0.7619 / 0.6796  0.6124 / 0.5774  0.5371 / 0.5253
-runs of 2                       1.0000 / 1.0000  1.0000 / 1.0000  0.9759 / 0.9808  0.9446 / 0.9446
+heavy runs of 24                1.0000 / 1.0000  0.9951 / 0.9971  0.8631 / 0.8437  not run
+heavy runs of 28                1.0000 / 1.0000  1.0000 / 1.0000  0.9415 / 0.9227  not run
+every element on one way        1.0000 / 1.0000  1.0000 / 1.0000  0.9981 / 0.9990  0.9924 / 0.9924
+run of 24 rotating              0.9821           0.9071           0.7842           0.7133
+runs of 1                       0.9458 / 0.6254  0.8067 / 0.6443  0.6368 / 0.6154  0.5494 / 0.5267
 ==============================  ===============  ===============  ===============  ===============
 
-Every other table merges at 0.9974 or more: heavy runs of 36 and 39, runs of
-3 and 4, and the stretches of 64 and 100 groups empty on every way at the
+Every other table merges at 0.9971 or more: heavy runs of 32 to 39, runs of
+2 to 4, and the stretches of 64 and 100 groups empty on every way at the
 start and in the middle. The causes of the misses are given in sections
-13.3 (runs of one and two), 13.4 (the rotating run) and 13.7 (heavy runs).
+13.3 (runs of one), 13.4 (the rotating run) and 13.7 (heavy runs).
 
-These are the rates of the tables that seed 1 draws. Tables of the same
-kinds drawn with seeds 1 to 200, and at the sign-off's place in the random
-streams with seeds 1 to 100, merge at the lowest rates listed in the
-following table (runs/listed_miss_figures.rst, RTL of commit fdf50e3,
-which differs from the design only in the read arbiter's start of a
-MULTIPLY). The lowest rate still falls as draws are added, so it is not a
-bound.
+These are the rates of the tables that seed 1 draws. For every kind that
+misses the bar in seed 1 or in some draw, the following table gives its
+floor, which every table of the kind meets. It lies six standard
+deviations below the mean of the drawn tables and at least three below the
+lowest, rounded down to 0.01. The floors come from the tile testbench's
+draws with seeds 1 to 400 (600 for the one-way tables, 100 for the heavy
+runs with light ones), on the RTL of commit 5ba5376, and the draws of
+further seeds, which set no floor, were counted against them
+(runs/listed_miss_figures.rst). None of those fell below its floor.
 
-==================================  =======  =======  ======================
-Table                               Latency  Lowest   Draws below the bar
-==================================  =======  =======  ======================
-runs of 1, on beats of their own    37       0.4917   300 of 300
-runs of 2, on beats of their own    37       0.9231   300 of 300
-runs of 2, on beats of their own    20       0.9783   4 of 300
-run of 24 rotating                  37       0.6927   300 of 300
-heavy runs of 24                    20       0.9495   347 of 600
-heavy runs of 24                    30       0.7955   600 of 600
-heavy runs of 36                    30       0.9682   14 of 600
-100 groups empty, in the middle     37       0.9488   25 of 300
-one way alone, runs of 12           37       0.5333   600 of 600
-one way alone, runs of 24, way 3    37       0.9771   155 of 300
-one way alone, runs of 24, way 11   30       0.9796   220 of 300
-one way alone, runs of 24, way 11   37       0.9253   264 of 300
-heavy runs of 24 on way 6           20       0.9532   298 of 300
-==================================  =======  =======  ======================
+==================================  =======  =====  ====================
+Table                               Latency  Floor  Draws below the bar
+==================================  =======  =====  ====================
+runs of 1, packed                   10       0.84   400 of 400
+runs of 1, packed                   37       0.51   400 of 400
+runs of 1, on beats of their own    20       0.53   400 of 400
+runs of 1, on beats of their own    37       0.46   400 of 400
+runs of 2, on beats of their own    37       0.93   53 of 400
+run of 24 rotating                  10       0.91   300 of 400
+run of 24 rotating                  20       0.80   400 of 400
+run of 24 rotating                  37       0.66   400 of 400
+heavy runs of 24                    20       0.94   79 of 800
+heavy runs of 24                    30       0.78   800 of 800
+heavy runs of 28                    30       0.85   800 of 800
+heavy runs of 32                    30       0.93   169 of 800
+heavy runs of 33 and 36             30       0.98   18 of 1,600
+one way alone, runs of 12           30       0.98   2 of 1,200
+one way alone, runs of 12           37       0.94   51 of 1,200
+heavy runs of 24 on way 6, light 1  20       0.94   94 of 100
+==================================  =======  =====  ====================
+
+The floors of every kind at every latency, and those of the stretches of
+section 13.2, are listed in runs/listed_miss_figures.rst.
 
 13.1 MERGE input rate
 ---------------------
@@ -2633,21 +2640,24 @@ to 40 elements on every way, take the array longer than that wait, so
 neither stretch costs an output cycle. Two stretches separated by groups
 of short runs were not run.
 
-The rates of the stretch tables of the merge unit testbench are listed in
-the following table. Behind a short head each rate is the lowest over seeds
-1 to 200 (runs/listed_miss_figures.rst, RTL of commit fdf50e3, +rate_only
-+rate_set=stretches), and the other tables merge at 1.0000 in every seed
-of the full run. The head holds runs of one to four elements, and 14 groups of runs of 1 to 40
-elements follow the stretch. The two-stretch tables start with 6 groups and
-end with 10.
+Behind a short head the tile testbench's stretch_heads test runs the
+tables on the tile, laid back to back. The head holds runs of one to four
+elements, and 14 groups of runs of 1 to 40 elements follow the stretch.
+Each figure in the following table is the floor of that kind, which every
+table of it meets: six standard deviations below the mean of 600 drawn
+tables and at least three below the lowest, rounded down to 0.01, and 300
+further draws all met it (runs/listed_miss_figures.rst, RTL of commit
+5ba5376). The other tables, with the two-stretch tables that start with 6
+groups and end with 10, are those of the merge unit testbench, where they
+merge at 1.0000 in every seed of the full run.
 
 =================================  ================  ================  ================
 Table                              20 cycles         30 cycles         37 cycles
 =================================  ================  ================  ================
-64 groups behind 1 short group     0.9330            0.9116            0.8949
-64 groups behind 2 short groups    0.9171            0.8942            0.8808
-100 groups behind 1 short group    0.8956            0.8658            0.8500
-100 groups behind 2 short groups   0.8753            0.8499            0.8326
+64 groups behind 1 short group     floor 0.91        floor 0.89        floor 0.88
+64 groups behind 2 short groups    floor 0.92        floor 0.89        floor 0.88
+100 groups behind 1 short group    floor 0.87        floor 0.84        floor 0.81
+100 groups behind 2 short groups   floor 0.88        floor 0.84        floor 0.82
 100 groups after 24 groups         1.0000            1.0000            1.0000
 16 and 16 groups, 2 apart          1.0000            1.0000            1.0000
 16 and 64 groups, 3 apart          1.0000            1.0000            1.0000
@@ -2656,7 +2666,7 @@ Table                              20 cycles         30 cycles         37 cycles
 =================================  ================  ================  ================
 
 The stretches behind a short head miss the bar at every latency and are
-listed misses of the merge unit testbench. With seed 1 the longest stops
+listed misses of the merge unit testbench. In the merge unit testbench with seed 1 the longest stops
 are 212 to 371 cycles for 64 groups and 343 to 584 for 100, and most of
 the lost cycles are holes of ways that wait for the sweep (62 to 399) or
 whose data is in flight (40 to 99).
@@ -3172,10 +3182,9 @@ Heavy run   20 cycles         30 cycles         37 cycles
 ==========  ================  ================  ================
 
 Of these 108 tables, 44 miss the bar in seed 1: every table of runs of 24
-and 28 at 30 cycles, and 32 of the 36 tables at 37 cycles. In seed 5 runs of
-36 on way 5 also miss at 20 cycles (0.9869, ten cycles lost in one gap),
-which was not traced. In the tile testbench runs of 24 and 28 on both heavy
-ways miss at 30 cycles (kinds run, seed 1). The fp32 run's table of runs of
+and 28 at 30 cycles, and 32 of the 36 tables at 37 cycles. In the tile
+testbench runs of 24 and 28 on both heavy ways miss at 30 cycles (kinds
+run, seed 1). The fp32 run's table of runs of
 24 on way 6 with one element on every other way gives 0.9773 at 20 cycles
 (seed 1), below the bar, because the heavy way reads only one entry ahead
 where its reader's other ways have runs (see below).
@@ -3361,9 +3370,19 @@ R      10 cycles        20 cycles        30 cycles        37 cycles
 150    not run          not run          0.9992 / 0.9992  0.9963 / 0.9963
 =====  ===============  ===============  ===============  ===============
 
-Every table meets the bar. The one-way run passes all 28 of its tables in
-seeds 1 to 3, the lowest being 0.9846 for runs of 12 on way 3 at 37 cycles
-(seed 2).
+Every table of the fp32 run meets the bar. The one-way test of the groups
+run draws the same tables at other addresses, and in seed 1 its runs of 12
+on way 3 miss at 37 cycles (0.9796, 4 cycles lost of 192). Over 1,200
+drawn tables, runs of 12 miss at 37 cycles in 51 draws and at 30 cycles in
+2, and their floors are 0.94 and 0.98 (section 13). Every other one-way
+table meets the bar in every draw.
+
+The draws that miss lose their cycles in the third group. Where the third
+run, like the second, shares a beat with the end of the run before, the
+start gate opens on the third run's first elements, and the output then
+waits up to 8 cycles for the rest of that run. Priming such a way by the
+entry after its third run removed these losses but cost other tables
+(runs/lead_five_build.rst), and the gate was left as section 5.7 gives it.
 
 14. Verification plan
 =====================
