@@ -1529,8 +1529,8 @@ traced.
 The design as built has the limits listed in the following table. The
 abacot-smt specification, section 13, gives their causes and measured rates.
 Where a cell names the tile testbench, the figure is from its kinds or fp32
-run at seed 1, and the lowest rate over drawn tables is from seeds 1 to 200
-(run record of the listed MERGE misses).
+run at seed 1, and a floor is that of the tile's drawn tables, which every
+table of the kind meets (run record of the listed MERGE misses).
 
 .. list-table::
    :header-rows: 1
@@ -1543,29 +1543,28 @@ run at seed 1, and the lowest rate over drawn tables is from seeds 1 to 200
      - A stretch at the start delays the first element by its sweep time,
        about one read round trip for every 8 groups at k = 12. In the
        middle, stretches of 64 and 100 groups merge at 1.0000 up to 30
-       cycles and at 1.0000 and 0.9974 at 37 in the tile testbench. Over
-       drawn tables a stretch of 100 groups at 37 cycles falls to 0.9488
-       (25 of 300 below the bar).
+       cycles and at 1.0000 and 0.9991 at 37 in the tile testbench, and
+       every drawn table meets the bar (floor 0.99).
      - Stated in the specification (D5). Two stretches separated by groups
        of short runs are not run.
    * - A long stretch behind a head of one or two short groups
      - The output stops for about the stretch's sweep time. Tables of 64
-       and 100 groups merge at 0.8326 to 0.9330 at 20 to 37 cycles, the
-       lowest rates over seeds 1 to 200 of the merge unit testbench.
+       and 100 groups have floors of 0.81 to 0.92 at 20 to 37 cycles on the
+       tile.
      - Stated in the specification (T4). Listed misses of the merge unit
        testbench.
    * - Short runs on every way
-     - Runs of one miss the bar at every latency, 0.5253 to 0.8649 in the
-       tile testbench and 0.4917 at worst at 37 cycles. Runs of two merge
-       at 1.0000 up to 20 cycles and at 0.9446 to 0.9808 at 30 and 37, and
-       at 0.9783 and 0.9231 at worst at 20 and 37. Runs of three and four
-       merge at 0.9974 or more.
+     - Runs of one miss the bar at every latency, 0.5267 to 0.9458 in the
+       tile testbench, with floors down to 0.46 at 37 cycles. Runs of two
+       merge at 0.9974 or more in seed 1, and on beats of their own miss at
+       37 cycles in 53 of 400 draws (floor 0.93). Runs of three and four
+       merge at 1.0000.
      - Stated in the specification (D3). Listed misses of the sign-off.
    * - Skip cells
-     - The table with every element on one way passes the bar at every
-       latency (0.9868 or more in the tile testbench). A run of 24 rotating
-       over the ways merges at 0.9821, 0.9179, 0.7763 and 0.7160 at 10, 20,
-       30 and 37 cycles, and at 0.6927 at worst at 37, because the token
+     - The table with every element on one way in runs of 150 passes the
+       bar at every latency (0.9924 or more in the tile testbench). A run of
+       24 rotating over the ways merges at 0.9821, 0.9071, 0.7842 and 0.7133
+       at 10, 20, 30 and 37 cycles, with a floor of 0.66 at 37, because the token
        after a way's run waits in the reader's in-order segment queue.
      - Stated in the specification (D4). Listed misses of the sign-off.
    * - One reader carrying the output for a stretch
@@ -1586,23 +1585,22 @@ run at seed 1, and the lowest rate over drawn tables is from seeds 1 to 200
    * - Heavy runs of 24 to 39 elements with an element on every other way
      - The heavy way passes a group every L + 14 cycles, so runs shorter
        than L + 3 cannot keep one element a cycle, and the light ways of
-       its reader share one park. In the merge unit testbench 51 of the 108
-       heavy tables miss the bar at seed 1, at 0.9859, 0.8151 and 0.7216 at
-       worst at 20, 30 and 37 cycles, and runs of 36 on way 5 miss at 20
-       cycles at seed 5 (0.9869, section 13). In the tile testbench runs of
-       24 miss at 20 cycles (0.9874) and runs of 24 to 33 at 30 (0.8056 to
-       0.9847). The lowest rates over drawn tables are 0.9495 for runs of
-       24 at 20 cycles, 0.7955 at 30, 0.9682 for runs of 36 at 30 and
-       0.9532 for runs of 24 on way 6 at 20.
+       its reader share one park. In the merge unit testbench 44 of the 108
+       heavy tables miss the bar at seed 1, runs of 24 and 28 at 30 cycles
+       and 32 of the 36 tables at 37 cycles. In the tile testbench runs of
+       24 and 28 miss at 30 cycles (0.8437 and 0.9227 at worst in seed 1),
+       and over drawn tables runs of 24 at 20 cycles and runs of 32 to 36 at
+       30 miss in some draws. Their floors are 0.94 for runs of 24 at 20
+       cycles, 0.78 at 30, 0.93 for runs of 32 at 30 and 0.94 for runs of 24
+       on way 6 at 20 (runs/listed_miss_figures.rst).
      - Stated in the specification (F1, F2, H4). Listed misses of the
        sign-off and of the merge unit testbench.
    * - One heavy way alone, with every other way empty
-     - The sorter's lead of three groups bounds the rate at about
-       3R / (L + 15). Runs of 12 miss the bar at every latency, 0.6421 to
-       0.9143 in the tile testbench and 0.5333 at worst at 37 cycles. Runs
-       of 24 merge at 0.9821 on way 3 and 0.9505 on way 11 at 37 cycles,
-       and at 0.9771 and 0.9253 at worst. Runs of 40 and 150 merge at 0.995
-       or more.
-     - Stated in the specification (section 13.8). The lead follows from
-       the 3-bit group tags and the four run records of a way. Listed
-       misses of the sign-off.
+     - The way's data may go five groups ahead and, alone on its reader,
+       its entries ten groups ahead, with six run records a way. Runs of 24
+       to 150 meet the bar in every drawn table. Runs of 12 miss at 37
+       cycles in 51 of 1,200 draws and at 30 cycles in 2 (floors 0.94 and
+       0.98), where the start gate opens on the third run's first elements
+       that share a beat with the second run's end.
+     - Stated in the specification (section 13.8). Listed misses of the
+       sign-off (groups run, one-way test).
