@@ -46,6 +46,8 @@ Merged design, c52368e      ECO          +23.7   0      +6.2    10        0     
 First layout, 06e04cb       ECO          +12.1   0      +7.1    2         0      23,337         release_1_2_build.rst
 Candidate 1.2, 14d1e8f      ECO          +40.4   0      +6.4    4         0      23,180         release_1_2_build.rst
 Repairs, b0fd31c            ECO          +46.8   0      +7.6    13        0      24,356         repairs_build.rst
+Lead of five, d464e80       global rte   n/a     n/a    n/a     45        n/a    n/a            lead_five_build.rst
+Lead of five, 5ba5376       ECO          +42.9   0      +8.4    9         0      24,463         lead_five_build.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
