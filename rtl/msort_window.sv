@@ -94,9 +94,37 @@ module msort_window #(
   // A skip record at the read side passes beside the arbiter, in a pipeline
   // of its own, ahead of the entries of later records. It therefore never
   // waits for a way that is popped in every cycle.
+  // Record reads by compare, so that no pointer value reads past the records
+  function automatic logic record_bit(input logic [RECORDS-1:0] records, input logic [2:0] pointer);
+    logic value;
+    value = 1'b0;
+    for (int r = 0; r < RECORDS; r++) begin
+      value = value | ((pointer == 3'(r)) & records[r]);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [5:0] record_end(input logic [RECORDS-1:0][5:0] records, input logic [2:0] pointer);
+    logic [5:0] value;
+    value = '0;
+    for (int r = 0; r < RECORDS; r++) begin
+      value = value | ({6{pointer == 3'(r)}} & records[r]);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [2:0] record_group(input logic [RECORDS-1:0][2:0] records, input logic [2:0] pointer);
+    logic [2:0] value;
+    value = '0;
+    for (int r = 0; r < RECORDS; r++) begin
+      value = value | ({3{pointer == 3'(r)}} & records[r]);
+    end
+    return value;
+  endfunction
+
   for (genvar i = 0; i < 2; i++) begin : g_want
     assign drained[i]    = (run_write[i] == run_read[i]);
-    assign head_skip[i]  = !drained[i] && run_skip[i][run_read[i][2:0]];
+    assign head_skip[i]  = !drained[i] && record_bit(run_skip[i], run_read[i][2:0]);
     assign space[i]      = (slots[i] < 3'(LEAF_DEPTH)) || leaf_pop[i];
     assign want[i]       = (avail[i] != 7'd0) && !head_skip[i] && space[i];
     assign skip_issue[i] = head_skip[i] && space[i];
@@ -105,7 +133,7 @@ module msort_window #(
     assign end_push[i]   = owner_ended[i] && !end_pushed[i] && (avail[i] == 7'd0) && !head_skip[i] &&
                            !inflight[i] && (slots[i] < 3'(LEAF_DEPTH));
     assign head_last[i]  = !(run_open[i] && run_read[i][2:0] == tail_run[i]) &&
-                           (run_end[i][run_read[i][2:0]] == read_ptr[i]);
+                           (record_end(run_end[i], run_read[i][2:0]) == read_ptr[i]);
     assign write_way[i]  = write_valid && (write_odd == i[0]);
     assign side_way[i]   = side_skip && (side_odd == i[0]);
     assign skip_way[i]   = (write_skip && (write_odd == i[0])) || side_way[i];
@@ -216,7 +244,7 @@ module msort_window #(
     if (issue[0] || issue[1]) begin
       mid_odd   <= pick;
       mid_last  <= head_last[pick];
-      mid_group <= run_group[pick][run_read[pick][2:0]];
+      mid_group <= record_group(run_group[pick], run_read[pick][2:0]);
     end
     if (mid_valid) begin
       data_odd   <= mid_odd;
@@ -228,7 +256,7 @@ module msort_window #(
   for (genvar i = 0; i < 2; i++) begin : g_skip_pipe
     always_ff @(posedge clk) begin
       if (skip_issue[i]) begin
-        skip_mid_group[i] <= run_group[i][run_read[i][2:0]];
+        skip_mid_group[i] <= record_group(run_group[i], run_read[i][2:0]);
       end
       if (skip_mid[i]) begin
         skip_data_group[i] <= skip_mid_group[i];
