@@ -164,6 +164,11 @@ Idle share                  13.26%        12.56%
 4. Not run
 ==========
 
+The run windows' records were afterwards read by compare rather than by
+index (the commit after this record), because CI's equivalence step
+refused the indexed reads as undefined for pointer values that the
+pointers never take. The twelve runs gave the same rates on both, but the
+layout and this record run were not repeated on that RTL.
 ``make handoff`` was not run on this build, so the views, their comparison
 with the routed tile and with release 1.1's models, and doc/model_arcs.rst
 are those of the build of commit b0fd31c. The metal-only trial was not
