@@ -924,21 +924,24 @@ or its end. The generator is then two groups ahead of the group being
 emitted, and every run that ends finds its successor already in its window.
 
 In MERGE, ADD and EMUL the gate opens 6 cycles after every way is primed. A
-way is primed when its window holds 48 entries, when the entry after its
-second run has been loaded, when a skip token for it has been loaded, or
-when it has ended. A way whose first run lies four or more groups ahead is
-primed by its first skip token. A way with short first runs waits for the
-entry after its second run, because a run's last element can otherwise leave
-the array before the next run arrives. The hole that it leaves would reach
-cell 0 at a change of group and cost output cycles there. The first elements
-of the second run often share a beat with the end of the first run and
-arrive with it, while the rest of the second run and the third run need
-requests of their own, so the entry after the first run alone would open the
-gate about a read round trip too early. A source may hold that entry back
-until its group is emitted (section 4.6), so the gate also opens 96 cycles
-after every way has been primed or has loaded its first run. The 6 cycles
-let the entry that primed the last way reach its leaf before that way's
-first element can leave the array.
+way is primed when its window holds 48 entries, when the fourth element of
+its third run or the last element of that run has been loaded, when a skip
+token for it has been loaded, or when it has ended. A way whose first run
+lies four or more groups ahead is primed by its first skip token. A way with
+short first runs waits for its third run, because a run's last element can
+otherwise leave the array before the next run arrives. The hole that it
+leaves would reach cell 0 at a change of group and cost output cycles there.
+The first elements of a run often share a beat with the end of the run
+before and arrive with it, while the rest of the run needs a request of its
+own. A beat holds four elements and the end of the second run takes at least
+one of them, so the fourth element of the third run always comes from a beat
+of that run's own request. The entry after the first run, or the first
+element of the third run, would open the gate up to a read round trip before
+the rest of the run arrives. A source may hold these elements back until
+their group is emitted (section 4.6), so the gate also opens 96 cycles after
+every way has been primed or has loaded its first run. The 6 cycles let the
+element that primed the last way reach its leaf before that way's first
+element can leave the array.
 
 A way that the array drains alone after the opening is refilled only behind
 the beats that its reader has already queued for its other ways, because a
@@ -1006,7 +1009,10 @@ by -2 to 13 cycles, and that of the tables with runs on every way by -53 to
 after a way's second run moves the first element of the stretch tables 34 to
 87 cycles later than the wait for the entry after the first run (merge unit
 testbench, seed 1, RTL of commits 250e20b and f5d208a), and these cycles
-lengthen the input span alone.
+lengthen the input span alone. Waiting for the fourth element of the third
+run in place of its first moves the first element of 56 of the 438 tables
+of the merge unit testbench's full run (seed 1) by -9 to 20 cycles, and
+that of the stretch tables by 0 to 11 cycles later.
 
 5.8 Reader refill in MERGE
 --------------------------
@@ -2494,14 +2500,14 @@ way 11 or of runs on beats of their own.
 ==============================  ===============  ===============  ===============  ===============
 Table                           10               20               30               37
 ==============================  ===============  ===============  ===============  ===============
-heavy runs of 24                1.0000 / 1.0000  0.9951 / 0.9971  0.8631 / 0.8437  not run
-heavy runs of 28                1.0000 / 1.0000  1.0000 / 1.0000  0.9415 / 0.9227  not run
-every element on one way        1.0000 / 1.0000  1.0000 / 1.0000  0.9981 / 0.9990  0.9924 / 0.9924
-run of 24 rotating              0.9821           0.9071           0.7842           0.7133
-runs of 1                       0.9458 / 0.6254  0.8067 / 0.6443  0.6368 / 0.6154  0.5494 / 0.5267
+heavy runs of 24                1.0000 / 1.0000  0.9912 / 0.9922  0.8451 / 0.8529  not run
+heavy runs of 28                1.0000 / 1.0000  1.0000 / 1.0000  0.9372 / 0.9406  not run
+every element on one way        1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 0.9981  0.9915 / 0.9934
+run of 24 rotating              0.9746           0.8642           0.7831           0.7111
+runs of 1                       0.9389 / 0.6690  0.8000 / 0.6632  0.6497 / 0.5890  0.5749 / 0.5581
 ==============================  ===============  ===============  ===============  ===============
 
-Every other table merges at 0.9971 or more: heavy runs of 32 to 39, runs of
+Every other table merges at 0.9933 or more: heavy runs of 32 to 39, runs of
 2 to 4, and the stretches of 64 and 100 groups empty on every way at the
 start and in the middle. The causes of the misses are given in sections
 13.3 (runs of one), 13.4 (the rotating run) and 13.7 (heavy runs).
@@ -2511,10 +2517,15 @@ misses the bar in seed 1 or in some draw, the following table gives its
 floor, which every table of the kind meets. It lies six standard
 deviations below the mean of the drawn tables and at least three below the
 lowest, rounded down to 0.01. The floors come from the tile testbench's
-draws with seeds 1 to 400 (600 for the one-way tables, 100 for the heavy
-runs with light ones), on the RTL of commit 5ba5376, and the draws of
-further seeds, which set no floor, were counted against them
-(runs/listed_miss_figures.rst). None of those fell below its floor.
+draws with seeds 1 to 400 (100 for the heavy runs with light ones), on the
+RTL of commit 5ba5376, and the draws of further seeds, which set no floor,
+were counted against them (runs/listed_miss_figures.rst). None of those fell
+below its floor. The same seeds were drawn again with the start gate of
+section 5.7 as it now stands. One held-out table of heavy runs of 33 at 30
+cycles then fell below its floor (0.9797 at seed 412). The start gate of
+that table is the same under both rules, and its rate moved with the
+memory timing that the tables before it in the run leave behind. Every
+other drawn table met its floor.
 
 ==================================  =======  =====  ====================
 Table                               Latency  Floor  Draws below the bar
@@ -2532,8 +2543,6 @@ heavy runs of 24                    30       0.78   800 of 800
 heavy runs of 28                    30       0.85   800 of 800
 heavy runs of 32                    30       0.93   169 of 800
 heavy runs of 33 and 36             30       0.98   18 of 1,600
-one way alone, runs of 12           30       0.98   2 of 1,200
-one way alone, runs of 12           37       0.94   51 of 1,200
 heavy runs of 24 on way 6, light 1  20       0.94   94 of 100
 ==================================  =======  =====  ====================
 
@@ -3264,12 +3273,12 @@ Heavy run   Heavy way   Light ways,       Light ways,       Measured
 Rates over the output span can exceed the heavy way's bound (0.9032 with
 heavy way 9 at 30 cycles, against 0.795 for runs of 24), because the span
 leaves out the start. The heavy way's first runs are read before the first
-element goes out, and the start gate waits for the entry after its second
-run (section 5.7), which gives it a head start of about two groups in a
-table of 16, and the span rate can then reach about 16 / 14 of the steady
-state. A table whose steady state lies just below one element a cycle can
-therefore pass the bar, so the steady state is given by the bounds and not
-by the rates of 16-group tables.
+element goes out, and the start gate waits for its third run (section
+5.7), which gives it a head start of about two groups in a table of 16,
+and the span rate can then reach about 16 / 14 of the steady state. A
+table whose steady state lies just below one element a cycle can therefore
+pass the bar, so the steady state is given by the bounds and not by the
+rates of 16-group tables.
 
 Runs of 33 at 30 cycles sit exactly at the heavy way's bound (44 / 44), so
 a cycle in which the issue pipeline is held in a group, such as a light
@@ -3332,7 +3341,7 @@ way of its reader with a run it reads its entries up to ten groups ahead
 
 which runs of 12 meet up to 40 and 43 cycles. The slot's four entries
 cover an entry round trip of up to 4R cycles, 48 for runs of 12, so runs of
-12 reach that limit at about 34 cycles and lose a few cycles at 37. The
+12 reach that limit at about 34 cycles and can lose a cycle at 37. The
 lead of five takes the six run records a way of section 5.2.
 
 Three rules keep such a table free of other losses, also at latencies
@@ -3349,11 +3358,12 @@ avoids.
    entries of the last group, at most four tags ahead, and keep their rest
    bounds a group behind, which would hold back the lone way's last groups
    by 9 to 22 cycles at 37 cycles.
-3. A way with short first runs is primed by the entry after its second run
-   (section 5.7). The first elements of the second run share a beat with
-   the end of the first, and the gate would otherwise open about a read
-   round trip before the rest of that run, which would cost the second and
-   third groups 4 to 25 cycles.
+3. A way with short first runs is primed by the fourth or the last element
+   of its third run (section 5.7). The first elements of the second and of
+   the third run can each share a beat with the end of the run before. A
+   gate primed on such an element would open about a read round trip
+   before the rest of that run, which would cost the second or the third
+   group 4 to 25 cycles.
 
 The fp32 run of the tile testbench runs such tables on heavy way 3 (reader
 A) and heavy way 11 (reader B) with runs of 12, 24, 40 and 150, in 16 groups
@@ -3364,25 +3374,24 @@ first and way 11 second.
 =====  ===============  ===============  ===============  ===============
 R      10 cycles        20 cycles        30 cycles        37 cycles
 =====  ===============  ===============  ===============  ===============
-12     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9897 / 0.9948
-24     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9897 / 0.9948
+12     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000
+24     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9897 / 0.9922
 40     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9969 / 0.9969
 150    not run          not run          0.9992 / 0.9992  0.9963 / 0.9963
 =====  ===============  ===============  ===============  ===============
 
-Every table of the fp32 run meets the bar. The one-way test of the groups
-run draws the same tables at other addresses, and in seed 1 its runs of 12
-on way 3 miss at 37 cycles (0.9796, 4 cycles lost of 192). Over 1,200
-drawn tables, runs of 12 miss at 37 cycles in 51 draws and at 30 cycles in
-2, and their floors are 0.94 and 0.98 (section 13). Every other one-way
-table meets the bar in every draw.
+Every such table of the fp32 run meets the bar. The one-way test of the
+groups run draws the same tables at other addresses, and every one of its 28
+tables meets the bar in seed 1. Over 1,800 drawn tables (seeds 1 to 900 of
+the one-way test), runs of 12 merge at 1.0000 at 30 cycles and at 0.9948
+or more at 37, and every other one-way table meets the bar in every draw.
 
-The draws that miss lose their cycles in the third group. Where the third
-run, like the second, shares a beat with the end of the run before, the
-start gate opens on the third run's first elements, and the output then
-waits up to 8 cycles for the rest of that run. Priming such a way by the
-entry after its third run removed these losses but cost other tables
-(runs/lead_five_build.rst), and the gate was left as section 5.7 gives it.
+Rule 3 once primed such a way by the entry after its second run. Where the
+third run, like the second, shared a beat with the end of the run before,
+the gate opened about 40 ns before the rest of that run, and the output
+lost up to 8 cycles in the third group. The same draws then missed for
+runs of 12 in 79 tables at 37 cycles, lowest 0.9600, and in 4 at 30
+cycles, lowest 0.9846.
 
 14. Verification plan
 =====================

@@ -475,11 +475,11 @@ module msort
   // group 2 (or ended). The generator then runs two groups ahead, and every
   // run that ends finds its successor already in its window. In the other
   // kinds a way is primed when its window holds START_DEPTH elements, the
-  // entry after its second run is loaded, a skip token for it is loaded, or
-  // it has ended. A way that the array drains alone after the opening is
-  // refilled only behind the beats already queued for its reader's other
-  // ways, so the depth covers that queue as well as a read latency. Every
-  // cycle of it lengthens the input span.
+  // fourth or last element of its third run is loaded, a skip token for it
+  // is loaded, or it has ended. A way that the array drains alone after the
+  // opening is refilled only behind the beats already queued for its
+  // reader's other ways, so the depth covers that queue as well as a read
+  // latency. Every cycle of it lengthens the input span.
   logic            loaded_far;
   logic [WAYS-1:0] primed;
   logic            hold;
@@ -494,20 +494,22 @@ module msort
     end
   end
 
-  logic [WAYS-1:0] first_loaded;
-  logic [WAYS-1:0] second_loaded;
-  logic [6:0]      prime_wait;
+  logic [WAYS-1:0]      first_loaded;
+  logic [WAYS-1:0]      second_loaded;
+  logic [WAYS-1:0][1:0] third_count;
+  logic [6:0]           prime_wait;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_primed
+    logic elem_loaded;
     logic run_loaded;
     logic skip_loaded;
-    logic entry_loaded;
+    logic third_arrived;
     logic window_deep;
 
     assign window_deep = (occupied[w] >= 7'(START_DEPTH));
 
-    assign entry_loaded = (lane_valid[0] && (!lane_end[0] || lane_skip[0]) && lane_way[0] == WAY_W'(w)) ||
-                          (lane_valid[1] && (!lane_end[1] || lane_skip[1]) && lane_way[1] == WAY_W'(w));
+    assign elem_loaded = (lane_valid[0] && !lane_end[0] && lane_way[0] == WAY_W'(w)) ||
+                         (lane_valid[1] && !lane_end[1] && lane_way[1] == WAY_W'(w));
 
     assign run_loaded = (lane_valid[0] && !lane_end[0] && lane_last[0] && lane_way[0] == WAY_W'(w)) ||
                         (lane_valid[1] && !lane_end[1] && lane_last[1] && lane_way[1] == WAY_W'(w));
@@ -517,13 +519,14 @@ module msort
                          (side_valid[0] && side_way[0] == WAY_W'(w)) ||
                          (side_valid[1] && side_way[1] == WAY_W'(w));
 
-    // A way whose first runs are short also waits for the entry after its
-    // second run, because a last element could leave before the next run
-    // and put a hole into a change of group. The first elements of the
-    // second run often share a beat with the end of the first and arrive
-    // with it, while the rest needs a request of its own. The wait is
-    // bounded, since a source may hold that entry back until its group is
-    // emitted.
+    // A way whose first runs are short also waits for its third run,
+    // because a last element could leave before the next run and put a hole
+    // into a change of group. The first elements of a run often share a
+    // beat with the end of the run before and arrive with it, while the
+    // rest needs a request of its own. The third run therefore counts only
+    // with its fourth element, which no beat of the second run can hold, or
+    // with its last. The wait is bounded, since a source may hold these
+    // elements back until their group is emitted.
     always_ff @(posedge clk_sort) begin
       if (init) begin
         first_loaded[w]  <= 1'b0;
@@ -536,9 +539,18 @@ module msort
 
     always_ff @(posedge clk_sort) begin
       if (init) begin
+        third_count[w] <= 2'd0;
+      end else if (second_loaded[w] && elem_loaded && third_count[w] != 2'd3) begin
+        third_count[w] <= third_count[w] + 2'd1;
+      end
+    end
+
+    assign third_arrived = second_loaded[w] && (run_loaded || (elem_loaded && third_count[w] == 2'd3));
+
+    always_ff @(posedge clk_sort) begin
+      if (init) begin
         primed[w] <= 1'b0;
-      end else if (!primed[w] && (window_deep || skip_loaded || (second_loaded[w] && entry_loaded) ||
-                                  owner_ended[w])) begin
+      end else if (!primed[w] && (window_deep || skip_loaded || third_arrived || owner_ended[w])) begin
         primed[w] <= 1'b1;
       end
     end
