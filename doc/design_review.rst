@@ -1554,16 +1554,16 @@ table of the kind meets (run record of the listed MERGE misses).
      - Stated in the specification (T4). Listed misses of the merge unit
        testbench.
    * - Short runs on every way
-     - Runs of one miss the bar at every latency, 0.5267 to 0.9458 in the
+     - Runs of one miss the bar at every latency, 0.5581 to 0.9389 in the
        tile testbench, with floors down to 0.46 at 37 cycles. Runs of two
-       merge at 0.9974 or more in seed 1, and on beats of their own miss at
-       37 cycles in 53 of 400 draws (floor 0.93). Runs of three and four
+       merge at 0.9948 or more in seed 1, and on beats of their own miss at
+       37 cycles in 86 of 600 draws (floor 0.93). Runs of three and four
        merge at 1.0000.
      - Stated in the specification (D3). Listed misses of the sign-off.
    * - Skip cells
      - The table with every element on one way in runs of 150 passes the
-       bar at every latency (0.9924 or more in the tile testbench). A run of
-       24 rotating over the ways merges at 0.9821, 0.9071, 0.7842 and 0.7133
+       bar at every latency (0.9915 or more in the tile testbench). A run of
+       24 rotating over the ways merges at 0.9746, 0.8642, 0.7831 and 0.7111
        at 10, 20, 30 and 37 cycles, with a floor of 0.66 at 37, because the token
        after a way's run waits in the reader's in-order segment queue.
      - Stated in the specification (D4). Listed misses of the sign-off.
@@ -1588,19 +1588,11 @@ table of the kind meets (run record of the listed MERGE misses).
        its reader share one park. In the merge unit testbench 44 of the 108
        heavy tables miss the bar at seed 1, runs of 24 and 28 at 30 cycles
        and 32 of the 36 tables at 37 cycles. In the tile testbench runs of
-       24 and 28 miss at 30 cycles (0.8437 and 0.9227 at worst in seed 1),
+       24 and 28 miss at 30 cycles (0.8451 and 0.9372 at worst in seed 1),
        and over drawn tables runs of 24 at 20 cycles and runs of 32 to 36 at
        30 miss in some draws. Their floors are 0.94 for runs of 24 at 20
-       cycles, 0.78 at 30, 0.93 for runs of 32 at 30 and 0.94 for runs of 24
-       on way 6 at 20 (runs/listed_miss_figures.rst).
+       cycles, 0.77 at 30, 0.93 for runs of 32 at 30, 0.97 for runs of 33
+       and 36 at 30 and 0.94 for runs of 24 on way 6 at 20
+       (runs/listed_miss_figures.rst).
      - Stated in the specification (F1, F2, H4). Listed misses of the
        sign-off and of the merge unit testbench.
-   * - One heavy way alone, with every other way empty
-     - The way's data may go five groups ahead and, alone on its reader,
-       its entries ten groups ahead, with six run records a way. Runs of 24
-       to 150 meet the bar in every drawn table. Runs of 12 miss at 37
-       cycles in 51 of 1,200 draws and at 30 cycles in 2 (floors 0.94 and
-       0.98), where the start gate opens on the third run's first elements
-       that share a beat with the second run's end.
-     - Stated in the specification (section 13.8). Listed misses of the
-       sign-off (groups run, one-way test).
