@@ -641,7 +641,7 @@ sorter (abacot-smt specification, sections 4.6 and 5.4 to 5.9), packs the
 generator's B rows into one store, removes registers that held a constant
 or a copy, and adds spare cells to the base layers, on the floorplan of
 release 1.1. It is not made, and release 1.1 stays the released tile. The
-figures of this section come from the build of commit b0fd31c, laid out by
+figures of this section come from the build of commit 283c972, laid out by
 ``make final`` and judged by ``make signoff SIGNOFF_FLAGS=--record``, unless
 a figure names another run. The views, the comparisons of its models and the tables of section
 12.4 were written on that build by the steps of ``make handoff``. A release
@@ -668,10 +668,10 @@ Views                  Every view of section 11 is new, because the tile was
                        built again from synthesis. The chip is timed again
                        with the new models and clock latencies (section
                        12.4).
-Test program           The 31,841 scan flops form 12 chains of 2,653 and
-                       2,654 flops, where release 1.1 had 30,080 in chains
-                       of 2,506 and 2,507. One load or unload takes 2,654
-                       cycles (26.54 µs at 100 MHz). The patterns must be
+Test program           The 31,865 scan flops form 12 chains of 2,655 and
+                       2,656 flops, where release 1.1 had 30,080 in chains
+                       of 2,506 and 2,507. One load or unload takes 2,656
+                       cycles (26.56 µs at 100 MHz). The patterns must be
                        generated again.
 Ports and protocol     A descriptor keeps the MEM_BASE_HI value that the
                        register held when it started, also across a
@@ -704,7 +704,8 @@ runs in one request into a group record. The sorter takes further skip
 tokens of an empty way as bounds outside its insertion array. A way's
 data may go up to five groups ahead of the sorter, with six run records a
 way, and a way alone on its reader reads its entries up to ten groups
-ahead. Every result run that a MERGE writes now ends at its group's end,
+ahead. A way with short first runs opens the sorter's start gate with the
+fourth or last element of its third run. Every result run that a MERGE writes now ends at its group's end,
 where the sorter had joined two groups into one run-table entry when a
 group's only element ended its way's run (abacot-smt specification,
 sections 4.7, 5.4 to 5.8 and 13). The lowest rates of the MERGE
@@ -716,15 +717,15 @@ build's are those of the record run's bench check with seed 1.
 ==============================  ===========  ===========  ===========  ===========
 Table                           1.1, 20      Next, 20     1.1, 30      Next, 30
 ==============================  ===========  ===========  ===========  ===========
-heavy runs of 24                0.8803       0.9951       0.7371       0.8437
-heavy runs of 28                0.9584       1.0000       0.8041       0.9227
-heavy runs of 32                0.9206       1.0000       0.8672       0.9971
+heavy runs of 24                0.8803       0.9912       0.7371       0.8451
+heavy runs of 28                0.9584       1.0000       0.8041       0.9372
+heavy runs of 32                0.9206       1.0000       0.8672       0.9933
 heavy runs of 33 to 39          1.0000       1.0000       0.9293       0.9980
 64 groups empty, middle         0.7493       1.0000       0.6771       1.0000
 100 groups empty, middle        0.5910       1.0000       0.4913       1.0000
 every element on one way        0.9786       1.0000       0.9767       0.9981
-run of 24 rotating              0.5815       0.9071       0.4181       0.7842
-runs of 1                       0.2809       0.6443       0.2302       0.6154
+run of 24 rotating              0.5815       0.8642       0.4181       0.7831
+runs of 1                       0.2809       0.6632       0.2302       0.5890
 runs of 2                       0.5565       1.0000       0.4582       1.0000
 runs of 3                       0.8288       1.0000       0.6813       1.0000
 runs of 4                       1.0000       1.0000       0.9057       1.0000
@@ -780,7 +781,7 @@ grid, power and IR drop checks, and the fill of the final stage, include
 them. Sign-off passed those groups on the main branch's layout of commit
 682cbbb, which holds the same spare gates (static IR drop 2.11% on VSS),
 and its power and timing groups on this build with the spare flops. Every
-spare is out of the scan chains, which hold the 31,841 synthesized flops.
+spare is out of the scan chains, which hold the 31,865 synthesized flops.
 The spare gates are out of the clock trees, because the clock pin of each
 spare clock gate is tied low, and a fix that uses one connects it to a
 clock net.
@@ -794,7 +795,7 @@ release 1.1 by ``make compare-models``, with MODELS_BEFORE set to release
 tree from its routed database. ``make views-against-tile`` timed every port
 of the routed database and of the models with the same budgets, drivers
 and loads, in both modes at SS, TT and FF. Outside the resets every port
-agrees within 0.8 ps. The models
+agrees within 1.3 ps. The models
 give each input's port wire as a lumped pin capacitance, which slows the
 chip's driver more than the routed wire does. The hold constraints of the
 inputs are therefore raised by that difference, measured at the SDC's
@@ -811,12 +812,12 @@ and are not edited by hand.
 
 .. include:: model_arcs.rst
 
-The largest rises of a clock-to-output delay at SS are +289.3 ps on the
-scan interface (scan_out[10] in the comparison's report) and +178.8 ps on
-the memory read interface, and their cause was not traced. Every output
-still meets its budget in the tile's own sign-off timing, which counts from
-the mean clock arrival (the record run of this build, worst setup slack
-+58.6 ps at SS and worst hold slack +6.6 ps at FF).
+The largest rises of a clock-to-output delay at SS in the first table are
++251.0 ps on the scan interface and +192.9 ps on the memory write
+interface, and their cause was not traced. Every output still meets its
+budget in the tile's own sign-off timing, which counts from the mean clock
+arrival (the record run of this build, worst setup slack +101.9 ps at SS and
+worst hold slack +7.2 ps at FF).
 
 12.5 Metal-only changes
 -----------------------
@@ -844,24 +845,20 @@ POWER_STAGE=final`` at the typical corner (section 9).
 ==========================  ===========  ==========
 Figure                      Release 1.1  This build
 ==========================  ===========  ==========
-Logic cells, synthesis      95,021       94,172
-Flops                       30,080       29,796
-Standard cells, routed      114,657      112,125
-SLVT share, routed          5.74%        5.73%
-Utilization of the core     63.08%       62.01%
-Workload run, cells         19.051 mW    18.689 mW
-Idle run, cells             2.423 mW     2.774 mW
-Idle share                  12.72%       14.84%
+Logic cells, synthesis      95,021       110,680
+Flops                       30,080       31,865
+Standard cells, routed      114,657      129,661
+SLVT share, routed          5.74%        8.61%
+Utilization of the core     63.08%       67.47%
+Workload run, cells         19.051 mW    19.411 mW
+Idle run, cells             2.423 mW     2.582 mW
+Idle share                  12.72%       13.30%
 ==========================  ===========  ==========
 
 The specification's limits are 110,000 logic cells planned (the size check
 allows 1.5 times that) and an idle share of 15%.
-The spare flops and the leaf buffers that serve them alone draw 0.047 mW
-in the idle run. The rest of the rise comes from the layout, whose clock
-trees and repair were built again, and the main branch's layout of
-commit 7fb5311 without spare flops gave 13.34%. The idle share is
-therefore within 0.2 points of its limit, and must be checked again on the
-release build.
+The idle share of this build is within 1.7 points of its limit, and must be
+checked again on the release build.
 
 13. Changes from release 1.0
 ============================

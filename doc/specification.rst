@@ -288,9 +288,10 @@ token lane and the generator's row store (sections 4.6, 5.8 and 5.9)
 bring it to 109,306 logic cells and 31,577 flops (commit b0fd31c, record
 run of sign-off). The six run records a way and the longer data and entry
 leads of a way alone (sections 4.6, 5.2 and 5.8), with the sorter's closing
-of open groups (section 5.6), bring it to 110,746 logic cells and 31,841
-flops (commit 5ba5376, record run of sign-off), 746 above the planned size
-below and within sign-off's size limit of 1.5 times it. By unit the sorter
+of open groups (section 5.6), with the start gate's count of a way's
+third run (section 5.7), bring it to 110,680 logic cells and 31,865 flops
+(commit 283c972, record run of sign-off), 680 above the planned size below
+and within sign-off's size limit of 1.5 times it. By unit the sorter
 adds about 470 cells, reader A 300 and reader B 320.
 Neither padding nor removal of function is used to close the gap to the
 requirement. The hold buffers of the macro inputs are added in layout and

@@ -48,6 +48,7 @@ Candidate 1.2, 14d1e8f      ECO          +40.4   0      +6.4    4         0     
 Repairs, b0fd31c            ECO          +46.8   0      +7.6    13        0      24,356         repairs_build.rst
 Lead of five, d464e80       global rte   n/a     n/a    n/a     45        n/a    n/a            lead_five_build.rst
 Lead of five, 5ba5376       ECO          +42.9   0      +8.4    9         0      24,463         lead_five_build.rst
+Third run, 283c972          ECO          +57.1   0      +7.3    1         0      24,318         third_run_build.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -117,9 +118,13 @@ release_1_2_build.rst       Layout and sign-off of the release 1.2
 merge_tables_1_2.rst        Every known-limit MERGE table's rate on the RTL
                             of commit b223057 and of the release 1.2
                             candidate
-listed_miss_figures.rst     Lowest rates of the listed MERGE misses over
-                            drawn tables, for the figures of every table
+listed_miss_figures.rst     Floors of the listed MERGE misses over drawn
+                            tables
 repairs_build.rst           Layout and sign-off of the RTL repairs: a
                             descriptor's window, a MERGE hang, the
                             generator's rate and the heavy way's tables
+lead_five_build.rst         Group ends, the lone way's lead of five, and
+                            their layout and sign-off
+third_run_build.rst         The third-run start gate, the equivalence bad
+                            case, and the layout and sign-off of the build
 ==========================  ==================================================
