@@ -128,7 +128,23 @@ wrote runs/signoff.csv and ended::
 
     SIGNOFF OPEN abacot_smt (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: antenna, rebuilt, levels, faults, record
 
-The bench check passed 15 of its 17 items and the gate-level check 20 of
+The groups of the run that did not pass, and the lines of the layout's
+own timing report after the ECO (setup, slow corner, scan_en free), read::
+
+    OPEN  bench        15 of 17 items passed, 157 s
+    OPEN  coverage     1 of 2 items passed, 75 s
+    OPEN  mutants      0 of 1 items passed, 272 s
+    OPEN  gatesim      20 of 24 items passed, 3586 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 760 s
+    PASS  drc          3 of 3 items passed, 3202 s
+
+    group          corner   WNS (ps)     TNS (ps)  failing % period
+    clk_core       slow         74.3          0.0        0      5.9
+    clk_cfg        slow         57.1          0.0        0      2.3
+    clk_net        slow         60.6          0.0        0      6.1
+
+The other 19 groups passed. The bench check passed 15 of its 17 items and the gate-level check 20 of
 24; the failures are the kinds and fp32 runs on the RTL and on both
 netlists, each of which misses its MERGE tables as listed in
 signoff/pending. The project's own checks that the target runs after
