@@ -144,8 +144,8 @@ own timing report after the ECO (setup, slow corner, scan_en free), read::
     clk_cfg        slow         57.1          0.0        0      2.3
     clk_net        slow         60.6          0.0        0      6.1
 
-The other 19 groups passed. The bench check passed 15 of its 17 items and the gate-level check 20 of
-24; the failures are the kinds and fp32 runs on the RTL and on both
+The other 22 groups that apply passed. The bench check passed 15 of its
+17 items and the gate-level check 20 of 24; the failures are the kinds and fp32 runs on the RTL and on both
 netlists, each of which misses its MERGE tables as listed in
 signoff/pending. The project's own checks that the target runs after
 sign-off passed: SLVT 8.61% of 129,661 cells, 98.23% of 31,889 flops
