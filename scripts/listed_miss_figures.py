@@ -27,8 +27,8 @@ UNIT = "+rate_only +verilator+error+limit+10000"
 RUNS = {
     "tables": ("tile", f"+test=merge_tables {TILE}", 96, "tables"),
     "kinds": ("tile", f"+test=kinds +then=merge_tables {TILE}", 96, "tables"),
-    "merge_rate": ("tile", f"+test=merge_rate {TILE}", 101, "merge_rate"),
-    "fp32": ("tile", f"+test=fp32 +then=merge_rate {TILE}", 101, "merge_rate"),
+    "merge_rate": ("tile", f"+test=merge_rate {TILE}", 111, "merge_rate"),
+    "fp32": ("tile", f"+test=fp32 +then=merge_rate {TILE}", 111, "merge_rate"),
     "one_way": ("tile", f"+test=one_way {TILE}", 28, "one_way"),
     "stretch_heads": ("tile", f"+test=stretch_heads {TILE}", 12, "stretch_heads"),
     "short": ("merge", f"{UNIT} +rate_set=short", 32, "short"),

@@ -71,6 +71,16 @@ package abacot_random_pkg;
     opened.push_back(open_stream);
   endfunction
 
+  // Start every opened stream of the given number again from a seed, for a
+  // case that must draw the same whatever ran before it
+  function automatic void restart_streams(int unsigned stream, int unsigned seed);
+    foreach (opened[n]) begin
+      if (opened[n].stream() == stream) begin
+        opened[n].restart(seed);
+      end
+    end
+  endfunction
+
   // Draws of each stream so far, by stream number. Two simulators that drew
   // the same stimulus print the same counts.
   function automatic void random_report();

@@ -502,13 +502,20 @@
       end
     endfunction
 
-    // A core reset ends a descriptor that stalled, so that the next case can
-    // still run. The counters start again from zero.
-    task reset_after_stall(issued_descriptor record, string where);
-      logic [31:0] status;
-      @(negedge vif.clk_core);
+    // A core reset between cases. The reset starts on the next falling edge
+    // of clk_core, or with aligned set on one of a core cycle whose number
+    // is a multiple of eight, where the configuration and link clocks stand
+    // at the same phase to the core clock at the bench's default periods.
+    task core_reset_enter(bit aligned);
+      do begin
+        @(negedge vif.clk_core);
+      end while (aligned && (vif.core_cycle % 8 != 0));
       vif.rst_core_n = 1'b0;
-      withdraw(record);
+    endtask
+
+    // The end of that reset. The counters start again from zero.
+    task core_reset_leave(string where);
+      logic [31:0] status;
       wait_core_cycles(8);
       release_at_phase(1'b1, cfg_phase[0]);
       for (int n = 0; n < 100; n++) begin
@@ -523,6 +530,14 @@
       cfg_write(REG_IRQ_STATUS, 32'h1F);
       clear_expected_counters();
       expected_irq = '0;
+    endtask
+
+    // A core reset ends a descriptor that stalled, so that the next case can
+    // still run.
+    task reset_after_stall(issued_descriptor record, string where);
+      core_reset_enter(1'b0);
+      withdraw(record);
+      core_reset_leave(where);
       inbox_index  = 0;
       rx_baseline  = env.rx_transferred.size();
       $display("abacot_tb: %0t core reset after the stall of %s", $realtime, where);

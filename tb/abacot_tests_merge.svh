@@ -24,6 +24,16 @@
     localparam int  MERGE_RATE_STALL       = 20000;
     localparam int  HEAVY_WAY_GROUPS       = 16;
     localparam int  HEAVY_ONES_GROUPS      = 64;
+    // Draws of the heavy runs of 48 with repeated keys, and the seed that
+    // draw 0 restarts the sequence stream from
+    localparam int unsigned HEAVY_REPEAT_SEED  = 32'h4800_0000;
+    // Each draw lays its table from an address of its own, so that its
+    // layout, page crossings included, is the same in every run
+    localparam logic [31:0] HEAVY_REPEAT_BASE  = 32'h2000_0000;
+    localparam logic [31:0] HEAVY_REPEAT_SPAN  = 32'h0002_0000;
+    localparam int  HEAVY_REPEAT_COUNT     = 10;
+    localparam int  HEAVY_REPEAT_DRAWS[HEAVY_REPEAT_COUNT] = '{1248, 1249, 2396, 2397, 5996, 5997, 6514, 6515,
+                                                               6849, 6850};
 
     real least_out_rate;
 
@@ -114,6 +124,39 @@
       end
     endfunction
 
+    // Runs laid back to back, each after a gap of 1 to 6 unused words with
+    // a chance of one in three, or each on a 32-byte beat of its own
+    function descriptor merge_table_gapped(logic [1:0] semiring, element_t runs[$][$], bit own_beats);
+      descriptor   d;
+      element_t    flat[$];
+      logic [63:0] table_entries[$];
+      int          total;
+      if (own_beats) begin
+        return merge_table_laid(semiring, runs, 1'b1);
+      end
+      d     = make_descriptor(KIND_MERGE, semiring, FORMAT_COO);
+      total = 0;
+      foreach (runs[r]) begin
+        if (random_word() % 3 == 0) begin
+          int gap;
+          gap = 1 + random_word() % 6;
+          for (int g = 0; g < gap; g++) begin
+            flat.push_back(random_element());
+          end
+        end
+        table_entries.push_back({32'(runs[r].size()), 32'(flat.size())});
+        for (int e = 0; e < runs[r].size(); e++) begin
+          flat.push_back(runs[r][e]);
+        end
+        total += runs[r].size();
+      end
+      d.a_addr  = place(flat);
+      d.b_addr  = place_words(table_entries);
+      d.a_count = runs.size();
+      set_outputs(d, total + 1);
+      return d;
+    endfunction
+
     // Sorter output counters
     task read_output_counts(output logic [31:0] elements, output logic [31:0] cycles);
       cfg_read(REG_COUNTERS + 4 * C_SORTER_OUT, elements);
@@ -175,6 +218,18 @@
       measured = rate(elements_after - elements_before, cycles_after - cycles_before);
       $display("abacot_tb: %s: %0d elements out in %0d cycles", name, elements_after - elements_before,
                cycles_after - cycles_before);
+    endtask
+
+    // As merge_rate_case, with the runs laid by merge_table_gapped
+    task issue_gapped_case(string name, element_t runs[$][$], bit own_beats, output real measured,
+                           output bit stalled);
+      issued_descriptor record;
+      logic [31:0]      elements_before;
+      logic [31:0]      cycles_before;
+
+      read_output_counts(elements_before, cycles_before);
+      issue(merge_table_gapped(SEMIRING_PLUS_TIMES, runs, own_beats), record);
+      merge_rate_finish(name, record, elements_before, cycles_before, measured, stalled);
     endtask
 
     // Fixed read latency, earlier settings kept
@@ -328,6 +383,57 @@
           $display("MERGE_RATE %s rate=%0.4f%s", name, measured, stall_marks[stalled]);
           cases++;
           if (stalled || (measured < merge_rate_bar(latencies[l]))) begin
+            note_miss(name, measured, missed, misses);
+          end
+        end
+        restore_memory();
+      end
+
+      // Heavy runs of 48 with repeated keys and one element on every other
+      // way, at 30 cycles, laid with gaps or on beats of their own. Each
+      // table starts after a core reset, from its own addresses and with
+      // the sequence and memory streams restarted from its own draw number,
+      // so that a draw gives the same table and rate in every run and seed.
+      // They run last, because the restarts move the streams. The default
+      // draws are those of the list below; +heavy_draws=FIRST:LAST runs
+      // that range instead.
+      begin
+        int draws[$];
+        int first_draw;
+        int last_draw;
+        string draw_range;
+        foreach (HEAVY_REPEAT_DRAWS[n]) begin
+          draws.push_back(HEAVY_REPEAT_DRAWS[n]);
+        end
+        if ($value$plusargs("heavy_draws=%s", draw_range) &&
+            ($sscanf(draw_range, "%d:%d", first_draw, last_draw) == 2)) begin
+          draws.delete();
+          for (int n = first_draw; n <= last_draw; n++) begin
+            draws.push_back(n);
+          end
+        end
+        hold_read_latency(MERGE_RATE_LATENCY_MAX);
+        foreach (draws[d]) begin
+          int          heavy_way;
+          bit          own_beats;
+          logic [31:0] saved_free;
+          heavy_way = heavy[draws[d] % heavy.size()];
+          own_beats = (draws[d] / heavy.size()) % 2;
+          name = $sformatf("heavy repeat lat=%0d heavy=way%0d reader=%s length=48 layout=%s draw=%0d",
+                           MERGE_RATE_LATENCY_MAX, heavy_way, readers[heavy_way >= split],
+                           own_beats ? "beats" : "gaps", draws[d]);
+          core_reset_enter(1'b1);
+          core_reset_leave(name);
+          sequence_draws.restart(HEAVY_REPEAT_SEED + draws[d]);
+          restart_streams(STREAM_MEMORY, HEAVY_REPEAT_SEED + draws[d]);
+          saved_free = next_free;
+          next_free  = HEAVY_REPEAT_BASE + HEAVY_REPEAT_SPAN * draws[d];
+          short_skewed_table(heavy_way, 48, SEMIRING_PLUS_TIMES, runs);
+          issue_gapped_case(name, runs, own_beats, measured, stalled);
+          next_free = saved_free;
+          $display("MERGE_RATE %s rate=%0.4f%s", name, measured, stall_marks[stalled]);
+          cases++;
+          if (stalled || (measured < MERGE_RATE_BAR)) begin
             note_miss(name, measured, missed, misses);
           end
         end
