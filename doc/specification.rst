@@ -467,7 +467,11 @@ more than three ahead of sort_group, that is ((group - sort_group) mod 8) <=
 3. A reader may send the elements of a run up to five groups ahead when the
 last element that it sent for the way lies in the run's own group or in the
 group right before it. Such a run enters the array only behind the way's
-earlier run (section 5.5). End tokens carry no group and are not held to
+earlier run (section 5.5). While fewer than half of the reader's 16 beats
+are free, a data request more than three groups ahead yields to the data
+requests of the reader's other ways within three groups, so that the
+light ways' runs of a later group do not take the beats that the heavy
+way's next run needs. End tokens carry no group and are not held to
 this lead. Only the readers send skip tokens, in a MERGE run table (section
 5.8), and the generator's stream has no skip field. A reader sends a skip
 token either in its element stream or on its token lane (side\_), which runs

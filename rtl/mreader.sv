@@ -474,6 +474,9 @@ module mreader
   // Select
   logic [NW-1:0] in_pipe;
   logic [NW-1:0] lead_ok;
+  logic [NW-1:0] lead_far;
+  logic [NW-1:0] far_data;
+  logic [NW-1:0] near_data;
   logic [NW-1:0] fetch_ok;
   logic [NW-1:0] skip_due;
   logic [2:0]    skip_group [NW];
@@ -622,6 +625,7 @@ module mreader
       park_room[j] = park_free & (way_owed[j] == 3'd1) & ~(slot_wait & (slot_way == LW'(j)));
       spare_room[j] = ~slot_busy & ~any_long & (way_owed[j] == 3'd1) &
                       ~(park_wait & (park_way == LW'(j)));
+      lead_far[j]        = mode_lead & ahead[2];
       lead_ok[j]         = ~mode_lead | ~ahead[2] |
                            (way_follows[j] & ((way_group[j] - way_floor[j]) <= 3'd1) & (ahead <= 3'd5));
       fetch_ok[j]        = fetch_ahead <= ((way_has_run[j] & own_here[j] & ~others_busy[j]) ? 4'(SLOT_AHEAD) : 4'd4);
@@ -741,8 +745,30 @@ module mreader
 
   logic [NW-1:0] cand_first;
 
-  assign cand_step  = cand & step_ok & way_has_run & slot_first;
-  assign cand_first = (|cand_step) ? cand_step : cand;
+  // While fewer than half of the reader's beats are free, a data request
+  // more than three groups ahead of sort_group, which only the lead of five
+  // allows, yields to the data requests of the reader's other ways within
+  // three groups. A light way's run there is not needed for four groups,
+  // but by the window-space priority below it would take each beat as it
+  // frees, ahead of the heavy way's next run, which the sorter needs at the
+  // next move of sort_group. With half the beats free the far request
+  // keeps its turn, because a near one then finds beats anyway and the
+  // lead of five serves tables whose light ways set the rate.
+  logic [NW-1:0] cand_base;
+  logic          beats_short;
+
+  assign beats_short = free_beats < BEAT_CNT'(BEATS / 2);
+
+  always_comb begin
+    for (int j = 0; j < NW; j++) begin
+      far_data[j]  = lead_far[j] & way_has_run[j] & ~skip_due[j] & ~step_go[j];
+      near_data[j] = ~lead_far[j] & way_has_run[j] & ~skip_due[j] & ~step_go[j];
+    end
+  end
+
+  assign cand_base  = (beats_short && ((cand & near_data) != '0)) ? (cand & ~far_data) : cand;
+  assign cand_step  = cand_base & step_ok & way_has_run & slot_first;
+  assign cand_first = (|cand_step) ? cand_step : cand_base;
   assign cand_need  = cand_first & need_top;
   assign cand_set   = (|cand_need) ? cand_need : cand_first;
   assign cand_high = cand_set & rr_mask;
