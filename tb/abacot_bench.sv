@@ -1140,6 +1140,7 @@ package abacot_bench_pkg;
         "one_way":         test_one_way();
         "group_ends":      test_group_ends();
         "stretch_heads":   test_stretch_heads();
+        "middle_stretch":  test_middle_stretch();
         default:           bench_fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

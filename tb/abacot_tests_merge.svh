@@ -892,3 +892,69 @@
                              cases, misses));
       end
     endtask
+
+    // -------------------------------------------------------------------------
+    // A stretch of 100 groups in the middle, behind overlapping runs
+    // -------------------------------------------------------------------------
+    // 106 groups laid back to back: groups 0 to 2 and 103 to 105 hold a run
+    // of 14 to 18 elements on every way, groups 3 to 102 are empty on every
+    // way. The key of element i of way w's run is 64 (k0 + d1 + ... + di) + w,
+    // with k0 drawn from 0 to 1000 for each run and each step d from 1 to 3,
+    // so that the runs of a group overlap in part only. Ten tables at 37
+    // cycles of read latency. No sign-off run holds this test. It gives the
+    // tile's rates of this known limit for the drawn figures of the listed
+    // misses.
+    localparam int MIDDLE_STRETCH_TABLES = 10;
+
+    function void overlapping_run(int way, ref element_t run[$]);
+      int unsigned step_sum;
+      int unsigned key;
+      int          length;
+      run.delete();
+      length   = 14 + random_word() % 5;
+      step_sum = random_word() % 1001;
+      for (int e = 0; e < length; e++) begin
+        step_sum += 1 + random_word() % 3;
+        key = 64 * step_sum + way;
+        run.push_back(make_element(key[31:16], key[15:0], random_value(SEMIRING_OR_AND)));
+      end
+    endfunction
+
+    task test_middle_stretch();
+      element_t runs[$][$];
+      element_t run[$];
+      string    misses;
+      int       cases;
+      int       missed;
+      real      measured;
+      bit       stalled;
+      string    name;
+
+      setup_tile(8'h00, 6'd4, 1'b0, 0);
+      clear_counters();
+      cases  = 0;
+      missed = 0;
+      misses = "";
+      hold_read_latency(37);
+      for (int t = 0; t < MIDDLE_STRETCH_TABLES; t++) begin
+        runs.delete();
+        for (int g = 0; g < 106; g++) begin
+          for (int w = 0; w < ways; w++) begin
+            if ((g >= 3) && (g <= 102)) begin
+              run.delete();
+            end else begin
+              overlapping_run(w, run);
+            end
+            runs.push_back(run);
+          end
+        end
+        name = $sformatf("middle stretch lat=37 empty=100 table=%0d", t);
+        merge_rate_laid_case(name, runs, SEMIRING_OR_AND, 1'b0, measured, stalled);
+        judge_table(name, 37, measured, stalled, cases, missed, misses);
+      end
+      restore_memory();
+      if (missed > 0) begin
+        bench_fail($sformatf("%0d of %0d MERGE tables with a stretch in the middle below the bar: %s", missed,
+                             cases, misses));
+      end
+    endtask
