@@ -1542,9 +1542,11 @@ table of the kind meets (run record of the listed MERGE misses).
    * - Long stretches of groups empty on every way in a MERGE run table
      - A stretch at the start delays the first element by its sweep time,
        about one read round trip for every 8 groups at k = 12. In the
-       middle, stretches of 64 and 100 groups merge at 1.0000 up to 30
-       cycles and at 1.0000 and 0.9991 at 37 in the tile testbench, and
-       every drawn table meets the bar (floor 0.99).
+       middle, stretches of 64 and 100 groups merge at 1.0000 at every
+       latency in the tile testbench, and every drawn table meets the bar
+       (floor 0.99). Behind three groups of runs that overlap in part, 100
+       groups in the middle miss at 37 cycles in 40 of 600 drawn tables
+       (floor 0.94).
      - Stated in the specification (D5). Two stretches separated by groups
        of short runs are not run.
    * - A long stretch behind a head of one or two short groups
@@ -1554,17 +1556,18 @@ table of the kind meets (run record of the listed MERGE misses).
      - Stated in the specification (T4). Listed misses of the merge unit
        testbench.
    * - Short runs on every way
-     - Runs of one miss the bar at every latency, 0.5581 to 0.9389 in the
-       tile testbench, with floors down to 0.46 at 37 cycles. Runs of two
-       merge at 0.9948 or more in seed 1, and on beats of their own miss at
-       37 cycles in 86 of 600 draws (floor 0.93). Runs of three and four
+     - Runs of one miss the bar at every latency, 0.5501 to 0.9187 in the
+       tile testbench, with floors down to 0.47 at 37 cycles. Runs of two
+       merge at 0.9974 or more in seed 1, and on beats of their own miss at
+       37 cycles in 99 of 600 draws (floor 0.92). Runs of three and four
        merge at 1.0000.
      - Stated in the specification (D3). Listed misses of the sign-off.
    * - Skip cells
      - The table with every element on one way in runs of 150 passes the
        bar at every latency (0.9915 or more in the tile testbench). A run of
-       24 rotating over the ways merges at 0.9746, 0.8642, 0.7831 and 0.7111
-       at 10, 20, 30 and 37 cycles, with a floor of 0.66 at 37, because the token
+       24 rotating over the ways merges at 1.0000, 0.8642, 0.7831 and 0.7232
+       at 10, 20, 30 and 37 cycles in seed 1, misses at 10 cycles in 443 of
+       600 drawn tables (floor 0.91) and has a floor of 0.67 at 37, because the token
        after a way's run waits in the reader's in-order segment queue.
      - Stated in the specification (D4). Listed misses of the sign-off.
    * - One reader carrying the output for a stretch
@@ -1574,23 +1577,23 @@ table of the kind meets (run record of the listed MERGE misses).
        (0.9995).
      - Start gate depth of 48. Unpacking by need is not attempted.
    * - Read latency beyond 30 cycles
-     - A skewed table with heavy runs of 150 merges at 0.9810 to 0.9874 at
-       37 cycles, 0.9659 to 0.9702 at 40 and 0.9313 to 0.9408 at 45 in the
-       merge unit testbench, and at 0.9865 to 0.9913 at 37 in the tile
+     - A skewed table with heavy runs of 150 merges at 0.9965 to 1.0000 at
+       37 cycles, 0.9870 to 0.9934 at 40 and 0.9583 to 0.9626 at 45 in the
+       merge unit testbench (seed 1), and at 1.0000 at 37 in the tile
        testbench, which holds it to 0.98. The merge unit testbench holds it
-       to 0.99, so heavy way 5 at 35 cycles and every heavy way at 37 miss
-       at seed 1, and other heavy ways at 35 in other seeds.
+       to 0.99 up to 37 cycles, and every heavy way meets that in seeds 1
+       to 3.
      - Stated in the specification. The credits are bounded by the
        run-buffer macros. Listed misses of the merge unit testbench.
    * - Heavy runs of 24 to 39 elements with an element on every other way
      - The heavy way passes a group every L + 14 cycles, so runs shorter
        than L + 3 cannot keep one element a cycle, and the light ways of
-       its reader share one park. In the merge unit testbench 44 of the 108
+       its reader share one park. In the merge unit testbench 45 of the 108
        heavy tables miss the bar at seed 1, runs of 24 and 28 at 30 cycles
-       and 32 of the 36 tables at 37 cycles. In the tile testbench runs of
-       24 and 28 miss at 30 cycles (0.8451 and 0.9372 at worst in seed 1),
+       and 33 of the 36 tables at 37 cycles. In the tile testbench runs of
+       24 and 28 miss at 30 cycles (0.8388 and 0.9433 at worst in seed 1),
        and over drawn tables runs of 24 at 20 cycles and runs of 32 to 36 at
-       30 miss in some draws. Their floors are 0.94 for runs of 24 at 20
+       30 miss in some draws. Their floors are 0.93 for runs of 24 at 20
        cycles, 0.77 at 30, 0.93 for runs of 32 at 30, 0.97 for runs of 33
        and 36 at 30 and 0.94 for runs of 24 on way 6 at 20
        (runs/listed_miss_figures.rst).

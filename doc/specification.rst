@@ -290,9 +290,11 @@ run of sign-off). The six run records a way and the longer data and entry
 leads of a way alone (sections 4.6, 5.2 and 5.8), with the sorter's closing
 of open groups (section 5.6), with the start gate's count of a way's
 third run (section 5.7), bring it to 110,680 logic cells and 31,865 flops
-(commit 283c972, record run of sign-off), 680 above the planned size below
-and within sign-off's size limit of 1.5 times it. By unit the sorter
-adds about 470 cells, reader A 300 and reader B 320.
+(commit 283c972, record run of sign-off); by unit the sorter adds about 470
+cells, reader A 300 and reader B 320. The yield of the readers' far data
+requests (section 4.6) brings it to 111,048 logic cells (commit db07a3a,
+record run of sign-off), 1,048 above the planned size below and within
+sign-off's size limit of 1.5 times it.
 Neither padding nor removal of function is used to close the gap to the
 requirement. The hold buffers of the macro inputs are added in layout and
 are not in these counts (section 11.2).
@@ -2496,7 +2498,7 @@ its kinds run, at 10, 20, 30 and 37 cycles of read latency, and holds each to
 one on beats of their own are held to the port's bound less 1%, 0.792
 (section 13.3), and heavy runs are not run at 37 cycles. Tables that miss
 stay in the testbench as listed misses of the sign-off. In the sign-off
-bench check (kinds run, seed 1) 16 of the 96 tables miss. Their rates, and
+bench check (kinds run, seed 1) 15 of the 96 tables miss. Their rates, and
 those of the table with every element on one way, are listed in the
 following table. Where a cell holds two rates, the first is that of way 0
 (the heavy way or the one way) or of packed runs, and the second that of
@@ -2505,16 +2507,17 @@ way 11 or of runs on beats of their own.
 ==============================  ===============  ===============  ===============  ===============
 Table                           10               20               30               37
 ==============================  ===============  ===============  ===============  ===============
-heavy runs of 24                1.0000 / 1.0000  0.9912 / 0.9922  0.8451 / 0.8529  not run
-heavy runs of 28                1.0000 / 1.0000  1.0000 / 1.0000  0.9372 / 0.9406  not run
-every element on one way        1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 0.9981  0.9915 / 0.9934
-run of 24 rotating              0.9746           0.8642           0.7831           0.7111
-runs of 1                       0.9389 / 0.6690  0.8000 / 0.6632  0.6497 / 0.5890  0.5749 / 0.5581
+heavy runs of 24                1.0000 / 1.0000  0.9941 / 0.9961  0.8388 / 0.8416  not run
+heavy runs of 28                1.0000 / 1.0000  1.0000 / 1.0000  0.9512 / 0.9433  not run
+every element on one way        1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 0.9981  0.9934 / 0.9915
+run of 24 rotating              1.0000           0.8642           0.7831           0.7232
+runs of 1                       0.9187 / 0.6400  0.8205 / 0.6869  0.6553 / 0.6224  0.5606 / 0.5501
 ==============================  ===============  ===============  ===============  ===============
 
-Every other table merges at 0.9933 or more: heavy runs of 32 to 39, runs of
+Every other table merges at 0.9914 or more: heavy runs of 32 to 39, runs of
 2 to 4, and the stretches of 64 and 100 groups empty on every way at the
-start and in the middle. The causes of the misses are given in sections
+start and in the middle. A stretch of 100 groups in the middle misses at
+37 cycles behind groups of runs that overlap in part (section 13.2). The causes of the misses are given in sections
 13.3 (runs of one), 13.4 (the rotating run) and 13.7 (heavy runs).
 
 These are the rates of the tables that seed 1 draws. For every kind that
@@ -2522,27 +2525,29 @@ misses the bar in seed 1 or in some draw, the following table gives its
 floor, which every table of the kind meets. It lies six standard
 deviations below the mean of the drawn tables and at least three below the
 lowest, rounded down to 0.01. The floors come from the tile testbench's
-draws with seeds 1 to 600 (150 for the heavy runs with light ones), on the
-RTL of commit e31acaf (runs/listed_miss_figures.rst).
+draws with seeds 1 to 600 (150 for the heavy runs with light ones, and 60
+of ten tables each for the stretch behind overlapping runs), on the RTL of
+commit db07a3a (runs/listed_miss_figures.rst).
 
-==================================  =======  =====  ====================
-Table                               Latency  Floor  Draws below the bar
-==================================  =======  =====  ====================
-runs of 1, packed                   10       0.85   597 of 600
-runs of 1, packed                   37       0.51   600 of 600
-runs of 1, on beats of their own    20       0.53   600 of 600
-runs of 1, on beats of their own    37       0.46   600 of 600
-runs of 2, on beats of their own    37       0.93   86 of 600
-run of 24 rotating                  10       0.91   457 of 600
-run of 24 rotating                  20       0.80   600 of 600
-run of 24 rotating                  37       0.66   600 of 600
-heavy runs of 24                    20       0.94   126 of 1,200
-heavy runs of 24                    30       0.77   1,200 of 1,200
-heavy runs of 28                    30       0.85   1,200 of 1,200
-heavy runs of 32                    30       0.93   228 of 1,200
-heavy runs of 33 and 36             30       0.97   22 of 2,400
-heavy runs of 24 on way 6, light 1  20       0.94   135 of 150
-==================================  =======  =====  ====================
+================================================  =======  =====  ===================
+Table                                             Latency  Floor  Draws below the bar
+================================================  =======  =====  ===================
+runs of 1, packed                                 10       0.84   597 of 600
+runs of 1, packed                                 37       0.51   600 of 600
+runs of 1, on beats of their own                  20       0.53   600 of 600
+runs of 1, on beats of their own                  37       0.47   600 of 600
+runs of 2, on beats of their own                  37       0.92   99 of 600
+run of 24 rotating                                10       0.91   443 of 600
+run of 24 rotating                                20       0.80   600 of 600
+run of 24 rotating                                37       0.67   600 of 600
+heavy runs of 24                                  20       0.93   154 of 1,200
+heavy runs of 24                                  30       0.77   1,200 of 1,200
+heavy runs of 28                                  30       0.84   1,200 of 1,200
+heavy runs of 32                                  30       0.93   238 of 1,200
+heavy runs of 33 and 36                           30       0.97   24 of 2,400
+heavy runs of 24 on way 6, light 1                20       0.94   136 of 150
+100 groups empty in the middle, overlapping runs  37       0.94   40 of 600
+================================================  =======  =====  ===================
 
 The floors of every kind at every latency, and those of the stretches of
 section 13.2, are listed in runs/listed_miss_figures.rst.
@@ -2624,8 +2629,8 @@ Stretch, middle     10 cycles        20 cycles        30 cycles        37 cycles
 ==================  ===============  ===============  ===============  ===============
 
 In the tile testbench's kinds run (sign-off bench check, seed 1) the
-stretches of 64 and 100 groups in the middle merge at 1.0000 at 10, 20 and
-30 cycles, and at 1.0000 and 0.9974 at 37.
+stretches of 64 and 100 groups in the middle merge at 1.0000 at 10, 20, 30
+and 37 cycles.
 
 In steady state the sweep covers a stretch at about 96 / (k (L + 12))
 groups a cycle, three requests of eight beats in a round trip, or 1/3 group
@@ -2633,7 +2638,14 @@ a cycle where the port's beat a cycle is the limit. A stretch of G groups
 thus takes about G k (L + 12) / 96 cycles to sweep, 525 cycles for 100
 groups at 30 cycles. It costs no output cycle while the groups ahead of it,
 which the ring limits to 12 to 16 positions, take the array longer than
-that to emit. Behind a head of one or two short groups the sweep starts
+that to emit. At 37 cycles a stretch of 100 groups takes about 612 cycles
+to sweep, more than the 576 output cycles of three groups of 16 elements a
+way. The tile testbench's middle_stretch tables hold 100 such groups in
+the middle of 106, behind three groups of runs of 14 to 18 elements on
+every way whose runs overlap in part. At 37 cycles they miss the bar of
+0.98 in 40 of 600 draws, with a mean of 0.9910 and a floor of 0.94
+(runs/listed_miss_figures.rst, RTL of commit db07a3a), and are a listed
+miss. Behind a head of one or two short groups the sweep starts
 with the first element, and the stretch stops the output for about its
 sweep time. From 64 to 100 groups the longest stop grows by 131, 198 and
 207 cycles at 20, 30 and 37 cycles, 3.6 to 5.8 cycles a group against 4.0,
@@ -2653,7 +2665,7 @@ elements, and 14 groups of runs of 1 to 40 elements follow the stretch.
 Each figure in the following table is the floor of that kind, which every
 table of it meets: six standard deviations below the mean of 900 drawn
 tables and at least three below the lowest, rounded down to 0.01
-(runs/listed_miss_figures.rst, RTL of commit e31acaf). The other tables, with the two-stretch tables that start with 6
+(runs/listed_miss_figures.rst, RTL of commit db07a3a). The other tables, with the two-stretch tables that start with 6
 groups and end with 10, are those of the merge unit testbench, where they
 merge at 1.0000 in every seed of the full run.
 
@@ -2661,7 +2673,7 @@ merge at 1.0000 in every seed of the full run.
 Table                              20 cycles         30 cycles         37 cycles
 =================================  ================  ================  ================
 64 groups behind 1 short group     floor 0.91        floor 0.89        floor 0.88
-64 groups behind 2 short groups    floor 0.92        floor 0.89        floor 0.88
+64 groups behind 2 short groups    floor 0.92        floor 0.90        floor 0.88
 100 groups behind 1 short group    floor 0.87        floor 0.84        floor 0.81
 100 groups behind 2 short groups   floor 0.88        floor 0.84        floor 0.82
 100 groups after 24 groups         1.0000            1.0000            1.0000
@@ -3144,9 +3156,9 @@ Read latency   Merge unit          Tile testbench
 30             1.0000              1.0000
 33             1.0000              not run
 35             1.0000              not run
-37             0.9950 to 0.9992    1.0000
-40             0.9795 to 0.9836    not run
-45             0.9395 to 0.9495    not run
+37             0.9965 to 1.0000    1.0000
+40             0.9870 to 0.9934    not run
+45             0.9583 to 0.9626    not run
 =============  ==================  ==================
 
 The tile testbench holds these tables to 0.98 at 37 cycles and the merge
@@ -3165,8 +3177,21 @@ cycles in the same run.
 
 The skewed tables of section 5.9 carry runs of 150 elements on the heavy
 way, and the tile testbench's MERGE-rate run adds heavy runs of 48 and 63
-elements, which merge at 0.9995 or more at 20 and 30 cycles (fp32 run,
-seed 1). Shorter heavy runs, of 24, 28, 32, 33, 36 and 39 elements with one
+elements, which merge at 1.0000 at 20 and 30 cycles (fp32 run, seed 1),
+and ten tables of heavy runs of 48 with repeated keys at 30 cycles, which
+merge at 0.9985 or more. Over 9,600 drawn tables of that kind the lowest
+rate is 0.9923 (runs/far_lead_build.rst).
+
+In those tables the heavy way's reader unpacks about 53 of every 59
+elements, so its 16 beats are often all held. Its light ways, with one
+element a group, may request their runs up to five groups ahead (section
+4.6), and by the window-space priority of section 5.8 their far requests
+would take each beat as it frees, ahead of the heavy way's next run, which
+would then reach its leaf 2 to 5 cycles after the change of group. While
+fewer than half of the beats are free, such far requests therefore yield
+to the near data requests of the reader's other ways.
+
+Shorter heavy runs, of 24, 28, 32, 33, 36 and 39 elements with one
 element on every other way, are run by the tile testbench's kinds run on
 heavy ways 0 and 11 at 10, 20 and 30 cycles (table of section 13), and by
 the merge unit testbench on heavy ways 0, 3, 5, 6, 9 and 11 at 20, 30 and
@@ -3179,21 +3204,22 @@ heavy ways, are listed in the following table (full run, seed 1).
 ==========  ================  ================  ================
 Heavy run   20 cycles         30 cycles         37 cycles
 ==========  ================  ================  ================
-24          0.9947 to 1.0000  0.8669 to 0.9032  0.7547 to 0.7977
+24          0.9912 to 1.0000  0.8669 to 0.9032  0.7568 to 0.7977
 28          1.0000            0.9341 to 0.9689  0.8309 to 0.8991
 32          1.0000            0.9957 to 1.0000  0.9101 to 0.9477
 33          1.0000            1.0000            0.9312 to 0.9631
 36          1.0000            1.0000            0.9678 to 0.9779
-39          1.0000            1.0000            0.9547 to 0.9852
+39          1.0000            1.0000            0.9768 to 0.9852
 ==========  ================  ================  ================
 
-Of these 108 tables, 44 miss the bar in seed 1: every table of runs of 24
-and 28 at 30 cycles, and 32 of the 36 tables at 37 cycles. In the tile
+Of these 108 tables, 45 miss the bar in seed 1: every table of runs of 24
+and 28 at 30 cycles, and 33 of the 36 tables at 37 cycles. In the tile
 testbench runs of 24 and 28 on both heavy ways miss at 30 cycles (kinds
 run, seed 1). The fp32 run's table of runs of
-24 on way 6 with one element on every other way gives 0.9773 at 20 cycles
-(seed 1), below the bar, because the heavy way reads only one entry ahead
-where its reader's other ways have runs (see below).
+24 on way 6 with one element on every other way gives 0.9933 at 20 cycles
+(seed 1), but misses the bar in 136 of 150 drawn tables (floor 0.94),
+because the heavy way reads only one entry ahead where its reader's other
+ways have runs (see below).
 
 The light ways of the heavy way's reader set both limits of these tables.
 Because they hold a run in every group, the slot holds one entry of the
@@ -3259,12 +3285,12 @@ P = 1) and for the other reader (W = 6, P = 2).
 Heavy run   Heavy way   Light ways,       Light ways,       Measured
                         heavy reader      other reader
 ==========  ==========  ================  ================  ================
-24          0.686       0.756             0.836             0.7547 to 0.7977
+24          0.686       0.756             0.836             0.7568 to 0.7977
 28          0.765       0.843             0.932             0.8309 to 0.8991
 32          0.843       0.929             above 1           0.9101 to 0.9477
 33          0.863       0.951             above 1           0.9312 to 0.9631
 36          0.922       above 1           above 1           0.9678 to 0.9779
-39          0.980       above 1           above 1           0.9547 to 0.9852
+39          0.980       above 1           above 1           0.9768 to 0.9852
 ==========  ==========  ================  ================  ================
 
 Rates over the output span can exceed the heavy way's bound (0.9032 with
@@ -3285,7 +3311,7 @@ one less than the shortest group of 35, so neither bound limits runs of 24
 there, but a group in which the heavy way's entry comes two cycles late
 costs output. On reader A the sweep's third request can take the port from
 the heavy way in such a group (section 5.8). The few cycles that these
-tables lose at 20 cycles (0.9947 at worst in the merge unit testbench) were
+tables lose at 20 cycles (0.9912 at worst in the merge unit testbench) were
 not traced.
 
 In the following example of the slot step's priority the read latency L is
@@ -3372,7 +3398,7 @@ first and way 11 second.
 R      10 cycles        20 cycles        30 cycles        37 cycles
 =====  ===============  ===============  ===============  ===============
 12     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000
-24     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9897 / 0.9922
+24     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9897 / 0.9974
 40     1.0000 / 1.0000  1.0000 / 1.0000  1.0000 / 1.0000  0.9969 / 0.9969
 150    not run          not run          0.9992 / 0.9992  0.9963 / 0.9963
 =====  ===============  ===============  ===============  ===============
@@ -3380,7 +3406,7 @@ R      10 cycles        20 cycles        30 cycles        37 cycles
 Every such table of the fp32 run meets the bar. The one-way test of the
 groups run draws the same tables at other addresses, and every one of its 28
 tables meets the bar in seed 1. Over 1,800 drawn tables (seeds 1 to 900 of
-the one-way test, RTL of commit e31acaf), runs of 12 merge at 1.0000 at 30
+the one-way test, RTL of commit db07a3a), runs of 12 merge at 1.0000 at 30
 cycles and at 0.9948 or more at 37, and every other one-way table meets the
 bar in every draw.
 
