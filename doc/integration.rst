@@ -641,7 +641,7 @@ sorter (abacot-smt specification, sections 4.6 and 5.4 to 5.9), packs the
 generator's B rows into one store, removes registers that held a constant
 or a copy, and adds spare cells to the base layers, on the floorplan of
 release 1.1. It is not made, and release 1.1 stays the released tile. The
-figures of this section come from the build of commit 283c972, laid out by
+figures of this section come from the build of commit db07a3a, laid out by
 ``make final`` and judged by ``make signoff SIGNOFF_FLAGS=--record``, unless
 a figure names another run. The views, the comparisons of its models and the tables of section
 12.4 were written on that build by the steps of ``make handoff``. A release
@@ -704,7 +704,9 @@ runs in one request into a group record. The sorter takes further skip
 tokens of an empty way as bounds outside its insertion array. A way's
 data may go up to five groups ahead of the sorter, with six run records a
 way, and a way alone on its reader reads its entries up to ten groups
-ahead. A way with short first runs opens the sorter's start gate with the
+ahead. While fewer than half of a reader's beats are free, a data request
+more than three groups ahead yields to the other ways' data requests
+within three. A way with short first runs opens the sorter's start gate with the
 fourth or last element of its third run. Every result run that a MERGE writes now ends at its group's end,
 where the sorter had joined two groups into one run-table entry when a
 group's only element ended its way's run (abacot-smt specification,
@@ -717,24 +719,24 @@ build's are those of the record run's bench check with seed 1.
 ==============================  ===========  ===========  ===========  ===========
 Table                           1.1, 20      Next, 20     1.1, 30      Next, 30
 ==============================  ===========  ===========  ===========  ===========
-heavy runs of 24                0.8803       0.9912       0.7371       0.8451
-heavy runs of 28                0.9584       1.0000       0.8041       0.9372
-heavy runs of 32                0.9206       1.0000       0.8672       0.9933
-heavy runs of 33 to 39          1.0000       1.0000       0.9293       0.9980
+heavy runs of 24                0.8803       0.9941       0.7371       0.8388
+heavy runs of 28                0.9584       1.0000       0.8041       0.9433
+heavy runs of 32                0.9206       1.0000       0.8672       0.9914
+heavy runs of 33 to 39          1.0000       1.0000       0.9293       1.0000
 64 groups empty, middle         0.7493       1.0000       0.6771       1.0000
 100 groups empty, middle        0.5910       1.0000       0.4913       1.0000
 every element on one way        0.9786       1.0000       0.9767       0.9981
 run of 24 rotating              0.5815       0.8642       0.4181       0.7831
-runs of 1                       0.2809       0.6632       0.2302       0.5890
+runs of 1                       0.2809       0.6869       0.2302       0.6224
 runs of 2                       0.5565       1.0000       0.4582       1.0000
 runs of 3                       0.8288       1.0000       0.6813       1.0000
 runs of 4                       1.0000       1.0000       0.9057       1.0000
 ==============================  ===========  ===========  ===========  ===========
 
 Of the 96 tables at 10, 20, 30 and 37 cycles, 60 miss the bar of 0.99
-(0.98 at 37 cycles) on release 1.1 and 16 on this build: runs of one at
-every latency, the rotating run at every latency and heavy runs of 24 and
-28 at 30 cycles. The tables of runs of one
+(0.98 at 37 cycles) on release 1.1 and 15 on this build: runs of one at
+every latency, the rotating run at 20, 30 and 37 cycles and heavy runs of
+24 and 28 at 30 cycles. The tables of runs of one
 on beats of their own are held to 0.792, the read port's bound less 1%.
 Stretches of groups empty on every way at the start merge at 1.0000 in
 both. The read latency that the MERGE refill is sized for is 30 cycles.
@@ -813,11 +815,14 @@ and are not edited by hand.
 .. include:: model_arcs.rst
 
 The largest rises of a clock-to-output delay at SS in the first table are
-+251.0 ps on the scan interface and +192.9 ps on the memory write
-interface, and their cause was not traced. Every output still meets its
++225.6 ps on the scan interface and +136.4 ps on the router link, and
+their cause was not traced. Every output still meets its
 budget in the tile's own sign-off timing, which counts from the mean clock
-arrival (the record run of this build, worst setup slack +101.9 ps at SS and
-worst hold slack +7.2 ps at FF).
+arrival (the record run of this build, worst setup slack +48.6 ps at SS and
+worst hold slack +2.5 ps at FF). With 2.5 ps of hold inside the tile, the
+chip must time the tile's hold paths with its own clock tree and
+parasitics, where flat timing can read a block's hold a few ps worse than
+the block alone.
 
 12.5 Metal-only changes
 -----------------------
@@ -845,19 +850,19 @@ POWER_STAGE=final`` at the typical corner (section 9).
 ==========================  ===========  ==========
 Figure                      Release 1.1  This build
 ==========================  ===========  ==========
-Logic cells, synthesis      95,021       110,680
+Logic cells, synthesis      95,021       111,048
 Flops                       30,080       31,865
-Standard cells, routed      114,657      129,661
-SLVT share, routed          5.74%        8.61%
-Utilization of the core     63.08%       67.47%
-Workload run, cells         19.051 mW    19.411 mW
-Idle run, cells             2.423 mW     2.582 mW
-Idle share                  12.72%       13.30%
+Standard cells, routed      114,657      130,383
+SLVT share, routed          5.74%        8.43%
+Utilization of the core     63.08%       67.92%
+Workload run, cells         19.051 mW    19.793 mW
+Idle run, cells             2.423 mW     2.510 mW
+Idle share                  12.72%       12.68%
 ==========================  ===========  ==========
 
 The specification's limits are 110,000 logic cells planned (the size check
 allows 1.5 times that) and an idle share of 15%.
-The idle share of this build is within 1.7 points of its limit, and must be
+The idle share of this build is within 2.4 points of its limit, and must be
 checked again on the release build.
 
 13. Changes from release 1.0

@@ -49,6 +49,7 @@ Repairs, b0fd31c            ECO          +46.8   0      +7.6    13        0     
 Lead of five, d464e80       global rte   n/a     n/a    n/a     45        n/a    n/a            lead_five_build.rst
 Lead of five, 5ba5376       ECO          +42.9   0      +8.4    9         0      24,463         lead_five_build.rst
 Third run, 283c972          ECO          +57.1   0      +7.3    1         0      24,318         third_run_build.rst
+Far requests, db07a3a       ECO          +22.2   0      +4.0    2         0      24,482         far_lead_build.rst
 ==========================  ===========  ======  =====  ======  ========  =====  =============  ==========================
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
