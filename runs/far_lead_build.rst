@@ -49,8 +49,10 @@ priority of the refill (specification, section 5.8) ranks their empty
 windows, with 63 or 64 credits, above the heavy way's, with 10 to 30. Each
 beat that freed went to a light way's one-element request for a group that
 the sorter needed three to four groups later, and the heavy way's next run
-was requested a beat at a time. At the change of group its first elements
-reached the leaf 2 to 5 cycles late.
+was requested a beat at a time. The table lost 19 output cycles (2,065
+elements in 2,084 cycles). The output's holes themselves were not traced
+in this copy; the trace that the fault was reported with put them at the
+heavy way's changes of group, 2 to 5 cycles each.
 
 3. Trials
 =========
